@@ -1,0 +1,539 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``d2d_rx`` and of its
+partition ``d2d_stripe``. It is the reference for the testbench and the reference
+model. The units behind the ports are described in the specification.
+
+Conventions
+-----------
+
+Every port is synchronous to ``clk_core`` unless a clock is named. Bits are
+numbered from 0. A pulse is high for exactly one cycle of its clock. Registers
+are 32 bits at the top and 16 bits in a partition. "W1" means that writing 1
+starts an action and the bit reads 0. "W1C" means that writing 1 clears the bit.
+Reserved bits read 0 and ignore writes.
+
+Top ports
+---------
+
+G is the group and S the stripe, 0 to 3 from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 16 50
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``phyG_rx_clk``
+     - in
+     - own
+     - forwarded clock of group G, 150 MHz
+   * - ``phyG_rx_data[51:0]``
+     - in
+     - ``phyG_rx_clk``
+     - physical lane p on bits 2p+1 (first bit) and 2p, p = 0 to 25
+   * - ``phyG_tap_ctrl[10:0]``
+     - out
+     - ``clk_core``
+     - tap load command to the PHY (see Tap control)
+   * - ``ispS_data[47:0]``
+     - out
+     - ``clk_core``
+     - four pixels of stripe S, lowest column in bits 11:0
+   * - ``ispS_valid``
+     - out
+     - ``clk_core``
+     - ``ispS_data`` holds pixels
+   * - ``ispS_sol``, ``ispS_eol``
+     - out
+     - ``clk_core``
+     - first and last beat of a line, with ``ispS_valid``
+   * - ``ispS_sof``, ``ispS_eof``
+     - out
+     - ``clk_core``
+     - with ``ispS_sol`` of a frame-start line, with ``ispS_eol`` of a frame-end line
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 150 MHz
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``apb_pclk``, ``apb_presetn``
+     - in
+     -
+     - APB clock (50 MHz) and APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[13:0]``, ``apb_pwdata[31:0]``
+     - in
+     - ``apb_pclk``
+     - APB3 request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``apb_pclk``
+     - APB3 response
+   * - ``irq``
+     - out
+     - ``apb_pclk``
+     - level interrupt, high while any enabled interrupt bit is set
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static, ``clk_core``
+     - test mode select and scan shift enable, 0 in functional use
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - ``clk_core``
+     - scan chains. Chains 8G to 8G+7 run through partition G, chains 32 to 39 through the top
+
+All four stripes of one line leave on the same cycle. ``ispS_data`` and the
+flags are 0 while ``ispS_valid`` is low.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 16 50
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``phy_rx_clk``, ``phy_rx_data[51:0]``
+     - in
+     - ``phy_rx_clk``
+     - as at the top
+   * - ``phy_tap_ctrl[10:0]``
+     - out
+     -
+     - ``trn_tap_cmd`` delayed by two register stages
+   * - ``out_data[47:0]``, ``out_valid``, ``out_sol``, ``out_eol``, ``out_sof``, ``out_eof``
+     - out
+     -
+     - stripe output, as ``ispS_*``
+   * - ``out_crc[15:0]``
+     - out
+     -
+     - received CRC of the line being read, valid while ``out_valid`` is high
+   * - ``lb_release``
+     - in
+     -
+     - pulse: start reading the oldest complete line
+   * - ``lb_drop``
+     - in
+     -
+     - pulse: discard the oldest complete line
+   * - ``lb_count[2:0]``
+     - out
+     -
+     - complete lines held and not yet released or dropped, 0 to 4
+   * - ``lb_line[9:0]``
+     - out
+     -
+     - line number of the oldest complete line, valid when ``lb_count`` is not 0
+   * - ``lb_busy``
+     - out
+     -
+     - a line is being read
+   * - ``trn_tap_cmd[10:0]``
+     - in
+     -
+     - tap command, passed to ``phy_tap_ctrl``
+   * - ``trn_check``
+     - in
+     -
+     - pulse: run one PRBS check window on all 26 lanes
+   * - ``trn_pass[25:0]``
+     - out
+     -
+     - result of the last window, one bit a physical lane, stable from ``trn_done``
+   * - ``trn_done``
+     - out
+     -
+     - pulse: the window started by ``trn_check`` has ended
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[15:0]``
+     - in
+     -
+     - register request, one pulse of ``cfg_sel`` a request
+   * - ``cfg_rdata[15:0]``, ``cfg_ready``
+     - out
+     -
+     - pulse of ``cfg_ready`` ends the request, with read data
+   * - ``cfg_irq``
+     - out
+     -
+     - level, high while an enabled partition interrupt bit is set
+   * - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     -
+     - as at the top. Chains 0 to 5 are on ``clk_core``, 6 and 7 on the forwarded clock
+
+Every partition output comes from a register and every input goes into a
+register, so the same budgets serve all four instances.
+
+Lane protocol
+-------------
+
+Each physical lane carries 2 bits per forwarded-clock cycle, first bit on the
+odd data bit. A 12-bit word is sent most significant bit first and takes 6
+cycles. Word boundaries do not have to line up with cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - lane content
+   * - training sweep
+     - PRBS7, s[n] = s[n-6] XOR s[n-7], free running on every lane
+   * - alignment
+     - the alignment word 0x5A3, repeated
+   * - mission
+     - lines of 45 words, and the idle word 0x000 between frames
+
+A line on logical lane i (0 to 23) of a stripe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - start code 0xFFF
+   * - 1
+     - header: line type in bits 11:10, line number modulo 1024 in bits 9:0
+   * - 2 to 43
+     - pixel of column i + 24k for word 2 + k, k = 0 to 41
+   * - 44
+     - trailer: lane 0 carries CRC bits 15:8, lane 1 CRC bits 7:0, in bits 7:0 with bits 11:8 zero. Other lanes send 0x000
+
+Line types are 0 (ordinary line), 1 (first line of a frame), 2 (last line of a
+frame) and 3 (never sent, since it could form 0xFFF). Pixel values 0x000 and
+0xFFF are never sent. Lines of one frame follow each other with no gap.
+
+The CRC is CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, no final
+XOR, no reflection) over the stripe's 1,008 pixels in column order, each
+pixel taken as 12 bits, most significant bit first.
+
+Column-shift repair. With failed physical lanes given by the repair map, logical
+lane i is the i-th physical lane, counting from 0, that is not in the map. With
+no failed lane, physical lanes 24 and 25 are unused. The sensor applies the same
+mapping.
+
+Tap control
+-----------
+
+``phyG_tap_ctrl`` bit 10 is a load strobe, bits 9:5 a lane (0 to 25, or 31 for
+every lane) and bits 4:0 a tap. The PHY loads the tap on every ``clk_core``
+cycle in which bit 10 is high. Bits 9:0 are held between strobes.
+
+Stripe output timing
+--------------------
+
+A released line leaves as 252 consecutive beats with ``ispS_valid`` high on all
+four stripes together. Beat b carries columns 4b to 4b+3. The first beat leaves
+7 cycles after the top decides to release the line (see Latency below), and no
+more than 9.
+
+Top register map
+----------------
+
+The APB byte address ``apb_paddr[13:0]`` is split into 1 KB windows. Bits 1:0
+are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - window
+   * - 0x0000 to 0x03FF
+     - top registers
+   * - 0x0400 to 0x07FF
+     - pass-map SRAM, word n at 0x0400 + 4n
+   * - 0x0800 + 0x400 G
+     - partition G registers, register r at 4r, data in bits 15:0
+   * - 0x1800 to 0x3FFF
+     - none: the transfer ends with ``apb_pslverr``
+
+Top registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0xD2D00001
+   * - 0x004
+     - CTRL
+     - W1
+     - [0] TRAIN_START starts training. [1] CONFIRM: software has loaded the repair maps into the sensor
+   * - 0x008
+     - TRAIN_CFG
+     - RW
+     - [4:0] MIN_WIDTH, narrowest passing run of taps, reset 6. [15:8] SETTLE, core cycles after a tap load, reset 16. [31:16] LOCK_TIMEOUT, core cycles, reset 4096
+   * - 0x00C
+     - TRAIN_STATUS
+     - RO
+     - [2:0] state: 0 idle, 1 sweep, 2 centering, 3 waiting for CONFIRM, 4 aligning, 5 done. [7:4] group failed. [11:8] group running (datapath reset released by the sequencer)
+   * - 0x010
+     - IRQ_STATUS
+     - W1C
+     - [0] maps ready. [1] group failed. [2] training complete. [3] realignment time-out. [4] line number mismatch. [11:8] CRC error on stripe S. [15:12] partition S interrupt (read only, follows ``cfg_irq``)
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - one bit for each IRQ_STATUS bit, reset 0
+   * - 0x018 + 4G
+     - REPAIR_MAP_G
+     - RO
+     - [4:0] failed lane A, [5] A valid, [12:8] failed lane B, [13] B valid, [16] group failed, [21:17] failed lanes found
+   * - 0x030
+     - LATENCY
+     - RO
+     - [3:0] cycles from the last release decision to the first output beat, [11:8] largest since reset
+   * - 0x034
+     - LINES_RELEASED
+     - RC
+     - lines released, 16 bits, saturating. Any write clears it
+   * - 0x038
+     - LINES_MISMATCH
+     - RC
+     - lines dropped by the number rules, 16 bits. Any write clears it
+   * - 0x03C
+     - LINES_TIMEOUT
+     - RC
+     - lines dropped by the time-out rule, 16 bits. Any write clears it
+   * - 0x040 + 4S
+     - CRC_GOOD_S
+     - RC
+     - lines of stripe S with a matching CRC, 16 bits. Any write clears it
+   * - 0x050 + 4S
+     - CRC_BAD_S
+     - RC
+     - lines of stripe S with a wrong CRC, 16 bits. Any write clears it
+
+Offsets in the top window that are not listed end with ``apb_pslverr``.
+
+Pass-map SRAM words (256 x 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 4t + G, t = 0 to 31
+     - [25:0] pass vector of group G at tap t, one bit a physical lane
+   * - 128 + 32G + p, p = 0 to 25
+     - [4:0] center tap, [9:5] first tap of the widest run, [15:10] width of that run (0 to 32), [16] lane failed
+   * - others
+     - free, written by APB only
+
+Partition registers (``cfg_addr``, 16 bits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - CTRL
+     - RW, W1
+     - [0] DP_RESET, the group's datapath reset, reset 1. [1] ALIGN_RESTART (W1) clears every word aligner and starts a new search. [2] COUNT_CLEAR (W1) clears the counters, the PRBS error counts and STATUS[1]
+   * - 0x01
+     - STATUS
+     - RO
+     - [0] datapath reset in effect in both clock domains. [1] a REPAIR write was refused. [2] the aligner is holding start codes
+   * - 0x02
+     - REPAIR
+     - RW
+     - [4:0] failed lane A, [5] A valid, [12:8] failed lane B, [13] B valid. Written only while STATUS[0] is 1
+   * - 0x03, 0x04
+     - LOCKED_LO, LOCKED_HI
+     - RO
+     - word alignment locked, physical lanes 15:0, then 25:16 in bits 9:0
+   * - 0x05, 0x06
+     - LOST_LO, LOST_HI
+     - W1C
+     - loss of lock, logical lanes 15:0, then 23:16 in bits 7:0
+   * - 0x07, 0x08
+     - MISSING_LO, MISSING_HI
+     - RO
+     - logical lanes without a start code at the last aligner flush
+   * - 0x09
+     - LINES
+     - RO
+     - lines written to the line buffer, saturating
+   * - 0x0A
+     - DROP_FULL
+     - RO
+     - lines dropped because all four SRAMs held lines
+   * - 0x0B
+     - DROP_HEADER
+     - RO
+     - lines dropped for a header without majority
+   * - 0x0C
+     - FLUSHES
+     - RO
+     - aligner flushes
+   * - 0x0D
+     - DROP_RELEASE
+     - RO
+     - lines discarded by ``lb_drop``
+   * - 0x0E
+     - IRQ_STATUS
+     - W1C
+     - [0] loss of lock, [1] aligner flush, [2] header drop, [3] buffer-full drop
+   * - 0x0F
+     - IRQ_ENABLE
+     - RW
+     - one bit for each IRQ_STATUS bit, reset 0
+   * - 0x10
+     - SWEEP_TAP
+     - RO
+     - [4:0] tap of the last command with lane 31
+   * - 0x20 + p
+     - PRBS_ERRORS_p
+     - RO
+     - [7:0] PRBS mismatches on physical lane p, saturating at 255
+   * - 0x40 + p
+     - EYE_p
+     - RO
+     - [4:0] tap where the lane last went from fail to pass, [5] such a tap was seen, [12:8] tap where it last went from pass to fail, [13] such a tap was seen, [14] passed at the last window
+   * - 0x60 + p
+     - ALIGN_p
+     - RO
+     - [3:0] bit offset 0 to 11, [4] locked
+
+Unlisted partition addresses read 0 and ignore writes. Counters are 16 bits
+and saturate.
+
+Operation
+---------
+
+Training. After TRAIN_START the sequencer loads tap t on every lane of every
+group (lane 31), waits SETTLE cycles and runs one check window with
+``trn_check``, for t = 0 to 31. A window is 128 forwarded cycles. A lane passes a
+window when no received bit differs from the XOR of the bits 6 and 7 before it
+and no 7 zeros follow each other. Each group's pass vector goes to the pass map.
+The sequencer then finds for each lane the widest run of passing taps, the
+lowest one first on a tie, loads its center (first tap plus half the width,
+rounded down) and marks the lane failed when the width is below MIN_WIDTH. A
+group with up to two failed lanes gets them in its REPAIR register, and a group
+with more is failed (TRAIN_STATUS and IRQ_STATUS[1]). The state becomes 3 and
+IRQ_STATUS[0] is set.
+
+Software then loads the repair maps into the sensor and has it send alignment
+words, and sets CONFIRM. The sequencer writes ALIGN_RESTART to every group,
+waits until every lane in use in each good group is locked or LOCK_TIMEOUT has
+passed, marks a group whose lanes did not all lock as failed, clears DP_RESET in
+every good group in the same cycle, sets IRQ_STATUS[2] and goes to state 5.
+Software then starts mission traffic.
+
+Word alignment. An aligner locks when it has seen the alignment word 4 times in
+a row at the same bit offset, 12 bits apart, and then holds that offset until
+ALIGN_RESTART.
+
+Deskew and lines. Each logical lane's FIFO discards words until a start code
+reaches its head, and holds it there. When all 24 hold a start code, the lanes
+are read together. A line whose header copies have no value shared by at least
+13 of the 24 is dropped and counted. If some lanes show a start code and others
+do not within the tolerated skew plus one word, every lane is flushed to its
+next start code, the missing lanes are logged and the flush is counted. After a
+line that is not the last of a frame, a logical lane whose next word is not a
+start code is flagged in LOST.
+
+Line buffer. A complete line stays in its SRAM until it is released or dropped.
+``lb_release`` with ``lb_count`` not 0 and ``lb_busy`` low starts reading the
+oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
+``lb_count`` falls by one in that next cycle. ``lb_drop`` with ``lb_count`` not
+0 discards the oldest complete line. When both arrive in one cycle, only the
+drop is carried out. A release while busy, or with no complete line, is
+ignored. A line that arrives while four lines are held is dropped and counted.
+
+Realignment. The top compares the oldest line numbers of the four stripes,
+modulo 1024, when all four hold a complete line and none is busy:
+
+- all four equal: all four are released in the same cycle;
+- a stripe whose line is 1 to 3 behind the most advanced one, with no line
+  further apart, drops its line;
+- if three stripes agree and one differs by more than 3 in either direction,
+  that one drops its line;
+- otherwise (no three agree and some pair differs by more than 3) every stripe
+  drops its oldest line.
+
+Drops by these rules count in LINES_MISMATCH and set IRQ_STATUS[4]. After each
+decision the top waits until the partitions' status shows it before deciding
+again. If some but not all stripes hold a line for 540 cycles (two line times),
+the stripes that hold lines drop all of them, LINES_TIMEOUT counts them and
+IRQ_STATUS[3] is set. Output resumes with the next line that all four hold.
+
+CRC. For each stripe the top computes the CRC over the 252 output beats and
+compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a
+mismatch in CRC_BAD_S and sets IRQ_STATUS[8+S].
+
+Latency. The release is decided in cycle 0, and the first beat is on the ISP
+pins in cycle 7. LATENCY holds the count of the last line and the largest.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - APB access to the pass map while training is running (state 1 to 4)
+     - the transfer ends with ``apb_pslverr`` and has no effect. The sequencer owns the SRAM
+   * - APB access to a partition window while the sequencer uses the ``cfg_*`` bus
+     - the sequencer's request goes first, the APB request follows. Both complete
+   * - APB write to REPAIR while the sequencer writes it
+     - carried out in that order, the APB value stays
+   * - a REPAIR write while STATUS[0] is 0
+     - ignored, STATUS[1] set
+   * - any ``cfg_*`` access to a group in datapath reset
+     - carried out. The registers are reset by ``rst_core_n`` only, and status of units in reset reads their reset value
+   * - W1C write to IRQ_STATUS in the cycle in which hardware sets the same bit
+     - the bit stays set
+   * - a counter write (clear) in the cycle in which hardware counts
+     - the counter is 0 afterwards
+   * - ``lb_release`` and ``lb_drop`` in one cycle
+     - the drop only
+   * - TRAIN_START while training runs
+     - ignored
+   * - CONFIRM in a state other than 3
+     - ignored
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_core_n``
+     - 10 ``clk_core`` cycles (66.7 ns, more than 3 ``apb_pclk`` cycles)
+     - Resets every register in both levels except the APB half of the bridge, asynchronously, and releases each clock domain through its own synchronizer, 2 cycles of that clock after the rising edge. Every group's DP_RESET is set. APB transfers that are open or start while it is low, and until 3 ``apb_pclk`` cycles after it rises, end at once with ``apb_pslverr``
+   * - ``apb_presetn``
+     - 2 ``apb_pclk`` cycles
+     - Resets the APB half of the bridge and ``irq``. A core access already under way finishes in the core and its result is discarded. The core is not affected
+   * - DP_RESET of group G
+     - held by hardware for 8 ``clk_core`` cycles at least, and until the forwarded half has acknowledged
+     - Clears the repair stage, both halves of every deskew FIFO, the lane aligner, the word assembler and a partly written line. PRBS checkers, eye logs, word aligners, complete lines in the buffer and the registers keep their state. No line is written while it is in effect
+
+Every input that starts a transfer (``lb_release``, ``lb_drop``, ``trn_check``,
+``cfg_sel``, APB) is ignored while the logic behind it is in reset.
