@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. The
+reviewers worked concrete cases through it and reported only faults they could
+show, each with its failing case. The plan was fixed as below, and the
+specification describes the fixed design. A covering test marked "planned" is not
+written yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - Group 2 repairs around failed physical lane 5, but the sensor keeps sending
+       logical lane i on physical lane i. Logical lane 5 then carries column 6,
+       logical lane 23 lands on the idle spare and never shows a start code, and no
+       line completes in any stripe.
+     - The repair maps are readable over APB, and the sequencer holds every
+       datapath reset until software confirms that the sensor uses the same maps.
+       The integration notes give the sequence.
+     - Testbench run with two failed lanes per group, the sensor model applying
+       the maps read back over APB, full lines and CRC checked (planned)
+   * - R2
+     - serious
+     - At depth 12 a binary-reflected Gray pointer wraps from 23 to 0 with three
+       bits changing (011100 to 000000). A synchronizer can capture 001000, which
+       reads as 15, and the read side pops unwritten words. Depth 20 fails the
+       same way.
+     - Pointers count over 2 x depth codes taken symmetrically from the middle of
+       a reflected Gray code, one bit changing per step for any even depth. An
+       assertion checks that a synchronized pointer moves by at most one code.
+     - FIFO unit test at depths 4, 6, 12, 16 and 20 with random clock phases over
+       many wraps, and the assertion in every run (planned)
+   * - R3
+     - moderate
+     - A sustained workload gives 4,032 / 270 = 14.9 pixels a cycle, so a goal of
+       16 measured that way fails. One idle word per line would also drop the
+       frame rate to 179.7 frame/s.
+     - The goal counts from the first to the last pixel of each released line.
+       The sustained rate is reported beside it. Lines of a frame arrive back to
+       back.
+     - Workload run printing both figures with back-to-back lines (planned)
+   * - R4
+     - serious
+     - A group soft reset in mid-traffic clears only the forwarded half of a FIFO.
+       The read side keeps pointer 11 against a write pointer of 0, sees 21 words
+       in a 16-word FIFO, and the lane stays broken until a core reset. The same
+       reset also wipes the sweep logs and the word alignment.
+     - A datapath reset clears the repair stage, both FIFO halves, the aligner,
+       the assembler and a partial line in both domains, and is released only
+       after the forwarded half acknowledges. PRBS checkers, eye logs and word
+       aligners are outside it.
+     - Testbench runs with a datapath reset in each cycle of a pointer update and in
+       mid-line, traffic checked after it, and retraining with results read back
+       (planned)
+   * - R5
+     - moderate
+     - A 12-bit byte address reaches 1,024 words. Four partitions of 256
+       registers fill it, leaving no room for the pass map or the top registers.
+     - ``apb_paddr[13:0]``, with 1 KB windows for the top, the pass map and each
+       partition.
+     - Testbench register walk over every window (planned)
+   * - R6
+     - moderate
+     - Stripe 2 holds lines 7 and 8 while the others hold 8. Line 7 can be
+       discarded only by reading it out to the ISP. A level ``lb_release`` seen
+       three cycles late also restarts a read in mid-line.
+     - ``lb_drop`` input, ``lb_release`` as a one-cycle pulse, ``lb_busy`` showing
+       a read, and a controller that waits for the status to reflect each release.
+     - Testbench run with a stripe lagging by one line, and an assertion that no
+       release is pulsed while a partition is busy (planned)
+   * - R7
+     - serious
+     - Group 2 fails training with three bad lanes, or a lane slips in mission
+       traffic. Partition 2 never completes a line, the other three fill up and
+       drop every line, and the ISP receives nothing, with no status.
+     - Group failure status and ``irq``, an aligner time-out that flushes to the
+       next start code, a loss-of-lock flag per lane, and a controller time-out
+       after two line times that drops held lines and resumes at the next line all
+       four hold.
+     - Testbench runs with three failed lanes in one group and with a lane slip in
+       mission traffic, status, ``irq`` and recovery checked (planned)
+   * - R8
+     - serious
+     - A bit error in the header makes stripe 0 read line 356 for line 100. The
+       others drop 256 lines in turn, and stripe 0's line 100 is finally released
+       beside line 356 with a good CRC.
+     - Line type and number by majority over the 24 header copies, a line without
+       a majority dropped and counted. The rules for a difference of more than 3
+       lines were later changed by S3.
+     - Testbench runs with header errors on one lane and on many lanes (planned)
+   * - R9
+     - moderate
+     - A core reset lands after the bridge raised its acknowledge. The APB read
+       completes with 0x0000 and no error, or ``apb_pready`` stays low for the
+       whole reset.
+     - A core-in-reset flag synchronized into ``apb_pclk`` ends transfers at once
+       with ``apb_pslverr``, and an acknowledge that crosses a core reset is
+       ignored.
+     - Testbench runs with a core reset in each cycle of an APB read and of a
+       write (planned)
+   * - R10
+     - moderate
+     - 30,000 cells at realistic IHP cell areas need 1.47 to 1.51 mm2 a partition
+       at 62%, which made the die 7.1 to 7.2 mm2.
+     - Channels of 20 um, a center column of 100 um, partitions of 1,280 x
+       1,150 um and a die of 5,280 x 1,300 um. The outline takes priority over
+       the cell estimate through ``DESKEW_DEPTH``.
+     - First synthesis, with area and utilization per partition recorded against
+       the floorplan (planned)
+   * - R11
+     - serious
+     - The limits set ``cells`` at 60,000 and 32,000, so the size check passes a
+       partition of up to 90,000 cells.
+     - None. ``cells`` is a ceiling at twice each level's estimate, because
+       synthesis settings alone move the count by half. The size is held by
+       choosing ``DESKEW_DEPTH`` nearest 30,000 cells and by the outline goal added
+       at RTL freeze.
+     - First synthesis cell count recorded (planned)
+   * - R12
+     - serious
+     - With the 0 ns minimum counted from the forwarded clock pin, hold on
+       ``phy_rx_data`` fails by 0.48 ns at the fast corner and 1.1 ns at the slow
+       one, because the forwarded tree's insertion falls on hold.
+     - About two delay cells per lane bit inside the partition, ahead of capture
+       flops on a short first branch of the forwarded tree, as a stated exception
+       to the one-gate input rule.
+     - Routed partition timing and flat timing at both corners, and the
+       hold-buffer share (planned)
+   * - R13
+     - moderate
+     - One clock gate per 12-bit FIFO word drives 12 flops, over the kit's fanout
+       limit of 8, which also binds clock nets.
+     - Clock gates of at most 8 flops, two per word.
+     - Electrical check of the partition at sign-off (planned)
+
+Second review
+-------------
+
+A second review of the plan later found five more cases, all of which held for
+the plan. Nothing was run for them at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - serious
+     - Lane 5 has an open bump and reads constant 0. The PRBS7 checker predicts
+       0 XOR 0 = 0 and matches at all 32 taps, so the lane shows the widest eye,
+       stays in use, and in mission traffic never shows a start code. The aligner
+       then flushes every line, although a spare lane is free.
+     - A lane fails a check window when it receives 7 zeros in a row, which PRBS7
+       never contains.
+     - Testbench repair runs with a stuck-at-0 and a stuck-at-1 lane (planned)
+   * - S2
+     - serious
+     - A word aligner holds its offset with no restart. After the sensor is
+       restarted with its word phase moved by 5 bits, a second training keeps the
+       old offset. During the sweep, random bits at taps outside the eye can also
+       give a false lock before the alignment word is sent. Either way the lane
+       never shows 0xFFF and its group delivers no lines.
+     - On ``CONFIRM`` the sequencer writes ``ALIGN_RESTART`` to every group. An
+       aligner locks only after 4 alignment words in a row at one offset. The
+       datapath resets are released only when every lane in use is locked, or a
+       group is marked failed after ``LOCK_TIMEOUT``.
+     - Testbench runs with retraining after a word-phase change and with a false
+       lock during the sweep (planned)
+   * - S3
+     - serious
+     - Stripes 0, 1 and 3 hold line 500 and stripe 2's line carries the wrong
+       number 400. The rule that drops the most advanced line drops the three good
+       ones, and again on every following line. After 924 lines all four numbers
+       match modulo 1,024 and the output joins stripe 2's old line to three new
+       ones, with every CRC passing.
+     - When three stripes agree, the one that differs by more than 3 lines drops
+       its line, ahead or behind. Without three that agree, every stripe drops its
+       oldest line. One line is lost.
+     - Testbench run with a wrong low line number on one stripe, counting exactly
+       one lost line (planned)
+   * - S4
+     - serious
+     - The stripe and tap-control output delays name no reference edge. Read from
+       the ``clk_core`` port, ISP data leave about 4.5 ns after the edge
+       (4 ns insertion and 0.5 ns to the pin) and miss the expected 3.17 ns by
+       about 1.3 ns, while the block still signs off against its propagated tree.
+     - Output delays count from the mean clock arrival at the block's registers.
+       The ISP and PHY capture clocks must match that latency, which the
+       integration notes give per corner, and flat timing checks it.
+     - Flat timing with extracted parasitics at both corners, and the latency
+       figures in the integration notes (planned)
+   * - S5
+     - serious
+     - In scan capture (``scan_mode`` = 1, ``scan_en`` = 0) the crossings between
+       domains become same-clock paths that neither ``func`` nor a shift check with
+       ``scan_en`` = 1 times. A forwarded leaf clocked about 1.5 ns after the
+       launching core flop captures the new value, and a good die fails its scan
+       pattern.
+     - The ``shift`` mode leaves ``scan_en`` free, so capture paths are timed as
+       same-clock paths with hold between domains. The forwarded and APB muxes are
+       fed from the core clock near its root, and the remaining crossings get delay
+       cells.
+     - Hold in the ``shift`` mode at both levels and flat, at both corners
+       (planned)

@@ -1,0 +1,600 @@
+Svendborgsund-D2D specification
+===============================
+
+Design
+------
+
+Svendborgsund-D2D is the die-to-die receiver on the logic die of a stacked
+12-megapixel image sensor running at 180 frame/s. The sensor die sends every
+line of 4,032 pixels as four stripes of 1,008 columns, each stripe over its own
+group of 26 lanes (24 for data and 2 spares). The receiver trains the lanes,
+finds their word boundaries, repairs around up to two failed lanes in each group,
+lines the lanes up again and hands the ISP the four stripes of a line side by
+side, 4 pixels of each stripe per core cycle.
+
+It is built in IHP SG13G2 at 150 MHz as two levels. The partition
+``d2d_stripe`` receives one group and buffers its stripe. It is hardened once and
+placed four times, as ``u_stripe0`` to ``u_stripe3`` from west to east. The top
+``d2d_rx`` holds the units that see all four groups, which are the training
+sequencer, the line realignment controller, the CRC checkers, the stripe output
+pipeline and the APB register bank. By estimate a partition has about 30,000 cells
+and four 256x48 SRAMs, and the top about 16,000 cells and one 256x32 SRAM. The
+ports, registers and the protocol at the pins are given in the interface
+description. This document explains how the design meets them.
+
+Data flow
+~~~~~~~~~
+
+Every lane carries 12-bit words at 2 bits per cycle of its group's forwarded
+clock. Within a partition the data moves from north to south. The lane bits are
+captured under the north pins, checked and aligned to word boundaries, mapped
+from 26 physical lanes to 24 logical lanes by the repair stage, and written into
+one deskew FIFO per logical lane. The FIFOs cross into ``clk_core``. Their read
+side holds every lane at its line start code until all 24 show one, then pops
+them together. The word assembler packs each set of 24 words into six 48-bit
+words and writes them into one of four line-buffer SRAMs. At the top, the
+realignment controller waits until all four partitions hold the same line and
+then releases it in all four in the same cycle. The four stripes travel to the
+center of the north edge in lockstep and leave for the ISP.
+
+As an example, take column 77 of stripe 0. It is sent on logical lane 5
+(77 mod 24) as word 5 of the line (word 2 carries the first pixel of the lane,
+and 77 div 24 is 3). The assembler writes it into SRAM word 19 (77 div 4) in
+bits 23:12, and it leaves on ``isp0_data[23:12]`` in beat 19 of the line.
+
+Floorplan
+---------
+
+The die is a rectangle of about 5,280 x 1,300 um (6.86 mm2, 4.06:1). The four
+partitions sit in a row under their PHY groups, all in orientation R0, so every
+instance sees the PHY's bump order the same way. The top owns a narrow strip
+along the north edge, the channels between partitions and a band along the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - region
+     - size (um)
+     - contents
+   * - north strip
+     - full width x 20
+     - top port buffers for the PHY pins
+   * - partition
+     - 1,280 x 1,150, four
+     - one ``d2d_stripe`` each
+   * - channel
+     - 20 wide, between partitions 0 and 1 and between 2 and 3
+     - supply straps and spacing only, since no bus crosses them
+   * - center column
+     - 100 x 1,150, between partitions 1 and 2
+     - ISP output registers at the north edge, the 212 stripe wires going north
+       on Metal2 and Metal4
+   * - south band
+     - full width x 130
+     - top logic, pass-map SRAM, stripe and interface buses, register stages,
+       core clock trunk, south pins at the center
+
+Across the die this adds up to 4 x 1,280 + 2 x 20 + 100 = 5,260 um, with the
+remaining 20 um at the two ends. Vertically it is 20 + 1,150 + 130 = 1,300 um.
+
+Inside a partition the layout follows the data. Capture, lane logic and repair
+sit under the north pins in lane order, the FIFOs below them, then the aligner
+and the assembler. The four SRAMs form a 2x2 block in the southern half. Each
+256x48 SRAM is 596.48 x 118.78 um with its signal pins along one long edge.
+The northern row is placed R0 and the southern row MX, so both rows face a shared
+interface channel of at least 60 um, where the write registers and the per-SRAM
+output registers sit. Two macros and an 87 um gap fill the partition's width
+exactly (2 x 596.48 + 87 = 1,280 um). The gap lies on the partition's center
+line, right above the ``out_*`` pins at the center of the south edge, and is the
+path from the channel to the output register. The block is at least
+2 x 118.78 + 60 = 298 um tall. The SRAMs block Metal1 to Metal4, so only Metal5
+crosses them.
+
+Partitions route signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1, which is vertical, so the top can cross a partition only from north
+to south. The buses of the outer partitions therefore run east or west in the
+south band on Metal3 and Metal5. The pass-map SRAM (256x32, 416.64 x 118.78 um)
+sits at the west end of the south band under partition 0, where no stripe bus
+runs. It takes 119 of the band's 130 um, so its pins face a strip of about
+11 um and the training sequencer is placed east of it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name = port)
+     - frequency
+     - use
+   * - ``clk_core``
+     - 150 MHz (6.666 ns)
+     - core domain at both levels
+   * - ``phy0_rx_clk`` to ``phy3_rx_clk`` (``phy_rx_clk`` in the partition)
+     - 150 MHz
+     - forwarded by the PHY with its group's lanes. Mesochronous, timed as
+       asynchronous to the core and to each other
+   * - ``apb_pclk``
+     - 50 MHz (20 ns)
+     - APB half of the bridge and ``irq``, asynchronous
+
+There are two modes. In ``func`` every clock runs at its own period. In
+``shift``, ``scan_mode`` is 1 and a clock mux at the root of every forwarded and
+APB domain selects ``clk_core``, so the whole design runs on ``clk_core`` at
+25 MHz (40 ns). Setup uncertainty is 0.2 ns and hold uncertainty 50 ps in both
+modes. Crossings in ``func`` are bounded by ``set_max_delay`` with a written
+reason each, never cut by a clock group.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core clock enters at the south center. A trunk in the south band is built as
+an H-tree with equal wire length to the four partition ``clk_core`` pins, which
+sit at the center of each partition's south edge. The top's own flops and the
+pass-map SRAM are tapped from the trunk with a delay matched to a partition's
+internal insertion, taken from the partition's timing view. Each forwarded clock
+enters beside its lanes, is buffered once in the north strip and gets its own
+tree in the partition. The capture flops of the lane bits hang on a short first
+branch of that tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - plan
+   * - core skew over both levels, SRAM clock pins included
+     - 0.7 ns
+     - to be measured
+   * - core insertion from the block's ``clk_core`` port
+     - 5.1 ns
+     - about 2 ns of trunk and 2 ns in a partition
+   * - forwarded skew, per domain
+     - 0.5 ns
+     - to be measured
+
+Two budgets bind at the SRAMs. The read path starts at the SRAM clock pin and
+ends at the output register beside the SRAM's pins. The clock-to-output of the
+256x48 SRAM is 5.30 ns at the slow corner, 5.57 ns with the 5% derate, so
+6.666 - 0.2 - 5.57 - 0.2 (register setup) leaves about 0.7 ns, and about 0.5 ns
+after the derate on the clock paths. That is why every ``A_DOUT`` goes straight
+into its own register and the 4:1 select waits for the next stage. Hold into the
+SRAM is the other budget. ``A_DIN`` needs 1.08 ns of hold at the slow corner
+(0.42 ns fast) and ``A_ADDR`` 0.85 ns (0.34 ns fast), against a register
+clock-to-output of about 0.4 ns. Both budgets gain when the SRAM clock arrives
+early against the registers around it, so we allow useful skew that starts an
+SRAM clock up to about 0.3 ns early, within the 0.7 ns skew limit. Delay cells on
+the SRAM inputs make up the rest of the hold.
+
+Lane protocol and line timing
+-----------------------------
+
+A lane sends 2 bits per forwarded-clock cycle, most significant bit first, so a
+12-bit word takes 6 cycles. During training the sensor sends PRBS7, then the
+alignment word 0x5A3. In mission traffic a line on a lane is a start code, a
+header, 42 pixel words and a trailer, in the formats of the interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - words in a line, per lane
+     - 45 (1 + 1 + 42 + 1)
+   * - one line
+     - 45 x 6 = 270 cycles
+   * - one frame at 180 frame/s
+     - 150 MHz / 180 = 833,333 cycles
+   * - 3,024 lines back to back
+     - 3,024 x 270 = 816,480 cycles
+   * - vertical blanking
+     - 16,853 cycles, about 62 line times of idle words
+   * - with one idle word between lines
+     - 3,024 x 276 = 834,624 cycles, 179.7 frame/s
+
+Lines of a frame must therefore arrive back to back.
+
+Partition operation
+-------------------
+
+The units are listed in pipeline order. Steps 1 to 5 run on ``phy_rx_clk``,
+steps 6 to 10 on ``clk_core``.
+
+1. **Capture.** Registers under the north pins take ``phy_rx_data[51:0]``. Each
+   bit passes about two delay cells first, because the lane budget counts from the
+   forwarded clock pin (see Port budgets).
+2. **PRBS7 checker and eye logger**, one per physical lane. The checker predicts
+   every bit as the XOR of the bits 6 and 7 before it and counts mismatches in a
+   saturating counter. A lane also fails a check window when it receives 7 zeros in
+   a row, since PRBS7 never contains more than 6. Without that rule a lane stuck
+   at 0 would pass every tap (0 XOR 0 = 0) and be kept in use. A lane stuck at 1
+   fails the prediction. The eye logger records, over the sweep, whether the lane
+   passed and the taps where the result last changed.
+3. **Word aligner**, one per physical lane. It searches all 12 bit offsets for
+   the alignment word and locks after seeing it 4 times in a row at one offset,
+   12 bits apart. It then holds the offset until ``ALIGN_RESTART``. The 4-word
+   rule keeps random bits from taps outside the eye from giving a false lock, and
+   every other offset of the repeated word differs from 0x5A3 in at least 4 bits.
+4. **Repair stage.** It maps 26 physical lanes to 24 logical lanes, skipping up
+   to two failed lanes from the REPAIR register. The register lives in the core
+   domain and can change only while the datapath reset holds this stage, so it
+   crosses as a static signal. An assertion checks that it is stable whenever the
+   datapath reset is not in effect in the forwarded domain.
+5. **Deskew FIFO write side**, one FIFO per logical lane, 12-bit words,
+   ``DESKEW_DEPTH`` deep. The pointers count over 2 x ``DESKEW_DEPTH`` codes taken
+   symmetrically from the middle of a reflected Gray code, so exactly one bit
+   changes on every step, the wrap included, for any even depth. An assertion
+   checks that a synchronized pointer moves by at most one code. The storage flops
+   are clocked through clock gates of at most 8 flops (two gates per word),
+   because the kit's fanout limit of 8 also binds clock nets.
+6. **FIFO read side and lane aligner.** Each FIFO discards words until a start
+   code reaches its head and holds it there. When all 24 hold a start code, all
+   pop together, one word per lane every 6 cycles. If some lanes show a start code
+   and others do not within the tolerated skew plus one word, the aligner flushes
+   every lane to its next start code, logs the missing lanes and counts the flush.
+   After a line that is not the last of its frame, a lane whose next word is not a
+   start code is flagged as having lost lock.
+7. **Word assembler.** It takes the line type and number by majority over the 24
+   header copies, so at least 13 must agree, and drops and counts a line without
+   a majority, because the CRC covers pixels only. Each set of 24 pixel words
+   (columns 24k to 24k + 23) becomes six 48-bit SRAM words, written over the next
+   six cycles.
+8. **Line buffer.** Four single-port ``RM_IHPSG13_1P_256x48_c2_bm_bist`` SRAMs
+   hold one line each. Words 0 to 251 carry 4 pixels each, the lowest column in
+   bits 11:0, and word 252 holds the line type, line number and received CRC. A
+   line goes into the next free SRAM and is complete after its trailer. Only
+   complete lines are read, so a single port is never read and written in one
+   cycle. With four unreleased lines held, an incoming line is dropped and counted.
+9. **Read side.** An ``lb_release`` pulse starts the read of the oldest complete
+   line for 252 consecutive cycles, and ``lb_busy`` is high from the next cycle
+   until the read ends. ``lb_drop`` discards the oldest complete line. Each SRAM's
+   ``A_DOUT`` is registered beside its pins, and the 4:1 select follows in the
+   next stage.
+10. **Output register** driving ``out_*`` at the south edge.
+
+Around the pipeline sit the partition's register block on the ``cfg_*`` bus,
+which reads forwarded-domain state (PRBS counts, eye logs, alignment) through a
+request and acknowledge handshake, the training window (``trn_check`` to
+``trn_done`` across the two domains, 128 forwarded cycles a window), the tap
+command path (``trn_tap_cmd`` through two registers to ``phy_tap_ctrl``) and the
+datapath reset sequencer described under Resets.
+
+Top operation
+-------------
+
+**Training sequencer.** After ``TRAIN_START`` it sweeps 32 taps on all four groups
+at once. For each tap t it loads t on every lane, waits ``SETTLE`` cycles, runs
+one check window and writes each group's 26-bit pass vector to the pass-map SRAM
+at word 4t + G. It then reads the maps back by group, finds each lane's widest run
+of passing taps, loads its center, and marks a lane failed when the run is
+narrower than ``MIN_WIDTH``. A group with up to two failed lanes gets them in its
+REPAIR register, and a group with more is reported failed. The sequencer then
+waits for ``CONFIRM``, which software sets once the sensor applies the same maps
+and sends alignment words. On ``CONFIRM`` it writes ``ALIGN_RESTART`` to every
+group, so that an offset held from an earlier run or a false lock during the sweep
+cannot survive. It waits until every lane in use is locked or ``LOCK_TIMEOUT`` has
+passed, marks a group with unlocked lanes as failed, and releases the datapath
+resets of all good groups in the same cycle. The pass-map SRAM
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``) holds 128 words of pass vectors and the
+centering results, readable over APB once training has ended.
+
+**Realignment controller.** When all four partitions hold a complete line and
+none is busy, it compares their oldest line numbers as signed differences
+modulo 1,024 and applies these rules:
+
+- All four equal: all four are released in the same cycle.
+- A stripe whose line is 1 to 3 behind the most advanced one, with no line
+  further apart, drops its line. This is an ordinary lag, which a 4-line buffer
+  can hold.
+- Three stripes agree and one differs by more than 3 in either direction: the
+  one that disagrees drops its line.
+- No three agree and some pair differs by more than 3: every stripe drops its
+  oldest line.
+
+Take stripes 0, 1 and 3 holding line 500 while stripe 2's copy of line 500 carries
+the wrong number 400. Stripe 2 drops it, then holds 501 against 500, so the other
+three drop 500 as a lag, and all four go on with 501. One line is lost. A rule
+that dropped the most advanced line instead would drop the three good stripes on
+every following line.
+
+After each decision the controller waits until the partitions' status shows it.
+A release takes 252 busy cycles and a few to see the status, so it can release a
+line about every 256 cycles, within the 270 cycles in which a line arrives. If
+some but not all stripes hold a line for 540 cycles (two line times), the held
+lines are dropped and counted and the interrupt is raised. Output resumes with the
+next line that all four hold.
+
+**Stripe pipeline.** Two top register stages per stripe, one beside the partition
+and one at the base of the center column, then the ISP output register at the
+north edge. All four stripes have the same depth, so they stay in lockstep. The
+outer stripes cross about 2.0 mm of the south band in one cycle and climb the
+1.15 mm of the center column in the next.
+
+**CRC checker**, one per stripe. It computes CRC-16/CCITT over the 252 output
+beats, 48 bits a cycle, and compares it with ``out_crc`` at the last beat. The
+results go to counters and to the interrupt.
+
+**APB register bank.** An APB3 slave on ``apb_pclk`` with a request and
+acknowledge bridge into the core domain, the core-domain register bank, the
+master of the four ``cfg_*`` buses (sequencer first, then APB) and the level
+interrupt ``irq``.
+
+Latency and throughput
+----------------------
+
+The read path is fixed cycle by cycle from the release decision to the first
+pixel on the ISP pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - ``lb_release`` register in the realignment controller
+   * - 1
+     - partition read-control register (address 0 and read enable to the SRAM)
+   * - 2
+     - SRAM clock edge takes the address
+   * - 3
+     - SRAM output register
+   * - 4
+     - partition output register (``out_*``)
+   * - 5
+     - top register beside the partition
+   * - 6
+     - top register at the base of the center column
+   * - 7
+     - ISP output register (``ispS_*``)
+
+This uses 7 of the 9 cycles allowed. The testbench measures it, and the LATENCY
+register reports it. Throughput is counted from the first to the last pixel of
+each released line, all four stripes together. 4,032 pixels in 252 cycles is 16
+pixels a cycle, and no idle cycle is allowed inside a line. Over back-to-back
+lines the sustained rate is 4,032 / 270 = 14.9 pixels a cycle, which the testbench
+reports as a second figure.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+Utilization here is the standard cells of the synthesized netlist before scan,
+plus the macros, over the partition's core. The figures below are estimates until
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - estimate
+   * - outline 1,280 x 1,150 um
+     - 1.472 mm2
+   * - four 256x48 SRAMs, 4 x 596.48 x 118.78 um
+     - 0.283 mm2
+   * - cells and macros at 62%
+     - 0.913 mm2
+   * - room for standard cells
+     - 0.629 mm2, 21 um2 a cell at 30,000 cells
+   * - deskew FIFOs at depth 16 (4,608 storage flops of 49 um2, 4,320 mux
+       equivalents of 18 um2, 768 clock gates of 31 um2)
+     - about 0.33 mm2
+   * - scan flops over plain flops, about 8,800 flops at 14.5 um2
+     - about 0.13 mm2, which raises the placed density by about 9 points
+
+The FIFOs take over half of the cell area, so ``DESKEW_DEPTH`` moves the size
+most. Each word of depth costs about 20,000 um2 (288 flops, 48 clock gates and
+their share of the read muxes), so depth 12 saves 70,000 to 80,000 um2 a
+partition.
+
+The die is 4 x 1.472 mm2 of partitions and 0.976 mm2 of top regions, 6.864 mm2
+in all, under the 7.0 mm2 limit by 0.136 mm2. The top's 16,000 cells and its
+SRAM fill about 40% of its own regions. Its size is set by the buses that cross
+the south band and by the center column, not by its logic.
+
+``DESKEW_DEPTH`` is planned at 16 (even, 4 to 20). The chosen value comes from
+the first synthesis. It is the depth that comes nearest 30,000 cells a partition,
+unless the outline at 62% would then pass 7.0 mm2, in which case the outline wins
+and the depth goes down.
+
+Tolerated lane start skew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane start skew is the spread, within one group, of the times at which the
+logical lanes write their start codes. The first lane to show its start code
+must hold it and every later word until the last lane's start code has been
+written and its pointer has crossed into the core (two synchronizer cycles and
+the aligner's decision, less than one word). It receives one more word in that
+time. With a skew of S words the first FIFO therefore holds S + 2 words, so we
+estimate the tolerated skew at about ``DESKEW_DEPTH`` - 2 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESKEW_DEPTH``
+     - tolerated skew (estimate)
+     - aligner time-out (skew plus one word)
+   * - 4
+     - 2 words, 12 cycles
+     - 18 cycles
+   * - 16 (planned)
+     - 14 words, 84 cycles
+     - 90 cycles
+   * - 20
+     - 18 words, 108 cycles
+     - 114 cycles
+
+Skew between groups is absorbed by the line buffer, not by the FIFOs, and shows
+as the 1 to 3 line lag that the realignment controller resolves.
+
+.. note::
+
+   **Tolerated skew (placeholder).** This paragraph takes the exact tolerated
+   skew in cycles for the chosen ``DESKEW_DEPTH``, derived from the deskew FIFO
+   and lane aligner as built, together with the aligner's time-out. The testbench
+   shows that skew. Until it is entered, the estimate above stands.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - ports
+     - clock
+     - budget outside
+     - left inside
+   * - ``phyG_rx_data``
+     - ``phyG_rx_clk``
+     - input 0 to 2.4 ns, from the clock pin
+     - setup about 3.5 ns after the delay cells (estimate)
+   * - ``phyG_tap_ctrl``
+     - ``clk_core``
+     - output 3.0 ns
+     - 6.666 - 0.2 - 3.0 = 3.47 ns
+   * - ``ispS_*``
+     - ``clk_core``
+     - output 3.3 ns
+     - 6.666 - 0.2 - 3.3 = 3.17 ns
+   * - APB inputs and outputs, ``irq``
+     - ``apb_pclk``
+     - 8 ns each way
+     - 20 - 0.2 - 8 = 11.8 ns
+
+The lane inputs are timed against their forwarded clock pin, because the PHY
+launches data and clock together. The minimum input delay is taken as 0 ns. The
+forwarded tree's insertion (about 0.6 ns fast and 1.5 ns slow) then falls on
+hold, which would fail by about 0.48 ns at the fast corner and 1.1 ns at the slow
+one. Each lane bit therefore passes about two delay cells (about 0.55 ns fast,
+1.3 ns slow) ahead of capture flops on a short first branch of the forwarded
+tree. This is the one exception to the rule that every partition input goes into
+a register within one gate. The early branch counts in the 0.5 ns forwarded skew,
+and the paths from the capture flops into the lane logic may need hold cells of
+their own. Hold buffers must stay under 2% of cell area, about 12,600 um2 a
+partition. The estimate is 104 delay cells on the lane inputs (1,700 um2) and one
+or two on each of the 59 inputs of every SRAM (3,900 to 7,700 um2), 5,600 to
+9,400 um2 in all.
+
+Every other budget counts from the mean clock arrival at the block's registers
+of its clock, not from the clock port. The planned core insertion is about 4 ns,
+so ISP data leave about 4.5 ns after an edge at the ``clk_core`` port, and a
+reading from the port would miss the 3.17 ns by over 1 ns. The ISP's and PHY's
+capture clocks must therefore arrive with the same latency as the block's
+registers. The integration notes give the measured latency per corner, and flat
+timing across both levels checks the budgets this way.
+
+Partition ports are registered on both sides of the boundary, so one set of
+partition budgets serves all four instances. The partition's ``clk_core`` ports
+give 60% of the period (4.0 ns) to the top and keep the rest, about 2.5 ns after
+uncertainty, for a register and at most one gate. The top needs the larger share
+for its wire, which is longest from the center of the south band to partition 0
+or 3, about 2.0 mm.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a reset synchronizer
+in its own domain, 2 cycles of that clock after the rising edge. No port accepts
+a transfer while the logic behind it is in reset. During a core reset
+``lb_release``, ``lb_drop``, ``trn_check`` and ``cfg_sel`` are ignored, and APB
+transfers end with ``apb_pslverr``. The effects and lengths are listed in the interface
+description. Here we explain them.
+
+**Core reset alone** (``rst_core_n``). Everything at both levels except the APB
+half of the bridge is cleared, in the core and in every forwarded domain. Training
+results, word alignment, repair maps and held lines are lost, every group's
+``DP_RESET`` is set, the ISP outputs go low, and the tap-control strobe is low, so
+the PHY keeps its taps. A flag synchronized into ``apb_pclk`` ends every APB
+transfer at once with ``apb_pslverr``, until 3 ``apb_pclk`` cycles after the
+pin rises, and ignores an acknowledge that crosses the reset. Training must then
+be run again.
+
+The minimum length is 10 ``clk_core`` cycles (66.7 ns). The APB side must see the
+flag for 3 ``apb_pclk`` cycles (60 ns) while the pin is low. Two let its
+synchronizer of the core's acknowledge settle, and one lets the APB state take
+it, so that an access under way cannot complete with stale data. Every other
+synchronizer sees at least two edges of its clock in that time. 60 ns is exactly
+9.0 core cycles, so we ask for 10.
+
+**APB reset alone** (``apb_presetn``). The APB half of the bridge and ``irq`` are
+cleared. Core state and traffic are not affected. A core access already under
+way finishes in the core, and its result is discarded, so a write may or may not
+have taken effect. The minimum length is 2 ``apb_pclk`` cycles (40 ns), the two
+stages of the APB domain's reset synchronizer.
+
+**Datapath reset of a group** (``DP_RESET``). It clears the repair stage, both
+halves of every deskew FIFO, the lane aligner, the word assembler and a partly
+written line, in both domains. The PRBS checkers, eye logs, word aligners,
+complete lines and the registers keep their state, so training results and
+alignment survive it. It is asserted in the core domain and synchronized into
+``phy_rx_clk``, and it is released only after the forwarded half has acknowledged,
+and never in fewer than 8 core cycles. The request takes up to 3 cycles to cross
+into the forwarded domain (two synchronizer stages and the phase), one to clear
+the write side, and up to 3 to bring the acknowledge back. With the core side's
+own clear in the first cycle that makes 8. Both sides' pointers are then cleared
+and held, so the pointer synchronizers settle to the cleared values while the
+reset is still in effect. If the forwarded clock stops, the reset stays in effect
+until the acknowledge arrives. The ``cfg_*`` bus, ``lb_release``, ``lb_drop`` and
+``trn_check`` keep working, since the logic behind them is outside this reset.
+While one group is in datapath reset, the other stripes' lines are dropped by the
+time-out rule, and output resumes at the next line that all four hold.
+
+In ``scan_mode`` the reset synchronizers pass the pin straight through, so
+``rst_core_n`` controls every flop directly.
+
+Scan
+----
+
+The design has full scan with clock gating. Flops are swapped to scan flops after
+the floorplan, and chains are stitched by location after a first global
+placement. Clock gates use the kit's gate with a test enable, driven by
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock in ``shift``
+   * - partition G
+     - ``scan_in[8G+5:8G]`` on the core domain, ``scan_in[8G+7:8G+6]`` on the
+       forwarded domain
+     - ``clk_core``
+   * - top
+     - ``scan_in[39:32]``
+     - ``clk_core``
+
+Shift runs at 25 MHz. No chain ends on a synchronizer's first stage, so that no
+first stage drives a long wire to a scan output, which would load it and shorten
+its settling time. By estimate most of a partition's flops are on the forwarded
+clock (the FIFO storage and the lane front end, about 6,900 of 8,800), so the two
+forwarded chains hold about 3,450 flops each and set the shift time per pattern
+(about 140 us).
+
+Capture, with ``scan_mode`` = 1 and ``scan_en`` = 0, is timed in the ``shift``
+mode. Its constraints leave ``scan_en`` free, so the timer sees shift and capture
+paths alike. With every domain on ``clk_core``, the functional crossings (repair
+map into the repair stage, Gray pointers into their synchronizers, the datapath
+reset, the bridge) become same-clock paths, timed for setup and hold. Hold between
+domains is the risk. A forwarded leaf gets the edge through the clock mux and the
+forwarded tree, about 1.5 ns at the slow corner, so if the mux were fed from the
+end of the core tree, a flop across a crossing would capture the new value instead
+of the old. The mux's test input is therefore fed from the partition's core clock
+near its root, so both trees start from one point, and the crossings that still
+miss hold get delay cells. The APB mux at the top is fed the same way.
+
+Power
+-----
+
+A partition has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps, which are its supply pins. The top has
+TopMetal2 straps over the whole die, joined to every partition's TopMetal1 pins,
+and Metal1 rails with TopMetal1 straps in its own regions. The top is fed at
+points on its TopMetal2 straps every 200 um.
+
+The two levels' drops add, so the 3% static IR drop limit is split into 1.5% in a
+partition and 1.5% at the top, counted from the feed points.
