@@ -1,0 +1,251 @@
+// Realignment controller of the four stripes' line buffers.
+// The partitions' lb_* status is registered, compared pairwise (modulo 1024) in a second
+// stage, and when all four hold a line and none is busy one decision is taken: release all
+// four, or drop by the line number rules. After each decision we wait until the status
+// shows it before deciding again. Stripes that hold lines for 540 cycles while another holds
+// none drop all of them.
+module d2d_realign (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic [3:0][2:0] lb_count,
+  input  logic [3:0][9:0] lb_line,
+  input  logic [3:0]      lb_busy,
+  output logic            lb_release,
+  output logic [3:0]      lb_drop,
+
+  output logic            mismatch_event,
+  output logic [2:0]      mismatch_lines,
+  output logic            timeout_event,
+  output logic [2:0]      timeout_lines
+);
+
+  localparam int TIMEOUT_CYCLES = 540;
+  localparam int GUARD_CYCLES   = 15;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_STATUS,
+    SETTLE,
+    FLUSH
+  } state_t;
+
+  logic [3:0][2:0] count_q;
+  logic [3:0][9:0] line_q;
+  logic [3:0]      busy_q;
+
+  logic [3:0]      hold;
+  logic [3:0]      busy;
+  logic [5:0]      equal;
+  logic [5:0]      far;
+  logic [3:0][3:0] ahead;
+  logic [3:0]      hold_d;
+  logic [5:0]      equal_d;
+  logic [5:0]      far_d;
+  logic [3:0][3:0] ahead_d;
+
+  state_t          state;
+  logic            flushing;
+  logic [3:0]      flush_set;
+  logic            wait_release;
+  logic [3:0]      wait_drop;
+  logic [3:0][2:0] count_snap;
+  logic [3:0][9:0] line_snap;
+  logic [3:0]      guard;
+  logic [9:0]      timer;
+
+  logic            all_hold;
+  logic            some_hold;
+  logic            none_busy;
+  logic            all_equal;
+  logic            any_far;
+  logic [3:0]      behind;
+  logic [3:0]      outlier;
+  logic [3:0]      rule_drop;
+  logic [3:0]      flush_drop;
+  logic [3:0]      dropped_seen;
+  logic            status_shown;
+
+  // Status registered at the top, since the outer buses cross the band
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      line_q  <= '0;
+      busy_q  <= '0;
+    end else begin
+      count_q <= lb_count;
+      line_q  <= lb_line;
+      busy_q  <= lb_busy;
+    end
+  end
+
+  // Pairwise comparison stage, pair order 01 02 03 12 13 23
+  always_comb begin
+    logic [9:0] difference;
+    int         pair;
+    pair = 0;
+    equal_d = '0;
+    far_d   = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        difference    = line_q[i] - line_q[j];
+        ahead_d[i][j] = difference >= 10'd1 && difference <= 10'd3;
+        if (j > i) begin
+          equal_d[pair] = difference == 10'd0;
+          far_d[pair]   = difference > 10'd3 && difference < 10'd1021;
+          pair++;
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      hold_d[s] = count_q[s] != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold  <= '0;
+      busy  <= '0;
+      equal <= '0;
+      far   <= '0;
+      ahead <= '0;
+    end else begin
+      hold  <= hold_d;
+      busy  <= busy_q;
+      equal <= equal_d;
+      far   <= far_d;
+      ahead <= ahead_d;
+    end
+  end
+
+  // Decision rules
+  assign all_hold  = &hold;
+  assign some_hold = |hold;
+  assign none_busy = ~|busy;
+  assign all_equal = equal[0] & equal[1] & equal[2];
+  assign any_far   = |far;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      behind[s] = ahead[0][s] | ahead[1][s] | ahead[2][s] | ahead[3][s];
+    end
+  end
+
+  assign outlier[0] = equal[3] & equal[4] & far[0];
+  assign outlier[1] = equal[1] & equal[5] & far[0];
+  assign outlier[2] = equal[0] & equal[2] & far[1];
+  assign outlier[3] = equal[0] & equal[1] & far[2];
+
+  always_comb begin
+    if (!any_far) begin
+      rule_drop = behind;
+    end else if (outlier != 4'b0000) begin
+      rule_drop = outlier;
+    end else begin
+      rule_drop = 4'b1111;
+    end
+  end
+
+  assign flush_drop = flush_set & hold;
+
+  // Status shows the decision
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      dropped_seen[s] = ~wait_drop[s] | (count_q[s] < count_snap[s]) | (line_q[s] != line_snap[s]);
+    end
+  end
+
+  assign status_shown = (wait_release ? &busy_q : 1'b1) & (&dropped_seen);
+
+  // Controller
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      flushing       <= 1'b0;
+      flush_set      <= '0;
+      wait_release   <= 1'b0;
+      wait_drop      <= '0;
+      count_snap     <= '0;
+      line_snap      <= '0;
+      guard          <= '0;
+      timer          <= '0;
+      lb_release     <= 1'b0;
+      lb_drop        <= '0;
+      mismatch_event <= 1'b0;
+      mismatch_lines <= '0;
+      timeout_event  <= 1'b0;
+      timeout_lines  <= '0;
+    end else begin
+      lb_release     <= 1'b0;
+      lb_drop        <= '0;
+      mismatch_event <= 1'b0;
+      mismatch_lines <= '0;
+      timeout_event  <= 1'b0;
+      timeout_lines  <= '0;
+
+      if (state == IDLE && some_hold && !all_hold) begin
+        timer <= timer + 10'd1;
+      end else begin
+        timer <= '0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (timer == 10'(TIMEOUT_CYCLES - 1)) begin
+            state         <= FLUSH;
+            flushing      <= 1'b1;
+            flush_set     <= hold;
+            timeout_event <= 1'b1;
+          end else if (all_hold && none_busy) begin
+            state      <= WAIT_STATUS;
+            count_snap <= count_q;
+            line_snap  <= line_q;
+            guard      <= '0;
+            if (all_equal) begin
+              lb_release   <= 1'b1;
+              wait_release <= 1'b1;
+              wait_drop    <= '0;
+            end else begin
+              lb_drop        <= rule_drop;
+              wait_release   <= 1'b0;
+              wait_drop      <= rule_drop;
+              mismatch_event <= 1'b1;
+              mismatch_lines <= 3'(rule_drop[0]) + 3'(rule_drop[1]) + 3'(rule_drop[2]) + 3'(rule_drop[3]);
+            end
+          end
+        end
+
+        WAIT_STATUS: begin
+          guard <= guard + 4'd1;
+          if (status_shown || guard == 4'(GUARD_CYCLES)) begin
+            state <= SETTLE;
+          end
+        end
+
+        SETTLE: begin
+          state <= flushing ? FLUSH : IDLE;
+        end
+
+        default: begin
+          if (flush_drop == 4'b0000) begin
+            state    <= IDLE;
+            flushing <= 1'b0;
+          end else begin
+            state         <= WAIT_STATUS;
+            count_snap    <= count_q;
+            line_snap     <= line_q;
+            guard         <= '0;
+            lb_drop       <= flush_drop;
+            wait_release  <= 1'b0;
+            wait_drop     <= flush_drop;
+            timeout_lines <= 3'(flush_drop[0]) + 3'(flush_drop[1]) + 3'(flush_drop[2]) + 3'(flush_drop[3]);
+          end
+        end
+      endcase
+    end
+  end
+
+  // A release never meets a busy line buffer
+  assert property (@(posedge clk) lb_release |-> !(|busy_q));
+
+endmodule

@@ -1,0 +1,85 @@
+// Top stages of one stripe up to the ISP output register
+module d2d_stripe_pipe (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [47:0] out_data,
+  input  logic        out_valid,
+  input  logic        out_sol,
+  input  logic        out_eol,
+  input  logic        out_sof,
+  input  logic        out_eof,
+  input  logic [15:0] out_crc,
+
+  output logic [47:0] side_data,
+  output logic        side_valid,
+  output logic        side_sol,
+  output logic        side_eol,
+  output logic [15:0] side_crc,
+
+  output logic [47:0] isp_data,
+  output logic        isp_valid,
+  output logic        isp_sol,
+  output logic        isp_eol,
+  output logic        isp_sof,
+  output logic        isp_eof
+);
+
+  logic        side_sof;
+  logic        side_eof;
+  logic [47:0] column_data;
+  logic        column_valid;
+  logic        column_sol;
+  logic        column_eol;
+  logic        column_sof;
+  logic        column_eof;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_data    <= '0;
+      side_valid   <= 1'b0;
+      side_sol     <= 1'b0;
+      side_eol     <= 1'b0;
+      side_sof     <= 1'b0;
+      side_eof     <= 1'b0;
+      side_crc     <= '0;
+      column_data  <= '0;
+      column_valid <= 1'b0;
+      column_sol   <= 1'b0;
+      column_eol   <= 1'b0;
+      column_sof   <= 1'b0;
+      column_eof   <= 1'b0;
+      isp_data     <= '0;
+      isp_valid    <= 1'b0;
+      isp_sol      <= 1'b0;
+      isp_eol      <= 1'b0;
+      isp_sof      <= 1'b0;
+      isp_eof      <= 1'b0;
+    end else begin
+      side_data    <= out_data;
+      side_valid   <= out_valid;
+      side_sol     <= out_sol;
+      side_eol     <= out_eol;
+      side_sof     <= out_sof;
+      side_eof     <= out_eof;
+      side_crc     <= out_crc;
+      column_data  <= side_data;
+      column_valid <= side_valid;
+      column_sol   <= side_sol;
+      column_eol   <= side_eol;
+      column_sof   <= side_sof;
+      column_eof   <= side_eof;
+      isp_data     <= column_data;
+      isp_valid    <= column_valid;
+      isp_sol      <= column_sol;
+      isp_eol      <= column_eol;
+      isp_sof      <= column_sof;
+      isp_eof      <= column_eof;
+    end
+  end
+
+  // The partition zeroes its output between beats, which the ISP pins rely on
+  assert property (@(posedge clk)
+    !side_valid |-> (side_data == '0 && !side_sol && !side_eol && !side_sof && !side_eof));
+
+endmodule
