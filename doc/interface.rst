@@ -12,7 +12,8 @@ Every port is synchronous to ``clk_core`` unless a clock is named. Bits are
 numbered from 0. A pulse is high for exactly one cycle of its clock. Registers
 are 32 bits at the top and 16 bits in a partition. "W1" means that writing 1
 starts an action and the bit reads 0. "W1C" means that writing 1 clears the bit.
-Reserved bits read 0 and ignore writes.
+"RC" marks a counter that any write clears. Reserved bits read 0 and ignore
+writes, and a write to a read-only register is ignored without an error.
 
 Top ports
 ---------
@@ -90,6 +91,17 @@ G is the group and S the stripe, 0 to 3 from west to east.
 
 All four stripes of one line leave on the same cycle. ``ispS_data`` and the
 flags are 0 while ``ispS_valid`` is low.
+
+Output delays (``phyG_tap_ctrl``, ``ispS_*``, ``apb_prdata``, ``apb_pready``,
+``apb_pslverr``, ``irq``) count from the mean arrival of the clock at the
+block's registers, not from the clock port. The capture clocks of the PHY and
+the ISP must arrive with the same latency, which the integration notes give.
+
+Pins on the north edge follow the PHY's bump order above each partition:
+lanes 0 to 12 (bit 1 then bit 0), the forwarded clock, lanes 13 to 25, then
+``phyG_tap_ctrl`` bits 0 to 10, west to east. The ISP channels sit at the
+center in order 0 to 3, each with data bits 0 to 47 followed by ``valid``,
+``sol``, ``eol``, ``sof`` and ``eof``, west to east.
 
 Partition ports
 ---------------
@@ -274,7 +286,7 @@ Top registers:
    * - 0x004
      - CTRL
      - W1
-     - [0] TRAIN_START starts training. [1] CONFIRM: software has loaded the repair maps into the sensor
+     - [0] TRAIN_START sets DP_RESET in every group and starts training. [1] CONFIRM: software has loaded the repair maps into the sensor
    * - 0x008
      - TRAIN_CFG
      - RW
@@ -472,7 +484,8 @@ modulo 1024, when all four hold a complete line and none is busy:
 - otherwise (no three agree and some pair differs by more than 3) every stripe
   drops its oldest line.
 
-Drops by these rules count in LINES_MISMATCH and set IRQ_STATUS[4]. After each
+Each line dropped by these rules counts once in LINES_MISMATCH, so a drop in
+all four stripes adds 4, and sets IRQ_STATUS[4]. After each
 decision the top waits until the partitions' status shows it before deciding
 again. If some but not all stripes hold a line for 540 cycles (two line times),
 the stripes that hold lines drop all of them, LINES_TIMEOUT counts them and
@@ -530,7 +543,7 @@ Resets
      - Resets every register in both levels except the APB half of the bridge, asynchronously, and releases each clock domain through its own synchronizer, 2 cycles of that clock after the rising edge. Every group's DP_RESET is set. APB transfers that are open or start while it is low, and until 3 ``apb_pclk`` cycles after it rises, end at once with ``apb_pslverr``
    * - ``apb_presetn``
      - 2 ``apb_pclk`` cycles
-     - Resets the APB half of the bridge and ``irq``. A core access already under way finishes in the core and its result is discarded. The core is not affected
+     - Resets the APB half of the bridge and ``irq``. ``apb_pready`` is low while it is asserted. A core access already under way finishes in the core and its result is discarded. The core is not affected
    * - DP_RESET of group G
      - held by hardware for 8 ``clk_core`` cycles at least, and until the forwarded half has acknowledged
      - Clears the repair stage, both halves of every deskew FIFO, the lane aligner, the word assembler and a partly written line. PRBS checkers, eye logs, word aligners, complete lines in the buffer and the registers keep their state. No line is written while it is in effect
