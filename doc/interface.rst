@@ -99,9 +99,9 @@ the ISP must arrive with the same latency, which the integration notes give.
 
 Pins on the north edge follow the PHY's bump order above each partition:
 lanes 0 to 12 (bit 1 then bit 0), the forwarded clock, lanes 13 to 25, then
-``phyG_tap_ctrl`` bits 0 to 10, west to east. The ISP channels sit at the
-center in order 0 to 3, each with data bits 0 to 47 followed by ``valid``,
-``sol``, ``eol``, ``sof`` and ``eof``, west to east.
+``phyG_tap_ctrl`` bits 10 down to 0, west to east, at a 20.16 um pitch. The
+ISP channels sit at the center in order 0 to 3, each with ``valid``, ``sol``,
+``eol``, ``sof`` and ``eof`` followed by data bits 0 to 47, west to east.
 
 Partition ports
 ---------------

@@ -1,0 +1,45 @@
+# Top d2d_rx with four instances of the partition's views
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = d2d_rx
+export DESIGN_NICKNAME = d2d_rx
+
+export ADDITIONAL_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(abspath $(WORK_HOME)/../../d2d_stripe/views/d2d_stripe.lef)
+export ADDITIONAL_SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(abspath $(WORK_HOME)/../../d2d_stripe/views/d2d_stripe_slow.lib)
+export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(abspath $(WORK_HOME)/../../d2d_stripe/views/d2d_stripe_typ.lib)
+export ADDITIONAL_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(abspath $(WORK_HOME)/../../d2d_stripe/views/d2d_stripe_fast.lib)
+export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export CORNERS = slow fast
+
+# floorplan
+export DIE_AREA = 0 0 5280.48 1311.66
+export CORE_AREA = 0.48 3.78 5280.00 1307.88
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(DESIGN_HOME)/scripts/floorplan_rx.tcl
+export MAKE_TRACKS = $(DESIGN_HOME)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_HOME)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/scripts/macros_rx.tcl
+# A halo of 4 um above the partitions left the north strip without rows.
+export MACRO_PLACE_HALO = 4 1
+export TAPCELL_TCL = $(DESIGN_HOME)/scripts/rows.tcl
+export PDN_TCL = $(DESIGN_HOME)/scripts/pdn_rx.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/partition_antennas.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

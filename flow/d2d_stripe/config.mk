@@ -1,0 +1,42 @@
+# Partition d2d_stripe, placed four times at the top
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = d2d_stripe
+export DESIGN_NICKNAME = d2d_stripe
+
+export ADDITIONAL_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+export CORNERS = slow fast
+
+# floorplan: 62% of the core at the first synthesis, SRAMs included
+export DIE_AREA = 0 0 1280.16 1160.46
+export CORE_AREA = 0.48 3.78 1279.68 1156.68
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(DESIGN_HOME)/scripts/pins_stripe.tcl
+export MAKE_TRACKS = $(DESIGN_HOME)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_HOME)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/scripts/macros_stripe.tcl
+export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(DESIGN_HOME)/scripts/rows.tcl
+export PDN_TCL = $(DESIGN_HOME)/scripts/pdn_stripe.tcl
+
+# placement
+export PLACE_DENSITY = 0.77
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
+
+# views for the top, from the placed partition until it is routed
+export ABSTRACT_SOURCE = 3_place
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
