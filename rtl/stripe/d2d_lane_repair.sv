@@ -1,14 +1,20 @@
 // Column-shift repair from 26 physical to 24 logical lanes
 //
 // Logical lane i takes the i-th physical lane that is not in the repair map, so it
-// reads physical lane i, i+1 or i+2. The map comes from a core-domain register that
-// only changes while the datapath reset holds this stage, so we use it here without
-// a synchronizer and time it as a static path.
+// reads physical lane i, i+1 or i+2. We decode the map into two select bits a lane in
+// the core domain. The map only changes while the datapath reset holds this stage, so
+// the selects cross without a synchronizer and are timed as a static path, and the
+// forwarded side is a plain 3:1 mux.
 module d2d_lane_repair (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         clear,
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  // Bits 7:6 are reserved in the REPAIR register and not decoded.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [13:0]  repair_map,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         clk_fwd,
+  input  logic         rst_fwd_n,
+  input  logic         clear,
   input  logic [25:0]  phy_valid,
   input  logic [311:0] phy_word,
   output logic [23:0]  lane_valid,
@@ -47,21 +53,33 @@ module d2d_lane_repair (
     end
   end
 
+  // lane selects, core domain
+  logic [23:0] skip_low;
+  logic [23:0] skip_high;
+
+  for (genvar lane = 0; lane < 24; lane++) begin : g_select
+    // Lane numbers above 25 in the map never match, so they skip nothing.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        skip_low[lane]  <= 1'b0;
+        skip_high[lane] <= 1'b0;
+      end else begin
+        skip_low[lane]  <= low_valid && (5'(lane) >= low);
+        skip_high[lane] <= low_valid && high_valid && (5'(lane) >= low) && (5'(lane + 1) >= high);
+      end
+    end
+  end
+
+  // lane mux, forwarded domain
   for (genvar lane = 0; lane < 24; lane++) begin : g_lane
-    logic       skip_low;
-    logic       skip_high;
-    logic       source_valid;
+    logic        source_valid;
     logic [11:0] source_word;
 
-    // Lane numbers above 25 in the map never match, so they skip nothing.
-    assign skip_low  = low_valid && (5'(lane) >= low);
-    assign skip_high = high_valid && skip_low && (5'(lane + 1) >= high);
-
     always_comb begin
-      if (skip_high) begin
+      if (skip_high[lane]) begin
         source_valid = phy_valid[lane + 2];
         source_word  = phy_word[12*(lane + 2) +: 12];
-      end else if (skip_low) begin
+      end else if (skip_low[lane]) begin
         source_valid = phy_valid[lane + 1];
         source_word  = phy_word[12*(lane + 1) +: 12];
       end else begin
@@ -70,8 +88,8 @@ module d2d_lane_repair (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_fwd or negedge rst_fwd_n) begin
+      if (!rst_fwd_n) begin
         lane_valid[lane]          <= 1'b0;
         lane_word[12*lane +: 12]  <= 12'd0;
       end else begin
@@ -81,10 +99,11 @@ module d2d_lane_repair (
     end
   end
 
-  // static crossing of the map
+  // static crossing of the selects
   // The linter takes the reset in disable iff for a synchronous use, which it is not.
   /* verilator lint_off SYNCASYNCNET */
-  a_map_static : assert property (@(posedge clk) disable iff (!rst_n) !clear |-> $stable(repair_map));
+  a_select_static : assert property (@(posedge clk_fwd) disable iff (!rst_fwd_n)
+    !clear |-> $stable({skip_high, skip_low}));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -164,10 +164,12 @@ module d2d_stripe #(
   logic [287:0] lane_word;
 
   d2d_lane_repair u_lane_repair (
-    .clk        (clk_fwd),
-    .rst_n      (rst_fwd_n),
-    .clear      (dp_reset_fwd),
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_sync_n),
     .repair_map (repair_map),
+    .clk_fwd    (clk_fwd),
+    .rst_fwd_n  (rst_fwd_n),
+    .clear      (dp_reset_fwd),
     .phy_valid  (phy_valid),
     .phy_word   (phy_word),
     .lane_valid (lane_valid),

@@ -1,7 +1,7 @@
 // Partition register block on the cfg bus
 //
-// A request is registered at the port and carried out in the next cycle. Core-domain
-// registers answer at once. Lane status lives in the forwarded domain and is read
+// A request is registered at the port, taken into the request registers in the next
+// cycle and carried out in the one after. Core-domain registers answer at once. Lane status lives in the forwarded domain and is read
 // through a toggle handshake: the request address stays in its port register, the
 // forwarded side registers the selected value and toggles an acknowledge back, and
 // the core side then takes that value, which no longer changes.
@@ -55,7 +55,29 @@ module d2d_stripe_regs (
   localparam logic [7:0] AddrIrqEnable   = 8'h0F;
   localparam logic [7:0] AddrSweepTap    = 8'h10;
 
-  // request registers at the port
+  // port registers
+  // These take the cfg inputs with no gate in front, as every partition input must.
+  // The request registers behind them hold the address during a lane status read.
+  logic        port_sel;
+  logic        port_write;
+  logic [7:0]  port_addr;
+  logic [15:0] port_wdata;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_sel   <= 1'b0;
+      port_write <= 1'b0;
+      port_addr  <= 8'd0;
+      port_wdata <= 16'd0;
+    end else begin
+      port_sel   <= cfg_sel;
+      port_write <= cfg_write;
+      port_addr  <= cfg_addr;
+      port_wdata <= cfg_wdata;
+    end
+  end
+
+  // request registers
   logic        request;
   logic        request_write;
   logic [7:0]  request_addr;
@@ -68,11 +90,11 @@ module d2d_stripe_regs (
       request_addr  <= 8'd0;
       request_wdata <= 16'd0;
     end else begin
-      request <= cfg_sel;
-      if (cfg_sel) begin
-        request_write <= cfg_write;
-        request_addr  <= cfg_addr;
-        request_wdata <= cfg_wdata;
+      request <= port_sel;
+      if (port_sel) begin
+        request_write <= port_write;
+        request_addr  <= port_addr;
+        request_wdata <= port_wdata;
       end
     end
   end

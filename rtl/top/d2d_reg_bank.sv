@@ -103,6 +103,8 @@ module d2d_reg_bank (
   logic [10:0]       counter_clear;
   logic [10:0][2:0]  counter_increment;
   logic [10:0][15:0] counter_value;
+  logic [3:0]        counter_index;
+  logic [15:0][15:0] counter_read;
 
   d2d_sync #(
     .WIDTH (1)
@@ -116,6 +118,10 @@ module d2d_reg_bank (
   assign window    = addr_q[11:8];
   assign offset    = addr_q[7:0];
   assign top_write = state == DECODE && window == 4'd0 && write_q;
+
+  // Counter read table padded to the full 4-bit index, so no index falls outside it
+  assign counter_index = offset[3:0] - OFFSET_RELEASED[3:0];
+  assign counter_read  = {80'd0, counter_value};
 
   // Top register read and offset check
   always_comb begin
@@ -132,7 +138,7 @@ module d2d_reg_bank (
         top_read = {10'd0, repair_map[offset[1:0] - OFFSET_REPAIR_MAP[1:0]]};
       OFFSET_LATENCY:      top_read = {20'd0, latency_max, 4'd0, latency_last};
       8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
-        top_read = {16'd0, counter_value[offset - OFFSET_RELEASED]};
+        top_read = {16'd0, counter_read[counter_index]};
       default:             top_valid = 1'b0;
     endcase
   end

@@ -95,6 +95,7 @@ module d2d_train_seq (
 
   logic [3:0][25:0] pass_q;
   logic [3:0]       done_q;
+  logic [3:0][25:0] pass_queue;
 
   logic             seq_enable;
   logic             seq_write;
@@ -115,6 +116,8 @@ module d2d_train_seq (
   logic [25:0][4:0] run_start;
   logic [25:0][5:0] best_width;
   logic [25:0][4:0] best_start;
+  logic [31:0][5:0] width_read;
+  logic [31:0][4:0] start_read;
   logic             tracker_clear;
 
   logic             result_valid;
@@ -147,12 +150,8 @@ module d2d_train_seq (
     logic [25:0] in_use;
     a_failed = a_valid && a < 5'd26;
     b_failed = b_valid && b < 5'd26;
-    failed   = '0;
-    if (a_failed) begin
-      failed[a] = 1'b1;
-    end
-    if (b_failed) begin
-      failed[b] = 1'b1;
+    for (int p = 0; p < 26; p++) begin
+      failed[p] = (a_failed && a == 5'(p)) || (b_failed && b == 5'(p));
     end
     in_use = ~failed;
     if (!a_failed && !b_failed) begin
@@ -175,6 +174,19 @@ module d2d_train_seq (
     end else begin
       pass_q <= trn_pass;
       done_q <= trn_done;
+    end
+  end
+
+  // Pass vectors of one tap, followed during the check and shifted out to the SRAM a
+  // group a cycle. This keeps the long wires from the partitions' status registers and
+  // the group select off the SRAM write data register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_queue <= '0;
+    end else if (step == SWEEP_CHECK) begin
+      pass_queue <= pass_q;
+    end else if (step == SWEEP_STORE) begin
+      pass_queue <= {26'd0, pass_queue[3:1]};
     end
   end
 
@@ -238,6 +250,10 @@ module d2d_train_seq (
       end
     end
   end
+
+  // Result tables padded to the full 5-bit lane index, so no index falls outside them
+  assign width_read = {36'd0, best_width};
+  assign start_read = {30'd0, best_start};
 
   assign centering_failed = {fail_count[3] > 5'd2, fail_count[2] > 5'd2,
                              fail_count[1] > 5'd2, fail_count[0] > 5'd2};
@@ -394,7 +410,7 @@ module d2d_train_seq (
           seq_enable  <= 1'b1;
           seq_write   <= 1'b1;
           seq_address <= {1'b0, tap, group};
-          seq_wdata   <= {6'd0, pass_q[group]};
+          seq_wdata   <= {6'd0, pass_queue[0]};
           group       <= group + 2'd1;
           if (group == 2'd3) begin
             tap <= tap + 5'd1;
@@ -430,10 +446,10 @@ module d2d_train_seq (
         CENTER_EMIT: begin
           result_valid  <= 1'b1;
           result_lane   <= lane;
-          result_center <= best_start[lane] + best_width[lane][5:1];
-          result_start  <= best_start[lane];
-          result_width  <= best_width[lane];
-          result_failed <= best_width[lane] < {1'b0, min_width};
+          result_center <= start_read[lane] + width_read[lane][5:1];
+          result_start  <= start_read[lane];
+          result_width  <= width_read[lane];
+          result_failed <= width_read[lane] < {1'b0, min_width};
           lane          <= lane + 5'd1;
           if (lane == 5'd25) begin
             step <= CENTER_LAST;
