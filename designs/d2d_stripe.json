@@ -1,0 +1,93 @@
+{
+ "top": "d2d_stripe",
+ "files": [
+  "rtl/common/d2d_sync.sv",
+  "rtl/common/d2d_reset_sync.sv",
+  "rtl/common/d2d_clock_gate.sv",
+  "rtl/common/d2d_clock_mux.sv",
+  "rtl/common/d2d_sram_256x48.sv",
+  "rtl/stripe/d2d_deskew_fifo.sv",
+  "rtl/stripe/d2d_dp_reset.sv",
+  "rtl/stripe/d2d_event_counter.sv",
+  "rtl/stripe/d2d_eye_log.sv",
+  "rtl/stripe/d2d_gray_pointer.sv",
+  "rtl/stripe/d2d_header_vote.sv",
+  "rtl/stripe/d2d_lane_aligner.sv",
+  "rtl/stripe/d2d_lane_front.sv",
+  "rtl/stripe/d2d_lane_repair.sv",
+  "rtl/stripe/d2d_line_buffer.sv",
+  "rtl/stripe/d2d_prbs_check.sv",
+  "rtl/stripe/d2d_stripe_datapath.sv",
+  "rtl/stripe/d2d_stripe_regs.sv",
+  "rtl/stripe/d2d_train_window.sv",
+  "rtl/stripe/d2d_word_align.sv",
+  "rtl/stripe/d2d_word_assembler.sv",
+  "rtl/stripe/d2d_stripe.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 6.666,
+   "target_ns": 6.666
+  },
+  {
+   "port": "phy_rx_clk",
+   "period_ns": 6.666,
+   "target_ns": 6.666
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "d2d_tb",
+  "files": [
+   "rtl/common/d2d_sram_256x32.sv",
+   "rtl/top/d2d_apb_slave.sv",
+   "rtl/top/d2d_cfg_master.sv",
+   "rtl/top/d2d_crc16.sv",
+   "rtl/top/d2d_latency_mon.sv",
+   "rtl/top/d2d_realign.sv",
+   "rtl/top/d2d_reg_bank.sv",
+   "rtl/top/d2d_stripe_pipe.sv",
+   "rtl/top/d2d_sum_counter.sv",
+   "rtl/top/d2d_train_seq.sv",
+   "rtl/top/d2d_rx.sv",
+   "tb/d2d_tb_pkg.sv",
+   "tb/d2d_tb_line.sv",
+   "tb/d2d_tb_model.sv",
+   "tb/d2d_tb_sensor.sv",
+   "tb/d2d_tb_phy.sv",
+   "tb/d2d_tb_isp_check.sv",
+   "tb/d2d_tb_apb.sv",
+   "tb/d2d_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "instance": "dut.u_stripe0"
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/d2d_tb_model.sv",
+ "macros": [
+  "RM_IHPSG13_1P_256x48_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/d2d_stripe/config.mk",
+  "sdc": [
+   "constraints/d2d_stripe.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
