@@ -61,8 +61,8 @@ module d2d_apb_slave (
   end
 
   // Both inputs are outputs of reset synchronizers on this clock, so the AND is glitch free
-  // and releases synchronously.
-  assign bridge_rst_n = rst_n & core_up;
+  // and releases synchronously. In scan mode core_up is a chain flop, so the pin alone resets.
+  assign bridge_rst_n = scan_mode ? rst_n : (rst_n & core_up);
 
   // Busy resets to 1, so that after an APB reset no request starts before the core is seen idle.
   d2d_sync #(
