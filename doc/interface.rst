@@ -460,8 +460,9 @@ Deskew and lines. Each logical lane's FIFO discards words until a start code
 reaches its head, and holds it there. When all 24 hold a start code, the lanes
 are read together. A line whose header copies have no value shared by at least
 13 of the 24 is dropped and counted. If some lanes show a start code and others
-do not within the tolerated skew plus one word, every lane is flushed to its
-next start code, the missing lanes are logged and the flush is counted. After a
+do not within the tolerated skew (6 x ``DESKEW_DEPTH`` - 9 cycles, 87 at
+depth 16), every lane is flushed to its next start code, the missing lanes
+are logged and the flush is counted. After a
 line that is not the last of a frame, a logical lane whose next word is not a
 start code is flagged in LOST.
 
@@ -471,7 +472,8 @@ oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 ``lb_count`` falls by one in that next cycle. ``lb_drop`` with ``lb_count`` not
 0 discards the oldest complete line. When both arrive in one cycle, only the
 drop is carried out. A release while busy, or with no complete line, is
-ignored. A line that arrives while four lines are held is dropped and counted.
+ignored. A line that arrives while no SRAM is free (four lines held, or three
+held and the fourth being read) is dropped and counted.
 
 Realignment. The top compares the oldest line numbers of the four stripes,
 modulo 1024, when all four hold a complete line and none is busy:

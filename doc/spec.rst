@@ -395,47 +395,56 @@ in all, under the 7.0 mm2 limit by 0.136 mm2. The top's 16,000 cells and its
 SRAM fill about 40% of its own regions. Its size is set by the buses that cross
 the south band and by the center column, not by its logic.
 
-``DESKEW_DEPTH`` is planned at 16 (even, 4 to 20). The chosen value comes from
-the first synthesis. It is the depth that comes nearest 30,000 cells a partition,
-unless the outline at 62% would then pass 7.0 mm2, in which case the outline wins
-and the depth goes down.
+``DESKEW_DEPTH`` is 16 (even, 4 to 20), chosen at the first synthesis. Depth
+18 comes nearest 30,000 cells a partition, but its outline at 62% would be
+7.33 mm2, over the 7.0 mm2 limit, so the outline wins. The sweep is recorded
+in the run record of the first synthesis.
 
 Tolerated lane start skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane start skew is the spread, within one group, of the times at which the
-logical lanes write their start codes. The first lane to show its start code
-must hold it and every later word until the last lane's start code has been
-written and its pointer has crossed into the core (two synchronizer cycles and
-the aligner's decision, less than one word). It receives one more word in that
-time. With a skew of S words the first FIFO therefore holds S + 2 words, so we
-estimate the tolerated skew at about ``DESKEW_DEPTH`` - 2 words.
+logical lanes write their start codes. Take D = ``DESKEW_DEPTH``. The earliest
+lane writes its start code at forwarded edge 0 and holds it at the head, and its
+word k arrives at edge 6k, so its FIFO is full after word D - 1. Word D, at edge
+6D, is kept only if the write side has already seen the pop of the start code.
+The last lane's start code, written at edge S, passes the two-stage synchronizer
+into the core, shows in the aligner's lane status one cycle later, and the pop
+moves the read pointer at about S + 3. That pointer crosses back through two
+stages and clears the registered full flag at S + 6. Word D is therefore kept
+when S + 6 <= 6D - 1, that is S <= 6D - 7, and one cycle less when a
+synchronizer resolves late: the guaranteed figure is 6D - 8 cycles. Both clocks
+have the same period, so cycles of either clock count alike. Later lines of a
+frame keep the same fill, because sets are popped at the pace of the last lane.
+
+The aligner flushes every lane to its next start code when the last start code
+has not shown 6D - 9 cycles after the first. That is one cycle inside the
+guaranteed figure, so a line that would lose words is never written. The plan
+put the flush one word beyond the tolerated skew; a directed run of the
+datapath showed that skews from 6D - 6 to 6D - 2 cycles were then accepted and
+written with a lost word, so the threshold moved to the tolerance itself.
 
 .. list-table::
    :header-rows: 1
 
    * - ``DESKEW_DEPTH``
-     - tolerated skew (estimate)
-     - aligner time-out (skew plus one word)
+     - tolerated skew
+     - flush when the skew reaches
    * - 4
-     - 2 words, 12 cycles
-     - 18 cycles
-   * - 16 (planned)
-     - 14 words, 84 cycles
-     - 90 cycles
+     - 15 cycles (2 words and 3 cycles)
+     - 16 cycles
+   * - 12
+     - 63 cycles (10 words and 3 cycles)
+     - 64 cycles
+   * - 16 (chosen)
+     - 87 cycles (14 words and 3 cycles)
+     - 88 cycles
    * - 20
-     - 18 words, 108 cycles
-     - 114 cycles
+     - 111 cycles (18 words and 3 cycles)
+     - 112 cycles
 
 Skew between groups is absorbed by the line buffer, not by the FIFOs, and shows
 as the 1 to 3 line lag that the realignment controller resolves.
-
-.. note::
-
-   **Tolerated skew (placeholder).** This paragraph takes the exact tolerated
-   skew in cycles for the chosen ``DESKEW_DEPTH``, derived from the deskew FIFO
-   and lane aligner as built, together with the aligner's time-out. The testbench
-   shows that skew. Until it is entered, the estimate above stands.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -29,10 +29,10 @@ module d2d_lane_aligner #(
   localparam logic [5:0]  TrailerWord = 6'd44;
   localparam logic [1:0]  FrameEnd = 2'd2;
 
-  // The tolerated start skew is 6 x DEPTH - 8 cycles: an early lane's FIFO fills up
-  // then, before the write side sees the pop of its start code. Held start codes are
-  // flushed once the first has waited that long plus one word.
-  localparam logic [6:0] FlushAge = 7'(6 * DEPTH - 1);
+  // An early lane's FIFO fills up 6 x DEPTH - 8 cycles after its start code, before the
+  // write side sees the pop. Held start codes are flushed one cycle short of that, to
+  // cover a synchronizer resolving late, so a line that would lose words is never written.
+  localparam logic [6:0] FlushAge = 7'(6 * DEPTH - 9);
 
   typedef enum logic [1:0] {
     Seek,

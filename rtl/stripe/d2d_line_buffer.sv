@@ -233,6 +233,13 @@ module d2d_line_buffer (
       end
     end
 
+    // writes go only to an SRAM that holds no complete line and is not being read
+    // The reset only disables the assertion; Verilator counts that as a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
+    a_write_free : assert property (@(posedge clk) disable iff (!rst_n)
+      write_next |-> !held[slot] && !read_mask[slot]);
+    /* verilator lint_on SYNCASYNCNET */
+
     d2d_sram_256x48 u_sram (
       .clk        (clk),
       .enable     (sram_enable[slot]),
