@@ -1,0 +1,1245 @@
+// Self-checking top-level testbench of d2d_rx, one test per run (+test=NAME)
+/* verilator lint_off ZERODLY */
+module d2d_tb;
+
+  import d2d_tb_pkg::*;
+
+  // Tolerated lane start skew, from the chosen deskew FIFO depth
+  localparam int DESKEW_DEPTH = 16;
+  localparam int SKEW_WORDS   = DESKEW_DEPTH - 2;
+
+  localparam real FORWARDED_NS = 6.666;
+  localparam real APB_HALF_NS  = 10.04;
+
+  // ---------------------------------------------------------------- design
+
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        apb_pclk;
+  logic        apb_presetn;
+  logic        phy_clk [GROUPS];
+  logic [51:0] phy_data [GROUPS];
+  logic [10:0] tap_ctrl [GROUPS];
+  logic [47:0] isp_data [GROUPS];
+  logic        isp_valid [GROUPS];
+  logic        isp_sol [GROUPS];
+  logic        isp_eol [GROUPS];
+  logic        isp_sof [GROUPS];
+  logic        isp_eof [GROUPS];
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [13:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [39:0] scan_out;
+
+  d2d_rx dut (
+    .phy0_rx_clk   (phy_clk[0]),
+    .phy0_rx_data  (phy_data[0]),
+    .phy0_tap_ctrl (tap_ctrl[0]),
+    .phy1_rx_clk   (phy_clk[1]),
+    .phy1_rx_data  (phy_data[1]),
+    .phy1_tap_ctrl (tap_ctrl[1]),
+    .phy2_rx_clk   (phy_clk[2]),
+    .phy2_rx_data  (phy_data[2]),
+    .phy2_tap_ctrl (tap_ctrl[2]),
+    .phy3_rx_clk   (phy_clk[3]),
+    .phy3_rx_data  (phy_data[3]),
+    .phy3_tap_ctrl (tap_ctrl[3]),
+    .isp0_data     (isp_data[0]),
+    .isp0_valid    (isp_valid[0]),
+    .isp0_sol      (isp_sol[0]),
+    .isp0_eol      (isp_eol[0]),
+    .isp0_sof      (isp_sof[0]),
+    .isp0_eof      (isp_eof[0]),
+    .isp1_data     (isp_data[1]),
+    .isp1_valid    (isp_valid[1]),
+    .isp1_sol      (isp_sol[1]),
+    .isp1_eol      (isp_eol[1]),
+    .isp1_sof      (isp_sof[1]),
+    .isp1_eof      (isp_eof[1]),
+    .isp2_data     (isp_data[2]),
+    .isp2_valid    (isp_valid[2]),
+    .isp2_sol      (isp_sol[2]),
+    .isp2_eol      (isp_eol[2]),
+    .isp2_sof      (isp_sof[2]),
+    .isp2_eof      (isp_eof[2]),
+    .isp3_data     (isp_data[3]),
+    .isp3_valid    (isp_valid[3]),
+    .isp3_sol      (isp_sol[3]),
+    .isp3_eol      (isp_eol[3]),
+    .isp3_sof      (isp_sof[3]),
+    .isp3_eof      (isp_eof[3]),
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (40'd0),
+    .scan_out      (scan_out)
+  );
+
+  d2d_tb_apb u_apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ---------------------------------------------------------------- bench state
+
+  d2d_tb_model     model;
+  d2d_tb_sensor    sensor [GROUPS];
+  d2d_tb_phy       phy [GROUPS];
+  d2d_tb_isp_check isp;
+
+  string       test;
+  int unsigned seed;
+  real         unit_ns;
+  real         core_ns;
+  int          errors;
+  bit          started;
+  longint      core_cycle;
+
+  function void fail(string what);
+    errors++;
+    if (errors <= 40) $display("FAIL at cycle %0d: %s", core_cycle, what);
+  endfunction
+
+  // ---------------------------------------------------------------- clocks
+
+  // Delays are given in ns and scaled to the time unit the bench is built with
+  task automatic wait_ns(real ns);
+    #(ns * unit_ns);
+  endtask
+
+  initial begin
+    unit_ns = 10.0 ** (-9 - $timeunit);
+    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 6.666;
+    clk_core = 1'b0;
+    apb_pclk = 1'b0;
+    for (int g = 0; g < GROUPS; g++) phy_clk[g] = 1'b0;
+    fork
+      forever begin
+        wait_ns(core_ns / 2.0);
+        clk_core = ~clk_core;
+      end
+      forever begin
+        wait_ns(APB_HALF_NS);
+        apb_pclk = ~apb_pclk;
+      end
+    join_none
+  end
+
+  // Forwarded clocks: the core frequency, groups 0 and 2 in phase with clk_core and groups 1
+  // and 3 half a period later. Edges that fall on the core's own edges keep the number of
+  // distinct event times low, which the run time needs: other offsets ran about 3 times slower.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    initial begin
+      real first_edge;
+      real step;
+      wait (unit_ns > 0.0);
+      if (!$value$plusargs("fwd_first_ns=%f", first_edge)) first_edge = 0.0;
+      if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
+      wait_ns(first_edge + step * g);
+      forever begin
+        wait_ns(FORWARDED_NS / 2.0);
+        phy_clk[g] = ~phy_clk[g];
+      end
+    end
+
+    logic [51:0] lane_bits;
+
+    always @(negedge phy_clk[g]) begin
+      if (sensor[g] != null) lane_bits <= phy[g].apply(sensor[g].step());
+    end
+
+    assign phy_data[g] = lane_bits;
+
+    always @(posedge phy_clk[g]) begin
+      if (started && rst_core_n === 1'b1) model.forwarded_edge(g, phy_data[g]);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (started) begin
+      isp.sample(isp_data, isp_valid, isp_sol, isp_eol, isp_sof, isp_eof);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (tap_ctrl[g][10] === 1'b1) begin
+          phy[g].command(tap_ctrl[g]);
+          if (rst_core_n === 1'b1) model.tap_command(g, tap_ctrl[g]);
+        end
+      end
+      model.core_cycle();
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    if (started) begin
+      model.core_reset();
+      isp.abort();
+    end
+  end
+
+  // ---------------------------------------------------------------- register access
+
+  task automatic apb_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    u_apb.transfer(write, address, wdata, rdata, error);
+    if (write && !error) model.apb_write(address, wdata);
+  endtask
+
+  function bit expected_error(int address);
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit error;
+    model.expect_read(address, value, mask, error);
+    return error;
+  endfunction
+
+  task automatic write_reg(int address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit expected;
+    expected = expected_error(address);
+    apb_access(1'b1, address, data, rdata, error);
+    if (error != expected) fail($sformatf("write %h to %h: pslverr %0d, expected %0d", data, address, error, expected));
+  endtask
+
+  task automatic read_reg(int address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error) fail($sformatf("read of %h ended with pslverr", address));
+  endtask
+
+  task automatic check_reg(int address);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit error;
+    bit expected;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (!model.read_matches(address, data, error)) begin
+      model.expect_read(address, value, mask, expected);
+      fail($sformatf("read %h: %h pslverr %0d, expected %h mask %h pslverr %0d", address, data, error, value, mask, expected));
+    end
+  endtask
+
+  task automatic check_partition(int g, int register);
+    check_reg(partition_address(g, register));
+  endtask
+
+  // Counters and interrupt state of the top and every partition, at a quiet time
+  task automatic check_counters();
+    check_reg(REG_IRQ_STATUS);
+    check_reg(REG_LINES_RELEASED);
+    check_reg(REG_LINES_MISMATCH);
+    check_reg(REG_LINES_TIMEOUT);
+    for (int s = 0; s < GROUPS; s++) begin
+      check_reg(REG_CRC_GOOD + 4 * s);
+      check_reg(REG_CRC_BAD + 4 * s);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      check_partition(g, P_STATUS);
+      check_partition(g, P_LOST_LO);
+      check_partition(g, P_LOST_HI);
+      check_partition(g, P_LINES);
+      check_partition(g, P_DROP_HEADER);
+      check_partition(g, P_FLUSHES);
+      check_partition(g, P_DROP_RELEASE);
+      check_partition(g, P_IRQ_STATUS);
+    end
+    check_irq();
+  endtask
+
+  // Every status register of the top and the partitions
+  task automatic check_status();
+    check_reg(REG_TRAIN_STATUS);
+    check_reg(REG_IRQ_ENABLE);
+    check_reg(REG_LATENCY);
+    for (int g = 0; g < GROUPS; g++) begin
+      check_partition(g, P_CTRL);
+      check_partition(g, P_REPAIR);
+      check_partition(g, P_LOCKED_LO);
+      check_partition(g, P_LOCKED_HI);
+      check_partition(g, P_MISSING_LO);
+      check_partition(g, P_MISSING_HI);
+      check_partition(g, P_DROP_FULL);
+      check_partition(g, P_IRQ_ENABLE);
+    end
+    check_counters();
+  endtask
+
+  task automatic check_irq();
+    repeat (8) @(posedge apb_pclk);
+    if (irq !== model.irq_level()) fail($sformatf("irq is %b, expected %b (status %h enable %h)", irq, model.irq_level(), model.top_irq_status(), model.irq_enable));
+  endtask
+
+  task automatic wait_read(int address, logic [31:0] mask, logic [31:0] value, int tries, string what);
+    logic [31:0] data;
+    for (int k = 0; k < tries; k++) begin
+      read_reg(address, data);
+      if ((data & mask) == value) return;
+      repeat (20) @(posedge clk_core);
+    end
+    fail($sformatf("%s: %h reads %h", what, address, data));
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  task automatic power_on();
+    rst_core_n = 1'b1;
+    apb_presetn = 1'b1;
+    wait_ns(1.0);
+    rst_core_n = 1'b0;
+    apb_presetn = 1'b0;
+    // Registers without a reset of their own are cleared by the first clock edge
+    repeat (2) @(posedge clk_core);
+    started = 1'b1;
+    model.core_reset();
+    isp.abort();
+    repeat (10) @(posedge clk_core);
+    repeat (2) @(posedge apb_pclk);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (6) @(posedge apb_pclk);
+    check_reg(REG_ID);
+  endtask
+
+  // ---------------------------------------------------------------- sensor control
+
+  // Mode changes and schedules reach all four groups in the same word slot
+  task automatic mid_word();
+    do @(posedge phy_clk[0]); while (sensor[0].cycle % 6 != 3);
+  endtask
+
+  task automatic send_mode(send_mode_e mode);
+    mid_word();
+    for (int g = 0; g < GROUPS; g++) sensor[g].set_mode(mode);
+  endtask
+
+  task automatic push_all(entry_t entry);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(entry);
+  endtask
+
+  // A frame of back-to-back lines on every group
+  task automatic push_frame(int first, int count);
+    entry_t entry;
+    for (int k = 0; k < count; k++) begin
+      entry = line_entry((k == 0) ? 2'd1 : (k == count - 1) ? 2'd2 : 2'd0, first + k);
+      push_all(entry);
+    end
+  endtask
+
+  task automatic wait_sent();
+    bit busy;
+    do begin
+      repeat (16) @(posedge clk_core);
+      busy = 1'b0;
+      for (int g = 0; g < GROUPS; g++) if (!sensor[g].idle_schedule()) busy = 1'b1;
+    end while (busy);
+  endtask
+
+  // Everything sent has been received, released and checked
+  task automatic drain();
+    int waited;
+    wait_sent();
+    waited = 0;
+    repeat (2 * LINE_CYCLES) @(posedge clk_core);
+    while ((!model.drained() || !isp.idle() || isp.beat >= 0) && waited < 4 * LINE_CYCLES) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (isp.beat >= 0 || model.released_at.size() != 0) fail("lines still on their way out after the drain");
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // Lane delays: a common base per group and a spread of up to spread_bits between lanes
+  function void set_skew(int g, int base_bits, int spread_bits);
+    int lowest;
+    int highest;
+    for (int p = 0; p < PHYSICAL_LANES; p++) sensor[g].delay[p] = base_bits + $urandom_range(spread_bits);
+    if (spread_bits > 0) begin
+      lowest = $urandom_range(PHYSICAL_LANES - 1);
+      highest = (lowest + 1 + $urandom_range(PHYSICAL_LANES - 2)) % PHYSICAL_LANES;
+      sensor[g].delay[lowest] = base_bits;
+      sensor[g].delay[highest] = base_bits + spread_bits;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- bring-up
+
+  // Register path: repair map, aligner restart, wait for lock, release the datapath
+  task automatic bring_up(logic [13:0] repair_value [GROUPS]);
+    logic [31:0] data;
+    bit all_locked;
+    int tries;
+    send_mode(SEND_ALIGN);
+    for (int g = 0; g < GROUPS; g++) sensor[g].set_map({18'd0, repair_value[g]});
+    for (int g = 0; g < GROUPS; g++) begin
+      wait_read(partition_address(g, P_STATUS), 32'h1, 32'h1, 20, "datapath reset in effect");
+      write_reg(partition_address(g, P_REPAIR), {18'd0, repair_value[g]});
+      write_reg(partition_address(g, P_CTRL), 32'h3);
+    end
+    repeat (60) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) begin
+      tries = 0;
+      do begin
+        all_locked = 1'b1;
+        read_reg(partition_address(g, P_LOCKED_LO), data);
+        for (int p = 0; p < 16; p++) if (sensor[g].lane_used[p] && !data[p]) all_locked = 1'b0;
+        read_reg(partition_address(g, P_LOCKED_HI), data);
+        for (int p = 16; p < PHYSICAL_LANES; p++) if (sensor[g].lane_used[p] && !data[p - 16]) all_locked = 1'b0;
+        tries++;
+      end while (!all_locked && tries < 20);
+      if (!all_locked) fail($sformatf("group %0d lanes in use did not lock", g));
+      check_partition(g, P_LOCKED_LO);
+      check_partition(g, P_LOCKED_HI);
+    end
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_CTRL), 32'h0);
+    repeat (40) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) check_partition(g, P_STATUS);
+    send_mode(SEND_MISSION);
+  endtask
+
+  task automatic bring_up_plain();
+    logic [13:0] none [GROUPS];
+    for (int g = 0; g < GROUPS; g++) none[g] = '0;
+    bring_up(none);
+  endtask
+
+  // Sequencer path: sweep, centring, maps to the sensor, confirm
+  task automatic train(bit check_results);
+    logic [31:0] data;
+    int waited;
+    send_mode(SEND_PRBS);
+    repeat (40) @(posedge clk_core);
+    write_reg(REG_IRQ_ENABLE, {16'd0, model.irq_enable | 16'h0007});
+    write_reg(REG_CTRL, 32'h1);
+    repeat (20) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) check_partition(g, P_CTRL);
+
+    waited = 0;
+    do begin
+      repeat (400) @(posedge clk_core);
+      waited += 400;
+      read_reg(REG_IRQ_STATUS, data);
+    end while (!data[IRQ_MAPS_READY] && waited < 40000);
+    if (!data[IRQ_MAPS_READY]) begin
+      fail("maps ready never came");
+      return;
+    end
+    model.maps_ready();
+    check_reg(REG_IRQ_STATUS);
+    check_reg(REG_TRAIN_STATUS);
+    check_irq();
+    for (int g = 0; g < GROUPS; g++) begin
+      check_reg(REG_REPAIR_MAP + 4 * g);
+      check_partition(g, P_REPAIR);
+      check_partition(g, P_CTRL);
+      check_partition(g, P_SWEEP_TAP);
+      for (int p = 0; p < PHYSICAL_LANES; p++) begin
+        if (model.run_width[g][p] > 0 && phy[g].tap[p] != model.center[g][p])
+          fail($sformatf("group %0d lane %0d: PHY tap %0d, centre %0d", g, p, phy[g].tap[p], model.center[g][p]));
+      end
+    end
+    if (check_results) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int p = 0; p < PHYSICAL_LANES; p++) begin
+          if (!special_lane(g, p) && p != 1 && p != 22) continue;
+          check_partition(g, P_EYE + p);
+          check_partition(g, P_PRBS_ERRORS + p);
+        end
+      end
+    end
+
+    // Software gives the sensor the maps it read
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(REG_REPAIR_MAP + 4 * g, data);
+      if (!data[16]) sensor[g].set_map(data);
+    end
+    send_mode(SEND_ALIGN);
+    repeat (60) @(posedge clk_core);
+    write_reg(REG_IRQ_STATUS, 32'h1 << IRQ_MAPS_READY);
+    write_reg(REG_CTRL, 32'h2);
+
+    // Partition accesses while the sequencer writes ALIGN_RESTART on the same buses
+    for (int g = 0; g < GROUPS; g++) check_partition(g, P_REPAIR);
+
+    waited = 0;
+    do begin
+      repeat (40) @(posedge clk_core);
+      waited += 40;
+      read_reg(REG_IRQ_STATUS, data);
+    end while (!data[IRQ_TRAINED] && waited < 20000);
+    if (!data[IRQ_TRAINED]) begin
+      fail("training complete never came");
+      return;
+    end
+    model.trained();
+    check_reg(REG_TRAIN_STATUS);
+    check_reg(REG_IRQ_STATUS);
+    for (int g = 0; g < GROUPS; g++) begin
+      check_partition(g, P_CTRL);
+      check_partition(g, P_LOCKED_LO);
+      check_partition(g, P_LOCKED_HI);
+    end
+    write_reg(REG_IRQ_STATUS, 32'h1 << IRQ_TRAINED);
+    send_mode(SEND_MISSION);
+  endtask
+
+  // A lane whose eye the test set up on purpose
+  function bit special_lane(int g, int p);
+    return phy[g].stuck[p] >= 0 || phy[g].second_low[p] >= 0 || phy[g].eye_high[p] - phy[g].eye_low[p] < 7;
+  endfunction
+
+  // PHY eyes: random runs inside taps 1 to 30, so both edges show in every sweep
+  function void random_eyes(int g);
+    int low;
+    int width;
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      low = 1 + $urandom_range(12);
+      width = 8 + $urandom_range(30 - low - 8);
+      phy[g].set_eye(p, low, low + width - 1);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- end of run
+
+  task automatic finish_run();
+    if (model.ambiguous != 0) fail($sformatf("%0d model cases too close to a timing limit (bench fault)", model.ambiguous));
+    if (model.protocol_errors != 0) fail($sformatf("%0d tap command errors", model.protocol_errors));
+    if (isp.errors != 0) fail($sformatf("%0d ISP errors", isp.errors));
+    if (u_apb.hangs != 0) fail($sformatf("%0d APB transfers hung", u_apb.hangs));
+    for (int g = 0; g < GROUPS; g++) if (phy[g].bad_loads != 0) fail($sformatf("group %0d: %0d tap loads to lanes 26 to 30", g, phy[g].bad_loads));
+    $display("run %s: %0d lines checked, release lag %0d to %0d cycles, %0d core cycles, %0d errors",
+             test, isp.lines_seen, isp.release_lag_min, isp.release_lag_max, core_cycle, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 1000;
+    wait (unit_ns > 0.0);
+    wait_ns(limit_us * 1000.0);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------- tests
+
+  // Two-line frames with a gap of 15 idle words, so that time-outs fall clear of line arrivals
+  task automatic push_short_frames(int first, int frames);
+    for (int f = 0; f < frames; f++) begin
+      push_all(line_entry(2'd1, first + 2 * f));
+      push_all(line_entry(2'd2, first + 2 * f + 1));
+      push_all(idle_entry(15));
+    end
+  endtask
+
+  task automatic wait_line_word(int g, int number, int word);
+    while (!(sensor[g].line_position() == word && sensor[g].line_number() == number)) @(posedge phy_clk[g]);
+  endtask
+
+  function logic [13:0] repair_value(int lane_a, int lane_b);
+    logic [13:0] value;
+    value = '0;
+    if (lane_a >= 0) value[5:0] = {1'b1, 5'(lane_a)};
+    if (lane_b >= 0) value[13:8] = {1'b1, 5'(lane_b)};
+    return value;
+  endfunction
+
+  // Datapath reset of one group through its register, then an access at once
+  task automatic pulse_dp_reset(int g);
+    write_reg(partition_address(g, P_CTRL), 32'h1);
+    write_reg(partition_address(g, P_CTRL), 32'h0);
+    check_partition(g, P_STATUS);
+  endtask
+
+  task automatic wait_locked(int g);
+    logic [31:0] data;
+    bit all_locked;
+    int tries;
+    tries = 0;
+    do begin
+      all_locked = 1'b1;
+      read_reg(partition_address(g, P_LOCKED_LO), data);
+      for (int p = 0; p < 16; p++) if (sensor[g].lane_used[p] && !data[p]) all_locked = 1'b0;
+      read_reg(partition_address(g, P_LOCKED_HI), data);
+      for (int p = 16; p < PHYSICAL_LANES; p++) if (sensor[g].lane_used[p] && !data[p - 16]) all_locked = 1'b0;
+      tries++;
+    end while (!all_locked && tries < 20);
+    if (!all_locked) fail($sformatf("group %0d lanes in use did not lock", g));
+  endtask
+
+  // Group realigned through the register path while the others carry traffic
+  task automatic realign_group(int g, logic [13:0] value);
+    sensor[g].align_hold();
+    write_reg(partition_address(g, P_CTRL), 32'h1);
+    wait_read(partition_address(g, P_STATUS), 32'h1, 32'h1, 20, "datapath reset in effect");
+    write_reg(partition_address(g, P_REPAIR), {18'd0, value});
+    sensor[g].set_map({18'd0, value});
+    write_reg(partition_address(g, P_CTRL), 32'h3);
+    repeat (40) @(posedge clk_core);
+    wait_locked(g);
+    check_partition(g, P_LOCKED_LO);
+    check_partition(g, P_LOCKED_HI);
+    write_reg(partition_address(g, P_CTRL), 32'h0);
+    sensor[g].align_release();
+    while (sensor[g].hold_align) @(posedge phy_clk[g]);
+  endtask
+
+  task automatic traffic(int first, int count);
+    push_all(idle_entry(12));
+    push_frame(first, count);
+    push_all(idle_entry(12));
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- workload
+
+  task automatic test_workload();
+    logic [31:0] data;
+    int lines;
+    longint span;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 36);
+    bring_up_plain();
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    traffic(100, 12);
+
+    lines = isp.line_starts.size();
+    if (lines != 12) fail($sformatf("%0d lines released, expected 12", lines));
+    if (lines >= 2 && isp.worst_line_cycles > 0) begin
+      span = isp.line_starts[lines - 1] - isp.line_starts[0];
+      $display("FIGURE line_pixels_per_cycle %0.2f", 4032.0 / isp.worst_line_cycles);
+      $display("FIGURE sustained_pixels_per_cycle %0.2f", 4032.0 * (lines - 1) / span);
+    end
+    read_reg(REG_LATENCY, data);
+    $display("FIGURE release_latency_cycles %0d", data[11:8]);
+    if (data[3:0] > 9 || data[11:8] > 9) fail($sformatf("release latency %0d, largest %0d, over 9 cycles", data[3:0], data[11:8]));
+    check_status();
+
+    // Read-clear counters
+    write_reg(REG_LINES_RELEASED, 32'h0);
+    write_reg(REG_CRC_GOOD + 8, 32'h0);
+    check_reg(REG_LINES_RELEASED);
+    check_reg(REG_CRC_GOOD + 8);
+    check_reg(REG_CRC_GOOD + 12);
+  endtask
+
+  // ---------------------------------------------------------------- training with repair
+
+  task automatic test_train_repair();
+    logic [31:0] data;
+    bit error;
+    power_on();
+    check_reg(REG_TRAIN_CFG);
+    write_reg(PASS_MAP + 4 * 190, 32'h0BAD_F00D);
+    for (int g = 0; g < GROUPS; g++) begin
+      random_eyes(g);
+      set_skew(g, 24 + 7 * g, 30);
+    end
+    phy[0].set_stuck(5, 0);
+    phy[0].set_stuck(17, 1);
+    phy[1].set_eye(0, 10, 14);
+    phy[1].set_stuck(25, 0);
+    phy[1].set_eye(12, 3, 8);
+    phy[2].set_stuck(9, 1);
+    phy[2].set_eye(24, 40, 40);
+    phy[3].set_eye(3, 2, 4);
+    phy[3].set_second_run(3, 20, 23);
+    phy[3].set_stuck(20, 0);
+    phy[3].set_eye(7, 3, 9);
+    phy[3].set_second_run(7, 15, 21);
+    phy[3].set_eye(8, 2, 5);
+    phy[3].set_second_run(8, 10, 20);
+
+    // The pass map belongs to the sequencer while it runs, and TRAIN_START and CONFIRM are ignored
+    fork
+      train(1'b1);
+      begin
+        repeat (1500) @(posedge clk_core);
+        apb_access(1'b0, PASS_MAP + 4 * 40, 0, data, error);
+        if (!error) fail("pass map read during the sweep without pslverr");
+        apb_access(1'b1, PASS_MAP + 4 * 190, 32'hDEAD_BEEF, data, error);
+        if (!error) fail("pass map write during the sweep without pslverr");
+        write_reg(REG_CTRL, 32'h1);
+        write_reg(REG_CTRL, 32'h2);
+        read_reg(REG_TRAIN_STATUS, data);
+        if (data[2:0] != 3'd1) fail($sformatf("TRAIN_STATUS %h during the sweep", data));
+        check_partition(2, P_SWEEP_TAP);
+      end
+    join
+
+    for (int t = 0; t < TAPS; t += 5) begin
+      for (int g = 0; g < GROUPS; g++) check_reg(PASS_MAP + 4 * (4 * t + g));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int p = 0; p < PHYSICAL_LANES; p++) begin
+        if (special_lane(g, p) || p == 1 || p == 22) check_reg(PASS_MAP + 4 * (128 + 32 * g + p));
+      end
+      check_partition(g, P_ALIGN + 1);
+    end
+    check_reg(PASS_MAP + 4 * 190);
+
+    traffic(200, 4);
+    if (isp.lines_seen != 4) fail($sformatf("%0d lines released, expected 4", isp.lines_seen));
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- largest lane start skew
+
+  task automatic test_skew();
+    int late;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12);
+    bring_up_plain();
+    traffic(300, 6);
+    if (isp.lines_seen != 6) fail($sformatf("%0d lines released, expected 6", isp.lines_seen));
+    check_status();
+
+    // Three words past the tolerance: group 2 flushes every line, then the lane comes back
+    late = 0;
+    for (int p = 0; p < PHYSICAL_LANES; p++) if (sensor[2].delay[p] > sensor[2].delay[late]) late = p;
+    sensor[2].delay[late] += 36;
+    push_all(idle_entry(12));
+    push_short_frames(320, 1);
+    drain();
+    check_counters();
+    check_partition(2, P_MISSING_LO);
+    check_partition(2, P_MISSING_HI);
+    sensor[2].delay[late] -= 36;
+    traffic(330, 2);
+    if (isp.lines_seen != 8) fail($sformatf("%0d lines released, expected 8", isp.lines_seen));
+  endtask
+
+  // ---------------------------------------------------------------- core and APB resets
+
+  // Core reset landing in one cycle of an APB transfer
+  task automatic reset_in_transfer(bit write, int address, logic [31:0] wdata, logic [31:0] read_value, int after, int phase);
+    logic [31:0] rdata;
+    bit error;
+    realtime asserted;
+    realtime period;
+    period = 2.0 * APB_HALF_NS * unit_ns;
+    fork
+      u_apb.transfer(write, address, wdata, rdata, error);
+      begin
+        @(posedge apb_pclk);
+        repeat (after) @(posedge apb_pclk);
+        wait_ns(0.7 + phase * 6.7);
+        asserted = $realtime;
+        rst_core_n = 1'b0;
+        repeat (10) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (u_apb.last_end > asserted + period) begin
+      if (!error) fail($sformatf("transfer to %h open at a core reset ended without pslverr", address));
+      if (u_apb.last_end > asserted + 3.5 * period) fail($sformatf("transfer to %h ended %0.1f APB cycles after the core reset", address, (u_apb.last_end - asserted) / period));
+    end else if (!error && !write && rdata != read_value) begin
+      fail($sformatf("read of %h beside a core reset gave %h", address, rdata));
+    end
+    repeat (5) @(posedge apb_pclk);
+  endtask
+
+  // An access in the first APB cycle after the core reset rises must end with pslverr at once
+  task automatic first_access_after_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    u_apb.transfer(1'b0, REG_ID, 32'h0, rdata, error);
+    if (!error) fail("access right after the core reset did not end with pslverr");
+    if (u_apb.last_cycles > 3) fail($sformatf("access right after the core reset took %0d cycles", u_apb.last_cycles));
+    repeat (4) @(posedge apb_pclk);
+    check_reg(REG_ID);
+  endtask
+
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic test_reset_bridge();
+    logic [31:0] rdata;
+    bit error;
+    int lengths [4];
+    int lines_before;
+
+    // From the random start state: both resets at their minimum length together, before any clock edge
+    rst_core_n = 1'b1;
+    apb_presetn = 1'b1;
+    wait_ns(1.0);
+    rst_core_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge clk_core);
+    started = 1'b1;
+    model.core_reset();
+    isp.abort();
+    repeat (2) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    first_access_after_core_reset();
+    check_partition(1, P_CTRL);
+    check_reg(REG_TRAIN_CFG);
+
+    // Length of each kind of transfer
+    apb_access(1'b0, REG_ID, 0, rdata, error);
+    lengths[0] = u_apb.last_cycles;
+    apb_access(1'b1, REG_TRAIN_CFG, 32'h0800_0A07, rdata, error);
+    lengths[1] = u_apb.last_cycles;
+    apb_access(1'b0, partition_address(1, P_CTRL), 0, rdata, error);
+    lengths[2] = u_apb.last_cycles;
+    apb_access(1'b1, partition_address(2, P_IRQ_ENABLE), 32'h5, rdata, error);
+    lengths[3] = u_apb.last_cycles;
+    $display("APB transfer lengths: top read %0d, top write %0d, partition read %0d, partition write %0d cycles",
+             lengths[0], lengths[1], lengths[2], lengths[3]);
+
+    // Core reset in each cycle of a read and a write, at two phases of the APB cycle
+    for (int after = 0; after <= lengths[0] + 1; after++)
+      for (int phase = 0; phase < 2; phase++) reset_in_transfer(1'b0, REG_ID, 0, 32'hD2D0_0001, after, phase);
+    for (int after = 0; after <= lengths[1] + 1; after++)
+      for (int phase = 0; phase < 2; phase++) reset_in_transfer(1'b1, REG_TRAIN_CFG, 32'h0800_0A07, 0, after, phase);
+    for (int after = 0; after <= lengths[2] + 1; after++) reset_in_transfer(1'b0, partition_address(1, P_CTRL), 0, 32'h1, after, after % 3);
+    for (int after = 0; after <= lengths[3] + 1; after++) reset_in_transfer(1'b1, partition_address(2, P_IRQ_ENABLE), 32'h5, 0, after, after % 3);
+    check_reg(REG_ID);
+    check_reg(REG_TRAIN_CFG);
+    check_partition(2, P_IRQ_ENABLE);
+
+    // Traffic with an interrupt pending: stripe 0 starts with a line that the others never had
+    bring_up_plain();
+    write_reg(REG_IRQ_ENABLE, 32'h1 << IRQ_MISMATCH);
+    push_all(idle_entry(12));
+    sensor[0].push(line_entry(2'd2, 399));
+    for (int g = 1; g < GROUPS; g++) sensor[g].push(idle_entry(LINE_WORDS));
+    push_frame(400, 5);
+    push_all(idle_entry(12));
+    wait_line_word(0, 401, 20);
+    check_irq();
+    if (irq !== 1'b1) fail("irq low with a line-number mismatch pending");
+
+    // APB reset alone in mid-traffic, and an access in its first cycle after
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge apb_pclk);
+    if (irq !== 1'b0) fail("irq high during the APB reset");
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    u_apb.transfer(1'b0, REG_ID, 32'h0, rdata, error);
+    if (error || rdata != 32'hD2D0_0001) fail($sformatf("access right after the APB reset: %h, pslverr %0d", rdata, error));
+    check_irq();
+    drain();
+    if (isp.lines_seen != 5) fail($sformatf("%0d lines released across the APB reset, expected 5", isp.lines_seen));
+    check_counters();
+
+    // Core reset alone in the middle of a released line, then the sensor restarts
+    lines_before = isp.lines_seen;
+    push_all(idle_entry(12));
+    push_frame(500, 4);
+    wait_line_word(0, 502, 30);
+    core_reset_pulse();
+    first_access_after_core_reset();
+    check_counters();
+    for (int g = 0; g < GROUPS; g++) sensor[g].abandon();
+    bring_up_plain();
+    traffic(600, 3);
+    if (isp.lines_seen < lines_before + 4) fail($sformatf("%0d lines released around the core reset", isp.lines_seen - lines_before));
+
+    // All three together: a datapath reset under way, then core and APB reset at their minimum
+    lines_before = isp.lines_seen;
+    push_all(idle_entry(12));
+    push_frame(700, 4);
+    wait_line_word(0, 702, 10);
+    write_reg(partition_address(1, P_CTRL), 32'h1);
+    @(negedge apb_pclk);
+    rst_core_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (2) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    first_access_after_core_reset();
+    check_counters();
+    for (int g = 0; g < GROUPS; g++) sensor[g].abandon();
+    bring_up_plain();
+    traffic(800, 3);
+    if (isp.lines_seen < lines_before + 3) fail("lines missing after the combined reset");
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- datapath reset
+
+  task automatic test_reset_dp();
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 4 * g, 24);
+    bring_up_plain();
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    push_all(idle_entry(12));
+    push_frame(100, 23);
+    push_all(idle_entry(12));
+    for (int trial = 0; trial < 10; trial++) begin
+      wait_line_word(0, 102 + 2 * trial, 8);
+      wait_ns(trial * 1.11);
+      pulse_dp_reset(trial % GROUPS);
+    end
+    drain();
+    if (isp.lines_seen != 13) fail($sformatf("%0d lines released, expected 13", isp.lines_seen));
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- failed group and lane slip
+
+  task automatic test_fail_slip();
+    power_on();
+    write_reg(REG_TRAIN_CFG, {16'd4096, 8'd10, 3'd0, 5'd6});
+    for (int g = 0; g < GROUPS; g++) begin
+      random_eyes(g);
+      set_skew(g, 24 + 6 * g, 24);
+    end
+    phy[0].set_eye(7, 4, 7);
+    phy[1].set_stuck(2, 0);
+    phy[1].set_stuck(11, 1);
+    phy[1].set_eye(19, 12, 15);
+    phy[3].set_stuck(0, 1);
+    phy[3].set_stuck(25, 0);
+    write_reg(REG_IRQ_ENABLE, 32'h000F);
+    train(1'b0);
+    check_reg(REG_TRAIN_STATUS);
+    check_irq();
+    if (irq !== 1'b1) fail("irq low with a failed group");
+
+    // Group 1 stays in datapath reset, so the other stripes time out
+    push_all(idle_entry(12));
+    push_short_frames(10, 2);
+    drain();
+    check_counters();
+    write_reg(REG_IRQ_STATUS, 32'h1F);
+    write_reg(REG_LINES_TIMEOUT, 32'h0);
+
+    // Recovery: a failed lane comes back and the group is brought up through its registers
+    phy[1].set_eye(11, 0, TAPS - 1);
+    realign_group(1, repair_value(2, 19));
+    push_all(idle_entry(12));
+    push_short_frames(20, 1);
+    drain();
+    check_counters();
+
+    // A slip of one bit on a lane of group 3 in the middle of a frame's first line
+    write_reg(partition_address(3, P_IRQ_ENABLE), 32'h3);
+    write_reg(REG_IRQ_ENABLE, 32'h800F);
+    push_short_frames(30, 3);
+    wait_line_word(3, 30, 20);
+    sensor[3].slip(8, 1);
+    drain();
+    check_counters();
+    check_partition(3, P_MISSING_LO);
+    check_partition(3, P_MISSING_HI);
+
+    // Recovery of group 3 after software sees the loss of lock
+    realign_group(3, model.repair[3]);
+    write_reg(partition_address(3, P_LOST_LO), 32'hFFFF);
+    write_reg(partition_address(3, P_LOST_HI), 32'hFF);
+    write_reg(partition_address(3, P_IRQ_STATUS), 32'hF);
+    push_all(idle_entry(12));
+    push_short_frames(40, 1);
+    drain();
+    check_status();
+    if (isp.lines_seen != 5) fail($sformatf("%0d lines released, expected 5", isp.lines_seen));
+  endtask
+
+  // ---------------------------------------------------------------- header errors
+
+  task automatic test_header();
+    entry_t entry [GROUPS];
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'hF);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    push_all(idle_entry(12));
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < GROUPS; g++) entry[g] = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, 50 + k);
+      case (k)
+        // one lane wrong
+        1: begin
+          entry[0].header_lanes = 24'h000020;
+          entry[0].header_value = {2'd0, 10'd51 ^ 10'h200};
+        end
+        // eleven lanes agree on a wrong value, thirteen are right
+        2: begin
+          entry[2].header_lanes = 24'h7FF000;
+          entry[2].header_value = {2'd0, 10'd52 ^ 10'h001};
+        end
+        // twelve against twelve: no majority
+        3: begin
+          entry[1].header_lanes = 24'hFFF000;
+          entry[1].header_value = {2'd0, 10'd53 ^ 10'h010};
+        end
+        // every copy wrong, no two alike
+        5: begin
+          entry[3].header_lanes = 24'hFFFFFF;
+          entry[3].header_value = 12'h300;
+          entry[3].header_spread = 1'b1;
+        end
+        // thirteen copies carry a number 10 ahead
+        6: begin
+          entry[0].header_lanes = 24'h001FFF;
+          entry[0].header_value = {2'd0, 10'd66};
+        end
+        7: begin
+          entry[2].error_column = 500;
+          entry[2].error_bit = 3;
+        end
+        9: entry[1].trailer_error = 1'b1;
+        default: ;
+      endcase
+      for (int g = 0; g < GROUPS; g++) sensor[g].push(entry[g]);
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- lagging stripes and wrong numbers
+
+  task automatic test_lagging();
+    entry_t entry;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+
+    // Stripe 2 holds the end of an earlier frame that the others never had
+    push_all(idle_entry(12));
+    sensor[2].push(line_entry(2'd2, 49));
+    for (int g = 0; g < GROUPS; g++) if (g != 2) sensor[g].push(idle_entry(LINE_WORDS));
+    push_frame(50, 2);
+
+    // Stripe 1 one line time behind the others, and a datapath reset of group 0 while it holds a line
+    push_all(idle_entry(12));
+    sensor[1].push(idle_entry(LINE_WORDS));
+    push_frame(100, 4);
+    for (int g = 0; g < GROUPS; g++) if (g != 1) sensor[g].push(idle_entry(LINE_WORDS));
+    push_all(idle_entry(12));
+    wait_line_word(0, 101, 8);
+    pulse_dp_reset(0);
+    drain();
+    check_counters();
+
+    // A too-low wrong number on one stripe, then a line on which no three stripes agree
+    push_all(idle_entry(12));
+    for (int k = 0; k < 6; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 5) ? 2'd2 : 2'd0, 500 + k);
+        if (g == 2 && k == 1) entry.number = 10'd401;
+        if (g >= 2 && k == 3) entry.number = 10'd700;
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- register walk
+
+  task automatic test_apb_walk();
+    int listed [$];
+
+    power_on();
+
+    // Top window: every offset, and bits 1:0 of the address ignored
+    for (int offset_in = 0; offset_in < 'h400; offset_in += 4) check_reg(offset_in);
+    for (int k = 1; k < 4; k++) check_reg(REG_ID + k);
+
+    // Read-only and write-1 registers keep their values, read-write ones take them
+    write_reg(REG_ID, 32'hFFFF_FFFF);
+    write_reg(REG_TRAIN_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_REPAIR_MAP, 32'hFFFF_FFFF);
+    write_reg(REG_LATENCY, 32'hFFFF_FFFF);
+    write_reg(REG_TRAIN_CFG, 32'hFFFF_FFFF);
+    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    write_reg(REG_CTRL, 32'hFFFF_FFFC);
+    write_reg('h0FC, 32'h1);
+    write_reg('h060, 32'h1);
+    for (int offset_in = 0; offset_in < 'h60; offset_in += 4) check_reg(offset_in);
+    write_reg(REG_TRAIN_CFG, 32'h0ABC_0A05);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_5A15);
+    check_reg(REG_TRAIN_CFG);
+    check_reg(REG_IRQ_ENABLE + 2);
+
+    // Pass map: every word readable, a sample written and read back
+    for (int n = 0; n < 256; n += 23) write_reg(PASS_MAP + 4 * n, 32'hA5A5_0000 + n);
+    for (int n = 154; n < 160; n++) write_reg(PASS_MAP + 4 * n, 32'h1234_0000 + n);
+    for (int n = 0; n < 256; n++) check_reg(PASS_MAP + 4 * n);
+
+    // Partition windows: every listed register, a sample of the others, the read-write registers
+    listed = '{P_CTRL, P_STATUS, P_REPAIR, P_LOCKED_LO, P_LOCKED_HI, P_LOST_LO, P_LOST_HI, P_MISSING_LO, P_MISSING_HI,
+               P_LINES, P_DROP_FULL, P_DROP_HEADER, P_FLUSHES, P_DROP_RELEASE, P_IRQ_STATUS, P_IRQ_ENABLE, P_SWEEP_TAP};
+    for (int g = 0; g < GROUPS; g++) begin
+      foreach (listed[k]) check_partition(g, listed[k]);
+      for (int p = 0; p < PHYSICAL_LANES; p++) begin
+        if (g != 0 && p % 12 != g) continue;
+        check_partition(g, P_PRBS_ERRORS + p);
+        check_partition(g, P_EYE + p);
+        check_partition(g, P_ALIGN + p);
+      end
+      for (int r = 'h11 + g; r < 'h100; r += 29) begin
+        write_reg(partition_address(g, r), 32'hFFFF);
+        check_partition(g, r);
+      end
+      check_partition(g, 'hFF);
+      check_partition(g, 'h3A);
+      write_reg(partition_address(g, P_IRQ_ENABLE), 32'hFFFF);
+      write_reg(partition_address(g, P_REPAIR), 32'hFFFF);
+      write_reg(partition_address(g, P_LOCKED_LO), 32'hFFFF);
+      write_reg(partition_address(g, P_LINES), 32'hFFFF);
+      write_reg(partition_address(g, P_STATUS), 32'hFFFF);
+      write_reg(partition_address(g, P_SWEEP_TAP), 32'hFFFF);
+      check_partition(g, P_IRQ_ENABLE);
+      check_partition(g, P_REPAIR);
+      check_partition(g, P_LOCKED_LO);
+      check_partition(g, P_LINES);
+      check_partition(g, P_STATUS);
+      check_partition(g, P_SWEEP_TAP);
+      write_reg(partition_address(g, P_REPAIR), 32'h0);
+      write_reg(partition_address(g, P_IRQ_ENABLE), 32'h0);
+    end
+
+    // Nothing mapped from 0x1800 on
+    for (int address = 'h1800; address < 'h4000; address += 'h2A4) begin
+      check_reg(address);
+      write_reg(address, 32'hFFFF_FFFF);
+    end
+    check_reg('h3FFC);
+    check_reg(REG_ID);
+  endtask
+
+  // ---------------------------------------------------------------- retraining with a moved word phase
+
+  task automatic test_retrain();
+    logic [31:0] data;
+    int dut_offset [GROUPS][PHYSICAL_LANES];
+    int model_offset [GROUPS][PHYSICAL_LANES];
+    bit model_locked [GROUPS][PHYSICAL_LANES];
+    int dut_step;
+    int model_step;
+
+    // Alignment found through the register path first
+    power_on();
+    write_reg(REG_TRAIN_CFG, {16'd4096, 8'd10, 3'd0, 5'd6});
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 30 + 3 * g, 30);
+    bring_up_plain();
+    traffic(10, 3);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int p = 0; p < PHYSICAL_LANES; p += 5) begin
+        read_reg(partition_address(g, P_ALIGN + p), data);
+        dut_offset[g][p] = int'(data[3:0]);
+        model_offset[g][p] = model.offset[g][p];
+        model_locked[g][p] = model.locked[g][p];
+      end
+    end
+
+    // A REPAIR write outside the datapath reset is refused, COUNT_CLEAR clears the flag and the counters
+    write_reg(partition_address(1, P_REPAIR), 32'h0003);
+    check_partition(1, P_STATUS);
+    check_partition(1, P_REPAIR);
+    write_reg(partition_address(1, P_CTRL), 32'h4);
+    check_partition(1, P_STATUS);
+    check_partition(1, P_LINES);
+
+    // The sensor restarts with its words 5 bits later, the eyes move and a lane fails
+    for (int g = 0; g < GROUPS; g++) begin
+      random_eyes(g);
+      for (int p = 0; p < PHYSICAL_LANES; p++) sensor[g].delay[p] += 5;
+    end
+    phy[1].set_stuck(9, 1);
+    phy[3].set_eye(14, 6, 9);
+    train(1'b0);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int p = 0; p < PHYSICAL_LANES; p += 5) begin
+        if (!model.locked[g][p] || !model_locked[g][p]) continue;
+        read_reg(partition_address(g, P_ALIGN + p), data);
+        dut_step = (int'(data[3:0]) - dut_offset[g][p] + 12) % 12;
+        model_step = (model.offset[g][p] - model_offset[g][p] + 12) % 12;
+        if (dut_step != model_step && dut_step != (12 - model_step) % 12)
+          fail($sformatf("group %0d lane %0d: offset moved by %0d, the words by %0d bits", g, p, dut_step, model_step));
+      end
+    end
+    traffic(20, 3);
+    if (isp.lines_seen != 6) fail($sformatf("%0d lines released, expected 6", isp.lines_seen));
+    check_status();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload":     test_workload();
+      "train_repair": test_train_repair();
+      "skew":         test_skew();
+      "reset_bridge": test_reset_bridge();
+      "reset_dp":     test_reset_dp();
+      "fail_slip":    test_fail_slip();
+      "header":       test_header();
+      "lagging":      test_lagging();
+      "apb_walk":     test_apb_walk();
+      "retrain":      test_retrain();
+      default:        fail($sformatf("no test named %s", test));
+    endcase
+  endtask
+
+  initial begin
+    errors = 0;
+    started = 1'b0;
+    core_cycle = 0;
+    rst_core_n = 1'b1;
+    apb_presetn = 1'b1;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new(SKEW_WORDS);
+    model.verbose = $test$plusargs("verbose");
+    isp = new(model, seed);
+    for (int g = 0; g < GROUPS; g++) begin
+      sensor[g] = new(g, seed);
+      phy[g] = new(g);
+    end
+    wait (unit_ns > 0.0);
+    run_test();
+    finish_run();
+  end
+
+endmodule

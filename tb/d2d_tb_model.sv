@@ -1,0 +1,969 @@
+// Reference model of d2d_rx: lane bits in, released lines, registers and interrupts out
+//
+// The lane side is modelled bit by bit on each forwarded clock: PRBS7 check windows
+// during the sweep, word alignment, repair, the deskew rules and the header vote.
+// The top side runs on clk_core with a fixed guess of the latency from the last
+// trailer bit to a complete line. Where a decision of the design would depend on
+// that guess or on a crossing, the model counts the case as ambiguous instead of
+// guessing, and the bench fails the run so that the test is moved clear of it.
+import d2d_tb_pkg::*;
+
+class d2d_tb_model;
+
+  // Settings
+  longint skew_words;       // tolerated lane start skew in words
+  longint line_latency;     // core cycles from the last trailer bit at the pins to a complete line
+  longint guard;            // core cycles after a tap load before bits are checked
+  longint margin;           // cycles kept clear around every timed decision
+  bit     verbose;
+
+  longint now;
+  int     ambiguous;
+  int     protocol_errors;
+
+  // Top registers
+  logic [31:0] train_cfg;
+  int          train_state;
+  bit [3:0]    group_failed;
+  bit [3:0]    group_running;
+  logic [11:0] irq_status;
+  logic [15:0] irq_enable;
+  logic [31:0] repair_map [GROUPS];
+  bit          latency_seen;
+  int          lines_released;
+  int          lines_mismatch;
+  int          lines_timeout;
+  int          crc_good [GROUPS];
+  int          crc_bad [GROUPS];
+  logic [31:0] pass_map [256];
+  bit          pass_known [256];
+
+  // Partition registers
+  bit          dp_reset [GROUPS];
+  longint      dp_changed [GROUPS];
+  longint      dp_release_at [GROUPS];
+  logic [13:0] repair [GROUPS];
+  bit          repair_known [GROUPS];
+  bit          refused [GROUPS];
+  bit [23:0]   lost [GROUPS];
+  bit [23:0]   missing [GROUPS];
+  int          lines [GROUPS];
+  int          drop_full [GROUPS];
+  int          drop_header [GROUPS];
+  int          flushes [GROUPS];
+  int          drop_release [GROUPS];
+  logic [3:0]  pirq_status [GROUPS];
+  logic [3:0]  pirq_enable [GROUPS];
+  int          sweep_tap [GROUPS];
+
+  // Lane front end, per group and physical lane
+  logic [6:0]  prbs_history [GROUPS][PHYSICAL_LANES];
+  int          zero_run [GROUPS][PHYSICAL_LANES];
+  bit          dwell_fail [GROUPS][PHYSICAL_LANES];
+  int          prbs_state [GROUPS][PHYSICAL_LANES];   // 0 no errors, 1 errors that saturate, 2 unknown
+  int          dwell_tap [GROUPS];
+  longint      dwell_start [GROUPS];
+  bit          sweep_pass [GROUPS][TAPS][PHYSICAL_LANES];
+  int          sweep_seen [GROUPS];
+  int          center [GROUPS][PHYSICAL_LANES];
+  int          run_first [GROUPS][PHYSICAL_LANES];
+  int          run_width [GROUPS][PHYSICAL_LANES];
+  bit          lane_failed [GROUPS][PHYSICAL_LANES];
+
+  // Eye logs: value, seen, and whether the seen bit is certain
+  int          eye_rise [GROUPS][PHYSICAL_LANES];
+  int          eye_rise_state [GROUPS][PHYSICAL_LANES];  // 0 not seen, 1 seen, 2 unknown
+  int          eye_fall [GROUPS][PHYSICAL_LANES];
+  int          eye_fall_state [GROUPS][PHYSICAL_LANES];
+  int          eye_last [GROUPS][PHYSICAL_LANES];        // 0, 1, or 2 unknown
+
+  // Word aligners
+  logic [11:0] shift [GROUPS][PHYSICAL_LANES];
+  int          bit_count [GROUPS][PHYSICAL_LANES];
+  int          align_run [GROUPS][PHYSICAL_LANES][12];
+  bit          locked [GROUPS][PHYSICAL_LANES];
+  int          offset [GROUPS][PHYSICAL_LANES];
+
+  // Repair, deskew FIFOs and the lane aligner
+  int          logical_of [GROUPS][PHYSICAL_LANES];
+  // Deskew FIFOs as rings, since the simulator mishandles queues in arrays
+  logic [11:0] fifo_word [GROUPS][LOGICAL_LANES][64];
+  longint      fifo_time [GROUPS][LOGICAL_LANES][64];
+  int          fifo_head [GROUPS][LOGICAL_LANES];
+  int          fifo_count [GROUPS][LOGICAL_LANES];
+  bit          reading [GROUPS];
+  longint      first_start [GROUPS];
+  int          word_index [GROUPS];
+  logic [11:0] line_words [GROUPS][LINE_WORDS][LOGICAL_LANES];
+  bit          check_lost [GROUPS][LOGICAL_LANES];
+  longint      last_start_seen [GROUPS];
+  longint      last_line_end [GROUPS];
+  longint      last_flush [GROUPS];
+
+  // Line buffers and the realignment controller
+  d2d_tb_line_fifo pending [GROUPS];
+  d2d_tb_line_fifo held [GROUPS];
+  longint      busy_until [GROUPS];
+  longint      next_decision;
+  longint      timeout_count;
+
+  // Released rows for the ISP checker
+  d2d_tb_line_fifo released [GROUPS];
+  longint      released_at [$];
+
+  function new(int tolerated_skew_words);
+    skew_words = longint'(tolerated_skew_words);
+    line_latency = 8;
+    guard = 8;
+    margin = 24;
+    verbose = 1'b0;
+    now = 0;
+    ambiguous = 0;
+    protocol_errors = 0;
+    for (int n = 0; n < 256; n++) begin
+      pass_map[n] = '0;
+      pass_known[n] = 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      pending[g] = new();
+      held[g] = new();
+      released[g] = new();
+    end
+    core_reset();
+  endfunction
+
+  function void note_ambiguous(string what);
+    ambiguous++;
+    $display("MODEL ambiguous at cycle %0d: %s", now, what);
+  endfunction
+
+  function void note_protocol(string what);
+    protocol_errors++;
+    $display("MODEL check failed at cycle %0d: %s", now, what);
+  endfunction
+
+  // Everything but the pass-map SRAM and the released rows already on their way out
+  function void core_reset();
+    train_cfg = {16'd4096, 8'd16, 3'd0, 5'd6};
+    train_state = 0;
+    group_failed = '0;
+    group_running = '0;
+    irq_status = '0;
+    irq_enable = '0;
+    latency_seen = 1'b0;
+    lines_released = 0;
+    lines_mismatch = 0;
+    lines_timeout = 0;
+    next_decision = 0;
+    timeout_count = 0;
+    released_at.delete();
+    for (int g = 0; g < GROUPS; g++) begin
+      repair_map[g] = '0;
+      crc_good[g] = 0;
+      crc_bad[g] = 0;
+      dp_reset[g] = 1'b1;
+      dp_changed[g] = now;
+      dp_release_at[g] = 0;
+      repair[g] = '0;
+      repair_known[g] = 1'b1;
+      refused[g] = 1'b0;
+      lost[g] = '0;
+      missing[g] = '0;
+      lines[g] = 0;
+      drop_full[g] = 0;
+      drop_header[g] = 0;
+      flushes[g] = 0;
+      drop_release[g] = 0;
+      pirq_status[g] = '0;
+      pirq_enable[g] = '0;
+      sweep_tap[g] = 0;
+      dwell_tap[g] = -1;
+      dwell_start[g] = 0;
+      sweep_seen[g] = 0;
+      busy_until[g] = 0;
+      pending[g].clear();
+      held[g].clear();
+      released[g].clear();
+      for (int p = 0; p < PHYSICAL_LANES; p++) begin
+        prbs_history[g][p] = '0;
+        zero_run[g][p] = 0;
+        dwell_fail[g][p] = 1'b0;
+        prbs_state[g][p] = 0;
+        eye_rise[g][p] = 0;
+        eye_rise_state[g][p] = 0;
+        eye_fall[g][p] = 0;
+        eye_fall_state[g][p] = 0;
+        eye_last[g][p] = 2;
+        center[g][p] = 0;
+        run_first[g][p] = 0;
+        run_width[g][p] = 0;
+        lane_failed[g][p] = 1'b0;
+      end
+      align_restart(g);
+      set_repair(g, '0);
+      clear_datapath(g);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- lane side
+
+  function void align_restart(int g);
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      locked[g][p] = 1'b0;
+      offset[g][p] = 0;
+      for (int k = 0; k < 12; k++) align_run[g][p][k] = 0;
+    end
+  endfunction
+
+  function void set_repair(int g, logic [13:0] value);
+    bit failed [PHYSICAL_LANES];
+    int logical;
+    repair[g] = value;
+    for (int p = 0; p < PHYSICAL_LANES; p++) failed[p] = 1'b0;
+    if (value[5] && int'(value[4:0]) < PHYSICAL_LANES) failed[value[4:0]] = 1'b1;
+    if (value[13] && int'(value[12:8]) < PHYSICAL_LANES) failed[value[12:8]] = 1'b1;
+    logical = 0;
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      logical_of[g][p] = -1;
+      if (!failed[p] && logical < LOGICAL_LANES) begin
+        logical_of[g][p] = logical;
+        logical++;
+      end
+    end
+  endfunction
+
+  function void clear_datapath(int g);
+    for (int i = 0; i < LOGICAL_LANES; i++) begin
+      fifo_head[g][i] = 0;
+      fifo_count[g][i] = 0;
+      check_lost[g][i] = 1'b0;
+    end
+    reading[g] = 1'b0;
+    first_start[g] = -1;
+    word_index[g] = 0;
+    last_start_seen[g] = -1000;
+    last_line_end[g] = -1000;
+    last_flush[g] = -1000;
+  endfunction
+
+  function bit datapath_active(int g);
+    return !dp_reset[g] && now >= dp_release_at[g];
+  endfunction
+
+  function void lane_bit(int g, int p, bit value);
+    int position;
+    bit expected;
+
+    // PRBS7 check of the current sweep dwell
+    if (dwell_tap[g] >= 0 && now >= dwell_start[g] + guard) begin
+      expected = prbs_history[g][p][5] ^ prbs_history[g][p][6];
+      if (value != expected) begin
+        dwell_fail[g][p] = 1'b1;
+        if (prbs_state[g][p] == 0) prbs_state[g][p] = 1;
+      end
+      if (value == 1'b0 && zero_run[g][p] >= 6) dwell_fail[g][p] = 1'b1;
+    end
+    prbs_history[g][p] = {prbs_history[g][p][5:0], value};
+    zero_run[g][p] = value ? 0 : zero_run[g][p] + 1;
+
+    // Word alignment on four alignment words in a row at one offset
+    shift[g][p] = {shift[g][p][10:0], value};
+    position = bit_count[g][p];
+    bit_count[g][p] = (position == 11) ? 0 : position + 1;
+    if (!locked[g][p]) begin
+      if (shift[g][p] == ALIGN_WORD) begin
+        align_run[g][p][position]++;
+        if (align_run[g][p][position] >= 4) begin
+          locked[g][p] = 1'b1;
+          offset[g][p] = position;
+        end
+      end else begin
+        align_run[g][p][position] = 0;
+      end
+    end else if (position == offset[g][p]) begin
+      lane_word(g, p, shift[g][p]);
+    end
+  endfunction
+
+  function void lane_word(int g, int p, logic [11:0] word);
+    int i;
+    i = logical_of[g][p];
+    if (i < 0) return;
+    if (word == START_CODE) begin
+      if (!dp_reset[g] && now < dp_release_at[g] + margin) note_ambiguous($sformatf("start code on group %0d next to a datapath reset release", g));
+      last_start_seen[g] = now;
+    end
+    if (!datapath_active(g)) return;
+    if (fifo_count[g][i] == 64) begin
+      note_ambiguous($sformatf("group %0d lane %0d holds 64 words", g, i));
+      return;
+    end
+    fifo_word[g][i][(fifo_head[g][i] + fifo_count[g][i]) % 64] = word;
+    fifo_time[g][i][(fifo_head[g][i] + fifo_count[g][i]) % 64] = now;
+    fifo_count[g][i]++;
+  endfunction
+
+  function logic [11:0] head_word(int g, int i);
+    return fifo_word[g][i][fifo_head[g][i]];
+  endfunction
+
+  function longint head_time(int g, int i);
+    return fifo_time[g][i][fifo_head[g][i]];
+  endfunction
+
+  function void drop_head(int g, int i);
+    fifo_head[g][i] = (fifo_head[g][i] + 1) % 64;
+    fifo_count[g][i]--;
+  endfunction
+
+  // Lane bits of one forwarded-clock edge
+  function void forwarded_edge(int g, logic [51:0] data);
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      lane_bit(g, p, data[2 * p + 1]);
+      lane_bit(g, p, data[2 * p]);
+    end
+    if (datapath_active(g)) lane_aligner(g);
+  endfunction
+
+  function void lane_aligner(int g);
+    bit all_held;
+    bit any_held;
+    longint latest;
+    longint limit;
+
+    limit = (skew_words + 1) * 6;
+    if (!reading[g]) begin
+      all_held = 1'b1;
+      any_held = 1'b0;
+      latest = 0;
+      for (int i = 0; i < LOGICAL_LANES; i++) begin
+        while (fifo_count[g][i] > 0 && (check_lost[g][i] || head_word(g, i) != START_CODE)) begin
+          if (check_lost[g][i]) begin
+            check_lost[g][i] = 1'b0;
+            if (head_word(g, i) != START_CODE) begin
+              lost[g][i] = 1'b1;
+              pirq_status[g][PIRQ_LOST] = 1'b1;
+            end
+          end
+          if (head_word(g, i) != START_CODE) drop_head(g, i);
+        end
+        if (fifo_count[g][i] > 0) begin
+          any_held = 1'b1;
+          if (first_start[g] < 0 || head_time(g, i) < first_start[g]) first_start[g] = head_time(g, i);
+          if (head_time(g, i) > latest) latest = head_time(g, i);
+        end else begin
+          all_held = 1'b0;
+        end
+      end
+      if (!any_held) begin
+        first_start[g] = -1;
+        return;
+      end
+      if (all_held) begin
+        if (latest - first_start[g] > skew_words * 6 && latest - first_start[g] <= limit + 6)
+          note_ambiguous($sformatf("group %0d lane start skew of %0d cycles at the aligner limit", g, latest - first_start[g]));
+        reading[g] = 1'b1;
+        word_index[g] = 0;
+        first_start[g] = -1;
+      end else if (now - first_start[g] > limit + 6) begin
+        flush(g);
+        return;
+      end
+    end
+    if (reading[g]) read_words(g);
+  endfunction
+
+  function void flush(int g);
+    bit [23:0] absent;
+    absent = '0;
+    for (int i = 0; i < LOGICAL_LANES; i++) begin
+      if (fifo_count[g][i] == 0) absent[i] = 1'b1;
+      else drop_head(g, i);
+    end
+    missing[g] = absent;
+    flushes[g] = saturate(flushes[g] + 1);
+    pirq_status[g][PIRQ_FLUSH] = 1'b1;
+    first_start[g] = -1;
+    last_flush[g] = now;
+    if (verbose) $display("MODEL %0d: group %0d flush, missing %h", now, g, absent);
+  endfunction
+
+  function void read_words(int g);
+    bit ready;
+    forever begin
+      ready = 1'b1;
+      for (int i = 0; i < LOGICAL_LANES; i++) if (fifo_count[g][i] == 0) ready = 1'b0;
+      if (!ready) return;
+      for (int i = 0; i < LOGICAL_LANES; i++) begin
+        line_words[g][word_index[g]][i] = head_word(g, i);
+        drop_head(g, i);
+      end
+      word_index[g]++;
+      if (word_index[g] == LINE_WORDS) begin
+        reading[g] = 1'b0;
+        last_line_end[g] = now;
+        assemble(g);
+        return;
+      end
+    end
+  endfunction
+
+  // Header vote, then the line goes towards the buffer
+  function void assemble(int g);
+    int votes;
+    int best;
+    logic [11:0] header;
+    d2d_tb_line line;
+
+    best = 0;
+    header = '0;
+    for (int i = 0; i < LOGICAL_LANES; i++) begin
+      votes = 0;
+      for (int j = 0; j < LOGICAL_LANES; j++) if (line_words[g][1][j] == line_words[g][1][i]) votes++;
+      if (votes > best) begin
+        best = votes;
+        header = line_words[g][1][i];
+      end
+    end
+    if (best < 13) begin
+      drop_header[g] = saturate(drop_header[g] + 1);
+      pirq_status[g][PIRQ_HEADER] = 1'b1;
+      if (verbose) $display("MODEL %0d: group %0d header drop", now, g);
+      return;
+    end
+
+    line = new(g);
+    line.kind = header[11:10];
+    line.number = header[9:0];
+    for (int column = 0; column < LINE_PIXELS; column++)
+      line.pixels[column] = line_words[g][2 + column / LOGICAL_LANES][column % LOGICAL_LANES];
+    line.crc = {line_words[g][LINE_WORDS - 1][0][7:0], line_words[g][LINE_WORDS - 1][1][7:0]};
+    line.complete = now + line_latency;
+    pending[g].push(line);
+    if (line.kind != 2'd2) begin
+      for (int i = 0; i < LOGICAL_LANES; i++) check_lost[g][i] = 1'b1;
+    end
+    if (verbose) $display("MODEL %0d: group %0d line %0d type %0d decoded", now, g, line.number, line.kind);
+  endfunction
+
+  // ---------------------------------------------------------------- training
+
+  function void tap_command(int g, logic [10:0] tap_ctrl);
+    int lane;
+    int tap;
+    if (!tap_ctrl[10]) return;
+    lane = int'(tap_ctrl[9:5]);
+    tap = int'(tap_ctrl[4:0]);
+    if (lane == 31) begin
+      close_dwell(g);
+      // The sweep can start before the bench sees the TRAIN_START write complete
+      if (tap == 0 && train_state != 1) train_start();
+      if (train_state != 1) note_protocol($sformatf("group %0d sweep tap load outside the sweep", g));
+      if (tap != sweep_seen[g]) note_protocol($sformatf("group %0d sweep loads tap %0d, expected %0d", g, tap, sweep_seen[g]));
+      sweep_tap[g] = tap;
+      dwell_tap[g] = tap;
+      dwell_start[g] = now;
+      for (int p = 0; p < PHYSICAL_LANES; p++) dwell_fail[g][p] = 1'b0;
+    end else begin
+      close_dwell(g);
+    end
+  endfunction
+
+  function void close_dwell(int g);
+    int t;
+    bit pass;
+    t = dwell_tap[g];
+    if (t < 0) return;
+    if (now - dwell_start[g] < 100) note_protocol($sformatf("group %0d tap %0d held for %0d cycles only", g, t, now - dwell_start[g]));
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      pass = !dwell_fail[g][p];
+      sweep_pass[g][t][p] = pass;
+      if (eye_last[g][p] == 0 && pass) begin
+        eye_rise[g][p] = t;
+        eye_rise_state[g][p] = 1;
+      end else if (eye_last[g][p] == 2 && pass && eye_rise_state[g][p] != 1) begin
+        eye_rise[g][p] = t;
+        eye_rise_state[g][p] = 2;
+      end
+      if (eye_last[g][p] == 1 && !pass) begin
+        eye_fall[g][p] = t;
+        eye_fall_state[g][p] = 1;
+      end else if (eye_last[g][p] == 2 && !pass && eye_fall_state[g][p] != 1) begin
+        eye_fall[g][p] = t;
+        eye_fall_state[g][p] = 2;
+      end
+      eye_last[g][p] = pass ? 1 : 0;
+    end
+    sweep_seen[g] = t + 1;
+    dwell_tap[g] = -1;
+  endfunction
+
+  function void train_start();
+    if (train_state >= 1 && train_state <= 4) return;
+    train_state = 1;
+    group_failed = '0;
+    group_running = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      sweep_seen[g] = 0;
+      write_dp_reset(g, 1'b1);
+    end
+  endfunction
+
+  // The sequencer has centred the lanes and built the maps
+  function void maps_ready();
+    int min_width;
+    int count;
+    int failed_lanes [$];
+    int first;
+    int width;
+
+    min_width = int'(train_cfg[4:0]);
+    for (int g = 0; g < GROUPS; g++) begin
+      close_dwell(g);
+      if (sweep_seen[g] != TAPS) note_protocol($sformatf("group %0d swept %0d taps", g, sweep_seen[g]));
+      for (int t = 0; t < TAPS; t++) begin
+        logic [31:0] vector;
+        vector = '0;
+        for (int p = 0; p < PHYSICAL_LANES; p++) vector[p] = sweep_pass[g][t][p];
+        pass_map[4 * t + g] = vector;
+        pass_known[4 * t + g] = 1'b1;
+      end
+      failed_lanes.delete();
+      for (int p = 0; p < PHYSICAL_LANES; p++) begin
+        run_first[g][p] = 0;
+        run_width[g][p] = 0;
+        first = -1;
+        for (int t = 0; t <= TAPS; t++) begin
+          if (t < TAPS && sweep_pass[g][t][p]) begin
+            if (first < 0) first = t;
+          end else if (first >= 0) begin
+            width = t - first;
+            if (width > run_width[g][p]) begin
+              run_width[g][p] = width;
+              run_first[g][p] = first;
+            end
+            first = -1;
+          end
+        end
+        center[g][p] = run_first[g][p] + run_width[g][p] / 2;
+        lane_failed[g][p] = run_width[g][p] < min_width;
+        if (lane_failed[g][p]) failed_lanes.push_back(p);
+        pass_map[128 + 32 * g + p] = {15'd0, lane_failed[g][p], 6'(run_width[g][p]), 5'(run_first[g][p]), 5'(center[g][p])};
+        pass_known[128 + 32 * g + p] = 1'b1;
+      end
+      count = failed_lanes.size();
+      repair_map[g] = '0;
+      repair_map[g][21:17] = 5'(count);
+      if (count > 2) begin
+        group_failed[g] = 1'b1;
+        repair_map[g][16] = 1'b1;
+        repair_known[g] = 1'b0;
+      end else begin
+        logic [13:0] value;
+        value = '0;
+        if (count > 0) value[5:0] = {1'b1, 5'(failed_lanes[0])};
+        if (count > 1) value[13:8] = {1'b1, 5'(failed_lanes[1])};
+        repair_map[g][13:0] = value;
+        set_repair(g, value);
+        repair_known[g] = 1'b1;
+      end
+    end
+    irq_status[IRQ_MAPS_READY] = 1'b1;
+    if (group_failed != 0) irq_status[IRQ_GROUP_FAIL] = 1'b1;
+    train_state = 3;
+  endfunction
+
+  function void confirm();
+    if (train_state != 3) return;
+    train_state = 4;
+    for (int g = 0; g < GROUPS; g++) align_restart(g);
+  endfunction
+
+  // The sequencer has released the good groups
+  function void trained();
+    bit all_locked;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_failed[g]) continue;
+      all_locked = 1'b1;
+      for (int p = 0; p < PHYSICAL_LANES; p++) if (logical_of[g][p] >= 0 && !locked[g][p]) all_locked = 1'b0;
+      if (!all_locked) begin
+        group_failed[g] = 1'b1;
+        continue;
+      end
+      write_dp_reset(g, 1'b0);
+      group_running[g] = 1'b1;
+    end
+    irq_status[IRQ_TRAINED] = 1'b1;
+    train_state = 5;
+  endfunction
+
+  // ---------------------------------------------------------------- registers
+
+  function int saturate(int value);
+    return (value > 65535) ? 65535 : value;
+  endfunction
+
+  function void write_dp_reset(int g, bit value);
+    if (value && !dp_reset[g]) begin
+      if (reading[g] && word_index[g] >= LINE_WORDS - 6) note_ambiguous($sformatf("datapath reset of group %0d at the end of a line", g));
+      if (now - last_line_end[g] < margin) note_ambiguous($sformatf("datapath reset of group %0d just after a line", g));
+      dp_reset[g] = 1'b1;
+      dp_changed[g] = now;
+      clear_datapath(g);
+    end else if (!value && dp_reset[g]) begin
+      if (now - last_start_seen[g] < margin) note_ambiguous($sformatf("datapath reset of group %0d released next to a start code", g));
+      dp_reset[g] = 1'b0;
+      dp_changed[g] = now;
+      dp_release_at[g] = now + 12;
+      clear_datapath(g);
+    end
+  endfunction
+
+  function void count_clear(int g);
+    lines[g] = 0;
+    drop_full[g] = 0;
+    drop_header[g] = 0;
+    flushes[g] = 0;
+    drop_release[g] = 0;
+    refused[g] = 1'b0;
+    for (int p = 0; p < PHYSICAL_LANES; p++) prbs_state[g][p] = 2;
+  endfunction
+
+  function void apb_write(int address, logic [31:0] data);
+    int window;
+    int offset_in;
+    int g;
+    int r;
+    window = (address >> 10) & 15;
+    offset_in = address & 'h3FC;
+    if (window == 0) begin
+      case (offset_in)
+        REG_CTRL: begin
+          if (data[0]) train_start();
+          if (data[1]) confirm();
+        end
+        REG_TRAIN_CFG: train_cfg = data & 32'hFFFF_FF1F;
+        REG_IRQ_STATUS: irq_status = irq_status & ~data[11:0];
+        REG_IRQ_ENABLE: irq_enable = data[15:0] & 16'hFF1F;
+        REG_LINES_RELEASED: lines_released = 0;
+        REG_LINES_MISMATCH: lines_mismatch = 0;
+        REG_LINES_TIMEOUT: lines_timeout = 0;
+        default: begin
+          if (offset_in >= REG_CRC_GOOD && offset_in < REG_CRC_GOOD + 16) crc_good[(offset_in - REG_CRC_GOOD) / 4] = 0;
+          if (offset_in >= REG_CRC_BAD && offset_in < REG_CRC_BAD + 16) crc_bad[(offset_in - REG_CRC_BAD) / 4] = 0;
+        end
+      endcase
+    end else if (window == 1) begin
+      if (train_state < 1 || train_state > 4) begin
+        pass_map[offset_in / 4] = data;
+        pass_known[offset_in / 4] = 1'b1;
+      end
+    end else if (window >= 2 && window <= 5) begin
+      g = window - 2;
+      r = offset_in / 4;
+      case (r)
+        P_CTRL: begin
+          write_dp_reset(g, data[0]);
+          if (data[1]) align_restart(g);
+          if (data[2]) count_clear(g);
+        end
+        P_REPAIR: begin
+          if (dp_reset[g] && now - dp_changed[g] > 40) begin
+            set_repair(g, data[13:0] & 14'h3F3F);
+            repair_known[g] = 1'b1;
+          end else if (!dp_reset[g] && now - dp_changed[g] > 40) begin
+            refused[g] = 1'b1;
+          end else begin
+            note_ambiguous($sformatf("REPAIR write to group %0d while the datapath reset changes", g));
+          end
+        end
+        P_LOST_LO: lost[g][15:0] = lost[g][15:0] & ~data[15:0];
+        P_LOST_HI: lost[g][23:16] = lost[g][23:16] & ~data[7:0];
+        P_IRQ_STATUS: pirq_status[g] = pirq_status[g] & ~data[3:0];
+        P_IRQ_ENABLE: pirq_enable[g] = data[3:0];
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function logic [3:0] partition_irq();
+    logic [3:0] level;
+    for (int g = 0; g < GROUPS; g++) level[g] = |(pirq_status[g] & pirq_enable[g]);
+    return level;
+  endfunction
+
+  function logic [15:0] top_irq_status();
+    return {partition_irq(), irq_status};
+  endfunction
+
+  function bit irq_level();
+    return |(top_irq_status() & irq_enable);
+  endfunction
+
+  // Expected read data: mask bits are checked, error is the expected pslverr
+  function void expect_read(int address, output logic [31:0] value, output logic [31:0] mask, output bit error);
+    int window;
+    int offset_in;
+    int g;
+    int r;
+    int p;
+    window = (address >> 10) & 15;
+    offset_in = address & 'h3FC;
+    value = '0;
+    mask = '1;
+    error = 1'b0;
+    if (window == 0) begin
+      case (offset_in)
+        REG_ID: value = 32'hD2D0_0001;
+        REG_CTRL: value = '0;
+        REG_TRAIN_CFG: value = train_cfg;
+        REG_TRAIN_STATUS: value = {20'd0, group_running, group_failed, 1'b0, 3'(train_state)};
+        REG_IRQ_STATUS: value = {16'd0, top_irq_status()};
+        REG_IRQ_ENABLE: value = {16'd0, irq_enable};
+        REG_LATENCY: value = latency_seen ? 32'h0000_0707 : 32'h0;
+        REG_LINES_RELEASED: value = lines_released;
+        REG_LINES_MISMATCH: value = lines_mismatch;
+        REG_LINES_TIMEOUT: value = lines_timeout;
+        default: begin
+          if (offset_in >= REG_REPAIR_MAP && offset_in < REG_REPAIR_MAP + 16) begin
+            g = (offset_in - REG_REPAIR_MAP) / 4;
+            value = repair_map[g];
+            if (repair_map[g][16]) mask[13:0] = '0;
+          end else if (offset_in >= REG_CRC_GOOD && offset_in < REG_CRC_GOOD + 16) begin
+            value = crc_good[(offset_in - REG_CRC_GOOD) / 4];
+          end else if (offset_in >= REG_CRC_BAD && offset_in < REG_CRC_BAD + 16) begin
+            value = crc_bad[(offset_in - REG_CRC_BAD) / 4];
+          end else begin
+            error = 1'b1;
+            mask = '0;
+          end
+        end
+      endcase
+    end else if (window == 1) begin
+      if (train_state >= 1 && train_state <= 4) begin
+        error = 1'b1;
+        mask = '0;
+      end else begin
+        value = pass_map[offset_in / 4];
+        if (!pass_known[offset_in / 4]) mask = '0;
+        if (offset_in / 4 >= 128 && pass_known[offset_in / 4] && value[15:10] == 0) mask[9:0] = '0;
+      end
+    end else if (window >= 2 && window <= 5) begin
+      g = window - 2;
+      r = offset_in / 4;
+      mask[31:16] = '1;
+      case (r)
+        P_CTRL: value = {31'd0, dp_reset[g]};
+        P_STATUS: begin
+          value = {29'd0, 1'b0, refused[g], dp_reset[g] && now >= dp_release_at[g]};
+          if (now - dp_changed[g] < 40) mask[0] = 1'b0;
+          if (now - last_start_seen[g] < 400 || now - last_flush[g] < 400) mask[2] = 1'b0;
+        end
+        P_REPAIR: begin
+          value = {18'd0, repair[g]};
+          if (!repair_known[g]) mask[13:0] = '0;
+        end
+        P_LOCKED_LO: for (int k = 0; k < 16; k++) value[k] = locked[g][k];
+        P_LOCKED_HI: for (int k = 16; k < PHYSICAL_LANES; k++) value[k - 16] = locked[g][k];
+        P_LOST_LO: value = {16'd0, lost[g][15:0]};
+        P_LOST_HI: value = {24'd0, lost[g][23:16]};
+        P_MISSING_LO: value = {16'd0, missing[g][15:0]};
+        P_MISSING_HI: value = {24'd0, missing[g][23:16]};
+        P_LINES: value = lines[g];
+        P_DROP_FULL: value = drop_full[g];
+        P_DROP_HEADER: value = drop_header[g];
+        P_FLUSHES: value = flushes[g];
+        P_DROP_RELEASE: value = drop_release[g];
+        P_IRQ_STATUS: value = {28'd0, pirq_status[g]};
+        P_IRQ_ENABLE: value = {28'd0, pirq_enable[g]};
+        P_SWEEP_TAP: value = sweep_tap[g];
+        default: begin
+          if (r >= P_PRBS_ERRORS && r < P_PRBS_ERRORS + PHYSICAL_LANES) begin
+            p = r - P_PRBS_ERRORS;
+            // Only lanes that failed sweep windows are predicted: they saturate
+            value = 32'd255;
+            if (prbs_state[g][p] != 1) mask[7:0] = '0;
+          end else if (r >= P_EYE && r < P_EYE + PHYSICAL_LANES) begin
+            p = r - P_EYE;
+            value[4:0] = 5'(eye_rise[g][p]);
+            value[5] = eye_rise_state[g][p] == 1;
+            value[12:8] = 5'(eye_fall[g][p]);
+            value[13] = eye_fall_state[g][p] == 1;
+            value[14] = eye_last[g][p] == 1;
+            if (eye_rise_state[g][p] != 1) mask[4:0] = '0;
+            if (eye_rise_state[g][p] == 2) mask[5] = 1'b0;
+            if (eye_fall_state[g][p] != 1) mask[12:8] = '0;
+            if (eye_fall_state[g][p] == 2) mask[13] = 1'b0;
+            if (eye_last[g][p] == 2) mask[14] = 1'b0;
+          end else if (r >= P_ALIGN && r < P_ALIGN + PHYSICAL_LANES) begin
+            p = r - P_ALIGN;
+            value[4] = locked[g][p];
+            mask[3:0] = '0;
+          end
+        end
+      endcase
+    end else begin
+      error = 1'b1;
+      mask = '0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- top, every clk_core cycle
+
+  function void core_cycle();
+    bit some;
+    bit every;
+    bit any_busy;
+    now++;
+
+    for (int s = 0; s < GROUPS; s++) begin
+      while (pending[s].size() > 0 && pending[s].at(0).complete <= now) begin
+        d2d_tb_line line;
+        line = pending[s].pop();
+        if (held[s].size() >= 4) begin
+          note_ambiguous($sformatf("line %0d of stripe %0d meets a full buffer", line.number, s));
+          drop_full[s] = saturate(drop_full[s] + 1);
+          pirq_status[s][PIRQ_FULL] = 1'b1;
+        end else begin
+          held[s].push(line);
+          lines[s] = saturate(lines[s] + 1);
+        end
+      end
+    end
+
+    some = 1'b0;
+    every = 1'b1;
+    any_busy = 1'b0;
+    for (int s = 0; s < GROUPS; s++) begin
+      if (held[s].size() > 0) some = 1'b1;
+      else every = 1'b0;
+      if (now < busy_until[s]) any_busy = 1'b1;
+    end
+
+    // Time-out of a partly held line
+    if (some && !every) begin
+      timeout_count++;
+      if (timeout_count == 2 * LINE_CYCLES) time_out();
+    end else begin
+      if (timeout_count > 2 * LINE_CYCLES - margin) note_ambiguous($sformatf("lines held for %0d cycles, next to the time-out", timeout_count));
+      timeout_count = 0;
+    end
+
+    if (every && !any_busy && now >= next_decision) decide();
+  endfunction
+
+  function void time_out();
+    for (int s = 0; s < GROUPS; s++) begin
+      if (pending[s].size() > 0 && pending[s].at(0).complete < now + margin)
+        note_ambiguous($sformatf("stripe %0d completes a line next to the time-out", s));
+      for (int k = 0; k < held[s].size(); k++) if (held[s].at(k).complete > now - margin)
+        note_ambiguous($sformatf("stripe %0d completed a line just before the time-out", s));
+      lines_timeout = saturate(lines_timeout + held[s].size());
+      drop_release[s] = saturate(drop_release[s] + held[s].size());
+      if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
+      held[s].clear();
+    end
+    irq_status[IRQ_TIMEOUT] = 1'b1;
+    timeout_count = 0;
+    next_decision = now + 6;
+  endfunction
+
+  function void decide();
+    int number [GROUPS];
+    bit drop [GROUPS];
+    int widest;
+    int advanced;
+    int agree;
+    int majority;
+    int dropped;
+
+    for (int s = 0; s < GROUPS; s++) begin
+      number[s] = int'(held[s].at(0).number);
+      drop[s] = 1'b0;
+    end
+
+    if (number[0] == number[1] && number[1] == number[2] && number[2] == number[3]) begin
+      release_row();
+      return;
+    end
+
+    widest = 0;
+    for (int a = 0; a < GROUPS; a++)
+      for (int b = 0; b < GROUPS; b++)
+        if (line_difference(number[a], number[b]) > widest) widest = line_difference(number[a], number[b]);
+
+    if (widest <= 3) begin
+      advanced = 0;
+      for (int s = 1; s < GROUPS; s++) if (line_difference(number[s], number[advanced]) > 0) advanced = s;
+      for (int s = 0; s < GROUPS; s++) if (line_difference(number[advanced], number[s]) > 0) drop[s] = 1'b1;
+    end else begin
+      majority = -1;
+      for (int s = 0; s < GROUPS; s++) begin
+        agree = 0;
+        for (int k = 0; k < GROUPS; k++) if (number[k] == number[s]) agree++;
+        if (agree >= 3) majority = number[s];
+      end
+      for (int s = 0; s < GROUPS; s++) drop[s] = (majority < 0) || (number[s] != majority);
+    end
+
+    dropped = 0;
+    for (int s = 0; s < GROUPS; s++) begin
+      if (drop[s]) begin
+        if (verbose) $display("MODEL %0d: stripe %0d drops line %0d", now, s, number[s]);
+        void'(held[s].pop());
+        drop_release[s] = saturate(drop_release[s] + 1);
+        dropped++;
+      end
+    end
+    lines_mismatch = saturate(lines_mismatch + dropped);
+    irq_status[IRQ_MISMATCH] = 1'b1;
+    next_decision = now + 6;
+  endfunction
+
+  function void release_row();
+    d2d_tb_line line;
+    for (int s = 0; s < GROUPS; s++) begin
+      line = held[s].pop();
+      released[s].push(line);
+      busy_until[s] = now + 256;
+      if (line.crc_good()) begin
+        crc_good[s] = saturate(crc_good[s] + 1);
+      end else begin
+        crc_bad[s] = saturate(crc_bad[s] + 1);
+        irq_status[IRQ_CRC + s] = 1'b1;
+      end
+      if (s == 0 && verbose) $display("MODEL %0d: release line %0d", now, line.number);
+    end
+    released_at.push_back(now);
+    lines_released = saturate(lines_released + 1);
+    latency_seen = 1'b1;
+    next_decision = now + 6;
+  endfunction
+
+  // Read data against the expectation; the two failed lanes of a repair map may come in either order
+  function bit read_matches(int address, logic [31:0] data, bit error_seen);
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit error;
+    logic [31:0] swapped;
+    expect_read(address, value, mask, error);
+    if (error_seen != error) return 1'b0;
+    if (((data ^ value) & mask) == 0) return 1'b1;
+    swapped = {data[31:14], data[5:0], 2'b00, data[13:8]};
+    if (((address >> 10) & 15) == 0 && (address & 'h3FC) >= REG_REPAIR_MAP && (address & 'h3FC) < REG_REPAIR_MAP + 16)
+      return ((swapped ^ value) & mask) == 0;
+    if (((address >> 10) & 15) >= 2 && ((address >> 10) & 15) <= 5 && (address & 'h3FC) == 4 * P_REPAIR)
+      return ((swapped ^ value) & mask) == 0;
+    return 1'b0;
+  endfunction
+
+  // Nothing held, nothing on its way and no line being read in
+  function bit drained();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (pending[g].size() > 0 || held[g].size() > 0 || reading[g]) return 1'b0;
+      if (now < busy_until[g]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+endclass

@@ -1,0 +1,93 @@
+// PHY of one lane group: a tap per lane, bits outside the lane's eye are corrupted
+import d2d_tb_pkg::*;
+
+class d2d_tb_phy;
+
+  int group;
+
+  // Passing taps: eye_low to eye_high, and an optional second run (second_low < 0 for none)
+  int eye_low [PHYSICAL_LANES];
+  int eye_high [PHYSICAL_LANES];
+  int second_low [PHYSICAL_LANES];
+  int second_high [PHYSICAL_LANES];
+  int stuck [PHYSICAL_LANES];          // -1, or the constant the lane reads
+  int tap [PHYSICAL_LANES];
+
+  int loads;
+  int bad_loads;
+  int sweep_loads;
+  int lane_loads;
+
+  function new(int group_index);
+    group = group_index;
+    loads = 0;
+    bad_loads = 0;
+    sweep_loads = 0;
+    lane_loads = 0;
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      eye_low[p] = 0;
+      eye_high[p] = TAPS - 1;
+      second_low[p] = -1;
+      second_high[p] = -1;
+      stuck[p] = -1;
+      tap[p] = 16;
+    end
+  endfunction
+
+  function void set_eye(int lane, int low, int high);
+    eye_low[lane] = low;
+    eye_high[lane] = high;
+    second_low[lane] = -1;
+    second_high[lane] = -1;
+    stuck[lane] = -1;
+  endfunction
+
+  function void set_second_run(int lane, int low, int high);
+    second_low[lane] = low;
+    second_high[lane] = high;
+  endfunction
+
+  function void set_stuck(int lane, int level);
+    stuck[lane] = level;
+  endfunction
+
+  function bit passes(int lane, int at_tap);
+    if (stuck[lane] >= 0) return 1'b0;
+    if (at_tap >= eye_low[lane] && at_tap <= eye_high[lane]) return 1'b1;
+    if (second_low[lane] >= 0 && at_tap >= second_low[lane] && at_tap <= second_high[lane]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A tap command seen on a clk_core edge
+  function void command(logic [10:0] tap_ctrl);
+    int lane;
+    if (!tap_ctrl[10]) return;
+    lane = int'(tap_ctrl[9:5]);
+    loads++;
+    if (lane == 31) begin
+      sweep_loads++;
+      for (int p = 0; p < PHYSICAL_LANES; p++) tap[p] = int'(tap_ctrl[4:0]);
+    end else if (lane < PHYSICAL_LANES) begin
+      lane_loads++;
+      tap[lane] = int'(tap_ctrl[4:0]);
+    end else begin
+      bad_loads++;
+    end
+  endfunction
+
+  function logic [51:0] apply(logic [51:0] data);
+    logic [51:0] noise;
+    noise = 52'({$urandom, $urandom});
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      if (stuck[p] >= 0) begin
+        data[2 * p + 1] = stuck[p][0];
+        data[2 * p] = stuck[p][0];
+      end else if (!passes(p, tap[p])) begin
+        data[2 * p + 1] = data[2 * p + 1] ^ noise[2 * p + 1];
+        data[2 * p] = data[2 * p] ^ noise[2 * p];
+      end
+    end
+    return data;
+  endfunction
+
+endclass
