@@ -165,16 +165,17 @@ module d2d_deskew_fifo #(
   assign rd_data  = rd_empty ? 12'd0 : stored[read_address];
 
   // synchronized pointer steps
-  // A clear of the other side sends its pointer back to the first code at once, and
-  // that clear may arrive before this side's own clear, so that jump is allowed.
+  // A clear sends a pointer back to the first code at once, so the other side's
+  // synchronizer may resolve a mix of old and new bits. Both sides are cleared then and
+  // nothing is read, so the checks pause while either clear is high.
   // The resets only disable the assertions; Verilator counts that as a synchronous use.
   /* verilator lint_off SYNCASYNCNET */
-  a_write_code_step : assert property (@(posedge rd_clk) disable iff (!rd_rst_n || rd_clear)
+  a_write_code_step : assert property (@(posedge rd_clk) disable iff (!rd_rst_n || rd_clear || wr_clear)
     (write_code_synced == $past(write_code_synced))
     || (write_code_synced == following_code($past(write_code_synced)))
     || (write_code_synced == FirstCode));
 
-  a_read_code_step : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear)
+  a_read_code_step : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear || rd_clear)
     (read_code_synced == $past(read_code_synced))
     || (read_code_synced == following_code($past(read_code_synced)))
     || (read_code_synced == FirstCode));

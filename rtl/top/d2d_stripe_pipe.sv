@@ -78,8 +78,12 @@ module d2d_stripe_pipe (
     end
   end
 
-  // The partition zeroes its output between beats, which the ISP pins rely on
-  assert property (@(posedge clk)
+  // The partition zeroes its output between beats, which the ISP pins rely on.
+  // The registers hold their start value until the first clock edge in reset, so the
+  // check waits for the reset to end. Verilator counts the disable as a synchronous use.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
     !side_valid |-> (side_data == '0 && !side_sol && !side_eol && !side_sof && !side_eof));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
