@@ -85,9 +85,10 @@
   "files": [
    "tb/d2d_tb_pkg.sv",
    "tb/d2d_tb_line.sv",
-   "tb/d2d_tb_model.sv",
+   "tb/d2d_tb_line_fifo.sv",
    "tb/d2d_tb_sensor.sv",
    "tb/d2d_tb_phy.sv",
+   "tb/d2d_tb_model.sv",
    "tb/d2d_tb_isp_check.sv",
    "tb/d2d_tb_apb.sv",
    "tb/d2d_tb.sv"
@@ -96,14 +97,24 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=train_repair",
+   "+test=skew",
+   "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=reset_dp",
+   "+test=fail_slip",
+   "+test=header",
+   "+test=lagging",
+   "+test=apb_walk",
+   "+test=retrain"
   ]
  },
  "spec": "doc/spec.rst",
  "model": "tb/d2d_tb_model.sv",
  "macros": [
   "RM_IHPSG13_1P_256x32_c2_bm_bist",
-  "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "d2d_stripe"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -58,9 +58,10 @@
    "rtl/top/d2d_rx.sv",
    "tb/d2d_tb_pkg.sv",
    "tb/d2d_tb_line.sv",
-   "tb/d2d_tb_model.sv",
+   "tb/d2d_tb_line_fifo.sv",
    "tb/d2d_tb_sensor.sv",
    "tb/d2d_tb_phy.sv",
+   "tb/d2d_tb_model.sv",
    "tb/d2d_tb_isp_check.sv",
    "tb/d2d_tb_apb.sv",
    "tb/d2d_tb.sv"
@@ -69,7 +70,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=train_repair",
+   "+test=skew",
+   "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=reset_dp",
+   "+test=fail_slip",
+   "+test=header",
+   "+test=lagging",
+   "+test=apb_walk",
+   "+test=retrain"
   ],
   "instance": "dut.u_stripe0"
  },

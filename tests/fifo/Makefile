@@ -16,6 +16,7 @@ run: build
 	$(BUILD)/metastable/d2d_deskew_fifo_tb $(ARGS)
 
 build:
+	mkdir -p $(BUILD)/ideal $(BUILD)/metastable
 	$(VERILATOR) $(SEARCH) $(REPO)/rtl/common/d2d_sync.sv $(TEST) --Mdir $(BUILD)/ideal -o d2d_deskew_fifo_tb
 	$(VERILATOR) $(SEARCH) $(REPO)/tests/fifo/d2d_sync.sv $(TEST) --Mdir $(BUILD)/metastable -o d2d_deskew_fifo_tb
 
