@@ -7,9 +7,11 @@ LAYOUT_BUILD := $(abspath $(BUILD))
 
 STRIPE_NETLIST ?= $(LAYOUT_BUILD)/d2d_stripe/synth/d2d_stripe.v
 STRIPE_SDC ?= $(CURDIR)/constraints/d2d_stripe.func.sdc
+STRIPE_SHIFT_SDC ?= $(CURDIR)/constraints/d2d_stripe.shift.sdc
 STRIPE_SYNTH ?= synth-stripe
 TOP_NETLIST ?= $(LAYOUT_BUILD)/d2d_rx/synth/d2d_rx.v
 TOP_SDC ?= $(CURDIR)/constraints/d2d_rx.func.sdc
+TOP_SHIFT_SDC ?= $(CURDIR)/constraints/d2d_rx.shift.sdc
 TOP_SYNTH ?= synth-top
 
 STRIPE_PLACE := $(LAYOUT_BUILD)/d2d_stripe/place
@@ -22,32 +24,45 @@ TOP_WORK := $(LAYOUT_BUILD)/d2d_rx/orfs
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/d2d_rx/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/d2d_rx/base
 
-# one call of the stock flow for a level: $(1) level, $(2) netlist, $(3) SDC
+# one call of the stock flow for a level: $(1) level, $(2) netlist, $(3) SDC, $(4) shift SDC
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_HOME)/$(1)/config.mk DESIGN_HOME=$(LAYOUT_HOME) \
   WORK_HOME=$(LAYOUT_BUILD)/$(1)/orfs OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(2) VERILOG_FILES=$(2) SDC_FILE=$(3)
+  SYNTH_NETLIST_FILES=$(2) VERILOG_FILES=$(2) SDC_FILE=$(3) FUNC_SDC=$(3) SHIFT_SDC=$(4)
 
-STRIPE_FLOW = $(call orfs,d2d_stripe,$(STRIPE_NETLIST),$(STRIPE_SDC))
-TOP_FLOW = $(call orfs,d2d_rx,$(TOP_NETLIST),$(TOP_SDC))
+STRIPE_FLOW = $(call orfs,d2d_stripe,$(STRIPE_NETLIST),$(STRIPE_SDC),$(STRIPE_SHIFT_SDC))
+TOP_FLOW = $(call orfs,d2d_rx,$(TOP_NETLIST),$(TOP_SDC),$(TOP_SHIFT_SDC))
 
-# scripts that a level's settings name, and those they source
-level_scripts = $(addprefix $(LAYOUT_HOME)/,$(shell grep -o 'scripts/[a-z_]*\.tcl' $(LAYOUT_HOME)/$(1)/config.mk)) \
-  $(LAYOUT_HOME)/scripts/pin_rows.tcl
-STRIPE_INPUTS = $(STRIPE_NETLIST) $(STRIPE_SDC) $(LAYOUT_HOME)/layout.mk $(LAYOUT_HOME)/d2d_stripe/config.mk \
-  $(call level_scripts,d2d_stripe) $(wildcard tools/tools.mk)
+# Settings of one stage: the lines of a level's config.mk under the stage's
+# heading, or for placement all lines above the first of these headings.
+STAGE_HEADINGS := clock tree|global route|detailed route|final
+stage_settings = awk '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } section == "$(2)"' \
+  $(LAYOUT_HOME)/$(1)/config.mk
+
+# scripts that a stage's settings name, and those that these source
+named_scripts = $(addprefix $(LAYOUT_HOME)/,$(shell $(call stage_settings,$(1),$(2)) | grep -o 'scripts/[a-z_]*\.tcl'))
+stage_scripts = $(sort $(call named_scripts,$(1),$(2)) \
+  $(addprefix $(LAYOUT_HOME)/scripts/,$(shell cat /dev/null $(call named_scripts,$(1),$(2)) \
+    | grep -o 'scripts [a-z_]*\.tcl' | cut -d ' ' -f 2)))
+
+STRIPE_INPUTS = $(STRIPE_NETLIST) $(STRIPE_SDC) $(LAYOUT_HOME)/layout.mk \
+  $(call stage_scripts,d2d_stripe,) $(LAYOUT_HOME)/scripts/pin_rows.tcl $(wildcard tools/tools.mk)
 STRIPE_VIEW_FILES = $(STRIPE_VIEWS)/d2d_stripe.lef \
   $(foreach corner,slow typ fast,$(STRIPE_VIEWS)/d2d_stripe_$(corner).lib)
-TOP_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_HOME)/layout.mk $(LAYOUT_HOME)/d2d_rx/config.mk \
-  $(call level_scripts,d2d_rx) $(LAYOUT_HOME)/scripts/pins_rx.tcl $(STRIPE_VIEW_FILES) $(wildcard tools/tools.mk)
+TOP_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_HOME)/layout.mk \
+  $(call stage_scripts,d2d_rx,) $(LAYOUT_HOME)/scripts/pin_rows.tcl $(LAYOUT_HOME)/scripts/pins_rx.tcl \
+  $(STRIPE_VIEW_FILES) $(wildcard tools/tools.mk)
 
 # A stage runs again only when the content of its inputs changes. The stamp
 # beside the output holds their hashes: $(1) stamp, $(2) inputs, $(3) output,
-# $(4) the target that does the work.
+# $(4) the target that does the work, $(5) level and $(6) stage whose settings
+# count too.
 define run_if_changed
 	@test -n "$(LAYOUT_EXE)" || { echo "LAYOUT_EXE is not set by tools/tools.mk"; exit 1; }
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's|  $(CURDIR)/|  |; s|  $(LAYOUT_BUILD)/|  build/|'; echo "tool $$($(LAYOUT_EXE) -version 2>&1 | head -n 1)"; } > $(1).new
+	@{ sha256sum $(2) | sed 's|  $(CURDIR)/|  |; s|  $(LAYOUT_BUILD)/|  build/|'; \
+	  echo "settings $$($(call stage_settings,$(5),$(6)) | sha256sum | cut -c 1-64)"; \
+	  echo "tool $$($(LAYOUT_EXE) -version 2>&1 | head -n 1)"; } > $(1).new
 	@if [ -f $(1) ] && [ -f $(3) ] && cmp -s $(1) $(1).new; then \
 	  echo "$(notdir $(3)): inputs unchanged"; rm -f $(1).new; \
 	else \
@@ -57,7 +72,7 @@ endef
 
 # partition placement
 place-stripe: $(STRIPE_SYNTH)
-	$(call run_if_changed,$(STRIPE_PLACE)/d2d_stripe.stamp,$(STRIPE_INPUTS),$(STRIPE_PLACE)/d2d_stripe.odb,place-stripe-run)
+	$(call run_if_changed,$(STRIPE_PLACE)/d2d_stripe.stamp,$(STRIPE_INPUTS),$(STRIPE_PLACE)/d2d_stripe.odb,place-stripe-run,d2d_stripe,)
 
 place-stripe-run:
 	rm -rf $(STRIPE_WORK) $(STRIPE_PLACE)/d2d_stripe.odb
@@ -69,9 +84,110 @@ place-stripe-run:
 	cp $(STRIPE_REPORTS)/3_place_timing.rpt $(STRIPE_PLACE)/d2d_stripe.timing.rpt
 	cp $(STRIPE_RESULTS)/3_place.odb $(STRIPE_PLACE)/d2d_stripe.odb
 
+# empties a stage's folder but for the stamp that waits for the stage's end
+clear_stage = mkdir -p $(1) && find $(1) -mindepth 1 ! -name '*.stamp.new' -delete
+
+# Stages after placement, alike at both levels: $(1) level, $(2) target
+# suffix, $(3) the variable that calls the flow. Each stage keeps its
+# database, netlist, log and reports in build/LEVEL/STAGE and runs again
+# when the stage before it or its own settings and scripts change.
+define layout_stages
+$(1)_RESULTS = $$(LAYOUT_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+$(1)_REPORTS = $$(LAYOUT_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+$(1)_CTS_INPUTS = $$(LAYOUT_BUILD)/$(1)/place/$(1).stamp $$($(3)_SHIFT_SDC) $$(LAYOUT_HOME)/layout.mk \
+  $$(call stage_scripts,$(1),clock tree)
+$(1)_GRT_INPUTS = $$(LAYOUT_BUILD)/$(1)/cts/$(1).stamp $$(call stage_scripts,$(1),global route)
+$(1)_ROUTE_INPUTS = $$(LAYOUT_BUILD)/$(1)/grt/$(1).stamp $$(call stage_scripts,$(1),detailed route)
+$(1)_FINAL_INPUTS = $$(LAYOUT_BUILD)/$(1)/route/$(1).stamp $$(call stage_scripts,$(1),final)
+$(1)_GDS_INPUTS = $$(LAYOUT_BUILD)/$(1)/final/$(1).stamp $$($(3)_GDS)
+
+# clock tree, then repair against it in both modes
+cts-$(2): place-$(2)
+	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/cts/$(1).stamp,$$($(1)_CTS_INPUTS),$$(LAYOUT_BUILD)/$(1)/cts/$(1).odb,cts-$(2)-run,$(1),clock tree)
+
+cts-$(2)-run:
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,grt route final)
+	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/cts)
+	set -o pipefail; $$($(3)_FLOW) do-cts 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/cts/$(1).log
+	rm -f $$($(1)_RESULTS)/4_cts.odb.v
+	$$($(3)_FLOW) 4_cts.odb.v
+	cp $$($(1)_RESULTS)/4_cts.odb.v $$(LAYOUT_BUILD)/$(1)/cts/$(1).v
+	cp $$($(1)_REPORTS)/4_cts_timing.rpt $$(LAYOUT_BUILD)/$(1)/cts/$(1).timing.rpt
+	cp $$($(1)_RESULTS)/4_cts.odb $$(LAYOUT_BUILD)/$(1)/cts/$(1).odb
+
+# global route with repair on its parasitics, judged before detailed routing
+grt-$(2): cts-$(2)
+	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/grt/$(1).stamp,$$($(1)_GRT_INPUTS),$$(LAYOUT_BUILD)/$(1)/grt/$(1).odb,grt-$(2)-run,$(1),global route)
+
+grt-$(2)-run:
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,route final)
+	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/grt)
+	set -o pipefail; $$($(3)_FLOW) do-grt 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/grt/$(1).log
+	cp $$($(1)_REPORTS)/congestion.rpt $$(LAYOUT_BUILD)/$(1)/grt/$(1).congestion.rpt
+	cp $$($(1)_REPORTS)/5_grt_timing.rpt $$(LAYOUT_BUILD)/$(1)/grt/$(1).timing.rpt
+	cp $$($(1)_RESULTS)/5_1_grt.odb $$(LAYOUT_BUILD)/$(1)/grt/$(1).odb
+
+# detailed route, antenna repair and filler cells
+route-$(2): grt-$(2)
+	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/route/$(1).stamp,$$($(1)_ROUTE_INPUTS),$$(LAYOUT_BUILD)/$(1)/route/$(1).odb,route-$(2)-run,$(1),detailed route)
+
+route-$(2)-run:
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,final)
+	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/route)
+	set -o pipefail; $$($(3)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 \
+	  | tee $$(LAYOUT_BUILD)/$(1)/route/$(1).log
+	cp $$($(1)_REPORTS)/5_route_drc.rpt $$($(1)_REPORTS)/drt_antennas.log $$(LAYOUT_BUILD)/$(1)/route/
+	test ! -f $$($(1)_REPORTS)/5_route_markers.rpt || cp $$($(1)_REPORTS)/5_route_markers.rpt $$(LAYOUT_BUILD)/$(1)/route/
+	cp $$($(1)_RESULTS)/5_route.odb $$(LAYOUT_BUILD)/$(1)/route/$(1).odb
+
+# extracted timing in both modes, the final database, DEF, netlist and picture
+final-$(2): route-$(2)
+	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/final/$(1).stamp,$$($(1)_FINAL_INPUTS),$$(LAYOUT_BUILD)/$(1)/final/$(1).odb,final-$(2)-run,$(1),final)
+
+final-$(2)-run:
+	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/final)
+	set -o pipefail; $$($(3)_FLOW) do-finish 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/final/$(1).log
+	cp $$($(1)_RESULTS)/6_final.def $$(LAYOUT_BUILD)/$(1)/final/$(1).def
+	cp $$($(1)_RESULTS)/6_final.v $$(LAYOUT_BUILD)/$(1)/final/$(1).v
+	cp $$($(1)_REPORTS)/6_final_timing.rpt $$(LAYOUT_BUILD)/$(1)/final/$(1).timing.rpt
+	$$($(3)_FLOW) run RUN_SCRIPT=$$(LAYOUT_HOME)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  OPENROAD_EXE="env QT_QPA_PLATFORM=offscreen $$(OPENROAD)" \
+	  PICTURE_DEF=$$(LAYOUT_BUILD)/$(1)/final/$(1).def PICTURE=$$(LAYOUT_BUILD)/$(1)/final/$(1).png
+	test -s $$(LAYOUT_BUILD)/$(1)/final/$(1).png
+	cp $$($(1)_RESULTS)/6_final.odb $$(LAYOUT_BUILD)/$(1)/final/$(1).odb
+
+# layout of every cell and macro merged into one GDS
+gds-$(2): final-$(2)
+	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/final/$(1).gds.stamp,$$($(1)_GDS_INPUTS),$$(LAYOUT_BUILD)/$(1)/final/$(1).gds,gds-$(2)-run,$(1),final)
+
+gds-$(2)-run:
+	rm -f $$(LAYOUT_BUILD)/$(1)/final/$(1).gds $$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_1_merged.gds
+	set -o pipefail; $$($(3)_FLOW) do-gds 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/final/$(1).gds.log
+	cp $$($(1)_RESULTS)/6_final.gds $$(LAYOUT_BUILD)/$(1)/final/$(1).gds
+
+.PHONY: cts-$(2) cts-$(2)-run grt-$(2) grt-$(2)-run route-$(2) route-$(2)-run final-$(2) final-$(2)-run gds-$(2) gds-$(2)-run
+endef
+
+STRIPE_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+TOP_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+  $(LAYOUT_BUILD)/d2d_stripe/final/d2d_stripe.gds
+
+$(eval $(call layout_stages,d2d_stripe,stripe,STRIPE))
+$(eval $(call layout_stages,d2d_rx,top,TOP))
+
+# the top merges the partition's layout
+gds-top: gds-stripe
+
+cts: cts-stripe cts-top
+grt: grt-stripe grt-top
+route: final-stripe final-top
+gds: gds-stripe gds-top
+
+.PHONY: cts grt route gds
+
 # partition views, each corner in a session of its own
-abstract-stripe: place-stripe
-	$(call run_if_changed,$(STRIPE_VIEWS)/d2d_stripe.stamp,$(STRIPE_PLACE)/d2d_stripe.stamp $(LAYOUT_HOME)/d2d_stripe/config.mk $(LAYOUT_HOME)/scripts/abstract.tcl,$(STRIPE_VIEWS)/d2d_stripe_fast.lib,abstract-stripe-run)
+abstract-stripe: final-stripe
+	$(call run_if_changed,$(STRIPE_VIEWS)/d2d_stripe.stamp,$(LAYOUT_BUILD)/d2d_stripe/final/d2d_stripe.stamp $(LAYOUT_HOME)/scripts/abstract.tcl,$(STRIPE_VIEWS)/d2d_stripe_fast.lib,abstract-stripe-run,d2d_stripe,final)
 
 abstract-stripe-run:
 	rm -f $(STRIPE_VIEW_FILES)
@@ -83,7 +199,7 @@ abstract-stripe-run:
 
 # top placement with four instances of the partition's views
 place-top: abstract-stripe $(TOP_SYNTH)
-	$(call run_if_changed,$(TOP_PLACE)/d2d_rx.stamp,$(TOP_INPUTS),$(TOP_PLACE)/d2d_rx.odb,place-top-run)
+	$(call run_if_changed,$(TOP_PLACE)/d2d_rx.stamp,$(TOP_INPUTS),$(TOP_PLACE)/d2d_rx.odb,place-top-run,d2d_rx,)
 
 place-top-run:
 	rm -rf $(TOP_WORK) $(TOP_PLACE)/d2d_rx.odb

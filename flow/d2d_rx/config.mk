@@ -12,7 +12,8 @@ export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_
   $(abspath $(WORK_HOME)/../../d2d_stripe/views/d2d_stripe_typ.lib)
 export ADDITIONAL_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(abspath $(WORK_HOME)/../../d2d_stripe/views/d2d_stripe_fast.lib)
-export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+  $(abspath $(WORK_HOME)/../../d2d_stripe/final/d2d_stripe.gds)
 export CORNERS = slow fast
 
 # floorplan
@@ -38,8 +39,19 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/partition_antennas.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+export PRE_CTS_TCL = $(DESIGN_HOME)/scripts/trunk_rx.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_HOME)/scripts/tap_match.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing and fill
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_timing.tcl
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/scripts/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final
+export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl

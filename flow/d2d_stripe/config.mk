@@ -31,12 +31,25 @@ export PLACE_DENSITY = 0.77
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
 
-# views for the top, from the placed partition until it is routed
-export ABSTRACT_SOURCE = 3_place
-
 # clock tree
-export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -latency_as_skew
+export PRE_CTS_TCL = $(DESIGN_HOME)/scripts/cts_skew.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_HOME)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing and fill
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_capacity.tcl
+# The global routes keep some overflow over the SRAMs, about 1,500 tracks,
+# which the detailed router clears.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_timing.tcl
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/scripts/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final
+export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl
+# views for the top, from the routed partition
+export ABSTRACT_SOURCE = 6_final

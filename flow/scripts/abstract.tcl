@@ -27,10 +27,15 @@ close $source
 close $target
 read_sdc $sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-# stage 4 on has a clock tree
-if { [string index $::env(ABSTRACT_SOURCE) 0] >= 4 } {
+# stage 4 on has a clock tree, stage 5 on has wires
+set stage [string index $::env(ABSTRACT_SOURCE) 0]
+if { $stage >= 5 } {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
@@ -39,4 +44,30 @@ file mkdir $views
 write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
+
+  # Signals stay on Metal1 to Metal5 inside, so TopMetal1 holds only the
+  # supply pins. Its blockage over the whole block goes, which leaves the top
+  # its TopMetal1 tracks between these pins to cross the block north to south.
+  set stream [open $views/$name.lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept {}
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    }
+    if { $in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+      set skip [expr { $layer == "TopMetal1" }]
+    }
+    if { !($in_obs && $skip) } {
+      lappend kept $line
+    }
+  }
+  set stream [open $views/$name.lef w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
 }

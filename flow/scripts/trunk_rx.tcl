@@ -1,0 +1,116 @@
+# Core clock trunk of the top, built ahead of the tree builder
+#
+# An H-tree runs in the south band from the clk_core pin at the south center
+# to the clk_core pins of the four partitions, with equal wire on every
+# branch. The root also feeds a tap net for the top's own registers, the
+# pass-map SRAM and the test input of the APB clock mux, which the tree
+# builder buffers on its own. Its delay is matched to the partitions' after
+# the tree is built. Each forwarded clock gets one buffer in the north strip.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_cell [$db findMaster sg13g2_buf_16]
+set leaf_cell [$db findMaster sg13g2_buf_8]
+
+proc ::um_point { iterm } {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# one trunk buffer at a place, driven from a net, driving a new net
+proc ::trunk_buffer { master name x y input } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# sinks of the core clock
+set port [$block findBTerm clk_core]
+set source [$port getNet]
+set partitions {}
+set taps {}
+foreach iterm [$source getITerms] {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] == "d2d_stripe" } {
+    lappend partitions [list [$inst getName] $iterm]
+  } else {
+    lappend taps $iterm
+  }
+}
+set partitions [lsort -index 0 $partitions]
+if { [llength $partitions] != 4 } {
+  error "trunk: expected 4 partition clock pins, found [llength $partitions]"
+}
+foreach iterm $taps {
+  $iterm disconnect
+}
+foreach entry $partitions {
+  [lindex $entry 1] disconnect
+}
+
+# Levels of the H-tree: the root above the pin, the trunk halfway up the band
+# with a repeater on each arm, a branch buffer between each pair of
+# partitions, and a leaf buffer below each partition pin.
+lassign [um_point [lindex [lindex $partitions 0] 1]] x0 partition_y
+set points {}
+foreach entry $partitions {
+  lappend points [lindex [um_point [lindex $entry 1]] 0]
+}
+lassign $points x0 x1 x2 x3
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [ord::dbu_to_microns [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
+set root_y 10.0
+set trunk_y [expr { $partition_y / 2 }]
+set leaf_y [expr { $partition_y - 20.0 }]
+set west_x [expr { ($x0 + $x1) / 2 }]
+set east_x [expr { ($x2 + $x3) / 2 }]
+
+set root [trunk_buffer $trunk_cell clk_core_root $root_x $root_y $source]
+set arm [trunk_buffer $trunk_cell clk_core_trunk_west [expr { ($root_x + $west_x) / 2 }] $trunk_y $root]
+set west [trunk_buffer $trunk_cell clk_core_branch_west $west_x $trunk_y $arm]
+set arm [trunk_buffer $trunk_cell clk_core_trunk_east [expr { ($root_x + $east_x) / 2 }] $trunk_y $root]
+set east [trunk_buffer $trunk_cell clk_core_branch_east $east_x $trunk_y $arm]
+foreach entry $partitions x [list $x0 $x1 $x2 $x3] branch [list $west $west $east $east] {
+  regexp {([0-9]+)$} [lindex $entry 0] -> index
+  set leaf [trunk_buffer $leaf_cell clk_core_leaf$index $x $leaf_y $branch]
+  [lindex $entry 1] connect $leaf
+}
+
+# tap for the top's own sinks, beside the root
+set tap [trunk_buffer $leaf_cell clk_core_tap [expr { $root_x + 20.0 }] $root_y $root]
+foreach iterm $taps {
+  $iterm connect $tap
+}
+foreach name {clk_core_root clk_core_trunk_west clk_core_branch_west clk_core_trunk_east clk_core_branch_east
+              clk_core_leaf0 clk_core_leaf1 clk_core_leaf2 clk_core_leaf3} {
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets $name]
+}
+puts [format "Core clock trunk: root at %.1f, branches at %.1f and %.1f, leaves at %.1f %.1f %.1f %.1f, %d top sinks on the tap" \
+  $root_x $west_x $east_x $x0 $x1 $x2 $x3 [llength $taps]]
+
+# One buffer for each forwarded clock, below its pin in the north strip.
+set top_y [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^phy([0-9])_rx_clk$} [$bterm getName] -> group] } {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr { ([$pin xMin] + [$pin xMax]) / 2 }]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [$bterm getName] -location [list $x [expr { $top_y - 10.0 }]] \
+    -buffer_name phy${group}_rx_clk_buffer -net_name phy${group}_rx_clk_strip]
+  set_dont_touch $buffer
+}
+
+# The tree builder buffers the tap and the APB domain behind its mux, and
+# leaves the trunk as it stands.
+set apb_mux [$block findInst u_apb_clock_mux.u_mux]
+set apb_net [[$apb_mux findITerm X] getNet]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {clk_core_tap [$apb_net getName]}"
