@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started. The
 reviewers worked concrete cases through it and reported only faults they could
 show, each with its failing case. The plan was fixed as below, and the
-specification describes the fixed design. A covering test marked "planned" is not
-written yet.
+specification describes the fixed design. A covering test marked "planned" has
+not been run yet.
 
 First review
 ------------
@@ -29,7 +29,7 @@ First review
        datapath reset until software confirms that the sensor uses the same maps.
        The integration notes give the sequence.
      - Testbench run with two failed lanes per group, the sensor model applying
-       the maps read back over APB, full lines and CRC checked (planned)
+       the maps read back over APB, full lines and CRC checked: bench run ``train_repair``
    * - R2
      - serious
      - At depth 12 a binary-reflected Gray pointer wraps from 23 to 0 with three
@@ -40,7 +40,7 @@ First review
        a reflected Gray code, one bit changing per step for any even depth. An
        assertion checks that a synchronized pointer moves by at most one code.
      - FIFO unit test at depths 4, 6, 12, 16 and 20 with random clock phases over
-       many wraps, and the assertion in every run (planned)
+       many wraps, with an ideal and a randomly resolving synchronizer, and the assertion in every run: ``make fifo-test``
    * - R3
      - moderate
      - A sustained workload gives 4,032 / 270 = 14.9 pixels a cycle, so a goal of
@@ -49,7 +49,7 @@ First review
      - The goal counts from the first to the last pixel of each released line.
        The sustained rate is reported beside it. Lines of a frame arrive back to
        back.
-     - Workload run printing both figures with back-to-back lines (planned)
+     - Bench run ``workload``: 16.00 pixels a cycle within a line, 14.93 sustained
    * - R4
      - serious
      - A group soft reset in mid-traffic clears only the forwarded half of a FIFO.
@@ -60,16 +60,16 @@ First review
        the assembler and a partial line in both domains, and is released only
        after the forwarded half acknowledges. PRBS checkers, eye logs and word
        aligners are outside it.
-     - Testbench runs with a datapath reset in each cycle of a pointer update and in
-       mid-line, traffic checked after it, and retraining with results read back
-       (planned)
+     - Bench run ``reset_dp`` (ten datapath resets at different cycles, in
+       mid-line, traffic checked after each) and ``retrain``; clears at random
+       cycles in the FIFO unit test
    * - R5
      - moderate
      - A 12-bit byte address reaches 1,024 words. Four partitions of 256
        registers fill it, leaving no room for the pass map or the top registers.
      - ``apb_paddr[13:0]``, with 1 KB windows for the top, the pass map and each
        partition.
-     - Testbench register walk over every window (planned)
+     - Bench run ``apb_walk``
    * - R6
      - moderate
      - Stripe 2 holds lines 7 and 8 while the others hold 8. Line 7 can be
@@ -77,8 +77,8 @@ First review
        three cycles late also restarts a read in mid-line.
      - ``lb_drop`` input, ``lb_release`` as a one-cycle pulse, ``lb_busy`` showing
        a read, and a controller that waits for the status to reflect each release.
-     - Testbench run with a stripe lagging by one line, and an assertion that no
-       release is pulsed while a partition is busy (planned)
+     - Bench run ``lagging``, with the assertion that no release is pulsed while a
+       partition is busy in every run
    * - R7
      - serious
      - Group 2 fails training with three bad lanes, or a lane slips in mission
@@ -88,8 +88,8 @@ First review
        next start code, a loss-of-lock flag per lane, and a controller time-out
        after two line times that drops held lines and resumes at the next line all
        four hold.
-     - Testbench runs with three failed lanes in one group and with a lane slip in
-       mission traffic, status, ``irq`` and recovery checked (planned)
+     - Bench run ``fail_slip``: three failed lanes in one group and a lane slip
+       in mission traffic, with status, ``irq`` and recovery checked
    * - R8
      - serious
      - A bit error in the header makes stripe 0 read line 356 for line 100. The
@@ -98,7 +98,7 @@ First review
      - Line type and number by majority over the 24 header copies, a line without
        a majority dropped and counted. The rules for a difference of more than 3
        lines were later changed by S3.
-     - Testbench runs with header errors on one lane and on many lanes (planned)
+     - Bench run ``header``
    * - R9
      - moderate
      - A core reset lands after the bridge raised its acknowledge. The APB read
@@ -107,8 +107,7 @@ First review
      - A core-in-reset flag synchronized into ``apb_pclk`` ends transfers at once
        with ``apb_pslverr``, and an acknowledge that crosses a core reset is
        ignored.
-     - Testbench runs with a core reset in each cycle of an APB read and of a
-       write (planned)
+     - Bench run ``reset_bridge``, from a random start state
    * - R10
      - moderate
      - 30,000 cells at realistic IHP cell areas need 1.47 to 1.51 mm2 a partition
@@ -116,8 +115,8 @@ First review
      - Channels of 20 um, a center column of 100 um, partitions of 1,280 x
        1,150 um and a die of 5,280 x 1,300 um. The outline takes priority over
        the cell estimate through ``DESKEW_DEPTH``.
-     - First synthesis, with area and utilization per partition recorded against
-       the floorplan (planned)
+     - Run records of the first synthesis and the first placement (62.3% at
+       the start, die 6.93 mm2)
    * - R11
      - serious
      - The limits set ``cells`` at 60,000 and 32,000, so the size check passes a
@@ -126,7 +125,7 @@ First review
        synthesis settings alone move the count by half. The size is held by
        choosing ``DESKEW_DEPTH`` nearest 30,000 cells and by the outline goal added
        at RTL freeze.
-     - First synthesis cell count recorded (planned)
+     - Run record of the first synthesis
    * - R12
      - serious
      - With the 0 ns minimum counted from the forwarded clock pin, hold on
@@ -135,14 +134,14 @@ First review
      - About two delay cells per lane bit inside the partition, ahead of capture
        flops on a short first branch of the forwarded tree, as a stated exception
        to the one-gate input rule.
-     - Routed partition timing and flat timing at both corners, and the
-       hold-buffer share (planned)
+     - Routed partition: hold +0.067 ns at the fast corner, hold cells 0.69% of
+       cell area. Flat timing across both levels is planned
    * - R13
      - moderate
      - One clock gate per 12-bit FIFO word drives 12 flops, over the kit's fanout
        limit of 8, which also binds clock nets.
      - Clock gates of at most 8 flops, two per word.
-     - Electrical check of the partition at sign-off (planned)
+     - Clock gates of two per word in the RTL; the sign-off command's electrical check of the partition
 
 Second review
 -------------
@@ -167,7 +166,7 @@ the plan. Nothing was run for them at the time.
        then flushes every line, although a spare lane is free.
      - A lane fails a check window when it receives 7 zeros in a row, which PRBS7
        never contains.
-     - Testbench repair runs with a stuck-at-0 and a stuck-at-1 lane (planned)
+     - Bench run ``train_repair``, with a stuck-at-0 and a stuck-at-1 lane
    * - S2
      - serious
      - A word aligner holds its offset with no restart. After the sensor is
@@ -179,8 +178,8 @@ the plan. Nothing was run for them at the time.
        aligner locks only after 4 alignment words in a row at one offset. The
        datapath resets are released only when every lane in use is locked, or a
        group is marked failed after ``LOCK_TIMEOUT``.
-     - Testbench runs with retraining after a word-phase change and with a false
-       lock during the sweep (planned)
+     - Bench run ``retrain`` (word phase moved by 5 bits). A false lock during
+       the sweep is not provoked by a run yet (planned)
    * - S3
      - serious
      - Stripes 0, 1 and 3 hold line 500 and stripe 2's line carries the wrong
@@ -191,8 +190,7 @@ the plan. Nothing was run for them at the time.
      - When three stripes agree, the one that differs by more than 3 lines drops
        its line, ahead or behind. Without three that agree, every stripe drops its
        oldest line. One line is lost.
-     - Testbench run with a wrong low line number on one stripe, counting exactly
-       one lost line (planned)
+     - Bench run ``lagging``, with a too-low wrong number on one stripe
    * - S4
      - serious
      - The stripe and tap-control output delays name no reference edge. Read from
@@ -215,5 +213,5 @@ the plan. Nothing was run for them at the time.
        same-clock paths with hold between domains. The forwarded and APB muxes are
        fed from the core clock near its root, and the remaining crossings get delay
        cells.
-     - Hold in the ``shift`` mode at both levels and flat, at both corners
-       (planned)
+     - Routed partition: shift hold +0.166 ns slow and +0.047 ns fast. The top
+       and flat timing are planned

@@ -12,5 +12,5 @@ gui::show {
   gui::set_display_controls "Tracks/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::fit
-  save_image -width 1600 $::env(PICTURE)
+  save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] $::env(PICTURE)
 } false

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+unless the stage says otherwise; placement figures use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `first synthesis <2026-12-23-first-synthesis.rst>`_
+     - 89759b2+
+     - d2d_stripe
+     - synthesis
+     - -0.26 (unsized)
+     - -2.33
+     - not timed
+     - n/a
+     - n/a
+     - 630,396
+   * - `first synthesis <2026-12-23-first-synthesis.rst>`_
+     - 89759b2+
+     - d2d_rx
+     - synthesis
+     - -1.19 (unsized)
+     - not read
+     - not timed
+     - n/a
+     - n/a
+     - 230,719
+   * - `first placement <2026-12-23-first-placement.rst>`_
+     - 2749dd4
+     - d2d_stripe
+     - placement
+     - +0.133
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,090,592 with SRAMs
+   * - `first placement <2026-12-23-first-placement.rst>`_
+     - 2749dd4
+     - d2d_rx
+     - placement
+     - +0.394
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not read
+   * - `partition through routing <2026-12-24-partition-route.rst>`_
+     - 437a27a
+     - d2d_stripe
+     - GDS
+     - +0.100
+     - 0
+     - +0.067 (fast)
+     - 1,539 at global route, cleared
+     - 0
+     - 858,765 (1,142,164 with SRAMs)
+   * - `top global route <2026-12-24-top-global-route.rst>`_
+     - 437a27a
+     - d2d_rx
+     - clock tree; global route failed
+     - +0.292 (clock tree)
+     - 0
+     - +0.102 (fast, clock tree)
+     - 50,933
+     - not routed
+     - not read

@@ -1,0 +1,84 @@
+# Svendborgsund-D2D
+
+Svendborgsund-D2D is the die-to-die pixel receiver on the logic die of a
+stacked 12-megapixel, 180 frame/s image sensor. Four groups of 26 lanes (24
+data, 2 spare) each bring one 1,008-column stripe of a line at 2 bits per
+forwarded-clock cycle. The receiver trains the lanes, aligns bits and words,
+repairs around up to two failed lanes per group, deskews the lanes into the
+core clock, buffers each stripe's lines in SRAM and hands the four stripes to
+the ISP in lockstep, 16 pixels per core cycle. It is built in IHP SG13G2 at
+150 MHz as a top, `d2d_rx`, over four copies of one hardened partition,
+`d2d_stripe`.
+
+![layout](doc/layout.png)
+
+The routed partition `d2d_stripe` (build of commit 437a27a): lane logic and FIFOs in the north, the four line-buffer SRAMs in a 2x2 block in the south.
+
+## Targets and results
+
+Figures come from the runs named in the last column, recorded in
+[runs/](runs/README.rst). Slack and clock figures are the layout flow's own
+reports on the extracted database, not yet the sign-off command's. Figures
+that rest on the partition's timing view at the top are estimates.
+
+| target | limit | measured | run (commit) |
+|---|---|---|---|
+| core clock, slow corner setup | 150 MHz | partition +0.100 ns routed; top +0.292 ns at clock tree, not routed | partition through routing, top global route (437a27a) |
+| hold, fast corner | no negative slack | partition +0.067 ns routed; top +0.102 ns at clock tree | same |
+| shift mode (25 MHz) hold, slow / fast | no negative slack | partition +0.166 / +0.047 ns routed | partition through routing (437a27a) |
+| core skew, both levels, SRAM clock pins in | at most 0.7 ns | partition alone 0.44 ns slow; both levels about 0.46 ns (estimate) | same, and top global route |
+| core insertion from the block clock port | at most 5.1 ns | about 2.6 ns slow (estimate) | top global route (437a27a) |
+| forwarded-clock skew per domain | at most 0.5 ns | 0.406 ns slow, 0.177 ns fast | partition through routing (437a27a) |
+| hold buffers | under 2% of cell area | partition 0.69%; top 0.73% at clock tree | same |
+| release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run (c6c62ef) |
+| pixels per cycle within a line, all four stripes | 16 | 16.00; 14.93 sustained over back-to-back lines | testbench workload run (c6c62ef) |
+| starting utilization | 62% | partition 62.3% | first placement (2749dd4) |
+| outline | under 7 mm2, about 4:1 | 5,280 x 1,312 um, 6.93 mm2, 4.03:1 | first placement (2749dd4) |
+| channels between partitions | at most 40 um | 20.16 um | first placement (2749dd4) |
+| routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | first placement (2749dd4) |
+| static IR drop | 1.5% per level | partition 7.4 mV of 1.08 V from the flow's estimate (not sign-off) | partition through routing (437a27a) |
+| partition size | 30,000 cells planned | 27,546 cells at `DESKEW_DEPTH` = 16 | first synthesis |
+| top size | 16,000 cells planned | 12,049 cells | first synthesis |
+
+## Status
+
+STATUS_TEXT
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what
+it needs. It runs the sign-off command's function checks at both levels, the
+deskew FIFO unit test, the flow at full size through placement at both
+levels, the sign-off command's early checks on the placed databases, the
+floorplan and scan check, and the equivalence of the last netlist of each
+level with its RTL.
+
+| target | what it does |
+|---|---|
+| `make bench` | the testbench's runs on the RTL, through the sign-off command |
+| `make fifo-test` | deskew FIFO unit test at depths 4, 6, 12, 16 and 20 |
+| `make synth` | synthesis of both levels |
+| `make place` | floorplan, grid, scan, placement of both levels, partition views |
+| `make early` | the sign-off command's constraint checks on the placed levels |
+| `make check-floorplan` | floorplan and scan targets on the placed levels |
+| `make eqcheck` | equivalence of the last netlist of each level with the RTL |
+| `make scan-shift`, `make reset-check` | scan shift through every chain, four-state reset check |
+
+Build results go to `build/`, which a developer links to a folder under
+`/var/cache`. Every stage reruns when the content of its inputs changes.
+
+The project needs the machine's sign-off command `signoff`, which is the
+project's sign-off and is configured in `signoff/`; the IHP SG13G2 kit in
+`$PDK_ROOT`; OpenROAD-flow-scripts in `$FLOW_HOME`; OpenROAD, Verilator and
+KLayout. The synthesis, layout, simulation and equivalence tools, with their
+versions and the step each runs, are listed in [tools/README.rst](tools/README.rst).
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | the specification: data flow, units, floorplan, clocking, sizes and margins, resets, scan |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, lane protocol, collisions and resets, as the testbench checks them |
+| [doc/integration.rst](doc/integration.rst) | bring-up sequence, port budgets, pin order, supply connection, hand-off views |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in review, their fixes and the tests that cover them |
+| [runs/README.rst](runs/README.rst) | the table of runs and a record of each that decided something |
