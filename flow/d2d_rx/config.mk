@@ -17,12 +17,13 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 5280.48 1311.66
-export CORE_AREA = 0.48 3.78 5280.00 1307.88
+# The south band is 143.64 um tall, as high as the die's limit of 7.0 mm2 allows.
+export DIE_AREA = 0 0 5280.48 1323.00
+export CORE_AREA = 0.48 3.78 5280.00 1319.22
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(DESIGN_HOME)/scripts/floorplan_rx.tcl
 export MAKE_TRACKS = $(DESIGN_HOME)/scripts/tracks.tcl
-export FASTROUTE_TCL = $(DESIGN_HOME)/scripts/fastroute.tcl
+export FASTROUTE_TCL = $(DESIGN_HOME)/scripts/fastroute_rx.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/scripts/scan_swap.tcl
@@ -34,7 +35,7 @@ export PDN_TCL = $(DESIGN_HOME)/scripts/pdn_rx.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/isp_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/partition_antennas.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
 
@@ -46,7 +47,7 @@ export POST_CTS_TCL = $(DESIGN_HOME)/scripts/tap_match.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/modes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_capacity_rx.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_timing.tcl
 
 # detailed route

@@ -4,11 +4,17 @@
 # partition 2, channel, partition 3, margin. The south band below holds the
 # top logic and the north strip above holds the PHY port buffers. Channels
 # and margins carry supply straps only, so they are kept free of cells.
+#
+# The band is the top's only way east and west. At 143.64 um (38 rows) it
+# gives each horizontal layer about 340 tracks, which the buses of the outer
+# partitions, the configuration, training and scan wires of all four and the
+# band's own logic fill near the center column. The die stays under 7.0 mm2
+# at this height.
 
 set margin 9.60
 set channel 20.16
 set center_column 100.32
-set partition_y 132.30
+set partition_y 143.64
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
