@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``d2d_rx`` is a hard block of about 5,280 x 1,300 um that sits between the PHY row
+``d2d_rx`` is a hard block of 5,280.48 x 1,323.00 um that sits between the PHY row
 on its north edge and the ISP. It takes four groups of 26 die-to-die lanes, each
 with its own forwarded clock, and gives the ISP four aligned 48-bit stripes on
 ``clk_core``. Software controls it over APB. These notes cover what the chip needs

@@ -45,11 +45,11 @@ bits 23:12, and it leaves on ``isp0_data[23:12]`` in beat 19 of the line.
 Floorplan
 ---------
 
-The die is a rectangle of about 5,280 x 1,300 um (6.86 mm2, 4.06:1). The four
+The die is a rectangle of 5,280.48 x 1,323.00 um (6.99 mm2, 3.99:1). The four
 partitions sit in a row under their PHY groups, all in orientation R0, so every
 instance sees the PHY's bump order the same way. The top owns a narrow strip
-along the north edge, the channels between partitions and a band along the south
-edge.
+along the north edge, the channels between partitions, the center column and a
+band along the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -59,25 +59,34 @@ edge.
      - size (um)
      - contents
    * - north strip
-     - full width x 20
+     - full width x 18.90
      - top port buffers for the PHY pins
    * - partition
-     - 1,280 x 1,150, four
+     - 1,280.16 x 1,160.46, four
      - one ``d2d_stripe`` each
    * - channel
-     - 20 wide, between partitions 0 and 1 and between 2 and 3
+     - 20.16 wide, between partitions 0 and 1 and between 2 and 3
      - supply straps and spacing only, since no bus crosses them
    * - center column
-     - 100 x 1,150, between partitions 1 and 2
-     - ISP output registers at the north edge, the 212 stripe wires going north
-       on Metal2 and Metal4
+     - 100.32 x 1,160.46, between partitions 1 and 2
+     - the second top stage of each stripe at its base (about 450 um at low
+       density), the ISP output registers with their port buffers under the ISP
+       pins (about 272 um), and between them only the 212 stripe wires going
+       north
    * - south band
-     - full width x 130
+     - full width x 143.64
      - top logic, pass-map SRAM, stripe and interface buses, register stages,
        core clock trunk, south pins at the center
 
-Across the die this adds up to 4 x 1,280 + 2 x 20 + 100 = 5,260 um, with the
-remaining 20 um at the two ends. Vertically it is 20 + 1,150 + 130 = 1,300 um.
+Across the die this adds up to 4 x 1,280.16 + 2 x 20.16 + 100.32 = 5,261.28 um,
+with 9.6 um at each end. Vertically it is 18.90 + 1,160.46 + 143.64 = 1,323 um.
+The rows are 3.78 um, so every height is a multiple of that.
+
+The south band sets the die's height. Its horizontal tracks carry the buses of
+the outer partitions to the center, and a first floorplan with a band of
+132 um overflowed global route by about 51,000 tracks (run record of the top's
+global route). The band is therefore as tall as the 7.0 mm2 limit allows, and
+the partition height came from the first synthesis at 62% starting utilization.
 
 Inside a partition the layout follows the data. Capture, lane logic and repair
 sit under the north pins in lane order, the FIFOs below them, then the aligner
@@ -85,9 +94,9 @@ and the assembler. The four SRAMs form a 2x2 block in the southern half. Each
 256x48 SRAM is 596.48 x 118.78 um with its signal pins along one long edge.
 The northern row is placed R0 and the southern row MX, so both rows face a shared
 interface channel of at least 60 um, where the write registers and the per-SRAM
-output registers sit. Two macros and an 87 um gap fill the partition's width
-exactly (2 x 596.48 + 87 = 1,280 um). The gap lies on the partition's center
-line, right above the ``out_*`` pins at the center of the south edge, and is the
+output registers sit. Two macros and an 86.24 um gap fill the partition's core
+width, with the macros flush with the core's edges. The gap lies on the
+partition's center line, right above the ``out_*`` pins at the center of the south edge, and is the
 path from the channel to the output register. The block is at least
 2 x 118.78 + 60 = 298 um tall. The SRAMs block Metal1 to Metal4, so only Metal5
 crosses them.
@@ -96,9 +105,10 @@ Partitions route signals on Metal1 to Metal5. The top routes signals up to
 TopMetal1, which is vertical, so the top can cross a partition only from north
 to south. The buses of the outer partitions therefore run east or west in the
 south band on Metal3 and Metal5. The pass-map SRAM (256x32, 416.64 x 118.78 um)
-sits at the west end of the south band under partition 0, where no stripe bus
-runs. It takes 119 of the band's 130 um, so its pins face a strip of about
-11 um and the training sequencer is placed east of it.
+sits flush with the west edge of the south band under partition 0, where no
+stripe bus runs, with its pins facing a strip of about 21 um along the south
+edge. In the middle of the band it had narrowed the western buses to 652
+tracks for 1,105 nets.
 
 Clocking
 --------
@@ -364,7 +374,8 @@ Area
 
 Utilization here is the standard cells of the synthesized netlist before scan,
 plus the macros, over the partition's core. The figures below are estimates until
-the first synthesis.
+the first synthesis, which then gave 27,546 cells and 630,396 um2 of cells at
+depth 16, 62.0% of the layout's partition core with the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +401,10 @@ most. Each word of depth costs about 20,000 um2 (288 flops, 48 clock gates and
 their share of the read muxes), so depth 12 saves 70,000 to 80,000 um2 a
 partition.
 
-The die is 4 x 1.472 mm2 of partitions and 0.976 mm2 of top regions, 6.864 mm2
-in all, under the 7.0 mm2 limit by 0.136 mm2. The top's 16,000 cells and its
-SRAM fill about 40% of its own regions. Its size is set by the buses that cross
+The planned die was 4 x 1.472 mm2 of partitions and 0.976 mm2 of top regions,
+6.864 mm2. As built it is 6.986 mm2, under the 7.0 mm2 limit, after the south
+band grew for routing. The top's 12,049 cells and its SRAM fill about 39% of
+its own regions. Its size is set by the buses that cross
 the south band and by the center column, not by its logic.
 
 ``DESKEW_DEPTH`` is 16 (even, 4 to 20), chosen at the first synthesis. Depth
