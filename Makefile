@@ -13,6 +13,7 @@ LEVELS := d2d_stripe d2d_rx
 include tools/tools.mk
 include flow/layout.mk
 include tools/dft.mk
+include flow/timing.mk
 
 help:
 	@echo "make bench       testbench runs on the RTL (both levels)"
