@@ -23,6 +23,7 @@ help:
 	@echo "make early       sign-off constraint checks on the placed levels"
 	@echo "make check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "make ci          everything that CI runs"
+	@echo "make signoff     both levels to GDS, the sign-off command at each level, flat timing and the other own checks"
 
 # sign-off function checks on the sources
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
@@ -54,9 +55,8 @@ fifo-test:
 	$(MAKE) -C tests/fifo run BUILD=$(abspath $(BUILD))/fifo-test
 
 # What CI runs. The top is synthesized after the partition's views exist, so
-# the partition, routed, and its views come first in a call of their own. The
-# top goes as far as its layout goes today, the clock tree.
-CI_STEPS := signoff-function fifo-test abstract-stripe place cts-top early check-floorplan eqcheck \
+# the partition, routed, and its views come first in a call of their own.
+CI_STEPS := signoff-function fifo-test abstract-stripe place gds early check-floorplan eqcheck \
   scan-shift reset-check
 
 ci:
@@ -68,4 +68,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: help bench signoff-function early fifo-test picture ci
+# Sign-off of both levels from the sources: the layout to GDS, a whole run of
+# the sign-off command at each level, partition first, then the project's own
+# checks. Every step runs, and the make fails if any did.
+SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check
+
+signoff-stripe signoff-top: gds
+signoff-stripe:
+	signoff run signoff/d2d_stripe.toml -j $(THREADS)
+signoff-top:
+	signoff run signoff/d2d_rx.toml -j $(THREADS)
+
+signoff:
+	$(MAKE) abstract-stripe
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top

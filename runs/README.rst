@@ -77,3 +77,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - 50,933
      - not routed
      - not read
+   * - `top routed, flat timing <2026-12-24-top-route-and-flat.rst>`_
+     - fd1aec6
+     - d2d_rx
+     - GDS
+     - +0.528 (flat: -0.448)
+     - 0 (flat: not summed here)
+     - +0.059 (fast; flat -0.118 shift)
+     - 137 at global route, cleared
+     - 0
+     - 340,004

@@ -42,7 +42,46 @@ that rest on the partition's timing view at the top are estimates.
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. What stands at commit of this README:
+
+Closed:
+
+- The specification, the interface description, the review table and the
+  integration notes.
+- The whole RTL at full size, both levels, with `DESKEW_DEPTH` = 16 chosen at
+  the first synthesis.
+- The reference model and the self-checking testbench: ten runs that pass
+  through the sign-off command at both levels, with 16.00 pixels a cycle within
+  a line, 14.93 sustained and 7 cycles from release to the first pixel. The
+  deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20.
+- Both levels placed, clock-tree built, routed and written to GDS at full size
+  on the designed floorplan, with no router violation. The partition's and
+  the top's extracted slack, as the flow reports it, is met in both modes at
+  both corners.
+- The scan shift simulation passes through all 40 chains and the four-state
+  reset check passes on the RTL and the placed netlists.
+- A whole sign-off run of the partition (see below) passed lock, design,
+  size, structure, equivalence, the RTL match, crossings, placement, macros,
+  grid, routing, antennas, parasitics, corners, slack in both modes at every
+  corner, clocks, constraints, exceptions and LVS.
+
+Open, each listed in [signoff/pending](signoff/pending) where the sign-off
+command judges it:
+
+- Mutants: the testbench caught 20 of 30 mutants over all modules (26
+  needed) in the first mutation run; the survivors are being answered with
+  better tests.
+- Partition electrical check: two pins over their capacitance limit and the
+  scan outputs without a port buffer.
+- Flat timing across both levels fails: -0.448 ns of setup at the slow
+  corner, from `scan_en` into the forwarded-clock flops under the crossing
+  bound while its input delay carries the clock latency, and -0.196 ns on the
+  SRAM read inside the partitions; hold at the fast corner -0.073 ns (func)
+  and -0.118 ns (shift). The four partition instances' port slacks differ by
+  up to 0.8 ns, so one set of budgets does not yet hold in all four.
+- The top's hold cells are 2.23% of its cell area, over the 2% target.
+- No whole sign-off run of the top yet; coverage, gate-level simulation,
+  power, IR drop and DRC not judged at the top; RTL freeze not declared.
 
 ## Building and testing
 
