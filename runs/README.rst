@@ -87,3 +87,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - 137 at global route, cleared
      - 0
      - 340,004
+   * - `partition sign-off <2026-12-24-partition-signoff.rst>`_
+     - aface2e
+     - d2d_stripe
+     - whole sign-off run, FAIL (20 passed)
+     - +0.0004
+     - 0
+     - +0.053
+     - n/a
+     - 0 (DRC and LVS passed)
+     - 858,760

@@ -60,10 +60,12 @@ Closed:
   both corners.
 - The scan shift simulation passes through all 40 chains and the four-state
   reset check passes on the RTL and the placed netlists.
-- A whole sign-off run of the partition (see below) passed lock, design,
-  size, structure, equivalence, the RTL match, crossings, placement, macros,
-  grid, routing, antennas, parasitics, corners, slack in both modes at every
-  corner, clocks, constraints, exceptions and LVS.
+- A whole sign-off run of the partition ([record](runs/2026-12-24-partition-signoff.rst))
+  passed lock, design, size, structure, equivalence, the RTL match,
+  placement, macros, grid, routing, antennas, parasitics, corners, slack in
+  both modes at every corner (+0.0004 ns setup, +0.053 ns hold), clocks,
+  constraints, exceptions, LVS and DRC. Its crossings now pass on their own
+  after they were listed.
 
 Open, each listed in [signoff/pending](signoff/pending) where the sign-off
 command judges it:
