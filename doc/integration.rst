@@ -73,14 +73,17 @@ forwarded clock.
      - mean ``clk_core`` latency at the port registers
      - spread (least to most)
    * - slow (1.08 V, 125 C)
-     - to be measured
-     - to be measured
+     - 2.30 ns (mean of the top's registers)
+     - 2.13 to 2.40 ns
    * - fast (1.32 V, -40 C)
-     - to be measured
-     - to be measured
+     - 1.01 ns
+     - 0.91 to 1.05 ns
 
-The planned latency is about 4 ns from the port, within a limit of 5.1 ns. The measured
-figures are entered here from the routed block.
+The figures come from the clock report on both routed levels with extracted
+parasitics (run record of the routed top and flat timing). They cover all of
+the top's registers. The ISP output registers alone are a subset of that
+spread, and a report of them alone is not made yet. The plan had about 4 ns,
+within the limit of 5.1 ns.
 
 Port budgets
 ------------
