@@ -32,7 +32,7 @@ set partition_pins [get_pins u_stripe*/clk_core]
 estimate_parasitics -placement
 set target [expr { [mean_arrival $partition_pins] + $inner }]
 set block [ord::get_db_block]
-set tap [$block findInst clk_core_tap]
+set tap [$block findInst clk_core_tap_buffer]
 lassign [$tap getLocation] tap_x tap_y
 set stages 0
 set buffers {}
@@ -47,7 +47,7 @@ while { 1 } {
   }
   set buffer [insert_buffer -buffer_cell $stage_cell -net clk_core_tap \
     -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns [expr { $tap_y + ($stages + 1) * 3780 }]]] \
-    -buffer_name clk_core_delay -net_name clk_core_delay]
+    -buffer_name clk_core_delay_buffer -net_name clk_core_delay]
   lappend buffers $buffer
   incr stages
   estimate_parasitics -placement

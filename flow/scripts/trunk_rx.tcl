@@ -18,10 +18,12 @@ proc ::um_point { iterm } {
     [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-# one trunk buffer at a place, driven from a net, driving a new net
+# one trunk buffer at a place, driven from a net, driving a new net of the given name
+# The buffer takes the net's name with a suffix, since a netlist cannot give a cell
+# and a net one name.
 proc ::trunk_buffer { master name x y input } {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -90,7 +92,7 @@ foreach iterm $taps {
 }
 foreach name {clk_core_root clk_core_trunk_west clk_core_branch_west clk_core_trunk_east clk_core_branch_east
               clk_core_leaf0 clk_core_leaf1 clk_core_leaf2 clk_core_leaf3} {
-  set_dont_touch [get_cells $name]
+  set_dont_touch [get_cells ${name}_buffer]
   set_dont_touch [get_nets $name]
 }
 puts [format "Core clock trunk: root at %.1f, branches at %.1f and %.1f, leaves at %.1f %.1f %.1f %.1f, %d top sinks on the tap" \
