@@ -55,3 +55,59 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below a 32-bit register; every register is a whole word"
+
+# clock-domain crossings between clk_core and apb_pclk; each partition checks its own
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_apb_slave.u_core_flag.stage1", "u_apb_slave.u_core_flag.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asynchronous core reset, released through a synchronizer in the core domain and, as the core-in-reset flag, in the APB domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "asynchronous APB reset, released through a synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_stripe*.rst_core_n"]
+reason = "each partition synchronizes the core reset itself, in both of its domains, and its own crossings are checked at its level"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["apb_presetn", "rst_core_n"]
+reason = "in scan mode the reset synchronizers pass the pins straight through, so the tester drives every reset directly"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_reset_sync.stage2", "u_stripe*.scan_out"]
+to = ["scan_out"]
+reason = "scan chain ends and the partitions' chains; scan_out is read only while shifting, on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.bridge_req", "u_reg_bank.bridge_ack", "u_reg_bank.bridge_busy", "u_reg_bank.irq_level"]
+reason = "four-phase request and acknowledge of the APB bridge, the bridge's idle flag and the interrupt level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.bridge_write", "u_apb_slave.bridge_wdata", "u_apb_slave.bridge_addr"]
+to = ["u_reg_bank.write_q", "u_reg_bank.wdata_q", "u_reg_bank.addr_q"]
+reason = "transfer held from the request until the acknowledge, taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.bridge_rdata", "u_reg_bank.bridge_error"]
+to = ["u_apb_slave.prdata", "u_apb_slave.error_hold"]
+reason = "read data and error set before the acknowledge rises and held until the request falls, taken when the synchronized acknowledge arrives"
