@@ -97,3 +97,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - n/a
      - 0 (DRC and LVS passed)
      - 858,760
+   * - `top sign-off checks <2026-12-24-top-signoff-checks.rst>`_
+     - fd1aec6+
+     - d2d_rx
+     - sign-off checks without DRC, LVS, simulation
+     - +0.069
+     - 0
+     - +0.048
+     - n/a
+     - not run (DRC)
+     - 340,000
