@@ -106,7 +106,8 @@
    "+test=header",
    "+test=lagging",
    "+test=apb_walk",
-   "+test=retrain"
+   "+test=retrain",
+   "+test=scan_reset +fwd_step_ns=0"
   ]
  },
  "spec": "doc/spec.rst",

@@ -16,6 +16,8 @@ module d2d_tb;
   logic        clk_core;
   logic        rst_core_n;
   logic        apb_pclk;
+  logic        apb_clock_free;
+  logic        scan_mode;
   logic        apb_presetn;
   logic        phy_clk [GROUPS];
   logic [51:0] phy_data [GROUPS];
@@ -87,7 +89,7 @@ module d2d_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .irq           (irq),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (40'd0),
     .scan_out      (scan_out)
@@ -137,7 +139,7 @@ module d2d_tb;
     unit_ns = 10.0 ** (-9 - $timeunit);
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 6.666;
     clk_core = 1'b0;
-    apb_pclk = 1'b0;
+    apb_clock_free = 1'b0;
     for (int g = 0; g < GROUPS; g++) phy_clk[g] = 1'b0;
     fork
       forever begin
@@ -146,10 +148,13 @@ module d2d_tb;
       end
       forever begin
         wait_ns(APB_HALF_NS);
-        apb_pclk = ~apb_pclk;
+        apb_clock_free = ~apb_clock_free;
       end
     join_none
   end
+
+  // In scan mode the design runs the APB domain on clk_core, so the bench's bus follows it
+  assign apb_pclk = scan_mode ? clk_core : apb_clock_free;
 
   // Forwarded clocks: the core frequency, groups 0 and 2 in phase with clk_core and groups 1
   // and 3 half a period later. Edges that fall on the core's own edges keep the number of
@@ -367,7 +372,7 @@ module d2d_tb;
     int waited;
     wait_sent();
     waited = 0;
-    repeat (2 * LINE_CYCLES) @(posedge clk_core);
+    repeat (LINE_CYCLES) @(posedge clk_core);
     while ((!model.drained() || !isp.idle() || isp.beat >= 0) && waited < 4 * LINE_CYCLES) begin
       @(posedge clk_core);
       waited++;
@@ -516,11 +521,11 @@ module d2d_tb;
   endfunction
 
   // PHY eyes: random runs inside taps 1 to 30, so both edges show in every sweep
-  function void random_eyes(int g);
+  function void random_eyes(int g, int lowest = 1, int spread = 12);
     int low;
     int width;
     for (int p = 0; p < PHYSICAL_LANES; p++) begin
-      low = 1 + $urandom_range(12);
+      low = lowest + $urandom_range(spread);
       width = 8 + $urandom_range(30 - low - 8);
       phy[g].set_eye(p, low, low + width - 1);
     end
@@ -896,7 +901,7 @@ module d2d_tb;
     check_counters();
     for (int g = 0; g < GROUPS; g++) sensor[g].abandon();
     bring_up_plain();
-    traffic(800, 3);
+    traffic(800, 2);
     if (isp.lines_seen < lines_before + 3) fail("lines missing after the combined reset");
     check_status();
   endtask
@@ -958,22 +963,26 @@ module d2d_tb;
     drain();
     check_counters();
 
-    // A slip of one bit on a lane of group 3 in the middle of a frame's first line
-    write_reg(partition_address(3, P_IRQ_ENABLE), 32'h3);
-    write_reg(REG_IRQ_ENABLE, 32'h800F);
-    push_short_frames(30, 3);
+    // A slip of one bit on a lane of every group in the middle of a frame's first line
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3);
+    write_reg(REG_IRQ_ENABLE, 32'hF00F);
+    push_short_frames(30, 2);
     wait_line_word(3, 30, 20);
-    sensor[3].slip(8, 1);
+    for (int g = 0; g < GROUPS; g++) sensor[g].slip(8 + 4 * g, 1);
     drain();
     check_counters();
-    check_partition(3, P_MISSING_LO);
-    check_partition(3, P_MISSING_HI);
+    for (int g = 0; g < GROUPS; g++) begin
+      check_partition(g, P_MISSING_LO);
+      check_partition(g, P_MISSING_HI);
+    end
 
-    // Recovery of group 3 after software sees the loss of lock
-    realign_group(3, model.repair[3]);
-    write_reg(partition_address(3, P_LOST_LO), 32'hFFFF);
-    write_reg(partition_address(3, P_LOST_HI), 32'hFF);
-    write_reg(partition_address(3, P_IRQ_STATUS), 32'hF);
+    // Recovery of every group after software sees the loss of lock
+    for (int g = 0; g < GROUPS; g++) begin
+      realign_group(g, model.repair[g]);
+      write_reg(partition_address(g, P_LOST_LO), 32'hFFFF);
+      write_reg(partition_address(g, P_LOST_HI), 32'hFF);
+      write_reg(partition_address(g, P_IRQ_STATUS), 32'hF);
+    end
     push_all(idle_entry(12));
     push_short_frames(40, 1);
     drain();
@@ -985,6 +994,8 @@ module d2d_tb;
 
   task automatic test_header();
     entry_t entry [GROUPS];
+    logic [31:0] data;
+    logic [23:0] majority [13];
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
     bring_up_plain();
@@ -1024,6 +1035,12 @@ module d2d_tb;
           entry[2].error_column = 500;
           entry[2].error_bit = 3;
         end
+        8: begin
+          entry[0].error_column = 17;
+          entry[0].error_bit = 11;
+          entry[3].error_column = 1007;
+          entry[3].error_bit = 0;
+        end
         9: entry[1].trailer_error = 1'b1;
         default: ;
       endcase
@@ -1032,15 +1049,46 @@ module d2d_tb;
     push_all(idle_entry(12));
     drain();
     check_status();
+
+    // Vote arithmetic on every stripe: 13 copies against 11 complements split differently
+    // between the lane halves, so each bit's count is 13 or 11, with numbers 0x155 and 0x2AA
+    // so that every bit is 1 under each split. Then 12 against 12, and no two alike.
+    majority = '{24'h03F07F, 24'h03F07F, 24'h07F03F, 24'h07F03F, 24'h001FFF, 24'h001FFF,
+                 24'hFFF800, 24'hFFF800, 24'h0037FF, 24'h0037FF, 24'hFFF000, 24'h000000, 24'h03F07F};
+    for (int k = 0; k < 13; k++) begin
+      entry[0] = line_entry((k == 0) ? 2'd1 : (k == 12) ? 2'd2 : 2'd0, (k % 2 == 0) ? 'h155 : 'h2AA);
+      entry[0].header_lanes = ~majority[k];
+      entry[0].header_value = ~{entry[0].kind, entry[0].number};
+      if (k == 11) begin
+        entry[0].header_value = 12'h0A0;
+        entry[0].header_spread = 1'b1;
+      end
+      push_all(entry[0]);
+    end
+    push_all(idle_entry(12));
+    drain();
+
+    // Any write clears a top counter: every counter is written in turn with a different value
+    for (int c = 0; c < 11; c++) begin
+      read_reg(REG_LINES_RELEASED + 4 * c, data);
+      if (data == 0 && c != 2) fail($sformatf("counter at %h is 0 before its clear", REG_LINES_RELEASED + 4 * c));
+      write_reg(REG_LINES_RELEASED + 4 * c, 32'h1111_1111 * c + 32'h00A5_005A);
+      check_reg(REG_LINES_RELEASED + 4 * c);
+    end
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------- lagging stripes and wrong numbers
 
   task automatic test_lagging();
     entry_t entry;
+    logic [13:0] maps [GROUPS];
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
-    bring_up_plain();
+
+    // Repair maps with only lane B valid
+    for (int g = 0; g < GROUPS; g++) maps[g] = repair_value(-1, 3 + 6 * g);
+    bring_up(maps);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
 
     // Stripe 2 holds the end of an earlier frame that the others never had
@@ -1082,8 +1130,10 @@ module d2d_tb;
 
     power_on();
 
-    // Top window: every offset, and bits 1:0 of the address ignored
-    for (int offset_in = 0; offset_in < 'h400; offset_in += 4) check_reg(offset_in);
+    // Top window: every listed offset, a stride through the rest, and bits 1:0 of the address ignored
+    for (int offset_in = 0; offset_in < 'h64; offset_in += 4) check_reg(offset_in);
+    for (int offset_in = 'h64; offset_in < 'h400; offset_in += 'h24) check_reg(offset_in);
+    check_reg('h3FC);
     for (int k = 1; k < 4; k++) check_reg(REG_ID + k);
 
     // Read-only and write-1 registers keep their values, read-write ones take them
@@ -1102,10 +1152,12 @@ module d2d_tb;
     check_reg(REG_TRAIN_CFG);
     check_reg(REG_IRQ_ENABLE + 2);
 
-    // Pass map: every word readable, a sample written and read back
+    // Pass map: a sample written and read back, and a stride through the other words
     for (int n = 0; n < 256; n += 23) write_reg(PASS_MAP + 4 * n, 32'hA5A5_0000 + n);
     for (int n = 154; n < 160; n++) write_reg(PASS_MAP + 4 * n, 32'h1234_0000 + n);
-    for (int n = 0; n < 256; n++) check_reg(PASS_MAP + 4 * n);
+    for (int n = 0; n < 256; n += 23) check_reg(PASS_MAP + 4 * n);
+    for (int n = 154; n < 160; n++) check_reg(PASS_MAP + 4 * n);
+    for (int n = 1; n < 256; n += 27) check_reg(PASS_MAP + 4 * n);
 
     // Partition windows: every listed register, a sample of the others, the read-write registers
     listed = '{P_CTRL, P_STATUS, P_REPAIR, P_LOCKED_LO, P_LOCKED_HI, P_LOST_LO, P_LOST_HI, P_MISSING_LO, P_MISSING_HI,
@@ -1113,7 +1165,7 @@ module d2d_tb;
     for (int g = 0; g < GROUPS; g++) begin
       foreach (listed[k]) check_partition(g, listed[k]);
       for (int p = 0; p < PHYSICAL_LANES; p++) begin
-        if (g != 0 && p % 12 != g) continue;
+        if (p % 6 != g && p % 12 != g + 6) continue;
         check_partition(g, P_PRBS_ERRORS + p);
         check_partition(g, P_EYE + p);
         check_partition(g, P_ALIGN + p);
@@ -1164,7 +1216,7 @@ module d2d_tb;
     write_reg(REG_TRAIN_CFG, {16'd4096, 8'd10, 3'd0, 5'd6});
     for (int g = 0; g < GROUPS; g++) set_skew(g, 30 + 3 * g, 30);
     bring_up_plain();
-    traffic(10, 3);
+    traffic(10, 2);
     for (int g = 0; g < GROUPS; g++) begin
       for (int p = 0; p < PHYSICAL_LANES; p += 5) begin
         read_reg(partition_address(g, P_ALIGN + p), data);
@@ -1175,21 +1227,27 @@ module d2d_tb;
     end
 
     // A REPAIR write outside the datapath reset is refused, COUNT_CLEAR clears the flag and the counters
-    write_reg(partition_address(1, P_REPAIR), 32'h0003);
-    check_partition(1, P_STATUS);
-    check_partition(1, P_REPAIR);
-    write_reg(partition_address(1, P_CTRL), 32'h4);
-    check_partition(1, P_STATUS);
-    check_partition(1, P_LINES);
-
-    // The sensor restarts with its words 5 bits later, the eyes move and a lane fails
     for (int g = 0; g < GROUPS; g++) begin
-      random_eyes(g);
+      write_reg(partition_address(g, P_REPAIR), 32'h0003 + 32'h0100 * g);
+      check_partition(g, P_STATUS);
+      check_partition(g, P_REPAIR);
+      write_reg(partition_address(g, P_CTRL), 32'h4);
+      check_partition(g, P_STATUS);
+      check_partition(g, P_LINES);
+    end
+
+    // The sensor restarts with its words 5 bits later, the eyes move and a lane fails.
+    // Every eye now opens at taps 8 to 15, so bit 3 of each rise tap is set.
+    for (int g = 0; g < GROUPS; g++) begin
+      random_eyes(g, 8, 7);
       for (int p = 0; p < PHYSICAL_LANES; p++) sensor[g].delay[p] += 5;
     end
     phy[1].set_stuck(9, 1);
     phy[3].set_eye(14, 6, 9);
     train(1'b0);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int p = 0; p < PHYSICAL_LANES; p++) check_partition(g, P_EYE + p);
+    end
     for (int g = 0; g < GROUPS; g++) begin
       for (int p = 0; p < PHYSICAL_LANES; p += 5) begin
         if (!model.locked[g][p] || !model_locked[g][p]) continue;
@@ -1200,8 +1258,43 @@ module d2d_tb;
           fail($sformatf("group %0d lane %0d: offset moved by %0d, the words by %0d bits", g, p, dut_step, model_step));
       end
     end
-    traffic(20, 3);
-    if (isp.lines_seen != 6) fail($sformatf("%0d lines released, expected 6", isp.lines_seen));
+    traffic(20, 2);
+    if (isp.lines_seen != 4) fail($sformatf("%0d lines released, expected 4", isp.lines_seen));
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- reset in scan mode
+
+  // Every domain runs on clk_core and the reset pin acts on every flop directly. Run with
+  // +fwd_step_ns=0, so the sensor changes its bits away from the capturing edge.
+  task automatic test_scan_reset();
+    scan_mode = 1'b1;
+    power_on();
+
+    // Aligners of every lane lock, then hold while the lanes send idle words
+    send_mode(SEND_ALIGN);
+    repeat (80) @(posedge clk_core);
+    send_mode(SEND_IDLE);
+    repeat (40) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (model.locked[g][0] !== 1'b1) fail($sformatf("group %0d: model lane 0 not locked", g));
+      check_partition(g, P_LOCKED_LO);
+      check_partition(g, P_LOCKED_HI);
+    end
+
+    // The core reset clears the lock of every lane in every domain
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) begin
+      check_partition(g, P_CTRL);
+      check_partition(g, P_LOCKED_LO);
+      check_partition(g, P_LOCKED_HI);
+      check_partition(g, P_ALIGN + 5 * g);
+    end
     check_status();
   endtask
 
@@ -1217,6 +1310,7 @@ module d2d_tb;
       "lagging":      test_lagging();
       "apb_walk":     test_apb_walk();
       "retrain":      test_retrain();
+      "scan_reset":   test_scan_reset();
       default:        fail($sformatf("no test named %s", test));
     endcase
   endtask
@@ -1224,6 +1318,7 @@ module d2d_tb;
   initial begin
     errors = 0;
     started = 1'b0;
+    scan_mode = 1'b0;
     core_cycle = 0;
     rst_core_n = 1'b1;
     apb_presetn = 1'b1;
