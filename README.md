@@ -42,7 +42,8 @@ that rest on the partition's timing view at the top are estimates.
 
 ## Status
 
-The design is not signed off. What stands at commit of this README:
+The design is not signed off. The figures below come from the runs recorded
+in [runs/](runs/README.rst), made on the commits they name.
 
 Closed:
 
@@ -50,40 +51,42 @@ Closed:
   integration notes.
 - The whole RTL at full size, both levels, with `DESKEW_DEPTH` = 16 chosen at
   the first synthesis.
-- The reference model and the self-checking testbench: ten runs that pass
+- The reference model and the self-checking testbench: eleven runs that pass
   through the sign-off command at both levels, with 16.00 pixels a cycle within
   a line, 14.93 sustained and 7 cycles from release to the first pixel. The
   deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20.
 - Both levels placed, clock-tree built, routed and written to GDS at full size
-  on the designed floorplan, with no router violation. The partition's and
-  the top's extracted slack, as the flow reports it, is met in both modes at
-  both corners.
-- The scan shift simulation passes through all 40 chains and the four-state
+  on the designed floorplan, with no router violation and no antenna fault.
+- The scan shift simulation passes through all 40 chains, and the four-state
   reset check passes on the RTL and the placed netlists.
-- A whole sign-off run of the partition ([record](runs/2026-12-24-partition-signoff.rst))
-  passed lock, design, size, structure, equivalence, the RTL match,
-  placement, macros, grid, routing, antennas, parasitics, corners, slack in
-  both modes at every corner (+0.0004 ns setup, +0.053 ns hold), clocks,
-  constraints, exceptions, LVS and DRC. Its crossings now pass on their own
-  after they were listed.
+- The partition: a whole sign-off run passed lock, design, size, structure,
+  equivalence, the RTL match, placement, macros, grid, routing, antennas,
+  parasitics, corners, slack in both modes at every corner (+0.0004 ns setup,
+  +0.053 ns hold), clocks, constraints, exceptions, LVS and DRC; bench,
+  coverage, gate-level simulation, power (51.8 mW) and IR drop passed in a
+  run of their own, and crossings in another.
+- The top: slack (+0.069 ns setup, +0.048 ns hold, with the partition's
+  views), clocks, parasitics, routing, antennas, grid, placement, macros,
+  structure, crossings and the constraint checks pass.
 
-Open, each listed in [signoff/pending](signoff/pending) where the sign-off
-command judges it:
+Open, each listed in [signoff/pending](signoff/pending) where it fails:
 
-- Mutants: the testbench caught 20 of 30 mutants over all modules (26
-  needed) in the first mutation run; the survivors are being answered with
-  better tests.
-- Partition electrical check: two pins over their capacitance limit and the
-  scan outputs without a port buffer.
+- Mutants at the partition's own draw: 24 of 30 caught (26 needed); the
+  survivors are listed. At the top the check passes (26 of 30 over all
+  modules, 18 of 20 in control logic).
+- Electrical: at the partition two pins over their capacitance limit, and at
+  both levels scan ports without a port buffer, because the chains are
+  stitched after the flow buffers its ports.
 - Flat timing across both levels fails: -0.448 ns of setup at the slow
   corner, from `scan_en` into the forwarded-clock flops under the crossing
   bound while its input delay carries the clock latency, and -0.196 ns on the
-  SRAM read inside the partitions; hold at the fast corner -0.073 ns (func)
-  and -0.118 ns (shift). The four partition instances' port slacks differ by
-  up to 0.8 ns, so one set of budgets does not yet hold in all four.
-- The top's hold cells are 2.23% of its cell area, over the 2% target.
-- No whole sign-off run of the top yet; coverage, gate-level simulation,
-  power, IR drop and DRC not judged at the top; RTL freeze not declared.
+  SRAM read; hold -0.073 ns (func) and -0.118 ns (shift) at the fast corner.
+  The partition instances' port slacks differ by up to 0.8 ns, so one set of
+  budgets does not yet hold in all four.
+- The top's hold cells are 2.78% of its cell area, over the 2% target.
+- No whole sign-off run of the top: its DRC, LVS, gate-level simulation,
+  power and IR drop are not judged yet. Coverage is measured at the partition
+  only, and RTL freeze is not declared.
 
 ## Building and testing
 
