@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner
+One row for each run that decided something. The mutation checks have a
+record of their own (`mutants <2026-12-24-mutants.rst>`_). Slack is at the slow corner
 unless the stage says otherwise; placement figures use ideal clocks.
 
 .. list-table::
