@@ -721,6 +721,9 @@ module d2d_tb;
   // ---------------------------------------------------------------- largest lane start skew
 
   task automatic test_skew();
+    logic [31:0] data;
+    bit holding_seen;
+    int reads;
     int late;
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12);
@@ -735,6 +738,16 @@ module d2d_tb;
     sensor[2].delay[late] += 36;
     push_all(idle_entry(12));
     push_short_frames(320, 1);
+
+    // STATUS[2] is set while group 2 holds start codes for its late lane
+    holding_seen = 1'b0;
+    reads = 0;
+    do begin
+      read_reg(partition_address(2, P_STATUS), data);
+      if (data[2]) holding_seen = 1'b1;
+      reads++;
+    end while (!holding_seen && reads < 200);
+    if (!holding_seen) fail($sformatf("STATUS[2] of group 2 never set in %0d reads while a lane was late", reads));
     drain();
     check_counters();
     check_partition(2, P_MISSING_LO);
@@ -929,6 +942,7 @@ module d2d_tb;
   // ---------------------------------------------------------------- failed group and lane slip
 
   task automatic test_fail_slip();
+    int lost_high;
     power_on();
     write_reg(REG_TRAIN_CFG, {16'd4096, 8'd10, 3'd0, 5'd6});
     for (int g = 0; g < GROUPS; g++) begin
@@ -975,6 +989,27 @@ module d2d_tb;
       check_partition(g, P_MISSING_LO);
       check_partition(g, P_MISSING_HI);
     end
+
+    // LOST_HI keeps its bits through writes elsewhere, and a W1C write clears only its own bit
+    lost_high = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (model.lost[g][23:16] == 0) continue;
+      lost_high++;
+      write_reg(partition_address(g, P_LOST_LO), 32'h0);
+      write_reg(partition_address(g, P_STATUS), 32'hFFFF);
+      write_reg(partition_address(g, P_MISSING_HI), 32'hFFFF);
+      write_reg(partition_address(g, 'h13), 32'hFFFF);
+      write_reg(partition_address(g, P_IRQ_ENABLE), 32'hFF03);
+      check_partition(g, P_LOST_HI);
+      for (int k = 16; k < 24; k++) begin
+        if (!model.lost[g][k]) continue;
+        write_reg(partition_address(g, P_LOST_HI), 32'h1 << (k - 16));
+        break;
+      end
+      check_partition(g, P_LOST_HI);
+      check_partition(g, P_LOST_LO);
+    end
+    if (lost_high == 0) fail("no loss of lock on logical lanes 16 to 23 after the slips");
 
     // Recovery of every group after software sees the loss of lock
     for (int g = 0; g < GROUPS; g++) begin

@@ -57,6 +57,8 @@ Closed:
   deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20.
 - Both levels placed, clock-tree built, routed and written to GDS at full size
   on the designed floorplan, with no router violation and no antenna fault.
+- The mutation check passes at both levels: 26 of 30 over all modules and
+  18 of 20 in control logic at each, exactly at the bar for all modules.
 - The scan shift simulation passes through all 40 chains, and the four-state
   reset check passes on the RTL and the placed netlists.
 - The partition: a whole sign-off run passed lock, design, size, structure,
@@ -71,9 +73,6 @@ Closed:
 
 Open, each listed in [signoff/pending](signoff/pending) where it fails:
 
-- Mutants at the partition's own draw: 24 of 30 caught (26 needed); the
-  survivors are listed. At the top the check passes (26 of 30 over all
-  modules, 18 of 20 in control logic).
 - Electrical: at the partition two pins over their capacitance limit, and at
   both levels scan ports without a port buffer, because the chains are
   stitched after the flow buffers its ports.
