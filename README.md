@@ -42,7 +42,7 @@ that rest on the partition's timing view at the top are estimates.
 
 ## Status
 
-The design is not signed off. The figures below come from the runs recorded
+The design is not signed off. The figures come from the runs recorded
 in [runs/](runs/README.rst), made on the commits they name.
 
 Closed:
@@ -59,8 +59,9 @@ Closed:
   on the designed floorplan, with no router violation and no antenna fault.
 - The mutation check passes at both levels: 26 of 30 over all modules and
   18 of 20 in control logic at each, exactly at the bar for all modules.
-- The scan shift simulation passes through all 40 chains, and the four-state
-  reset check passes on the RTL and the placed netlists.
+- The scan shift simulation passes through all 40 chains of the routed
+  netlists, and the four-state reset check passes on the RTL and the routed
+  netlists.
 - The partition: a whole sign-off run passed lock, design, size, structure,
   equivalence, the RTL match, placement, macros, grid, routing, antennas,
   parasitics, corners, slack in both modes at every corner (+0.0004 ns setup,
