@@ -18,25 +18,25 @@ The routed partition `d2d_stripe` (build of commit 437a27a): lane logic and FIFO
 
 Figures come from the runs named in the last column, recorded in
 [runs/](runs/README.rst). Slack and clock figures are the layout flow's own
-reports on the extracted database, not yet the sign-off command's. Figures
-that rest on the partition's timing view at the top are estimates.
+reports or the sign-off command's, as the table says. Figures at the top
+that rest on the partition's timing view are estimates.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, slow corner setup | 150 MHz | partition +0.100 ns routed; top +0.292 ns at clock tree, not routed | partition through routing, top global route (437a27a) |
-| hold, fast corner | no negative slack | partition +0.067 ns routed; top +0.102 ns at clock tree | same |
+| core clock, slow corner setup | 150 MHz | sign-off: partition +0.0004 ns, top +0.069 ns (with the partition's views); flat -0.448 ns (open) | partition sign-off (aface2e), top sign-off checks, flat timing (fd1aec6+) |
+| hold, every corner | no negative slack | sign-off: partition +0.053 ns, top +0.048 ns; flat -0.118 ns (open) | same |
 | shift mode (25 MHz) hold, slow / fast | no negative slack | partition +0.166 / +0.047 ns routed | partition through routing (437a27a) |
-| core skew, both levels, SRAM clock pins in | at most 0.7 ns | partition alone 0.44 ns slow; both levels about 0.46 ns (estimate) | same, and top global route |
-| core insertion from the block clock port | at most 5.1 ns | about 2.6 ns slow (estimate) | top global route (437a27a) |
-| forwarded-clock skew per domain | at most 0.5 ns | 0.406 ns slow, 0.177 ns fast | partition through routing (437a27a) |
-| hold buffers | under 2% of cell area | partition 0.69%; top 0.73% at clock tree | same |
+| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.485 ns slow, 0.274 ns fast | clock report, top routed (fd1aec6+) |
+| core insertion from the block clock port | at most 5.1 ns | at most 2.40 ns slow | clock report (fd1aec6+) |
+| forwarded-clock skew per domain | at most 0.5 ns | 0.410 ns slow, 0.200 ns fast | clock report (fd1aec6+) |
+| hold buffers | under 2% of cell area | partition 0.69%; top 2.78% (open) | clock report (fd1aec6+) |
 | release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run (c6c62ef) |
 | pixels per cycle within a line, all four stripes | 16 | 16.00; 14.93 sustained over back-to-back lines | testbench workload run (c6c62ef) |
 | starting utilization | 62% | partition 62.3% | first placement (2749dd4) |
-| outline | under 7 mm2, about 4:1 | 5,280 x 1,312 um, 6.93 mm2, 4.03:1 | first placement (2749dd4) |
+| outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top routed (fd1aec6) |
 | channels between partitions | at most 40 um | 20.16 um | first placement (2749dd4) |
 | routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | first placement (2749dd4) |
-| static IR drop | 1.5% per level | partition 7.4 mV of 1.08 V from the flow's estimate (not sign-off) | partition through routing (437a27a) |
+| static IR drop | 1.5% per level | partition passes the sign-off command's check; top not judged | partition simulation checks (aface2e) |
 | partition size | 30,000 cells planned | 27,546 cells at `DESKEW_DEPTH` = 16 | first synthesis |
 | top size | 16,000 cells planned | 12,049 cells | first synthesis |
 
