@@ -47,7 +47,9 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # Core reset
 # With the synchronizers bypassed, rst_core_n reaches every clear pin straight, and the tester moves it apart
-# from the clock. It keeps the functional bound of one core period, with removal unchecked.
-set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+# from the clock. It keeps the functional bound of one core period, with removal unchecked. The top's wire from
+# the south pin to the outermost partition takes up to 1.5 ns of that bound, so the partition's own tree gets
+# the rest.
+set_input_delay 1.5 -clock clk_core [get_ports rst_core_n]
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n] ;# never moved together with a clock edge in test

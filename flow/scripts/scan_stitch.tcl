@@ -239,8 +239,35 @@ proc ::scan_output_net { block inst } {
   return $net
 }
 
+# Port buffer for a scan port that has none. The flow buffers its ports before
+# the chains exist, while the scan outputs are still tied and the scan inputs
+# unread, so some ports come out of it bare.
+proc ::scan_port_buffer { bterm inside } {
+  set block [ord::get_db_block]
+  set name [string map {[ "" ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set outer [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $outer
+  if { [$bterm getIoType] == "INPUT" } {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm X] connect $outer
+  }
+  return $buffer
+}
+
 set used [dict create]
 set index 0
+set port_buffers 0
 foreach port $clocks {
   dict incr used $port
   set flops [lindex [dict get $chains $port] [dict get $used $port]-1]
@@ -251,6 +278,10 @@ foreach port $clocks {
   if { $net == "NULL" } {
     set net [odb::dbNet_create $block [$scan_in getName]]
     $scan_in connect $net
+  }
+  if { $net == [$scan_in getNet] } {
+    scan_port_buffer $scan_in $net
+    incr port_buffers
   }
   foreach inst $flops {
     set scan_data [$inst findITerm SCD]
@@ -277,7 +308,13 @@ foreach port $clocks {
     }
   }
   $terminal connect $net
+  set scan_out [$block findBTerm [lindex $scan_outputs $index]]
+  if { $terminal == $scan_out } {
+    scan_port_buffer $terminal $net
+    incr port_buffers
+  }
 
   puts "Scan chain [lindex $scan_inputs $index] to [lindex $scan_outputs $index]: [llength $flops] flops on $port"
   incr index
 }
+puts "Scan port buffers added: $port_buffers"
