@@ -241,8 +241,10 @@ proc ::scan_output_net { block inst } {
 
 # Port buffer for a scan port that has none. The flow buffers its ports before
 # the chains exist, while the scan outputs are still tied and the scan inputs
-# unread, so some ports come out of it bare.
-proc ::scan_port_buffer { bterm inside } {
+# unread, so some ports come out of it bare. The port keeps its own net. An
+# input's buffer drives a new net, which is returned; an output's buffer is
+# driven from the given net.
+proc ::scan_port_buffer { bterm { inside "" } } {
   set block [ord::get_db_block]
   set name [string map {[ "" ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
@@ -252,17 +254,21 @@ proc ::scan_port_buffer { bterm inside } {
   set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set outer [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $outer
+
+  set port_net [$bterm getNet]
   if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $outer
+    set inside [odb::dbNet_create $block ${name}_chain]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $inside
   } else {
     [$buffer findITerm A] connect $inside
-    [$buffer findITerm X] connect $outer
+    [$buffer findITerm X] connect $port_net
   }
-  return $buffer
+  return $inside
 }
 
 set used [dict create]
@@ -280,7 +286,7 @@ foreach port $clocks {
     $scan_in connect $net
   }
   if { $net == [$scan_in getNet] } {
-    scan_port_buffer $scan_in $net
+    set net [scan_port_buffer $scan_in]
     incr port_buffers
   }
   foreach inst $flops {
@@ -307,11 +313,17 @@ foreach port $clocks {
       odb::dbNet_destroy $old
     }
   }
-  $terminal connect $net
   set scan_out [$block findBTerm [lindex $scan_outputs $index]]
   if { $terminal == $scan_out } {
-    scan_port_buffer $terminal $net
+    set port_net [$scan_out getName]
+    if { [$block findNet $port_net] != "NULL" } {
+      append port_net _port
+    }
+    $scan_out connect [odb::dbNet_create $block $port_net]
+    scan_port_buffer $scan_out $net
     incr port_buffers
+  } else {
+    $terminal connect $net
   }
 
   puts "Scan chain [lindex $scan_inputs $index] to [lindex $scan_outputs $index]: [llength $flops] flops on $port"
