@@ -15,8 +15,9 @@ CLOCK_SKEW_LIMIT ?= 0.7
 CLOCK_INSERTION_LIMIT ?= 5.1
 CLOCK_FORWARDED_LIMIT ?= 0.5
 CLOCK_HOLD_LIMIT ?= 2.0
-# largest spread of one budget figure over the four instances
-FLAT_BUDGET_MARGIN ?= 0.15
+# Test knob: ns by which every partition budget limit of flat-timing is
+# tightened, to see the check fail (FLAT_BUDGET_TIGHTEN=2). Leave it at 0.
+FLAT_BUDGET_TIGHTEN ?= 0
 
 # The routed top is timed on its extracted parasitics. Before the top is
 # routed, ALLOW_ESTIMATE=1 times its clock-tree database on placement
@@ -71,7 +72,7 @@ flat-timing: top-timing-inputs $(TIMING_PARASITICS)
 	   $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl > $(TIMING_BUILD)/flat/$$0_$$1.log 2>&1 \
 	   || echo "FAIL flat timing session $$0 $$1, see $(TIMING_BUILD)/flat/$$0_$$1.log"'
 	set -o pipefail; FLAT_STEP=summary FLAT_OUT=$(TIMING_BUILD)/flat FLAT_ALLOW_ESTIMATE=$(ALLOW_ESTIMATE) \
-	  FLAT_BUDGET_MARGIN=$(FLAT_BUDGET_MARGIN) $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl \
+	  FLAT_BUDGET_TIGHTEN=$(FLAT_BUDGET_TIGHTEN) $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl \
 	  | tee $(TIMING_BUILD)/flat/summary.txt
 
 # latencies at each corner, flat, and hold cells of each level
