@@ -35,6 +35,11 @@ set_disable_timing -from A1 -to X [get_cells -hierarchical -filter "ref_name =~ 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Slew
+# The buses to the outer partitions run up to 2.6 mm along the south band. A limit far under the library's
+# 2.5 ns makes the repair buffer such a wire along its length rather than leave it on one small driver.
+set_max_transition 0.75 [current_design]
+
 # Lanes on phyG_rx_clk
 # Each group's lanes count from its forwarded clock at the pin, where the PHY launches them.
 foreach group $groups {

@@ -30,6 +30,11 @@ set_case_analysis 0 [get_ports {phy*_rx_clk apb_pclk}] ;# the tester holds the P
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Slew
+# The buses to the outer partitions run up to 2.6 mm along the south band. A limit far under the library's
+# 2.5 ns makes the repair buffer such a wire along its length rather than leave it on one small driver.
+set_max_transition 0.75 [current_design]
+
 # Ports on clk_core
 # The tester drives and samples every port on clk_core, a quarter of the period from the block's registers,
 # and scan_en a tenth. The partitions' budgets leave the outside 60% of the period at their inputs and outputs

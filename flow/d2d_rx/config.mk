@@ -35,6 +35,7 @@ export PDN_TCL = $(DESIGN_HOME)/scripts/pdn_rx.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/isp_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/partition_antennas.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl

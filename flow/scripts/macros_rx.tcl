@@ -93,8 +93,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 set depth [expr { [cell_area $isp] / 0.5 / ($column_east - $column_west) }]
-set isp_bottom [expr { $core_top - ceil($depth / $row_height) * $row_height }]
-group_region isp_output $isp [list $column_west $isp_bottom $column_east $core_top]
+
+# All 212 wires land on pins 0.48 um apart in the top rows, and cells there
+# took the tracks that the landing needs (router shorts at the column's north
+# end). Four rows under the pin row stay empty, and the region sits below them.
+set landing [expr { 4 * $row_height }]
+set isp_top [expr { $core_top - $landing }]
+set isp_bottom [expr { $isp_top - ceil($depth / $row_height) * $row_height }]
+group_region isp_output $isp [list $column_west $isp_bottom $column_east $isp_top]
+odb::dbBlockage_create $block [ord::microns_to_dbu $column_west] [ord::microns_to_dbu $isp_top] \
+  [ord::microns_to_dbu $column_east] [ord::microns_to_dbu $core_top]
 
 # The column between the two regions carries the 212 stripe wires and
 # nothing else. Logic placed there would bring its own wires in through the

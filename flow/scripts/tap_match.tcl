@@ -9,7 +9,7 @@
 
 source [file join $::env(DESIGN_HOME) scripts stage_report.tcl]
 
-set stage_cell sg13g2_buf_2
+set ::stage_cell sg13g2_buf_2
 set partition_view [lsearch -inline $::env(SLOW_LIB_FILES) */d2d_stripe_slow.lib]
 set inner [view_insertion $partition_view clk_core [get_property [lindex [get_pins u_stripe*/clk_core] 0] slew_max_rise]]
 
@@ -21,41 +21,64 @@ proc ::mean_arrival { pins } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
+# The first stripe stage takes the partitions' outputs, which leave as late as
+# the partitions' own registers. Its taps run ahead of the main tap by this
+# much at the slow corner, which gives hold at that boundary the margin that
+# delay cells would otherwise buy, and the stage's long wires to the center
+# column the same time on setup.
+set side_lead 0.25
+
 set top_registers {}
+set side_registers [dict create]
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  if { [get_property [get_cells -of_objects $pin] ref_name] != "d2d_stripe" } {
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $cell ref_name] == "d2d_stripe" } {
+    continue
+  }
+  if { [regexp {^g_stripe\\?\[([0-9])\\?\]\.u_(pipe\.side_|crc\.expected)} [get_full_name $cell] -> index] } {
+    dict lappend side_registers $index $pin
+  } else {
     lappend top_registers $pin
   }
 }
 set partition_pins [get_pins u_stripe*/clk_core]
 
+# Buffers go in front of a tap's tree, one at a time, until its registers'
+# mean arrival comes within half a stage of the target.
+proc ::match_tap { tap registers target } {
+  set block [ord::get_db_block]
+  lassign [[$block findInst ${tap}_buffer] getLocation] tap_x tap_y
+  set stages 0
+  set buffers {}
+  set start [mean_arrival $registers]
+  while { 1 } {
+    set mean [mean_arrival $registers]
+    set step [expr { $stages > 0 ? ($mean - $start) / $stages : 0.1 }]
+    if { $target - $mean < $step / 2 || $stages >= 40 } {
+      break
+    }
+    lappend buffers [insert_buffer -buffer_cell $::stage_cell -net $tap \
+      -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns [expr { $tap_y + ($stages + 1) * 3780 }]]] \
+      -buffer_name ${tap}_delay_buffer -net_name ${tap}_delay]
+    incr stages
+    estimate_parasitics -placement
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  return [list $stages $mean]
+}
+
 estimate_parasitics -placement
 set target [expr { [mean_arrival $partition_pins] + $inner }]
-set block [ord::get_db_block]
-set tap [$block findInst clk_core_tap_buffer]
-lassign [$tap getLocation] tap_x tap_y
-set stages 0
-set buffers {}
-while { 1 } {
-  set mean [mean_arrival $top_registers]
-  set step [expr { $stages > 0 ? ($mean - $start) / $stages : 0.1 }]
-  if { $stages == 0 } {
-    set start $mean
-  }
-  if { $target - $mean < $step / 2 || $stages >= 40 } {
-    break
-  }
-  set buffer [insert_buffer -buffer_cell $stage_cell -net clk_core_tap \
-    -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns [expr { $tap_y + ($stages + 1) * 3780 }]]] \
-    -buffer_name clk_core_delay_buffer -net_name clk_core_delay]
-  lappend buffers $buffer
-  incr stages
-  estimate_parasitics -placement
-}
+lassign [match_tap clk_core_tap $top_registers $target] stages mean
 puts [format "Tap delay: %d stages, top registers at %.3f ns, partitions' registers at %.3f ns (%.3f to the pin, %.3f inside), slow corner" \
   $stages $mean $target [expr { $target - $inner }] $inner]
-foreach buffer $buffers {
-  set_dont_touch $buffer
+foreach index [lsort [dict keys $side_registers]] {
+  set registers [dict get $side_registers $index]
+  lassign [match_tap clk_core_side$index $registers [expr { $target - $side_lead }]] stages mean
+  puts [format "Side tap %d delay: %d stages, %d first-stage registers at %.3f ns, %.3f ahead of the partitions' registers" \
+    $index $stages [llength $registers] $mean [expr { $target - $mean }]]
 }
 detailed_placement
 

@@ -62,6 +62,7 @@ foreach entry $partitions {
 # partitions, and a leaf buffer below each partition pin.
 lassign [um_point [lindex [lindex $partitions 0] 1]] x0 partition_y
 set points {}
+set leaves [dict create]
 foreach entry $partitions {
   lappend points [lindex [um_point [lindex $entry 1]] 0]
 }
@@ -83,20 +84,42 @@ foreach entry $partitions x [list $x0 $x1 $x2 $x3] branch [list $west $west $eas
   regexp {([0-9]+)$} [lindex $entry 0] -> index
   set leaf [trunk_buffer $leaf_cell clk_core_leaf$index $x $leaf_y $branch]
   [lindex $entry 1] connect $leaf
+  dict set leaves $index [list $leaf $x]
 }
 
-# tap for the top's own sinks, beside the root
+# Taps for the top's own sinks. The main tap sits beside the root. The first
+# stripe stage and the CRC register that takes its received CRC hang on a tap
+# of their own below each partition, fed from that partition's leaf, so that
+# they can be clocked ahead of the other registers with a short local tree.
 set tap [trunk_buffer $leaf_cell clk_core_tap [expr { $root_x + 20.0 }] $root_y $root]
+set side_sinks 0
 foreach iterm $taps {
-  $iterm connect $tap
+  set name [[$iterm getInst] getName]
+  if { [regexp {^g_stripe\\?\[([0-9])\\?\]\.u_(pipe\.side_|crc\.expected)} $name -> index] } {
+    lassign [dict get $leaves $index] leaf x
+    set side_tap clk_core_side$index
+    if { [$block findNet $side_tap] == "NULL" } {
+      trunk_buffer $leaf_cell $side_tap [expr { $x + 30.0 }] [expr { $leaf_y - 20.0 }] $leaf
+    }
+    $iterm connect [$block findNet $side_tap]
+    incr side_sinks
+  } else {
+    $iterm connect $tap
+  }
 }
+foreach index {0 1 2 3} {
+  if { [$block findNet clk_core_side$index] == "NULL" } {
+    error "trunk: no first-stage registers of stripe $index for its side tap"
+  }
+}
+
 foreach name {clk_core_root clk_core_trunk_west clk_core_branch_west clk_core_trunk_east clk_core_branch_east
               clk_core_leaf0 clk_core_leaf1 clk_core_leaf2 clk_core_leaf3} {
   set_dont_touch [get_cells ${name}_buffer]
   set_dont_touch [get_nets $name]
 }
-puts [format "Core clock trunk: root at %.1f, branches at %.1f and %.1f, leaves at %.1f %.1f %.1f %.1f, %d top sinks on the tap" \
-  $root_x $west_x $east_x $x0 $x1 $x2 $x3 [llength $taps]]
+puts [format "Core clock trunk: root at %.1f, branches at %.1f and %.1f, leaves at %.1f %.1f %.1f %.1f, %d top sinks on the taps, %d of them on the side taps" \
+  $root_x $west_x $east_x $x0 $x1 $x2 $x3 [llength $taps] $side_sinks]
 
 # One buffer for each forwarded clock, below its pin in the north strip.
 set top_y [ord::dbu_to_microns [[$block getDieArea] yMax]]
@@ -115,4 +138,4 @@ foreach bterm [$block getBTerms] {
 # leaves the trunk as it stands.
 set apb_mux [$block findInst u_apb_clock_mux.u_mux]
 set apb_net [[$apb_mux findITerm X] getNet]
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {clk_core_tap [$apb_net getName]}"
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {clk_core_tap clk_core_side0 clk_core_side1 clk_core_side2 clk_core_side3 [$apb_net getName]}"
