@@ -35,8 +35,10 @@ proc ::pin_arrival { pin scene } {
   return ""
 }
 
-# Clock tree path of a hardened block's clock pin in its timing view, midway
-# between the least and the largest, at the given input slew.
+# Clock tree path of a hardened block's clock pin in its timing view, to its
+# latest sink, at the given input slew. The least path ends at the SRAM clock
+# pins, which the partition's tree starts early on purpose, so the registers
+# lie near the largest path: the midpoint of the two read 0.25 ns early.
 proc ::view_insertion { lib pin slew } {
   set stream [open $lib]
   set text [read $stream]
@@ -45,21 +47,17 @@ proc ::view_insertion { lib pin slew } {
   if { $start < 0 } {
     error "no pin $pin in $lib"
   }
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type" $text $start]
-    if { $at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template row] } {
-      error "no $type for $pin in $lib"
-    }
-    set delays [split $row ","]
-    set slews [lrepeat [llength $delays] 0.0]
-    set table [string first "lu_table_template($template)" $text]
-    if { $table >= 0 && [regexp -start $table {index_1\("([^"]+)"\)} $text -> index] } {
-      set slews [split $index ","]
-    }
-    lappend values [table_value $slews $delays $slew]
+  set at [string first "timing_type : max_clock_tree_path" $text $start]
+  if { $at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template row] } {
+    error "no max_clock_tree_path for $pin in $lib"
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2 }]
+  set delays [split $row ","]
+  set slews [lrepeat [llength $delays] 0.0]
+  set table [string first "lu_table_template($template)" $text]
+  if { $table >= 0 && [regexp -start $table {index_1\("([^"]+)"\)} $text -> index] } {
+    set slews [split $index ","]
+  }
+  return [table_value $slews $delays $slew]
 }
 
 # linear reading of a one-dimensional table, held at its ends

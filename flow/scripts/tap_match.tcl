@@ -2,10 +2,10 @@
 #
 # The partitions' registers see the trunk up to their clock pins and then
 # the tree inside, which their slow timing view gives as the clock tree path
-# of clk_core. The top's own registers hang on the tap behind the tree
-# builder's tree. Buffers go in front of that tree, one at a time, until the
-# mean arrival at the top's registers meets the partitions' at the slow
-# corner. The fast corner follows, since both sides are mostly buffers.
+# of clk_core. The top's own registers hang on taps behind the tree builder's
+# trees. Buffers go in front of each tree, one at a time, until the mean
+# arrival at its registers meets the target at the slow corner. The fast
+# corner follows, since both sides are mostly buffers.
 
 source [file join $::env(DESIGN_HOME) scripts stage_report.tcl]
 
@@ -21,12 +21,13 @@ proc ::mean_arrival { pins } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
-# The first stripe stage takes the partitions' outputs, which leave as late as
-# the partitions' own registers. Its taps run ahead of the main tap by this
-# much at the slow corner, which gives hold at that boundary the margin that
-# delay cells would otherwise buy, and the stage's long wires to the center
-# column the same time on setup.
-set side_lead 0.25
+# The top's registers run this far ahead of the partitions' latest
+# registers at the slow corner. The boundary paths that bind on hold run from
+# the partitions into the top (out_*, trn_pass, lb_*, cfg_rdata), and the lead
+# buys their margin without delay cells, while the paths into the partitions
+# keep over 2 ns of their setup budget. The first stripe stage gets the same
+# target from its own small tree below each partition.
+set lead 0.3
 
 set top_registers {}
 set side_registers [dict create]
@@ -70,15 +71,16 @@ proc ::match_tap { tap registers target } {
 }
 
 estimate_parasitics -placement
-set target [expr { [mean_arrival $partition_pins] + $inner }]
+set latest [expr { [mean_arrival $partition_pins] + $inner }]
+set target [expr { $latest - $lead }]
 lassign [match_tap clk_core_tap $top_registers $target] stages mean
-puts [format "Tap delay: %d stages, top registers at %.3f ns, partitions' registers at %.3f ns (%.3f to the pin, %.3f inside), slow corner" \
-  $stages $mean $target [expr { $target - $inner }] $inner]
+puts [format "Tap delay: %d stages, top registers at %.3f ns, %.3f ahead of the partitions' latest registers at %.3f ns (%.3f to the pin, %.3f inside), slow corner" \
+  $stages $mean [expr { $latest - $mean }] $latest [expr { $latest - $inner }] $inner]
 foreach index [lsort [dict keys $side_registers]] {
   set registers [dict get $side_registers $index]
-  lassign [match_tap clk_core_side$index $registers [expr { $target - $side_lead }]] stages mean
-  puts [format "Side tap %d delay: %d stages, %d first-stage registers at %.3f ns, %.3f ahead of the partitions' registers" \
-    $index $stages [llength $registers] $mean [expr { $target - $mean }]]
+  lassign [match_tap clk_core_side$index $registers $target] stages mean
+  puts [format "Side tap %d delay: %d stages, %d first-stage registers at %.3f ns, %.3f ahead of the partitions' latest registers" \
+    $index $stages [llength $registers] $mean [expr { $latest - $mean }]]
 }
 detailed_placement
 
