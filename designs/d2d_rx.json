@@ -107,6 +107,7 @@
    "+test=lagging",
    "+test=apb_walk",
    "+test=retrain",
+   "+test=false_lock",
    "+test=scan_reset +fwd_step_ns=0"
   ]
  },

@@ -88,8 +88,10 @@ First review
        next start code, a loss-of-lock flag per lane, and a controller time-out
        after two line times that drops held lines and resumes at the next line all
        four hold.
-     - Bench run ``fail_slip``: three failed lanes in one group and a lane slip
-       in mission traffic, with status, ``irq`` and recovery checked
+     - Bench run ``fail_slip``: three failed lanes in one group, a lane of
+       another group that sticks after the sweep so that the group fails at the
+       lock time-out, and a lane slip in mission traffic, with status, ``irq``
+       and recovery checked
    * - R8
      - serious
      - A bit error in the header makes stripe 0 read line 356 for line 100. The
@@ -178,8 +180,10 @@ the plan. Nothing was run for them at the time.
        aligner locks only after 4 alignment words in a row at one offset. The
        datapath resets are released only when every lane in use is locked, or a
        group is marked failed after ``LOCK_TIMEOUT``.
-     - Bench run ``retrain`` (word phase moved by 5 bits). A false lock during
-       the sweep is not provoked by a run yet (planned)
+     - Bench run ``retrain`` (word phase moved by 5 bits) and ``false_lock``
+       (alignment words at a wrong offset on five lanes during the sweep, the
+       false locks read back before ``CONFIRM``, offsets and traffic checked
+       after it). The lock time-out is covered by ``fail_slip``
    * - S3
      - serious
      - Stripes 0, 1 and 3 hold line 500 and stripe 2's line carries the wrong

@@ -111,3 +111,19 @@ scheme = "qualified"
 from = ["u_reg_bank.bridge_rdata", "u_reg_bank.bridge_error"]
 to = ["u_apb_slave.prdata", "u_apb_slave.error_hold"]
 reason = "read data and error set before the acknowledge rises and held until the request falls, taken when the synchronized acknowledge arrives"
+
+# code that no input sequence reaches
+[[coverage.exclude]]
+module = "d2d_lane_aligner"
+text = ["if (set_ready) begin"]
+reason = "the assembler is idle whenever the aligner seeks or expects a start code. A line's last set, the trailer, is taken only when the assembler is idle or in the last cycle of a pixel set, and neither the trailer nor a start code set occupies it, so set_ready is always 1 in these two states"
+
+[[coverage.exclude]]
+module = "d2d_latency_mon"
+text = ["end else if (count != 4'd15) begin"]
+reason = "a release is pulsed only when all four partitions hold a complete line and none is reading, and only the controller removes a complete line, so every release starts a read whose first beat reaches the ISP pins 7 cycles later and the count never reaches 15"
+
+[[coverage.exclude]]
+module = "d2d_train_seq"
+text = ["default: begin"]
+reason = "step is only loaded with its 25 named states, each with its own case item, so the other 7 codes of the 5-bit register never occur"

@@ -20,6 +20,7 @@ module d2d_tb;
   logic        scan_mode;
   logic        apb_presetn;
   logic        phy_clk [GROUPS];
+  bit          phy_hold [GROUPS];
   logic [51:0] phy_data [GROUPS];
   logic [10:0] tap_ctrl [GROUPS];
   logic [47:0] isp_data [GROUPS];
@@ -167,9 +168,10 @@ module d2d_tb;
       if (!$value$plusargs("fwd_first_ns=%f", first_edge)) first_edge = 0.0;
       if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
       wait_ns(first_edge + step * g);
+      // A held clock stops low and comes back in its old phase
       forever begin
         wait_ns(FORWARDED_NS / 2.0);
-        phy_clk[g] = ~phy_clk[g];
+        if (!phy_hold[g] || phy_clk[g]) phy_clk[g] = ~phy_clk[g];
       end
     end
 
@@ -394,6 +396,40 @@ module d2d_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------- false word locks
+
+  // Lanes given alignment words at a wrong offset during the sweep, and the offsets they locked at
+  int false_group [$];
+  int false_lane [$];
+  int false_shift [$];
+  int false_offset [$];
+
+  // At a tap outside the lane's eye the PHY passes 12 zeros and then 4 alignment words that
+  // start shift bits after the lane's word boundary. The zeros keep the bits before them from
+  // opening a candidate at another offset.
+  task automatic false_words(int g, int p, int at_tap, int shift);
+    int after;
+    do @(posedge phy_clk[g]); while (phy[g].sweep_loads <= at_tap);
+    if (phy[g].passes(p, phy[g].tap[p])) fail($sformatf("group %0d lane %0d passes at tap %0d (bench fault)", g, p, phy[g].tap[p]));
+    after = int'(((longint'(shift + sensor[g].delay[p]) - 2 * sensor[g].cycle) % 12 + 12) % 12);
+    phy[g].force_bits(p, after, {12'h000, ALIGN_WORD, ALIGN_WORD, ALIGN_WORD, ALIGN_WORD, 4'h0}, 60);
+    false_group.push_back(g);
+    false_lane.push_back(p);
+    false_shift.push_back(shift);
+  endtask
+
+  // Before CONFIRM every such lane must still hold its false lock
+  task automatic check_false_locks();
+    logic [31:0] data;
+    foreach (false_group[k]) begin
+      read_reg(partition_address(false_group[k], P_ALIGN + false_lane[k]), data);
+      if (!data[4]) fail($sformatf("group %0d lane %0d: no false lock before CONFIRM", false_group[k], false_lane[k]));
+      false_offset.push_back(int'(data[3:0]));
+      check_partition(false_group[k], P_LOCKED_LO);
+      check_partition(false_group[k], P_LOCKED_HI);
+    end
+  endtask
+
   // ---------------------------------------------------------------- bring-up
 
   // Register path: repair map, aligner restart, wait for lock, release the datapath
@@ -435,10 +471,24 @@ module d2d_tb;
     bring_up(none);
   endtask
 
+  // IRQ_STATUS read every step cycles until the bit is set, for at most limit cycles
+  task automatic wait_irq(int bit_index, int step, int limit, string what, output bit seen);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    do begin
+      repeat (step) @(posedge clk_core);
+      waited += step;
+      read_reg(REG_IRQ_STATUS, data);
+    end while (!data[bit_index] && waited < limit);
+    seen = data[bit_index];
+    if (!seen) fail($sformatf("%s never came", what));
+  endtask
+
   // Sequencer path: sweep, centring, maps to the sensor, confirm
   task automatic train(bit check_results);
     logic [31:0] data;
-    int waited;
+    bit seen;
     send_mode(SEND_PRBS);
     repeat (40) @(posedge clk_core);
     write_reg(REG_IRQ_ENABLE, {16'd0, model.irq_enable | 16'h0007});
@@ -446,16 +496,8 @@ module d2d_tb;
     repeat (20) @(posedge clk_core);
     for (int g = 0; g < GROUPS; g++) check_partition(g, P_CTRL);
 
-    waited = 0;
-    do begin
-      repeat (400) @(posedge clk_core);
-      waited += 400;
-      read_reg(REG_IRQ_STATUS, data);
-    end while (!data[IRQ_MAPS_READY] && waited < 40000);
-    if (!data[IRQ_MAPS_READY]) begin
-      fail("maps ready never came");
-      return;
-    end
+    wait_irq(IRQ_MAPS_READY, 400, 40000, "maps ready", seen);
+    if (!seen) return;
     model.maps_ready();
     check_reg(REG_IRQ_STATUS);
     check_reg(REG_TRAIN_STATUS);
@@ -480,6 +522,8 @@ module d2d_tb;
       end
     end
 
+    check_false_locks();
+
     // Software gives the sensor the maps it read
     for (int g = 0; g < GROUPS; g++) begin
       read_reg(REG_REPAIR_MAP + 4 * g, data);
@@ -493,16 +537,8 @@ module d2d_tb;
     // Partition accesses while the sequencer writes ALIGN_RESTART on the same buses
     for (int g = 0; g < GROUPS; g++) check_partition(g, P_REPAIR);
 
-    waited = 0;
-    do begin
-      repeat (40) @(posedge clk_core);
-      waited += 40;
-      read_reg(REG_IRQ_STATUS, data);
-    end while (!data[IRQ_TRAINED] && waited < 20000);
-    if (!data[IRQ_TRAINED]) begin
-      fail("training complete never came");
-      return;
-    end
+    wait_irq(IRQ_TRAINED, 40, 20000, "training complete", seen);
+    if (!seen) return;
     model.trained();
     check_reg(REG_TRAIN_STATUS);
     check_reg(REG_IRQ_STATUS);
@@ -617,6 +653,16 @@ module d2d_tb;
     write_reg(partition_address(g, P_CTRL), 32'h0);
     sensor[g].align_release();
     while (sensor[g].hold_align) @(posedge phy_clk[g]);
+  endtask
+
+  // Stops group g's forwarded clock once it has taken in after more cycles behind the one with
+  // the last trailer bit of line number on lane
+  task automatic hold_after_trailer(int g, int lane, int number, int after);
+    longint trailer_cycle;
+    wait_line_word(g, number, LINE_WORDS - 2);
+    trailer_cycle = (12 * ((sensor[g].cycle - 1) / 6 + 1) + 11 + sensor[g].delay[lane]) / 2;
+    while (sensor[g].cycle < trailer_cycle + after + 1) @(posedge phy_clk[g]);
+    phy_hold[g] = 1'b1;
   endtask
 
   task automatic traffic(int first, int count);
@@ -942,9 +988,10 @@ module d2d_tb;
   // ---------------------------------------------------------------- failed group and lane slip
 
   task automatic test_fail_slip();
+    logic [31:0] data;
     int lost_high;
     power_on();
-    write_reg(REG_TRAIN_CFG, {16'd4096, 8'd10, 3'd0, 5'd6});
+    write_reg(REG_TRAIN_CFG, {16'd1024, 8'd10, 3'd0, 5'd6});
     for (int g = 0; g < GROUPS; g++) begin
       random_eyes(g);
       set_skew(g, 24 + 6 * g, 24);
@@ -956,12 +1003,23 @@ module d2d_tb;
     phy[3].set_stuck(0, 1);
     phy[3].set_stuck(25, 0);
     write_reg(REG_IRQ_ENABLE, 32'h000F);
-    train(1'b0);
+
+    // A lane of group 2 sticks after the sweep, so group 2 fails at the lock time-out
+    fork
+      train(1'b0);
+      begin
+        while (model.train_state != 3) @(posedge clk_core);
+        phy[2].set_stuck(6, 1);
+      end
+    join
     check_reg(REG_TRAIN_STATUS);
+    check_reg(REG_REPAIR_MAP + 8);
+    read_reg(REG_TRAIN_STATUS, data);
+    if (data[7:4] != 4'b0110) fail($sformatf("TRAIN_STATUS %h, expected groups 1 and 2 failed", data));
     check_irq();
     if (irq !== 1'b1) fail("irq low with a failed group");
 
-    // Group 1 stays in datapath reset, so the other stripes time out
+    // Groups 1 and 2 stay in datapath reset, so the other stripes time out
     push_all(idle_entry(12));
     push_short_frames(10, 2);
     drain();
@@ -969,9 +1027,11 @@ module d2d_tb;
     write_reg(REG_IRQ_STATUS, 32'h1F);
     write_reg(REG_LINES_TIMEOUT, 32'h0);
 
-    // Recovery: a failed lane comes back and the group is brought up through its registers
+    // Recovery: a failed lane comes back and both groups are brought up through their registers,
+    // group 1 with lane B below lane A in its map
     phy[1].set_eye(11, 0, TAPS - 1);
-    realign_group(1, repair_value(2, 19));
+    realign_group(1, repair_value(19, 2));
+    realign_group(2, repair_value(6, -1));
     push_all(idle_entry(12));
     push_short_frames(20, 1);
     drain();
@@ -1298,6 +1358,90 @@ module d2d_tb;
     check_status();
   endtask
 
+  // ---------------------------------------------------------------- false lock during the sweep
+
+  // Lanes lock on alignment words at a wrong offset during the sweep. CONFIRM restarts every
+  // aligner, so they lock again at the words' real boundary and mission traffic gets through.
+  task automatic test_false_lock();
+    logic [31:0] data;
+    int moved;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) begin
+      random_eyes(g);
+      set_skew(g, 24 + 6 * g, 30);
+    end
+    phy[1].set_stuck(25, 0);
+
+    fork
+      train(1'b1);
+      begin
+        false_words(0, 3, 0, 6);
+        false_words(1, 17, 0, 3);
+        false_words(2, 0, 0, 5);
+        false_words(2, 20, 0, 6);
+        false_words(3, 12, TAPS - 1, 9);
+      end
+    join
+    if (false_offset.size() != 5) fail($sformatf("%0d false locks checked before CONFIRM, expected 5", false_offset.size()));
+
+    // Each lane now holds the offset of the real word boundary
+    foreach (false_offset[k]) begin
+      read_reg(partition_address(false_group[k], P_ALIGN + false_lane[k]), data);
+      moved = (int'(data[3:0]) - false_offset[k] + 12) % 12;
+      if (!data[4] || (moved != false_shift[k] && moved != 12 - false_shift[k]))
+        fail($sformatf("group %0d lane %0d: ALIGN %h after CONFIRM, false offset %0d, words %0d bits off",
+                       false_group[k], false_lane[k], data, false_offset[k], false_shift[k]));
+    end
+
+    traffic(60, 3);
+    if (isp.lines_seen != 3) fail($sformatf("%0d lines released, expected 3", isp.lines_seen));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------- forwarded clock stops
+
+  // Runs that show faults and stay out of the sign-off list. Both fail.
+  //
+  // clock_stop: group 1's forwarded clock stops for 150 cycles after the latest lane's trailer
+  // of line 341. The read side pops more than one word of a lane meanwhile, so the forwarded
+  // side's synchronized read pointer moves by several codes at the first edge after the stop,
+  // which the FIFO's pointer-step assertion rejects although the code it takes is stable.
+  task automatic test_clock_stop();
+    int late;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12);
+    bring_up_plain();
+    late = 0;
+    for (int p = 0; p < PHYSICAL_LANES; p++) if (sensor[1].delay[p] > sensor[1].delay[late]) late = p;
+    push_all(idle_entry(12));
+    push_frame(340, 4);
+    push_all(idle_entry(12));
+    hold_after_trailer(1, late, 341, 6);
+    repeat (150) @(posedge clk_core);
+    phy_hold[1] = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
+  // dead_clock: group 2's forwarded clock stops while the sequencer waits for CONFIRM. Its lock
+  // poll reads lane status through the forwarded domain and never ends, so LOCK_TIMEOUT does not
+  // fail the group and training does not complete. Every APB access to a partition then waits
+  // behind the poll, and the bridge, once an access hangs, answers no other.
+  task automatic test_dead_clock();
+    logic [31:0] data;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 6 * g, 24);
+    fork
+      train(1'b0);
+      begin
+        while (model.train_state != 3) @(posedge clk_core);
+        phy_hold[2] = 1'b1;
+      end
+    join
+    read_reg(REG_TRAIN_STATUS, data);
+    if (data[2:0] != 3'd5 || data[7:4] != 4'b0100) fail($sformatf("TRAIN_STATUS %h, expected done with group 2 failed", data));
+  endtask
+
   // ---------------------------------------------------------------- reset in scan mode
 
   // Every domain runs on clk_core and the reset pin acts on every flop directly. Run with
@@ -1345,6 +1489,9 @@ module d2d_tb;
       "lagging":      test_lagging();
       "apb_walk":     test_apb_walk();
       "retrain":      test_retrain();
+      "false_lock":   test_false_lock();
+      "clock_stop":   test_clock_stop();
+      "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
       default:        fail($sformatf("no test named %s", test));
     endcase

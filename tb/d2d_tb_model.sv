@@ -588,6 +588,8 @@ class d2d_tb_model;
       for (int p = 0; p < PHYSICAL_LANES; p++) if (logical_of[g][p] >= 0 && !locked[g][p]) all_locked = 1'b0;
       if (!all_locked) begin
         group_failed[g] = 1'b1;
+        repair_map[g][16] = 1'b1;
+        irq_status[IRQ_GROUP_FAIL] = 1'b1;
         continue;
       end
       write_dp_reset(g, 1'b0);

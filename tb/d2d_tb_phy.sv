@@ -13,6 +13,11 @@ class d2d_tb_phy;
   int stuck [PHYSICAL_LANES];          // -1, or the constant the lane reads
   int tap [PHYSICAL_LANES];
 
+  // Bits that replace a lane's received bits, most significant first, after a number of bits
+  logic [63:0] forced [PHYSICAL_LANES];
+  int forced_count [PHYSICAL_LANES];
+  int forced_after [PHYSICAL_LANES];
+
   int loads;
   int bad_loads;
   int sweep_loads;
@@ -31,6 +36,9 @@ class d2d_tb_phy;
       second_high[p] = -1;
       stuck[p] = -1;
       tap[p] = 16;
+      forced[p] = '0;
+      forced_count[p] = 0;
+      forced_after[p] = 0;
     end
   endfunction
 
@@ -49,6 +57,12 @@ class d2d_tb_phy;
 
   function void set_stuck(int lane, int level);
     stuck[lane] = level;
+  endfunction
+
+  function void force_bits(int lane, int after, logic [63:0] bits, int count);
+    forced[lane] = bits;
+    forced_count[lane] = count;
+    forced_after[lane] = after;
   endfunction
 
   function bit passes(int lane, int at_tap);
@@ -85,6 +99,15 @@ class d2d_tb_phy;
       end else if (!passes(p, tap[p])) begin
         data[2 * p + 1] = data[2 * p + 1] ^ noise[2 * p + 1];
         data[2 * p] = data[2 * p] ^ noise[2 * p];
+      end
+      for (int b = 1; b >= 0; b--) begin
+        if (forced_after[p] > 0) begin
+          forced_after[p]--;
+        end else if (forced_count[p] > 0) begin
+          data[2 * p + b] = forced[p][63];
+          forced[p] = {forced[p][62:0], 1'b0};
+          forced_count[p]--;
+        end
       end
     end
     return data;
