@@ -37,7 +37,8 @@ set_load 0.010 [all_outputs]
 
 # Slew
 # The buses to the outer partitions run up to 2.6 mm along the south band. A limit far under the library's
-# 2.5 ns makes the repair buffer such a wire along its length rather than leave it on one small driver.
+# 2.5 ns makes the repair buffer such a wire along its length rather than leave it on one small driver. At
+# 1.2 ns the wires from partition 0 to the realignment controller took 5.5 ns of the partition's 4.0 ns budget.
 set_max_transition 0.75 [current_design]
 
 # Lanes on phyG_rx_clk

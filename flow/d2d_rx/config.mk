@@ -35,7 +35,11 @@ export PDN_TCL = $(DESIGN_HOME)/scripts/pdn_rx.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Sign-off's slow extraction reads more load and slew than the flow's
+# estimate: at a margin of 0 the routed top broke the 0.75 ns slew limit on
+# 93 pins.
 export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/isp_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/partition_antennas.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
@@ -49,7 +53,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_capacity_rx.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_timing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_repair_rx.tcl
 
 # detailed route
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/scripts/route_finish.tcl

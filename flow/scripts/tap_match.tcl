@@ -70,6 +70,30 @@ proc ::match_tap { tap registers target } {
   return [list $stages $mean]
 }
 
+# The tree builder hangs every cluster of a small tree on its root, 11 for a
+# side tap, over the kit's fanout limit of 8. Such a root gets one level of
+# buffers, each driving at most 8 of the clusters.
+proc ::split_root { tap } {
+  set loads [get_pins -of_objects [get_nets $tap] -filter "direction == input"]
+  set count [llength $loads]
+  if { $count <= 8 } {
+    return
+  }
+  set groups [expr { ($count + 7) / 8 }]
+  set size [expr { ($count + $groups - 1) / $groups }]
+  lassign [[[ord::get_db_block] findInst ${tap}_buffer] getLocation] x y
+  for { set first 0 } { $first < $count } { incr first $size } {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $tap -load_pins [lrange $loads $first [expr { $first + $size - 1 }]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${tap}_split_buffer -net_name ${tap}_split]
+    set_dont_touch $buffer
+  }
+  puts "Tap $tap: $count clusters split over $groups buffers"
+}
+split_root clk_core_tap
+foreach index [lsort [dict keys $side_registers]] {
+  split_root clk_core_side$index
+}
+
 estimate_parasitics -placement
 set latest [expr { [mean_arrival $partition_pins] + $inner }]
 set target [expr { $latest - $lead }]
