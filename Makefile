@@ -26,7 +26,7 @@ help:
 	@echo "make signoff     both levels to GDS, the sign-off command at each level, flat timing and the other own checks"
 
 # sign-off function checks on the sources
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function: $(addprefix signoff-function-,$(LEVELS))
 

@@ -136,8 +136,9 @@ First review
      - About two delay cells per lane bit inside the partition, ahead of capture
        flops on a short first branch of the forwarded tree, as a stated exception
        to the one-gate input rule.
-     - Routed partition: hold +0.067 ns at the fast corner, hold cells 0.69% of
-       cell area. Flat timing across both levels is planned
+     - Partition sign-off: hold met at every corner (worst +0.023 ns, shift,
+       fast), hold cells 0.52% of cell area. Flat timing across both levels:
+       the lane capture paths meet hold at the fast corner
    * - R13
      - moderate
      - One clock gate per 12-bit FIFO word drives 12 flops, over the kit's fanout
@@ -204,8 +205,10 @@ the plan. Nothing was run for them at the time.
      - Output delays count from the mean clock arrival at the block's registers.
        The ISP and PHY capture clocks must match that latency, which the
        integration notes give per corner, and flat timing checks it.
-     - Flat timing with extracted parasitics at both corners, and the latency
-       figures in the integration notes (planned)
+     - Flat timing with extracted parasitics at both corners, which counts the
+       port budgets from the mean arrival of all registers, and the latency
+       figures in the integration notes. In flat timing 16 scan hops at the top
+       miss hold by up to 0.033 ns, an open item
    * - S5
      - serious
      - In scan capture (``scan_mode`` = 1, ``scan_en`` = 0) the crossings between
@@ -217,5 +220,7 @@ the plan. Nothing was run for them at the time.
        same-clock paths with hold between domains. The forwarded and APB muxes are
        fed from the core clock near its root, and the remaining crossings get delay
        cells.
-     - Routed partition: shift hold +0.166 ns slow and +0.047 ns fast. The top
-       and flat timing are planned
+     - Partition sign-off: shift hold +0.137 ns slow and +0.023 ns fast. Top:
+       the sign-off command's shift slack passes. Flat timing in shift: setup
+       +0.685 ns, hold -0.033 ns at the fast corner on the same 16 scan hops as
+       in func, an open item

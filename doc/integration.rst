@@ -73,17 +73,19 @@ forwarded clock.
      - mean ``clk_core`` latency at the port registers
      - spread (least to most)
    * - slow (1.08 V, 125 C)
-     - 2.30 ns (mean of the top's registers)
-     - 2.13 to 2.40 ns
+     - 2.35 ns (mean of the top's registers)
+     - 2.18 to 2.44 ns
    * - fast (1.32 V, -40 C)
-     - 1.01 ns
-     - 0.91 to 1.05 ns
+     - 1.00 ns
+     - 0.89 to 1.06 ns
 
-The figures come from the clock report on both routed levels with extracted
-parasitics (run record of the routed top and flat timing). They cover all of
-the top's registers. The ISP output registers alone are a subset of that
-spread, and a report of them alone is not made yet. The plan had about 4 ns,
-within the limit of 5.1 ns.
+The figures come from the clock report on both routed levels of commit
+60bb9b1 with extracted parasitics (run record of the top's boundary clocking).
+They cover all of the top's registers, which are clocked 0.3 ns ahead of the
+partitions' registers on purpose (2.67 to 2.70 ns mean at the slow corner).
+The ISP output registers alone are a subset of that spread, and a report of
+them alone is not made yet. The plan had about 4 ns, within the limit of
+5.1 ns.
 
 Port budgets
 ------------

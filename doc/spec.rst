@@ -70,9 +70,9 @@ band along the south edge.
    * - center column
      - 100.32 x 1,160.46, between partitions 1 and 2
      - the second top stage of each stripe at its base (about 450 um at low
-       density), the ISP output registers with their port buffers under the ISP
-       pins (about 272 um), and between them only the 212 stripe wires going
-       north
+       density), the ISP output registers with their port buffers (about 272 um)
+       below four empty rows under the ISP pins, and between them only the 212
+       stripe wires going north
    * - south band
      - full width x 143.64
      - top logic, pass-map SRAM, stripe and interface buses, register stages,
@@ -94,7 +94,11 @@ and the assembler. The four SRAMs form a 2x2 block in the southern half. Each
 256x48 SRAM is 596.48 x 118.78 um with its signal pins along one long edge.
 The northern row is placed R0 and the southern row MX, so both rows face a shared
 interface channel of at least 60 um, where the write registers and the per-SRAM
-output registers sit. Two macros and an 86.24 um gap fill the partition's core
+output registers sit. Each of the 192 output registers is set in front of its
+``A_DOUT`` pin before global placement and held there while the rest is
+placed. Left free, the placer pulled them towards the select logic into the gap
+between the macros, up to 0.17 pF of wire from their pins, which put an SRAM
+output over its capacitance limit and left the read path no margin. Two macros and an 86.24 um gap fill the partition's core
 width, with the macros flush with the core's edges. The gap lies on the
 partition's center line, right above the ``out_*`` pins at the center of the south edge, and is the
 path from the channel to the output register. The block is at least
@@ -144,10 +148,21 @@ The core clock enters at the south center. A trunk in the south band is built as
 an H-tree with equal wire length to the four partition ``clk_core`` pins, which
 sit at the center of each partition's south edge. The top's own flops and the
 pass-map SRAM are tapped from the trunk with a delay matched to a partition's
-internal insertion, taken from the partition's timing view. Each forwarded clock
-enters beside its lanes, is buffered once in the north strip and gets its own
-tree in the partition. The capture flops of the lane bits hang on a short first
-branch of that tree.
+internal insertion, taken from the partition's timing view as the path to its
+latest sink (the SRAM clock pins are its earliest sinks, so the midpoint of the
+view's least and largest paths would sit about 0.25 ns early). Every top tap is
+matched to 0.3 ns ahead of the partitions' latest registers. The boundary paths
+that bind on hold run from the partitions into the top (``out_*``, ``trn_pass``,
+``lb_*``, ``cfg_rdata``), so the lead gives them their hold margin without delay
+cells, while the paths into the partitions keep over 2 ns of their setup budget.
+With no lead the top needed 2.32% of its cell area in hold cells, over the 2%
+target. The first stripe stage, which takes the partitions' ``out_*`` pins, and
+the CRC register that takes the received CRC from it hang on a small tap of
+their own below each partition, fed from that partition's leaf of the H-tree,
+because a single tap at the root spread them across the die and left them 0.1 ns
+late. Each forwarded clock enters beside its lanes, is buffered once in the
+north strip and gets its own tree in the partition. The capture flops of the
+lane bits hang on a short first branch of that tree.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +172,14 @@ branch of that tree.
      - plan
    * - core skew over both levels, SRAM clock pins included
      - 0.7 ns
-     - to be measured
+     - measured 0.607 ns slow, 0.298 ns fast (clock report, commit 60bb9b1)
    * - core insertion from the block's ``clk_core`` port
      - 5.1 ns
-     - about 2 ns of trunk and 2 ns in a partition
+     - planned about 2 ns of trunk and 2 ns in a partition, measured at most
+       2.79 ns slow
    * - forwarded skew, per domain
      - 0.5 ns
-     - to be measured
+     - measured 0.476 ns slow, 0.203 ns fast
 
 Two budgets bind at the SRAMs. The read path starts at the SRAM clock pin and
 ends at the output register beside the SRAM's pins. The clock-to-output of the
@@ -513,7 +529,16 @@ partition budgets serves all four instances. The partition's ``clk_core`` ports
 give 60% of the period (4.0 ns) to the top and keep the rest, about 2.5 ns after
 uncertainty, for a register and at most one gate. The top needs the larger share
 for its wire, which is longest from the center of the south band to partition 0
-or 3, about 2.0 mm.
+or 3, about 2.0 mm. In ``shift`` the reset synchronizers are bypassed and
+``rst_core_n`` reaches every flop of a partition straight, within the one-period
+bound of an asynchronous input. The partition's ``shift`` constraints leave
+1.5 ns of it to the top's wire and keep the rest for their own reset tree.
+
+The top's constraints limit every slew to 0.75 ns, far under the library's
+2.5 ns. Without that limit the repair left some band wires of 2 mm on one small
+driver, with slews of 1.45 ns, and the path from a partition's ``lb_count`` to
+the realignment controller failed flat timing by 0.196 ns although each level
+met its own timing.
 
 Resets
 ------
@@ -573,7 +598,9 @@ Scan
 The design has full scan with clock gating. Flops are swapped to scan flops after
 the floorplan, and chains are stitched by location after a first global
 placement. Clock gates use the kit's gate with a test enable, driven by
-``scan_en``.
+``scan_en``. The flow buffers its ports before the chains exist, while the scan
+outputs are still tied and the scan inputs unread, so the stitcher gives every
+scan port its buffer itself.
 
 .. list-table::
    :header-rows: 1
@@ -619,3 +646,23 @@ points on its TopMetal2 straps every 200 um.
 
 The two levels' drops add, so the 3% static IR drop limit is split into 1.5% in a
 partition and 1.5% at the top, counted from the feed points.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 84a55c5, its last change. The design is built,
+laid out and signed off from that RTL, and the later commits change only the
+testbench, the constraints, the layout scripts and the documents. Any further
+RTL change must name, in its commit, the report, review finding or failing
+test that calls for it.
+
+Two faults are known at the freeze, both found by testbench runs that fail and
+are kept out of the regular list. If a forwarded clock stops while the
+sequencer waits for ``CONFIRM`` (run ``dead_clock``), the sequencer's poll of
+the lane lock status never returns, because that status is read through the
+stopped domain, so ``LOCK_TIMEOUT`` never marks the group failed, and every
+later APB access waits behind the hung one. If a forwarded clock stops for 150
+cycles in mission traffic (run ``clock_stop``), the deskew FIFO's assertion on
+the synchronized read pointer fires, since the pointer moves several codes
+across the stop. The value it takes is stable and the FIFO itself stays
+consistent, but the assertion assumes that both clocks run.
