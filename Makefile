@@ -71,7 +71,7 @@ ci:
 # Sign-off of both levels from the sources: the layout to GDS, a whole run of
 # the sign-off command at each level, partition first, then the project's own
 # checks. Every step runs, and the make fails if any did.
-SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check
+SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells
 
 signoff-stripe signoff-top: gds
 signoff-stripe:
@@ -87,4 +87,12 @@ signoff:
 	done; \
 	test $$failed -eq 0
 
-.PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top
+# The kit's well rules on the full layout around the pass-map SRAM. It stands in
+# for the sign-off command's DRC there, whose black box of the SRAM keeps the
+# array's n-wells without their taps (see signoff/pending).
+PYTHON_EXE ?= python3
+sram-wells: gds-top
+	$(PYTHON_EXE) scripts/sram_wells.py $(BUILD)/d2d_rx/final/d2d_rx.gds $(BUILD)/d2d_rx/final/d2d_rx.def \
+	  $(BUILD)/sram_wells
+
+.PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top sram-wells
