@@ -108,3 +108,33 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - n/a
      - not run (DRC)
      - 340,000
+   * - `partition signed off <2026-12-24-partition-signoff-pass.rst>`_
+     - e55435b
+     - d2d_stripe
+     - whole sign-off run, SIGNOFF PASS (28 passed)
+     - +0.067
+     - 0
+     - +0.023 (shift, fast)
+     - n/a
+     - 0 (DRC and LVS passed)
+     - 867,055
+   * - `top boundary clocking <2026-12-24-top-boundary-clocking.rst>`_
+     - 60bb9b1
+     - d2d_rx
+     - GDS, flat timing, clock report (13 trials)
+     - +0.660 (flat: -0.007)
+     - 0 (flat: -0.007)
+     - +0.111 (fast; flat -0.033)
+     - 1,526 over adjusted capacity, all with free tracks; cleared
+     - 0
+     - 359,102
+   * - `top sign-off <2026-12-24-top-signoff.rst>`_
+     - 60bb9b1
+     - d2d_rx
+     - whole sign-off run, FAIL (28 passed; drc, electrical)
+     - +0.603
+     - 0
+     - +0.045 (fast)
+     - n/a
+     - 1 (NW.b1, listed as a fault of the command)
+     - 359,102
