@@ -90,7 +90,10 @@ $(BUILD)/d2d_rx/eqcheck/eqcheck.log: $(BUILD)/d2d_rx/synth/d2d_rx.v content-stam
 	  $(BUILD)/d2d_rx/synth/stages $(@D) $(THREADS) $(CELL_LIB_SLOW) $(SRAM_256X32_LIB_SLOW) -- $(TOP_SOURCES),\
 	  $(EQCHECK_VERSION) $(SYNTH_VERSION))
 
-.PHONY: eqcheck eqcheck-stripe eqcheck-top
+.PHONY: eqcheck eqcheck-stripe eqcheck-top equivalence
+
+# the step under a name that does not depend on the tool
+equivalence: eqcheck
 
 # Simulation
 # $(call simulate,FILE_LIST,TOP,SEED,MORE_WORDS): one four-state run, which fails on $error or a failed assertion
