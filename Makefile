@@ -56,7 +56,7 @@ fifo-test:
 
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test abstract-stripe place gds early check-floorplan eqcheck \
+CI_STEPS := signoff-function fifo-test abstract-stripe place gds early check-floorplan equivalence \
   scan-shift reset-check
 
 ci:

@@ -123,7 +123,7 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing and GDS of both levels, with the partition's views |
 | `make early` | the sign-off command's constraint checks on the placed levels |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
-| `make eqcheck` | equivalence of the last netlist of each level with the RTL |
+| `make equivalence` | equivalence of the last netlist of each level with the RTL |
 | `make scan-shift`, `make reset-check` | scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-report` | flat timing and the partition budgets across both levels, and the clock report |
 | `make signoff` | every level to GDS, the sign-off command at each level, and the project's own checks |
