@@ -61,7 +61,9 @@ Closed:
 - The partition: a whole sign-off run, SIGNOFF PASS (28 checks), on the
   layout of commit e55435b, whose figures stand in
   [runs/signoff.csv](runs/signoff.csv). The layout of the later commits is
-  the same (the partition's stages were rebuilt with unchanged results).
+  the same (the partition's stages were rebuilt with unchanged results), and
+  its design, bench, coverage and mutation checks pass on the final
+  testbench.
 - The top: routed with no router violation. A whole sign-off run on the
   layout of commit 60bb9b1 passed 28 checks, among them slack in both modes
   at every corner (+0.603 ns setup, +0.045 ns hold), crossings, LVS, the
