@@ -92,7 +92,6 @@ signoff:
 # array's n-wells without their taps (see signoff/pending).
 PYTHON_EXE ?= python3
 sram-wells: gds-top
-	$(PYTHON_EXE) scripts/sram_wells.py $(BUILD)/d2d_rx/final/d2d_rx.gds $(BUILD)/d2d_rx/final/d2d_rx.def \
-	  $(BUILD)/sram_wells
+	$(PYTHON_EXE) scripts/sram_wells.py $(BUILD)/d2d_rx/final/d2d_rx.gds $(BUILD)/sram_wells
 
 .PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top sram-wells

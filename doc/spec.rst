@@ -153,9 +153,9 @@ latest sink (the SRAM clock pins are its earliest sinks, so the midpoint of the
 view's least and largest paths would sit about 0.25 ns early). Every top tap is
 matched to 0.3 ns ahead of the partitions' latest registers. The boundary paths
 that bind on hold run from the partitions into the top (``out_*``, ``trn_pass``,
-``lb_*``, ``cfg_rdata``), so the lead gives them their hold margin without delay
+``lb_*``, ``cfg_rdata``), so the advance gives them their hold margin without delay
 cells, while the paths into the partitions keep over 2 ns of their setup budget.
-With no lead the top needed 2.32% of its cell area in hold cells, over the 2%
+With no advance the top needed 2.32% of its cell area in hold cells, over the 2%
 target. The first stripe stage, which takes the partitions' ``out_*`` pins, and
 the CRC register that takes the received CRC from it hang on a small tap of
 their own below each partition, fed from that partition's leaf of the H-tree,

@@ -40,9 +40,9 @@ Trials
        hold cells 1.87%
      - target found 0.25 ns early, see below
    * - 6
-     - taps matched to the view's latest register, no lead
+     - taps matched to the view's latest register, no advance
      - hold cells 2.32%; flat hold -0.006 ns at the pass-map SRAM
-     - lead added
+     - advance added
    * - 7, 9
      - every top tap 0.3 ns ahead of the partitions' latest register
      - hold cells 1.16%, core skew 0.516 ns; flat setup +0.178 ns, hold

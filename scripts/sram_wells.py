@@ -22,37 +22,26 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: sram_wells.py TOP.gds DEF WORKDIR")
-    gds, def_file, work = (os.path.abspath(path) for path in sys.argv[1:])
+    if len(sys.argv) != 3:
+        fail("usage: sram_wells.py TOP.gds WORKDIR")
+    gds, work = (os.path.abspath(path) for path in sys.argv[1:])
     kit = os.environ.get("PDK_ROOT", "")
     deck = os.path.join(kit, "ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc")
-    for path in (gds, def_file, deck):
+    for path in (gds, deck):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     os.makedirs(work, exist_ok=True)
 
-    # SRAM footprint from the DEF, with 10 um around it
-    box = None
-    units = 1000.0
-    with open(def_file) as stream:
-        for line in stream:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            if "RM_IHPSG13_1P_256x32_c2_bm_bist" not in line:
-                continue
-            words = line.replace("(", " ").replace(")", " ").split()
-            for marker in ("PLACED", "FIXED"):
-                if marker in words:
-                    at = words.index(marker)
-                    x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
-                    box = db.DBox(x - 10.0, y - 10.0, x + 416.64 + 10.0, y + 118.78 + 10.0)
-    if box is None:
-        fail("no pass-map SRAM in the DEF")
-
+    # SRAM footprint, with 10 um around it
     layout = db.Layout()
     layout.read(gds)
-    cut = layout.clip(layout.top_cell().cell_index(), box)
+    top = layout.top_cell()
+    boxes = [instance.dbbox() for instance in top.each_inst()
+             if instance.cell.name == "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+    if len(boxes) != 1:
+        fail(f"expected one pass-map SRAM in {gds}, found {len(boxes)}")
+    box = boxes[0].enlarged(10.0, 10.0)
+    cut = layout.clip(top.cell_index(), box)
     layout.cell(cut).name = "SRAM_WELLS"
     options = db.SaveLayoutOptions()
     options.add_cell(cut)

@@ -23,11 +23,11 @@ proc ::mean_arrival { pins } {
 
 # The top's registers run this far ahead of the partitions' latest
 # registers at the slow corner. The boundary paths that bind on hold run from
-# the partitions into the top (out_*, trn_pass, lb_*, cfg_rdata), and the lead
-# buys their margin without delay cells, while the paths into the partitions
-# keep over 2 ns of their setup budget. The first stripe stage gets the same
-# target from its own small tree below each partition.
-set lead 0.3
+# the partitions into the top (out_*, trn_pass, lb_*, cfg_rdata), and the
+# advance buys their margin without delay cells, while the paths into the
+# partitions keep over 2 ns of their setup budget. The first stripe stage gets
+# the same target from its own small tree below each partition.
+set advance 0.3
 
 set top_registers {}
 set side_registers [dict create]
@@ -96,7 +96,7 @@ foreach index [lsort [dict keys $side_registers]] {
 
 estimate_parasitics -placement
 set latest [expr { [mean_arrival $partition_pins] + $inner }]
-set target [expr { $latest - $lead }]
+set target [expr { $latest - $advance }]
 lassign [match_tap clk_core_tap $top_registers $target] stages mean
 puts [format "Tap delay: %d stages, top registers at %.3f ns, %.3f ahead of the partitions' latest registers at %.3f ns (%.3f to the pin, %.3f inside), slow corner" \
   $stages $mean [expr { $latest - $mean }] $latest [expr { $latest - $inner }] $inner]
