@@ -81,3 +81,9 @@ min = 16.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 9
+
+# outline, macros included: four partitions at the starting utilization of
+# 62% with their channels and the top's band, under 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
