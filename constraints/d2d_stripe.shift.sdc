@@ -29,7 +29,18 @@ set_case_analysis 0 [get_ports phy_rx_clk] ;# the tester holds the forwarded clo
 # Drivers and loads
 # A timing view is written without the set_driving_cell line, which would otherwise count into every arc.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+
+# Output load budget
+# The top's wire from a partition output to its first buffer carried up to 0.118 pF (scan_out[0] of u_stripe1,
+# the top's routed layout of commit 60bb9b1). The budget of 0.150 pF keeps a quarter in hand, and the ports'
+# buffers are sized for it.
+set_load 0.150 [all_outputs]
+
+# Slew
+# The top's own limit holds inside as well, so that a register far from its port is buffered along the way
+# and the port's slew stays under 0.75 ns at the budget load. With the library's 2.5 ns the cfg_rdata nets
+# inside reached 0.14 pF on one driver and 0.93 ns at the pins.
+set_max_transition 0.75 [current_design]
 
 # Ports on clk_core
 # The same shares of the period as in functional mode: 60% outside for inputs, which go into a register, and

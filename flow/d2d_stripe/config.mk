@@ -31,6 +31,7 @@ export PLACE_DENSITY = 0.77
 # Sign-off's slow extraction reads up to 11% more load than the flow's estimate,
 # which put an SRAM output and a repair buffer over their limits.
 export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/sram_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
