@@ -84,22 +84,25 @@ foreach entry $partitions x [list $x0 $x1 $x2 $x3] branch [list $west $west $eas
   regexp {([0-9]+)$} [lindex $entry 0] -> index
   set leaf [trunk_buffer $leaf_cell clk_core_leaf$index $x $leaf_y $branch]
   [lindex $entry 1] connect $leaf
-  dict set leaves $index [list $leaf $x]
+  dict set leaves $index [list $branch $x]
 }
 
 # Taps for the top's own sinks. The main tap sits beside the root. The first
 # stripe stage and the CRC register that takes its received CRC hang on a tap
-# of their own below each partition, fed from that partition's leaf, so that
-# they can be clocked ahead of the other registers with a short local tree.
+# of their own below each partition, so that they can be clocked ahead of the
+# other registers with a short local tree. The side tap is fed from the
+# branch ahead of the partition's leaf buffer. The leaf's delay depends on the
+# load inside the partition's clock pin, which the partition's view and the
+# flat netlist give differently, and a tap behind it would move with it.
 set tap [trunk_buffer $leaf_cell clk_core_tap [expr { $root_x + 20.0 }] $root_y $root]
 set side_sinks 0
 foreach iterm $taps {
   set name [[$iterm getInst] getName]
   if { [regexp {^g_stripe\\?\[([0-9])\\?\]\.u_(pipe\.side_|crc\.expected)} $name -> index] } {
-    lassign [dict get $leaves $index] leaf x
+    lassign [dict get $leaves $index] branch x
     set side_tap clk_core_side$index
     if { [$block findNet $side_tap] == "NULL" } {
-      trunk_buffer $leaf_cell $side_tap [expr { $x + 30.0 }] [expr { $leaf_y - 20.0 }] $leaf
+      trunk_buffer $leaf_cell $side_tap [expr { $x + 30.0 }] [expr { $leaf_y - 20.0 }] $branch
     }
     $iterm connect [$block findNet $side_tap]
     incr side_sinks
