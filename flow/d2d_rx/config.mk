@@ -40,7 +40,8 @@ export PLACE_DENSITY = 0.60
 # 93 pins.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/isp_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/control_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_release_rx.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/partition_antennas.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/scripts/place_timing.tcl
 
