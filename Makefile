@@ -94,4 +94,13 @@ PYTHON_EXE ?= python3
 sram-wells: gds-top
 	$(PYTHON_EXE) scripts/sram_wells.py $(BUILD)/d2d_rx/final/d2d_rx.gds $(BUILD)/sram_wells
 
-.PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top sram-wells
+# The kit's antenna rules with a diode counted only at and above the metal
+# that joins it, on each level's GDS. It takes about half an hour at the top.
+antenna-strict: antenna-strict-stripe antenna-strict-top
+antenna-strict-stripe: gds-stripe
+	$(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/d2d_stripe/final/d2d_stripe.gds d2d_stripe $(BUILD)/antenna_strict/d2d_stripe
+antenna-strict-top: gds-top
+	$(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/d2d_rx/final/d2d_rx.gds d2d_rx $(BUILD)/antenna_strict/d2d_rx
+
+.PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top sram-wells \
+  antenna-strict antenna-strict-stripe antenna-strict-top
