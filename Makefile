@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/layout.mk
 include tools/dft.mk
 include flow/timing.mk
+include flow/handoff.mk
 
 help:
 	@echo "make bench       testbench runs on the RTL (both levels)"
@@ -23,6 +24,7 @@ help:
 	@echo "make early       sign-off constraint checks on the placed levels"
 	@echo "make check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "make ci          everything that CI runs"
+	@echo "make handoff     hand-off views of both routed levels in build/handoff"
 	@echo "make signoff     both levels to GDS, the sign-off command at each level, flat timing and the other own checks"
 
 # sign-off function checks on the sources
