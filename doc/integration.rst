@@ -153,24 +153,94 @@ positions are in the LEF.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed block.
+``make handoff`` writes every view from the routed databases of both levels
+into ``build/handoff``, each file in a session of its own, and lists the
+sha256 of each in ``build/handoff/MANIFEST``. The target fails when a view is
+missing or empty, when a partition view differs from the one that the top's
+placement read, when a stage of the top does not rest on the current stage
+before it, or when the GDS does not hold the cells below.
+
+The corners are those of sign-off. Slow is 1.08 V and 125 C with the
+extracted capacitance 12% over the kit's nominal rules, typical is 1.20 V and
+25 C at nominal, and fast is 1.32 V and -40 C with 12% less. The SRAMs' fast
+view is characterized at -55 C. The scripts are in ``flow/scripts``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 30 14 14 18
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the whole block, partitions and SRAMs merged
-   * - LEF
-     - abstract of ``d2d_rx`` with outline, pins and obstructions
-   * - Liberty
-     - timing model of ``d2d_rx``, one per corner, slow (1.08 V, 125 C) and fast
-       (1.32 V, -40 C). The SRAMs' fast view is characterized at -55 C
-   * - netlist
-     - gate-level Verilog of both levels, with scan
-   * - SPEF
-     - extracted parasitics of both levels, one per corner
-   * - SDC
-     - the block's constraints, one per mode (``func`` and ``shift``)
+     - corner, mode
+     - script
+     - checked by
+   * - ``d2d_rx.gds``
+     - the whole block, with 4 ``d2d_stripe`` and 17 SRAMs (16 of 256x48, one
+       of 256x32) merged, copied from the top's final GDS
+     - none
+     - ``handoff_gds.py``
+     - ``handoff_gds.py`` (cells, their counts and the outline); sign-off's
+       DRC and LVS and ``make sram-wells`` read the same file
+   * - ``d2d_rx.lef``
+     - abstract of ``d2d_rx``: outline, pins, obstructions on Metal1 to
+       TopMetal1, supply pins ``VDD`` and ``VSS`` on TopMetal2
+     - none
+     - ``handoff_lef.tcl``
+     - ``handoff_check.py`` (supply pins, obstructions)
+   * - ``d2d_rx_MODE_CORNER.lib``
+     - timing model of ``d2d_rx``, six files
+     - each corner, ``func`` and ``shift``
+     - ``handoff_liberty.tcl``
+     - none beyond the size check
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - routed netlist of ``d2d_rx`` and of ``d2d_stripe``, without and with
+       supply pins
+     - none
+     - ``handoff_netlist.tcl``
+     - none; the flow's netlist of the same database is read by equivalence,
+       scan shift, the reset check and flat timing
+   * - ``LEVEL_CORNER.spef``
+     - extracted parasitics of each level
+     - each corner
+     - ``handoff_spef.tcl``
+     - none; at every corner the top's files matched the extraction of its
+       last sign-off run within 0.001% on every net
+   * - ``LEVEL.MODE.sdc``
+     - constraints of each level as sign-off read them
+     - ``func`` and ``shift``, every corner
+     - ``handoff_sdc.tcl``
+     - none beyond the size check
+   * - ``d2d_stripe.lef``, ``d2d_stripe_CORNER.lib``
+     - the partition's abstract and timing views, copied from the partition's
+       build
+     - each corner, ``func``
+     - ``abstract.tcl``
+     - ``handoff_check.py`` (same sha256 as in the top's placement stamp)
+
+The timing models come in both modes, because in scan shift the APB, PHY and
+ISP ports are timed on ``clk_core`` at 25 MHz, which the functional model
+times on their own clocks. They are written without the SDC's port drivers
+and derates, as the partition's views are. The timer leaves path exceptions
+with ``-through`` or ``-to`` out of a model, so a model may be tighter than
+sign-off on such paths.
+
+The partition's views hold the functional mode only, with its lane and scan
+chain 6 and 7 checks against ``phy_rx_clk``. The top's shift constraints hold
+``phyG_rx_clk`` at 0, so the top's shift model has no checks at those ports
+(``scan_in`` and ``scan_out`` 6, 7, 14, 15, 22, 23, 30 and 31, and the lanes).
+These paths are timed only by flat timing.
+
+The constraints are written rather than copied. The committed files source
+the sign-off command's helper from the machine and find the register that
+the port budgets count from on the loaded layout, so they cannot be read
+without both. The written files name that register and carry every clock,
+budget, case analysis and exception as read, but not the comments. The
+register is chosen with all three corners loaded, as the one nearest the mean
+arrival at every corner. Sign-off reads the committed files one corner at a
+time and may choose another register near the mean.
+
+The abstract leaves TopMetal2 without an obstruction. Signals stop at
+TopMetal1, so TopMetal2 holds only the supply straps, which are the pins, and
+the chip grid can land on them anywhere. The netlist without supply pins
+leaves out filler and decap cells but keeps the antenna diodes, which load
+their nets in the SPEF. The netlist with supply pins keeps every cell.
