@@ -91,7 +91,7 @@ reason = "in scan mode the reset synchronizers pass the pins straight through, s
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_slave.bridge_write", "u_stripe*.scan_out"]
+from = ["u_apb_slave.prdata", "u_stripe*.scan_out"]
 to = ["scan_out"]
 reason = "scan chain ends and the partitions' chains; scan_out is read only while shifting, on clk_core"
 

@@ -62,7 +62,7 @@ reason = "in scan mode the reset synchronizers pass the pin straight through, so
 
 [[crossing]]
 scheme = "other"
-from = ["u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_datapath.g_lane[*].u_fifo.g_word[*].bits_low"]
+from = ["u_datapath.g_lane[*].u_fifo.u_write_pointer.code"]
 to = ["scan_out"]
 reason = "scan chain ends; scan_out is read only while shifting, on clk_core"
 
