@@ -11,6 +11,8 @@ read_def $::env(PICTURE_DEF)
 gui::show {
   gui::set_display_controls "Tracks/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::fit
   save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] $::env(PICTURE)
 } false
