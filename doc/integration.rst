@@ -124,6 +124,81 @@ every output to see 10 fF. Setup uncertainty is 0.2 ns and hold uncertainty
      - shift at 25 MHz (40 ns)
      - as set in the ``shift`` constraints
 
+Partition budgets
+-----------------
+
+One set of budgets serves all four partition instances. The partition's
+constraints give every ``clk_core`` port 60% of the period (4.0 ns) outside the
+partition, counted from the mean clock arrival at the instance's own registers,
+and a least time of 0 on the hold side. Every output is sized for a load of
+0.150 pF up to the top's first buffer, and every pin's slew must stay under
+0.75 ns. An input is timed inside the partition as driven by a cell of
+``sg13g2_buf_4`` strength. The top may drive it with any cell that keeps the
+pin's slew under 0.75 ns, since the partition's timing view takes the real slew.
+The load budget was 10 fF until the top's routed layout of commit 60bb9b1
+showed 0.118 pF on one output and 0.93 ns of slew at ``cfg_rdata``, and it now
+keeps a quarter over the largest load measured.
+
+The measured figures come from flat timing of the layout of commit 55afb82
+(``make flat-timing``, both levels extracted, functional mode). Each figure is the
+outside part of the path at the worst port of the group over the four instances,
+with the partition index in parentheses. The hold side is the least time for inputs and
+the earliest arrival for outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 20 16 16
+
+   * - port group
+     - budget
+     - slow, late / hold side (ns)
+     - fast (ns)
+     - worst margin (ns)
+   * - ``lb_release``, ``lb_drop``
+     - input, at most 4.000 ns, at least 0
+     - 3.09 (0) / 0.23 (3)
+     - 1.23 / 0.13 (3)
+     - 0.13
+   * - ``trn_tap_cmd``, ``trn_check``
+     - input, at most 4.000 ns, at least 0
+     - 2.44 (0) / 0.01 (2)
+     - 0.90 / 0.05 (2)
+     - 0.01
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - input, at most 4.000 ns, at least 0
+     - 2.36 (0) / 0.05 (2)
+     - 0.86 / 0.06 (2)
+     - 0.05
+   * - ``out_*``, ``out_crc``
+     - output, at most 4.000 ns, at most 0 early
+     - 0.74 (1) / -0.70
+     - 0.27 / -0.26
+     - 0.26
+   * - ``lb_count``, ``lb_line``, ``lb_busy``
+     - output, at most 4.000 ns, at most 0 early
+     - 0.87 (3) / -0.67
+     - 0.29 / -0.18
+     - 0.18
+   * - ``trn_pass``, ``trn_done``
+     - output, at most 4.000 ns, at most 0 early
+     - 1.93 (0) / -1.58
+     - 0.66 / -0.43
+     - 0.43
+   * - ``cfg_rdata``, ``cfg_ready``, ``cfg_irq``
+     - output, at most 4.000 ns, at most 0 early
+     - 0.91 (1) / -0.73
+     - 0.31 / -0.21
+     - 0.21
+   * - ``phy_tap_ctrl``
+     - output, at most 4.000 ns, at most 0 early
+     - 3.45 (3) / -0.99
+     - 3.16 / -0.41
+     - 0.41
+
+The scan ports are timed in the ``shift`` mode against 40 ns. The lane inputs
+``phy_rx_data`` count from the forwarded clock pin (0 to 2.4 ns) and are not a
+``clk_core`` budget.
+
 Pins
 ----
 

@@ -112,7 +112,27 @@ south band on Metal3 and Metal5. The pass-map SRAM (256x32, 416.64 x 118.78 um)
 sits flush with the west edge of the south band under partition 0, where no
 stripe bus runs, with its pins facing a strip of about 21 um along the south
 edge. In the middle of the band it had narrowed the western buses to 652
-tracks for 1,105 nets.
+tracks for 1,105 nets. Rows keep 4 um from every SRAM, as inside a partition.
+At the top's common halo of 1 um the row under the pass-map SRAM ended 2.18 um
+below it, and its n-well came within 1.66 um of the SRAM's bottom n-well, under
+the 1.8 um of rule NW.b1.
+
+The top's units are placed by their partners. The registers that take each
+partition's status outputs (``lb_count``, ``lb_line``, ``lb_busy`` into the
+realignment controller, ``cfg_rdata`` and ``cfg_ready`` into the register
+master, ``cfg_irq`` into the register bank) serve one partition each, so they
+are set below that partition's pins before global placement and held there
+while the rest is placed, like the first stripe stage. The shared logic behind
+them (the controller's line comparison, the register master's request queue)
+stays free, and its long wires run between two top registers with a whole
+period. The registers that drive partition inputs stay beside that logic,
+since their wire falls in the partition's input budget. Left free, the status
+registers followed the register bank east, and ``lb_line`` of partition 0 took
+4.70 ns of its 4.0 ns budget. Closing the controller and the register master
+into a region at the band's center stopped global routing there (1,230 nets
+across 1,091 tracks), and so did an array of all their registers (901 nets
+across 611 tracks), because the center of the band also takes the stripe
+buses on their way into the column.
 
 Clocking
 --------
@@ -158,9 +178,12 @@ cells, while the paths into the partitions keep over 2 ns of their setup budget.
 With no advance the top needed 2.32% of its cell area in hold cells, over the 2%
 target. The first stripe stage, which takes the partitions' ``out_*`` pins, and
 the CRC register that takes the received CRC from it hang on a small tap of
-their own below each partition, fed from that partition's leaf of the H-tree,
-because a single tap at the root spread them across the die and left them 0.1 ns
-late. Each forwarded clock enters beside its lanes, is buffered once in the
+their own below each partition, because a single tap at the root spread them
+across the die and left them 0.1 ns late. The side tap is fed from the H-tree's
+branch ahead of that partition's leaf buffer. The leaf's delay depends on the
+load inside the partition's clock pin, which the partition's view and the flat
+netlist give differently, so a tap behind the leaf moved with it and failed
+hold in flat timing by 0.033 ns where the top's own timing passed. Each forwarded clock enters beside its lanes, is buffered once in the
 north strip and gets its own tree in the partition. The capture flops of the
 lane bits hang on a short first branch of that tree.
 
@@ -172,14 +195,15 @@ lane bits hang on a short first branch of that tree.
      - plan
    * - core skew over both levels, SRAM clock pins included
      - 0.7 ns
-     - measured 0.607 ns slow, 0.298 ns fast (clock report, commit 60bb9b1)
+     - measured 0.592 ns slow, 0.261 ns fast (clock report of the layout of
+       commit 55afb82)
    * - core insertion from the block's ``clk_core`` port
      - 5.1 ns
      - planned about 2 ns of trunk and 2 ns in a partition, measured at most
-       2.79 ns slow
+       2.76 ns slow (same run)
    * - forwarded skew, per domain
      - 0.5 ns
-     - measured 0.476 ns slow, 0.203 ns fast
+     - measured 0.399 ns slow, 0.171 ns fast (same run)
 
 Two budgets bind at the SRAMs. The read path starts at the SRAM clock pin and
 ends at the output register beside the SRAM's pins. The clock-to-output of the
@@ -534,11 +558,17 @@ or 3, about 2.0 mm. In ``shift`` the reset synchronizers are bypassed and
 bound of an asynchronous input. The partition's ``shift`` constraints leave
 1.5 ns of it to the top's wire and keep the rest for their own reset tree.
 
-The top's constraints limit every slew to 0.75 ns, far under the library's
-2.5 ns. Without that limit the repair left some band wires of 2 mm on one small
-driver, with slews of 1.45 ns, and the path from a partition's ``lb_count`` to
-the realignment controller failed flat timing by 0.196 ns although each level
-met its own timing.
+Both levels limit every slew to 0.75 ns, far under the library's 2.5 ns.
+Without that limit the repair left some band wires of 2 mm on one small driver,
+with slews of 1.45 ns, and the path from a partition's ``lb_count`` to the
+realignment controller failed flat timing by 0.196 ns although each level met
+its own timing. Inside the partition the same limit keeps a register far from
+its port buffered on the way. With the library's limit alone the ``cfg_rdata``
+nets inside reached 0.14 pF on one driver and 0.93 ns at the partition's pins,
+over the top's limit. Every partition output is sized for a load of 0.150 pF,
+the largest wire that the top hung on one before its first buffer (0.118 pF at
+``scan_out[0]`` of partition 1) with a quarter in hand. The integration notes
+give these budgets per port group, and flat timing checks the times.
 
 Resets
 ------
