@@ -109,5 +109,12 @@ antenna-strict-stripe: gds-stripe
 antenna-strict-top: gds-top
 	$(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/d2d_rx/final/d2d_rx.gds d2d_rx $(BUILD)/antenna_strict/d2d_rx
 
+# the check on a gate with a wide Metal1 plate and no diode, which must fail
+antenna-strict-selftest:
+	mkdir -p $(BUILD)/antenna_strict/selftest
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds
+	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
+	  $(BUILD)/antenna_strict/selftest
+
 .PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top sram-wells \
-  antenna-strict antenna-strict-stripe antenna-strict-top
+  antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest
