@@ -138,3 +138,33 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - n/a
      - 1 (NW.b1, listed as a fault of the command)
      - 359,102
+   * - `layout closure <2026-12-24-closure-layout.rst>`_
+     - 55afb82
+     - both
+     - GDS, flat timing, clock report (trials 15 to 21)
+     - flat +0.065
+     - 0
+     - flat +0.015 (fast)
+     - trials 16 and 17 failed global route; kept layout routed
+     - 0
+     - 357,680 (top)
+   * - `partition sign-off with budgets <2026-12-24-partition-signoff-budgets.rst>`_
+     - 2640159
+     - d2d_stripe
+     - whole sign-off run, SIGNOFF PASS (28 passed)
+     - +0.110
+     - 0
+     - +0.045
+     - n/a
+     - 0 (DRC and LVS passed)
+     - 874,575
+   * - `own checks on bad inputs <2026-12-24-own-checks-fail.rst>`_
+     - 182c4b0
+     - both
+     - flat timing, scan shift, reset and antenna checks on planted faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -18,16 +18,16 @@ d2d_rx,wire_length_um,2.32111e+06
 d2d_stripe,bench_line_pixels_per_cycle,16
 d2d_stripe,bench_release_latency_cycles,7
 d2d_stripe,bench_sustained_pixels_per_cycle,14.93
-d2d_stripe,cell_area_um2,867055
+d2d_stripe,cell_area_um2,874575
 d2d_stripe,core_area_um2,1.47479e+06
 d2d_stripe,die_area_um2,1.48557e+06
 d2d_stripe,excepted_endpoints,25260
 d2d_stripe,exceptions,12
-d2d_stripe,hold_slack_ns,0.023382
+d2d_stripe,hold_slack_ns,0.045181
 d2d_stripe,max_delays_ns,6.666
 d2d_stripe,period_ns,6.666
-d2d_stripe,power_mw,52.5854
-d2d_stripe,setup_slack_ns,0.066574
-d2d_stripe,synth_cells,27720
+d2d_stripe,power_mw,52.5465
+d2d_stripe,setup_slack_ns,0.110456
+d2d_stripe,synth_cells,27758
 d2d_stripe,timed_endpoints,65628
-d2d_stripe,wire_length_um,2.04201e+06
+d2d_stripe,wire_length_um,2.00975e+06
