@@ -74,15 +74,15 @@ forwarded clock.
      - spread (least to most)
    * - slow (1.08 V, 125 C)
      - 2.35 ns (mean of the top's registers)
-     - 2.18 to 2.44 ns
+     - 2.16 to 2.48 ns
    * - fast (1.32 V, -40 C)
-     - 1.00 ns
-     - 0.89 to 1.06 ns
+     - 1.02 ns
+     - 0.89 to 1.09 ns
 
 The figures come from the clock report on both routed levels of commit
-60bb9b1 with extracted parasitics (run record of the top's boundary clocking).
+55afb82 with extracted parasitics (doc/clocking.rst gives the whole report).
 They cover all of the top's registers, which are clocked 0.3 ns ahead of the
-partitions' registers on purpose (2.67 to 2.70 ns mean at the slow corner).
+partitions' registers on purpose (2.64 to 2.68 ns mean at the slow corner).
 The ISP output registers alone are a subset of that spread, and a report of
 them alone is not made yet. The plan had about 4 ns, within the limit of
 5.1 ns.
