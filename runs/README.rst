@@ -168,3 +168,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - n/a
      - n/a
      - n/a
+   * - `top sign-off, budgeted layout <2026-12-24-top-signoff-open.rst>`_
+     - 2640159
+     - d2d_rx
+     - whole sign-off run, OPEN (29 passed; electrical listed)
+     - +0.194
+     - 0
+     - +0.081 (shift, fast)
+     - n/a
+     - 0 (DRC and LVS passed)
+     - 357,680

@@ -2,19 +2,19 @@ name,figure,value
 d2d_rx,bench_line_pixels_per_cycle,16
 d2d_rx,bench_release_latency_cycles,7
 d2d_rx,bench_sustained_pixels_per_cycle,14.93
-d2d_rx,cell_area_um2,359102
+d2d_rx,cell_area_um2,357680
 d2d_rx,core_area_um2,6.94489e+06
 d2d_rx,die_area_um2,6.98608e+06
 d2d_rx,excepted_endpoints,6800
 d2d_rx,exceptions,12
-d2d_rx,hold_slack_ns,0.044555
+d2d_rx,hold_slack_ns,0.081292
 d2d_rx,max_delays_ns,6.666
 d2d_rx,period_ns,6.666
-d2d_rx,power_mw,242.39
-d2d_rx,setup_slack_ns,0.602864
-d2d_rx,synth_cells,12763
+d2d_rx,power_mw,242.325
+d2d_rx,setup_slack_ns,0.19376
+d2d_rx,synth_cells,12769
 d2d_rx,timed_endpoints,26881
-d2d_rx,wire_length_um,2.32111e+06
+d2d_rx,wire_length_um,2.30268e+06
 d2d_stripe,bench_line_pixels_per_cycle,16
 d2d_stripe,bench_release_latency_cycles,7
 d2d_stripe,bench_sustained_pixels_per_cycle,14.93

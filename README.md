@@ -12,7 +12,11 @@ the ISP in lockstep, 16 pixels per core cycle. It is built in IHP SG13G2 at
 
 ![layout](doc/layout.png)
 
-The routed partition `d2d_stripe` (build of commit 7c58747): lane logic and FIFOs in the north, the four line-buffer SRAMs in a 2x2 block in the south.
+The routed die, 5,280 x 1,323 um (layout of commit 55afb82): the four
+partitions in a row under their PHY groups, the south band with the top's
+logic and the buses to the center, and the center column that takes the four
+stripes north to the ISP pins. The partition's own picture is in
+[doc/partition.png](doc/partition.png).
 
 ## Targets and results
 
@@ -24,29 +28,31 @@ partition's timing view are estimates.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, slow corner setup | 150 MHz | sign-off: partition +0.067 ns, top +0.603 ns (with the partition's views); flat -0.007 ns at one endpoint (open) | partition sign-off (e55435b), top sign-off and flat timing (60bb9b1) |
-| hold, every corner and mode | no negative slack | sign-off: partition +0.023 ns, top +0.045 ns; flat -0.033 ns at 16 scan hops (open) | same |
-| shift mode (25 MHz) | no negative slack | sign-off setup / hold: partition +1.182 / +0.023 ns, top +1.013 / +0.045 ns; flat +0.685 / -0.033 ns | same |
-| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.607 ns slow, 0.298 ns fast | clock report (60bb9b1) |
-| core insertion from the block clock port | at most 5.1 ns | at most 2.79 ns slow | clock report (60bb9b1) |
-| forwarded-clock skew per domain | at most 0.5 ns | 0.476 ns slow, 0.203 ns fast | clock report (60bb9b1) |
-| hold buffers | under 2% of cell area | partition 0.52%, top 1.80% | clock report (60bb9b1) |
-| one set of partition budgets in all four instances | every port within its budget | 3 of 4 instances miss at one or two ports (open) | flat timing (60bb9b1) |
-| release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run, sign-off (e55435b) |
+| core clock, slow corner setup | 150 MHz | sign-off: partition +0.110 ns, top +0.194 ns (with the partition's views); flat +0.065 ns | sign-off runs (2640159), flat timing (55afb82) |
+| hold, every corner and mode | no negative slack | sign-off: partition +0.045 ns, top +0.081 ns; flat +0.015 ns (fast) | same |
+| shift mode (25 MHz) | no negative slack | flat setup +0.687 ns, hold +0.015 ns | flat timing (55afb82) |
+| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.592 ns slow, 0.261 ns fast | clock report (55afb82) |
+| core insertion from the block clock port | at most 5.1 ns | at most 2.76 ns slow | clock report (55afb82) |
+| forwarded-clock skew per domain | at most 0.5 ns | 0.399 ns slow, 0.171 ns fast | clock report (55afb82) |
+| hold buffers | under 2% of cell area | partition 0.55%, top 2.04% (open) | clock report (55afb82) |
+| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.01 ns (`trn_tap_cmd`, hold side, slow) | flat timing (55afb82) |
+| release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run, partition sign-off (2640159) |
 | pixels per cycle within a line, all four stripes | 16 | 16.00; 14.93 sustained over back-to-back lines | same |
 | starting utilization | 62% | partition 62.3% | first placement (2749dd4) |
-| outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top routed (60bb9b1) |
-| channels between partitions | at most 40 um | 20.16 um | floorplan check (60bb9b1) |
-| routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | floorplan check (60bb9b1) |
-| static IR drop | 1.5% per level | partition 0.107%; top 0.63% (VDD), 0.48% (VSS) | sign-off runs (e55435b, 60bb9b1) |
-| partition size | 30,000 cells planned | 27,129 logic cells at `DESKEW_DEPTH` = 16 | partition sign-off (e55435b) |
-| top size | 16,000 cells planned | 12,049 cells | first synthesis |
+| outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top routed (55afb82) |
+| channels between partitions | at most 40 um | 20.16 um | floorplan check (55afb82) |
+| routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | floorplan check (55afb82) |
+| static IR drop | 1.5% per level | partition 0.122% (VDD), 0.134% (VSS); top 0.31% (VDD), 0.41% (VSS) | sign-off runs (2640159) |
+| partition size | 30,000 cells planned | 27,191 logic cells at `DESKEW_DEPTH` = 16 | partition sign-off (2640159) |
+| top size | 16,000 cells planned | 12,290 logic cells | top sign-off (2640159) |
 
 ## Status
 
-The design is not signed off: the partition passes the sign-off command,
-the top does not yet, and flat timing across both levels fails. The RTL is
-frozen (see the specification's RTL freeze section).
+The design is not signed off. The partition passes the sign-off command
+(SIGNOFF PASS on the layout of commit 2640159), flat timing across both levels
+passes, and the top's whole sign-off run on the same layout gives SIGNOFF OPEN
+with two slew misses listed. The top's hold-cell share is over its target. The RTL
+is frozen (see the specification's RTL freeze section).
 
 Closed:
 
@@ -55,57 +61,66 @@ Closed:
 - The whole RTL at full size, both levels, with `DESKEW_DEPTH` = 16.
 - The reference model and the self-checking testbench: twelve runs, among
   them a false word lock during the sweep and a group that fails at the lock
-  time-out. Coverage of the whole design from the top bench is 99.58% of
-  lines and 99.42% of branches; the mutation check passes at both levels.
-  The deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20.
-- The partition: a whole sign-off run, SIGNOFF PASS (28 checks), on the
-  layout of commit e55435b, whose figures stand in
-  [runs/signoff.csv](runs/signoff.csv). The layout of the later commits is
-  the same (the partition's stages were rebuilt with unchanged results), and
-  its design, bench, coverage and mutation checks pass on the final
-  testbench.
-- The top: routed with no router violation. A whole sign-off run on the
-  layout of commit 60bb9b1 passed 28 checks, among them slack in both modes
-  at every corner (+0.603 ns setup, +0.045 ns hold), crossings, LVS, the
-  bench, coverage (99.58% of lines, 99.42% of branches), mutants, gate-level
-  simulation, power (242.4 mW) and IR drop; drc and electrical failed, see
-  below. Its figures stand in [runs/signoff.csv](runs/signoff.csv).
-- Clock report: skew, insertion, forwarded skew and hold-cell share meet
-  their targets at both corners.
+  time-out. The deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20.
+- The partition's outputs are sized for the load that the top puts on them
+  (0.150 pF) under the top's 0.75 ns slew limit, rows keep 4 um from every
+  SRAM, the top's side taps hang ahead of the partitions' leaf buffers, and
+  the registers that take the partitions' status outputs sit below their
+  partitions. Flat timing across both levels passes in both modes at both
+  corners, and every port of every instance meets the partition's one set of
+  budgets (run record of the layout closure).
+- Clock report: skew, insertion and forwarded skew meet their targets at both
+  corners, and the partition's hold cells are 0.55% of its cell area.
 - The scan shift simulation passes through all 40 chains of the routed
   netlists, the four-state reset check passes on the RTL and the routed
-  netlists, and the last netlist of each level is equivalent to its RTL.
+  netlists, the last netlist of each level is equivalent to its RTL, and the
+  early and floorplan checks pass (all on the layout of commit 55afb82).
+- `make handoff` builds the hand-off views of both routed levels (merged GDS,
+  LEF, timing models at three corners in both modes, netlists, SPEF, SDC and
+  the partition's views), listed in the integration notes.
+
+- The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
+  +0.110 ns and hold +0.045 ns, coverage 99.41% of lines and 98.91% of
+  branches, mutants 86.7% and 85%, IR drop 0.13%. Its figures stand in
+  [runs/signoff.csv](runs/signoff.csv).
+- The top: a whole sign-off run on the layout of commit 2640159 gave
+  SIGNOFF OPEN, 29 checks passed, among them slack in both modes at every
+  corner (+0.194 ns setup, +0.081 ns hold), DRC (the NW.b1 marker under the
+  pass-map SRAM is gone since rows keep 4 um from it), LVS, crossings,
+  coverage (99.58% of lines, 99.42% of branches), mutants, gate-level
+  simulation, power (242.3 mW), IR drop (0.41%) and the die area goal
+  (6.99 mm2). Its figures stand in [runs/signoff.csv](runs/signoff.csv).
+- The strict antenna deck finds no marker in either level's GDS.
 
 Open, each listed in [signoff/pending](signoff/pending) where it fails:
 
-- The top's DRC: one NW.b1 marker under the pass-map SRAM, which the
-  sign-off command checks as a black box that keeps its n-wells without
-  their taps. This is listed as a fault of the command. The kit's own deck
-  on the top's GDS with the whole SRAM finds no marker there; `make
-  sram-wells` runs that check and stands in for the command's at the SRAM.
-- The top's electrical check: 88 pins over the top's own 0.75 ns slew
-  limit, worst 0.929 ns, behind the partitions' output buffers, which are
-  sized for the 10 fF load of the partition's budget.
-- Flat timing: setup -0.007 ns at one endpoint at the slow corner; hold
-  -0.033 ns at 16 scan hops from the first stripe stage into the CRC
-  checkers at the fast corner, because the side taps hang on the partitions'
-  leaf nets, which in flat timing carry the partitions' real clock pin load;
-  the partition budgets are missed at `lb_line` of partitions 0 and 1 (4.70
-  and 4.35 ns of 4.0), since the realignment controller sits beside partition
-  3, and at `trn_tap_cmd` of partition 2 (0.056 ns early at the fast corner).
+- The top's electrical check: 2 pins over the top's 0.75 ns slew limit
+  (88 before the partition's budgets), worst 1.031 ns at the end of a
+  0.40 pF wire from the center column to the north strip, which the last
+  repair at global route saw under its limit. A slew repair after detailed
+  routing is the next step.
+- The top's hold cells are 2.04% of its cell area, over the 2% target. Most
+  of them keep the hold budgets of the ISP outputs (209) and the APB inputs
+  (184). A smaller hold margin gave 2.00% and broke a partition budget.
 - Known RTL faults, each shown by a testbench run that fails and is kept out
   of the regular list: a forwarded clock that stops before `CONFIRM` hangs
   the sequencer and then the APB bridge (`+test=dead_clock`), and one that
   stops for 150 cycles in traffic trips the deskew FIFO's pointer-step
-  assertion (`+test=clock_stop`).
+  assertion (`+test=clock_stop`). The next RTL change bounds every register
+  access and the lock poll, clears a group whose forwarded clock stops, and
+  adds a line time-out to the aligner.
 - Weaknesses found and not yet answered: the bench runs the forwarded
   clocks at 0 and 180 degrees only (random phases only in the FIFO unit
-  test); `DROP_FULL` cannot be reached from the pins; same-cycle collisions
-  (APB and sequencer REPAIR writes, W1C against a hardware set,
-  `lb_release` with `lb_drop`) are not timed to the cycle from the pins;
-  the aligner stalls if a lane stops delivering words mid-line; the scan
-  chain-end crossing entry names the flop that happens to end the APB chain;
-  the strict antenna deck of the tools' notes has not been run on the top.
+  test); same-cycle collisions (APB and sequencer REPAIR writes, W1C against
+  a hardware set, `lb_release` with `lb_drop`) are not timed to the cycle;
+  the aligner stalls if a lane stops delivering words mid-line; `DROP_FULL`
+  is reached only when one stripe keeps sending line numbers far from the
+  others' (the other three then stop releasing), and no run shows it yet;
+  the scan chain-end crossing entries name the flops that happen to end the
+  chains, and a new stitch changed them once already.
+- `make signoff` from a clean checkout has not been run on this layout: the
+  sign-off runs above were made one level at a time in a clean checkout of
+  the commits named.
 
 ## Building and testing
 
@@ -129,6 +144,9 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make scan-shift`, `make reset-check` | scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-report` | flat timing and the partition budgets across both levels, and the clock report |
 | `make signoff` | every level to GDS, the sign-off command at each level, and the project's own checks |
+| `make handoff` | the hand-off views of both routed levels in `build/handoff` |
+| `make antenna-strict` | the kit's antenna rules with a diode counted only from the metal that joins it, on each level's GDS |
+| `make picture` | the pictures in `doc/` |
 
 Build results go to `build/`, which a developer links to a folder under
 `/var/cache`. Every stage reruns when the content of its inputs changes.
@@ -145,6 +163,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: data flow, units, floorplan, clocking, sizes and margins, resets, scan, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, lane protocol, collisions and resets, as the testbench checks them |
+| [doc/clocking.rst](doc/clocking.rst) | the clock report: insertion and skew per partition and per SRAM, forwarded clocks, hold cells, latency to match |
 | [doc/integration.rst](doc/integration.rst) | bring-up sequence, port budgets, pin order, supply connection, hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in review, their fixes and the tests that cover them |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each that decided something |
