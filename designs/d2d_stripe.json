@@ -76,12 +76,11 @@
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp",
    "+test=fail_slip",
-   "+test=header",
-   "+test=lagging",
+   "+test=header,lagging",
    "+test=apb_walk",
-   "+test=retrain",
-   "+test=false_lock",
-   "+test=scan_reset +fwd_step_ns=0"
+   "+test=retrain,false_lock",
+   "+test=scan_reset +fwd_step_ns=0",
+   "+test=drift"
   ],
   "instance": "dut.u_stripe0"
  },

@@ -9,6 +9,11 @@ module d2d_tb;
   localparam int SKEW_WORDS   = DESKEW_DEPTH - 2;
 
   localparam real FORWARDED_NS = 6.666;
+
+  // The drift run's group and how much shorter its forwarded period is: one full slip of phase
+  // against clk_core every 1,200 cycles
+  localparam int  DRIFT_GROUP = 2;
+  localparam real DRIFT       = 1.0 / 1200.0;
   localparam real APB_HALF_NS  = 10.04;
 
   // ---------------------------------------------------------------- design
@@ -157,20 +162,28 @@ module d2d_tb;
   // In scan mode the design runs the APB domain on clk_core, so the bench's bus follows it
   assign apb_pclk = scan_mode ? clk_core : apb_clock_free;
 
-  // Forwarded clocks: the core frequency, groups 0 and 2 in phase with clk_core and groups 1
-  // and 3 half a period later. Edges that fall on the core's own edges keep the number of
-  // distinct event times low, which the run time needs: other offsets ran about 3 times slower.
+  // Forwarded clocks at the core frequency. By default groups 0 and 2 run in phase with clk_core and
+  // groups 1 and 3 half a period later: edges on the core's own edges keep the number of distinct
+  // event times low, and other offsets run about 3 times slower. The workload, skew, reset and
+  // drift runs give every group a phase of its own from the seed, and the drift run also gives one
+  // group a slightly shorter period.
+  real    fwd_offset_ns [GROUPS];
+  real    fwd_period_ns [GROUPS];
+  bit     clocks_set;
+  longint fwd_edges [GROUPS];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     initial begin
-      real first_edge;
-      real step;
-      wait (unit_ns > 0.0);
-      if (!$value$plusargs("fwd_first_ns=%f", first_edge)) first_edge = 0.0;
-      if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
-      wait_ns(first_edge + step * g);
-      // A held clock stops low and comes back in its old phase
+      real edge_ns;
+      longint edges;
+      wait (clocks_set);
+      edges = 0;
+      // Edge times are taken from the start, so a period off the time step does not add up.
+      // A held clock stops low and comes back in its old phase.
       forever begin
-        wait_ns(FORWARDED_NS / 2.0);
+        edges++;
+        edge_ns = fwd_offset_ns[g] + edges * fwd_period_ns[g] / 2.0;
+        wait_ns(edge_ns - $realtime / unit_ns);
         if (!phy_hold[g] || phy_clk[g]) phy_clk[g] = ~phy_clk[g];
       end
     end
@@ -184,6 +197,7 @@ module d2d_tb;
     assign phy_data[g] = lane_bits;
 
     always @(posedge phy_clk[g]) begin
+      fwd_edges[g]++;
       if (started && rst_core_n === 1'b1) model.forwarded_edge(g, phy_data[g]);
     end
   end
@@ -569,14 +583,19 @@ module d2d_tb;
 
   // ---------------------------------------------------------------- end of run
 
+  // Model and checker faults of one test
+  task automatic end_test(string name);
+    if (model.ambiguous != 0) fail($sformatf("%s: %0d model cases too close to a timing limit (bench fault)", name, model.ambiguous));
+    if (model.protocol_errors != 0) fail($sformatf("%s: %0d tap command errors", name, model.protocol_errors));
+    if (isp.errors != 0) fail($sformatf("%s: %0d ISP errors", name, isp.errors));
+    for (int g = 0; g < GROUPS; g++) if (phy[g].bad_loads != 0) fail($sformatf("%s: group %0d: %0d tap loads to lanes 26 to 30", name, g, phy[g].bad_loads));
+    $display("test %s: %0d lines checked, release lag %0d to %0d cycles, %0d core cycles, %0d errors so far",
+             name, isp.lines_seen, isp.release_lag_min, isp.release_lag_max, core_cycle, errors);
+  endtask
+
   task automatic finish_run();
-    if (model.ambiguous != 0) fail($sformatf("%0d model cases too close to a timing limit (bench fault)", model.ambiguous));
-    if (model.protocol_errors != 0) fail($sformatf("%0d tap command errors", model.protocol_errors));
-    if (isp.errors != 0) fail($sformatf("%0d ISP errors", isp.errors));
     if (u_apb.hangs != 0) fail($sformatf("%0d APB transfers hung", u_apb.hangs));
-    for (int g = 0; g < GROUPS; g++) if (phy[g].bad_loads != 0) fail($sformatf("group %0d: %0d tap loads to lanes 26 to 30", g, phy[g].bad_loads));
-    $display("run %s: %0d lines checked, release lag %0d to %0d cycles, %0d core cycles, %0d errors",
-             test, isp.lines_seen, isp.release_lag_min, isp.release_lag_max, core_cycle, errors);
+    $display("run %s: %0d core cycles, %0d errors", test, core_cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1442,6 +1461,37 @@ module d2d_tb;
     if (data[2:0] != 3'd5 || data[7:4] != 4'b0100) fail($sformatf("TRAIN_STATUS %h, expected done with group 2 failed", data));
   endtask
 
+  // ---------------------------------------------------------------- phase drift
+
+  // One group's forwarded clock runs slightly fast, so its phase against clk_core slips through
+  // whole periods while two frames of back-to-back lines are received and checked
+  task automatic test_drift();
+    longint core_start;
+    longint forwarded_start;
+    longint slips;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 36);
+    bring_up_plain();
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    core_start = core_cycle;
+    forwarded_start = fwd_edges[DRIFT_GROUP];
+    push_all(idle_entry(12));
+    push_frame(100, 14);
+    push_frame(114, 14);
+    push_all(idle_entry(12));
+    drain();
+    slips = (fwd_edges[DRIFT_GROUP] - forwarded_start) - (core_cycle - core_start);
+    $display("drift: group %0d slipped %0d periods against clk_core in %0d core cycles", DRIFT_GROUP, slips, core_cycle - core_start);
+    if (slips < 5) fail($sformatf("group %0d slipped only %0d periods", DRIFT_GROUP, slips));
+    if (isp.lines_seen != 28) fail($sformatf("%0d lines released, expected 28", isp.lines_seen));
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- collisions
+
+  task automatic test_collide();
+  endtask
+
   // ---------------------------------------------------------------- reset in scan mode
 
   // Every domain runs on clk_core and the reset pin acts on every flop directly. Run with
@@ -1477,8 +1527,8 @@ module d2d_tb;
     check_status();
   endtask
 
-  task automatic run_test();
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "train_repair": test_train_repair();
       "skew":         test_skew();
@@ -1493,11 +1543,76 @@ module d2d_tb;
       "clock_stop":   test_clock_stop();
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
-      default:        fail($sformatf("no test named %s", test));
+      "drift":        test_drift();
+      "collide":      test_collide();
+      default:        fail($sformatf("no test named %s", name));
     endcase
   endtask
 
+  // Fresh models for each test of a run
+  function void new_bench();
+    started = 1'b0;
+    model = new(SKEW_WORDS);
+    model.verbose = $test$plusargs("verbose");
+    isp = new(model, seed);
+    for (int g = 0; g < GROUPS; g++) begin
+      sensor[g] = new(g, seed);
+      phy[g] = new(g);
+      phy_hold[g] = 1'b0;
+    end
+    false_group.delete();
+    false_lane.delete();
+    false_shift.delete();
+    false_offset.delete();
+  endfunction
+
+  // A run holds one test or several, as +test=header,lagging
+  function void split_tests(string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > from) names.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+  endfunction
+
+  function bit listed_test(string names [$], string name);
+    foreach (names[k]) if (names[k] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Phase of a group's forwarded clock, anywhere in the period, from the seed
+  function real seeded_phase_ns(int g);
+    return real'(pixel_value(seed, GROUPS + g, 0, 0)) / 4096.0 * FORWARDED_NS;
+  endfunction
+
+  function void set_clocks(string names [$]);
+    real first_edge;
+    real step;
+    bit fixed;
+    bit seeded;
+    fixed = 1'b1;
+    if (!$value$plusargs("fwd_first_ns=%f", first_edge)) first_edge = 0.0;
+    else fixed = 1'b0;
+    if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
+    else fixed = 1'b0;
+    seeded = fixed && (listed_test(names, "workload") || listed_test(names, "skew") || listed_test(names, "reset_bridge")
+                       || listed_test(names, "reset_dp") || listed_test(names, "drift") || listed_test(names, "collide"));
+    for (int g = 0; g < GROUPS; g++) begin
+      fwd_offset_ns[g] = seeded ? seeded_phase_ns(g) : first_edge + step * g;
+      fwd_period_ns[g] = FORWARDED_NS;
+    end
+    if (listed_test(names, "drift")) fwd_period_ns[DRIFT_GROUP] = FORWARDED_NS * (1.0 - DRIFT);
+    $display("forwarded clocks: first edges %0.3f %0.3f %0.3f %0.3f ns, periods %0.5f %0.5f %0.5f %0.5f ns",
+             fwd_offset_ns[0], fwd_offset_ns[1], fwd_offset_ns[2], fwd_offset_ns[3],
+             fwd_period_ns[0], fwd_period_ns[1], fwd_period_ns[2], fwd_period_ns[3]);
+    clocks_set = 1'b1;
+  endfunction
+
   initial begin
+    string names [$];
     errors = 0;
     started = 1'b0;
     scan_mode = 1'b0;
@@ -1507,15 +1622,16 @@ module d2d_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    model = new(SKEW_WORDS);
-    model.verbose = $test$plusargs("verbose");
-    isp = new(model, seed);
-    for (int g = 0; g < GROUPS; g++) begin
-      sensor[g] = new(g, seed);
-      phy[g] = new(g);
-    end
+    split_tests(test, names);
+    if (names.size() == 0) fail("no test given");
+    new_bench();
     wait (unit_ns > 0.0);
-    run_test();
+    set_clocks(names);
+    foreach (names[k]) begin
+      if (k > 0) new_bench();
+      run_test(names[k]);
+      end_test(names[k]);
+    end
     finish_run();
   end
 
