@@ -1487,11 +1487,6 @@ module d2d_tb;
     check_status();
   endtask
 
-  // ---------------------------------------------------------------- collisions
-
-  task automatic test_collide();
-  endtask
-
   // ---------------------------------------------------------------- reset in scan mode
 
   // Every domain runs on clk_core and the reset pin acts on every flop directly. Run with
@@ -1544,7 +1539,6 @@ module d2d_tb;
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
       "drift":        test_drift();
-      "collide":      test_collide();
       default:        fail($sformatf("no test named %s", name));
     endcase
   endtask
@@ -1599,7 +1593,7 @@ module d2d_tb;
     if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
     else fixed = 1'b0;
     seeded = fixed && (listed_test(names, "workload") || listed_test(names, "skew") || listed_test(names, "reset_bridge")
-                       || listed_test(names, "reset_dp") || listed_test(names, "drift") || listed_test(names, "collide"));
+                       || listed_test(names, "reset_dp") || listed_test(names, "drift"));
     for (int g = 0; g < GROUPS; g++) begin
       fwd_offset_ns[g] = seeded ? seeded_phase_ns(g) : first_edge + step * g;
       fwd_period_ns[g] = FORWARDED_NS;
