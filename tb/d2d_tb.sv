@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of d2d_rx, one test per run (+test=NAME)
 /* verilator lint_off ZERODLY */
-module d2d_tb;
+module d2d_tb #(
+  // Set by an enclosing module that drives the whole run through the bench's tasks
+  parameter bit HOSTED = 1'b0
+);
 
   import d2d_tb_pkg::*;
 
@@ -128,6 +131,7 @@ module d2d_tb;
   int          errors;
   bit          started;
   longint      core_cycle;
+  bit          hosted_done;
 
   function void fail(string what);
     errors++;
@@ -1539,6 +1543,7 @@ module d2d_tb;
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
       "drift":        test_drift();
+      "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
     endcase
   endtask
@@ -1613,7 +1618,9 @@ module d2d_tb;
     core_cycle = 0;
     rst_core_n = 1'b1;
     apb_presetn = 1'b1;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
+    hosted_done = 1'b0;
+    if (HOSTED) test = "hosted";
+    else if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     split_tests(test, names);

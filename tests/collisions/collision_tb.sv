@@ -1,0 +1,473 @@
+// Same-cycle collisions of interface.rst's "Requests that meet", timed on internal events
+module collision_tb;
+
+  import d2d_tb_pkg::*;
+
+  localparam int STRIPE = 1;
+  localparam int ATTEMPTS = 8;
+  localparam logic [13:0] APB_REPAIR = 14'h2923;
+
+  d2d_tb #(.HOSTED(1'b1)) bench ();
+
+  // ---------------------------------------------------------------- hooks
+
+  typedef enum int {
+    TOP_IRQ,
+    TOP_COUNTER,
+    PART_IRQ,
+    PART_COUNTER,
+    PART_LOST,
+    REPAIR,
+    TRAIN_START,
+    HOOKS
+  } hook_e;
+
+  localparam string NAMES [HOOKS] = '{"top IRQ_STATUS W1C against a CRC error", "top CRC_BAD clear against its count",
+                                      "partition IRQ_STATUS W1C against a header drop",
+                                      "partition COUNT_CLEAR against a header drop count",
+                                      "partition LOST_LO W1C against a loss of lock",
+                                      "APB write to REPAIR against the sequencer's", "TRAIN_START"};
+
+  longint  cycle;
+  realtime cycle_time;
+  realtime core_period;
+  realtime pclk_time;
+  realtime pclk_period;
+  realtime psel_time;
+
+  longint      event_cycles [HOOKS][$];
+  logic [23:0] event_bits [HOOKS][$];
+  longint      write_cycles [HOOKS][$];
+  int          repair_writes;
+
+  function automatic logic [23:0] event_now(int k);
+    case (k)
+      TOP_IRQ:      return 24'(bench.dut.u_reg_bank.irq_set[IRQ_CRC + STRIPE]);
+      TOP_COUNTER:  return 24'(bench.dut.u_reg_bank.counter_increment[7 + STRIPE] != 0);
+      PART_IRQ,
+      PART_COUNTER: return 24'(bench.dut.u_stripe1.u_regs.event_drop_header);
+      PART_LOST:    return {8'd0, bench.dut.u_stripe1.u_regs.event_lost_lock[15:0]};
+      REPAIR:       return 24'(bench.dut.u_cfg_master.seq_start && bench.dut.u_cfg_master.seq_write
+                               && bench.dut.u_cfg_master.seq_addr == 8'h02 && bench.dut.u_cfg_master.seq_mask[STRIPE]);
+      default:      return '0;
+    endcase
+  endfunction
+
+  function automatic bit write_now(int k);
+    case (k)
+      TOP_IRQ:      return bench.dut.u_reg_bank.top_write && bench.dut.u_reg_bank.offset == 8'h04;
+      TOP_COUNTER:  return bench.dut.u_reg_bank.counter_clear[7 + STRIPE];
+      PART_IRQ:     return bench.dut.u_stripe1.u_regs.write_irq_status;
+      PART_COUNTER: return bench.dut.u_stripe1.u_regs.count_clear;
+      PART_LOST:    return bench.dut.u_stripe1.u_regs.write_lost_low;
+      REPAIR:       return bench.dut.u_cfg_master.apb_start && bench.dut.u_cfg_master.apb_write
+                           && bench.dut.u_cfg_master.apb_addr == 8'h02 && bench.dut.u_cfg_master.apb_group == 2'(STRIPE);
+      TRAIN_START:  return bench.dut.u_reg_bank.top_write && bench.dut.u_reg_bank.offset == 8'h01;
+      default:      return 1'b0;
+    endcase
+  endfunction
+
+  // Values before the edge, so an event and a write that the same edge takes share a cycle number
+  always @(posedge bench.clk_core) begin
+    logic [23:0] bits;
+    if (cycle > 0) core_period = $realtime - cycle_time;
+    cycle++;
+    cycle_time = $realtime;
+    for (int k = 0; k < HOOKS; k++) begin
+      bits = event_now(k);
+      if (bits != 0) begin
+        event_cycles[k].push_back(cycle);
+        event_bits[k].push_back(bits);
+      end
+      if (write_now(k)) write_cycles[k].push_back(cycle);
+    end
+    if (bench.dut.u_stripe1.u_regs.write_repair) repair_writes++;
+  end
+
+  always @(posedge bench.apb_pclk) begin
+    if (pclk_time > 0) pclk_period = $realtime - pclk_time;
+    pclk_time = $realtime;
+  end
+
+  always @(posedge bench.apb_psel) psel_time = $realtime;
+
+  function automatic void clear_hooks();
+    for (int k = 0; k < HOOKS; k++) begin
+      event_cycles[k].delete();
+      event_bits[k].delete();
+      write_cycles[k].delete();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- aiming a transfer at a cycle
+
+  // A write reaches the hook in the first core cycle that ends at or after psel rises plus a
+  // delay of the bridge. Each transfer narrows that delay to (delay_low, delay_high].
+  realtime delay_low [HOOKS];
+  realtime delay_high [HOOKS];
+
+  function automatic realtime edge_time(longint n);
+    return cycle_time + (n - cycle) * core_period;
+  endfunction
+
+  function automatic longint cycle_at(realtime t);
+    real steps;
+    longint whole;
+    steps = (t - cycle_time) / core_period;
+    whole = longint'($floor(steps));
+    if (steps - whole > 1.0e-6) whole++;
+    return cycle + whole;
+  endfunction
+
+  function automatic void learn(int k, realtime selected, longint landed);
+    realtime low;
+    realtime high;
+    low = edge_time(landed - 1) - selected;
+    high = edge_time(landed) - selected;
+    if (low > delay_low[k]) delay_low[k] = low;
+    if (high < delay_high[k]) delay_high[k] = high;
+    if (delay_low[k] >= delay_high[k]) begin
+      bench.fail($sformatf("%s: bridge delay not consistent (%0.3f to %0.3f)", NAMES[k], delay_low[k], delay_high[k]));
+      delay_low[k] = low;
+      delay_high[k] = high;
+    end
+  endfunction
+
+  // The APB clock edge at which a transfer lands nearest to cycle target, as sure as the
+  // measurements allow. Edges come every 3 core cycles or so, so a target may be out of reach.
+  function automatic realtime aim(int k, longint target);
+    realtime candidate;
+    realtime best;
+    longint early;
+    longint late;
+    longint distance;
+    longint best_distance;
+    if (delay_high[k] > 1.0e8) return edge_time(target) - 12.0 * core_period;
+    best = -1.0;
+    best_distance = 1000;
+    for (int j = 2; j < 4000; j++) begin
+      candidate = pclk_time + j * pclk_period;
+      early = cycle_at(candidate + delay_low[k] + 1.0e-3);
+      late = cycle_at(candidate + delay_high[k]);
+      if (early > target + 4) break;
+      distance = (early - target) ** 2 + (late - target) ** 2 + ((early == late) ? 0 : 1);
+      if (distance < best_distance) begin
+        best = candidate;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic transfer_at(realtime start, bit write, int address, logic [31:0] wdata, output logic [31:0] rdata);
+    bit error;
+    if (start - pclk_period / 2.0 > $realtime) #(start - pclk_period / 2.0 - $realtime);
+    bench.u_apb.transfer(write, address, wdata, rdata, error);
+    if (error) bench.fail($sformatf("transfer to %h ended with pslverr", address));
+  endtask
+
+  task automatic read(int address, output logic [31:0] data);
+    bit error;
+    bench.u_apb.transfer(1'b0, address, 32'h0, data, error);
+    if (error) bench.fail($sformatf("read of %h ended with pslverr", address));
+  endtask
+
+  // ---------------------------------------------------------------- periodic hardware events
+
+  int hits [HOOKS];
+  int ahead [HOOKS];
+  int behind [HOOKS];
+
+  function automatic int write_address(int k);
+    case (k)
+      TOP_IRQ:      return REG_IRQ_STATUS;
+      TOP_COUNTER:  return REG_CRC_BAD + 4 * STRIPE;
+      PART_IRQ:     return partition_address(STRIPE, P_IRQ_STATUS);
+      PART_COUNTER: return partition_address(STRIPE, P_CTRL);
+      PART_LOST:    return partition_address(STRIPE, P_LOST_LO);
+      default:      return partition_address(STRIPE, P_REPAIR);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] write_data(int k);
+    case (k)
+      TOP_IRQ:      return 32'h1 << (IRQ_CRC + STRIPE);
+      TOP_COUNTER:  return 32'h0;
+      PART_IRQ:     return 32'h1 << PIRQ_HEADER;
+      PART_COUNTER: return 32'h4;
+      PART_LOST:    return 32'hFFFF;
+      default:      return {18'd0, APB_REPAIR};
+    endcase
+  endfunction
+
+  function automatic int check_address(int k);
+    case (k)
+      PART_IRQ:     return partition_address(STRIPE, P_IRQ_STATUS);
+      PART_COUNTER: return partition_address(STRIPE, P_DROP_HEADER);
+      default:      return write_address(k);
+    endcase
+  endfunction
+
+  // Expected outcome: the write landed delta cycles after the event that sets or counts
+  function automatic bit outcome_ok(int k, longint delta, logic [23:0] bits, logic [31:0] data);
+    case (k)
+      TOP_IRQ:      return data[IRQ_CRC + STRIPE] == (delta <= 0);
+      PART_IRQ:     return data[PIRQ_HEADER] == (delta <= 0);
+      TOP_COUNTER,
+      PART_COUNTER: return data == ((delta < 0) ? 32'd1 : 32'd0);
+      PART_LOST:    return (delta <= 0) ? ((data[15:0] & bits[15:0]) == bits[15:0]) : ((data[15:0] & bits[15:0]) == 0);
+      default:      return 1'b0;
+    endcase
+  endfunction
+
+  // One write aimed at the next event of each kind in turn, a cycle early, on time or a cycle late
+  task automatic collide(int kinds [$], int attempts);
+    longint period;
+    longint last_event;
+    longint target;
+    longint landed;
+    longint nearest;
+    logic [23:0] bits;
+    logic [31:0] data;
+    realtime start;
+    realtime selected;
+    int k;
+    int offsets [4] = '{0, -3, 0, 3};
+
+    clear_hooks();
+    wait (event_cycles[kinds[0]].size() >= 2);
+    period = event_cycles[kinds[0]][1] - event_cycles[kinds[0]][0];
+    last_event = event_cycles[kinds[0]][1];
+    for (int a = 0; a < attempts; a++) begin
+      k = kinds[a % kinds.size()];
+      clear_hooks();
+      target = last_event + period + offsets[(a / kinds.size()) % 4];
+      start = aim(k, target);
+      if (start < 0.0) begin
+        bench.fail($sformatf("%s: no APB clock edge near cycle %0d", NAMES[k], target));
+        break;
+      end
+      transfer_at(start, 1'b1, write_address(k), write_data(k), data);
+      selected = psel_time;
+      wait (write_cycles[k].size() >= 1);
+      landed = write_cycles[k][0];
+      learn(k, selected, landed);
+      while (cycle < last_event + period + 4) @(posedge bench.clk_core);
+
+      // The event nearest to the write
+      nearest = -1;
+      bits = '0;
+      foreach (event_cycles[k][e]) begin
+        if (nearest < 0 || (event_cycles[k][e] - landed) ** 2 < (nearest - landed) ** 2) begin
+          nearest = event_cycles[k][e];
+          bits = event_bits[k][e];
+        end
+      end
+      if (nearest < 0 || (nearest - landed) ** 2 > 400) begin
+        bench.fail($sformatf("%s: no event near the write in cycle %0d (target %0d, period %0d)", NAMES[k], landed, target, period));
+        break;
+      end
+
+      read(check_address(k), data);
+      last_event = nearest;
+      if (landed == nearest) hits[k]++;
+      else if (landed < nearest) ahead[k]++;
+      else behind[k]++;
+      $display("collision: %s, write in cycle %0d, event in cycle %0d, reads %h", NAMES[k], landed, nearest, data);
+      if (!outcome_ok(k, landed - nearest, bits, data))
+        bench.fail($sformatf("%s: write %0d cycles after the event, register reads %h", NAMES[k], landed - nearest, data));
+    end
+  endtask
+
+  task automatic report(int k);
+    $display("collision %s: %0d in the same cycle, %0d before, %0d after", NAMES[k], hits[k], ahead[k], behind[k]);
+    if (hits[k] == 0) bench.fail($sformatf("%s: the same cycle was never hit", NAMES[k]));
+  endtask
+
+  // ---------------------------------------------------------------- lines that cause the events
+
+  task automatic frame_with(int first, int count, int kind);
+    entry_t entry;
+    for (int n = 0; n < count; n++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((kind == PART_LOST) ? 2'd0 : (n == 0) ? 2'd1 : (n == count - 1) ? 2'd2 : 2'd0, first + n);
+        if (kind == TOP_IRQ && g == STRIPE) entry.trailer_error = 1'b1;
+        if (kind == PART_IRQ) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = 12'h100;
+          entry.header_spread = 1'b1;
+        end
+        bench.sensor[g].push(entry);
+        if (kind == PART_LOST) bench.sensor[g].push(idle_entry(10));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- lb_release with lb_drop
+
+  // The top never pulses both, so both partition inputs are forced for one cycle while stripe 1
+  // alone holds a line
+  int both_seen;
+  int drop_seen;
+  int read_started;
+
+  always @(posedge bench.clk_core) begin
+    if (bench.dut.u_stripe1.u_datapath.u_line_buffer.lb_release === 1'b1
+        && bench.dut.u_stripe1.u_datapath.u_line_buffer.lb_drop === 1'b1) begin
+      both_seen++;
+      if (bench.dut.u_stripe1.u_datapath.u_line_buffer.drop_taken === 1'b1) drop_seen++;
+    end
+    if (bench.dut.u_stripe1.lb_busy === 1'b1) read_started++;
+  end
+
+  task automatic release_with_drop();
+    logic [31:0] dropped;
+    logic [31:0] data;
+    int count;
+    bench.sensor[STRIPE].push(line_entry(2'd1, 900));
+    for (int g = 0; g < GROUPS; g++) if (g != STRIPE) bench.sensor[g].push(idle_entry(LINE_WORDS));
+    while (bench.dut.u_stripe1.lb_count !== 3'd1) @(posedge bench.clk_core);
+    repeat (20) @(posedge bench.clk_core);
+    read(partition_address(STRIPE, P_DROP_RELEASE), dropped);
+    read_started = 0;
+    if (bench.dut.u_stripe1.lb_count !== 3'd1 || bench.dut.u_stripe1.lb_busy !== 1'b0)
+      bench.fail("stripe 1 does not hold its line before the forced pulses");
+    @(negedge bench.clk_core);
+    force bench.dut.u_stripe1.lb_release = 1'b1;
+    force bench.dut.u_stripe1.lb_drop = 1'b1;
+    @(negedge bench.clk_core);
+    release bench.dut.u_stripe1.lb_release;
+    release bench.dut.u_stripe1.lb_drop;
+    repeat (300) @(posedge bench.clk_core);
+    count = int'(bench.dut.u_stripe1.lb_count);
+    read(partition_address(STRIPE, P_DROP_RELEASE), data);
+    $display("collision: lb_release with lb_drop in %0d cycle(s), drop taken in %0d, lb_busy high in %0d cycles, DROP_RELEASE %0d to %0d, %0d lines held",
+             both_seen, drop_seen, read_started, dropped, data, count);
+    if (both_seen != 1) bench.fail($sformatf("lb_release with lb_drop seen in %0d cycles, expected 1", both_seen));
+    if (drop_seen != 1) bench.fail("no drop taken in the cycle of lb_release with lb_drop");
+    if (read_started != 0) bench.fail("a read started from lb_release with lb_drop");
+    if (data != dropped + 1) bench.fail($sformatf("DROP_RELEASE went from %0d to %0d", dropped, data));
+    if (count != 0) bench.fail($sformatf("stripe 1 holds %0d lines after the drop", count));
+
+    // The model learns of the drop that only the force made
+    if (bench.model.held[STRIPE].size() == 1) begin
+      void'(bench.model.held[STRIPE].pop());
+      bench.model.drop_release[STRIPE]++;
+    end else begin
+      bench.fail($sformatf("model holds %0d lines of stripe 1", bench.model.held[STRIPE].size()));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- REPAIR against the sequencer
+
+  // Each training starts from a core reset. The first finds the sequencer's REPAIR write and
+  // the bridge delay, the others aim the APB write at it.
+  task automatic repair_collisions(int trainings);
+    longint distance;
+    longint started;
+    longint landed;
+    longint sequencer;
+    realtime start;
+    realtime selected;
+    logic [31:0] data;
+    logic [31:0] map;
+    int offsets [5] = '{0, -3, 0, 3, 0};
+    bit aimed;
+
+    bench.send_mode(SEND_PRBS);
+    distance = -1;
+    for (int t = 0; t < trainings; t++) begin
+      bench.core_reset_pulse();
+      repeat (6) @(posedge bench.apb_pclk);
+      clear_hooks();
+      repair_writes = 0;
+      transfer_at(0.0, 1'b1, REG_CTRL, 32'h1, data);
+      wait (write_cycles[TRAIN_START].size() >= 1);
+      started = write_cycles[TRAIN_START][0];
+      aimed = distance >= 0;
+      if (aimed) begin
+        start = aim(REPAIR, started + distance + offsets[(t - 1) % 5]);
+        transfer_at(start, 1'b1, write_address(REPAIR), write_data(REPAIR), data);
+        selected = psel_time;
+      end
+      wait (event_cycles[REPAIR].size() >= 1);
+      sequencer = event_cycles[REPAIR][0];
+      if (distance < 0) distance = sequencer - started;
+      else if (sequencer - started != distance)
+        $display("collision: sequencer's REPAIR write %0d cycles after TRAIN_START, %0d before", sequencer - started, distance);
+
+      // Maps ready
+      do begin
+        repeat (200) @(posedge bench.clk_core);
+        read(REG_TRAIN_STATUS, data);
+      end while (data[2:0] != 3'd3);
+      read(REG_REPAIR_MAP + 4 * STRIPE, map);
+      if (!aimed) begin
+        // A write after the sequencer's, for the bridge delay
+        transfer_at(0.0, 1'b1, write_address(REPAIR), write_data(REPAIR), data);
+        selected = psel_time;
+      end
+      wait (write_cycles[REPAIR].size() >= 1);
+      landed = write_cycles[REPAIR][0];
+      learn(REPAIR, selected, landed);
+      read(partition_address(STRIPE, P_REPAIR), data);
+      if (!aimed) continue;
+
+      if (landed == sequencer) hits[REPAIR]++;
+      else if (landed < sequencer) ahead[REPAIR]++;
+      else behind[REPAIR]++;
+      $display("collision: %s, APB request in cycle %0d, sequencer's in %0d, REPAIR %h, map %h",
+               NAMES[REPAIR], landed, sequencer, data, map);
+      if (repair_writes != 2) bench.fail($sformatf("%0d REPAIR writes reached partition 1, expected 2", repair_writes));
+      if (data[13:0] != ((landed >= sequencer) ? APB_REPAIR : map[13:0]))
+        bench.fail($sformatf("%s: APB request %0d cycles after the sequencer's, REPAIR %h, map %h",
+                             NAMES[REPAIR], landed - sequencer, data, map));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- run
+
+  initial begin
+    for (int k = 0; k < HOOKS; k++) begin
+      delay_low[k] = -1.0e9;
+      delay_high[k] = 1.0e9;
+      hits[k] = 0;
+      ahead[k] = 0;
+      behind[k] = 0;
+    end
+    cycle = 0;
+    pclk_time = 0.0;
+    both_seen = 0;
+    drop_seen = 0;
+    wait (bench.clocks_set);
+    bench.power_on();
+    for (int g = 0; g < GROUPS; g++) bench.set_skew(g, 24 + 3 * g, 12);
+    bench.bring_up_plain();
+
+    // CRC errors on stripe 1: released lines, every 270 cycles
+    bench.push_all(idle_entry(12));
+    frame_with(100, 2 * ATTEMPTS + 5, TOP_IRQ);
+    collide('{TOP_IRQ, TOP_COUNTER}, 2 * ATTEMPTS);
+    bench.wait_sent();
+
+    // No header majority on any stripe: header drops, nothing held
+    bench.push_all(idle_entry(12));
+    frame_with(200, 2 * ATTEMPTS + 5, PART_IRQ);
+    collide('{PART_IRQ, PART_COUNTER}, 2 * ATTEMPTS);
+    bench.wait_sent();
+
+    // Ordinary lines with idle words after each: every lane loses lock after every line
+    bench.push_all(idle_entry(12));
+    frame_with(300, ATTEMPTS + 5, PART_LOST);
+    collide('{PART_LOST}, ATTEMPTS);
+    bench.drain();
+
+    release_with_drop();
+    repair_collisions(6);
+
+    for (int k = 0; k < TRAIN_START; k++) report(k);
+    if (bench.errors != 0) $error("%0d collision check failures", bench.errors);
+    bench.hosted_done = 1'b1;
+  end
+
+endmodule
