@@ -1465,6 +1465,80 @@ module d2d_tb #(
     if (data[2:0] != 3'd5 || data[7:4] != 4'b0100) fail($sformatf("TRAIN_STATUS %h, expected done with group 2 failed", data));
   endtask
 
+  // ---------------------------------------------------------------- REPAIR write against the sequencer's
+
+  localparam logic [13:0] APB_REPAIR = 14'h2923;
+
+  // One training from a core reset, with an APB write to group 1's REPAIR delay_ns after the
+  // TRAIN_START transfer ended. With delay_ns below 0 the write comes early and REPAIR is polled
+  // instead, so that the time of the sequencer's write is known to within one read.
+  task automatic repair_trial(real delay_ns, output bit apb_stays, output real seen_ns, output real unseen_ns);
+    logic [31:0] data;
+    logic [31:0] map;
+    bit error;
+    realtime started;
+    realtime asked;
+    core_reset_pulse();
+    repeat (6) @(posedge apb_pclk);
+    write_reg(REG_TRAIN_CFG, {16'd4096, 8'd1, 3'd0, 5'd6});
+    write_reg(REG_CTRL, 32'h1);
+    started = u_apb.last_end;
+    seen_ns = 0.0;
+    unseen_ns = 0.0;
+    if (delay_ns < 0.0) begin
+      wait_ns(1000.0);
+      u_apb.transfer(1'b1, partition_address(1, P_REPAIR), {18'd0, APB_REPAIR}, data, error);
+      do begin
+        asked = $realtime;
+        u_apb.transfer(1'b0, partition_address(1, P_REPAIR), 32'h0, data, error);
+        if (data[13:0] == APB_REPAIR) unseen_ns = (asked - started) / unit_ns;
+        else seen_ns = (asked - started) / unit_ns;
+      end while (data[13:0] == APB_REPAIR && (asked - started) / unit_ns < 100000.0);
+    end else begin
+      wait_ns(delay_ns - ($realtime - started) / unit_ns);
+      u_apb.transfer(1'b1, partition_address(1, P_REPAIR), {18'd0, APB_REPAIR}, data, error);
+    end
+    wait_read(REG_TRAIN_STATUS, 32'h7, 32'h3, 100, "maps ready");
+    model.maps_ready();
+    read_reg(REG_REPAIR_MAP + 4, map);
+    read_reg(partition_address(1, P_REPAIR), data);
+    apb_stays = data[13:0] == APB_REPAIR;
+    if (delay_ns >= 0.0) $display("repair_race: APB write %0.1f ns after TRAIN_START, REPAIR %h, map %h", delay_ns, data, map);
+    if (data[13:0] != APB_REPAIR && data[13:0] != map[13:0]) fail($sformatf("REPAIR %h is neither the APB value nor the map %h", data, map));
+  endtask
+
+  // The outcome must change once, from the sequencer's value to the APB value, as the APB write
+  // steps later across the sequencer's
+  task automatic test_repair_race();
+    real seen_ns;
+    real unseen_ns;
+    real low_ns;
+    real step_ns;
+    real ignored;
+    bit apb_stays;
+    int changes;
+    int seen [2];
+    bit previous;
+    power_on();
+    send_mode(SEND_PRBS);
+    repair_trial(-1.0, apb_stays, seen_ns, unseen_ns);
+    $display("repair_race: sequencer's REPAIR write between %0.1f and %0.1f ns after TRAIN_START", unseen_ns, seen_ns);
+    if (seen_ns <= unseen_ns) fail("the sequencer's REPAIR write was not found");
+    low_ns = unseen_ns - 60.0;
+    step_ns = (seen_ns - unseen_ns + 120.0) / 7.0;
+    changes = 0;
+    seen = '{0, 0};
+    for (int k = 0; k < 8; k++) begin
+      repair_trial(low_ns + k * step_ns, apb_stays, ignored, ignored);
+      seen[apb_stays]++;
+      if (k > 0 && apb_stays != previous) changes++;
+      if (k > 0 && previous && !apb_stays) fail("the sequencer's value stays after an earlier write had kept the APB value");
+      previous = apb_stays;
+    end
+    if (seen[0] == 0 || seen[1] == 0 || changes != 1)
+      fail($sformatf("outcomes across the sequencer's write: %0d sequencer's value, %0d APB value, %0d changes", seen[0], seen[1], changes));
+  endtask
+
   // ---------------------------------------------------------------- phase drift
 
   // One group's forwarded clock runs slightly fast, so its phase against clk_core slips through
@@ -1543,6 +1617,7 @@ module d2d_tb #(
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
       "drift":        test_drift();
+      "repair_race":  test_repair_race();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
     endcase
