@@ -365,7 +365,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x01
      - STATUS
      - RO
-     - [0] datapath reset in effect in both clock domains. [1] a REPAIR write was refused. [2] the aligner is holding start codes
+     - [0] datapath reset in effect in both clock domains. [1] a REPAIR write was refused. [2] the aligner is holding start codes. [3] the forwarded clock is stopped (see Forwarded clock stop)
    * - 0x02
      - REPAIR
      - RW
@@ -381,7 +381,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x07, 0x08
      - MISSING_LO, MISSING_HI
      - RO
-     - logical lanes without a start code at the last aligner flush
+     - logical lanes without a start code at the last aligner flush, or without a word at the last line time-out
    * - 0x09
      - LINES
      - RO
@@ -389,7 +389,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x0A
      - DROP_FULL
      - RO
-     - lines dropped because all four SRAMs held lines
+     - lines dropped because no SRAM was free
    * - 0x0B
      - DROP_HEADER
      - RO
@@ -405,7 +405,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x0E
      - IRQ_STATUS
      - W1C
-     - [0] loss of lock, [1] aligner flush, [2] header drop, [3] buffer-full drop
+     - [0] loss of lock, [1] aligner flush, [2] header drop, [3] buffer-full drop, [4] forwarded clock stop, [5] line time-out
    * - 0x0F
      - IRQ_ENABLE
      - RW
@@ -414,6 +414,18 @@ Partition registers (``cfg_addr``, 16 bits):
      - SWEEP_TAP
      - RO
      - [4:0] tap of the last command with lane 31
+   * - 0x11
+     - CLOCK_STOPS
+     - RO
+     - forwarded clock stops detected
+   * - 0x12
+     - LINE_TIMEOUTS
+     - RO
+     - line time-outs of the aligner
+   * - 0x13
+     - DROP_PARTIAL
+     - RO
+     - lines dropped while the line buffer was writing them, by a forwarded clock stop or a line time-out
    * - 0x20 + p
      - PRBS_ERRORS_p
      - RO
@@ -428,7 +440,12 @@ Partition registers (``cfg_addr``, 16 bits):
      - [3:0] bit offset 0 to 11, [4] locked
 
 Unlisted partition addresses read 0 and ignore writes. Counters are 16 bits
-and saturate.
+and saturate, and COUNT_CLEAR clears all eight (LINES to DROP_RELEASE and
+CLOCK_STOPS to DROP_PARTIAL).
+
+PRBS_ERRORS, EYE, ALIGN, LOCKED_LO and LOCKED_HI are held in the forwarded
+domain, so a read of them needs the forwarded clock (see Register access
+time-outs).
 
 Operation
 ---------
@@ -466,6 +483,14 @@ are logged and the flush is counted. After a
 line that is not the last of a frame, a logical lane whose next word is not a
 start code is flagged in LOST.
 
+Line time-out. Inside a line the 24 lanes are read together once every 6
+cycles. If 24 ``clk_core`` cycles pass after the start code of a line has been
+read and before its trailer, with no set of words read, the aligner gives up
+the line. LINE_TIMEOUTS counts it and IRQ_STATUS[5] is set, MISSING is loaded
+with the lanes that had no word at that moment, and the line is dropped and
+counted in DROP_PARTIAL if the line buffer was writing it. Every lane then
+discards words until its next start code, as after a flush.
+
 Line buffer. A complete line stays in its SRAM until it is released or dropped.
 ``lb_release`` with ``lb_count`` not 0 and ``lb_busy`` low starts reading the
 oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
@@ -474,6 +499,50 @@ oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 drop is carried out. A release while busy, or with no complete line, is
 ignored. A line that arrives while no SRAM is free (four lines held, or three
 held and the fourth being read) is dropped and counted.
+
+Forwarded clock stop. Each partition watches its forwarded clock from the core
+domain. When no forwarded edge has been seen for 16 ``clk_core`` cycles, the
+clock is taken as stopped: STATUS[3] is set, CLOCK_STOPS counts once and
+IRQ_STATUS[4] is set. A line that the line buffer was writing at that moment is
+dropped and counted in DROP_PARTIAL. The group's datapath is then cleared
+exactly as by DP_RESET (repair stage, both halves of every deskew FIFO, aligner,
+assembler), while DP_RESET itself keeps its value. The clear stays in effect
+until forwarded edges are seen again, which clears STATUS[3], and until the
+forwarded half has acknowledged the clear, and lasts at least 8 ``clk_core``
+cycles. Words that arrive from the restart until the forwarded half leaves the
+clear, about 12 forwarded cycles, are discarded. After that every lane
+discards words until a start code, so the group realigns on the next line that
+starts on all 24 lanes. Complete lines in the buffer are kept. A shorter stop
+is not detected. The FIFOs ride through it, because the sensor's lanes stop
+with the clock, and it only adds to the start skew of a line that it delays.
+
+Register access time-outs. No access waits without bound:
+
+- A read of a forwarded-domain register (PRBS_ERRORS, EYE, ALIGN, LOCKED) that
+  the forwarded domain has not answered 48 ``clk_core`` cycles after the
+  partition took the request ends with ``cfg_ready`` and ``cfg_rdata`` 0. The
+  next such read waits for the late answer to arrive before it is sent to the
+  forwarded domain, and the late answer itself is discarded. The 48 cycles
+  count for the whole read, the wait included.
+- At the top, a partition request whose ``cfg_ready`` comes 32 or more
+  ``clk_core`` cycles after it was issued counts as not answered. An APB access
+  that it serves ends with ``apb_pslverr``, a read with ``apb_prdata`` 0. A
+  sequencer request reads 0 on that group, so the lock poll sees no lane
+  locked there and LOCK_TIMEOUT then fails the group.
+- An APB transfer that the core has not answered ends with ``apb_pready`` and
+  ``apb_pslverr`` in its 128th access cycle (the cycles with ``apb_psel`` and
+  ``apb_penable`` high, the one with ``apb_pready`` included), and
+  ``apb_prdata`` is 0. The bridge then withdraws its request. A write may or
+  may not have taken effect. An acknowledge that arrives after the time-out is
+  ignored. The bridge starts no new request until 4 ``apb_pclk`` cycles after
+  the time-out and until the core shows neither busy nor acknowledge, so a
+  late answer can never complete a later transfer. A transfer that waits for
+  this keeps its own 128-cycle bound.
+
+A group whose forwarded clock is stopped therefore answers every core-domain
+register, ends a read of a forwarded-domain register with ``apb_pslverr`` after
+about 60 ``clk_core`` cycles, and fails training at LOCK_TIMEOUT if it stops
+before CONFIRM.
 
 Realignment. The top compares the oldest line numbers of the four stripes,
 modulo 1024, when all four hold a complete line and none is busy:
@@ -519,12 +588,16 @@ Requests that meet
      - ignored, STATUS[1] set
    * - any ``cfg_*`` access to a group in datapath reset
      - carried out. The registers are reset by ``rst_core_n`` only, and status of units in reset reads their reset value
-   * - W1C write to IRQ_STATUS in the cycle in which hardware sets the same bit
+   * - W1C write to IRQ_STATUS, or to LOST, in the cycle in which hardware sets the same bit
      - the bit stays set
    * - a counter write (clear) in the cycle in which hardware counts
      - the counter is 0 afterwards
    * - ``lb_release`` and ``lb_drop`` in one cycle
-     - the drop only
+     - the drop only. The top's realignment controller never pulses both in one cycle, so only a partition can see this
+   * - a line held up only by a forwarded clock stop
+     - the stop is detected first (16 cycles against 24), so the line counts once, in DROP_PARTIAL, and LINE_TIMEOUTS does not count
+   * - a late answer to a partition read or to an APB transfer, after its time-out
+     - discarded, and never taken as the answer to a later request
    * - TRAIN_START while training runs
      - ignored
    * - CONFIRM in a state other than 3

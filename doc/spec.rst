@@ -252,7 +252,8 @@ steps 6 to 10 on ``clk_core``.
    ``DESKEW_DEPTH`` deep. The pointers count over 2 x ``DESKEW_DEPTH`` codes taken
    symmetrically from the middle of a reflected Gray code, so exactly one bit
    changes on every step, the wrap included, for any even depth. An assertion
-   checks that a synchronized pointer moves by at most one code. The storage flops
+   checks that a synchronized pointer moves by at most one code while both clocks
+   run (see Forwarded clock stop for the one exception). The storage flops
    are clocked through clock gates of at most 8 flops (two gates per word),
    because the kit's fanout limit of 8 also binds clock nets.
 6. **FIFO read side and lane aligner.** Each FIFO discards words until a start
@@ -261,7 +262,10 @@ steps 6 to 10 on ``clk_core``.
    and others do not within the tolerated skew plus one word, the aligner flushes
    every lane to its next start code, logs the missing lanes and counts the flush.
    After a line that is not the last of its frame, a lane whose next word is not a
-   start code is flagged as having lost lock.
+   start code is flagged as having lost lock. Inside a line, 24 cycles without a
+   set read (four word times, against the usual 6 cycles) end the line: it is
+   dropped, the lanes without a word are logged, and every lane looks for its
+   next start code.
 7. **Word assembler.** It takes the line type and number by majority over the 24
    header copies, so at least 13 must agree, and drops and counts a line without
    a majority, because the CRC covers pixels only. Each set of 24 pixel words
@@ -272,7 +276,8 @@ steps 6 to 10 on ``clk_core``.
    bits 11:0, and word 252 holds the line type, line number and received CRC. A
    line goes into the next free SRAM and is complete after its trailer. Only
    complete lines are read, so a single port is never read and written in one
-   cycle. With four unreleased lines held, an incoming line is dropped and counted.
+   cycle. With no SRAM free, an incoming line is dropped and counted (DROP_FULL,
+   reached as shown under Top operation).
 9. **Read side.** An ``lb_release`` pulse starts the read of the oldest complete
    line for 252 consecutive cycles, and ``lb_busy`` is high from the next cycle
    until the read ends. ``lb_drop`` discards the oldest complete line. Each SRAM's
@@ -285,7 +290,38 @@ which reads forwarded-domain state (PRBS counts, eye logs, alignment) through a
 request and acknowledge handshake, the training window (``trn_check`` to
 ``trn_done`` across the two domains, 128 forwarded cycles a window), the tap
 command path (``trn_tap_cmd`` through two registers to ``phy_tap_ctrl``) and the
-datapath reset sequencer described under Resets.
+datapath reset sequencer described under Resets and the forwarded clock monitor
+described below.
+
+Forwarded clock stop
+~~~~~~~~~~~~~~~~~~~~
+
+A flop in the forwarded domain toggles on every edge, and the core domain
+follows it through a synchronizer. When the toggle has not moved for 16 core
+cycles, the clock is taken as stopped. The monitor then asks the datapath reset
+sequencer for a clear of the group, the same clear that ``DP_RESET`` gives, and
+holds the request until the toggle moves again. A line that was being written
+is dropped and counted as a partial line. The clear empties both halves of every
+FIFO, so the group realigns on the next start code. It cannot take effect in the
+forwarded half until the clock is back, and the sequencer keeps the core half in
+reset until that half has acknowledged, as for any datapath reset.
+
+Without this, the clock_stop run showed the problem. With group 1's clock held
+for 150 cycles, the aligner kept reading and flushing words that were already in
+the FIFOs, so at the first forwarded edge after the stop the synchronized read
+pointer had moved several codes, and the pointer-step assertion fired. The code
+itself was stable, since the read pointer changes one bit a step and only a
+settled value is captured, but the assertion assumes that both clocks run. With
+the clear, the read pointer sits at its first code from 16 cycles into the stop,
+and that is the value the write side takes when the clock returns.
+
+A stop shorter than 16 cycles is not cleared, and the FIFOs ride through it. The
+step check on the synchronized read pointer is therefore made one forwarded
+edge late and is skipped while the monitor shows a gap, that is from the first
+core cycle in which the toggle did not move until it has moved in 4 cycles in a
+row. In normal running the toggle moves every cycle, so a real multi-code step
+is still caught, one edge later. With mesochronous clocks a synchronizer can now
+and then see the toggle late, which skips the check for a few cycles.
 
 Top operation
 -------------
@@ -332,6 +368,17 @@ some but not all stripes hold a line for 540 cycles (two line times), the held
 lines are dropped and counted and the interrupt is raised. Output resumes with the
 next line that all four hold.
 
+The time-out counts only while some but not all stripes hold a line, so any
+decision starts it again. This is how a partition's buffer can fill up. If
+stripe 1 sends headers with a majority but with line numbers more than 3 away
+from the other three (say 500 higher), then every line it completes meets the
+other three's oldest line, the outlier rule drops it, and the time-out restarts
+each line time. Stripes 0, 2 and 3 never release and keep their lines, so their
+fifth line finds no free SRAM and is dropped and counted in ``DROP_FULL``, and
+so is every later one. Without such a stripe the time-out always drops before
+four lines are held: the first held line waits at most 540 cycles, by which
+time at most three are complete and the fourth has only started.
+
 **Stripe pipeline.** Two top register stages per stripe, one beside the partition
 and one at the base of the center column, then the ISP output register at the
 north edge. All four stripes have the same depth, so they stay in lockstep. The
@@ -346,6 +393,30 @@ results go to counters and to the interrupt.
 acknowledge bridge into the core domain, the core-domain register bank, the
 master of the four ``cfg_*`` buses (sequencer first, then APB) and the level
 interrupt ``irq``.
+
+Every access is bounded, because an APB slave must never hold the bus. Only two
+places wait on another clock. A partition's read of forwarded-domain state
+waits for its acknowledge, and gives up after 48 core cycles with the value 0.
+The cfg master counts how long each request takes and reports one that took 32
+cycles or more as not answered, which the bank turns into ``apb_pslverr``. A
+normal forwarded read takes about 15 cycles, so both limits leave room, and the
+partition's own limit guarantees that the bus is free again soon after. The
+late acknowledge of a read that gave up must not answer the next one. The
+partition therefore sends the next forwarded read only after the old
+acknowledge has arrived, and discards the value that came with it.
+
+The APB half has a limit of its own for the case in which the core does not
+answer at all (``clk_core`` stopped): a transfer ends with ``apb_pslverr`` in
+its 128th access cycle. A normal transfer takes at most about 25 cycles, a
+sequencer request and its own on the same bus included. The bridge then lowers
+its request and waits for 4 cycles and until the core shows neither busy nor
+acknowledge before it raises another, so a core that is still serving the old
+request finishes it (a write may take effect) and drops its acknowledge
+without answering the new one. 4 cycles cover a request that the core caught
+as the bridge lowered it. The busy flag then takes 3 core cycles to rise and
+2 ``apb_pclk`` cycles to cross, 60 ns in all. This rests on a running core
+clock. If ``clk_core`` stops with a request half-way into its synchronizer,
+a transfer started later can still be caught with its address changing.
 
 Latency and throughput
 ----------------------
@@ -583,7 +654,8 @@ into the forwarded domain (two synchronizer stages and the phase), one to clear
 the write side, and up to 3 to bring the acknowledge back. With the core side's
 own clear in the first cycle that makes 8. Both sides' pointers are then cleared
 and held, so the pointer synchronizers settle to the cleared values while the
-reset is still in effect. If the forwarded clock stops, the reset stays in effect
+reset is still in effect. The forwarded clock monitor uses the same sequence for
+its clear, with ``DP_RESET`` left unchanged. If the forwarded clock stops, the reset stays in effect
 until the acknowledge arrives. The ``cfg_*`` bus, ``lb_release``, ``lb_drop`` and
 ``trn_check`` keep working, since the logic behind them is outside this reset.
 While one group is in datapath reset, the other stripes' lines are dropped by the
@@ -650,19 +722,44 @@ partition and 1.5% at the top, counted from the feed points.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 84a55c5, its last change. The design is built,
-laid out and signed off from that RTL, and the later commits change only the
-testbench, the constraints, the layout scripts and the documents. Any further
-RTL change must name, in its commit, the report, review finding or failing
-test that calls for it.
+The RTL was frozen at commit 84a55c5. The design is built, laid out and signed
+off from that RTL, and the commits up to 75f5eed change only the testbench, the
+constraints, the layout scripts and the documents. Any further RTL change must
+name, in its commit, the report, review finding or failing test that calls for
+it, and be listed here.
 
-Two faults are known at the freeze, both found by testbench runs that fail and
-are kept out of the regular list. If a forwarded clock stops while the
-sequencer waits for ``CONFIRM`` (run ``dead_clock``), the sequencer's poll of
-the lane lock status never returns, because that status is read through the
-stopped domain, so ``LOCK_TIMEOUT`` never marks the group failed, and every
-later APB access waits behind the hung one. If a forwarded clock stops for 150
-cycles in mission traffic (run ``clock_stop``), the deskew FIFO's assertion on
-the synchronized read pointer fires, since the pointer moves several codes
-across the stop. The value it takes is stable and the FIFO itself stays
-consistent, but the assertion assumes that both clocks run.
+Two faults were known at the freeze, both found by testbench runs that failed
+and were kept out of the regular list. If a forwarded clock stopped while the
+sequencer waited for ``CONFIRM`` (run ``dead_clock``), the sequencer's poll of
+the lane lock status never returned, because that status is read through the
+stopped domain, so ``LOCK_TIMEOUT`` never marked the group failed, and every
+later APB access waited behind the hung one. If a forwarded clock stopped for
+150 cycles in mission traffic (run ``clock_stop``), the deskew FIFO's assertion
+on the synchronized read pointer fired, since the pointer moved several codes
+across the stop.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reason
+     - change
+   * - run ``dead_clock``: the lock poll and then the APB bridge hang
+     - Forwarded-domain reads in a partition end after 48 core cycles with 0,
+       the cfg master reports a request that took 32 cycles or more as not
+       answered (``apb_pslverr``), and the APB half ends a transfer in its
+       128th access cycle. Late answers are discarded at each level (APB
+       register bank above).
+   * - run ``clock_stop``: the FIFO's pointer-step assertion fires
+     - A forwarded clock monitor clears the group's datapath on a stop of 16
+       core cycles and counts it, and the assertion is made one edge late and
+       skipped across a gap (Forwarded clock stop).
+   * - aligner stall when a lane stops delivering words in a line (weakness
+       listed at the freeze)
+     - Line time-out of 24 cycles in the aligner, with the partial line
+       dropped and counted and realignment on the next start code.
+   * - ``DROP_FULL`` not reached by any run (weakness listed at the freeze)
+     - No change. The logic is live, and the sequence that reaches it is given
+       under Top operation.
