@@ -4,7 +4,9 @@
 // cycle and carried out in the one after. Core-domain registers answer at once. Lane status lives in the forwarded domain and is read
 // through a toggle handshake: the request address stays in its port register, the
 // forwarded side registers the selected value and toggles an acknowledge back, and
-// the core side then takes that value, which no longer changes.
+// the core side then takes that value, which no longer changes. A read that the forwarded
+// side does not answer in time ends with 0, and its late acknowledge is awaited before
+// the next forwarded read is sent, so that it can never answer that one.
 module d2d_stripe_regs (
   input  logic          clk_core,
   input  logic          rst_core_n,
@@ -54,6 +56,9 @@ module d2d_stripe_regs (
   localparam logic [7:0] AddrIrqStatus   = 8'h0E;
   localparam logic [7:0] AddrIrqEnable   = 8'h0F;
   localparam logic [7:0] AddrSweepTap    = 8'h10;
+
+  // Cycles a forwarded read may take, the wait for an earlier late acknowledge included
+  localparam logic [5:0] ReadTimeout = 6'd47;
 
   // port registers
   // These take the cfg inputs with no gate in front, as every partition input must.
@@ -281,26 +286,53 @@ module d2d_stripe_regs (
   end
 
   // response
+  // A read waits in read_stale while an acknowledge from a read that timed out is still
+  // on its way, and toggles its own request once that has arrived.
   logic        read_toggle;
   logic        read_pending;
+  logic        read_stale;
+  logic [5:0]  read_timer;
   logic        read_acknowledge;
+  logic        read_answered;
   logic [15:0] fwd_rdata;
+
+  assign read_answered = read_acknowledge == read_toggle;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_toggle  <= 1'b0;
       read_pending <= 1'b0;
+      read_stale   <= 1'b0;
+      read_timer   <= 6'd0;
       cfg_ready    <= 1'b0;
       cfg_rdata    <= 16'd0;
     end else begin
       cfg_ready <= 1'b0;
+      if (read_pending) begin
+        read_timer <= read_timer + 6'd1;
+      end else begin
+        read_timer <= 6'd0;
+      end
+
       if (fwd_read_start) begin
-        read_toggle  <= !read_toggle;
         read_pending <= 1'b1;
+        if (read_answered) begin
+          read_toggle <= !read_toggle;
+        end else begin
+          read_stale <= 1'b1;
+        end
       end else if (request) begin
         cfg_ready <= 1'b1;
         cfg_rdata <= request_write ? 16'd0 : core_rdata;
-      end else if (read_pending && (read_acknowledge == read_toggle)) begin
+      end else if (read_pending && read_timer == ReadTimeout) begin
+        read_pending <= 1'b0;
+        read_stale   <= 1'b0;
+        cfg_ready    <= 1'b1;
+        cfg_rdata    <= 16'd0;
+      end else if (read_pending && read_stale && read_answered) begin
+        read_stale  <= 1'b0;
+        read_toggle <= !read_toggle;
+      end else if (read_pending && !read_stale && read_answered) begin
         read_pending <= 1'b0;
         cfg_ready    <= 1'b1;
         cfg_rdata    <= fwd_rdata;

@@ -2,7 +2,9 @@
 // A sequencer request names a set of buses and is issued on all of them in the same
 // cycle once none of them has a request outstanding. An APB request goes to one bus and
 // waits while a sequencer request for that bus is pending, so the sequencer goes first.
-// Every bus carries at most one request until its cfg_ready returns.
+// Every bus carries at most one request until its cfg_ready returns. An APB request that
+// takes SLOW_CYCLES or more to answer is reported as not answered, since a partition ends a
+// forwarded read that got no acknowledge with 0 after its own, longer time-out.
 module d2d_cfg_master (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +24,7 @@ module d2d_cfg_master (
   input  logic [15:0]      apb_wdata,
   output logic             apb_done,
   output logic [15:0]      apb_rdata,
+  output logic             apb_error,
 
   output logic [3:0]       cfg_sel,
   output logic [3:0]       cfg_write,
@@ -30,6 +33,8 @@ module d2d_cfg_master (
   input  logic [3:0][15:0] cfg_rdata,
   input  logic [3:0]       cfg_ready
 );
+
+  localparam logic [5:0] SLOW_CYCLES = 6'd32;
 
   logic [3:0]       ready_q;
   logic [3:0][15:0] rdata_q;
@@ -42,6 +47,7 @@ module d2d_cfg_master (
   logic             seq_issue;
   logic [3:0]       apb_target;
   logic             apb_issue;
+  logic [5:0]       apb_timer;
 
   // Return path registered beside the bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,6 +76,8 @@ module d2d_cfg_master (
       apb_pending <= 1'b0;
       apb_done    <= 1'b0;
       apb_rdata   <= '0;
+      apb_error   <= 1'b0;
+      apb_timer   <= '0;
       outstanding <= '0;
       seq_owner   <= '0;
       cfg_sel     <= '0;
@@ -88,6 +96,12 @@ module d2d_cfg_master (
         apb_pending <= 1'b1;
       end
 
+      if (apb_issue) begin
+        apb_timer <= '0;
+      end else if (apb_timer != 6'h3F) begin
+        apb_timer <= apb_timer + 6'd1;
+      end
+
       for (int g = 0; g < 4; g++) begin
         if (ready_q[g] && outstanding[g]) begin
           outstanding[g] <= 1'b0;
@@ -95,7 +109,8 @@ module d2d_cfg_master (
             seq_rdata[g] <= rdata_q[g];
             seq_left[g]  <= 1'b0;
           end else begin
-            apb_rdata <= rdata_q[g];
+            apb_rdata <= (apb_timer >= SLOW_CYCLES) ? 16'd0 : rdata_q[g];
+            apb_error <= apb_timer >= SLOW_CYCLES;
             apb_done  <= 1'b1;
           end
         end

@@ -43,6 +43,7 @@ module d2d_reg_bank (
   output logic [15:0]      cfg_wdata,
   input  logic             cfg_done,
   input  logic [15:0]      cfg_rdata,
+  input  logic             cfg_error,
 
   input  logic             release_event,
   input  logic             mismatch_event,
@@ -226,6 +227,7 @@ module d2d_reg_bank (
         CFG_WAIT: begin
           if (cfg_done) begin
             bridge_rdata <= write_q ? 32'd0 : {16'd0, cfg_rdata};
+            bridge_error <= cfg_error;
             state        <= RESPOND;
           end
         end

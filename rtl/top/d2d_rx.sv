@@ -161,6 +161,7 @@ module d2d_rx (
   logic [15:0]       apb_cfg_wdata;
   logic              apb_cfg_done;
   logic [15:0]       apb_cfg_rdata;
+  logic              apb_cfg_error;
 
   logic              mismatch_event;
   logic [2:0]        mismatch_lines;
@@ -444,6 +445,7 @@ module d2d_rx (
     .cfg_wdata          (apb_cfg_wdata),
     .cfg_done           (apb_cfg_done),
     .cfg_rdata          (apb_cfg_rdata),
+    .cfg_error          (apb_cfg_error),
     .release_event      (lb_release),
     .mismatch_event     (mismatch_event),
     .mismatch_lines     (mismatch_lines),
@@ -474,6 +476,7 @@ module d2d_rx (
     .apb_wdata (apb_cfg_wdata),
     .apb_done  (apb_cfg_done),
     .apb_rdata (apb_cfg_rdata),
+    .apb_error (apb_cfg_error),
     .cfg_sel   (cfg_sel),
     .cfg_write (cfg_write),
     .cfg_addr  (cfg_addr),
