@@ -3,7 +3,10 @@
 // acknowledges, and a new request waits until the core reports idle again. While the
 // core is in reset, and for 3 cycles after, transfers end at once with pslverr.
 // The core-in-reset flag also resets the request and the transfer state, so an
-// acknowledge that crosses a core reset never completes a transfer.
+// acknowledge that crosses a core reset never completes a transfer. A transfer that the
+// core does not answer ends with pslverr in its 128th access cycle. The request then
+// drops, and a new one waits 4 cycles and until the core is seen idle, so that a late
+// acknowledge is taken by no transfer.
 module d2d_apb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,10 +32,14 @@ module d2d_apb_slave (
   input  logic        bridge_error
 );
 
+  // Access cycle in which pready is registered for a time-out, the 127th
+  localparam logic [6:0] TIMEOUT_CYCLE = 7'd126;
+
   typedef enum logic [1:0] {
     IDLE,
     WAIT_ACK,
-    CHECK
+    CHECK,
+    DRAIN
   } state_t;
 
   logic   core_out_of_reset;
@@ -41,8 +48,11 @@ module d2d_apb_slave (
   logic   ack_sync;
   logic   busy_sync;
   state_t state;
-  logic   access;
-  logic   error_hold;
+  logic       access;
+  logic       error_hold;
+  logic [6:0] access_timer;
+  logic       timeout;
+  logic [1:0] drain_count;
 
   // Core-in-reset flag, third stage delays the release
   d2d_reset_sync u_core_flag (
@@ -77,15 +87,31 @@ module d2d_apb_slave (
 
   assign access = psel & penable & ~pready;
 
+  // Access phase length
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_timer <= '0;
+    end else if (!access) begin
+      access_timer <= '0;
+    end else if (access_timer != 7'h7F) begin
+      access_timer <= access_timer + 7'd1;
+    end
+  end
+
+  // An acknowledge seen in the last cycle still completes the transfer.
+  assign timeout = access && (access_timer == TIMEOUT_CYCLE) && (state != CHECK)
+                   && !(state == WAIT_ACK && ack_sync);
+
   // Request and transfer state
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
-      state      <= IDLE;
-      bridge_req <= 1'b0;
+      state       <= IDLE;
+      bridge_req  <= 1'b0;
+      drain_count <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (access && !ack_sync && !busy_sync) begin
+          if (access && !ack_sync && !busy_sync && !timeout) begin
             state      <= WAIT_ACK;
             bridge_req <= 1'b1;
           end
@@ -94,6 +120,17 @@ module d2d_apb_slave (
           if (ack_sync) begin
             state      <= CHECK;
             bridge_req <= 1'b0;
+          end else if (timeout) begin
+            state       <= DRAIN;
+            bridge_req  <= 1'b0;
+            drain_count <= '0;
+          end
+        end
+        DRAIN: begin
+          if (drain_count != 2'd3) begin
+            drain_count <= drain_count + 2'd1;
+          end else if (!ack_sync && !busy_sync) begin
+            state <= IDLE;
           end
         end
         default: begin
@@ -134,7 +171,7 @@ module d2d_apb_slave (
       if (state == CHECK) begin
         pready  <= 1'b1;
         pslverr <= error_hold;
-      end else if (access && !core_up) begin
+      end else if ((access && !core_up) || timeout) begin
         pready  <= 1'b1;
         pslverr <= 1'b1;
         prdata  <= '0;
