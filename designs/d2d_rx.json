@@ -7,6 +7,7 @@
   "rtl/common/d2d_clock_mux.sv",
   "rtl/common/d2d_sram_256x48.sv",
   "rtl/common/d2d_sram_256x32.sv",
+  "rtl/stripe/d2d_clock_monitor.sv",
   "rtl/stripe/d2d_deskew_fifo.sv",
   "rtl/stripe/d2d_dp_reset.sv",
   "rtl/stripe/d2d_event_counter.sv",

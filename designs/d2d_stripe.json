@@ -6,6 +6,7 @@
   "rtl/common/d2d_clock_gate.sv",
   "rtl/common/d2d_clock_mux.sv",
   "rtl/common/d2d_sram_256x48.sv",
+  "rtl/stripe/d2d_clock_monitor.sv",
   "rtl/stripe/d2d_deskew_fifo.sv",
   "rtl/stripe/d2d_dp_reset.sv",
   "rtl/stripe/d2d_event_counter.sv",

@@ -4,12 +4,15 @@
 // through a two-stage synchronizer. The words sit in flops clocked through a clock
 // gate per half word, so the write clock reaches at most 8 flops a gate. The read
 // side shows the head word while the synchronized write pointer says it was written.
+// Both clocks run at one frequency, so a synchronized pointer moves at most one code an
+// edge, except across a stop of the forwarded clock, which wr_gap marks for the check.
 module d2d_deskew_fifo #(
   parameter int DEPTH = 16
 ) (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_clear,
+  input  logic        wr_gap,
   input  logic        wr_valid,
   input  logic [11:0] wr_data,
   output logic        wr_full,
@@ -175,10 +178,13 @@ module d2d_deskew_fifo #(
     || (write_code_synced == following_code($past(write_code_synced)))
     || (write_code_synced == FirstCode));
 
-  a_read_code_step : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear || rd_clear)
-    (read_code_synced == $past(read_code_synced))
-    || (read_code_synced == following_code($past(read_code_synced)))
-    || (read_code_synced == FirstCode));
+  // The read side keeps popping while the forwarded clock is stopped, so the first edges
+  // after a stop can see several steps. The core-side gap flag rises only about two edges
+  // into a stop, so this check looks one edge back and is skipped while the flag is up.
+  a_read_code_step : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear || rd_clear || wr_gap)
+    ($past(read_code_synced) == $past(read_code_synced, 2))
+    || ($past(read_code_synced) == following_code($past(read_code_synced, 2)))
+    || ($past(read_code_synced) == FirstCode));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -4,11 +4,13 @@
 // of complete lines at its trailer if its header had a majority. A release reads the
 // oldest for 252 cycles through the read-control register of its SRAM, the SRAM, the
 // SRAM's own output register and the 4:1 select into the output register, so out_valid
-// rises 4 cycles after lb_release. The datapath reset drops a partly written line only.
+// rises 4 cycles after lb_release. The datapath reset drops a partly written line only,
+// and so does a line abort, which also counts the line if it was being written.
 module d2d_line_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        line_abort,
   input  logic        line_start,
   input  logic        header_done,
   input  logic        header_ok,
@@ -33,7 +35,8 @@ module d2d_line_buffer (
   output logic        event_line_written,
   output logic        event_drop_full,
   output logic        event_drop_header,
-  output logic        event_drop_release
+  output logic        event_drop_release,
+  output logic        event_drop_partial
 );
 
   localparam logic [7:0] LastAddress = 8'd251;
@@ -88,7 +91,7 @@ module d2d_line_buffer (
   assign release_taken = lb_release && !lb_drop && (lb_count != 3'd0) && !lb_busy;
   assign drop_taken    = lb_drop && (lb_count != 3'd0);
   assign take          = release_taken || drop_taken;
-  assign complete      = line_end && writing && !clear;
+  assign complete      = line_end && writing && !clear && !line_abort;
   assign read_last     = (read_address == LastAddress);
 
   always_comb begin
@@ -129,16 +132,21 @@ module d2d_line_buffer (
       event_drop_full    <= 1'b0;
       event_drop_header  <= 1'b0;
       event_line_written <= 1'b0;
+      event_drop_partial <= 1'b0;
     end else if (clear) begin
       writing            <= 1'b0;
       event_drop_full    <= 1'b0;
       event_drop_header  <= 1'b0;
       event_line_written <= 1'b0;
+      event_drop_partial <= 1'b0;
     end else begin
       event_drop_full    <= line_start && (free == 4'b0000);
       event_drop_header  <= header_done && !header_ok && writing;
       event_line_written <= complete;
-      if (line_start) begin
+      event_drop_partial <= line_abort && writing;
+      if (line_abort) begin
+        writing <= 1'b0;
+      end else if (line_start) begin
         writing    <= (free != 4'b0000);
         write_slot <= free_slot;
       end else if ((header_done && !header_ok) || line_end) begin

@@ -141,16 +141,34 @@ module d2d_stripe #(
     );
   end
 
-  // datapath reset
+  // forwarded clock monitor
+  logic clock_stopped;
+  logic clock_stop_event;
+  logic clock_gap;
+
+  d2d_clock_monitor u_clock_monitor (
+    .clk_fwd    (clk_fwd),
+    .rst_fwd_n  (rst_fwd_n),
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_sync_n),
+    .stopped    (clock_stopped),
+    .stop_event (clock_stop_event),
+    .gap        (clock_gap)
+  );
+
+  // datapath reset, also held while the forwarded clock is stopped
   logic dp_reset_request;
+  logic dp_clear_request;
   logic dp_reset_core;
   logic dp_reset_fwd;
   logic dp_reset_in_effect;
 
+  assign dp_clear_request = dp_reset_request | clock_stopped;
+
   d2d_dp_reset u_dp_reset (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_sync_n),
-    .reset_request (dp_reset_request),
+    .reset_request (dp_clear_request),
     .dp_reset_core (dp_reset_core),
     .in_effect     (dp_reset_in_effect),
     .clk_fwd       (clk_fwd),
@@ -220,6 +238,7 @@ module d2d_stripe #(
   logic [23:0] flush_missing;
   logic        event_drop_release;
   logic [23:0] event_lost_lock;
+  logic        event_drop_partial;
 
   d2d_stripe_datapath #(
     .DESKEW_DEPTH (DESKEW_DEPTH)
@@ -232,6 +251,8 @@ module d2d_stripe #(
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .dp_reset_core      (dp_reset_core),
+    .clock_gap          (clock_gap),
+    .clock_stop         (clock_stop_event),
     .scan_en            (scan_en),
     .lb_release         (lb_release),
     .lb_drop            (lb_drop),
@@ -252,7 +273,8 @@ module d2d_stripe #(
     .event_flush        (event_flush),
     .flush_missing      (flush_missing),
     .event_drop_release (event_drop_release),
-    .event_lost_lock    (event_lost_lock)
+    .event_lost_lock    (event_lost_lock),
+    .event_drop_partial (event_drop_partial)
   );
 
   // registers
@@ -271,6 +293,9 @@ module d2d_stripe #(
     .repair_map         (repair_map),
     .sweep_tap          (sweep_tap),
     .aligner_holding    (aligner_holding),
+    .clock_stopped      (clock_stopped),
+    .event_clock_stop   (clock_stop_event),
+    .event_drop_partial (event_drop_partial),
     .event_line_written (event_line_written),
     .event_drop_full    (event_drop_full),
     .event_drop_header  (event_drop_header),

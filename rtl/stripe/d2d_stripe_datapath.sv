@@ -15,6 +15,8 @@ module d2d_stripe_datapath #(
   input  logic          clk_core,
   input  logic          rst_core_n,
   input  logic          dp_reset_core,
+  input  logic          clock_gap,
+  input  logic          clock_stop,
   input  logic          scan_en,
   input  logic          lb_release,
   input  logic          lb_drop,
@@ -35,7 +37,8 @@ module d2d_stripe_datapath #(
   output logic          event_flush,
   output logic [23:0]   flush_missing,
   output logic          event_drop_release,
-  output logic [23:0]   event_lost_lock
+  output logic [23:0]   event_lost_lock,
+  output logic          event_drop_partial
 );
 
   logic [23:0]  lane_empty;
@@ -65,6 +68,7 @@ module d2d_stripe_datapath #(
       .wr_clk   (clk_fwd),
       .wr_rst_n (rst_fwd_n),
       .wr_clear (dp_reset_fwd),
+      .wr_gap   (clock_gap),
       .wr_valid (lane_valid[lane]),
       .wr_data  (lane_word[12*lane +: 12]),
       /* verilator lint_off PINCONNECTEMPTY */
@@ -127,6 +131,7 @@ module d2d_stripe_datapath #(
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .clear              (dp_reset_core),
+    .line_abort         (clock_stop),
     .line_start         (line_start),
     .header_done        (header_done),
     .header_ok          (header_ok),
@@ -151,7 +156,8 @@ module d2d_stripe_datapath #(
     .event_line_written (event_line_written),
     .event_drop_full    (event_drop_full),
     .event_drop_header  (event_drop_header),
-    .event_drop_release (event_drop_release)
+    .event_drop_release (event_drop_release),
+    .event_drop_partial (event_drop_partial)
   );
 
 endmodule

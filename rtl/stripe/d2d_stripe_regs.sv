@@ -22,6 +22,9 @@ module d2d_stripe_regs (
   output logic [13:0]   repair_map,
   input  logic [4:0]    sweep_tap,
   input  logic          aligner_holding,
+  input  logic          clock_stopped,
+  input  logic          event_clock_stop,
+  input  logic          event_drop_partial,
   input  logic          event_line_written,
   input  logic          event_drop_full,
   input  logic          event_drop_header,
@@ -56,6 +59,8 @@ module d2d_stripe_regs (
   localparam logic [7:0] AddrIrqStatus   = 8'h0E;
   localparam logic [7:0] AddrIrqEnable   = 8'h0F;
   localparam logic [7:0] AddrSweepTap    = 8'h10;
+  localparam logic [7:0] AddrClockStops  = 8'h11;
+  localparam logic [7:0] AddrDropPartial = 8'h13;
 
   // Cycles a forwarded read may take, the wait for an earlier late acknowledge included
   localparam logic [5:0] ReadTimeout = 6'd47;
@@ -186,29 +191,29 @@ module d2d_stripe_regs (
   logic [23:0] lost_lock;
   logic [23:0] lost_clear;
   logic [23:0] missing;
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_set;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_set;
 
   assign lost_clear = {write_lost_high ? request_wdata[7:0] : 8'd0,
                        write_lost_low ? request_wdata : 16'd0};
-  assign irq_set    = {event_drop_full, event_drop_header, event_flush, |event_lost_lock};
+  assign irq_set    = {event_clock_stop, event_drop_full, event_drop_header, event_flush, |event_lost_lock};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lost_lock  <= 24'd0;
       missing    <= 24'd0;
-      irq_status <= 4'd0;
-      irq_enable <= 4'd0;
+      irq_status <= 5'd0;
+      irq_enable <= 5'd0;
       cfg_irq    <= 1'b0;
     end else begin
       lost_lock <= (lost_lock & ~lost_clear) | event_lost_lock;
       if (event_flush) begin
         missing <= flush_missing;
       end
-      irq_status <= (irq_status & ~(write_irq_status ? request_wdata[3:0] : 4'd0)) | irq_set;
+      irq_status <= (irq_status & ~(write_irq_status ? request_wdata[4:0] : 5'd0)) | irq_set;
       if (write_irq_enable) begin
-        irq_enable <= request_wdata[3:0];
+        irq_enable <= request_wdata[4:0];
       end
       cfg_irq <= |(irq_status & irq_enable);
     end
@@ -220,6 +225,8 @@ module d2d_stripe_regs (
   logic [15:0] drop_header;
   logic [15:0] flushes;
   logic [15:0] drop_release;
+  logic [15:0] clock_stops;
+  logic [15:0] drop_partial;
 
   d2d_event_counter u_count_lines (
     .clk         (clk_core),
@@ -261,13 +268,29 @@ module d2d_stripe_regs (
     .count       (drop_release)
   );
 
+  d2d_event_counter u_count_clock_stops (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .clear       (count_clear),
+    .event_pulse (event_clock_stop),
+    .count       (clock_stops)
+  );
+
+  d2d_event_counter u_count_drop_partial (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .clear       (count_clear),
+    .event_pulse (event_drop_partial),
+    .count       (drop_partial)
+  );
+
   // core-domain read data
   logic [15:0] core_rdata;
 
   always_comb begin
     case (request_addr)
       AddrCtrl:        core_rdata = {15'd0, dp_reset_request};
-      AddrStatus:      core_rdata = {13'd0, aligner_holding, repair_refused, dp_reset_in_effect};
+      AddrStatus:      core_rdata = {12'd0, clock_stopped, aligner_holding, repair_refused, dp_reset_in_effect};
       AddrRepair:      core_rdata = {2'b00, repair_map};
       AddrLostLow:     core_rdata = lost_lock[15:0];
       AddrLostHigh:    core_rdata = {8'd0, lost_lock[23:16]};
@@ -278,9 +301,11 @@ module d2d_stripe_regs (
       AddrDropHeader:  core_rdata = drop_header;
       AddrFlushes:     core_rdata = flushes;
       AddrDropRelease: core_rdata = drop_release;
-      AddrIrqStatus:   core_rdata = {12'd0, irq_status};
-      AddrIrqEnable:   core_rdata = {12'd0, irq_enable};
+      AddrIrqStatus:   core_rdata = {11'd0, irq_status};
+      AddrIrqEnable:   core_rdata = {11'd0, irq_enable};
       AddrSweepTap:    core_rdata = {11'd0, sweep_tap};
+      AddrClockStops:  core_rdata = clock_stops;
+      AddrDropPartial: core_rdata = drop_partial;
       default:         core_rdata = 16'd0;
     endcase
   end

@@ -25,6 +25,7 @@ module d2d_deskew_fifo_check #(
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
     .wr_clear (wr_clear),
+    .wr_gap   (1'b0),
     .wr_valid (wr_valid),
     .wr_data  (wr_data),
     .wr_full  (wr_full),
