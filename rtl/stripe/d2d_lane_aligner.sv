@@ -3,8 +3,9 @@
 // While seeking, each lane drops words until a start code is at its head and holds it
 // there. Once all 24 hold one, the lanes are popped together for the 45 words of the
 // line, a set whenever every lane has a word and the assembler can take it. Start codes
-// that wait longer than the tolerated skew plus one word are flushed, and after a line
-// that does not end its frame a lane without a start code is reported as lost.
+// that wait longer than the tolerated skew are flushed, and after a line that does not
+// end its frame a lane without a start code is reported as lost. A line that gets no set
+// for 24 cycles is given up, and every lane seeks its next start code.
 module d2d_lane_aligner #(
   parameter int DEPTH = 16
 ) (
@@ -20,6 +21,8 @@ module d2d_lane_aligner #(
   output logic         set_load,
   output logic [5:0]   set_word,
   output logic         holding,
+  output logic         line_abort,
+  output logic         event_line_timeout,
   output logic         event_flush,
   output logic [23:0]  flush_missing,
   output logic [23:0]  event_lost_lock
@@ -34,6 +37,9 @@ module d2d_lane_aligner #(
   // cover a synchronizer resolving late, so a line that would lose words is never written.
   localparam logic [6:0] FlushAge = 7'(6 * DEPTH - 9);
 
+  // Sets come every 6 cycles inside a line, so 24 cycles without one mean a lane has stopped.
+  localparam logic [4:0] LineTimeout = 5'd23;
+
   typedef enum logic [1:0] {
     Seek,
     Line,
@@ -45,6 +51,7 @@ module d2d_lane_aligner #(
   logic [5:0]  word;
   logic [5:0]  word_next;
   logic [6:0]  age;
+  logic [4:0]  stall;
   logic [23:0] present;
   logic [23:0] start;
   logic [23:0] lane_start;
@@ -71,6 +78,7 @@ module d2d_lane_aligner #(
     set_load   = 1'b0;
     flush      = 1'b0;
     lost       = '0;
+    line_abort = 1'b0;
     case (state)
       Seek: begin
         if (all_start) begin
@@ -115,6 +123,10 @@ module d2d_lane_aligner #(
             word_next  = 6'd0;
             state_next = (header_valid && line_type != FrameEnd) ? Expect : Seek;
           end
+        end else if (stall == LineTimeout) begin
+          line_abort = 1'b1;
+          word_next  = 6'd0;
+          state_next = Seek;
         end
       end
     endcase
@@ -122,29 +134,33 @@ module d2d_lane_aligner #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= Seek;
-      word            <= 6'd0;
-      age             <= 7'd0;
-      present         <= '0;
-      start           <= '0;
-      all_present     <= 1'b0;
-      all_start       <= 1'b0;
-      holding         <= 1'b0;
-      event_flush     <= 1'b0;
-      flush_missing   <= '0;
-      event_lost_lock <= '0;
+      state              <= Seek;
+      word               <= 6'd0;
+      age                <= 7'd0;
+      stall              <= 5'd0;
+      present            <= '0;
+      start              <= '0;
+      all_present        <= 1'b0;
+      all_start          <= 1'b0;
+      holding            <= 1'b0;
+      event_flush        <= 1'b0;
+      event_line_timeout <= 1'b0;
+      flush_missing      <= '0;
+      event_lost_lock    <= '0;
     end else if (clear) begin
-      state           <= Seek;
-      word            <= 6'd0;
-      age             <= 7'd0;
-      present         <= '0;
-      start           <= '0;
-      all_present     <= 1'b0;
-      all_start       <= 1'b0;
-      holding         <= 1'b0;
-      event_flush     <= 1'b0;
-      flush_missing   <= '0;
-      event_lost_lock <= '0;
+      state              <= Seek;
+      word               <= 6'd0;
+      age                <= 7'd0;
+      stall              <= 5'd0;
+      present            <= '0;
+      start              <= '0;
+      all_present        <= 1'b0;
+      all_start          <= 1'b0;
+      holding            <= 1'b0;
+      event_flush        <= 1'b0;
+      event_line_timeout <= 1'b0;
+      flush_missing      <= '0;
+      event_lost_lock    <= '0;
     end else begin
       state <= state_next;
       word  <= word_next;
@@ -156,6 +172,13 @@ module d2d_lane_aligner #(
         age <= 7'd0;
       end
 
+      // cycles in a line since the last set
+      if (state == Line && !set_load && !line_abort) begin
+        stall <= stall + 5'd1;
+      end else begin
+        stall <= 5'd0;
+      end
+
       // lane status, empty for one cycle after a pop
       // The AND over the lanes is taken before the register to shorten the pop path.
       present     <= ~lane_empty & ~lane_pop;
@@ -163,10 +186,19 @@ module d2d_lane_aligner #(
       all_present <= &(~lane_empty & ~lane_pop);
       all_start   <= &(~lane_empty & ~lane_pop & lane_start);
 
-      holding         <= (state != Line) && any_start && !all_start;
-      event_flush     <= flush;
-      flush_missing   <= flush ? ~start : '0;
-      event_lost_lock <= lost;
+      holding            <= (state != Line) && any_start && !all_start;
+      event_flush        <= flush;
+      event_line_timeout <= line_abort;
+      event_lost_lock    <= lost;
+
+      // lanes without a start code at a flush, or without a word at a line time-out
+      if (flush) begin
+        flush_missing <= ~start;
+      end else if (line_abort) begin
+        flush_missing <= ~present;
+      end else begin
+        flush_missing <= '0;
+      end
     end
   end
 

@@ -235,6 +235,7 @@ module d2d_stripe #(
   logic        event_drop_full;
   logic        event_drop_header;
   logic        event_flush;
+  logic        event_line_timeout;
   logic [23:0] flush_missing;
   logic        event_drop_release;
   logic [23:0] event_lost_lock;
@@ -271,6 +272,7 @@ module d2d_stripe #(
     .event_drop_full    (event_drop_full),
     .event_drop_header  (event_drop_header),
     .event_flush        (event_flush),
+    .event_line_timeout (event_line_timeout),
     .flush_missing      (flush_missing),
     .event_drop_release (event_drop_release),
     .event_lost_lock    (event_lost_lock),
@@ -300,6 +302,7 @@ module d2d_stripe #(
     .event_drop_full    (event_drop_full),
     .event_drop_header  (event_drop_header),
     .event_flush        (event_flush),
+    .event_line_timeout (event_line_timeout),
     .flush_missing      (flush_missing),
     .event_drop_release (event_drop_release),
     .event_lost_lock    (event_lost_lock),

@@ -35,6 +35,7 @@ module d2d_stripe_datapath #(
   output logic          event_drop_full,
   output logic          event_drop_header,
   output logic          event_flush,
+  output logic          event_line_timeout,
   output logic [23:0]   flush_missing,
   output logic          event_drop_release,
   output logic [23:0]   event_lost_lock,
@@ -44,6 +45,9 @@ module d2d_stripe_datapath #(
   logic [23:0]  lane_empty;
   logic [287:0] lane_head;
   logic [23:0]  lane_pop;
+  logic         line_abort;
+  logic         assembler_clear;
+  logic         buffer_abort;
 
   logic         set_ready;
   logic         set_load;
@@ -88,28 +92,32 @@ module d2d_stripe_datapath #(
   d2d_lane_aligner #(
     .DEPTH (DESKEW_DEPTH)
   ) u_lane_aligner (
-    .clk             (clk_core),
-    .rst_n           (rst_core_n),
-    .clear           (dp_reset_core),
-    .lane_empty      (lane_empty),
-    .lane_head       (lane_head),
-    .lane_pop        (lane_pop),
-    .set_ready       (set_ready),
-    .header_valid    (header_ok),
-    .line_type       (header_word[11:10]),
-    .set_load        (set_load),
-    .set_word        (set_word),
-    .holding         (aligner_holding),
-    .event_flush     (event_flush),
-    .flush_missing   (flush_missing),
-    .event_lost_lock (event_lost_lock)
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .clear              (dp_reset_core),
+    .lane_empty         (lane_empty),
+    .lane_head          (lane_head),
+    .lane_pop           (lane_pop),
+    .set_ready          (set_ready),
+    .header_valid       (header_ok),
+    .line_type          (header_word[11:10]),
+    .set_load           (set_load),
+    .set_word           (set_word),
+    .holding            (aligner_holding),
+    .line_abort         (line_abort),
+    .event_line_timeout (event_line_timeout),
+    .event_flush        (event_flush),
+    .flush_missing      (flush_missing),
+    .event_lost_lock    (event_lost_lock)
   );
 
-  // word assembler
+  // word assembler, also cleared when the aligner gives up a line
+  assign assembler_clear = dp_reset_core | line_abort;
+
   d2d_word_assembler u_word_assembler (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .clear         (dp_reset_core),
+    .clear         (assembler_clear),
     .scan_en       (scan_en),
     .set_load      (set_load),
     .set_word      (set_word),
@@ -127,11 +135,13 @@ module d2d_stripe_datapath #(
   );
 
   // line buffer and stripe output
+  assign buffer_abort = clock_stop | line_abort;
+
   d2d_line_buffer u_line_buffer (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .clear              (dp_reset_core),
-    .line_abort         (clock_stop),
+    .line_abort         (buffer_abort),
     .line_start         (line_start),
     .header_done        (header_done),
     .header_ok          (header_ok),

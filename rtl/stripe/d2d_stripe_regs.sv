@@ -29,6 +29,7 @@ module d2d_stripe_regs (
   input  logic          event_drop_full,
   input  logic          event_drop_header,
   input  logic          event_flush,
+  input  logic          event_line_timeout,
   input  logic [23:0]   flush_missing,
   input  logic          event_drop_release,
   input  logic [23:0]   event_lost_lock,
@@ -60,6 +61,7 @@ module d2d_stripe_regs (
   localparam logic [7:0] AddrIrqEnable   = 8'h0F;
   localparam logic [7:0] AddrSweepTap    = 8'h10;
   localparam logic [7:0] AddrClockStops  = 8'h11;
+  localparam logic [7:0] AddrTimeouts    = 8'h12;
   localparam logic [7:0] AddrDropPartial = 8'h13;
 
   // Cycles a forwarded read may take, the wait for an earlier late acknowledge included
@@ -191,29 +193,29 @@ module d2d_stripe_regs (
   logic [23:0] lost_lock;
   logic [23:0] lost_clear;
   logic [23:0] missing;
-  logic [4:0]  irq_status;
-  logic [4:0]  irq_enable;
-  logic [4:0]  irq_set;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_set;
 
   assign lost_clear = {write_lost_high ? request_wdata[7:0] : 8'd0,
                        write_lost_low ? request_wdata : 16'd0};
-  assign irq_set    = {event_clock_stop, event_drop_full, event_drop_header, event_flush, |event_lost_lock};
+  assign irq_set    = {event_line_timeout, event_clock_stop, event_drop_full, event_drop_header, event_flush, |event_lost_lock};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lost_lock  <= 24'd0;
       missing    <= 24'd0;
-      irq_status <= 5'd0;
-      irq_enable <= 5'd0;
+      irq_status <= 6'd0;
+      irq_enable <= 6'd0;
       cfg_irq    <= 1'b0;
     end else begin
       lost_lock <= (lost_lock & ~lost_clear) | event_lost_lock;
-      if (event_flush) begin
+      if (event_flush || event_line_timeout) begin
         missing <= flush_missing;
       end
-      irq_status <= (irq_status & ~(write_irq_status ? request_wdata[4:0] : 5'd0)) | irq_set;
+      irq_status <= (irq_status & ~(write_irq_status ? request_wdata[5:0] : 6'd0)) | irq_set;
       if (write_irq_enable) begin
-        irq_enable <= request_wdata[4:0];
+        irq_enable <= request_wdata[5:0];
       end
       cfg_irq <= |(irq_status & irq_enable);
     end
@@ -226,6 +228,7 @@ module d2d_stripe_regs (
   logic [15:0] flushes;
   logic [15:0] drop_release;
   logic [15:0] clock_stops;
+  logic [15:0] line_timeouts;
   logic [15:0] drop_partial;
 
   d2d_event_counter u_count_lines (
@@ -276,6 +279,14 @@ module d2d_stripe_regs (
     .count       (clock_stops)
   );
 
+  d2d_event_counter u_count_line_timeouts (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .clear       (count_clear),
+    .event_pulse (event_line_timeout),
+    .count       (line_timeouts)
+  );
+
   d2d_event_counter u_count_drop_partial (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
@@ -301,10 +312,11 @@ module d2d_stripe_regs (
       AddrDropHeader:  core_rdata = drop_header;
       AddrFlushes:     core_rdata = flushes;
       AddrDropRelease: core_rdata = drop_release;
-      AddrIrqStatus:   core_rdata = {11'd0, irq_status};
-      AddrIrqEnable:   core_rdata = {11'd0, irq_enable};
+      AddrIrqStatus:   core_rdata = {10'd0, irq_status};
+      AddrIrqEnable:   core_rdata = {10'd0, irq_enable};
       AddrSweepTap:    core_rdata = {11'd0, sweep_tap};
       AddrClockStops:  core_rdata = clock_stops;
+      AddrTimeouts:    core_rdata = line_timeouts;
       AddrDropPartial: core_rdata = drop_partial;
       default:         core_rdata = 16'd0;
     endcase
