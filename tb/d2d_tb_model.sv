@@ -18,6 +18,7 @@ class d2d_tb_model;
   bit     verbose;
 
   longint now;
+  bit     in_reset;
   int     ambiguous;
   int     protocol_errors;
 
@@ -52,9 +53,17 @@ class d2d_tb_model;
   int          drop_header [GROUPS];
   int          flushes [GROUPS];
   int          drop_release [GROUPS];
-  logic [3:0]  pirq_status [GROUPS];
-  logic [3:0]  pirq_enable [GROUPS];
+  logic [5:0]  pirq_status [GROUPS];
+  logic [5:0]  pirq_enable [GROUPS];
   int          sweep_tap [GROUPS];
+  int          clock_stops [GROUPS];
+  int          line_timeouts [GROUPS];
+  int          drop_partial [GROUPS];
+
+  // Forwarded clock monitor
+  longint      last_edge [GROUPS];
+  bit          stopped [GROUPS];
+  longint      stop_changed [GROUPS];
 
   // Lane front end, per group and physical lane
   logic [6:0]  prbs_history [GROUPS][PHYSICAL_LANES];
@@ -99,11 +108,13 @@ class d2d_tb_model;
   longint      last_start_seen [GROUPS];
   longint      last_line_end [GROUPS];
   longint      last_flush [GROUPS];
+  longint      last_set [GROUPS];
 
   // Line buffers and the realignment controller
   d2d_tb_line_fifo pending [GROUPS];
   d2d_tb_line_fifo held [GROUPS];
   longint      busy_until [GROUPS];
+  longint      last_free [GROUPS];
   longint      next_decision;
   longint      timeout_count;
 
@@ -177,10 +188,17 @@ class d2d_tb_model;
       pirq_status[g] = '0;
       pirq_enable[g] = '0;
       sweep_tap[g] = 0;
+      clock_stops[g] = 0;
+      line_timeouts[g] = 0;
+      drop_partial[g] = 0;
+      last_edge[g] = now;
+      stopped[g] = 1'b0;
+      stop_changed[g] = now;
       dwell_tap[g] = -1;
       dwell_start[g] = 0;
       sweep_seen[g] = 0;
       busy_until[g] = 0;
+      last_free[g] = now;
       pending[g].clear();
       held[g].clear();
       released[g].clear();
@@ -247,7 +265,7 @@ class d2d_tb_model;
   endfunction
 
   function bit datapath_active(int g);
-    return !dp_reset[g] && now >= dp_release_at[g];
+    return !dp_reset[g] && !stopped[g] && now >= dp_release_at[g];
   endfunction
 
   function void lane_bit(int g, int p, bit value);
@@ -318,6 +336,8 @@ class d2d_tb_model;
 
   // Lane bits of one forwarded-clock edge
   function void forwarded_edge(int g, logic [51:0] data);
+    last_edge[g] = now;
+    if (stopped[g]) clock_restart(g);
     for (int p = 0; p < PHYSICAL_LANES; p++) begin
       lane_bit(g, p, data[2 * p + 1]);
       lane_bit(g, p, data[2 * p]);
@@ -394,10 +414,13 @@ class d2d_tb_model;
       ready = 1'b1;
       for (int i = 0; i < LOGICAL_LANES; i++) if (fifo_count[g][i] == 0) ready = 1'b0;
       if (!ready) return;
+      if (word_index[g] > 0 && now - last_set[g] > LINE_TIMEOUT_CYCLES - 5 && now - last_set[g] < LINE_TIMEOUT_CYCLES + 5)
+        note_ambiguous($sformatf("group %0d reads a set %0d cycles after the one before", g, now - last_set[g]));
       for (int i = 0; i < LOGICAL_LANES; i++) begin
         line_words[g][word_index[g]][i] = head_word(g, i);
         drop_head(g, i);
       end
+      last_set[g] = now;
       word_index[g]++;
       if (word_index[g] == LINE_WORDS) begin
         reading[g] = 1'b0;
@@ -406,6 +429,63 @@ class d2d_tb_model;
         return;
       end
     end
+  endfunction
+
+  // ---------------------------------------------------------------- stops and line time-outs
+
+  // The line buffer writes a line from its header on, unless the header has no majority or no
+  // SRAM is free
+  function bit line_writing(int g);
+    int votes;
+    int best;
+    if (!reading[g] || word_index[g] < 2) return 1'b0;
+    if (word_index[g] == 2) note_ambiguous($sformatf("group %0d line dropped next to its header", g));
+    if (held[g].size() + pending[g].size() >= 3) note_ambiguous($sformatf("group %0d line dropped with the buffer nearly full", g));
+    best = 0;
+    for (int i = 0; i < LOGICAL_LANES; i++) begin
+      votes = 0;
+      for (int j = 0; j < LOGICAL_LANES; j++) if (line_words[g][1][j] == line_words[g][1][i]) votes++;
+      if (votes > best) best = votes;
+    end
+    return best >= 13;
+  endfunction
+
+  // No forwarded edge for STOP_CYCLES: the partly written line goes and the datapath is cleared
+  function void clock_stop(int g);
+    if (verbose) $display("MODEL %0d: group %0d forwarded clock stopped", now, g);
+    stopped[g] = 1'b1;
+    stop_changed[g] = now;
+    clock_stops[g] = saturate(clock_stops[g] + 1);
+    pirq_status[g][PIRQ_STOP] = 1'b1;
+    if (line_writing(g)) drop_partial[g] = saturate(drop_partial[g] + 1);
+    if (now - last_line_end[g] < line_latency + 4) note_ambiguous($sformatf("group %0d clock stop just after a line", g));
+    clear_datapath(g);
+  endfunction
+
+  // Words up to the forwarded half's leaving the clear are lost
+  function void clock_restart(int g);
+    if (verbose) $display("MODEL %0d: group %0d forwarded clock back", now, g);
+    stopped[g] = 1'b0;
+    stop_changed[g] = now;
+    dp_changed[g] = now;
+    dp_release_at[g] = now + 12;
+  endfunction
+
+  // A line with no set read for LINE_TIMEOUT_CYCLES is given up, and every lane looks for a start code
+  function void line_timeout(int g);
+    bit [23:0] absent;
+    absent = '0;
+    for (int i = 0; i < LOGICAL_LANES; i++) if (fifo_count[g][i] == 0) absent[i] = 1'b1;
+    if (verbose) $display("MODEL %0d: group %0d line time-out at word %0d, missing %h", now, g, word_index[g], absent);
+    missing[g] = absent;
+    line_timeouts[g] = saturate(line_timeouts[g] + 1);
+    pirq_status[g][PIRQ_TIMEOUT] = 1'b1;
+    if (line_writing(g)) drop_partial[g] = saturate(drop_partial[g] + 1);
+    reading[g] = 1'b0;
+    word_index[g] = 0;
+    first_start[g] = -1;
+    last_flush[g] = now;
+    for (int i = 0; i < LOGICAL_LANES; i++) check_lost[g][i] = 1'b0;
   endfunction
 
   // Header vote, then the line goes towards the buffer
@@ -622,6 +702,9 @@ class d2d_tb_model;
   endfunction
 
   function void count_clear(int g);
+    clock_stops[g] = 0;
+    line_timeouts[g] = 0;
+    drop_partial[g] = 0;
     lines[g] = 0;
     drop_full[g] = 0;
     drop_header[g] = 0;
@@ -681,8 +764,8 @@ class d2d_tb_model;
         end
         P_LOST_LO: lost[g][15:0] = lost[g][15:0] & ~data[15:0];
         P_LOST_HI: lost[g][23:16] = lost[g][23:16] & ~data[7:0];
-        P_IRQ_STATUS: pirq_status[g] = pirq_status[g] & ~data[3:0];
-        P_IRQ_ENABLE: pirq_enable[g] = data[3:0];
+        P_IRQ_STATUS: pirq_status[g] = pirq_status[g] & ~data[5:0];
+        P_IRQ_ENABLE: pirq_enable[g] = data[5:0];
         default: ;
       endcase
     end
@@ -754,11 +837,22 @@ class d2d_tb_model;
       g = window - 2;
       r = offset_in / 4;
       mask[31:16] = '1;
+      if (r == P_LOCKED_LO || r == P_LOCKED_HI || (r >= P_PRBS_ERRORS && r < P_PRBS_ERRORS + PHYSICAL_LANES)
+          || (r >= P_EYE && r < P_EYE + PHYSICAL_LANES) || (r >= P_ALIGN && r < P_ALIGN + PHYSICAL_LANES)) begin
+        if (now - last_edge[g] > 4 && now - last_edge[g] < 2 * STOP_CYCLES)
+          note_ambiguous($sformatf("read of group %0d's forwarded domain as its clock stops", g));
+        if (stopped[g]) begin
+          error = 1'b1;
+          return;
+        end
+      end
       case (r)
         P_CTRL: value = {31'd0, dp_reset[g]};
         P_STATUS: begin
-          value = {29'd0, 1'b0, refused[g], dp_reset[g] && now >= dp_release_at[g]};
-          if (now - dp_changed[g] < 40) mask[0] = 1'b0;
+          // A reset already in effect when the clock stops stays in effect
+          value = {28'd0, stopped[g], 1'b0, refused[g], dp_reset[g] && now >= dp_release_at[g] && !(stopped[g] && dp_changed[g] > stop_changed[g])};
+          if (now - dp_changed[g] < 40 || now - stop_changed[g] < 40) mask[0] = 1'b0;
+          if (now - stop_changed[g] < 8 || (!stopped[g] && now - last_edge[g] > 4)) mask[3] = 1'b0;
           if (now - last_start_seen[g] < 400 || now - last_flush[g] < 400) mask[2] = 1'b0;
         end
         P_REPAIR: begin
@@ -776,9 +870,15 @@ class d2d_tb_model;
         P_DROP_HEADER: value = drop_header[g];
         P_FLUSHES: value = flushes[g];
         P_DROP_RELEASE: value = drop_release[g];
-        P_IRQ_STATUS: value = {28'd0, pirq_status[g]};
-        P_IRQ_ENABLE: value = {28'd0, pirq_enable[g]};
-        P_SWEEP_TAP: value = sweep_tap[g];
+        P_IRQ_STATUS: value = {26'd0, pirq_status[g]};
+        P_IRQ_ENABLE: value = {26'd0, pirq_enable[g]};
+        P_SWEEP_TAP: begin
+          value = sweep_tap[g];
+          if (dwell_tap[g] >= 0 && now - dwell_start[g] < 60) mask[4:0] = '0;
+        end
+        P_CLOCK_STOPS: value = clock_stops[g];
+        P_LINE_TIMEOUTS: value = line_timeouts[g];
+        P_DROP_PARTIAL: value = drop_partial[g];
         default: begin
           if (r >= P_PRBS_ERRORS && r < P_PRBS_ERRORS + PHYSICAL_LANES) begin
             p = r - P_PRBS_ERRORS;
@@ -818,12 +918,18 @@ class d2d_tb_model;
     bit any_busy;
     now++;
 
+    for (int g = 0; g < GROUPS; g++) begin
+      if (in_reset) last_edge[g] = now;
+      if (!stopped[g] && now - last_edge[g] >= STOP_CYCLES) clock_stop(g);
+      if (datapath_active(g) && reading[g] && word_index[g] > 0 && now - last_set[g] >= LINE_TIMEOUT_CYCLES) line_timeout(g);
+    end
+
     for (int s = 0; s < GROUPS; s++) begin
       while (pending[s].size() > 0 && pending[s].at(0).complete <= now) begin
         d2d_tb_line line;
         line = pending[s].pop();
-        if (held[s].size() >= 4) begin
-          note_ambiguous($sformatf("line %0d of stripe %0d meets a full buffer", line.number, s));
+        if (held[s].size() + ((now < busy_until[s]) ? 1 : 0) >= 4) begin
+          if (now - last_free[s] < LINE_CYCLES + margin) note_ambiguous($sformatf("line %0d of stripe %0d meets a buffer that was just full", line.number, s));
           drop_full[s] = saturate(drop_full[s] + 1);
           pirq_status[s][PIRQ_FULL] = 1'b1;
         end else begin
@@ -863,6 +969,7 @@ class d2d_tb_model;
       lines_timeout = saturate(lines_timeout + held[s].size());
       drop_release[s] = saturate(drop_release[s] + held[s].size());
       if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
+      if (held[s].size() > 0) last_free[s] = now;
       held[s].clear();
     end
     irq_status[IRQ_TIMEOUT] = 1'b1;
@@ -913,6 +1020,7 @@ class d2d_tb_model;
       if (drop[s]) begin
         if (verbose) $display("MODEL %0d: stripe %0d drops line %0d", now, s, number[s]);
         void'(held[s].pop());
+        last_free[s] = now;
         drop_release[s] = saturate(drop_release[s] + 1);
         dropped++;
       end
@@ -928,6 +1036,7 @@ class d2d_tb_model;
       line = held[s].pop();
       released[s].push(line);
       busy_until[s] = now + 256;
+      last_free[s] = now + 256;
       if (line.crc_good()) begin
         crc_good[s] = saturate(crc_good[s] + 1);
       end else begin

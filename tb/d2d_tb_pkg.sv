@@ -48,6 +48,9 @@ package d2d_tb_pkg;
   localparam int P_IRQ_STATUS   = 'h0E;
   localparam int P_IRQ_ENABLE   = 'h0F;
   localparam int P_SWEEP_TAP    = 'h10;
+  localparam int P_CLOCK_STOPS  = 'h11;
+  localparam int P_LINE_TIMEOUTS = 'h12;
+  localparam int P_DROP_PARTIAL = 'h13;
   localparam int P_PRBS_ERRORS  = 'h20;
   localparam int P_EYE          = 'h40;
   localparam int P_ALIGN        = 'h60;
@@ -70,6 +73,12 @@ package d2d_tb_pkg;
   localparam int PIRQ_FLUSH  = 1;
   localparam int PIRQ_HEADER = 2;
   localparam int PIRQ_FULL   = 3;
+  localparam int PIRQ_STOP   = 4;
+  localparam int PIRQ_TIMEOUT = 5;
+
+  // Forwarded clock stop and line time-out, in clk_core cycles
+  localparam int STOP_CYCLES         = 16;
+  localparam int LINE_TIMEOUT_CYCLES = 24;
 
   typedef enum int {SEND_IDLE, SEND_PRBS, SEND_ALIGN, SEND_MISSION} send_mode_e;
 
