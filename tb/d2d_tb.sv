@@ -22,6 +22,7 @@ module d2d_tb #(
   // ---------------------------------------------------------------- design
 
   logic        clk_core;
+  bit          core_hold;
   logic        rst_core_n;
   logic        apb_pclk;
   logic        apb_clock_free;
@@ -152,9 +153,10 @@ module d2d_tb #(
     apb_clock_free = 1'b0;
     for (int g = 0; g < GROUPS; g++) phy_clk[g] = 1'b0;
     fork
+      // A held clock stops low
       forever begin
         wait_ns(core_ns / 2.0);
-        clk_core = ~clk_core;
+        if (!core_hold || clk_core) clk_core = ~clk_core;
       end
       forever begin
         wait_ns(APB_HALF_NS);
@@ -216,6 +218,7 @@ module d2d_tb #(
           if (rst_core_n === 1'b1) model.tap_command(g, tap_ctrl[g]);
         end
       end
+      model.in_reset = rst_core_n !== 1'b1;
       model.core_cycle();
     end
   end
@@ -292,6 +295,9 @@ module d2d_tb #(
       check_partition(g, P_DROP_HEADER);
       check_partition(g, P_FLUSHES);
       check_partition(g, P_DROP_RELEASE);
+      check_partition(g, P_CLOCK_STOPS);
+      check_partition(g, P_LINE_TIMEOUTS);
+      check_partition(g, P_DROP_PARTIAL);
       check_partition(g, P_IRQ_STATUS);
     end
     check_irq();
@@ -1279,7 +1285,8 @@ module d2d_tb #(
 
     // Partition windows: every listed register, a sample of the others, the read-write registers
     listed = '{P_CTRL, P_STATUS, P_REPAIR, P_LOCKED_LO, P_LOCKED_HI, P_LOST_LO, P_LOST_HI, P_MISSING_LO, P_MISSING_HI,
-               P_LINES, P_DROP_FULL, P_DROP_HEADER, P_FLUSHES, P_DROP_RELEASE, P_IRQ_STATUS, P_IRQ_ENABLE, P_SWEEP_TAP};
+               P_LINES, P_DROP_FULL, P_DROP_HEADER, P_FLUSHES, P_DROP_RELEASE, P_IRQ_STATUS, P_IRQ_ENABLE, P_SWEEP_TAP,
+               P_CLOCK_STOPS, P_LINE_TIMEOUTS, P_DROP_PARTIAL};
     for (int g = 0; g < GROUPS; g++) begin
       foreach (listed[k]) check_partition(g, listed[k]);
       for (int p = 0; p < PHYSICAL_LANES; p++) begin
@@ -1423,35 +1430,63 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- forwarded clock stops
 
-  // Runs that show faults and stay out of the sign-off list. Both fail.
-  //
-  // clock_stop: group 1's forwarded clock stops for 150 cycles after the latest lane's trailer
-  // of line 341. The read side pops more than one word of a lane meanwhile, so the forwarded
-  // side's synchronized read pointer moves by several codes at the first edge after the stop,
-  // which the FIFO's pointer-step assertion rejects although the code it takes is stable.
+  // Group 1's forwarded clock stops for 150 cycles after the latest lane's trailer of line 341, and
+  // later for 60 cycles inside line 345. Each stop clears the group's datapath and is counted, the
+  // second also drops the line being written. The sensor stops with the clock, so an idle gap
+  // after line 341 keeps the next start codes clear of the restart.
   task automatic test_clock_stop();
     int late;
+    logic [31:0] data;
     power_on();
-    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12);
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12 - 24);
     bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
     late = 0;
     for (int p = 0; p < PHYSICAL_LANES; p++) if (sensor[1].delay[p] > sensor[1].delay[late]) late = p;
+    // The other groups wait out each stop in an idle gap, 25 and 10 words, so all four stay in step
     push_all(idle_entry(12));
-    push_frame(340, 4);
+    push_frame(340, 2);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == 1) ? 30 : 55));
+    push_frame(342, 4);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == 1) ? 12 : 22));
+    push_frame(346, 2);
     push_all(idle_entry(12));
-    hold_after_trailer(1, late, 341, 6);
-    repeat (150) @(posedge clk_core);
+
+    // Between lines: the forwarded domain does not answer, the core domain does
+    hold_after_trailer(1, late, 341, 20);
+    repeat (STOP_CYCLES + 4) @(posedge clk_core);
+    check_partition(1, P_LOCKED_LO);
+    check_partition(1, P_STATUS);
+    read_reg(partition_address(1, P_STATUS), data);
+    if (!data[3]) fail($sformatf("STATUS %h of group 1 with its clock stopped", data));
+    while (model.now - model.last_edge[1] < 150) @(posedge clk_core);
+    phy_hold[1] = 1'b0;
+    repeat (40) @(posedge clk_core);
+    check_partition(1, P_STATUS);
+    check_partition(1, P_LOCKED_LO);
+
+    // Inside a line
+    wait_line_word(1, 345, 30);
+    phy_hold[1] = 1'b1;
+    repeat (60) @(posedge clk_core);
     phy_hold[1] = 1'b0;
     drain();
     check_counters();
+    check_partition(1, P_MISSING_LO);
+    read_reg(partition_address(1, P_CLOCK_STOPS), data);
+    if (data != 2) fail($sformatf("CLOCK_STOPS of group 1 is %0d after two stops", data));
+    read_reg(partition_address(1, P_DROP_PARTIAL), data);
+    if (data != 1) fail($sformatf("DROP_PARTIAL of group 1 is %0d after a stop inside a line", data));
+    if (isp.lines_seen != 7) fail($sformatf("%0d lines released, expected all but line 345", isp.lines_seen));
   endtask
 
-  // dead_clock: group 2's forwarded clock stops while the sequencer waits for CONFIRM. Its lock
-  // poll reads lane status through the forwarded domain and never ends, so LOCK_TIMEOUT does not
-  // fail the group and training does not complete. Every APB access to a partition then waits
-  // behind the poll, and the bridge, once an access hangs, answers no other.
+  // Group 2's forwarded clock stops while the sequencer waits for CONFIRM. The lock poll reads 0
+  // there, so LOCK_TIMEOUT fails the group, and reads of its forwarded domain end with pslverr.
   task automatic test_dead_clock();
     logic [31:0] data;
+    bit error;
+    int cycles;
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 6 * g, 24);
     fork
@@ -1463,6 +1498,144 @@ module d2d_tb #(
     join
     read_reg(REG_TRAIN_STATUS, data);
     if (data[2:0] != 3'd5 || data[7:4] != 4'b0100) fail($sformatf("TRAIN_STATUS %h, expected done with group 2 failed", data));
+    check_reg(REG_TRAIN_STATUS);
+    check_reg(REG_IRQ_STATUS);
+
+    // A forwarded read ends after the partition's 48 cycles, well inside the bridge's 128
+    apb_access(1'b0, partition_address(2, P_LOCKED_LO), 0, data, error);
+    cycles = u_apb.last_cycles;
+    $display("dead_clock: read of a stopped group's LOCKED_LO: pslverr %0d, data %h, %0d APB cycles", error, data, cycles);
+    if (!error || data != 0) fail($sformatf("read of a stopped group's LOCKED_LO: pslverr %0d, data %h", error, data));
+    if (cycles < 48 * 6.666 / (2.0 * APB_HALF_NS) || cycles > 100 * 6.666 / (2.0 * APB_HALF_NS))
+      fail($sformatf("read of a stopped group's LOCKED_LO took %0d APB cycles", cycles));
+    check_partition(2, P_LOCKED_HI);
+    check_partition(2, P_ALIGN + 7);
+    check_partition(2, P_EYE + 3);
+    check_partition(2, P_PRBS_ERRORS + 11);
+    check_partition(2, P_CTRL);
+    check_partition(2, P_REPAIR);
+    check_status();
+
+    // Clock back: the forwarded domain answers again
+    phy_hold[2] = 1'b0;
+    repeat (100) @(posedge clk_core);
+    read_reg(partition_address(2, P_LOCKED_LO), data);
+    check_partition(2, P_STATUS);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------- line time-out
+
+  // Inside line 402, ALIGN_RESTART stops every word of group 1. Six lanes run one word behind the
+  // others, so when the aligner gives the line up they, and only they, have no word.
+  task automatic test_lane_stop();
+    logic [31:0] data;
+    int behind [6] = '{3, 7, 8, 15, 16, 22};
+    logic [23:0] expected;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    for (int p = 0; p < PHYSICAL_LANES; p++) sensor[1].delay[p] = 30;
+    expected = '0;
+    foreach (behind[k]) begin
+      sensor[1].delay[behind[k]] = 42;
+      expected[behind[k]] = 1'b1;
+    end
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    push_all(idle_entry(12));
+    push_frame(400, 6);
+    push_all(idle_entry(12));
+    push_frame(410, 4);
+    push_all(idle_entry(12));
+
+    wait_line_word(1, 402, 20);
+    write_reg(partition_address(1, P_CTRL), 32'h2);
+    repeat (LINE_TIMEOUT_CYCLES + 30) @(posedge clk_core);
+    check_partition(1, P_LINE_TIMEOUTS);
+    check_partition(1, P_DROP_PARTIAL);
+    check_partition(1, P_FLUSHES);
+    check_partition(1, P_MISSING_LO);
+    check_partition(1, P_MISSING_HI);
+    check_partition(1, P_IRQ_STATUS);
+    read_reg(partition_address(1, P_MISSING_LO), data);
+    if (data[15:0] != expected[15:0]) fail($sformatf("MISSING_LO %h at the line time-out, expected %h", data, expected[15:0]));
+    read_reg(partition_address(1, P_MISSING_HI), data);
+    if (data[7:0] != expected[23:16]) fail($sformatf("MISSING_HI %h at the line time-out, expected %h", data, expected[23:16]));
+    read_reg(partition_address(1, P_LINE_TIMEOUTS), data);
+    if (data != 1) fail($sformatf("LINE_TIMEOUTS %0d", data));
+
+    // Alignment words until the aligners lock again, then the group rejoins at the next frame
+    sensor[1].align_hold();
+    repeat (120) @(posedge clk_core);
+    sensor[1].align_release();
+    drain();
+    check_status();
+    if (isp.lines_seen != 6) fail($sformatf("%0d lines released around the line time-out, expected 6", isp.lines_seen));
+  endtask
+
+  // ---------------------------------------------------------------- buffer full
+
+  // Stripe 1's lines carry numbers 500 ahead, so each meets the other three's oldest line and is
+  // dropped as the outlier. Every such decision restarts the realignment time-out, so stripes 0, 2
+  // and 3 keep their lines and their fifth line finds no free SRAM.
+  task automatic test_drop_full();
+    logic [31:0] data;
+    entry_t entry;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hF01F);
+    push_all(idle_entry(12));
+    for (int k = 0; k < 8; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 7) ? 2'd2 : 2'd0, 600 + k + ((g == 1) ? 500 : 0));
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != ((g == 1) ? 0 : 4)) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+    end
+    if (isp.lines_seen != 0) fail($sformatf("%0d lines released, expected none", isp.lines_seen));
+  endtask
+
+  // ---------------------------------------------------------------- core clock stopped
+
+  // With clk_core held, APB transfers end with pslverr in their 128th access cycle. Once the clock
+  // runs again, the late answers are dropped and transfers complete normally.
+  task automatic test_core_stop();
+    logic [31:0] data;
+    bit error;
+    power_on();
+    write_reg(REG_TRAIN_CFG, 32'h1000_0A06);
+    @(negedge clk_core);
+    core_hold = 1'b1;
+    u_apb.transfer(1'b0, REG_ID, 32'h0, data, error);
+    if (!error || data != 0 || u_apb.last_cycles != 128)
+      fail($sformatf("read with clk_core held: pslverr %0d, data %h, %0d access cycles", error, data, u_apb.last_cycles));
+    u_apb.transfer(1'b1, REG_TRAIN_CFG, 32'h0800_0C05, data, error);
+    if (!error || u_apb.last_cycles != 128)
+      fail($sformatf("write with clk_core held: pslverr %0d, %0d access cycles", error, u_apb.last_cycles));
+    u_apb.transfer(1'b0, partition_address(1, P_CTRL), 32'h0, data, error);
+    if (!error || data != 0 || u_apb.last_cycles != 128)
+      fail($sformatf("partition read with clk_core held: pslverr %0d, data %h, %0d access cycles", error, data, u_apb.last_cycles));
+    core_hold = 1'b0;
+    repeat (20) @(posedge clk_core);
+
+    // The write may or may not have been carried out
+    check_reg(REG_ID);
+    read_reg(REG_TRAIN_CFG, data);
+    if (data != 32'h1000_0A06 && data != 32'h0800_0C05) fail($sformatf("TRAIN_CFG %h after a write that timed out", data));
+    model.train_cfg = data;
+    check_partition(1, P_CTRL);
+    write_reg(REG_IRQ_ENABLE, 32'h5);
+    check_reg(REG_IRQ_ENABLE);
+    check_status();
   endtask
 
   // ---------------------------------------------------------------- REPAIR write against the sequencer's
@@ -1618,6 +1791,9 @@ module d2d_tb #(
       "scan_reset":   test_scan_reset();
       "drift":        test_drift();
       "repair_race":  test_repair_race();
+      "lane_stop":    test_lane_stop();
+      "drop_full":    test_drop_full();
+      "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
     endcase
