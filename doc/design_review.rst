@@ -40,7 +40,8 @@ First review
        a reflected Gray code, one bit changing per step for any even depth. An
        assertion checks that a synchronized pointer moves by at most one code.
      - FIFO unit test at depths 4, 6, 12, 16 and 20 with random clock phases over
-       many wraps, with an ideal and a randomly resolving synchronizer, and the assertion in every run: ``make fifo-test``
+       many wraps, with an ideal and a randomly resolving synchronizer, and the assertion in every run: ``make fifo-test``.
+       In the bench, the assertion across slow phase slips (``drift``) and forwarded clock stops (``clock_stop``)
    * - R3
      - moderate
      - A sustained workload gives 4,032 / 270 = 14.9 pixels a cycle, so a goal of
@@ -62,7 +63,8 @@ First review
        aligners are outside it.
      - Bench run ``reset_dp`` (ten datapath resets at different cycles, in
        mid-line, traffic checked after each) and ``retrain``; clears at random
-       cycles in the FIFO unit test
+       cycles in the FIFO unit test. The same clear after a forwarded clock stop,
+       between lines and inside one: ``clock_stop``
    * - R5
      - moderate
      - A 12-bit byte address reaches 1,024 words. Four partitions of 256
@@ -78,7 +80,9 @@ First review
      - ``lb_drop`` input, ``lb_release`` as a one-cycle pulse, ``lb_busy`` showing
        a read, and a controller that waits for the status to reflect each release.
      - Bench run ``lagging``, with the assertion that no release is pulsed while a
-       partition is busy in every run
+       partition is busy in every run. ``lb_release`` and ``lb_drop`` in one
+       cycle, forced at the partition's inputs: the collision checks
+       (``tests/collisions``). Lines dropped with every SRAM held: ``drop_full``
    * - R7
      - serious
      - Group 2 fails training with three bad lanes, or a lane slips in mission
@@ -91,7 +95,9 @@ First review
      - Bench run ``fail_slip``: three failed lanes in one group, a lane of
        another group that sticks after the sweep so that the group fails at the
        lock time-out, and a lane slip in mission traffic, with status, ``irq``
-       and recovery checked
+       and recovery checked. A group whose forwarded clock stops before
+       ``CONFIRM`` fails at the lock time-out: ``dead_clock``. Words that stop
+       inside a line end it at the line time-out: ``lane_stop``
    * - R8
      - serious
      - A bit error in the header makes stripe 0 read line 356 for line 100. The
@@ -109,7 +115,9 @@ First review
      - A core-in-reset flag synchronized into ``apb_pclk`` ends transfers at once
        with ``apb_pslverr``, and an acknowledge that crosses a core reset is
        ignored.
-     - Bench run ``reset_bridge``, from a random start state
+     - Bench run ``reset_bridge``, from a random start state, with a core reset
+       alone in mid-traffic followed by an APB access and lane words in its
+       first cycle. A core that does not answer at all: ``core_stop``
    * - R10
      - moderate
      - 30,000 cells at realistic IHP cell areas need 1.47 to 1.51 mm2 a partition
