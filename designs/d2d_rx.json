@@ -99,16 +99,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=train_repair",
+   "+test=train_repair,dead_clock",
    "+test=skew",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp",
-   "+test=fail_slip",
+   "+test=fail_slip,lane_stop",
    "+test=header,lagging",
-   "+test=apb_walk",
-   "+test=retrain,false_lock",
+   "+test=apb_walk,core_stop,drop_full",
+   "+test=retrain,false_lock,clock_stop",
    "+test=scan_reset +fwd_step_ns=0",
-   "+test=drift"
+   "+test=drift",
+   "+test=repair_race"
   ]
  },
  "spec": "doc/spec.rst",

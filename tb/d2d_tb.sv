@@ -1810,6 +1810,7 @@ module d2d_tb #(
       phy[g] = new(g);
       phy_hold[g] = 1'b0;
     end
+    core_hold = 1'b0;
     false_group.delete();
     false_lane.delete();
     false_shift.delete();
