@@ -1516,10 +1516,11 @@ module d2d_tb #(
     check_partition(2, P_REPAIR);
     check_status();
 
-    // Clock back: the forwarded domain answers again
+    // Clock back: the forwarded domain answers again, and no late answer is taken for a new read
     phy_hold[2] = 1'b0;
     repeat (100) @(posedge clk_core);
-    read_reg(partition_address(2, P_LOCKED_LO), data);
+    check_partition(2, P_LOCKED_LO);
+    check_partition(2, P_ALIGN + 7);
     check_partition(2, P_STATUS);
     check_counters();
   endtask
