@@ -1544,21 +1544,17 @@ module d2d_tb #(
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    // Frame 400 ends at 403, so the realignment time-out of the other stripes' lines 402 and 403
+    // falls between line arrivals
     push_all(idle_entry(12));
-    push_frame(400, 6);
-    push_all(idle_entry(12));
+    push_frame(400, 4);
+    push_all(idle_entry(40));
     push_frame(410, 4);
     push_all(idle_entry(12));
 
     wait_line_word(1, 402, 20);
     write_reg(partition_address(1, P_CTRL), 32'h2);
     repeat (LINE_TIMEOUT_CYCLES + 30) @(posedge clk_core);
-    check_partition(1, P_LINE_TIMEOUTS);
-    check_partition(1, P_DROP_PARTIAL);
-    check_partition(1, P_FLUSHES);
-    check_partition(1, P_MISSING_LO);
-    check_partition(1, P_MISSING_HI);
-    check_partition(1, P_IRQ_STATUS);
     read_reg(partition_address(1, P_MISSING_LO), data);
     if (data[15:0] != expected[15:0]) fail($sformatf("MISSING_LO %h at the line time-out, expected %h", data, expected[15:0]));
     read_reg(partition_address(1, P_MISSING_HI), data);
@@ -1570,6 +1566,12 @@ module d2d_tb #(
     sensor[1].align_hold();
     repeat (120) @(posedge clk_core);
     sensor[1].align_release();
+    check_partition(1, P_LINE_TIMEOUTS);
+    check_partition(1, P_DROP_PARTIAL);
+    check_partition(1, P_FLUSHES);
+    check_partition(1, P_MISSING_LO);
+    check_partition(1, P_MISSING_HI);
+    check_partition(1, P_IRQ_STATUS);
     drain();
     check_status();
     if (isp.lines_seen != 6) fail($sformatf("%0d lines released around the line time-out, expected 6", isp.lines_seen));
