@@ -634,10 +634,10 @@ class d2d_tb_model;
       count = failed_lanes.size();
       repair_map[g] = '0;
       repair_map[g][21:17] = 5'(count);
+      // The sequencer writes no REPAIR to a failed group, which keeps its value
       if (count > 2) begin
         group_failed[g] = 1'b1;
         repair_map[g][16] = 1'b1;
-        repair_known[g] = 1'b0;
       end else begin
         logic [13:0] value;
         value = '0;
