@@ -1516,8 +1516,15 @@ module d2d_tb #(
     check_partition(2, P_REPAIR);
     check_status();
 
-    // Clock back: the forwarded domain answers again, and no late answer is taken for a new read
-    phy_hold[2] = 1'b0;
+    // The clock comes back while a read of EYE waits in the partition. The read first waits for
+    // the late answer of the last LOCKED read that timed out, and must then return its own value.
+    fork
+      check_partition(2, P_EYE + 5);
+      begin
+        repeat (24) @(posedge clk_core);
+        phy_hold[2] = 1'b0;
+      end
+    join
     repeat (100) @(posedge clk_core);
     check_partition(2, P_LOCKED_LO);
     check_partition(2, P_ALIGN + 7);
