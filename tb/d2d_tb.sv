@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of d2d_rx, one test per run (+test=NAME)
 /* verilator lint_off ZERODLY */
-module d2d_tb;
+module d2d_tb #(
+  // Set by an enclosing module that drives the whole run through the bench's tasks
+  parameter bit HOSTED = 1'b0
+);
 
   import d2d_tb_pkg::*;
 
@@ -9,11 +12,17 @@ module d2d_tb;
   localparam int SKEW_WORDS   = DESKEW_DEPTH - 2;
 
   localparam real FORWARDED_NS = 6.666;
+
+  // The drift run's group and how much shorter its forwarded period is: one full slip of phase
+  // against clk_core every 1,200 cycles
+  localparam int  DRIFT_GROUP = 2;
+  localparam real DRIFT       = 1.0 / 1200.0;
   localparam real APB_HALF_NS  = 10.04;
 
   // ---------------------------------------------------------------- design
 
   logic        clk_core;
+  bit          core_hold;
   logic        rst_core_n;
   logic        apb_pclk;
   logic        apb_clock_free;
@@ -123,6 +132,7 @@ module d2d_tb;
   int          errors;
   bit          started;
   longint      core_cycle;
+  bit          hosted_done;
 
   function void fail(string what);
     errors++;
@@ -143,9 +153,10 @@ module d2d_tb;
     apb_clock_free = 1'b0;
     for (int g = 0; g < GROUPS; g++) phy_clk[g] = 1'b0;
     fork
+      // A held clock stops low
       forever begin
         wait_ns(core_ns / 2.0);
-        clk_core = ~clk_core;
+        if (!core_hold || clk_core) clk_core = ~clk_core;
       end
       forever begin
         wait_ns(APB_HALF_NS);
@@ -157,20 +168,28 @@ module d2d_tb;
   // In scan mode the design runs the APB domain on clk_core, so the bench's bus follows it
   assign apb_pclk = scan_mode ? clk_core : apb_clock_free;
 
-  // Forwarded clocks: the core frequency, groups 0 and 2 in phase with clk_core and groups 1
-  // and 3 half a period later. Edges that fall on the core's own edges keep the number of
-  // distinct event times low, which the run time needs: other offsets ran about 3 times slower.
+  // Forwarded clocks at the core frequency. By default groups 0 and 2 run in phase with clk_core and
+  // groups 1 and 3 half a period later: edges on the core's own edges keep the number of distinct
+  // event times low, and other offsets run about 3 times slower. The workload, skew, reset and
+  // drift runs give every group a phase of its own from the seed, and the drift run also gives one
+  // group a slightly shorter period.
+  real    fwd_offset_ns [GROUPS];
+  real    fwd_period_ns [GROUPS];
+  bit     clocks_set;
+  longint fwd_edges [GROUPS];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     initial begin
-      real first_edge;
-      real step;
-      wait (unit_ns > 0.0);
-      if (!$value$plusargs("fwd_first_ns=%f", first_edge)) first_edge = 0.0;
-      if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
-      wait_ns(first_edge + step * g);
-      // A held clock stops low and comes back in its old phase
+      real edge_ns;
+      longint edges;
+      wait (clocks_set);
+      edges = 0;
+      // Edge times are taken from the start, so a period off the time step does not add up.
+      // A held clock stops low and comes back in its old phase.
       forever begin
-        wait_ns(FORWARDED_NS / 2.0);
+        edges++;
+        edge_ns = fwd_offset_ns[g] + edges * fwd_period_ns[g] / 2.0;
+        wait_ns(edge_ns - $realtime / unit_ns);
         if (!phy_hold[g] || phy_clk[g]) phy_clk[g] = ~phy_clk[g];
       end
     end
@@ -184,6 +203,7 @@ module d2d_tb;
     assign phy_data[g] = lane_bits;
 
     always @(posedge phy_clk[g]) begin
+      fwd_edges[g]++;
       if (started && rst_core_n === 1'b1) model.forwarded_edge(g, phy_data[g]);
     end
   end
@@ -198,6 +218,7 @@ module d2d_tb;
           if (rst_core_n === 1'b1) model.tap_command(g, tap_ctrl[g]);
         end
       end
+      model.in_reset = rst_core_n !== 1'b1;
       model.core_cycle();
     end
   end
@@ -274,6 +295,9 @@ module d2d_tb;
       check_partition(g, P_DROP_HEADER);
       check_partition(g, P_FLUSHES);
       check_partition(g, P_DROP_RELEASE);
+      check_partition(g, P_CLOCK_STOPS);
+      check_partition(g, P_LINE_TIMEOUTS);
+      check_partition(g, P_DROP_PARTIAL);
       check_partition(g, P_IRQ_STATUS);
     end
     check_irq();
@@ -569,14 +593,19 @@ module d2d_tb;
 
   // ---------------------------------------------------------------- end of run
 
+  // Model and checker faults of one test
+  task automatic end_test(string name);
+    if (model.ambiguous != 0) fail($sformatf("%s: %0d model cases too close to a timing limit (bench fault)", name, model.ambiguous));
+    if (model.protocol_errors != 0) fail($sformatf("%s: %0d tap command errors", name, model.protocol_errors));
+    if (isp.errors != 0) fail($sformatf("%s: %0d ISP errors", name, isp.errors));
+    for (int g = 0; g < GROUPS; g++) if (phy[g].bad_loads != 0) fail($sformatf("%s: group %0d: %0d tap loads to lanes 26 to 30", name, g, phy[g].bad_loads));
+    $display("test %s: %0d lines checked, release lag %0d to %0d cycles, %0d core cycles, %0d errors so far",
+             name, isp.lines_seen, isp.release_lag_min, isp.release_lag_max, core_cycle, errors);
+  endtask
+
   task automatic finish_run();
-    if (model.ambiguous != 0) fail($sformatf("%0d model cases too close to a timing limit (bench fault)", model.ambiguous));
-    if (model.protocol_errors != 0) fail($sformatf("%0d tap command errors", model.protocol_errors));
-    if (isp.errors != 0) fail($sformatf("%0d ISP errors", isp.errors));
     if (u_apb.hangs != 0) fail($sformatf("%0d APB transfers hung", u_apb.hangs));
-    for (int g = 0; g < GROUPS; g++) if (phy[g].bad_loads != 0) fail($sformatf("group %0d: %0d tap loads to lanes 26 to 30", g, phy[g].bad_loads));
-    $display("run %s: %0d lines checked, release lag %0d to %0d cycles, %0d core cycles, %0d errors",
-             test, isp.lines_seen, isp.release_lag_min, isp.release_lag_max, core_cycle, errors);
+    $display("run %s: %0d core cycles, %0d errors", test, core_cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1256,7 +1285,8 @@ module d2d_tb;
 
     // Partition windows: every listed register, a sample of the others, the read-write registers
     listed = '{P_CTRL, P_STATUS, P_REPAIR, P_LOCKED_LO, P_LOCKED_HI, P_LOST_LO, P_LOST_HI, P_MISSING_LO, P_MISSING_HI,
-               P_LINES, P_DROP_FULL, P_DROP_HEADER, P_FLUSHES, P_DROP_RELEASE, P_IRQ_STATUS, P_IRQ_ENABLE, P_SWEEP_TAP};
+               P_LINES, P_DROP_FULL, P_DROP_HEADER, P_FLUSHES, P_DROP_RELEASE, P_IRQ_STATUS, P_IRQ_ENABLE, P_SWEEP_TAP,
+               P_CLOCK_STOPS, P_LINE_TIMEOUTS, P_DROP_PARTIAL};
     for (int g = 0; g < GROUPS; g++) begin
       foreach (listed[k]) check_partition(g, listed[k]);
       for (int p = 0; p < PHYSICAL_LANES; p++) begin
@@ -1400,35 +1430,63 @@ module d2d_tb;
 
   // ---------------------------------------------------------------- forwarded clock stops
 
-  // Runs that show faults and stay out of the sign-off list. Both fail.
-  //
-  // clock_stop: group 1's forwarded clock stops for 150 cycles after the latest lane's trailer
-  // of line 341. The read side pops more than one word of a lane meanwhile, so the forwarded
-  // side's synchronized read pointer moves by several codes at the first edge after the stop,
-  // which the FIFO's pointer-step assertion rejects although the code it takes is stable.
+  // Group 1's forwarded clock stops for 150 cycles after the latest lane's trailer of line 341, and
+  // later for 60 cycles inside line 345. Each stop clears the group's datapath and is counted, the
+  // second also drops the line being written. The sensor stops with the clock, so an idle gap
+  // after line 341 keeps the next start codes clear of the restart.
   task automatic test_clock_stop();
     int late;
+    logic [31:0] data;
     power_on();
-    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12);
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 9 * g, SKEW_WORDS * 12 - 24);
     bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
     late = 0;
     for (int p = 0; p < PHYSICAL_LANES; p++) if (sensor[1].delay[p] > sensor[1].delay[late]) late = p;
+    // The other groups wait out each stop in an idle gap, 25 and 10 words, so all four stay in step
     push_all(idle_entry(12));
-    push_frame(340, 4);
+    push_frame(340, 2);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == 1) ? 30 : 55));
+    push_frame(342, 4);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == 1) ? 12 : 22));
+    push_frame(346, 2);
     push_all(idle_entry(12));
-    hold_after_trailer(1, late, 341, 6);
-    repeat (150) @(posedge clk_core);
+
+    // Between lines: the forwarded domain does not answer, the core domain does
+    hold_after_trailer(1, late, 341, 20);
+    repeat (STOP_CYCLES + 4) @(posedge clk_core);
+    check_partition(1, P_LOCKED_LO);
+    check_partition(1, P_STATUS);
+    read_reg(partition_address(1, P_STATUS), data);
+    if (!data[3]) fail($sformatf("STATUS %h of group 1 with its clock stopped", data));
+    while (model.now - model.last_edge[1] < 150) @(posedge clk_core);
+    phy_hold[1] = 1'b0;
+    repeat (40) @(posedge clk_core);
+    check_partition(1, P_STATUS);
+    check_partition(1, P_LOCKED_LO);
+
+    // Inside a line
+    wait_line_word(1, 345, 30);
+    phy_hold[1] = 1'b1;
+    repeat (60) @(posedge clk_core);
     phy_hold[1] = 1'b0;
     drain();
     check_counters();
+    check_partition(1, P_MISSING_LO);
+    read_reg(partition_address(1, P_CLOCK_STOPS), data);
+    if (data != 2) fail($sformatf("CLOCK_STOPS of group 1 is %0d after two stops", data));
+    read_reg(partition_address(1, P_DROP_PARTIAL), data);
+    if (data != 1) fail($sformatf("DROP_PARTIAL of group 1 is %0d after a stop inside a line", data));
+    if (isp.lines_seen != 7) fail($sformatf("%0d lines released, expected all but line 345", isp.lines_seen));
   endtask
 
-  // dead_clock: group 2's forwarded clock stops while the sequencer waits for CONFIRM. Its lock
-  // poll reads lane status through the forwarded domain and never ends, so LOCK_TIMEOUT does not
-  // fail the group and training does not complete. Every APB access to a partition then waits
-  // behind the poll, and the bridge, once an access hangs, answers no other.
+  // Group 2's forwarded clock stops while the sequencer waits for CONFIRM. The lock poll reads 0
+  // there, so LOCK_TIMEOUT fails the group, and reads of its forwarded domain end with pslverr.
   task automatic test_dead_clock();
     logic [31:0] data;
+    bit error;
+    int cycles;
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 6 * g, 24);
     fork
@@ -1440,6 +1498,254 @@ module d2d_tb;
     join
     read_reg(REG_TRAIN_STATUS, data);
     if (data[2:0] != 3'd5 || data[7:4] != 4'b0100) fail($sformatf("TRAIN_STATUS %h, expected done with group 2 failed", data));
+    check_reg(REG_TRAIN_STATUS);
+    check_reg(REG_IRQ_STATUS);
+
+    // A forwarded read ends after the partition's 48 cycles, well inside the bridge's 128
+    apb_access(1'b0, partition_address(2, P_LOCKED_LO), 0, data, error);
+    cycles = u_apb.last_cycles;
+    $display("dead_clock: read of a stopped group's LOCKED_LO: pslverr %0d, data %h, %0d APB cycles", error, data, cycles);
+    if (!error || data != 0) fail($sformatf("read of a stopped group's LOCKED_LO: pslverr %0d, data %h", error, data));
+    if (cycles < 48 * 6.666 / (2.0 * APB_HALF_NS) || cycles > 100 * 6.666 / (2.0 * APB_HALF_NS))
+      fail($sformatf("read of a stopped group's LOCKED_LO took %0d APB cycles", cycles));
+    check_partition(2, P_LOCKED_HI);
+    check_partition(2, P_ALIGN + 7);
+    check_partition(2, P_EYE + 3);
+    check_partition(2, P_PRBS_ERRORS + 11);
+    check_partition(2, P_CTRL);
+    check_partition(2, P_REPAIR);
+    check_status();
+
+    // The clock comes back while a read of EYE waits in the partition. The read first waits for
+    // the late answer of the last LOCKED read that timed out, and must then return its own value.
+    fork
+      check_partition(2, P_EYE + 5);
+      begin
+        repeat (24) @(posedge clk_core);
+        phy_hold[2] = 1'b0;
+      end
+    join
+    repeat (100) @(posedge clk_core);
+    check_partition(2, P_LOCKED_LO);
+    check_partition(2, P_ALIGN + 7);
+    check_partition(2, P_STATUS);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------- line time-out
+
+  // Inside line 402, ALIGN_RESTART stops every word of group 1. Six lanes run one word behind the
+  // others, so when the aligner gives the line up they, and only they, have no word.
+  task automatic test_lane_stop();
+    logic [31:0] data;
+    int behind [6] = '{3, 7, 8, 15, 16, 22};
+    logic [23:0] expected;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    for (int p = 0; p < PHYSICAL_LANES; p++) sensor[1].delay[p] = 30;
+    expected = '0;
+    foreach (behind[k]) begin
+      sensor[1].delay[behind[k]] = 42;
+      expected[behind[k]] = 1'b1;
+    end
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    // Frame 400 ends at 403, so the realignment time-out of the other stripes' lines 402 and 403
+    // falls between line arrivals
+    push_all(idle_entry(12));
+    push_frame(400, 4);
+    push_all(idle_entry(40));
+    push_frame(410, 4);
+    push_all(idle_entry(12));
+
+    wait_line_word(1, 402, 20);
+    write_reg(partition_address(1, P_CTRL), 32'h2);
+    repeat (LINE_TIMEOUT_CYCLES + 30) @(posedge clk_core);
+    read_reg(partition_address(1, P_MISSING_LO), data);
+    if (data[15:0] != expected[15:0]) fail($sformatf("MISSING_LO %h at the line time-out, expected %h", data, expected[15:0]));
+    read_reg(partition_address(1, P_MISSING_HI), data);
+    if (data[7:0] != expected[23:16]) fail($sformatf("MISSING_HI %h at the line time-out, expected %h", data, expected[23:16]));
+    read_reg(partition_address(1, P_LINE_TIMEOUTS), data);
+    if (data != 1) fail($sformatf("LINE_TIMEOUTS %0d", data));
+
+    // Alignment words until the aligners lock again, then the group rejoins at the next frame
+    sensor[1].align_hold();
+    repeat (120) @(posedge clk_core);
+    sensor[1].align_release();
+    check_partition(1, P_LINE_TIMEOUTS);
+    check_partition(1, P_DROP_PARTIAL);
+    check_partition(1, P_FLUSHES);
+    check_partition(1, P_MISSING_LO);
+    check_partition(1, P_MISSING_HI);
+    check_partition(1, P_IRQ_STATUS);
+    drain();
+    check_status();
+    if (isp.lines_seen != 6) fail($sformatf("%0d lines released around the line time-out, expected 6", isp.lines_seen));
+  endtask
+
+  // ---------------------------------------------------------------- buffer full
+
+  // Stripe 1's lines carry numbers 500 ahead, so each meets the other three's oldest line and is
+  // dropped as the outlier. Every such decision restarts the realignment time-out, so stripes 0, 2
+  // and 3 keep their lines and their fifth line finds no free SRAM.
+  task automatic test_drop_full();
+    logic [31:0] data;
+    entry_t entry;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hF01F);
+    push_all(idle_entry(12));
+    for (int k = 0; k < 8; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 7) ? 2'd2 : 2'd0, 600 + k + ((g == 1) ? 500 : 0));
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != ((g == 1) ? 0 : 4)) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+    end
+    if (isp.lines_seen != 0) fail($sformatf("%0d lines released, expected none", isp.lines_seen));
+  endtask
+
+  // ---------------------------------------------------------------- core clock stopped
+
+  // With clk_core held, APB transfers end with pslverr in their 128th access cycle. Once the clock
+  // runs again, the late answers are dropped and transfers complete normally.
+  task automatic test_core_stop();
+    logic [31:0] data;
+    bit error;
+    power_on();
+    write_reg(REG_TRAIN_CFG, 32'h1000_0A06);
+    @(negedge clk_core);
+    core_hold = 1'b1;
+    u_apb.transfer(1'b0, REG_ID, 32'h0, data, error);
+    if (!error || data != 0 || u_apb.last_cycles != 128)
+      fail($sformatf("read with clk_core held: pslverr %0d, data %h, %0d access cycles", error, data, u_apb.last_cycles));
+    u_apb.transfer(1'b1, REG_TRAIN_CFG, 32'h0800_0C05, data, error);
+    if (!error || u_apb.last_cycles != 128)
+      fail($sformatf("write with clk_core held: pslverr %0d, %0d access cycles", error, u_apb.last_cycles));
+    u_apb.transfer(1'b0, partition_address(1, P_CTRL), 32'h0, data, error);
+    if (!error || data != 0 || u_apb.last_cycles != 128)
+      fail($sformatf("partition read with clk_core held: pslverr %0d, data %h, %0d access cycles", error, data, u_apb.last_cycles));
+    core_hold = 1'b0;
+    repeat (20) @(posedge clk_core);
+
+    // The write may or may not have been carried out
+    check_reg(REG_ID);
+    read_reg(REG_TRAIN_CFG, data);
+    if (data != 32'h1000_0A06 && data != 32'h0800_0C05) fail($sformatf("TRAIN_CFG %h after a write that timed out", data));
+    model.train_cfg = data;
+    check_partition(1, P_CTRL);
+    write_reg(REG_IRQ_ENABLE, 32'h5);
+    check_reg(REG_IRQ_ENABLE);
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------- REPAIR write against the sequencer's
+
+  localparam logic [13:0] APB_REPAIR = 14'h2923;
+
+  // One training from a core reset, with an APB write to group 1's REPAIR delay_ns after the
+  // TRAIN_START transfer ended. With delay_ns below 0 the write comes early and REPAIR is polled
+  // instead, so that the time of the sequencer's write is known to within one read.
+  task automatic repair_trial(real delay_ns, output bit apb_stays, output real seen_ns, output real unseen_ns);
+    logic [31:0] data;
+    logic [31:0] map;
+    bit error;
+    realtime started;
+    realtime asked;
+    core_reset_pulse();
+    repeat (6) @(posedge apb_pclk);
+    write_reg(REG_TRAIN_CFG, {16'd4096, 8'd1, 3'd0, 5'd6});
+    write_reg(REG_CTRL, 32'h1);
+    started = u_apb.last_end;
+    seen_ns = 0.0;
+    unseen_ns = 0.0;
+    if (delay_ns < 0.0) begin
+      wait_ns(1000.0);
+      u_apb.transfer(1'b1, partition_address(1, P_REPAIR), {18'd0, APB_REPAIR}, data, error);
+      do begin
+        asked = $realtime;
+        u_apb.transfer(1'b0, partition_address(1, P_REPAIR), 32'h0, data, error);
+        if (data[13:0] == APB_REPAIR) unseen_ns = (asked - started) / unit_ns;
+        else seen_ns = (asked - started) / unit_ns;
+      end while (data[13:0] == APB_REPAIR && (asked - started) / unit_ns < 100000.0);
+    end else begin
+      wait_ns(delay_ns - ($realtime - started) / unit_ns);
+      u_apb.transfer(1'b1, partition_address(1, P_REPAIR), {18'd0, APB_REPAIR}, data, error);
+    end
+    wait_read(REG_TRAIN_STATUS, 32'h7, 32'h3, 100, "maps ready");
+    model.maps_ready();
+    read_reg(REG_REPAIR_MAP + 4, map);
+    read_reg(partition_address(1, P_REPAIR), data);
+    apb_stays = data[13:0] == APB_REPAIR;
+    if (delay_ns >= 0.0) $display("repair_race: APB write %0.1f ns after TRAIN_START, REPAIR %h, map %h", delay_ns, data, map);
+    if (data[13:0] != APB_REPAIR && data[13:0] != map[13:0]) fail($sformatf("REPAIR %h is neither the APB value nor the map %h", data, map));
+  endtask
+
+  // The outcome must change once, from the sequencer's value to the APB value, as the APB write
+  // steps later across the sequencer's
+  task automatic test_repair_race();
+    real seen_ns;
+    real unseen_ns;
+    real low_ns;
+    real step_ns;
+    real ignored;
+    bit apb_stays;
+    int changes;
+    int seen [2];
+    bit previous;
+    power_on();
+    send_mode(SEND_PRBS);
+    repair_trial(-1.0, apb_stays, seen_ns, unseen_ns);
+    $display("repair_race: sequencer's REPAIR write between %0.1f and %0.1f ns after TRAIN_START", unseen_ns, seen_ns);
+    if (seen_ns <= unseen_ns) fail("the sequencer's REPAIR write was not found");
+    low_ns = unseen_ns - 60.0;
+    step_ns = (seen_ns - unseen_ns + 120.0) / 7.0;
+    changes = 0;
+    seen = '{0, 0};
+    for (int k = 0; k < 8; k++) begin
+      repair_trial(low_ns + k * step_ns, apb_stays, ignored, ignored);
+      seen[apb_stays]++;
+      if (k > 0 && apb_stays != previous) changes++;
+      if (k > 0 && previous && !apb_stays) fail("the sequencer's value stays after an earlier write had kept the APB value");
+      previous = apb_stays;
+    end
+    if (seen[0] == 0 || seen[1] == 0 || changes != 1)
+      fail($sformatf("outcomes across the sequencer's write: %0d sequencer's value, %0d APB value, %0d changes", seen[0], seen[1], changes));
+  endtask
+
+  // ---------------------------------------------------------------- phase drift
+
+  // One group's forwarded clock runs slightly fast, so its phase against clk_core slips through
+  // whole periods while two frames of back-to-back lines are received and checked
+  task automatic test_drift();
+    longint core_start;
+    longint forwarded_start;
+    longint slips;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 36);
+    bring_up_plain();
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    core_start = core_cycle;
+    forwarded_start = fwd_edges[DRIFT_GROUP];
+    push_all(idle_entry(12));
+    push_frame(100, 14);
+    push_frame(114, 14);
+    push_all(idle_entry(12));
+    drain();
+    slips = (fwd_edges[DRIFT_GROUP] - forwarded_start) - (core_cycle - core_start);
+    $display("drift: group %0d slipped %0d periods against clk_core in %0d core cycles", DRIFT_GROUP, slips, core_cycle - core_start);
+    if (slips < 5) fail($sformatf("group %0d slipped only %0d periods", DRIFT_GROUP, slips));
+    if (isp.lines_seen != 28) fail($sformatf("%0d lines released, expected 28", isp.lines_seen));
+    check_status();
   endtask
 
   // ---------------------------------------------------------------- reset in scan mode
@@ -1477,8 +1783,8 @@ module d2d_tb;
     check_status();
   endtask
 
-  task automatic run_test();
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "train_repair": test_train_repair();
       "skew":         test_skew();
@@ -1493,29 +1799,102 @@ module d2d_tb;
       "clock_stop":   test_clock_stop();
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
-      default:        fail($sformatf("no test named %s", test));
+      "drift":        test_drift();
+      "repair_race":  test_repair_race();
+      "lane_stop":    test_lane_stop();
+      "drop_full":    test_drop_full();
+      "core_stop":    test_core_stop();
+      "hosted":       wait (hosted_done);
+      default:        fail($sformatf("no test named %s", name));
     endcase
   endtask
 
-  initial begin
-    errors = 0;
+  // Fresh models for each test of a run
+  function void new_bench();
     started = 1'b0;
-    scan_mode = 1'b0;
-    core_cycle = 0;
-    rst_core_n = 1'b1;
-    apb_presetn = 1'b1;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
     model = new(SKEW_WORDS);
     model.verbose = $test$plusargs("verbose");
     isp = new(model, seed);
     for (int g = 0; g < GROUPS; g++) begin
       sensor[g] = new(g, seed);
       phy[g] = new(g);
+      phy_hold[g] = 1'b0;
     end
+    core_hold = 1'b0;
+    false_group.delete();
+    false_lane.delete();
+    false_shift.delete();
+    false_offset.delete();
+  endfunction
+
+  // A run holds one test or several, as +test=header,lagging
+  function void split_tests(string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > from) names.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+  endfunction
+
+  function bit listed_test(string names [$], string name);
+    foreach (names[k]) if (names[k] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Phase of a group's forwarded clock, anywhere in the period, from the seed
+  function real seeded_phase_ns(int g);
+    return real'(pixel_value(seed, GROUPS + g, 0, 0)) / 4096.0 * FORWARDED_NS;
+  endfunction
+
+  function void set_clocks(string names [$]);
+    real first_edge;
+    real step;
+    bit fixed;
+    bit seeded;
+    fixed = 1'b1;
+    if (!$value$plusargs("fwd_first_ns=%f", first_edge)) first_edge = 0.0;
+    else fixed = 1'b0;
+    if (!$value$plusargs("fwd_step_ns=%f", step)) step = core_ns / 2.0;
+    else fixed = 1'b0;
+    seeded = fixed && (listed_test(names, "workload") || listed_test(names, "skew") || listed_test(names, "reset_bridge")
+                       || listed_test(names, "reset_dp") || listed_test(names, "drift"));
+    for (int g = 0; g < GROUPS; g++) begin
+      fwd_offset_ns[g] = seeded ? seeded_phase_ns(g) : first_edge + step * g;
+      fwd_period_ns[g] = FORWARDED_NS;
+    end
+    if (listed_test(names, "drift")) fwd_period_ns[DRIFT_GROUP] = FORWARDED_NS * (1.0 - DRIFT);
+    $display("forwarded clocks: first edges %0.3f %0.3f %0.3f %0.3f ns, periods %0.5f %0.5f %0.5f %0.5f ns",
+             fwd_offset_ns[0], fwd_offset_ns[1], fwd_offset_ns[2], fwd_offset_ns[3],
+             fwd_period_ns[0], fwd_period_ns[1], fwd_period_ns[2], fwd_period_ns[3]);
+    clocks_set = 1'b1;
+  endfunction
+
+  initial begin
+    string names [$];
+    errors = 0;
+    started = 1'b0;
+    scan_mode = 1'b0;
+    core_cycle = 0;
+    rst_core_n = 1'b1;
+    apb_presetn = 1'b1;
+    hosted_done = 1'b0;
+    if (HOSTED) test = "hosted";
+    else if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    split_tests(test, names);
+    if (names.size() == 0) fail("no test given");
+    new_bench();
     wait (unit_ns > 0.0);
-    run_test();
+    set_clocks(names);
+    foreach (names[k]) begin
+      if (k > 0) new_bench();
+      run_test(names[k]);
+      end_test(names[k]);
+    end
     finish_run();
   end
 

@@ -4,7 +4,9 @@
 // cycle and carried out in the one after. Core-domain registers answer at once. Lane status lives in the forwarded domain and is read
 // through a toggle handshake: the request address stays in its port register, the
 // forwarded side registers the selected value and toggles an acknowledge back, and
-// the core side then takes that value, which no longer changes.
+// the core side then takes that value, which no longer changes. A read that the forwarded
+// side does not answer in time ends with 0, and its late acknowledge is awaited before
+// the next forwarded read is sent, so that it can never answer that one.
 module d2d_stripe_regs (
   input  logic          clk_core,
   input  logic          rst_core_n,
@@ -20,10 +22,14 @@ module d2d_stripe_regs (
   output logic [13:0]   repair_map,
   input  logic [4:0]    sweep_tap,
   input  logic          aligner_holding,
+  input  logic          clock_stopped,
+  input  logic          event_clock_stop,
+  input  logic          event_drop_partial,
   input  logic          event_line_written,
   input  logic          event_drop_full,
   input  logic          event_drop_header,
   input  logic          event_flush,
+  input  logic          event_line_timeout,
   input  logic [23:0]   flush_missing,
   input  logic          event_drop_release,
   input  logic [23:0]   event_lost_lock,
@@ -54,6 +60,12 @@ module d2d_stripe_regs (
   localparam logic [7:0] AddrIrqStatus   = 8'h0E;
   localparam logic [7:0] AddrIrqEnable   = 8'h0F;
   localparam logic [7:0] AddrSweepTap    = 8'h10;
+  localparam logic [7:0] AddrClockStops  = 8'h11;
+  localparam logic [7:0] AddrTimeouts    = 8'h12;
+  localparam logic [7:0] AddrDropPartial = 8'h13;
+
+  // Cycles a forwarded read may take, the wait for an earlier late acknowledge included
+  localparam logic [5:0] ReadTimeout = 6'd47;
 
   // port registers
   // These take the cfg inputs with no gate in front, as every partition input must.
@@ -181,29 +193,29 @@ module d2d_stripe_regs (
   logic [23:0] lost_lock;
   logic [23:0] lost_clear;
   logic [23:0] missing;
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_set;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_set;
 
   assign lost_clear = {write_lost_high ? request_wdata[7:0] : 8'd0,
                        write_lost_low ? request_wdata : 16'd0};
-  assign irq_set    = {event_drop_full, event_drop_header, event_flush, |event_lost_lock};
+  assign irq_set    = {event_line_timeout, event_clock_stop, event_drop_full, event_drop_header, event_flush, |event_lost_lock};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lost_lock  <= 24'd0;
       missing    <= 24'd0;
-      irq_status <= 4'd0;
-      irq_enable <= 4'd0;
+      irq_status <= 6'd0;
+      irq_enable <= 6'd0;
       cfg_irq    <= 1'b0;
     end else begin
       lost_lock <= (lost_lock & ~lost_clear) | event_lost_lock;
-      if (event_flush) begin
+      if (event_flush || event_line_timeout) begin
         missing <= flush_missing;
       end
-      irq_status <= (irq_status & ~(write_irq_status ? request_wdata[3:0] : 4'd0)) | irq_set;
+      irq_status <= (irq_status & ~(write_irq_status ? request_wdata[5:0] : 6'd0)) | irq_set;
       if (write_irq_enable) begin
-        irq_enable <= request_wdata[3:0];
+        irq_enable <= request_wdata[5:0];
       end
       cfg_irq <= |(irq_status & irq_enable);
     end
@@ -215,6 +227,9 @@ module d2d_stripe_regs (
   logic [15:0] drop_header;
   logic [15:0] flushes;
   logic [15:0] drop_release;
+  logic [15:0] clock_stops;
+  logic [15:0] line_timeouts;
+  logic [15:0] drop_partial;
 
   d2d_event_counter u_count_lines (
     .clk         (clk_core),
@@ -256,13 +271,37 @@ module d2d_stripe_regs (
     .count       (drop_release)
   );
 
+  d2d_event_counter u_count_clock_stops (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .clear       (count_clear),
+    .event_pulse (event_clock_stop),
+    .count       (clock_stops)
+  );
+
+  d2d_event_counter u_count_line_timeouts (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .clear       (count_clear),
+    .event_pulse (event_line_timeout),
+    .count       (line_timeouts)
+  );
+
+  d2d_event_counter u_count_drop_partial (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .clear       (count_clear),
+    .event_pulse (event_drop_partial),
+    .count       (drop_partial)
+  );
+
   // core-domain read data
   logic [15:0] core_rdata;
 
   always_comb begin
     case (request_addr)
       AddrCtrl:        core_rdata = {15'd0, dp_reset_request};
-      AddrStatus:      core_rdata = {13'd0, aligner_holding, repair_refused, dp_reset_in_effect};
+      AddrStatus:      core_rdata = {12'd0, clock_stopped, aligner_holding, repair_refused, dp_reset_in_effect};
       AddrRepair:      core_rdata = {2'b00, repair_map};
       AddrLostLow:     core_rdata = lost_lock[15:0];
       AddrLostHigh:    core_rdata = {8'd0, lost_lock[23:16]};
@@ -273,34 +312,64 @@ module d2d_stripe_regs (
       AddrDropHeader:  core_rdata = drop_header;
       AddrFlushes:     core_rdata = flushes;
       AddrDropRelease: core_rdata = drop_release;
-      AddrIrqStatus:   core_rdata = {12'd0, irq_status};
-      AddrIrqEnable:   core_rdata = {12'd0, irq_enable};
+      AddrIrqStatus:   core_rdata = {10'd0, irq_status};
+      AddrIrqEnable:   core_rdata = {10'd0, irq_enable};
       AddrSweepTap:    core_rdata = {11'd0, sweep_tap};
+      AddrClockStops:  core_rdata = clock_stops;
+      AddrTimeouts:    core_rdata = line_timeouts;
+      AddrDropPartial: core_rdata = drop_partial;
       default:         core_rdata = 16'd0;
     endcase
   end
 
   // response
+  // A read waits in read_stale while an acknowledge from a read that timed out is still
+  // on its way, and toggles its own request once that has arrived.
   logic        read_toggle;
   logic        read_pending;
+  logic        read_stale;
+  logic [5:0]  read_timer;
   logic        read_acknowledge;
+  logic        read_answered;
   logic [15:0] fwd_rdata;
+
+  assign read_answered = read_acknowledge == read_toggle;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_toggle  <= 1'b0;
       read_pending <= 1'b0;
+      read_stale   <= 1'b0;
+      read_timer   <= 6'd0;
       cfg_ready    <= 1'b0;
       cfg_rdata    <= 16'd0;
     end else begin
       cfg_ready <= 1'b0;
+      if (read_pending) begin
+        read_timer <= read_timer + 6'd1;
+      end else begin
+        read_timer <= 6'd0;
+      end
+
       if (fwd_read_start) begin
-        read_toggle  <= !read_toggle;
         read_pending <= 1'b1;
+        if (read_answered) begin
+          read_toggle <= !read_toggle;
+        end else begin
+          read_stale <= 1'b1;
+        end
       end else if (request) begin
         cfg_ready <= 1'b1;
         cfg_rdata <= request_write ? 16'd0 : core_rdata;
-      end else if (read_pending && (read_acknowledge == read_toggle)) begin
+      end else if (read_pending && read_timer == ReadTimeout) begin
+        read_pending <= 1'b0;
+        read_stale   <= 1'b0;
+        cfg_ready    <= 1'b1;
+        cfg_rdata    <= 16'd0;
+      end else if (read_pending && read_stale && read_answered) begin
+        read_stale  <= 1'b0;
+        read_toggle <= !read_toggle;
+      end else if (read_pending && !read_stale && read_answered) begin
         read_pending <= 1'b0;
         cfg_ready    <= 1'b1;
         cfg_rdata    <= fwd_rdata;
