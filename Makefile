@@ -19,6 +19,7 @@ include flow/handoff.mk
 help:
 	@echo "make bench       testbench runs on the RTL (both levels)"
 	@echo "make fifo-test   deskew FIFO unit test at every depth"
+	@echo "make collision-test  same-cycle requests against the design's own events"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan, grid, scan swap and placement of both levels"
 	@echo "make early       sign-off constraint checks on the placed levels"
@@ -61,9 +62,13 @@ picture: final-stripe final-top
 fifo-test:
 	$(MAKE) -C tests/fifo run BUILD=$(abspath $(BUILD))/fifo-test
 
+# requests that meet in one cycle, aimed at the design's own events
+collision-test:
+	$(MAKE) -C tests/collisions run BUILD=$(abspath $(BUILD))/collisions
+
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test abstract-stripe place gds early check-floorplan equivalence \
+CI_STEPS := signoff-function fifo-test collision-test abstract-stripe place gds early check-floorplan equivalence \
   scan-shift reset-check
 
 ci:
@@ -116,5 +121,5 @@ antenna-strict-selftest:
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
 	  $(BUILD)/antenna_strict/selftest
 
-.PHONY: help bench signoff-function early fifo-test picture ci signoff signoff-stripe signoff-top sram-wells \
+.PHONY: help bench signoff-function early fifo-test collision-test picture ci signoff signoff-stripe signoff-top sram-wells \
   antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest
