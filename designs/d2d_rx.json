@@ -7,6 +7,7 @@
   "rtl/common/d2d_clock_mux.sv",
   "rtl/common/d2d_sram_256x48.sv",
   "rtl/common/d2d_sram_256x32.sv",
+  "rtl/stripe/d2d_clock_monitor.sv",
   "rtl/stripe/d2d_deskew_fifo.sv",
   "rtl/stripe/d2d_dp_reset.sv",
   "rtl/stripe/d2d_event_counter.sv",
@@ -98,17 +99,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=train_repair",
+   "+test=train_repair,dead_clock",
    "+test=skew",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp",
-   "+test=fail_slip",
-   "+test=header",
-   "+test=lagging",
-   "+test=apb_walk",
-   "+test=retrain",
-   "+test=false_lock",
-   "+test=scan_reset +fwd_step_ns=0"
+   "+test=fail_slip,lane_stop",
+   "+test=header,lagging",
+   "+test=apb_walk,core_stop,drop_full",
+   "+test=retrain,false_lock,clock_stop",
+   "+test=scan_reset +fwd_step_ns=0",
+   "+test=drift",
+   "+test=repair_race"
   ]
  },
  "spec": "doc/spec.rst",
