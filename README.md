@@ -51,17 +51,32 @@ partition's timing view are estimates.
 The design is not signed off. The partition passes the sign-off command
 (SIGNOFF PASS on the layout of commit 2640159), flat timing across both levels
 passes, and the top's whole sign-off run on the same layout gives SIGNOFF OPEN
-with two slew misses listed. The top's hold-cell share is over its target. The RTL
-is frozen (see the specification's RTL freeze section).
+with two slew misses listed. The top's hold-cell share is over its target.
+These runs used the RTL as frozen at commit 84a55c5. The RTL changed after
+them for the failing runs named in the specification's RTL freeze section,
+and the changed design has passed CI but has not yet been signed off.
 
 Closed:
 
 - The specification, the interface description, the review table and the
   integration notes. RTL freeze at commit 84a55c5.
 - The whole RTL at full size, both levels, with `DESKEW_DEPTH` = 16.
-- The reference model and the self-checking testbench: twelve runs, among
-  them a false word lock during the sweep and a group that fails at the lock
-  time-out. The deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20.
+- The reference model and the self-checking testbench: twelve runs holding
+  twenty tests, with the forwarded clocks at seeded phases per group and one
+  group drifting against `clk_core`. The deskew FIFO unit test passes at
+  depths 4, 6, 12, 16 and 20, and `make collision-test` aims APB writes at
+  the design's own events and checks every same-cycle outcome of the
+  interface description, `lb_release` with `lb_drop` included.
+- RTL changes after the freeze, each named with its failing run: every APB
+  transfer ends by its 128th access cycle and every partition register read
+  by its 48th core cycle (`dead_clock`), a forwarded clock that stops for 16
+  core cycles clears its group and is counted (`clock_stop`), and the aligner
+  drops a line in which no word arrives for 24 cycles (`lane_stop`).
+  `DROP_FULL` is reached from the pins (`drop_full`). These runs pass and are
+  in the regular list. Coverage from the top bench is 99.61% of lines and
+  99.10% of branches, and mutants are caught at 86.7% (all) and 100%
+  (control) at the top, 90% and 90% in the partition (CI run on commit
+  42115cd).
 - The partition's outputs are sized for the load that the top puts on them
   (0.150 pF) under the top's 0.75 ns slew limit, rows keep 4 um from every
   SRAM, the top's side taps hang ahead of the partitions' leaf buffers, and
@@ -78,8 +93,7 @@ Closed:
 - `make handoff` builds the hand-off views of both routed levels (merged GDS,
   LEF, timing models at three corners in both modes, netlists, SPEF, SDC and
   the partition's views), listed in the integration notes.
-
-- The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
+- The partition: a whole sign-off run on the layout of commit 2640159, SIGNOFF PASS (28 checks), setup
   +0.110 ns and hold +0.045 ns, coverage 99.41% of lines and 98.91% of
   branches, mutants 86.7% and 85%, IR drop 0.13%. Its figures stand in
   [runs/signoff.csv](runs/signoff.csv).
@@ -102,20 +116,21 @@ Open, each listed in [signoff/pending](signoff/pending) where it fails:
 - The top's hold cells are 2.04% of its cell area, over the 2% target. Most
   of them keep the hold budgets of the ISP outputs (209) and the APB inputs
   (184). A smaller hold margin gave 2.00% and broke a partition budget.
-- Known RTL faults, each shown by a testbench run that fails and is kept out
-  of the regular list: a forwarded clock that stops before `CONFIRM` hangs
-  the sequencer and then the APB bridge (`+test=dead_clock`), and one that
-  stops for 150 cycles in traffic trips the deskew FIFO's pointer-step
-  assertion (`+test=clock_stop`). The next RTL change bounds every register
-  access and the lock poll, clears a group whose forwarded clock stops, and
-  adds a line time-out to the aligner.
-- Weaknesses found and not yet answered: the bench runs the forwarded
-  clocks at 0 and 180 degrees only (random phases only in the FIFO unit
-  test); same-cycle collisions (APB and sequencer REPAIR writes, W1C against
-  a hardware set, `lb_release` with `lb_drop`) are not timed to the cycle;
-  the aligner stalls if a lane stops delivering words mid-line; `DROP_FULL`
-  is reached only when one stripe keeps sending line numbers far from the
-  others' (the other three then stop releasing), and no run shows it yet;
+- The RTL changes after the freeze (specification, RTL freeze section) have
+  not been laid out and signed off: every layout and sign-off figure above
+  comes from the RTL before them (commit 2640159). CI builds the changed RTL
+  through detailed routing at both levels and proves its last netlists equal
+  to the RTL.
+- Weaknesses found and not yet answered: a forwarded clock that stops during
+  the tap sweep still holds the sequencer, since only the lock poll is
+  bounded; when a clock stops while a group's datapath reset is already set,
+  STATUS[0] stays 1, which the interface description does not state; the
+  collision case against a loss of lock hits its cycle once in eight tries,
+  so a timing change could leave it with none; `repair_race` from the pins
+  misses a fault in the REPAIR priority that only the collision checks
+  catch; `skew`, `scan_reset` and `drift` fail in the four-state simulator
+  while they pass in the sign-off command's simulator; the line buffer
+  starts an SRAM read on `lb_release` even when a drop wins the same cycle;
   the scan chain-end crossing entries name the flops that happen to end the
   chains, and a new stitch changed them once already.
 - `make signoff` from a clean checkout has not been run on this layout: the
@@ -126,7 +141,8 @@ Open, each listed in [signoff/pending](signoff/pending) where it fails:
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the sign-off command's design, bench, coverage and
-mutation checks at both levels, the deskew FIFO unit test, the flow at full
+mutation checks at both levels, the deskew FIFO unit test, the collision
+checks, the flow at full
 size through detailed routing and GDS at both levels, the sign-off command's
 early checks on the placed databases, the floorplan and scan check, the
 equivalence of the last netlist of each level with its RTL, the scan shift
@@ -136,6 +152,7 @@ simulation and the reset check. It prints how many steps passed and failed.
 |---|---|
 | `make bench` | the testbench's runs on the RTL, through the sign-off command |
 | `make fifo-test` | deskew FIFO unit test at depths 4, 6, 12, 16 and 20 |
+| `make collision-test` | same-cycle requests aimed at the design's own events |
 | `make synth` | synthesis of both levels |
 | `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing and GDS of both levels, with the partition's views |
 | `make early` | the sign-off command's constraint checks on the placed levels |
