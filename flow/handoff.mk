@@ -56,7 +56,7 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
 
-$(HANDOFF)/d2d_rx.lef: $(LAYOUT_BUILD)/d2d_rx/final/d2d_rx.odb $(LAYOUT_HOME)/scripts/handoff_lef.tcl
+$(HANDOFF)/d2d_rx.lef: $(LAYOUT_BUILD)/d2d_rx/final/d2d_rx.odb $(LAYOUT_HOME)/scripts/handoff_lef.tcl $(LAYOUT_HOME)/scripts/lef_obstruction.tcl
 	$(call handoff_session,d2d_rx,handoff_lef.tcl,$@,HANDOFF_DB=$<)
 
 # merged GDS, copied once its hierarchy is checked

@@ -187,7 +187,7 @@ gds: gds-stripe gds-top
 
 # partition views, each corner in a session of its own
 abstract-stripe: final-stripe
-	$(call run_if_changed,$(STRIPE_VIEWS)/d2d_stripe.stamp,$(LAYOUT_BUILD)/d2d_stripe/final/d2d_stripe.stamp $(LAYOUT_HOME)/scripts/abstract.tcl,$(STRIPE_VIEWS)/d2d_stripe_fast.lib,abstract-stripe-run,d2d_stripe,final)
+	$(call run_if_changed,$(STRIPE_VIEWS)/d2d_stripe.stamp,$(LAYOUT_BUILD)/d2d_stripe/final/d2d_stripe.stamp $(LAYOUT_HOME)/scripts/abstract.tcl $(LAYOUT_HOME)/scripts/lef_obstruction.tcl,$(STRIPE_VIEWS)/d2d_stripe_fast.lib,abstract-stripe-run,d2d_stripe,final)
 
 abstract-stripe-run:
 	rm -f $(STRIPE_VIEW_FILES)

@@ -6,6 +6,8 @@
 # which would otherwise count into every arc, and without its derates, which
 # the top applies to the views' arcs itself.
 
+source [file join $::env(DESIGN_HOME) scripts lef_obstruction.tcl]
+
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
 set name $::env(DESIGN_NAME)
@@ -48,26 +50,5 @@ if { $corner == "slow" } {
   # Signals stay on Metal1 to Metal5 inside, so TopMetal1 holds only the
   # supply pins. Its blockage over the whole block goes, which leaves the top
   # its TopMetal1 tracks between these pins to cross the block north to south.
-  set stream [open $views/$name.lef]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set kept {}
-  set in_obs 0
-  set skip 0
-  foreach line $lines {
-    if { [regexp {^\s*OBS\s*$} $line] } {
-      set in_obs 1
-    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
-      set in_obs 0
-    }
-    if { $in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
-      set skip [expr { $layer == "TopMetal1" }]
-    }
-    if { !($in_obs && $skip) } {
-      lappend kept $line
-    }
-  }
-  set stream [open $views/$name.lef w]
-  puts -nonewline $stream [join $kept "\n"]
-  close $stream
+  drop_obstruction $views/$name.lef TopMetal1
 }
