@@ -178,3 +178,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - n/a
      - 0 (DRC and LVS passed)
      - 357,680
+   * - `layout of the changed RTL <2026-12-24-changed-rtl-layout.rst>`_
+     - 02a1756
+     - both
+     - GDS, flat timing (FAIL), clock report (PASS)
+     - flat +0.171
+     - 0
+     - flat -0.047 (shift, fast)
+     - routed
+     - 0 router violations
+     - 357,274 (top)

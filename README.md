@@ -51,7 +51,8 @@ partition's timing view are estimates.
 The design is not signed off. The partition passes the sign-off command
 (SIGNOFF PASS on the layout of commit 2640159), flat timing across both levels
 passes, and the top's whole sign-off run on the same layout gives SIGNOFF OPEN
-with two slew misses listed. The top's hold-cell share is over its target.
+with two slew misses listed. The top's hold-cell share was over its target
+there.
 These runs used the RTL as frozen at commit 84a55c5. The RTL changed after
 them for the failing runs named in the specification's RTL freeze section,
 and the changed design has passed CI but has not yet been signed off.
@@ -113,14 +114,18 @@ Open, each listed in [signoff/pending](signoff/pending) where it fails:
   0.40 pF wire from the center column to the north strip, which the last
   repair at global route saw under its limit. A slew repair after detailed
   routing is the next step.
-- The top's hold cells are 2.04% of its cell area, over the 2% target. Most
-  of them keep the hold budgets of the ISP outputs (209) and the APB inputs
-  (184). A smaller hold margin gave 2.00% and broke a partition budget.
+- On the signed-off layout (55afb82) the top's hold cells were 2.04% of its
+  cell area, over the 2% target, most of them at the ISP outputs (209) and
+  the APB inputs (184). On the changed RTL's layout they are 0.87%.
 - The RTL changes after the freeze (specification, RTL freeze section) have
-  not been laid out and signed off: every layout and sign-off figure above
-  comes from the RTL before them (commit 2640159). CI builds the changed RTL
-  through detailed routing at both levels and proves its last netlists equal
-  to the RTL.
+  not been signed off: every sign-off figure above comes from the RTL before
+  them (commit 2640159). The layout of the changed RTL (commit 02a1756) fails
+  flat timing: hold -0.047 ns at 29 ISP outputs in the shift mode at the
+  fast corner, and partition input budgets missed on the hold side by up to
+  0.028 ns. Its clock report passes, with the top's hold cells at 0.87% and
+  the partition's at 0.98% (run record of the changed RTL's layout). CI
+  builds it through detailed routing at both levels and proves its last
+  netlists equal to the RTL.
 - Weaknesses found and not yet answered: a forwarded clock that stops during
   the tap sweep still holds the sequencer, since only the lock poll is
   bounded; when a clock stops while a group's datapath reset is already set,
