@@ -27,7 +27,7 @@ proc ::mean_arrival { pins } {
 # advance buys their margin without delay cells, while the paths into the
 # partitions keep over 2 ns of their setup budget. The first stripe stage gets
 # the same target from its own small tree below each partition.
-set advance 0.3
+set advance 0.1
 
 set top_registers {}
 set side_registers [dict create]
