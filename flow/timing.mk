@@ -49,14 +49,28 @@ $(TIMING_BUILD)/d2d_rx.cts.def: $(TOP_CTS)/d2d_rx.odb
 	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(TIMING_BUILD)/cts_def.tcl
 	$(LAYOUT_EXE) -no_init -exit $(TIMING_BUILD)/cts_def.tcl
 
-$(TIMING_BUILD)/d2d_stripe.spef_slow: $(STRIPE_FINAL)/d2d_stripe.def $(CURDIR)/scripts/flat_timing.tcl
-	FLAT_STEP=extract FLAT_DEF=$< FLAT_LEFS="$(STRIPE_LEFS)" FLAT_SPEF=$(TIMING_BUILD)/d2d_stripe.spef \
-	  $(OPENROAD) -threads $(TIMING_THREADS) -no_init -exit $(CURDIR)/scripts/flat_timing.tcl
+# A routed level is timed on the parasitics that the sign-off command
+# extracts from its layout (the slow corner at maximum RC, the fast one at
+# minimum RC), so that flat timing reads the same wires as each level's
+# sign-off. A run of that one check, in a folder of its own, writes them.
+SIGNOFF_SPEF = $(TIMING_BUILD)/$(1).parasitics/parasitics
+signoff_parasitics = signoff run signoff/$(1).toml --only parasitics --out $(TIMING_BUILD)/$(1).parasitics \
+  && cp $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(2)_slow && cp $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(2)_fast
 
+$(TIMING_BUILD)/d2d_stripe.spef_slow: $(STRIPE_FINAL)/d2d_stripe.def
+	mkdir -p $(TIMING_BUILD)
+	$(call signoff_parasitics,d2d_stripe,$(TIMING_BUILD)/d2d_stripe.spef)
+
+# Before the top is routed, its placement estimate stands in.
 $(TOP_SPEF)_slow: $(TOP_TIMED_DEF) $(CURDIR)/scripts/flat_timing.tcl
-	FLAT_STEP=extract FLAT_DEF=$< FLAT_LEFS="$(TOP_LEFS)" FLAT_SPEF=$(TOP_SPEF) FLAT_ESTIMATE=$(TOP_ESTIMATE) \
+	mkdir -p $(TIMING_BUILD)
+ifeq ($(TOP_ESTIMATE),1)
+	FLAT_STEP=extract FLAT_DEF=$< FLAT_LEFS="$(TOP_LEFS)" FLAT_SPEF=$(TOP_SPEF) \
 	  FLAT_LIBS=$(LAYOUT_BUILD)/d2d_stripe/views/d2d_stripe_slow.lib \
 	  $(OPENROAD) -threads $(TIMING_THREADS) -no_init -exit $(CURDIR)/scripts/flat_timing.tcl
+else
+	$(call signoff_parasitics,d2d_rx,$(TOP_SPEF))
+endif
 
 TIMING_PARASITICS := $(TIMING_BUILD)/d2d_stripe.spef_slow $(TOP_SPEF)_slow
 

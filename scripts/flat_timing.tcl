@@ -43,11 +43,10 @@ proc ::corner_libs { corner } {
   return [dict get $libs $corner]
 }
 
-# Parasitics of one level
-# The kit has one set of extraction rules, at nominal. The slow corner takes
-# their capacitance 12% up (max RC) and the fast corner 12% down (min RC),
-# the spread that sign-off applies to the same rules. A top without wires
-# gets the placement estimate instead, at nominal, and is marked so.
+# Placement estimate of an unrouted top
+# Routed levels are read with the sign-off command's own parasitics. A top
+# without wires gets the placement estimate instead, at nominal, for both
+# corners, and is marked so.
 if { $step == "extract" } {
   set lefs [concat $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $::env(FLAT_LEFS)]
   need {*}$lefs $::env(FLAT_DEF)
@@ -57,27 +56,16 @@ if { $step == "extract" } {
   read_def $::env(FLAT_DEF)
   set spef $::env(FLAT_SPEF)
   file mkdir [file dirname $spef]
-
-  if { [info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) } {
-    foreach lib [concat [corner_libs slow] $::env(FLAT_LIBS)] {
-      read_liberty $lib
-    }
-    source $platform/setRC.tcl
-    estimate_parasitics -placement -spef_file $spef.estimate
-    foreach corner {slow fast} {
-      file copy -force $spef.estimate ${spef}_$corner
-    }
-    file delete $spef.estimate
-    puts "Estimated parasitics of [[ord::get_db_block] getName] from placement: ${spef}_slow"
-    exit 0
+  foreach lib [concat [corner_libs slow] $::env(FLAT_LIBS)] {
+    read_liberty $lib
   }
-
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef ${spef}_slow
-  adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
-  write_spef ${spef}_fast
-  puts "Extracted [[ord::get_db_block] getName]: ${spef}_slow ${spef}_fast"
+  source $platform/setRC.tcl
+  estimate_parasitics -placement -spef_file $spef.estimate
+  foreach corner {slow fast} {
+    file copy -force $spef.estimate ${spef}_$corner
+  }
+  file delete $spef.estimate
+  puts "Estimated parasitics of [[ord::get_db_block] getName] from placement: ${spef}_slow"
   exit 0
 }
 
