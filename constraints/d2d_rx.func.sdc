@@ -107,5 +107,9 @@ if {[llength [get_cells -quiet u_stripe0/*]]} {
         # Repair map and datapath reset, static or synchronized in the forwarded domain
         set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks phy${group}_rx_clk]
         set_false_path -hold -from [get_clocks clk_core] -to [get_clocks phy${group}_rx_clk] ;# unrelated phase
+        # Scan chains 6 and 7 of each partition start on forwarded-clock registers. Their scan_in ports carry
+        # data only in scan shift, where scan_mode clocks those registers from clk_core, and with scan_en low
+        # no functional transfer starts at them.
+        set_false_path -from [get_ports scan_in*] -to [get_clocks phy${group}_rx_clk]
     }
 }
