@@ -91,9 +91,9 @@ reason = "in scan mode the reset synchronizers pass the pins straight through, s
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_slave.prdata", "u_stripe*.scan_out"]
+from = ["u_apb_slave.bridge_wdata", "u_stripe*.scan_out"]
 to = ["scan_out"]
-reason = "scan chain ends and the partitions' chains; scan_out is read only while shifting, on clk_core"
+reason = "the APB-domain register that the stitch puts last on a top chain, and the partitions' chains; scan_out is read only while shifting, on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"

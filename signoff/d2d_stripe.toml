@@ -62,14 +62,14 @@ reason = "in scan mode the reset synchronizers pass the pin straight through, so
 
 [[crossing]]
 scheme = "other"
-from = ["u_datapath.g_lane[*].u_fifo.u_write_pointer.code"]
+from = ["u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_datapath.g_lane[*].u_fifo.g_word[*].bits_high"]
 to = ["scan_out"]
-reason = "scan chain ends; scan_out is read only while shifting, on clk_core"
+reason = "ends of chains 6 and 7, the forwarded-clock registers that the stitch puts last; scan_out is read only while shifting, on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_datapath.g_lane[*].u_fifo.u_read_pointer.code", "u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_dp_reset.request_fwd", "u_dp_reset.u_sync_request.stage2", "u_regs.align_restart_toggle", "u_regs.count_clear_toggle", "u_regs.read_seen", "u_regs.read_toggle", "u_train_window.done_toggle", "u_train_window.start_toggle"]
-reason = "Gray-coded FIFO pointers, the datapath reset request and acknowledge, and request toggles, each into a two-stage synchronizer"
+from = ["u_datapath.g_lane[*].u_fifo.u_read_pointer.code", "u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_dp_reset.request_fwd", "u_dp_reset.u_sync_request.stage2", "u_regs.align_restart_toggle", "u_regs.count_clear_toggle", "u_regs.read_seen", "u_regs.read_toggle", "u_train_window.done_toggle", "u_train_window.start_toggle", "u_clock_monitor.heartbeat"]
+reason = "Gray-coded FIFO pointers, the datapath reset request and acknowledge, request toggles and the forwarded clock's heartbeat, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
