@@ -85,11 +85,14 @@ ci:
 # checks. Every step runs, and the make fails if any did.
 SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells
 
+# The release run passes SIGNOFF_FLAGS="--release --record" to both levels' runs.
+SIGNOFF_FLAGS ?=
+
 signoff-stripe signoff-top: gds
 signoff-stripe:
-	signoff run signoff/d2d_stripe.toml -j $(THREADS)
+	signoff run signoff/d2d_stripe.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top:
-	signoff run signoff/d2d_rx.toml -j $(THREADS)
+	signoff run signoff/d2d_rx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) abstract-stripe

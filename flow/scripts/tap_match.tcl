@@ -22,11 +22,14 @@ proc ::mean_arrival { pins } {
 }
 
 # The top's registers run this far ahead of the partitions' latest
-# registers at the slow corner. The boundary paths that bind on hold run from
-# the partitions into the top (out_*, trn_pass, lb_*, cfg_rdata), and the
-# advance buys their margin without delay cells, while the paths into the
-# partitions keep over 2 ns of their setup budget. The first stripe stage gets
-# the same target from its own small tree below each partition.
+# registers at the slow corner. The advance gives hold margin to the paths
+# from the partitions into the top (out_*, trn_pass, lb_*, cfg_rdata) and
+# takes it from the paths out of the top, which flat timing counts from the
+# mean over all registers, the partitions' four fifths included (ISP
+# outputs, partition inputs). At 0.3 ns those missed hold by up to 0.047 ns
+# at the fast corner while the paths into the top kept 0.3 ns or more. The
+# first stripe stage gets the same target from its own small tree below
+# each partition.
 set advance 0.1
 
 set top_registers {}
