@@ -35,7 +35,7 @@ TOP_FLOW = $(call orfs,d2d_rx,$(TOP_NETLIST),$(TOP_SDC),$(TOP_SHIFT_SDC))
 
 # Settings of one stage: the lines of a level's config.mk under the stage's
 # heading, or for placement all lines above the first of these headings.
-STAGE_HEADINGS := clock tree|global route|detailed route|final
+STAGE_HEADINGS := clock tree|global route|detailed route|eco|final
 stage_settings = awk '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } section == "$(2)"' \
   $(LAYOUT_HOME)/$(1)/config.mk
 
@@ -56,12 +56,13 @@ TOP_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_HOME)/layout.mk \
 # A stage runs again only when the content of its inputs changes. The stamp
 # beside the output holds their hashes: $(1) stamp, $(2) inputs, $(3) output,
 # $(4) the target that does the work, $(5) level and $(6) stage whose settings
-# count too.
+# count too, and $(7) test knobs given on the command line, if any.
 define run_if_changed
 	@test -n "$(LAYOUT_EXE)" || { echo "LAYOUT_EXE is not set by tools/tools.mk"; exit 1; }
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(2) | sed 's|  $(CURDIR)/|  |; s|  $(LAYOUT_BUILD)/|  build/|'; \
 	  echo "settings $$($(call stage_settings,$(5),$(6)) | sha256sum | cut -c 1-64)"; \
+	  $(if $(strip $(7)),echo "knobs $(strip $(7))";) \
 	  echo "tool $$($(LAYOUT_EXE) -version 2>&1 | head -n 1)"; } > $(1).new
 	@if [ -f $(1) ] && [ -f $(3) ] && cmp -s $(1) $(1).new; then \
 	  echo "$(notdir $(3)): inputs unchanged"; rm -f $(1).new; \
@@ -87,6 +88,9 @@ place-stripe-run:
 # empties a stage's folder but for the stamp that waits for the stage's end
 clear_stage = mkdir -p $(1) && find $(1) -mindepth 1 ! -name '*.stamp.new' -delete
 
+# Knobs of the ECO stage given on the command line, which count in its stamp
+ECO_KNOBS = $(foreach knob,ECO_SLEW_LIMIT ECO_ROUNDS,$(if $($(knob)),$(knob)=$($(knob))))
+
 # Stages after placement, alike at both levels: $(1) level, $(2) target
 # suffix, $(3) the variable that calls the flow. Each stage keeps its
 # database, netlist, log and reports in build/LEVEL/STAGE and runs again
@@ -98,7 +102,10 @@ $(1)_CTS_INPUTS = $$(LAYOUT_BUILD)/$(1)/place/$(1).stamp $$($(3)_SHIFT_SDC) $$(L
   $$(call stage_scripts,$(1),clock tree)
 $(1)_GRT_INPUTS = $$(LAYOUT_BUILD)/$(1)/cts/$(1).stamp $$(call stage_scripts,$(1),global route)
 $(1)_ROUTE_INPUTS = $$(LAYOUT_BUILD)/$(1)/grt/$(1).stamp $$(call stage_scripts,$(1),detailed route)
-$(1)_FINAL_INPUTS = $$(LAYOUT_BUILD)/$(1)/route/$(1).stamp $$(call stage_scripts,$(1),final)
+$(1)_ECO_SCRIPT = $$(call named_scripts,$(1),eco)
+$(1)_ECO_INPUTS = $$(LAYOUT_BUILD)/$(1)/route/$(1).stamp $$(call stage_scripts,$(1),eco) \
+  $$(if $$($(1)_ECO_SCRIPT),$$(CURDIR)/scripts/flat_timing.tcl)
+$(1)_FINAL_INPUTS = $$(LAYOUT_BUILD)/$(1)/eco/$(1).stamp $$(call stage_scripts,$(1),final)
 $(1)_GDS_INPUTS = $$(LAYOUT_BUILD)/$(1)/final/$(1).stamp $$($(3)_GDS)
 
 # clock tree, then repair against it in both modes
@@ -106,7 +113,7 @@ cts-$(2): place-$(2)
 	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/cts/$(1).stamp,$$($(1)_CTS_INPUTS),$$(LAYOUT_BUILD)/$(1)/cts/$(1).odb,cts-$(2)-run,$(1),clock tree)
 
 cts-$(2)-run:
-	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,grt route final)
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,grt route eco final)
 	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/cts)
 	set -o pipefail; $$($(3)_FLOW) do-cts 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/cts/$(1).log
 	rm -f $$($(1)_RESULTS)/4_cts.odb.v
@@ -120,7 +127,7 @@ grt-$(2): cts-$(2)
 	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/grt/$(1).stamp,$$($(1)_GRT_INPUTS),$$(LAYOUT_BUILD)/$(1)/grt/$(1).odb,grt-$(2)-run,$(1),global route)
 
 grt-$(2)-run:
-	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,route final)
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,route eco final)
 	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/grt)
 	set -o pipefail; $$($(3)_FLOW) do-grt 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/grt/$(1).log
 	cp $$($(1)_REPORTS)/congestion.rpt $$(LAYOUT_BUILD)/$(1)/grt/$(1).congestion.rpt
@@ -132,7 +139,7 @@ route-$(2): grt-$(2)
 	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/route/$(1).stamp,$$($(1)_ROUTE_INPUTS),$$(LAYOUT_BUILD)/$(1)/route/$(1).odb,route-$(2)-run,$(1),detailed route)
 
 route-$(2)-run:
-	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,final)
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,eco final)
 	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/route)
 	set -o pipefail; $$($(3)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 \
 	  | tee $$(LAYOUT_BUILD)/$(1)/route/$(1).log
@@ -140,8 +147,29 @@ route-$(2)-run:
 	test ! -f $$($(1)_REPORTS)/5_route_markers.rpt || cp $$($(1)_REPORTS)/5_route_markers.rpt $$(LAYOUT_BUILD)/$(1)/route/
 	cp $$($(1)_RESULTS)/5_route.odb $$(LAYOUT_BUILD)/$(1)/route/$(1).odb
 
+# Slew and load repair on the routed database, where the level's settings
+# name a script for it, judged on sign-off's extraction. The final stage
+# starts from the database that this stage puts in place of the route's in
+# the results folder, and build/LEVEL/route keeps the route's own.
+eco-$(2): route-$(2)
+	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/eco/$(1).stamp,$$($(1)_ECO_INPUTS),$$(LAYOUT_BUILD)/$(1)/eco/$(1).odb,eco-$(2)-run,$(1),eco,$$(ECO_KNOBS))
+
+eco-$(2)-run:
+	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,final)
+	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/eco)
+ifeq ($$($(1)_ECO_SCRIPT),)
+	echo "No ECO is set for $(1), so the routed database passes unchanged." | tee $$(LAYOUT_BUILD)/$(1)/eco/$(1).rpt
+	cp $$(LAYOUT_BUILD)/$(1)/route/$(1).odb $$(LAYOUT_BUILD)/$(1)/eco/$(1).odb
+else
+	set -o pipefail; $$($(3)_FLOW) run RUN_SCRIPT=$$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco OPENROAD=$$(OPENROAD) \
+	  ECO_INPUT=$$(LAYOUT_BUILD)/$(1)/route/$(1).odb ECO_OUTPUT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).odb \
+	  ECO_REPORT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).rpt ECO_EXTRACT=$$(CURDIR)/scripts/flat_timing.tcl \
+	  ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/eco/$(1).log
+endif
+	cp $$(LAYOUT_BUILD)/$(1)/eco/$(1).odb $$($(1)_RESULTS)/5_route.odb
+
 # extracted timing in both modes, the final database, DEF, netlist and picture
-final-$(2): route-$(2)
+final-$(2): eco-$(2)
 	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/final/$(1).stamp,$$($(1)_FINAL_INPUTS),$$(LAYOUT_BUILD)/$(1)/final/$(1).odb,final-$(2)-run,$(1),final)
 
 final-$(2)-run:
@@ -165,8 +193,32 @@ gds-$(2)-run:
 	set -o pipefail; $$($(3)_FLOW) do-gds 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/final/$(1).gds.log
 	cp $$($(1)_RESULTS)/6_final.gds $$(LAYOUT_BUILD)/$(1)/final/$(1).gds
 
-.PHONY: cts-$(2) cts-$(2)-run grt-$(2) grt-$(2)-run route-$(2) route-$(2)-run final-$(2) final-$(2)-run gds-$(2) gds-$(2)-run
+.PHONY: cts-$(2) cts-$(2)-run grt-$(2) grt-$(2)-run route-$(2) route-$(2)-run eco-$(2) eco-$(2)-run final-$(2) \
+  final-$(2)-run gds-$(2) gds-$(2)-run
 endef
+
+# The ECO's own checks, each seen to fail on a bad input: a missing database,
+# one round under a slew limit of 0.5 ns, which leaves pins over it, and a
+# supply shape on a signal pin, which no reroute clears. Each must fail with
+# its own message.
+ECO_SELFTEST := $(LAYOUT_BUILD)/d2d_rx/eco_selftest
+eco_selftest_run = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_selftest_$(1) \
+  OPENROAD=$(OPENROAD) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_SELFTEST)/$(1).odb ECO_REPORT=$(ECO_SELFTEST)/$(1).rpt \
+  ECO_EXTRACT=$(CURDIR)/scripts/flat_timing.tcl $(3) > $(ECO_SELFTEST)/$(1).log 2>&1
+
+eco-selftest: route-top
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	! $(call eco_selftest_run,missing,$(ECO_SELFTEST)/missing.odb,)
+	grep '^FAIL missing input' $(ECO_SELFTEST)/missing.log
+	! $(call eco_selftest_run,one_round,$(LAYOUT_BUILD)/d2d_rx/route/d2d_rx.odb,ECO_SLEW_LIMIT=0.5 ECO_ROUNDS=1)
+	grep '^FAIL .* pins over their slew limit' $(ECO_SELFTEST)/one_round.rpt
+	SHORT_INPUT=$(LAYOUT_BUILD)/d2d_rx/route/d2d_rx.odb SHORT_OUTPUT=$(ECO_SELFTEST)/short_input.odb \
+	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/tests/cases/eco_short.tcl
+	! $(call eco_selftest_run,short,$(ECO_SELFTEST)/short_input.odb,ECO_SLEW_LIMIT=0.5)
+	grep '^FAIL the router left' $(ECO_SELFTEST)/short.rpt
+
+.PHONY: eco-selftest
 
 STRIPE_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 TOP_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
@@ -180,10 +232,11 @@ gds-top: gds-stripe
 
 cts: cts-stripe cts-top
 grt: grt-stripe grt-top
+eco: eco-stripe eco-top
 route: final-stripe final-top
 gds: gds-stripe gds-top
 
-.PHONY: cts grt route gds
+.PHONY: cts grt eco route gds
 
 # partition views, each corner in a session of its own
 abstract-stripe: final-stripe

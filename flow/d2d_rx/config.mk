@@ -60,5 +60,12 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_repair_rx.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/scripts/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# eco
+# Detailed routing can make a band wire longer than its global route, so
+# slew is repaired once more on the routed database, with the margins of
+# placement, and judged on sign-off's extraction.
+export ECO_TCL = $(DESIGN_HOME)/scripts/eco_route.tcl
+export ECO_ROUNDS = 2
+
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl
