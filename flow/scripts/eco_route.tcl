@@ -14,6 +14,7 @@ foreach file [concat $input $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env
     exit 1
   }
 }
+file delete -force $work
 file mkdir $work [file dirname $output]
 set report [open $::env(ECO_REPORT) w]
 
