@@ -188,3 +188,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - routed
      - 0 router violations
      - 357,274 (top)
+   * - `post-route ECO <2026-12-24-route-eco.rst>`_
+     - 2ff01b6
+     - d2d_rx
+     - ECO on a copy of the routed top of 02a1756, and trials at 0.5 and 1.0 ns
+     - +0.311 (ECO session)
+     - 0
+     - +0.078 (fast)
+     - n/a
+     - 0 router markers
+     - not read

@@ -112,8 +112,11 @@ Open, each listed in [signoff/pending](signoff/pending) where it fails:
 - The top's electrical check: 2 pins over the top's 0.75 ns slew limit
   (88 before the partition's budgets), worst 1.031 ns at the end of a
   0.40 pF wire from the center column to the north strip, which the last
-  repair at global route saw under its limit. A slew repair after detailed
-  routing is the next step.
+  repair at global route saw under its limit. The layout now repairs slew
+  once more on the routed database, judged on sign-off's extraction
+  (`make eco-top`). On a copy of the changed RTL's routed top it took the
+  worst slew from 0.741 to 0.591 ns (run record of the post-route ECO), and
+  the sign-off command has not been run on its result.
 - On the signed-off layout (55afb82) the top's hold cells were 2.04% of its
   cell area, over the 2% target, most of them at the ISP outputs (209) and
   the APB inputs (184). On the changed RTL's layout they are 0.87%.
@@ -159,7 +162,8 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make fifo-test` | deskew FIFO unit test at depths 4, 6, 12, 16 and 20 |
 | `make collision-test` | same-cycle requests aimed at the design's own events |
 | `make synth` | synthesis of both levels |
-| `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing and GDS of both levels, with the partition's views |
+| `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing, the post-route ECO and GDS of both levels, with the partition's views |
+| `make eco-selftest` | the post-route ECO's checks on bad inputs, each of which must fail |
 | `make early` | the sign-off command's constraint checks on the placed levels |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make equivalence` | equivalence of the last netlist of each level with the RTL |
