@@ -104,7 +104,7 @@ $(1)_GRT_INPUTS = $$(LAYOUT_BUILD)/$(1)/cts/$(1).stamp $$(call stage_scripts,$(1
 $(1)_ROUTE_INPUTS = $$(LAYOUT_BUILD)/$(1)/grt/$(1).stamp $$(call stage_scripts,$(1),detailed route)
 $(1)_ECO_SCRIPT = $$(call named_scripts,$(1),eco)
 $(1)_ECO_INPUTS = $$(LAYOUT_BUILD)/$(1)/route/$(1).stamp $$(call stage_scripts,$(1),eco) \
-  $$(if $$($(1)_ECO_SCRIPT),$$(CURDIR)/scripts/flat_timing.tcl)
+  $$(if $$($(1)_ECO_SCRIPT),$$(LAYOUT_HOME)/scripts/eco_extract.tcl)
 $(1)_FINAL_INPUTS = $$(LAYOUT_BUILD)/$(1)/eco/$(1).stamp $$(call stage_scripts,$(1),final)
 $(1)_GDS_INPUTS = $$(LAYOUT_BUILD)/$(1)/final/$(1).stamp $$($(3)_GDS)
 
@@ -163,7 +163,7 @@ ifeq ($$($(1)_ECO_SCRIPT),)
 else
 	set -o pipefail; $$($(3)_FLOW) run RUN_SCRIPT=$$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco OPENROAD=$$(OPENROAD) \
 	  ECO_INPUT=$$(LAYOUT_BUILD)/$(1)/route/$(1).odb ECO_OUTPUT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).odb \
-	  ECO_REPORT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).rpt ECO_EXTRACT=$$(CURDIR)/scripts/flat_timing.tcl \
+	  ECO_REPORT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).rpt ECO_EXTRACT=$$(LAYOUT_HOME)/scripts/eco_extract.tcl \
 	  ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/eco/$(1).log
 endif
 	cp $$(LAYOUT_BUILD)/$(1)/eco/$(1).odb $$($(1)_RESULTS)/5_route.odb
@@ -204,7 +204,7 @@ endef
 ECO_SELFTEST := $(LAYOUT_BUILD)/d2d_rx/eco_selftest
 eco_selftest_run = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_selftest_$(1) \
   OPENROAD=$(OPENROAD) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_SELFTEST)/$(1).odb ECO_REPORT=$(ECO_SELFTEST)/$(1).rpt \
-  ECO_EXTRACT=$(CURDIR)/scripts/flat_timing.tcl $(3) > $(ECO_SELFTEST)/$(1).log 2>&1
+  ECO_EXTRACT=$(LAYOUT_HOME)/scripts/eco_extract.tcl $(3) > $(ECO_SELFTEST)/$(1).log 2>&1
 
 eco-selftest: route-top
 	rm -rf $(ECO_SELFTEST)

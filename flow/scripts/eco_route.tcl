@@ -1,14 +1,14 @@
-# Slew and load repair on the routed database, judged on sign-off's extraction
+# Slew and load repair on the routed database, judged on OpenRCX's extraction
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set work [file join $::env(OBJECTS_DIR) eco [file rootname [file tail $output]]]
-set flat_timing $::env(ECO_EXTRACT)
+set extraction $::env(ECO_EXTRACT)
 set slew_margin $::env(SLEW_MARGIN)
 set cap_margin $::env(CAP_MARGIN)
 set started [clock milliseconds]
 
-foreach file [concat $input $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(FUNC_SDC) $flat_timing] {
+foreach file [concat $input $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(FUNC_SDC) $extraction] {
   if { ![file readable $file] } {
     puts "FAIL missing input $file"
     exit 1
@@ -38,22 +38,21 @@ read_db $input
 set block [ord::get_db_block]
 say "ECO of [$block getName] on $input"
 
-# Parasitics as sign-off extracts them
+# Parasitics from OpenRCX
 # The router's own extraction reads about a quarter of the resistance that
 # OpenRCX reads on the long band wires (700 against 2,660 ohm on one 1 mm
 # Metal5 wire), and so less than half the slew there (0.31 against 0.75 ns).
-# Each extraction therefore goes through a DEF to openroad, where the extract
-# step of flat timing applies the platform's rules with the corner factors of
-# sign-off (capacitance 12% up at the slow corner, 12% down at the fast one).
+# Each extraction therefore goes through a DEF to openroad, which applies the
+# platform's rules with capacitance 12% up at the slow corner and 12% down at
+# the fast one.
 proc ::extract { stem } {
   global work
   set log [file join $work $stem.extract.log]
   write_def [file join $work $stem.def]
-  set ::env(FLAT_STEP) extract
-  set ::env(FLAT_DEF) [file join $work $stem.def]
-  set ::env(FLAT_LEFS) $::env(ADDITIONAL_LEFS)
-  set ::env(FLAT_SPEF) [file join $work $stem.spef]
-  if { [catch { exec $::env(OPENROAD) -threads $::env(NUM_CORES) -no_init -exit $::flat_timing > $log 2>@1 }] } {
+  set ::env(ECO_DEF) [file join $work $stem.def]
+  set ::env(ECO_LEFS) $::env(ADDITIONAL_LEFS)
+  set ::env(ECO_SPEF) [file join $work $stem.spef]
+  if { [catch { exec $::env(OPENROAD) -threads $::env(NUM_CORES) -no_init -exit $::extraction > $log 2>@1 }] } {
     puts "FAIL extraction of the $stem database, see $log"
     exit 1
   }
