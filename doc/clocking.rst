@@ -6,14 +6,15 @@ the four partitions through an H-tree in the south band, with equal wire to
 each partition's ``clk_core`` pin at the center of its south edge. Inside a
 partition its own tree drives the registers and the four line-buffer SRAMs. The
 top's registers and the pass-map SRAM hang on taps of the trunk whose delay is
-matched to 0.3 ns ahead of the partitions' latest registers, and the first
+matched to 0.1 ns ahead of the partitions' latest registers, and the first
 stripe stage below each partition hangs on a side tap fed from the H-tree's
 branch ahead of that partition's leaf buffer. The specification's clock
 structure section gives the reasons. Each forwarded clock ``phyG_rx_clk`` is
 buffered once in the north strip and has its own tree in its partition.
 
 Every figure below comes from ``make clock-report`` on the routed layout of
-commit 55afb82, both levels with extracted parasitics, in the functional mode.
+commit 0b5121f, both levels with the parasitics that the sign-off command
+extracts, in the functional mode.
 Times are in ns from the block's clock port.
 
 Core clock
@@ -27,50 +28,51 @@ Core clock
      - slow min / mean / max
      - fast min / mean / max
    * - top registers
-     - 3,099
-     - 2.162 / 2.346 / 2.480
-     - 0.893 / 1.016 / 1.087
+     - 3,106
+     - 2.312 / 2.485 / 2.825
+     - 0.935 / 1.055 / 1.156
    * - ``u_stripe0`` registers
-     - 1,930
-     - 2.571 / 2.639 / 2.718
-     - 1.041 / 1.073 / 1.132
+     - 2,006
+     - 2.593 / 2.674 / 2.762
+     - 1.126 / 1.164 / 1.244
    * - ``u_stripe1`` registers
-     - 1,930
-     - 2.573 / 2.641 / 2.720
-     - 1.042 / 1.074 / 1.133
+     - 2,006
+     - 2.605 / 2.685 / 2.773
+     - 1.135 / 1.174 / 1.253
    * - ``u_stripe2`` registers
-     - 1,930
-     - 2.609 / 2.676 / 2.755
-     - 1.063 / 1.095 / 1.154
+     - 2,006
+     - 2.634 / 2.715 / 2.802
+     - 1.150 / 1.188 / 1.267
    * - ``u_stripe3`` registers
-     - 1,930
-     - 2.589 / 2.657 / 2.735
-     - 1.047 / 1.079 / 1.138
+     - 2,006
+     - 2.611 / 2.692 / 2.780
+     - 1.131 / 1.169 / 1.249
    * - SRAMs of ``u_stripe0`` (four)
      - 4
-     - 2.296
-     - 0.927 to 0.928
+     - 2.340
+     - 1.037 to 1.038
    * - SRAMs of ``u_stripe1`` (four)
      - 4
-     - 2.298
-     - 0.928 to 0.929
+     - 2.351
+     - 1.047
    * - SRAMs of ``u_stripe2`` (four)
      - 4
-     - 2.333
-     - 0.950
+     - 2.380 to 2.381
+     - 1.061
    * - SRAMs of ``u_stripe3`` (four)
      - 4
-     - 2.314
-     - 0.933 to 0.934
+     - 2.358
+     - 1.042 to 1.043
    * - pass-map SRAM
      - 1
-     - 2.349
-     - 1.040
+     - 2.495
+     - 1.070
 
-Core skew over both levels, the 17 SRAM clock pins included, is 0.592 ns at the
-slow corner and 0.261 ns at the fast corner (limit 0.7 ns). Insertion is at most
-2.755 ns (limit 5.1 ns). The SRAM clocks arrive about 0.35 ns before their
-partition's registers on purpose, which gives the SRAM read path its margin.
+Core skew over both levels, the 17 SRAM clock pins included, is 0.514 ns at the
+slow corner and 0.332 ns at the fast corner (limit 0.7 ns). Insertion is at most
+2.825 ns (limit 5.1 ns). The line-buffer SRAM clocks arrive about 0.33 ns before
+their partition's registers on purpose, which gives the SRAM read path its
+margin.
 
 Forwarded clocks
 ----------------
@@ -86,9 +88,9 @@ figures.
      - slow: insertion, skew
      - fast: insertion, skew
    * - ``phy0_rx_clk`` to ``phy3_rx_clk``, each
-     - 7,060
-     - 1.155 to 1.554, 0.399
-     - 0.485 to 0.655, 0.171
+     - 7,061
+     - 1.154 to 1.614, 0.459
+     - 0.515 to 0.734, 0.219
 
 The limit is 0.5 ns per domain. The earliest sinks are the lane capture flops
 on the tree's short first branch.
@@ -105,19 +107,20 @@ Hold cells
      - of cell area (um2)
      - share
    * - ``d2d_stripe``, each instance
-     - 368
-     - 4,844
-     - 874,575
-     - 0.55%
+     - 778
+     - 8,611
+     - 876,185
+     - 0.98%
    * - ``d2d_rx``
-     - 640
-     - 7,303
-     - 357,680
-     - 2.04%
+     - 612
+     - 6,367
+     - 360,832
+     - 1.76%
 
-The top is over the 2% target (listed as open). Of its 640 hold cells, 209
-keep the ISP outputs' hold budget, 184 the APB inputs', 92 the first stripe
-stage's inputs from the partitions and 33 the tap-control outputs.
+Both levels meet the 2% target. The top had 2.04% on the layout of commit
+55afb82, with its registers 0.3 ns ahead of the partitions, and 2.58% in a
+trial with no advance. At 0.1 ns the paths into the top need more delay cells
+than at 0.3 ns, and the paths out of it fewer.
 
 Insertion to match at the PHY and the ISP
 -----------------------------------------
@@ -131,6 +134,12 @@ with the latency of the top's registers, from which the output budgets count.
    * - corner
      - top registers, mean (ns)
    * - slow
-     - 2.346
+     - 2.485
    * - fast
-     - 1.016
+     - 1.055
+
+Flat timing reads the same constraints over both levels, where the mean runs
+over all 11,130 registers. From the means above that is about 2.63 ns at the
+slow corner and 1.14 ns at the fast one, 0.15 and 0.09 ns later than the top's
+own. The ISP and tap-control outputs meet hold against both references, so a
+capture clock anywhere between them is safe.

@@ -73,16 +73,17 @@ forwarded clock.
      - mean ``clk_core`` latency at the port registers
      - spread (least to most)
    * - slow (1.08 V, 125 C)
-     - 2.35 ns (mean of the top's registers)
-     - 2.16 to 2.48 ns
+     - 2.49 ns (mean of the top's registers)
+     - 2.31 to 2.83 ns
    * - fast (1.32 V, -40 C)
-     - 1.02 ns
-     - 0.89 to 1.09 ns
+     - 1.06 ns
+     - 0.94 to 1.16 ns
 
 The figures come from the clock report on both routed levels of commit
-55afb82 with extracted parasitics (doc/clocking.rst gives the whole report).
-They cover all of the top's registers, which are clocked 0.3 ns ahead of the
-partitions' registers on purpose (2.64 to 2.68 ns mean at the slow corner).
+0b5121f with the sign-off command's parasitics (doc/clocking.rst gives the
+whole report). They cover all of the top's registers, which are clocked about
+0.2 ns ahead of the partitions' registers on purpose (2.67 to 2.72 ns mean at
+the slow corner).
 The ISP output registers alone are a subset of that spread, and a report of
 them alone is not made yet. The plan had about 4 ns, within the limit of
 5.1 ns.
@@ -139,8 +140,9 @@ The load budget was 10 fF until the top's routed layout of commit 60bb9b1
 showed 0.118 pF on one output and 0.93 ns of slew at ``cfg_rdata``, and it now
 keeps a quarter over the largest load measured.
 
-The measured figures come from flat timing of the layout of commit 55afb82
-(``make flat-timing``, both levels extracted, functional mode). Each figure is the
+The measured figures come from flat timing of the layout of commit 0b5121f
+(``make flat-timing`` on the sign-off command's parasitics of both levels,
+functional mode). Each figure is the
 outside part of the path at the worst port of the group over the four instances,
 with the partition index in parentheses. The hold side is the least time for inputs and
 the earliest arrival for outputs.
@@ -156,44 +158,44 @@ the earliest arrival for outputs.
      - worst margin (ns)
    * - ``lb_release``, ``lb_drop``
      - input, at most 4.000 ns, at least 0
-     - 3.09 (0) / 0.23 (3)
-     - 1.23 / 0.13 (3)
-     - 0.13
+     - 3.52 (0) / 0.45 (3)
+     - 1.39 / 0.16 (3)
+     - 0.16
    * - ``trn_tap_cmd``, ``trn_check``
      - input, at most 4.000 ns, at least 0
-     - 2.44 (0) / 0.01 (2)
-     - 0.90 / 0.05 (2)
-     - 0.01
+     - 2.04 (0) / 0.12 (1)
+     - 0.72 / 0.02 (1)
+     - 0.02
    * - ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - input, at most 4.000 ns, at least 0
-     - 2.36 (0) / 0.05 (2)
-     - 0.86 / 0.06 (2)
-     - 0.05
+     - 3.12 (0) / 0.11 (3)
+     - 1.08 / 0.04 (2)
+     - 0.04
    * - ``out_*``, ``out_crc``
      - output, at most 4.000 ns, at most 0 early
-     - 0.74 (1) / -0.70
-     - 0.27 / -0.26
-     - 0.26
+     - 1.41 (1) / -0.31
+     - 0.50 / -0.15
+     - 0.15
    * - ``lb_count``, ``lb_line``, ``lb_busy``
      - output, at most 4.000 ns, at most 0 early
-     - 0.87 (3) / -0.67
-     - 0.29 / -0.18
-     - 0.18
+     - 0.83 (3) / -0.36
+     - 0.35 / -0.15
+     - 0.15
    * - ``trn_pass``, ``trn_done``
      - output, at most 4.000 ns, at most 0 early
-     - 1.93 (0) / -1.58
-     - 0.66 / -0.43
-     - 0.43
+     - 2.52 (0) / -0.44
+     - 0.94 / -0.16
+     - 0.16
    * - ``cfg_rdata``, ``cfg_ready``, ``cfg_irq``
      - output, at most 4.000 ns, at most 0 early
-     - 0.91 (1) / -0.73
-     - 0.31 / -0.21
-     - 0.21
+     - 0.72 (3) / -0.36
+     - 0.29 / -0.15
+     - 0.15
    * - ``phy_tap_ctrl``
      - output, at most 4.000 ns, at most 0 early
-     - 3.45 (3) / -0.99
-     - 3.16 / -0.41
-     - 0.41
+     - 3.05 (0) / -0.52
+     - 3.00 / -0.24
+     - 0.24
 
 The scan ports are timed in the ``shift`` mode against 40 ns. The lane inputs
 ``phy_rx_data`` count from the forwarded clock pin (0 to 2.4 ns) and are not a

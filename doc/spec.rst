@@ -171,11 +171,14 @@ pass-map SRAM are tapped from the trunk with a delay matched to a partition's
 internal insertion, taken from the partition's timing view as the path to its
 latest sink (the SRAM clock pins are its earliest sinks, so the midpoint of the
 view's least and largest paths would sit about 0.25 ns early). Every top tap is
-matched to 0.3 ns ahead of the partitions' latest registers. The boundary paths
-that bind on hold run from the partitions into the top (``out_*``, ``trn_pass``,
-``lb_*``, ``cfg_rdata``), so the advance gives them their hold margin without delay
-cells, while the paths into the partitions keep over 2 ns of their setup budget.
-With no advance the top needed 2.32% of its cell area in hold cells, over the 2%
+matched to 0.1 ns ahead of the partitions' latest registers. The advance gives
+hold margin to the boundary paths that run from the partitions into the top
+(``out_*``, ``trn_pass``, ``lb_*``, ``cfg_rdata``) and takes it from the paths
+out of the top. Flat timing counts the ISP outputs and the partitions' input
+budgets from the mean over all registers, four fifths of which sit in the
+partitions, so at 0.3 ns those paths missed hold by up to 0.047 ns at the fast
+corner while the paths into the top kept 0.3 ns or more. With no advance the
+top needed 2.58% of its cell area in hold cells, over the 2%
 target. The first stripe stage, which takes the partitions' ``out_*`` pins, and
 the CRC register that takes the received CRC from it hang on a small tap of
 their own below each partition, because a single tap at the root spread them
@@ -195,15 +198,15 @@ lane bits hang on a short first branch of that tree.
      - plan
    * - core skew over both levels, SRAM clock pins included
      - 0.7 ns
-     - measured 0.592 ns slow, 0.261 ns fast (clock report of the layout of
-       commit 55afb82)
+     - measured 0.514 ns slow, 0.332 ns fast (clock report of the layout of
+       commit 0b5121f)
    * - core insertion from the block's ``clk_core`` port
      - 5.1 ns
      - planned about 2 ns of trunk and 2 ns in a partition, measured at most
-       2.76 ns slow (same run)
+       2.83 ns slow (same run)
    * - forwarded skew, per domain
      - 0.5 ns
-     - measured 0.399 ns slow, 0.171 ns fast (same run)
+     - measured 0.459 ns slow, 0.219 ns fast (same run)
 
 Two budgets bind at the SRAMs. The read path starts at the SRAM clock pin and
 ends at the output register beside the SRAM's pins. The clock-to-output of the

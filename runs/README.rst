@@ -198,3 +198,13 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - n/a
      - 0 router markers
      - not read
+   * - `flat closure of the changed RTL <2026-12-24-flat-closure-changed-rtl.rst>`_
+     - 0b5121f
+     - both
+     - GDS with the post-route ECO, flat timing (PASS), clock report (PASS)
+     - flat +0.216
+     - 0
+     - flat +0.014 (fast)
+     - routed
+     - 0 router markers
+     - 360,832 (top)
