@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-TOP_STAGES = ["place", "cts", "grt", "route", "final"]
+TOP_STAGES = ["place", "cts", "grt", "route", "eco", "final"]
 PARTITION_VIEWS = ["d2d_stripe.lef", "d2d_stripe_slow.lib", "d2d_stripe_typ.lib", "d2d_stripe_fast.lib"]
 
 
