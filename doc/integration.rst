@@ -54,7 +54,10 @@ The block's top grid is TopMetal2 straps over the whole die. The chip grid must
 feed them at points no more than 200 um apart along every strap, for both
 supplies. The block's static IR drop limit of 3% counts from those points, split
 as 1.5% at the top and 1.5% in a partition. The chip grid's own drop up to the
-feed points is outside it.
+feed points is outside it. The sign-off runs on the layout of commit 0b5121f
+measured 0.47% at the top and 0.10% in the partition, so the block uses 0.57% of
+its 3%. The top's figure includes the partitions' current drawn through the
+top's straps.
 
 Clock latency
 -------------

@@ -208,3 +208,23 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - routed
      - 0 router markers
      - 360,832 (top)
+   * - `sign-off from a clean checkout <2026-12-24-clean-signoff.rst>`_
+     - 0b5121f
+     - d2d_stripe
+     - whole sign-off, SIGNOFF PASS (28 checks)
+     - +0.120
+     - 0
+     - +0.028 (fast, shift)
+     - routed
+     - DRC clean
+     - 876,180
+   * - `sign-off from a clean checkout <2026-12-24-clean-signoff.rst>`_
+     - 0b5121f
+     - d2d_rx
+     - whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.416
+     - 0
+     - +0.093 (fast)
+     - routed
+     - DRC clean
+     - 360,830

@@ -12,7 +12,7 @@ the ISP in lockstep, 16 pixels per core cycle. It is built in IHP SG13G2 at
 
 ![layout](doc/layout.png)
 
-The routed die, 5,280 x 1,323 um (layout of commit 55afb82): the four
+The routed die, 5,280 x 1,323 um (layout of commit 0b5121f): the four
 partitions in a row under their PHY groups, the south band with the top's
 logic and the buses to the center, and the center column that takes the four
 stripes north to the ISP pins. The partition's own picture is in
@@ -22,45 +22,54 @@ stripes north to the ISP pins. The partition's own picture is in
 
 Figures come from the runs named in the last column, recorded in
 [runs/](runs/README.rst). "Sign-off" means the sign-off command's own
-figure; flat timing and the clock report are the project's scripts on both
-routed levels with extracted parasitics. Figures at the top that rest on the
-partition's timing view are estimates.
+figure. Flat timing and the clock report are the project's scripts on both
+routed levels, read with the parasitics that the sign-off command extracts.
+Figures at the top that rest on the partition's timing view are estimates.
+Every run below was made from a clean checkout of commit 0b5121f (the hand-off
+views of c8f65c9, whose layout inputs are the same).
 
-| target | limit | measured | run (commit) |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup | 150 MHz | sign-off: partition +0.110 ns, top +0.194 ns (with the partition's views); flat +0.065 ns | sign-off runs (2640159), flat timing (55afb82) |
-| hold, every corner and mode | no negative slack | sign-off: partition +0.045 ns, top +0.081 ns; flat +0.015 ns (fast) | same |
-| shift mode (25 MHz) | no negative slack | flat setup +0.687 ns, hold +0.015 ns | flat timing (55afb82) |
-| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.592 ns slow, 0.261 ns fast | clock report (55afb82) |
-| core insertion from the block clock port | at most 5.1 ns | at most 2.76 ns slow | clock report (55afb82) |
-| forwarded-clock skew per domain | at most 0.5 ns | 0.399 ns slow, 0.171 ns fast | clock report (55afb82) |
-| hold buffers | under 2% of cell area | partition 0.55%, top 2.04% (open) | clock report (55afb82) |
-| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.01 ns (`trn_tap_cmd`, hold side, slow) | flat timing (55afb82) |
-| release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run, partition sign-off (2640159) |
+| core clock, slow corner setup | 150 MHz | sign-off: partition +0.120 ns, top +0.416 ns (with the partition's views); flat +0.216 ns | sign-off runs, flat timing |
+| hold, every corner and mode | no negative slack | sign-off: partition +0.028 ns, top +0.093 ns; flat +0.014 ns (fast) | same |
+| shift mode (25 MHz) | no negative slack | flat setup +0.466 ns, hold +0.014 ns | flat timing |
+| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.514 ns slow, 0.332 ns fast | clock report |
+| core insertion from the block clock port | at most 5.1 ns | at most 2.83 ns slow | clock report |
+| forwarded-clock skew per domain | at most 0.5 ns | 0.459 ns slow, 0.219 ns fast | clock report |
+| hold buffers | under 2% of cell area | partition 0.98%, top 1.76% | clock report |
+| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.02 ns (`trn_tap_cmd`, hold side, fast) | flat timing |
+| release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run, partition sign-off |
 | pixels per cycle within a line, all four stripes | 16 | 16.00; 14.93 sustained over back-to-back lines | same |
 | starting utilization | 62% | partition 62.3% | first placement (2749dd4) |
-| outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top routed (55afb82) |
-| channels between partitions | at most 40 um | 20.16 um | floorplan check (55afb82) |
-| routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | floorplan check (55afb82) |
-| static IR drop | 1.5% per level | partition 0.122% (VDD), 0.134% (VSS); top 0.31% (VDD), 0.41% (VSS) | sign-off runs (2640159) |
-| partition size | 30,000 cells planned | 27,191 logic cells at `DESKEW_DEPTH` = 16 | partition sign-off (2640159) |
-| top size | 16,000 cells planned | 12,290 logic cells | top sign-off (2640159) |
+| outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top sign-off (die area goal) |
+| channels between partitions | at most 40 um | 20.16 um | floorplan check |
+| routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | floorplan check |
+| static IR drop | 1.5% per level | partition 0.10%; top 0.47% | sign-off runs |
+| slew, capacitance, fanout | the kit's and 0.75 ns data slew | met at both levels | sign-off runs |
+| DRC and LVS | no violation | partition and top clean | sign-off runs |
+| partition size | 30,000 cells planned | 27,550 logic cells at `DESKEW_DEPTH` = 16 | partition sign-off |
+| top size | 16,000 cells planned | 12,362 logic cells | top sign-off |
+| SRAMs | 16 of 256x48, one of 256x32 | 17 placed, in the merged GDS | hand-off check |
 
 ## Status
 
-The design is not signed off. The partition passes the sign-off command
-(SIGNOFF PASS on the layout of commit 2640159), flat timing across both levels
-passes, and the top's whole sign-off run on the same layout gives SIGNOFF OPEN
-with two slew misses listed. The top's hold-cell share was over its target
-there.
-These runs used the RTL as frozen at commit 84a55c5. The RTL changed after
-them for the failing runs named in the specification's RTL freeze section,
-and the changed design has passed CI but has not yet been signed off.
+The design is signed off at both levels and flat, on the layout of commit
+0b5121f. From a clean checkout, `make signoff` rebuilt both levels to GDS in
+19 minutes and its own checks passed: flat timing in both modes at both
+corners with every partition budget met, the clock report, the scan shift
+through all 40 chains, the four-state reset check and the SRAM wells check.
+Its level runs had been started with `--release --record`, which the sign-off
+command refuses (a record is written in a run of its own), so the whole run of
+each level followed in the same checkout with `--record`: the partition gave
+SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30 checks, the die
+area goal among them. signoff/pending is empty. The release runs are described
+in the release section below.
 
 Closed:
 
 - The specification, the interface description, the review table and the
-  integration notes. RTL freeze at commit 84a55c5.
+  integration notes. RTL freeze at commit 84a55c5, with the changes after it
+  listed in the specification's RTL freeze section.
 - The whole RTL at full size, both levels, with `DESKEW_DEPTH` = 16.
 - The reference model and the self-checking testbench: twelve runs holding
   twenty tests, with the forwarded clocks at seeded phases per group and one
@@ -74,61 +83,40 @@ Closed:
   core cycles clears its group and is counted (`clock_stop`), and the aligner
   drops a line in which no word arrives for 24 cycles (`lane_stop`).
   `DROP_FULL` is reached from the pins (`drop_full`). These runs pass and are
-  in the regular list. Coverage from the top bench is 99.61% of lines and
-  99.10% of branches, and mutants are caught at 86.7% (all) and 100%
-  (control) at the top, 90% and 90% in the partition (CI run on commit
-  42115cd).
-- The partition's outputs are sized for the load that the top puts on them
-  (0.150 pF) under the top's 0.75 ns slew limit, rows keep 4 um from every
-  SRAM, the top's side taps hang ahead of the partitions' leaf buffers, and
-  the registers that take the partitions' status outputs sit below their
-  partitions. Flat timing across both levels passes in both modes at both
-  corners, and every port of every instance meets the partition's one set of
-  budgets (run record of the layout closure).
+  in the regular list.
+- The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
+  +0.120 ns and hold +0.028 ns, coverage 99.47% of lines and 99.00% of
+  branches, mutants 90% and 90%, IR drop 0.10%, power 52.0 mW.
+- The top: a whole sign-off run, SIGNOFF PASS (30 checks), setup +0.416 ns
+  and hold +0.093 ns with the partition's views, DRC and LVS clean,
+  coverage 99.61% of lines and 99.10% of branches, mutants 86.7% (all) and
+  100% (control), gate-level simulation, power 240.3 mW, IR drop 0.47% and
+  the die area goal (6.99 mm2). Both levels' figures stand in
+  [runs/signoff.csv](runs/signoff.csv).
+- The strict antenna deck finds no marker in either level's GDS (layout of
+  commit 0b5121f).
+- Flat timing across both levels passes in both modes at both corners, and
+  every port of every instance meets the partition's one set of budgets. The
+  top's registers run 0.1 ns ahead of the partitions' latest registers; at
+  0.3 ns the ISP outputs and three partition inputs missed hold in flat timing
+  (run record of the flat closure).
 - Clock report: skew, insertion and forwarded skew meet their targets at both
-  corners, and the partition's hold cells are 0.55% of its cell area.
+  corners, and hold cells are under 2% of cell area at both levels.
+- Slew is repaired once more on the routed top database by a scripted ECO
+  stage (`make eco-top`, seen failing on bad inputs by `make eco-selftest`).
 - The scan shift simulation passes through all 40 chains of the routed
   netlists, the four-state reset check passes on the RTL and the routed
-  netlists, the last netlist of each level is equivalent to its RTL, and the
-  early and floorplan checks pass (all on the layout of commit 55afb82).
+  netlists, the SRAM wells check finds no marker, the last netlist of each
+  level is equivalent to its RTL, and the early and floorplan checks pass.
 - `make handoff` builds the hand-off views of both routed levels (merged GDS,
   LEF, timing models at three corners in both modes, netlists, SPEF, SDC and
   the partition's views), listed in the integration notes.
-- The partition: a whole sign-off run on the layout of commit 2640159, SIGNOFF PASS (28 checks), setup
-  +0.110 ns and hold +0.045 ns, coverage 99.41% of lines and 98.91% of
-  branches, mutants 86.7% and 85%, IR drop 0.13%. Its figures stand in
-  [runs/signoff.csv](runs/signoff.csv).
-- The top: a whole sign-off run on the layout of commit 2640159 gave
-  SIGNOFF OPEN, 29 checks passed, among them slack in both modes at every
-  corner (+0.194 ns setup, +0.081 ns hold), DRC (the NW.b1 marker under the
-  pass-map SRAM is gone since rows keep 4 um from it), LVS, crossings,
-  coverage (99.58% of lines, 99.42% of branches), mutants, gate-level
-  simulation, power (242.3 mW), IR drop (0.41%) and the die area goal
-  (6.99 mm2). Its figures stand in [runs/signoff.csv](runs/signoff.csv).
-- The strict antenna deck finds no marker in either level's GDS.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed 11 of 11 steps in
+  29 minutes on commit 0b5121f.
 
-Open, each listed in [signoff/pending](signoff/pending) where it fails:
+Open:
 
-- The top's electrical check: 2 pins over the top's 0.75 ns slew limit
-  (88 before the partition's budgets), worst 1.031 ns at the end of a
-  0.40 pF wire from the center column to the north strip, which the last
-  repair at global route saw under its limit. The layout now repairs slew
-  once more on the routed database, judged on sign-off's extraction
-  (`make eco-top`). On a copy of the changed RTL's routed top it took the
-  worst slew from 0.741 to 0.591 ns (run record of the post-route ECO), and
-  the sign-off command has not been run on its result.
-- On the signed-off layout (55afb82) the top's hold cells were 2.04% of its
-  cell area, over the 2% target, most of them at the ISP outputs (209) and
-  the APB inputs (184). On the changed RTL's layout they are 0.87%.
-- The RTL changes after the freeze (specification, RTL freeze section) have
-  not been signed off: every sign-off figure above comes from the RTL before
-  them (commit 2640159). The layout of the changed RTL (commit 02a1756) fails
-  flat timing: hold -0.047 ns at 29 ISP outputs in the shift mode at the
-  fast corner, and partition input budgets missed on the hold side by up to
-  0.028 ns. Its clock report passes, with the top's hold cells at 0.87% and
-  the partition's at 0.98% (run record of the changed RTL's layout). CI
-  builds it through detailed routing at both levels and proves its last
-  netlists equal to the RTL.
+- Nothing in signoff/pending. The items below are weaknesses, not misses.
 - Weaknesses found and not yet answered: a forwarded clock that stops during
   the tap sweep still holds the sequencer, since only the lock poll is
   bounded; when a clock stops while a group's datapath reset is already set,
@@ -139,11 +127,33 @@ Open, each listed in [signoff/pending](signoff/pending) where it fails:
   catch; `skew`, `scan_reset` and `drift` fail in the four-state simulator
   while they pass in the sign-off command's simulator; the line buffer
   starts an SRAM read on `lb_release` even when a drop wins the same cycle;
-  the scan chain-end crossing entries name the flops that happen to end the
-  chains, and a new stitch changed them once already.
-- `make signoff` from a clean checkout has not been run on this layout: the
-  sign-off runs above were made one level at a time in a clean checkout of
-  the commits named.
+  the scan chain-end crossing entries name the registers that the stitch
+  happens to put last, and a new stitch has changed them twice; the router's
+  timer reads the top's fast-corner clock arrivals about 0.15 ns later than
+  the sign-off command, so the layout's own hold figures at the fast corner
+  are not to be trusted to the last 0.1 ns; the H-tree's trunk buffers leave
+  detailed routing with their supply pins unconnected and are joined only by
+  the ECO stage's supply connection.
+
+## Release 1.0
+
+Version 1.0 is the layout of commit 0b5121f, with the documents and records
+of the commits after it. Every figure above comes from that layout, built
+from a clean checkout.
+
+| step | result | time |
+|---|---|---|
+| `.ci/run`, fresh clone, empty HOME | 11 of 11 steps passed | 29 min |
+| `make signoff`: both levels to GDS, flat timing, clock report, scan shift, reset check, SRAM wells | all passed; both level runs refused `--release --record` | 19 min to GDS |
+| `signoff run signoff/d2d_stripe.toml --record` | SIGNOFF PASS, 28 checks | 30 min |
+| `signoff run signoff/d2d_rx.toml --record` | SIGNOFF PASS, 30 checks | 120 min |
+| `make handoff` | 26 views, check passed | |
+| `make antenna-strict` | 0 markers at both levels | |
+| `signoff run signoff/d2d_stripe.toml --release` | {RELSTRIPE} | |
+| `signoff run signoff/d2d_rx.toml --release` | {RELTOP} | |
+
+Closed: every target of the requirements, at both levels and flat. Open:
+the weaknesses listed above.
 
 ## Building and testing
 
