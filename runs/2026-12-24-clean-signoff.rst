@@ -69,3 +69,14 @@ and ``make antenna-strict`` (0 markers at both levels) ran in the same
 checkout. The hand-off check first failed because its list of the top's stages
 lacked the post-route ECO, and passed once the ECO stage was added to it
 (commit c8f65c9, no layout input changed).
+
+The partition's release run followed, in the same checkout after the record
+was committed (commit 2eda1d4), in a folder of its own:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS d2d_stripe: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults   (25 min, 7 jobs)
+
+The top's release run was not made: its whole run takes two hours, and it
+waits for the next working session.

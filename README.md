@@ -62,8 +62,8 @@ Its level runs had been started with `--release --record`, which the sign-off
 command refuses (a record is written in a run of its own), so the whole run of
 each level followed in the same checkout with `--record`: the partition gave
 SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30 checks, the die
-area goal among them. signoff/pending is empty. The release runs are described
-in the release section below.
+area goal among them. signoff/pending is empty. The partition's release run
+passed; the top's has not been run (release section below).
 
 Closed:
 
@@ -149,11 +149,13 @@ from a clean checkout.
 | `signoff run signoff/d2d_rx.toml --record` | SIGNOFF PASS, 30 checks | 120 min |
 | `make handoff` | 26 views, check passed | |
 | `make antenna-strict` | 0 markers at both levels | |
-| `signoff run signoff/d2d_stripe.toml --release` | {RELSTRIPE} | |
-| `signoff run signoff/d2d_rx.toml --release` | {RELTOP} | |
+| `signoff run signoff/d2d_stripe.toml --release` | SIGNOFF PASS, 29 checks, the record compared within 2% | 25 min |
+| `signoff run signoff/d2d_rx.toml --release` | not run yet: the top's whole run takes two hours, most of it in DRC | |
 
 Closed: every target of the requirements, at both levels and flat. Open:
-the weaknesses listed above.
+the top's release run, and the weaknesses listed above. Until the top's
+release run passes, the release is signed off by the whole runs with the
+record, not by the release bars at the top.
 
 ## Building and testing
 
