@@ -133,7 +133,9 @@ Open:
   the sign-off command, so the layout's own hold figures at the fast corner
   are not to be trusted to the last 0.1 ns; the H-tree's trunk buffers leave
   detailed routing with their supply pins unconnected and are joined only by
-  the ECO stage's supply connection.
+  the ECO stage's supply connection; the post-route ECO times the functional
+  mode only and repairs no hold, so a repair that it makes is judged in the
+  shift mode only by the final stage and the sign-off runs after it.
 
 ## Release 1.0
 
