@@ -56,8 +56,7 @@ supplies. The block's static IR drop limit of 3% counts from those points, split
 as 1.5% at the top and 1.5% in a partition. The chip grid's own drop up to the
 feed points is outside it. The sign-off runs on the layout of commit 0b5121f
 measured 0.47% at the top and 0.10% in the partition, so the block uses 0.57% of
-its 3%. The top's figure includes the partitions' current drawn through the
-top's straps.
+its 3%.
 
 Clock latency
 -------------

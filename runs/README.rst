@@ -217,7 +217,7 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - +0.028 (fast, shift)
      - routed
      - DRC clean
-     - 876,180
+     - 876,185
    * - `sign-off from a clean checkout <2026-12-24-clean-signoff.rst>`_
      - 0b5121f
      - d2d_rx
@@ -227,4 +227,4 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - +0.093 (fast)
      - routed
      - DRC clean
-     - 360,830
+     - 360,832

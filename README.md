@@ -25,8 +25,8 @@ Figures come from the runs named in the last column, recorded in
 figure. Flat timing and the clock report are the project's scripts on both
 routed levels, read with the parasitics that the sign-off command extracts.
 Figures at the top that rest on the partition's timing view are estimates.
-Every run below was made from a clean checkout of commit 0b5121f (the hand-off
-views of c8f65c9, whose layout inputs are the same).
+A row that names no commit comes from the runs in a clean checkout of commit
+0b5121f (the hand-off views from c8f65c9, whose layout inputs are the same).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -112,7 +112,7 @@ Closed:
   LEF, timing models at three corners in both modes, netlists, SPEF, SDC and
   the partition's views), listed in the integration notes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 11 of 11 steps in
-  29 minutes on commit 0b5121f.
+  29 minutes on commit 0b5121f, and in 33 minutes on commit 65f454c.
 
 Open:
 
@@ -140,13 +140,12 @@ Open:
 ## Release 1.0
 
 Version 1.0 is the layout of commit 0b5121f, with the documents and records
-of the commits after it. Every figure above comes from that layout, built
-from a clean checkout.
+of the commits after it. The steps below ran in a clean checkout of it.
 
 | step | result | time |
 |---|---|---|
 | `.ci/run`, fresh clone, empty HOME | 11 of 11 steps passed | 29 min |
-| `make signoff`: both levels to GDS, flat timing, clock report, scan shift, reset check, SRAM wells | all passed; both level runs refused `--release --record` | 19 min to GDS |
+| `make signoff`: both levels to GDS, flat timing, clock report, scan shift, reset check, SRAM wells | those passed; it failed as a whole, since both level runs refused `--release --record` | 19 min to GDS |
 | `signoff run signoff/d2d_stripe.toml --record` | SIGNOFF PASS, 28 checks | 30 min |
 | `signoff run signoff/d2d_rx.toml --record` | SIGNOFF PASS, 30 checks | 120 min |
 | `make handoff` | 26 views, check passed | |
