@@ -85,7 +85,9 @@ ci:
 # checks. Every step runs, and the make fails if any did.
 SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells
 
-# The release run passes SIGNOFF_FLAGS="--release --record" to both levels' runs.
+# Extra flags for both levels' runs, such as --record. The sign-off command
+# refuses --release together with --record or --only: the release run of a
+# level is a run of its own, after the record is committed.
 SIGNOFF_FLAGS ?=
 
 signoff-stripe signoff-top: gds
