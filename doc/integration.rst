@@ -236,8 +236,14 @@ Hand-off views
 into ``build/handoff``, each file in a session of its own, and lists the
 sha256 of each in ``build/handoff/MANIFEST``. The target fails when a view is
 missing or empty, when a partition view differs from the one that the top's
-placement read, when a stage of the top does not rest on the current stage
-before it, or when the GDS does not hold the cells below.
+placement read, when a stage of either level does not rest on the current
+stage before it, or when the GDS does not hold the cells below. The check
+reads the order of the stages from the stamps, walking each level back from
+its GDS to its synthesized netlist. Before the views, ``make handoff`` runs
+the check's self-test (``tests/cases/handoff_chain.py``), which builds a
+stage chain in a scratch folder and sees the check fail on a stage redone
+after the next one, a changed netlist, a missing stamp and a first stage that
+does not name the netlist.
 
 The corners are those of sign-off. Slow is 1.08 V and 125 C with the
 extracted capacitance 12% over the kit's nominal rules, typical is 1.20 V and

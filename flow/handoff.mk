@@ -77,9 +77,13 @@ $(HANDOFF)/d2d_stripe_%.lib: $(STRIPE_VIEWS)/d2d_stripe_%.lib
 
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
-handoff: gds abstract-stripe
+# the check's stage chain on a made-up build folder, spoiled four ways
+handoff-selftest:
+	$(PYTHON_EXE) $(CURDIR)/tests/cases/handoff_chain.py $(HANDOFF)/selftest
+
+handoff: gds abstract-stripe handoff-selftest
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	set -o pipefail; $(PYTHON_EXE) $(LAYOUT_HOME)/scripts/handoff_check.py $(HANDOFF) $(LAYOUT_BUILD) $(HANDOFF_VIEWS) \
 	  | tee $(HANDOFF)/logs/check.log
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-selftest

@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-TOP_STAGES = ["place", "cts", "grt", "route", "eco", "final"]
+LEVELS = ["d2d_stripe", "d2d_rx"]
 PARTITION_VIEWS = ["d2d_stripe.lef", "d2d_stripe_slow.lib", "d2d_stripe_typ.lib", "d2d_stripe_fast.lib"]
 
 
@@ -28,6 +28,51 @@ def stamp_sums(path):
         if match:
             sums[match.group(2)] = match.group(1)
     return sums
+
+
+def in_build(build, name):
+    """A stamp's 'build/...' path as a path under BUILD."""
+    return build / name[len("build/"):]
+
+
+def check_stage_chain(build, level, failures):
+    """Walks a level's stamps back from its GDS to its synthesized netlist.
+
+    Each layout stage's stamp lists the stamp of the stage before it, so the
+    stage order is read from the stamps themselves. Every link must hold the
+    current digest of the stamp it names, and the first stage must rest on the
+    current netlist. Returns the stage names from first to last.
+    """
+    link = re.compile(rf"build/{level}/[A-Za-z0-9_]+/{level}\.stamp")
+    stamp = build / f"{level}/final/{level}.gds.stamp"
+    stages = []
+    while True:
+        if not stamp.is_file():
+            failures.append(f"{level}: {stamp.relative_to(build)} is missing")
+            return stages
+        sums = stamp_sums(stamp)
+        earlier = [name for name in sums if link.fullmatch(name)]
+        if not earlier:
+            break
+        if len(earlier) > 1:
+            failures.append(f"{level}: {stamp.relative_to(build)} names more than one earlier stage")
+            return stages
+        path = in_build(build, earlier[0])
+        if not path.is_file() or digest(path) != sums[earlier[0]]:
+            failures.append(f"{level}: {stamp.relative_to(build)} does not rest on the current {path.relative_to(build)}")
+            return stages
+        if path.parent.name in stages:
+            failures.append(f"{level}: the stage chain returns to {path.parent.name}")
+            return stages
+        stages.insert(0, path.parent.name)
+        stamp = path
+    netlist = f"build/{level}/synth/{level}.v"
+    if netlist not in sums:
+        failures.append(f"{level}: the first stage ({stamp.relative_to(build)}) does not rest on {netlist}")
+    elif not in_build(build, netlist).is_file() or digest(in_build(build, netlist)) != sums[netlist]:
+        failures.append(f"{level}: {stamp.relative_to(build)} does not rest on the current {netlist}")
+    print(f"{level}: synthesis -> {' -> '.join(stages)} -> GDS")
+    return stages
 
 
 def main():
@@ -63,14 +108,13 @@ def main():
             failures.append(f"{name}: differs from {source}")
         print(f"{name}: {ours[:16]} {'matches' if ours == recorded else 'does not match'} the top's placement stamp")
 
-    # Each later stage of the top rests on the stage before it
-    for before, stage in zip(TOP_STAGES, TOP_STAGES[1:] + ["final.gds"]):
-        stage_dir, suffix = (stage.split(".")[0], ".gds") if "." in stage else (stage, "")
-        stamp = build / f"d2d_rx/{stage_dir}/d2d_rx{suffix}.stamp"
-        earlier = build / f"d2d_rx/{before}/d2d_rx.stamp"
-        recorded = stamp_sums(stamp).get(f"build/d2d_rx/{before}/d2d_rx.stamp") if stamp.is_file() else None
-        if recorded is None or not earlier.is_file() or recorded != digest(earlier):
-            failures.append(f"{stamp.relative_to(build)} does not rest on the current {earlier.relative_to(build)}")
+    # Each stage of both levels rests on the current stage before it
+    for level in LEVELS:
+        check_stage_chain(build, level, failures)
+    views_sums = stamp_sums(build / "d2d_stripe/views/d2d_stripe.stamp") if (build / "d2d_stripe/views/d2d_stripe.stamp").is_file() else {}
+    partition_final = build / "d2d_stripe/final/d2d_stripe.stamp"
+    if not partition_final.is_file() or views_sums.get("build/d2d_stripe/final/d2d_stripe.stamp") != digest(partition_final):
+        failures.append("the partition views do not rest on the current routed partition")
     gds_sums = stamp_sums(build / "d2d_rx/final/d2d_rx.gds.stamp")
     partition_gds = build / "d2d_stripe/final/d2d_stripe.gds"
     if gds_sums.get("build/d2d_stripe/final/d2d_stripe.gds") != digest(partition_gds):
