@@ -1,9 +1,11 @@
 # Same-cycle collision checks: the testbench inside a module that watches the design's own events.
-# make run writes the file list and runs it once in the four-state simulator.
+# make run writes the file list and runs it once in the four-state simulator. SEED also seeds the
+# testbench, and PLUSARGS passes more of its plusargs (+fwd_first_ns=6 moves the forwarded clocks).
 SHELL := /bin/bash
 REPO  ?= $(abspath ../..)
 BUILD ?= /var/cache/d2d-work/collisions
 SEED  ?= 1
+PLUSARGS ?=
 PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := run
@@ -20,7 +22,7 @@ BENCH = $(addprefix $(REPO)/tb/d2d_tb_,pkg.sv line.sv line_fifo.sv sensor.sv phy
 run:
 	mkdir -p $(BUILD)
 	printf '%s\n' $(SRAM_MODELS) $(SOURCES) $(BENCH) > $(BUILD)/files.f
-	$(call simulate,$(BUILD)/files.f,collision_tb,$(SEED),) > $(BUILD)/collisions.log 2>&1; \
+	$(call simulate,$(BUILD)/files.f,collision_tb,$(SEED),+seed=$(SEED) $(PLUSARGS)) > $(BUILD)/collisions.log 2>&1; \
 	  status=$$?; grep -v 'timing check' $(BUILD)/collisions.log | grep -E '^(collision|FAIL|BENCH|run|test|Error|error)' ; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/collisions.log
 
