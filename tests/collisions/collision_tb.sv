@@ -159,6 +159,34 @@ module collision_tb;
     return best;
   endfunction
 
+  // An APB clock edge from which a write surely lands in cycle target (side 0), in the latest
+  // cycle before it (side -1) or in the earliest cycle after it (side 1)
+  function automatic bit sure_edge(int k, longint target, int side, output realtime start);
+    realtime candidate;
+    longint early;
+    longint late;
+    bit found;
+    found = 1'b0;
+    if (delay_high[k] > 1.0e8) return 1'b0;
+    for (int j = 2; j < 4000; j++) begin
+      candidate = pclk_time + j * pclk_period;
+      early = cycle_at(candidate + delay_low[k] + 1.0e-3);
+      late = cycle_at(candidate + delay_high[k]);
+      if (early > target + 8) break;
+      if (early == late) begin
+        if ((side == 0 && early == target) || (side > 0 && early > target)) begin
+          start = candidate;
+          return 1'b1;
+        end
+        if (side < 0 && early < target) begin
+          start = candidate;
+          found = 1'b1;
+        end
+      end
+    end
+    return found;
+  endfunction
+
   task automatic transfer_at(realtime start, bit write, int address, logic [31:0] wdata, output logic [31:0] rdata);
     bit error;
     if (start - pclk_period / 2.0 > $realtime) #(start - pclk_period / 2.0 - $realtime);
@@ -185,6 +213,7 @@ module collision_tb;
       PART_IRQ:     return partition_address(STRIPE, P_IRQ_STATUS);
       PART_COUNTER: return partition_address(STRIPE, P_CTRL);
       PART_LOST:    return partition_address(STRIPE, P_LOST_LO);
+      TRAIN_START:  return REG_CTRL;
       default:      return partition_address(STRIPE, P_REPAIR);
     endcase
   endfunction
@@ -196,6 +225,7 @@ module collision_tb;
       PART_IRQ:     return 32'h1 << PIRQ_HEADER;
       PART_COUNTER: return 32'h4;
       PART_LOST:    return 32'hFFFF;
+      TRAIN_START:  return 32'h1;
       default:      return {18'd0, APB_REPAIR};
     endcase
   endfunction
@@ -219,6 +249,40 @@ module collision_tb;
       default:      return 1'b0;
     endcase
   endfunction
+
+  // Writes that no event is aimed at, until the bridge delay is known to a third of a core
+  // cycle. Each starts from the APB clock edge that puts the middle of the delay window nearest
+  // to a core clock edge, so that its landing halves the window.
+  task automatic calibrate(int k);
+    logic [31:0] data;
+    realtime selected;
+    realtime candidate;
+    realtime middle;
+    realtime off;
+    realtime best_off;
+    realtime start;
+    for (int n = 0; n < 6 && delay_high[k] - delay_low[k] > core_period / 3.0 + 1.0e-3; n++) begin
+      clear_hooks();
+      start = 0.0;
+      if (delay_high[k] < 1.0e8) begin
+        best_off = core_period;
+        for (int j = 2; j < 8; j++) begin
+          candidate = pclk_time + j * pclk_period;
+          middle = candidate + (delay_low[k] + delay_high[k]) / 2.0;
+          off = edge_time(cycle_at(middle)) - middle;
+          if (core_period - off < off) off = core_period - off;
+          if (off < best_off) begin
+            best_off = off;
+            start = candidate;
+          end
+        end
+      end
+      transfer_at(start, 1'b1, write_address(k), write_data(k), data);
+      selected = psel_time;
+      wait (write_cycles[k].size() >= 1);
+      learn(k, selected, write_cycles[k][0]);
+    end
+  endtask
 
   // One write aimed at the next event of each kind in turn, a cycle early, on time or a cycle late
   task automatic collide(int kinds [$], int attempts);
@@ -361,18 +425,26 @@ module collision_tb;
   // ---------------------------------------------------------------- REPAIR against the sequencer
 
   // Each training starts from a core reset. The first finds the sequencer's REPAIR write and
-  // the bridge delay, the others aim the APB write at it.
+  // the bridge delay, the others aim the APB write at it: on time, in the nearest cycle before,
+  // on time, in the nearest cycle after, on time. TRAIN_START goes out from the first APB clock
+  // edge after which a write surely lands where it is aimed, whichever cycle TRAIN_START takes.
   task automatic repair_collisions(int trainings);
     longint distance;
     longint started;
     longint landed;
     longint sequencer;
+    longint early;
+    longint late;
     realtime start;
     realtime selected;
+    realtime candidate;
+    realtime aimed_start;
     logic [31:0] data;
     logic [31:0] map;
-    int offsets [5] = '{0, -3, 0, 3, 0};
+    int sides [5] = '{0, -1, 0, 1, 0};
+    int side;
     bit aimed;
+    bit reachable;
 
     bench.send_mode(SEND_PRBS);
     distance = -1;
@@ -381,12 +453,29 @@ module collision_tb;
       repeat (6) @(posedge bench.apb_pclk);
       clear_hooks();
       repair_writes = 0;
-      transfer_at(0.0, 1'b1, REG_CTRL, 32'h1, data);
+      aimed = distance >= 0;
+      side = aimed ? sides[(t - 1) % 5] : 0;
+      start = 0.0;
+      for (int j = 2; j < 11 && aimed && delay_high[TRAIN_START] < 1.0e8; j++) begin
+        candidate = pclk_time + j * pclk_period;
+        early = cycle_at(candidate + delay_low[TRAIN_START] + 1.0e-3);
+        late = cycle_at(candidate + delay_high[TRAIN_START]);
+        reachable = late - early <= 1;
+        for (longint s = early; s <= late; s++)
+          if (!sure_edge(REPAIR, s + distance, side, aimed_start)) reachable = 1'b0;
+        if (reachable) begin
+          start = candidate;
+          break;
+        end
+      end
+      transfer_at(start, 1'b1, REG_CTRL, 32'h1, data);
+      selected = psel_time;
       wait (write_cycles[TRAIN_START].size() >= 1);
       started = write_cycles[TRAIN_START][0];
-      aimed = distance >= 0;
+      learn(TRAIN_START, selected, started);
       if (aimed) begin
-        start = aim(REPAIR, started + distance + offsets[(t - 1) % 5]);
+        if (!sure_edge(REPAIR, started + distance, side, start))
+          start = aim(REPAIR, started + distance + 3 * side);
         transfer_at(start, 1'b1, write_address(REPAIR), write_data(REPAIR), data);
         selected = psel_time;
       end
@@ -402,16 +491,17 @@ module collision_tb;
         read(REG_TRAIN_STATUS, data);
       end while (data[2:0] != 3'd3);
       read(REG_REPAIR_MAP + 4 * STRIPE, map);
+      // Writes after the sequencer's, for the bridge delays. TRAIN_START is ignored while the
+      // sequencer waits for CONFIRM.
       if (!aimed) begin
-        // A write after the sequencer's, for the bridge delay
-        transfer_at(0.0, 1'b1, write_address(REPAIR), write_data(REPAIR), data);
-        selected = psel_time;
+        calibrate(REPAIR);
+        calibrate(TRAIN_START);
+        continue;
       end
       wait (write_cycles[REPAIR].size() >= 1);
       landed = write_cycles[REPAIR][0];
       learn(REPAIR, selected, landed);
       read(partition_address(STRIPE, P_REPAIR), data);
-      if (!aimed) continue;
 
       if (landed == sequencer) hits[REPAIR]++;
       else if (landed < sequencer) ahead[REPAIR]++;
