@@ -4,7 +4,9 @@ module collision_tb;
   import d2d_tb_pkg::*;
 
   localparam int STRIPE = 1;
-  localparam int ATTEMPTS = 8;
+  localparam int ATTEMPTS = 12;
+  localparam int LOST_IDLE = 10;
+  localparam int WORD_EDGES = 6;
   localparam logic [13:0] APB_REPAIR = 14'h2923;
 
   d2d_tb #(.HOSTED(1'b1)) bench ();
@@ -38,6 +40,7 @@ module collision_tb;
   longint      event_cycles [HOOKS][$];
   logic [23:0] event_bits [HOOKS][$];
   longint      write_cycles [HOOKS][$];
+  longint      unseen [HOOKS][$];
   int          repair_writes;
 
   function automatic logic [23:0] event_now(int k);
@@ -78,6 +81,7 @@ module collision_tb;
       if (bits != 0) begin
         event_cycles[k].push_back(cycle);
         event_bits[k].push_back(bits);
+        unseen[k].push_back(cycle);
       end
       if (write_now(k)) write_cycles[k].push_back(cycle);
     end
@@ -200,7 +204,112 @@ module collision_tb;
     if (error) bench.fail($sformatf("read of %h ended with pslverr", address));
   endtask
 
-  // ---------------------------------------------------------------- periodic hardware events
+  // ---------------------------------------------------------------- predicting an event
+
+  // A case's events come once a line, and event n reaches the hook in the first core cycle
+  // that ends at or after origin + n * line_time plus a latency. Each event seen narrows the
+  // latency to (latency_low, latency_high], widened by a slack for forwarded edges that fall
+  // on the nearest time step. A line is rarely a whole number of core cycles (with idle words
+  // after it, 366 or 367), so two events do not give the spacing. The first event only sets
+  // the origin, because the first line after a pause can come a cycle late.
+  realtime line_time;
+  realtime slack;
+  realtime origin [HOOKS];
+  realtime latency_low [HOOKS];
+  realtime latency_high [HOOKS];
+  longint  last_index [HOOKS];
+
+  function automatic void follow(int k);
+    longint seen;
+    longint n;
+    realtime low;
+    realtime high;
+    while (unseen[k].size() > 0) begin
+      seen = unseen[k].pop_front();
+      if (last_index[k] < 0) begin
+        origin[k] = edge_time(seen);
+        latency_low[k] = -1.0e9;
+        latency_high[k] = 1.0e9;
+        last_index[k] = 0;
+        continue;
+      end
+      n = longint'($floor((edge_time(seen) - origin[k]) / line_time + 0.5));
+      low = edge_time(seen - 1) - origin[k] - n * line_time - slack;
+      high = edge_time(seen) - origin[k] - n * line_time + slack;
+      if (low > latency_low[k]) latency_low[k] = low;
+      if (high < latency_high[k]) latency_high[k] = high;
+      if (latency_low[k] >= latency_high[k]) begin
+        $display("collision: %s, event in cycle %0d off its line's latency, learnt again", NAMES[k], seen);
+        latency_low[k] = low;
+        latency_high[k] = high;
+      end
+      last_index[k] = n;
+    end
+  endfunction
+
+  // The cycle that event n most likely reaches, and the part of the latency window in it. The
+  // share is taken without the slack.
+  function automatic longint event_cycle(int k, longint n, output real share);
+    realtime low;
+    realtime high;
+    realtime overlap;
+    realtime best_overlap;
+    longint best;
+    share = 0.0;
+    if (latency_high[k] - latency_low[k] > line_time / 2.0) return cycle_at(origin[k] + n * line_time);
+    low = origin[k] + n * line_time + latency_low[k];
+    high = origin[k] + n * line_time + latency_high[k];
+    if (high - low > 4.0 * slack) begin
+      low += slack;
+      high -= slack;
+    end
+    best = -1;
+    best_overlap = 0.0;
+    for (longint c = cycle_at(low); c <= cycle_at(high); c++) begin
+      overlap = ((high < edge_time(c)) ? high : edge_time(c))
+                - ((low > edge_time(c - 1)) ? low : edge_time(c - 1));
+      if (overlap > best_overlap) begin
+        best = c;
+        best_overlap = overlap;
+      end
+    end
+    share = best_overlap / (high - low);
+    return best;
+  endfunction
+
+  // Every forwarded clock leaves out one cycle, so the lines and their events come one
+  // forwarded period later against the APB clock. It follows an event, so that the next event
+  // moves as a whole.
+  int skipping;
+
+  task automatic skip_forwarded_cycle(int kinds [$]);
+    skipping = GROUPS;
+    for (int g = 0; g < GROUPS; g++) begin
+      fork
+        automatic int group = g;
+        begin
+          @(negedge bench.phy_clk[group]);
+          bench.phy_hold[group] = 1'b1;
+          #(1.25 * bench.fwd_period_ns[group] * bench.unit_ns);
+          bench.phy_hold[group] = 1'b0;
+          skipping--;
+        end
+      join_none
+    end
+    wait (skipping == 0);
+    foreach (kinds[i]) origin[kinds[i]] += bench.fwd_period_ns[STRIPE] * bench.unit_ns;
+  endtask
+
+  // Until an event of kind k comes, for three lines at most
+  task automatic wait_event(int k, output bit seen);
+    longint limit;
+    limit = cycle + 3 * longint'(line_time / core_period);
+    while (unseen[k].size() == 0 && cycle < limit) @(posedge bench.clk_core);
+    seen = unseen[k].size() > 0;
+    if (!seen) bench.fail($sformatf("%s: no event for three lines", NAMES[k]));
+  endtask
+
+  // ---------------------------------------------------------------- events once a line
 
   int hits [HOOKS];
   int ahead [HOOKS];
@@ -284,10 +393,67 @@ module collision_tb;
     end
   endtask
 
-  // One write aimed at the next event of each kind in turn, a cycle early, on time or a cycle late
-  task automatic collide(int kinds [$], int attempts);
-    longint period;
-    longint last_event;
+  // The event of kind k to aim at from side, and the APB clock edge to start from. Among the next
+  // events, the one whose cycle is best known and that a write surely reaches is taken. When
+  // the events are known and none can be reached, the forwarded clocks are set back by a cycle.
+  // Nine forwarded periods come close to 60 ns, a whole number of core and APB periods, so nine
+  // steps try every phase and end near the one the case started from.
+  localparam int LOOK_AHEAD = 6;
+  localparam int PHASE_STEPS = 9;
+  int phase_steps;
+
+  task automatic choose(int k, int side, int kinds [$], output longint target, output realtime start,
+                        output bit found);
+    longint predicted;
+    realtime candidate;
+    real share;
+    real best;
+    int known;
+    int waited;
+    bit seen;
+    waited = 0;
+    forever begin
+      foreach (kinds[i]) follow(kinds[i]);
+      best = 0.0;
+      known = 0;
+      if (last_index[k] >= 2) begin
+        for (longint n = last_index[k] + 1; n <= last_index[k] + LOOK_AHEAD; n++) begin
+          predicted = event_cycle(k, n, share);
+          if (share >= 0.9) known++;
+          if (share > best + 0.01 && sure_edge(k, predicted, side, candidate)) begin
+            best = share;
+            target = predicted;
+            start = candidate;
+          end
+        end
+      end
+      found = best >= 0.9 || (best >= 0.5 && waited >= 3);
+      if (found) return;
+
+      if (side == 0 && known >= LOOK_AHEAD / 2 && phase_steps < PHASE_STEPS) begin
+        wait_event(kinds[0], seen);
+        if (!seen) return;
+        foreach (kinds[i]) follow(kinds[i]);
+        skip_forwarded_cycle(kinds);
+        phase_steps++;
+        $display("collision: %s, no event within reach, forwarded clocks set back by a cycle", NAMES[k]);
+      end else if (waited < LOOK_AHEAD) begin
+        wait_event(k, seen);
+        if (!seen) return;
+        waited++;
+      end else begin
+        // Aimed as near as the bridge allows
+        target = event_cycle(k, last_index[k] + 1, share);
+        start = aim(k, target + side);
+        found = start >= 0.0;
+        return;
+      end
+    end
+  endtask
+
+  // Writes aimed at events of each kind in turn. Of every six, four are on time, one lands in
+  // the nearest cycle before the event and one in the nearest cycle after it.
+  task automatic collide(int kinds [$], int attempts, int line_words);
     longint target;
     longint landed;
     longint nearest;
@@ -295,20 +461,27 @@ module collision_tb;
     logic [31:0] data;
     realtime start;
     realtime selected;
+    bit found;
     int k;
-    int offsets [4] = '{0, -3, 0, 3};
+    int side;
+    int sides [6] = '{0, -1, 0, 0, 1, 0};
 
-    clear_hooks();
-    wait (event_cycles[kinds[0]].size() >= 2);
-    period = event_cycles[kinds[0]][1] - event_cycles[kinds[0]][0];
-    last_event = event_cycles[kinds[0]][1];
+    line_time = line_words * WORD_EDGES * bench.fwd_period_ns[STRIPE] * bench.unit_ns;
+    slack = 0.5 * bench.unit_ns;
+    phase_steps = 0;
+    foreach (kinds[i]) begin
+      last_index[kinds[i]] = -1;
+      unseen[kinds[i]].delete();
+    end
+    foreach (kinds[i]) calibrate(kinds[i]);
+
     for (int a = 0; a < attempts; a++) begin
       k = kinds[a % kinds.size()];
+      side = sides[(a / kinds.size()) % 6];
       clear_hooks();
-      target = last_event + period + offsets[(a / kinds.size()) % 4];
-      start = aim(k, target);
-      if (start < 0.0) begin
-        bench.fail($sformatf("%s: no APB clock edge near cycle %0d", NAMES[k], target));
+      choose(k, side, kinds, target, start, found);
+      if (!found) begin
+        bench.fail($sformatf("%s: no APB clock edge near an event", NAMES[k]));
         break;
       end
       transfer_at(start, 1'b1, write_address(k), write_data(k), data);
@@ -316,7 +489,7 @@ module collision_tb;
       wait (write_cycles[k].size() >= 1);
       landed = write_cycles[k][0];
       learn(k, selected, landed);
-      while (cycle < last_event + period + 4) @(posedge bench.clk_core);
+      while (cycle < ((target > landed) ? target : landed) + 20) @(posedge bench.clk_core);
 
       // The event nearest to the write
       nearest = -1;
@@ -328,18 +501,23 @@ module collision_tb;
         end
       end
       if (nearest < 0 || (nearest - landed) ** 2 > 400) begin
-        bench.fail($sformatf("%s: no event near the write in cycle %0d (target %0d, period %0d)", NAMES[k], landed, target, period));
+        bench.fail($sformatf("%s: no event near the write in cycle %0d (target %0d)", NAMES[k], landed, target));
         break;
       end
 
       read(check_address(k), data);
-      last_event = nearest;
       if (landed == nearest) hits[k]++;
       else if (landed < nearest) ahead[k]++;
       else behind[k]++;
       $display("collision: %s, write in cycle %0d, event in cycle %0d, reads %h", NAMES[k], landed, nearest, data);
       if (!outcome_ok(k, landed - nearest, bits, data))
         bench.fail($sformatf("%s: write %0d cycles after the event, register reads %h", NAMES[k], landed - nearest, data));
+    end
+
+    // Back to the phase the case started from, for the cases after it
+    while (phase_steps % PHASE_STEPS != 0) begin
+      skip_forwarded_cycle(kinds);
+      phase_steps++;
     end
   endtask
 
@@ -350,21 +528,54 @@ module collision_tb;
 
   // ---------------------------------------------------------------- lines that cause the events
 
-  task automatic frame_with(int first, int count, int kind);
+  // A case's lines go out back to back, a few ahead of the sensors, until it has made its
+  // attempts. A frame ends with a line of its own, and the loss of lock case sends no frame.
+  localparam int MOST_LINES = 90;
+
+  bit feeding;
+  bit fed;
+
+  task automatic push_line(int kind, logic [1:0] position, int number);
     entry_t entry;
-    for (int n = 0; n < count; n++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((kind == PART_LOST) ? 2'd0 : (n == 0) ? 2'd1 : (n == count - 1) ? 2'd2 : 2'd0, first + n);
-        if (kind == TOP_IRQ && g == STRIPE) entry.trailer_error = 1'b1;
-        if (kind == PART_IRQ) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = 12'h100;
-          entry.header_spread = 1'b1;
-        end
-        bench.sensor[g].push(entry);
-        if (kind == PART_LOST) bench.sensor[g].push(idle_entry(10));
+    for (int g = 0; g < GROUPS; g++) begin
+      entry = line_entry(position, number);
+      if (kind == TOP_IRQ && g == STRIPE) entry.trailer_error = 1'b1;
+      if (kind == PART_IRQ) begin
+        entry.header_lanes = 24'hFFFFFF;
+        entry.header_value = 12'h100;
+        entry.header_spread = 1'b1;
+      end
+      bench.sensor[g].push(entry);
+      if (kind == PART_LOST) bench.sensor[g].push(idle_entry(LOST_IDLE));
+    end
+  endtask
+
+  task automatic feed(int first, int kind);
+    int n;
+    n = 0;
+    while (feeding && n < MOST_LINES) begin
+      if (bench.sensor[STRIPE].schedule.size() < 4) begin
+        push_line(kind, (kind == PART_LOST || n > 0) ? 2'd0 : 2'd1, first + n);
+        n++;
+      end else begin
+        @(posedge bench.clk_core);
       end
     end
+    if (kind != PART_LOST) push_line(kind, 2'd2, first + n);
+    fed = 1'b1;
+  endtask
+
+  task automatic start_lines(int first, int kind);
+    feeding = 1'b1;
+    fed = 1'b0;
+    fork
+      feed(first, kind);
+    join_none
+  endtask
+
+  task automatic stop_lines();
+    feeding = 1'b0;
+    wait (fed);
   endtask
 
   // ---------------------------------------------------------------- lb_release with lb_drop
@@ -536,20 +747,23 @@ module collision_tb;
 
     // CRC errors on stripe 1: released lines, every 270 cycles
     bench.push_all(idle_entry(12));
-    frame_with(100, 2 * ATTEMPTS + 5, TOP_IRQ);
-    collide('{TOP_IRQ, TOP_COUNTER}, 2 * ATTEMPTS);
+    start_lines(100, TOP_IRQ);
+    collide('{TOP_IRQ, TOP_COUNTER}, 2 * ATTEMPTS, LINE_WORDS);
+    stop_lines();
     bench.wait_sent();
 
     // No header majority on any stripe: header drops, nothing held
     bench.push_all(idle_entry(12));
-    frame_with(200, 2 * ATTEMPTS + 5, PART_IRQ);
-    collide('{PART_IRQ, PART_COUNTER}, 2 * ATTEMPTS);
+    start_lines(200, PART_IRQ);
+    collide('{PART_IRQ, PART_COUNTER}, 2 * ATTEMPTS, LINE_WORDS);
+    stop_lines();
     bench.wait_sent();
 
     // Ordinary lines with idle words after each: every lane loses lock after every line
     bench.push_all(idle_entry(12));
-    frame_with(300, ATTEMPTS + 5, PART_LOST);
-    collide('{PART_LOST}, ATTEMPTS);
+    start_lines(300, PART_LOST);
+    collide('{PART_LOST}, ATTEMPTS, LINE_WORDS + LOST_IDLE);
+    stop_lines();
     bench.drain();
 
     release_with_drop();
