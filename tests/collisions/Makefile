@@ -17,7 +17,7 @@ SOURCES = $(sort $(wildcard $(REPO)/rtl/common/*.sv $(REPO)/rtl/stripe/*.sv $(RE
 BENCH = $(addprefix $(REPO)/tb/d2d_tb_,pkg.sv line.sv line_fifo.sv sensor.sv phy.sv model.sv isp_check.sv apb.sv) \
   $(REPO)/tb/d2d_tb.sv $(wildcard $(REPO)/tb/cells/*.sv) $(REPO)/tests/collisions/collision_tb.sv
 
-.PHONY: run clean
+.PHONY: run fault-lost clean
 
 run:
 	mkdir -p $(BUILD)
@@ -25,6 +25,25 @@ run:
 	$(call simulate,$(BUILD)/files.f,collision_tb,$(SEED),+seed=$(SEED) $(PLUSARGS)) > $(BUILD)/collisions.log 2>&1; \
 	  status=$$?; grep -v 'timing check' $(BUILD)/collisions.log | grep -E '^(collision|FAIL|BENCH|run|test|Error|error)' ; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/collisions.log
+
+# The same run on a copy of the RTL in which a LOST_LO W1C wins over a loss of lock in the same
+# cycle. It passes when the run fails on that case and on no other check.
+FAULT = $(BUILD)/fault-lost
+REGS  = $(REPO)/rtl/stripe/d2d_stripe_regs.sv
+LOST_FAIL = partition LOST_LO W1C against a loss of lock: write 0 cycles after the event
+
+fault-lost:
+	mkdir -p $(FAULT)
+	sed 's/lost_lock <= (lost_lock & ~lost_clear) | event_lost_lock;/lost_lock <= (lost_lock | event_lost_lock) \& ~lost_clear;/' \
+	  $(REGS) > $(FAULT)/d2d_stripe_regs.sv
+	test "$$(grep -c 'lost_lock <= (lost_lock | event_lost_lock) & ~lost_clear;' $(FAULT)/d2d_stripe_regs.sv)" -eq 1
+	printf '%s\n' $(SRAM_MODELS) $(filter-out $(REGS),$(SOURCES)) $(FAULT)/d2d_stripe_regs.sv $(BENCH) > $(FAULT)/files.f
+	$(call simulate,$(FAULT)/files.f,collision_tb,$(SEED),+seed=$(SEED) $(PLUSARGS)) > $(FAULT)/collisions.log 2>&1; \
+	  status=$$?; grep -v 'timing check' $(FAULT)/collisions.log | grep -E '^(collision [a-zA-Z]|FAIL|BENCH|run)' ; \
+	  test $$status -ne 0 || ! grep -q '^BENCH PASS' $(FAULT)/collisions.log
+	grep -q '$(LOST_FAIL)' $(FAULT)/collisions.log
+	! grep '^FAIL' $(FAULT)/collisions.log | grep -v '$(LOST_FAIL)'
+	@echo "fault-lost: the wrong LOST_LO priority is caught"
 
 clean:
 	rm -rf $(BUILD)
