@@ -96,5 +96,9 @@ $(BUILD)/d2d_rx/eqcheck/eqcheck.log: $(BUILD)/d2d_rx/synth/d2d_rx.v content-stam
 equivalence: eqcheck
 
 # Simulation
-# $(call simulate,FILE_LIST,TOP,SEED,MORE_WORDS): one four-state run, which fails on $error or a failed assertion
-simulate = $(SIMULATOR_EXE) sim --threads 1 -f $(1) --top $(2) --seed $(3) $(4)
+# $(call simulate,FILE_LIST,TOP,SEED,MORE_WORDS): one four-state run, which fails on $error or a failed assertion.
+# SIM_TIMESCALE (unit/precision, e.g. 1ns/1ps) applies to files that declare no time scale; empty leaves the
+# simulator's own default of 1 ns units and 1 ns precision.
+SIM_TIMESCALE ?=
+simulate = $(SIMULATOR_EXE) sim --threads 1 -f $(1) --top $(2) --seed $(3) \
+  $(if $(SIM_TIMESCALE),--timescale $(SIM_TIMESCALE)) $(4)

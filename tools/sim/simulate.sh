@@ -1,7 +1,8 @@
 #!/bin/bash
 # One four-state simulator run: simulate.sh FILE_LIST TOP SEED rtl|gates
 # Exits non-zero on $error, $fatal or a failed assertion. Gate runs start from X with the
-# kit's cell models, whose timing checks are switched off.
+# kit's cell models, whose timing checks are switched off. SIM_TIMESCALE in the environment
+# (unit/precision) applies to files that declare no time scale.
 set -eu
 
 files=$1
@@ -12,6 +13,9 @@ view=$4
 options=()
 if [ "$view" = gates ]; then
   options+=(-nospecify)
+fi
+if [ -n "${SIM_TIMESCALE:-}" ]; then
+  options+=(--timescale "$SIM_TIMESCALE")
 fi
 
 exec "${SIMULATOR_EXE:-poppy}" sim --threads 1 -f "$files" --top "$top" --seed "$seed" "${options[@]}"
