@@ -8,6 +8,10 @@ SEED  ?= 1
 PLUSARGS ?=
 PDK_ROOT ?= /opt/pdk
 
+# The testbench declares no time scale. Picosecond precision keeps the core clock at 6.666 ns and
+# the APB clock at 20.08 ns, instead of the 6 ns and 20 ns that whole nanoseconds would make them.
+SIM_TIMESCALE = 1ns/1ps
+
 .DEFAULT_GOAL := run
 include $(REPO)/tools/tools.mk
 

@@ -164,8 +164,11 @@ module collision_tb;
   endfunction
 
   // An APB clock edge from which a write surely lands in cycle target (side 0), in the latest
-  // cycle before it (side -1) or in the earliest cycle after it (side 1)
-  function automatic bit sure_edge(int k, longint target, int side, output realtime start);
+  // cycle before it (side -1) or in the earliest cycle after it (side 1), at most NEAR cycles
+  // from it
+  localparam int NEAR = 4;
+
+  function automatic bit sure_edge(int k, longint target, int side, output realtime start, output longint landing);
     realtime candidate;
     longint early;
     longint late;
@@ -176,19 +179,32 @@ module collision_tb;
       candidate = pclk_time + j * pclk_period;
       early = cycle_at(candidate + delay_low[k] + 1.0e-3);
       late = cycle_at(candidate + delay_high[k]);
-      if (early > target + 8) break;
+      if (early > target + NEAR) break;
       if (early == late) begin
         if ((side == 0 && early == target) || (side > 0 && early > target)) begin
           start = candidate;
+          landing = early;
           return 1'b1;
         end
-        if (side < 0 && early < target) begin
+        if (side < 0 && early < target && early >= target - NEAR) begin
           start = candidate;
+          landing = early;
           found = 1'b1;
         end
       end
     end
     return found;
+  endfunction
+
+  // APB clock edges over which the APB clock slips by a core period against the core clock. At
+  // 20.08 against 6.666 ns it moves by only 0.08 ns an edge, so neighbouring edges reach the
+  // same cycles with the same margin, and a search for another margin has to look this far.
+  function automatic int slip_edges();
+    realtime slip;
+    slip = pclk_period - core_period * $floor(pclk_period / core_period + 0.5);
+    if (slip < 0.0) slip = -slip;
+    if (slip * 400.0 < core_period) return 400;
+    return int'($ceil(core_period / slip)) + 1;
   endfunction
 
   task automatic transfer_at(realtime start, bit write, int address, logic [31:0] wdata, output logic [31:0] rdata);
@@ -279,7 +295,8 @@ module collision_tb;
 
   // Every forwarded clock leaves out one cycle, so the lines and their events come one
   // forwarded period later against the APB clock. It follows an event, so that the next event
-  // moves as a whole.
+  // moves as a whole. The forwarded clocks run at the core's frequency, so their phase against
+  // the core clock stays as it was.
   int skipping;
 
   task automatic skip_forwarded_cycle(int kinds [$]);
@@ -359,9 +376,13 @@ module collision_tb;
     endcase
   endfunction
 
-  // Writes that no event is aimed at, until the bridge delay is known to a third of a core
-  // cycle. Each starts from the APB clock edge that puts the middle of the delay window nearest
-  // to a core clock edge, so that its landing halves the window.
+  // Writes that no event is aimed at, until the bridge delay is known to CALIBRATED_NS. Each
+  // starts from the APB clock edge, within one slip, that puts the middle of the delay window
+  // nearest to a core clock edge, so that its landing halves the window. Aiming takes only the
+  // edges whose whole window falls inside one cycle, and with a slow slip a wide window leaves
+  // every edge unsure for long stretches.
+  localparam real CALIBRATED_NS = 0.2;
+
   task automatic calibrate(int k);
     logic [31:0] data;
     realtime selected;
@@ -370,12 +391,12 @@ module collision_tb;
     realtime off;
     realtime best_off;
     realtime start;
-    for (int n = 0; n < 6 && delay_high[k] - delay_low[k] > core_period / 3.0 + 1.0e-3; n++) begin
+    for (int n = 0; n < 10 && delay_high[k] - delay_low[k] > CALIBRATED_NS * bench.unit_ns; n++) begin
       clear_hooks();
       start = 0.0;
       if (delay_high[k] < 1.0e8) begin
         best_off = core_period;
-        for (int j = 2; j < 8; j++) begin
+        for (int j = 2; j < 2 + slip_edges(); j++) begin
           candidate = pclk_time + j * pclk_period;
           middle = candidate + (delay_low[k] + delay_high[k]) / 2.0;
           off = edge_time(cycle_at(middle)) - middle;
@@ -394,10 +415,11 @@ module collision_tb;
   endtask
 
   // The event of kind k to aim at from side, and the APB clock edge to start from. Among the next
-  // events, the one whose cycle is best known and that a write surely reaches is taken. When
-  // the events are known and none can be reached, the forwarded clocks are set back by a cycle.
-  // Nine forwarded periods come close to 60 ns, a whole number of core and APB periods, so nine
-  // steps try every phase and end near the one the case started from.
+  // events, the one whose cycle is best known and that a write surely reaches is taken, and for a
+  // write before or after the event, the one it reaches nearest. APB clock edges reach about one
+  // core cycle in three, and which one moves from line to line, since a line is not a whole
+  // number of APB periods. When the events are known and none can be reached, the forwarded
+  // clocks are set back by a cycle, which moves the events on by one more.
   localparam int LOOK_AHEAD = 6;
   localparam int PHASE_STEPS = 9;
   int phase_steps;
@@ -405,6 +427,9 @@ module collision_tb;
   task automatic choose(int k, int side, int kinds [$], output longint target, output realtime start,
                         output bit found);
     longint predicted;
+    longint landing;
+    longint gap;
+    longint best_gap;
     realtime candidate;
     real share;
     real best;
@@ -415,13 +440,17 @@ module collision_tb;
     forever begin
       foreach (kinds[i]) follow(kinds[i]);
       best = 0.0;
+      best_gap = NEAR + 1;
       known = 0;
       if (last_index[k] >= 2) begin
         for (longint n = last_index[k] + 1; n <= last_index[k] + LOOK_AHEAD; n++) begin
           predicted = event_cycle(k, n, share);
           if (share >= 0.9) known++;
-          if (share > best + 0.01 && sure_edge(k, predicted, side, candidate)) begin
+          if (!sure_edge(k, predicted, side, candidate, landing)) continue;
+          gap = (landing > predicted) ? landing - predicted : predicted - landing;
+          if ((share >= 0.9 && (best < 0.9 || gap < best_gap)) || (best < 0.9 && share > best + 0.01)) begin
             best = share;
+            best_gap = gap;
             target = predicted;
             start = candidate;
           end
@@ -494,7 +523,7 @@ module collision_tb;
       // The event nearest to the write
       nearest = -1;
       bits = '0;
-      foreach (event_cycles[k][e]) begin
+      for (int e = 0; e < event_cycles[k].size(); e++) begin
         if (nearest < 0 || (event_cycles[k][e] - landed) ** 2 < (nearest - landed) ** 2) begin
           nearest = event_cycles[k][e];
           bits = event_bits[k][e];
@@ -512,12 +541,6 @@ module collision_tb;
       $display("collision: %s, write in cycle %0d, event in cycle %0d, reads %h", NAMES[k], landed, nearest, data);
       if (!outcome_ok(k, landed - nearest, bits, data))
         bench.fail($sformatf("%s: write %0d cycles after the event, register reads %h", NAMES[k], landed - nearest, data));
-    end
-
-    // Back to the phase the case started from, for the cases after it
-    while (phase_steps % PHASE_STEPS != 0) begin
-      skip_forwarded_cycle(kinds);
-      phase_steps++;
     end
   endtask
 
@@ -638,7 +661,8 @@ module collision_tb;
   // Each training starts from a core reset. The first finds the sequencer's REPAIR write and
   // the bridge delay, the others aim the APB write at it: on time, in the nearest cycle before,
   // on time, in the nearest cycle after, on time. TRAIN_START goes out from the first APB clock
-  // edge after which a write surely lands where it is aimed, whichever cycle TRAIN_START takes.
+  // edge, within one slip, after which a write surely lands where it is aimed, whichever cycle
+  // TRAIN_START takes.
   task automatic repair_collisions(int trainings);
     longint distance;
     longint started;
@@ -646,6 +670,7 @@ module collision_tb;
     longint sequencer;
     longint early;
     longint late;
+    longint aimed_landing;
     realtime start;
     realtime selected;
     realtime candidate;
@@ -667,13 +692,13 @@ module collision_tb;
       aimed = distance >= 0;
       side = aimed ? sides[(t - 1) % 5] : 0;
       start = 0.0;
-      for (int j = 2; j < 11 && aimed && delay_high[TRAIN_START] < 1.0e8; j++) begin
+      for (int j = 2; j < 2 + slip_edges() && aimed && delay_high[TRAIN_START] < 1.0e8; j++) begin
         candidate = pclk_time + j * pclk_period;
         early = cycle_at(candidate + delay_low[TRAIN_START] + 1.0e-3);
         late = cycle_at(candidate + delay_high[TRAIN_START]);
         reachable = late - early <= 1;
         for (longint s = early; s <= late; s++)
-          if (!sure_edge(REPAIR, s + distance, side, aimed_start)) reachable = 1'b0;
+          if (!sure_edge(REPAIR, s + distance, side, aimed_start, aimed_landing)) reachable = 1'b0;
         if (reachable) begin
           start = candidate;
           break;
@@ -685,7 +710,7 @@ module collision_tb;
       started = write_cycles[TRAIN_START][0];
       learn(TRAIN_START, selected, started);
       if (aimed) begin
-        if (!sure_edge(REPAIR, started + distance, side, start))
+        if (!sure_edge(REPAIR, started + distance, side, start, aimed_landing))
           start = aim(REPAIR, started + distance + 3 * side);
         transfer_at(start, 1'b1, write_address(REPAIR), write_data(REPAIR), data);
         selected = psel_time;
