@@ -660,27 +660,31 @@ module collision_tb;
 
   // Each training starts from a core reset. The first finds the sequencer's REPAIR write and
   // the bridge delay, the others aim the APB write at it: on time, in the nearest cycle before,
-  // on time, in the nearest cycle after, on time. TRAIN_START goes out from the first APB clock
-  // edge, within one slip, after which a write surely lands where it is aimed, whichever cycle
-  // TRAIN_START takes.
+  // on time, in the nearest cycle after, on time. TRAIN_START and the REPAIR write go out on the
+  // same APB clock, so the sequencer's cycle may be one that no APB clock edge reaches. Each
+  // forwarded cycle left out during the sweep sets the sequencer's write back by one cycle, so
+  // up to two are left out to bring it where a write surely lands.
+  localparam int MOST_SKIPS = 2;
+
   task automatic repair_collisions(int trainings);
     longint distance;
     longint started;
     longint landed;
     longint sequencer;
-    longint early;
-    longint late;
-    longint aimed_landing;
+    longint expected;
+    longint landing;
+    longint gap;
+    longint best_gap;
     realtime start;
     realtime selected;
     realtime candidate;
-    realtime aimed_start;
     logic [31:0] data;
     logic [31:0] map;
     int sides [5] = '{0, -1, 0, 1, 0};
     int side;
+    int skips;
+    int none [$];
     bit aimed;
-    bit reachable;
 
     bench.send_mode(SEND_PRBS);
     distance = -1;
@@ -691,35 +695,36 @@ module collision_tb;
       repair_writes = 0;
       aimed = distance >= 0;
       side = aimed ? sides[(t - 1) % 5] : 0;
-      start = 0.0;
-      for (int j = 2; j < 2 + slip_edges() && aimed && delay_high[TRAIN_START] < 1.0e8; j++) begin
-        candidate = pclk_time + j * pclk_period;
-        early = cycle_at(candidate + delay_low[TRAIN_START] + 1.0e-3);
-        late = cycle_at(candidate + delay_high[TRAIN_START]);
-        reachable = late - early <= 1;
-        for (longint s = early; s <= late; s++)
-          if (!sure_edge(REPAIR, s + distance, side, aimed_start, aimed_landing)) reachable = 1'b0;
-        if (reachable) begin
-          start = candidate;
-          break;
-        end
-      end
-      transfer_at(start, 1'b1, REG_CTRL, 32'h1, data);
-      selected = psel_time;
+      transfer_at(0.0, 1'b1, REG_CTRL, 32'h1, data);
       wait (write_cycles[TRAIN_START].size() >= 1);
       started = write_cycles[TRAIN_START][0];
-      learn(TRAIN_START, selected, started);
+      skips = 0;
       if (aimed) begin
-        if (!sure_edge(REPAIR, started + distance, side, start, aimed_landing))
-          start = aim(REPAIR, started + distance + 3 * side);
+        best_gap = NEAR + 1;
+        for (int q = 0; q <= MOST_SKIPS; q++) begin
+          expected = started + distance + q;
+          if (!sure_edge(REPAIR, expected, side, candidate, landing)) continue;
+          gap = (landing > expected) ? landing - expected : expected - landing;
+          if (gap < best_gap) begin
+            best_gap = gap;
+            skips = q;
+          end
+        end
+
+        // Half way through the sweep
+        while (cycle < started + distance / 2) @(posedge bench.clk_core);
+        repeat (skips) skip_forwarded_cycle(none);
+        expected = started + distance + skips;
+        if (!sure_edge(REPAIR, expected, side, start, landing)) start = aim(REPAIR, expected + 3 * side);
         transfer_at(start, 1'b1, write_address(REPAIR), write_data(REPAIR), data);
         selected = psel_time;
       end
       wait (event_cycles[REPAIR].size() >= 1);
       sequencer = event_cycles[REPAIR][0];
       if (distance < 0) distance = sequencer - started;
-      else if (sequencer - started != distance)
-        $display("collision: sequencer's REPAIR write %0d cycles after TRAIN_START, %0d before", sequencer - started, distance);
+      else if (sequencer - started != distance + skips)
+        $display("collision: sequencer's REPAIR write %0d cycles after TRAIN_START with %0d cycle(s) left out, %0d before",
+                 sequencer - started, skips, distance);
 
       // Maps ready
       do begin
@@ -727,11 +732,9 @@ module collision_tb;
         read(REG_TRAIN_STATUS, data);
       end while (data[2:0] != 3'd3);
       read(REG_REPAIR_MAP + 4 * STRIPE, map);
-      // Writes after the sequencer's, for the bridge delays. TRAIN_START is ignored while the
-      // sequencer waits for CONFIRM.
+      // Writes after the sequencer's, for the bridge delay
       if (!aimed) begin
         calibrate(REPAIR);
-        calibrate(TRAIN_START);
         continue;
       end
       wait (write_cycles[REPAIR].size() >= 1);
@@ -742,8 +745,8 @@ module collision_tb;
       if (landed == sequencer) hits[REPAIR]++;
       else if (landed < sequencer) ahead[REPAIR]++;
       else behind[REPAIR]++;
-      $display("collision: %s, APB request in cycle %0d, sequencer's in %0d, REPAIR %h, map %h",
-               NAMES[REPAIR], landed, sequencer, data, map);
+      $display("collision: %s, APB request in cycle %0d, sequencer's in %0d with %0d forwarded cycle(s) left out, REPAIR %h, map %h",
+               NAMES[REPAIR], landed, sequencer, skips, data, map);
       if (repair_writes != 2) bench.fail($sformatf("%0d REPAIR writes reached partition 1, expected 2", repair_writes));
       if (data[13:0] != ((landed >= sequencer) ? APB_REPAIR : map[13:0]))
         bench.fail($sformatf("%s: APB request %0d cycles after the sequencer's, REPAIR %h, map %h",
