@@ -76,9 +76,11 @@ Closed:
   group drifting against `clk_core`. The deskew FIFO unit test passes at
   depths 4, 6, 12, 16 and 20, and `make collision-test` aims APB writes at
   the design's own events and checks every same-cycle outcome of the
-  interface description, `lb_release` with `lb_drop` included. Each case
-  meets its event's cycle in 8 of 12 attempts (REPAIR in 3 of 3 on time) at
-  every forwarded-clock phase from 0 to 19 ns, and
+  interface description, `lb_release` with `lb_drop` included. It runs at a
+  1 ns/1 ps time scale, so that the core clock is 6.666 ns and mesochronous
+  with the forwarded clocks. Each case meets its event's cycle in 8 of 12
+  attempts (REPAIR in 3 of 3 on time) at seeds 1 to 4 and every
+  forwarded-clock phase from 0 to 19 ns, and
   `make -C tests/collisions fault-lost` sees a wrong LOST_LO priority caught.
 - RTL changes after the freeze, each named with its failing run: every APB
   transfer ends by its 128th access cycle and every partition register read
@@ -126,8 +128,7 @@ Open:
   STATUS[0] stays 1, which the interface description does not state;
   `repair_race` from the pins
   misses a fault in the REPAIR priority that only the collision checks
-  catch; `skew`, `scan_reset` and `drift` fail in the four-state simulator
-  while they pass in the sign-off command's simulator; the line buffer
+  catch; the line buffer
   starts an SRAM read on `lb_release` even when a drop wins the same cycle;
   the scan chain-end crossing entries name the registers that the stitch
   happens to put last, and a new stitch has changed them twice; the router's
@@ -138,6 +139,20 @@ Open:
   the ECO stage's supply connection; the post-route ECO times the functional
   mode only and repairs no hold, so a repair that it makes is judged in the
   shift mode only by the final stage and the sign-off runs after it.
+- Weaknesses of the testbench and the collision checks: the testbench
+  declares no time scale, so the four-state simulator's whole nanoseconds
+  make the core clock 6 ns against forwarded clocks of 6.666 ns, and there
+  `skew`, `scan_reset` and `drift` fail (they pass in the sign-off command's
+  simulator). At 1 ns/1 ps `scan_reset` and `drift` pass in the four-state
+  simulator too, but `skew` still fails at seed 1: it picks its late lane
+  among all 26 lanes of the group, and that simulator's draw picks an unused
+  spare, so no lane is late and the expected line count is wrong. The
+  sign-off command's draw picks a used lane. The fix (a late lane among the
+  used ones) changes the testbench and waits for the next sign-off. In the
+  collision checks SEED changes no timing, only the forwarded-clock phase
+  varies the runs; a case passes with one same-cycle hit, since no minimum
+  is set; and the REPAIR case leaves one or two forwarded cycles out during
+  the sweep in most attempts, stimulus that a real link does not send.
 
 ## Release 1.0
 
