@@ -228,3 +228,23 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - routed
      - DRC clean
      - 360,832
+   * - `release 1.0 on a new machine <2026-12-25-release.rst>`_
+     - 5026dbe
+     - d2d_stripe
+     - make signoff from a fresh clone, SIGNOFF PASS (29 checks); release run SIGNOFF PASS
+     - +0.120
+     - 0
+     - +0.028 (fast, shift)
+     - routed
+     - DRC clean
+     - 876,185
+   * - `release 1.0 on a new machine <2026-12-25-release.rst>`_
+     - 5026dbe
+     - d2d_rx
+     - make signoff from a fresh clone, SIGNOFF PASS (31 checks), flat timing and own checks PASS; release run SIGNOFF PASS
+     - +0.416; flat +0.216
+     - 0
+     - +0.093 (fast); flat +0.014
+     - routed
+     - DRC clean
+     - 360,832

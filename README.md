@@ -25,8 +25,9 @@ Figures come from the runs named in the last column, recorded in
 figure. Flat timing and the clock report are the project's scripts on both
 routed levels, read with the parasitics that the sign-off command extracts.
 Figures at the top that rest on the partition's timing view are estimates.
-A row that names no commit comes from the runs in a clean checkout of commit
-0b5121f (the hand-off views from c8f65c9, whose layout inputs are the same).
+A row that names no commit comes from `make signoff` in a fresh clone of
+commit 5026dbe (release run record). Its layout inputs are those of commit
+0b5121f, and every figure came out equal to that layout's earlier runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,16 +55,16 @@ A row that names no commit comes from the runs in a clean checkout of commit
 ## Status
 
 The design is signed off at both levels and flat, on the layout of commit
-0b5121f. From a clean checkout, `make signoff` rebuilt both levels to GDS in
-19 minutes and its own checks passed: flat timing in both modes at both
-corners with every partition budget met, the clock report, the scan shift
-through all 40 chains, the four-state reset check and the SRAM wells check.
-Its level runs had been started with `--release --record`, which the sign-off
-command refuses (a record is written in a run of its own), so the whole run of
-each level followed in the same checkout with `--record`: the partition gave
-SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30 checks, the die
-area goal among them. signoff/pending is empty. The partition's release run
-passed; the top's has not been run (release section below).
+0b5121f, and release 1.0 is signed off. In a fresh clone of commit 5026dbe
+with an empty build folder and an empty HOME, `make signoff` rebuilt both
+levels to GDS and passed as a whole in 142 minutes: the partition gave
+SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, the die
+area goal and the comparison with the record among them, and flat timing in
+both modes at both corners with every partition budget met, the clock
+report, the scan shift through all 40 chains, the four-state reset check and
+the SRAM wells check passed. The release runs of both levels then gave
+SIGNOFF PASS in the same checkout, pulled to commit aa85c45, whose layout
+inputs are the same. signoff/pending is empty.
 
 Closed:
 
@@ -89,10 +90,10 @@ Closed:
   drops a line in which no word arrives for 24 cycles (`lane_stop`).
   `DROP_FULL` is reached from the pins (`drop_full`). These runs pass and are
   in the regular list.
-- The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
+- The partition: a whole sign-off run, SIGNOFF PASS (29 checks), setup
   +0.120 ns and hold +0.028 ns, coverage 99.47% of lines and 99.00% of
   branches, mutants 90% and 90%, IR drop 0.10%, power 52.0 mW.
-- The top: a whole sign-off run, SIGNOFF PASS (30 checks), setup +0.416 ns
+- The top: a whole sign-off run, SIGNOFF PASS (31 checks), setup +0.416 ns
   and hold +0.093 ns with the partition's views, DRC and LVS clean,
   coverage 99.61% of lines and 99.10% of branches, mutants 86.7% (all) and
   100% (control), gate-level simulation, power 240.3 mW, IR drop 0.47% and
@@ -117,7 +118,8 @@ Closed:
   LEF, timing models at three corners in both modes, netlists, SPEF, SDC and
   the partition's views), listed in the integration notes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 11 of 11 steps in
-  29 minutes on commit 0b5121f, and in 33 minutes on commit 65f454c.
+  43 minutes on commit 5026dbe and in 40 minutes on commit a54084e, each
+  beside a sign-off run (29 minutes alone on commit 0b5121f).
 
 Open:
 
@@ -156,24 +158,28 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is the layout of commit 0b5121f, with the documents and records
-of the commits after it. The steps below ran in a clean checkout of it.
+Version 1.0 is the layout of commit 0b5121f, with the documents, records and
+checks of the commits after it. The steps below ran on a new machine, in a
+fresh clone of commit 5026dbe with an empty build folder and an empty HOME,
+pulled to commit aa85c45 for the release runs (no layout input changed).
+The [release run record](runs/2026-12-25-release.rst) has their lines, and
+the two failed runs on the way (a build folder spoilt by two makes at once,
+and a top release run that found the partition's rebuilt GDS not yet
+judged). The top's release run had also passed on the first machine (commit
+ce45898, 31 checks, 34 minutes).
 
 | step | result | time |
 |---|---|---|
-| `.ci/run`, fresh clone, empty HOME | 11 of 11 steps passed | 29 min |
-| `make signoff`: both levels to GDS, flat timing, clock report, scan shift, reset check, SRAM wells | those passed; it failed as a whole, since both level runs refused `--release --record` | 19 min to GDS |
-| `signoff run signoff/d2d_stripe.toml --record` | SIGNOFF PASS, 28 checks | 30 min |
-| `signoff run signoff/d2d_rx.toml --record` | SIGNOFF PASS, 30 checks | 120 min |
-| `make handoff` | 26 views, check passed | |
-| `make antenna-strict` | 0 markers at both levels | |
-| `signoff run signoff/d2d_stripe.toml --release` | SIGNOFF PASS, 29 checks, the record compared within 2% | 25 min |
-| `signoff run signoff/d2d_rx.toml --release` | not run yet: the top's whole run takes two hours, most of it in DRC | |
+| `.ci/run`, fresh clone of 5026dbe, empty HOME | 11 of 11 steps passed | 43 min, beside `make signoff` |
+| `.ci/run`, fresh clone of a54084e, empty HOME | 11 of 11 steps passed | 40 min, beside sign-off runs |
+| `make signoff`: both levels to GDS, each level's whole sign-off run, flat timing, clock report, scan shift, reset check, SRAM wells | passed as a whole; partition SIGNOFF PASS with 29 checks, top SIGNOFF PASS with 31 checks, every figure equal to the record | 142 min |
+| `make handoff` | 26 views, check passed | 1 min |
+| `make antenna-strict` | 0 markers at both levels | 26 min |
+| `signoff run signoff/d2d_stripe.toml --release` | SIGNOFF PASS, 29 checks, the record compared (18 of 18) | 20 min |
+| `signoff run signoff/d2d_rx.toml --release` | SIGNOFF PASS, 31 checks, the record compared (18 of 18) | 27 min |
 
-Closed: every target of the requirements, at both levels and flat. Open:
-the top's release run, and the weaknesses listed above. Until the top's
-release run passes, the release is signed off by the whole runs with the
-record, not by the release bars at the top.
+Closed: every target of the requirements, at both levels and flat, and the
+release runs of both levels. Open: the weaknesses listed above.
 
 ## Building and testing
 
@@ -205,7 +211,11 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make picture` | the pictures in `doc/` |
 
 Build results go to `build/`, which a developer links to a folder under
-`/var/cache`. Every stage reruns when the content of its inputs changes.
+`/var/cache`. Every stage reruns when the content of its inputs changes. The
+thread count (`THREADS`, 8 by default) is part of each stage's command,
+since the layout repeats exactly only at a fixed count, so a make with
+another count rebuilds every stage. Nothing locks a build folder: run one
+make at a time in it.
 
 The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off and is configured in `signoff/`; the IHP SG13G2 kit in
