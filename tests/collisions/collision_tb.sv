@@ -695,7 +695,7 @@ module collision_tb;
       repair_writes = 0;
       aimed = distance >= 0;
       side = aimed ? sides[(t - 1) % 5] : 0;
-      transfer_at(0.0, 1'b1, REG_CTRL, 32'h1, data);
+      transfer_at(0.0, 1'b1, write_address(TRAIN_START), write_data(TRAIN_START), data);
       wait (write_cycles[TRAIN_START].size() >= 1);
       started = write_cycles[TRAIN_START][0];
       skips = 0;
