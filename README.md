@@ -119,7 +119,7 @@ Closed:
   the partition's views), listed in the integration notes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 11 of 11 steps in
   43 minutes on commit 5026dbe and in 40 minutes on commit a54084e, each
-  beside a sign-off run (29 minutes alone on commit 0b5121f).
+  beside a sign-off run, and in 33 minutes alone on commit f71f9f2.
 
 Open:
 
@@ -172,6 +172,7 @@ ce45898, 31 checks, 34 minutes).
 |---|---|---|
 | `.ci/run`, fresh clone of 5026dbe, empty HOME | 11 of 11 steps passed | 43 min, beside `make signoff` |
 | `.ci/run`, fresh clone of a54084e, empty HOME | 11 of 11 steps passed | 40 min, beside sign-off runs |
+| `.ci/run`, fresh clone of f71f9f2, empty HOME | 11 of 11 steps passed | 33 min |
 | `make signoff`: both levels to GDS, each level's whole sign-off run, flat timing, clock report, scan shift, reset check, SRAM wells | passed as a whole; partition SIGNOFF PASS with 29 checks, top SIGNOFF PASS with 31 checks, every figure equal to the record | 142 min |
 | `make handoff` | 26 views, check passed | 1 min |
 | `make antenna-strict` | 0 markers at both levels | 26 min |
