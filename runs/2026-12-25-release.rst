@@ -105,8 +105,10 @@ CI ran twice in fresh clones with an empty HOME, beside the sign-off runs:
 11 of 11 steps passed on commit 5026dbe (43 minutes) and again on commit
 a54084e (40 minutes), which adds the collision checks at a 1 ns/1 ps time
 scale. After the release runs, CI passed once more, alone, on commit
-f71f9f2 (11 of 11 steps, 33 minutes), whose only change since is a repeated
-register address in the collision checks, with the same collision lines.
+f71f9f2 (11 of 11 steps, 33 minutes). Besides records, that commit differs
+from the release runs' commit only in the collision checks, which no longer
+repeat the TRAIN_START register and value; their collision lines are the
+same.
 
 Release runs
 ------------
