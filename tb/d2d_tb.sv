@@ -118,6 +118,12 @@ module d2d_tb #(
     .pslverr (apb_pslverr)
   );
 
+  // Partition registers that check_counters and check_status compare, in their order
+  localparam int COUNTER_REGISTERS [11] = '{P_STATUS, P_LOST_LO, P_LOST_HI, P_LINES, P_DROP_HEADER, P_FLUSHES,
+                                            P_DROP_RELEASE, P_CLOCK_STOPS, P_LINE_TIMEOUTS, P_DROP_PARTIAL, P_IRQ_STATUS};
+  localparam int STATUS_REGISTERS [8] = '{P_CTRL, P_REPAIR, P_LOCKED_LO, P_LOCKED_HI, P_MISSING_LO, P_MISSING_HI,
+                                          P_DROP_FULL, P_IRQ_ENABLE};
+
   // ---------------------------------------------------------------- bench state
 
   d2d_tb_model     model;
@@ -245,79 +251,107 @@ module d2d_tb #(
     return error;
   endfunction
 
-  task automatic write_reg(int address, logic [31:0] data);
+  // Register accesses are carried out by one process. The simulator copies a task's body into
+  // every call, and with several hundred calls the bench took half an hour to compile.
+  typedef enum int {ACCESS_WRITE, ACCESS_READ, ACCESS_CHECK} access_e;
+
+  bit          access_request;
+  bit          access_busy;
+  access_e     access_kind;
+  int          access_address;
+  logic [31:0] access_data;
+
+  initial begin
     logic [31:0] rdata;
-    bit error;
-    bit expected;
-    expected = expected_error(address);
-    apb_access(1'b1, address, data, rdata, error);
-    if (error != expected) fail($sformatf("write %h to %h: pslverr %0d, expected %0d", data, address, error, expected));
-  endtask
-
-  task automatic read_reg(int address, output logic [31:0] data);
-    bit error;
-    apb_access(1'b0, address, 32'h0, data, error);
-    if (error) fail($sformatf("read of %h ended with pslverr", address));
-  endtask
-
-  task automatic check_reg(int address);
-    logic [31:0] data;
     logic [31:0] value;
     logic [31:0] mask;
     bit error;
     bit expected;
-    apb_access(1'b0, address, 32'h0, data, error);
-    if (!model.read_matches(address, data, error)) begin
-      model.expect_read(address, value, mask, expected);
-      fail($sformatf("read %h: %h pslverr %0d, expected %h mask %h pslverr %0d", address, data, error, value, mask, expected));
+    forever begin
+      wait (access_request);
+      case (access_kind)
+        ACCESS_WRITE: begin
+          expected = expected_error(access_address);
+          apb_access(1'b1, access_address, access_data, rdata, error);
+          if (error != expected) fail($sformatf("write %h to %h: pslverr %0d, expected %0d", access_data, access_address, error, expected));
+        end
+        ACCESS_READ: begin
+          apb_access(1'b0, access_address, 32'h0, rdata, error);
+          if (error) fail($sformatf("read of %h ended with pslverr", access_address));
+          access_data = rdata;
+        end
+        default: begin
+          apb_access(1'b0, access_address, 32'h0, rdata, error);
+          if (!model.read_matches(access_address, rdata, error)) begin
+            model.expect_read(access_address, value, mask, expected);
+            fail($sformatf("read %h: %h pslverr %0d, expected %h mask %h pslverr %0d", access_address, rdata, error, value, mask, expected));
+          end
+        end
+      endcase
+      access_request = 1'b0;
     end
+  end
+
+  task automatic register_access(access_e kind, int address, inout logic [31:0] data);
+    // Callers in parallel take turns
+    while (access_busy) @(posedge apb_pclk);
+    access_busy = 1'b1;
+    access_kind = kind;
+    access_address = address;
+    access_data = data;
+    access_request = 1'b1;
+    wait (!access_request);
+    data = access_data;
+    access_busy = 1'b0;
+  endtask
+
+  task automatic write_reg(int address, logic [31:0] data);
+    register_access(ACCESS_WRITE, address, data);
+  endtask
+
+  task automatic read_reg(int address, output logic [31:0] data);
+    data = 32'h0;
+    register_access(ACCESS_READ, address, data);
+  endtask
+
+  task automatic check_reg(int address);
+    logic [31:0] data;
+    data = 32'h0;
+    register_access(ACCESS_CHECK, address, data);
   endtask
 
   task automatic check_partition(int g, int register);
     check_reg(partition_address(g, register));
   endtask
 
+  // A list of registers compared with the model, one access at a time
+  task automatic check_list(int addresses [$]);
+    foreach (addresses[k]) check_reg(addresses[k]);
+  endtask
+
   // Counters and interrupt state of the top and every partition, at a quiet time
   task automatic check_counters();
-    check_reg(REG_IRQ_STATUS);
-    check_reg(REG_LINES_RELEASED);
-    check_reg(REG_LINES_MISMATCH);
-    check_reg(REG_LINES_TIMEOUT);
+    int addresses [$];
+    addresses = '{REG_IRQ_STATUS, REG_LINES_RELEASED, REG_LINES_MISMATCH, REG_LINES_TIMEOUT};
     for (int s = 0; s < GROUPS; s++) begin
-      check_reg(REG_CRC_GOOD + 4 * s);
-      check_reg(REG_CRC_BAD + 4 * s);
+      addresses.push_back(REG_CRC_GOOD + 4 * s);
+      addresses.push_back(REG_CRC_BAD + 4 * s);
     end
     for (int g = 0; g < GROUPS; g++) begin
-      check_partition(g, P_STATUS);
-      check_partition(g, P_LOST_LO);
-      check_partition(g, P_LOST_HI);
-      check_partition(g, P_LINES);
-      check_partition(g, P_DROP_HEADER);
-      check_partition(g, P_FLUSHES);
-      check_partition(g, P_DROP_RELEASE);
-      check_partition(g, P_CLOCK_STOPS);
-      check_partition(g, P_LINE_TIMEOUTS);
-      check_partition(g, P_DROP_PARTIAL);
-      check_partition(g, P_IRQ_STATUS);
+      foreach (COUNTER_REGISTERS[k]) addresses.push_back(partition_address(g, COUNTER_REGISTERS[k]));
     end
+    check_list(addresses);
     check_irq();
   endtask
 
   // Every status register of the top and the partitions
   task automatic check_status();
-    check_reg(REG_TRAIN_STATUS);
-    check_reg(REG_IRQ_ENABLE);
-    check_reg(REG_LATENCY);
+    int addresses [$];
+    addresses = '{REG_TRAIN_STATUS, REG_IRQ_ENABLE, REG_LATENCY};
     for (int g = 0; g < GROUPS; g++) begin
-      check_partition(g, P_CTRL);
-      check_partition(g, P_REPAIR);
-      check_partition(g, P_LOCKED_LO);
-      check_partition(g, P_LOCKED_HI);
-      check_partition(g, P_MISSING_LO);
-      check_partition(g, P_MISSING_HI);
-      check_partition(g, P_DROP_FULL);
-      check_partition(g, P_IRQ_ENABLE);
+      foreach (STATUS_REGISTERS[k]) addresses.push_back(partition_address(g, STATUS_REGISTERS[k]));
     end
+    check_list(addresses);
     check_counters();
   endtask
 
