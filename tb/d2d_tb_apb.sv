@@ -31,6 +31,7 @@ module d2d_tb_apb (
     hangs = 0;
     last_cycles = 0;
     cycle = 0;
+    last_end = -1.0;
   end
 
   always @(posedge pclk) cycle++;
@@ -42,7 +43,8 @@ module d2d_tb_apb (
     // Callers in parallel take turns
     while (busy) @(posedge pclk);
     busy = 1'b1;
-    @(posedge pclk);
+    // A transfer asked for on the edge that ended the last one follows it back to back
+    if ($realtime != last_end) @(posedge pclk);
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
