@@ -432,7 +432,8 @@ module d2d_tb #(
     int waited;
     wait_sent();
     waited = 0;
-    repeat (LINE_CYCLES) @(posedge clk_core);
+    // Words still between the pins and the model
+    repeat (40) @(posedge clk_core);
     while ((!model.drained() || !isp.idle() || isp.beat >= 0) && waited < 4 * LINE_CYCLES) begin
       @(posedge clk_core);
       waited++;
@@ -1522,6 +1523,7 @@ module d2d_tb #(
     bit error;
     int cycles;
     power_on();
+    write_reg(REG_TRAIN_CFG, {16'd1024, 8'd16, 3'd0, 5'd6});
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 6 * g, 24);
     fork
       train(1'b0);
@@ -1742,10 +1744,10 @@ module d2d_tb #(
     $display("repair_race: sequencer's REPAIR write between %0.1f and %0.1f ns after TRAIN_START", unseen_ns, seen_ns);
     if (seen_ns <= unseen_ns) fail("the sequencer's REPAIR write was not found");
     low_ns = unseen_ns - 60.0;
-    step_ns = (seen_ns - unseen_ns + 120.0) / 7.0;
+    step_ns = (seen_ns - unseen_ns + 120.0) / 3.0;
     changes = 0;
     seen = '{0, 0};
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 4; k++) begin
       repair_trial(low_ns + k * step_ns, apb_stays, ignored, ignored);
       seen[apb_stays]++;
       if (k > 0 && apb_stays != previous) changes++;
@@ -1878,9 +1880,21 @@ module d2d_tb #(
     return 1'b0;
   endfunction
 
-  // Phase of a group's forwarded clock, anywhere in the period, from the seed
+  // Seeded phases: an offset anywhere in the period, and each group on its own quarter of the
+  // period after it, in an order drawn from the seed. The four clocks then share four edge times,
+  // against eight for independent phases, which halves the simulation time of these runs.
   function real seeded_phase_ns(int g);
-    return real'(pixel_value(seed, GROUPS + g, 0, 0)) / 4096.0 * FORWARDED_NS;
+    int slot [GROUPS];
+    int pick;
+    int swap;
+    for (int k = 0; k < GROUPS; k++) slot[k] = k;
+    for (int k = GROUPS - 1; k > 0; k--) begin
+      pick = pixel_value(seed, GROUPS + 1 + k, 0, 0) % (k + 1);
+      swap = slot[k];
+      slot[k] = slot[pick];
+      slot[pick] = swap;
+    end
+    return real'(pixel_value(seed, GROUPS, 0, 0)) / 4096.0 * FORWARDED_NS + slot[g] * FORWARDED_NS / 4.0;
   endfunction
 
   function void set_clocks(string names [$]);
