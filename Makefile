@@ -10,6 +10,20 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 LEVELS := d2d_stripe d2d_rx
 
+# One make at a time in a build folder: the first make claims it with its
+# process number, and a second one stops while that process runs. Two makes
+# would otherwise rebuild the same stages beside each other.
+ifeq ($(MAKELEVEL),0)
+BUILD_CLAIM := $(shell mkdir -p $(BUILD); owner_file=$(BUILD)/.make-owner; \
+  if ( set -C; echo $$PPID > $$owner_file ) 2>/dev/null; then echo claimed; \
+  else owner=$$(cat $$owner_file); \
+    if [ "$$owner" != "$$PPID" ] && kill -0 "$$owner" 2>/dev/null; then echo "$$owner"; \
+    else echo $$PPID > $$owner_file; echo claimed; fi; fi)
+ifneq ($(BUILD_CLAIM),claimed)
+$(error another make (process $(BUILD_CLAIM)) is running in $(BUILD); wait for it to end or give this one its own BUILD folder)
+endif
+endif
+
 include tools/tools.mk
 include flow/layout.mk
 include tools/dft.mk
