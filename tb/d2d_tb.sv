@@ -843,8 +843,11 @@ module d2d_tb #(
     check_status();
 
     // Three words past the tolerance: group 2 flushes every line, then the lane comes back
-    late = 0;
-    for (int p = 0; p < PHYSICAL_LANES; p++) if (sensor[2].delay[p] > sensor[2].delay[late]) late = p;
+    // The latest lane in use, since a spare's delay moves no start code
+    late = -1;
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      if (sensor[2].lane_used[p] && (late < 0 || sensor[2].delay[p] > sensor[2].delay[late])) late = p;
+    end
     sensor[2].delay[late] += 36;
     push_all(idle_entry(12));
     push_short_frames(320, 1);
