@@ -825,6 +825,16 @@ module d2d_tb #(
     traffic(200, 4);
     if (isp.lines_seen != 4) fail($sformatf("%0d lines released, expected 4", isp.lines_seen));
     check_status();
+
+    // A core reset clears the eye logs and the PRBS error counts, which traffic has saturated.
+    // Lane p is read in group p mod 4, so every lane position is covered once.
+    for (int p = 0; p < PHYSICAL_LANES; p++) check_partition(p % GROUPS, P_PRBS_ERRORS + p);
+    core_reset_pulse();
+    repeat (6) @(posedge apb_pclk);
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      check_partition(p % GROUPS, P_EYE + p);
+      check_partition(p % GROUPS, P_PRBS_ERRORS + p);
+    end
   endtask
 
   // ---------------------------------------------------------------- largest lane start skew

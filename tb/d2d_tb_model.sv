@@ -17,6 +17,14 @@ class d2d_tb_model;
   longint margin;           // cycles kept clear around every timed decision
   bit     verbose;
 
+  // PRBS error counts: a read returns the count of up to READ_WINDOW cycles earlier, a COUNT_CLEAR
+  // takes effect up to CLEAR_WINDOW cycles before its transfer ends, and mismatches in the first
+  // RESET_EDGES forwarded edges after a core reset may or may not count
+  localparam int PRBS_RING    = 256;
+  localparam int READ_WINDOW  = 64;
+  localparam int CLEAR_WINDOW = 96;
+  localparam int RESET_EDGES  = 12;
+
   longint now;
   bit     in_reset;
   int     ambiguous;
@@ -69,7 +77,12 @@ class d2d_tb_model;
   logic [6:0]  prbs_history [GROUPS][PHYSICAL_LANES];
   int          zero_run [GROUPS][PHYSICAL_LANES];
   bit          dwell_fail [GROUPS][PHYSICAL_LANES];
-  int          prbs_state [GROUPS][PHYSICAL_LANES];   // 0 no errors, 1 errors that saturate, 2 unknown
+  int          prbs_count [GROUPS][PHYSICAL_LANES];   // mismatches that count for certain
+  int          prbs_extra [GROUPS][PHYSICAL_LANES];   // mismatches that may or may not count
+  longint      prbs_time [GROUPS][PHYSICAL_LANES][PRBS_RING];
+  int          prbs_next [GROUPS][PHYSICAL_LANES];
+  longint      prbs_settled [GROUPS];                 // end of the uncertain cycles after a COUNT_CLEAR
+  int          prbs_edges [GROUPS];                   // forwarded edges since the core reset
   int          dwell_tap [GROUPS];
   longint      dwell_start [GROUPS];
   bit          sweep_pass [GROUPS][TAPS][PHYSICAL_LANES];
@@ -197,6 +210,8 @@ class d2d_tb_model;
       dwell_tap[g] = -1;
       dwell_start[g] = 0;
       sweep_seen[g] = 0;
+      prbs_settled[g] = now;
+      prbs_edges[g] = 0;
       busy_until[g] = 0;
       last_free[g] = now;
       pending[g].clear();
@@ -206,7 +221,9 @@ class d2d_tb_model;
         prbs_history[g][p] = '0;
         zero_run[g][p] = 0;
         dwell_fail[g][p] = 1'b0;
-        prbs_state[g][p] = 0;
+        prbs_count[g][p] = 0;
+        prbs_extra[g][p] = 0;
+        prbs_next[g][p] = 0;
         eye_rise[g][p] = 0;
         eye_rise_state[g][p] = 0;
         eye_fall[g][p] = 0;
@@ -264,6 +281,39 @@ class d2d_tb_model;
     last_flush[g] = -1000;
   endfunction
 
+  function void prbs_mismatch(int g, int p);
+    if (prbs_edges[g] < RESET_EDGES || now < prbs_settled[g]) begin
+      if (prbs_extra[g][p] < 255) prbs_extra[g][p]++;
+      return;
+    end
+    if (prbs_count[g][p] < 1000000) prbs_count[g][p]++;
+    prbs_time[g][p][prbs_next[g][p]] = now;
+    prbs_next[g][p] = (prbs_next[g][p] + 1) % PRBS_RING;
+  endfunction
+
+  // Counted mismatches later than cycle from; PRBS_RING stands for that many or more
+  function int prbs_since(int g, int p, longint from);
+    int recent;
+    int slot;
+    recent = 0;
+    while (recent < PRBS_RING && recent < prbs_count[g][p]) begin
+      slot = (prbs_next[g][p] - 1 - recent + PRBS_RING) % PRBS_RING;
+      if (prbs_time[g][p][slot] <= from) break;
+      recent++;
+    end
+    return recent;
+  endfunction
+
+  // Range of PRBS_ERRORS that a read ending now may return
+  function void prbs_bounds(int g, int p, output int low, output int high);
+    int recent;
+    recent = prbs_since(g, p, now - READ_WINDOW);
+    low = (recent >= PRBS_RING) ? 0 : prbs_count[g][p] - recent;
+    high = prbs_count[g][p] + prbs_extra[g][p];
+    if (low > 255) low = 255;
+    if (high > 255) high = 255;
+  endfunction
+
   function bit datapath_active(int g);
     return !dp_reset[g] && !stopped[g] && now >= dp_release_at[g];
   endfunction
@@ -272,13 +322,11 @@ class d2d_tb_model;
     int position;
     bit expected;
 
-    // PRBS7 check of the current sweep dwell
+    // PRBS7 prediction, counted at all times, and the check of the current sweep dwell
+    expected = prbs_history[g][p][5] ^ prbs_history[g][p][6];
+    if (value != expected) prbs_mismatch(g, p);
     if (dwell_tap[g] >= 0 && now >= dwell_start[g] + guard) begin
-      expected = prbs_history[g][p][5] ^ prbs_history[g][p][6];
-      if (value != expected) begin
-        dwell_fail[g][p] = 1'b1;
-        if (prbs_state[g][p] == 0) prbs_state[g][p] = 1;
-      end
+      if (value != expected) dwell_fail[g][p] = 1'b1;
       if (value == 1'b0 && zero_run[g][p] >= 6) dwell_fail[g][p] = 1'b1;
     end
     prbs_history[g][p] = {prbs_history[g][p][5:0], value};
@@ -337,6 +385,7 @@ class d2d_tb_model;
   // Lane bits of one forwarded-clock edge
   function void forwarded_edge(int g, logic [51:0] data);
     last_edge[g] = now;
+    if (prbs_edges[g] < RESET_EDGES) prbs_edges[g]++;
     if (stopped[g]) clock_restart(g);
     for (int p = 0; p < PHYSICAL_LANES; p++) begin
       lane_bit(g, p, data[2 * p + 1]);
@@ -711,7 +760,16 @@ class d2d_tb_model;
     flushes[g] = 0;
     drop_release[g] = 0;
     refused[g] = 1'b0;
-    for (int p = 0; p < PHYSICAL_LANES; p++) prbs_state[g][p] = 2;
+
+    // Mismatches since the transfer started may have come before or after the clear
+    for (int p = 0; p < PHYSICAL_LANES; p++) begin
+      int recent;
+      recent = prbs_since(g, p, now - CLEAR_WINDOW);
+      if (prbs_settled[g] > now - CLEAR_WINDOW) recent += prbs_extra[g][p];
+      prbs_extra[g][p] = (recent > 255) ? 255 : recent;
+      prbs_count[g][p] = 0;
+    end
+    prbs_settled[g] = now + 8;
   endfunction
 
   function void apb_write(int address, logic [31:0] data);
@@ -792,6 +850,8 @@ class d2d_tb_model;
     int g;
     int r;
     int p;
+    int low;
+    int high;
     window = (address >> 10) & 15;
     offset_in = address & 'h3FC;
     value = '0;
@@ -882,9 +942,9 @@ class d2d_tb_model;
         default: begin
           if (r >= P_PRBS_ERRORS && r < P_PRBS_ERRORS + PHYSICAL_LANES) begin
             p = r - P_PRBS_ERRORS;
-            // Only lanes that failed sweep windows are predicted: they saturate
-            value = 32'd255;
-            if (prbs_state[g][p] != 1) mask[7:0] = '0;
+            prbs_bounds(g, p, low, high);
+            value = low;
+            if (low != high) mask[7:0] = '0;
           end else if (r >= P_EYE && r < P_EYE + PHYSICAL_LANES) begin
             p = r - P_EYE;
             value[4:0] = 5'(eye_rise[g][p]);
@@ -892,11 +952,9 @@ class d2d_tb_model;
             value[12:8] = 5'(eye_fall[g][p]);
             value[13] = eye_fall_state[g][p] == 1;
             value[14] = eye_last[g][p] == 1;
-            if (eye_rise_state[g][p] != 1) mask[4:0] = '0;
-            if (eye_rise_state[g][p] == 2) mask[5] = 1'b0;
-            if (eye_fall_state[g][p] != 1) mask[12:8] = '0;
-            if (eye_fall_state[g][p] == 2) mask[13] = 1'b0;
-            if (eye_last[g][p] == 2) mask[14] = 1'b0;
+            // A tap never seen keeps its reset value 0, and bit 14 reads 0 until the first window
+            if (eye_rise_state[g][p] == 2) mask[5:0] = '0;
+            if (eye_fall_state[g][p] == 2) mask[13:8] = '0;
           end else if (r >= P_ALIGN && r < P_ALIGN + PHYSICAL_LANES) begin
             p = r - P_ALIGN;
             value[4] = locked[g][p];
@@ -1059,6 +1117,13 @@ class d2d_tb_model;
     logic [31:0] swapped;
     expect_read(address, value, mask, error);
     if (error_seen != error) return 1'b0;
+    if (!error && ((address >> 10) & 15) >= 2 && ((address >> 10) & 15) <= 5
+        && (address & 'h3FC) >= 4 * P_PRBS_ERRORS && (address & 'h3FC) < 4 * (P_PRBS_ERRORS + PHYSICAL_LANES)) begin
+      int low;
+      int high;
+      prbs_bounds(((address >> 10) & 15) - 2, ((address & 'h3FC) / 4) - P_PRBS_ERRORS, low, high);
+      return data[31:8] == 0 && int'(data[7:0]) >= low && int'(data[7:0]) <= high;
+    end
     if (((data ^ value) & mask) == 0) return 1'b1;
     swapped = {data[31:14], data[5:0], 2'b00, data[13:8]};
     if (((address >> 10) & 15) == 0 && (address & 'h3FC) >= REG_REPAIR_MAP && (address & 'h3FC) < REG_REPAIR_MAP + 16)
