@@ -80,7 +80,7 @@
    "+test=header,lagging",
    "+test=apb_walk,core_stop,drop_full",
    "+test=retrain,false_lock,clock_stop",
-   "+test=scan_reset +fwd_step_ns=0",
+   "+test=scan_reset,scan_restart +fwd_step_ns=0",
    "+test=drift",
    "+test=repair_race"
   ],

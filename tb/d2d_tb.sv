@@ -1827,6 +1827,48 @@ module d2d_tb #(
     check_status();
   endtask
 
+  // ---------------------------------------------------------------- aligner restart inside a line
+
+  // In scan mode every domain runs on clk_core, so a register write lands on a cycle the bench
+  // chooses. ALIGN_RESTART goes to every group inside a line, in six trials each one cycle later
+  // against the word boundaries, so that once it comes in the cycle in which the lanes deliver a
+  // word. Every lane has the same delay and stops with the others, so at the line time-out all 24
+  // logical lanes have no word, whichever cycle the restart came in.
+  task automatic test_scan_restart();
+    scan_mode = 1'b1;
+    power_on();
+
+    // Lanes lock on alignment words and the datapath resets are released
+    send_mode(SEND_ALIGN);
+    repeat (60) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_CTRL), 32'h0);
+    send_mode(SEND_MISSION);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      push_all(idle_entry(2));
+      push_all(line_entry(2'd1, 20 + trial));
+      wait_line_word(0, 20 + trial, 6);
+
+      // Stepping on falling edges keeps the call clear of the rising edge that starts the transfer
+      repeat (trial + 1) @(negedge clk_core);
+      for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_CTRL), 32'h2);
+      repeat (LINE_TIMEOUT_CYCLES + 8) @(posedge clk_core);
+      for (int g = 0; g < GROUPS; g++) begin
+        check_partition(g, P_MISSING_LO);
+        check_partition(g, P_MISSING_HI);
+      end
+
+      // The rest of the line is not sent, and alignment words lock the lanes again
+      for (int g = 0; g < GROUPS; g++) begin
+        sensor[g].abandon();
+        sensor[g].align_hold();
+      end
+      repeat (48) @(posedge clk_core);
+      for (int g = 0; g < GROUPS; g++) sensor[g].align_release();
+    end
+    for (int g = 0; g < GROUPS; g++) check_partition(g, P_LINE_TIMEOUTS);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":     test_workload();
@@ -1843,6 +1885,7 @@ module d2d_tb #(
       "clock_stop":   test_clock_stop();
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
+      "scan_restart": test_scan_restart();
       "drift":        test_drift();
       "repair_race":  test_repair_race();
       "lane_stop":    test_lane_stop();
