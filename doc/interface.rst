@@ -429,11 +429,11 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x20 + p
      - PRBS_ERRORS_p
      - RO
-     - [7:0] PRBS mismatches on physical lane p, saturating at 255
+     - [7:0] PRBS mismatches on physical lane p since the last reset or COUNT_CLEAR, counted on every received bit from the seventh forwarded cycle after a reset (in mission traffic too), saturating at 255
    * - 0x40 + p
      - EYE_p
      - RO
-     - [4:0] tap where the lane last went from fail to pass, [5] such a tap was seen, [12:8] tap where it last went from pass to fail, [13] such a tap was seen, [14] passed at the last window
+     - [4:0] tap where the lane last went from fail to pass, [5] such a tap was seen, [12:8] tap where it last went from pass to fail, [13] such a tap was seen, [14] passed at the last window. Every field is 0 after a reset until a window sets it
    * - 0x60 + p
      - ALIGN_p
      - RO
