@@ -544,9 +544,13 @@ module collision_tb;
     end
   endtask
 
+  // Same-cycle hits each case must reach: half the attempts at a register, two of the REPAIR
+  // trainings, which the sequencer's own timing spreads more
   task automatic report(int k);
+    int minimum;
+    minimum = (k == REPAIR) ? 2 : ATTEMPTS / 2;
     $display("collision %s: %0d in the same cycle, %0d before, %0d after", NAMES[k], hits[k], ahead[k], behind[k]);
-    if (hits[k] == 0) bench.fail($sformatf("%s: the same cycle was never hit", NAMES[k]));
+    if (hits[k] < minimum) bench.fail($sformatf("%s: the same cycle was hit %0d times, at least %0d needed", NAMES[k], hits[k], minimum));
   endtask
 
   // ---------------------------------------------------------------- lines that cause the events
