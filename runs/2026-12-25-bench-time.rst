@@ -120,8 +120,9 @@ sign-off command builds it):
      - 71 (98 at 1.0)
 
 Coverage stayed at 99.61% of lines and 99.10% of branches at the top and
-99.47% and 99.00% at the partition. The mutation checks took 15 and 17
-minutes, against 42 and 28 at release 1.0.
+99.47% and 99.00% at the partition. In the same whole runs the mutation
+checks took 29 minutes at the top and 17 at the partition, against 42 and 28
+at release 1.0, and in CI's function runs 15 and 5 minutes.
 
 What is still over
 ------------------

@@ -54,17 +54,24 @@ commit 5026dbe (release run record). Its layout inputs are those of commit
 
 ## Status
 
-The design is signed off at both levels and flat, on the layout of commit
-0b5121f, and release 1.0 is signed off. In a fresh clone of commit 5026dbe
-with an empty build folder and an empty HOME, `make signoff` rebuilt both
-levels to GDS and passed as a whole in 142 minutes: the partition gave
-SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, the die
-area goal and the comparison with the record among them, and flat timing in
-both modes at both corners with every partition budget met, the clock
-report, the scan shift through all 40 chains, the four-state reset check and
-the SRAM wells check passed. The release runs of both levels then gave
-SIGNOFF PASS in the same checkout, pulled to commit aa85c45, whose layout
-inputs are the same. signoff/pending is empty.
+Release 1.0.1 is the layout of release 1.0 with a stronger and faster
+testbench. In a fresh clone of commit 9edfe67 with an empty build folder and
+an empty HOME, `make signoff` rebuilt both levels to GDS and passed as a
+whole: SIGNOFF_SUMMARY The figures in the table above come
+from that run. signoff/pending is empty.
+
+Release 1.0 did not reproduce on a second machine. There a clean `make
+signoff` of commit e480833 failed the top's mutation check at 25 of 30 (the
+bar is 26), where the first machine's record of the same commit has 26 of 30.
+The two verdicts that differed rest on proofs that the sign-off command runs
+under a limit of CPU time, which the second machine's slower cores ran out of
+(the [mutation record](runs/2026-12-24-mutants.rst) has the times). Release
+1.0's own record below is kept as it was. Release 1.0.1 answers it with
+simulation catches: the partition's draw is now caught in full (30 of 30,
+two more proved equivalent), and the top's reaches 26 of 30 from simulation
+alone and 27 of 30 where the two proofs finish. The margin of 28 of 30 that
+was aimed at for the top is not reached, because five of its first 30 draws
+cannot be seen from the pins (the reasons are in the mutation record).
 
 Closed:
 
@@ -73,15 +80,18 @@ Closed:
   listed in the specification's RTL freeze section.
 - The whole RTL at full size, both levels, with `DESKEW_DEPTH` = 16.
 - The reference model and the self-checking testbench: twelve runs holding
-  twenty tests, with the forwarded clocks at seeded phases per group and one
-  group drifting against `clk_core`. The deskew FIFO unit test passes at
+  twenty-one tests, with the forwarded clocks at seeded phases per group (a
+  quarter period apart, from a seeded offset and in a seeded order) and one
+  group drifting against `clk_core`. It compiles in about 4 minutes and its
+  runs take 67 s at the top and 71 s at the partition (88 s and 98 s at
+  release 1.0), see the [run-time record](runs/2026-12-25-bench-time.rst). The deskew FIFO unit test passes at
   depths 4, 6, 12, 16 and 20, and `make collision-test` aims APB writes at
   the design's own events and checks every same-cycle outcome of the
   interface description, `lb_release` with `lb_drop` included. It runs at a
   1 ns/1 ps time scale, so that the core clock is 6.666 ns and mesochronous
   with the forwarded clocks. Each case meets its event's cycle in 8 of 12
-  attempts (REPAIR in 3 of 3 on time) at seeds 1 to 4 and every
-  forwarded-clock phase from 0 to 19 ns, and
+  attempts (REPAIR in 3 of 5) at seeds 1 to 4 and every forwarded-clock
+  phase from 0 to 19 ns, and must meet it in at least 6 (REPAIR in 2).
   `make -C tests/collisions fault-lost` sees a wrong LOST_LO priority caught.
 - RTL changes after the freeze, each named with its failing run: every APB
   transfer ends by its 128th access cycle and every partition register read
@@ -123,7 +133,17 @@ Closed:
 
 Open:
 
-- Nothing in signoff/pending. The items below are weaknesses, not misses.
+- Nothing in signoff/pending. The items below are misses of this work's own
+  aims and weaknesses, not misses of a target of the requirements.
+- The testbench's runs take 67 s at the top and 71 s at the partition, over
+  the sign-off command's 40 s. About 40% of their cycles are register
+  comparisons with the model (a partition register takes about 36 core
+  cycles through the bridge) and a quarter are the design's 32-tap training
+  sweeps; the rest is line traffic in which each line is a case. The
+  [run-time record](runs/2026-12-25-bench-time.rst) gives each run's time.
+- The top's mutation check reaches 26 of 30 from simulation alone and 27 of
+  30 with the proofs of mutants 24 and 26, not the 28 of 30 aimed at, since
+  mutants 10, 16, 24, 26 and 30 of its draw cannot be seen from the pins.
 - Weaknesses found and not yet answered: a forwarded clock that stops during
   the tap sweep still holds the sequencer, since only the lock poll is
   bounded; when a clock stops while a group's datapath reset is already set,
@@ -145,16 +165,13 @@ Open:
   declares no time scale, so the four-state simulator's whole nanoseconds
   make the core clock 6 ns against forwarded clocks of 6.666 ns, and there
   `skew`, `scan_reset` and `drift` fail (they pass in the sign-off command's
-  simulator). At 1 ns/1 ps `scan_reset` and `drift` pass in the four-state
-  simulator too, but `skew` still fails at seed 1: it picks its late lane
-  among all 26 lanes of the group, and that simulator's draw picks an unused
-  spare, so no lane is late and the expected line count is wrong. The
-  sign-off command's draw picks a used lane. The fix (a late lane among the
-  used ones) changes the testbench and waits for the next sign-off. In the
-  collision checks SEED changes no timing, only the forwarded-clock phase
-  varies the runs; a case passes with one same-cycle hit, since no minimum
-  is set; and the REPAIR case leaves one or two forwarded cycles out during
-  the sweep in most attempts, stimulus that a real link does not send.
+  simulator). At 1 ns/1 ps they pass in the four-state simulator too (`skew`
+  since its late lane is drawn among the lanes in use), but no step of
+  `make ci` runs the testbench in that simulator. In the collision checks
+  SEED changes no timing: only the forwarded-clock phase varies the runs.
+  The REPAIR case leaves one or two forwarded cycles out during the sweep in
+  most attempts, stimulus that a real link does not send, because the aim at
+  the sequencer's write is made by holding the forwarded clocks.
 
 ## Release 1.0
 
@@ -215,8 +232,10 @@ Build results go to `build/`, which a developer links to a folder under
 `/var/cache`. Every stage reruns when the content of its inputs changes. The
 thread count (`THREADS`, 8 by default) is part of each stage's command,
 since the layout repeats exactly only at a fixed count, so a make with
-another count rebuilds every stage. Nothing locks a build folder: run one
-make at a time in it.
+another count rebuilds every stage. A make claims its build folder, and a
+second make in the same folder stops with a message while the first runs.
+`make signoff` took between 2.5 and 5.5 hours on the machines it has run on,
+most of it in the top's DRC, whose longest deck runs on one core.
 
 The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off and is configured in `signoff/`; the IHP SG13G2 kit in
