@@ -29,6 +29,7 @@ include flow/layout.mk
 include tools/dft.mk
 include flow/timing.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 help:
 	@echo "make bench       testbench runs on the RTL (both levels)"

@@ -1,0 +1,89 @@
+#!/bin/bash
+# Testbench builds and runs on a copy of the sources, with Verilator as the sign-off command uses it
+set -u -o pipefail
+
+jobs=${ECO_JOBS:-4}
+srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
+
+# build SRC OBJ TOP [FILE...]
+build() {
+  local src=$1 obj=$2 top=$3
+  shift 3
+  local files
+  files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
+    "$src/designs/d2d_rx.json") || return 1
+  rm -rf "$obj"
+  mkdir -p "$obj"
+  echo "build $top in $obj"
+  (cd "$src" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$obj" --cc --main --exe --prefix Vbench \
+    --top-module "$top" -o bench --x-initial unique --x-assign unique -Itb -Irtl/common -Irtl/stripe -Irtl/top \
+    "${srams}256x32_c2_bm_bist.v" "${srams}256x48_c2_bm_bist.v" "${srams}core_behavioral_bm_bist.v" \
+    $files tb/cells/*.sv "$@") > "$obj/build.log" 2>&1 || { grep -m 5 '%Error' "$obj/build.log"; return 1; }
+  make -s -C "$obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$obj/build.log" 2>&1 \
+    || { tail -n 20 "$obj/build.log"; return 1; }
+}
+
+trim() {
+  sed 's/^[[:space:]]*//; s/[[:space:]]*$//' <<< "$1"
+}
+
+# The bench's own verdict: the last line before the simulator's report, whose lines begin with "- "
+verdict() {
+  grep -v '^- ' "$1" | tail -n 1
+}
+
+# runs SRC OBJS LOGS EXPECT LIST
+# Each line of LIST holds a bench top, its plusargs and a failure text, split by "|". With EXPECT
+# pass every run must end with BENCH PASS. With EXPECT fail a run with a failure text must fail
+# and show that text, and a run without one must pass.
+runs() {
+  local src=$1 objs=$2 logs=$3 expect=$4 list=$5
+  local top args text name log
+  local -a names=() texts=()
+  mkdir -p "$logs"
+  while IFS='|' read -r top args text; do
+    top=$(trim "$top")
+    [ -z "$top" ] || [ "${top:0:1}" = "#" ] && continue
+    args=$(trim "$args")
+    text=$(trim "$text")
+    name=$(echo "$top $args" | sed 's/+test=//g; s/+verilator+//g; s/[^A-Za-z0-9_,+.=-]\+/_/g; s/_$//')
+    log=$logs/$name.log
+    names+=("$name")
+    texts+=("$text")
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
+    # Word splitting of args is wanted: a run's plusargs are separate arguments
+    (cd "$src" && "$objs/$top/bench" +verilator+seed+1 $args +period_ns=6.666 > "$log" 2>&1) &
+  done < "$list"
+  wait
+
+  local bad=0 k cycles result
+  for k in "${!names[@]}"; do
+    log=$logs/${names[$k]}.log
+    result=$(verdict "$log")
+    cycles=$(grep -m 1 '^run ' "$log" | sed 's/^run [^:]*: //; s/ core cycles.*//')
+    if [ "$expect" = pass ] || [ -z "${texts[$k]}" ]; then
+      if [ "$result" = "BENCH PASS" ]; then
+        printf '%-46s passes, %s core cycles\n' "${names[$k]}" "$cycles"
+      else
+        printf '%-46s FAILS: %s\n' "${names[$k]}" "$(grep -m 1 -E '^FAIL|%Error' "$log")"
+        bad=$((bad + 1))
+      fi
+    elif [ "$result" != "BENCH PASS" ] && grep -q -F -- "${texts[$k]}" "$log"; then
+      printf '%-46s fails as expected: %s\n' "${names[$k]}" "$(grep -m 1 -F -- "${texts[$k]}" "$log")"
+    else
+      printf '%-46s does not fail with "%s" (%s)\n' "${names[$k]}" "${texts[$k]}" "$result"
+      bad=$((bad + 1))
+    fi
+  done
+  echo "${#names[@]} runs, $bad not as expected"
+  [ "$bad" -eq 0 ]
+}
+
+# regular SRC: the regular runs of designs/d2d_rx.json in the form of a run list
+regular() {
+  python3 -c 'import json, sys; [print("d2d_tb |", args, "|") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+    "$1/designs/d2d_rx.json"
+}
+
+"$@"
