@@ -5,6 +5,7 @@ ECO_BENCH         = eco/bench.sh
 ECO_RTL_PATCHES   = $(sort $(wildcard eco/rtl/*.patch))
 ECO_TB_PATCHES    = $(sort $(wildcard eco/tb/*.patch))
 ECO_DOC_PATCHES   = $(sort $(wildcard eco/doc/*.patch))
+ECO_RELEASE_DROP  = $(CURDIR)/tests/release_drop/release_drop_tb.sv
 export ECO_JOBS  ?= 4
 
 # $(call eco_copy,FOLDER,PATCHES): rtl/, tb/, designs/ and doc/ copied into FOLDER/src, and the
@@ -20,9 +21,10 @@ cp -r rtl tb designs doc $(1)/src
 done
 endef
 
-# $(call eco_benches,FOLDER): the regular bench, from FOLDER/src
+# $(call eco_benches,FOLDER): the regular bench and the line buffer's own bench, from FOLDER/src
 define eco_benches
 $(ECO_BENCH) build $(1)/src $(1)/obj/d2d_tb d2d_tb
+$(ECO_BENCH) build $(1)/src $(1)/obj/release_drop_tb release_drop_tb $(ECO_RELEASE_DROP)
 endef
 
 # Every patch, then the runs they add and every regular run
@@ -39,4 +41,17 @@ eco-rtl-fail:
 	$(call eco_benches,$(ECO_BUILD)/release-1.0)
 	$(ECO_BENCH) runs $(ECO_BUILD)/release-1.0/src $(ECO_BUILD)/release-1.0/obj $(ECO_BUILD)/release-1.0/logs fail eco/runs.txt
 
-.PHONY: eco-rtl-test eco-rtl-fail
+# The patched line buffer without the drop's gate on the release's read enable. The line buffer's
+# own bench must then stop on the assertion that no read starts in that cycle.
+ECO_DROP_READ = g_sram[0].a_no_read_on_drop
+
+eco-fault-drop-read:
+	$(call eco_copy,$(ECO_BUILD)/drop-read,$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES))
+	sed -i 's/(lb_release \&\& !lb_drop \&\& ready\[slot\])/(lb_release \&\& ready[slot])/' \
+	  $(ECO_BUILD)/drop-read/src/rtl/stripe/d2d_line_buffer.sv
+	test "$$(grep -c -F '(lb_release && ready[slot])' $(ECO_BUILD)/drop-read/src/rtl/stripe/d2d_line_buffer.sv)" -eq 1
+	$(ECO_BENCH) build $(ECO_BUILD)/drop-read/src $(ECO_BUILD)/drop-read/obj/release_drop_tb release_drop_tb $(ECO_RELEASE_DROP)
+	echo "release_drop_tb | | $(ECO_DROP_READ)" > $(ECO_BUILD)/drop-read/runs.txt
+	$(ECO_BENCH) runs $(ECO_BUILD)/drop-read/src $(ECO_BUILD)/drop-read/obj $(ECO_BUILD)/drop-read/logs fail $(ECO_BUILD)/drop-read/runs.txt
+
+.PHONY: eco-rtl-test eco-rtl-fail eco-fault-drop-read
