@@ -80,6 +80,15 @@ runs() {
   [ "$bad" -eq 0 ]
 }
 
+# filelist SRC [FILE...]: the same files, one a line, for the four-state simulator
+filelist() {
+  local src=$1
+  shift
+  printf '%s\n' "${srams}256x32_c2_bm_bist.v" "${srams}256x48_c2_bm_bist.v" "${srams}core_behavioral_bm_bist.v"
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/designs/d2d_rx.json")); [print(sys.argv[1] + "/" + f) for f in d["files"] + d["bench"]["files"]]' "$src"
+  printf '%s\n' "$src"/tb/cells/*.sv "$@"
+}
+
 # regular SRC: the regular runs of designs/d2d_rx.json in the form of a run list
 regular() {
   python3 -c 'import json, sys; [print("d2d_tb |", args, "|") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \

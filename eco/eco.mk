@@ -5,7 +5,9 @@ ECO_BENCH         = eco/bench.sh
 ECO_RTL_PATCHES   = $(sort $(wildcard eco/rtl/*.patch))
 ECO_TB_PATCHES    = $(sort $(wildcard eco/tb/*.patch))
 ECO_DOC_PATCHES   = $(sort $(wildcard eco/doc/*.patch))
+ECO_FAULT_PATCHES = $(sort $(wildcard eco/fault/*.patch))
 ECO_RELEASE_DROP  = $(CURDIR)/tests/release_drop/release_drop_tb.sv
+ECO_COLLISIONS    = $(CURDIR)/tests/collisions/collision_tb.sv
 export ECO_JOBS  ?= 4
 
 # $(call eco_copy,FOLDER,PATCHES): rtl/, tb/, designs/ and doc/ copied into FOLDER/src, and the
@@ -25,6 +27,14 @@ endef
 define eco_benches
 $(ECO_BENCH) build $(1)/src $(1)/obj/d2d_tb d2d_tb
 $(ECO_BENCH) build $(1)/src $(1)/obj/release_drop_tb release_drop_tb $(ECO_RELEASE_DROP)
+endef
+
+# $(call eco_collisions,FOLDER,LOG): the collision checks on FOLDER/src in the four-state simulator,
+# with the exit status kept in LOG.status
+define eco_collisions
+$(ECO_BENCH) filelist $(1)/src $(ECO_COLLISIONS) > $(1)/collisions.f
+$(call simulate,$(1)/collisions.f,collision_tb,1,+seed=1) > $(2) 2>&1; echo $$? > $(2).status; \
+  grep -v 'timing check' $(2) | grep -E '^(collision [a-zA-Z]|FAIL|BENCH|run)'; true
 endef
 
 # Every patch, then the runs they add and every regular run
@@ -54,4 +64,31 @@ eco-fault-drop-read:
 	echo "release_drop_tb | | $(ECO_DROP_READ)" > $(ECO_BUILD)/drop-read/runs.txt
 	$(ECO_BENCH) runs $(ECO_BUILD)/drop-read/src $(ECO_BUILD)/drop-read/obj $(ECO_BUILD)/drop-read/logs fail $(ECO_BUILD)/drop-read/runs.txt
 
-.PHONY: eco-rtl-test eco-rtl-fail eco-fault-drop-read
+# The patched sources with the cfg master's priority reversed, so that an APB request goes ahead of
+# a sequencer request that meets it in the same cycle. It passes when repair_race and the
+# collision checks both fail on the REPAIR case and on nothing else.
+ECO_FAULT_RACE      = the sequencer's value stays after an APB write that met it
+ECO_FAULT_COLLISION = APB write to REPAIR against the sequencer's: APB request 0 cycles after the sequencer's
+
+eco-fault-repair: SIM_TIMESCALE = 1ns/1ps
+eco-fault-repair:
+	$(call eco_copy,$(ECO_BUILD)/fault,$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_FAULT_PATCHES))
+	$(ECO_BENCH) build $(ECO_BUILD)/fault/src $(ECO_BUILD)/fault/obj/d2d_tb d2d_tb
+	echo "d2d_tb | +test=repair_race | $(ECO_FAULT_RACE)" > $(ECO_BUILD)/fault/runs.txt
+	$(ECO_BENCH) runs $(ECO_BUILD)/fault/src $(ECO_BUILD)/fault/obj $(ECO_BUILD)/fault/logs fail $(ECO_BUILD)/fault/runs.txt
+	! grep '^FAIL' $(ECO_BUILD)/fault/logs/d2d_tb_repair_race.log | grep -v -F "$(ECO_FAULT_RACE)"
+	$(call eco_collisions,$(ECO_BUILD)/fault,$(ECO_BUILD)/fault/collisions.log)
+	test "$$(cat $(ECO_BUILD)/fault/collisions.log.status)" -ne 0 || ! grep -q '^BENCH PASS' $(ECO_BUILD)/fault/collisions.log
+	grep -q -F "$(ECO_FAULT_COLLISION)" $(ECO_BUILD)/fault/collisions.log
+	! grep '^FAIL' $(ECO_BUILD)/fault/collisions.log | grep -v -F "$(ECO_FAULT_COLLISION)"
+	@echo "eco-fault-repair: the reversed REPAIR priority is caught by repair_race and by the collision checks"
+
+# The collision checks on the patched sources
+eco-collision-test: SIM_TIMESCALE = 1ns/1ps
+eco-collision-test:
+	$(call eco_copy,$(ECO_BUILD)/collisions,$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES))
+	$(call eco_collisions,$(ECO_BUILD)/collisions,$(ECO_BUILD)/collisions/collisions.log)
+	test "$$(cat $(ECO_BUILD)/collisions/collisions.log.status)" -eq 0
+	grep -q '^BENCH PASS' $(ECO_BUILD)/collisions/collisions.log
+
+.PHONY: eco-rtl-test eco-rtl-fail eco-fault-drop-read eco-fault-repair eco-collision-test
