@@ -27,21 +27,28 @@ index 22108f2..f8d0c0e 100644
  Realignment. The top compares the oldest line numbers of the four stripes,
  modulo 1024, when all four hold a complete line and none is busy:
 diff --git a/doc/spec.rst b/doc/spec.rst
-index dee131f..b27d83e 100644
+index dee131f..181c8cd 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -356,7 +356,9 @@ Top operation
+@@ -356,10 +356,13 @@ Top operation
  **Training sequencer.** After ``TRAIN_START`` it sweeps 32 taps on all four groups
  at once. For each tap t it loads t on every lane, waits ``SETTLE`` cycles, runs
  one check window and writes each group's 26-bit pass vector to the pass-map SRAM
 -at word 4t + G. It then reads the maps back by group, finds each lane's widest run
+-of passing taps, loads its center, and marks a lane failed when the run is
+-narrower than ``MIN_WIDTH``. A group with up to two failed lanes gets them in its
+-REPAIR register, and a group with more is reported failed. The sequencer then
 +at word 4t + G. The wait for a window ends after 255 core cycles, so a group
 +whose forwarded clock stops in the sweep is failed there and written 0 for the
-+remaining taps, and the sweep goes on with the others. It then reads the maps back by group, finds each lane's widest run
- of passing taps, loads its center, and marks a lane failed when the run is
- narrower than ``MIN_WIDTH``. A group with up to two failed lanes gets them in its
- REPAIR register, and a group with more is reported failed. The sequencer then
-@@ -796,3 +798,10 @@ Changes after the freeze:
++remaining taps, and the sweep goes on with the others. It then reads the maps
++back by group, finds each lane's widest run of passing taps, loads its center,
++and marks a lane failed when the run is narrower than ``MIN_WIDTH``. A group
++with up to two failed lanes gets them in its REPAIR register, and a group with
++more is reported failed. The sequencer then
+ waits for ``CONFIRM``, which software sets once the sensor applies the same maps
+ and sends alignment words. On ``CONFIRM`` it writes ``ALIGN_RESTART`` to every
+ group, so that an offset held from an earlier run or a false lock during the sweep
+@@ -796,3 +799,10 @@ Changes after the freeze:
     * - ``DROP_FULL`` not reached by any run (weakness listed at the freeze)
       - No change. The logic is live, and the sequence that reaches it is given
         under Top operation.

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 69eade4..2f47033 100644
+index 3790e1a..4c3735f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -365,7 +365,7 @@ Partition registers (``cfg_addr``, 16 bits):
