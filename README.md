@@ -84,15 +84,16 @@ Closed:
   quarter period apart, from a seeded offset and in a seeded order) and one
   group drifting against `clk_core`. It compiles in about 4 minutes and its
   runs take 67 s at the top and 71 s at the partition (88 s and 98 s at
-  release 1.0), see the [run-time record](runs/2026-12-25-bench-time.rst). The deskew FIFO unit test passes at
-  depths 4, 6, 12, 16 and 20, and `make collision-test` aims APB writes at
-  the design's own events and checks every same-cycle outcome of the
-  interface description, `lb_release` with `lb_drop` included. It runs at a
-  1 ns/1 ps time scale, so that the core clock is 6.666 ns and mesochronous
-  with the forwarded clocks. Each case meets its event's cycle in 8 of 12
-  attempts (REPAIR in 3 of 5) at seeds 1 to 4 and every forwarded-clock
-  phase from 0 to 19 ns, and must meet it in at least 6 (REPAIR in 2).
-  `make -C tests/collisions fault-lost` sees a wrong LOST_LO priority caught.
+  release 1.0), see the [run-time record](runs/2026-12-25-bench-time.rst). The
+  deskew FIFO unit test passes at depths 4, 6, 12, 16 and 20, and `make
+  collision-test` aims APB writes at the design's own events and checks every
+  same-cycle outcome of the interface description, `lb_release` with `lb_drop`
+  included. It runs at a 1 ns/1 ps time scale, so that the core clock is 6.666
+  ns and mesochronous with the forwarded clocks. Each case meets its event's
+  cycle in 8 of 12 attempts (REPAIR in 3 of 5) at seeds 1 to 4 and every
+  forwarded-clock phase from 0 to 19 ns, and must meet it in at least 6
+  (REPAIR in 2). `make -C tests/collisions fault-lost` sees a wrong LOST_LO
+  priority caught.
 - RTL changes after the freeze, each named with its failing run: every APB
   transfer ends by its 128th access cycle and every partition register read
   by its 48th core cycle (`dead_clock`), a forwarded clock that stops for 16
@@ -144,23 +145,37 @@ Open:
 - The top's mutation check reaches 26 of 30 from simulation alone and 27 of
   30 with the proofs of mutants 24 and 26, not the 28 of 30 aimed at, since
   mutants 10, 16, 24, 26 and 30 of its draw cannot be seen from the pins.
-- Weaknesses found and not yet answered: a forwarded clock that stops during
-  the tap sweep still holds the sequencer, since only the lock poll is
-  bounded; when a clock stops while a group's datapath reset is already set,
-  STATUS[0] stays 1, which the interface description does not state;
-  `repair_race` from the pins
-  misses a fault in the REPAIR priority that only the collision checks
-  catch; the line buffer
-  starts an SRAM read on `lb_release` even when a drop wins the same cycle;
-  the scan chain-end crossing entries name the registers that the stitch
-  happens to put last, and a new stitch has changed them twice; the router's
-  timer reads the top's fast-corner clock arrivals about 0.15 ns later than
-  the sign-off command, so the layout's own hold figures at the fast corner
-  are not to be trusted to the last 0.1 ns; the H-tree's trunk buffers leave
-  detailed routing with their supply pins unconnected and are joined only by
-  the ECO stage's supply connection; the post-route ECO times the functional
-  mode only and repairs no hold, so a repair that it makes is judged in the
-  shift mode only by the final stage and the sign-off runs after it.
+- Release 1.1 is under way and not signed off. Its RTL changes stand as
+  patches in `eco/` that `make eco-rtl-test` applies to a copy of the 1.0
+  sources, with their runs: every wait of the tap sweep ends after 255 core
+  cycles and fails the group (`sweep_stop_first`, `_middle`, `_last`), no
+  SRAM read starts when `lb_drop` wins the cycle of `lb_release` (an
+  assertion and `release_drop`), STATUS[0] across a clock stop is specified
+  as 1.0 does it (`stop_in_reset`), and `repair_race` meets the sequencer's
+  REPAIR write in the same cycle and catches a reversed priority (`make
+  eco-fault-repair`). `make eco-rtl-fail` sees the new runs fail on the 1.0
+  RTL. The functional ECO on the routed 1.0 databases, the spare cells and
+  1.1's sign-off are not done, so in release 1.0.1 these weaknesses remain:
+  a forwarded clock that stops during the tap sweep holds the sequencer, since
+  only the lock poll is bounded; `repair_race` misses a fault in the REPAIR
+  priority that only the collision checks catch; the line buffer starts an
+  SRAM read on `lb_release` even when a drop wins the same cycle; the
+  interface description of 1.0.1 does not state STATUS[0] across a clock
+  stop that comes during a datapath reset (1.1's document patch does). Of the
+  patches themselves: the new `repair_race` runs in scan mode only, so that
+  race no longer crosses the APB clock domain, and its aim rests on three
+  fixed latencies of the sequencer and the decode; the sweep's 255-cycle
+  bound assumes forwarded clocks near 150 MHz.
+- Other weaknesses: the scan chain-end crossing entries name the registers
+  that the stitch happens to put last, and a new stitch has changed them
+  twice; the router's timer reads the top's fast-corner clock arrivals about
+  0.15 ns later than the sign-off command, so the layout's own hold figures at
+  the fast corner are not to be trusted to the last 0.1 ns; the H-tree's trunk
+  buffers leave detailed routing with their supply pins unconnected and are
+  joined only by the ECO stage's supply connection; the post-route ECO times
+  the functional mode only and repairs no hold, so a repair that it makes is
+  judged in the shift mode only by the final stage and the sign-off runs after
+  it.
 - Weaknesses of the testbench and the collision checks: the testbench
   declares no time scale, so the four-state simulator's whole nanoseconds
   make the core clock 6 ns against forwarded clocks of 6.666 ns, and there
@@ -227,6 +242,8 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make handoff` | the hand-off views of both routed levels in `build/handoff` |
 | `make antenna-strict` | the kit's antenna rules with a diode counted only from the metal that joins it, on each level's GDS |
 | `make picture` | the pictures in `doc/` |
+| `make eco-rtl-test`, `make eco-rtl-fail` | release 1.1's RTL and testbench patches from `eco/` on a copy of the sources, with their runs and every regular run; the new runs on the 1.0 RTL, each of which must fail |
+| `make eco-fault-repair`, `make eco-fault-drop-read` | the new `repair_race` and the line buffer's assertion on planted faults, each of which must fail |
 
 Build results go to `build/`, which a developer links to a folder under
 `/var/cache`. Every stage reruns when the content of its inputs changes. The
@@ -241,7 +258,8 @@ The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off and is configured in `signoff/`; the IHP SG13G2 kit in
 `$PDK_ROOT`; OpenROAD-flow-scripts in `$FLOW_HOME`; OpenROAD, Verilator and
 KLayout. The synthesis, layout, simulation and equivalence tools, with their
-versions and the step each runs, are listed in [tools/README.rst](tools/README.rst).
+versions and the step each runs, are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
