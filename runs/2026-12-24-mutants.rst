@@ -174,7 +174,7 @@ command's mutated netlist of the unchanged RTL, with the new testbench.
      - a long counter: the first difference comes at the 4,097th bad line,
        about 1.05 million core cycles, and a write or a reset clears the
        counter, so no short run reaches it
-   * - partition 100 (control)
+   * - partition 100 (control; 101 in the draw of release 1.0.1)
      - the FIFO's full flag never cleared on a datapath reset request
      - not reached: within the interface a word never arrives while 16 are
        unread (a locked lane delivers one word every 6 cycles, a held start

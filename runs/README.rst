@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. The mutation checks have a
-record of their own (`mutants <2026-12-24-mutants.rst>`_). Slack is at the slow corner
-unless the stage says otherwise; placement figures use ideal clocks.
+record of their own (`mutants <2026-12-24-mutants.rst>`_), and so has the
+testbench's run time (`run time <2026-12-25-bench-time.rst>`_). Slack is at
+the slow corner unless the stage says otherwise; placement figures use ideal
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +244,26 @@ unless the stage says otherwise; placement figures use ideal clocks.
      - 5026dbe
      - d2d_rx
      - make signoff from a fresh clone, SIGNOFF PASS (31 checks), flat timing and own checks PASS; release run SIGNOFF PASS
+     - +0.416; flat +0.216
+     - 0
+     - +0.093 (fast); flat +0.014
+     - routed
+     - DRC clean
+     - 360,832
+   * - `release 1.0.1 from a clean checkout <2026-12-25-release-1.0.1.rst>`_
+     - 9edfe67
+     - d2d_stripe
+     - make signoff from a fresh clone, SIGNOFF PASS (29 checks), mutants 30 of 30
+     - +0.120
+     - 0
+     - +0.028 (fast, shift)
+     - routed
+     - DRC clean
+     - 876,185
+   * - `release 1.0.1 from a clean checkout <2026-12-25-release-1.0.1.rst>`_
+     - 9edfe67
+     - d2d_rx
+     - make signoff from a fresh clone, SIGNOFF PASS (31 checks), mutants 27 of 30, flat timing and own checks PASS
      - +0.416; flat +0.216
      - 0
      - +0.093 (fast); flat +0.014

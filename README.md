@@ -26,8 +26,9 @@ figure. Flat timing and the clock report are the project's scripts on both
 routed levels, read with the parasitics that the sign-off command extracts.
 Figures at the top that rest on the partition's timing view are estimates.
 A row that names no commit comes from `make signoff` in a fresh clone of
-commit 5026dbe (release run record). Its layout inputs are those of commit
-0b5121f, and every figure came out equal to that layout's earlier runs.
+commit 9edfe67 (release 1.0.1 run record). Its layout inputs are those of
+commit 0b5121f, and every layout figure came out equal to that layout's
+earlier runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,8 +58,13 @@ commit 5026dbe (release run record). Its layout inputs are those of commit
 Release 1.0.1 is the layout of release 1.0 with a stronger and faster
 testbench. In a fresh clone of commit 9edfe67 with an empty build folder and
 an empty HOME, `make signoff` rebuilt both levels to GDS and passed as a
-whole: SIGNOFF_SUMMARY The figures in the table above come
-from that run. signoff/pending is empty.
+whole in 126 minutes: the partition gave SIGNOFF PASS with 29 checks and the
+top SIGNOFF PASS with 31 checks, each comparing its figures with the record
+(18 of 18), and flat timing in both modes at both corners with every
+partition budget met, the clock report, the scan shift through all 40
+chains, the four-state reset check and the SRAM wells check passed. The
+figures in the table above come from that run. RELEASE_RUNS
+signoff/pending is empty.
 
 Release 1.0 did not reproduce on a second machine. There a clean `make
 signoff` of commit e480833 failed the top's mutation check at 25 of 30 (the
@@ -103,11 +109,12 @@ Closed:
   in the regular list.
 - The partition: a whole sign-off run, SIGNOFF PASS (29 checks), setup
   +0.120 ns and hold +0.028 ns, coverage 99.47% of lines and 99.00% of
-  branches, mutants 90% and 90%, IR drop 0.10%, power 52.0 mW.
+  branches, mutants 100% (all) and 95% (control), IR drop 0.10%, power
+  52.4 mW (release 1.0.1 run).
 - The top: a whole sign-off run, SIGNOFF PASS (31 checks), setup +0.416 ns
   and hold +0.093 ns with the partition's views, DRC and LVS clean,
-  coverage 99.61% of lines and 99.10% of branches, mutants 86.7% (all) and
-  100% (control), gate-level simulation, power 240.3 mW, IR drop 0.47% and
+  coverage 99.61% of lines and 99.10% of branches, mutants 90% (all) and
+  100% (control), gate-level simulation, power 242.0 mW, IR drop 0.47% and
   the die area goal (6.99 mm2). Both levels' figures stand in
   [runs/signoff.csv](runs/signoff.csv).
 - The strict antenna deck finds no marker in either level's GDS (layout of
@@ -130,7 +137,9 @@ Closed:
   the partition's views), listed in the integration notes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 11 of 11 steps in
   43 minutes on commit 5026dbe and in 40 minutes on commit a54084e, each
-  beside a sign-off run, and in 33 minutes alone on commit f71f9f2.
+  beside a sign-off run, and in 33 minutes alone on commit f71f9f2. With the
+  faster testbench it passed in 29 minutes on commit 9edfe67 beside `make
+  signoff`, and in 25 minutes on commit ff73a87, which adds `eco/`.
 
 Open:
 
@@ -187,6 +196,37 @@ Open:
   The REPAIR case leaves one or two forwarded cycles out during the sweep in
   most attempts, stimulus that a real link does not send, because the aim at
   the sequencer's write is made by holding the forwarded clocks.
+
+## Release 1.0.1
+
+Version 1.0.1 is the layout of release 1.0 (commit 0b5121f) with a stronger
+and faster testbench, for which a clean `make signoff` passes the mutation
+checks at both levels without resting on one machine's proofs. No RTL,
+constraint or layout input changed. The [release 1.0.1 run
+record](runs/2026-12-25-release-1.0.1.rst) has the lines of the runs below.
+
+| step | result | time |
+|---|---|---|
+| `make signoff` in a fresh clone of 9edfe67, empty build folder and HOME | passed as a whole; partition SIGNOFF PASS with 29 checks, top SIGNOFF PASS with 31 checks, record 18 of 18 at each level, flat timing, clock report, scan shift, reset check and SRAM wells passed | 126 min |
+| `.ci/run`, fresh clone of 9edfe67, empty HOME | 11 of 11 steps passed | 29 min, beside `make signoff` |
+| `.ci/run`, fresh clone of ff73a87, empty HOME | 11 of 11 steps passed | 25 min |
+RELEASE_TABLE_ROWS
+
+What changed against 1.0, with its figures:
+
+| item | release 1.0 | release 1.0.1 |
+|---|---|---|
+| top mutants, all modules | 26 of 30 (25 on a second machine) | 27 of 30; 26 of 30 from simulation alone |
+| partition mutants, all modules / control | 27 of 30 / 18 of 20 | 30 of 30 / 19 of 20 |
+| testbench runs, top / partition | 88 s / 98 s | 67 s / 71 s (limit 40 s, missed) |
+| testbench compile | 27 min | about 4 min |
+| mutation check, top / partition | 42 / 28 min | 29 / 17 min |
+| power, top / partition | 240.3 / 52.0 mW | 242.0 / 52.4 mW (new workload phases) |
+
+Closed: the cause of the changed verdict, a catch or a reason for every
+survivor, coverage and every layout figure as at 1.0. Open: the top's
+mutation margin (27 of 30, not 28) and the testbench's run time (67 and 71
+s, not under 40), both listed under Status.
 
 ## Release 1.0
 
