@@ -81,6 +81,34 @@ aside and proved 26 equivalent, as the mutation record expects. The
 partition's left only mutant 101 in control logic (the FIFO's full-flag
 clear, which no transfer within the interface reaches).
 
+Release runs
+------------
+
+The release runs followed in the same checkout and build folder, pulled to
+commit 5309db0. Between 9edfe67 and that commit only documents, records,
+the collision checks, ``eco/`` and one include line of the Makefile changed,
+none of them an input of the sign-off command or of a layout stage. One
+level at a time, partition first, with HOME set to the same empty folder:
+
+.. code-block:: text
+
+   signoff run signoff/d2d_stripe.toml -j 8 --release --out build/signoff/d2d_stripe.release
+   PASS  mutants      2 of 2 items passed, 717 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS d2d_stripe: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults   (12 min)
+
+   signoff run signoff/d2d_rx.toml -j 8 --release --out build/signoff/d2d_rx.release
+   PASS  drc          3 of 3 items passed, 486 s
+   PASS  mutants      2 of 2 items passed, 1217 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS d2d_rx: 31 passed; not applicable: frozen, rebuilt, faults                     (20 min)
+
+The partition's release run caught 30 of 30 (two more proved equivalent)
+and 19 of 20 in control logic. The top's caught 27 of 30, with mutants 24
+and 26 both proved equivalent this time and 10, 16 and 30 surviving, and 20
+of 20 in control logic. The testbench's runs took 66 s and 74 s in these
+runs.
+
 CI
 --
 

@@ -55,7 +55,8 @@ earlier runs.
 
 ## Status
 
-Release 1.0.1 is the layout of release 1.0 with a stronger and faster
+The design is signed off at both levels and flat, and release 1.0.1 is
+signed off. It is the layout of release 1.0 with a stronger and faster
 testbench. In a fresh clone of commit 9edfe67 with an empty build folder and
 an empty HOME, `make signoff` rebuilt both levels to GDS and passed as a
 whole in 126 minutes: the partition gave SIGNOFF PASS with 29 checks and the
@@ -63,8 +64,10 @@ top SIGNOFF PASS with 31 checks, each comparing its figures with the record
 (18 of 18), and flat timing in both modes at both corners with every
 partition budget met, the clock report, the scan shift through all 40
 chains, the four-state reset check and the SRAM wells check passed. The
-figures in the table above come from that run. RELEASE_RUNS
-signoff/pending is empty.
+figures in the table above come from that run. The release runs of both
+levels then gave SIGNOFF PASS in the same checkout, pulled to commit
+5309db0, whose sign-off inputs are those of 9edfe67. signoff/pending is
+empty.
 
 Release 1.0 did not reproduce on a second machine. There a clean `make
 signoff` of commit e480833 failed the top's mutation check at 25 of 30 (the
@@ -210,7 +213,8 @@ record](runs/2026-12-25-release-1.0.1.rst) has the lines of the runs below.
 | `make signoff` in a fresh clone of 9edfe67, empty build folder and HOME | passed as a whole; partition SIGNOFF PASS with 29 checks, top SIGNOFF PASS with 31 checks, record 18 of 18 at each level, flat timing, clock report, scan shift, reset check and SRAM wells passed | 126 min |
 | `.ci/run`, fresh clone of 9edfe67, empty HOME | 11 of 11 steps passed | 29 min, beside `make signoff` |
 | `.ci/run`, fresh clone of ff73a87, empty HOME | 11 of 11 steps passed | 25 min |
-RELEASE_TABLE_ROWS
+| `signoff run signoff/d2d_stripe.toml --release`, checkout pulled to 5309db0 | SIGNOFF PASS, 29 checks, record 18 of 18, mutants 30 of 30 | 12 min |
+| `signoff run signoff/d2d_rx.toml --release`, same checkout | SIGNOFF PASS, 31 checks, record 18 of 18, mutants 27 of 30 | 20 min |
 
 What changed against 1.0, with its figures:
 
