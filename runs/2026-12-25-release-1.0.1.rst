@@ -87,7 +87,7 @@ Release runs
 The release runs followed in the same checkout and build folder, pulled to
 commit 5309db0. Between 9edfe67 and that commit only documents, records,
 the collision checks, ``eco/`` and one include line of the Makefile changed,
-none of them an input of the sign-off command or of a layout stage. One
+none of them an input of the sign-off command. One
 level at a time, partition first, with HOME set to the same empty folder:
 
 .. code-block:: text
