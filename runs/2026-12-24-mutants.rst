@@ -63,9 +63,11 @@ On this machine neither counts: 24 is set aside or proved equivalent, 26 is
 proved equivalent, and both are replaced by further draws (30 survives, 31 is
 caught).
 
-Both verdicts rest on proofs that the sign-off command runs under a limit of
-CPU time, 54 s for each of its two property checks of a mutant. The times
-that those checks took here, from their logs:
+Both verdicts rest on property checks that the sign-off command runs on each
+surviving mutant, each under a limit of 54 s of CPU time, and the command
+states that a mutant still undecided after about a minute, or whose analysis
+does not finish on a large design, stays a survivor. The times that those
+checks took here, from their logs:
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +80,7 @@ that those checks took here, from their logs:
      - verdicts
    * - whole sign-off, release 1.0 record
      - 3.5 s, proved
-     - stopped at 40.9 s
+     - no result, log ends at 40.9 s
      - 20.2 s, proved
      - 13.8 s, proved
      - 24 set aside, 26 equivalent
@@ -90,19 +92,22 @@ that those checks took here, from their logs:
      - 24 and 26 equivalent
    * - ``--only mutants`` of e480833, 8 cores held busy beside it
      - 3.9 s, proved
-     - stopped at 42.2 s
+     - no result, log ends at 42.2 s
      - 18.7 s, proved
      - 13.5 s, proved
      - 24 set aside, 26 equivalent
 
 Holding 8 of the 15 cores busy did not change a verdict (26 of 30, the same
-four survivors), since the limit counts CPU time, not wall time. The second
-machine's cores are slower: its top DRC, whose longest deck runs on one core,
-took 13,348 s against about 5,900 s here. At that speed the 15 to 20 s of
-mutant 26's plain check and the 35 to 41 s of mutant 24's strict check come to
-or over the 54 s limit, an undecided proof leaves a survivor, and the count
-falls to 25. The catch that release 1.0 rested on was therefore a proof that
-finishes only on a fast machine, at exactly the bar.
+four survivors), since the limit counts CPU time, not wall time. The checks
+of both mutants take from a quarter to the whole of their limit here, and
+mutant 24's verdict already changes between runs on this machine. The
+second machine's cores are slower (its top DRC, whose longest deck runs on
+one core, took 13,348 s against about 5,900 s here), so the same checks take
+about 2.3 times as long there, and both mutants ended as survivors, which is
+what checks that did not finish in time give. Its logs are not here, so which
+limit each check ran into there is not shown. Either way the catch that
+release 1.0 rested on was a proof that finishes in time on one machine and
+not on another, at exactly the bar.
 
 The answer is a margin made of simulation catches, which do not depend on
 the machine. The tests below catch every survivor that the pins can reach,

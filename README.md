@@ -73,8 +73,9 @@ Release 1.0 did not reproduce on a second machine. There a clean `make
 signoff` of commit e480833 failed the top's mutation check at 25 of 30 (the
 bar is 26), where the first machine's record of the same commit has 26 of 30.
 The two verdicts that differed rest on proofs that the sign-off command runs
-under a limit of CPU time, which the second machine's slower cores ran out of
-(the [mutation record](runs/2026-12-24-mutants.rst) has the times). Release
+under a limit of CPU time. Here they take up to the whole limit, and the
+second machine's cores are about 2.3 times slower (the [mutation
+record](runs/2026-12-24-mutants.rst) has the times). Release
 1.0's own record below is kept as it was. Release 1.0.1 answers it with
 simulation catches: the partition's draw is now caught in full (30 of 30,
 two more proved equivalent), and the top's reaches 26 of 30 from simulation
