@@ -127,12 +127,12 @@ at release 1.0, and in CI's function runs 15 and 5 minutes.
 What is still over
 ------------------
 
-The runs take 67 s and 71 s, not under 40 s. About 40% of the cycles are
-register comparisons with the model: a partition register takes 10 APB
-access cycles through the bridge and the ``cfg`` bus, about 36 core cycles
-with its setup cycle, and every test ends with a comparison of 91 registers
-(about 2,900 cycles). About a quarter are training sweeps, 32 taps of a
-128-cycle window each, fixed by the design. Most of the rest is line traffic
+The runs take 67 s and 71 s, not under 40 s. Roughly 40% of the cycles, by
+a count of cycles per test step, are register accesses: a partition register
+takes 10 APB access cycles through the bridge and the ``cfg`` bus, about 36
+core cycles with its setup cycle, and every test ends with a comparison of
+91 registers (about 2,900 cycles). About a fifth are training sweeps, 32
+taps of a 128-cycle window each, fixed by the design. Most of the rest is line traffic
 in which each line is a case of its own. Shortening further would mean
 dropping register comparisons or cases, which the bench keeps. The limit
 stays open in the README with these figures.

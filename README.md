@@ -150,11 +150,12 @@ Open:
 - Nothing in signoff/pending. The items below are misses of this work's own
   aims and weaknesses, not misses of a target of the requirements.
 - The testbench's runs take 67 s at the top and 71 s at the partition, over
-  the sign-off command's 40 s. About 40% of their cycles are register
-  comparisons with the model (a partition register takes about 36 core
-  cycles through the bridge) and a quarter are the design's 32-tap training
-  sweeps; the rest is line traffic in which each line is a case. The
-  [run-time record](runs/2026-12-25-bench-time.rst) gives each run's time.
+  the sign-off command's 40 s. Roughly 40% of their cycles, by a count of
+  cycles per test step, are register accesses (a partition register takes
+  about 36 core cycles through the bridge) and a fifth are the design's
+  32-tap training sweeps; the rest is line traffic in which each line is a
+  case. The [run-time record](runs/2026-12-25-bench-time.rst) gives each
+  run's time.
 - The top's mutation check reaches 26 of 30 from simulation alone and 27 of
   30 with the proofs of mutants 24 and 26, not the 28 of 30 aimed at, since
   mutants 10, 16, 24, 26 and 30 of its draw cannot be seen from the pins.
