@@ -194,9 +194,12 @@ Open:
   declares no time scale, so the four-state simulator's whole nanoseconds
   make the core clock 6 ns against forwarded clocks of 6.666 ns, and there
   `skew`, `scan_reset` and `drift` fail (they pass in the sign-off command's
-  simulator). At 1 ns/1 ps they pass in the four-state simulator too (`skew`
-  since its late lane is drawn among the lanes in use), but no step of
-  `make ci` runs the testbench in that simulator. In the collision checks
+  simulator). At 1 ns/1 ps `skew` (whose late lane is now drawn among the
+  lanes in use) and `drift` pass in the four-state simulator, and the
+  `scan_reset` run fails there in its new `scan_restart` test: the model
+  finds 24 of its cases too close to a timing limit, a fault of the bench's
+  timing in that simulator that the sign-off command's simulator does not
+  show. No step of `make ci` runs the testbench in the four-state simulator. In the collision checks
   SEED changes no timing: only the forwarded-clock phase varies the runs.
   The REPAIR case leaves one or two forwarded cycles out during the sweep in
   most attempts, stimulus that a real link does not send, because the aim at
