@@ -143,7 +143,8 @@ Closed:
   43 minutes on commit 5026dbe and in 40 minutes on commit a54084e, each
   beside a sign-off run, and in 33 minutes alone on commit f71f9f2. With the
   faster testbench it passed in 29 minutes on commit 9edfe67 beside `make
-  signoff`, and in 25 minutes on commit ff73a87, which adds `eco/`.
+  signoff`, in 25 minutes on commit ff73a87, which adds `eco/`, and in 26
+  minutes on commit b5dee28, after which only documents changed.
 
 Open:
 
