@@ -16,7 +16,9 @@ What was changed
   lines of C++. Register accesses now run in one process that the callers
   hand their request to, and the status checks walk a list of addresses. The
   coroutine shrank to 84,000 lines and the bench compiles in 3 to 4 minutes.
-  Every run, the collision checks and their figures stayed the same.
+  Every run and the collision checks passed with the same figures; the
+  ``train_repair, dead_clock`` run took 96 fewer core cycles (33,068
+  against 33,164), whose cause was not traced.
 - Back-to-back APB transfers. A transfer asked for on the edge that ends the
   last one now follows it without an idle cycle, as APB allows. This saves
   one of about twelve bus cycles per register access.
