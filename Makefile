@@ -39,6 +39,7 @@ help:
 	@echo "make place       floorplan, grid, scan swap and placement of both levels"
 	@echo "make early       sign-off constraint checks on the placed levels"
 	@echo "make check-floorplan  floorplan and scan targets on the placed levels"
+	@echo "make chain-ends  crossing entries of the scan chain ends against the routed levels"
 	@echo "make ci          everything that CI runs"
 	@echo "make handoff     hand-off views of both routed levels in build/handoff"
 	@echo "make signoff     both levels to GDS, the sign-off command at each level, flat timing and the other own checks"
@@ -59,6 +60,36 @@ early: $(addprefix early-,$(LEVELS))
 
 early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/place/$*.def --out $(BUILD)/signoff/$*.early
+
+# Crossing entries for the scan chain ends whose last register is not on clk_core, traced
+# from the routed netlists into $(BUILD)/chain_ends. The make fails when a committed fragment
+# in signoff/ differs from what the current stitch gives.
+CHAIN_ENDS := $(BUILD)/chain_ends
+CHAIN_ENDS_STRIPE_NETLIST ?= $(BUILD)/d2d_stripe/final/d2d_stripe.v
+CHAIN_ENDS_TOP_NETLIST ?= $(BUILD)/d2d_rx/final/d2d_rx.v
+CHAIN_ENDS_TRACE = $(PYTHON_EXE) scripts/chain_ends.py --clock-gate tb/cells/sg13g2_slgcp_1.sv --scan-clock clk_core
+
+chain-ends:
+	@status=0; \
+	$(CHAIN_ENDS_TRACE) $(CHAIN_ENDS_STRIPE_NETLIST) --build $(CHAIN_ENDS)/d2d_stripe \
+	  --output $(CHAIN_ENDS)/d2d_stripe.chain_ends.toml --compare signoff/d2d_stripe.chain_ends.toml || status=1; \
+	$(CHAIN_ENDS_TRACE) $(CHAIN_ENDS_TOP_NETLIST) --partition $(CHAIN_ENDS_STRIPE_NETLIST) --build $(CHAIN_ENDS)/d2d_rx \
+	  --output $(CHAIN_ENDS)/d2d_rx.chain_ends.toml --compare signoff/d2d_rx.chain_ends.toml || status=1; \
+	exit $$status
+
+# a copy of the partition's fragment with one chain end moved to another bit, which must fail
+chain-ends-selftest:
+	mkdir -p $(CHAIN_ENDS)/selftest
+	sed '0,/^from = / s/\[\([0-9]*\)\]"\]$$/[1\1]"]/' signoff/d2d_stripe.chain_ends.toml \
+	  > $(CHAIN_ENDS)/selftest/d2d_stripe.chain_ends.toml
+	! cmp -s signoff/d2d_stripe.chain_ends.toml $(CHAIN_ENDS)/selftest/d2d_stripe.chain_ends.toml
+	$(CHAIN_ENDS_TRACE) $(CHAIN_ENDS_STRIPE_NETLIST) --build $(CHAIN_ENDS)/selftest \
+	  --output $(CHAIN_ENDS)/selftest/generated.toml --compare $(CHAIN_ENDS)/selftest/d2d_stripe.chain_ends.toml \
+	  > $(CHAIN_ENDS)/selftest/result.txt; echo "exit $$?" >> $(CHAIN_ENDS)/selftest/result.txt
+	cat $(CHAIN_ENDS)/selftest/result.txt
+	grep -q '^exit 1$$' $(CHAIN_ENDS)/selftest/result.txt
+	grep -q 'FAIL, .* does not follow the stitch' $(CHAIN_ENDS)/selftest/result.txt
+	@echo "chain ends self-test: the changed fragment failed as it should"
 
 # The README's picture of the whole routed die and the specification's
 # picture of the partition, from the final DEFs. The files in doc/ are
@@ -83,8 +114,8 @@ collision-test:
 
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test abstract-stripe place gds early check-floorplan equivalence \
-  scan-shift reset-check
+CI_STEPS := signoff-function fifo-test collision-test abstract-stripe place gds early check-floorplan chain-ends \
+  equivalence scan-shift reset-check
 
 ci:
 	@passed=0; failed=0; \
@@ -141,5 +172,5 @@ antenna-strict-selftest:
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
 	  $(BUILD)/antenna_strict/selftest
 
-.PHONY: help bench signoff-function early fifo-test collision-test picture ci signoff signoff-stripe signoff-top sram-wells \
+.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test picture ci signoff signoff-stripe signoff-top sram-wells \
   antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest

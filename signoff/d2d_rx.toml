@@ -1,4 +1,4 @@
-include = "signoff/d2d_rx.limits.toml"
+include = ["signoff/d2d_rx.limits.toml", "signoff/d2d_rx.chain_ends.toml"]
 design = "designs/d2d_rx.json"
 patience = 6
 
@@ -62,6 +62,8 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "byte address bits below a 32-bit register; every register is a whole word"
 
 # clock-domain crossings between clk_core and apb_pclk; each partition checks its own
+# The scan chain ends have entries of their own in d2d_rx.chain_ends.toml, which make chain-ends
+# writes from the routed netlists. Included entries are matched ahead of those below.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -88,12 +90,6 @@ scheme = "other"
 modes = ["shift"]
 from = ["apb_presetn", "rst_core_n"]
 reason = "in scan mode the reset synchronizers pass the pins straight through, so the tester drives every reset directly"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_slave.bridge_wdata", "u_stripe*.scan_out"]
-to = ["scan_out"]
-reason = "the APB-domain register that the stitch puts last on a top chain, and the partitions' chains; scan_out is read only while shifting, on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = "signoff/d2d_stripe.limits.toml"
+include = ["signoff/d2d_stripe.limits.toml", "signoff/d2d_stripe.chain_ends.toml"]
 design = "designs/d2d_stripe.json"
 patience = 4
 
@@ -47,6 +47,9 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # clock-domain crossings between clk_core and phy_rx_clk
+# The scan chain ends have entries of their own in d2d_stripe.chain_ends.toml, which make chain-ends
+# writes from the routed netlist. Included entries are matched ahead of those below, so the synchronizer
+# entry, which names the write pointers without a 'to', does not take a chain end.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -59,12 +62,6 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n"]
 reason = "in scan mode the reset synchronizers pass the pin straight through, so the tester drives every reset directly"
-
-[[crossing]]
-scheme = "other"
-from = ["u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_datapath.g_lane[*].u_fifo.g_word[*].bits_high"]
-to = ["scan_out"]
-reason = "ends of chains 6 and 7, the forwarded-clock registers that the stitch puts last; scan_out is read only while shifting, on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
