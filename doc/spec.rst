@@ -728,6 +728,19 @@ clock (the FIFO storage and the lane front end, about 6,900 of 8,800), so the tw
 forwarded chains hold about 3,450 flops each and set the shift time per pattern
 (about 140 us).
 
+A chain whose last register is on the forwarded clock, or at the top on
+``apb_pclk``, crosses into ``clk_core`` at its scan output in ``func``. That is
+safe because ``scan_out`` is read only while shifting, when every chain runs on
+``clk_core``, but the sign-off crossing check needs an entry for each such end.
+The stitch picks the last register by location, so ``make chain-ends`` traces
+every scan output back to its register and clock in the routed netlists and
+writes the entries to ``build/chain_ends``. The sign-off configurations include
+the committed copies, ``signoff/d2d_stripe.chain_ends.toml`` and
+``signoff/d2d_rx.chain_ends.toml``, and CI fails when they differ from what the
+current stitch gives. After a new stitch the files from ``build/chain_ends``
+are copied into ``signoff/``. In the current layout these are chains 6 and 7 of
+each partition (chains 6, 7, 14, 15, 22, 23, 30 and 31 at the top) and chain 39.
+
 Capture, with ``scan_mode`` = 1 and ``scan_en`` = 0, is timed in the ``shift``
 mode. Its constraints leave ``scan_en`` free, so the timer sees shift and capture
 paths alike. With every domain on ``clk_core``, the functional crossings (repair

@@ -181,9 +181,7 @@ Open:
   race no longer crosses the APB clock domain, and its aim rests on three
   fixed latencies of the sequencer and the decode; the sweep's 255-cycle
   bound assumes forwarded clocks near 150 MHz.
-- Other weaknesses: the scan chain-end crossing entries name the registers
-  that the stitch happens to put last, and a new stitch has changed them
-  twice; the router's timer reads the top's fast-corner clock arrivals about
+- Other weaknesses: the router's timer reads the top's fast-corner clock arrivals about
   0.15 ns later than the sign-off command, so the layout's own hold figures at
   the fast corner are not to be trusted to the last 0.1 ns; the H-tree's trunk
   buffers leave detailed routing with their supply pins unconnected and are
@@ -272,6 +270,7 @@ mutation checks at both levels, the deskew FIFO unit test, the collision
 checks, the flow at full
 size through detailed routing and GDS at both levels, the sign-off command's
 early checks on the placed databases, the floorplan and scan check, the
+crossing entries of the scan chain ends against the routed netlists, the
 equivalence of the last netlist of each level with its RTL, the scan shift
 simulation and the reset check. It prints how many steps passed and failed.
 
@@ -285,6 +284,7 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make eco-selftest` | the post-route ECO's checks on bad inputs, each of which must fail |
 | `make early` | the sign-off command's constraint checks on the placed levels |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
+| `make chain-ends` | the crossing entries of the scan chain ends, traced from the routed netlists and compared with `signoff/*.chain_ends.toml` (seen failing on a changed copy by `make chain-ends-selftest`) |
 | `make equivalence` | equivalence of the last netlist of each level with the RTL |
 | `make scan-shift`, `make reset-check` | scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-report` | flat timing and the partition budgets across both levels, and the clock report |
