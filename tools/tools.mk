@@ -97,8 +97,9 @@ equivalence: eqcheck
 
 # Simulation
 # $(call simulate,FILE_LIST,TOP,SEED,MORE_WORDS): one four-state run, which fails on $error or a failed assertion.
+# The build is held to one thread too, since runs are started side by side.
 # SIM_TIMESCALE (unit/precision, e.g. 1ns/1ps) applies to files that declare no time scale; empty leaves the
 # simulator's own default of 1 ns units and 1 ns precision.
 SIM_TIMESCALE ?=
-simulate = $(SIMULATOR_EXE) sim --threads 1 -f $(1) --top $(2) --seed $(3) \
+simulate = $(SIMULATOR_EXE) sim --threads 1 --build-threads 1 -f $(1) --top $(2) --seed $(3) \
   $(if $(SIM_TIMESCALE),--timescale $(SIM_TIMESCALE)) $(4)
