@@ -9,13 +9,15 @@ srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
 build() {
   local src=$1 obj=$2 top=$3
   shift 3
-  local files
+  local files timescale
   files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
+    "$src/designs/d2d_rx.json") || return 1
+  timescale=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("timescale") or "1ns/1ps")' \
     "$src/designs/d2d_rx.json") || return 1
   rm -rf "$obj"
   mkdir -p "$obj"
   echo "build $top in $obj"
-  (cd "$src" && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  (cd "$src" && verilator --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$obj" --cc --main --exe --prefix Vbench \
     --top-module "$top" -o bench --x-initial unique --x-assign unique -Itb -Irtl/common -Irtl/stripe -Irtl/top \
     "${srams}256x32_c2_bm_bist.v" "${srams}256x48_c2_bm_bist.v" "${srams}core_behavioral_bm_bist.v" \
