@@ -83,8 +83,8 @@ collision-test:
 
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test abstract-stripe place gds early check-floorplan equivalence \
-  scan-shift reset-check
+CI_STEPS := signoff-function fifo-test collision-test eco-four-state-test abstract-stripe place gds early \
+  check-floorplan equivalence scan-shift reset-check
 
 ci:
 	@passed=0; failed=0; \

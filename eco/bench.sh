@@ -1,8 +1,10 @@
 #!/bin/bash
-# Testbench builds and runs on a copy of the sources, with Verilator as the sign-off command uses it
+# Testbench builds and runs on a copy of the sources, with Verilator as the sign-off command uses it,
+# or in the four-state simulator
 set -u -o pipefail
 
 jobs=${ECO_JOBS:-4}
+run_seconds=${ECO_RUN_SECONDS:-600}
 srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 
 # build SRC OBJ TOP [FILE...]
@@ -35,13 +37,17 @@ verdict() {
   grep -v '^- ' "$1" | tail -n 1
 }
 
-# runs SRC OBJS LOGS EXPECT LIST
+# runs SRC OBJS LOGS EXPECT LIST [COMMAND]
 # Each line of LIST holds a bench top, its plusargs and a failure text, split by "|". With EXPECT
 # pass every run must end with BENCH PASS. With EXPECT fail a run with a failure text must fail
-# and show that text, and a run without one must pass.
+# and show that text, and a run without one must pass. A nonzero exit status is a failure too,
+# which covers a crash, a failed assertion and the time limit of ECO_RUN_SECONDS.
+# Without COMMAND each top runs as the Verilator program OBJS/TOP/bench. COMMAND is the four-state
+# simulator's command line, in which {files}, {top}, {seed} and {args} stand for the file list
+# OBJS/TOP.f, the top, the seed and the run's plusargs.
 runs() {
-  local src=$1 objs=$2 logs=$3 expect=$4 list=$5
-  local top args text name log
+  local src=$1 objs=$2 logs=$3 expect=$4 list=$5 command=${6:-}
+  local top args text name log seed run
   local -a names=() texts=()
   mkdir -p "$logs"
   while IFS='|' read -r top args text; do
@@ -53,9 +59,24 @@ runs() {
     log=$logs/$name.log
     names+=("$name")
     texts+=("$text")
+    rm -f "$log" "$log.err" "$log.status"
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
     # Word splitting of args is wanted: a run's plusargs are separate arguments
-    (cd "$src" && "$objs/$top/bench" +verilator+seed+1 $args +period_ns=6.666 > "$log" 2>&1) &
+    if [ -z "$command" ]; then
+      (cd "$src" && timeout "$run_seconds" "$objs/$top/bench" +verilator+seed+1 $args +period_ns=6.666 > "$log" 2>&1
+       echo $? > "$log.status") &
+    else
+      # A run's Verilator seed, which draws its start state, seeds the four-state run as well
+      seed=$(grep -o '+verilator+seed+[0-9]*' <<< "$args" | tail -n 1 | sed 's/.*+//')
+      run=${command//\{files\}/$objs/$top.f}
+      run=${run//\{top\}/$top}
+      run=${run//\{seed\}/${seed:-1}}
+      run=${run//\{args\}/$args +period_ns=6.666}
+      echo "$run" > "$log.cmd"
+      # The simulator's warnings go to their own file, so that the bench's verdict stays last
+      (cd "$src" && timeout "$run_seconds" bash -c "$run" > "$log" 2> "$log.err"
+       echo $? > "$log.status") &
+    fi
   done < "$list"
   wait
 
@@ -63,23 +84,37 @@ runs() {
   for k in "${!names[@]}"; do
     log=$logs/${names[$k]}.log
     result=$(verdict "$log")
+    [ "$(cat "$log.status" 2>/dev/null)" = 0 ] || result="exit status $(cat "$log.status" 2>/dev/null)"
     cycles=$(grep -m 1 '^run ' "$log" | sed 's/^run [^:]*: //; s/ core cycles.*//')
     if [ "$expect" = pass ] || [ -z "${texts[$k]}" ]; then
       if [ "$result" = "BENCH PASS" ]; then
         printf '%-46s passes, %s core cycles\n' "${names[$k]}" "$cycles"
       else
-        printf '%-46s FAILS: %s\n' "${names[$k]}" "$(grep -m 1 -E '^FAIL|%Error' "$log")"
+        printf '%-46s FAILS: %s\n' "${names[$k]}" "$(reason "$log")"
         bad=$((bad + 1))
       fi
-    elif [ "$result" != "BENCH PASS" ] && grep -q -F -- "${texts[$k]}" "$log"; then
-      printf '%-46s fails as expected: %s\n' "${names[$k]}" "$(grep -m 1 -F -- "${texts[$k]}" "$log")"
+    elif [ "$result" != "BENCH PASS" ] && grep -q -F -- "${texts[$k]}" $(outputs "$log"); then
+      printf '%-46s fails as expected: %s\n' "${names[$k]}" "$(grep -h -m 1 -F -- "${texts[$k]}" $(outputs "$log") | head -n 1)"
     else
       printf '%-46s does not fail with "%s" (%s)\n' "${names[$k]}" "${texts[$k]}" "$result"
       bad=$((bad + 1))
     fi
   done
   echo "${#names[@]} runs, $bad not as expected"
-  [ "$bad" -eq 0 ]
+  [ "${#names[@]}" -gt 0 ] && [ "$bad" -eq 0 ]
+}
+
+# A run's output files: its log, and the simulator's messages where they have a file of their own
+outputs() {
+  echo "$1"
+  [ ! -e "$1.err" ] || echo "$1.err"
+}
+
+# The first failure that a run's output shows, else its exit status and last line
+reason() {
+  local log=$1
+  { grep -h -m 1 -E '^FAIL|%Error|[Ee]rror[: ]' $(outputs "$log")
+    echo "exit status $(cat "$log.status" 2>/dev/null), last line: $(verdict "$log")"; } | head -n 1
 }
 
 # filelist SRC [FILE...]: the same files, one a line, for the four-state simulator
@@ -91,10 +126,10 @@ filelist() {
   printf '%s\n' "$src"/tb/cells/*.sv "$@"
 }
 
-# regular SRC: the regular runs of designs/d2d_rx.json in the form of a run list
+# regular SRC: the regular runs of both levels' design files, each once, in the form of a run list
 regular() {
-  python3 -c 'import json, sys; [print("d2d_tb |", args, "|") for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
-    "$1/designs/d2d_rx.json"
+  python3 -c 'import json, sys; [print("d2d_tb |", args, "|") for path in sys.argv[1:] for args in json.load(open(path))["bench"]["plusargs"]]' \
+    "$1/designs/d2d_rx.json" "$1/designs/d2d_stripe.json" | awk '!seen[$0]++'
 }
 
 "$@"

@@ -91,4 +91,18 @@ eco-collision-test:
 	test "$$(cat $(ECO_BUILD)/collisions/collisions.log.status)" -eq 0
 	grep -q '^BENCH PASS' $(ECO_BUILD)/collisions/collisions.log
 
-.PHONY: eco-rtl-test eco-rtl-fail eco-fault-drop-read eco-fault-repair eco-collision-test
+# Every run of eco-rtl-test in the four-state simulator, on the same patched copy. SIM_TIMESCALE is
+# left empty, so the time scale comes from the testbench's own declaration.
+ECO_FOUR_STATE = $(ECO_BUILD)/four-state
+
+eco-four-state-test: SIM_TIMESCALE =
+eco-four-state-test:
+	$(call eco_copy,$(ECO_FOUR_STATE),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES))
+	mkdir -p $(ECO_FOUR_STATE)/obj
+	$(ECO_BENCH) filelist $(ECO_FOUR_STATE)/src > $(ECO_FOUR_STATE)/obj/d2d_tb.f
+	$(ECO_BENCH) filelist $(ECO_FOUR_STATE)/src $(ECO_RELEASE_DROP) > $(ECO_FOUR_STATE)/obj/release_drop_tb.f
+	{ grep -v '^#' eco/runs.txt; $(ECO_BENCH) regular $(ECO_FOUR_STATE)/src; } > $(ECO_FOUR_STATE)/runs.txt
+	$(ECO_BENCH) runs $(ECO_FOUR_STATE)/src $(ECO_FOUR_STATE)/obj $(ECO_FOUR_STATE)/logs pass $(ECO_FOUR_STATE)/runs.txt \
+	  '$(call simulate,{files},{top},{seed},{args})'
+
+.PHONY: eco-rtl-test eco-rtl-fail eco-fault-drop-read eco-fault-repair eco-collision-test eco-four-state-test
