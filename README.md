@@ -191,16 +191,27 @@ Open:
   the functional mode only and repairs no hold, so a repair that it makes is
   judged in the shift mode only by the final stage and the sign-off runs after
   it.
-- Weaknesses of the testbench and the collision checks: the testbench
-  declares no time scale, so the four-state simulator's whole nanoseconds
-  make the core clock 6 ns against forwarded clocks of 6.666 ns, and there
-  `skew`, `scan_reset` and `drift` fail (they pass in the sign-off command's
-  simulator). At 1 ns/1 ps `skew` (whose late lane is now drawn among the
-  lanes in use) and `drift` pass in the four-state simulator, and the
-  `scan_reset` run fails there in its new `scan_restart` test: the model
-  finds 24 of its cases too close to a timing limit, a fault of the bench's
-  timing in that simulator that the sign-off command's simulator does not
-  show. No step of `make ci` runs the testbench in the four-state simulator. In the collision checks
+- Weaknesses of the testbench and the collision checks: the 1.0.1
+  testbench declares no time scale, so the four-state simulator's whole
+  nanoseconds make the core clock 6 ns against forwarded clocks of 6.666 ns,
+  and there `skew`, `scan_reset` and `drift` fail (they pass in the sign-off
+  command's simulator). Given 1 ns/1 ps on its command line, the four-state
+  simulator still failed `scan_reset` in its `scan_restart` test, with 24
+  model cases too close to a timing limit. Release 1.1's testbench patch
+  `eco/tb/04-timescale.patch` mends both. Every testbench file and the bench
+  entry of both design files declare 1 ns/1 ps, and `scan_restart` sends
+  mission words only once the model's 24-cycle margin after the last
+  datapath reset release has passed. Its first start code had come exactly
+  at that margin, and the order of the core and forwarded edges of one time
+  step, which the two simulators take differently, put it one cycle inside
+  in the four-state simulator. On the patched copy of commit a86929f the 12
+  regular runs and the 5 runs of `eco/runs.txt` pass in both simulators:
+  `make eco-rtl-test` in Verilator (3 minutes with the build) and `make
+  eco-four-state-test` in the four-state simulator (27 s at 4 jobs, with no
+  time scale on its command line). The sign-off command's design and bench
+  checks pass on the same sources at both levels. `make eco-four-state-test`
+  is a step of `make ci`, but a whole `make ci` has not been run with it. In
+  the collision checks
   SEED changes no timing: only the forwarded-clock phase varies the runs.
   The REPAIR case leaves one or two forwarded cycles out during the sweep in
   most attempts, stimulus that a real link does not send, because the aim at
@@ -269,7 +280,7 @@ release runs of both levels. Open: the weaknesses listed above.
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the sign-off command's design, bench, coverage and
 mutation checks at both levels, the deskew FIFO unit test, the collision
-checks, the flow at full
+checks, release 1.1's testbench runs in the four-state simulator, the flow at full
 size through detailed routing and GDS at both levels, the sign-off command's
 early checks on the placed databases, the floorplan and scan check, the
 equivalence of the last netlist of each level with its RTL, the scan shift
@@ -293,6 +304,7 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make antenna-strict` | the kit's antenna rules with a diode counted only from the metal that joins it, on each level's GDS |
 | `make picture` | the pictures in `doc/` |
 | `make eco-rtl-test`, `make eco-rtl-fail` | release 1.1's RTL and testbench patches from `eco/` on a copy of the sources, with their runs and every regular run; the new runs on the 1.0 RTL, each of which must fail |
+| `make eco-four-state-test` | every run of `make eco-rtl-test` in the four-state simulator, `ECO_JOBS` at a time |
 | `make eco-fault-repair`, `make eco-fault-drop-read` | the new `repair_race` and the line buffer's assertion on planted faults, each of which must fail |
 
 Build results go to `build/`, which a developer links to a folder under
