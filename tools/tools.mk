@@ -63,6 +63,11 @@ $(BUILD)/d2d_rx/synth/d2d_rx.v: content-stamp
 
 .PHONY: synth synth-stripe synth-top
 
+# $(call synthesize,LEVEL,OUT_DIR,RTL_DIR,PARTITION_LIB): one level's synthesis from other sources, as for a copy
+# of the RTL with changes applied
+synthesize = mkdir -p $(2) && THREADS=$(THREADS) $(GATESYN_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+  || { tail -n 30 $(2)/synth.log; exit 1; }
+
 # Equivalence of the last netlist of the flow with the RTL
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real build folder
 # with its inputs one folder below. Once scan is in, scan_en is held at 0 and scan_out is compared on neither side.
@@ -91,6 +96,11 @@ $(BUILD)/d2d_rx/eqcheck/eqcheck.log: $(BUILD)/d2d_rx/synth/d2d_rx.v content-stam
 	  $(EQCHECK_VERSION) $(SYNTH_VERSION))
 
 .PHONY: eqcheck eqcheck-stripe eqcheck-top equivalence
+
+# $(call equivalence_check,LEVEL,NETLIST,STAGES,OUT_DIR,LIBS,SOURCES): a netlist against other sources, as an ECO's
+# final netlist against the changed RTL
+equivalence_check = GATESYN_EXE=$(GATESYN_EXE) EQCHECK_EXE=$(EQCHECK_EXE) tools/eqcheck/run.sh $(1) $(2) $(3) $(4) \
+  $(THREADS) $(5) -- $(6)
 
 # the step under a name that does not depend on the tool
 equivalence: eqcheck
