@@ -106,3 +106,91 @@ eco-four-state-test:
 	  '$(call simulate,{files},{top},{seed},{args})'
 
 .PHONY: eco-rtl-test eco-rtl-fail eco-fault-drop-read eco-fault-repair eco-collision-test eco-four-state-test
+
+# Release 1.1 layout: the functional ECO on the routed databases of release 1.0
+#
+# The base is rebuilt from release 1.0's own commit, in a clone with its history, at the thread
+# count that its layout was made with, and must equal that layout by the sums in eco/base.sha256.
+# The RTL patches are applied to a copy, both levels of the copy are synthesized, and the gate-level
+# patch of each level is derived from the two syntheses and applied to the routed base. The
+# partition comes first: the top's ECO reads its views.
+RELEASE_1_0      := 0b5121f286e41bfb0bd66682772d154590213f9c
+ECO_LAYOUT       := $(abspath $(BUILD))/eco-layout
+ECO_BASE         := $(ECO_LAYOUT)/base
+ECO_BASE_BUILD   := $(ECO_BASE)/build
+ECO_BASE_THREADS := 8
+ECO_SOURCES      := $(ECO_LAYOUT)/src
+ECO_SYNTH        := $(ECO_LAYOUT)/synth
+ECO_SPARE_TCL    ?= $(wildcard $(CURDIR)/flow/scripts/spare_cells.tcl)
+KIT_LIBS         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_STRIPE_LIBS   = $(CELL_LIB_SLOW) $(SRAM_256X48_LIB_SLOW)
+ECO_TOP_LIBS      = $(CELL_LIB_SLOW) $(SRAM_256X32_LIB_SLOW) $(ECO_BASE_BUILD)/d2d_stripe/views/d2d_stripe_slow.lib
+
+eco-base:
+	@if [ -f $(ECO_BASE)/base.ok ] && (cd $(ECO_BASE_BUILD) && sha256sum --quiet -c $(CURDIR)/eco/base.sha256); then \
+	  echo "release 1.0 base: built and equal to its recorded sums"; \
+	else \
+	  rm -rf $(ECO_BASE) && mkdir -p $(ECO_BASE) \
+	  && git clone --quiet --no-local $(CURDIR) $(ECO_BASE)/src \
+	  && git -C $(ECO_BASE)/src checkout --quiet $(RELEASE_1_0) \
+	  && MAKEFLAGS= $(MAKE) -C $(ECO_BASE)/src gds abstract-stripe BUILD=$(ECO_BASE_BUILD) THREADS=$(ECO_BASE_THREADS) \
+	    > $(ECO_BASE)/build.log 2>&1 \
+	  || { tail -n 30 $(ECO_BASE)/build.log; echo "FAIL release 1.0 does not build from commit $(RELEASE_1_0)"; exit 1; }; \
+	  (cd $(ECO_BASE_BUILD) && sha256sum -c $(CURDIR)/eco/base.sha256) \
+	  || { echo "FAIL the rebuilt base differs from release 1.0"; exit 1; }; \
+	  touch $(ECO_BASE)/base.ok; \
+	fi
+
+# the patched copy and its synthesis
+eco-synth: eco-base
+	$(call eco_copy,$(ECO_LAYOUT),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES))
+	$(call synthesize,d2d_stripe,$(ECO_SYNTH)/d2d_stripe,$(ECO_SOURCES)/rtl,)
+	$(call synthesize,d2d_rx,$(ECO_SYNTH)/d2d_rx,$(ECO_SOURCES)/rtl,$(ECO_BASE_BUILD)/d2d_stripe/views/d2d_stripe_slow.lib)
+
+# $(call eco_flow,LEVEL): the stock flow in the ECO's own work folder of a level
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_HOME)/$(1)/config.mk DESIGN_HOME=$(LAYOUT_HOME) \
+  WORK_HOME=$(ECO_LAYOUT)/$(1)/orfs OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(ECO_BASE_BUILD)/$(1)/synth/$(1).v VERILOG_FILES=$(ECO_BASE_BUILD)/$(1)/synth/$(1).v \
+  SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc FUNC_SDC=$(CURDIR)/constraints/$(1).func.sdc \
+  SHIFT_SDC=$(CURDIR)/constraints/$(1).shift.sdc
+eco_results = $(ECO_LAYOUT)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+eco_reports = $(ECO_LAYOUT)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+
+# $(call eco_level,LEVEL,LIBS): patch, routed ECO, final database, netlist, DEF and GDS of one level
+define eco_level
+	rm -rf $(ECO_LAYOUT)/$(1)/patch $(ECO_LAYOUT)/$(1)/eco $(ECO_LAYOUT)/$(1)/final $(ECO_LAYOUT)/$(1)/orfs
+	mkdir -p $(ECO_LAYOUT)/$(1)/patch $(ECO_LAYOUT)/$(1)/eco $(ECO_LAYOUT)/$(1)/final $(call eco_results,$(1))
+	$(PYTHON_EXE) scripts/eco_patch.py $(ECO_BASE_BUILD)/$(1)/synth/$(1).v $(ECO_SYNTH)/$(1)/$(1).v \
+	  $(ECO_BASE_BUILD)/$(1)/final/$(1).v $(ECO_LAYOUT)/$(1)/patch/$(1).patch.tcl $(ECO_LAYOUT)/$(1)/patch/$(1).patch.rpt \
+	  $(ECO_LAYOUT)/$(1)/patch $(2)
+	set -o pipefail; $(call eco_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_function.tcl \
+	  RUN_LOG_NAME_STEM=eco_function ECO_BASE=$(ECO_BASE_BUILD)/$(1)/final/$(1).odb \
+	  ECO_PATCH=$(ECO_LAYOUT)/$(1)/patch/$(1).patch.tcl ECO_SPARES=$(ECO_SPARE_TCL) \
+	  ECO_OUTPUT=$(ECO_LAYOUT)/$(1)/eco/$(1).odb ECO_REPORT=$(ECO_LAYOUT)/$(1)/eco/$(1).rpt \
+	  2>&1 | tee $(ECO_LAYOUT)/$(1)/eco/$(1).log
+	cp $(ECO_LAYOUT)/$(1)/eco/$(1).odb $(call eco_results,$(1))/5_route.odb
+	cp $(ECO_BASE_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/5_route.sdc $(call eco_results,$(1))/5_route.sdc
+	set -o pipefail; $(call eco_flow,$(1)) do-finish 2>&1 | tee $(ECO_LAYOUT)/$(1)/final/$(1).log
+	cp $(call eco_results,$(1))/6_final.def $(ECO_LAYOUT)/$(1)/final/$(1).def
+	cp $(call eco_results,$(1))/6_final.v $(ECO_LAYOUT)/$(1)/final/$(1).v
+	cp $(call eco_results,$(1))/6_final.odb $(ECO_LAYOUT)/$(1)/final/$(1).odb
+	cp $(call eco_reports,$(1))/6_final_timing.rpt $(ECO_LAYOUT)/$(1)/final/$(1).timing.rpt
+	set -o pipefail; $(call eco_flow,$(1)) do-gds 2>&1 | tee $(ECO_LAYOUT)/$(1)/final/$(1).gds.log
+	cp $(call eco_results,$(1))/6_final.gds $(ECO_LAYOUT)/$(1)/final/$(1).gds
+endef
+
+eco-layout-stripe: eco-synth
+	$(call eco_level,d2d_stripe,$(ECO_STRIPE_LIBS))
+	rm -rf $(ECO_LAYOUT)/d2d_stripe/views
+	for corner in slow typ fast; do \
+	  $(call eco_flow,d2d_stripe) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(ECO_LAYOUT)/d2d_stripe/views || exit 1; \
+	done
+
+eco-layout-top: eco-layout-stripe
+	$(call eco_level,d2d_rx,$(ECO_TOP_LIBS))
+
+eco-layout: eco-layout-top
+
+.PHONY: eco-base eco-synth eco-layout eco-layout-stripe eco-layout-top

@@ -1,0 +1,299 @@
+# Functional ECO on a routed database: the gate-level patch and the spare
+# cells go in, only the new cells are placed, and only the touched nets are
+# routed again
+
+set input $::env(ECO_BASE)
+set patch $::env(ECO_PATCH)
+set output $::env(ECO_OUTPUT)
+set work [file join $::env(OBJECTS_DIR) eco_function]
+set started [clock milliseconds]
+
+foreach file [list $input $patch] {
+  if { ![file readable $file] } {
+    puts "FAIL missing input $file"
+    exit 1
+  }
+}
+file delete -force $work
+file mkdir $work [file dirname $output]
+set report [open $::env(ECO_REPORT) w]
+
+proc ::say { line } {
+  puts $line
+  puts $::report $line
+}
+
+proc ::elapsed { step } {
+  say [format "%-40s %6.1f s" $step [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
+}
+
+proc ::connections { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
+read_db $input
+set block [ord::get_db_block]
+set db [ord::get_db]
+say "Functional ECO of [$block getName] on $input"
+remove_fillers
+
+# the base layout, cell by cell
+set base [dict create]
+foreach inst [$block getInsts] {
+  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [connections $inst]]
+}
+set base_count [dict size $base]
+global_route -start_incremental
+
+# Patch
+# The patch names each edit by cell, pin and net. An edit whose object is
+# missing stops the stage, since the base then is not the one the patch was
+# derived from.
+proc ::find_inst { name } {
+  set inst [$::block findInst $name]
+  if { $inst == "NULL" } {
+    say "FAIL the patch names cell $name, which the base does not hold"
+    exit 1
+  }
+  return $inst
+}
+
+proc ::find_net { name } {
+  set net [$::block findNet $name]
+  if { $net == "NULL" } {
+    say "FAIL the patch names net $name, which the base does not hold"
+    exit 1
+  }
+  return $net
+}
+
+proc ::eco_net { name } {
+  odb::dbNet_create $::block $name
+}
+
+proc ::eco_cell { name master } {
+  set cell [$::db findMaster $master]
+  if { $cell == "NULL" } {
+    say "FAIL the patch names master $master, which the libraries do not hold"
+    exit 1
+  }
+  odb::dbInst_create $::block $cell $name
+}
+
+proc ::eco_connect { inst pin net } {
+  set iterm [[find_inst $inst] findITerm $pin]
+  if { $iterm == "NULL" } {
+    say "FAIL cell $inst has no pin $pin"
+    exit 1
+  }
+  $iterm connect [find_net $net]
+}
+
+proc ::eco_disconnect { inst pin } {
+  [[find_inst $inst] findITerm $pin] disconnect
+}
+
+proc ::eco_remove { inst } {
+  odb::dbInst_destroy [find_inst $inst]
+}
+
+source $patch
+set emptied 0
+foreach net [$block getNets] {
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+elapsed "patch applied"
+
+# Spare cells
+if { [info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) != "" } {
+  set ::spare_report [file rootname $::env(ECO_REPORT)].spares.rpt
+  source $::env(ECO_SPARES)
+  elapsed "spare cells inserted"
+}
+
+# New cells start at the middle of the cells they connect to
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $base [$inst getName]] } {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  if { [$inst getPlacementStatus] != "NONE" && [$inst getPlacementStatus] != "UNPLACED" } {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if { $peer == $inst || [$peer getPlacementStatus] in {NONE UNPLACED} } {
+        continue
+      }
+      set box [$peer getBBox]
+      incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    say "FAIL new cell [$inst getName] connects to no placed cell"
+    exit 1
+  }
+  $inst setLocation [expr { $x / $count }] [expr { $y / $count }]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalization that moves only the new cells
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $base [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+elapsed "new cells placed"
+
+# Nets whose pins changed lose their wires
+set touched [dict create]
+set unchanged 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pins [connections $inst]
+  if { ![dict exists $base $name] } {
+    foreach {pin net} $pins {
+      dict set touched $net 1
+    }
+    continue
+  }
+  lassign [dict get $base $name] master location orient old_pins
+  incr resized [expr { $master != [[$inst getMaster] getName] }]
+  incr moved [expr { $location != [$inst getLocation] || $orient != [$inst getOrient] }]
+  if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+    incr unchanged
+  }
+  foreach {pin net} $old_pins {
+    if { ![dict exists $pins $pin] || [dict get $pins $pin] != $net } {
+      dict set touched $net 1
+    }
+  }
+  foreach {pin net} $pins {
+    if { ![dict exists $old_pins $pin] || [dict get $old_pins $pin] != $net } {
+      dict set touched $net 1
+    }
+  }
+}
+set removed 0
+dict for {name cell} $base {
+  if { [$block findInst $name] == "NULL" } {
+    incr removed
+    foreach {pin net} [lindex $cell 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set unwired 0
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  incr rerouted
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+if { [info exists ::env(FASTROUTE_TCL)] } {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -end_incremental
+elapsed "touched nets globally routed"
+
+set routing [list -output_drc [file join $work route_drc.rpt] -verbose 1]
+detailed_route {*}$routing
+set antenna_rounds 0
+while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$routing
+  incr antenna_rounds
+}
+if { [info exists ::env(POST_DETAIL_ROUTE_TCL)] } {
+  set ::env(REPORTS_DIR) $work
+  source $::env(POST_DETAIL_ROUTE_TCL)
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $output
+elapsed "routed"
+
+set markers_report [file rootname $output].markers.rpt
+drt::check_drc -output_file $markers_report
+set markers [[$block findMarkerCategory DRC] getMarkerCount]
+set antennas [check_antennas]
+
+set spares 0
+foreach inst [$block getInsts] {
+  incr spares [string match spare_* [$inst getName]]
+}
+say ""
+say "cells of the base                 $base_count"
+say "cells added                       [llength $added] (of them spare cells: $spares)"
+say "cells removed                     $removed"
+say "cells resized                     $resized"
+say "cells moved                       $moved"
+say "base cells unchanged in place     $unchanged of [expr { $base_count }]"
+say "nets emptied by the patch         $emptied"
+say "nets routed again                 $rerouted"
+say "router markers                    $markers ($markers_report)"
+say "antenna violations                $antennas"
+
+set failed 0
+if { $markers > 0 } {
+  say "FAIL the router left $markers markers"
+  set failed 1
+}
+if { $moved > 0 || $resized > 0 } {
+  say "FAIL $moved cells of the base moved and $resized were resized"
+  set failed 1
+}
+elapsed [expr { $failed ? "done, failed" : "done" }]
+close $report
+exit $failed
