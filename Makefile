@@ -41,6 +41,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "make ci          everything that CI runs"
 	@echo "make handoff     hand-off views of both routed levels in build/handoff"
+	@echo "make spare-test  spare cells on copies of both routed levels, routed and checked"
 	@echo "make signoff     both levels to GDS, the sign-off command at each level, flat timing and the other own checks"
 
 # sign-off function checks on the sources

@@ -278,3 +278,52 @@ check-floorplan: place
 	exit $$status
 
 .PHONY: place place-stripe place-stripe-run abstract-stripe abstract-stripe-run place-top place-top-run check-floorplan
+
+# Spare cells on copies of both routed levels, routed, filled and checked on
+# the DEF, then the check seen to fail on three bad copies of the top's DEF
+# and on a DEF that is missing.
+# SPARE_BASE is the build whose final databases they start from.
+SPARE_BASE ?= $(LAYOUT_BUILD)
+SPARE_TEST := $(LAYOUT_BUILD)/spare_test
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STRIPE_SPARE_LEFS := $(KIT_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+TOP_SPARE_LEFS := $(KIT_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(SPARE_BASE)/d2d_stripe/views/d2d_stripe.lef
+spare_route = $($(2)_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_route.tcl RUN_LOG_NAME_STEM=spare_test \
+  SPARE_SCRIPT=$(LAYOUT_HOME)/scripts/spare_cells.tcl SPARE_INPUT=$(SPARE_BASE)/$(1)/final/$(1).odb \
+  SPARE_OUTPUT=$(SPARE_TEST)/$(1)/$(1).odb > $(SPARE_TEST)/$(1)/$(1).log 2>&1
+spare_check = $(PYTHON_EXE) scripts/check_spares.py $(1) $(2) > $(3) 2>&1
+
+spare-test-stripe:
+	rm -rf $(SPARE_TEST)/d2d_stripe
+	mkdir -p $(SPARE_TEST)/d2d_stripe
+	$(call spare_route,d2d_stripe,STRIPE) || { tail -n 20 $(SPARE_TEST)/d2d_stripe/d2d_stripe.log; exit 1; }
+	$(call spare_check,$(SPARE_TEST)/d2d_stripe/d2d_stripe.def,$(STRIPE_SPARE_LEFS),$(SPARE_TEST)/d2d_stripe/check.log) \
+	  || { cat $(SPARE_TEST)/d2d_stripe/check.log; exit 1; }
+	cat $(SPARE_TEST)/d2d_stripe/d2d_stripe.rpt $(SPARE_TEST)/d2d_stripe/d2d_stripe.times $(SPARE_TEST)/d2d_stripe/check.log
+
+spare-test-top:
+	rm -rf $(SPARE_TEST)/d2d_rx
+	mkdir -p $(SPARE_TEST)/d2d_rx
+	$(call spare_route,d2d_rx,TOP) || { tail -n 20 $(SPARE_TEST)/d2d_rx/d2d_rx.log; exit 1; }
+	$(call spare_check,$(SPARE_TEST)/d2d_rx/d2d_rx.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/d2d_rx/check.log) \
+	  || { cat $(SPARE_TEST)/d2d_rx/check.log; exit 1; }
+	cat $(SPARE_TEST)/d2d_rx/d2d_rx.rpt $(SPARE_TEST)/d2d_rx/d2d_rx.times $(SPARE_TEST)/d2d_rx/check.log
+
+spare-selftest:
+	rm -rf $(SPARE_TEST)/selftest
+	mkdir -p $(SPARE_TEST)/selftest
+	$(PYTHON_EXE) tests/cases/spare_bad.py $(SPARE_TEST)/d2d_rx/d2d_rx.def $(SPARE_TEST)/selftest $(TOP_SPARE_LEFS)
+	! $(call spare_check,$(SPARE_TEST)/selftest/missing_cluster.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/missing_cluster.log)
+	grep '^FAIL .* from the nearest cluster' $(SPARE_TEST)/selftest/missing_cluster.log
+	! $(call spare_check,$(SPARE_TEST)/selftest/driving_output.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/driving_output.log)
+	grep '^FAIL spare output' $(SPARE_TEST)/selftest/driving_output.log
+	! $(call spare_check,$(SPARE_TEST)/selftest/open_input.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/open_input.log)
+	grep '^FAIL spare input' $(SPARE_TEST)/selftest/open_input.log
+	! $(call spare_check,$(SPARE_TEST)/selftest/absent.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/absent.log)
+	grep "^FAIL can't check" $(SPARE_TEST)/selftest/absent.log
+
+spare-test: spare-test-stripe spare-test-top
+	$(MAKE) --no-print-directory spare-selftest
+
+.PHONY: spare-test spare-test-stripe spare-test-top spare-selftest
