@@ -329,3 +329,138 @@ TopMetal1, so TopMetal2 holds only the supply straps, which are the pins, and
 the chip grid can land on them anywhere. The netlist without supply pins
 leaves out filler and decap cells but keeps the antenna diodes, which load
 their nets in the SPEF. The netlist with supply pins keeps every cell.
+
+Spare cells
+-----------
+
+Release 1.1 adds clusters of spare cells at both levels, so that a later fix
+can be made in the metal layers alone. The ECO stage sources
+``flow/scripts/spare_cells.tcl`` on the routed database once the fillers are
+removed and incremental global routing has started. The script places and
+ties the spares, and the stage then routes the new tie nets with the rest of
+its patch and fills again. The script's report goes to the path in
+``::spare_report`` (or ``SPARE_REPORT``).
+
+Every standard cell must lie within 150 um of a cluster. The distance is
+measured from the cell's center to the cluster's center, which is the mean of
+the centers of the cluster's cells, and it is the Manhattan distance, the
+stricter of the usual two. Fill cells and the spares with their ties are not
+counted as the level's cells, but antenna diodes and the design's own tie
+cells are. The clusters start from a checkerboard grid: rows 135 um apart,
+points 270 um apart within a row, and every other row shifted by 135 um, so
+every cell lies within 135 um of a grid point. Each point is moved to the
+nearest free row space outside macros and blockages, and a point with none
+within 135 um (over a partition or an SRAM) is skipped. A cell that no point
+reaches then gets a cluster of its own, and a cluster whose cells all lie
+within reach of others is dropped. The 15 um between the grid and the rule
+leave room for a cluster's cells to spread about its point.
+
+The mix is a head of this list: a scan register with reset
+(``sg13g2_sdfrbpq_1``, the flop that the scan swap uses), ``nand2_1``,
+``nor2_1``, ``inv_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``buf_2``, the
+same gates once more, then a second register. A cluster takes the head whose
+share of the level's standard-cell area, ties included, comes nearest 1.5%,
+and at least the first six kinds while the share stays within 2%. Where
+coverage needs more clusters than that allows, the mix shrinks, down to four
+kinds, rather than the coverage. That happens at the top, whose cells lie in
+bands of 140 um (south) and 15 um (north) and in the center column, so that
+coverage alone needs about 70 clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``d2d_stripe``
+     - ``d2d_rx``
+   * - standard cells, area
+     - 39,089, 876,185 um2
+     - 20,121, 360,832 um2
+   * - grid points, skipped, dropped, added
+     - 55, 11, 9, 35
+     - 226, 138, 25, 10
+   * - clusters
+     - 70
+     - 73
+   * - cells in a cluster
+     - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, OAI21, MUX2, buffer,
+       1 tie-high and 3 tie-low
+     - register, NAND2, NOR2, inverter, 1 tie-high and 1 tie-low
+   * - spare area, share
+     - 13,082 um2, 1.49%
+     - 7,152 um2, 1.98%
+   * - farthest cell from its nearest cluster
+     - 143.2 um
+     - 139.0 um
+   * - farthest spare from its cluster's center
+     - 103.4 um (a register)
+     - 29.5 um
+   * - router markers and antenna violations after routing
+     - 0
+     - 0
+   * - run time, spares / whole test (4 threads)
+     - 0.6 s / 5.2 s
+     - 0.4 s / 3.1 s
+
+The figures come from ``make spare-test SPARE_BASE=build/rel101 THREADS=4``
+at commit 0bcbaa2, on copies of the routed 1.0.1 databases in
+``build/rel101``. Gaps as wide as a register (16.8 um) are rare in the
+partition's logic, so a few registers sit far from the rest of their
+cluster. Every other cell kept its place, orientation and status. The sign-off
+command's structure, equiv, placement, grid and constrained checks passed on
+both DEFs with spares, so the tied registers are neither unconstrained nor
+flagged as constant outputs. The slack, clock and DRC checks were not run on
+them.
+
+Every input is tied through the cluster's own tie cells, with at most 8 inputs
+on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high
+and its ``CLK``, ``D``, ``SCD`` and ``SCE`` low, and the gates' inputs take
+whichever tie has room. Outputs are left open. The gates, the ties and the tie
+nets are ``dont_touch``, so that later repair neither resizes nor removes
+them. The registers are not, because the tree builder stops on a
+``dont_touch`` register (ODB-0370).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - object
+     - name
+     - example
+   * - cluster
+     - ``spare_<column>_<row>``, the grid index in steps of 135 um from the
+       core's lower left corner; an added cluster takes the nearest free index
+     - ``spare_7_5``
+   * - spare cell
+     - ``spare_<column>_<row>_<kind><n>``, with kind ``dff``, ``nand``,
+       ``nor``, ``inv``, ``aoi``, ``oai``, ``mux`` or ``buf``
+     - ``spare_7_5_nand1``
+   * - tie cell
+     - ``spare_<column>_<row>_tiehi<n>``, ``spare_<column>_<row>_tielo<n>``
+     - ``spare_7_5_tielo2``
+   * - tie net
+     - ``spare_<column>_<row>_hi<n>``, ``spare_<column>_<row>_lo<n>``
+     - ``spare_7_5_lo0``
+
+``scripts/check_spares.py LEVEL.def CELLS.lef [MACROS.lef ...]`` checks a
+level's DEF against these rules: reach, a share of 1 to 2%, no spare output on
+a net with other pins, and every spare input on a spare tie of the right
+level. ``make spare-selftest`` sees it fail on three bad copies of the top's
+DEF and on a missing file. With ``spare_33_1`` removed it reports 625 cells
+out of reach, the farthest at 263.2 um.
+
+A metal-only fix starts from the final database and keeps every cell, fillers
+included, where it is. With incremental global routing started, the fix
+clears ``dont_touch`` on the spares it takes and on their tie nets, moves
+their inputs from the tie nets to its own nets and connects their outputs.
+It then destroys the wires of every net whose pins changed, ends the global
+route and runs the detailed router. A tie left without loads stays in place,
+since removing it would change the base layers. The result goes back to the
+stock flow as ``6_1_fill.odb`` of a new ``FLOW_VARIANT``, whose report and GDS
+steps then run. A register taken for a fix needs
+``clk_core`` from a nearby leaf net of the tree, within that net's fanout
+limit, and the core reset on ``RESET_B``. For example, a missing term of a
+state bit can be built from ``spare_7_5_nand0`` and ``spare_7_5_inv0`` next
+to the register whose next state it feeds. Once spares are used,
+``check_spares.py`` reports them as driving, so it serves the release that
+inserts them and not the fix.

@@ -318,6 +318,6 @@ versions and the step each runs, are listed in
 | [doc/spec.rst](doc/spec.rst) | the specification: data flow, units, floorplan, clocking, sizes and margins, resets, scan, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, lane protocol, collisions and resets, as the testbench checks them |
 | [doc/clocking.rst](doc/clocking.rst) | the clock report: insertion and skew per partition and per SRAM, forwarded clocks, hold cells, latency to match |
-| [doc/integration.rst](doc/integration.rst) | bring-up sequence, port budgets, pin order, supply connection, hand-off views |
+| [doc/integration.rst](doc/integration.rst) | bring-up sequence, port budgets, pin order, supply connection, hand-off views, spare cells |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in review, their fixes and the tests that cover them |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each that decided something |
