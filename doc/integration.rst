@@ -407,10 +407,12 @@ at commit 0bcbaa2, on copies of the routed 1.0.1 databases in
 ``build/rel101``. Gaps as wide as a register (16.8 um) are rare in the
 partition's logic, so a few registers sit far from the rest of their
 cluster. Every other cell kept its place, orientation and status. The sign-off
-command's structure, equiv, placement, grid and constrained checks passed on
-both DEFs with spares, so the tied registers are neither unconstrained nor
-flagged as constant outputs. The slack, clock and DRC checks were not run on
-them.
+command's structure, equiv, placement, grid, constrained, clocks, slack,
+electrical, routing and antenna checks passed on both DEFs with spares, and
+it counts the tied registers neither as unconstrained endpoints nor as
+registers without a clock (`run record
+<../runs/2026-12-25-spare-cells.rst>`_). The kit's DRC and LVS decks were not
+run on them.
 
 Every input is tied through the cluster's own tie cells, with at most 8 inputs
 on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high

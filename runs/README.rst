@@ -270,3 +270,23 @@ clocks.
      - routed
      - DRC clean
      - 360,832
+   * - `spare cells on the 1.0.1 layouts <2026-12-25-spare-cells.rst>`_
+     - 0bcbaa2
+     - d2d_stripe
+     - 70 spare clusters inserted on the routed copy, routed and filled; sign-off checks of layout and timing PASS
+     - +0.117
+     - 0
+     - +0.028
+     - routed
+     - DRC clean (router)
+     - 876,185 + 13,082 spares
+   * - `spare cells on the 1.0.1 layouts <2026-12-25-spare-cells.rst>`_
+     - 0bcbaa2
+     - d2d_rx
+     - 73 spare clusters inserted on the routed copy, routed and filled; sign-off checks of layout and timing PASS
+     - +0.414
+     - 0
+     - +0.093
+     - routed
+     - DRC clean (router)
+     - 360,832 + 7,152 spares
