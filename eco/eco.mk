@@ -144,6 +144,10 @@ eco-base:
 # the patched copy and its synthesis
 eco-synth: eco-base
 	$(call eco_copy,$(ECO_LAYOUT),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES))
+	for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/eco_design.py $(ECO_SOURCES)/designs/$$level.json $(ECO_SOURCES) \
+	    $(patsubst $(CURDIR)/%,%,$(ECO_SOURCES)) $(ECO_LAYOUT)/designs/$$level.json || exit 1; \
+	done
 	$(call synthesize,d2d_stripe,$(ECO_SYNTH)/d2d_stripe,$(ECO_SOURCES)/rtl,)
 	$(call synthesize,d2d_rx,$(ECO_SYNTH)/d2d_rx,$(ECO_SOURCES)/rtl,$(ECO_BASE_BUILD)/d2d_stripe/views/d2d_stripe_slow.lib)
 
@@ -157,9 +161,32 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco_results = $(ECO_LAYOUT)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 eco_reports = $(ECO_LAYOUT)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 
+# $(call eco_timing,LEVEL,FROM,TO): a round of timing on the sign-off command's parasitics of the
+# database in FROM, and repair of what the sign-off command's timing finds missing
+ECO_SPEF = $(ECO_LAYOUT)/$(1)/$(2).parasitics/parasitics
+define eco_timing
+	signoff run signoff/$(1)_eco.toml --only parasitics,slack,electrical -D stage=$(2) -j $(THREADS) \
+	  --out $(ECO_LAYOUT)/$(1)/$(2).parasitics > $(ECO_LAYOUT)/$(1)/$(2).parasitics.log 2>&1; \
+	grep -q '^SIGNOFF' $(ECO_LAYOUT)/$(1)/$(2).parasitics.log \
+	  || { tail -n 20 $(ECO_LAYOUT)/$(1)/$(2).parasitics.log; echo "FAIL no verdict on $(1) $(2)"; exit 1; }
+	grep -q '^PASS  parasitics' $(ECO_LAYOUT)/$(1)/$(2).parasitics.log \
+	  || { tail -n 20 $(ECO_LAYOUT)/$(1)/$(2).parasitics.log; echo "FAIL no parasitics of $(1) $(2)"; exit 1; }
+	mkdir -p $(ECO_LAYOUT)/$(1)/$(3)
+	log=$(ECO_LAYOUT)/$(1)/$(2).parasitics.log; repairs=""; \
+	grep -q -E '^ +fail [a-z_]*setup/' $$log && repairs="$$repairs setup"; \
+	grep -q -E '^ +fail [a-z_]*hold/' $$log && repairs="$$repairs hold"; \
+	grep -q -E '^FAIL +electrical' $$log && repairs="$$repairs design"; \
+	set -o pipefail; $(call eco_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=eco_$(3) ECO_INPUT=$(ECO_LAYOUT)/$(1)/$(2)/$(1).odb ECO_REPAIR="$$repairs" \
+	  ECO_SPEF_SLOW=$(call ECO_SPEF,$(1),$(2))/slow_1p08V_125C.spef ECO_SPEF_FAST=$(call ECO_SPEF,$(1),$(2))/fast_1p32V_m40C.spef \
+	  ECO_OUTPUT=$(ECO_LAYOUT)/$(1)/$(3)/$(1).odb ECO_REPORT=$(ECO_LAYOUT)/$(1)/$(3)/$(1).rpt \
+	  2>&1 | tee $(ECO_LAYOUT)/$(1)/$(3)/$(1).log
+	grep -E '^(PASS|FAIL|ERROR) |^ +fail |^SIGNOFF' $(ECO_LAYOUT)/$(1)/$(2).parasitics.log >> $(ECO_LAYOUT)/$(1)/$(3)/$(1).rpt
+endef
+
 # $(call eco_level,LEVEL,LIBS): patch, routed ECO, final database, netlist, DEF and GDS of one level
 define eco_level
-	rm -rf $(ECO_LAYOUT)/$(1)/patch $(ECO_LAYOUT)/$(1)/eco $(ECO_LAYOUT)/$(1)/final $(ECO_LAYOUT)/$(1)/orfs
+	rm -rf $(ECO_LAYOUT)/$(1)
 	mkdir -p $(ECO_LAYOUT)/$(1)/patch $(ECO_LAYOUT)/$(1)/eco $(ECO_LAYOUT)/$(1)/final $(call eco_results,$(1))
 	$(PYTHON_EXE) scripts/eco_patch.py $(ECO_BASE_BUILD)/$(1)/synth/$(1).v $(ECO_SYNTH)/$(1)/$(1).v \
 	  $(ECO_BASE_BUILD)/$(1)/final/$(1).v $(ECO_LAYOUT)/$(1)/patch/$(1).patch.tcl $(ECO_LAYOUT)/$(1)/patch/$(1).patch.rpt \
@@ -169,7 +196,12 @@ define eco_level
 	  ECO_PATCH=$(ECO_LAYOUT)/$(1)/patch/$(1).patch.tcl ECO_SPARES=$(ECO_SPARE_TCL) \
 	  ECO_OUTPUT=$(ECO_LAYOUT)/$(1)/eco/$(1).odb ECO_REPORT=$(ECO_LAYOUT)/$(1)/eco/$(1).rpt \
 	  2>&1 | tee $(ECO_LAYOUT)/$(1)/eco/$(1).log
-	cp $(ECO_LAYOUT)/$(1)/eco/$(1).odb $(call eco_results,$(1))/5_route.odb
+	$(call eco_timing,$(1),eco,timing)
+	$(call eco_timing,$(1),timing,timing2)
+	$(call eco_timing,$(1),timing2,timing3)
+	cp $(ECO_LAYOUT)/$(1)/timing3/$(1).odb $(call eco_results,$(1))/5_route.odb
+	mkdir -p $(ECO_LAYOUT)/$(1)/place
+	cp $(ECO_BASE_BUILD)/$(1)/place/$(1).log $(ECO_LAYOUT)/$(1)/place/$(1).log
 	cp $(ECO_BASE_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/5_route.sdc $(call eco_results,$(1))/5_route.sdc
 	set -o pipefail; $(call eco_flow,$(1)) do-finish 2>&1 | tee $(ECO_LAYOUT)/$(1)/final/$(1).log
 	cp $(call eco_results,$(1))/6_final.def $(ECO_LAYOUT)/$(1)/final/$(1).def
@@ -193,4 +225,45 @@ eco-layout-top: eco-layout-stripe
 
 eco-layout: eco-layout-top
 
-.PHONY: eco-base eco-synth eco-layout eco-layout-stripe eco-layout-top
+# The final netlists against the patched RTL
+eco-equivalence: eco-layout
+	$(call equivalence_check,d2d_stripe,$(ECO_LAYOUT)/d2d_stripe/final/d2d_stripe.v,$(ECO_SYNTH)/d2d_stripe/stages,\
+	  $(ECO_LAYOUT)/d2d_stripe/equivalence,$(ECO_STRIPE_LIBS),\
+	  $$(ls $(ECO_SOURCES)/rtl/common/*.sv $(ECO_SOURCES)/rtl/stripe/*.sv | sort))
+	$(call equivalence_check,d2d_rx,$(ECO_LAYOUT)/d2d_rx/final/d2d_rx.v,$(ECO_SYNTH)/d2d_rx/stages,\
+	  $(ECO_LAYOUT)/d2d_rx/equivalence,$(CELL_LIB_SLOW) $(SRAM_256X32_LIB_SLOW),\
+	  $$(ls $(ECO_SOURCES)/rtl/common/*.sv $(ECO_SOURCES)/rtl/top/*.sv | sort) $(ECO_SOURCES)/rtl/stripe/d2d_stripe.sv)
+
+# The project's own checks on the ECO's layouts: flat timing and the clock report on the sign-off
+# command's parasitics of the ECO configurations, the scan shift, the reset check with the patched RTL
+# files in place of the frozen ones, and the SRAM wells
+ECO_CHANGED_RTL = $$(cd $(ECO_SOURCES) && for file in rtl/*/*.sv; do cmp -s $$file $(CURDIR)/$$file \
+  || echo "--swap $$file=$(ECO_SOURCES)/$$file"; done)
+
+eco-own-checks: eco-layout
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing clock-report scan-shift BUILD=$(ECO_LAYOUT) SIGNOFF_CONFIG_SUFFIX=_eco \
+	  || failed=1; \
+	swaps="$(ECO_CHANGED_RTL)"; echo "reset check with $$swaps"; \
+	for level in d2d_stripe d2d_rx; do \
+	  $(RESET_CHECK) $$level --build $(ECO_LAYOUT)/dft/reset/rtl_$$level $$swaps || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory reset-check-gates BUILD=$(ECO_LAYOUT) || failed=1; \
+	$(PYTHON_EXE) scripts/sram_wells.py $(ECO_LAYOUT)/d2d_rx/final/d2d_rx.gds $(ECO_LAYOUT)/sram_wells || failed=1; \
+	$(PYTHON_EXE) scripts/check_spares.py $(ECO_LAYOUT)/d2d_stripe/final/d2d_stripe.def $(KIT_LEF) \
+	  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef || failed=1; \
+	$(PYTHON_EXE) scripts/check_spares.py $(ECO_LAYOUT)/d2d_rx/final/d2d_rx.def $(KIT_LEF) \
+	  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(ECO_LAYOUT)/d2d_stripe/views/d2d_stripe.lef \
+	  || failed=1; \
+	test $$failed -eq 0
+
+# Sign-off of release 1.1: a whole run of each level's ECO configuration, partition first, then the
+# project's own checks
+eco-signoff: eco-layout eco-equivalence
+	@failed=0; \
+	signoff run signoff/d2d_stripe_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/d2d_rx_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
+	test $$failed -eq 0
+
+.PHONY: eco-base eco-synth eco-layout eco-layout-stripe eco-layout-top eco-equivalence eco-own-checks eco-signoff

@@ -49,12 +49,16 @@ $(TIMING_BUILD)/d2d_rx.cts.def: $(TOP_CTS)/d2d_rx.odb
 	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(TIMING_BUILD)/cts_def.tcl
 	$(LAYOUT_EXE) -no_init -exit $(TIMING_BUILD)/cts_def.tcl
 
+# The configuration of each level is signoff/LEVEL.toml, or with a suffix the
+# one of a changed layout, such as an ECO's (SIGNOFF_CONFIG_SUFFIX=_eco).
+SIGNOFF_CONFIG_SUFFIX ?=
+
 # A routed level is timed on the parasitics that the sign-off command
 # extracts from its layout (the slow corner at maximum RC, the fast one at
 # minimum RC), so that flat timing reads the same wires as each level's
 # sign-off. A run of that one check, in a folder of its own, writes them.
 SIGNOFF_SPEF = $(TIMING_BUILD)/$(1).parasitics/parasitics
-signoff_parasitics = signoff run signoff/$(1).toml --only parasitics --out $(TIMING_BUILD)/$(1).parasitics \
+signoff_parasitics = signoff run signoff/$(1)$(SIGNOFF_CONFIG_SUFFIX).toml --only parasitics --out $(TIMING_BUILD)/$(1).parasitics \
   && cp $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(2)_slow && cp $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(2)_fast
 
 $(TIMING_BUILD)/d2d_stripe.spef_slow: $(STRIPE_FINAL)/d2d_stripe.def

@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
     [connections $inst]]
 }
 set base_count [dict size $base]
+if { [info exists ::env(FASTROUTE_TCL)] } {
+  source $::env(FASTROUTE_TCL)
+}
 global_route -start_incremental
 
 # Patch
@@ -115,41 +118,50 @@ foreach net [$block getNets] {
 }
 elapsed "patch applied"
 
-# Spare cells
-if { [info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) != "" } {
-  set ::spare_report [file rootname $::env(ECO_REPORT)].spares.rpt
-  source $::env(ECO_SPARES)
-  elapsed "spare cells inserted"
-}
-
-# New cells start at the middle of the cells they connect to
+# New cells start at the middle of the cells they connect to, with the cells
+# that they drive counted three times, so that a patched cone sits near the
+# register that it feeds and the wire from a distant source is driven by the
+# cell that drove it before. Cells of the patch that connect mostly to each
+# other are moved to the middle of their neighbours a few times over, so that
+# a chain of them lies between its ends.
 set added {}
+set unplaced {}
 foreach inst [$block getInsts] {
   if { ![dict exists $base [$inst getName]] } {
     lappend added $inst
+    if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
+      lappend unplaced $inst
+    }
   }
 }
-foreach inst $added {
-  if { [$inst getPlacementStatus] != "NONE" && [$inst getPlacementStatus] != "UNPLACED" } {
-    continue
-  }
+set position [dict create]
+proc ::middle { inst } {
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 32 } {
       continue
     }
+    set weight [expr { [$iterm isOutputSignal] ? 3 : 1 }]
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if { $peer == $inst || [$peer getPlacementStatus] in {NONE UNPLACED} } {
+      if { $peer == $inst || ($weight == 1 && ![$other isOutputSignal]) } {
         continue
       }
-      set box [$peer getBBox]
-      incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      incr count
+      if { [dict exists $::position $peer] } {
+        lassign [dict get $::position $peer] px py
+      } elseif { [$peer getPlacementStatus] ni {NONE UNPLACED} } {
+        set box [$peer getBBox]
+        set px [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      } else {
+        continue
+      }
+      incr x [expr { $weight * $px }]
+      incr y [expr { $weight * $py }]
+      incr count $weight
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
@@ -159,10 +171,24 @@ foreach inst $added {
     }
   }
   if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $x / $count }] [expr { $y / $count }]]
+}
+for { set pass 0 } { $pass < 20 } { incr pass } {
+  foreach inst $unplaced {
+    set point [middle $inst]
+    if { $point != {} } {
+      dict set position $inst $point
+    }
+  }
+}
+foreach inst $unplaced {
+  if { ![dict exists $position $inst] } {
     say "FAIL new cell [$inst getName] connects to no placed cell"
     exit 1
   }
-  $inst setLocation [expr { $x / $count }] [expr { $y / $count }]
+  $inst setLocation {*}[dict get $position $inst]
   $inst setPlacementStatus PLACED
 }
 
@@ -185,6 +211,15 @@ foreach inst $locked {
 check_placement
 global_connect
 elapsed "new cells placed"
+
+# Spare cells
+# They go in once the patch is placed, so that they are spread over its
+# cells too and legalized around them.
+if { [info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) != "" } {
+  set ::spare_report [file rootname $::env(ECO_REPORT)].spares.rpt
+  source $::env(ECO_SPARES)
+  elapsed "spare cells inserted"
+}
 
 # Nets whose pins changed lose their wires
 set touched [dict create]
@@ -240,9 +275,6 @@ foreach name [dict keys $touched] {
     incr unwired
   }
 }
-if { [info exists ::env(FASTROUTE_TCL)] } {
-  source $::env(FASTROUTE_TCL)
-}
 global_route -end_incremental
 elapsed "touched nets globally routed"
 
@@ -262,6 +294,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $output
+write_def [file rootname $output].def
 elapsed "routed"
 
 set markers_report [file rootname $output].markers.rpt
@@ -270,8 +303,12 @@ set markers [[$block findMarkerCategory DRC] getMarkerCount]
 set antennas [check_antennas]
 
 set spares 0
+set added {}
 foreach inst [$block getInsts] {
   incr spares [string match spare_* [$inst getName]]
+  if { ![dict exists $base [$inst getName]] && ![[$inst getMaster] isFiller] } {
+    lappend added $inst
+  }
 }
 say ""
 say "cells of the base                 $base_count"

@@ -1,0 +1,264 @@
+# Timing of the ECO in both modes at both corners, on the sign-off command's
+# parasitics, with setup, hold, slew and load repaired where the sign-off
+# command's own timing of the same layout finds a miss
+
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set spef_slow $::env(ECO_SPEF_SLOW)
+set spef_fast $::env(ECO_SPEF_FAST)
+set repairs $::env(ECO_REPAIR)
+set work [file join $::env(OBJECTS_DIR) eco_timing]
+set setup_margin 0.05
+set hold_margin 0.03
+set started [clock milliseconds]
+
+foreach file [concat $input $spef_slow $spef_fast $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) \
+                $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+  if { ![file readable $file] } {
+    puts "FAIL missing input $file"
+    exit 1
+  }
+}
+file delete -force $work
+file mkdir $work [file dirname $output]
+set report [open $::env(ECO_REPORT) w]
+
+proc ::say { line } {
+  puts $line
+  puts $::report $line
+}
+
+proc ::elapsed { step } {
+  say [format "%-40s %6.1f s" $step [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
+}
+
+proc ::connections { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $input
+set block [ord::get_db_block]
+say "ECO timing of [$block getName] on $input"
+
+# Both modes, then the sign-off command's parasitics, read after the
+# constraints so that their mean-arrival queries see the final wires
+proc ::read_parasitics { } {
+  read_spef -corner slow $::spef_slow
+  read_spef -corner fast $::spef_fast
+}
+read_parasitics
+source [file join $::env(DESIGN_HOME) scripts modes.tcl]
+read_parasitics
+
+proc ::count_violations { check } {
+  with_output_to_variable text {
+    report_check_types -$check -violators -no_line_splits
+  }
+  return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
+}
+
+proc ::measure { } {
+  set figures [dict create]
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      dict set figures slack [$scene name] $side [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    }
+  }
+  dict set figures slew [count_violations max_slew]
+  dict set figures capacitance [count_violations max_capacitance]
+  return $figures
+}
+
+proc ::misses { figures } {
+  set count [expr { [dict get $figures slew] + [dict get $figures capacitance] }]
+  dict for {scene sides} [dict get $figures slack] {
+    dict for {side slack} $sides {
+      incr count [expr { $slack < 0 }]
+    }
+  }
+  return $count
+}
+
+proc ::show { title figures } {
+  say $title
+  dict for {scene sides} [dict get $figures slack] {
+    say [format "  %-12s setup %8.3f ns   hold %8.3f ns" $scene [dict get $sides max] [dict get $sides min]]
+  }
+  say "  pins over their slew limit [dict get $figures slew], over their capacitance limit\
+    [dict get $figures capacitance]"
+}
+
+set before [measure]
+show "On the sign-off command's parasitics:" $before
+elapsed "timed"
+
+# This session times both modes and corners at once, and its hold at the
+# slow corner in the shift mode reads SRAM data pins up to 0.35 ns short on
+# the release 1.0 layout too, which the sign-off command, one mode and corner
+# a session, does not. So the sign-off command's verdicts choose the repairs.
+say "Misses in this session: [misses $before]; repairs that the sign-off command's timing asks for: [expr {\
+  $repairs == {} ? {none} : $repairs}]"
+if { $repairs == {} } {
+  file copy -force $input $output
+  write_def [file rootname $output].def
+  say "The sign-off command finds no miss, so the database is written unchanged."
+  elapsed "done"
+  close $report
+  exit 0
+}
+
+# Repair
+# Every cell of the layout before this stage is held, so that the repair
+# sizes and buffers only around the ECO's own cells and adds cells of its own.
+if { [info exists ::env(DONT_USE_CELLS)] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+remove_fillers
+if { [info exists ::env(FASTROUTE_TCL)] } {
+  source $::env(FASTROUTE_TCL)
+}
+set cells [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
+  if { ![string match eco_* [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+if { "design" in $repairs } {
+  repair_design
+}
+if { "setup" in $repairs } {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if { "hold" in $repairs } {
+  repair_timing -hold -hold_margin $hold_margin
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells $name]
+       && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pins [connections $inst]
+  if { [dict exists $cells $name] } {
+    lassign [dict get $cells $name] master location old_pins
+    dict unset cells $name
+    set same [expr { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] }]
+    if { ![string match eco_* $name] } {
+      incr resized [expr { $master != [[$inst getMaster] getName] }]
+      incr moved [expr { $location != [$inst getLocation] }]
+    }
+    if { $same } {
+      foreach {pin net} $old_pins {
+        if { ![dict exists $pins $pin] || [dict get $pins $pin] != $net } {
+          dict set touched $net 1
+        }
+      }
+      foreach {pin net} $pins {
+        if { ![dict exists $old_pins $pin] || [dict get $old_pins $pin] != $net } {
+          dict set touched $net 1
+        }
+      }
+      continue
+    }
+  } else {
+    incr added
+  }
+  foreach {pin net} $pins {
+    dict set touched $net 1
+  }
+}
+dict for {name cell} $cells {
+  foreach {pin net} [lindex $cell 2] {
+    dict set touched $net 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+say "Repair: $added cells added, [dict size $cells] removed, $resized cells outside the patch resized and $moved\
+  moved; [dict size $touched] nets routed again"
+global_route -end_incremental
+elapsed "repaired and globally routed"
+
+set routing [list -output_drc [file join $work route_drc.rpt] -verbose 1]
+detailed_route {*}$routing
+set antenna_rounds 0
+while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$routing
+  incr antenna_rounds
+}
+if { [info exists ::env(POST_DETAIL_ROUTE_TCL)] } {
+  set ::env(REPORTS_DIR) $work
+  source $::env(POST_DETAIL_ROUTE_TCL)
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $output
+write_def [file rootname $output].def
+elapsed "routed"
+
+set markers_report [file rootname $output].markers.rpt
+drt::check_drc -output_file $markers_report
+set markers [[$block findMarkerCategory DRC] getMarkerCount]
+say "router markers $markers ($markers_report), antenna violations [check_antennas]"
+set failed 0
+if { $markers > 0 } {
+  say "FAIL the router left $markers markers"
+  set failed 1
+}
+if { $moved > 0 } {
+  say "FAIL the repair moved $moved cells of the layout before it"
+  set failed 1
+}
+elapsed [expr { $failed ? "done, failed" : "done" }]
+close $report
+exit $failed
