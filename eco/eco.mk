@@ -142,7 +142,19 @@ eco-base:
 	fi
 
 # the patched copy and its synthesis
+ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/cells/*.sv designs/*.json doc/*.rst)) $(ECO_RTL_PATCHES) \
+  $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES) tools/synth.tcl scripts/eco_design.py eco/base.sha256
+
 eco-synth: eco-base
+	@{ sha256sum $(ECO_SYNTH_INPUTS); echo "threads $(THREADS)"; } > $(ECO_LAYOUT)/synth.stamp.new
+	@if [ -f $(ECO_SYNTH)/d2d_rx/d2d_rx.v ] && cmp -s $(ECO_LAYOUT)/synth.stamp.new $(ECO_LAYOUT)/synth.stamp; then \
+	  echo "patched copy and its synthesis: inputs unchanged"; rm -f $(ECO_LAYOUT)/synth.stamp.new; \
+	else \
+	  rm -f $(ECO_LAYOUT)/synth.stamp; \
+	  $(MAKE) --no-print-directory eco-synth-run && mv $(ECO_LAYOUT)/synth.stamp.new $(ECO_LAYOUT)/synth.stamp; \
+	fi
+
+eco-synth-run:
 	$(call eco_copy,$(ECO_LAYOUT),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES))
 	for level in $(LEVELS); do \
 	  $(PYTHON_EXE) scripts/eco_design.py $(ECO_SOURCES)/designs/$$level.json $(ECO_SOURCES) \
@@ -178,6 +190,7 @@ define eco_timing
 	grep -q -E '^FAIL +electrical' $$log && repairs="$$repairs design"; \
 	set -o pipefail; $(call eco_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=eco_$(3) ECO_INPUT=$(ECO_LAYOUT)/$(1)/$(2)/$(1).odb ECO_REPAIR="$$repairs" \
+	  ECO_BASE_CELLS=$(ECO_LAYOUT)/$(1)/eco/$(1).base.txt \
 	  ECO_SPEF_SLOW=$(call ECO_SPEF,$(1),$(2))/slow_1p08V_125C.spef ECO_SPEF_FAST=$(call ECO_SPEF,$(1),$(2))/fast_1p32V_m40C.spef \
 	  ECO_OUTPUT=$(ECO_LAYOUT)/$(1)/$(3)/$(1).odb ECO_REPORT=$(ECO_LAYOUT)/$(1)/$(3)/$(1).rpt \
 	  2>&1 | tee $(ECO_LAYOUT)/$(1)/$(3)/$(1).log
@@ -191,6 +204,9 @@ define eco_level
 	$(PYTHON_EXE) scripts/eco_patch.py $(ECO_BASE_BUILD)/$(1)/synth/$(1).v $(ECO_SYNTH)/$(1)/$(1).v \
 	  $(ECO_BASE_BUILD)/$(1)/final/$(1).v $(ECO_LAYOUT)/$(1)/patch/$(1).patch.tcl $(ECO_LAYOUT)/$(1)/patch/$(1).patch.rpt \
 	  $(ECO_LAYOUT)/$(1)/patch $(2)
+	$(PYTHON_EXE) scripts/eco_frozen.py $(1) $(ECO_LAYOUT)/$(1)/patch/removed.txt $(ECO_LAYOUT)/$(1)/patch/$(1)_eco.frozen.toml
+	diff signoff/$(1)_eco.frozen.toml $(ECO_LAYOUT)/$(1)/patch/$(1)_eco.frozen.toml \
+	  || { echo "FAIL signoff/$(1)_eco.frozen.toml does not follow the patch: take it from $(ECO_LAYOUT)/$(1)/patch"; exit 1; }
 	set -o pipefail; $(call eco_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_function.tcl \
 	  RUN_LOG_NAME_STEM=eco_function ECO_BASE=$(ECO_BASE_BUILD)/$(1)/final/$(1).odb \
 	  ECO_PATCH=$(ECO_LAYOUT)/$(1)/patch/$(1).patch.tcl ECO_SPARES=$(ECO_SPARE_TCL) \
@@ -212,7 +228,33 @@ define eco_level
 	cp $(call eco_results,$(1))/6_final.gds $(ECO_LAYOUT)/$(1)/final/$(1).gds
 endef
 
+# A level is built again only when the content of its inputs changes: the stamp beside its GDS holds
+# their sums.
+ECO_STAGE_INPUTS = eco/base.sha256 $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES) tools/synth.tcl \
+  scripts/eco_patch.py scripts/eco_design.py $(LAYOUT_HOME)/scripts/eco_function.tcl \
+  $(LAYOUT_HOME)/scripts/eco_timing.tcl $(LAYOUT_HOME)/scripts/modes.tcl $(ECO_SPARE_TCL) eco/eco.mk \
+  $(LAYOUT_HOME)/$(1)/config.mk signoff/$(1)_eco.toml signoff/$(1)_eco.frozen.toml scripts/eco_frozen.py
+eco_stamp = { sha256sum $(call ECO_STAGE_INPUTS,$(1)) $(2) | sed 's|  $(CURDIR)/|  |'; echo "threads $(THREADS)"; \
+  echo "tool $$($(LAYOUT_EXE) -version 2>&1 | head -n 1)"; }
+# $(call eco_if_changed,LEVEL,MORE_INPUTS,RECIPE_TARGET)
+define eco_if_changed
+	@mkdir -p $(ECO_LAYOUT)
+	@$(call eco_stamp,$(1),$(2)) > $(ECO_LAYOUT)/$(1).stamp.new
+	@if [ -f $(ECO_LAYOUT)/$(1)/final/$(1).gds ] && cmp -s $(ECO_LAYOUT)/$(1).stamp.new $(ECO_LAYOUT)/$(1).stamp; then \
+	  echo "$(1) ECO: inputs unchanged"; rm -f $(ECO_LAYOUT)/$(1).stamp.new; \
+	else \
+	  rm -f $(ECO_LAYOUT)/$(1).stamp; \
+	  $(MAKE) --no-print-directory $(3) && mv $(ECO_LAYOUT)/$(1).stamp.new $(ECO_LAYOUT)/$(1).stamp; \
+	fi
+endef
+
 eco-layout-stripe: eco-synth
+	$(call eco_if_changed,d2d_stripe,,eco-layout-stripe-run)
+
+eco-layout-top: eco-layout-stripe
+	$(call eco_if_changed,d2d_rx,$(ECO_LAYOUT)/d2d_stripe/views/d2d_stripe_slow.lib $(ECO_LAYOUT)/d2d_stripe/views/d2d_stripe_fast.lib,eco-layout-top-run)
+
+eco-layout-stripe-run:
 	$(call eco_level,d2d_stripe,$(ECO_STRIPE_LIBS))
 	rm -rf $(ECO_LAYOUT)/d2d_stripe/views
 	for corner in slow typ fast; do \
@@ -220,7 +262,7 @@ eco-layout-stripe: eco-synth
 	    CORNERS=$$corner VIEWS_DIR=$(ECO_LAYOUT)/d2d_stripe/views || exit 1; \
 	done
 
-eco-layout-top: eco-layout-stripe
+eco-layout-top-run:
 	$(call eco_level,d2d_rx,$(ECO_TOP_LIBS))
 
 eco-layout: eco-layout-top
@@ -266,4 +308,33 @@ eco-signoff: eco-layout eco-equivalence
 	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	test $$failed -eq 0
 
-.PHONY: eco-base eco-synth eco-layout eco-layout-stripe eco-layout-top eco-equivalence eco-own-checks eco-signoff
+.PHONY: eco-base eco-synth eco-synth-run eco-layout eco-layout-stripe eco-layout-top eco-layout-stripe-run eco-layout-top-run eco-equivalence eco-own-checks eco-signoff
+
+# The ECO's own checks, each seen to fail on a bad input: base sums with one sum changed, a patch
+# that names a cell the base lacks, two syntheses whose registers differ, and a [frozen] table that
+# no longer follows the patch
+ECO_SELFTEST := $(ECO_LAYOUT)/selftest
+
+eco-selftest: eco-layout
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)/function
+	sed '0,/^[0-9a-f]/ s/^./0/' eco/base.sha256 > $(ECO_SELFTEST)/base.sha256
+	! cmp -s eco/base.sha256 $(ECO_SELFTEST)/base.sha256
+	! (cd $(ECO_BASE_BUILD) && sha256sum --quiet -c $(ECO_SELFTEST)/base.sha256)
+	echo "eco_remove {no_such_cell}" > $(ECO_SELFTEST)/missing.patch.tcl
+	! $(call eco_flow,d2d_stripe) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_function.tcl \
+	  RUN_LOG_NAME_STEM=eco_selftest ECO_BASE=$(ECO_BASE_BUILD)/d2d_stripe/final/d2d_stripe.odb \
+	  ECO_PATCH=$(ECO_SELFTEST)/missing.patch.tcl ECO_SPARES= ECO_OUTPUT=$(ECO_SELFTEST)/function/d2d_stripe.odb \
+	  ECO_REPORT=$(ECO_SELFTEST)/function/d2d_stripe.rpt > $(ECO_SELFTEST)/function.log 2>&1
+	grep '^FAIL the patch names cell no_such_cell' $(ECO_SELFTEST)/function/d2d_stripe.rpt
+	sed '0,/lb_busy\$$_DFF/ s/lb_busy\$$_DFF/lb_idle$$_DFF/' $(ECO_SYNTH)/d2d_stripe/d2d_stripe.v > $(ECO_SELFTEST)/renamed.v
+	! cmp -s $(ECO_SYNTH)/d2d_stripe/d2d_stripe.v $(ECO_SELFTEST)/renamed.v
+	! $(PYTHON_EXE) scripts/eco_patch.py $(ECO_BASE_BUILD)/d2d_stripe/synth/d2d_stripe.v $(ECO_SELFTEST)/renamed.v \
+	  $(ECO_BASE_BUILD)/d2d_stripe/final/d2d_stripe.v $(ECO_SELFTEST)/renamed.patch.tcl $(ECO_SELFTEST)/renamed.rpt \
+	  $(ECO_SELFTEST) $(ECO_STRIPE_LIBS) > $(ECO_SELFTEST)/renamed.log 2>&1
+	grep 'differ in registers' $(ECO_SELFTEST)/renamed.log
+	sed '/^  "spare_\*",$$/d' signoff/d2d_stripe_eco.frozen.toml > $(ECO_SELFTEST)/frozen.toml
+	! diff -q $(ECO_SELFTEST)/frozen.toml $(ECO_LAYOUT)/d2d_stripe/patch/d2d_stripe_eco.frozen.toml
+	@echo "ECO self-test: the four bad inputs failed as they should"
+
+.PHONY: eco-selftest

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Gate-level patch that takes a routed netlist to a changed RTL.
 
-eco_patch.py BASE_SYNTH NEW_SYNTH ROUTED OUT_TCL REPORT LIBERTY...
+eco_patch.py BASE_SYNTH NEW_SYNTH ROUTED OUT_TCL REPORT WORK LIBERTY...
 
 BASE_SYNTH is the synthesis netlist that the routed one grew from, NEW_SYNTH the
 synthesis of the changed RTL, ROUTED the routed netlist of the base. Registers,
 macros and ports keep their names through the flow, so the next-state cone of
 each register (and the cone of each macro input and output port) is compared
-between the two synthesis netlists by its structure. Cones that differ are
-rebuilt in the routed netlist from the new synthesis, reusing every routed net
-whose cone is unchanged, and the cells that no longer drive anything are
-removed. OUT_TCL holds the edits as calls of the ECO stage's procedures.
+between the two synthesis netlists by a proof. Cones that differ are rebuilt
+in the routed netlist from the new synthesis, back to registers, macros and
+ports, and the cells that no longer drive anything are removed. OUT_TCL holds
+the edits as calls of the ECO stage's procedures, and WORK/removed.txt the
+removed cells.
 """
 
 import collections
@@ -163,7 +164,7 @@ def register_name(instance):
 
 
 class Graph:
-    """Drivers, loads and structural hashes of one netlist."""
+    """Drivers and loads of one netlist."""
 
     def __init__(self, netlist, directions):
         self.netlist = netlist
@@ -179,50 +180,10 @@ class Graph:
                     self.loads[net].append((instance, pin))
         for port in netlist.inputs:
             self.driver[port] = ('', port)
-        self.memo = {}
 
     def sequential(self, instance):
         master = self.netlist.cells[instance]
         return REGISTER.match(master) is not None or MACRO.match(master) is not None
-
-    def key(self, net):
-        """Structural hash of a net's cone, cut at registers, macros and ports."""
-        if constant(net):
-            return 'const ' + net
-        if net in self.memo:
-            return self.memo[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            driver = self.driver.get(current)
-            if driver is None:
-                self.memo[current] = 'undriven ' + current
-                stack.pop()
-                continue
-            instance, pin = driver
-            if instance == '':
-                self.memo[current] = 'port ' + current
-                stack.pop()
-                continue
-            master = self.netlist.cells[instance]
-            if self.sequential(instance):
-                name = register_name(instance) if REGISTER.match(master) else instance
-                self.memo[current] = f'leaf {name} {pin}'
-                stack.pop()
-                continue
-            inputs = sorted((p, n) for p, n in self.netlist.pins[instance].items() if (instance, p) != driver
-                            and p != pin)
-            pending = [n for _, n in inputs if not constant(n) and n not in self.memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            text = master + ' ' + pin + ' ' + ' '.join(f'{p}={self.key(n)}' for p, n in inputs)
-            self.memo[current] = hashlib.sha1(text.encode()).hexdigest()
-            stack.pop()
-        return self.memo[net]
 
 
 def targets(graph):
@@ -372,11 +333,10 @@ def main():
         raise SystemExit(f'the two syntheses differ in registers or pins: {missing}')
     changed = changed_targets(base, new, work, sys.argv[7:])
 
-    # Routed net for each base net name, where its driver is still the same cell
-    base_by_key = {}
-    for net in base.driver:
-        base_by_key.setdefault(base.key(net), net)
-
+    # Cones are rebuilt back to registers, macros and ports. A routed net that
+    # keeps a synthesis net's name need not keep its function: the layout's
+    # repair moves inverters across cells (one such net of the partition is
+    # the complement of its namesake), so no inner net is reused.
     registers = {}
     for instance, master in routed.netlist.cells.items():
         if REGISTER.match(master):
@@ -405,13 +365,6 @@ def main():
             return routed.netlist.pins[registers[register_name(instance)]][pin]
         if MACRO.match(master):
             return routed.netlist.pins[instance][pin]
-        key = new.key(net)
-        same = base_by_key.get(key)
-        if same is not None and same in routed.driver:
-            routed_driver = routed.driver[same]
-            base_driver = base.driver[same]
-            if routed_driver[0] == base_driver[0]:
-                return same
         if net in added:
             return added[net]
         counter[0] += 1
@@ -486,6 +439,9 @@ def main():
             queue.append(input_net)
     for instance in removed:
         edits.append(('remove', instance))
+    with open(f'{work}/removed.txt', 'w') as handle:
+        for instance in sorted(removed):
+            handle.write(instance + '\n')
 
     def odb(name):
         return name.replace('[', '\\[').replace(']', '\\]')

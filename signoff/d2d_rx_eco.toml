@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO on the routed layout of release 1.0, with the patched RTL and testbench
-include = ["signoff/d2d_rx.limits.toml", "signoff/d2d_rx.chain_ends.toml"]
+include = ["signoff/d2d_rx.limits.toml", "signoff/d2d_rx.chain_ends.toml", "signoff/d2d_rx_eco.frozen.toml"]
 design = "build/eco-layout/designs/d2d_rx.json"
 patience = 6
 
@@ -127,10 +127,3 @@ reason = "a release is pulsed only when all four partitions hold a complete line
 module = "d2d_train_seq"
 text = ["default: begin"]
 reason = "step is only loaded with its 25 named states, each with its own case item, so the other 7 codes of the 5-bit register never occur"
-
-# The layout of release 1.0 outside the patch and the spare cells
-[frozen]
-start = "build/eco-layout/base/build/d2d_rx/final/d2d_rx.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*", "spare_*"]
-reason = "the ECO adds the patch's cells (eco_*) and the spare cells (spare_*), and removes the cells that the patch leaves without a load"

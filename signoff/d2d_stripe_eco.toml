@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO on the routed layout of release 1.0, with the patched RTL and testbench
-include = ["signoff/d2d_stripe.limits.toml", "signoff/d2d_stripe.chain_ends.toml"]
+include = ["signoff/d2d_stripe.limits.toml", "signoff/d2d_stripe.chain_ends.toml", "signoff/d2d_stripe_eco.frozen.toml"]
 design = "build/eco-layout/designs/d2d_stripe.json"
 patience = 4
 
@@ -106,10 +106,3 @@ scheme = "static"
 from = ["u_lane_repair.skip_high", "u_lane_repair.skip_low"]
 to = ["u_lane_repair.lane_valid", "u_lane_repair.lane_word"]
 reason = "repair selects change only while the datapath reset holds the repair stage; an assertion checks it in every bench run"
-
-# The layout of release 1.0 outside the patch and the spare cells
-[frozen]
-start = "build/eco-layout/base/build/d2d_stripe/final/d2d_stripe.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*", "spare_*"]
-reason = "the ECO adds the patch's cells (eco_*) and the spare cells (spare_*), and removes the cells that the patch leaves without a load"

@@ -295,6 +295,15 @@ check_placement
 global_connect
 write_db $output
 write_def [file rootname $output].def
+
+# the cells of the base that stay, for the later stages' checks
+set kept [open [file rootname $output].base.txt w]
+foreach inst [$block getInsts] {
+  if { [dict exists $base [$inst getName]] } {
+    puts $kept [$inst getName]
+  }
+}
+close $kept
 elapsed "routed"
 
 set markers_report [file rootname $output].markers.rpt

@@ -7,12 +7,13 @@ set output $::env(ECO_OUTPUT)
 set spef_slow $::env(ECO_SPEF_SLOW)
 set spef_fast $::env(ECO_SPEF_FAST)
 set repairs $::env(ECO_REPAIR)
+set base_cells $::env(ECO_BASE_CELLS)
 set work [file join $::env(OBJECTS_DIR) eco_timing]
 set setup_margin 0.05
 set hold_margin 0.03
 set started [clock milliseconds]
 
-foreach file [concat $input $spef_slow $spef_fast $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) \
+foreach file [concat $input $base_cells $spef_slow $spef_fast $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) \
                 $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
   if { ![file readable $file] } {
     puts "FAIL missing input $file"
@@ -126,6 +127,12 @@ if { $repairs == {} } {
 if { [info exists ::env(DONT_USE_CELLS)] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+set base [dict create]
+set names [open $base_cells]
+foreach name [split [string trim [read $names]] "\n"] {
+  dict set base $name 1
+}
+close $names
 remove_fillers
 if { [info exists ::env(FASTROUTE_TCL)] } {
   source $::env(FASTROUTE_TCL)
@@ -137,6 +144,15 @@ foreach inst [$block getInsts] {
   if { ![string match eco_* [$inst getName]] && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
     lappend held $inst
+  }
+}
+# The cells of the base are locked from here on, so that neither the repair
+# nor the legalization moves one.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $base [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 global_route -start_incremental
@@ -152,8 +168,6 @@ if { "hold" in $repairs } {
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells $name]
@@ -162,6 +176,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
 if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -174,7 +189,7 @@ check_placement
 
 set added 0
 set resized 0
-set moved 0
+set moved {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -183,9 +198,11 @@ foreach inst [$block getInsts] {
     lassign [dict get $cells $name] master location old_pins
     dict unset cells $name
     set same [expr { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] }]
-    if { ![string match eco_* $name] } {
+    if { [dict exists $base $name] } {
       incr resized [expr { $master != [[$inst getMaster] getName] }]
-      incr moved [expr { $location != [$inst getLocation] }]
+      if { $location != [$inst getLocation] } {
+        lappend moved $name
+      }
     }
     if { $same } {
       foreach {pin net} $old_pins {
@@ -222,8 +239,8 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-say "Repair: $added cells added, [dict size $cells] removed, $resized cells outside the patch resized and $moved\
-  moved; [dict size $touched] nets routed again"
+say "Repair: $added cells added, [dict size $cells] removed, $resized cells of the base resized and\
+  [llength $moved] moved; [dict size $touched] nets routed again"
 global_route -end_incremental
 elapsed "repaired and globally routed"
 
@@ -255,8 +272,12 @@ if { $markers > 0 } {
   say "FAIL the router left $markers markers"
   set failed 1
 }
-if { $moved > 0 } {
-  say "FAIL the repair moved $moved cells of the layout before it"
+if { [llength $moved] > 0 } {
+  say "FAIL the repair moved [llength $moved] cells of the base: [lrange $moved 0 9]"
+  set failed 1
+}
+if { $resized > 0 } {
+  say "FAIL the repair resized $resized cells of the base"
   set failed 1
 }
 elapsed [expr { $failed ? "done, failed" : "done" }]
