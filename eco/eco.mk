@@ -185,8 +185,10 @@ define eco_timing
 	  || { tail -n 20 $(ECO_LAYOUT)/$(1)/$(2).parasitics.log; echo "FAIL no parasitics of $(1) $(2)"; exit 1; }
 	mkdir -p $(ECO_LAYOUT)/$(1)/$(3)
 	log=$(ECO_LAYOUT)/$(1)/$(2).parasitics.log; repairs=""; \
-	grep -q -E '^ +fail [a-z_]*setup/' $$log && repairs="$$repairs setup"; \
-	grep -q -E '^ +fail [a-z_]*hold/' $$log && repairs="$$repairs hold"; \
+	grep -q -E '^ +fail [a-z_]*(setup|recovery)/' $$log && repairs="$$repairs setup"; \
+	grep -q -E '^ +fail [a-z_]*(hold|removal)/' $$log && repairs="$$repairs hold"; \
+	if grep -q -E '^FAIL +slack' $$log && [ -z "$$repairs" ]; then \
+	  grep -E '^ +fail' $$log; echo "FAIL a slack miss of $(1) that no repair here covers"; exit 1; fi; \
 	grep -q -E '^FAIL +electrical' $$log && repairs="$$repairs design"; \
 	set -o pipefail; $(call eco_flow,$(1)) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=eco_$(3) ECO_INPUT=$(ECO_LAYOUT)/$(1)/$(2)/$(1).odb ECO_REPAIR="$$repairs" \
@@ -279,18 +281,23 @@ eco-equivalence: eco-layout
 # The project's own checks on the ECO's layouts: flat timing and the clock report on the sign-off
 # command's parasitics of the ECO configurations, the scan shift, the reset check with the patched RTL
 # files in place of the frozen ones, and the SRAM wells
-ECO_CHANGED_RTL = $$(cd $(ECO_SOURCES) && for file in rtl/*/*.sv; do cmp -s $$file $(CURDIR)/$$file \
-  || echo "--swap $$file=$(ECO_SOURCES)/$$file"; done)
-
 eco-own-checks: eco-layout
+	$(MAKE) --no-print-directory eco-own-checks-run
+
+eco-own-checks-run:
 	@failed=0; \
-	$(MAKE) --no-print-directory flat-timing clock-report scan-shift BUILD=$(ECO_LAYOUT) SIGNOFF_CONFIG_SUFFIX=_eco \
-	  || failed=1; \
-	swaps="$(ECO_CHANGED_RTL)"; echo "reset check with $$swaps"; \
-	for level in d2d_stripe d2d_rx; do \
-	  $(RESET_CHECK) $$level --build $(ECO_LAYOUT)/dft/reset/rtl_$$level $$swaps || failed=1; \
+	for check in flat-timing clock-report scan-shift reset-check-gates; do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_LAYOUT) SIGNOFF_CONFIG_SUFFIX=_eco \
+	    || { failed=1; echo "ECO check $$check failed"; }; \
 	done; \
-	$(MAKE) --no-print-directory reset-check-gates BUILD=$(ECO_LAYOUT) || failed=1; \
+	for level in d2d_stripe d2d_rx; do \
+	  folders="rtl/common rtl/stripe"; [ $$level = d2d_rx ] && folders="$$folders rtl/top"; \
+	  swaps=$$(for folder in $$folders; do for file in $$folder/*.sv; do \
+	    cmp -s $$file $(ECO_SOURCES)/$$file || echo "--swap $$file=$(ECO_SOURCES)/$$file"; done; done); \
+	  echo "reset check of $$level with $$swaps"; \
+	  $(RESET_CHECK) $$level --build $(ECO_LAYOUT)/dft/reset/rtl_$$level $$swaps \
+	    || { failed=1; echo "ECO check reset of the $$level RTL failed"; }; \
+	done; \
 	$(PYTHON_EXE) scripts/sram_wells.py $(ECO_LAYOUT)/d2d_rx/final/d2d_rx.gds $(ECO_LAYOUT)/sram_wells || failed=1; \
 	$(PYTHON_EXE) scripts/check_spares.py $(ECO_LAYOUT)/d2d_stripe/final/d2d_stripe.def $(KIT_LEF) \
 	  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef || failed=1; \
@@ -308,33 +315,33 @@ eco-signoff: eco-layout eco-equivalence
 	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	test $$failed -eq 0
 
-.PHONY: eco-base eco-synth eco-synth-run eco-layout eco-layout-stripe eco-layout-top eco-layout-stripe-run eco-layout-top-run eco-equivalence eco-own-checks eco-signoff
+.PHONY: eco-base eco-synth eco-synth-run eco-layout eco-layout-stripe eco-layout-top eco-layout-stripe-run eco-layout-top-run eco-equivalence eco-own-checks eco-own-checks-run eco-signoff
 
 # The ECO's own checks, each seen to fail on a bad input: base sums with one sum changed, a patch
 # that names a cell the base lacks, two syntheses whose registers differ, and a [frozen] table that
 # no longer follows the patch
-ECO_SELFTEST := $(ECO_LAYOUT)/selftest
+ECO_FUNCTION_SELFTEST := $(ECO_LAYOUT)/selftest
 
-eco-selftest: eco-layout
-	rm -rf $(ECO_SELFTEST)
-	mkdir -p $(ECO_SELFTEST)/function
-	sed '0,/^[0-9a-f]/ s/^./0/' eco/base.sha256 > $(ECO_SELFTEST)/base.sha256
-	! cmp -s eco/base.sha256 $(ECO_SELFTEST)/base.sha256
-	! (cd $(ECO_BASE_BUILD) && sha256sum --quiet -c $(ECO_SELFTEST)/base.sha256)
-	echo "eco_remove {no_such_cell}" > $(ECO_SELFTEST)/missing.patch.tcl
+eco-function-selftest: eco-layout
+	rm -rf $(ECO_FUNCTION_SELFTEST)
+	mkdir -p $(ECO_FUNCTION_SELFTEST)/function
+	sed '0,/^[0-9a-f]/ s/^./0/' eco/base.sha256 > $(ECO_FUNCTION_SELFTEST)/base.sha256
+	! cmp -s eco/base.sha256 $(ECO_FUNCTION_SELFTEST)/base.sha256
+	! (cd $(ECO_BASE_BUILD) && sha256sum --quiet -c $(ECO_FUNCTION_SELFTEST)/base.sha256)
+	echo "eco_remove {no_such_cell}" > $(ECO_FUNCTION_SELFTEST)/missing.patch.tcl
 	! $(call eco_flow,d2d_stripe) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_function.tcl \
 	  RUN_LOG_NAME_STEM=eco_selftest ECO_BASE=$(ECO_BASE_BUILD)/d2d_stripe/final/d2d_stripe.odb \
-	  ECO_PATCH=$(ECO_SELFTEST)/missing.patch.tcl ECO_SPARES= ECO_OUTPUT=$(ECO_SELFTEST)/function/d2d_stripe.odb \
-	  ECO_REPORT=$(ECO_SELFTEST)/function/d2d_stripe.rpt > $(ECO_SELFTEST)/function.log 2>&1
-	grep '^FAIL the patch names cell no_such_cell' $(ECO_SELFTEST)/function/d2d_stripe.rpt
-	sed '0,/lb_busy\$$_DFF/ s/lb_busy\$$_DFF/lb_idle$$_DFF/' $(ECO_SYNTH)/d2d_stripe/d2d_stripe.v > $(ECO_SELFTEST)/renamed.v
-	! cmp -s $(ECO_SYNTH)/d2d_stripe/d2d_stripe.v $(ECO_SELFTEST)/renamed.v
-	! $(PYTHON_EXE) scripts/eco_patch.py $(ECO_BASE_BUILD)/d2d_stripe/synth/d2d_stripe.v $(ECO_SELFTEST)/renamed.v \
-	  $(ECO_BASE_BUILD)/d2d_stripe/final/d2d_stripe.v $(ECO_SELFTEST)/renamed.patch.tcl $(ECO_SELFTEST)/renamed.rpt \
-	  $(ECO_SELFTEST) $(ECO_STRIPE_LIBS) > $(ECO_SELFTEST)/renamed.log 2>&1
-	grep 'differ in registers' $(ECO_SELFTEST)/renamed.log
-	sed '/^  "spare_\*",$$/d' signoff/d2d_stripe_eco.frozen.toml > $(ECO_SELFTEST)/frozen.toml
-	! diff -q $(ECO_SELFTEST)/frozen.toml $(ECO_LAYOUT)/d2d_stripe/patch/d2d_stripe_eco.frozen.toml
+	  ECO_PATCH=$(ECO_FUNCTION_SELFTEST)/missing.patch.tcl ECO_SPARES= ECO_OUTPUT=$(ECO_FUNCTION_SELFTEST)/function/d2d_stripe.odb \
+	  ECO_REPORT=$(ECO_FUNCTION_SELFTEST)/function/d2d_stripe.rpt > $(ECO_FUNCTION_SELFTEST)/function.log 2>&1
+	grep '^FAIL the patch names cell no_such_cell' $(ECO_FUNCTION_SELFTEST)/function/d2d_stripe.rpt
+	sed '0,/lb_busy\$$_DFF/ s/lb_busy\$$_DFF/lb_idle$$_DFF/' $(ECO_SYNTH)/d2d_stripe/d2d_stripe.v > $(ECO_FUNCTION_SELFTEST)/renamed.v
+	! cmp -s $(ECO_SYNTH)/d2d_stripe/d2d_stripe.v $(ECO_FUNCTION_SELFTEST)/renamed.v
+	! $(PYTHON_EXE) scripts/eco_patch.py $(ECO_BASE_BUILD)/d2d_stripe/synth/d2d_stripe.v $(ECO_FUNCTION_SELFTEST)/renamed.v \
+	  $(ECO_BASE_BUILD)/d2d_stripe/final/d2d_stripe.v $(ECO_FUNCTION_SELFTEST)/renamed.patch.tcl $(ECO_FUNCTION_SELFTEST)/renamed.rpt \
+	  $(ECO_FUNCTION_SELFTEST) $(ECO_STRIPE_LIBS) > $(ECO_FUNCTION_SELFTEST)/renamed.log 2>&1
+	grep 'differ in registers' $(ECO_FUNCTION_SELFTEST)/renamed.log
+	sed '/^  "spare_\*",$$/d' signoff/d2d_stripe_eco.frozen.toml > $(ECO_FUNCTION_SELFTEST)/frozen.toml
+	! diff -q $(ECO_FUNCTION_SELFTEST)/frozen.toml $(ECO_LAYOUT)/d2d_stripe/patch/d2d_stripe_eco.frozen.toml
 	@echo "ECO self-test: the four bad inputs failed as they should"
 
-.PHONY: eco-selftest
+.PHONY: eco-function-selftest

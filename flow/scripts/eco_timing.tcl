@@ -122,8 +122,10 @@ if { $repairs == {} } {
 }
 
 # Repair
-# Every cell of the layout before this stage is held, so that the repair
-# sizes and buffers only around the ECO's own cells and adds cells of its own.
+# Every cell of the layout before this stage is held, and so is every net
+# that reaches no cell of the patch, so that the repair sizes and buffers only
+# around the patch. A first try let it buffer the reset tree too, which took
+# 0.5 ns from the top's recovery slack.
 if { [info exists ::env(DONT_USE_CELLS)] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -155,6 +157,23 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  set patched 0
+  foreach iterm [$net getITerms] {
+    if { [string match eco_* [[$iterm getInst] getName]] } {
+      set patched 1
+      break
+    }
+  }
+  if { !$patched } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 global_route -start_incremental
 if { "design" in $repairs } {
   repair_design
@@ -167,6 +186,9 @@ if { "hold" in $repairs } {
 }
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
