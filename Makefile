@@ -43,7 +43,8 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make handoff     hand-off views of both routed levels in build/handoff"
 	@echo "make spare-test  spare cells on copies of both routed levels, routed and checked"
-	@echo "make signoff     both levels to GDS, the sign-off command at each level, flat timing and the other own checks"
+	@echo "make signoff     release 1.1: release 1.0 rebuilt, the ECO, the sign-off command at each level and the own checks"
+	@echo "make signoff-base  the frozen sources (release 1.0) to GDS, the sign-off command at each level and the own checks"
 
 # sign-off function checks on the sources
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -127,9 +128,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both levels from the sources: the layout to GDS, a whole run of
-# the sign-off command at each level, partition first, then the project's own
-# checks. Every step runs, and the make fails if any did.
+# Sign-off of release 1.1: release 1.0 rebuilt from its commit, the functional ECO with the spare
+# cells, a whole run of each level's ECO configuration, partition first, and the project's own
+# checks on the ECO's layouts (eco/eco.mk). Every step runs, and the make fails if any did.
+signoff: eco-signoff
+
+# Sign-off of the frozen sources, which are release 1.0's: the layout to GDS, a whole run of the
+# sign-off command at each level, partition first, then the project's own checks.
 SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells
 
 # Extra flags for both levels' runs, such as --record. The sign-off command
@@ -143,7 +148,7 @@ signoff-stripe:
 signoff-top:
 	signoff run signoff/d2d_rx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff:
+signoff-base:
 	$(MAKE) abstract-stripe
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -173,5 +178,5 @@ antenna-strict-selftest:
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
 	  $(BUILD)/antenna_strict/selftest
 
-.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test picture ci signoff signoff-stripe signoff-top sram-wells \
+.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test picture ci signoff signoff-base signoff-stripe signoff-top sram-wells \
   antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest

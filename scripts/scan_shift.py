@@ -2,6 +2,7 @@
 """Scan shift through every chain of a placed or routed netlist, after tracing the chains."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -507,6 +508,8 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--spares", default="spare_*",
+                        help="names of spare scan flops, which stay off the chains (default spare_*)")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
 
@@ -567,10 +570,12 @@ def main():
         checked.append(index)
     # every scan flop of this level on some chain
     if len(checked) == count:
-        scan_flops = sum(1 for cell, _, _ in module.instances
-                         if "SCD" in library[cell] and "SCE" in library[cell])
+        flops = [name for cell, name, _ in module.instances
+                 if "SCD" in library[cell] and "SCE" in library[cell]]
+        spares = [name for name in flops if fnmatch.fnmatchcase(name, arguments.spares)]
+        scan_flops = len(flops) - len(spares)
         chained = sum(chains[index].flops for index in range(count))
-        print(f"scan flops: {scan_flops} in {module.name}, {chained} on its chains")
+        print(f"scan flops: {scan_flops} in {module.name} and {len(spares)} spare ones, {chained} on its chains")
         if scan_flops != chained:
             print(f"scan shift: FAIL, {scan_flops - chained} scan flops are on no chain")
             failed += 1

@@ -66,6 +66,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # placement, and judged on sign-off's extraction.
 export ECO_TCL = $(DESIGN_HOME)/scripts/eco_route.tcl
 export ECO_ROUNDS = 2
+# The functional ECO of release 1.1 repairs setup with 0.3 ns in hand, since
+# flat timing reads the top's own paths about 0.2 ns tighter than the top's
+# sign-off with the partition's views (release 1.0: +0.216 against +0.416 ns).
+export ECO_SETUP_MARGIN = 0.3
 
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl

@@ -9,7 +9,7 @@ set spef_fast $::env(ECO_SPEF_FAST)
 set repairs $::env(ECO_REPAIR)
 set base_cells $::env(ECO_BASE_CELLS)
 set work [file join $::env(OBJECTS_DIR) eco_timing]
-set setup_margin 0.05
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05 }]
 set hold_margin 0.03
 set started [clock milliseconds]
 
