@@ -322,14 +322,15 @@ eco-signoff: eco-layout eco-equivalence
 # no longer follows the patch
 ECO_FUNCTION_SELFTEST := $(ECO_LAYOUT)/selftest
 
-eco-function-selftest: eco-layout
+eco-function-selftest:
+	test -f $(ECO_LAYOUT)/d2d_stripe/patch/d2d_stripe_eco.frozen.toml || { echo "FAIL make eco-layout first"; exit 1; }
 	rm -rf $(ECO_FUNCTION_SELFTEST)
 	mkdir -p $(ECO_FUNCTION_SELFTEST)/function
 	sed '0,/^[0-9a-f]/ s/^./0/' eco/base.sha256 > $(ECO_FUNCTION_SELFTEST)/base.sha256
 	! cmp -s eco/base.sha256 $(ECO_FUNCTION_SELFTEST)/base.sha256
 	! (cd $(ECO_BASE_BUILD) && sha256sum --quiet -c $(ECO_FUNCTION_SELFTEST)/base.sha256)
 	echo "eco_remove {no_such_cell}" > $(ECO_FUNCTION_SELFTEST)/missing.patch.tcl
-	! $(call eco_flow,d2d_stripe) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_function.tcl \
+	! $(call eco_flow,d2d_stripe) WORK_HOME=$(ECO_FUNCTION_SELFTEST)/orfs run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_function.tcl \
 	  RUN_LOG_NAME_STEM=eco_selftest ECO_BASE=$(ECO_BASE_BUILD)/d2d_stripe/final/d2d_stripe.odb \
 	  ECO_PATCH=$(ECO_FUNCTION_SELFTEST)/missing.patch.tcl ECO_SPARES= ECO_OUTPUT=$(ECO_FUNCTION_SELFTEST)/function/d2d_stripe.odb \
 	  ECO_REPORT=$(ECO_FUNCTION_SELFTEST)/function/d2d_stripe.rpt > $(ECO_FUNCTION_SELFTEST)/function.log 2>&1

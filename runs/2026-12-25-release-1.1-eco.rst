@@ -1,0 +1,113 @@
+Release 1.1: functional ECO on the release 1.0 layout
+=====================================================
+
+Release 1.1 changes two units (the training sequencer at the top, the line
+buffer in the partition) and adds spare cells, as an ECO on the routed
+databases of release 1.0. This record covers the runs of ``make eco-layout``
+that built it in the working build folder on 2026-12-25, the failures on the
+way, and the sign-off runs of the ECO configurations.
+
+Base
+----
+
+``make eco-base`` cloned the repository, checked out release 1.0's commit
+0b5121f and ran its ``make gds abstract-stripe`` at 8 threads in
+``build/eco-layout/base``. The synthesis netlists, final netlists, final DEFs
+and partition views came out equal to the sums in ``eco/base.sha256``, which
+are those of the release 1.0.1 build (22 minutes).
+
+Patch
+-----
+
+``scripts/eco_patch.py`` compares the next-state cone of every register, the
+cone of every macro input and every output port between the synthesis of
+release 1.0 and that of the patched RTL. Both cut views go into one miter,
+and SAT sweeping proves each compare output or leaves it open. The open ones
+are rebuilt in the routed netlist from the new synthesis, back to registers,
+macros and ports, and the cells that then drive nothing are removed. This
+touches fewer cells than swapping a resynthesized unit: the sequencer alone
+has 1,425 registers and many times that in gates at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed pins
+     - cells added
+     - cells removed
+     - proof time
+   * - d2d_stripe
+     - 4 (``sram_enable[0..3]``)
+     - 42
+     - 11
+     - 38 s
+   * - d2d_rx
+     - 54 (``step``, ``group``, ``group_failed``, ``lock_timer``, ``seq_wdata``, ``cfg_mask``)
+     - 588
+     - 179
+     - 18 s
+
+No register is added, so no scan or clock change follows. The first
+derivation reused every routed net that kept the name of a synthesis net with
+an unchanged cone. The equivalence check then found the partition's patched
+``sram_enable[0]`` wrong at ``A_MEN``: the layout's repair had moved an
+inverter across cell ``_21145_``, so routed net ``_02846_`` carried the
+complement of its namesake. Random simulation of the cone against the new
+synthesis showed 4,071 mismatches in 20,000 draws. Since then no inner net is
+reused (top 391 to 588 cells added, partition 34 to 42).
+
+Layout
+------
+
+``flow/scripts/eco_function.tcl`` applies the patch to the routed base,
+places each new cell at the middle of the cells it connects to (its loads
+counted three times), legalizes with every base cell locked, inserts the
+spare cells (``flow/scripts/spare_cells.tcl``), and routes only the touched
+nets. Three timing rounds (``flow/scripts/eco_timing.tcl``) each take the
+sign-off command's parasitics, slack and electrical verdicts of the routed
+ECO and repair only what those find, around the patch.
+
+.. code-block:: text
+
+   d2d_stripe  cells of the base 39093, added 1178 (spare 1136), removed 11, resized 0, moved 0
+               base cells unchanged in place 39082 of 39093, nets routed again 357, router markers 0
+     round 1   electrical: 5 pins over the slew limit (eco_cell_5/A 0.88 ns), read_slot fanout 10
+               repair: 4 cells added, 0 base cells resized or moved; slack already met
+     round 2   PASS electrical 19 of 19, PASS slack 39 of 39 (setup +0.111, hold +0.033 ns)
+   d2d_rx      cells of the base 20126, added 1026 (spare 438), removed 179, resized 0, moved 0
+               base cells unchanged in place 19947 of 20126, nets routed again 1175, router markers 0
+     round 1   setup -2.525 ns (the patched step and group_failed cones), 280 pins over the slew limit
+               repair: 78 cells added, 0 base cells resized or moved
+     round 2   PASS electrical 19 of 19, PASS slack 45 of 45 (setup +0.033, hold +0.097 ns)
+
+Rounds 3 found nothing at either level. Failures on the way, each fixed in
+the scripts before the runs above:
+
+- The spare script's legalization placed the still unplaced patch cells in a
+  corner of each level, and the top's global route then overflowed (65,979
+  over 900 nets). The spares now go in after the patch is placed.
+- The repair moved one base buffer (``rebuffer7630``). Base cells are now
+  locked before the repair, and a moved or resized base cell fails the round.
+- The repair was free to buffer any net. At the top it buffered the reset
+  tree, and recovery slack fell from +0.416 to -0.119 ns, which the next
+  round did not repair because its check looked for setup and hold misses
+  only. Nets that reach no patch cell are now held, and a recovery or removal
+  miss asks for the setup or hold repair.
+- The in-session timing, both modes at both corners at once, reads hold into
+  SRAM data pins at the slow corner in shift mode 0.31 to 0.35 ns short, on
+  the release 1.0 layout as well. The sign-off command, one mode and corner a
+  session, does not, so the repair follows its verdicts and not the
+  session's. The cause was not traced.
+
+Equivalence
+-----------
+
+eqcheck (budget 3,600 s wall) on the final netlists against the patched RTL:
+
+.. code-block:: text
+
+   d2d_stripe  Verdict: EQUIVALENT (exit 0) ... scan_en=0 ... boxes, compared at their pins alone: 4
+   d2d_rx      Verdict: EQUIVALENT (exit 0) ... scan_en=0 ... rst_core_n=0, apb_presetn=0 ... boxes: 5
+
+The spare registers are reported without partner, as expected for registers
+that no port rests on.

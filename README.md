@@ -55,6 +55,13 @@ earlier runs.
 
 ## Status
 
+Release 1.1 is built as a functional ECO on the routed layout of release 1.0
+and is signed off at the partition, flat and by every own check; the top's
+whole run is in the [release 1.1 section](#release-11) with its verdict. It
+was built in the working build folder at commit c7c9776, not yet from a clean
+checkout, and its release runs have not been made. Release 1.0.1 stays signed
+off as below.
+
 The design is signed off at both levels and flat, and release 1.0.1 is
 signed off. It is the layout of release 1.0 with a stronger and faster
 testbench. In a fresh clone of commit 9edfe67 with an empty build folder and
@@ -215,6 +222,80 @@ Open:
   most attempts, stimulus that a real link does not send, because the aim at
   the sequencer's write is made by holding the forwarded clocks.
 
+## Release 1.1
+
+Version 1.1 is the layout of release 1.0 with two RTL changes made as a
+functional ECO and with spare cells, so that a later fix can be made in
+metal alone. The frozen sources in `rtl/`, `tb/` and the layout scripts are
+those of release 1.0. The changes stand as patches in `eco/` that make
+applies to a copy in `build/eco-layout/src`, and `make eco-layout` builds the
+release from the routed release 1.0 databases. The [ECO run
+record](runs/2026-12-25-release-1.1-eco.rst) has the reports and the failures
+on the way.
+
+- Sequencer: every wait of the 32-tap sweep ends after 255 core cycles and
+  fails its group, so a forwarded clock that stops at the first, a middle or
+  the last tap no longer holds training (`sweep_stop_first`, `_middle`,
+  `_last`, failing on 1.0).
+- Line buffer: no SRAM read starts when `lb_drop` wins the cycle of
+  `lb_release` (an RTL assertion and `release_drop`, failing on 1.0).
+- STATUS[0] across a clock stop during a datapath reset is specified as 1.0
+  does it (`stop_in_reset`), and `repair_race` catches a reversed REPAIR
+  priority (`make eco-fault-repair`).
+- The testbench declares 1 ns/1 ps, and the 12 regular runs and the 5 new
+  ones pass in both simulators. `make eco-four-state-test` is a CI step.
+- Spare cells: 71 clusters in the partition (1.51% of its cell area) and 73
+  at the top (1.95%), every cell within 150 um of one, as the integration
+  notes describe.
+
+`make eco-base` rebuilds release 1.0 from commit 0b5121f in a clone and
+checks its netlists, DEFs and partition views against `eco/base.sha256`
+(equal). `scripts/eco_patch.py` finds the pins whose cones the RTL change
+alters by a SAT-swept miter of the two syntheses (4 at the partition, 54 at
+the top) and rebuilds those cones in the routed netlist. No register is
+added. `flow/scripts/eco_function.tcl` places only the new cells and routes
+only the touched nets, and three timing rounds on the sign-off command's own
+parasitics and verdicts repair around the patch alone.
+
+| figure | d2d_stripe | d2d_rx |
+|---|---|---|
+| cells added by the patch / removed | 42 / 11 | 588 / 179 |
+| spare cells | 1,136 | 438 |
+| timing repair cells | 4 (slew, fanout) | 229 (setup, slew) |
+| cells of the 1.0 layout unchanged in place | 39,082 of 39,093 | 19,947 of 20,126 |
+| cells of the 1.0 layout moved or resized | 0 | 0 |
+| nets routed again | 357 | 1,175 |
+| clock sinks added | 0 | 0 |
+| router markers | 0 | 0 |
+| equivalence with the patched RTL (eqcheck, 3,600 s budget) | exit 0 | exit 0 |
+
+Release 1.0 against release 1.1, from the release 1.0.1 record and the
+release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
+
+| target | limit | 1.0 | 1.1 |
+|---|---|---|---|
+| partition setup / hold, sign-off | no negative slack | +0.120 / +0.028 ns | +0.111 / +0.033 ns |
+| top setup / hold, sign-off | no negative slack | +0.416 / +0.093 ns | TOP_SETUP / TOP_HOLD |
+| flat setup / hold | no negative slack | +0.216 / +0.014 ns | +0.030 / +0.014 ns |
+| flat shift setup / hold | no negative slack | +0.466 / +0.014 ns | +0.269 / +0.014 ns |
+| core skew slow / fast | at most 0.7 ns | 0.514 / 0.332 ns | 0.506 / 0.332 ns |
+| core insertion | at most 5.1 ns | 2.83 ns | 2.84 ns |
+| forwarded skew slow / fast | at most 0.5 ns | 0.459 / 0.219 ns | 0.459 / 0.219 ns |
+| hold cells partition / top | under 2% | 0.98% / 1.76% | 0.97% / 1.71% |
+| scan shift | every chain | 40 of 40 | 40 of 40 (spare flops off the chains) |
+| partition sign-off | SIGNOFF PASS | 29 checks | 29 checks, [frozen] 7 of 7 |
+| top sign-off | SIGNOFF PASS | 31 checks | TOP_VERDICT |
+
+Open in release 1.1: `make signoff` (now the release 1.1 sign-off) and
+`make handoff` from a clean checkout with an empty HOME, and the release runs
+of both ECO configurations, have not been run. The partition was signed off
+as built before the last changes to the timing rounds (commits 92531f6,
+6e656ca and c7c9776 lock the base cells before the repair, hold the nets
+that reach no patch cell and set the top's repair margin). Its one repair
+round sized nothing of the base and buffered only patch nets, so its layout
+is expected to come out the same, which the clean run will show.
+`make handoff` still writes the views of the frozen layout, not of the ECO.
+
 ## Release 1.0.1
 
 Version 1.0.1 is the layout of release 1.0 (commit 0b5121f) with a stronger
@@ -299,7 +380,12 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make equivalence` | equivalence of the last netlist of each level with the RTL |
 | `make scan-shift`, `make reset-check` | scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-report` | flat timing and the partition budgets across both levels, and the clock report |
-| `make signoff` | every level to GDS, the sign-off command at each level, and the project's own checks |
+| `make signoff` | release 1.1: `make eco-layout`, `make eco-equivalence`, a whole run of `signoff/d2d_stripe_eco.toml` and `signoff/d2d_rx_eco.toml`, and `make eco-own-checks` |
+| `make signoff-base` | the frozen sources (release 1.0) to GDS, the sign-off command at each level, and the project's own checks |
+| `make eco-base`, `make eco-layout` | release 1.0 rebuilt from its commit and checked against `eco/base.sha256`; the patched copy synthesized, the patch derived, applied with the spare cells and timed on the sign-off command's parasitics, to GDS and views, in `build/eco-layout` |
+| `make eco-equivalence`, `make eco-own-checks` | the ECO's final netlists against the patched RTL; flat timing, clock report, scan shift, reset check, SRAM wells and spare cells on the ECO's layouts |
+| `make eco-function-selftest` | the ECO's own checks on bad inputs (changed base sums, a patch naming a missing cell, syntheses with different registers, a stale `[frozen]` table), each of which must fail |
+| `make spare-test`, `make spare-selftest` | the spare cells alone on copies of both routed levels, and their check on bad inputs |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff` |
 | `make antenna-strict` | the kit's antenna rules with a diode counted only from the metal that joins it, on each level's GDS |
 | `make picture` | the pictures in `doc/` |
