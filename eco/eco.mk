@@ -217,6 +217,10 @@ define eco_level
 	$(call eco_timing,$(1),eco,timing)
 	$(call eco_timing,$(1),timing,timing2)
 	$(call eco_timing,$(1),timing2,timing3)
+	signoff run signoff/$(1)_eco.toml --only parasitics,slack,electrical -D stage=timing3 -j $(THREADS) \
+	  --out $(ECO_LAYOUT)/$(1)/timing3.parasitics > $(ECO_LAYOUT)/$(1)/timing3.parasitics.log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR) |^ +fail ' $(ECO_LAYOUT)/$(1)/timing3.parasitics.log; \
+	    echo "FAIL $(1) still misses after the last timing round"; exit 1; }
 	cp $(ECO_LAYOUT)/$(1)/timing3/$(1).odb $(call eco_results,$(1))/5_route.odb
 	mkdir -p $(ECO_LAYOUT)/$(1)/place
 	cp $(ECO_BASE_BUILD)/$(1)/place/$(1).log $(ECO_LAYOUT)/$(1)/place/$(1).log

@@ -111,3 +111,22 @@ eqcheck (budget 3,600 s wall) on the final netlists against the patched RTL:
 
 The spare registers are reported without partner, as expected for registers
 that no port rests on.
+
+Sign-off
+--------
+
+Whole runs of the ECO configurations with ``--record``, partition first, in
+the working build folder. The partition's layout is that of the run above
+before the last changes to the timing rounds (see the README's release 1.1
+section), the top's that of commit c7c9776.
+
+.. code-block:: text
+
+   d2d_stripe_eco  SIGNOFF PASS: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+     frozen     ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+                cells_added 1182, cells_removed 11, cells_resized 0, cells_moved 0, nets_rerouted 934
+                clock_tree: frozen.except allows 71 changes (the spare registers)
+     mutants    all 100 %, 30 of 30 caught (2 others proved equivalent); control 95 %, 19 of 20
+     coverage   lines 99.469 %, branches 99.003 %
+     figures    setup_slack_ns=0.11119 hold_slack_ns=0.033173 power_mw=52.437 cell_area_um2=8.8974e+05
+     drc        3 of 3 items passed, 1567 s

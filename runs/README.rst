@@ -290,3 +290,23 @@ clocks.
      - routed
      - DRC clean (router)
      - 360,832 + 7,152 spares
+   * - `release 1.1 ECO <2026-12-25-release-1.1-eco.rst>`_
+     - 92531f6
+     - d2d_stripe
+     - functional ECO on the release 1.0 layout with spare cells; SIGNOFF PASS (29 checks), [frozen] 0 changes outside the patch
+     - +0.111
+     - 0
+     - +0.033
+     - routed
+     - clean
+     - 889,740
+   * - `release 1.1 ECO <2026-12-25-release-1.1-eco.rst>`_
+     - c7c9776
+     - d2d_rx
+     - functional ECO on the release 1.0 layout with spare cells; TOP_ROW
+     - +0.205
+     - 0
+     - +0.097
+     - routed
+     - TOP_DRC
+     - TOP_AREA

@@ -167,27 +167,31 @@ Open:
 - The top's mutation check reaches 26 of 30 from simulation alone and 27 of
   30 with the proofs of mutants 24 and 26, not the 28 of 30 aimed at, since
   mutants 10, 16, 24, 26 and 30 of its draw cannot be seen from the pins.
-- Release 1.1 is under way and not signed off. Its RTL changes stand as
-  patches in `eco/` that `make eco-rtl-test` applies to a copy of the 1.0
-  sources, with their runs: every wait of the tap sweep ends after 255 core
-  cycles and fails the group (`sweep_stop_first`, `_middle`, `_last`), no
-  SRAM read starts when `lb_drop` wins the cycle of `lb_release` (an
-  assertion and `release_drop`), STATUS[0] across a clock stop is specified
-  as 1.0 does it (`stop_in_reset`), and `repair_race` meets the sequencer's
-  REPAIR write in the same cycle and catches a reversed priority (`make
-  eco-fault-repair`). `make eco-rtl-fail` sees the new runs fail on the 1.0
-  RTL. The functional ECO on the routed 1.0 databases, the spare cells and
-  1.1's sign-off are not done, so in release 1.0.1 these weaknesses remain:
-  a forwarded clock that stops during the tap sweep holds the sequencer, since
-  only the lock poll is bounded; `repair_race` misses a fault in the REPAIR
-  priority that only the collision checks catch; the line buffer starts an
-  SRAM read on `lb_release` even when a drop wins the same cycle; the
-  interface description of 1.0.1 does not state STATUS[0] across a clock
-  stop that comes during a datapath reset (1.1's document patch does). Of the
-  patches themselves: the new `repair_race` runs in scan mode only, so that
-  race no longer crosses the APB clock domain, and its aim rests on three
-  fixed latencies of the sequencer and the decode; the sweep's 255-cycle
-  bound assumes forwarded clocks near 150 MHz.
+- Release 1.1 (see its section) is open in these points: it has not been
+  signed off from a clean checkout, `make handoff` does not yet write its
+  views, and its release runs have not been made. The new runs
+  (`sweep_stop_first`, `_middle`, `_last`, `stop_in_reset`, `release_drop`)
+  run in `make eco-rtl-test` and, in the four-state simulator, in `make ci`,
+  but are not among the sign-off command's twelve bench runs, which the
+  testbench already fills. Flat timing of release 1.1 keeps +0.030 ns of
+  setup at the slow corner, against +0.216 ns at release 1.0, because the
+  patched sequencer cones were repaired to 0.3 ns at the top's own timing and
+  flat timing reads about 0.2 ns less. The top's spare mix is cut to a
+  register, NAND2, NOR2 and an inverter per cluster to keep coverage within
+  2% of its cell area (1.95%). When the ECO's timing rounds time both modes
+  and corners in one session, hold into the partition's SRAM data pins in
+  shift mode at the slow corner reads 0.31 to 0.35 ns short, on the release
+  1.0 layout too, while the sign-off command does not report it. The rounds
+  follow the sign-off command's verdicts, and the cause was not traced. Of
+  the RTL and testbench patches: the new `repair_race` runs in scan mode only,
+  so that race no longer crosses the APB clock domain, and its aim rests on
+  three fixed latencies of the sequencer and the decode; the sweep's
+  255-cycle bound assumes forwarded clocks near 150 MHz;
+  `tests/release_drop/release_drop_tb.sv` repeats about 20 lines of the
+  collision checks. Release 1.0.1 keeps the weaknesses that release 1.1
+  mends: the sequencer can hang when a forwarded clock stops during the tap
+  sweep, the line buffer starts an SRAM read when a drop wins the release's
+  cycle, and `repair_race` misses a fault in the REPAIR priority.
 - Other weaknesses: the router's timer reads the top's fast-corner clock arrivals about
   0.15 ns later than the sign-off command, so the layout's own hold figures at
   the fast corner are not to be trusted to the last 0.1 ns; the H-tree's trunk
