@@ -130,3 +130,37 @@ section), the top's that of commit c7c9776.
      coverage   lines 99.469 %, branches 99.003 %
      figures    setup_slack_ns=0.11119 hold_slack_ns=0.033173 power_mw=52.437 cell_area_um2=8.8974e+05
      drc        3 of 3 items passed, 1567 s
+
+   d2d_rx_eco      SIGNOFF PASS: 31 passed; not applicable: rebuilt, faults, record
+     frozen     ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+                cells_added 1255, cells_removed 179, cells_resized 0, cells_moved 0, nets_rerouted 2549
+     levels     build/signoff/d2d_stripe_eco/report.json says PASS
+     mutants    all 90 %, 27 of 30 caught (2 others proved equivalent); control 100 %, 20 of 20
+     coverage   lines 99.35 %, branches 98.75 %
+     figures    setup_slack_ns=0.20462 hold_slack_ns=0.097035 power_mw=242.17 cell_area_um2=3.734e+05
+     ir         0.472 % (at most 1.5)
+     drc        3 of 3 items passed, 4086 s (862 rules, 0 markers)
+
+The own checks on both ECO layouts (``make eco-own-checks-run``) passed:
+
+.. code-block:: text
+
+   Flat timing: PASS   slow func setup +0.030, hold +0.147; fast func hold +0.014; slow shift setup +0.269
+   Clock report: PASS  core skew 0.506 (slow) / 0.332 ns (fast), insertion at most 2.84 ns,
+                       forwarded 0.459 / 0.219 ns, hold cells 0.97% (partition) / 1.71% (top)
+   scan shift: 8 passed (partition), 40 passed (top); spare flops 71 and 73, none on a chain
+   reset check: pass on both RTL levels (patched files swapped in) and both netlists
+   SRAM wells: pass; spare check: PASS at both levels (1.51% and 1.95%)
+
+A first flat timing run, with the top's repair aimed at 0.05 ns, failed at
+-0.163 ns (``u_train_seq.step[2]`` to ``trn_tap_cmd[41]``) where the top's
+own sign-off read +0.033 ns. Flat timing reads the top's paths about 0.2 ns
+tighter, as at release 1.0 (+0.216 flat against +0.416 ns), so the top's
+repair now keeps 0.3 ns in hand. The partition's scan shift first failed on
+its 71 spare registers, which are on no chain by design. The check now counts
+spare flops apart and fails if one is on a chain.
+
+Not run: ``make signoff`` and ``make handoff`` from a clean checkout. The
+hand-off scripts wrote the 26 views of the ECO's layouts in the working
+build, but the hand-off check reads the frozen flow's stage stamps and does
+not know the ECO's, so it was not run on them.

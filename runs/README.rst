@@ -303,10 +303,10 @@ clocks.
    * - `release 1.1 ECO <2026-12-25-release-1.1-eco.rst>`_
      - c7c9776
      - d2d_rx
-     - functional ECO on the release 1.0 layout with spare cells; TOP_ROW
+     - functional ECO on the release 1.0 layout with spare cells; SIGNOFF PASS (31 checks), [frozen] 0 changes outside the patch
      - +0.205
      - 0
      - +0.097
      - routed
-     - TOP_DRC
-     - TOP_AREA
+     - clean
+     - 373,402

@@ -15,6 +15,22 @@ d2d_rx,setup_slack_ns,0.415548
 d2d_rx,synth_cells,12842
 d2d_rx,timed_endpoints,27009
 d2d_rx,wire_length_um,2.30773e+06
+d2d_rx_eco,bench_line_pixels_per_cycle,16
+d2d_rx_eco,bench_release_latency_cycles,7
+d2d_rx_eco,bench_sustained_pixels_per_cycle,14.93
+d2d_rx_eco,cell_area_um2,373402
+d2d_rx_eco,core_area_um2,6.94489e+06
+d2d_rx_eco,die_area_um2,6.98608e+06
+d2d_rx_eco,excepted_endpoints,6850
+d2d_rx_eco,exceptions,12
+d2d_rx_eco,hold_slack_ns,0.097035
+d2d_rx_eco,max_delays_ns,6.666
+d2d_rx_eco,period_ns,6.666
+d2d_rx_eco,power_mw,242.175
+d2d_rx_eco,setup_slack_ns,0.204619
+d2d_rx_eco,synth_cells,12897
+d2d_rx_eco,timed_endpoints,27009
+d2d_rx_eco,wire_length_um,2.42976e+06
 d2d_stripe,bench_line_pixels_per_cycle,16
 d2d_stripe,bench_release_latency_cycles,7
 d2d_stripe,bench_sustained_pixels_per_cycle,14.93
@@ -31,3 +47,19 @@ d2d_stripe,setup_slack_ns,0.12032
 d2d_stripe,synth_cells,28180
 d2d_stripe,timed_endpoints,66244
 d2d_stripe,wire_length_um,2.03722e+06
+d2d_stripe_eco,bench_line_pixels_per_cycle,16
+d2d_stripe_eco,bench_release_latency_cycles,7
+d2d_stripe_eco,bench_sustained_pixels_per_cycle,14.93
+d2d_stripe_eco,cell_area_um2,889744
+d2d_stripe_eco,core_area_um2,1.47479e+06
+d2d_stripe_eco,die_area_um2,1.48557e+06
+d2d_stripe_eco,excepted_endpoints,25418
+d2d_stripe_eco,exceptions,12
+d2d_stripe_eco,hold_slack_ns,0.033173
+d2d_stripe_eco,max_delays_ns,6.666
+d2d_stripe_eco,period_ns,6.666
+d2d_stripe_eco,power_mw,52.4374
+d2d_stripe_eco,setup_slack_ns,0.111188
+d2d_stripe_eco,synth_cells,28174
+d2d_stripe_eco,timed_endpoints,66244
+d2d_stripe_eco,wire_length_um,2.05408e+06

@@ -55,12 +55,14 @@ earlier runs.
 
 ## Status
 
-Release 1.1 is built as a functional ECO on the routed layout of release 1.0
-and is signed off at the partition, flat and by every own check; the top's
-whole run is in the [release 1.1 section](#release-11) with its verdict. It
-was built in the working build folder at commit c7c9776, not yet from a clean
-checkout, and its release runs have not been made. Release 1.0.1 stays signed
-off as below.
+Release 1.1, a functional ECO on the routed layout of release 1.0, passed
+sign-off in the working build folder: whole runs of the ECO configurations
+gave SIGNOFF PASS at the partition (29 checks) and the top (31 checks), and
+flat timing, the clock report, the scan shift, the reset check, the SRAM
+wells and the spare-cell check passed on its layouts (the [release 1.1
+section](#release-11) has the figures and the commits). It has not yet been
+signed off from a clean checkout, so release 1.1 is not released. Release
+1.0.1 stays signed off as below.
 
 The design is signed off at both levels and flat, and release 1.0.1 is
 signed off. It is the layout of release 1.0 with a stronger and faster
@@ -279,7 +281,7 @@ release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
 | target | limit | 1.0 | 1.1 |
 |---|---|---|---|
 | partition setup / hold, sign-off | no negative slack | +0.120 / +0.028 ns | +0.111 / +0.033 ns |
-| top setup / hold, sign-off | no negative slack | +0.416 / +0.093 ns | TOP_SETUP / TOP_HOLD |
+| top setup / hold, sign-off | no negative slack | +0.416 / +0.093 ns | +0.205 / +0.097 ns |
 | flat setup / hold | no negative slack | +0.216 / +0.014 ns | +0.030 / +0.014 ns |
 | flat shift setup / hold | no negative slack | +0.466 / +0.014 ns | +0.269 / +0.014 ns |
 | core skew slow / fast | at most 0.7 ns | 0.514 / 0.332 ns | 0.506 / 0.332 ns |
@@ -288,7 +290,11 @@ release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
 | hold cells partition / top | under 2% | 0.98% / 1.76% | 0.97% / 1.71% |
 | scan shift | every chain | 40 of 40 | 40 of 40 (spare flops off the chains) |
 | partition sign-off | SIGNOFF PASS | 29 checks | 29 checks, [frozen] 7 of 7 |
-| top sign-off | SIGNOFF PASS | 31 checks | TOP_VERDICT |
+| top sign-off | SIGNOFF PASS | 31 checks | 31 checks, [frozen] 7 of 7, levels on the ECO partition |
+| mutants partition / top | at least 85% (all) | 30 of 30 / 27 of 30 | 30 of 30 / 27 of 30 |
+| static IR drop partition / top | 1.5% | 0.10% / 0.47% | 0.10% / 0.47% |
+| power partition / top (workload, typical) | none | 52.4 / 242.0 mW | 52.4 / 242.2 mW |
+| DRC and LVS | no violation | clean | clean |
 
 Open in release 1.1: `make signoff` (now the release 1.1 sign-off) and
 `make handoff` from a clean checkout with an empty HOME, and the release runs
