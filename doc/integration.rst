@@ -420,7 +420,7 @@ and its ``CLK``, ``D``, ``SCD`` and ``SCE`` low, and the gates' inputs take
 whichever tie has room. Outputs are left open. The gates, the ties and the tie
 nets are ``dont_touch``, so that later repair neither resizes nor removes
 them. The registers are not, because the tree builder stops on a
-``dont_touch`` register (ODB-0370).
+``dont_touch`` register.
 
 .. list-table::
    :header-rows: 1

@@ -102,14 +102,10 @@ the scripts before the runs above:
 Equivalence
 -----------
 
-eqcheck (budget 3,600 s wall) on the final netlists against the patched RTL:
-
-.. code-block:: text
-
-   d2d_stripe  Verdict: EQUIVALENT (exit 0) ... scan_en=0 ... boxes, compared at their pins alone: 4
-   d2d_rx      Verdict: EQUIVALENT (exit 0) ... scan_en=0 ... rst_core_n=0, apb_presetn=0 ... boxes: 5
-
-The spare registers are reported without partner, as expected for registers
+The equivalence checker (wall-time budget 3,600 s, scan_en held at 0) proved
+each final netlist equal to the patched RTL and exited with 0: the partition
+with its 4 SRAMs as boxes, the top with its SRAM and the four partitions as
+boxes, from a reset. The spare registers are reported without partner, as expected for registers
 that no port rests on.
 
 Sign-off

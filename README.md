@@ -273,7 +273,7 @@ parasitics and verdicts repair around the patch alone.
 | nets routed again | 357 | 1,175 |
 | clock sinks added | 0 | 0 |
 | router markers | 0 | 0 |
-| equivalence with the patched RTL (eqcheck, 3,600 s budget) | exit 0 | exit 0 |
+| equivalence with the patched RTL (equivalence checker, 3,600 s budget) | proved, exit 0 | proved, exit 0 |
 
 Release 1.0 against release 1.1, from the release 1.0.1 record and the
 release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
