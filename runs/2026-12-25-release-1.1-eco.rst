@@ -160,3 +160,14 @@ Not run: ``make signoff`` and ``make handoff`` from a clean checkout. The
 hand-off scripts wrote the 26 views of the ECO's layouts in the working
 build, but the hand-off check reads the frozen flow's stage stamps and does
 not know the ECO's, so it was not run on them.
+
+Release runs in the same build folder, commit 4e2ddda (the record of both
+levels committed):
+
+.. code-block:: text
+
+   signoff run signoff/d2d_stripe_eco.toml --release   SIGNOFF PASS d2d_stripe_eco: 30 passed   record 18 of 18   12 min
+   signoff run signoff/d2d_rx_eco.toml --release       SIGNOFF PASS d2d_rx_eco: 32 passed       record 18 of 18   19 min
+
+``.ci/run`` in fresh clones with an empty HOME passed 13 of 13 steps on
+commit c7c9776 (26 min) and on 4e2ddda (27 min, beside the release runs).

@@ -60,8 +60,11 @@ sign-off in the working build folder: whole runs of the ECO configurations
 gave SIGNOFF PASS at the partition (29 checks) and the top (31 checks), and
 flat timing, the clock report, the scan shift, the reset check, the SRAM
 wells and the spare-cell check passed on its layouts (the [release 1.1
-section](#release-11) has the figures and the commits). It has not yet been
-signed off from a clean checkout, so release 1.1 is not released. Release
+section](#release-11) has the figures and the commits). The release runs of
+both ECO configurations then passed in the same build folder at commit
+4e2ddda (partition 30 checks, top 32 checks, record 18 of 18 each). Release
+1.1 has not yet been signed off from a clean checkout with an empty HOME,
+which the requirements ask of a release, so it is not released. Release
 1.0.1 stays signed off as below.
 
 The design is signed off at both levels and flat, and release 1.0.1 is
@@ -296,9 +299,20 @@ release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
 | power partition / top (workload, typical) | none | 52.4 / 242.0 mW | 52.4 / 242.2 mW |
 | DRC and LVS | no violation | clean | clean |
 
+| step | result | time |
+|---|---|---|
+| `make eco-layout` (both levels, base in place) | passed, 0 router markers, no miss after the first timing round | about 15 min |
+| whole run of `signoff/d2d_stripe_eco.toml --record` | SIGNOFF PASS, 29 checks | 26 min |
+| whole run of `signoff/d2d_rx_eco.toml --record` | SIGNOFF PASS, 31 checks | 78 min (DRC 68) |
+| `make eco-own-checks-run` | flat timing, clock report, scan shift, reset check, SRAM wells and spare check passed | about 15 min |
+| `signoff run signoff/d2d_stripe_eco.toml --release`, commit 4e2ddda | SIGNOFF PASS, 30 checks, record 18 of 18 | 12 min |
+| `signoff run signoff/d2d_rx_eco.toml --release`, same build | SIGNOFF PASS, 32 checks, record 18 of 18 | 19 min |
+| `.ci/run`, fresh clones of c7c9776 and 4e2ddda, empty HOME | 13 of 13 steps passed each time | 26 and 27 min |
+
 Open in release 1.1: `make signoff` (now the release 1.1 sign-off) and
-`make handoff` from a clean checkout with an empty HOME, and the release runs
-of both ECO configurations, have not been run. The partition was signed off
+`make handoff` from a clean checkout with an empty HOME have not been run,
+and the release runs above ran in the working build folder, not in such a
+checkout. The partition was signed off
 as built before the last changes to the timing rounds (commits 92531f6,
 6e656ca and c7c9776 lock the base cells before the repair, hold the nets
 that reach no patch cell and set the top's repair margin). Its one repair
