@@ -64,7 +64,9 @@ section](#release-11) has the figures and the commits). The release runs of
 both ECO configurations then passed in the same build folder at commit
 4e2ddda (partition 30 checks, top 32 checks, record 18 of 18 each). Release
 1.1 has not yet been signed off from a clean checkout with an empty HOME,
-which the requirements ask of a release, so it is not released. Release
+which the requirements ask of a release, and the committed scripts rebuild
+the partition with one buffer's loads split differently from the signed-off
+one (see the open points below), so release 1.1 is not released. Release
 1.0.1 stays signed off as below.
 
 The design is signed off at both levels and flat, and release 1.0.1 is
@@ -279,7 +281,8 @@ parasitics and verdicts repair around the patch alone.
 | equivalence with the patched RTL (equivalence checker, 3,600 s budget) | proved, exit 0 | proved, exit 0 |
 
 Release 1.0 against release 1.1, from the release 1.0.1 record and the
-release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
+release 1.1 runs: the partition as built by the patch derivation of commit
+92531f6 with the timing rounds of 85597c9, the top by commit c7c9776.
 
 | target | limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -302,7 +305,7 @@ release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
 | step | result | time |
 |---|---|---|
 | `make eco-layout` (both levels, base in place) | passed, 0 router markers, no miss after the first timing round | about 15 min |
-| whole run of `signoff/d2d_stripe_eco.toml --record` | SIGNOFF PASS, 29 checks | 26 min |
+| whole run of `signoff/d2d_stripe_eco.toml --record` | SIGNOFF PASS, 29 checks | 30 min |
 | whole run of `signoff/d2d_rx_eco.toml --record` | SIGNOFF PASS, 31 checks | 78 min (DRC 68) |
 | `make eco-own-checks-run` | flat timing, clock report, scan shift, reset check, SRAM wells and spare check passed | about 15 min |
 | `signoff run signoff/d2d_stripe_eco.toml --release`, commit 4e2ddda | SIGNOFF PASS, 30 checks, record 18 of 18 | 12 min |
@@ -312,13 +315,18 @@ release 1.1 runs of commits 92531f6 (partition) and c7c9776 (top):
 Open in release 1.1: `make signoff` (now the release 1.1 sign-off) and
 `make handoff` from a clean checkout with an empty HOME have not been run,
 and the release runs above ran in the working build folder, not in such a
-checkout. The partition was signed off
-as built before the last changes to the timing rounds (commits 92531f6,
-6e656ca and c7c9776 lock the base cells before the repair, hold the nets
-that reach no patch cell and set the top's repair margin). Its one repair
-round sized nothing of the base and buffered only patch nets, so its layout
-is expected to come out the same, which the clean run will show.
-`make handoff` still writes the views of the frozen layout, not of the ECO.
+checkout. The partition was signed off as built
+before the last changes to the timing rounds (commits 92531f6, 6e656ca and
+c7c9776 lock the base cells before the repair, hold the nets that reach no
+patch cell and set the top's repair margin). Rebuilt with the scripts of
+commit fa2684d it does not come out the same: the buffer that the first
+round adds for the fanout of `write_slot[0]` now drives the patch's cells
+and leaves the three base cells on the register's net, where before it had
+taken those three (8 connections differ; the sign-off command's slack and
+electrical checks pass on the rebuilt one, setup +0.111 and hold +0.033
+ns). The signed-off partition is therefore not the one that the committed
+scripts make, and release 1.1 needs its clean `make signoff`, whose
+partition and top are then judged afresh. `make handoff` still writes the views of the frozen layout, not of the ECO.
 
 ## Release 1.0.1
 
