@@ -175,13 +175,13 @@ commit c7c9776 (26 min) and on 4e2ddda (27 min, beside the release runs).
 After the release runs the partition was rebuilt in the same build folder
 with the scripts of commit fa2684d (``make eco-layout-stripe``), to see
 whether the committed flow makes the signed-off partition. It does not. The
-first timing round adds a buffer (``rebuffer13538``, net ``net21427``) for
-the fanout of ``u_datapath.u_line_buffer.write_slot[0]``. In the signed-off
-build, whose timing rounds did not yet lock the base cells and hold the nets
-outside the patch, that buffer took three base cells (``_20495_`` and two
-others) and the patch's cells stayed on the register's net. In the rebuild
-it takes the patch's cells and the base cells keep their net. Eight
-connections differ, the netlists are otherwise equal, and the sign-off
+first timing round adds a buffer (output net ``net21427``) for the fanout
+of ``u_datapath.u_line_buffer.write_slot[0]``. In the signed-off build, whose
+timing rounds did not yet lock the base cells and hold the nets outside the
+patch, that buffer took four pins of base cells (``_20495_`` among them) and
+left the base buffer ``rebuffer13538`` and the patch's cells on the
+register's net. In the rebuild it takes ``rebuffer13538`` and the patch's
+cells, and the base cells keep their net. Eight connections differ, the netlists are otherwise equal, and the sign-off
 command's slack and electrical checks pass on the rebuild (setup +0.11118,
 hold +0.033187 ns against +0.11119 and +0.033173). The signed-off files
 were put back in the build folder, and release 1.1 needs a clean ``make

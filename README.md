@@ -321,8 +321,8 @@ c7c9776 lock the base cells before the repair, hold the nets that reach no
 patch cell and set the top's repair margin). Rebuilt with the scripts of
 commit fa2684d it does not come out the same: the buffer that the first
 round adds for the fanout of `write_slot[0]` now drives the patch's cells
-and leaves the three base cells on the register's net, where before it had
-taken those three (8 connections differ; the sign-off command's slack and
+and leaves four base cell pins on the register's net, where before it had
+taken those four (8 connections differ; the sign-off command's slack and
 electrical checks pass on the rebuilt one, setup +0.111 and hold +0.033
 ns). The signed-off partition is therefore not the one that the committed
 scripts make, and release 1.1 needs its clean `make signoff`, whose
