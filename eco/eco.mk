@@ -238,7 +238,7 @@ endef
 # their sums.
 ECO_STAGE_INPUTS = eco/base.sha256 $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(ECO_DOC_PATCHES) tools/synth.tcl \
   scripts/eco_patch.py scripts/eco_design.py $(LAYOUT_HOME)/scripts/eco_function.tcl \
-  $(LAYOUT_HOME)/scripts/eco_timing.tcl $(LAYOUT_HOME)/scripts/modes.tcl $(ECO_SPARE_TCL) eco/eco.mk \
+  $(LAYOUT_HOME)/scripts/eco_timing.tcl $(LAYOUT_HOME)/scripts/eco_common.tcl $(LAYOUT_HOME)/scripts/modes.tcl $(ECO_SPARE_TCL) eco/eco.mk \
   $(LAYOUT_HOME)/$(1)/config.mk signoff/$(1)_eco.toml signoff/$(1)_eco.frozen.toml scripts/eco_frozen.py
 eco_stamp = { sha256sum $(call ECO_STAGE_INPUTS,$(1)) $(2) | sed 's|  $(CURDIR)/|  |'; echo "threads $(THREADS)"; \
   echo "tool $$($(LAYOUT_EXE) -version 2>&1 | head -n 1)"; }

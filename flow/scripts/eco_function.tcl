@@ -18,25 +18,7 @@ file delete -force $work
 file mkdir $work [file dirname $output]
 set report [open $::env(ECO_REPORT) w]
 
-proc ::say { line } {
-  puts $line
-  puts $::report $line
-}
-
-proc ::elapsed { step } {
-  say [format "%-40s %6.1f s" $step [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
-}
-
-proc ::connections { inst } {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" } {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return $pins
-}
+source [file join $::env(DESIGN_HOME) scripts eco_common.tcl]
 
 read_db $input
 set block [ord::get_db_block]
@@ -45,11 +27,7 @@ say "Functional ECO of [$block getName] on $input"
 remove_fillers
 
 # the base layout, cell by cell
-set base [dict create]
-foreach inst [$block getInsts] {
-  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-    [connections $inst]]
-}
+set base [record_cells $block]
 set base_count [dict size $base]
 if { [info exists ::env(FASTROUTE_TCL)] } {
   source $::env(FASTROUTE_TCL)
@@ -221,78 +199,30 @@ if { [info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) != "" } {
   elapsed "spare cells inserted"
 }
 
-# Nets whose pins changed lose their wires
-set touched [dict create]
+# Cells of the base left in place, and the nets whose pins changed, which
+# lose their wires
 set unchanged 0
 set moved 0
 set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set pins [connections $inst]
-  if { ![dict exists $base $name] } {
-    foreach {pin net} $pins {
-      dict set touched $net 1
-    }
+set removed 0
+dict for {name cell} $base {
+  lassign $cell master location orient
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    incr removed
     continue
   }
-  lassign [dict get $base $name] master location orient old_pins
   incr resized [expr { $master != [[$inst getMaster] getName] }]
   incr moved [expr { $location != [$inst getLocation] || $orient != [$inst getOrient] }]
   if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
     incr unchanged
   }
-  foreach {pin net} $old_pins {
-    if { ![dict exists $pins $pin] || [dict get $pins $pin] != $net } {
-      dict set touched $net 1
-    }
-  }
-  foreach {pin net} $pins {
-    if { ![dict exists $old_pins $pin] || [dict get $old_pins $pin] != $net } {
-      dict set touched $net 1
-    }
-  }
 }
-set removed 0
-dict for {name cell} $base {
-  if { [$block findInst $name] == "NULL" } {
-    incr removed
-    foreach {pin net} [lindex $cell 3] {
-      dict set touched $net 1
-    }
-  }
-}
-set unwired 0
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  incr rerouted
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
+set rerouted [llength [unwire_touched $block $base]]
 global_route -end_incremental
 elapsed "touched nets globally routed"
 
-set routing [list -output_drc [file join $work route_drc.rpt] -verbose 1]
-detailed_route {*}$routing
-set antenna_rounds 0
-while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$routing
-  incr antenna_rounds
-}
-if { [info exists ::env(POST_DETAIL_ROUTE_TCL)] } {
-  set ::env(REPORTS_DIR) $work
-  source $::env(POST_DETAIL_ROUTE_TCL)
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+route_and_fill $work
 write_db $output
 write_def [file rootname $output].def
 
@@ -307,8 +237,7 @@ close $kept
 elapsed "routed"
 
 set markers_report [file rootname $output].markers.rpt
-drt::check_drc -output_file $markers_report
-set markers [[$block findMarkerCategory DRC] getMarkerCount]
+set markers [router_markers $block $markers_report]
 set antennas [check_antennas]
 
 set spares 0

@@ -24,25 +24,7 @@ file delete -force $work
 file mkdir $work [file dirname $output]
 set report [open $::env(ECO_REPORT) w]
 
-proc ::say { line } {
-  puts $line
-  puts $::report $line
-}
-
-proc ::elapsed { step } {
-  say [format "%-40s %6.1f s" $step [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
-}
-
-proc ::connections { inst } {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" } {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return $pins
-}
+source [file join $::env(DESIGN_HOME) scripts eco_common.tcl]
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -139,10 +121,9 @@ remove_fillers
 if { [info exists ::env(FASTROUTE_TCL)] } {
   source $::env(FASTROUTE_TCL)
 }
-set cells [dict create]
+set cells [record_cells $block]
 set held {}
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
   if { ![string match eco_* [$inst getName]] && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
     lappend held $inst
@@ -212,82 +193,35 @@ check_placement
 set added 0
 set resized 0
 set moved {}
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set pins [connections $inst]
-  if { [dict exists $cells $name] } {
-    lassign [dict get $cells $name] master location old_pins
-    dict unset cells $name
-    set same [expr { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] }]
-    if { [dict exists $base $name] } {
-      incr resized [expr { $master != [[$inst getMaster] getName] }]
-      if { $location != [$inst getLocation] } {
-        lappend moved $name
-      }
-    }
-    if { $same } {
-      foreach {pin net} $old_pins {
-        if { ![dict exists $pins $pin] || [dict get $pins $pin] != $net } {
-          dict set touched $net 1
-        }
-      }
-      foreach {pin net} $pins {
-        if { ![dict exists $old_pins $pin] || [dict get $old_pins $pin] != $net } {
-          dict set touched $net 1
-        }
-      }
-      continue
-    }
-  } else {
+  if { ![dict exists $cells $name] } {
     incr added
-  }
-  foreach {pin net} $pins {
-    dict set touched $net 1
+  } elseif { [dict exists $base $name] } {
+    lassign [dict get $cells $name] master location
+    incr resized [expr { $master != [[$inst getMaster] getName] }]
+    if { $location != [$inst getLocation] } {
+      lappend moved $name
+    }
   }
 }
+set removed 0
 dict for {name cell} $cells {
-  foreach {pin net} [lindex $cell 2] {
-    dict set touched $net 1
-  }
+  incr removed [expr { [$block findInst $name] == "NULL" }]
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-say "Repair: $added cells added, [dict size $cells] removed, $resized cells of the base resized and\
-  [llength $moved] moved; [dict size $touched] nets routed again"
+set rerouted [llength [unwire_touched $block $cells]]
+say "Repair: $added cells added, $removed removed, $resized cells of the base resized and\
+  [llength $moved] moved; $rerouted nets routed again"
 global_route -end_incremental
 elapsed "repaired and globally routed"
 
-set routing [list -output_drc [file join $work route_drc.rpt] -verbose 1]
-detailed_route {*}$routing
-set antenna_rounds 0
-while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$routing
-  incr antenna_rounds
-}
-if { [info exists ::env(POST_DETAIL_ROUTE_TCL)] } {
-  set ::env(REPORTS_DIR) $work
-  source $::env(POST_DETAIL_ROUTE_TCL)
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+route_and_fill $work
 write_db $output
 write_def [file rootname $output].def
 elapsed "routed"
 
 set markers_report [file rootname $output].markers.rpt
-drt::check_drc -output_file $markers_report
-set markers [[$block findMarkerCategory DRC] getMarkerCount]
+set markers [router_markers $block $markers_report]
 say "router markers $markers ($markers_report), antenna violations [check_antennas]"
 set failed 0
 if { $markers > 0 } {

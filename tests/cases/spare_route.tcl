@@ -12,6 +12,9 @@ if { ![file readable $input] } {
 file mkdir [file dirname $output]
 set log [open $stem.times w]
 
+# the ECO stage's routing, and a timer of this test's own
+source [file join $::env(DESIGN_HOME) scripts eco_common.tcl]
+
 proc ::elapsed { step } {
   set line [format "%-36s %7.1f s" $step [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
   puts $line
@@ -34,22 +37,9 @@ source $::env(SPARE_SCRIPT)
 global_route -end_incremental
 elapsed "spares placed, globally routed"
 
-# detailed route, antenna repair and the flow's mending of markers
-set routing [list -output_drc $stem.route_drc.rpt -verbose 1]
-detailed_route {*}$routing
-set antenna_rounds 0
-while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$routing
-  incr antenna_rounds
-}
-set ::env(REPORTS_DIR) [file dirname $output]
-source $::env(POST_DETAIL_ROUTE_TCL)
-elapsed "routed"
+set antenna_rounds [route_and_fill [file dirname $output]]
+elapsed "routed and filled"
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 write_db $output
 write_def $stem.def
 elapsed "filled and written"
