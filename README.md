@@ -244,6 +244,12 @@ release from the routed release 1.0 databases. The [ECO run
 record](runs/2026-12-25-release-1.1-eco.rst) has the reports and the failures
 on the way.
 
+![release 1.1](doc/layout-1.1.png)
+
+The routed die of release 1.1 (`make eco-picture`, from the top's DEF of
+commit c7c9776's ECO): the layout of release 1.0 with the patch's cells in the
+south band and the spare clusters spread over it and the center column.
+
 - Sequencer: every wait of the 32-tap sweep ends after 255 core cycles and
   fails its group, so a forwarded clock that stops at the first, a middle or
   the last tap no longer holds training (`sweep_stop_first`, `_middle`,
@@ -416,6 +422,7 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make signoff-base` | the frozen sources (release 1.0) to GDS, the sign-off command at each level, and the project's own checks |
 | `make eco-base`, `make eco-layout` | release 1.0 rebuilt from its commit and checked against `eco/base.sha256`; the patched copy synthesized, the patch derived, applied with the spare cells and timed on the sign-off command's parasitics, to GDS and views, in `build/eco-layout` |
 | `make eco-equivalence`, `make eco-own-checks` | the ECO's final netlists against the patched RTL; flat timing, clock report, scan shift, reset check, SRAM wells and spare cells on the ECO's layouts |
+| `make eco-picture` | the picture of the release 1.1 die in `doc/layout-1.1.png` |
 | `make eco-function-selftest` | the ECO's own checks on bad inputs (changed base sums, a patch naming a missing cell, syntheses with different registers, a stale `[frozen]` table), each of which must fail |
 | `make spare-test`, `make spare-selftest` | the spare cells alone on copies of both routed levels, and their check on bad inputs |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff` |
