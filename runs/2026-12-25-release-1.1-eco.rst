@@ -186,3 +186,9 @@ command's slack and electrical checks pass on the rebuild (setup +0.11118,
 hold +0.033187 ns against +0.11119 and +0.033173). The signed-off files
 were put back in the build folder, and release 1.1 needs a clean ``make
 signoff`` before it is released.
+
+The ECO stages were then made to share their procedures
+(``flow/scripts/eco_common.tcl``, commit e1d3db8). The partition rebuilt with
+them came out equal to the one rebuilt with commit fa2684d, byte for byte in
+DEF, netlist and the three timing views, and ``make spare-test`` gave the
+same clusters and no marker. The signed-off files were put back again.

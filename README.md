@@ -325,7 +325,8 @@ checkout. The partition was signed off as built
 before the last changes to the timing rounds (commits 92531f6, 6e656ca and
 c7c9776 lock the base cells before the repair, hold the nets that reach no
 patch cell and set the top's repair margin). Rebuilt with the scripts of
-commit fa2684d it does not come out the same: the buffer that the first
+commit fa2684d, and again with those of e1d3db8 (equal to the byte), it does
+not come out the same: the buffer that the first
 round adds for the fanout of `write_slot[0]` now drives the patch's cells
 and leaves four base cell pins on the register's net, where before it had
 taken those four (8 connections differ; the sign-off command's slack and
