@@ -170,7 +170,8 @@ levels committed):
    signoff run signoff/d2d_rx_eco.toml --release       SIGNOFF PASS d2d_rx_eco: 32 passed       record 18 of 18   19 min
 
 ``.ci/run`` in fresh clones with an empty HOME passed 13 of 13 steps on
-commit c7c9776 (26 min) and on 4e2ddda (27 min, beside the release runs).
+commit c7c9776 (26 min), on 4e2ddda (27 min, beside the release runs) and
+on 2880ae1 (27 min), after the ECO stages came to share their procedures.
 
 After the release runs the partition was rebuilt in the same build folder
 with the scripts of commit fa2684d (``make eco-layout-stripe``), to see

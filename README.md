@@ -316,7 +316,7 @@ release 1.1 runs: the partition as built by the patch derivation of commit
 | `make eco-own-checks-run` | flat timing, clock report, scan shift, reset check, SRAM wells and spare check passed | about 15 min |
 | `signoff run signoff/d2d_stripe_eco.toml --release`, commit 4e2ddda | SIGNOFF PASS, 30 checks, record 18 of 18 | 12 min |
 | `signoff run signoff/d2d_rx_eco.toml --release`, same build | SIGNOFF PASS, 32 checks, record 18 of 18 | 19 min |
-| `.ci/run`, fresh clones of c7c9776 and 4e2ddda, empty HOME | 13 of 13 steps passed each time | 26 and 27 min |
+| `.ci/run`, fresh clones of c7c9776, 4e2ddda and 2880ae1, empty HOME | 13 of 13 steps passed each time | 26, 27 and 27 min |
 
 Open in release 1.1: `make signoff` (now the release 1.1 sign-off) and
 `make handoff` from a clean checkout with an empty HOME have not been run,
