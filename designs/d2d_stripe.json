@@ -70,6 +70,7 @@
   "inc": [],
   "data": [],
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
    "+test=train_repair,dead_clock",

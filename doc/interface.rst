@@ -365,7 +365,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x01
      - STATUS
      - RO
-     - [0] datapath reset in effect in both clock domains. [1] a REPAIR write was refused. [2] the aligner is holding start codes. [3] the forwarded clock is stopped (see Forwarded clock stop)
+     - [0] datapath reset in effect in both clock domains (see Forwarded clock stop). [1] a REPAIR write was refused. [2] the aligner is holding start codes. [3] the forwarded clock is stopped (see Forwarded clock stop)
    * - 0x02
      - REPAIR
      - RW
@@ -462,6 +462,12 @@ group with up to two failed lanes gets them in its REPAIR register, and a group
 with more is failed (TRAIN_STATUS and IRQ_STATUS[1]). The state becomes 3 and
 IRQ_STATUS[0] is set.
 
+A group whose check window has not ended 255 ``clk_core`` cycles after
+``trn_check``, as when its forwarded clock stops, is failed at once: its bit in
+TRAIN_STATUS[7:4] rises, the sweep goes on with the other groups, and its pass
+vectors read 0 from that tap on. It gets no REPAIR write, is left out of the
+lock poll and keeps DP_RESET, and training completes with the other groups.
+
 Software then loads the repair maps into the sensor and has it send alignment
 words, and sets CONFIRM. The sequencer writes ALIGN_RESTART to every group,
 waits until every lane in use in each good group is locked or LOCK_TIMEOUT has
@@ -496,9 +502,9 @@ Line buffer. A complete line stays in its SRAM until it is released or dropped.
 oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 ``lb_count`` falls by one in that next cycle. ``lb_drop`` with ``lb_count`` not
 0 discards the oldest complete line. When both arrive in one cycle, only the
-drop is carried out. A release while busy, or with no complete line, is
-ignored. A line that arrives while no SRAM is free (four lines held, or three
-held and the fourth being read) is dropped and counted.
+drop is carried out, and ``lb_busy`` stays low. A release while busy, or with
+no complete line, is ignored. A line that arrives while no SRAM is free (four
+lines held, or three held and the fourth being read) is dropped and counted.
 
 Forwarded clock stop. Each partition watches its forwarded clock from the core
 domain. When no forwarded edge has been seen for 16 ``clk_core`` cycles, the
@@ -515,6 +521,15 @@ discards words until a start code, so the group realigns on the next line that
 starts on all 24 lanes. Complete lines in the buffer are kept. A shorter stop
 is not detected. The FIFOs ride through it, because the sensor's lanes stop
 with the clock, and it only adds to the start skew of a line that it delays.
+
+STATUS[0] shows the reset as it stands in both domains, whether DP_RESET or a
+stop holds it. A stop that comes while the datapath reset is in effect keeps
+STATUS[0] at 1 until forwarded edges are seen again, since the forwarded half
+cannot leave the reset without its clock. REPAIR writes are carried out during
+such a stop, and a DP_RESET cleared during it takes effect only once the clock
+is back. A stop that comes while the datapath runs leaves STATUS[0] at 0, and a
+DP_RESET set during it sets STATUS[0] only once the clock is back and the
+forwarded half has acknowledged the reset.
 
 Register access time-outs. No access waits without bound:
 
@@ -541,8 +556,8 @@ Register access time-outs. No access waits without bound:
 
 A group whose forwarded clock is stopped therefore answers every core-domain
 register, ends a read of a forwarded-domain register with ``apb_pslverr`` after
-about 60 ``clk_core`` cycles, and fails training at LOCK_TIMEOUT if it stops
-before CONFIRM.
+about 60 ``clk_core`` cycles, and fails training: in the sweep if it stops
+there, and at LOCK_TIMEOUT if it stops after the sweep and before CONFIRM.
 
 Realignment. The top compares the oldest line numbers of the four stripes,
 modulo 1024, when all four hold a complete line and none is busy:

@@ -307,7 +307,8 @@ steps 6 to 10 on ``clk_core``.
    reached as shown under Top operation).
 9. **Read side.** An ``lb_release`` pulse starts the read of the oldest complete
    line for 252 consecutive cycles, and ``lb_busy`` is high from the next cycle
-   until the read ends. ``lb_drop`` discards the oldest complete line. Each SRAM's
+   until the read ends. ``lb_drop`` discards the oldest complete line, and when
+   it comes in the cycle of an ``lb_release``, no SRAM read starts. Each SRAM's
    ``A_DOUT`` is registered beside its pins, and the 4:1 select follows in the
    next stage.
 10. **Output register** driving ``out_*`` at the south edge.
@@ -356,10 +357,13 @@ Top operation
 **Training sequencer.** After ``TRAIN_START`` it sweeps 32 taps on all four groups
 at once. For each tap t it loads t on every lane, waits ``SETTLE`` cycles, runs
 one check window and writes each group's 26-bit pass vector to the pass-map SRAM
-at word 4t + G. It then reads the maps back by group, finds each lane's widest run
-of passing taps, loads its center, and marks a lane failed when the run is
-narrower than ``MIN_WIDTH``. A group with up to two failed lanes gets them in its
-REPAIR register, and a group with more is reported failed. The sequencer then
+at word 4t + G. The wait for a window ends after 255 core cycles, so a group
+whose forwarded clock stops in the sweep is failed there and written 0 for the
+remaining taps, and the sweep goes on with the others. It then reads the maps
+back by group, finds each lane's widest run of passing taps, loads its center,
+and marks a lane failed when the run is narrower than ``MIN_WIDTH``. A group
+with up to two failed lanes gets them in its REPAIR register, and a group with
+more is reported failed. The sequencer then
 waits for ``CONFIRM``, which software sets once the sensor applies the same maps
 and sends alignment words. On ``CONFIRM`` it writes ``ALIGN_RESTART`` to every
 group, so that an offset held from an earlier run or a false lock during the sweep
@@ -809,3 +813,14 @@ Changes after the freeze:
    * - ``DROP_FULL`` not reached by any run (weakness listed at the freeze)
      - No change. The logic is live, and the sequence that reaches it is given
        under Top operation.
+   * - runs ``sweep_stop_first``, ``sweep_stop_middle`` and
+       ``sweep_stop_last``: a forwarded clock that stops during the tap sweep
+       holds the sequencer
+     - The wait for each check window ends after 255 core cycles, counted on
+       the lock timer. A group whose window has not ended is failed, its pass
+       vectors are written 0 from that tap on, it gets no REPAIR write, and
+       training completes with the other groups.
+   * - run ``release_drop`` (``tests/release_drop``): an SRAM read starts on
+       ``lb_release`` when ``lb_drop`` wins the same cycle
+     - The release's read enable is gated with ``lb_drop``, and an assertion
+       in the line buffer checks that no read starts in that cycle.

@@ -1,4 +1,5 @@
 // APB3 master for the testbench
+`timescale 1ns/1ps
 /* verilator lint_off INITIALDLY */
 module d2d_tb_apb (
   input  logic        pclk,

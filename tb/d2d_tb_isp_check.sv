@@ -1,4 +1,5 @@
 // Checks every ISP beat of the four stripes against the lines the model released
+`timescale 1ns/1ps
 import d2d_tb_pkg::*;
 
 class d2d_tb_isp_check;

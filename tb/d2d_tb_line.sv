@@ -1,4 +1,5 @@
 // One stripe line as the reference model decoded it from the lanes
+`timescale 1ns/1ps
 import d2d_tb_pkg::*;
 
 class d2d_tb_line;

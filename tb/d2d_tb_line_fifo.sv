@@ -1,4 +1,5 @@
 // First-in first-out list of lines
+`timescale 1ns/1ps
 //
 // The simulator (5.046) loses the contents of a queue held in an array when pop_front
 // is called with a variable index, so each list of lines is an object of its own.

@@ -1,4 +1,5 @@
 // Reference model of d2d_rx: lane bits in, released lines, registers and interrupts out
+`timescale 1ns/1ps
 //
 // The lane side is modelled bit by bit on each forwarded clock: PRBS7 check windows
 // during the sweep, word alignment, repair, the deskew rules and the header vote.
@@ -24,6 +25,11 @@ class d2d_tb_model;
   localparam int READ_WINDOW  = 64;
   localparam int CLEAR_WINDOW = 96;
   localparam int RESET_EDGES  = 12;
+
+  // Forwarded edges after a sweep tap load, beyond SETTLE, below which its check window cannot
+  // have ended, and from which it surely has
+  localparam int WINDOW_SHORT = 128;
+  localparam int WINDOW_LONG  = 140;
 
   longint now;
   bit     in_reset;
@@ -72,6 +78,7 @@ class d2d_tb_model;
   longint      last_edge [GROUPS];
   bit          stopped [GROUPS];
   longint      stop_changed [GROUPS];
+  bit          stopped_in_reset [GROUPS];             // the stop came while the reset was in effect
 
   // Lane front end, per group and physical lane
   logic [6:0]  prbs_history [GROUPS][PHYSICAL_LANES];
@@ -85,6 +92,9 @@ class d2d_tb_model;
   int          prbs_edges [GROUPS];                   // forwarded edges since the core reset
   int          dwell_tap [GROUPS];
   longint      dwell_start [GROUPS];
+  int          dwell_edges [GROUPS];                  // forwarded edges since the tap load
+  bit          dwell_stopped [GROUPS];                // the forwarded clock stopped during the dwell
+  bit          sweep_failed [GROUPS];
   bit          sweep_pass [GROUPS][TAPS][PHYSICAL_LANES];
   int          sweep_seen [GROUPS];
   int          center [GROUPS][PHYSICAL_LANES];
@@ -207,8 +217,12 @@ class d2d_tb_model;
       last_edge[g] = now;
       stopped[g] = 1'b0;
       stop_changed[g] = now;
+      stopped_in_reset[g] = 1'b0;
       dwell_tap[g] = -1;
       dwell_start[g] = 0;
+      dwell_edges[g] = 0;
+      dwell_stopped[g] = 1'b0;
+      sweep_failed[g] = 1'b0;
       sweep_seen[g] = 0;
       prbs_settled[g] = now;
       prbs_edges[g] = 0;
@@ -314,6 +328,14 @@ class d2d_tb_model;
     if (high > 255) high = 255;
   endfunction
 
+  // STATUS[0]. A stop keeps a reset that was in effect, whatever DP_RESET does meanwhile, since
+  // the forwarded half cannot leave it without its clock. A reset set during a stop that began
+  // with the datapath running takes effect only once the clock is back.
+  function bit reset_in_effect(int g);
+    if (stopped[g] && stopped_in_reset[g]) return 1'b1;
+    return dp_reset[g] && now >= dp_release_at[g] && !(stopped[g] && dp_changed[g] > stop_changed[g]);
+  endfunction
+
   function bit datapath_active(int g);
     return !dp_reset[g] && !stopped[g] && now >= dp_release_at[g];
   endfunction
@@ -385,6 +407,7 @@ class d2d_tb_model;
   // Lane bits of one forwarded-clock edge
   function void forwarded_edge(int g, logic [51:0] data);
     last_edge[g] = now;
+    dwell_edges[g]++;
     if (prbs_edges[g] < RESET_EDGES) prbs_edges[g]++;
     if (stopped[g]) clock_restart(g);
     for (int p = 0; p < PHYSICAL_LANES; p++) begin
@@ -502,8 +525,11 @@ class d2d_tb_model;
   // No forwarded edge for STOP_CYCLES: the partly written line goes and the datapath is cleared
   function void clock_stop(int g);
     if (verbose) $display("MODEL %0d: group %0d forwarded clock stopped", now, g);
+    if (now - dp_changed[g] < 40) note_ambiguous($sformatf("group %0d forwarded clock stop next to a datapath reset change", g));
+    stopped_in_reset[g] = reset_in_effect(g);
     stopped[g] = 1'b1;
     stop_changed[g] = now;
+    if (dwell_tap[g] >= 0) dwell_stopped[g] = 1'b1;
     clock_stops[g] = saturate(clock_stops[g] + 1);
     pirq_status[g][PIRQ_STOP] = 1'b1;
     if (line_writing(g)) drop_partial[g] = saturate(drop_partial[g] + 1);
@@ -592,6 +618,8 @@ class d2d_tb_model;
       sweep_tap[g] = tap;
       dwell_tap[g] = tap;
       dwell_start[g] = now;
+      dwell_edges[g] = 0;
+      dwell_stopped[g] = stopped[g];
       for (int p = 0; p < PHYSICAL_LANES; p++) dwell_fail[g][p] = 1'b0;
     end else begin
       close_dwell(g);
@@ -600,10 +628,31 @@ class d2d_tb_model;
 
   function void close_dwell(int g);
     int t;
+    int settle;
     bit pass;
     t = dwell_tap[g];
     if (t < 0) return;
     if (now - dwell_start[g] < 100) note_protocol($sformatf("group %0d tap %0d held for %0d cycles only", g, t, now - dwell_start[g]));
+
+    // A window that a stopped forwarded clock left unfinished fails the group. The sequencer
+    // stores 0 for it from that tap on, and its eye logs may still take a late window.
+    settle = int'(train_cfg[15:8]);
+    if (dwell_stopped[g] && !sweep_failed[g] && dwell_edges[g] >= settle + WINDOW_SHORT && dwell_edges[g] < settle + WINDOW_LONG)
+      note_ambiguous($sformatf("group %0d forwarded clock stopped %0d edges into the window of tap %0d", g, dwell_edges[g], t));
+    if (sweep_failed[g] || (dwell_stopped[g] && dwell_edges[g] < settle + WINDOW_SHORT)) begin
+      if (verbose && !sweep_failed[g]) $display("MODEL %0d: group %0d fails the window of tap %0d", now, g, t);
+      sweep_failed[g] = 1'b1;
+      group_failed[g] = 1'b1;
+      for (int p = 0; p < PHYSICAL_LANES; p++) begin
+        sweep_pass[g][t][p] = 1'b0;
+        eye_rise_state[g][p] = 2;
+        eye_fall_state[g][p] = 2;
+        eye_last[g][p] = 2;
+      end
+      sweep_seen[g] = t + 1;
+      dwell_tap[g] = -1;
+      return;
+    end
     for (int p = 0; p < PHYSICAL_LANES; p++) begin
       pass = !dwell_fail[g][p];
       sweep_pass[g][t][p] = pass;
@@ -634,6 +683,7 @@ class d2d_tb_model;
     group_running = '0;
     for (int g = 0; g < GROUPS; g++) begin
       sweep_seen[g] = 0;
+      sweep_failed[g] = 1'b0;
       write_dp_reset(g, 1'b1);
     end
   endfunction
@@ -684,7 +734,7 @@ class d2d_tb_model;
       repair_map[g] = '0;
       repair_map[g][21:17] = 5'(count);
       // The sequencer writes no REPAIR to a failed group, which keeps its value
-      if (count > 2) begin
+      if (count > 2 || sweep_failed[g]) begin
         group_failed[g] = 1'b1;
         repair_map[g][16] = 1'b1;
       end else begin
@@ -811,10 +861,10 @@ class d2d_tb_model;
           if (data[2]) count_clear(g);
         end
         P_REPAIR: begin
-          if (dp_reset[g] && now - dp_changed[g] > 40) begin
+          if (reset_in_effect(g) && now - dp_changed[g] > 40) begin
             set_repair(g, data[13:0] & 14'h3F3F);
             repair_known[g] = 1'b1;
-          end else if (!dp_reset[g] && now - dp_changed[g] > 40) begin
+          end else if (!reset_in_effect(g) && now - dp_changed[g] > 40) begin
             refused[g] = 1'b1;
           end else begin
             note_ambiguous($sformatf("REPAIR write to group %0d while the datapath reset changes", g));
@@ -909,8 +959,7 @@ class d2d_tb_model;
       case (r)
         P_CTRL: value = {31'd0, dp_reset[g]};
         P_STATUS: begin
-          // A reset already in effect when the clock stops stays in effect
-          value = {28'd0, stopped[g], 1'b0, refused[g], dp_reset[g] && now >= dp_release_at[g] && !(stopped[g] && dp_changed[g] > stop_changed[g])};
+          value = {28'd0, stopped[g], 1'b0, refused[g], reset_in_effect(g)};
           if (now - dp_changed[g] < 40 || now - stop_changed[g] < 40) mask[0] = 1'b0;
           if (now - stop_changed[g] < 8 || (!stopped[g] && now - last_edge[g] > 4)) mask[3] = 1'b0;
           if (now - last_start_seen[g] < 400 || now - last_flush[g] < 400) mask[2] = 1'b0;
@@ -955,6 +1004,7 @@ class d2d_tb_model;
             // A tap never seen keeps its reset value 0, and bit 14 reads 0 until the first window
             if (eye_rise_state[g][p] == 2) mask[5:0] = '0;
             if (eye_fall_state[g][p] == 2) mask[13:8] = '0;
+            if (sweep_failed[g]) mask[14] = 1'b0;
           end else if (r >= P_ALIGN && r < P_ALIGN + PHYSICAL_LANES) begin
             p = r - P_ALIGN;
             value[4] = locked[g][p];

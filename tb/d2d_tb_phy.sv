@@ -1,4 +1,5 @@
 // PHY of one lane group: a tap per lane, bits outside the lane's eye are corrupted
+`timescale 1ns/1ps
 import d2d_tb_pkg::*;
 
 class d2d_tb_phy;

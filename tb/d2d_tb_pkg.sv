@@ -1,4 +1,5 @@
 // Sizes, codes, register addresses and helpers shared by the testbench
+`timescale 1ns/1ps
 package d2d_tb_pkg;
 
   localparam int GROUPS         = 4;

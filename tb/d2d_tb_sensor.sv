@@ -1,4 +1,5 @@
 // Sensor side of one lane group: PRBS7, alignment words or scheduled lines on 26 lanes
+`timescale 1ns/1ps
 import d2d_tb_pkg::*;
 
 class d2d_tb_sensor;

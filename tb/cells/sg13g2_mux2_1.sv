@@ -1,4 +1,5 @@
 // Behavioural model of a kit cell that the RTL instantiates, for simulation only
+`timescale 1ns/1ps
 
 module sg13g2_mux2_1 (
   output logic X,
