@@ -29,7 +29,6 @@ include flow/layout.mk
 include tools/dft.mk
 include flow/timing.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 help:
 	@echo "make bench       testbench runs on the RTL (both levels)"
@@ -43,8 +42,9 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make handoff     hand-off views of both routed levels in build/handoff"
 	@echo "make spare-test  spare cells on copies of both routed levels, routed and checked"
-	@echo "make signoff     release 1.1: release 1.0 rebuilt, the ECO, the sign-off command at each level and the own checks"
-	@echo "make signoff-base  the frozen sources (release 1.0) to GDS, the sign-off command at each level and the own checks"
+	@echo "make rtl-test    every regular run and the line buffer's own bench on the RTL, in Verilator"
+	@echo "make four-state-test  the same runs in the four-state simulator"
+	@echo "make signoff     both levels to GDS, the sign-off command at each level and the own checks"
 
 # sign-off function checks on the sources
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -114,9 +114,39 @@ fifo-test:
 collision-test:
 	$(MAKE) -C tests/collisions run BUILD=$(abspath $(BUILD))/collisions
 
+# Every regular run of both levels' benches, each once, and the line buffer's own bench, built
+# as the sign-off command builds the bench (rtl-test) or in the four-state simulator, whose time
+# scale then comes from the testbench's own declaration (four-state-test)
+BENCH_SCRIPT := scripts/bench.sh
+BENCH_BUILD = $(abspath $(BUILD))/bench
+RELEASE_DROP_TB := $(CURDIR)/tests/release_drop/release_drop_tb.sv
+export BENCH_JOBS ?= 4
+
+define bench_runs
+{ echo "release_drop_tb | |"; $(BENCH_SCRIPT) regular $(CURDIR); } > $(1)/runs.txt
+endef
+
+rtl-test:
+	rm -rf $(BENCH_BUILD)/verilator
+	mkdir -p $(BENCH_BUILD)/verilator
+	$(BENCH_SCRIPT) build $(CURDIR) $(BENCH_BUILD)/verilator/obj/d2d_tb d2d_tb
+	$(BENCH_SCRIPT) build $(CURDIR) $(BENCH_BUILD)/verilator/obj/release_drop_tb release_drop_tb $(RELEASE_DROP_TB)
+	$(call bench_runs,$(BENCH_BUILD)/verilator)
+	$(BENCH_SCRIPT) runs $(CURDIR) $(BENCH_BUILD)/verilator/obj $(BENCH_BUILD)/verilator/logs pass $(BENCH_BUILD)/verilator/runs.txt
+
+four-state-test: SIM_TIMESCALE =
+four-state-test:
+	rm -rf $(BENCH_BUILD)/four-state
+	mkdir -p $(BENCH_BUILD)/four-state/obj
+	$(BENCH_SCRIPT) filelist $(CURDIR) > $(BENCH_BUILD)/four-state/obj/d2d_tb.f
+	$(BENCH_SCRIPT) filelist $(CURDIR) $(RELEASE_DROP_TB) > $(BENCH_BUILD)/four-state/obj/release_drop_tb.f
+	$(call bench_runs,$(BENCH_BUILD)/four-state)
+	$(BENCH_SCRIPT) runs $(CURDIR) $(BENCH_BUILD)/four-state/obj $(BENCH_BUILD)/four-state/logs pass $(BENCH_BUILD)/four-state/runs.txt \
+	  '$(call simulate,{files},{top},{seed},{args})'
+
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test eco-four-state-test abstract-stripe place gds early \
+CI_STEPS := signoff-function fifo-test collision-test four-state-test abstract-stripe place gds early \
   check-floorplan chain-ends equivalence scan-shift reset-check
 
 ci:
@@ -128,13 +158,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of release 1.1: release 1.0 rebuilt from its commit, the functional ECO with the spare
-# cells, a whole run of each level's ECO configuration, partition first, and the project's own
-# checks on the ECO's layouts (eco/eco.mk). Every step runs, and the make fails if any did.
-signoff: eco-signoff
-
-# Sign-off of the frozen sources, which are release 1.0's: the layout to GDS, a whole run of the
-# sign-off command at each level, partition first, then the project's own checks.
+# Sign-off: the layout to GDS, a whole run of the sign-off command at each level, partition
+# first, then the project's own checks. Every step runs, and the make fails if any did.
 SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells
 
 # Extra flags for both levels' runs, such as --record. The sign-off command
@@ -148,7 +173,7 @@ signoff-stripe:
 signoff-top:
 	signoff run signoff/d2d_rx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-base:
+signoff:
 	$(MAKE) abstract-stripe
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -178,5 +203,5 @@ antenna-strict-selftest:
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
 	  $(BUILD)/antenna_strict/selftest
 
-.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test picture ci signoff signoff-base signoff-stripe signoff-top sram-wells \
+.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test rtl-test four-state-test picture ci signoff signoff-stripe signoff-top sram-wells \
   antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest

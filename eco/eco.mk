@@ -1,14 +1,14 @@
 # Release 1.1 RTL changes and their tests, as patches on copies of the release 1.0 sources
 
 ECO_BUILD         = $(abspath $(BUILD))/eco
-ECO_BENCH         = eco/bench.sh
+ECO_BENCH         = scripts/bench.sh
 ECO_RTL_PATCHES   = $(sort $(wildcard eco/rtl/*.patch))
 ECO_TB_PATCHES    = $(sort $(wildcard eco/tb/*.patch))
 ECO_DOC_PATCHES   = $(sort $(wildcard eco/doc/*.patch))
 ECO_FAULT_PATCHES = $(sort $(wildcard eco/fault/*.patch))
 ECO_RELEASE_DROP  = $(CURDIR)/tests/release_drop/release_drop_tb.sv
 ECO_COLLISIONS    = $(CURDIR)/tests/collisions/collision_tb.sv
-export ECO_JOBS  ?= 4
+export BENCH_JOBS  ?= 4
 
 # $(call eco_copy,FOLDER,PATCHES): rtl/, tb/, designs/ and doc/ copied into FOLDER/src, and the
 # patches applied there in order. A patch that does not apply exactly stops the make.

@@ -1,10 +1,10 @@
 #!/bin/bash
-# Testbench builds and runs on a copy of the sources, with Verilator as the sign-off command uses it,
+# Testbench builds and runs on a source tree, with Verilator as the sign-off command uses it,
 # or in the four-state simulator
 set -u -o pipefail
 
-jobs=${ECO_JOBS:-4}
-run_seconds=${ECO_RUN_SECONDS:-600}
+jobs=${BENCH_JOBS:-4}
+run_seconds=${BENCH_RUN_SECONDS:-600}
 srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 
 # build SRC OBJ TOP [FILE...]
@@ -41,7 +41,7 @@ verdict() {
 # Each line of LIST holds a bench top, its plusargs and a failure text, split by "|". With EXPECT
 # pass every run must end with BENCH PASS. With EXPECT fail a run with a failure text must fail
 # and show that text, and a run without one must pass. A nonzero exit status is a failure too,
-# which covers a crash, a failed assertion and the time limit of ECO_RUN_SECONDS.
+# which covers a crash, a failed assertion and the time limit of BENCH_RUN_SECONDS.
 # Without COMMAND each top runs as the Verilator program OBJS/TOP/bench. COMMAND is the four-state
 # simulator's command line, in which {files}, {top}, {seed} and {args} stand for the file list
 # OBJS/TOP.f, the top, the seed and the run's plusargs.
