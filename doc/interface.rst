@@ -169,7 +169,7 @@ Partition ports
    * - ``cfg_sel``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[15:0]``
      - in
      -
-     - register request, one pulse of ``cfg_sel`` a request
+     - register request, one pulse of ``cfg_sel`` a request. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are taken in the cycle of the pulse only
    * - ``cfg_rdata[15:0]``, ``cfg_ready``
      - out
      -
@@ -294,7 +294,7 @@ Top registers:
    * - 0x00C
      - TRAIN_STATUS
      - RO
-     - [2:0] state: 0 idle, 1 sweep, 2 centering, 3 waiting for CONFIRM, 4 aligning, 5 done. [7:4] group failed. [11:8] group running (datapath reset released by the sequencer)
+     - [2:0] state: 0 idle, 1 sweep, 2 centering, 3 waiting for CONFIRM, 4 aligning, 5 done. [7:4] group failed. [11:8] group running (datapath reset released by the sequencer). TRAIN_START clears [7:4], [11:8] and the REPAIR_MAP registers
    * - 0x010
      - IRQ_STATUS
      - W1C
@@ -306,7 +306,7 @@ Top registers:
    * - 0x018 + 4G
      - REPAIR_MAP_G
      - RO
-     - [4:0] failed lane A, [5] A valid, [12:8] failed lane B, [13] B valid, [16] group failed, [21:17] failed lanes found
+     - [4:0] failed lane A, [5] A valid, [12:8] failed lane B, [13] B valid, [16] group failed, [21:17] failed lanes found. A is the lowest failed lane and B the next. A group failed in the sweep or with more than two failed lanes shows its two lowest with their valid bits and gets no REPAIR write
    * - 0x030
      - LATENCY
      - RO
@@ -314,7 +314,7 @@ Top registers:
    * - 0x034
      - LINES_RELEASED
      - RC
-     - lines released, 16 bits, saturating. Any write clears it
+     - lines released, one count for each release of all four stripes, 16 bits, saturating. Any write clears it
    * - 0x038
      - LINES_MISMATCH
      - RC
@@ -344,7 +344,7 @@ Pass-map SRAM words (256 x 32):
    * - 4t + G, t = 0 to 31
      - [25:0] pass vector of group G at tap t, one bit a physical lane
    * - 128 + 32G + p, p = 0 to 25
-     - [4:0] center tap, [9:5] first tap of the widest run, [15:10] width of that run (0 to 32), [16] lane failed
+     - [4:0] center tap, [9:5] first tap of the widest run, [15:10] width of that run (0 to 32), [16] lane failed. A lane with no passing tap reads width 0, first tap 0 and center 0
    * - others
      - free, written by APB only
 
@@ -369,7 +369,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x02
      - REPAIR
      - RW
-     - [4:0] failed lane A, [5] A valid, [12:8] failed lane B, [13] B valid. Written only while STATUS[0] is 1
+     - [4:0] failed lane A, [5] A valid, [12:8] failed lane B, [13] B valid. Written only while STATUS[0] is 1. The sequencer writes it with REPAIR_MAP_G[13:0]
    * - 0x03, 0x04
      - LOCKED_LO, LOCKED_HI
      - RO
@@ -433,7 +433,7 @@ Partition registers (``cfg_addr``, 16 bits):
    * - 0x40 + p
      - EYE_p
      - RO
-     - [4:0] tap where the lane last went from fail to pass, [5] such a tap was seen, [12:8] tap where it last went from pass to fail, [13] such a tap was seen, [14] passed at the last window. Every field is 0 after a reset until a window sets it
+     - [4:0] tap where the lane last went from fail to pass, [5] such a tap was seen, [12:8] tap where it last went from pass to fail, [13] such a tap was seen, [14] passed at the last window. A change is logged with the tap of the window whose result differs from the one before. Before the first window after a reset the lane counts as failing, so a pass in that window logs a fail-to-pass tap. Every field is 0 after a reset until a window sets it
    * - 0x60 + p
      - ALIGN_p
      - RO
@@ -456,11 +456,11 @@ group (lane 31), waits SETTLE cycles and runs one check window with
 window when no received bit differs from the XOR of the bits 6 and 7 before it
 and no 7 zeros follow each other. Each group's pass vector goes to the pass map.
 The sequencer then finds for each lane the widest run of passing taps, the
-lowest one first on a tie, loads its center (first tap plus half the width,
-rounded down) and marks the lane failed when the width is below MIN_WIDTH. A
-group with up to two failed lanes gets them in its REPAIR register, and a group
-with more is failed (TRAIN_STATUS and IRQ_STATUS[1]). The state becomes 3 and
-IRQ_STATUS[0] is set.
+lowest one first on a tie (runs do not wrap from tap 31 to tap 0), loads its
+center (first tap plus half the width, rounded down) and marks the lane failed
+when the width is below MIN_WIDTH. A group with up to two failed lanes gets
+them in its REPAIR register, and a group with more is failed (TRAIN_STATUS and
+IRQ_STATUS[1]). The state becomes 3 and IRQ_STATUS[0] is set.
 
 A group whose check window has not ended 255 ``clk_core`` cycles after
 ``trn_check``, as when its forwarded clock stops, is failed at once: its bit in
@@ -487,7 +487,9 @@ do not within the tolerated skew (6 x ``DESKEW_DEPTH`` - 9 cycles, 87 at
 depth 16), every lane is flushed to its next start code, the missing lanes
 are logged and the flush is counted. After a
 line that is not the last of a frame, a logical lane whose next word is not a
-start code is flagged in LOST.
+start code is flagged in LOST. This is judged once every lane holds its next
+word, so a lane whose next word comes only after the others' start codes have
+been flushed is logged in MISSING by that flush, not in LOST.
 
 Line time-out. Inside a line the 24 lanes are read together once every 6
 cycles. If 24 ``clk_core`` cycles pass after the start code of a line has been
@@ -503,8 +505,11 @@ oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 ``lb_count`` falls by one in that next cycle. ``lb_drop`` with ``lb_count`` not
 0 discards the oldest complete line. When both arrive in one cycle, only the
 drop is carried out, and ``lb_busy`` stays low. A release while busy, or with
-no complete line, is ignored. A line that arrives while no SRAM is free (four
-lines held, or three held and the fourth being read) is dropped and counted.
+no complete line, is ignored. A line takes its SRAM when its start codes are
+read, and it counts as being written (for DROP_PARTIAL) from then until its
+trailer, or until it is dropped for its header. A line that finds no SRAM free (four lines held,
+or three held and the fourth being read) is dropped and counted in DROP_FULL,
+and not in DROP_HEADER or DROP_PARTIAL, whatever its header.
 
 Forwarded clock stop. Each partition watches its forwarded clock from the core
 domain. When no forwarded edge has been seen for 16 ``clk_core`` cycles, the
@@ -534,10 +539,10 @@ forwarded half has acknowledged the reset.
 Register access time-outs. No access waits without bound:
 
 - A read of a forwarded-domain register (PRBS_ERRORS, EYE, ALIGN, LOCKED) that
-  the forwarded domain has not answered 48 ``clk_core`` cycles after the
-  partition took the request ends with ``cfg_ready`` and ``cfg_rdata`` 0. The
-  next such read waits for the late answer to arrive before it is sent to the
-  forwarded domain, and the late answer itself is discarded. The 48 cycles
+  the forwarded domain does not answer ends with ``cfg_ready`` and
+  ``cfg_rdata`` 0 in the 51st ``clk_core`` cycle after its ``cfg_sel`` pulse.
+  The next such read waits for the late answer to arrive before it is sent to
+  the forwarded domain, and the late answer itself is discarded. The 51 cycles
   count for the whole read, the wait included.
 - At the top, a partition request whose ``cfg_ready`` comes 32 or more
   ``clk_core`` cycles after it was issued counts as not answered. An APB access
@@ -610,7 +615,7 @@ Requests that meet
    * - ``lb_release`` and ``lb_drop`` in one cycle
      - the drop only. The top's realignment controller never pulses both in one cycle, so only a partition can see this
    * - a line held up only by a forwarded clock stop
-     - the stop is detected first (16 cycles against 24), so the line counts once, in DROP_PARTIAL, and LINE_TIMEOUTS does not count
+     - the line counts once, in DROP_PARTIAL. LINE_TIMEOUTS counts it as well when 24 cycles without a set read pass before the stop is detected (16 cycles after the last forwarded edge), as when the clock ran a few edges after a short pause
    * - a late answer to a partition read or to an APB transfer, after its time-out
      - discarded, and never taken as the answer to a later request
    * - TRAIN_START while training runs

@@ -427,7 +427,8 @@ interrupt ``irq``.
 
 Every access is bounded, because an APB slave must never hold the bus. Only two
 places wait on another clock. A partition's read of forwarded-domain state
-waits for its acknowledge, and gives up after 48 core cycles with the value 0.
+waits for its acknowledge, and gives up with the value 0 in the 51st core cycle
+after its ``cfg_sel`` pulse.
 The cfg master counts how long each request takes and reports one that took 32
 cycles or more as not answered, which the bank turns into ``apb_pslverr``. A
 normal forwarded read takes about 15 cycles, so both limits leave room, and the
@@ -797,7 +798,8 @@ Changes after the freeze:
    * - reason
      - change
    * - run ``dead_clock``: the lock poll and then the APB bridge hang
-     - Forwarded-domain reads in a partition end after 48 core cycles with 0,
+     - Forwarded-domain reads in a partition end with 0 in the 51st core cycle
+       after ``cfg_sel``,
        the cfg master reports a request that took 32 cycles or more as not
        answered (``apb_pslverr``), and the APB half ends a transfer in its
        128th access cycle. Late answers are discarded at each level (APB

@@ -120,8 +120,9 @@ Closed:
   priority caught.
 - RTL changes after the freeze, each named with its failing run: every APB
   transfer ends by its 128th access cycle and every partition register read
-  by its 48th core cycle (`dead_clock`), a forwarded clock that stops for 16
-  core cycles clears its group and is counted (`clock_stop`), and the aligner
+  by the 51st core cycle after its `cfg_sel` pulse (`dead_clock`), a forwarded
+  clock that stops for 16 core cycles clears its group and is counted
+  (`clock_stop`), and the aligner
   drops a line in which no word arrives for 24 cycles (`lane_stop`).
   `DROP_FULL` is reached from the pins (`drop_full`). These runs pass and are
   in the regular list.
