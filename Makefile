@@ -37,6 +37,8 @@ help:
 	@echo "make collision-test  same-cycle requests against the design's own events"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan, grid, scan swap and placement of both levels"
+	@echo "make route-gate  slack after routing and router markers of both levels, against signoff/pending"
+	@echo "make route-gate-selftest  the gate on changed copies of the reports, which must fail or pass as due"
 	@echo "make early       sign-off constraint checks on the placed levels"
 	@echo "make check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "make chain-ends  crossing entries of the scan chain ends against the routed levels"
@@ -116,8 +118,8 @@ collision-test:
 
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test eco-four-state-test abstract-stripe place gds early \
-  check-floorplan chain-ends equivalence scan-shift reset-check
+CI_STEPS := signoff-function fifo-test collision-test eco-four-state-test abstract-stripe place gds route-gate \
+  route-gate-selftest early check-floorplan chain-ends equivalence scan-shift reset-check
 
 ci:
 	@passed=0; failed=0; \

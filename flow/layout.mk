@@ -327,3 +327,80 @@ spare-test: spare-test-stripe spare-test-top
 	$(MAKE) --no-print-directory spare-selftest
 
 .PHONY: spare-test spare-test-stripe spare-test-top spare-selftest
+
+# Slack after routing, in both modes at both corners, and the router's
+# markers of both levels, from the stages' reports in the build folder. An
+# item that fails must be listed in signoff/pending.
+ROUTE_GATE := $(LAYOUT_BUILD)/route_gate
+route_gate = $(PYTHON_EXE) $(CURDIR)/scripts/route_gate.py --build $(1) --pending $(2) $(LEVELS) > $(3) 2>&1
+
+route-gate:
+	mkdir -p $(ROUTE_GATE)
+	$(call route_gate,$(LAYOUT_BUILD),signoff/pending,$(ROUTE_GATE)/result.txt) || { cat $(ROUTE_GATE)/result.txt; exit 1; }
+	cat $(ROUTE_GATE)/result.txt
+
+# The gate on copies of this build's reports, which must pass as they are,
+# and on copies with a negative hold slack and markers left by the top's
+# route, with each listed and unlisted in a pending file of the test's own.
+# A stale row, a row without a reason, a line that can't be read and a
+# missing report fail, listed or not.
+ROUTE_GATE_TEST := $(ROUTE_GATE)/selftest
+ROUTE_GATE_REPORTS := d2d_stripe/final/d2d_stripe.timing.rpt d2d_stripe/route/d2d_stripe.log d2d_stripe/eco/d2d_stripe.rpt \
+  d2d_rx/final/d2d_rx.timing.rpt d2d_rx/route/d2d_rx.log d2d_rx/eco/d2d_rx.rpt
+route_gate_copy = rm -rf $(ROUTE_GATE_TEST)/$(1) && mkdir -p $(ROUTE_GATE_TEST)/$(1) \
+  && cd $(LAYOUT_BUILD) && cp --parents $(ROUTE_GATE_REPORTS) $(ROUTE_GATE_TEST)/$(1)
+route_gate_case = $(call route_gate,$(ROUTE_GATE_TEST)/$(1),$(ROUTE_GATE_TEST)/$(1).pending,$(ROUTE_GATE_TEST)/$(1).txt)
+NEGATIVE_HOLD := s/^\(shift_fast \+hold \+worst \+\)[-0-9.]\+/\1-0.012/
+TOP_MARKERS := s/^\(Router markers left after mending:\) [0-9]\+$$/\1 3/
+SLACK_ITEM := route_slack/d2d_stripe/shift/fast/hold
+MARKERS_ITEM := route_markers/d2d_rx/route
+
+route-gate-selftest:
+	rm -rf $(ROUTE_GATE_TEST)
+	mkdir -p $(ROUTE_GATE_TEST)
+	$(call route_gate_copy,clean)
+	touch $(ROUTE_GATE_TEST)/clean.pending
+	$(call route_gate_case,clean)
+	grep '^route gate PASS' $(ROUTE_GATE_TEST)/clean.txt
+	$(call route_gate_copy,bad)
+	sed -i '$(NEGATIVE_HOLD)' $(ROUTE_GATE_TEST)/bad/d2d_stripe/final/d2d_stripe.timing.rpt
+	sed -i '$(TOP_MARKERS)' $(ROUTE_GATE_TEST)/bad/d2d_rx/route/d2d_rx.log
+	! cmp -s $(LAYOUT_BUILD)/d2d_stripe/final/d2d_stripe.timing.rpt $(ROUTE_GATE_TEST)/bad/d2d_stripe/final/d2d_stripe.timing.rpt
+	! cmp -s $(LAYOUT_BUILD)/d2d_rx/route/d2d_rx.log $(ROUTE_GATE_TEST)/bad/d2d_rx/route/d2d_rx.log
+	touch $(ROUTE_GATE_TEST)/bad.pending
+	! $(call route_gate_case,bad)
+	grep '^FAIL $(SLACK_ITEM)  worst -0.012 ns$$' $(ROUTE_GATE_TEST)/bad.txt
+	grep '^FAIL $(MARKERS_ITEM)  3 markers$$' $(ROUTE_GATE_TEST)/bad.txt
+		cp -r $(ROUTE_GATE_TEST)/bad $(ROUTE_GATE_TEST)/listed
+	printf '%s\n' 'd2d_rx:drc  a row of the sign-off command, which the gate leaves alone' \
+	  '$(SLACK_ITEM)  hold at a scan output' '$(MARKERS_ITEM)  three shorts' > $(ROUTE_GATE_TEST)/listed.pending
+	$(call route_gate_case,listed)
+	grep '^OPEN $(SLACK_ITEM) ' $(ROUTE_GATE_TEST)/listed.txt
+	grep '^OPEN $(MARKERS_ITEM) ' $(ROUTE_GATE_TEST)/listed.txt
+	grep '^route gate OPEN' $(ROUTE_GATE_TEST)/listed.txt
+	cp -r $(ROUTE_GATE_TEST)/bad $(ROUTE_GATE_TEST)/unlisted
+	printf '%s\n' 'route_markers/*  three shorts' > $(ROUTE_GATE_TEST)/unlisted.pending
+	! $(call route_gate_case,unlisted)
+	grep '^FAIL $(SLACK_ITEM)  worst -0.012 ns$$' $(ROUTE_GATE_TEST)/unlisted.txt
+	grep '^OPEN $(MARKERS_ITEM) ' $(ROUTE_GATE_TEST)/unlisted.txt
+	cp -r $(ROUTE_GATE_TEST)/clean $(ROUTE_GATE_TEST)/stale
+	printf '%s\n' '$(SLACK_ITEM)  hold at a scan output' > $(ROUTE_GATE_TEST)/stale.pending
+	! $(call route_gate_case,stale)
+	grep '^FAIL .* line 1: nothing fails under $(SLACK_ITEM)' $(ROUTE_GATE_TEST)/stale.txt
+	cp -r $(ROUTE_GATE_TEST)/bad $(ROUTE_GATE_TEST)/bare
+	printf '%s\n' '$(SLACK_ITEM)' '$(MARKERS_ITEM)  three shorts' > $(ROUTE_GATE_TEST)/bare.pending
+	! $(call route_gate_case,bare)
+	grep '^FAIL .* line 1: $(SLACK_ITEM) gives no reason' $(ROUTE_GATE_TEST)/bare.txt
+	$(call route_gate_copy,unread)
+	sed -i 's/^\(slow \+setup \+worst \+\)[-0-9.]\+/\1n\/a/' $(ROUTE_GATE_TEST)/unread/d2d_stripe/final/d2d_stripe.timing.rpt
+	printf '%s\n' 'route_slack  anything' > $(ROUTE_GATE_TEST)/unread.pending
+	! $(call route_gate_case,unread)
+	grep "^FAIL can't judge d2d_stripe: .*:[0-9]*: can't read 'slow  *setup worst  *n/a" $(ROUTE_GATE_TEST)/unread.txt
+	$(call route_gate_copy,missing)
+	rm $(ROUTE_GATE_TEST)/missing/d2d_rx/route/d2d_rx.log
+	printf '%s\n' 'route_markers  anything' > $(ROUTE_GATE_TEST)/missing.pending
+	! $(call route_gate_case,missing)
+	grep "^FAIL can't judge d2d_rx: .*d2d_rx.log is missing" $(ROUTE_GATE_TEST)/missing.txt
+	@echo "route gate self-test: the clean copy passed, the listed items were open, every other case failed as it should"
+
+.PHONY: route-gate route-gate-selftest
