@@ -399,11 +399,19 @@ The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the sign-off command's design, bench, coverage and
 mutation checks at both levels, the deskew FIFO unit test, the collision
 checks, release 1.1's testbench runs in the four-state simulator, the flow at full
-size through detailed routing and GDS at both levels, the sign-off command's
+size through detailed routing and GDS at both levels, the gate on slack after
+routing and router markers with its self-test, the sign-off command's
 early checks on the placed databases, the floorplan and scan check, the
 crossing entries of the scan chain ends against the routed netlists, the
 equivalence of the last netlist of each level with its RTL, the scan shift
 simulation and the reset check. It prints how many steps passed and failed.
+
+A miss that the route gate may let pass stands in signoff/pending under a key
+of its own, with the reason after it, such as
+`route_slack/d2d_rx/shift/fast/hold` or `route_markers/d2d_stripe/route`
+(level, mode, corner and side of the slack, or level and stage of the
+markers). A key may end in `*` or stop after any part, and a row under
+which nothing fails makes the gate fail until it is removed.
 
 | target | what it does |
 |---|---|
@@ -412,6 +420,8 @@ simulation and the reset check. It prints how many steps passed and failed.
 | `make collision-test` | same-cycle requests aimed at the design's own events |
 | `make synth` | synthesis of both levels |
 | `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing, the post-route ECO and GDS of both levels, with the partition's views |
+| `make route-gate` | worst setup and hold slack of each level's final, extracted timing in both modes at both corners, and the markers that detailed routing and the post-route ECO leave; it fails on a negative slack or a marker unless signoff/pending lists the item, and on a report it can't read |
+| `make route-gate-selftest` | the gate on copies of the build's reports, with a negative hold slack and router markers listed, unlisted and stale in pending files of its own, a line that can't be read and a missing report |
 | `make eco-selftest` | the post-route ECO's checks on bad inputs, each of which must fail |
 | `make early` | the sign-off command's constraint checks on the placed levels |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
