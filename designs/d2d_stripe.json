@@ -74,16 +74,16 @@
   "plusargs": [
    "+test=workload",
    "+test=train_repair,dead_clock",
-   "+test=skew",
+   "+test=skew,sweep_stop_first",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_dp",
+   "+test=reset_dp,stop_in_reset,sweep_stop_middle",
    "+test=fail_slip,lane_stop",
    "+test=header,lagging",
    "+test=apb_walk,core_stop,drop_full",
    "+test=retrain,false_lock,clock_stop",
    "+test=scan_reset,scan_restart +fwd_step_ns=0",
    "+test=drift",
-   "+test=repair_race"
+   "+test=repair_race,sweep_stop_last"
   ],
   "instance": "dut.u_stripe0"
  },
