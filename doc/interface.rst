@@ -344,7 +344,7 @@ Pass-map SRAM words (256 x 32):
    * - 4t + G, t = 0 to 31
      - [25:0] pass vector of group G at tap t, one bit a physical lane
    * - 128 + 32G + p, p = 0 to 25
-     - [4:0] center tap, [9:5] first tap of the widest run, [15:10] width of that run (0 to 32), [16] lane failed. A lane with no passing tap reads width 0, first tap 0 and center 0
+     - [4:0] center tap, [9:5] first tap of the widest run, [15:10] width of that run (0 to 32), [16] lane failed. A lane with no passing tap reads width 0, first tap 0 and center 0, and is failed unless MIN_WIDTH is 0
    * - others
      - free, written by APB only
 
