@@ -1,9 +1,9 @@
 // Realignment controller of the four stripes' line buffers.
-// The partitions' lb_* status is registered, compared pairwise (modulo 1024) in a second
-// stage, and when all four hold a line and none is busy one decision is taken: release all
-// four, or drop by the line number rules. After each decision we wait until the status
-// shows it before deciding again. Stripes that hold lines for 540 cycles while another holds
-// none drop all of them.
+// The partitions' lb_* status is registered, compared pairwise (modulo 1024) with each stripe's
+// count of complete lines in a second stage, and when all four hold a line and none is busy one
+// decision is taken: release all four, or drop by the line number rules, and we wait until the
+// status shows it before deciding again. After 540 cycles in which some stripe held a line with
+// no release or lag drop, each stripe drops the lines it held at that moment.
 module d2d_realign (
   input  logic            clk,
   input  logic            rst_n,
@@ -35,18 +35,21 @@ module d2d_realign (
   logic [3:0]      busy_q;
 
   logic [3:0]      hold;
+  logic [3:0][2:0] count;
   logic [3:0]      busy;
   logic [5:0]      equal;
   logic [5:0]      far;
   logic [3:0][3:0] ahead;
+  logic [3:0]      overrun;
   logic [3:0]      hold_d;
   logic [5:0]      equal_d;
   logic [5:0]      far_d;
   logic [3:0][3:0] ahead_d;
+  logic [3:0]      overrun_d;
 
   state_t          state;
   logic            flushing;
-  logic [3:0]      flush_set;
+  logic [3:0][2:0] flush_left;
   logic            wait_release;
   logic [3:0]      wait_drop;
   logic [3:0][2:0] count_snap;
@@ -57,8 +60,13 @@ module d2d_realign (
   logic            all_hold;
   logic            some_hold;
   logic            none_busy;
+  logic            decision_due;
   logic            all_equal;
   logic            any_far;
+  logic            any_overrun;
+  logic            lag;
+  logic            timer_done;
+  logic            timer_restart;
   logic [3:0]      behind;
   logic [3:0]      outlier;
   logic [3:0]      rule_drop;
@@ -80,16 +88,21 @@ module d2d_realign (
   end
 
   // Pairwise comparison stage, pair order 01 02 03 12 13 23
+  // Stripe i overruns when it is ahead of a stripe j by more lines than j holds complete.
   always_comb begin
     logic [9:0] difference;
     int         pair;
     pair = 0;
-    equal_d = '0;
-    far_d   = '0;
+    equal_d   = '0;
+    far_d     = '0;
+    overrun_d = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         difference    = line_q[i] - line_q[j];
         ahead_d[i][j] = difference >= 10'd1 && difference <= 10'd3;
+        if (ahead_d[i][j] && difference[2:0] > count_q[j]) begin
+          overrun_d[i] = 1'b1;
+        end
         if (j > i) begin
           equal_d[pair] = difference == 10'd0;
           far_d[pair]   = difference > 10'd3 && difference < 10'd1021;
@@ -104,26 +117,33 @@ module d2d_realign (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold  <= '0;
-      busy  <= '0;
-      equal <= '0;
-      far   <= '0;
-      ahead <= '0;
+      hold    <= '0;
+      count   <= '0;
+      busy    <= '0;
+      equal   <= '0;
+      far     <= '0;
+      ahead   <= '0;
+      overrun <= '0;
     end else begin
-      hold  <= hold_d;
-      busy  <= busy_q;
-      equal <= equal_d;
-      far   <= far_d;
-      ahead <= ahead_d;
+      hold    <= hold_d;
+      count   <= count_q;
+      busy    <= busy_q;
+      equal   <= equal_d;
+      far     <= far_d;
+      ahead   <= ahead_d;
+      overrun <= overrun_d;
     end
   end
 
   // Decision rules
-  assign all_hold  = &hold;
-  assign some_hold = |hold;
-  assign none_busy = ~|busy;
-  assign all_equal = equal[0] & equal[1] & equal[2];
-  assign any_far   = |far;
+  assign all_hold     = &hold;
+  assign some_hold    = |hold;
+  assign none_busy    = ~|busy;
+  assign decision_due = all_hold && none_busy;
+  assign all_equal    = equal[0] & equal[1] & equal[2];
+  assign any_far      = |far;
+  assign any_overrun  = |overrun;
+  assign lag          = !all_equal && !any_far && !any_overrun;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -138,7 +158,7 @@ module d2d_realign (
 
   always_comb begin
     if (!any_far) begin
-      rule_drop = behind;
+      rule_drop = any_overrun ? overrun : behind;
     end else if (outlier != 4'b0000) begin
       rule_drop = outlier;
     end else begin
@@ -146,7 +166,25 @@ module d2d_realign (
     end
   end
 
-  assign flush_drop = flush_set & hold;
+  // Time-out
+  assign timer_done    = some_hold && timer == 10'(TIMEOUT_CYCLES - 1);
+  assign timer_restart = !some_hold || flushing || (state == IDLE && decision_due && (all_equal || lag));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+    end else if (timer_restart) begin
+      timer <= '0;
+    end else if (timer != 10'(TIMEOUT_CYCLES - 1)) begin
+      timer <= timer + 10'd1;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      flush_drop[s] = hold[s] && flush_left[s] != 3'd0;
+    end
+  end
 
   // Status shows the decision
   always_comb begin
@@ -162,13 +200,12 @@ module d2d_realign (
     if (!rst_n) begin
       state          <= IDLE;
       flushing       <= 1'b0;
-      flush_set      <= '0;
+      flush_left     <= '0;
       wait_release   <= 1'b0;
       wait_drop      <= '0;
       count_snap     <= '0;
       line_snap      <= '0;
       guard          <= '0;
-      timer          <= '0;
       lb_release     <= 1'b0;
       lb_drop        <= '0;
       mismatch_event <= 1'b0;
@@ -183,20 +220,9 @@ module d2d_realign (
       timeout_event  <= 1'b0;
       timeout_lines  <= '0;
 
-      if (state == IDLE && some_hold && !all_hold) begin
-        timer <= timer + 10'd1;
-      end else begin
-        timer <= '0;
-      end
-
       case (state)
         IDLE: begin
-          if (timer == 10'(TIMEOUT_CYCLES - 1)) begin
-            state         <= FLUSH;
-            flushing      <= 1'b1;
-            flush_set     <= hold;
-            timeout_event <= 1'b1;
-          end else if (all_hold && none_busy) begin
+          if (decision_due) begin
             state      <= WAIT_STATUS;
             count_snap <= count_q;
             line_snap  <= line_q;
@@ -212,6 +238,11 @@ module d2d_realign (
               mismatch_event <= 1'b1;
               mismatch_lines <= 3'(rule_drop[0]) + 3'(rule_drop[1]) + 3'(rule_drop[2]) + 3'(rule_drop[3]);
             end
+          end else if (timer_done) begin
+            state         <= FLUSH;
+            flushing      <= 1'b1;
+            flush_left    <= count;
+            timeout_event <= 1'b1;
           end
         end
 
@@ -226,10 +257,12 @@ module d2d_realign (
           state <= flushing ? FLUSH : IDLE;
         end
 
+        // One line of each stripe per round, and only as many as it held at the time-out
         default: begin
           if (flush_drop == 4'b0000) begin
-            state    <= IDLE;
-            flushing <= 1'b0;
+            state      <= IDLE;
+            flushing   <= 1'b0;
+            flush_left <= '0;
           end else begin
             state         <= WAIT_STATUS;
             count_snap    <= count_q;
@@ -239,6 +272,9 @@ module d2d_realign (
             wait_release  <= 1'b0;
             wait_drop     <= flush_drop;
             timeout_lines <= 3'(flush_drop[0]) + 3'(flush_drop[1]) + 3'(flush_drop[2]) + 3'(flush_drop[3]);
+            for (int s = 0; s < 4; s++) begin
+              flush_left[s] <= flush_left[s] - 3'(flush_drop[s]);
+            end
           end
         end
       endcase
@@ -247,5 +283,8 @@ module d2d_realign (
 
   // A release never meets a busy line buffer
   assert property (@(posedge clk) lb_release |-> !(|busy_q));
+
+  // A release and a drop never go out together
+  assert property (@(posedge clk) lb_release |-> lb_drop == 4'b0000);
 
 endmodule
