@@ -560,11 +560,16 @@ about 60 ``clk_core`` cycles, and fails training: in the sweep if it stops
 there, and at LOCK_TIMEOUT if it stops after the sweep and before CONFIRM.
 
 Realignment. The top compares the oldest line numbers of the four stripes,
-modulo 1024, when all four hold a complete line and none is busy:
+modulo 1024, when all four hold a complete line and none is busy. A stripe's
+count is its ``lb_count``:
 
 - all four equal: all four are released in the same cycle;
-- a stripe whose line is 1 to 3 behind the most advanced one, with no line
-  further apart, drops its line;
+- if no pair is more than 3 apart and every stripe behind the most advanced
+  line has a count of at least the number of lines it is behind, each stripe
+  behind the most advanced line drops its line (a lag);
+- if no pair is more than 3 apart but some stripe has a count less than the
+  number of lines it is behind another, each stripe whose line is ahead of
+  such a stripe by more than that stripe's count drops its line;
 - if three stripes agree and one differs by more than 3 in either direction,
   that one drops its line;
 - otherwise (no three agree and some pair differs by more than 3) every stripe
@@ -573,9 +578,13 @@ modulo 1024, when all four hold a complete line and none is busy:
 Each line dropped by these rules counts once in LINES_MISMATCH, so a drop in
 all four stripes adds 4, and sets IRQ_STATUS[4]. After each
 decision the top waits until the partitions' status shows it before deciding
-again. If some but not all stripes hold a line for 540 cycles (two line times),
-the stripes that hold lines drop all of them, LINES_TIMEOUT counts them and
-IRQ_STATUS[3] is set. Output resumes with the next line that all four hold.
+again. The top counts the cycles in which at least one stripe holds a complete
+line, and starts the count again at each release and lag drop, when the drops
+of a time-out are done, and in each cycle in which no stripe holds a line. When
+the count reaches 540 cycles (two line times) and no decision is due, each
+stripe drops, one at a time, the lines that it held at that moment, and keeps
+lines completed meanwhile. LINES_TIMEOUT counts these drops and IRQ_STATUS[3]
+is set. Output resumes with the next line that all four hold.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

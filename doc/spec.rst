@@ -375,12 +375,16 @@ centering results, readable over APB once training has ended.
 
 **Realignment controller.** When all four partitions hold a complete line and
 none is busy, it compares their oldest line numbers as signed differences
-modulo 1,024 and applies these rules:
+modulo 1,024 and applies these rules, in which a stripe's count is the number
+of complete lines that it holds (``lb_count``):
 
 - All four equal: all four are released in the same cycle.
-- A stripe whose line is 1 to 3 behind the most advanced one, with no line
-  further apart, drops its line. This is an ordinary lag, which a 4-line buffer
-  can hold.
+- No pair more than 3 apart, and the count of every stripe behind the most
+  advanced line is at least the number of lines it is behind: each stripe behind
+  the most advanced line drops its line. This is a lag.
+- No pair more than 3 apart, but some stripe's count is less than the number
+  of lines it is behind another: each stripe whose line is ahead of such a stripe by
+  more than that stripe's count drops its line, whose number is taken as wrong.
 - Three stripes agree and one differs by more than 3 in either direction: the
   one that disagrees drops its line.
 - No three agree and some pair differs by more than 3: every stripe drops its
@@ -392,23 +396,40 @@ three drop 500 as a lag, and all four go on with 501. One line is lost. A rule
 that dropped the most advanced line instead would drop the three good stripes on
 every following line.
 
+A wrong number close to the right one is caught by the line count. Take stripe
+0's copy of line 502 carrying 505 while the others hold 502, one line each.
+Stripe 0 cannot have received a line 3 ahead of stripes that hold only one, so
+it drops its line. It then holds 503 against 502, the other three drop 502 as a
+lag, and all go on with 503. One line is lost.
+
+A lag always fits the four SRAMs, whatever the timing of the groups. A stripe that
+is d lines behind holds at least d complete lines, up to the one before the
+advanced line, so after its d drops it holds the advanced line or is at most
+finishing it, and the stripe ahead never collects lines while the others catch
+up.
+
 After each decision the controller waits until the partitions' status shows it.
 A release takes 252 busy cycles and a few to see the status, so it can release a
-line about every 256 cycles, within the 270 cycles in which a line arrives. If
-some but not all stripes hold a line for 540 cycles (two line times), the held
-lines are dropped and counted and the interrupt is raised. Output resumes with the
-next line that all four hold.
+line about every 256 cycles, within the 270 cycles in which a line arrives.
 
-The time-out counts only while some but not all stripes hold a line, so any
-decision starts it again. This is how a partition's buffer can fill up. If
-stripe 1 sends headers with a majority but with line numbers more than 3 away
-from the other three (say 500 higher), then every line it completes meets the
-other three's oldest line, the outlier rule drops it, and the time-out restarts
-each line time. Stripes 0, 2 and 3 never release and keep their lines, so their
-fifth line finds no free SRAM and is dropped and counted in ``DROP_FULL``, and
-so is every later one. Without such a stripe the time-out always drops before
-four lines are held: the first held line waits at most 540 cycles, by which
-time at most three are complete and the fourth has only started.
+The time-out counts the cycles in which at least one stripe holds a complete
+line. It starts again at each release and each lag drop, when the drops of a
+time-out are done, and in every cycle in which no stripe holds a line. Drops by
+the other rules do not start it again, and neither do cycles in which all four
+hold a line. When it reaches 540 cycles (two line times) and no decision is due,
+each stripe drops, one line at a time, the lines that it held at that moment.
+Lines completed while these drops go on are kept. The dropped lines are counted
+and the interrupt is raised. Output resumes with the next line that all four
+hold.
+
+The time-out also clears stale lines behind a stripe whose numbers are wrong
+for a while. If stripe 1 sends headers with a majority but with line numbers
+more than 3 away from the other three (say 500 higher), each line it completes
+is dropped by the outlier rule. Stripes 0, 2 and 3 keep their lines, but these
+drops do not start the time-out again, so those lines are dropped within two
+line times, before the buffers fill. Once stripe 1's numbers are right again,
+its first line meets the others' lines as equal or as a lag, and output resumes
+with that line.
 
 **Stripe pipeline.** Two top register stages per stripe, one beside the partition
 and one at the base of the center column, then the ISP output register at the
@@ -573,8 +594,9 @@ written with a lost word, so the threshold moved to the tolerance itself.
      - 111 cycles (18 words and 3 cycles)
      - 112 cycles
 
-Skew between groups is absorbed by the line buffer, not by the FIFOs, and shows
-as the 1 to 3 line lag that the realignment controller resolves.
+Skew between groups is absorbed by the line buffer, not by the FIFOs. A stripe
+whose group leads holds its lines until the other three complete the same line,
+and the realignment controller then releases it in all four.
 
 Port budgets
 ~~~~~~~~~~~~
