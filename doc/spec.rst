@@ -324,15 +324,24 @@ described below.
 Forwarded clock stop
 ~~~~~~~~~~~~~~~~~~~~
 
-A flop in the forwarded domain toggles on every edge, and the core domain
-follows it through a synchronizer. When the toggle has not moved for 16 core
-cycles, the clock is taken as stopped. The monitor then asks the datapath reset
-sequencer for a clear of the group, the same clear that ``DP_RESET`` gives, and
-holds the request until the toggle moves again. A line that was being written
-is dropped and counted as a partial line. The clear empties both halves of every
-FIFO, so the group realigns on the next start code. It cannot take effect in the
-forwarded half until the clock is back, and the sequencer keeps the core half in
-reset until that half has acknowledged, as for any datapath reset.
+A two-bit Gray count in the forwarded domain steps on every edge, and the core
+domain follows each of its bits through a synchronizer of its own. The count
+has moved in a core cycle when the synchronized code differs from the one of
+the cycle before. The forwarded edges can sit at any phase of the core's, also
+where the two meet, and a sample taken during an edge then reads the old or the
+new count at random. Because an edge changes one bit, that sample is always one
+of the two codes, and two samples two cycles apart lie 1 to 3 edges apart,
+never 0 or 4. A running clock therefore shows at most one cycle in a row
+without a move.
+
+When the count has not moved for 16 core cycles, the clock is taken as stopped.
+The monitor then asks the datapath reset sequencer for a clear of the group, the
+same clear that ``DP_RESET`` gives, and holds the request until the count moves
+again. A line that was being written is dropped and counted as a partial line.
+The clear empties both halves of every FIFO, so the group realigns on the next
+start code. It cannot take effect in the forwarded half until the clock is back,
+and the sequencer keeps the core half in reset until that half has acknowledged,
+as for any datapath reset.
 
 Without this, the clock_stop run showed the problem. With group 1's clock held
 for 150 cycles, the aligner kept reading and flushing words that were already in
@@ -346,10 +355,11 @@ and that is the value the write side takes when the clock returns.
 A stop shorter than 16 cycles is not cleared, and the FIFOs ride through it. The
 step check on the synchronized read pointer is therefore made one forwarded
 edge late and is skipped while the monitor shows a gap, that is from the first
-core cycle in which the toggle did not move until it has moved in 4 cycles in a
-row. In normal running the toggle moves every cycle, so a real multi-code step
-is still caught, one edge later. With mesochronous clocks a synchronizer can now
-and then see the toggle late, which skips the check for a few cycles.
+core cycle in which the count did not move until it has moved in 4 cycles in a
+row. In normal running the count moves every cycle, so a real multi-code step
+is still caught, one edge later. Where the forwarded edges meet the core's, a
+sample now and then reads the count one edge late, which leaves one cycle
+without a move and skips the check for a few cycles.
 
 Top operation
 -------------

@@ -65,8 +65,13 @@ reason = "in scan mode the reset synchronizers pass the pin straight through, so
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_datapath.g_lane[*].u_fifo.u_read_pointer.code", "u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_dp_reset.request_fwd", "u_dp_reset.u_sync_request.stage2", "u_regs.align_restart_toggle", "u_regs.count_clear_toggle", "u_regs.read_seen", "u_regs.read_toggle", "u_train_window.done_toggle", "u_train_window.start_toggle", "u_clock_monitor.heartbeat"]
-reason = "Gray-coded FIFO pointers, the datapath reset request and acknowledge, request toggles and the forwarded clock's heartbeat, each into a two-stage synchronizer"
+from = ["u_datapath.g_lane[*].u_fifo.u_read_pointer.code", "u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_dp_reset.request_fwd", "u_dp_reset.u_sync_request.stage2", "u_regs.align_restart_toggle", "u_regs.count_clear_toggle", "u_regs.read_seen", "u_regs.read_toggle", "u_train_window.done_toggle", "u_train_window.start_toggle"]
+reason = "Gray-coded FIFO pointers, the datapath reset request and acknowledge and request toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_monitor.edge_code"]
+reason = "two-bit Gray count of forwarded edges, each bit into a two-stage synchronizer, which reads the old or the new count because an edge changes one bit"
 
 [[crossing]]
 scheme = "qualified"
