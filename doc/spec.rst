@@ -684,10 +684,17 @@ it, so that an access under way cannot complete with stale data. Every other
 synchronizer sees at least two edges of its clock in that time. 60 ns is exactly
 9.0 core cycles, so we ask for 10.
 
-**APB reset alone** (``apb_presetn``). The APB half of the bridge and ``irq`` are
-cleared. Core state and traffic are not affected. A core access already under
-way finishes in the core, and its result is discarded, so a write may or may not
-have taken effect. The minimum length is 2 ``apb_pclk`` cycles (40 ns), the two
+**APB reset alone** (``apb_presetn``). The APB half of the bridge and ``irq``
+are cleared, except the write flag, address and data of the last request, which
+have no reset. Core state and traffic are not affected. A core access already
+under way finishes in the core, and its result is discarded, so a write may or
+may not have taken effect. The core's synchronizer can still show a request for
+up to 3 core cycles (20 ns) after the reset has lowered it. The core then serves
+it with the held address and data, so such a write, too, takes effect as it was
+sent. The bridge's busy synchronizer resets to busy, so the first sample of the
+core's busy flag that the bridge acts on is taken at least 80 ns after the reset
+fell, and a request that the core caught in those 20 ns is seen as busy before a
+new one is raised. The minimum length is 2 ``apb_pclk`` cycles (40 ns), the two
 stages of the APB domain's reset synchronizer.
 
 **Datapath reset of a group** (``DP_RESET``). It clears the repair stage, both

@@ -52,6 +52,7 @@ module d2d_apb_slave (
   logic       error_hold;
   logic [6:0] access_timer;
   logic       timeout;
+  logic       handover;
   logic [1:0] drain_count;
 
   // Core-in-reset flag, third stage delays the release
@@ -102,6 +103,8 @@ module d2d_apb_slave (
   assign timeout = access && (access_timer == TIMEOUT_CYCLE) && (state != CHECK)
                    && !(state == WAIT_ACK && ack_sync);
 
+  assign handover = state == IDLE && access && !ack_sync && !busy_sync && !timeout;
+
   // Request and transfer state
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
@@ -111,7 +114,7 @@ module d2d_apb_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (access && !ack_sync && !busy_sync && !timeout) begin
+          if (handover) begin
             state      <= WAIT_ACK;
             bridge_req <= 1'b1;
           end
@@ -140,13 +143,10 @@ module d2d_apb_slave (
     end
   end
 
-  // Request payload, held while the request is up
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bridge_write <= 1'b0;
-      bridge_addr  <= '0;
-      bridge_wdata <= '0;
-    end else if (state == IDLE && access) begin
+  // Request payload. It has no reset: the core's synchronizer can still show a request
+  // after an APB reset, and the core then takes these registers as they stand.
+  always_ff @(posedge clk) begin
+    if (handover) begin
       bridge_write <= pwrite;
       bridge_addr  <= paddr[13:2];
       bridge_wdata <= pwdata;
