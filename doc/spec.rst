@@ -324,15 +324,24 @@ described below.
 Forwarded clock stop
 ~~~~~~~~~~~~~~~~~~~~
 
-A flop in the forwarded domain toggles on every edge, and the core domain
-follows it through a synchronizer. When the toggle has not moved for 16 core
-cycles, the clock is taken as stopped. The monitor then asks the datapath reset
-sequencer for a clear of the group, the same clear that ``DP_RESET`` gives, and
-holds the request until the toggle moves again. A line that was being written
-is dropped and counted as a partial line. The clear empties both halves of every
-FIFO, so the group realigns on the next start code. It cannot take effect in the
-forwarded half until the clock is back, and the sequencer keeps the core half in
-reset until that half has acknowledged, as for any datapath reset.
+A two-bit Gray count in the forwarded domain steps on every edge, and the core
+domain follows each of its bits through a synchronizer of its own. The count
+has moved in a core cycle when the synchronized code differs from the one of
+the cycle before. The forwarded edges can sit at any phase of the core's, also
+where the two meet, and a sample taken during an edge then reads the old or the
+new count at random. Because an edge changes one bit, that sample is always one
+of the two codes, and two samples two cycles apart lie 1 to 3 edges apart,
+never 0 or 4. A running clock therefore shows at most one cycle in a row
+without a move.
+
+When the count has not moved for 16 core cycles, the clock is taken as stopped.
+The monitor then asks the datapath reset sequencer for a clear of the group, the
+same clear that ``DP_RESET`` gives, and holds the request until the count moves
+again. A line that was being written is dropped and counted as a partial line.
+The clear empties both halves of every FIFO, so the group realigns on the next
+start code. It cannot take effect in the forwarded half until the clock is back,
+and the sequencer keeps the core half in reset until that half has acknowledged,
+as for any datapath reset.
 
 Without this, the clock_stop run showed the problem. With group 1's clock held
 for 150 cycles, the aligner kept reading and flushing words that were already in
@@ -346,10 +355,11 @@ and that is the value the write side takes when the clock returns.
 A stop shorter than 16 cycles is not cleared, and the FIFOs ride through it. The
 step check on the synchronized read pointer is therefore made one forwarded
 edge late and is skipped while the monitor shows a gap, that is from the first
-core cycle in which the toggle did not move until it has moved in 4 cycles in a
-row. In normal running the toggle moves every cycle, so a real multi-code step
-is still caught, one edge later. With mesochronous clocks a synchronizer can now
-and then see the toggle late, which skips the check for a few cycles.
+core cycle in which the count did not move until it has moved in 4 cycles in a
+row. In normal running the count moves every cycle, so a real multi-code step
+is still caught, one edge later. Where the forwarded edges meet the core's, a
+sample now and then reads the count one edge late, which leaves one cycle
+without a move and skips the check for a few cycles.
 
 Top operation
 -------------
@@ -697,10 +707,17 @@ it, so that an access under way cannot complete with stale data. Every other
 synchronizer sees at least two edges of its clock in that time. 60 ns is exactly
 9.0 core cycles, so we ask for 10.
 
-**APB reset alone** (``apb_presetn``). The APB half of the bridge and ``irq`` are
-cleared. Core state and traffic are not affected. A core access already under
-way finishes in the core, and its result is discarded, so a write may or may not
-have taken effect. The minimum length is 2 ``apb_pclk`` cycles (40 ns), the two
+**APB reset alone** (``apb_presetn``). The APB half of the bridge and ``irq``
+are cleared, except the write flag, address and data of the last request, which
+have no reset. Core state and traffic are not affected. A core access already
+under way finishes in the core, and its result is discarded, so a write may or
+may not have taken effect. The core's synchronizer can still show a request for
+up to 3 core cycles (20 ns) after the reset has lowered it. The core then serves
+it with the held address and data, so such a write, too, takes effect as it was
+sent. The bridge's busy synchronizer resets to busy, so the first sample of the
+core's busy flag that the bridge acts on is taken at least 80 ns after the reset
+fell, and a request that the core caught in those 20 ns is seen as busy before a
+new one is raised. The minimum length is 2 ``apb_pclk`` cycles (40 ns), the two
 stages of the APB domain's reset synchronizer.
 
 **Datapath reset of a group** (``DP_RESET``). It clears the repair stage, both
