@@ -1734,8 +1734,9 @@ module d2d_tb #(
   // ---------------------------------------------------------------- buffer full
 
   // Stripe 1's lines carry numbers 500 ahead, so each meets the other three's oldest line and is
-  // dropped as the outlier. Every such decision restarts the realignment time-out, so stripes 0, 2
-  // and 3 keep their lines and their fifth line finds no free SRAM.
+  // dropped as the outlier. These drops do not start the realignment time-out again, so the other
+  // three drop their lines every two line times and no buffer fills. Six idle words between lines
+  // keep the time-outs clear of line completions.
   task automatic test_drop_full();
     logic [31:0] data;
     entry_t entry;
@@ -1750,14 +1751,19 @@ module d2d_tb #(
         entry = line_entry((k == 0) ? 2'd1 : (k == 7) ? 2'd2 : 2'd0, 600 + k + ((g == 1) ? 500 : 0));
         sensor[g].push(entry);
       end
+      push_all(idle_entry(6));
     end
     push_all(idle_entry(12));
     drain();
     check_status();
     for (int g = 0; g < GROUPS; g++) begin
       read_reg(partition_address(g, P_DROP_FULL), data);
-      if (data != ((g == 1) ? 0 : 4)) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+      if (data != 0) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
     end
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != 8) fail($sformatf("LINES_MISMATCH is %0d, expected 8", data));
+    read_reg(REG_LINES_TIMEOUT, data);
+    if (data != 24) fail($sformatf("LINES_TIMEOUT is %0d, expected 24", data));
     if (isp.lines_seen != 0) fail($sformatf("%0d lines released, expected none", isp.lines_seen));
   endtask
 

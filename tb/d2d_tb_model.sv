@@ -26,6 +26,9 @@ class d2d_tb_model;
   localparam int CLEAR_WINDOW = 96;
   localparam int RESET_EDGES  = 12;
 
+  // Controller cycles per round of a time-out's drops, an estimate that the margin covers
+  localparam int FLUSH_ROUND_CYCLES = 6;
+
   // Forwarded edges after a sweep tap load, beyond SETTLE, below which its check window cannot
   // have ended, and from which it surely has
   localparam int WINDOW_SHORT = 128;
@@ -140,6 +143,7 @@ class d2d_tb_model;
   longint      last_free [GROUPS];
   longint      next_decision;
   longint      timeout_count;
+  longint      flush_until;     // end of the controller's one-by-one drops of a time-out
 
   // Released rows for the ISP checker
   d2d_tb_line_fifo released [GROUPS];
@@ -190,6 +194,7 @@ class d2d_tb_model;
     lines_timeout = 0;
     next_decision = 0;
     timeout_count = 0;
+    flush_until = 0;
     released_at.delete();
     for (int g = 0; g < GROUPS; g++) begin
       repair_map[g] = '0;
@@ -1056,24 +1061,37 @@ class d2d_tb_model;
       if (now < busy_until[s]) any_busy = 1'b1;
     end
 
-    // Time-out of a partly held line
-    if (some && !every) begin
-      timeout_count++;
-      if (timeout_count == 2 * LINE_CYCLES) time_out();
-    end else begin
-      if (timeout_count > 2 * LINE_CYCLES - margin) note_ambiguous($sformatf("lines held for %0d cycles, next to the time-out", timeout_count));
-      timeout_count = 0;
-    end
+    // Time-out of held lines, counted while some stripe holds one. A due decision goes first.
+    if (!some) restart_timeout("no line held");
+    else if (now < flush_until) timeout_count = 0;
+    else timeout_count++;
 
-    if (every && !any_busy && now >= next_decision) decide();
+    if (every && !any_busy) begin
+      if (now >= next_decision) decide();
+    end else if (timeout_count >= 2 * LINE_CYCLES && now >= next_decision) begin
+      time_out(every);
+    end
   endfunction
 
-  function void time_out();
+  function void restart_timeout(string why);
+    if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
+      note_ambiguous($sformatf("%s after lines held for %0d cycles, next to the time-out", why, timeout_count));
+    timeout_count = 0;
+  endfunction
+
+  // The controller drops the lines held now one at a time. Lines that complete meanwhile stay,
+  // and the count starts again once the drops are done.
+  function void time_out(bit every);
+    int most;
+    most = 0;
     for (int s = 0; s < GROUPS; s++) begin
       if (pending[s].size() > 0 && pending[s].at(0).complete < now + margin)
         note_ambiguous($sformatf("stripe %0d completes a line next to the time-out", s));
       for (int k = 0; k < held[s].size(); k++) if (held[s].at(k).complete > now - margin)
         note_ambiguous($sformatf("stripe %0d completed a line just before the time-out", s));
+      if (every && busy_until[s] > now - margin && busy_until[s] < now + margin)
+        note_ambiguous($sformatf("stripe %0d ends a read next to the time-out", s));
+      if (held[s].size() > most) most = held[s].size();
       lines_timeout = saturate(lines_timeout + held[s].size());
       drop_release[s] = saturate(drop_release[s] + held[s].size());
       if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
@@ -1082,25 +1100,46 @@ class d2d_tb_model;
     end
     irq_status[IRQ_TIMEOUT] = 1'b1;
     timeout_count = 0;
-    next_decision = now + 6;
+    flush_until = now + FLUSH_ROUND_CYCLES * most;
+    next_decision = flush_until;
+  endfunction
+
+  // Pairs (a, b) in which stripe a's line is ahead of stripe b's by more than the lines b holds
+  function bit [GROUPS*GROUPS-1:0] short_pairs(int number [GROUPS], int count [GROUPS]);
+    bit [GROUPS*GROUPS-1:0] pairs;
+    pairs = '0;
+    for (int a = 0; a < GROUPS; a++)
+      for (int b = 0; b < GROUPS; b++)
+        if (line_difference(number[a], number[b]) > count[b]) pairs[GROUPS * a + b] = 1'b1;
+    return pairs;
   endfunction
 
   function void decide();
     int number [GROUPS];
+    int count [GROUPS];
+    int count_low [GROUPS];
+    int count_high [GROUPS];
     bit drop [GROUPS];
+    bit [GROUPS*GROUPS-1:0] pairs;
+    bit lag;
     int widest;
-    int advanced;
     int agree;
     int majority;
     int dropped;
 
+    if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
+      note_ambiguous($sformatf("decision after lines held for %0d cycles, next to the time-out", timeout_count));
+
     for (int s = 0; s < GROUPS; s++) begin
       number[s] = int'(held[s].at(0).number);
+      count[s] = held[s].size();
       drop[s] = 1'b0;
     end
+    lag = 1'b0;
 
     if (number[0] == number[1] && number[1] == number[2] && number[2] == number[3]) begin
       release_row();
+      timeout_count = 0;
       return;
     end
 
@@ -1110,9 +1149,23 @@ class d2d_tb_model;
         if (line_difference(number[a], number[b]) > widest) widest = line_difference(number[a], number[b]);
 
     if (widest <= 3) begin
-      advanced = 0;
-      for (int s = 1; s < GROUPS; s++) if (line_difference(number[s], number[advanced]) > 0) advanced = s;
-      for (int s = 0; s < GROUPS; s++) if (line_difference(number[advanced], number[s]) > 0) drop[s] = 1'b1;
+      // Lines that complete next to the decision may or may not be counted
+      for (int s = 0; s < GROUPS; s++) begin
+        count_low[s] = 1;
+        for (int k = 1; k < held[s].size(); k++) if (held[s].at(k).complete <= now - margin) count_low[s]++;
+        count_high[s] = count[s];
+        for (int k = 0; k < pending[s].size(); k++) if (pending[s].at(k).complete < now + margin) count_high[s]++;
+      end
+      if (short_pairs(number, count_low) != short_pairs(number, count_high))
+        note_ambiguous("a line completes next to a decision that depends on the lines held");
+
+      // A lag when every stripe behind holds as many lines as it is behind, else the lines
+      // ahead of a short stripe by more than it holds are taken as wrong
+      pairs = short_pairs(number, count);
+      lag = pairs == 0;
+      for (int a = 0; a < GROUPS; a++)
+        for (int b = 0; b < GROUPS; b++)
+          if (lag ? line_difference(number[b], number[a]) > 0 : pairs[GROUPS * a + b]) drop[a] = 1'b1;
     end else begin
       majority = -1;
       for (int s = 0; s < GROUPS; s++) begin
@@ -1126,7 +1179,7 @@ class d2d_tb_model;
     dropped = 0;
     for (int s = 0; s < GROUPS; s++) begin
       if (drop[s]) begin
-        if (verbose) $display("MODEL %0d: stripe %0d drops line %0d", now, s, number[s]);
+        if (verbose) $display("MODEL %0d: stripe %0d drops line %0d%s", now, s, number[s], lag ? " (lag)" : "");
         void'(held[s].pop());
         last_free[s] = now;
         drop_release[s] = saturate(drop_release[s] + 1);
@@ -1135,6 +1188,7 @@ class d2d_tb_model;
     end
     lines_mismatch = saturate(lines_mismatch + dropped);
     irq_status[IRQ_MISMATCH] = 1'b1;
+    if (lag) timeout_count = 0;
     next_decision = now + 6;
   endfunction
 
