@@ -105,10 +105,10 @@
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp",
    "+test=fail_slip,lane_stop",
-   "+test=header,lagging",
+   "+test=header,lagging,header_ahead",
    "+test=apb_walk,core_stop,drop_full",
    "+test=retrain,false_lock,clock_stop",
-   "+test=scan_reset,scan_restart +fwd_step_ns=0",
+   "+test=scan_reset,scan_restart,stale_lines +fwd_step_ns=0",
    "+test=drift",
    "+test=repair_race"
   ]

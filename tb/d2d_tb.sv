@@ -1296,6 +1296,146 @@ module d2d_tb #(
     check_status();
   endtask
 
+  // ---------------------------------------------------------------- lines at the ISP pins
+
+  // Each line that leaves is named by its pixels, which the sensor draws from the line number,
+  // and counted only if every beat matches. This record does not use the model.
+  int left_intact [GROUPS][1024];
+  int pin_beat [GROUPS];
+  int pin_line [GROUPS];
+  int pin_wrong [GROUPS];
+
+  function logic [47:0] sent_beat(int s, int number, int index);
+    return {pixel_value(seed, s, number, 4 * index + 3), pixel_value(seed, s, number, 4 * index + 2),
+            pixel_value(seed, s, number, 4 * index + 1), pixel_value(seed, s, number, 4 * index)};
+  endfunction
+
+  function void clear_left();
+    for (int s = 0; s < GROUPS; s++) begin
+      for (int n = 0; n < 1024; n++) left_intact[s][n] = 0;
+      pin_line[s] = -1;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (started) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        if (isp_valid[s] !== 1'b1) continue;
+        if (isp_sol[s] === 1'b1) begin
+          pin_beat[s] = 0;
+          pin_wrong[s] = 0;
+          pin_line[s] = -1;
+          for (int n = 0; n < 1024 && pin_line[s] < 0; n++) if (isp_data[s] === sent_beat(s, n, 0)) pin_line[s] = n;
+        end
+        if (pin_line[s] < 0) continue;
+        if (isp_data[s] !== sent_beat(s, pin_line[s], pin_beat[s])) pin_wrong[s]++;
+        pin_beat[s]++;
+        if (isp_eol[s] === 1'b1) begin
+          if (pin_wrong[s] == 0 && pin_beat[s] == LINE_BEATS) left_intact[s][pin_line[s]]++;
+          pin_line[s] = -1;
+        end
+      end
+    end
+  end
+
+  // Every listed line must have left once on every stripe, and no other line
+  task automatic expect_left(int numbers [$], string what);
+    int listed [1024];
+    int others;
+    for (int n = 0; n < 1024; n++) listed[n] = 0;
+    foreach (numbers[k]) listed[numbers[k]] = 1;
+    others = 0;
+    for (int n = 0; n < 1024; n++) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        if (listed[n] != 0 && left_intact[s][n] != 1)
+          fail($sformatf("%s: line %0d left stripe %0d intact %0d times, expected once", what, n, s, left_intact[s][n]));
+        if (listed[n] == 0) others += left_intact[s][n];
+      end
+    end
+    if (others != 0) fail($sformatf("%s: %0d other lines left", what, others));
+  endtask
+
+  // ---------------------------------------------------------------- stale lines after wrong numbers
+
+  // Frames of lines 103 to 116 in which the first headers of one stripe carry the number plus 500
+  // on every lane. The three that agree drop their stale lines at the realignment time-out, and
+  // from the first right header on every line leaves. Six idle words between lines keep the
+  // time-outs clear of line completions, where the model cannot tell which lines they take.
+  task automatic stale_frame(int stripe, int wrong);
+    entry_t entry;
+    int numbers [$];
+    clear_left();
+    push_all(idle_entry(12));
+    for (int k = 0; k < 14; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 13) ? 2'd2 : 2'd0, 103 + k);
+        if (g == stripe && k < wrong) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'(103 + k + 500)};
+        end
+        sensor[g].push(entry);
+      end
+      push_all(idle_entry(6));
+    end
+    push_all(idle_entry(100));
+    drain();
+    check_status();
+    for (int n = 103 + wrong; n <= 116; n++) numbers.push_back(n);
+    expect_left(numbers, $sformatf("stripe %0d with %0d wrong headers", stripe, wrong));
+  endtask
+
+  task automatic test_stale_lines();
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    stale_frame(3, 6);
+    stale_frame(1, 4);
+    stale_frame(0, 5);
+  endtask
+
+  // ---------------------------------------------------------------- a header 3 ahead
+
+  // Stripe 0's header of line 302 carries 305. Stripe 0 drops it, since the others hold fewer
+  // lines than it is ahead, the others then drop 302 as a lag, and every other line leaves with
+  // no buffer full.
+  task automatic test_header_ahead();
+    entry_t entry;
+    logic [31:0] data;
+    int numbers [$];
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    clear_left();
+    push_all(idle_entry(12));
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, 300 + k);
+        if (g == 0 && k == 2) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'd305};
+        end
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+
+    numbers = '{300, 301, 303, 304, 305, 306, 307, 308, 309};
+    expect_left(numbers, "header ahead");
+    if (isp.lines_seen != 9) fail($sformatf("%0d lines released, expected 9", isp.lines_seen));
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != 0) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+    end
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != 4) fail($sformatf("LINES_MISMATCH is %0d, expected 4", data));
+  endtask
+
   // ---------------------------------------------------------------- register walk
 
   task automatic test_apb_walk();
@@ -2051,6 +2191,8 @@ module d2d_tb #(
       "sweep_stop_last":   sweep_stop(3, TAPS - 1);
       "lane_stop":    test_lane_stop();
       "drop_full":    test_drop_full();
+      "stale_lines":  test_stale_lines();
+      "header_ahead": test_header_ahead();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
@@ -2069,6 +2211,7 @@ module d2d_tb #(
       phy_hold[g] = 1'b0;
     end
     core_hold = 1'b0;
+    clear_left();
     false_group.delete();
     false_lane.delete();
     false_shift.delete();
