@@ -35,6 +35,7 @@ help:
 	@echo "make bench       testbench runs on the RTL (both levels)"
 	@echo "make fifo-test   deskew FIFO unit test at every depth"
 	@echo "make collision-test  same-cycle requests against the design's own events"
+	@echo "make clock-monitor-test  forwarded clock monitor with jittered edges and real stops"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan, grid, scan swap and placement of both levels"
 	@echo "make early       sign-off constraint checks on the placed levels"
@@ -114,9 +115,13 @@ fifo-test:
 collision-test:
 	$(MAKE) -C tests/collisions run BUILD=$(abspath $(BUILD))/collisions
 
+# forwarded clock monitor alone, its edges at the core's edge with jitter, and real stops
+clock-monitor-test:
+	$(MAKE) -C tests/clock_monitor run BUILD=$(abspath $(BUILD))/clock-monitor-test
+
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test eco-four-state-test abstract-stripe place gds early \
+CI_STEPS := signoff-function fifo-test collision-test clock-monitor-test eco-four-state-test abstract-stripe place gds early \
   check-floorplan chain-ends equivalence scan-shift reset-check
 
 ci:
@@ -178,5 +183,5 @@ antenna-strict-selftest:
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
 	  $(BUILD)/antenna_strict/selftest
 
-.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test picture ci signoff signoff-base signoff-stripe signoff-top sram-wells \
+.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test clock-monitor-test picture ci signoff signoff-base signoff-stripe signoff-top sram-wells \
   antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest
