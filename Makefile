@@ -36,6 +36,7 @@ help:
 	@echo "make fifo-test   deskew FIFO unit test at every depth"
 	@echo "make collision-test  same-cycle requests against the design's own events"
 	@echo "make clock-monitor-test  forwarded clock monitor with jittered edges and real stops"
+	@echo "make apb-reset-test  APB reset alone during a write, with the payload wires' delays"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan, grid, scan swap and placement of both levels"
 	@echo "make early       sign-off constraint checks on the placed levels"
@@ -119,9 +120,13 @@ collision-test:
 clock-monitor-test:
 	$(MAKE) -C tests/clock_monitor run BUILD=$(abspath $(BUILD))/clock-monitor-test
 
+# APB reset alone during a write, with the payload wires' delays, in both simulators
+apb-reset-test:
+	$(MAKE) -C tests/apb_reset run BUILD=$(abspath $(BUILD))/apb-reset-test
+
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test clock-monitor-test eco-four-state-test abstract-stripe place gds early \
+CI_STEPS := signoff-function fifo-test collision-test clock-monitor-test apb-reset-test eco-four-state-test abstract-stripe place gds early \
   check-floorplan chain-ends equivalence scan-shift reset-check
 
 ci:
@@ -183,5 +188,5 @@ antenna-strict-selftest:
 	! $(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/antenna_strict/selftest/antenna_bad.gds ANTENNA_BAD \
 	  $(BUILD)/antenna_strict/selftest
 
-.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test clock-monitor-test picture ci signoff signoff-base signoff-stripe signoff-top sram-wells \
+.PHONY: help bench signoff-function early chain-ends chain-ends-selftest fifo-test collision-test clock-monitor-test apb-reset-test picture ci signoff signoff-base signoff-stripe signoff-top sram-wells \
   antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-selftest
