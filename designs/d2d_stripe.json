@@ -78,7 +78,7 @@
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp",
    "+test=fail_slip,lane_stop",
-   "+test=header,lagging",
+   "+test=header,lagging +fwd_step_ns=0 +fwd_jitter_ps=20",
    "+test=apb_walk,core_stop,drop_full",
    "+test=retrain,false_lock,clock_stop",
    "+test=scan_reset,scan_restart +fwd_step_ns=0",

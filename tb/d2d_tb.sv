@@ -179,7 +179,7 @@ module d2d_tb #(
   // groups 1 and 3 half a period later: edges on the core's own edges keep the number of distinct
   // event times low, and other offsets run about 3 times slower. The workload, skew, reset and
   // drift runs give every group a phase of its own from the seed, and the drift run also gives one
-  // group a slightly shorter period.
+  // group a slightly shorter period. +fwd_jitter_ps moves each rising edge around its phase.
   real    fwd_offset_ns [GROUPS];
   real    fwd_period_ns [GROUPS];
   bit     clocks_set;
@@ -196,6 +196,7 @@ module d2d_tb #(
       forever begin
         edges++;
         edge_ns = fwd_offset_ns[g] + edges * fwd_period_ns[g] / 2.0;
+        if (edges % 2 == 1) edge_ns += phy[g].edge_jitter_ns();
         wait_ns(edge_ns - $realtime / unit_ns);
         if (!phy_hold[g] || phy_clk[g]) phy_clk[g] = ~phy_clk[g];
       end

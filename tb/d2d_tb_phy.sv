@@ -19,6 +19,10 @@ class d2d_tb_phy;
   int forced_count [PHYSICAL_LANES];
   int forced_after [PHYSICAL_LANES];
 
+  // Rising forwarded edges each moved by a draw from -jitter_ps to +jitter_ps (+fwd_jitter_ps)
+  int jitter_ps;
+  int unsigned jitter_state;
+
   int loads;
   int bad_loads;
   int sweep_loads;
@@ -30,6 +34,8 @@ class d2d_tb_phy;
     bad_loads = 0;
     sweep_loads = 0;
     lane_loads = 0;
+    if (!$value$plusargs("fwd_jitter_ps=%d", jitter_ps)) jitter_ps = 0;
+    jitter_state = 32'h9E37_79B9 + 32'(group_index);
     for (int p = 0; p < PHYSICAL_LANES; p++) begin
       eye_low[p] = 0;
       eye_high[p] = TAPS - 1;
@@ -41,6 +47,15 @@ class d2d_tb_phy;
       forced_count[p] = 0;
       forced_after[p] = 0;
     end
+  endfunction
+
+  // A generator of its own, so that jitter leaves the bench's other draws as they were
+  function real edge_jitter_ns();
+    if (jitter_ps <= 0) return 0.0;
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 17;
+    jitter_state ^= jitter_state << 5;
+    return real'(int'(jitter_state % (2 * jitter_ps + 1)) - jitter_ps) / 1000.0;
   endfunction
 
   function void set_eye(int lane, int low, int high);
