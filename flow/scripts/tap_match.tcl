@@ -13,10 +13,10 @@ set ::stage_cell sg13g2_buf_2
 set partition_view [lsearch -inline $::env(SLOW_LIB_FILES) */d2d_stripe_slow.lib]
 set inner [view_insertion $partition_view clk_core [get_property [lindex [get_pins u_stripe*/clk_core] 0] slew_max_rise]]
 
-proc ::mean_arrival { pins } {
+proc ::mean_arrival { pins { scene slow } } {
   set times {}
   foreach pin $pins {
-    lappend times [pin_arrival $pin slow]
+    lappend times [pin_arrival $pin $scene]
   }
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
@@ -27,10 +27,15 @@ proc ::mean_arrival { pins } {
 # takes it from the paths out of the top, which flat timing counts from the
 # mean over all registers, the partitions' four fifths included (ISP
 # outputs, partition inputs). At 0.3 ns those missed hold by up to 0.047 ns
-# at the fast corner while the paths into the top kept 0.3 ns or more. The
-# first stripe stage gets the same target from its own small tree below
-# each partition.
+# at the fast corner while the paths into the top kept 0.3 ns or more.
 set advance 0.1
+
+# The first stripe stage has its own small tree below each partition. Its
+# registers take only the partition's out_* and drive the second stage in
+# the center column, so an advance of their own costs no path out of the
+# top. At the top's 0.1 ns their inputs took about 300 hold cells, with
+# almost 5 ns of setup to spare.
+set side_advance 0.3
 
 set top_registers {}
 set side_registers [dict create]
@@ -105,10 +110,63 @@ puts [format "Tap delay: %d stages, top registers at %.3f ns, %.3f ahead of the 
   $stages $mean [expr { $latest - $mean }] $latest [expr { $latest - $inner }] $inner]
 foreach index [lsort [dict keys $side_registers]] {
   set registers [dict get $side_registers $index]
-  lassign [match_tap clk_core_side$index $registers $target] stages mean
+  lassign [match_tap clk_core_side$index $registers [expr { $latest - $side_advance }]] stages mean
   puts [format "Side tap %d delay: %d stages, %d first-stage registers at %.3f ns, %.3f ahead of the partitions' latest registers" \
     $index $stages [llength $registers] $mean [expr { $latest - $mean }]]
 }
+
+# ISP output registers at the partitions' latest registers
+# The ISP outputs' hold counts from the register nearest the mean arrival
+# over all registers, which the partitions' registers dominate, while the
+# top's registers run ahead of them. An ISP register on the top's tap then
+# needs hold cells between its pin and the port, in the north strip where
+# the ISP wires already fill the pin row: 354 outputs 0.13 ns short there
+# overflowed global routing. So each leaf net's ISP clock pins get buffers
+# of their own, one at a time, until their mean arrival lies 0.1 ns past
+# the partitions' latest registers at both corners. The buffers' delay and
+# the tree's wires scale differently between the corners, and matched at
+# the slow corner alone the registers stayed 0.27 ns early at the fast one.
+# The 0.1 ns covers the spread within a leaf and the longer wires that
+# global routing gives the tree. The ports keep about 3 ns of setup, and
+# the paths into these registers climb the center column and keep over
+# 2 ns.
+set fast_view [lsearch -inline $::env(FAST_LIB_FILES) */d2d_stripe_fast.lib]
+set inner_fast [view_insertion $fast_view clk_core [get_property [lindex [get_pins u_stripe*/clk_core] 0] slew_max_rise]]
+set latest_fast [expr { [mean_arrival $partition_pins fast] + $inner_fast }]
+set isp_margin 0.1
+set isp_leaves [dict create]
+set isp_spots [dict create]
+foreach inst [[[ord::get_db_block] findGroup isp_output] getInsts] {
+  set clock [$inst findITerm CLK]
+  if { $clock == "NULL" } {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set leaf [get_full_name [get_nets -of_objects $pin]]
+  dict lappend isp_leaves $leaf $pin
+  dict set isp_spots $leaf [$inst getLocation]
+}
+set isp_buffers 0
+set isp_early 0
+dict for {leaf pins} $isp_leaves {
+  set stages 0
+  while { ([mean_arrival $pins] < $latest + $isp_margin || [mean_arrival $pins fast] < $latest_fast + $isp_margin) && $stages < 10 } {
+    if { $stages == 0 } {
+      incr isp_early
+    }
+    lassign [dict get $isp_spots $leaf] x y
+    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    set buffer [insert_buffer -buffer_cell $::stage_cell -net $net -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name isp_clock_delay -net_name isp_clock_delay]
+    set_dont_touch $buffer
+    incr stages
+    incr isp_buffers
+    estimate_parasitics -placement
+  }
+}
+set isp_pins [concat {*}[dict values $isp_leaves]]
+puts [format "ISP registers: %d on %d leaf nets, %d nets early, %d delay buffers, registers at %.3f and %.3f ns against the partitions' latest at %.3f and %.3f ns, slow and fast corners" \
+  [llength $isp_pins] [dict size $isp_leaves] $isp_early $isp_buffers [mean_arrival $isp_pins] [mean_arrival $isp_pins fast] $latest $latest_fast]
 detailed_placement
 
 source [file join $::env(DESIGN_HOME) scripts cts_repair.tcl]
