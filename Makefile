@@ -43,7 +43,7 @@ help:
 	@echo "make chain-ends  crossing entries of the scan chain ends against the routed levels"
 	@echo "make ci          everything that CI runs"
 	@echo "make handoff     hand-off views of both routed levels in build/handoff"
-	@echo "make spare-test  spare cells on copies of both routed levels, routed and checked"
+	@echo "make spare-check  spare-cell clusters of both final levels, checked on the DEF"
 	@echo "make rtl-test    every regular run and the line buffer's own bench on the RTL, in Verilator"
 	@echo "make four-state-test  the same runs in the four-state simulator"
 	@echo "make signoff     both levels to GDS, the sign-off command at each level and the own checks"
@@ -148,8 +148,8 @@ four-state-test:
 
 # What CI runs. The top is synthesized after the partition's views exist, so
 # the partition, routed, and its views come first in a call of their own.
-CI_STEPS := signoff-function fifo-test collision-test four-state-test abstract-stripe place gds route-gate \
-  route-gate-selftest early check-floorplan chain-ends equivalence scan-shift reset-check
+CI_STEPS := signoff-function fifo-test collision-test four-state-test abstract-stripe place gds spare-check \
+  route-gate route-gate-selftest early check-floorplan chain-ends equivalence scan-shift reset-check
 
 ci:
 	@passed=0; failed=0; \

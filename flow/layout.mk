@@ -41,6 +41,9 @@ stage_settings = awk '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } s
 
 # scripts that a stage's settings name, and those that these source
 named_scripts = $(addprefix $(LAYOUT_HOME)/,$(shell $(call stage_settings,$(1),$(2)) | grep -o 'scripts/[a-z_]*\.tcl'))
+# the script that one variable of a stage's settings names: $(3) variable
+setting_script = $(addprefix $(LAYOUT_HOME)/,$(shell $(call stage_settings,$(1),$(2)) \
+  | sed -n 's|^export $(3) = $$(DESIGN_HOME)/\(scripts/[a-z_]*\.tcl\)$$|\1|p'))
 stage_scripts = $(sort $(call named_scripts,$(1),$(2)) \
   $(addprefix $(LAYOUT_HOME)/scripts/,$(shell cat /dev/null $(call named_scripts,$(1),$(2)) \
     | grep -o 'scripts [a-z_]*\.tcl' | cut -d ' ' -f 2)))
@@ -102,7 +105,10 @@ $(1)_CTS_INPUTS = $$(LAYOUT_BUILD)/$(1)/place/$(1).stamp $$($(3)_SHIFT_SDC) $$(L
   $$(call stage_scripts,$(1),clock tree)
 $(1)_GRT_INPUTS = $$(LAYOUT_BUILD)/$(1)/cts/$(1).stamp $$(call stage_scripts,$(1),global route)
 $(1)_ROUTE_INPUTS = $$(LAYOUT_BUILD)/$(1)/grt/$(1).stamp $$(call stage_scripts,$(1),detailed route)
-$(1)_ECO_SCRIPT = $$(call named_scripts,$(1),eco)
+$(1)_SPARES_SCRIPT = $$(call setting_script,$(1),eco,SPARES_TCL)
+$(1)_ECO_SCRIPT = $$(call setting_script,$(1),eco,ECO_TCL)
+$(1)_SPARES_STEM = $$(LAYOUT_BUILD)/$(1)/eco/$(1)$$(if $$($(1)_ECO_SCRIPT),.spares)
+$(1)_ECO_INPUT = $$(if $$($(1)_SPARES_SCRIPT),$$($(1)_SPARES_STEM).odb,$$(LAYOUT_BUILD)/$(1)/route/$(1).odb)
 $(1)_ECO_INPUTS = $$(LAYOUT_BUILD)/$(1)/route/$(1).stamp $$(call stage_scripts,$(1),eco) \
   $$(if $$($(1)_ECO_SCRIPT),$$(LAYOUT_HOME)/scripts/eco_extract.tcl)
 $(1)_FINAL_INPUTS = $$(LAYOUT_BUILD)/$(1)/eco/$(1).stamp $$(call stage_scripts,$(1),final)
@@ -147,22 +153,29 @@ route-$(2)-run:
 	test ! -f $$($(1)_REPORTS)/5_route_markers.rpt || cp $$($(1)_REPORTS)/5_route_markers.rpt $$(LAYOUT_BUILD)/$(1)/route/
 	cp $$($(1)_RESULTS)/5_route.odb $$(LAYOUT_BUILD)/$(1)/route/$(1).odb
 
-# Slew and load repair on the routed database, where the level's settings
-# name a script for it, judged on sign-off's extraction. The final stage
-# starts from the database that this stage puts in place of the route's in
-# the results folder, and build/LEVEL/route keeps the route's own.
+# Changes to the routed database that the level's settings name: first the
+# spare cells (SPARES_TCL), with their tie nets routed, then slew and load
+# repair (ECO_TCL), judged on sign-off's extraction. The final stage starts
+# from the database that this stage puts in place of the route's in the
+# results folder, and build/LEVEL/route keeps the route's own.
 eco-$(2): route-$(2)
 	$$(call run_if_changed,$$(LAYOUT_BUILD)/$(1)/eco/$(1).stamp,$$($(1)_ECO_INPUTS),$$(LAYOUT_BUILD)/$(1)/eco/$(1).odb,eco-$(2)-run,$(1),eco,$$(ECO_KNOBS))
 
 eco-$(2)-run:
 	rm -rf $$(addprefix $$(LAYOUT_BUILD)/$(1)/,final)
 	$$(call clear_stage,$$(LAYOUT_BUILD)/$(1)/eco)
-ifeq ($$($(1)_ECO_SCRIPT),)
+ifeq ($$($(1)_SPARES_SCRIPT)$$($(1)_ECO_SCRIPT),)
 	echo "No ECO is set for $(1), so the routed database passes unchanged." | tee $$(LAYOUT_BUILD)/$(1)/eco/$(1).rpt
 	cp $$(LAYOUT_BUILD)/$(1)/route/$(1).odb $$(LAYOUT_BUILD)/$(1)/eco/$(1).odb
-else
+endif
+ifneq ($$($(1)_SPARES_SCRIPT),)
+	set -o pipefail; $$($(3)_FLOW) run RUN_SCRIPT=$$($(1)_SPARES_SCRIPT) RUN_LOG_NAME_STEM=eco_spares \
+	  ECO_INPUT=$$(LAYOUT_BUILD)/$(1)/route/$(1).odb ECO_OUTPUT=$$($(1)_SPARES_STEM).odb \
+	  ECO_REPORT=$$($(1)_SPARES_STEM).rpt 2>&1 | tee $$($(1)_SPARES_STEM).log
+endif
+ifneq ($$($(1)_ECO_SCRIPT),)
 	set -o pipefail; $$($(3)_FLOW) run RUN_SCRIPT=$$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco OPENROAD=$$(OPENROAD) \
-	  ECO_INPUT=$$(LAYOUT_BUILD)/$(1)/route/$(1).odb ECO_OUTPUT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).odb \
+	  ECO_INPUT=$$($(1)_ECO_INPUT) ECO_OUTPUT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).odb \
 	  ECO_REPORT=$$(LAYOUT_BUILD)/$(1)/eco/$(1).rpt ECO_EXTRACT=$$(LAYOUT_HOME)/scripts/eco_extract.tcl \
 	  ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) 2>&1 | tee $$(LAYOUT_BUILD)/$(1)/eco/$(1).log
 endif
@@ -200,13 +213,17 @@ endef
 # The ECO's own checks, each seen to fail on a bad input: a missing database,
 # one round under a slew limit of 0.5 ns, which leaves pins over it, and a
 # supply shape on a signal pin, which no reroute clears. Each must fail with
-# its own message.
+# its own message. The spare step must fail on a missing database, on the
+# same short and on a database that holds spares already.
 ECO_SELFTEST := $(LAYOUT_BUILD)/d2d_rx/eco_selftest
 eco_selftest_run = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_selftest_$(1) \
   OPENROAD=$(OPENROAD) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_SELFTEST)/$(1).odb ECO_REPORT=$(ECO_SELFTEST)/$(1).rpt \
   ECO_EXTRACT=$(LAYOUT_HOME)/scripts/eco_extract.tcl $(3) > $(ECO_SELFTEST)/$(1).log 2>&1
+spares_selftest_run = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_spares.tcl \
+  RUN_LOG_NAME_STEM=eco_selftest_spares_$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_SELFTEST)/spares_$(1).odb \
+  ECO_REPORT=$(ECO_SELFTEST)/spares_$(1).rpt > $(ECO_SELFTEST)/spares_$(1).log 2>&1
 
-eco-selftest: route-top
+eco-selftest: eco-top
 	rm -rf $(ECO_SELFTEST)
 	mkdir -p $(ECO_SELFTEST)
 	! $(call eco_selftest_run,missing,$(ECO_SELFTEST)/missing.odb,)
@@ -217,6 +234,12 @@ eco-selftest: route-top
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/tests/cases/eco_short.tcl
 	! $(call eco_selftest_run,short,$(ECO_SELFTEST)/short_input.odb,ECO_SLEW_LIMIT=0.5)
 	grep '^FAIL the router left' $(ECO_SELFTEST)/short.rpt
+	! $(call spares_selftest_run,missing,$(ECO_SELFTEST)/missing.odb)
+	grep '^FAIL missing input' $(ECO_SELFTEST)/spares_missing.log
+	! $(call spares_selftest_run,short,$(ECO_SELFTEST)/short_input.odb)
+	grep '^FAIL the router left' $(ECO_SELFTEST)/spares_short.rpt
+	! $(call spares_selftest_run,twice,$(LAYOUT_BUILD)/d2d_rx/eco/d2d_rx.spares.odb)
+	grep 'spare cells: the block holds spare cells already' $(ECO_SELFTEST)/spares_twice.log
 
 .PHONY: eco-selftest
 
@@ -279,54 +302,38 @@ check-floorplan: place
 
 .PHONY: place place-stripe place-stripe-run abstract-stripe abstract-stripe-run place-top place-top-run check-floorplan
 
-# Spare cells on copies of both routed levels, routed, filled and checked on
-# the DEF, then the check seen to fail on three bad copies of the top's DEF
-# and on a DEF that is missing.
-# SPARE_BASE is the build whose final databases they start from.
-SPARE_BASE ?= $(LAYOUT_BUILD)
-SPARE_TEST := $(LAYOUT_BUILD)/spare_test
+# Spare cells of both final levels, checked on the DEF, and the check seen
+# to fail on three bad copies of the top's final DEF and on a DEF that is
+# missing
+SPARE_CHECK := $(LAYOUT_BUILD)/spare_check
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 STRIPE_SPARE_LEFS := $(KIT_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 TOP_SPARE_LEFS := $(KIT_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-  $(SPARE_BASE)/d2d_stripe/views/d2d_stripe.lef
-spare_route = $($(2)_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_route.tcl RUN_LOG_NAME_STEM=spare_test \
-  SPARE_SCRIPT=$(LAYOUT_HOME)/scripts/spare_cells.tcl SPARE_INPUT=$(SPARE_BASE)/$(1)/final/$(1).odb \
-  SPARE_OUTPUT=$(SPARE_TEST)/$(1)/$(1).odb > $(SPARE_TEST)/$(1)/$(1).log 2>&1
+  $(STRIPE_VIEWS)/d2d_stripe.lef
 spare_check = $(PYTHON_EXE) scripts/check_spares.py $(1) $(2) > $(3) 2>&1
 
-spare-test-stripe:
-	rm -rf $(SPARE_TEST)/d2d_stripe
-	mkdir -p $(SPARE_TEST)/d2d_stripe
-	$(call spare_route,d2d_stripe,STRIPE) || { tail -n 20 $(SPARE_TEST)/d2d_stripe/d2d_stripe.log; exit 1; }
-	$(call spare_check,$(SPARE_TEST)/d2d_stripe/d2d_stripe.def,$(STRIPE_SPARE_LEFS),$(SPARE_TEST)/d2d_stripe/check.log) \
-	  || { cat $(SPARE_TEST)/d2d_stripe/check.log; exit 1; }
-	cat $(SPARE_TEST)/d2d_stripe/d2d_stripe.rpt $(SPARE_TEST)/d2d_stripe/d2d_stripe.times $(SPARE_TEST)/d2d_stripe/check.log
-
-spare-test-top:
-	rm -rf $(SPARE_TEST)/d2d_rx
-	mkdir -p $(SPARE_TEST)/d2d_rx
-	$(call spare_route,d2d_rx,TOP) || { tail -n 20 $(SPARE_TEST)/d2d_rx/d2d_rx.log; exit 1; }
-	$(call spare_check,$(SPARE_TEST)/d2d_rx/d2d_rx.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/d2d_rx/check.log) \
-	  || { cat $(SPARE_TEST)/d2d_rx/check.log; exit 1; }
-	cat $(SPARE_TEST)/d2d_rx/d2d_rx.rpt $(SPARE_TEST)/d2d_rx/d2d_rx.times $(SPARE_TEST)/d2d_rx/check.log
+spare-check:
+	mkdir -p $(SPARE_CHECK)
+	@status=0; \
+	$(call spare_check,$(LAYOUT_BUILD)/d2d_stripe/final/d2d_stripe.def,$(STRIPE_SPARE_LEFS),$(SPARE_CHECK)/d2d_stripe.log) || status=1; \
+	$(call spare_check,$(LAYOUT_BUILD)/d2d_rx/final/d2d_rx.def,$(TOP_SPARE_LEFS),$(SPARE_CHECK)/d2d_rx.log) || status=1; \
+	cat $(SPARE_CHECK)/d2d_stripe.log $(SPARE_CHECK)/d2d_rx.log; \
+	exit $$status
 
 spare-selftest:
-	rm -rf $(SPARE_TEST)/selftest
-	mkdir -p $(SPARE_TEST)/selftest
-	$(PYTHON_EXE) tests/cases/spare_bad.py $(SPARE_TEST)/d2d_rx/d2d_rx.def $(SPARE_TEST)/selftest $(TOP_SPARE_LEFS)
-	! $(call spare_check,$(SPARE_TEST)/selftest/missing_cluster.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/missing_cluster.log)
-	grep '^FAIL .* from the nearest cluster' $(SPARE_TEST)/selftest/missing_cluster.log
-	! $(call spare_check,$(SPARE_TEST)/selftest/driving_output.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/driving_output.log)
-	grep '^FAIL spare output' $(SPARE_TEST)/selftest/driving_output.log
-	! $(call spare_check,$(SPARE_TEST)/selftest/open_input.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/open_input.log)
-	grep '^FAIL spare input' $(SPARE_TEST)/selftest/open_input.log
-	! $(call spare_check,$(SPARE_TEST)/selftest/absent.def,$(TOP_SPARE_LEFS),$(SPARE_TEST)/selftest/absent.log)
-	grep "^FAIL can't check" $(SPARE_TEST)/selftest/absent.log
+	rm -rf $(SPARE_CHECK)/selftest
+	mkdir -p $(SPARE_CHECK)/selftest
+	$(PYTHON_EXE) tests/cases/spare_bad.py $(LAYOUT_BUILD)/d2d_rx/final/d2d_rx.def $(SPARE_CHECK)/selftest $(TOP_SPARE_LEFS)
+	! $(call spare_check,$(SPARE_CHECK)/selftest/missing_cluster.def,$(TOP_SPARE_LEFS),$(SPARE_CHECK)/selftest/missing_cluster.log)
+	grep '^FAIL .* from the nearest cluster' $(SPARE_CHECK)/selftest/missing_cluster.log
+	! $(call spare_check,$(SPARE_CHECK)/selftest/driving_output.def,$(TOP_SPARE_LEFS),$(SPARE_CHECK)/selftest/driving_output.log)
+	grep '^FAIL spare output' $(SPARE_CHECK)/selftest/driving_output.log
+	! $(call spare_check,$(SPARE_CHECK)/selftest/open_input.def,$(TOP_SPARE_LEFS),$(SPARE_CHECK)/selftest/open_input.log)
+	grep '^FAIL spare input' $(SPARE_CHECK)/selftest/open_input.log
+	! $(call spare_check,$(SPARE_CHECK)/selftest/absent.def,$(TOP_SPARE_LEFS),$(SPARE_CHECK)/selftest/absent.log)
+	grep "^FAIL can't check" $(SPARE_CHECK)/selftest/absent.log
 
-spare-test: spare-test-stripe spare-test-top
-	$(MAKE) --no-print-directory spare-selftest
-
-.PHONY: spare-test spare-test-stripe spare-test-top spare-selftest
+.PHONY: spare-check spare-selftest
 
 # Slack after routing, in both modes at both corners, and the router's
 # markers of both levels, from the stages' reports in the build folder. An

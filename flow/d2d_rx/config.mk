@@ -61,6 +61,9 @@ export POST_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/scripts/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # eco
+# Spare-cell clusters for metal-only fixes go in first, so that the slew
+# repair's extraction and its count of router markers include their tie nets.
+export SPARES_TCL = $(DESIGN_HOME)/scripts/eco_spares.tcl
 # Detailed routing can make a band wire longer than its global route, so
 # slew is repaired once more on the routed database, with the margins of
 # placement, and judged on sign-off's extraction.

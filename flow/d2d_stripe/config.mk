@@ -54,6 +54,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/scripts/grt_timing.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_HOME)/scripts/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# eco
+# spare-cell clusters for metal-only fixes
+export SPARES_TCL = $(DESIGN_HOME)/scripts/eco_spares.tcl
+
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl
 # views for the top, from the routed partition

@@ -1,4 +1,4 @@
-# Procedures shared by the stages of the functional ECO
+# Procedures shared by the spare cells and the functional ECO
 
 # a line for the log and the stage's report
 proc ::say { line } {
