@@ -333,13 +333,19 @@ their nets in the SPEF. The netlist with supply pins keeps every cell.
 Spare cells
 -----------
 
-Release 1.1 adds clusters of spare cells at both levels, so that a later fix
-can be made in the metal layers alone. The ECO stage sources
-``flow/scripts/spare_cells.tcl`` on the routed database once the fillers are
-removed and incremental global routing has started. The script places and
-ties the spares, and the stage then routes the new tie nets with the rest of
-its patch and fills again. The script's report goes to the path in
-``::spare_report`` (or ``SPARE_REPORT``).
+Both levels hold clusters of spare cells, so that a later fix can be made in
+the metal layers alone. They are placed in the post-route ECO stage by
+``flow/scripts/eco_spares.tcl``, which the level's ``SPARES_TCL`` setting
+names. On the routed database it removes the fillers, starts incremental
+global routing and sources ``flow/scripts/spare_cells.tcl``, which places and
+ties the spares in free row space without moving any other cell. The stage
+then routes the new tie nets and fills again. Because the spares come after
+routing, they stay off the clock tree, the scan chains and timing repair. The
+stage fails on a router marker or an antenna violation, and on any cell of
+the routed level that moved, changed or was reconnected. At the top, the
+stage's slew repair runs after the spares, so that its extraction includes
+their tie nets. The spare script writes its report to the path in
+``::spare_report`` (or ``SPARE_REPORT``), which is the stage's report.
 
 Every standard cell must lie within 150 um of a cluster. The distance is
 measured from the cell's center to the cluster's center, which is the mean of
@@ -374,45 +380,45 @@ coverage alone needs about 70 clusters.
      - ``d2d_stripe``
      - ``d2d_rx``
    * - standard cells, area
-     - 39,089, 876,185 um2
-     - 20,121, 360,832 um2
+     - 39,727, 881,711 um2
+     - 20,313, 365,785 um2
    * - grid points, skipped, dropped, added
-     - 55, 11, 9, 35
-     - 226, 138, 25, 10
+     - 55, 14, 11, 41
+     - 226, 138, 24, 10
    * - clusters
-     - 70
-     - 73
+     - 71
+     - 74
    * - cells in a cluster
      - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, OAI21, MUX2, buffer,
        1 tie-high and 3 tie-low
      - register, NAND2, NOR2, inverter, 1 tie-high and 1 tie-low
    * - spare area, share
-     - 13,082 um2, 1.49%
-     - 7,152 um2, 1.98%
+     - 13,269 um2, 1.50%
+     - 7,250 um2, 1.98%
    * - farthest cell from its nearest cluster
-     - 143.2 um
-     - 139.0 um
+     - 144.1 um
+     - 142.4 um
    * - farthest spare from its cluster's center
-     - 103.4 um (a register)
-     - 29.5 um
+     - 178.0 um (a register)
+     - 30.1 um
    * - router markers and antenna violations after routing
      - 0
      - 0
-   * - run time, spares / whole test (4 threads)
-     - 0.6 s / 5.2 s
-     - 0.4 s / 3.1 s
+   * - run time, spares / the stage's spare step (4 threads)
+     - 0.7 s / 4.5 s
+     - 0.3 s / 2.6 s
 
-The figures come from ``make spare-test SPARE_BASE=build/rel101 THREADS=4``
-at commit 0bcbaa2, on copies of the routed 1.0.1 databases in
-``build/rel101``. Gaps as wide as a register (16.8 um) are rare in the
-partition's logic, so a few registers sit far from the rest of their
-cluster. Every other cell kept its place, orientation and status. The sign-off
+The figures come from the ECO stage's reports of ``make gds THREADS=4``.
+Gaps as wide as a register (16.8 um) are rare in the partition's logic, so a
+few registers sit far from the rest of their cluster. Every other cell kept
+its place, orientation and signal connections, and the final slack of both
+levels, in every scene, is within 1 ps of that of the same routed databases
+finished without spares. On release 1.0.1's layouts with spares, the sign-off
 command's structure, equiv, placement, grid, constrained, clocks, slack,
-electrical, routing and antenna checks passed on both DEFs with spares, and
-it counts the tied registers neither as unconstrained endpoints nor as
-registers without a clock (`run record
-<../runs/2026-12-25-spare-cells.rst>`_). The kit's DRC and LVS decks were not
-run on them.
+electrical, routing and antenna checks passed, and it counts the tied
+registers neither as unconstrained endpoints nor as registers without a clock
+(`run record <../runs/2026-12-25-spare-cells.rst>`_). The kit's DRC and LVS
+decks were not run on them.
 
 Every input is tied through the cluster's own tie cells, with at most 8 inputs
 on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high
@@ -447,9 +453,10 @@ them. The registers are not, because the tree builder stops on a
 ``scripts/check_spares.py LEVEL.def CELLS.lef [MACROS.lef ...]`` checks a
 level's DEF against these rules: reach, a share of 1 to 2%, no spare output on
 a net with other pins, and every spare input on a spare tie of the right
-level. ``make spare-selftest`` sees it fail on three bad copies of the top's
-DEF and on a missing file. With ``spare_33_1`` removed it reports 625 cells
-out of reach, the farthest at 263.2 um.
+level. ``make spare-check`` runs it on both final DEFs, and ``make
+spare-selftest`` sees it fail on three bad copies of the top's final DEF and on
+a missing file. With ``spare_9_1`` removed it reports 562 cells out of reach,
+the farthest at 261.0 um.
 
 A metal-only fix starts from the final database and keeps every cell, fillers
 included, where it is. With incremental global routing started, the fix

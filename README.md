@@ -400,8 +400,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the sign-off command's design, bench, coverage and
 mutation checks at both levels, the deskew FIFO unit test, the collision
 checks, release 1.1's testbench runs in the four-state simulator, the flow at full
-size through detailed routing and GDS at both levels, the gate on slack after
-routing and router markers with its self-test, the sign-off command's
+size through detailed routing and GDS at both levels, the spare-cell check on
+both final DEFs, the gate on slack after routing and router markers with its
+self-test, the sign-off command's
 early checks on the placed databases, the floorplan and scan check, the
 crossing entries of the scan chain ends against the routed netlists, the
 equivalence of the last netlist of each level with its RTL, the scan shift
@@ -420,7 +421,7 @@ which nothing fails makes the gate fail until it is removed.
 | `make fifo-test` | deskew FIFO unit test at depths 4, 6, 12, 16 and 20 |
 | `make collision-test` | same-cycle requests aimed at the design's own events |
 | `make synth` | synthesis of both levels |
-| `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing, the post-route ECO and GDS of both levels, with the partition's views |
+| `make place`, `make gds` | floorplan, grid, scan, placement, clock tree, routing, the post-route ECO with the spare cells and GDS of both levels, with the partition's views |
 | `make route-gate` | worst setup and hold slack of each level's final, extracted timing in both modes at both corners, and the markers that detailed routing and the post-route ECO leave; it fails on a negative slack or a marker unless signoff/pending lists the item, and on a report it can't read |
 | `make route-gate-selftest` | the gate on copies of the build's reports, with a negative hold slack and router markers listed, unlisted and stale in pending files of its own, a line that can't be read and a missing report |
 | `make eco-selftest` | the post-route ECO's checks on bad inputs, each of which must fail |
@@ -436,7 +437,7 @@ which nothing fails makes the gate fail until it is removed.
 | `make eco-equivalence`, `make eco-own-checks` | the ECO's final netlists against the patched RTL; flat timing, clock report, scan shift, reset check, SRAM wells and spare cells on the ECO's layouts |
 | `make eco-picture` | the picture of the release 1.1 die in `doc/layout-1.1.png` |
 | `make eco-function-selftest` | the ECO's own checks on bad inputs (changed base sums, a patch naming a missing cell, syntheses with different registers, a stale `[frozen]` table), each of which must fail |
-| `make spare-test`, `make spare-selftest` | the spare cells alone on copies of both routed levels, and their check on bad inputs |
+| `make spare-check`, `make spare-selftest` | the spare-cell rules on both final DEFs, and the check on bad copies of the top's DEF |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff` |
 | `make antenna-strict` | the kit's antenna rules with a diode counted only from the metal that joins it, on each level's GDS |
 | `make picture` | the pictures in `doc/` |
