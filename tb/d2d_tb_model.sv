@@ -140,10 +140,22 @@ class d2d_tb_model;
   d2d_tb_line_fifo pending [GROUPS];
   d2d_tb_line_fifo held [GROUPS];
   longint      busy_until [GROUPS];
-  longint      last_free [GROUPS];
+  longint      last_free [GROUPS];      // last drop of a held line
+  longint      start_due [GROUPS];      // cycle in which the line buffer sees the line's start
+  bit          start_open [GROUPS];
+  bit          start_full [GROUPS];     // the line found no SRAM free at its start
+  longint      start_seen [GROUPS];
   longint      next_decision;
   longint      timeout_count;
   longint      flush_until;     // end of the controller's one-by-one drops of a time-out
+
+  // A test may let realignment cases next to the time-out pass. Which lines the time-out or a
+  // decision then takes is unknown, so the split of drops between LINES_MISMATCH, LINES_TIMEOUT
+  // and each partition's DROP_RELEASE is left open. Every other register is still compared, so a
+  // case that changes more than that split fails the test.
+  bit          realign_tolerated;
+  int          realign_unsure;
+  string       realign_unsure_why;
 
   // Released rows for the ISP checker
   d2d_tb_line_fifo released [GROUPS];
@@ -158,6 +170,9 @@ class d2d_tb_model;
     now = 0;
     ambiguous = 0;
     protocol_errors = 0;
+    realign_tolerated = 1'b0;
+    realign_unsure = 0;
+    realign_unsure_why = "";
     for (int n = 0; n < 256; n++) begin
       pass_map[n] = '0;
       pass_known[n] = 1'b0;
@@ -173,6 +188,27 @@ class d2d_tb_model;
   function void note_ambiguous(string what);
     ambiguous++;
     $display("MODEL ambiguous at cycle %0d: %s", now, what);
+  endfunction
+
+  function void note_realign(string what);
+    if (!realign_tolerated) begin
+      note_ambiguous(what);
+      return;
+    end
+    realign_unsure++;
+    if (realign_unsure == 1) realign_unsure_why = $sformatf("cycle %0d: %s", now, what);
+    $display("MODEL ambiguous at cycle %0d, allowed in this test: %s", now, what);
+  endfunction
+
+  // Registers whose value the model leaves open after an allowed realignment case
+  function bit realign_open(int address);
+    int window;
+    int offset_in;
+    if (realign_unsure == 0) return 1'b0;
+    window = (address >> 10) & 15;
+    offset_in = address & 'h3FC;
+    if (window == 0) return offset_in == REG_LINES_MISMATCH || offset_in == REG_LINES_TIMEOUT;
+    return window >= 2 && window <= 5 && offset_in == 4 * P_DROP_RELEASE;
   endfunction
 
   function void note_protocol(string what);
@@ -232,7 +268,10 @@ class d2d_tb_model;
       prbs_settled[g] = now;
       prbs_edges[g] = 0;
       busy_until[g] = 0;
-      last_free[g] = now;
+      last_free[g] = -1000;
+      start_open[g] = 1'b0;
+      start_full[g] = 1'b0;
+      start_seen[g] = -1000;
       pending[g].clear();
       held[g].clear();
       released[g].clear();
@@ -295,6 +334,8 @@ class d2d_tb_model;
     reading[g] = 1'b0;
     first_start[g] = -1;
     word_index[g] = 0;
+    start_open[g] = 1'b0;
+    start_full[g] = 1'b0;
     last_start_seen[g] = -1000;
     last_line_end[g] = -1000;
     last_flush[g] = -1000;
@@ -462,6 +503,9 @@ class d2d_tb_model;
         reading[g] = 1'b1;
         word_index[g] = 0;
         first_start[g] = -1;
+        start_open[g] = 1'b1;
+        start_full[g] = 1'b0;
+        start_due[g] = now + line_latency;
       end else if (now - first_start[g] > limit + 6) begin
         flush(g);
         return;
@@ -515,7 +559,7 @@ class d2d_tb_model;
   function bit line_writing(int g);
     int votes;
     int best;
-    if (!reading[g] || word_index[g] < 2) return 1'b0;
+    if (!reading[g] || word_index[g] < 2 || start_full[g]) return 1'b0;
     if (word_index[g] == 2) note_ambiguous($sformatf("group %0d line dropped next to its header", g));
     if (held[g].size() + pending[g].size() >= 3) note_ambiguous($sformatf("group %0d line dropped with the buffer nearly full", g));
     best = 0;
@@ -586,9 +630,16 @@ class d2d_tb_model;
       end
     end
     if (best < 13) begin
+      if (start_full[g]) return;
       drop_header[g] = saturate(drop_header[g] + 1);
       pirq_status[g][PIRQ_HEADER] = 1'b1;
       if (verbose) $display("MODEL %0d: group %0d header drop", now, g);
+      return;
+    end
+    if (start_full[g]) begin
+      if (header[11:10] != 2'd2) begin
+        for (int i = 0; i < LOGICAL_LANES; i++) check_lost[g][i] = 1'b1;
+      end
       return;
     end
 
@@ -922,8 +973,14 @@ class d2d_tb_model;
         REG_IRQ_ENABLE: value = {16'd0, irq_enable};
         REG_LATENCY: value = latency_seen ? 32'h0000_0707 : 32'h0;
         REG_LINES_RELEASED: value = lines_released;
-        REG_LINES_MISMATCH: value = lines_mismatch;
-        REG_LINES_TIMEOUT: value = lines_timeout;
+        REG_LINES_MISMATCH: begin
+          value = lines_mismatch;
+          if (realign_open(address)) mask = '0;
+        end
+        REG_LINES_TIMEOUT: begin
+          value = lines_timeout;
+          if (realign_open(address)) mask = '0;
+        end
         default: begin
           if (offset_in >= REG_REPAIR_MAP && offset_in < REG_REPAIR_MAP + 16) begin
             g = (offset_in - REG_REPAIR_MAP) / 4;
@@ -983,7 +1040,10 @@ class d2d_tb_model;
         P_DROP_FULL: value = drop_full[g];
         P_DROP_HEADER: value = drop_header[g];
         P_FLUSHES: value = flushes[g];
-        P_DROP_RELEASE: value = drop_release[g];
+        P_DROP_RELEASE: begin
+          value = drop_release[g];
+          if (realign_open(address)) mask = '0;
+        end
         P_IRQ_STATUS: value = {26'd0, pirq_status[g]};
         P_IRQ_ENABLE: value = {26'd0, pirq_enable[g]};
         P_SWEEP_TAP: begin
@@ -1038,17 +1098,10 @@ class d2d_tb_model;
     end
 
     for (int s = 0; s < GROUPS; s++) begin
+      if (start_open[s] && now >= start_due[s]) line_start(s);
       while (pending[s].size() > 0 && pending[s].at(0).complete <= now) begin
-        d2d_tb_line line;
-        line = pending[s].pop();
-        if (held[s].size() + ((now < busy_until[s]) ? 1 : 0) >= 4) begin
-          if (now - last_free[s] < LINE_CYCLES + margin) note_ambiguous($sformatf("line %0d of stripe %0d meets a buffer that was just full", line.number, s));
-          drop_full[s] = saturate(drop_full[s] + 1);
-          pirq_status[s][PIRQ_FULL] = 1'b1;
-        end else begin
-          held[s].push(line);
-          lines[s] = saturate(lines[s] + 1);
-        end
+        held[s].push(pending[s].pop());
+        lines[s] = saturate(lines[s] + 1);
       end
     end
 
@@ -1073,9 +1126,32 @@ class d2d_tb_model;
     end
   endfunction
 
+  // A line takes an SRAM at its start codes. The SRAMs of complete lines, of lines on their way
+  // to complete and of a read are not free.
+  function void line_start(int s);
+    int taken;
+    start_open[s] = 1'b0;
+    start_seen[s] = now;
+    taken = held[s].size() + pending[s].size() + ((now < busy_until[s]) ? 1 : 0);
+    if (taken < 4) return;
+    if (now - last_free[s] < margin || (busy_until[s] > now - margin && busy_until[s] < now + margin))
+      note_ambiguous($sformatf("stripe %0d starts a line next to an SRAM becoming free", s));
+    if (verbose) $display("MODEL %0d: stripe %0d line start finds no SRAM free", now, s);
+    start_full[s] = 1'b1;
+    drop_full[s] = saturate(drop_full[s] + 1);
+    pirq_status[s][PIRQ_FULL] = 1'b1;
+  endfunction
+
+  // A held line of stripe s is dropped
+  function void held_dropped(int s);
+    if (start_full[s] && now - start_seen[s] < margin)
+      note_ambiguous($sformatf("stripe %0d drops a line just after a line start found no SRAM free", s));
+    last_free[s] = now;
+  endfunction
+
   function void restart_timeout(string why);
     if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
-      note_ambiguous($sformatf("%s after lines held for %0d cycles, next to the time-out", why, timeout_count));
+      note_realign($sformatf("%s after lines held for %0d cycles, next to the time-out", why, timeout_count));
     timeout_count = 0;
   endfunction
 
@@ -1086,16 +1162,16 @@ class d2d_tb_model;
     most = 0;
     for (int s = 0; s < GROUPS; s++) begin
       if (pending[s].size() > 0 && pending[s].at(0).complete < now + margin)
-        note_ambiguous($sformatf("stripe %0d completes a line next to the time-out", s));
+        note_realign($sformatf("stripe %0d completes a line next to the time-out", s));
       for (int k = 0; k < held[s].size(); k++) if (held[s].at(k).complete > now - margin)
-        note_ambiguous($sformatf("stripe %0d completed a line just before the time-out", s));
+        note_realign($sformatf("stripe %0d completed a line just before the time-out", s));
       if (every && busy_until[s] > now - margin && busy_until[s] < now + margin)
-        note_ambiguous($sformatf("stripe %0d ends a read next to the time-out", s));
+        note_realign($sformatf("stripe %0d ends a read next to the time-out", s));
       if (held[s].size() > most) most = held[s].size();
       lines_timeout = saturate(lines_timeout + held[s].size());
       drop_release[s] = saturate(drop_release[s] + held[s].size());
       if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
-      if (held[s].size() > 0) last_free[s] = now;
+      if (held[s].size() > 0) held_dropped(s);
       held[s].clear();
     end
     irq_status[IRQ_TIMEOUT] = 1'b1;
@@ -1128,7 +1204,7 @@ class d2d_tb_model;
     int dropped;
 
     if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
-      note_ambiguous($sformatf("decision after lines held for %0d cycles, next to the time-out", timeout_count));
+      note_realign($sformatf("decision after lines held for %0d cycles, next to the time-out", timeout_count));
 
     for (int s = 0; s < GROUPS; s++) begin
       number[s] = int'(held[s].at(0).number);
@@ -1157,7 +1233,7 @@ class d2d_tb_model;
         for (int k = 0; k < pending[s].size(); k++) if (pending[s].at(k).complete < now + margin) count_high[s]++;
       end
       if (short_pairs(number, count_low) != short_pairs(number, count_high))
-        note_ambiguous("a line completes next to a decision that depends on the lines held");
+        note_realign("a line completes next to a decision that depends on the lines held");
 
       // A lag when every stripe behind holds as many lines as it is behind, else the lines
       // ahead of a short stripe by more than it holds are taken as wrong
@@ -1181,7 +1257,7 @@ class d2d_tb_model;
       if (drop[s]) begin
         if (verbose) $display("MODEL %0d: stripe %0d drops line %0d%s", now, s, number[s], lag ? " (lag)" : "");
         void'(held[s].pop());
-        last_free[s] = now;
+        held_dropped(s);
         drop_release[s] = saturate(drop_release[s] + 1);
         dropped++;
       end
@@ -1198,7 +1274,6 @@ class d2d_tb_model;
       line = held[s].pop();
       released[s].push(line);
       busy_until[s] = now + 256;
-      last_free[s] = now + 256;
       if (line.crc_good()) begin
         crc_good[s] = saturate(crc_good[s] + 1);
       end else begin
