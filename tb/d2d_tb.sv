@@ -284,6 +284,9 @@ module d2d_tb #(
         end
         default: begin
           apb_access(1'b0, access_address, 32'h0, rdata, error);
+          if (model.realign_open(access_address))
+            $display("NOTE at cycle %0d: read %h gave %h, not compared: the model cannot split the drops after %0d allowed realignment cases, the first at %s",
+                     core_cycle, access_address, rdata, model.realign_unsure, model.realign_unsure_why);
           if (!model.read_matches(access_address, rdata, error)) begin
             model.expect_read(access_address, value, mask, expected);
             fail($sformatf("read %h: %h pslverr %0d, expected %h mask %h pslverr %0d", access_address, rdata, error, value, mask, expected));
@@ -1360,9 +1363,9 @@ module d2d_tb #(
 
   // Frames of lines 103 to 116 in which the first headers of one stripe carry the number plus 500
   // on every lane. The three that agree drop their stale lines at the realignment time-out, and
-  // from the first right header on every line leaves. Six idle words between lines keep the
-  // time-outs clear of line completions, where the model cannot tell which lines they take.
-  task automatic stale_frame(int stripe, int wrong);
+  // from the first right header on every line leaves. Gaps of six idle words between lines keep
+  // the time-outs clear of line completions, where the model cannot tell which lines they take.
+  task automatic stale_frame(int stripe, int wrong, int gap = 6);
     entry_t entry;
     int numbers [$];
     clear_left();
@@ -1376,13 +1379,61 @@ module d2d_tb #(
         end
         sensor[g].push(entry);
       end
-      push_all(idle_entry(6));
+      if (gap > 0) push_all(idle_entry(gap));
     end
     push_all(idle_entry(100));
     drain();
     check_status();
     for (int n = 103 + wrong; n <= 116; n++) numbers.push_back(n);
     expect_left(numbers, $sformatf("stripe %0d with %0d wrong headers", stripe, wrong));
+  endtask
+
+  // The same frame with lines back to back on all four groups, stripe 3's first six headers
+  // wrong. The time-out's count then reaches 540 cycles in about the cycle in which a line
+  // completes, so the model cannot say which lines each time-out takes. It still predicts the
+  // lines released, their CRCs and every other counter, and leaves open only how the drops split
+  // between LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE. That split is checked against the
+  // other counters here instead: every dropped line is counted once by the top and once by its
+  // partition, and every line written was released or dropped.
+  task automatic test_stale_packed();
+    logic [31:0] data;
+    int released;
+    int mismatch;
+    int timeout;
+    int dropped;
+    int written [GROUPS];
+    int drops [GROUPS];
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    model.realign_tolerated = 1'b1;
+    stale_frame(3, 6, 0);
+    if (isp.lines_seen != 8) fail($sformatf("%0d lines released, expected 8", isp.lines_seen));
+
+    read_reg(REG_LINES_RELEASED, data);
+    released = int'(data);
+    read_reg(REG_LINES_MISMATCH, data);
+    mismatch = int'(data);
+    read_reg(REG_LINES_TIMEOUT, data);
+    timeout = int'(data);
+    dropped = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_LINES), data);
+      written[g] = int'(data);
+      read_reg(partition_address(g, P_DROP_RELEASE), data);
+      drops[g] = int'(data);
+      dropped += drops[g];
+      if (written[g] != released + drops[g])
+        fail($sformatf("stripe %0d wrote %0d lines, released %0d and dropped %0d", g, written[g], released, drops[g]));
+    end
+    if (mismatch + timeout != dropped)
+      fail($sformatf("LINES_MISMATCH %0d and LINES_TIMEOUT %0d against %0d lines dropped in the partitions", mismatch, timeout, dropped));
+    if (mismatch < 6) fail($sformatf("LINES_MISMATCH %0d, below stripe 3's six wrong lines", mismatch));
+    $display("stale_packed: LINES_MISMATCH %0d, LINES_TIMEOUT %0d, DROP_RELEASE %0d %0d %0d %0d (model %0d, %0d, %0d %0d %0d %0d), %0d allowed realignment cases",
+             mismatch, timeout, drops[0], drops[1], drops[2], drops[3], model.lines_mismatch, model.lines_timeout,
+             model.drop_release[0], model.drop_release[1], model.drop_release[2], model.drop_release[3], model.realign_unsure);
   endtask
 
   task automatic test_stale_lines();
@@ -1908,6 +1959,52 @@ module d2d_tb #(
     if (isp.lines_seen != 0) fail($sformatf("%0d lines released, expected none", isp.lines_seen));
   endtask
 
+  // Frames of two lines, 700 to 711, with one idle word between frames on group 0 and 36 on the
+  // others, so group 0 leads by 210 cycles more from frame to frame. Releases come at most 480
+  // cycles apart, so the realignment time-out never ends a line. In the fourth frame group 0 leads
+  // by about 630 cycles: when the others complete line 706, stripe 0 holds 706, 707 and 708 and
+  // writes 709. The release of 706 reads its SRAM for 252 cycles, so stripe 0's line 710 finds no
+  // SRAM free and is dropped. When the others hold 710, stripe 0 holds 711, so they drop 710 as a
+  // lag and 711 leaves.
+  task automatic test_buffer_full();
+    logic [31:0] data;
+    int numbers [$];
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hF000);
+    clear_left();
+    push_all(idle_entry(12));
+    for (int k = 0; k < 6; k++) begin
+      push_all(line_entry(2'd1, 700 + 2 * k));
+      push_all(line_entry(2'd2, 701 + 2 * k));
+      for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == 0) ? 1 : 36));
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+
+    numbers = '{700, 701, 702, 703, 704, 705, 706, 707, 708, 709, 711};
+    expect_left(numbers, "group 0 leading");
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != ((g == 0) ? 1 : 0)) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+      read_reg(partition_address(g, P_IRQ_STATUS), data);
+      if (data[PIRQ_FULL] != (g == 0)) fail($sformatf("IRQ_STATUS of stripe %0d is %h", g, data));
+    end
+    read_reg(REG_IRQ_STATUS, data);
+    if (data[15:12] != 4'b0001) fail($sformatf("top IRQ_STATUS %h, expected partition 0 only", data));
+    if (irq !== 1'b1) fail("irq low with a buffer-full drop pending");
+
+    // The interrupt falls with the partition's bit
+    write_reg(partition_address(0, P_IRQ_STATUS), 32'h1 << PIRQ_FULL);
+    check_partition(0, P_IRQ_STATUS);
+    check_reg(REG_IRQ_STATUS);
+    check_irq();
+    if (irq !== 1'b0) fail("irq high after the buffer-full drop was cleared");
+  endtask
+
   // ---------------------------------------------------------------- core clock stopped
 
   // With clk_core held, APB transfers end with pslverr in their 128th access cycle. Once the clock
@@ -2193,6 +2290,8 @@ module d2d_tb #(
       "lane_stop":    test_lane_stop();
       "drop_full":    test_drop_full();
       "stale_lines":  test_stale_lines();
+      "stale_packed": test_stale_packed();
+      "buffer_full":  test_buffer_full();
       "header_ahead": test_header_ahead();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
