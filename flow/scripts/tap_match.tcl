@@ -115,25 +115,22 @@ foreach index [lsort [dict keys $side_registers]] {
     $index $stages [llength $registers] $mean [expr { $latest - $mean }]]
 }
 
-# ISP output registers at the partitions' latest registers
+# ISP output registers behind the partitions' latest registers
 # The ISP outputs' hold counts from the register nearest the mean arrival
 # over all registers, which the partitions' registers dominate, while the
 # top's registers run ahead of them. An ISP register on the top's tap then
 # needs hold cells between its pin and the port, in the north strip where
 # the ISP wires already fill the pin row: 354 outputs 0.13 ns short there
 # overflowed global routing. So each leaf net's ISP clock pins get buffers
-# of their own, one at a time, until their mean arrival lies 0.1 ns past
-# the partitions' latest registers at both corners. The buffers' delay and
-# the tree's wires scale differently between the corners, and matched at
-# the slow corner alone the registers stayed 0.27 ns early at the fast one.
-# The 0.1 ns covers the spread within a leaf and the longer wires that
-# global routing gives the tree. The ports keep about 3 ns of setup, and
-# the paths into these registers climb the center column and keep over
-# 2 ns.
-set fast_view [lsearch -inline $::env(FAST_LIB_FILES) */d2d_stripe_fast.lib]
-set inner_fast [view_insertion $fast_view clk_core [get_property [lindex [get_pins u_stripe*/clk_core] 0] slew_max_rise]]
-set latest_fast [expr { [mean_arrival $partition_pins fast] + $inner_fast }]
-set isp_margin 0.1
+# of their own, one at a time, until their mean arrival lies 0.15 ns past
+# the partitions' latest registers at the slow corner. More does not fit:
+# the buffers' delay grows more from the fast corner to the slow one than
+# the tree's wires, so matching the fast corner too put these registers
+# 0.885 ns from the earliest SRAM clock at the slow corner, over the 0.7 ns
+# of core skew. At 0.15 ns the ISP outputs took no hold cell. The ports
+# keep about 3 ns of setup, and the paths into these registers climb the
+# center column and keep over 2 ns.
+set isp_margin 0.15
 set isp_leaves [dict create]
 set isp_spots [dict create]
 foreach inst [[[ord::get_db_block] findGroup isp_output] getInsts] {
@@ -150,7 +147,7 @@ set isp_buffers 0
 set isp_early 0
 dict for {leaf pins} $isp_leaves {
   set stages 0
-  while { ([mean_arrival $pins] < $latest + $isp_margin || [mean_arrival $pins fast] < $latest_fast + $isp_margin) && $stages < 10 } {
+  while { [mean_arrival $pins] < $latest + $isp_margin && $stages < 8 } {
     if { $stages == 0 } {
       incr isp_early
     }
@@ -165,8 +162,8 @@ dict for {leaf pins} $isp_leaves {
   }
 }
 set isp_pins [concat {*}[dict values $isp_leaves]]
-puts [format "ISP registers: %d on %d leaf nets, %d nets early, %d delay buffers, registers at %.3f and %.3f ns against the partitions' latest at %.3f and %.3f ns, slow and fast corners" \
-  [llength $isp_pins] [dict size $isp_leaves] $isp_early $isp_buffers [mean_arrival $isp_pins] [mean_arrival $isp_pins fast] $latest $latest_fast]
+puts [format "ISP registers: %d on %d leaf nets, %d nets early, %d delay buffers, registers at %.3f ns against the partitions' latest at %.3f ns, slow corner (fast %.3f)" \
+  [llength $isp_pins] [dict size $isp_leaves] $isp_early $isp_buffers [mean_arrival $isp_pins] $latest [mean_arrival $isp_pins fast]]
 detailed_placement
 
 source [file join $::env(DESIGN_HOME) scripts cts_repair.tcl]
