@@ -64,6 +64,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Spare-cell clusters for metal-only fixes go in first, so that the slew
 # repair's extraction and its count of router markers include their tie nets.
 export SPARES_TCL = $(DESIGN_HOME)/scripts/eco_spares.tcl
+# A top cluster holds six cells, which lie within 3 um of its spot (142.4 um
+# to the farthest cell with 140 planned), so the plan leaves them 5 um of the
+# 150 um reach rather than 10: 69 clusters then cover the top with the
+# smallest mix at 1.84% of its cell area, where the 75 planned with 10 um
+# took over the 2% that the spare cells may have.
+export SPARE_SPREAD = 5
 # Detailed routing can make a band wire longer than its global route, so
 # slew is repaired once more on the routed database, with the margins of
 # placement, and judged on sign-off's extraction.

@@ -25,6 +25,9 @@ set before [record_cells $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set ::spare_report $::env(ECO_REPORT)
+if { [info exists ::env(SPARE_SPREAD)] } {
+  set ::spare_spread $::env(SPARE_SPREAD)
+}
 source [file join $::env(DESIGN_HOME) scripts spare_cells.tcl]
 global_route -end_incremental
 set report [open $::env(ECO_REPORT) a]

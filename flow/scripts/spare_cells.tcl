@@ -12,9 +12,10 @@ namespace eval ::spare {
   variable share_limit 2.0
   variable tie_fanout 8
 
-  # The planned reach leaves 10 um for the spread of a cluster's cells
-  # about its spot.
-  variable plan_um [expr { $reach_um - 10.0 }]
+  # The planned reach leaves room for the spread of a cluster's cells
+  # about its spot, 10 um unless ::spare_spread says otherwise.
+  variable spread_um [expr { [info exists ::spare_spread] ? $::spare_spread : 10.0 }]
+  variable plan_um [expr { $reach_um - $spread_um }]
   variable started [clock milliseconds]
 
   variable db [ord::get_db]
