@@ -172,7 +172,7 @@ ci:
 
 # Sign-off: the layout to GDS, a whole run of the sign-off command at each level, partition
 # first, then the project's own checks. Every step runs, and the make fails if any did.
-SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells
+SIGNOFF_STEPS := signoff-stripe signoff-top flat-timing clock-report scan-shift reset-check sram-wells spare-check
 
 # Extra flags for both levels' runs, such as --record. The sign-off command
 # refuses --release together with --record or --only: the release run of a
