@@ -359,7 +359,10 @@ nearest free row space outside macros and blockages, and a point with none
 within 135 um (over a partition or an SRAM) is skipped. A cell that no point
 reaches then gets a cluster of its own, and a cluster whose cells all lie
 within reach of others is dropped. The 15 um between the grid and the rule
-leave room for a cluster's cells to spread about its point.
+leave room for a cluster's cells to spread about its point. Coverage is
+planned with a reach 10 um short of the rule in the partition and 5 um short
+at the top (``SPARE_SPREAD``), whose six-cell clusters lie within 3 um of
+their points, so that its clusters of the smallest mix stay within 2%.
 
 The mix is a head of this list: a scan register with reset
 (``sg13g2_sdfrbpq_1``, the flop that the scan swap uses), ``nand2_1``,

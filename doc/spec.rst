@@ -170,7 +170,7 @@ sit at the center of each partition's south edge. The top's own flops and the
 pass-map SRAM are tapped from the trunk with a delay matched to a partition's
 internal insertion, taken from the partition's timing view as the path to its
 latest sink (the SRAM clock pins are its earliest sinks, so the midpoint of the
-view's least and largest paths would sit about 0.25 ns early). Every top tap is
+view's least and largest paths would sit about 0.25 ns early). The top's main tap is
 matched to 0.1 ns ahead of the partitions' latest registers. The advance gives
 hold margin to the boundary paths that run from the partitions into the top
 (``out_*``, ``trn_pass``, ``lb_*``, ``cfg_rdata``) and takes it from the paths
@@ -186,7 +186,15 @@ across the die and left them 0.1 ns late. The side tap is fed from the H-tree's
 branch ahead of that partition's leaf buffer. The leaf's delay depends on the
 load inside the partition's clock pin, which the partition's view and the flat
 netlist give differently, so a tap behind the leaf moved with it and failed
-hold in flat timing by 0.033 ns where the top's own timing passed. Each forwarded clock enters beside its lanes, is buffered once in the
+hold in flat timing by 0.033 ns where the top's own timing passed. The side taps
+run 0.3 ns ahead of the partitions' latest registers, since the first stage
+takes only the partitions' ``out_*`` and drives the center column, with almost
+5 ns of setup to spare. At 0.1 ns their inputs took about 300 hold cells. The
+ISP output registers get delay buffers of their own on their leaf nets, up to
+0.15 ns past the partitions' latest registers at the slow corner, because the
+ISP outputs' hold counts from the mean over all registers. Left on the main
+tap, they needed hold cells in the north pin row, which overflowed global
+routing. Each forwarded clock enters beside its lanes, is buffered once in the
 north strip and gets its own tree in the partition. The capture flops of the
 lane bits hang on a short first branch of that tree.
 
@@ -865,3 +873,22 @@ Changes after the freeze:
        ``lb_release`` when ``lb_drop`` wins the same cycle
      - The release's read enable is gated with ``lb_drop``, and an assertion
        in the line buffer checks that no read starts in that cycle.
+   * - runs ``stale_lines`` and ``stale_packed``: after a few headers with
+       numbers far from the other three on one stripe, the other three keep
+       stale lines in full buffers and no line leaves until the sensor pauses
+     - The realignment time-out counts through drops by the number rules and
+       drops only the lines held when it fires (Top operation).
+   * - run ``header_ahead``: a header 3 ahead on one stripe is taken as a lag,
+       and the stripe ahead collects more lines than its SRAMs hold
+     - A lag needs every stripe behind to hold as many complete lines as it
+       is behind; otherwise the line ahead is dropped as wrongly numbered
+       (Top operation).
+   * - ``make clock-monitor-test`` and the ``header`` run with 20 ps of
+       jitter: a forwarded clock whose edges meet the core's is reported as
+       stopped
+     - The clock monitor counts forwarded edges in a two-bit Gray code
+       (Forwarded clock stop).
+   * - ``make apb-reset-test``: an APB reset alone during a write makes the
+       core write a value or an address that was never sent
+     - The bridge's write flag, address and data have no reset and are loaded
+       only as the request is raised (Resets).

@@ -1743,7 +1743,7 @@ module d2d_tb #(
     check_reg(REG_TRAIN_STATUS);
     check_reg(REG_IRQ_STATUS);
 
-    // A forwarded read ends after the partition's 48 cycles, well inside the bridge's 128
+    // A forwarded read ends in the partition's 51st cycle, well inside the bridge's 128
     apb_access(1'b0, partition_address(2, P_LOCKED_LO), 0, data, error);
     cycles = u_apb.last_cycles;
     $display("dead_clock: read of a stopped group's LOCKED_LO: pslverr %0d, data %h, %0d APB cycles", error, data, cycles);
