@@ -89,9 +89,26 @@ proc ::near_limit { check margin } {
   return [list $worst [lsort -real -decreasing -index 0 $near]]
 }
 
+# Nets that case analysis holds constant
+# The sign-off command's timer judges slew and load on the nets that the
+# constraints' case analysis holds constant, and the router's timer leaves
+# them out of both its reports and its repair. The scan_mode tree, a chain
+# of small inverters across the south band, reached 1.146 ns of slew at
+# sign-off (limit 0.75) while the router's timer reported nothing there. So slew and load are read
+# and repaired with scan_mode free, and slack with it held at 0, as the
+# functional constraints hold it.
+proc ::free_held { } {
+  unset_case_analysis [get_ports scan_mode]
+}
+
+proc ::hold_held { } {
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Figures of one state of the database, as a dict
 proc ::measure { } {
   set figures [dict create]
+  free_held
   foreach {check margin} [list max_slew $::slew_margin max_capacitance $::cap_margin] {
     lassign [near_limit $check $margin] worst near
     dict set figures $check worst $worst
@@ -102,6 +119,7 @@ proc ::measure { } {
     }
     dict set figures $check over $over
   }
+  hold_held
   foreach scene [sta::scenes] {
     foreach side {max min} {
       dict set figures slack [$scene name] $side [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
@@ -199,7 +217,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 
   global_route -start_incremental
+  free_held
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  hold_held
 
   # Legalization that moves only new and resized cells
   # Every other placed cell is locked while the placer runs, so that no
