@@ -8,13 +8,15 @@ partition its own tree drives the registers and the four line-buffer SRAMs. The
 top's registers and the pass-map SRAM hang on taps of the trunk whose delay is
 matched to 0.1 ns ahead of the partitions' latest registers, and the first
 stripe stage below each partition hangs on a side tap fed from the H-tree's
-branch ahead of that partition's leaf buffer. The specification's clock
+branch ahead of that partition's leaf buffer, 0.3 ns ahead. The ISP output
+registers have delay buffers of their own on their leaf nets, which put them
+about 0.15 ns behind the partitions' latest registers at the slow corner. The specification's clock
 structure section gives the reasons. Each forwarded clock ``phyG_rx_clk`` is
 buffered once in the north strip and has its own tree in its partition.
 
 Every figure below comes from ``make clock-report`` on the routed layout of
-commit 0b5121f, both levels with the parasitics that the sign-off command
-extracts, in the functional mode.
+release 1.2 (commit 01683c1), both levels with the parasitics that the sign-off
+command extracts, in the functional mode.
 Times are in ns from the block's clock port.
 
 Core clock
@@ -28,49 +30,50 @@ Core clock
      - slow min / mean / max
      - fast min / mean / max
    * - top registers
-     - 3,106
-     - 2.312 / 2.485 / 2.825
-     - 0.935 / 1.055 / 1.156
+     - 3,130
+     - 2.226 / 2.564 / 2.825
+     - 0.959 / 1.072 / 1.164
    * - ``u_stripe0`` registers
-     - 2,006
-     - 2.593 / 2.674 / 2.762
-     - 1.126 / 1.164 / 1.244
+     - 2,009
+     - 2.480 / 2.539 / 2.632
+     - 1.080 / 1.109 / 1.191
    * - ``u_stripe1`` registers
-     - 2,006
-     - 2.605 / 2.685 / 2.773
-     - 1.135 / 1.174 / 1.253
+     - 2,009
+     - 2.475 / 2.535 / 2.627
+     - 1.077 / 1.107 / 1.188
    * - ``u_stripe2`` registers
-     - 2,006
-     - 2.634 / 2.715 / 2.802
-     - 1.150 / 1.188 / 1.267
+     - 2,009
+     - 2.525 / 2.585 / 2.677
+     - 1.112 / 1.141 / 1.223
    * - ``u_stripe3`` registers
-     - 2,006
-     - 2.611 / 2.692 / 2.780
-     - 1.131 / 1.169 / 1.249
+     - 2,009
+     - 2.524 / 2.584 / 2.676
+     - 1.110 / 1.139 / 1.221
    * - SRAMs of ``u_stripe0`` (four)
      - 4
-     - 2.340
-     - 1.037 to 1.038
+     - 2.184 to 2.213
+     - 0.974 to 0.990
    * - SRAMs of ``u_stripe1`` (four)
      - 4
-     - 2.351
-     - 1.047
+     - 2.179 to 2.208
+     - 0.971 to 0.988
    * - SRAMs of ``u_stripe2`` (four)
      - 4
-     - 2.380 to 2.381
-     - 1.061
+     - 2.229 to 2.258
+     - 1.006 to 1.022
    * - SRAMs of ``u_stripe3`` (four)
      - 4
-     - 2.358
-     - 1.042 to 1.043
+     - 2.228 to 2.257
+     - 1.003 to 1.020
    * - pass-map SRAM
      - 1
-     - 2.495
-     - 1.070
+     - 2.369
+     - 1.007
 
-Core skew over both levels, the 17 SRAM clock pins included, is 0.514 ns at the
-slow corner and 0.332 ns at the fast corner (limit 0.7 ns). Insertion is at most
-2.825 ns (limit 5.1 ns). The line-buffer SRAM clocks arrive about 0.33 ns before
+Core skew over both levels, the 17 SRAM clock pins included, is 0.646 ns at the
+slow corner and 0.264 ns at the fast corner (limit 0.7 ns), 0.599 and 0.264 ns
+over the registers alone. Insertion is at most 2.825 ns (limit 5.1 ns), at the
+ISP output registers. The line-buffer SRAM clocks arrive about 0.33 ns before
 their partition's registers on purpose, which gives the SRAM read path its
 margin.
 
@@ -88,9 +91,9 @@ figures.
      - slow: insertion, skew
      - fast: insertion, skew
    * - ``phy0_rx_clk`` to ``phy3_rx_clk``, each
-     - 7,061
-     - 1.154 to 1.614, 0.459
-     - 0.515 to 0.734, 0.219
+     - 7,062
+     - 1.314 to 1.726, 0.411
+     - 0.574 to 0.761, 0.186
 
 The limit is 0.5 ns per domain. The earliest sinks are the lane capture flops
 on the tree's short first branch.
@@ -107,20 +110,21 @@ Hold cells
      - of cell area (um2)
      - share
    * - ``d2d_stripe``, each instance
-     - 778
-     - 8,611
-     - 876,185
-     - 0.98%
+     - 360
+     - 4,692
+     - 893,567
+     - 0.53%
    * - ``d2d_rx``
-     - 612
-     - 6,367
-     - 360,832
-     - 1.76%
+     - 475
+     - 5,042
+     - 379,627
+     - 1.33%
 
-Both levels meet the 2% target. The top had 2.04% on the layout of commit
-55afb82, with its registers 0.3 ns ahead of the partitions, and 2.58% in a
-trial with no advance. At 0.1 ns the paths into the top need more delay cells
-than at 0.3 ns, and the paths out of it fewer.
+Both levels meet the 2% target. The cell area includes the spare cells (1.50%
+of the partition's and 1.87% of the top's). The top's ISP clock delay buffers
+are clock tree cells and are not counted. The top had 2.75% when the ISP
+registers sat at the top's mean arrival and the first stripe stage 0.1 ns
+ahead (release 1.2 run record).
 
 Insertion to match at the PHY and the ISP
 -----------------------------------------
@@ -134,12 +138,12 @@ with the latency of the top's registers, from which the output budgets count.
    * - corner
      - top registers, mean (ns)
    * - slow
-     - 2.485
+     - 2.564
    * - fast
-     - 1.055
+     - 1.072
 
 Flat timing reads the same constraints over both levels, where the mean runs
-over all 11,130 registers. From the means above that is about 2.63 ns at the
-slow corner and 1.14 ns at the fast one, 0.15 and 0.09 ns later than the top's
-own. The ISP and tap-control outputs meet hold against both references, so a
-capture clock anywhere between them is safe.
+over all 11,166 registers. From the means above that is about 2.56 ns at the
+slow corner and 1.11 ns at the fast one. The ISP and tap-control outputs meet
+hold against both references, so a capture clock anywhere between them is
+safe.

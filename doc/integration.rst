@@ -383,45 +383,37 @@ coverage alone needs about 70 clusters.
      - ``d2d_stripe``
      - ``d2d_rx``
    * - standard cells, area
-     - 39,727, 881,711 um2
-     - 20,313, 365,785 um2
-   * - grid points, skipped, dropped, added
-     - 55, 14, 11, 41
-     - 226, 138, 24, 10
+     - 39,052, 880,298 um2
+     - 20,813, 372,484 um2
+   * - grid points, without room, pruned, added
+     - 55, 12, 10, 38
+     - 226, 138, 25, 8
    * - clusters
      - 71
-     - 74
+     - 71
    * - cells in a cluster
      - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, OAI21, MUX2, buffer,
        1 tie-high and 3 tie-low
      - register, NAND2, NOR2, inverter, 1 tie-high and 1 tie-low
    * - spare area, share
-     - 13,269 um2, 1.50%
-     - 7,250 um2, 1.98%
+     - 13,269 um2, 1.51%
+     - 6,956 um2, 1.87%
    * - farthest cell from its nearest cluster
-     - 144.1 um
-     - 142.4 um
+     - 145.3 um
+     - 141.6 um
    * - farthest spare from its cluster's center
-     - 178.0 um (a register)
-     - 30.1 um
+     - 99.4 um
+     - 26.6 um
    * - router markers and antenna violations after routing
      - 0
      - 0
-   * - run time, spares / the stage's spare step (4 threads)
-     - 0.7 s / 4.5 s
-     - 0.3 s / 2.6 s
 
-The figures come from the ECO stage's reports of ``make gds THREADS=4``.
-Gaps as wide as a register (16.8 um) are rare in the partition's logic, so a
-few registers sit far from the rest of their cluster. Every other cell kept
-its place, orientation and signal connections, and the final slack of both
-levels, in every scene, is within 1 ps of that of the same routed databases
-finished without spares. On release 1.0.1's layouts with spares, the sign-off
-command's structure, equiv, placement, grid, constrained, clocks, slack,
-electrical, routing and antenna checks passed, and it counts the tied
-registers neither as unconstrained endpoints nor as registers without a clock
-(`run record <../runs/2026-12-25-spare-cells.rst>`_). The kit's DRC and LVS
-decks were not run on them.
+The figures come from the ECO stage's reports of the release 1.2 layout
+(commit 01683c1). Gaps as wide as a register (16.8 um) are rare in the partition's
+logic, so a few registers sit far from the rest of their cluster. Every other
+cell keeps its place, orientation and signal connections, which the stage
+checks. The sign-off runs of release 1.2 judge both levels with their spares,
+DRC and LVS included (release 1.2 run record).
 
 Every input is tied through the cluster's own tie cells, with at most 8 inputs
 on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high
