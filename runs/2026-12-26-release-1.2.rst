@@ -196,3 +196,69 @@ These are reasons, not proofs. The design and the draw stay as they are, and
 the row ``d2d_rx:mutants:all`` in signoff/pending keeps the miss, with a
 reason that starts with ``tool:`` since the command's own way to settle such
 mutants does not finish at this size.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+01683c1, with an empty build folder and an empty HOME, passed as a whole in
+148 minutes. Its final DEFs are equal to the byte to the working build's, so the
+own checks' figures of both are the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS d2d_stripe: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   PASS  mutants      2 of 2 items passed, 1257 s
+   PASS  drc          3 of 3 items passed, 2025 s
+   figures: ... power_mw=54.005 ... setup_slack_ns=0.12884 hold_slack_ns=0.046977 ...
+   OPEN  mutants      1 of 2 items passed, 2214 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 5827 s
+   SIGNOFF OPEN d2d_rx (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   figures: ... power_mw=249.49 ... setup_slack_ns=0.22692 hold_slack_ns=0.10815 ...
+   Flat timing: PASS
+   core skew over both levels, SRAM clocks included: 0.646 ns (11183 sinks, limit 0.70)
+   d2d_rx            475       5042.2     379626.9   1.33%
+   Clock report: PASS
+   scan shift: 40 passed, 0 failed
+   reset check: pass
+   SRAM wells: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.2
+   * - partition setup / hold, sign-off
+     - +0.120 / +0.028 ns
+     - +0.129 / +0.047 ns
+   * - top setup / hold, sign-off
+     - +0.416 / +0.093 ns
+     - +0.227 / +0.108 ns
+   * - flat setup / hold
+     - +0.216 / +0.014 ns
+     - +0.045 / +0.024 ns
+   * - core skew slow / fast
+     - 0.514 / 0.332 ns
+     - 0.646 / 0.264 ns
+   * - hold cells partition / top
+     - 0.98% / 1.76%
+     - 0.53% / 1.33%
+   * - mutants partition / top (all)
+     - 30 of 30 / 27 of 30
+     - 29 of 30 / 24 of 30
+   * - IR drop partition / top
+     - 0.10% / 0.47%
+     - 0.12% / 0.30%
+   * - power partition / top
+     - 52.4 / 242.0 mW
+     - 54.0 / 249.5 mW
+
+CI (``.ci/run``) passed 19 of 19 steps in a fresh clone of commit 01683c1
+with an empty HOME, in 41 minutes beside the sign-off. Its first run, on
+commit d36f680 before the pending row, failed the top's mutation check with
+the same 24 of 30 and passed the other 18 steps.
+
+Not run: ``make antenna-strict`` on the new layouts, and the top's release
+run, which cannot pass while signoff/pending holds a row.

@@ -310,3 +310,33 @@ clocks.
      - routed
      - clean
      - 373,402
+   * - `release 1.2 <2026-12-26-release-1.2.rst>`_
+     - 01683c1
+     - d2d_stripe
+     - new layout of the mended RTL with spare cells; ``make signoff`` in a fresh clone, SIGNOFF PASS (28 checks)
+     - +0.129
+     - 0
+     - +0.047
+     - routed
+     - clean
+     - 893,567
+   * - `release 1.2 <2026-12-26-release-1.2.rst>`_
+     - 01683c1
+     - d2d_rx
+     - new layout of the mended RTL with spare cells; same run, SIGNOFF OPEN (29 checks passed, mutation bar open); flat timing +0.045 / +0.024 ns
+     - +0.227
+     - 0
+     - +0.108
+     - routed
+     - clean
+     - 379,627
+   * - `release 1.2 <2026-12-26-release-1.2.rst>`_
+     - 738514c
+     - d2d_rx
+     - first layouts of the mended RTL in the working build: global route overflow (GRT-0232) at the ISP pin row, then trials of the top's clock taps, budgets and spares
+     - see record
+     - n/a
+     - see record
+     - GRT-0232 first
+     - n/a
+     - n/a
