@@ -260,5 +260,16 @@ with an empty HOME, in 41 minutes beside the sign-off. Its first run, on
 commit d36f680 before the pending row, failed the top's mutation check with
 the same 24 of 30 and passed the other 18 steps.
 
+In the same checkout, pulled to commit cf80c99 (the record and the pending
+row's text committed, no design or layout input changed), ``make handoff``
+wrote the 26 views and its check passed, and the partition's release run
+passed in 17 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1011 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS d2d_stripe: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 Not run: ``make antenna-strict`` on the new layouts, and the top's release
 run, which cannot pass while signoff/pending holds a row.

@@ -74,8 +74,10 @@ the clock report, the scan shift through all 40 chains, the four-state reset
 check, the SRAM wells check and the spare-cell check passed. The figures in
 the table above come from that run, and the record in
 [runs/signoff.csv](runs/signoff.csv) was renewed by it.
-The partition's release run has not been made yet, and the top's cannot pass
-while the pending row stands.
+The partition's release run then gave SIGNOFF PASS with 29 checks and the
+record compared (18 of 18) in the same checkout, pulled to commit cf80c99,
+whose design and layout inputs are those of 01683c1. The top's release run cannot
+pass while the pending row stands.
 
 Releases 1.0 and 1.0.1 (layout of commit 0b5121f) stay signed off as their
 sections below record. Release 1.1, a functional ECO on the routed layout
@@ -215,7 +217,7 @@ the trials and their figures.
 | `make signoff` in a fresh clone of 01683c1, empty build folder and HOME, `SIGNOFF_FLAGS=--record` | passed as a whole; partition SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 29 checks passed and the mutation bar open; flat timing, clock report, scan shift, reset check, SRAM wells and spare cells passed | 148 min |
 | `.ci/run`, fresh clone of 01683c1, empty HOME | 19 of 19 steps passed | 41 min, beside `make signoff` |
 | `make handoff`, same checkout pulled to cf80c99 | 26 views, check passed | 1 min |
-| `signoff run signoff/d2d_stripe.toml --release`, same checkout | not made yet | |
+| `signoff run signoff/d2d_stripe.toml --release`, same checkout pulled to cf80c99 | SIGNOFF PASS, 29 checks, record 18 of 18, mutants 29 of 30 | 17 min |
 
 The functional ECO of release 1.1 (`eco/eco.mk`, the patches in `eco/`,
 `scripts/eco_patch.py`, `scripts/eco_frozen.py`, `scripts/eco_design.py`,
