@@ -167,6 +167,9 @@ Open:
   test copies how `d2d_rx` connects the bridge and the register bank. The
   jittered bench run failed on the old monitor at its seed only; the unit
   test is the one that fails reliably.
+- The specification refines the architecture's realignment rules (the line
+  count in the lag rule, the time-out's count), with the failing runs as
+  reasons; no new review of the plan was held for them.
 - Flat timing keeps +0.045 ns of setup at the slow corner. The partition
   budgets are held at the top by a bound of the layout alone (4.5 ns on the
   partitions' core inputs), which the sign-off command does not see; flat
