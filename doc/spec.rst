@@ -448,8 +448,8 @@ drops do not start the time-out again, so those lines are dropped within two
 line times, before the buffers fill. Once stripe 1's numbers are right again,
 its first line meets the others' lines as equal or as a lag, and output resumes
 with that line, unless a time-out fires after that line has completed on some
-stripes and before it has completed on the others, which drops it on the
-first.
+stripes and before it has completed on the others. The time-out then drops it
+where it is complete, and output resumes with the next line.
 
 **Stripe pipeline.** Two top register stages per stripe, one beside the partition
 and one at the base of the center column, then the ISP output register at the
