@@ -65,7 +65,7 @@ reason = "in scan mode the reset synchronizers pass the pin straight through, so
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_datapath.g_lane[*].u_fifo.u_read_pointer.code", "u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_dp_reset.request_fwd", "u_dp_reset.u_sync_request.stage2", "u_regs.align_restart_toggle", "u_regs.count_clear_toggle", "u_regs.read_seen", "u_regs.read_toggle", "u_train_window.done_toggle", "u_train_window.start_toggle"]
+from = ["u_datapath.g_lane[*].u_fifo.u_read_pointer.code", "u_datapath.g_lane[*].u_fifo.u_write_pointer.code", "u_dp_reset.request_fwd", "u_dp_reset.cleared_fwd", "u_regs.align_restart_toggle", "u_regs.count_clear_toggle", "u_regs.read_seen", "u_regs.read_toggle", "u_train_window.done_toggle", "u_train_window.start_toggle"]
 reason = "Gray-coded FIFO pointers, the datapath reset request and acknowledge and request toggles, each into a two-stage synchronizer"
 
 [[crossing]]

@@ -1,10 +1,13 @@
 // Datapath reset sequencing between the core and the forwarded domain
 //
 // The core half asserts at once and raises a request level that is synchronized into
-// the forwarded domain, where it is the forwarded half of the reset. Its synchronized
-// copy comes back as the acknowledge. The core half releases only after the
-// acknowledge and at least 8 cycles of its own, and drops the request in the same
-// cycle, so the core side always leaves the reset before the forwarded side.
+// the forwarded domain, where it is the forwarded half of the reset. The forwarded half
+// holds it for two more of its own edges before sending it back as the acknowledge:
+// the clears take effect at the first of them, so the FIFOs' cleared write pointers
+// reach the core no later than the acknowledge does, even when the forwarded clock
+// stops again after a few edges. The core half releases only after the acknowledge
+// and at least 8 cycles of its own, and drops the request in the same cycle, so the
+// core side always leaves the reset before the forwarded side.
 module d2d_dp_reset (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -17,6 +20,7 @@ module d2d_dp_reset (
 );
 
   logic       request_fwd;
+  logic [1:0] cleared_fwd;
   logic       acknowledge;
   logic [2:0] hold_count;
   logic       release_core;
@@ -62,13 +66,21 @@ module d2d_dp_reset (
     .q     (dp_reset_fwd)
   );
 
+  always_ff @(posedge clk_fwd or negedge rst_fwd_n) begin
+    if (!rst_fwd_n) begin
+      cleared_fwd <= 2'b11;
+    end else begin
+      cleared_fwd <= {cleared_fwd[0], dp_reset_fwd};
+    end
+  end
+
   d2d_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_sync_acknowledge (
     .clk   (clk_core),
     .rst_n (rst_core_n),
-    .d     (dp_reset_fwd),
+    .d     (cleared_fwd[1]),
     .q     (acknowledge)
   );
 

@@ -40,12 +40,12 @@ module d2d_realign (
   logic [5:0]      equal;
   logic [5:0]      far;
   logic [3:0][3:0] ahead;
-  logic [3:0]      overrun;
+  logic [3:0]      wrong_ahead;
   logic [3:0]      hold_d;
   logic [5:0]      equal_d;
   logic [5:0]      far_d;
   logic [3:0][3:0] ahead_d;
-  logic [3:0]      overrun_d;
+  logic [3:0]      wrong_ahead_d;
 
   state_t          state;
   logic            flushing;
@@ -63,7 +63,7 @@ module d2d_realign (
   logic            decision_due;
   logic            all_equal;
   logic            any_far;
-  logic            any_overrun;
+  logic            any_wrong_ahead;
   logic            lag;
   logic            timer_done;
   logic            timer_restart;
@@ -88,20 +88,22 @@ module d2d_realign (
   end
 
   // Pairwise comparison stage, pair order 01 02 03 12 13 23
-  // Stripe i overruns when it is ahead of a stripe j by more lines than j holds complete.
+  // A stripe i that is d lines ahead of j leads j's newest complete line by d + count i - count j.
+  // Groups less than two line times apart give a lead of at most 2, so at 3 we take i's number
+  // as wrong.
   always_comb begin
     logic [9:0] difference;
     int         pair;
     pair = 0;
-    equal_d   = '0;
-    far_d     = '0;
-    overrun_d = '0;
+    equal_d       = '0;
+    far_d         = '0;
+    wrong_ahead_d = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         difference    = line_q[i] - line_q[j];
         ahead_d[i][j] = difference >= 10'd1 && difference <= 10'd3;
-        if (ahead_d[i][j] && difference[2:0] > count_q[j]) begin
-          overrun_d[i] = 1'b1;
+        if (ahead_d[i][j] && 4'(difference[1:0]) + 4'(count_q[i]) >= 4'(count_q[j]) + 4'd3) begin
+          wrong_ahead_d[i] = 1'b1;
         end
         if (j > i) begin
           equal_d[pair] = difference == 10'd0;
@@ -117,33 +119,33 @@ module d2d_realign (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold    <= '0;
-      count   <= '0;
-      busy    <= '0;
-      equal   <= '0;
-      far     <= '0;
-      ahead   <= '0;
-      overrun <= '0;
+      hold        <= '0;
+      count       <= '0;
+      busy        <= '0;
+      equal       <= '0;
+      far         <= '0;
+      ahead       <= '0;
+      wrong_ahead <= '0;
     end else begin
-      hold    <= hold_d;
-      count   <= count_q;
-      busy    <= busy_q;
-      equal   <= equal_d;
-      far     <= far_d;
-      ahead   <= ahead_d;
-      overrun <= overrun_d;
+      hold        <= hold_d;
+      count       <= count_q;
+      busy        <= busy_q;
+      equal       <= equal_d;
+      far         <= far_d;
+      ahead       <= ahead_d;
+      wrong_ahead <= wrong_ahead_d;
     end
   end
 
   // Decision rules
-  assign all_hold     = &hold;
-  assign some_hold    = |hold;
-  assign none_busy    = ~|busy;
-  assign decision_due = all_hold && none_busy;
-  assign all_equal    = equal[0] & equal[1] & equal[2];
-  assign any_far      = |far;
-  assign any_overrun  = |overrun;
-  assign lag          = !all_equal && !any_far && !any_overrun;
+  assign all_hold        = &hold;
+  assign some_hold       = |hold;
+  assign none_busy       = ~|busy;
+  assign decision_due    = all_hold && none_busy;
+  assign all_equal       = equal[0] & equal[1] & equal[2];
+  assign any_far         = |far;
+  assign any_wrong_ahead = |wrong_ahead;
+  assign lag             = !all_equal && !any_far && !any_wrong_ahead;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -158,7 +160,7 @@ module d2d_realign (
 
   always_comb begin
     if (!any_far) begin
-      rule_drop = any_overrun ? overrun : behind;
+      rule_drop = any_wrong_ahead ? wrong_ahead : behind;
     end else if (outlier != 4'b0000) begin
       rule_drop = outlier;
     end else begin
