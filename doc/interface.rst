@@ -549,15 +549,17 @@ Register access time-outs. No access waits without bound:
   that it serves ends with ``apb_pslverr``, a read with ``apb_prdata`` 0. A
   sequencer request reads 0 on that group, so the lock poll sees no lane
   locked there and LOCK_TIMEOUT then fails the group.
-- An APB transfer that the core has not answered ends with ``apb_pready`` and
-  ``apb_pslverr`` in its 128th access cycle (the cycles with ``apb_psel`` and
-  ``apb_penable`` high, the one with ``apb_pready`` included), and
-  ``apb_prdata`` is 0. The bridge then withdraws its request. A write may or
-  may not have taken effect. An acknowledge that arrives after the time-out is
-  ignored. The bridge starts no new request until 4 ``apb_pclk`` cycles after
-  the time-out and until the core shows neither busy nor acknowledge, so a
-  late answer can never complete a later transfer. A transfer that waits for
-  this keeps its own 128-cycle bound.
+- An APB transfer ends by its 129th access cycle (the cycles with ``apb_psel``
+  and ``apb_penable`` high, the one with ``apb_pready`` included). One that the
+  core has not answered by its 127th ends with ``apb_pready`` and
+  ``apb_pslverr`` in its 128th, and ``apb_prdata`` is 0. The bridge then
+  withdraws its request, and a write may or may not have taken effect. One
+  whose acknowledge the APB half sees in its 127th access cycle ends with the
+  core's answer and no error in its 129th. An acknowledge that arrives after
+  the time-out is ignored. The bridge starts no new request until 4
+  ``apb_pclk`` cycles after the time-out and until the core shows neither busy
+  nor acknowledge, so a late answer can never complete a later transfer. A
+  transfer that waits for this keeps its own 129-cycle bound.
 
 A group whose forwarded clock is stopped therefore answers every core-domain
 register, ends a read of a forwarded-domain register with ``apb_pslverr`` after

@@ -479,8 +479,10 @@ partition therefore sends the next forwarded read only after the old
 acknowledge has arrived, and discards the value that came with it.
 
 The APB half has a limit of its own for the case in which the core does not
-answer at all (``clk_core`` stopped): a transfer ends with ``apb_pslverr`` in
-its 128th access cycle. A normal transfer takes at most about 25 cycles, a
+answer at all (``clk_core`` stopped). A transfer ends by its 129th access
+cycle. One that the core has not answered by its 127th ends with
+``apb_pslverr`` in its 128th, and one whose acknowledge the APB half sees in its
+127th ends with the answer in its 129th. A normal transfer takes at most about 25 cycles, a
 sequencer request and its own on the same bus included. The bridge then lowers
 its request and waits for 4 cycles and until the core shows neither busy nor
 acknowledge before it raises another, so a core that is still serving the old
@@ -850,8 +852,8 @@ Changes after the freeze:
      - Forwarded-domain reads in a partition end with 0 in the 51st core cycle
        after ``cfg_sel``,
        the cfg master reports a request that took 32 cycles or more as not
-       answered (``apb_pslverr``), and the APB half ends a transfer in its
-       128th access cycle. Late answers are discarded at each level (APB
+       answered (``apb_pslverr``), and the APB half ends a transfer by its
+       129th access cycle. Late answers are discarded at each level (APB
        register bank above).
    * - run ``clock_stop``: the FIFO's pointer-step assertion fires
      - A forwarded clock monitor clears the group's datapath on a stop of 16
