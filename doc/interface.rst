@@ -521,7 +521,8 @@ assembler), while DP_RESET itself keeps its value. The clear stays in effect
 until forwarded edges are seen again, which clears STATUS[3], and until the
 forwarded half has acknowledged the clear, and lasts at least 8 ``clk_core``
 cycles. Words that arrive from the restart until the forwarded half leaves the
-clear, about 12 forwarded cycles, are discarded. After that every lane
+clear, about 14 forwarded cycles, are discarded, and no word received before the
+stop is read after it. After that every lane
 discards words until a start code, so the group realigns on the next line that
 starts on all 24 lanes. Complete lines in the buffer are kept. A shorter stop
 is not detected. The FIFOs ride through it, because the sensor's lanes stop
@@ -571,12 +572,12 @@ modulo 1024, when all four hold a complete line and none is busy. A stripe's
 count is its ``lb_count``:
 
 - all four equal: all four are released in the same cycle;
-- if no pair is more than 3 apart and every stripe behind the most advanced
-  line has a count of at least the number of lines it is behind, each stripe
+- if no pair is more than 3 apart, stripe i's lead over stripe j is
+  d + count i - count j for each pair in which i's line is d lines ahead of
+  j's. If some lead is 3 or more, each stripe i with such a lead drops its
+  line;
+- if no pair is more than 3 apart and every lead is 2 or less, each stripe
   behind the most advanced line drops its line (a lag);
-- if no pair is more than 3 apart but some stripe has a count less than the
-  number of lines it is behind another, each stripe whose line is ahead of
-  such a stripe by more than that stripe's count drops its line;
 - if three stripes agree and one differs by more than 3 in either direction,
   that one drops its line;
 - otherwise (no three agree and some pair differs by more than 3) every stripe

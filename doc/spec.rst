@@ -397,16 +397,23 @@ modulo 1,024 and applies these rules, in which a stripe's count is the number
 of complete lines that it holds (``lb_count``):
 
 - All four equal: all four are released in the same cycle.
-- No pair more than 3 apart, and the count of every stripe behind the most
-  advanced line is at least the number of lines it is behind: each stripe behind
-  the most advanced line drops its line. This is a lag.
-- No pair more than 3 apart, but some stripe's count is less than the number
-  of lines it is behind another: each stripe whose line is ahead of such a stripe by
-  more than that stripe's count drops its line, whose number is taken as wrong.
+- No pair more than 3 apart: for each pair in which stripe i's line is d lines
+  ahead of stripe j's, i's lead over j is d + count i - count j. If some lead is
+  3 or more, each stripe with such a lead drops its line, whose number is taken
+  as wrong.
+- No pair more than 3 apart and every lead 2 or less: each stripe behind the
+  most advanced line drops its line. This is a lag.
 - Three stripes agree and one differs by more than 3 in either direction: the
   one that disagrees drops its line.
 - No three agree and some pair differs by more than 3: every stripe drops its
   oldest line.
+
+The lead is how many lines i's newest complete line is ahead of j's when both
+hold consecutive lines. A group whose lines arrive less than two line times
+(540 cycles) ahead of another's leads it by at most 2, so a lead of 3 cannot
+come from the groups' timing and is taken as a wrong number. A lead of 1 or 2 is
+taken as a lag, which is right when the stripe ahead lost the lines in between,
+and also when a stripe behind carries a number that is too low.
 
 Take stripes 0, 1 and 3 holding line 500 while stripe 2's copy of line 500 carries
 the wrong number 400. Stripe 2 drops it, then holds 501 against 500, so the other
@@ -414,17 +421,27 @@ three drop 500 as a lag, and all four go on with 501. One line is lost. A rule
 that dropped the most advanced line instead would drop the three good stripes on
 every following line.
 
-A wrong number close to the right one is caught by the line count. Take stripe
-0's copy of line 502 carrying 505 while the others hold 502, one line each.
-Stripe 0 cannot have received a line 3 ahead of stripes that hold only one, so
-it drops its line. It then holds 503 against 502, the other three drop 502 as a
-lag, and all go on with 503. One line is lost.
+Take stripe 0's copy of line 502 carrying 505 while the others hold 502, one
+line each. Its lead is 3 + 1 - 1 = 3, so it drops its line. When 503 completes,
+stripe 0 holds 503 against 502 with a lead of 1 + 1 - 2 = 0, the other three
+drop 502 as a lag, and all go on with 503. If stripe 0's copy carries 500
+instead, the others lead it by 2 + 1 - 1 = 2 and stripe 0 drops its line as a
+lag, then the others drop 502 as above. One line is lost in both cases.
 
-A lag always fits the four SRAMs, whatever the timing of the groups. A stripe that
-is d lines behind holds at least d complete lines, up to the one before the
-advanced line, so after its d drops it holds the advanced line or is at most
-finishing it, and the stripe ahead never collects lines while the others catch
-up.
+Take a group that runs 400 cycles ahead of the other three and loses lines 505
+and 506 to headers without a majority. When it completes 507 the others hold
+only 505, a lead of 2 + 1 - 1 = 2, so they drop 505 as a lag, then 506 when
+they complete it, and all go on with 507. Only the two lost lines are missing
+from the output.
+
+A lag that comes from the groups' timing fits the four SRAMs as the skew itself
+does. A group that leads by less than two line times holds at most two complete
+lines when the others complete its oldest line, and writes a third, so one SRAM
+is free while the released line is read. A number 1 or 2 too high cannot be told
+from such a group at one decision. It is taken as a lag: the others drop their
+lines up to that number, and the line with the wrong number leaves beside the
+others' line of that number. The stripe's CRC covers its own pixels only, so the
+CRC check passes on it.
 
 After each decision the controller waits until the partitions' status shows it.
 A release takes 252 busy cycles and a few to see the status, so it can release a
@@ -739,11 +756,14 @@ complete lines and the registers keep their state, so training results and
 alignment survive it. It is asserted in the core domain and synchronized into
 ``phy_rx_clk``, and it is released only after the forwarded half has acknowledged,
 and never in fewer than 8 core cycles. The request takes up to 3 cycles to cross
-into the forwarded domain (two synchronizer stages and the phase), one to clear
-the write side, and up to 3 to bring the acknowledge back. With the core side's
-own clear in the first cycle that makes 8. Both sides' pointers are then cleared
-and held, so the pointer synchronizers settle to the cleared values while the
-reset is still in effect. The forwarded clock monitor uses the same sequence for
+into the forwarded domain (two synchronizer stages and the phase). The forwarded
+half sends it back as the acknowledge only after two more of its own edges, the
+first of which clears the write side, and the acknowledge takes up to 3 cycles
+to cross back. The cleared write pointers therefore start into their
+synchronizers one forwarded edge ahead of the acknowledge, through the same two
+stages, and the read side sees them before the core half leaves the reset. This
+also holds when the forwarded clock gives a few edges and stops again, because
+without the second edge there is no acknowledge. The forwarded clock monitor uses the same sequence for
 its clear, with ``DP_RESET`` left unchanged. If the forwarded clock stops, the reset stays in effect
 until the acknowledge arrives. The ``cfg_*`` bus, ``lb_release``, ``lb_drop`` and
 ``trn_check`` keep working, since the logic behind them is outside this reset.
@@ -882,11 +902,14 @@ Changes after the freeze:
        stale lines in full buffers and no line leaves until the sensor pauses
      - The realignment time-out counts through drops by the number rules and
        drops only the lines held when it fires (Top operation).
-   * - run ``header_ahead``: a header 3 ahead on one stripe is taken as a lag,
-       and the stripe ahead collects more lines than its SRAMs hold
-     - A lag needs every stripe behind to hold as many complete lines as it
-       is behind; otherwise the line ahead is dropped as wrongly numbered
-       (Top operation).
+   * - runs ``header_ahead``, ``header_behind`` and ``skew_header``: a header
+       3 ahead on one stripe is taken as a lag, and the stripe ahead collects
+       more lines than its SRAMs hold. Taking a stripe that holds fewer lines
+       than it is behind as proof of a wrong number instead drops correct
+       lines after a header that is too low and after lines lost by a group
+       that runs over a line time ahead
+     - A lead of the newest complete lines of 3 or more drops the line ahead
+       as wrongly numbered, and anything less is a lag (Top operation).
    * - ``make clock-monitor-test`` and the ``header`` run with 20 ps of
        jitter: a forwarded clock whose edges meet the core's is reported as
        stopped
@@ -896,3 +919,8 @@ Changes after the freeze:
        core write a value or an address that was never sent
      - The bridge's write flag, address and data have no reset and are loaded
        only as the request is raised (Resets).
+   * - run ``stop_blip``: a forwarded clock that stops, gives two edges and
+       pauses lets the core half leave the datapath clear before the FIFOs'
+       write pointers are cleared, and a line is written from stale words
+     - The forwarded half sends the acknowledge back two of its own edges
+       after it takes the clear (Resets).
