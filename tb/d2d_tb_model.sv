@@ -1180,14 +1180,20 @@ class d2d_tb_model;
     next_decision = flush_until;
   endfunction
 
-  // Pairs (a, b) in which stripe a's line is ahead of stripe b's by more than the lines b holds
-  function bit [GROUPS*GROUPS-1:0] short_pairs(int number [GROUPS], int count [GROUPS]);
-    bit [GROUPS*GROUPS-1:0] pairs;
-    pairs = '0;
-    for (int a = 0; a < GROUPS; a++)
-      for (int b = 0; b < GROUPS; b++)
-        if (line_difference(number[a], number[b]) > count[b]) pairs[GROUPS * a + b] = 1'b1;
-    return pairs;
+  // Stripes a whose newest complete line leads some stripe b's by 3 or more. With a's oldest line
+  // d = 1 to 3 ahead of b's, the lead is d + count a - count b, a's count taken from ahead and b's
+  // from behind.
+  function bit [GROUPS-1:0] wrong_ahead(int number [GROUPS], int ahead [GROUPS], int behind [GROUPS]);
+    bit [GROUPS-1:0] wrong;
+    int difference;
+    wrong = '0;
+    for (int a = 0; a < GROUPS; a++) begin
+      for (int b = 0; b < GROUPS; b++) begin
+        difference = line_difference(number[a], number[b]);
+        if (difference >= 1 && difference <= 3 && difference + ahead[a] - behind[b] >= 3) wrong[a] = 1'b1;
+      end
+    end
+    return wrong;
   endfunction
 
   function void decide();
@@ -1196,7 +1202,7 @@ class d2d_tb_model;
     int count_low [GROUPS];
     int count_high [GROUPS];
     bit drop [GROUPS];
-    bit [GROUPS*GROUPS-1:0] pairs;
+    bit [GROUPS-1:0] wrong;
     bit lag;
     int widest;
     int agree;
@@ -1225,23 +1231,26 @@ class d2d_tb_model;
         if (line_difference(number[a], number[b]) > widest) widest = line_difference(number[a], number[b]);
 
     if (widest <= 3) begin
-      // Lines that complete next to the decision may or may not be counted
+      // Lines that complete next to the decision, one whose last words are still arriving among
+      // them, may or may not be counted
       for (int s = 0; s < GROUPS; s++) begin
         count_low[s] = 1;
         for (int k = 1; k < held[s].size(); k++) if (held[s].at(k).complete <= now - margin) count_low[s]++;
         count_high[s] = count[s];
         for (int k = 0; k < pending[s].size(); k++) if (pending[s].at(k).complete < now + margin) count_high[s]++;
+        if (reading[s] && 6 * (LINE_WORDS - word_index[s]) + line_latency < margin) count_high[s]++;
       end
-      if (short_pairs(number, count_low) != short_pairs(number, count_high))
+      // A count raises the lead of its own stripe and lowers that of the others, so a line that
+      // completes next to the decision on either stripe of a pair can change the outcome
+      if (wrong_ahead(number, count_low, count_high) != wrong_ahead(number, count_high, count_low))
         note_realign("a line completes next to a decision that depends on the lines held");
 
-      // A lag when every stripe behind holds as many lines as it is behind, else the lines
-      // ahead of a short stripe by more than it holds are taken as wrong
-      pairs = short_pairs(number, count);
-      lag = pairs == 0;
+      // Lines leading by 3 or more are taken as wrong, else it is a lag
+      wrong = wrong_ahead(number, count, count);
+      lag = wrong == 0;
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
-          if (lag ? line_difference(number[b], number[a]) > 0 : pairs[GROUPS * a + b]) drop[a] = 1'b1;
+          if (lag ? line_difference(number[b], number[a]) > 0 : wrong[a]) drop[a] = 1'b1;
     end else begin
       majority = -1;
       for (int s = 0; s < GROUPS; s++) begin
