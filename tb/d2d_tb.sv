@@ -1449,9 +1449,9 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- a header 3 ahead
 
-  // Stripe 0's header of line 302 carries 305. Stripe 0 drops it, since the others hold fewer
-  // lines than it is ahead, the others then drop 302 as a lag, and every other line leaves with
-  // no buffer full.
+  // Stripe 0's header of line 302 carries 305. With one line held on every stripe its lead is
+  // 3 + 1 - 1 = 3, so stripe 0 drops it as wrong, the others then drop 302 as a lag, and every
+  // other line leaves with no buffer full.
   task automatic test_header_ahead();
     entry_t entry;
     logic [31:0] data;
@@ -1486,6 +1486,109 @@ module d2d_tb #(
     end
     read_reg(REG_LINES_MISMATCH, data);
     if (data != 4) fail($sformatf("LINES_MISMATCH is %0d, expected 4", data));
+  endtask
+
+  // ---------------------------------------------------------------- a header behind
+
+  // Stripe 1's header of line 322 carries 320 on every lane. The others lead it by 2 + 1 - 1 = 2,
+  // a lag, so stripe 1 drops that line. Once its 323 completes, the others drop 322 as a lag, and
+  // every other line leaves.
+  task automatic test_header_behind();
+    entry_t entry;
+    logic [31:0] data;
+    int numbers [$];
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    clear_left();
+    push_all(idle_entry(12));
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, 320 + k);
+        if (g == 1 && k == 2) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'd320};
+        end
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+
+    numbers = '{320, 321, 323, 324, 325, 326, 327, 328, 329};
+    expect_left(numbers, "header behind");
+    if (isp.lines_seen != 9) fail($sformatf("%0d lines released, expected 9", isp.lines_seen));
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != 0) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+    end
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != 4) fail($sformatf("LINES_MISMATCH is %0d, expected 4", data));
+    read_reg(REG_LINES_TIMEOUT, data);
+    if (data != 0) fail($sformatf("LINES_TIMEOUT is %0d, expected 0", data));
+  endtask
+
+  // ---------------------------------------------------------------- groups far apart
+
+  // Extra idle words before each frame: groups 1 to 3 start about 342, 384 and 426 cycles after
+  // group 0. When a line starts on group 0, stripe 0 still reads the line three before it and holds
+  // the two between, so the line takes the last free SRAM and none is lost.
+  localparam int FRAME_DELAY_WORDS [GROUPS] = '{0, 57, 64, 71};
+
+  // A frame of lines first to first + 13, in which the headers of lines first + split and
+  // first + split + 1 on group 0 have no majority (none for split < 0)
+  task automatic skew_frame(int first, int split, string what);
+    entry_t entry;
+    int numbers [$];
+    clear_left();
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + FRAME_DELAY_WORDS[g]));
+    for (int k = 0; k < 14; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 13) ? 2'd2 : 2'd0, first + k);
+        if (g == 0 && split >= 0 && (k == split || k == split + 1)) begin
+          entry.header_lanes = 24'hFFF000;
+          entry.header_value = {entry.kind, entry.number ^ 10'h010};
+        end
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    for (int k = 0; k < 14; k++) if (split < 0 || (k != split && k != split + 1)) numbers.push_back(first + k);
+    expect_left(numbers, what);
+  endtask
+
+  // Stripe 0 drops lines 444 and 445 at the header vote. When its 446 completes the others hold
+  // 444, so it leads them by 2 + 1 - 1 = 2, a lag, and they drop 444, then 445 the same way, and
+  // all go on with 446. No time-out comes near, since each lag drop starts its count again.
+  task automatic test_skew_header();
+    logic [31:0] data;
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    skew_frame(420, -1, "groups far apart");
+    if (isp.lines_seen != 14) fail($sformatf("%0d lines released, expected 14", isp.lines_seen));
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != 0) fail($sformatf("LINES_MISMATCH is %0d, expected 0", data));
+
+    skew_frame(440, 4, "groups far apart, two headers split");
+    if (isp.lines_seen != 26) fail($sformatf("%0d lines released, expected 26", isp.lines_seen));
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != 0) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
+      read_reg(partition_address(g, P_DROP_HEADER), data);
+      if (data != ((g == 0) ? 2 : 0)) fail($sformatf("DROP_HEADER of stripe %0d is %0d", g, data));
+    end
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != 6) fail($sformatf("LINES_MISMATCH is %0d, expected 6", data));
+    read_reg(REG_LINES_TIMEOUT, data);
+    if (data != 0) fail($sformatf("LINES_TIMEOUT is %0d, expected 0", data));
   endtask
 
   // ---------------------------------------------------------------- register walk
@@ -2293,6 +2396,8 @@ module d2d_tb #(
       "stale_packed": test_stale_packed();
       "buffer_full":  test_buffer_full();
       "header_ahead": test_header_ahead();
+      "header_behind": test_header_behind();
+      "skew_header":  test_skew_header();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
