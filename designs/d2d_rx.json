@@ -107,7 +107,7 @@
    "+test=fail_slip,lane_stop",
    "+test=header,lagging,header_ahead +fwd_step_ns=0 +fwd_jitter_ps=20",
    "+test=apb_walk,core_stop,drop_full,buffer_full",
-   "+test=retrain,false_lock,clock_stop",
+   "+test=retrain,false_lock,clock_stop,stop_blip",
    "+test=scan_reset,scan_restart,stale_lines +fwd_step_ns=0",
    "+test=drift",
    "+test=repair_race,sweep_stop_last,stale_packed"

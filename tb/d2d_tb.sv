@@ -1722,6 +1722,77 @@ module d2d_tb #(
     if (isp.lines_seen != 7) fail($sformatf("%0d lines released, expected all but line 345", isp.lines_seen));
   endtask
 
+  // One trial a group, in an order drawn from the seed. Each sends a frame of three lines back to
+  // back, and inside the middle line the group's forwarded clock stops for 20 to 60 cycles, gives
+  // exactly two rising edges, pauses for 4 to 12 cycles and runs on. The stop is counted and
+  // drops the cut line, the words of the two edges are lost, and the group realigns on the last
+  // line, so the first and last lines leave. The stops come early in the line, while its start
+  // codes are still in the FIFOs, where a clear released before the write pointers are cleared
+  // would let them be read again.
+  task automatic test_stop_blip();
+    int order [GROUPS];
+    int pick;
+    int swap;
+    int g;
+    int stop;
+    int pause;
+    int word;
+    int first;
+    int numbers [$];
+    longint edges;
+    logic [31:0] data;
+    power_on();
+    for (int k = 0; k < GROUPS; k++) set_skew(k, 24 + 5 * k, 24);
+    bring_up_plain();
+    for (int k = 0; k < GROUPS; k++) write_reg(partition_address(k, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    clear_left();
+    for (int k = 0; k < GROUPS; k++) order[k] = k;
+    for (int k = GROUPS - 1; k > 0; k--) begin
+      pick = $urandom_range(k);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+
+    for (int trial = 0; trial < GROUPS; trial++) begin
+      g = order[trial];
+      stop = $urandom_range(60, 20);
+      pause = $urandom_range(12, 4);
+      word = $urandom_range(16, 11);
+      first = 400 + 4 * trial;
+      $display("stop_blip: group %0d stops at word %0d of line %0d for %0d cycles, then two edges and a pause of %0d cycles",
+               g, word, first + 1, stop, pause);
+      push_all(idle_entry(12));
+      push_frame(first, 3);
+      push_all(idle_entry(12));
+
+      // The held clock stops low, so releasing it until the second rising edge lets exactly two through
+      wait_line_word(g, first + 1, word);
+      phy_hold[g] = 1'b1;
+      repeat (stop) @(posedge clk_core);
+      edges = fwd_edges[g];
+      phy_hold[g] = 1'b0;
+      repeat (2) @(posedge phy_clk[g]);
+      phy_hold[g] = 1'b1;
+      repeat (pause) @(posedge clk_core);
+      if (fwd_edges[g] != edges + 2) fail($sformatf("group %0d gave %0d edges between its stops (bench fault)", g, fwd_edges[g] - edges));
+      phy_hold[g] = 1'b0;
+
+      drain();
+      read_reg(partition_address(g, P_CLOCK_STOPS), data);
+      if (data != 1) fail($sformatf("CLOCK_STOPS of group %0d is %0d after one stop", g, data));
+      read_reg(partition_address(g, P_DROP_PARTIAL), data);
+      if (data != 1) fail($sformatf("DROP_PARTIAL of group %0d is %0d after a stop inside a line", g, data));
+      numbers.push_back(first);
+      numbers.push_back(first + 2);
+    end
+
+    check_status();
+    expect_left(numbers, "stop_blip");
+    if (isp.lines_seen != 2 * GROUPS) fail($sformatf("%0d lines released, expected %0d", isp.lines_seen, 2 * GROUPS));
+  endtask
+
   // Group 2's forwarded clock stops while the sequencer waits for CONFIRM. The lock poll reads 0
   // there, so LOCK_TIMEOUT fails the group, and reads of its forwarded domain end with pslverr.
   task automatic test_dead_clock();
@@ -2278,6 +2349,7 @@ module d2d_tb #(
       "retrain":      test_retrain();
       "false_lock":   test_false_lock();
       "clock_stop":   test_clock_stop();
+      "stop_blip":    test_stop_blip();
       "dead_clock":   test_dead_clock();
       "scan_reset":   test_scan_reset();
       "scan_restart": test_scan_restart();
