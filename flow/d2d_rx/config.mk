@@ -72,12 +72,12 @@ export SPARES_TCL = $(DESIGN_HOME)/scripts/eco_spares.tcl
 export SPARE_SPREAD = 5
 # Detailed routing can make a band wire longer than its global route, so
 # slew is repaired once more on the routed database, with the margins of
-# placement, and judged on sign-off's extraction.
+# placement, and judged on sign-off's extraction, and so is setup.
 export ECO_TCL = $(DESIGN_HOME)/scripts/eco_route.tcl
 export ECO_ROUNDS = 2
-# The functional ECO of release 1.1 repairs setup with 0.3 ns in hand, since
-# flat timing reads the top's own paths about 0.2 ns tighter than the top's
-# sign-off with the partition's views (release 1.0: +0.216 against +0.416 ns).
+# Setup is repaired there with 0.3 ns in hand, since flat timing reads the
+# top's own paths about 0.2 ns tighter than the top's sign-off with the
+# partition's views (release 1.0: +0.216 against +0.416 ns).
 export ECO_SETUP_MARGIN = 0.3
 
 # final

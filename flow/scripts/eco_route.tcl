@@ -1,4 +1,4 @@
-# Slew and load repair on the routed database, judged on OpenRCX's extraction
+# Slew, load and setup repair on the routed database, judged on OpenRCX's extraction
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -6,6 +6,7 @@ set work [file join $::env(OBJECTS_DIR) eco [file rootname [file tail $output]]]
 set extraction $::env(ECO_EXTRACT)
 set slew_margin $::env(SLEW_MARGIN)
 set cap_margin $::env(CAP_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set started [clock milliseconds]
 
 foreach file [concat $input $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(FUNC_SDC) $extraction] {
@@ -128,6 +129,18 @@ proc ::measure { } {
   return $figures
 }
 
+# worst slack of one side over the scenes of a state
+proc ::worst_slack { figures side } {
+  set worst {}
+  dict for {scene sides} [dict get $figures slack] {
+    set slack [dict get $sides $side]
+    if { $worst == {} || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc ::list_near { figures check } {
   foreach row [lrange [dict get $figures $check near] 0 19] {
     lassign $row ratio pin value limit
@@ -177,9 +190,12 @@ say "Before: [llength $slew_near] pins within ${slew_margin}% of their slew limi
 list_near $before max_slew
 list_near $before max_capacitance
 
-if { ![llength $slew_near] && ![llength $cap_near] } {
+say [format "Before: setup slack %.3f ns, hold slack %.3f ns" [worst_slack $before max] [worst_slack $before min]]
+
+if { ![llength $slew_near] && ![llength $cap_near] && [worst_slack $before max] >= $setup_margin
+     && [worst_slack $before min] >= 0.0 } {
   file copy -force $input $output
-  say "No pin is within the margins of its limits, so the database is written unchanged."
+  say "No pin is within the margins of its limits and no path misses, so the database is written unchanged."
   elapsed "done"
   close $report
   exit 0
@@ -205,7 +221,8 @@ set routing [list -output_drc [file join $work route_drc.rpt] -verbose 1]
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1 }]
 set after $before
 for { set round 1 } { $round <= $rounds } { incr round } {
-  if { $round > 1 && [dict get $after max_slew over] + [dict get $after max_capacitance over] == 0 } {
+  if { $round > 1 && [dict get $after max_slew over] + [dict get $after max_capacitance over] == 0
+       && [worst_slack $after max] >= 0.0 && [worst_slack $after min] >= 0.0 } {
     break
   }
 
@@ -220,6 +237,20 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   free_held
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   hold_held
+
+  # Setup on the extracted wires
+  # The platform's RC settings leave vias in the database at a tenth of the
+  # kit's resistance, which the router's extraction reads, so the flow's own
+  # repairs can leave paths that miss on OpenRCX's extraction and at sign-off
+  # (a register read path of the top by 0.28 ns). They are repaired here to a
+  # margin, since the nets that the repair changes are timed without wires
+  # until the next extraction.
+  if { [worst_slack $after max] < $setup_margin } {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if { [worst_slack $after min] < 0.0 } {
+    repair_timing -hold -hold_margin $setup_margin
+  }
 
   # Legalization that moves only new and resized cells
   # Every other placed cell is locked while the placer runs, so that no
@@ -363,6 +394,12 @@ if { $markers > 0 } {
 if { [dict get $after max_slew over] > 0 } {
   say "FAIL [dict get $after max_slew over] pins over their slew limit after the repair"
   set failed 1
+}
+foreach {side title} {max setup min hold} {
+  if { [worst_slack $after $side] < 0.0 } {
+    say [format "FAIL %s slack %.3f ns after the repair" $title [worst_slack $after $side]]
+    set failed 1
+  }
 }
 elapsed [expr { $failed ? "done, failed" : "done" }]
 close $report
