@@ -64,7 +64,8 @@ First review
      - Bench run ``reset_dp`` (ten datapath resets at different cycles, in
        mid-line, traffic checked after each) and ``retrain``; clears at random
        cycles in the FIFO unit test. The same clear after a forwarded clock stop,
-       between lines and inside one: ``clock_stop``
+       between lines and inside one: ``clock_stop``, and after a stop that gives
+       two edges and pauses before the clock runs on: ``stop_blip``
    * - R5
      - moderate
      - A 12-bit byte address reaches 1,024 words. Four partitions of 256
@@ -106,7 +107,9 @@ First review
      - Line type and number by majority over the 24 header copies, a line without
        a majority dropped and counted. The rules for a difference of more than 3
        lines were later changed by S3.
-     - Bench run ``header``
+     - Bench run ``header``. Wrong numbers close to the right one and lines lost
+       by a group that runs ahead: ``header_ahead``, ``header_behind`` and
+       ``skew_header``
    * - R9
      - moderate
      - A core reset lands after the bridge raised its acknowledge. The APB read
