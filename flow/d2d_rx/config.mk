@@ -15,6 +15,7 @@ export ADDITIONAL_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM
 export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
   $(abspath $(WORK_HOME)/../../d2d_stripe/final/d2d_stripe.gds)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/scripts/layer_rc.tcl
 
 # floorplan
 # The south band is 143.64 um tall, as high as the die's limit of 7.0 mm2 allows.

@@ -10,6 +10,7 @@ export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_
 export ADDITIONAL_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/scripts/layer_rc.tcl
 
 # floorplan: 62% of the core at the first synthesis, SRAMs included
 export DIE_AREA = 0 0 1280.16 1160.46
