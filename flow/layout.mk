@@ -211,9 +211,9 @@ gds-$(2)-run:
 endef
 
 # The ECO's own checks, each seen to fail on a bad input: a missing database,
-# one round under a slew limit of 0.5 ns, which leaves pins over it, and a
-# supply shape on a signal pin, which no reroute clears. Each must fail with
-# its own message. The spare step must fail on a missing database, on the
+# one round under a slew limit of 0.5 ns, which leaves pins over it, a supply
+# shape on a signal pin, which no reroute clears, and a setup miss with no
+# round to repair it. Each must fail with its own message. The spare step must fail on a missing database, on the
 # same short and on a database that holds spares already.
 ECO_SELFTEST := $(LAYOUT_BUILD)/d2d_rx/eco_selftest
 eco_selftest_run = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_selftest_$(1) \
@@ -234,6 +234,8 @@ eco-selftest: eco-top
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/tests/cases/eco_short.tcl
 	! $(call eco_selftest_run,short,$(ECO_SELFTEST)/short_input.odb,ECO_SLEW_LIMIT=0.5)
 	grep '^FAIL the router left' $(ECO_SELFTEST)/short.rpt
+	! $(call eco_selftest_run,tight,$(LAYOUT_BUILD)/d2d_rx/eco/d2d_rx.spares.odb,FUNC_SDC=$(CURDIR)/tests/cases/eco_tight.sdc ECO_ROUNDS=0)
+	grep '^FAIL setup slack' $(ECO_SELFTEST)/tight.rpt
 	! $(call spares_selftest_run,missing,$(ECO_SELFTEST)/missing.odb)
 	grep '^FAIL missing input' $(ECO_SELFTEST)/spares_missing.log
 	! $(call spares_selftest_run,short,$(ECO_SELFTEST)/short_input.odb)
