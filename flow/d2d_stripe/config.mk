@@ -58,6 +58,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # eco
 # spare-cell clusters for metal-only fixes
 export SPARES_TCL = $(DESIGN_HOME)/scripts/eco_spares.tcl
+# Slew, load, setup and hold once more on the routed database, judged on
+# OpenRCX's extraction as at the top: sign-off read three pins over the 0.75 ns
+# slew limit (worst 0.763 ns) that the flow's own timer had left within it.
+export ECO_TCL = $(DESIGN_HOME)/scripts/eco_route.tcl
+export ECO_ROUNDS = 2
+export ECO_SETUP_MARGIN = 0.1
 
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl
