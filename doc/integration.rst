@@ -342,9 +342,9 @@ ties the spares in free row space without moving any other cell. The stage
 then routes the new tie nets and fills again. Because the spares come after
 routing, they stay off the clock tree, the scan chains and timing repair. The
 stage fails on a router marker or an antenna violation, and on any cell of
-the routed level that moved, changed or was reconnected. At the top, the
-stage's slew repair runs after the spares, so that its extraction includes
-their tie nets. The spare script writes its report to the path in
+the routed level that moved, changed or was reconnected. At both levels
+the stage's slew, load and timing repair runs after the spares, so that its
+extraction includes their tie nets. The spare script writes its report to the path in
 ``::spare_report`` (or ``SPARE_REPORT``), which is the stage's report.
 
 Every standard cell must lie within 150 um of a cluster. The distance is
@@ -361,7 +361,7 @@ reaches then gets a cluster of its own, and a cluster whose cells all lie
 within reach of others is dropped. The 15 um between the grid and the rule
 leave room for a cluster's cells to spread about its point. Coverage is
 planned with a reach 10 um short of the rule in the partition and 5 um short
-at the top (``SPARE_SPREAD``), whose six-cell clusters lie within 3 um of
+at the top (``SPARE_SPREAD``), whose small clusters lie within 3 um of
 their points, so that its clusters of the smallest mix stay within 2%.
 
 The mix is a head of this list: a scan register with reset
@@ -373,7 +373,7 @@ and at least the first six kinds while the share stays within 2%. Where
 coverage needs more clusters than that allows, the mix shrinks, down to four
 kinds, rather than the coverage. That happens at the top, whose cells lie in
 bands of 140 um (south) and 15 um (north) and in the center column, so that
-coverage alone needs about 70 clusters.
+coverage alone needs 65 to 70 clusters.
 
 .. list-table::
    :header-rows: 1
@@ -383,37 +383,37 @@ coverage alone needs about 70 clusters.
      - ``d2d_stripe``
      - ``d2d_rx``
    * - standard cells, area
-     - 39,052, 880,298 um2
-     - 20,813, 372,484 um2
+     - 38,956, 874,245 um2
+     - 20,541, 373,815 um2
    * - grid points, without room, pruned, added
-     - 55, 12, 10, 38
-     - 226, 138, 25, 8
+     - 55, 11, 18, 41
+     - 226, 138, 26, 3
    * - clusters
-     - 71
-     - 71
+     - 67
+     - 65
    * - cells in a cluster
-     - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, OAI21, MUX2, buffer,
-       1 tie-high and 3 tie-low
-     - register, NAND2, NOR2, inverter, 1 tie-high and 1 tie-low
+     - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, 2 OAI21, MUX2,
+       buffer, 1 tie-high and 3 tie-low
+     - register, NAND2, NOR2, inverter, AOI21, 1 tie-high and 1 tie-low
    * - spare area, share
-     - 13,269 um2, 1.51%
-     - 6,956 um2, 1.87%
+     - 13,129 um2, 1.50%
+     - 6,958 um2, 1.86%
    * - farthest cell from its nearest cluster
-     - 145.3 um
-     - 141.6 um
+     - 143.3 um
+     - 144.3 um
    * - farthest spare from its cluster's center
-     - 99.4 um
-     - 26.6 um
+     - 122.0 um
+     - 33.5 um
    * - router markers and antenna violations after routing
      - 0
      - 0
 
-The figures come from the ECO stage's reports of the release 1.2 layout
-(commit 01683c1). Gaps as wide as a register (16.8 um) are rare in the partition's
+The figures come from the ECO stage's reports of the release 1.3 layout
+(commit f741517). Gaps as wide as a register (16.8 um) are rare in the partition's
 logic, so a few registers sit far from the rest of their cluster. Every other
 cell keeps its place, orientation and signal connections, which the stage
-checks. The sign-off runs of release 1.2 judge both levels with their spares,
-DRC and LVS included (release 1.2 run record).
+checks. The sign-off runs of release 1.3 judge both levels with their spares,
+DRC and LVS included (release 1.3 run record).
 
 Every input is tied through the cluster's own tie cells, with at most 8 inputs
 on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high
