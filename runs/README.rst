@@ -340,3 +340,73 @@ clocks.
      - GRT-0232 first
      - n/a
      - n/a
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - 79dd5f8
+     - d2d_rx
+     - first layout of the mended RTL in the working build: route gate passed on the flow's own extraction (+0.113 ns); sign-off slack check -0.279 ns and flat timing -0.398 ns on one register read path
+     - -0.279
+     - -0.279
+     - +0.101
+     - routed
+     - clean
+     - n/a
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - a291ddc
+     - d2d_rx
+     - the post-route ECO repairs setup on OpenRCX's extraction: -0.279 to +0.313 ns there; flat timing +0.097 / +0.012 ns
+     - +0.313
+     - 0
+     - +0.097
+     - routed
+     - clean
+     - n/a
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - 8095b4f
+     - d2d_stripe
+     - the kit's cut resistances in the flow's estimates and extraction, working build: flow +0.179 ns against sign-off +0.134 ns (before: +0.174 against +0.045)
+     - +0.134
+     - 0
+     - +0.039
+     - routed
+     - clean
+     - n/a
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - 8095b4f
+     - d2d_rx
+     - same trial: sign-off +0.287 ns, the ECO's extraction +0.286 ns; flat timing +0.111 / +0.019 ns
+     - +0.287
+     - 0
+     - +0.056
+     - routed
+     - clean
+     - n/a
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - c5d23c0
+     - d2d_stripe
+     - ``make signoff`` in a fresh clone, stopped after the partition's electrical check failed: 3 pins over the 0.75 ns slew limit (worst 0.763 ns); the partition then got the post-route ECO
+     - +0.134
+     - 0
+     - +0.039
+     - routed
+     - clean
+     - n/a
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - f741517
+     - d2d_stripe
+     - layout with both mends, the kit's cut resistances and the post-route ECO; ``make signoff`` in a fresh clone, SIGNOFF PASS (28 checks)
+     - +0.134
+     - 0
+     - +0.039
+     - routed
+     - clean
+     - 887,381
+   * - `release 1.3 <2026-12-26-release-1.3.rst>`_
+     - f741517
+     - d2d_rx
+     - same run, SIGNOFF OPEN (29 checks passed, mutation bar open, 24 of 30); flat timing +0.111 / +0.019 ns
+     - +0.287
+     - 0
+     - +0.056
+     - routed
+     - clean
+     - 380,915
