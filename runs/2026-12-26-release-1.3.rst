@@ -223,7 +223,13 @@ CI (``.ci/run`` in a fresh clone of f741517, empty HOME) passed 19 of 19
 steps in 51 minutes beside the sign-off. ``make antenna-strict`` on the
 working build, whose final DEFs are the fresh clone's, found 0 markers at
 both levels. ``make handoff`` in the fresh clone wrote the 26 views and its
-check passed.
+check passed. The partition's release run in the same checkout, pulled to
+commit 90cb3c5 (no design or layout input changed), passed in 19 minutes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS d2d_stripe: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 Not run or not checked
 ----------------------

@@ -12,7 +12,7 @@ the ISP in lockstep, 16 pixels per core cycle. It is built in IHP SG13G2 at
 
 ![layout](doc/layout.png)
 
-The routed die, 5,280 x 1,323 um (release 1.2, layout of commit 738514c): the
+The routed die, 5,280 x 1,323 um (release 1.3, layout of commit f741517): the
 four partitions in a row under their PHY groups, the south band with the
 top's logic and the buses to the center, and the center column that takes the
 four stripes north to the ISP pins. The partition's own picture is in
@@ -20,8 +20,8 @@ four stripes north to the ISP pins. The partition's own picture is in
 
 ## Targets and results
 
-Figures come from `make signoff` in a fresh clone of commit 01683c1 with an
-empty build folder and an empty HOME (release 1.2 run record), unless the
+Figures come from `make signoff` in a fresh clone of commit f741517 with an
+empty build folder and an empty HOME (release 1.3 run record), unless the
 last column names another run. "Sign-off" means the sign-off command's own
 figure. Flat timing and the clock report are the project's scripts on both
 routed levels, read with the parasitics that the sign-off command extracts.
@@ -29,161 +29,205 @@ Figures at the top that rest on the partition's timing view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup | 150 MHz | sign-off: partition +0.129 ns, top +0.227 ns (with the partition's views); flat +0.045 ns | sign-off runs, flat timing |
-| hold, every corner and mode | no negative slack | sign-off: partition +0.047 ns, top +0.108 ns; flat +0.024 ns (fast, shift) | same |
-| shift mode (25 MHz) | no negative slack | flat setup +0.866 ns, hold +0.024 ns | flat timing |
-| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.646 ns slow, 0.264 ns fast | clock report |
-| core insertion from the block clock port | at most 5.1 ns | at most 2.825 ns slow | clock report |
-| forwarded-clock skew per domain | at most 0.5 ns | 0.411 ns slow, 0.186 ns fast | clock report |
-| hold buffers | under 2% of cell area | partition 0.53%, top 1.33% | clock report |
-| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.009 ns (an input, hold side, fast, shift) | flat timing |
+| core clock, slow corner setup | 150 MHz | sign-off: partition +0.134 ns, top +0.287 ns (with the partition's views); flat +0.111 ns | sign-off runs, flat timing |
+| hold, every corner and mode | no negative slack | sign-off: partition +0.039 ns, top +0.056 ns; flat +0.019 ns (fast) | same |
+| shift mode (25 MHz) | no negative slack | flat setup +0.826 ns, hold +0.019 ns | flat timing |
+| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.520 ns slow, 0.220 ns fast | clock report |
+| core insertion from the block clock port | at most 5.1 ns | at most 2.518 ns slow | clock report |
+| forwarded-clock skew per domain | at most 0.5 ns | 0.399 ns slow, 0.174 ns fast | clock report |
+| hold buffers | under 2% of cell area | partition 0.75%, top 1.41% | clock report |
+| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.003 ns (an input, hold side, fast, shift) | flat timing |
 | release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run, both sign-off runs |
 | pixels per cycle within a line, all four stripes | 16 | 16.00; 14.93 sustained over back-to-back lines | same |
 | starting utilization | 62% | partition 62.3% | first placement (2749dd4) |
 | outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top sign-off (die area goal) |
 | channels between partitions | at most 40 um | 20.16 um | floorplan check |
 | routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | floorplan check |
-| static IR drop | 1.5% per level | partition 0.12%; top 0.30% | sign-off runs |
+| static IR drop | 1.5% per level | partition 0.10%; top 0.61% | sign-off runs |
 | slew, capacitance, fanout | the kit's and 0.75 ns data slew | met at both levels | sign-off runs |
 | DRC and LVS | no violation | partition and top clean | sign-off runs |
-| partition size | 30,000 cells planned | 27,686 cells at `DESKEW_DEPTH` = 16 | partition sign-off |
-| top size | 16,000 cells planned | 12,637 cells, buffers and ties aside | top sign-off |
+| partition size | 30,000 cells planned | 28,233 cells at `DESKEW_DEPTH` = 16 | partition sign-off |
+| top size | 16,000 cells planned | 13,177 cells, buffers and ties aside | top sign-off |
 | SRAMs | 16 of 256x48, one of 256x32 | 17 placed, in the merged GDS | hand-off check |
 
 ## Status
 
-Release 1.2 is the design laid out again from sources that hold release
-1.1's two RTL changes and four new mends: the realignment controller no
-longer keeps stale lines after a few wrongly numbered headers and no longer
-takes a header 3 ahead as a lag that its buffers cannot hold, the forwarded
-clock monitor no longer reports a running clock as stopped, and an APB reset
-alone during a write no longer lets the core write a value or an address
-that was never sent. CI now fails on negative slack after routing and on
-router markers that signoff/pending does not list. The [release 1.2 run
-record](runs/2026-12-26-release-1.2.rst) has each mend's failing test, the
-layout's closure and the sign-off lines.
+Release 1.3 is the design laid out again with two RTL mends. The realignment
+controller judges stripes 1 to 3 lines apart by the lead of their newest
+complete lines and takes only a lead of 3 or more as a wrong number, so it no
+longer drops correct lines after a header that is too low or after lines lost
+by a group that runs more than a line time ahead. The datapath reset's
+forwarded half returns the acknowledge two of its own edges after it takes
+the clear, so a forwarded clock that stops, gives two edges and pauses can no
+longer let a line be written from words that arrived before the stop. The
+layout flow now gives vias the kit's resistance in its estimates and
+extraction, and both levels repair slew, load, setup and hold once more after
+routing on OpenRCX's extraction, failing the stage on a negative slack. The
+[release 1.3 run record](runs/2026-12-26-release-1.3.rst) has each mend's
+failing test, the layout's figures and the sign-off lines.
 
-Release 1.2 is not signed off: one sign-off item stays open. In a fresh
-clone of commit 01683c1 with an empty build folder and an empty HOME, `make
-signoff` rebuilt both levels to GDS and passed as a whole in 148 minutes. The
+Release 1.3 is not signed off: one sign-off item stays open. In a fresh
+clone of commit f741517 with an empty build folder and an empty HOME, `make
+signoff` rebuilt both levels to GDS and passed as a whole in 169 minutes. The
 partition gave SIGNOFF PASS with 28 checks. The top gave SIGNOFF OPEN: 29
 checks passed, DRC and LVS clean, and its mutation check caught 24 of 30
-drawn mutants where the bar is 26, which signoff/pending lists (see Open).
-Flat timing in both modes at both corners with every partition budget met,
-the clock report, the scan shift through all 40 chains, the four-state reset
-check, the SRAM wells check and the spare-cell check passed. The figures in
-the table above come from that run, and the record in
-[runs/signoff.csv](runs/signoff.csv) was renewed by it.
-The partition's release run then gave SIGNOFF PASS with 29 checks and the
-record compared (18 of 18) in the same checkout, pulled to commit cf80c99,
-whose design and layout inputs are those of 01683c1. The top's release run cannot
-pass while the pending row stands.
+drawn mutants where the bar is 26, with the same six survivors as release
+1.2, which signoff/pending lists (see Open). Flat timing in both modes at
+both corners with every partition budget met, the clock report, the scan
+shift through all 40 chains, the four-state reset check, the SRAM wells check
+and the spare-cell check passed. The figures in the table above come from
+that run, and the record in [runs/signoff.csv](runs/signoff.csv) was renewed
+by it. The top's release run cannot pass while the pending row stands.
 
 Releases 1.0 and 1.0.1 (layout of commit 0b5121f) stay signed off as their
 sections below record. Release 1.1, a functional ECO on the routed layout
 of release 1.0, passed its sign-off runs in a working build folder but was
-never signed off from a clean checkout, and release 1.2 replaces it.
+never signed off from a clean checkout. Release 1.2 (its sign-off runs
+at commit 01683c1) was not signed off, for the same mutation bar as below,
+and release 1.3 replaces it.
 
 Closed:
 
 - The specification, the interface description, the review table and the
   integration notes, with the RTL changes after the freeze listed in the
-  specification's RTL freeze section. The interface description states the
-  forwarded read's time-out as the 51st core cycle after `cfg_sel`, a line
-  held up by a clock stop that also counts as a line time-out, and the
-  register and pass-map details that a reader had to guess before.
-- The RTL at full size, both levels, with `DESKEW_DEPTH` = 16, release 1.1's
-  sweep time-out and drop gating, and release 1.2's four mends.
+  specification's RTL freeze section. The realignment rule by the lead of the
+  newest lines, the datapath clear's acknowledge and the APB transfer's bound
+  (its 129th access cycle) are stated where a reader looks for them.
+- The RTL at full size, both levels, with `DESKEW_DEPTH` = 16 and the mends
+  of releases 1.1 to 1.3.
 - The reference model and the self-checking testbench: twelve runs holding
-  28 tests, with the forwarded clocks at seeded phases per group, one group
+  31 tests, with the forwarded clocks at seeded phases per group, one group
   drifting against `clk_core`, and one run with every group on the core's
-  edge and 20 ps of jitter. New in release 1.2: `stale_lines` and
-  `stale_packed` (headers far off on one stripe, lines with 6 idle words
-  between them and back to back), `header_ahead` (a header 3 ahead),
-  `buffer_full` (DROP_FULL reached with legal input) and the sweep stops and
-  the stop in a datapath reset of release 1.1. `make rtl-test` runs every
-  regular run and the line buffer's own bench in Verilator, and `make
-  four-state-test` in the four-state simulator (a CI step). The deskew FIFO
-  unit test, the collision checks, `make clock-monitor-test` (2,000,000
-  cycles a case of jittered edges on the core's edge and real stops) and
-  `make apb-reset-test` (an APB reset alone at 29 times around the core's
-  payload edge, with the payload wires' delays, in both simulators) pass and
-  are CI steps. Each mend's test fails on the sources before the mend.
+  edge and 20 ps of jitter. New in release 1.3: `header_behind` (a header 2
+  too low), `skew_header` (a group about 400 cycles ahead, with and without
+  two lost lines) and `stop_blip` (a forwarded clock that stops, gives two
+  edges and pauses, four trials). Each fails on the RTL before its mend.
+  `make rtl-test` and `make four-state-test` run every regular run; the
+  deskew FIFO unit test, the collision checks, `make clock-monitor-test` and
+  `make apb-reset-test` pass and are CI steps.
 - The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
-  +0.129 ns and hold +0.047 ns, coverage 99.47% of lines and 99.00% of
-  branches, mutants 29 of 30 (all) and 19 of 20 (control), IR drop 0.12%,
-  power 54.0 mW.
+  +0.134 ns and hold +0.039 ns, coverage 99.47% of lines and 99.01% of
+  branches, mutants 29 of 30 (all) and 19 of 20 (control), IR drop 0.10%,
+  power 54.3 mW. Its release run passed too (29 checks, record 18 of 18).
 - The top: a whole sign-off run with every check but the mutation bar
-  passing (29 checks): setup +0.227 ns and hold +0.108 ns with the
-  partition's views, DRC and LVS clean, coverage 99.61% of lines and 99.12%
-  of branches, control mutants 20 of 20, gate-level simulation, power
-  249.5 mW, IR drop 0.30% and the die area goal (6.99 mm2).
+  passing (29 checks): setup +0.287 ns and hold +0.056 ns with the
+  partition's views, DRC and LVS clean, coverage 99.61% of lines and
+  99.12% of branches, control mutants 20 of 20, gate-level simulation, power
+  253.9 mW, IR drop 0.61% and the die area goal (6.99 mm2).
 - Flat timing across both levels passes in both modes at both corners, and
   every port of every instance meets the partition's one set of budgets.
   The clock report passes: core skew, insertion, forwarded skew and hold
   cells under 2% at both levels.
-- Spare cells at both levels come from the main flow's post-route ECO stage
-  (71 clusters each, 1.51% and 1.87% of cell area, every cell within 150 um
-  of a cluster), and `make spare-check` passes on both final DEFs.
+- The layout flow reads vias at the kit's resistance (`flow/scripts/layer_rc.tcl`),
+  and the post-route ECO at both levels repairs slew, load, setup and hold on
+  OpenRCX's extraction and fails on a negative slack after it. Spare cells
+  at both levels come from the same stage (67 and 65 clusters, 1.50% and
+  1.86% of cell area, every cell within 150 um of a cluster), and `make
+  spare-check` passes on both final DEFs.
 - The scan shift through all 40 chains, the four-state reset check on the
   RTL and the routed netlists, the SRAM wells check, the equivalence of the
-  last netlist of each level with its RTL, and the early and floorplan
-  checks pass.
-- CI fails on negative setup or hold slack after routing at either level,
-  mode and corner, and on router markers after detailed routing or the
-  post-route ECO, unless signoff/pending lists the item (`make route-gate`,
-  seen failing on copies of real reports by `make route-gate-selftest`).
-- `make handoff` in the same checkout writes the 26 hand-off views of both
-  routed levels (merged GDS, LEF, timing models at three corners in both
-  modes, netlists, SPEF, SDC and the partition's views), and its check
-  passes.
-- CI (`.ci/run` in a fresh clone with an empty HOME) passed 19 of 19 steps
-  in 41 minutes on commit 01683c1, beside `make signoff`.
+  last netlist of each level with its RTL, the early and floorplan checks,
+  and the kit's antenna rules with a diode counted only from its joining
+  metal (`make antenna-strict`, 0 markers at both levels) pass.
+- CI (`.ci/run` in a fresh clone of f741517 with an empty HOME) passed 19 of
+  19 steps in 51 minutes, beside `make signoff`.
 
 Open:
 
 - signoff/pending holds one row, `d2d_rx:mutants:all`: the top's mutation
-  check catches 24 of its 30 drawn mutants from simulation (bar 26). The six
-  survivors are argued in the run record to change no pin under any input
-  that the interface allows, and the sign-off command's proofs, which would
-  replace such mutants, stop at its 20 s of CPU undecided at the top's size.
-  The reason starts with `tool:`. The top's sign-off verdict is therefore
-  SIGNOFF OPEN, not SIGNOFF PASS, and its release run cannot pass while the
-  row stands, so release 1.2 is not released.
-- The testbench's runs took 111 s in all at the partition's sign-off run,
+  check catches 24 of its 30 drawn mutants from simulation (bar 26), with
+  the survivors of release 1.2. They are argued in the release 1.2 run record
+  and the mutation record to change no pin under any input that the
+  interface allows, and the sign-off command's proofs, which would replace
+  such mutants, stop at its 20 s of CPU undecided at the top's size. The
+  reason starts with `tool:`. The top's verdict is therefore SIGNOFF OPEN,
+  not SIGNOFF PASS, and release 1.3 is not released.
+- The testbench's runs took 136 s in all at the partition's sign-off run,
   over the sign-off command's 40 s.
-- The realignment controller's time-out drops the lines held when it fires.
-  A line that completes on some stripes just before it fires and on the
-  others just after is lost (reasoned, not seen in a run). Rule 3 of the
-  realignment drops a correct line of a stripe that really lost lines when
-  the others hold fewer lines than the gap, until the time-out clears them.
-  In `stale_packed` the model cannot place the time-out to the cycle, so
-  LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE are checked only for their
-  sums there. `buffer_full` reaches DROP_FULL with a lead that grows by
-  different blanking on one group, which the specification neither allows
-  nor forbids.
-- The clock monitor's unit test uses the project's ideal synchronizer, with
-  the aperture modelled only by jitter across the core edge. The APB reset
-  test copies how `d2d_rx` connects the bridge and the register bank. The
-  jittered bench run failed on the old monitor at its seed only; the unit
-  test is the one that fails reliably.
-- The specification refines the architecture's realignment rules (the line
-  count in the lag rule, the time-out's count), with the failing runs as
-  reasons; no new review of the plan was held for them.
-- Flat timing keeps +0.045 ns of setup at the slow corner. The partition
-  budgets are held at the top by a bound of the layout alone (4.5 ns on the
-  partitions' core inputs), which the sign-off command does not see; flat
-  timing checks the budgets themselves.
-- Other weaknesses: the router's timer reads the top's fast-corner clock
-  arrivals about 0.15 ns later than the sign-off command, and it leaves nets
-  that case analysis holds constant out of its slew reports and repair (the
-  post-route ECO now frees `scan_mode` for them); the H-tree's trunk buffers
-  leave detailed routing with their supply pins unconnected and are joined
-  only by the ECO stage's supply connection; the post-route ECO times the
-  functional mode only and repairs no hold. The spare step's check that no
-  routed cell changed has been seen failing only on a supply pin. In the
-  collision checks SEED changes no timing, and the REPAIR case leaves one or
-  two forwarded cycles out during the sweep in most attempts.
+- The realignment rule cannot tell a line number 1 or 2 too high on one
+  stripe from a group that leads by as many lines at one decision. It takes
+  it as a lag, so the other stripes drop their lines up to that number and the
+  mislabelled line leaves beside theirs, where the stripe's own CRC check
+  passes (stated in the specification, not run). The rule also assumes that
+  a stripe holds consecutive lines: a stripe behind that lost a line between
+  the ones it holds raises the lead and can make a correct line ahead count
+  as wrongly numbered (reasoned, not run). The time-out drops the lines held
+  when it fires, so a line that completes on some stripes just before it
+  fires and on the others just after is lost (reasoned, not seen in a run).
+  In `stale_packed` LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE are
+  checked only for their sums, and `buffer_full` reaches DROP_FULL with a lead
+  that grows by different blanking on one group.
+- The model's check for a line that completes next to the realignment
+  time-out sees only fully decoded lines (about 8 cycles ahead rather than
+  its 24-cycle margin). In `stop_blip` the model takes the clear to last 12
+  cycles from the first edge, shorter than with a pause, and the trials keep
+  start codes away from the restart. The ISP checker's branch for a line
+  released when none is expected is unreachable, so such a line logs an error
+  every cycle (the verdict is still right).
+- The clock monitor's unit test uses the project's ideal synchronizer, and
+  the APB reset test copies how `d2d_rx` connects the bridge and the register
+  bank.
+- The specification refines the architecture's realignment rules (the lead
+  rule, the time-out's count), with the failing runs as reasons; no new
+  review of the plan was held for them.
+- Flat hold keeps +0.019 ns at the fast corner, and the partition budgets'
+  least margin is 0.003 ns (an input, hold side, fast, shift). The budgets are
+  held at the top by a bound of the layout alone (4.5 ns on the partitions'
+  core inputs), which the sign-off command does not see; flat timing checks
+  the budgets themselves.
+- Other weaknesses: the flow's final timing still reads the nominal
+  extraction, while sign-off and the post-route ECO take capacitance 12%
+  up at the slow corner and down at the fast one, so the route gate in CI
+  judges slack about 0.05 ns (partition) to 0.16 ns (top) more kindly than
+  sign-off; the post-route ECO judges only the functional mode. The
+  router's timer leaves nets that case analysis holds constant out of its
+  slew reports (the ECO frees `scan_mode` for them), and the ECO's script
+  repeats the functional constraints' `scan_mode` value. The H-tree's trunk
+  buffers leave detailed routing with their supply pins unconnected and are
+  joined only by the ECO stage's supply connection. The spare step's check
+  that no routed cell changed has been seen failing only on a supply pin. In
+  the collision
+  checks SEED changes no timing, and the REPAIR case leaves one or two
+  forwarded cycles out during the sweep in most attempts.
+
+## Release 1.3
+
+Version 1.3 is the design laid out again with two RTL mends, each with a test
+that fails before it:
+
+- Realignment: for stripes 1 to 3 lines apart, the lead of the newest
+  complete lines, d + count i - count j, decides. A lead of 3 or more drops
+  the line ahead as wrongly numbered and anything less is a lag
+  (`header_behind`, a header 2 too low; `skew_header`, a group about 400
+  cycles ahead that loses two lines; `header_ahead` passes as before). The
+  specification, the interface description and the reference model state the
+  rule.
+- Datapath reset: the forwarded half holds the request for two more of its
+  own edges before it returns it as the acknowledge, so the deskew FIFOs'
+  cleared write pointers reach the read side before the core half leaves the
+  clear (`stop_blip`, a forwarded clock that stops, gives two edges and
+  pauses, four trials a run).
+
+The layout flow gained `flow/scripts/layer_rc.tcl`, which puts the kit's via
+resistance back after the platform's RC settings (which leave vias at a tenth
+of it, so the flow's extraction read the top's setup 0.39 ns better than the
+sign-off command did), and a post-route ECO at both levels that repairs slew,
+load, setup and hold on OpenRCX's extraction and fails on a negative slack
+(`make eco-selftest` sees it fail on a setup miss). The interface description
+and the specification also give the APB transfer's bound as its 129th access
+cycle, where an acknowledge seen in the 127th ends the transfer.
+
+| step | result | time |
+|---|---|---|
+| `make signoff` in a fresh clone of f741517, empty build folder and HOME, `SIGNOFF_FLAGS=--record` | passed as a whole; partition SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 29 checks passed and the mutation bar open; flat timing, clock report, scan shift, reset check, SRAM wells and spare cells passed | 169 min |
+| `.ci/run`, fresh clone of f741517, empty HOME | 19 of 19 steps passed | 51 min, beside `make signoff` |
+| `make antenna-strict`, working build, final DEFs equal to the fresh clone's | 0 markers at both levels | beside `make signoff` |
+| `make handoff`, same checkout | 26 views, check passed | 1 min |
+| `signoff run signoff/d2d_stripe.toml --release`, same checkout pulled to 90cb3c5 | SIGNOFF PASS, 29 checks, record 18 of 18, mutants 29 of 30 | 19 min |
+
+A first `make signoff` in a fresh clone of commit c5d23c0 was stopped when
+the partition's electrical check failed (three pins at most 0.763 ns against
+the 0.75 ns slew limit); the partition's post-route ECO followed.
 
 ## Release 1.2
 
