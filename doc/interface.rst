@@ -572,11 +572,11 @@ modulo 1024, when all four hold a complete line and none is busy. A stripe's
 count is its ``lb_count``:
 
 - all four equal: all four are released in the same cycle;
-- if no pair is more than 3 apart, stripe i's lead over stripe j is
+- if no pair is more than 3 apart, stripe i's advance over stripe j is
   d + count i - count j for each pair in which i's line is d lines ahead of
-  j's. If some lead is 3 or more, each stripe i with such a lead drops its
-  line;
-- if no pair is more than 3 apart and every lead is 2 or less, each stripe
+  j's. If some advance is 3 or more, each stripe i with such an advance
+  drops its line;
+- if no pair is more than 3 apart and every advance is 2 or less, each stripe
   behind the most advanced line drops its line (a lag);
 - if three stripes agree and one differs by more than 3 in either direction,
   that one drops its line;

@@ -398,22 +398,22 @@ of complete lines that it holds (``lb_count``):
 
 - All four equal: all four are released in the same cycle.
 - No pair more than 3 apart: for each pair in which stripe i's line is d lines
-  ahead of stripe j's, i's lead over j is d + count i - count j. If some lead is
-  3 or more, each stripe with such a lead drops its line, whose number is taken
-  as wrong.
-- No pair more than 3 apart and every lead 2 or less: each stripe behind the
+  ahead of stripe j's, i's advance over j is d + count i - count j. If some
+  advance is 3 or more, each stripe with such an advance drops its line, whose
+  number is taken as wrong.
+- No pair more than 3 apart and every advance 2 or less: each stripe behind the
   most advanced line drops its line. This is a lag.
 - Three stripes agree and one differs by more than 3 in either direction: the
   one that disagrees drops its line.
 - No three agree and some pair differs by more than 3: every stripe drops its
   oldest line.
 
-The lead is how many lines i's newest complete line is ahead of j's when both
-hold consecutive lines. A group whose lines arrive less than two line times
-(540 cycles) ahead of another's leads it by at most 2, so a lead of 3 cannot
-come from the groups' timing and is taken as a wrong number. A lead of 1 or 2 is
-taken as a lag, which is right when the stripe ahead lost the lines in between,
-and also when a stripe behind carries a number that is too low.
+The advance is how many lines i's newest complete line is ahead of j's when both
+hold consecutive lines. A group whose lines arrive less than two line times (540
+cycles) ahead of another's is at most 2 ahead of it, so an advance of 3 cannot
+come from the groups' timing and is taken as a wrong number. An advance of 1 or
+2 is taken as a lag, which is right when the stripe ahead lost the lines in
+between, and also when a stripe behind carries a number that is too low.
 
 Take stripes 0, 1 and 3 holding line 500 while stripe 2's copy of line 500 carries
 the wrong number 400. Stripe 2 drops it, then holds 501 against 500, so the other
@@ -422,15 +422,16 @@ that dropped the most advanced line instead would drop the three good stripes on
 every following line.
 
 Take stripe 0's copy of line 502 carrying 505 while the others hold 502, one
-line each. Its lead is 3 + 1 - 1 = 3, so it drops its line. When 503 completes,
-stripe 0 holds 503 against 502 with a lead of 1 + 1 - 2 = 0, the other three
-drop 502 as a lag, and all go on with 503. If stripe 0's copy carries 500
-instead, the others lead it by 2 + 1 - 1 = 2 and stripe 0 drops its line as a
-lag, then the others drop 502 as above. One line is lost in both cases.
+line each. Its advance is 3 + 1 - 1 = 3, so it drops its line. When 503
+completes, stripe 0 holds 503 against 502 with an advance of 1 + 1 - 2 = 0, the
+other three drop 502 as a lag, and all go on with 503. If stripe 0's copy
+carries 500 instead, the others are ahead of it by 2 + 1 - 1 = 2 and stripe 0
+drops its line as a lag, then the others drop 502 as above. One line is lost in
+both cases.
 
 Take a group that runs 400 cycles ahead of the other three and loses lines 505
 and 506 to headers without a majority. When it completes 507 the others hold
-only 505, a lead of 2 + 1 - 1 = 2, so they drop 505 as a lag, then 506 when
+only 505, an advance of 2 + 1 - 1 = 2, so they drop 505 as a lag, then 506 when
 they complete it, and all go on with 507. Only the two lost lines are missing
 from the output.
 
@@ -908,7 +909,7 @@ Changes after the freeze:
        than it is behind as proof of a wrong number instead drops correct
        lines after a header that is too low and after lines lost by a group
        that runs over a line time ahead
-     - A lead of the newest complete lines of 3 or more drops the line ahead
+     - An advance of the newest complete lines of 3 or more drops the line ahead
        as wrongly numbered, and anything less is a lag (Top operation).
    * - ``make clock-monitor-test`` and the ``header`` run with 20 ps of
        jitter: a forwarded clock whose edges meet the core's is reported as

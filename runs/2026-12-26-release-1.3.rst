@@ -2,8 +2,8 @@ Release 1.3: two RTL mends, and the flow's via resistance
 =========================================================
 
 Release 1.3 lays the design out again with two RTL mends. The realignment
-controller judges stripes 1 to 3 lines apart by the lead of their newest
-complete lines, d + count i - count j, and takes only a lead of 3 or more as a
+controller judges stripes 1 to 3 lines apart by the advance of their newest
+complete lines, d + count i - count j, and takes only an advance of 3 or more as a
 wrong number. Release 1.2 had taken a stripe that held fewer lines than it was
 behind as proof that the line ahead was wrongly numbered, which dropped
 correct lines after a header that was too low and after lines lost by a group
@@ -55,7 +55,7 @@ Every new test fails on the RTL of commit a594341 and passes on the mended RTL
      - 16 of 16 seeds pass in both simulators; CLOCK_STOPS and DROP_PARTIAL
        1 for each trial, 8 lines leave
 
-``header_ahead`` (a header 3 ahead) passes before and after: its lead is
+``header_ahead`` (a header 3 ahead) passes before and after: its advance is
 3 + 1 - 1 = 3 under the new rule. The reference model applies the new rule,
 and its check for a line that completes next to a decision now considers both
 stripes of a pair and the line whose last words are still arriving.

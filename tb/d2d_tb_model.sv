@@ -1181,7 +1181,7 @@ class d2d_tb_model;
   endfunction
 
   // Stripes a whose newest complete line leads some stripe b's by 3 or more. With a's oldest line
-  // d = 1 to 3 ahead of b's, the lead is d + count a - count b, a's count taken from ahead and b's
+  // d = 1 to 3 ahead of b's, the advance is d + count a - count b, a's count taken from ahead and b's
   // from behind.
   function bit [GROUPS-1:0] wrong_ahead(int number [GROUPS], int ahead [GROUPS], int behind [GROUPS]);
     bit [GROUPS-1:0] wrong;
@@ -1240,7 +1240,7 @@ class d2d_tb_model;
         for (int k = 0; k < pending[s].size(); k++) if (pending[s].at(k).complete < now + margin) count_high[s]++;
         if (reading[s] && 6 * (LINE_WORDS - word_index[s]) + line_latency < margin) count_high[s]++;
       end
-      // A count raises the lead of its own stripe and lowers that of the others, so a line that
+      // A count raises the advance of its own stripe and lowers that of the others, so a line that
       // completes next to the decision on either stripe of a pair can change the outcome
       if (wrong_ahead(number, count_low, count_high) != wrong_ahead(number, count_high, count_low))
         note_realign("a line completes next to a decision that depends on the lines held");

@@ -53,8 +53,8 @@ Figures at the top that rest on the partition's timing view are estimates.
 ## Status
 
 Release 1.3 is the design laid out again with two RTL mends. The realignment
-controller judges stripes 1 to 3 lines apart by the lead of their newest
-complete lines and takes only a lead of 3 or more as a wrong number, so it no
+controller judges stripes 1 to 3 lines apart by the advance of their newest
+complete lines and takes only an advance of 3 or more as a wrong number, so it no
 longer drops correct lines after a header that is too low or after lines lost
 by a group that runs more than a line time ahead. The datapath reset's
 forwarded half returns the acknowledge two of its own edges after it takes
@@ -90,7 +90,7 @@ Closed:
 
 - The specification, the interface description, the review table and the
   integration notes, with the RTL changes after the freeze listed in the
-  specification's RTL freeze section. The realignment rule by the lead of the
+  specification's RTL freeze section. The realignment rule by the advance of the
   newest lines, the datapath clear's acknowledge and the APB transfer's bound
   (its 129th access cycle) are stated where a reader looks for them.
 - The RTL at full size, both levels, with `DESKEW_DEPTH` = 16 and the mends
@@ -150,7 +150,7 @@ Open:
   mislabelled line leaves beside theirs, where the stripe's own CRC check
   passes (stated in the specification, not run). The rule also assumes that
   a stripe holds consecutive lines: a stripe behind that lost a line between
-  the ones it holds raises the lead and can make a correct line ahead count
+  the ones it holds raises the advance and can make a correct line ahead count
   as wrongly numbered (reasoned, not run). The time-out drops the lines held
   when it fires, so a line that completes on some stripes just before it
   fires and on the others just after is lost (reasoned, not seen in a run).
@@ -167,7 +167,7 @@ Open:
 - The clock monitor's unit test uses the project's ideal synchronizer, and
   the APB reset test copies how `d2d_rx` connects the bridge and the register
   bank.
-- The specification refines the architecture's realignment rules (the lead
+- The specification refines the architecture's realignment rules (the advance
   rule, the time-out's count), with the failing runs as reasons; no new
   review of the plan was held for them.
 - Flat hold keeps +0.019 ns at the fast corner, and the partition budgets'
@@ -195,8 +195,8 @@ Open:
 Version 1.3 is the design laid out again with two RTL mends, each with a test
 that fails before it:
 
-- Realignment: for stripes 1 to 3 lines apart, the lead of the newest
-  complete lines, d + count i - count j, decides. A lead of 3 or more drops
+- Realignment: for stripes 1 to 3 lines apart, the advance of the newest
+  complete lines, d + count i - count j, decides. An advance of 3 or more drops
   the line ahead as wrongly numbered and anything less is a lag
   (`header_behind`, a header 2 too low; `skew_header`, a group about 400
   cycles ahead that loses two lines; `header_ahead` passes as before). The
