@@ -213,8 +213,9 @@ endef
 # The ECO's own checks, each seen to fail on a bad input: a missing database,
 # one round under a slew limit of 0.5 ns, which leaves pins over it, a supply
 # shape on a signal pin, which no reroute clears, and a setup miss with no
-# round to repair it. Each must fail with its own message. The spare step must fail on a missing database, on the
-# same short and on a database that holds spares already.
+# round to repair it. Each must fail with its own message. The spare step must
+# fail on a missing database, on the same short and on a database that holds
+# spares already.
 ECO_SELFTEST := $(LAYOUT_BUILD)/d2d_rx/eco_selftest
 eco_selftest_run = $(TOP_FLOW) run RUN_SCRIPT=$(LAYOUT_HOME)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_selftest_$(1) \
   OPENROAD=$(OPENROAD) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_SELFTEST)/$(1).odb ECO_REPORT=$(ECO_SELFTEST)/$(1).rpt \

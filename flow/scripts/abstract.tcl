@@ -34,7 +34,7 @@ set stage [string index $::env(ABSTRACT_SOURCE) 0]
 if { $stage >= 5 } {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
 if { $stage >= 4 } {

@@ -1,4 +1,4 @@
-# Slew, load and setup repair on the routed database, judged on OpenRCX's extraction
+# Slew, load, setup and hold repair on the routed database, judged on OpenRCX's extraction
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -238,18 +238,17 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   hold_held
 
-  # Setup on the extracted wires
-  # The platform's RC settings leave vias in the database at a tenth of the
-  # kit's resistance, which the router's extraction reads, so the flow's own
-  # repairs can leave paths that miss on OpenRCX's extraction and at sign-off
-  # (a register read path of the top by 0.28 ns). They are repaired here to a
-  # margin, since the nets that the repair changes are timed without wires
-  # until the next extraction.
+  # Setup and hold on the extracted wires
+  # The flow's own repairs judge nominal capacitance, while this extraction,
+  # like sign-off's, takes it 12% up at the slow corner and down at the fast
+  # one, so paths can miss here that met there. They are repaired to a margin,
+  # since the nets that the repair changes are timed without wires until the
+  # next extraction.
   if { [worst_slack $after max] < $setup_margin } {
     repair_timing -setup -setup_margin $setup_margin
   }
   if { [worst_slack $after min] < 0.0 } {
-    repair_timing -hold -hold_margin $setup_margin
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
 
   # Legalization that moves only new and resized cells
