@@ -231,6 +231,13 @@ commit 90cb3c5 (no design or layout input changed), passed in 19 minutes:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS d2d_stripe: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+Commit 4492530 then changed the post-route ECO's comment and hold repair
+target (the flow's HOLD_SLACK_MARGIN in place of the setup margin; no hold
+repair ran in any layout of this release), the partition views' branch for
+unrouted levels and a comment in ``flow/layout.mk``. Both levels rebuilt from
+it in the working build gave final DEFs equal to the byte to the signed-off
+clone's, and ``make eco-selftest`` passed.
+
 Not run or not checked
 ----------------------
 

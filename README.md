@@ -78,6 +78,10 @@ shift through all 40 chains, the four-state reset check, the SRAM wells check
 and the spare-cell check passed. The figures in the table above come from
 that run, and the record in [runs/signoff.csv](runs/signoff.csv) was renewed
 by it. The top's release run cannot pass while the pending row stands.
+Later commits change documents, records and three layout scripts (a comment,
+the post-route ECO's hold repair target, which no run reached, and the views'
+branch for unrouted levels); both levels rebuilt from commit 4492530 in the
+working build give final DEFs equal to the byte to the signed-off clone's.
 
 Releases 1.0 and 1.0.1 (layout of commit 0b5121f) stay signed off as their
 sections below record. Release 1.1, a functional ECO on the routed layout
