@@ -133,8 +133,9 @@ Closed:
   last netlist of each level with its RTL, the early and floorplan checks,
   and the kit's antenna rules with a diode counted only from its joining
   metal (`make antenna-strict`, 0 markers at both levels) pass.
-- CI (`.ci/run` in a fresh clone of f741517 with an empty HOME) passed 19 of
-  19 steps in 51 minutes, beside `make signoff`.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed 19 of 19 steps
+  on f741517 in 51 minutes, beside `make signoff`, and on a0e463a in 50
+  minutes.
 
 Open:
 
@@ -225,6 +226,7 @@ cycle, where an acknowledge seen in the 127th ends the transfer.
 |---|---|---|
 | `make signoff` in a fresh clone of f741517, empty build folder and HOME, `SIGNOFF_FLAGS=--record` | passed as a whole; partition SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 29 checks passed and the mutation bar open; flat timing, clock report, scan shift, reset check, SRAM wells and spare cells passed | 169 min |
 | `.ci/run`, fresh clone of f741517, empty HOME | 19 of 19 steps passed | 51 min, beside `make signoff` |
+| `.ci/run`, fresh clone of a0e463a, empty HOME | 19 of 19 steps passed | 50 min |
 | `make antenna-strict`, working build, final DEFs equal to the fresh clone's | 0 markers at both levels | beside `make signoff` |
 | `make handoff`, same checkout | 26 views, check passed | 1 min |
 | `signoff run signoff/d2d_stripe.toml --release`, same checkout pulled to 90cb3c5 | SIGNOFF PASS, 29 checks, record 18 of 18, mutants 29 of 30 | 19 min |
