@@ -146,6 +146,18 @@ Partition ports
      - out
      -
      - line number of the oldest complete line, valid when ``lb_count`` is not 0
+   * - ``lb_run_start``
+     - out
+     -
+     - the oldest complete line starts a run (Realignment), valid when ``lb_count`` is not 0
+   * - ``lb_next_valid``
+     - out
+     -
+     - the line after the oldest complete line is complete, or is being written and has taken its header
+   * - ``lb_next_follows``
+     - out
+     -
+     - that line's number is the oldest's plus one modulo 1024, valid when ``lb_next_valid`` is high
    * - ``lb_busy``
      - out
      -
@@ -223,7 +235,8 @@ A line on logical lane i (0 to 23) of a stripe:
 
 Line types are 0 (ordinary line), 1 (first line of a frame), 2 (last line of a
 frame) and 3 (never sent, since it could form 0xFFF). Pixel values 0x000 and
-0xFFF are never sent. Lines of one frame follow each other with no gap.
+0xFFF are never sent. Lines of one frame follow each other with no gap and
+carry consecutive numbers, modulo 1024.
 
 The CRC is CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, no final
 XOR, no reflection) over the stripe's 1,008 pixels in column order, each
@@ -503,7 +516,10 @@ Line buffer. A complete line stays in its SRAM until it is released or dropped.
 ``lb_release`` with ``lb_count`` not 0 and ``lb_busy`` low starts reading the
 oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 ``lb_count`` falls by one in that next cycle. ``lb_drop`` with ``lb_count`` not
-0 discards the oldest complete line. When both arrive in one cycle, only the
+0 discards the oldest complete line. ``lb_line``, ``lb_run_start``,
+``lb_next_valid`` and ``lb_next_follows`` change in the same cycle as the
+``lb_count`` that they go with, and ``lb_next_valid`` rises two cycles after
+the header of a line being written is taken. When both arrive in one cycle, only the
 drop is carried out, and ``lb_busy`` stays low. A release while busy, or with
 no complete line, is ignored. A line takes its SRAM when its start codes are
 read, and it counts as being written (for DROP_PARTIAL) from then until its
@@ -567,21 +583,49 @@ register, ends a read of a forwarded-domain register with ``apb_pslverr`` after
 about 60 ``clk_core`` cycles, and fails training: in the sweep if it stops
 there, and at LOCK_TIMEOUT if it stops after the sweep and before CONFIRM.
 
-Realignment. The top compares the oldest line numbers of the four stripes,
-modulo 1024, when all four hold a complete line and none is busy. A stripe's
-count is its ``lb_count``:
+Realignment. The top keeps for each stripe the number of the last line that
+the stripe gave up, by a release or a drop, while that line was trusted (none
+after ``rst_core_n``). A stripe's oldest complete line is trusted when
 
-- all four equal: all four are released in the same cycle;
-- if no pair is more than 3 apart, stripe i's advance over stripe j is
-  d + count i - count j for each pair in which i's line is d lines ahead of
-  j's. If some advance is 3 or more, each stripe i with such an advance
-  drops its line;
-- if no pair is more than 3 apart and every advance is 2 or less, each stripe
-  behind the most advanced line drops its line (a lag);
-- if three stripes agree and one differs by more than 3 in either direction,
-  that one drops its line;
-- otherwise (no three agree and some pair differs by more than 3) every stripe
-  drops its oldest line.
+- its number is the kept number plus one (in sequence);
+- the stripe's next line carries its number plus one (confirmed);
+- it has been the stripe's only complete line for 48 ``clk_core`` cycles after
+  its trailer and no next line has taken its header (it ends a run);
+- or it starts a run, its next line carries another number, and the other three
+  stripes' oldest lines are trusted and carry its number.
+
+A line starts a run when its start code is read 24 ``clk_core`` cycles or more
+after the last trailer of the group, or is the first after a reset, a datapath
+clear or a line time-out. The next line is the second complete line, or the
+line being written once its header has been taken. A line that is not in
+sequence and whose next line carries another number is contradicted if it does
+not start a run, and if it does, when the other three are trusted and do not
+all carry its number. When a stripe drops a contradicted line, its kept number
+goes up by one.
+
+When all four stripes hold a complete line and none is busy, the top takes the
+first of these that applies:
+
+1. Each stripe whose oldest line is contradicted drops it. For each stripe s
+   whose oldest line is contradicted, or trusted and not in sequence, each other
+   stripe whose oldest line carries s's kept number plus one drops it (a lag).
+   These drops go out together.
+2. When all four oldest lines are trusted, their numbers are compared modulo
+   1024, with a stripe's count being its ``lb_count``:
+
+   - all four equal: all four are released in the same cycle;
+   - if no pair is more than 3 apart, stripe i's advance over stripe j is
+     d + count i - count j for each pair in which i's line is d lines ahead of
+     j's. If some advance is 3 or more, each stripe i with such an advance
+     drops its line;
+   - if no pair is more than 3 apart and every advance is 2 or less, each
+     stripe behind the most advanced line drops its line (a lag);
+   - if three stripes agree and one differs by more than 3 in either
+     direction, that one drops its line;
+   - otherwise (no three agree and some pair differs by more than 3) every
+     stripe drops its oldest line.
+
+3. Otherwise no decision is due, and the top waits.
 
 Each line dropped by these rules counts once in LINES_MISMATCH, so a drop in
 all four stripes adds 4, and sets IRQ_STATUS[4]. After each
@@ -593,6 +637,13 @@ the count reaches 540 cycles (two line times) and no decision is due, each
 stripe drops, one at a time, the lines that it held at that moment, and keeps
 lines completed meanwhile. LINES_TIMEOUT counts these drops and IRQ_STATUS[3]
 is set. Output resumes with the next line that all four hold.
+
+A line therefore leaves on the ISP outputs with all four stripes' own copies of
+one line number. A wrong header costs only its own line, and lines lost by one
+group cost only those lines. A wrong number can still leave beside the others'
+line of that number when the next line of the same group is lost as well or the
+group stops right after it, and a correct line between two wrong numbers of one
+group is lost.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

@@ -316,7 +316,12 @@ steps 6 to 10 on ``clk_core``.
 9. **Read side.** An ``lb_release`` pulse starts the read of the oldest complete
    line for 252 consecutive cycles, and ``lb_busy`` is high from the next cycle
    until the read ends. ``lb_drop`` discards the oldest complete line, and when
-   it comes in the cycle of an ``lb_release``, no SRAM read starts. Each SRAM's
+   it comes in the cycle of an ``lb_release``, no SRAM read starts. The status
+   also shows whether the oldest line starts a run (``lb_run_start``) and
+   whether the line after it, complete or being written with its header
+   taken, is known (``lb_next_valid``) and carries the oldest's number plus
+   one (``lb_next_follows``). The realignment controller needs them to check
+   a line number against its neighbours. Each SRAM's
    ``A_DOUT`` is registered beside its pins, and the 4:1 select follows in the
    next stage.
 10. **Output register** driving ``out_*`` at the south edge.
@@ -391,58 +396,104 @@ resets of all good groups in the same cycle. The pass-map SRAM
 (``RM_IHPSG13_1P_256x32_c2_bm_bist``) holds 128 words of pass vectors and the
 centering results, readable over APB once training has ended.
 
-**Realignment controller.** When all four partitions hold a complete line and
-none is busy, it compares their oldest line numbers as signed differences
-modulo 1,024 and applies these rules, in which a stripe's count is the number
-of complete lines that it holds (``lb_count``):
+**Realignment controller.** For each stripe the controller looks at the oldest
+complete line: its number (``lb_line``), the count of complete lines that the
+stripe holds (``lb_count``), whether it starts a run (``lb_run_start``) and
+whether the stripe's next line carries the oldest's number plus one
+(``lb_next_valid``, ``lb_next_follows``). A run is a series of lines that
+arrive back to back, and a line starts one when its start code comes 24 cycles
+or more after the last trailer, or after a datapath clear or a line time-out.
+The next line is the second complete line, or the line being written once its
+header has been taken. The controller also keeps, for each stripe, the number
+of the last line that the stripe gave up, by a release or a drop, while that
+line was trusted. A stripe's oldest line is trusted when
 
-- All four equal: all four are released in the same cycle.
-- No pair more than 3 apart: for each pair in which stripe i's line is d lines
-  ahead of stripe j's, i's advance over j is d + count i - count j. If some
-  advance is 3 or more, each stripe with such an advance drops its line, whose
-  number is taken as wrong.
-- No pair more than 3 apart and every advance 2 or less: each stripe behind the
-  most advanced line drops its line. This is a lag.
-- Three stripes agree and one differs by more than 3 in either direction: the
-  one that disagrees drops its line.
-- No three agree and some pair differs by more than 3: every stripe drops its
-  oldest line.
+- it is in sequence: its number is the kept number plus one;
+- it is confirmed: the next line carries its number plus one;
+- it ends a run: it has been the stripe's only line for 48 cycles and no next
+  line has taken its header, as after the last line of a frame;
+- or it starts a run, its next line carries another number, and the other three
+  stripes' oldest lines are trusted and carry its number.
+
+A line that is not in sequence and whose next line carries another number is
+contradicted, unless it starts a run. A line that starts a run is contradicted
+when its next line carries another number and the other three are trusted but
+do not all carry its number. Dropping a contradicted line raises the stripe's
+kept number by one, since the line stands in for the line after the kept one.
+After a core reset no number is kept, so the first line of each stripe waits
+for its next line, as does the first line of every frame whose numbers do not
+follow the last frame's.
+
+When all four partitions hold a complete line and none is busy, the controller
+takes the first of these decisions that applies:
+
+1. Drops that need no trust, in one decision. Each stripe whose line is
+   contradicted drops it, and its number is taken as wrong. A stripe whose
+   oldest line is contradicted, or trusted and not in sequence, will never show
+   the line after its kept number, so each other stripe whose oldest line
+   carries that number drops it, as a lag.
+2. When all four lines are trusted, their numbers are compared as signed
+   differences modulo 1,024:
+
+   - All four equal: all four are released in the same cycle.
+   - No pair more than 3 apart: for each pair in which stripe i's line is d
+     lines ahead of stripe j's, i's advance over j is d + count i - count j. If
+     some advance is 3 or more, each stripe with such an advance drops its line,
+     whose number is taken as wrong.
+   - No pair more than 3 apart and every advance 2 or less: each stripe behind
+     the most advanced line drops its line. This is a lag.
+   - Three stripes agree and one differs by more than 3 in either direction: the
+     one that disagrees drops its line.
+   - No three agree and some pair differs by more than 3: every stripe drops its
+     oldest line.
+
+3. Otherwise the controller waits for the status to change.
+
+The number of one line cannot be checked on its own. At one decision a header 1
+or 2 too high looks exactly like a group that runs ahead and has lost the lines
+in between. Taken as a lag, the line with the wrong number would leave beside
+the others' line of that number, and the CRC check would pass on it, since a
+stripe's CRC covers its own pixels only. The numbers of a stripe's consecutive
+lines tell the two apart, because a wrong number breaks the sequence on both
+sides and a lost line on one side only. That is why a line is released or
+compared only once it follows the line before it or is followed by the line
+after it. The first line of a run has no line before it, so the other stripes
+decide between it and a next line that does not follow. Waiting for the next
+header costs about 15 cycles on a line that is not in sequence and nothing on
+the others.
 
 The advance is how many lines i's newest complete line is ahead of j's when both
 hold consecutive lines. A group whose lines arrive less than two line times (540
 cycles) ahead of another's is at most 2 ahead of it, so an advance of 3 cannot
-come from the groups' timing and is taken as a wrong number. An advance of 1 or
-2 is taken as a lag, which is right when the stripe ahead lost the lines in
-between, and also when a stripe behind carries a number that is too low.
+come from the groups' timing and is taken as a wrong number.
 
-Take stripes 0, 1 and 3 holding line 500 while stripe 2's copy of line 500 carries
-the wrong number 400. Stripe 2 drops it, then holds 501 against 500, so the other
-three drop 500 as a lag, and all four go on with 501. One line is lost. A rule
-that dropped the most advanced line instead would drop the three good stripes on
-every following line.
-
-Take stripe 0's copy of line 502 carrying 505 while the others hold 502, one
-line each. Its advance is 3 + 1 - 1 = 3, so it drops its line. When 503
-completes, stripe 0 holds 503 against 502 with an advance of 1 + 1 - 2 = 0, the
-other three drop 502 as a lag, and all go on with 503. If stripe 0's copy
-carries 500 instead, the others are ahead of it by 2 + 1 - 1 = 2 and stripe 0
-drops its line as a lag, then the others drop 502 as above. One line is lost in
-both cases.
+Take stripe 0's copy of line 502 carrying 504, while the other three hold 502
+and all four gave up 501 last. Stripe 0's line is not in sequence, so it waits.
+When its next line takes its header, that carries 503 and not 505, so stripe 0
+drops its line as wrong and its kept number becomes 502, and in the same
+decision the other three drop 502 as a lag. Stripe 0's line 503 is then in
+sequence, and all four are released with 503. Only line 502 is lost. A copy
+that carries 503, 505 or 500 goes the same way.
 
 Take a group that runs 400 cycles ahead of the other three and loses lines 505
 and 506 to headers without a majority. When it completes 507 the others hold
-only 505, an advance of 2 + 1 - 1 = 2, so they drop 505 as a lag, then 506 when
-they complete it, and all go on with 507. Only the two lost lines are missing
-from the output.
+505. The group's 507 is confirmed by the header of 508, so the others drop 505,
+the line after the group's kept 504, as a lag. When they complete 506 the
+group's advance is 1 + count - 1, at most 2, so they drop 506 as a lag and all
+go on with 507. Only the two lost lines are missing from the output.
 
 A lag that comes from the groups' timing fits the four SRAMs as the skew itself
 does. A group that leads by less than two line times holds at most two complete
 lines when the others complete its oldest line, and writes a third, so one SRAM
-is free while the released line is read. A number 1 or 2 too high cannot be told
-from such a group at one decision. It is taken as a lag: the others drop their
-lines up to that number, and the line with the wrong number leaves beside the
-others' line of that number. The stripe's CRC covers its own pixels only, so the
-CRC check passes on it.
+is free while the released line is read.
+
+A line is trusted without its next line when it ends a run. If the line after a
+wrongly numbered line is lost as well, or the group stops right after it, the
+wrong number is therefore judged by the rules of step 2, and a number 1 or 2
+too high is taken as a lag and leaves beside the others' line of that number.
+The same holds for a wrongly numbered first line of a run whose next line is
+lost. Both need faults in two consecutive lines of one group. A correct line
+between two wrongly numbered lines of one stripe is contradicted and lost.
 
 After each decision the controller waits until the partitions' status shows it.
 A release takes 252 busy cycles and a few to see the status, so it can release a
@@ -450,24 +501,26 @@ line about every 256 cycles, within the 270 cycles in which a line arrives.
 
 The time-out counts the cycles in which at least one stripe holds a complete
 line. It starts again at each release and each lag drop, when the drops of a
-time-out are done, and in every cycle in which no stripe holds a line. Drops by
-the other rules do not start it again, and neither do cycles in which all four
-hold a line. When it reaches 540 cycles (two line times) and no decision is due,
-each stripe drops, one line at a time, the lines that it held at that moment.
-Lines completed while these drops go on are kept. The dropped lines are counted
-and the interrupt is raised. Output resumes with the next line that all four
-hold.
+time-out are done, and in every cycle in which no stripe holds a line. Drops of
+lines whose number is taken as wrong do not start it again, and neither do
+cycles in which all four hold a line. When it reaches 540 cycles (two line
+times) and no decision is due, each stripe drops, one line at a time, the lines
+that it held at that moment. Lines completed while these drops go on are kept.
+The dropped lines are counted and the interrupt is raised. Output resumes with
+the next line that all four hold.
 
 The time-out also clears stale lines behind a stripe whose numbers are wrong
 for a while. If stripe 1 sends headers with a majority but with line numbers
-more than 3 away from the other three (say 500 higher), each line it completes
-is dropped by the outlier rule. Stripes 0, 2 and 3 keep their lines, but these
-drops do not start the time-out again, so those lines are dropped within two
-line times, before the buffers fill. Once stripe 1's numbers are right again,
-its first line meets the others' lines as equal or as a lag, and output resumes
-with that line, unless a time-out fires after that line has completed on some
-stripes and before it has completed on the others. The time-out then drops it
-where it is complete, and output resumes with the next line.
+more than 3 away from the other three (say 500 higher), its first such line is
+contradicted by its next only if that one is right. Lines with wrong numbers
+that follow each other are confirmed and dropped by the outlier rule. Stripes
+0, 2 and 3 keep their lines, but these drops do not start the time-out again,
+so those lines are dropped within two line times, before the buffers fill. Once
+stripe 1's numbers are right again, its first line meets the others' lines as
+equal or as a lag, and output resumes with that line, unless a time-out fires
+after that line has completed on some stripes and before it has completed on
+the others. The time-out then drops it where it is complete, and output resumes
+with the next line.
 
 **Stripe pipeline.** Two top register stages per stripe, one beside the partition
 and one at the base of the center column, then the ISP output register at the
@@ -911,6 +964,16 @@ Changes after the freeze:
        that runs over a line time ahead
      - An advance of the newest complete lines of 3 or more drops the line ahead
        as wrongly numbered, and anything less is a lag (Top operation).
+   * - runs ``header_two_high``, ``skew_three_high`` and ``header_one_high``:
+       after a header 1 or 2 too high, or 3 too high on a group that runs
+       over a line time behind, the others drop correct lines as a lag and
+       the mislabelled line leaves beside the others' line of that number
+     - The partition shows whether its oldest line starts a run and whether
+       its next line follows it. A line is released or compared only once it
+       is in sequence with the line before it, confirmed by the line after
+       it, ends a run, or starts a run and agrees with the other three. A
+       contradicted line is dropped, and the line that a stripe lacks is
+       dropped on the others as a lag (Top operation).
    * - ``make clock-monitor-test`` and the ``header`` run with 20 ps of
        jitter: a forwarded clock whose edges meet the core's is reported as
        stopped

@@ -25,6 +25,9 @@ module d2d_line_buffer (
   output logic [2:0]  lb_count,
   output logic [9:0]  lb_line,
   output logic        lb_busy,
+  output logic        lb_next_valid,
+  output logic        lb_next_follows,
+  output logic        lb_run_start,
   output logic [47:0] out_data,
   output logic        out_valid,
   output logic        out_sol,
@@ -42,6 +45,7 @@ module d2d_line_buffer (
   localparam logic [7:0] LastAddress = 8'd251;
   localparam logic [1:0] FrameStart  = 2'd1;
   localparam logic [1:0] FrameEnd    = 2'd2;
+  localparam logic [4:0] RunGap      = 5'd24;
 
   // line state
   logic [3:0]  held;
@@ -49,10 +53,13 @@ module d2d_line_buffer (
   logic [1:0]  order_next [4];
   logic [2:0]  count_next;
   logic        writing;
+  logic        header_known;
   logic [1:0]  write_slot;
   logic [1:0]  line_type [4];
   logic [9:0]  line_number [4];
   logic [15:0] line_check [4];
+  logic [3:0]  run_start;
+  logic [4:0]  since_trailer;
 
   // read state
   logic        busy_next;
@@ -68,6 +75,8 @@ module d2d_line_buffer (
   logic [3:0]  free;
   logic [1:0]  free_slot;
   logic [3:0]  read_mask;
+  logic        next_known;
+  logic [9:0]  next_number;
 
   // SRAM ports
   logic [3:0]  sram_enable;
@@ -111,6 +120,18 @@ module d2d_line_buffer (
 
   assign busy_next = release_taken || (lb_busy && !read_last);
 
+  // line after the oldest: the second complete line, or the one being written once its header is in
+  always_comb begin
+    next_known  = 1'b0;
+    next_number = line_number[write_slot];
+    if (count_next >= 3'd2) begin
+      next_known  = 1'b1;
+      next_number = line_number[order_next[1]];
+    end else if (count_next == 3'd1 && writing && header_known && !complete && !line_abort && !clear) begin
+      next_known = 1'b1;
+    end
+  end
+
   // free SRAM for a new line, lowest first
   assign read_mask = lb_busy ? (4'b0001 << read_slot) : 4'b0000;
   assign free      = ~held & ~read_mask;
@@ -128,6 +149,8 @@ module d2d_line_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writing            <= 1'b0;
+      header_known       <= 1'b0;
+      since_trailer      <= RunGap;
       write_slot         <= 2'd0;
       event_drop_full    <= 1'b0;
       event_drop_header  <= 1'b0;
@@ -135,6 +158,8 @@ module d2d_line_buffer (
       event_drop_partial <= 1'b0;
     end else if (clear) begin
       writing            <= 1'b0;
+      header_known       <= 1'b0;
+      since_trailer      <= RunGap;
       event_drop_full    <= 1'b0;
       event_drop_header  <= 1'b0;
       event_line_written <= 1'b0;
@@ -152,6 +177,21 @@ module d2d_line_buffer (
       end else if ((header_done && !header_ok) || line_end) begin
         writing <= 1'b0;
       end
+
+      if (line_abort || line_start) begin
+        header_known <= 1'b0;
+      end else if (header_done && writing) begin
+        header_known <= header_ok;
+      end
+
+      // A line that starts 24 cycles or more after the last trailer, or after an abort, starts a run
+      if (line_abort) begin
+        since_trailer <= RunGap;
+      end else if (line_end) begin
+        since_trailer <= 5'd0;
+      end else if (since_trailer != RunGap) begin
+        since_trailer <= since_trailer + 5'd1;
+      end
     end
   end
 
@@ -161,7 +201,11 @@ module d2d_line_buffer (
       line_type   <= '{default: 2'd0};
       line_number <= '{default: 10'd0};
       line_check  <= '{default: 16'd0};
+      run_start   <= 4'b0000;
     end else begin
+      if (line_start) begin
+        run_start[free_slot] <= since_trailer == RunGap;
+      end
       if (header_done && writing) begin
         line_type[write_slot]   <= header_word[11:10];
         line_number[write_slot] <= header_word[9:0];
@@ -180,6 +224,9 @@ module d2d_line_buffer (
       lb_count           <= 3'd0;
       lb_line            <= 10'd0;
       lb_busy            <= 1'b0;
+      lb_next_valid      <= 1'b0;
+      lb_next_follows    <= 1'b0;
+      lb_run_start       <= 1'b0;
       read_slot          <= 2'd0;
       read_address       <= 8'd0;
       ready              <= 4'b0000;
@@ -189,6 +236,10 @@ module d2d_line_buffer (
       lb_count <= count_next;
       lb_line  <= line_number[order_next[0]];
       lb_busy  <= busy_next;
+
+      lb_next_valid   <= next_known;
+      lb_next_follows <= next_known && (next_number == line_number[order_next[0]] + 10'd1);
+      lb_run_start    <= run_start[order_next[0]];
 
       held <= (held & ~(take ? (4'b0001 << order[0]) : 4'b0000))
             | (complete ? (4'b0001 << write_slot) : 4'b0000);

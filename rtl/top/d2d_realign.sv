@@ -1,9 +1,11 @@
 // Realignment controller of the four stripes' line buffers.
-// The partitions' lb_* status is registered, compared pairwise (modulo 1024) with each stripe's
-// count of complete lines in a second stage, and when all four hold a line and none is busy one
-// decision is taken: release all four, or drop by the line number rules, and we wait until the
-// status shows it before deciding again. After 540 cycles in which some stripe held a line with
-// no release or lag drop, each stripe drops the lines it held at that moment.
+// The partitions' lb_* status is registered and checked in a second stage: each stripe's oldest
+// line against the number of the last trusted line it gave up and against its next line, and the
+// stripes pairwise (modulo 1024) with their counts of complete lines. When all four hold a line
+// and none is busy we drop contradicted lines and the lines that another stripe lacks, or, once
+// all four are trusted, release or drop by the line number rules, and we wait until the status
+// shows it before deciding again. After 540 cycles in which some stripe held a line with no
+// release or lag drop, each stripe drops the lines it held at that moment.
 module d2d_realign (
   input  logic            clk,
   input  logic            rst_n,
@@ -11,6 +13,9 @@ module d2d_realign (
   input  logic [3:0][2:0] lb_count,
   input  logic [3:0][9:0] lb_line,
   input  logic [3:0]      lb_busy,
+  input  logic [3:0]      lb_next_valid,
+  input  logic [3:0]      lb_next_follows,
+  input  logic [3:0]      lb_run_start,
   output logic            lb_release,
   output logic [3:0]      lb_drop,
 
@@ -22,6 +27,7 @@ module d2d_realign (
 
   localparam int TIMEOUT_CYCLES = 540;
   localparam int GUARD_CYCLES   = 15;
+  localparam int RUN_END_CYCLES = 48;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -33,6 +39,13 @@ module d2d_realign (
   logic [3:0][2:0] count_q;
   logic [3:0][9:0] line_q;
   logic [3:0]      busy_q;
+  logic [3:0]      next_valid_q;
+  logic [3:0]      next_follows_q;
+  logic [3:0]      run_start_q;
+  logic [3:0][5:0] quiet;
+  logic [3:0]      run_end_q;
+  logic [3:0][9:0] kept;
+  logic [3:0]      kept_valid;
 
   logic [3:0]      hold;
   logic [3:0][2:0] count;
@@ -41,7 +54,20 @@ module d2d_realign (
   logic [5:0]      far;
   logic [3:0][3:0] ahead;
   logic [3:0]      wrong_ahead;
+  logic [3:0][9:0] line;
+  logic [3:0]      trusted;
+  logic [3:0]      contradicted;
+  logic [3:0]      missing;
   logic [3:0]      hold_d;
+  logic [3:0]      in_sequence_d;
+  logic [3:0]      sure_d;
+  logic [3:0]      unsure_d;
+  logic [3:0]      agree_d;
+  logic [3:0]      others_sure_d;
+  logic [3:0]      lacking_d;
+  logic [3:0]      trusted_d;
+  logic [3:0]      contradicted_d;
+  logic [3:0]      missing_d;
   logic [5:0]      equal_d;
   logic [5:0]      far_d;
   logic [3:0][3:0] ahead_d;
@@ -64,6 +90,10 @@ module d2d_realign (
   logic            all_equal;
   logic            any_far;
   logic            any_wrong_ahead;
+  logic            all_trusted;
+  logic [3:0]      check_drop;
+  logic            any_check_drop;
+  logic [3:0]      taken;
   logic            lag;
   logic            timer_done;
   logic            timer_restart;
@@ -77,20 +107,47 @@ module d2d_realign (
   // Status registered at the top, since the outer buses cross the band
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= '0;
-      line_q  <= '0;
-      busy_q  <= '0;
+      count_q        <= '0;
+      line_q         <= '0;
+      busy_q         <= '0;
+      next_valid_q   <= '0;
+      next_follows_q <= '0;
+      run_start_q    <= '0;
     end else begin
-      count_q <= lb_count;
-      line_q  <= lb_line;
-      busy_q  <= lb_busy;
+      count_q        <= lb_count;
+      line_q         <= lb_line;
+      busy_q         <= lb_busy;
+      next_valid_q   <= lb_next_valid;
+      next_follows_q <= lb_next_follows;
+      run_start_q    <= lb_run_start;
+    end
+  end
+
+  // A stripe's only line ends a run when no next line has taken its header for 48 cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (count_q[s] == 3'd0 || next_valid_q[s]) begin
+          quiet[s] <= '0;
+        end else if (quiet[s] != 6'(RUN_END_CYCLES)) begin
+          quiet[s] <= quiet[s] + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      run_end_q[s] = quiet[s] == 6'(RUN_END_CYCLES);
     end
   end
 
   // Pairwise comparison stage, pair order 01 02 03 12 13 23
-  // A stripe i that is d lines ahead of j leads j's newest complete line by d + count i - count j.
-  // Groups less than two line times apart give a lead of at most 2, so at 3 we take i's number
-  // as wrong.
+  // A stripe i that is d lines ahead of j has an advance of d + count i - count j over it. Groups
+  // less than two line times apart give an advance of at most 2, so at 3 we take i's number as
+  // wrong.
   always_comb begin
     logic [9:0] difference;
     int         pair;
@@ -112,8 +169,38 @@ module d2d_realign (
         end
       end
     end
+
+    // Line checks against the kept number and the next line
     for (int s = 0; s < 4; s++) begin
-      hold_d[s] = count_q[s] != 3'd0;
+      hold_d[s]        = count_q[s] != 3'd0;
+      in_sequence_d[s] = kept_valid[s] && line_q[s] == kept[s] + 10'd1;
+      sure_d[s]        = in_sequence_d[s] || (next_valid_q[s] && next_follows_q[s]) || run_end_q[s];
+      unsure_d[s]      = !in_sequence_d[s] && next_valid_q[s] && !next_follows_q[s];
+    end
+
+    // A run's first line with a next line that does not follow stands only if the other three agree
+    for (int s = 0; s < 4; s++) begin
+      agree_d[s]       = 1'b1;
+      others_sure_d[s] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j != s) begin
+          agree_d[s]       = agree_d[s] && sure_d[j] && line_q[j] == line_q[s];
+          others_sure_d[s] = others_sure_d[s] && sure_d[j];
+        end
+      end
+      trusted_d[s]      = sure_d[s] || (unsure_d[s] && run_start_q[s] && agree_d[s]);
+      contradicted_d[s] = hold_d[s] && unsure_d[s] && (!run_start_q[s] || (others_sure_d[s] && !agree_d[s]));
+      lacking_d[s]      = hold_d[s] && kept_valid[s] && !in_sequence_d[s] && (sure_d[s] || contradicted_d[s]);
+    end
+
+    // Stripe s never shows the line after its kept number once its oldest is known to be another
+    missing_d = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j != s && lacking_d[s] && hold_d[j] && line_q[j] == kept[s] + 10'd1) begin
+          missing_d[j] = 1'b1;
+        end
+      end
     end
   end
 
@@ -126,6 +213,10 @@ module d2d_realign (
       far         <= '0;
       ahead       <= '0;
       wrong_ahead <= '0;
+      line         <= '0;
+      trusted      <= '0;
+      contradicted <= '0;
+      missing      <= '0;
     end else begin
       hold        <= hold_d;
       count       <= count_q;
@@ -134,6 +225,10 @@ module d2d_realign (
       far         <= far_d;
       ahead       <= ahead_d;
       wrong_ahead <= wrong_ahead_d;
+      line         <= line_q;
+      trusted      <= trusted_d;
+      contradicted <= contradicted_d;
+      missing      <= missing_d;
     end
   end
 
@@ -141,7 +236,10 @@ module d2d_realign (
   assign all_hold        = &hold;
   assign some_hold       = |hold;
   assign none_busy       = ~|busy;
-  assign decision_due    = all_hold && none_busy;
+  assign check_drop      = contradicted | missing;
+  assign any_check_drop  = |check_drop;
+  assign all_trusted     = &trusted;
+  assign decision_due    = all_hold && none_busy && (any_check_drop || all_trusted);
   assign all_equal       = equal[0] & equal[1] & equal[2];
   assign any_far         = |far;
   assign any_wrong_ahead = |wrong_ahead;
@@ -170,7 +268,8 @@ module d2d_realign (
 
   // Time-out
   assign timer_done    = some_hold && timer == 10'(TIMEOUT_CYCLES - 1);
-  assign timer_restart = !some_hold || flushing || (state == IDLE && decision_due && (all_equal || lag));
+  assign timer_restart = !some_hold || flushing
+                       || (state == IDLE && decision_due && (any_check_drop ? (|missing) : (all_equal || lag)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,6 +295,40 @@ module d2d_realign (
   end
 
   assign status_shown = (wait_release ? &busy_q : 1'b1) & (&dropped_seen);
+
+  // Lines given up now
+  always_comb begin
+    taken = '0;
+    if (state == IDLE && decision_due) begin
+      if (any_check_drop) begin
+        taken = check_drop;
+      end else if (all_equal) begin
+        taken = 4'b1111;
+      end else begin
+        taken = rule_drop;
+      end
+    end else if (state == FLUSH) begin
+      taken = flush_drop;
+    end
+  end
+
+  // Number of the last trusted line that each stripe gave up. A contradicted line stands in for
+  // the line after the kept number, so dropping it moves the kept number on by one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept       <= '0;
+      kept_valid <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (taken[s] && trusted[s]) begin
+          kept[s]       <= line[s];
+          kept_valid[s] <= 1'b1;
+        end else if (taken[s] && contradicted[s] && state == IDLE) begin
+          kept[s] <= kept[s] + 10'd1;
+        end
+      end
+    end
+  end
 
   // Controller
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,7 +362,13 @@ module d2d_realign (
             count_snap <= count_q;
             line_snap  <= line_q;
             guard      <= '0;
-            if (all_equal) begin
+            if (any_check_drop) begin
+              lb_drop        <= check_drop;
+              wait_release   <= 1'b0;
+              wait_drop      <= check_drop;
+              mismatch_event <= 1'b1;
+              mismatch_lines <= 3'(check_drop[0]) + 3'(check_drop[1]) + 3'(check_drop[2]) + 3'(check_drop[3]);
+            end else if (all_equal) begin
               lb_release   <= 1'b1;
               wait_release <= 1'b1;
               wait_drop    <= '0;

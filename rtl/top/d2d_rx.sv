@@ -87,6 +87,9 @@ module d2d_rx (
   logic [3:0][2:0]   lb_count;
   logic [3:0][9:0]   lb_line;
   logic [3:0]        lb_busy;
+  logic [3:0]        lb_next_valid;
+  logic [3:0]        lb_next_follows;
+  logic [3:0]        lb_run_start;
 
   logic [3:0][10:0]  trn_tap_cmd;
   logic              trn_check;
@@ -251,6 +254,9 @@ module d2d_rx (
     .lb_count     (lb_count[0]),
     .lb_line      (lb_line[0]),
     .lb_busy      (lb_busy[0]),
+    .lb_next_valid (lb_next_valid[0]),
+    .lb_next_follows (lb_next_follows[0]),
+    .lb_run_start (lb_run_start[0]),
     .trn_tap_cmd  (trn_tap_cmd[0]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[0]),
@@ -286,6 +292,9 @@ module d2d_rx (
     .lb_count     (lb_count[1]),
     .lb_line      (lb_line[1]),
     .lb_busy      (lb_busy[1]),
+    .lb_next_valid (lb_next_valid[1]),
+    .lb_next_follows (lb_next_follows[1]),
+    .lb_run_start (lb_run_start[1]),
     .trn_tap_cmd  (trn_tap_cmd[1]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[1]),
@@ -321,6 +330,9 @@ module d2d_rx (
     .lb_count     (lb_count[2]),
     .lb_line      (lb_line[2]),
     .lb_busy      (lb_busy[2]),
+    .lb_next_valid (lb_next_valid[2]),
+    .lb_next_follows (lb_next_follows[2]),
+    .lb_run_start (lb_run_start[2]),
     .trn_tap_cmd  (trn_tap_cmd[2]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[2]),
@@ -356,6 +368,9 @@ module d2d_rx (
     .lb_count     (lb_count[3]),
     .lb_line      (lb_line[3]),
     .lb_busy      (lb_busy[3]),
+    .lb_next_valid (lb_next_valid[3]),
+    .lb_next_follows (lb_next_follows[3]),
+    .lb_run_start (lb_run_start[3]),
     .trn_tap_cmd  (trn_tap_cmd[3]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[3]),
@@ -527,6 +542,9 @@ module d2d_rx (
     .lb_count       (lb_count),
     .lb_line        (lb_line),
     .lb_busy        (lb_busy),
+    .lb_next_valid  (lb_next_valid),
+    .lb_next_follows (lb_next_follows),
+    .lb_run_start   (lb_run_start),
     .lb_release     (lb_release),
     .lb_drop        (lb_drop),
     .mismatch_event (mismatch_event),
