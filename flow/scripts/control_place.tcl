@@ -1,7 +1,7 @@
 # Registers of the partitions' status outputs, before global placement
 #
 # The realignment controller registers every partition's line buffer status
-# (lb_count, lb_line, lb_busy), the register master its cfg_rdata and
+# (the lb_* outputs), the register master its cfg_rdata and
 # cfg_ready, and the register bank its cfg_irq. Left free, these units
 # followed the register bank east, and the lb_line wires of partition 0 ran
 # 3.7 mm of the partition's 4.0 ns output budget. Each of these registers
@@ -63,7 +63,7 @@ foreach partition [lsort [lmap inst [$block getInsts] {
   set placed 0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if { ![regexp {^(lb_count|lb_line|lb_busy|cfg_rdata|cfg_ready|cfg_irq)} $pin] } {
+    if { ![regexp {^(lb_count|lb_line|lb_busy|lb_run_start|lb_next_|cfg_rdata|cfg_ready|cfg_irq)} $pin] } {
       continue
     }
     set register [boundary_register $iterm]
