@@ -203,7 +203,7 @@ module d2d_line_buffer (
       line_check  <= '{default: 16'd0};
       run_start   <= 4'b0000;
     end else begin
-      if (line_start) begin
+      if (line_start && free != 4'b0000) begin
         run_start[free_slot] <= since_trailer == RunGap;
       end
       if (header_done && writing) begin
