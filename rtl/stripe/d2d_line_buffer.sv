@@ -75,8 +75,12 @@ module d2d_line_buffer (
   logic [3:0]  free;
   logic [1:0]  free_slot;
   logic [3:0]  read_mask;
-  logic        next_known;
-  logic [9:0]  next_number;
+  logic [3:0]  follows [4];
+  logic        write_known;
+  logic        known_stay;
+  logic        known_take;
+  logic        follows_stay;
+  logic        follows_take;
 
   // SRAM ports
   logic [3:0]  sram_enable;
@@ -120,15 +124,39 @@ module d2d_line_buffer (
 
   assign busy_next = release_taken || (lb_busy && !read_last);
 
-  // line after the oldest: the second complete line, or the one being written once its header is in
+  // slot b's line number is slot a's plus one
   always_comb begin
-    next_known  = 1'b0;
-    next_number = line_number[write_slot];
-    if (count_next >= 3'd2) begin
-      next_known  = 1'b1;
-      next_number = line_number[order_next[1]];
-    end else if (count_next == 3'd1 && writing && header_known && !complete && !line_abort && !clear) begin
-      next_known = 1'b1;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        follows[a][b] = line_number[b] == line_number[a] + 10'd1;
+      end
+    end
+  end
+
+  // Line after the oldest: the second complete line, or the one being written once its header is
+  // in. It is worked out both with and without a take in this cycle, and the take only selects,
+  // because lb_release and lb_drop arrive late in the cycle.
+  assign write_known = writing && header_known && !complete && !line_abort && !clear;
+
+  always_comb begin
+    known_stay   = 1'b0;
+    follows_stay = 1'b0;
+    if (lb_count >= 3'd2) begin
+      known_stay   = 1'b1;
+      follows_stay = follows[order[0]][order[1]];
+    end else if (lb_count == 3'd1) begin
+      known_stay   = complete || write_known;
+      follows_stay = follows[order[0]][write_slot];
+    end
+
+    known_take   = 1'b0;
+    follows_take = 1'b0;
+    if (lb_count >= 3'd3) begin
+      known_take   = 1'b1;
+      follows_take = follows[order[1]][order[2]];
+    end else if (lb_count == 3'd2) begin
+      known_take   = complete || write_known;
+      follows_take = follows[order[1]][write_slot];
     end
   end
 
@@ -237,8 +265,8 @@ module d2d_line_buffer (
       lb_line  <= line_number[order_next[0]];
       lb_busy  <= busy_next;
 
-      lb_next_valid   <= next_known;
-      lb_next_follows <= next_known && (next_number == line_number[order_next[0]] + 10'd1);
+      lb_next_valid   <= take ? known_take : known_stay;
+      lb_next_follows <= take ? known_take && follows_take : known_stay && follows_stay;
       lb_run_start    <= run_start[order_next[0]];
 
       held <= (held & ~(take ? (4'b0001 << order[0]) : 4'b0000))
