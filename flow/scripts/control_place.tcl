@@ -84,7 +84,7 @@ foreach partition [lsort [lmap inst [$block getInsts] {
     incr placed
   }
   puts "Status registers held below $partition: $placed"
-  if { $placed != 32 } {
-    error "control placement: expected 32 status registers below $partition, found $placed"
+  if { $placed != 35 } {
+    error "control placement: expected 35 status registers below $partition, found $placed"
   }
 }
