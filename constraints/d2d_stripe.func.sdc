@@ -57,7 +57,7 @@ set core [at_mean_arrival clk_core]
 set inputs [get_ports {lb_release lb_drop trn_tap_cmd* trn_check cfg_sel cfg_write cfg_addr* cfg_wdata* scan_in*}]
 set_input_delay {*}$core -max [expr {0.6 * $period}] $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set outputs [get_ports {phy_tap_ctrl* out_* lb_count* lb_line* lb_busy lb_run_start lb_next_valid lb_next_follows trn_pass* trn_done cfg_rdata* cfg_ready cfg_irq scan_out*}]
+set outputs [get_ports {phy_tap_ctrl* out_* lb_count* lb_line* lb_busy lb_run_start lb_lost lb_next_valid lb_next_follows trn_pass* trn_done cfg_rdata* cfg_ready cfg_irq scan_out*}]
 set_output_delay {*}$core -max [expr {0.6 * $period}] $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 

@@ -150,6 +150,10 @@ Partition ports
      - out
      -
      - the oldest complete line starts a run (Realignment), valid when ``lb_count`` is not 0
+   * - ``lb_lost``
+     - out
+     -
+     - pulse: the line being written was dropped for a header without a majority or as a partial line
    * - ``lb_next_valid``
      - out
      -
@@ -519,7 +523,8 @@ oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 0 discards the oldest complete line. ``lb_line``, ``lb_run_start``,
 ``lb_next_valid`` and ``lb_next_follows`` change in the same cycle as the
 ``lb_count`` that they go with, and ``lb_next_valid`` rises two cycles after
-the header of a line being written is taken. When both arrive in one cycle, only the
+the header of a line being written is taken. ``lb_lost`` pulses once for each
+line that DROP_HEADER or DROP_PARTIAL counts. When both arrive in one cycle, only the
 drop is carried out, and ``lb_busy`` stays low. A release while busy, or with
 no complete line, is ignored. A line takes its SRAM when its start codes are
 read, and it counts as being written (for DROP_PARTIAL) from then until its
@@ -583,34 +588,42 @@ register, ends a read of a forwarded-domain register with ``apb_pslverr`` after
 about 60 ``clk_core`` cycles, and fails training: in the sweep if it stops
 there, and at LOCK_TIMEOUT if it stops after the sweep and before CONFIRM.
 
-Realignment. The top keeps for each stripe the number of the last line that
-the stripe gave up, by a release or a drop, while that line was trusted (none
-after ``rst_core_n``). A stripe's oldest complete line is trusted when
+Realignment. The top keeps for each stripe a kept number: the number of the
+last line that the stripe gave up, by a release or a drop, while that line was
+trusted (none after ``rst_core_n``). A stripe's oldest complete line is trusted
+when
 
 - its number is the kept number plus one (in sequence);
 - the stripe's next line carries its number plus one (confirmed);
-- it has been the stripe's only complete line for 48 ``clk_core`` cycles after
-  its trailer and no next line has taken its header (it ends a run);
+- it has been the stripe's only complete line for 48 consecutive ``clk_core``
+  cycles and no next line has taken its header in them (it ends a run);
 - or it starts a run, its next line carries another number, and the other three
   stripes' oldest lines are trusted and carry its number.
 
 A line starts a run when its start code is read 24 ``clk_core`` cycles or more
-after the last trailer of the group, or is the first after a reset, a datapath
-clear or a line time-out. The next line is the second complete line, or the
-line being written once its header has been taken. A line that is not in
-sequence and whose next line carries another number is contradicted if it does
-not start a run, and if it does, when the other three are trusted and do not
-all carry its number. When a stripe drops a contradicted line, its kept number
-goes up by one.
+after the last trailer that the aligner read (that of a line dropped for its
+header or for DROP_FULL included), or when it is the first line after
+``rst_core_n``, a datapath clear or a line time-out. The next line is the second
+complete line, or the line being written once its header has been taken. A line
+that is not in sequence and whose next line carries another number is
+contradicted if it does not start a run, and if it does, when the other three
+are trusted and do not all carry its number.
 
-When all four stripes hold a complete line and none is busy, the top takes the
-first of these that applies:
+When a stripe drops a contradicted line, or loses the line that it is writing
+(``lb_lost``: a header without a majority, or a partial line) while it holds no
+complete line, the line stands in for one that the stripe lacks: the one that
+the other three carry when the dropped line starts a run and they agree, and
+otherwise the kept number plus one. The kept number becomes that line. A stripe
+whose oldest line is trusted and not in sequence lacks its kept number plus one
+as well.
 
-1. Each stripe whose oldest line is contradicted drops it. For each stripe s
-   whose oldest line is contradicted, or trusted and not in sequence, each other
-   stripe whose oldest line carries s's kept number plus one drops it (a lag).
-   These drops go out together.
-2. When all four oldest lines are trusted, their numbers are compared modulo
+With no stripe busy, the top takes the first of these that applies:
+
+1. Each stripe whose oldest line is contradicted drops it, and each stripe whose
+   oldest line carries a number that another stripe lacks drops it (a lag).
+   These drops need neither all four stripes nor trust, and go out together as
+   soon as they are seen.
+2. When all four stripes hold a trusted line, their numbers are compared modulo
    1024, with a stripe's count being its ``lb_count``:
 
    - all four equal: all four are released in the same cycle;
@@ -633,17 +646,19 @@ decision the top waits until the partitions' status shows it before deciding
 again. The top counts the cycles in which at least one stripe holds a complete
 line, and starts the count again at each release and lag drop, when the drops
 of a time-out are done, and in each cycle in which no stripe holds a line. When
-the count reaches 540 cycles (two line times) and no decision is due, each
-stripe drops, one at a time, the lines that it held at that moment, and keeps
-lines completed meanwhile. LINES_TIMEOUT counts these drops and IRQ_STATUS[3]
-is set. Output resumes with the next line that all four hold.
+the count reaches 540 cycles (two line times), no decision is due, and no
+stripe's oldest line waits for its next header or the end of its run while all
+four hold a line, each stripe drops, one at a time, the lines that it held at
+that moment, and keeps lines completed meanwhile. LINES_TIMEOUT counts these
+drops and IRQ_STATUS[3] is set. Output resumes with the next line that all four
+hold.
 
 A line therefore leaves on the ISP outputs with all four stripes' own copies of
 one line number. A wrong header costs only its own line, and lines lost by one
-group cost only those lines. A wrong number can still leave beside the others'
-line of that number when the next line of the same group is lost as well or the
-group stops right after it, and a correct line between two wrong numbers of one
-group is lost.
+group cost only those lines. With faults in two consecutive lines of one group
+a wrong number can still leave beside the others' line of that number: when the
+line after it is lost as well or the group stops right after it, and when a lost
+line is followed by a line that carries the lost line's number.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

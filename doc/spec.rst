@@ -317,11 +317,13 @@ steps 6 to 10 on ``clk_core``.
    line for 252 consecutive cycles, and ``lb_busy`` is high from the next cycle
    until the read ends. ``lb_drop`` discards the oldest complete line, and when
    it comes in the cycle of an ``lb_release``, no SRAM read starts. The status
-   also shows whether the oldest line starts a run (``lb_run_start``) and
+   also shows whether the oldest line starts a run (``lb_run_start``),
    whether the line after it, complete or being written with its header
    taken, is known (``lb_next_valid``) and carries the oldest's number plus
-   one (``lb_next_follows``). The realignment controller needs them to check
-   a line number against its neighbours. Each SRAM's
+   one (``lb_next_follows``), and pulses ``lb_lost`` when the line being
+   written is dropped for its header or as a partial line. The realignment
+   controller needs them to check a line number against its neighbours. Each
+   SRAM's
    ``A_DOUT`` is registered beside its pins, and the 4:1 select follows in the
    next stage.
 10. **Output register** driving ``out_*`` at the south edge.
@@ -401,38 +403,45 @@ complete line: its number (``lb_line``), the count of complete lines that the
 stripe holds (``lb_count``), whether it starts a run (``lb_run_start``) and
 whether the stripe's next line carries the oldest's number plus one
 (``lb_next_valid``, ``lb_next_follows``). A run is a series of lines that
-arrive back to back, and a line starts one when its start code comes 24 cycles
-or more after the last trailer, or after a datapath clear or a line time-out.
-The next line is the second complete line, or the line being written once its
-header has been taken. The controller also keeps, for each stripe, the number
-of the last line that the stripe gave up, by a release or a drop, while that
-line was trusted. A stripe's oldest line is trusted when
+arrive back to back. A line starts one when its start code is read 24 cycles or
+more after the last trailer that the aligner read, the trailers of dropped lines
+included, or is the first line after a reset, a datapath clear or a line
+time-out. The next line is the second complete line, or the line being written
+once its header has been taken. The partition also pulses ``lb_lost`` when it
+drops the line that it is writing, for a header without a majority or as a
+partial line.
+
+The controller keeps for each stripe a kept number, which is the number of the
+last line that the stripe gave up, by a release or a drop, while that line was
+trusted. A stripe's oldest line is trusted when
 
 - it is in sequence: its number is the kept number plus one;
 - it is confirmed: the next line carries its number plus one;
-- it ends a run: it has been the stripe's only line for 48 cycles and no next
-  line has taken its header, as after the last line of a frame;
+- it ends a run: it has been the stripe's only complete line for 48 cycles and
+  no next line has taken its header, as after the last line of a frame;
 - or it starts a run, its next line carries another number, and the other three
   stripes' oldest lines are trusted and carry its number.
 
 A line that is not in sequence and whose next line carries another number is
 contradicted, unless it starts a run. A line that starts a run is contradicted
 when its next line carries another number and the other three are trusted but
-do not all carry its number. Dropping a contradicted line raises the stripe's
-kept number by one, since the line stands in for the line after the kept one.
-After a core reset no number is kept, so the first line of each stripe waits
-for its next line, as does the first line of every frame whose numbers do not
-follow the last frame's.
+do not all carry its number.
 
-When all four partitions hold a complete line and none is busy, the controller
-takes the first of these decisions that applies:
+A contradicted line that is dropped, and a line that the partition loses while
+the stripe holds no complete line, stand in for a line that the stripe will
+never show. That is the line after the kept number, or, for the first line of a
+run, the line that the other three agree on. The kept number moves to that line,
+and the stripe is said to lack it. A stripe whose oldest line is trusted and not
+in sequence lacks the line after its kept number as well.
 
-1. Drops that need no trust, in one decision. Each stripe whose line is
-   contradicted drops it, and its number is taken as wrong. A stripe whose
-   oldest line is contradicted, or trusted and not in sequence, will never show
-   the line after its kept number, so each other stripe whose oldest line
-   carries that number drops it, as a lag.
-2. When all four lines are trusted, their numbers are compared as signed
+The controller takes the first of these decisions that applies, always with no
+stripe busy:
+
+1. Drops that need neither all four stripes nor trust, as soon as they are
+   seen. Each stripe whose line is contradicted drops it, and its number is
+   taken as wrong. Each stripe whose oldest line carries a number that another
+   stripe lacks drops it, as a lag.
+2. When all four hold a trusted line, their numbers are compared as signed
    differences modulo 1,024:
 
    - All four equal: all four are released in the same cycle.
@@ -460,7 +469,9 @@ compared only once it follows the line before it or is followed by the line
 after it. The first line of a run has no line before it, so the other stripes
 decide between it and a next line that does not follow. Waiting for the next
 header costs about 15 cycles on a line that is not in sequence and nothing on
-the others.
+the others. Dropping the line that a stripe lacks at once, rather than when the
+stripe's next line arrives, keeps the time-out from running out on a group that
+runs late.
 
 The advance is how many lines i's newest complete line is ahead of j's when both
 hold consecutive lines. A group whose lines arrive less than two line times (540
@@ -470,30 +481,44 @@ come from the groups' timing and is taken as a wrong number.
 Take stripe 0's copy of line 502 carrying 504, while the other three hold 502
 and all four gave up 501 last. Stripe 0's line is not in sequence, so it waits.
 When its next line takes its header, that carries 503 and not 505, so stripe 0
-drops its line as wrong and its kept number becomes 502, and in the same
-decision the other three drop 502 as a lag. Stripe 0's line 503 is then in
-sequence, and all four are released with 503. Only line 502 is lost. A copy
-that carries 503, 505 or 500 goes the same way.
+drops its line as wrong. The line stands in for 502, which stripe 0 now lacks,
+so the other three drop 502 as a lag. Stripe 0's line 503 is in sequence, and
+all four are released with 503. Only line 502 is lost. A copy that carries 503,
+505 or 500 goes the same way, and so does a group that runs 400 cycles behind
+the others.
+
+Take a group that runs 400 cycles behind the other three and loses line 505 to a
+header without a majority. It holds no complete line at that moment, since the
+others have been waiting for its 504, so the lost line stands in for 505. The
+others drop 505 as a lag when they hold it, and the group's 506 is in sequence
+and is released with the others' 506 when it completes.
 
 Take a group that runs 400 cycles ahead of the other three and loses lines 505
-and 506 to headers without a majority. When it completes 507 the others hold
-505. The group's 507 is confirmed by the header of 508, so the others drop 505,
-the line after the group's kept 504, as a lag. When they complete 506 the
-group's advance is 1 + count - 1, at most 2, so they drop 506 as a lag and all
-go on with 507. Only the two lost lines are missing from the output.
+and 506 to headers without a majority while it still holds 504. When it
+completes 507 the others hold 505. The group's 507 is confirmed by the header of
+508 and is not in sequence, so the group lacks 505, and the others drop it as a
+lag. When they complete 506 the group's advance is 1 + count - 1, at most 2, so
+they drop 506 as a lag and all go on with 507. Only the two lost lines are
+missing from the output.
+
+Take a frame whose numbers start again at 0, with stripe 0's copy of line 0
+carrying 7. Its next line carries 1, not 8, and the other three hold line 0,
+trusted, so stripe 0's line is contradicted. It stands in for line 0, which the
+others drop as a lag, and stripe 0's line 1 is then in sequence.
 
 A lag that comes from the groups' timing fits the four SRAMs as the skew itself
 does. A group that leads by less than two line times holds at most two complete
 lines when the others complete its oldest line, and writes a third, so one SRAM
 is free while the released line is read.
 
-A line is trusted without its next line when it ends a run. If the line after a
-wrongly numbered line is lost as well, or the group stops right after it, the
-wrong number is therefore judged by the rules of step 2, and a number 1 or 2
-too high is taken as a lag and leaves beside the others' line of that number.
-The same holds for a wrongly numbered first line of a run whose next line is
-lost. Both need faults in two consecutive lines of one group. A correct line
-between two wrongly numbered lines of one stripe is contradicted and lost.
+Two faults in consecutive lines of one group can still let a line leave beside
+the others' line of another number. A line is trusted without its next line when
+it ends a run, so if the line after a wrongly numbered line is lost as well, or
+the group stops right after it, the wrong number is judged by the rules of step
+2, and a number 1 or 2 too high is taken as a lag. The same holds for a wrongly
+numbered first line of a run whose next line is lost. A lost line followed by a
+line that carries the lost line's number is in sequence and leaves beside the
+others' copy of that number.
 
 After each decision the controller waits until the partitions' status shows it.
 A release takes 252 busy cycles and a few to see the status, so it can release a
@@ -505,9 +530,12 @@ time-out are done, and in every cycle in which no stripe holds a line. Drops of
 lines whose number is taken as wrong do not start it again, and neither do
 cycles in which all four hold a line. When it reaches 540 cycles (two line
 times) and no decision is due, each stripe drops, one line at a time, the lines
-that it held at that moment. Lines completed while these drops go on are kept.
-The dropped lines are counted and the interrupt is raised. Output resumes with
-the next line that all four hold.
+that it held at that moment. It waits while all four hold a line and one of them
+waits for its next header or the end of its run, which takes at most 48 cycles,
+because a group that runs late by up to two line times takes all of the 540
+cycles. Lines completed while the drops go on are kept. The dropped lines are
+counted and the interrupt is raised. Output resumes with the next line that all
+four hold.
 
 The time-out also clears stale lines behind a stripe whose numbers are wrong
 for a while. If stripe 1 sends headers with a majority but with line numbers
@@ -968,12 +996,21 @@ Changes after the freeze:
        after a header 1 or 2 too high, or 3 too high on a group that runs
        over a line time behind, the others drop correct lines as a lag and
        the mislabelled line leaves beside the others' line of that number
-     - The partition shows whether its oldest line starts a run and whether
-       its next line follows it. A line is released or compared only once it
-       is in sequence with the line before it, confirmed by the line after
-       it, ends a run, or starts a run and agrees with the other three. A
-       contradicted line is dropped, and the line that a stripe lacks is
-       dropped on the others as a lag (Top operation).
+     - The partition shows whether its oldest line starts a run, whether its
+       next line follows it, and when it loses a line. A line is released or
+       compared only once it is in sequence with the line before it,
+       confirmed by the line after it, ends a run, or starts a run and agrees
+       with the other three. A contradicted line is dropped, and the line
+       that a stripe lacks is dropped on the others as a lag at once. The
+       time-out holds while a line waits for its next header (Top operation).
+   * - design review of that rule: a group that runs over a line time late
+       and loses a line, a wrongly numbered first line of a frame on a late
+       group, and a group 526 to 540 cycles late at a frame whose numbers
+       start again all run out the time-out and lose correct lines
+     - A line lost while the stripe holds none, and a contradicted first line
+       of a run, stand in for a line that the stripe lacks, which the others
+       drop at once, and the time-out waits while a line waits for its next
+       header (Top operation).
    * - ``make clock-monitor-test`` and the ``header`` run with 20 ps of
        jitter: a forwarded clock whose edges meet the core's is reported as
        stopped

@@ -319,7 +319,7 @@ proc ::port_group { mode port } {
     return inputs
   }
   if { [string match out_* $base]
-       || $base in {phy_tap_ctrl lb_count lb_line lb_busy lb_run_start lb_next_valid lb_next_follows trn_pass trn_done cfg_rdata cfg_ready cfg_irq scan_out} } {
+       || $base in {phy_tap_ctrl lb_count lb_line lb_busy lb_run_start lb_lost lb_next_valid lb_next_follows trn_pass trn_done cfg_rdata cfg_ready cfg_irq scan_out} } {
     return outputs
   }
   return unknown

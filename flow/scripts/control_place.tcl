@@ -63,7 +63,7 @@ foreach partition [lsort [lmap inst [$block getInsts] {
   set placed 0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if { ![regexp {^(lb_count|lb_line|lb_busy|lb_run_start|lb_next_|cfg_rdata|cfg_ready|cfg_irq)} $pin] } {
+    if { ![regexp {^(lb_count|lb_line|lb_busy|lb_run_start|lb_lost|lb_next_|cfg_rdata|cfg_ready|cfg_irq)} $pin] } {
       continue
     }
     set register [boundary_register $iterm]
@@ -84,7 +84,7 @@ foreach partition [lsort [lmap inst [$block getInsts] {
     incr placed
   }
   puts "Status registers held below $partition: $placed"
-  if { $placed != 35 } {
-    error "control placement: expected 35 status registers below $partition, found $placed"
+  if { $placed != 36 } {
+    error "control placement: expected 36 status registers below $partition, found $placed"
   }
 }

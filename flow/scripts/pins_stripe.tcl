@@ -34,7 +34,7 @@ set west [concat \
 
 # south, east of the clock: line buffer and stripe output
 set east [concat \
-  lb_release lb_drop [bus_bits lb_count*] [bus_bits lb_line*] lb_busy lb_run_start lb_next_valid lb_next_follows \
+  lb_release lb_drop [bus_bits lb_count*] [bus_bits lb_line*] lb_busy lb_run_start lb_lost lb_next_valid lb_next_follows \
   out_valid out_sol out_eol out_sof out_eof [bus_bits out_data*] [bus_bits out_crc*] \
   [bus_bits scan_out*]]
 

@@ -28,6 +28,7 @@ module d2d_line_buffer (
   output logic        lb_next_valid,
   output logic        lb_next_follows,
   output logic        lb_run_start,
+  output logic        lb_lost,
   output logic [47:0] out_data,
   output logic        out_valid,
   output logic        out_sol,
@@ -179,6 +180,7 @@ module d2d_line_buffer (
       writing            <= 1'b0;
       header_known       <= 1'b0;
       since_trailer      <= RunGap;
+      lb_lost            <= 1'b0;
       write_slot         <= 2'd0;
       event_drop_full    <= 1'b0;
       event_drop_header  <= 1'b0;
@@ -188,6 +190,7 @@ module d2d_line_buffer (
       writing            <= 1'b0;
       header_known       <= 1'b0;
       since_trailer      <= RunGap;
+      lb_lost            <= 1'b0;
       event_drop_full    <= 1'b0;
       event_drop_header  <= 1'b0;
       event_line_written <= 1'b0;
@@ -197,6 +200,7 @@ module d2d_line_buffer (
       event_drop_header  <= header_done && !header_ok && writing;
       event_line_written <= complete;
       event_drop_partial <= line_abort && writing;
+      lb_lost            <= (header_done && !header_ok && writing) || (line_abort && writing);
       if (line_abort) begin
         writing <= 1'b0;
       end else if (line_start) begin

@@ -1,10 +1,10 @@
 // Realignment controller of the four stripes' line buffers.
 // The partitions' lb_* status is registered and checked in a second stage: each stripe's oldest
-// line against the number of the last trusted line it gave up and against its next line, and the
-// stripes pairwise (modulo 1024) with their counts of complete lines. When all four hold a line
-// and none is busy we drop contradicted lines and the lines that another stripe lacks, or, once
-// all four are trusted, release or drop by the line number rules, and we wait until the status
-// shows it before deciding again. After 540 cycles in which some stripe held a line with no
+// line against the number of the last line it gave up and against its next line, and the stripes
+// pairwise (modulo 1024) with their counts of complete lines. We drop contradicted lines and the
+// lines that another stripe will never show as soon as they are seen, and once all four hold a
+// trusted line and none is busy we release or drop by the line number rules. After each decision
+// we wait until the status shows it. After 540 cycles in which some stripe held a line with no
 // release or lag drop, each stripe drops the lines it held at that moment.
 module d2d_realign (
   input  logic            clk,
@@ -16,6 +16,7 @@ module d2d_realign (
   input  logic [3:0]      lb_next_valid,
   input  logic [3:0]      lb_next_follows,
   input  logic [3:0]      lb_run_start,
+  input  logic [3:0]      lb_lost,
   output logic            lb_release,
   output logic [3:0]      lb_drop,
 
@@ -42,10 +43,12 @@ module d2d_realign (
   logic [3:0]      next_valid_q;
   logic [3:0]      next_follows_q;
   logic [3:0]      run_start_q;
+  logic [3:0]      lost_q;
   logic [3:0][5:0] quiet;
   logic [3:0]      run_end_q;
   logic [3:0][9:0] kept;
   logic [3:0]      kept_valid;
+  logic [3:0]      kept_lacking;
 
   logic [3:0]      hold;
   logic [3:0][2:0] count;
@@ -58,12 +61,18 @@ module d2d_realign (
   logic [3:0]      trusted;
   logic [3:0]      contradicted;
   logic [3:0]      missing;
+  logic [3:0]      pending;
+  logic [3:0]      others_same;
+  logic [3:0][9:0] others_line;
   logic [3:0]      hold_d;
   logic [3:0]      in_sequence_d;
   logic [3:0]      sure_d;
   logic [3:0]      unsure_d;
   logic [3:0]      agree_d;
   logic [3:0]      others_sure_d;
+  logic [3:0]      others_same_d;
+  logic [3:0][9:0] others_line_d;
+  logic [3:0]      pending_d;
   logic [3:0]      lacking_d;
   logic [3:0]      trusted_d;
   logic [3:0]      contradicted_d;
@@ -91,6 +100,7 @@ module d2d_realign (
   logic            any_far;
   logic            any_wrong_ahead;
   logic            all_trusted;
+  logic            waiting;
   logic [3:0]      check_drop;
   logic            any_check_drop;
   logic [3:0]      taken;
@@ -113,6 +123,7 @@ module d2d_realign (
       next_valid_q   <= '0;
       next_follows_q <= '0;
       run_start_q    <= '0;
+      lost_q         <= '0;
     end else begin
       count_q        <= lb_count;
       line_q         <= lb_line;
@@ -120,6 +131,7 @@ module d2d_realign (
       next_valid_q   <= lb_next_valid;
       next_follows_q <= lb_next_follows;
       run_start_q    <= lb_run_start;
+      lost_q         <= lb_lost;
     end
   end
 
@@ -173,31 +185,37 @@ module d2d_realign (
     // Line checks against the kept number and the next line
     for (int s = 0; s < 4; s++) begin
       hold_d[s]        = count_q[s] != 3'd0;
-      in_sequence_d[s] = kept_valid[s] && line_q[s] == kept[s] + 10'd1;
-      sure_d[s]        = in_sequence_d[s] || (next_valid_q[s] && next_follows_q[s]) || run_end_q[s];
-      unsure_d[s]      = !in_sequence_d[s] && next_valid_q[s] && !next_follows_q[s];
+      in_sequence_d[s] = hold_d[s] && kept_valid[s] && line_q[s] == kept[s] + 10'd1;
+      sure_d[s]        = in_sequence_d[s] || (hold_d[s] && next_valid_q[s] && next_follows_q[s]) || run_end_q[s];
+      unsure_d[s]      = hold_d[s] && !in_sequence_d[s] && next_valid_q[s] && !next_follows_q[s];
+      pending_d[s]     = hold_d[s] && !sure_d[s] && !next_valid_q[s];
     end
 
     // A run's first line with a next line that does not follow stands only if the other three agree
     for (int s = 0; s < 4; s++) begin
       agree_d[s]       = 1'b1;
       others_sure_d[s] = 1'b1;
+      others_same_d[s] = run_start_q[s];
+      others_line_d[s] = line_q[(s + 1) % 4];
       for (int j = 0; j < 4; j++) begin
         if (j != s) begin
           agree_d[s]       = agree_d[s] && sure_d[j] && line_q[j] == line_q[s];
           others_sure_d[s] = others_sure_d[s] && sure_d[j];
+          others_same_d[s] = others_same_d[s] && sure_d[j] && line_q[j] == others_line_d[s];
         end
       end
       trusted_d[s]      = sure_d[s] || (unsure_d[s] && run_start_q[s] && agree_d[s]);
-      contradicted_d[s] = hold_d[s] && unsure_d[s] && (!run_start_q[s] || (others_sure_d[s] && !agree_d[s]));
-      lacking_d[s]      = hold_d[s] && kept_valid[s] && !in_sequence_d[s] && (sure_d[s] || contradicted_d[s]);
+      contradicted_d[s] = unsure_d[s] && (!run_start_q[s] || (others_sure_d[s] && !agree_d[s]));
+      lacking_d[s]      = kept_valid[s] && !in_sequence_d[s] && sure_d[s];
     end
 
-    // Stripe s never shows the line after its kept number once its oldest is known to be another
+    // Lines that a stripe will never show: its kept number where that stands for a lost or
+    // contradicted line, and the line after its kept number once its oldest is a later line
     missing_d = '0;
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 4; j++) begin
-        if (j != s && lacking_d[s] && hold_d[j] && line_q[j] == kept[s] + 10'd1) begin
+        if (j != s && hold_d[j] && ((kept_lacking[s] && line_q[j] == kept[s])
+                                    || (lacking_d[s] && line_q[j] == kept[s] + 10'd1))) begin
           missing_d[j] = 1'b1;
         end
       end
@@ -217,6 +235,9 @@ module d2d_realign (
       trusted      <= '0;
       contradicted <= '0;
       missing      <= '0;
+      pending      <= '0;
+      others_same  <= '0;
+      others_line  <= '0;
     end else begin
       hold        <= hold_d;
       count       <= count_q;
@@ -229,6 +250,9 @@ module d2d_realign (
       trusted      <= trusted_d;
       contradicted <= contradicted_d;
       missing      <= missing_d;
+      pending      <= pending_d;
+      others_same  <= others_same_d;
+      others_line  <= others_line_d;
     end
   end
 
@@ -239,7 +263,7 @@ module d2d_realign (
   assign check_drop      = contradicted | missing;
   assign any_check_drop  = |check_drop;
   assign all_trusted     = &trusted;
-  assign decision_due    = all_hold && none_busy && (any_check_drop || all_trusted);
+  assign decision_due    = none_busy && (any_check_drop || (all_hold && all_trusted));
   assign all_equal       = equal[0] & equal[1] & equal[2];
   assign any_far         = |far;
   assign any_wrong_ahead = |wrong_ahead;
@@ -267,6 +291,9 @@ module d2d_realign (
   end
 
   // Time-out
+  // A wait for a next header or for the end of a run is over within 48 cycles, and the time-out
+  // waits for it, since a group that runs up to two line times late takes the whole time-out.
+  assign waiting       = all_hold && (|pending);
   assign timer_done    = some_hold && timer == 10'(TIMEOUT_CYCLES - 1);
   assign timer_restart = !some_hold || flushing
                        || (state == IDLE && decision_due && (any_check_drop ? (|missing) : (all_equal || lag)));
@@ -312,19 +339,27 @@ module d2d_realign (
     end
   end
 
-  // Number of the last trusted line that each stripe gave up. A contradicted line stands in for
-  // the line after the kept number, so dropping it moves the kept number on by one.
+  // Number of the last trusted line that each stripe gave up. A contradicted line, and a line lost
+  // while the stripe holds none, stand in for the line after the kept number, or at the start of a
+  // run for the line that the other three agree on, and the kept number moves to that line.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kept       <= '0;
-      kept_valid <= '0;
+      kept         <= '0;
+      kept_valid   <= '0;
+      kept_lacking <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (taken[s] && trusted[s]) begin
-          kept[s]       <= line[s];
-          kept_valid[s] <= 1'b1;
-        end else if (taken[s] && contradicted[s] && state == IDLE) begin
-          kept[s] <= kept[s] + 10'd1;
+          kept[s]         <= line[s];
+          kept_valid[s]   <= 1'b1;
+          kept_lacking[s] <= 1'b0;
+        end else if (taken[s] && contradicted[s] && state == IDLE && others_same[s]) begin
+          kept[s]         <= others_line[s];
+          kept_valid[s]   <= 1'b1;
+          kept_lacking[s] <= 1'b1;
+        end else if ((taken[s] && contradicted[s] && state == IDLE) || (lost_q[s] && count_q[s] == 3'd0)) begin
+          kept[s]         <= kept[s] + 10'd1;
+          kept_lacking[s] <= kept_valid[s];
         end
       end
     end
@@ -379,7 +414,7 @@ module d2d_realign (
               mismatch_event <= 1'b1;
               mismatch_lines <= 3'(rule_drop[0]) + 3'(rule_drop[1]) + 3'(rule_drop[2]) + 3'(rule_drop[3]);
             end
-          end else if (timer_done) begin
+          end else if (timer_done && !waiting) begin
             state         <= FLUSH;
             flushing      <= 1'b1;
             flush_left    <= count;

@@ -90,6 +90,7 @@ module d2d_rx (
   logic [3:0]        lb_next_valid;
   logic [3:0]        lb_next_follows;
   logic [3:0]        lb_run_start;
+  logic [3:0]        lb_lost;
 
   logic [3:0][10:0]  trn_tap_cmd;
   logic              trn_check;
@@ -257,6 +258,7 @@ module d2d_rx (
     .lb_next_valid (lb_next_valid[0]),
     .lb_next_follows (lb_next_follows[0]),
     .lb_run_start (lb_run_start[0]),
+    .lb_lost      (lb_lost[0]),
     .trn_tap_cmd  (trn_tap_cmd[0]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[0]),
@@ -295,6 +297,7 @@ module d2d_rx (
     .lb_next_valid (lb_next_valid[1]),
     .lb_next_follows (lb_next_follows[1]),
     .lb_run_start (lb_run_start[1]),
+    .lb_lost      (lb_lost[1]),
     .trn_tap_cmd  (trn_tap_cmd[1]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[1]),
@@ -333,6 +336,7 @@ module d2d_rx (
     .lb_next_valid (lb_next_valid[2]),
     .lb_next_follows (lb_next_follows[2]),
     .lb_run_start (lb_run_start[2]),
+    .lb_lost      (lb_lost[2]),
     .trn_tap_cmd  (trn_tap_cmd[2]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[2]),
@@ -371,6 +375,7 @@ module d2d_rx (
     .lb_next_valid (lb_next_valid[3]),
     .lb_next_follows (lb_next_follows[3]),
     .lb_run_start (lb_run_start[3]),
+    .lb_lost      (lb_lost[3]),
     .trn_tap_cmd  (trn_tap_cmd[3]),
     .trn_check    (trn_check),
     .trn_pass     (trn_pass[3]),
@@ -545,6 +550,7 @@ module d2d_rx (
     .lb_next_valid  (lb_next_valid),
     .lb_next_follows (lb_next_follows),
     .lb_run_start   (lb_run_start),
+    .lb_lost        (lb_lost),
     .lb_release     (lb_release),
     .lb_drop        (lb_drop),
     .mismatch_event (mismatch_event),
