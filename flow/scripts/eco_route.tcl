@@ -106,6 +106,24 @@ proc ::hold_held { } {
   set_case_analysis 0 [get_ports scan_mode]
 }
 
+# Sign-off wants a buffer between every port and its logic. The functional
+# mode leaves the scan ports unchecked, so the setup repair took the buffers
+# of a scan input out as unneeded. They are held while it runs.
+proc ::set_port_buffers_touch { held } {
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+        $inst setDoNotTouch $held
+      }
+    }
+  }
+}
+
 # Figures of one state of the database, as a dict
 proc ::measure { } {
   set figures [dict create]
@@ -245,7 +263,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # since the nets that the repair changes are timed without wires until the
   # next extraction.
   if { [worst_slack $after max] < $setup_margin } {
+    set_port_buffers_touch 1
     repair_timing -setup -setup_margin $setup_margin
+    set_port_buffers_touch 0
   }
   if { [worst_slack $after min] < 0.0 } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
