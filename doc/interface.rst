@@ -598,7 +598,8 @@ when
 - it has been the stripe's only complete line for 48 consecutive ``clk_core``
   cycles and no next line has taken its header in them (it ends a run);
 - or it starts a run, its next line carries another number, and the other three
-  stripes' oldest lines are trusted and carry its number.
+  stripes' oldest lines carry its number and are trusted in one of the three
+  ways above.
 
 A line starts a run when its start code is read 24 ``clk_core`` cycles or more
 after the last trailer that the aligner read (that of a line dropped for its
@@ -607,13 +608,14 @@ header or for DROP_FULL included), or when it is the first line after
 complete line, or the line being written once its header has been taken. A line
 that is not in sequence and whose next line carries another number is
 contradicted if it does not start a run, and if it does, when the other three
-are trusted and do not all carry its number.
+are trusted in one of the first three ways and do not all carry its number.
 
 When a stripe drops a contradicted line, or loses the line that it is writing
 (``lb_lost``: a header without a majority, or a partial line) while it holds no
 complete line, the line stands in for one that the stripe lacks: the one that
 the other three carry when the dropped line starts a run and they agree, and
-otherwise the kept number plus one. The kept number becomes that line. A stripe
+otherwise the kept number plus one. The kept number becomes that line (where
+none is kept and the other three do not agree, none is kept afterwards). A stripe
 whose oldest line is trusted and not in sequence lacks its kept number plus one
 as well.
 

@@ -417,21 +417,26 @@ trusted. A stripe's oldest line is trusted when
 
 - it is in sequence: its number is the kept number plus one;
 - it is confirmed: the next line carries its number plus one;
-- it ends a run: it has been the stripe's only complete line for 48 cycles and
-  no next line has taken its header, as after the last line of a frame;
+- it ends a run: it has been the stripe's only complete line for 48 cycles in a
+  row with no next line's header taken, as after the last line of a frame (the
+  count starts again when a next line is cut off);
 - or it starts a run, its next line carries another number, and the other three
-  stripes' oldest lines are trusted and carry its number.
+  stripes' oldest lines carry its number and are trusted in one of the three
+  ways above.
 
 A line that is not in sequence and whose next line carries another number is
-contradicted, unless it starts a run. A line that starts a run is contradicted
-when its next line carries another number and the other three are trusted but
-do not all carry its number.
+contradicted, unless it starts a run. Such a line that starts a run is
+contradicted when the other three are trusted in one of the first three ways
+but do not all carry its number. Two such lines on different stripes therefore
+wait for each other until the time-out.
 
 A contradicted line that is dropped, and a line that the partition loses while
 the stripe holds no complete line, stand in for a line that the stripe will
 never show. That is the line after the kept number, or, for the first line of a
 run, the line that the other three agree on. The kept number moves to that line,
-and the stripe is said to lack it. A stripe whose oldest line is trusted and not
+and the stripe is said to lack it. Where no number is kept and the other three
+do not agree, none is kept afterwards either. Drops by the time-out move the
+kept number like any other drop of a trusted line. A stripe whose oldest line is trusted and not
 in sequence lacks the line after its kept number as well.
 
 The controller takes the first of these decisions that applies, always with no
