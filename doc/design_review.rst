@@ -235,3 +235,78 @@ the plan. Nothing was run for them at the time.
        the sign-off command's shift slack passes. Flat timing in shift: setup
        +0.685 ns, hold -0.033 ns at the fast corner on the same 16 scan hops as
        in func, an open item
+
+Review of the line-number checks
+--------------------------------
+
+The realignment controller's checks of each line number against its stripe's
+neighbours (specification, Top operation) change the partition's ports and the
+architecture's realignment rule, so they were reviewed in the same way, from
+the requirements and the documents alone. The reviewer worked single wrong
+headers at every position of a frame, lost lines, frame boundaries with
+restarting and continuing numbers, groups early, in step and late by up to 540
+cycles, and the SRAMs in use, and found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - serious
+     - A group 400 cycles late loses line 505 to a header without a majority.
+       Its 506 is not in sequence and waits about 14 cycles for the next
+       header, but the time-out, which started at the release of 504, runs out
+       at 540 cycles as 506 completes, and 505, 506 and 507 are lost. Two lost
+       lines on a group in step end the same way.
+     - The partition pulses ``lb_lost`` for a line that it drops while writing.
+       When the stripe holds no complete line, the lost line stands in for the
+       line after its kept number, which the other stripes drop at once as a
+       lag, so the time-out starts again.
+     - Bench test ``late_lost_line``: a group 330 to 450 cycles late loses a
+       line, and a group in step loses two
+   * - L2
+     - serious
+     - A frame whose numbers start again at 0, and a group 400 cycles late whose
+       line 0 carries 7. The line is contradicted, but its kept number is the
+       last frame's 975, so the others keep line 0, the time-out runs out, and
+       lines 0 and 1 are lost.
+     - A contradicted first line of a run stands in for the line that the other
+       three agree on, which they drop at once.
+     - Bench test ``late_first_line``
+   * - L3
+     - serious
+     - No fault. A frame whose numbers start again and a group 526 to 540 cycles
+       late. Its first line waits about 14 cycles for the next header, and the
+       time-out runs out first, so the first two lines of every frame are lost.
+     - The time-out does not fire while all four hold a line and one of them
+       waits for its next header or for the end of its run, which takes at most
+       48 cycles.
+     - Bench test ``skew_frame_start``: no fault, one group 526 to 535 cycles
+       late
+   * - L4
+     - moderate
+     - Two faults: line 505 is lost, and the same group's 506 carries 505. It is
+       in sequence and leaves beside the others' 505.
+     - No change. It needs two faults in consecutive lines of one group, and the
+       specification lists it with the other two-fault cases.
+     - Stated in the specification and the interface description, not run
+   * - L5
+     - minor
+     - The specification and the interface description gave the run end in
+       different words, which differ for an early group's last line.
+     - Both now say 48 consecutive cycles as the stripe's only complete line with
+       no next header taken.
+     - Documents
+   * - L6
+     - minor
+     - The run start did not say which trailers count, or what follows a flush
+       or a line time-out.
+     - The trailer of any line that the aligner reads to its end counts, dropped
+       lines included, and the first line after a reset, a datapath clear or a
+       line time-out starts a run.
+     - Documents
