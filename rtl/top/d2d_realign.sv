@@ -57,13 +57,11 @@ module d2d_realign (
   logic [5:0]      far;
   logic [3:0][3:0] ahead;
   logic [3:0]      wrong_ahead;
-  logic [3:0][9:0] line;
   logic [3:0]      trusted;
   logic [3:0]      contradicted;
   logic [3:0]      missing;
   logic [3:0]      pending;
   logic [3:0]      others_same;
-  logic [3:0][9:0] others_line;
   logic [3:0]      hold_d;
   logic [3:0]      in_sequence_d;
   logic [3:0]      sure_d;
@@ -71,7 +69,6 @@ module d2d_realign (
   logic [3:0]      agree_d;
   logic [3:0]      others_sure_d;
   logic [3:0]      others_same_d;
-  logic [3:0][9:0] others_line_d;
   logic [3:0]      pending_d;
   logic [3:0]      lacking_d;
   logic [3:0]      trusted_d;
@@ -196,12 +193,11 @@ module d2d_realign (
       agree_d[s]       = 1'b1;
       others_sure_d[s] = 1'b1;
       others_same_d[s] = run_start_q[s];
-      others_line_d[s] = line_q[(s + 1) % 4];
       for (int j = 0; j < 4; j++) begin
         if (j != s) begin
           agree_d[s]       = agree_d[s] && sure_d[j] && line_q[j] == line_q[s];
           others_sure_d[s] = others_sure_d[s] && sure_d[j];
-          others_same_d[s] = others_same_d[s] && sure_d[j] && line_q[j] == others_line_d[s];
+          others_same_d[s] = others_same_d[s] && sure_d[j] && line_q[j] == line_q[(s + 1) % 4];
         end
       end
       trusted_d[s]      = sure_d[s] || (unsure_d[s] && run_start_q[s] && agree_d[s]);
@@ -231,13 +227,11 @@ module d2d_realign (
       far         <= '0;
       ahead       <= '0;
       wrong_ahead <= '0;
-      line         <= '0;
       trusted      <= '0;
       contradicted <= '0;
       missing      <= '0;
       pending      <= '0;
       others_same  <= '0;
-      others_line  <= '0;
     end else begin
       hold        <= hold_d;
       count       <= count_q;
@@ -246,13 +240,11 @@ module d2d_realign (
       far         <= far_d;
       ahead       <= ahead_d;
       wrong_ahead <= wrong_ahead_d;
-      line         <= line_q;
       trusted      <= trusted_d;
       contradicted <= contradicted_d;
       missing      <= missing_d;
       pending      <= pending_d;
       others_same  <= others_same_d;
-      others_line  <= others_line_d;
     end
   end
 
@@ -341,7 +333,9 @@ module d2d_realign (
 
   // Number of the last trusted line that each stripe gave up. A contradicted line, and a line lost
   // while the stripe holds none, stand in for the line after the kept number, or at the start of a
-  // run for the line that the other three agree on, and the kept number moves to that line.
+  // run for the line that the other three agree on, and the kept number moves to that line. The
+  // oldest numbers are read from the status, since a stripe's oldest line changes only when it is
+  // taken or when the stripe held none, and neither happens to a line that a decision takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept         <= '0;
@@ -350,11 +344,11 @@ module d2d_realign (
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (taken[s] && trusted[s]) begin
-          kept[s]         <= line[s];
+          kept[s]         <= line_q[s];
           kept_valid[s]   <= 1'b1;
           kept_lacking[s] <= 1'b0;
         end else if (taken[s] && contradicted[s] && state == IDLE && others_same[s]) begin
-          kept[s]         <= others_line[s];
+          kept[s]         <= line_q[(s + 1) % 4];
           kept_valid[s]   <= 1'b1;
           kept_lacking[s] <= 1'b1;
         end else if ((taken[s] && contradicted[s] && state == IDLE) || (lost_q[s] && count_q[s] == 3'd0)) begin
