@@ -122,15 +122,17 @@ foreach index [lsort [dict keys $side_registers]] {
 # needs hold cells between its pin and the port, in the north strip where
 # the ISP wires already fill the pin row: 354 outputs 0.13 ns short there
 # overflowed global routing. So each leaf net's ISP clock pins get buffers
-# of their own, one at a time, until their mean arrival lies 0.15 ns past
+# of their own, one at a time, until their mean arrival lies 0.08 ns past
 # the partitions' latest registers at the slow corner. More does not fit:
 # the buffers' delay grows more from the fast corner to the slow one than
 # the tree's wires, so matching the fast corner too put these registers
 # 0.885 ns from the earliest SRAM clock at the slow corner, over the 0.7 ns
-# of core skew. At 0.15 ns the ISP outputs took no hold cell. The ports
-# keep about 3 ns of setup, and the paths into these registers climb the
-# center column and keep over 2 ns.
-set isp_margin 0.15
+# of core skew. At 0.15 ns the ISP outputs took no hold cell, but with a
+# partition whose tree ran 0.17 ns deeper the routed ISP registers came
+# 0.23 ns past the partitions' latest and 0.72 ns from the earliest SRAM
+# clock. The ports keep about 3 ns of setup, and the paths into these
+# registers climb the center column and keep over 2 ns.
+set isp_margin 0.08
 set isp_leaves [dict create]
 set isp_spots [dict create]
 foreach inst [[[ord::get_db_block] findGroup isp_output] getInsts] {
