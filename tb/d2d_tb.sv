@@ -1229,7 +1229,9 @@ module d2d_tb #(
 
     // Vote arithmetic on every stripe: 13 copies against 11 complements split differently
     // between the lane halves, so each bit's count is 13 or 11, with numbers 0x155 and 0x2AA
-    // so that every bit is 1 under each split. Then 12 against 12, and no two alike.
+    // so that every bit is 1 under each split. Then 12 against 12, and no two alike. These
+    // numbers do not follow each other, so 15 idle words after each line let it end its own run
+    // well before the next header, on every group.
     majority = '{24'h03F07F, 24'h03F07F, 24'h07F03F, 24'h07F03F, 24'h001FFF, 24'h001FFF,
                  24'hFFF800, 24'hFFF800, 24'h0037FF, 24'h0037FF, 24'hFFF000, 24'h000000, 24'h03F07F};
     for (int k = 0; k < 13; k++) begin
@@ -1241,6 +1243,7 @@ module d2d_tb #(
         entry[0].header_spread = 1'b1;
       end
       push_all(entry[0]);
+      push_all(idle_entry(15));
     end
     push_all(idle_entry(12));
     drain();
@@ -1449,9 +1452,9 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- a header 3 ahead
 
-  // Stripe 0's header of line 302 carries 305. With one line held on every stripe its lead is
-  // 3 + 1 - 1 = 3, so stripe 0 drops it as wrong, the others then drop 302 as a lag, and every
-  // other line leaves with no buffer full.
+  // Stripe 0's header of line 302 carries 305, which does not follow its kept 301. Once the header
+  // of 303 contradicts it, stripe 0 drops it and the others drop 302 as a lag in the same
+  // decision, and every other line leaves with no buffer full.
   task automatic test_header_ahead();
     entry_t entry;
     logic [31:0] data;
@@ -1490,9 +1493,8 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- a header behind
 
-  // Stripe 1's header of line 322 carries 320 on every lane. The others lead it by 2 + 1 - 1 = 2,
-  // a lag, so stripe 1 drops that line. Once its 323 completes, the others drop 322 as a lag, and
-  // every other line leaves.
+  // Stripe 1's header of line 322 carries 320 on every lane. The header of 323 contradicts it, so
+  // stripe 1 drops it and the others drop 322 as a lag, and every other line leaves.
   task automatic test_header_behind();
     entry_t entry;
     logic [31:0] data;
@@ -1562,9 +1564,10 @@ module d2d_tb #(
     expect_left(numbers, what);
   endtask
 
-  // Stripe 0 drops lines 444 and 445 at the header vote. When its 446 completes the others hold
-  // 444, so it leads them by 2 + 1 - 1 = 2, a lag, and they drop 444, then 445 the same way, and
-  // all go on with 446. No time-out comes near, since each lag drop starts its count again.
+  // Stripe 0 drops lines 444 and 445 at the header vote. Its 446 is confirmed by the header of 447,
+  // so the others drop 444, the line after stripe 0's kept 443, as a lag. When they complete 445,
+  // stripe 0 leads by at most 2, so they drop it as a lag too, and all go on with 446. No time-out
+  // comes near, since each lag drop starts its count again.
   task automatic test_skew_header();
     logic [31:0] data;
     power_on();
