@@ -10,6 +10,8 @@ class d2d_tb_line;
   logic [11:0] pixels [LINE_PIXELS];
   logic [15:0] crc;
   longint      complete;    // core cycle at which the top sees it complete
+  bit          run_start;
+  bit          run_start_unsure;   // its start code came next to the 24-cycle gap, or after an unwritten line
 
   function new(int stripe_index);
     stripe = stripe_index;
@@ -17,6 +19,8 @@ class d2d_tb_line;
     number = '0;
     crc = '0;
     complete = 0;
+    run_start = 1'b0;
+    run_start_unsure = 1'b0;
   endfunction
 
   function logic [47:0] beat(int index);

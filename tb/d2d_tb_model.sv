@@ -14,8 +14,11 @@ class d2d_tb_model;
   // Settings
   longint skew_words;       // tolerated lane start skew in words
   longint line_latency;     // core cycles from the last trailer bit at the pins to a complete line
+  longint header_latency;   // core cycles from the last header bit at the pins to lb_next_valid
   longint guard;            // core cycles after a tap load before bits are checked
   longint margin;           // cycles kept clear around every timed decision
+  longint header_margin;    // doubt around a next header taken and a run end, each timed from the latency guess
+  longint gap_margin;       // doubt around the gap after a trailer that starts a run
   bit     verbose;
 
   // PRBS error counts: a read returns the count of up to READ_WINDOW cycles earlier, a COUNT_CLEAR
@@ -28,6 +31,10 @@ class d2d_tb_model;
 
   // Controller cycles per round of a time-out's drops, an estimate that the margin covers
   localparam int FLUSH_ROUND_CYCLES = 6;
+
+  // The gap after a trailer that starts a run, and the wait without a next header that ends one
+  localparam int RUN_GAP_CYCLES = 24;
+  localparam int RUN_END_CYCLES = 48;
 
   // Forwarded edges after a sweep tap load, beyond SETTLE, below which its check window cannot
   // have ended, and from which it surely has
@@ -135,6 +142,15 @@ class d2d_tb_model;
   longint      last_line_end [GROUPS];
   longint      last_flush [GROUPS];
   longint      last_set [GROUPS];
+  longint      last_written_end [GROUPS];   // trailer of the last line that the line buffer wrote
+  bit          after_break [GROUPS];        // a line time-out since the last start code
+  bit          line_run_start [GROUPS];     // of the line being read
+  bit          line_run_unsure [GROUPS];
+  bit          header_majority [GROUPS];    // the line being read has taken a header
+  bit [9:0]    header_number [GROUPS];
+  longint      header_due [GROUPS];         // lb_next_valid of that header
+  longint      cut_at [GROUPS];             // a line cut after its header
+  bit [9:0]    cut_number [GROUPS];
 
   // Line buffers and the realignment controller
   d2d_tb_line_fifo pending [GROUPS];
@@ -148,6 +164,15 @@ class d2d_tb_model;
   longint      next_decision;
   longint      timeout_count;
   longint      flush_until;     // end of the controller's one-by-one drops of a time-out
+  int          kept [GROUPS];         // last line given up while trusted, -1 for none
+  int          kept_other [GROUPS];   // another value it may have, left open by a status edge, -2 for none
+  longint      oldest_since [GROUPS];
+
+  // A decision that the design may have taken while the model's own status still waited
+  bit          early_pending;
+  bit [14:0]   early_outcome;
+  longint      early_until;
+  longint      noted_until;
 
   // A test may let realignment cases next to the time-out pass. Which lines the time-out or a
   // decision then takes is unknown, so the split of drops between LINES_MISMATCH, LINES_TIMEOUT
@@ -164,8 +189,11 @@ class d2d_tb_model;
   function new(int tolerated_skew_words);
     skew_words = longint'(tolerated_skew_words);
     line_latency = 8;
+    header_latency = 14;
     guard = 8;
     margin = 24;
+    header_margin = 8;
+    gap_margin = 3;
     verbose = 1'b0;
     now = 0;
     ambiguous = 0;
@@ -231,6 +259,10 @@ class d2d_tb_model;
     next_decision = 0;
     timeout_count = 0;
     flush_until = 0;
+    early_pending = 1'b0;
+    early_outcome = '0;
+    early_until = 0;
+    noted_until = 0;
     released_at.delete();
     for (int g = 0; g < GROUPS; g++) begin
       repair_map[g] = '0;
@@ -272,6 +304,11 @@ class d2d_tb_model;
       start_open[g] = 1'b0;
       start_full[g] = 1'b0;
       start_seen[g] = -1000;
+      kept[g] = -1;
+      kept_other[g] = -2;
+      oldest_since[g] = now;
+      cut_at[g] = -1000;
+      cut_number[g] = '0;
       pending[g].clear();
       held[g].clear();
       released[g].clear();
@@ -326,6 +363,7 @@ class d2d_tb_model;
   endfunction
 
   function void clear_datapath(int g);
+    line_cut(g);
     for (int i = 0; i < LOGICAL_LANES; i++) begin
       fifo_head[g][i] = 0;
       fifo_count[g][i] = 0;
@@ -338,7 +376,10 @@ class d2d_tb_model;
     start_full[g] = 1'b0;
     last_start_seen[g] = -1000;
     last_line_end[g] = -1000;
+    last_written_end[g] = -1000;
     last_flush[g] = -1000;
+    after_break[g] = 1'b0;
+    header_majority[g] = 1'b0;
   endfunction
 
   function void prbs_mismatch(int g, int p);
@@ -500,6 +541,7 @@ class d2d_tb_model;
       if (all_held) begin
         if (latest - first_start[g] > skew_words * 6 && latest - first_start[g] <= limit + 6)
           note_ambiguous($sformatf("group %0d lane start skew of %0d cycles at the aligner limit", g, latest - first_start[g]));
+        run_start_check(g);
         reading[g] = 1'b1;
         word_index[g] = 0;
         first_start[g] = -1;
@@ -512,6 +554,55 @@ class d2d_tb_model;
       end
     end
     if (reading[g]) read_words(g);
+  endfunction
+
+  // A start code 24 cycles or more after the group's last trailer, or the first after a clear or a
+  // line time-out, starts a run. Whether the trailer of a line that was not written counts is left
+  // open, as is a gap next to 24 cycles.
+  function void run_start_check(int g);
+    bit written_start;
+    line_run_start[g] = after_break[g] || now - last_line_end[g] >= RUN_GAP_CYCLES;
+    written_start = after_break[g] || now - last_written_end[g] >= RUN_GAP_CYCLES;
+    line_run_unsure[g] = written_start != line_run_start[g]
+                         || (now - last_line_end[g] > RUN_GAP_CYCLES - gap_margin && now - last_line_end[g] < RUN_GAP_CYCLES + gap_margin);
+    after_break[g] = 1'b0;
+    header_majority[g] = 1'b0;
+  endfunction
+
+  // The header vote of the line being read, which the line buffer takes as the next line's number
+  function void header_taken(int g);
+    logic [11:0] header;
+    header_majority[g] = header_votes(g, header) >= 13;
+    header_number[g] = header[9:0];
+    header_due[g] = now + header_latency;
+  endfunction
+
+  function int header_votes(int g, output logic [11:0] header);
+    int votes;
+    int best;
+    best = 0;
+    header = '0;
+    for (int i = 0; i < LOGICAL_LANES; i++) begin
+      votes = 0;
+      for (int j = 0; j < LOGICAL_LANES; j++) if (line_words[g][1][j] == line_words[g][1][i]) votes++;
+      if (votes > best) begin
+        best = votes;
+        header = line_words[g][1][i];
+      end
+    end
+    return best;
+  endfunction
+
+  // The line being written has taken its header, so the line buffer shows it as the next line
+  function bit header_open(int g);
+    return reading[g] && word_index[g] >= 2 && header_majority[g] && !start_open[g] && !start_full[g];
+  endfunction
+
+  // The line being written is dropped; the top may still see its header for a few cycles
+  function void line_cut(int g);
+    if (!header_open(g)) return;
+    cut_at[g] = now;
+    cut_number[g] = header_number[g];
   endfunction
 
   function void flush(int g);
@@ -543,6 +634,7 @@ class d2d_tb_model;
       end
       last_set[g] = now;
       word_index[g]++;
+      if (word_index[g] == 2) header_taken(g);
       if (word_index[g] == LINE_WORDS) begin
         reading[g] = 1'b0;
         last_line_end[g] = now;
@@ -557,18 +649,11 @@ class d2d_tb_model;
   // The line buffer writes a line from its header on, unless the header has no majority or no
   // SRAM is free
   function bit line_writing(int g);
-    int votes;
-    int best;
+    logic [11:0] header;
     if (!reading[g] || word_index[g] < 2 || start_full[g]) return 1'b0;
     if (word_index[g] == 2) note_ambiguous($sformatf("group %0d line dropped next to its header", g));
     if (held[g].size() + pending[g].size() >= 3) note_ambiguous($sformatf("group %0d line dropped with the buffer nearly full", g));
-    best = 0;
-    for (int i = 0; i < LOGICAL_LANES; i++) begin
-      votes = 0;
-      for (int j = 0; j < LOGICAL_LANES; j++) if (line_words[g][1][j] == line_words[g][1][i]) votes++;
-      if (votes > best) best = votes;
-    end
-    return best >= 13;
+    return header_votes(g, header) >= 13;
   endfunction
 
   // No forwarded edge for STOP_CYCLES: the partly written line goes and the datapath is cleared
@@ -605,30 +690,24 @@ class d2d_tb_model;
     line_timeouts[g] = saturate(line_timeouts[g] + 1);
     pirq_status[g][PIRQ_TIMEOUT] = 1'b1;
     if (line_writing(g)) drop_partial[g] = saturate(drop_partial[g] + 1);
+    line_cut(g);
     reading[g] = 1'b0;
     word_index[g] = 0;
     first_start[g] = -1;
     last_flush[g] = now;
+    after_break[g] = 1'b1;
+    header_majority[g] = 1'b0;
     for (int i = 0; i < LOGICAL_LANES; i++) check_lost[g][i] = 1'b0;
   endfunction
 
   // Header vote, then the line goes towards the buffer
   function void assemble(int g);
-    int votes;
     int best;
     logic [11:0] header;
     d2d_tb_line line;
 
-    best = 0;
-    header = '0;
-    for (int i = 0; i < LOGICAL_LANES; i++) begin
-      votes = 0;
-      for (int j = 0; j < LOGICAL_LANES; j++) if (line_words[g][1][j] == line_words[g][1][i]) votes++;
-      if (votes > best) begin
-        best = votes;
-        header = line_words[g][1][i];
-      end
-    end
+    header_majority[g] = 1'b0;
+    best = header_votes(g, header);
     if (best < 13) begin
       if (start_full[g]) return;
       drop_header[g] = saturate(drop_header[g] + 1);
@@ -650,6 +729,9 @@ class d2d_tb_model;
       line.pixels[column] = line_words[g][2 + column / LOGICAL_LANES][column % LOGICAL_LANES];
     line.crc = {line_words[g][LINE_WORDS - 1][0][7:0], line_words[g][LINE_WORDS - 1][1][7:0]};
     line.complete = now + line_latency;
+    line.run_start = line_run_start[g];
+    line.run_start_unsure = line_run_unsure[g];
+    last_written_end[g] = now;
     pending[g].push(line);
     if (line.kind != 2'd2) begin
       for (int i = 0; i < LOGICAL_LANES; i++) check_lost[g][i] = 1'b1;
@@ -1089,6 +1171,7 @@ class d2d_tb_model;
     bit some;
     bit every;
     bit any_busy;
+    int decided;
     now++;
 
     for (int g = 0; g < GROUPS; g++) begin
@@ -1100,6 +1183,7 @@ class d2d_tb_model;
     for (int s = 0; s < GROUPS; s++) begin
       if (start_open[s] && now >= start_due[s]) line_start(s);
       while (pending[s].size() > 0 && pending[s].at(0).complete <= now) begin
+        if (held[s].size() == 0) oldest_since[s] = now;
         held[s].push(pending[s].pop());
         lines[s] = saturate(lines[s] + 1);
       end
@@ -1119,11 +1203,24 @@ class d2d_tb_model;
     else if (now < flush_until) timeout_count = 0;
     else timeout_count++;
 
-    if (every && !any_busy) begin
-      if (now >= next_decision) decide();
-    end else if (timeout_count >= 2 * LINE_CYCLES && now >= next_decision) begin
-      time_out(every);
+    if (early_pending && now > early_until) begin
+      note_realign_once("the design may have taken a decision that the model never took");
+      early_pending = 1'b0;
     end
+
+    if (now >= next_decision) begin
+      decided = (every && !any_busy) ? decide() : 0;
+      if (decided != 1 && timeout_count >= 2 * LINE_CYCLES) begin
+        if (decided == 2) note_realign("a decision may come next to the time-out");
+        time_out(every);
+      end
+    end
+  endfunction
+
+  function void note_realign_once(string what);
+    if (now < noted_until) return;
+    noted_until = now + margin;
+    note_realign(what);
   endfunction
 
   // A line takes an SRAM at its start codes. The SRAMs of complete lines, of lines on their way
@@ -1160,6 +1257,8 @@ class d2d_tb_model;
   function void time_out(bit every);
     int most;
     most = 0;
+    if (early_pending) note_realign_once("the design may have taken a decision before the time-out");
+    early_pending = 1'b0;
     for (int s = 0; s < GROUPS; s++) begin
       if (pending[s].size() > 0 && pending[s].at(0).complete < now + margin)
         note_realign($sformatf("stripe %0d completes a line next to the time-out", s));
@@ -1172,12 +1271,119 @@ class d2d_tb_model;
       drop_release[s] = saturate(drop_release[s] + held[s].size());
       if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
       if (held[s].size() > 0) held_dropped(s);
+      flush_kept(s);
       held[s].clear();
+      oldest_since[s] = now;
     end
     irq_status[IRQ_TIMEOUT] = 1'b1;
     timeout_count = 0;
     flush_until = now + FLUSH_ROUND_CYCLES * most;
     next_decision = flush_until;
+  endfunction
+
+  // Kept number of stripe s as the time-out drops its lines, one a round. Each reading of a status
+  // edge next to a round gives a value, and a second value is carried on as kept_other.
+  function void flush_kept(int s);
+    int values [$];
+    int after [$];
+    int value;
+    bit known;
+    bit known_doubt;
+    bit [9:0] next_number;
+    bit ended;
+    bit ended_doubt;
+    bit known_try;
+    bit last;
+    bit seen;
+    longint at;
+    values.push_back(kept[s]);
+    if (kept_other[s] >= -1) values.push_back(kept_other[s]);
+    for (int k = 0; k < held[s].size(); k++) begin
+      at = now + FLUSH_ROUND_CYCLES * k;
+      last = k == held[s].size() - 1;
+      next_status(s, k, at, known, known_doubt, next_number);
+      run_end_status(s, k, at, ended, ended_doubt);
+      after.delete();
+      foreach (values[v]) begin
+        for (int combo = 0; combo < 4; combo++) begin
+          if ((combo & 1) != 0 && !known_doubt) continue;
+          if ((combo & 2) != 0 && !ended_doubt) continue;
+          known_try = known ^ ((combo & 1) != 0);
+          value = flush_step(s, held[s].at(k), values[v], known_try, next_number,
+                             last && !known_try && (ended ^ ((combo & 2) != 0)));
+          seen = 1'b0;
+          foreach (after[a]) if (after[a] == value) seen = 1'b1;
+          if (!seen) after.push_back(value);
+        end
+      end
+      values = after;
+    end
+    if (values.size() > 2)
+      note_realign($sformatf("stripe %0d's kept number after the time-out can take %0d values", s, values.size()));
+    kept[s] = values[0];
+    kept_other[s] = (values.size() > 1) ? values[1] : -2;
+  endfunction
+
+  // Kept number after the time-out drops one line, from the kept number before it
+  function int flush_step(int s, d2d_tb_line line, int value, bit known, bit [9:0] next_number, bit ends);
+    bit in_sequence;
+    bit against;
+    in_sequence = value >= 0 && int'(line.number) == (value + 1) % 1024;
+    against = known && int'(next_number) != (int'(line.number) + 1) % 1024;
+    if (in_sequence || (known && !against) || ends) return int'(line.number);
+    if (!against) return value;
+    if (line.run_start || line.run_start_unsure) begin
+      note_realign($sformatf("the time-out drops stripe %0d's line %0d, a first line of a run whose trust rests on the other stripes",
+                             s, line.number));
+      return value;
+    end
+    if (value < 0) begin
+      note_realign($sformatf("the time-out drops stripe %0d's contradicted line %0d with no kept number", s, line.number));
+      return value;
+    end
+    return (value + 1) % 1024;
+  endfunction
+
+  // The line after stripe s's line k as the top sees it at cycle at: shown or not, whether that is
+  // next to its edge, and its number. After the held lines it is the first line on its way to
+  // complete, or the line being written once lb_next_valid has risen for its header.
+  function void next_status(int s, int k, longint at, output bit known, output bit doubt, output bit [9:0] number);
+    known = 1'b0;
+    doubt = 1'b0;
+    number = '0;
+    if (held[s].size() > k + 1) begin
+      known = 1'b1;
+      number = held[s].at(k + 1).number;
+    end else if (pending[s].size() > 0) begin
+      known = 1'b1;
+      number = pending[s].at(0).number;
+    end else if (header_open(s)) begin
+      number = header_number[s];
+      known = at >= header_due[s];
+      doubt = at > header_due[s] - header_margin && at < header_due[s] + header_margin;
+    end else if (at - cut_at[s] < header_margin) begin
+      number = cut_number[s];
+      doubt = 1'b1;
+    end
+  endfunction
+
+  // Stripe s's line k, its last, has gone 48 cycles after its trailer with no next header. Whether
+  // the count starts again when the line becomes the only one, or when a next line is cut, is left
+  // open, so a case where that matters is in doubt.
+  function void run_end_status(int s, int k, longint at, output bit ended, output bit doubt);
+    longint from;
+    longint later;
+    ended = 1'b0;
+    doubt = 1'b0;
+    if (held[s].size() != k + 1 || pending[s].size() != 0) return;
+    from = held[s].at(k).complete;
+    later = from;
+    if (k == 0 && oldest_since[s] > later) later = oldest_since[s];
+    if (k > 0 && at > later) later = at;
+    if (cut_at[s] > later) later = cut_at[s];
+    ended = at >= from + RUN_END_CYCLES;
+    doubt = (at > from + RUN_END_CYCLES - header_margin && at < from + RUN_END_CYCLES + header_margin)
+            || ended != (at >= later + RUN_END_CYCLES);
   endfunction
 
   // Stripes a whose newest complete line leads some stripe b's by 3 or more. With a's oldest line
@@ -1196,33 +1402,90 @@ class d2d_tb_model;
     return wrong;
   endfunction
 
-  function void decide();
-    int number [GROUPS];
-    int count [GROUPS];
-    int count_low [GROUPS];
-    int count_high [GROUPS];
-    bit drop [GROUPS];
+  // The decision that a status calls for: 0 none, 1 the drops of step 1, 2 a release, 3 the drops
+  // of step 2. A case that the documents leave open, or that sits next to a line's completion, is
+  // named in why.
+  function int judge(int number [GROUPS], int count [GROUPS], int count_low [GROUPS], int count_high [GROUPS],
+                     int kept_now [GROUPS], bit known [GROUPS], bit [9:0] next_number [GROUPS], bit ended [GROUPS],
+                     bit starts [GROUPS], output bit [GROUPS-1:0] drop, output bit restart,
+                     output bit [GROUPS-1:0] lagged, output bit [GROUPS-1:0] wrong_now,
+                     output int kept_after [GROUPS], output string why);
+    bit in_sequence [GROUPS];
+    bit against [GROUPS];
+    bit plain [GROUPS];
+    bit trusted [GROUPS];
+    bit contradicted [GROUPS];
+    bit others_plain;
+    bit others_agree;
+    int waiting;
     bit [GROUPS-1:0] wrong;
-    bit lag;
     int widest;
     int agree;
     int majority;
-    int dropped;
 
-    if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
-      note_realign($sformatf("decision after lines held for %0d cycles, next to the time-out", timeout_count));
+    drop = '0;
+    restart = 1'b0;
+    lagged = '0;
+    wrong_now = '0;
+    why = "";
+    kept_after = kept_now;
 
+    // Trust without the other stripes: in sequence, confirmed, or the end of a run
     for (int s = 0; s < GROUPS; s++) begin
-      number[s] = int'(held[s].at(0).number);
-      count[s] = held[s].size();
-      drop[s] = 1'b0;
+      in_sequence[s] = kept_now[s] >= 0 && number[s] == (kept_now[s] + 1) % 1024;
+      against[s] = known[s] && int'(next_number[s]) != (number[s] + 1) % 1024;
+      plain[s] = in_sequence[s] || (known[s] && !against[s]) || (count[s] == 1 && !known[s] && ended[s]);
     end
-    lag = 1'b0;
 
+    // The first line of a run against its next line: the other three decide
+    waiting = 0;
+    for (int s = 0; s < GROUPS; s++) begin
+      others_plain = 1'b1;
+      others_agree = 1'b1;
+      for (int t = 0; t < GROUPS; t++) begin
+        if (t == s) continue;
+        if (!plain[t]) others_plain = 1'b0;
+        if (number[t] != number[s]) others_agree = 1'b0;
+      end
+      trusted[s] = plain[s] || (starts[s] && against[s] && others_plain && others_agree);
+      contradicted[s] = !in_sequence[s] && against[s] && (!starts[s] || (others_plain && !others_agree));
+      if (!plain[s] && starts[s] && against[s]) waiting++;
+    end
+    if (waiting >= 2) why = "two first lines of runs wait on each other's trust";
+
+    // Step 1: contradicted lines, and on the other stripes the line after a kept number that its
+    // stripe will never show
+    for (int s = 0; s < GROUPS; s++) if (contradicted[s]) drop[s] = 1'b1;
+    wrong_now = drop;
+    for (int s = 0; s < GROUPS; s++) begin
+      if (!contradicted[s] && !(trusted[s] && !in_sequence[s])) continue;
+      if (kept_now[s] < 0) begin
+        if (contradicted[s]) why = $sformatf("stripe %0d drops a contradicted line with no kept number", s);
+        continue;
+      end
+      for (int t = 0; t < GROUPS; t++) begin
+        if (t != s && number[t] == (kept_now[s] + 1) % 1024) begin
+          drop[t] = 1'b1;
+          lagged[t] = 1'b1;
+          restart = 1'b1;
+        end
+      end
+    end
+    if (drop != 0) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        if (!drop[s]) continue;
+        if (trusted[s]) kept_after[s] = number[s];
+        else if (contradicted[s] && kept_now[s] >= 0) kept_after[s] = (kept_now[s] + 1) % 1024;
+      end
+      return 1;
+    end
+
+    // Step 2 on four trusted lines
+    for (int s = 0; s < GROUPS; s++) if (!trusted[s]) return 0;
     if (number[0] == number[1] && number[1] == number[2] && number[2] == number[3]) begin
-      release_row();
-      timeout_count = 0;
-      return;
+      restart = 1'b1;
+      kept_after = number;
+      return 2;
     end
 
     widest = 0;
@@ -1231,26 +1494,17 @@ class d2d_tb_model;
         if (line_difference(number[a], number[b]) > widest) widest = line_difference(number[a], number[b]);
 
     if (widest <= 3) begin
-      // Lines that complete next to the decision, one whose last words are still arriving among
-      // them, may or may not be counted
-      for (int s = 0; s < GROUPS; s++) begin
-        count_low[s] = 1;
-        for (int k = 1; k < held[s].size(); k++) if (held[s].at(k).complete <= now - margin) count_low[s]++;
-        count_high[s] = count[s];
-        for (int k = 0; k < pending[s].size(); k++) if (pending[s].at(k).complete < now + margin) count_high[s]++;
-        if (reading[s] && 6 * (LINE_WORDS - word_index[s]) + line_latency < margin) count_high[s]++;
-      end
       // A count raises the advance of its own stripe and lowers that of the others, so a line that
       // completes next to the decision on either stripe of a pair can change the outcome
       if (wrong_ahead(number, count_low, count_high) != wrong_ahead(number, count_high, count_low))
-        note_realign("a line completes next to a decision that depends on the lines held");
+        why = "a line completes next to a decision that depends on the lines held";
 
       // Lines leading by 3 or more are taken as wrong, else it is a lag
       wrong = wrong_ahead(number, count, count);
-      lag = wrong == 0;
+      restart = wrong == 0;
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
-          if (lag ? line_difference(number[b], number[a]) > 0 : wrong[a]) drop[a] = 1'b1;
+          if (restart ? line_difference(number[b], number[a]) > 0 : wrong[a]) drop[a] = 1'b1;
     end else begin
       majority = -1;
       for (int s = 0; s < GROUPS; s++) begin
@@ -1260,27 +1514,210 @@ class d2d_tb_model;
       end
       for (int s = 0; s < GROUPS; s++) drop[s] = (majority < 0) || (number[s] != majority);
     end
+    for (int s = 0; s < GROUPS; s++) if (drop[s]) kept_after[s] = number[s];
+    return 3;
+  endfunction
 
-    dropped = 0;
-    for (int s = 0; s < GROUPS; s++) begin
-      if (drop[s]) begin
-        if (verbose) $display("MODEL %0d: stripe %0d drops line %0d%s", now, s, number[s], lag ? " (lag)" : "");
-        void'(held[s].pop());
-        held_dropped(s);
-        drop_release[s] = saturate(drop_release[s] + 1);
-        dropped++;
+  // Two decisions of step 1 that differ only in contradicted lines of stripes whose next headers
+  // come a few cycles apart end the same, when the lag of those lines has nothing left to drop:
+  // a stripe left out drops its line at the next decision. A decision packs its contradicted
+  // and lagging stripes, restart, drops and kind.
+  function bit same_in_effect(bit [14:0] first, bit [14:0] second, int number [GROUPS], bit known [GROUPS],
+                              bit [9:0] next_number [GROUPS], int readings [$]);
+    bit [GROUPS-1:0] apart;
+    int target;
+    if (first == second) return 1'b1;
+    if (first[1:0] != 2'd1 || second[1:0] != 2'd1 || first[10:7] != second[10:7]) return 1'b0;
+    apart = first[5:2] ^ second[5:2];
+    if ((apart & first[10:7]) != 0) return 1'b0;
+    for (int t = 0; t < GROUPS; t++) begin
+      if (!apart[t]) continue;
+      if (!first[11 + t] && !second[11 + t]) return 1'b0;
+      if (kept[t] < 0) return 1'b0;
+      foreach (readings[k]) if (readings[k] == t) return 1'b0;
+      target = (kept[t] + 1) % 1024;
+      for (int u = 0; u < GROUPS; u++) begin
+        if (u == t) continue;
+        if (number[u] == target && !first[7 + u]) return 1'b0;
+        if (known[u] && int'(next_number[u]) == target) return 1'b0;
       end
     end
-    lines_mismatch = saturate(lines_mismatch + dropped);
-    irq_status[IRQ_MISMATCH] = 1'b1;
-    if (lag) timeout_count = 0;
-    next_decision = now + 6;
+    return 1'b1;
+  endfunction
+
+  function string doubt_names(int readings [$], int doubts [$]);
+    string names;
+    names = "";
+    foreach (readings[k]) names = {names, $sformatf(", stripe %0d's kept number", readings[k])};
+    foreach (doubts[k])
+      names = {names, $sformatf(", stripe %0d's %s", doubts[k] / 3,
+                                (doubts[k] % 3 == 0) ? "next header" : (doubts[k] % 3 == 1) ? "run end" : "run start")};
+    return names.substr(2, names.len() - 1);
+  endfunction
+
+  // The decision on the status of this cycle. Status edges that the model times from its latency
+  // guess, and a kept number left open, are tried both ways. The decision is due when the model's
+  // own reading calls for one. Another reading may wait, as the design then decides the same a
+  // little later, but one that calls for another decision is noted.
+  // Returns 1 when a decision is taken, 2 when none is but the design may take one now, else 0.
+  function int decide();
+    int number [GROUPS];
+    int count [GROUPS];
+    int count_low [GROUPS];
+    int count_high [GROUPS];
+    bit known [GROUPS];
+    bit known_doubt [GROUPS];
+    bit [9:0] next_number [GROUPS];
+    bit ended [GROUPS];
+    bit ended_doubt [GROUPS];
+    bit starts [GROUPS];
+    int readings [$];
+    int doubts [$];
+    int kept_try [GROUPS];
+    bit known_try [GROUPS];
+    bit ended_try [GROUPS];
+    bit starts_try [GROUPS];
+    int kind;
+    int kind_try;
+    bit [GROUPS-1:0] drop;
+    bit [GROUPS-1:0] drop_try;
+    bit [GROUPS-1:0] lagged;
+    bit [GROUPS-1:0] lagged_try;
+    bit [GROUPS-1:0] wrong_now;
+    bit [GROUPS-1:0] wrong_try;
+    bit restart;
+    bit restart_try;
+    int kept_after [GROUPS];
+    int kept_after_try [GROUPS];
+    int kept_second [GROUPS];
+    string why;
+    string why_try;
+    bit [14:0] action;
+    bit [14:0] action_try;
+    bit [14:0] early_action;
+    bit early_seen;
+    bit early_reading;
+    bit split;
+    int s;
+    int dropped;
+
+    for (int t = 0; t < GROUPS; t++) begin
+      number[t] = int'(held[t].at(0).number);
+      count[t] = held[t].size();
+      // Lines that complete next to the decision, one whose last words are still arriving among
+      // them, may or may not be counted
+      count_low[t] = 1;
+      for (int k = 1; k < held[t].size(); k++) if (held[t].at(k).complete <= now - margin) count_low[t]++;
+      count_high[t] = count[t];
+      for (int k = 0; k < pending[t].size(); k++) if (pending[t].at(k).complete < now + margin) count_high[t]++;
+      if (reading[t] && 6 * (LINE_WORDS - word_index[t]) + line_latency < margin) count_high[t]++;
+
+      next_status(t, 0, now, known[t], known_doubt[t], next_number[t]);
+      run_end_status(t, 0, now, ended[t], ended_doubt[t]);
+      starts[t] = held[t].at(0).run_start;
+      if (kept_other[t] >= -1) readings.push_back(t);
+      if (known_doubt[t]) doubts.push_back(3 * t);
+      if (ended_doubt[t]) doubts.push_back(3 * t + 1);
+      if (held[t].at(0).run_start_unsure) doubts.push_back(3 * t + 2);
+    end
+
+    kind = judge(number, count, count_low, count_high, kept, known, next_number, ended, starts, drop, restart, lagged,
+                 wrong_now, kept_after, why);
+    action = {wrong_now, lagged, restart, drop, 2'(kind)};
+    for (int t = 0; t < GROUPS; t++) kept_second[t] = -2;
+    split = 1'b0;
+    early_seen = 1'b0;
+    early_reading = 1'b0;
+    early_action = '0;
+    if (readings.size() + doubts.size() > 10) begin
+      note_ambiguous($sformatf("%0d realignment status edges at one decision", readings.size() + doubts.size()));
+      readings.delete();
+      doubts.delete();
+    end
+    for (int combo = 1; combo < (1 << (readings.size() + doubts.size())); combo++) begin
+      kept_try = kept;
+      known_try = known;
+      ended_try = ended;
+      starts_try = starts;
+      foreach (readings[k]) if (((combo >> k) & 1) != 0) kept_try[readings[k]] = kept_other[readings[k]];
+      foreach (doubts[k]) begin
+        if (((combo >> (readings.size() + k)) & 1) == 0) continue;
+        s = doubts[k] / 3;
+        case (doubts[k] % 3)
+          0: known_try[s] = !known[s];
+          1: ended_try[s] = !ended[s];
+          default: starts_try[s] = !starts[s];
+        endcase
+      end
+      kind_try = judge(number, count, count_low, count_high, kept_try, known_try, next_number, ended_try, starts_try,
+                       drop_try, restart_try, lagged_try, wrong_try, kept_after_try, why_try);
+      action_try = {wrong_try, lagged_try, restart_try, drop_try, 2'(kind_try)};
+      if (kind_try == 0) continue;
+      if (kind != 0 && !same_in_effect(action_try, action, number, known, next_number, readings)) split = 1'b1;
+      if (kind == 0) begin
+        if (early_seen && !same_in_effect(action_try, early_action, number, known, next_number, readings)) split = 1'b1;
+        early_seen = 1'b1;
+        early_action = action_try;
+        if ((combo & ((1 << readings.size()) - 1)) != 0) early_reading = 1'b1;
+      end
+      if (kind != 0 && action_try == action) begin
+        for (int t = 0; t < GROUPS; t++) begin
+          if (kept_after_try[t] == kept_after[t]) continue;
+          if (kept_second[t] == -2) kept_second[t] = kept_after_try[t];
+          else if (kept_second[t] != kept_after_try[t]) split = 1'b1;
+        end
+      end
+    end
+    if (split) note_realign_once($sformatf("the decision rests on %s", doubt_names(readings, doubts)));
+
+    if (kind == 0) begin
+      if (!early_seen) return 0;
+      if (early_pending && !same_in_effect(early_action, early_outcome, number, known, next_number, readings))
+        note_realign_once($sformatf("the design may take either of two decisions, on %s", doubt_names(readings, doubts)));
+      // A kept number may let the design decide as much as a run end earlier
+      if (!early_pending) begin
+        early_pending = 1'b1;
+        early_outcome = early_action;
+        early_until = now + (early_reading ? RUN_END_CYCLES + header_margin : 2 * header_margin);
+      end
+      return 2;
+    end
+    if (early_pending && !same_in_effect(early_outcome, action, number, known, next_number, readings))
+      note_realign_once("the design may have decided otherwise a few cycles earlier");
+    early_pending = 1'b0;
+    if (why != "") note_realign(why);
+    if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
+      note_realign($sformatf("decision after lines held for %0d cycles, next to the time-out", timeout_count));
+
+    if (kind == 2) begin
+      release_row();
+    end else begin
+      dropped = 0;
+      for (int t = 0; t < GROUPS; t++) begin
+        if (!drop[t]) continue;
+        if (verbose) $display("MODEL %0d: stripe %0d drops line %0d (step %0d%s)", now, t, number[t], (kind == 1) ? 1 : 2,
+                              restart ? ", with a lag" : "");
+        void'(held[t].pop());
+        oldest_since[t] = now;
+        held_dropped(t);
+        drop_release[t] = saturate(drop_release[t] + 1);
+        dropped++;
+      end
+      lines_mismatch = saturate(lines_mismatch + dropped);
+      irq_status[IRQ_MISMATCH] = 1'b1;
+      next_decision = now + 6;
+    end
+    if (restart) timeout_count = 0;
+    kept = kept_after;
+    kept_other = kept_second;
+    return 1;
   endfunction
 
   function void release_row();
     d2d_tb_line line;
     for (int s = 0; s < GROUPS; s++) begin
       line = held[s].pop();
+      oldest_since[s] = now;
       released[s].push(line);
       busy_until[s] = now + 256;
       if (line.crc_good()) begin
