@@ -1312,6 +1312,10 @@ module d2d_tb #(
   int pin_line [GROUPS];
   int pin_wrong [GROUPS];
 
+  // Rows in the order they left, each the line whose pixels all four stripes carried intact, or -1
+  int left_rows [$];
+  int row_line [GROUPS];
+
   function logic [47:0] sent_beat(int s, int number, int index);
     return {pixel_value(seed, s, number, 4 * index + 3), pixel_value(seed, s, number, 4 * index + 2),
             pixel_value(seed, s, number, 4 * index + 1), pixel_value(seed, s, number, 4 * index)};
@@ -1322,10 +1326,14 @@ module d2d_tb #(
       for (int n = 0; n < 1024; n++) left_intact[s][n] = 0;
       pin_line[s] = -1;
     end
+    left_rows.delete();
   endfunction
 
   always @(posedge clk_core) begin
+    int ends;
+    bit same;
     if (started) begin
+      ends = 0;
       for (int s = 0; s < GROUPS; s++) begin
         if (isp_valid[s] !== 1'b1) continue;
         if (isp_sol[s] === 1'b1) begin
@@ -1334,13 +1342,27 @@ module d2d_tb #(
           pin_line[s] = -1;
           for (int n = 0; n < 1024 && pin_line[s] < 0; n++) if (isp_data[s] === sent_beat(s, n, 0)) pin_line[s] = n;
         end
+        if (isp_eol[s] === 1'b1) begin
+          ends++;
+          row_line[s] = -1;
+        end
         if (pin_line[s] < 0) continue;
         if (isp_data[s] !== sent_beat(s, pin_line[s], pin_beat[s])) pin_wrong[s]++;
         pin_beat[s]++;
         if (isp_eol[s] === 1'b1) begin
-          if (pin_wrong[s] == 0 && pin_beat[s] == LINE_BEATS) left_intact[s][pin_line[s]]++;
+          if (pin_wrong[s] == 0 && pin_beat[s] == LINE_BEATS) begin
+            left_intact[s][pin_line[s]]++;
+            row_line[s] = pin_line[s];
+          end
           pin_line[s] = -1;
         end
+      end
+      if (ends > 0) begin
+        same = ends == GROUPS;
+        for (int s = 1; s < GROUPS; s++) if (row_line[s] != row_line[0]) same = 1'b0;
+        left_rows.push_back(same ? row_line[0] : -1);
+        if (!same) $display("NOTE at cycle %0d: a row left with lines %0d %0d %0d %0d", core_cycle,
+                            row_line[0], row_line[1], row_line[2], row_line[3]);
       end
     end
   end
@@ -1360,6 +1382,20 @@ module d2d_tb #(
       end
     end
     if (others != 0) fail($sformatf("%s: %0d other lines left", what, others));
+  endtask
+
+  // The rows that left must be exactly these lines, in this order, each on all four stripes
+  task automatic expect_rows(int numbers [$], string what);
+    string seen;
+    string listed;
+    bit same;
+    seen = "";
+    listed = "";
+    foreach (left_rows[k]) seen = {seen, $sformatf(" %0d", left_rows[k])};
+    foreach (numbers[k]) listed = {listed, $sformatf(" %0d", numbers[k])};
+    same = left_rows.size() == numbers.size();
+    foreach (numbers[k]) if (same && left_rows[k] != numbers[k]) same = 1'b0;
+    if (!same) fail($sformatf("%s: rows left%s, expected%s", what, seen, listed));
   endtask
 
   // ---------------------------------------------------------------- stale lines after wrong numbers
@@ -1592,6 +1628,80 @@ module d2d_tb #(
     if (data != 6) fail($sformatf("LINES_MISMATCH is %0d, expected 6", data));
     read_reg(REG_LINES_TIMEOUT, data);
     if (data != 0) fail($sformatf("LINES_TIMEOUT is %0d, expected 0", data));
+  endtask
+
+  // ---------------------------------------------------------------- wrong numbers near the right one
+
+  // A frame of lines first to first + 9, modulo 1024, in which the header of line first + 2 on
+  // group wrong carries first + 2 + ahead on every lane. Group wrong sends the frame late cycles
+  // after the others. The line itself is lost and every other line leaves on all four stripes.
+  // Stripe wrong drops its line once the header of first + 3 contradicts it, and in the same
+  // decision the others drop first + 2 as a lag, so LINES_MISMATCH counts 4.
+  task automatic near_frame(int first, int wrong, int ahead, int late, string what);
+    entry_t entry;
+    logic [31:0] data;
+    int numbers [$];
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 5 * g, 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    $display("%s: stripe %0d, lines %0d to %0d, header of line %0d carries %0d, group %0d %0d cycles late", what,
+             wrong, first, (first + 9) % 1024, (first + 2) % 1024, (first + 2 + ahead) % 1024, wrong, late);
+    clear_left();
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g == wrong) ? late / 6 : 0)));
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
+        if (g == wrong && k == 2) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'((first + 2 + ahead) % 1024)};
+        end
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+
+    for (int k = 0; k < 10; k++) if (k != 2) numbers.push_back((first + k) % 1024);
+    expect_left(numbers, what);
+    expect_rows(numbers, what);
+    if (isp.lines_seen != 9) fail($sformatf("%s: %0d lines released, expected 9", what, isp.lines_seen));
+    read_reg(REG_LINES_RELEASED, data);
+    if (data != 9) fail($sformatf("%s: LINES_RELEASED is %0d, expected 9", what, data));
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != 4) fail($sformatf("%s: LINES_MISMATCH is %0d, expected 4", what, data));
+    read_reg(REG_LINES_TIMEOUT, data);
+    if (data != 0) fail($sformatf("%s: LINES_TIMEOUT is %0d, expected 0", what, data));
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(REG_CRC_GOOD + 4 * g, data);
+      if (data != 9) fail($sformatf("%s: CRC_GOOD_%0d is %0d, expected 9", what, g, data));
+      read_reg(REG_CRC_BAD + 4 * g, data);
+      if (data != 0) fail($sformatf("%s: CRC_BAD_%0d is %0d, expected 0", what, g, data));
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != 0) fail($sformatf("%s: DROP_FULL of stripe %0d is %0d", what, g, data));
+    end
+  endtask
+
+  // Stripe, first line and lateness drawn from the run's seed
+  function int seeded(int which, int range);
+    return int'(pixel_value(seed, GROUPS + 8, which, 0)) % range;
+  endfunction
+
+  // The groups within a few tens of cycles of each other
+  task automatic test_header_two_high();
+    near_frame(seeded(1, 1024), seeded(2, GROUPS), 2, 0, "header two high");
+  endtask
+
+  task automatic test_header_one_high();
+    near_frame(seeded(3, 1024), seeded(4, GROUPS), 1, 0, "header one high");
+  endtask
+
+  // The wrong header on a group 330 to 450 cycles behind the others, which then hold two lines
+  // and write a third when it completes its line
+  task automatic test_skew_three_high();
+    near_frame(seeded(5, 1024), seeded(6, GROUPS), 3, 330 + 6 * seeded(7, 21), "skew three high");
   endtask
 
   // ---------------------------------------------------------------- register walk
@@ -2473,6 +2583,9 @@ module d2d_tb #(
       "header_ahead": test_header_ahead();
       "header_behind": test_header_behind();
       "skew_header":  test_skew_header();
+      "header_two_high": test_header_two_high();
+      "header_one_high": test_header_one_high();
+      "skew_three_high": test_skew_three_high();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
