@@ -2177,8 +2177,10 @@ module d2d_tb #(
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
-    // Frame 400 ends at 403, so the realignment time-out of the other stripes' lines 402 and 403
-    // falls between line arrivals
+    // Group 1 loses line 402 at the line time-out while it holds no line, so the others drop 402 as
+    // a lag. It receives no 403 while its lanes lock again, and once the header of 411 confirms its
+    // 410 the others drop 403 as a lag too. All four hold a line while that header is awaited, so
+    // the realignment time-out waits as well.
     push_all(idle_entry(12));
     push_frame(400, 4);
     push_all(idle_entry(40));

@@ -19,6 +19,7 @@ class d2d_tb_model;
   longint margin;           // cycles kept clear around every timed decision
   longint header_margin;    // doubt around a next header taken and a run end, each timed from the latency guess
   longint gap_margin;       // doubt around the gap after a trailer that starts a run
+  longint wait_margin;      // doubt between the time-out's count and a line completing on another stripe
   bit     verbose;
 
   // PRBS error counts: a read returns the count of up to READ_WINDOW cycles earlier, a COUNT_CLEAR
@@ -35,6 +36,9 @@ class d2d_tb_model;
   // The gap after a trailer that starts a run, and the wait without a next header that ends one
   localparam int RUN_GAP_CYCLES = 24;
   localparam int RUN_END_CYCLES = 48;
+
+  // Core cycles from a line time-out or a clock stop in the model to the top's lb_lost, a guess
+  localparam int LOST_CYCLES = 4;
 
   // Forwarded edges after a sweep tap load, beyond SETTLE, below which its check window cannot
   // have ended, and from which it surely has
@@ -164,9 +168,17 @@ class d2d_tb_model;
   longint      next_decision;
   longint      timeout_count;
   longint      flush_until;     // end of the controller's one-by-one drops of a time-out
-  int          kept [GROUPS];         // last line given up while trusted, -1 for none
+  bit          waited;          // the time-out has surely waited since its count came within the margin
+  bit          waited_near;     // the same since it came within wait_margin
+  int          kept [GROUPS];         // last line given up while trusted, as a kept code
   int          kept_other [GROUPS];   // another value it may have, left open by a status edge, -2 for none
   longint      oldest_since [GROUPS];
+  longint      lost_due [GROUPS];     // lb_lost of the line being written, -1 for none
+  bit          lost_header [GROUPS];  // that line goes for its header, so only if it had an SRAM
+  bit          lost_run_start [GROUPS];
+  bit          lost_run_unsure [GROUPS];
+  bit          was_empty [GROUPS];
+  longint      empty_changed [GROUPS];  // last cycle in which the stripe came to hold lines or none
 
   // A decision that the design may have taken while the model's own status still waited
   bit          early_pending;
@@ -194,6 +206,7 @@ class d2d_tb_model;
     margin = 24;
     header_margin = 8;
     gap_margin = 3;
+    wait_margin = 3;
     verbose = 1'b0;
     now = 0;
     ambiguous = 0;
@@ -259,6 +272,8 @@ class d2d_tb_model;
     next_decision = 0;
     timeout_count = 0;
     flush_until = 0;
+    waited = 1'b0;
+    waited_near = 1'b0;
     early_pending = 1'b0;
     early_outcome = '0;
     early_until = 0;
@@ -307,6 +322,12 @@ class d2d_tb_model;
       kept[g] = -1;
       kept_other[g] = -2;
       oldest_since[g] = now;
+      lost_due[g] = -1;
+      lost_header[g] = 1'b0;
+      lost_run_start[g] = 1'b0;
+      lost_run_unsure[g] = 1'b0;
+      was_empty[g] = 1'b1;
+      empty_changed[g] = now;
       cut_at[g] = -1000;
       cut_number[g] = '0;
       pending[g].clear();
@@ -380,6 +401,7 @@ class d2d_tb_model;
     last_flush[g] = -1000;
     after_break[g] = 1'b0;
     header_majority[g] = 1'b0;
+    lost_due[g] = -1;
   endfunction
 
   function void prbs_mismatch(int g, int p);
@@ -575,6 +597,12 @@ class d2d_tb_model;
     header_majority[g] = header_votes(g, header) >= 13;
     header_number[g] = header[9:0];
     header_due[g] = now + header_latency;
+    if (!header_majority[g]) begin
+      lost_due[g] = header_due[g];
+      lost_header[g] = 1'b1;
+      lost_run_start[g] = line_run_start[g];
+      lost_run_unsure[g] = line_run_unsure[g];
+    end
   endfunction
 
   function int header_votes(int g, output logic [11:0] header);
@@ -658,6 +686,7 @@ class d2d_tb_model;
 
   // No forwarded edge for STOP_CYCLES: the partly written line goes and the datapath is cleared
   function void clock_stop(int g);
+    bit partial;
     if (verbose) $display("MODEL %0d: group %0d forwarded clock stopped", now, g);
     if (now - dp_changed[g] < 40) note_ambiguous($sformatf("group %0d forwarded clock stop next to a datapath reset change", g));
     stopped_in_reset[g] = reset_in_effect(g);
@@ -666,9 +695,18 @@ class d2d_tb_model;
     if (dwell_tap[g] >= 0) dwell_stopped[g] = 1'b1;
     clock_stops[g] = saturate(clock_stops[g] + 1);
     pirq_status[g][PIRQ_STOP] = 1'b1;
-    if (line_writing(g)) drop_partial[g] = saturate(drop_partial[g] + 1);
+    partial = line_writing(g);
+    if (partial) drop_partial[g] = saturate(drop_partial[g] + 1);
     if (now - last_line_end[g] < line_latency + 4) note_ambiguous($sformatf("group %0d clock stop just after a line", g));
     clear_datapath(g);
+    if (partial) partial_lost(g);
+  endfunction
+
+  function void partial_lost(int g);
+    lost_due[g] = now + LOST_CYCLES;
+    lost_header[g] = 1'b0;
+    lost_run_start[g] = line_run_start[g];
+    lost_run_unsure[g] = line_run_unsure[g];
   endfunction
 
   // Words up to the forwarded half's leaving the clear are lost
@@ -689,7 +727,10 @@ class d2d_tb_model;
     missing[g] = absent;
     line_timeouts[g] = saturate(line_timeouts[g] + 1);
     pirq_status[g][PIRQ_TIMEOUT] = 1'b1;
-    if (line_writing(g)) drop_partial[g] = saturate(drop_partial[g] + 1);
+    if (line_writing(g)) begin
+      drop_partial[g] = saturate(drop_partial[g] + 1);
+      partial_lost(g);
+    end
     line_cut(g);
     reading[g] = 1'b0;
     word_index[g] = 0;
@@ -1171,6 +1212,9 @@ class d2d_tb_model;
     bit some;
     bit every;
     bit any_busy;
+    bit waits;
+    bit sure_wait;
+    bit wait_doubt;
     int decided;
     now++;
 
@@ -1187,6 +1231,11 @@ class d2d_tb_model;
         held[s].push(pending[s].pop());
         lines[s] = saturate(lines[s] + 1);
       end
+      if (was_empty[s] != (held[s].size() == 0)) begin
+        was_empty[s] = held[s].size() == 0;
+        empty_changed[s] = now;
+      end
+      if (lost_due[s] >= 0 && now >= lost_due[s]) line_lost(s);
     end
 
     some = 1'b0;
@@ -1208,13 +1257,175 @@ class d2d_tb_model;
       early_pending = 1'b0;
     end
 
+    // Whether the time-out has surely waited in every cycle since its count came within the margin,
+    // or within wait_margin, up to a decision in this cycle
+    sure_wait = 1'b1;
+    if (timeout_count <= 2 * LINE_CYCLES - margin) waited = 1'b1;
+    if (timeout_count < 2 * LINE_CYCLES - wait_margin) waited_near = 1'b1;
+    if (timeout_count > 2 * LINE_CYCLES - margin) wait_state(every, waits, sure_wait, wait_doubt);
+
+    decided = 0;
     if (now >= next_decision) begin
-      decided = (every && !any_busy) ? decide() : 0;
-      if (decided != 1 && timeout_count >= 2 * LINE_CYCLES) begin
+      decided = (some && !any_busy) ? decide() : 0;
+      if (decided != 1 && timeout_count >= 2 * LINE_CYCLES && !timeout_waits(every)) begin
         if (decided == 2) note_realign("a decision may come next to the time-out");
         time_out(every);
       end
     end
+    if (decided != 1 && !sure_wait) begin
+      waited = 1'b0;
+      if (timeout_count >= 2 * LINE_CYCLES - wait_margin) waited_near = 1'b0;
+    end
+  endfunction
+
+  // Kept codes: -1 for no kept number, the number, or the number plus 1024 where it stands for a
+  // line that the stripe lost or dropped as contradicted, which the stripe then lacks
+  function int kept_number(int code);
+    return (code < 0) ? -1 : code % 1024;
+  endfunction
+
+  function bit kept_lacks(int code);
+    return code >= 1024;
+  endfunction
+
+  // The partition drops the line that it is writing. While the stripe holds no complete line the
+  // line stands in for the one after the kept number, or, where it starts a run, for the line that
+  // the other three agree on.
+  function void line_lost(int s);
+    int agreed;
+    bit doubt;
+    lost_due[s] = -1;
+    if (lost_header[s] && start_full[s]) return;
+    if (now - empty_changed[s] < header_margin
+        || (held[s].size() == 0 && pending[s].size() > 0 && pending[s].at(0).complete < now + header_margin)
+        || now < flush_until + header_margin)
+      note_realign($sformatf("stripe %0d loses a line next to a change of its held lines", s));
+    if (verbose) $display("MODEL %0d: stripe %0d loses the line being written, holding %0d", now, s, held[s].size());
+    if (held[s].size() != 0) return;
+    agreed = -1;
+    if (lost_run_start[s] || lost_run_unsure[s]) begin
+      agreed = others_agree(s, doubt);
+      if (doubt || (lost_run_unsure[s] && agreed >= 0))
+        note_realign($sformatf("stripe %0d loses the first line of a run next to a status edge", s));
+      if (!lost_run_start[s]) agreed = -1;
+    end
+    if (agreed >= 0) begin
+      kept[s] = agreed + 1024;
+      if (kept_other[s] >= -1) kept_other[s] = agreed + 1024;
+      if (verbose) $display("MODEL %0d: stripe %0d's lost line stands in for line %0d of the others", now, s, agreed);
+      return;
+    end
+    kept[s] = lost_step(kept[s]);
+    if (kept_other[s] >= -1) kept_other[s] = lost_step(kept_other[s]);
+  endfunction
+
+  // The number that the other three stripes' oldest lines carry when all are trusted in sequence,
+  // confirmed or at the end of a run and carry the same number, else -1. doubt is set when a status
+  // edge next to now could change that.
+  function int others_agree(int s, output bit doubt);
+    bit known;
+    bit known_doubt;
+    bit [9:0] next_number;
+    bit ended;
+    bit ended_doubt;
+    bit plain;
+    bit plain_other;
+    bit all_plain;
+    bit same;
+    bit edge_near;
+    int number;
+    int first;
+    doubt = 1'b0;
+    edge_near = 1'b0;
+    all_plain = 1'b1;
+    same = 1'b1;
+    first = -1;
+    for (int t = 0; t < GROUPS; t++) begin
+      if (t == s) continue;
+      if (held[t].size() == 0) begin
+        if (pending[t].size() > 0 && pending[t].at(0).complete < now + header_margin) doubt = 1'b1;
+        same = 1'b0;
+        continue;
+      end
+      number = int'(held[t].at(0).number);
+      if (first < 0) first = number;
+      else if (number != first) same = 1'b0;
+      next_status(t, 0, now, known, known_doubt, next_number);
+      run_end_status(t, 0, now, ended, ended_doubt);
+      plain = in_sequence_with(kept[t], held[t].at(0).number) || (known && int'(next_number) == (number + 1) % 1024)
+              || (held[t].size() == 1 && !known && ended);
+      plain_other = in_sequence_with(kept[t], held[t].at(0).number) || (known != known_doubt && int'(next_number) == (number + 1) % 1024)
+                    || (held[t].size() == 1 && known == known_doubt && ended != ended_doubt);
+      if (plain_other != plain || now - empty_changed[t] < header_margin
+          || (kept_other[t] >= -1 && in_sequence_with(kept_other[t], held[t].at(0).number) != in_sequence_with(kept[t], held[t].at(0).number)))
+        edge_near = 1'b1;
+      if (!plain) all_plain = 1'b0;
+    end
+    if (edge_near && same) doubt = 1'b1;
+    if (!same) return -1;
+    return all_plain ? first : -1;
+  endfunction
+
+  function int lost_step(int code);
+    if (code < 0) return code;
+    return (kept_number(code) + 1) % 1024 + 1024;
+  endfunction
+
+  // With all four holding a line, the time-out waits while a stripe's line that is neither in
+  // sequence nor confirmed waits for its next header or the end of its run. The wait begins when the
+  // line completes, which the model places against the time-out's count to within wait_margin, and
+  // a kept number left open may put the line in sequence. Its end needs no margin, since the next
+  // header or the run end that ends it makes a decision due in the same cycle. sure is set when a
+  // stripe waits with no such doubt.
+  function void wait_state(bit every, output bit waits, output bit sure, output bit doubt);
+    bit known;
+    bit known_doubt;
+    bit [9:0] next_number;
+    bit ended;
+    bit ended_doubt;
+    bit in_sequence;
+    bit plain;
+    bit open;
+    waits = 1'b0;
+    sure = 1'b0;
+    doubt = 1'b0;
+    for (int s = 0; s < GROUPS; s++) begin
+      if (held[s].size() == 0) begin
+        if (pending[s].size() > 0 && pending[s].at(0).complete < now + wait_margin) doubt = 1'b1;
+        continue;
+      end
+      next_status(s, 0, now, known, known_doubt, next_number);
+      run_end_status(s, 0, now, ended, ended_doubt);
+      in_sequence = in_sequence_with(kept[s], held[s].at(0).number);
+      plain = in_sequence || (known && int'(next_number) == (int'(held[s].at(0).number) + 1) % 1024)
+              || (held[s].size() == 1 && !known && ended);
+      open = !plain && !known;
+      if (!open) continue;
+      waits = 1'b1;
+      if (timeout_count - (now - empty_changed[s]) > 2 * LINE_CYCLES - wait_margin
+          || (kept_other[s] >= -1 && in_sequence_with(kept_other[s], held[s].at(0).number) != in_sequence))
+        doubt = 1'b1;
+      else
+        sure = 1'b1;
+    end
+    if (!every) begin
+      waits = 1'b0;
+      sure = 1'b0;
+    end
+  endfunction
+
+  function bit timeout_waits(bit every);
+    bit waits;
+    bit sure;
+    bit doubt;
+    wait_state(every, waits, sure, doubt);
+    if (doubt && !sure) note_realign_once("the time-out's wait for a next header rests on a status edge");
+    if (verbose && waits) $display("MODEL %0d: the time-out waits for a next header, count %0d", now, timeout_count);
+    return waits;
+  endfunction
+
+  function bit in_sequence_with(int code, bit [9:0] number);
+    return kept_number(code) >= 0 && int'(number) == (kept_number(code) + 1) % 1024;
   endfunction
 
   function void note_realign_once(string what);
@@ -1295,6 +1506,7 @@ class d2d_tb_model;
     bit known_try;
     bit last;
     bit seen;
+    int steps [$];
     longint at;
     values.push_back(kept[s]);
     if (kept_other[s] >= -1) values.push_back(kept_other[s]);
@@ -1309,11 +1521,14 @@ class d2d_tb_model;
           if ((combo & 1) != 0 && !known_doubt) continue;
           if ((combo & 2) != 0 && !ended_doubt) continue;
           known_try = known ^ ((combo & 1) != 0);
-          value = flush_step(s, held[s].at(k), values[v], known_try, next_number,
-                             last && !known_try && (ended ^ ((combo & 2) != 0)));
-          seen = 1'b0;
-          foreach (after[a]) if (after[a] == value) seen = 1'b1;
-          if (!seen) after.push_back(value);
+          flush_step(s, held[s].at(k), values[v], known_try, next_number,
+                     last && !known_try && (ended ^ ((combo & 2) != 0)), steps);
+          foreach (steps[n]) begin
+            value = steps[n];
+            seen = 1'b0;
+            foreach (after[a]) if (after[a] == value) seen = 1'b1;
+            if (!seen) after.push_back(value);
+          end
         end
       end
       values = after;
@@ -1324,24 +1539,30 @@ class d2d_tb_model;
     kept_other[s] = (values.size() > 1) ? values[1] : -2;
   endfunction
 
-  // Kept number after the time-out drops one line, from the kept number before it
-  function int flush_step(int s, d2d_tb_line line, int value, bit known, bit [9:0] next_number, bit ends);
-    bit in_sequence;
+  // Kept codes after the time-out drops one line, from the code before it. A trusted line moves it.
+  // The design leaves it where it is for a contradicted line, which the documents also let stand
+  // in for the line after the kept number, so both values are carried on.
+  function void flush_step(int s, d2d_tb_line line, int code, bit known, bit [9:0] next_number, bit ends,
+                           output int steps [$]);
     bit against;
-    in_sequence = value >= 0 && int'(line.number) == (value + 1) % 1024;
+    steps.delete();
+    steps.push_back(code);
     against = known && int'(next_number) != (int'(line.number) + 1) % 1024;
-    if (in_sequence || (known && !against) || ends) return int'(line.number);
-    if (!against) return value;
+    if (in_sequence_with(code, line.number) || (known && !against) || ends) begin
+      steps[0] = int'(line.number);
+      return;
+    end
+    if (!against) return;
     if (line.run_start || line.run_start_unsure) begin
       note_realign($sformatf("the time-out drops stripe %0d's line %0d, a first line of a run whose trust rests on the other stripes",
                              s, line.number));
-      return value;
+      return;
     end
-    if (value < 0) begin
+    if (code < 0) begin
       note_realign($sformatf("the time-out drops stripe %0d's contradicted line %0d with no kept number", s, line.number));
-      return value;
+      return;
     end
-    return (value + 1) % 1024;
+    steps.push_back(lost_step(code));
   endfunction
 
   // The line after stripe s's line k as the top sees it at cycle at: shown or not, whether that is
@@ -1403,11 +1624,11 @@ class d2d_tb_model;
   endfunction
 
   // The decision that a status calls for: 0 none, 1 the drops of step 1, 2 a release, 3 the drops
-  // of step 2. A case that the documents leave open, or that sits next to a line's completion, is
-  // named in why.
-  function int judge(int number [GROUPS], int count [GROUPS], int count_low [GROUPS], int count_high [GROUPS],
-                     int kept_now [GROUPS], bit known [GROUPS], bit [9:0] next_number [GROUPS], bit ended [GROUPS],
-                     bit starts [GROUPS], output bit [GROUPS-1:0] drop, output bit restart,
+  // of step 2. A stripe that holds no line takes part only through what it lacks. A case that the
+  // documents leave open, or that sits next to a line's completion, is named in why.
+  function int judge(bit holds [GROUPS], int number [GROUPS], int count [GROUPS], int count_low [GROUPS],
+                     int count_high [GROUPS], int kept_now [GROUPS], bit known [GROUPS], bit [9:0] next_number [GROUPS],
+                     bit ended [GROUPS], bit starts [GROUPS], output bit [GROUPS-1:0] drop, output bit restart,
                      output bit [GROUPS-1:0] lagged, output bit [GROUPS-1:0] wrong_now,
                      output int kept_after [GROUPS], output string why);
     bit in_sequence [GROUPS];
@@ -1415,9 +1636,11 @@ class d2d_tb_model;
     bit plain [GROUPS];
     bit trusted [GROUPS];
     bit contradicted [GROUPS];
-    bit others_plain;
+    bit others_plain [GROUPS];
+    bit others_same [GROUPS];
     bit others_agree;
     int waiting;
+    int lacked;
     bit [GROUPS-1:0] wrong;
     int widest;
     int agree;
@@ -1432,56 +1655,64 @@ class d2d_tb_model;
 
     // Trust without the other stripes: in sequence, confirmed, or the end of a run
     for (int s = 0; s < GROUPS; s++) begin
-      in_sequence[s] = kept_now[s] >= 0 && number[s] == (kept_now[s] + 1) % 1024;
-      against[s] = known[s] && int'(next_number[s]) != (number[s] + 1) % 1024;
-      plain[s] = in_sequence[s] || (known[s] && !against[s]) || (count[s] == 1 && !known[s] && ended[s]);
+      in_sequence[s] = holds[s] && in_sequence_with(kept_now[s], number[s]);
+      against[s] = holds[s] && known[s] && int'(next_number[s]) != (number[s] + 1) % 1024;
+      plain[s] = in_sequence[s] || (holds[s] && known[s] && !against[s]) || (holds[s] && count[s] == 1 && !known[s] && ended[s]);
     end
 
     // The first line of a run against its next line: the other three decide
     waiting = 0;
     for (int s = 0; s < GROUPS; s++) begin
-      others_plain = 1'b1;
+      others_plain[s] = 1'b1;
+      others_same[s] = 1'b1;
       others_agree = 1'b1;
       for (int t = 0; t < GROUPS; t++) begin
         if (t == s) continue;
-        if (!plain[t]) others_plain = 1'b0;
+        if (!plain[t]) others_plain[s] = 1'b0;
         if (number[t] != number[s]) others_agree = 1'b0;
+        if (number[t] != number[(s + 1) % GROUPS]) others_same[s] = 1'b0;
       end
-      trusted[s] = plain[s] || (starts[s] && against[s] && others_plain && others_agree);
-      contradicted[s] = !in_sequence[s] && against[s] && (!starts[s] || (others_plain && !others_agree));
-      if (!plain[s] && starts[s] && against[s]) waiting++;
+      trusted[s] = plain[s] || (starts[s] && against[s] && others_plain[s] && others_agree);
+      contradicted[s] = !in_sequence[s] && against[s] && (!starts[s] || (others_plain[s] && !others_agree));
+      if (holds[s] && !plain[s] && starts[s] && against[s]) waiting++;
     end
     if (waiting >= 2) why = "two first lines of runs wait on each other's trust";
 
-    // Step 1: contradicted lines, and on the other stripes the line after a kept number that its
-    // stripe will never show
+    // Step 1: contradicted lines, and on the other stripes a line that some stripe lacks, which is
+    // its kept number where that stands for a lost or contradicted line, and the line after its kept
+    // number once its oldest line is trusted and later
     for (int s = 0; s < GROUPS; s++) if (contradicted[s]) drop[s] = 1'b1;
     wrong_now = drop;
     for (int s = 0; s < GROUPS; s++) begin
-      if (!contradicted[s] && !(trusted[s] && !in_sequence[s])) continue;
-      if (kept_now[s] < 0) begin
-        if (contradicted[s]) why = $sformatf("stripe %0d drops a contradicted line with no kept number", s);
-        continue;
-      end
-      for (int t = 0; t < GROUPS; t++) begin
-        if (t != s && number[t] == (kept_now[s] + 1) % 1024) begin
-          drop[t] = 1'b1;
-          lagged[t] = 1'b1;
-          restart = 1'b1;
+      for (int which = 0; which < 2; which++) begin
+        if (kept_number(kept_now[s]) < 0) continue;
+        if (which == 0 && !kept_lacks(kept_now[s])) continue;
+        if (which == 1 && !(plain[s] && !in_sequence[s])) continue;
+        lacked = (kept_number(kept_now[s]) + which) % 1024;
+        for (int t = 0; t < GROUPS; t++) begin
+          if (t != s && holds[t] && number[t] == lacked) begin
+            drop[t] = 1'b1;
+            lagged[t] = 1'b1;
+            restart = 1'b1;
+          end
         end
       end
     end
     if (drop != 0) begin
+      // A contradicted line stands in for the line that the other three agree on at the start of
+      // a run, else for the one after the kept number
       for (int s = 0; s < GROUPS; s++) begin
         if (!drop[s]) continue;
         if (trusted[s]) kept_after[s] = number[s];
-        else if (contradicted[s] && kept_now[s] >= 0) kept_after[s] = (kept_now[s] + 1) % 1024;
+        else if (contradicted[s] && starts[s] && others_plain[s] && others_same[s])
+          kept_after[s] = number[(s + 1) % GROUPS] + 1024;
+        else if (contradicted[s]) kept_after[s] = lost_step(kept_now[s]);
       end
       return 1;
     end
 
     // Step 2 on four trusted lines
-    for (int s = 0; s < GROUPS; s++) if (!trusted[s]) return 0;
+    for (int s = 0; s < GROUPS; s++) if (!holds[s] || !trusted[s]) return 0;
     if (number[0] == number[1] && number[1] == number[2] && number[2] == number[3]) begin
       restart = 1'b1;
       kept_after = number;
@@ -1519,13 +1750,11 @@ class d2d_tb_model;
   endfunction
 
   // Two decisions of step 1 that differ only in contradicted lines of stripes whose next headers
-  // come a few cycles apart end the same, when the lag of those lines has nothing left to drop:
-  // a stripe left out drops its line at the next decision. A decision packs its contradicted
-  // and lagging stripes, restart, drops and kind.
-  function bit same_in_effect(bit [14:0] first, bit [14:0] second, int number [GROUPS], bit known [GROUPS],
-                              bit [9:0] next_number [GROUPS], int readings [$]);
+  // come a few cycles apart end the same: a stripe left out drops its line at the next decision,
+  // and the lag that its new kept number calls for follows either way. A decision packs its
+  // contradicted and lagging stripes, restart, drops and kind.
+  function bit same_in_effect(bit [14:0] first, bit [14:0] second, int readings [$]);
     bit [GROUPS-1:0] apart;
-    int target;
     if (first == second) return 1'b1;
     if (first[1:0] != 2'd1 || second[1:0] != 2'd1 || first[10:7] != second[10:7]) return 1'b0;
     apart = first[5:2] ^ second[5:2];
@@ -1533,14 +1762,8 @@ class d2d_tb_model;
     for (int t = 0; t < GROUPS; t++) begin
       if (!apart[t]) continue;
       if (!first[11 + t] && !second[11 + t]) return 1'b0;
-      if (kept[t] < 0) return 1'b0;
+      if (kept_number(kept[t]) < 0) return 1'b0;
       foreach (readings[k]) if (readings[k] == t) return 1'b0;
-      target = (kept[t] + 1) % 1024;
-      for (int u = 0; u < GROUPS; u++) begin
-        if (u == t) continue;
-        if (number[u] == target && !first[7 + u]) return 1'b0;
-        if (known[u] && int'(next_number[u]) == target) return 1'b0;
-      end
     end
     return 1'b1;
   endfunction
@@ -1561,6 +1784,7 @@ class d2d_tb_model;
   // little later, but one that calls for another decision is noted.
   // Returns 1 when a decision is taken, 2 when none is but the design may take one now, else 0.
   function int decide();
+    bit holds [GROUPS];
     int number [GROUPS];
     int count [GROUPS];
     int count_low [GROUPS];
@@ -1602,6 +1826,19 @@ class d2d_tb_model;
     int dropped;
 
     for (int t = 0; t < GROUPS; t++) begin
+      holds[t] = held[t].size() > 0;
+      known[t] = 1'b0;
+      known_doubt[t] = 1'b0;
+      next_number[t] = '0;
+      ended[t] = 1'b0;
+      ended_doubt[t] = 1'b0;
+      starts[t] = 1'b0;
+      number[t] = -1;
+      count[t] = 0;
+      count_low[t] = 0;
+      count_high[t] = 0;
+      if (kept_other[t] >= -1) readings.push_back(t);
+      if (!holds[t]) continue;
       number[t] = int'(held[t].at(0).number);
       count[t] = held[t].size();
       // Lines that complete next to the decision, one whose last words are still arriving among
@@ -1615,13 +1852,12 @@ class d2d_tb_model;
       next_status(t, 0, now, known[t], known_doubt[t], next_number[t]);
       run_end_status(t, 0, now, ended[t], ended_doubt[t]);
       starts[t] = held[t].at(0).run_start;
-      if (kept_other[t] >= -1) readings.push_back(t);
       if (known_doubt[t]) doubts.push_back(3 * t);
       if (ended_doubt[t]) doubts.push_back(3 * t + 1);
       if (held[t].at(0).run_start_unsure) doubts.push_back(3 * t + 2);
     end
 
-    kind = judge(number, count, count_low, count_high, kept, known, next_number, ended, starts, drop, restart, lagged,
+    kind = judge(holds, number, count, count_low, count_high, kept, known, next_number, ended, starts, drop, restart, lagged,
                  wrong_now, kept_after, why);
     action = {wrong_now, lagged, restart, drop, 2'(kind)};
     for (int t = 0; t < GROUPS; t++) kept_second[t] = -2;
@@ -1649,13 +1885,13 @@ class d2d_tb_model;
           default: starts_try[s] = !starts[s];
         endcase
       end
-      kind_try = judge(number, count, count_low, count_high, kept_try, known_try, next_number, ended_try, starts_try,
+      kind_try = judge(holds, number, count, count_low, count_high, kept_try, known_try, next_number, ended_try, starts_try,
                        drop_try, restart_try, lagged_try, wrong_try, kept_after_try, why_try);
       action_try = {wrong_try, lagged_try, restart_try, drop_try, 2'(kind_try)};
       if (kind_try == 0) continue;
-      if (kind != 0 && !same_in_effect(action_try, action, number, known, next_number, readings)) split = 1'b1;
+      if (kind != 0 && !same_in_effect(action_try, action, readings)) split = 1'b1;
       if (kind == 0) begin
-        if (early_seen && !same_in_effect(action_try, early_action, number, known, next_number, readings)) split = 1'b1;
+        if (early_seen && !same_in_effect(action_try, early_action, readings)) split = 1'b1;
         early_seen = 1'b1;
         early_action = action_try;
         if ((combo & ((1 << readings.size()) - 1)) != 0) early_reading = 1'b1;
@@ -1672,7 +1908,7 @@ class d2d_tb_model;
 
     if (kind == 0) begin
       if (!early_seen) return 0;
-      if (early_pending && !same_in_effect(early_action, early_outcome, number, known, next_number, readings))
+      if (early_pending && !same_in_effect(early_action, early_outcome, readings))
         note_realign_once($sformatf("the design may take either of two decisions, on %s", doubt_names(readings, doubts)));
       // A kept number may let the design decide as much as a run end earlier
       if (!early_pending) begin
@@ -1682,11 +1918,14 @@ class d2d_tb_model;
       end
       return 2;
     end
-    if (early_pending && !same_in_effect(early_outcome, action, number, known, next_number, readings))
+    if (early_pending && !same_in_effect(early_outcome, action, readings))
       note_realign_once("the design may have decided otherwise a few cycles earlier");
     early_pending = 1'b0;
     if (why != "") note_realign(why);
-    if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin)
+    // The count's place against the design's is known to within wait_margin once the late line that
+    // began the wait completed, so a wait that began by then also holds off the time-out
+    if (timeout_count > 2 * LINE_CYCLES - margin && timeout_count <= 2 * LINE_CYCLES + margin && !waited
+        && !(timeout_count >= 2 * LINE_CYCLES - wait_margin && waited_near))
       note_realign($sformatf("decision after lines held for %0d cycles, next to the time-out", timeout_count));
 
     if (kind == 2) begin
