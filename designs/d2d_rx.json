@@ -104,13 +104,13 @@
    "+test=skew,sweep_stop_first",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp,stop_in_reset,sweep_stop_middle",
-   "+test=fail_slip,lane_stop,header_two_high",
+   "+test=fail_slip,lane_stop,header_two_high,late_lost_line",
    "+test=header,lagging,header_ahead +fwd_step_ns=0 +fwd_jitter_ps=20",
-   "+test=apb_walk,core_stop,drop_full,buffer_full",
+   "+test=apb_walk,core_stop,drop_full,buffer_full,late_first_line",
    "+test=retrain,false_lock,clock_stop,stop_blip",
    "+test=scan_reset,scan_restart,stale_lines,header_behind,skew_header +fwd_step_ns=0",
    "+test=drift",
-   "+test=repair_race,sweep_stop_last,stale_packed,header_one_high"
+   "+test=repair_race,sweep_stop_last,stale_packed,header_one_high,skew_frame_start"
   ]
  },
  "spec": "doc/spec.rst",

@@ -1704,6 +1704,175 @@ module d2d_tb #(
     near_frame(seeded(5, 1024), seeded(6, GROUPS), 3, 330 + 6 * seeded(7, 21), "skew three high");
   endtask
 
+  // ---------------------------------------------------------------- lost lines and frame starts on a late group
+
+  // Group late_group starts late cycles after the others, in idle words and in the delay of its
+  // lanes, and keeps that distance for the rest of the test
+  task automatic late_start(int late_group, int late);
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + ((g == late_group) ? 2 * (late % 6) : 0), 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g == late_group) ? late / 6 : 0)));
+  endtask
+
+  // Ten lines from first on every group, modulo 1024. On group faulty the headers of lines
+  // first + lost to first + lost + lost_count - 1 have no majority (no two of the 24 copies agree),
+  // and the header of the line at wrong carries wrong_number on every lane.
+  task automatic faulty_frame(int first, int faulty, int lost, int lost_count, int wrong, int wrong_number);
+    entry_t entry;
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
+        if (g == faulty && k >= lost && k < lost + lost_count) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, entry.number};
+          entry.header_spread = 1'b1;
+        end
+        if (g == faulty && k == wrong) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'(wrong_number)};
+        end
+        sensor[g].push(entry);
+      end
+    end
+  endtask
+
+  // Rows, top counters and the partitions' drops after the lines sent have drained. The top's
+  // counters and DROP_HEADER are totals since the test started.
+  task automatic expect_lines(int numbers [$], int released, int mismatch, int header_drops [GROUPS], string what);
+    logic [31:0] data;
+    expect_left(numbers, what);
+    expect_rows(numbers, what);
+    if (isp.lines_seen != released) fail($sformatf("%s: %0d lines released, expected %0d", what, isp.lines_seen, released));
+    read_reg(REG_LINES_RELEASED, data);
+    if (data != released) fail($sformatf("%s: LINES_RELEASED is %0d, expected %0d", what, data, released));
+    read_reg(REG_LINES_MISMATCH, data);
+    if (data != mismatch) fail($sformatf("%s: LINES_MISMATCH is %0d, expected %0d", what, data, mismatch));
+    read_reg(REG_LINES_TIMEOUT, data);
+    if (data != 0) fail($sformatf("%s: LINES_TIMEOUT is %0d, expected 0", what, data));
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(REG_CRC_GOOD + 4 * g, data);
+      if (data != released) fail($sformatf("%s: CRC_GOOD_%0d is %0d, expected %0d", what, g, data, released));
+      read_reg(REG_CRC_BAD + 4 * g, data);
+      if (data != 0) fail($sformatf("%s: CRC_BAD_%0d is %0d, expected 0", what, g, data));
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != 0) fail($sformatf("%s: DROP_FULL of stripe %0d is %0d", what, g, data));
+      read_reg(partition_address(g, P_DROP_HEADER), data);
+      if (data != header_drops[g]) fail($sformatf("%s: DROP_HEADER of stripe %0d is %0d, expected %0d", what, g, data, header_drops[g]));
+    end
+  endtask
+
+  // Line numbers first to first + count - 1 modulo 1024, but those at the listed places
+  function void frame_numbers(int first, int count, int skip [$], ref int numbers [$]);
+    bit skipped;
+    for (int k = 0; k < count; k++) begin
+      skipped = 1'b0;
+      foreach (skip[n]) if (skip[n] == k) skipped = 1'b1;
+      if (!skipped) numbers.push_back((first + k) % 1024);
+    end
+  endfunction
+
+  // A group 330 to 450 cycles behind the others loses line first + 2 to its header. It holds no
+  // line then, since the others have waited for its first + 1, so the lost line stands in for
+  // first + 2, and the others drop their copies as a lag once the release of first + 1 has ended.
+  // Then another group, two words behind the others but otherwise in step, loses two lines in a
+  // row, each while it holds none, and the others drop both as lags. Only the lost lines are
+  // missing, and the time-out never comes near.
+  task automatic test_late_lost_line();
+    int first;
+    int faulty;
+    int late;
+    int numbers [$];
+    int header_drops [GROUPS];
+    first = seeded(8, 1024);
+    faulty = seeded(9, GROUPS);
+    late = 330 + seeded(10, 121);
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = (g == faulty) ? 1 : 0;
+    $display("late_lost_line: stripe %0d %0d cycles late loses line %0d", faulty, late, (first + 2) % 1024);
+    late_start(faulty, late);
+    clear_left();
+    faulty_frame(first, faulty, 2, 1, -1, 0);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(first, 10, '{2}, numbers);
+    expect_lines(numbers, 9, 3, header_drops, "late group loses a line");
+
+    faulty = (faulty + 1 + seeded(11, GROUPS - 1)) % GROUPS;
+    first = (first + 10 + seeded(12, 500)) % 1024;
+    header_drops[faulty] = 2;
+    $display("late_lost_line: stripe %0d in step loses lines %0d and %0d", faulty, (first + 2) % 1024, (first + 3) % 1024);
+    clear_left();
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == faulty) ? 14 : 12));
+    faulty_frame(first, faulty, 2, 2, -1, 0);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    numbers.delete();
+    frame_numbers(first, 10, '{2, 3}, numbers);
+    expect_lines(numbers, 17, 9, header_drops, "group in step loses two lines");
+  endtask
+
+  // A frame of lines first to first + 9, then after idle words a frame whose numbers start again
+  // at 0, with both frames 330 to 450 cycles late on one group, whose copy of line 0 carries 7. Its
+  // next line carries 1, and the others hold line 0, trusted, so the line is contradicted and
+  // stands in for line 0, which the others drop as a lag. Only that line is lost.
+  task automatic test_late_first_line();
+    int first;
+    int faulty;
+    int late;
+    int numbers [$];
+    int header_drops [GROUPS];
+    first = 100 + seeded(13, 800);
+    faulty = seeded(14, GROUPS);
+    late = 330 + seeded(15, 121);
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
+    $display("late_first_line: lines %0d to %0d, then 0 to 9 with stripe %0d's line 0 carrying 7, %0d cycles late",
+             first, first + 9, faulty, late);
+    late_start(faulty, late);
+    clear_left();
+    faulty_frame(first, faulty, -1, 0, -1, 0);
+    push_all(idle_entry(12));
+    faulty_frame(0, faulty, -1, 0, 0, 7);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(first, 10, '{}, numbers);
+    frame_numbers(0, 10, '{0}, numbers);
+    expect_lines(numbers, 19, 4, header_drops, "late group's first line of a frame carries 7");
+  endtask
+
+  // Frames whose numbers start again, with no fault, on a group 526 to 535 cycles behind the
+  // others. The blanking between the frames is long enough that the others' line 0 starts the
+  // time-out's count, so the late group's line 0 completes with the count at about its lateness and
+  // waits for its next header, which the time-out waits for as well. Every line leaves.
+  task automatic test_skew_frame_start();
+    int first;
+    int late;
+    int late_group;
+    int numbers [$];
+    int header_drops [GROUPS];
+    first = 100 + seeded(16, 800);
+    late_group = seeded(17, GROUPS);
+    late = 526 + seeded(18, 10);
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
+    $display("skew_frame_start: lines %0d to %0d, then 0 to 9, stripe %0d %0d cycles late",
+             first, first + 9, late_group, late);
+    late_start(late_group, late);
+    clear_left();
+    faulty_frame(first, late_group, -1, 0, -1, 0);
+    push_all(idle_entry(60));
+    faulty_frame(0, late_group, -1, 0, -1, 0);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(first, 10, '{}, numbers);
+    frame_numbers(0, 10, '{}, numbers);
+    expect_lines(numbers, 20, 0, header_drops, "late group at a new frame start");
+  endtask
+
   // ---------------------------------------------------------------- register walk
 
   task automatic test_apb_walk();
@@ -2588,6 +2757,9 @@ module d2d_tb #(
       "header_two_high": test_header_two_high();
       "header_one_high": test_header_one_high();
       "skew_three_high": test_skew_three_high();
+      "late_lost_line": test_late_lost_line();
+      "late_first_line": test_late_first_line();
+      "skew_frame_start": test_skew_frame_start();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
