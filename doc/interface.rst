@@ -610,12 +610,14 @@ that is not in sequence and whose next line carries another number is
 contradicted if it does not start a run, and if it does, when the other three
 are trusted in one of the first three ways and do not all carry its number.
 
-When a stripe drops a contradicted line, or loses the line that it is writing
-(``lb_lost``: a header without a majority, or a partial line) while it holds no
-complete line, the line stands in for one that the stripe lacks: the one that
-the other three carry when the dropped line starts a run and they agree, and
-otherwise the kept number plus one. The kept number becomes that line (where
-none is kept and the other three do not agree, none is kept afterwards). A stripe
+When a stripe drops a contradicted line by these rules (not by the time-out),
+or loses the line that it is writing (``lb_lost``: a header without a
+majority, or a partial line) while it holds no complete line, the line stands
+in for one that the stripe lacks. For a contradicted line that starts a run,
+whose other three stripes' lines are trusted and agree, that is the line they
+carry, and otherwise it is the kept number plus one. The kept number becomes
+that line (where none is kept and the other three do not agree, none is kept
+afterwards). A stripe
 whose oldest line is trusted and not in sequence lacks its kept number plus one
 as well.
 

@@ -430,10 +430,11 @@ contradicted when the other three are trusted in one of the first three ways
 but do not all carry its number. Two such lines on different stripes therefore
 wait for each other until the time-out.
 
-A contradicted line that is dropped, and a line that the partition loses while
-the stripe holds no complete line, stand in for a line that the stripe will
-never show. That is the line after the kept number, or, for the first line of a
-run, the line that the other three agree on. The kept number moves to that line,
+A contradicted line that the controller drops by these rules (not by the
+time-out), and a line that the partition loses while the stripe holds no
+complete line, stand in for a line that the stripe will never show. That is
+the line after the kept number, or, for a contradicted first line of a run, the
+line that the other three agree on. The kept number moves to that line,
 and the stripe is said to lack it. Where no number is kept and the other three
 do not agree, none is kept afterwards either. Drops by the time-out move the
 kept number like any other drop of a trusted line. A stripe whose oldest line is trusted and not
