@@ -617,16 +617,17 @@ in for one that the stripe lacks. For a contradicted line that starts a run,
 whose other three stripes' lines are trusted and agree, that is the line they
 carry, and otherwise it is the kept number plus one. The kept number becomes
 that line (where none is kept and the other three do not agree, none is kept
-afterwards). A stripe
-whose oldest line is trusted and not in sequence lacks its kept number plus one
-as well.
+afterwards), and the stripe lacks it until it next gives up a trusted line. A
+stripe whose oldest line is trusted and not in sequence lacks its kept number
+plus one as well.
 
 With no stripe busy, the top takes the first of these that applies:
 
 1. Each stripe whose oldest line is contradicted drops it, and each stripe whose
    oldest line carries a number that another stripe lacks drops it (a lag).
    These drops need neither all four stripes nor trust, and go out together as
-   soon as they are seen.
+   soon as they are seen. The lag drop of a line that a dropped contradicted
+   line stood in for comes in the next decision.
 2. When all four stripes hold a trusted line, their numbers are compared modulo
    1024, with a stripe's count being its ``lb_count``:
 
@@ -659,10 +660,14 @@ hold.
 
 A line therefore leaves on the ISP outputs with all four stripes' own copies of
 one line number. A wrong header costs only its own line, and lines lost by one
-group cost only those lines. With faults in two consecutive lines of one group
-a wrong number can still leave beside the others' line of that number: when the
-line after it is lost as well or the group stops right after it, and when a lost
-line is followed by a line that carries the lost line's number.
+group cost only those lines, with one exception: a lost line always stands in
+for the kept number plus one, so when a group that runs more than about a line
+time late loses the first line of a frame whose numbers start again, the
+others keep that line until the time-out, and the next one or two lines are
+lost as well. With faults in two consecutive lines of one group a wrong number
+can still leave beside the others' line of that number: when the line after it
+is lost as well or the group stops right after it, and when a lost line is
+followed by a line that carries the lost line's number.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

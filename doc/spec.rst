@@ -435,10 +435,13 @@ time-out), and a line that the partition loses while the stripe holds no
 complete line, stand in for a line that the stripe will never show. That is
 the line after the kept number, or, for a contradicted first line of a run, the
 line that the other three agree on. The kept number moves to that line,
-and the stripe is said to lack it. Where no number is kept and the other three
-do not agree, none is kept afterwards either. Drops by the time-out move the
-kept number like any other drop of a trusted line. A stripe whose oldest line is trusted and not
-in sequence lacks the line after its kept number as well.
+and the stripe is said to lack it until it next gives up a trusted line. Where
+no number is kept and the other three do not agree, none is kept afterwards
+either. Drops by the time-out move the kept number like any other drop of a
+trusted line. A stripe whose oldest line is trusted and not in sequence lacks
+the line after its kept number as well. The others drop a line that a stripe
+lacks in the decision after the one that made it lack the line, a few cycles
+later.
 
 The controller takes the first of these decisions that applies, always with no
 stripe busy:
