@@ -199,6 +199,11 @@ the earliest arrival for outputs.
      - 3.00 / -0.24
      - 0.24
 
+The line buffer's outputs ``lb_run_start``, ``lb_lost``, ``lb_next_valid``
+and ``lb_next_follows`` came with release 1.4, after the run above. They have
+the budget of the other status outputs, and flat timing checks them with the
+outputs of each instance.
+
 The scan ports are timed in the ``shift`` mode against 40 ns. The lane inputs
 ``phy_rx_data`` count from the forwarded clock pin (0 to 2.4 ns) and are not a
 ``clk_core`` budget.
