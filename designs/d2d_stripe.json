@@ -74,7 +74,7 @@
   "plusargs": [
    "+test=workload",
    "+test=train_repair,dead_clock,skew_three_high",
-   "+test=skew,sweep_stop_first",
+   "+test=skew,sweep_stop_first,early_lost_line",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp,stop_in_reset,sweep_stop_middle",
    "+test=fail_slip,lane_stop,header_two_high,late_lost_line",

@@ -1704,7 +1704,7 @@ module d2d_tb #(
     near_frame(seeded(5, 1024), seeded(6, GROUPS), 3, 330 + 6 * seeded(7, 21), "skew three high");
   endtask
 
-  // ---------------------------------------------------------------- lost lines and frame starts on a late group
+  // ---------------------------------------------------------------- lost lines and frame starts on a group out of step
 
   // Group late_group starts late cycles after the others, in idle words and in the delay of its
   // lanes, and keeps that distance for the rest of the test
@@ -1715,6 +1715,17 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
     for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g == late_group) ? late / 6 : 0)));
+  endtask
+
+  // Group early_group starts early cycles before the others, which wait in idle words and in the
+  // delay of their lanes, and keeps that lead for the rest of the test
+  task automatic early_start(int early_group, int early);
+    power_on();
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + ((g != early_group) ? 2 * (early % 6) : 0), 24);
+    bring_up_plain();
+    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
+    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g != early_group) ? early / 6 : 0)));
   endtask
 
   // Ten lines from first on every group, modulo 1024. On group faulty the headers of lines
@@ -1871,6 +1882,50 @@ module d2d_tb #(
     frame_numbers(first, 10, '{}, numbers);
     frame_numbers(0, 10, '{}, numbers);
     expect_lines(numbers, 20, 0, header_drops, "late group at a new frame start");
+  endtask
+
+  // Group 3 runs 330 to 450 cycles ahead of the others and loses line first + 2 to its header
+  // while it still holds first + 1. Its first + 3 is confirmed and not in sequence, so it lacks
+  // first + 2, and stripes 0 and 1 drop their copies as a lag. On group 2 the header of first + 2
+  // carries another number, which the header of first + 3 contradicts. That line does not start a
+  // run, so it stands in for first + 2, the line after stripe 2's kept number, even though stripe
+  // 3's oldest line is first + 3 by then. Only first + 2 is lost, and LINES_MISMATCH counts the two
+  // lags and the contradicted line.
+  task automatic test_early_lost_line();
+    entry_t entry;
+    int first;
+    int wrong_number;
+    int early;
+    int numbers [$];
+    int header_drops [GROUPS];
+    first = seeded(19, 1024);
+    wrong_number = (first + 3 + seeded(20, 1023)) % 1024;
+    early = 330 + seeded(21, 121);
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = (g == 3) ? 1 : 0;
+    $display("early_lost_line: stripe 3 %0d cycles early loses line %0d, whose header on stripe 2 carries %0d",
+             early, (first + 2) % 1024, wrong_number);
+    early_start(3, early);
+    clear_left();
+    for (int k = 0; k < 10; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
+        if (g == 3 && k == 2) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, entry.number};
+          entry.header_spread = 1'b1;
+        end
+        if (g == 2 && k == 2) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'(wrong_number)};
+        end
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(first, 10, '{2}, numbers);
+    expect_lines(numbers, 9, 3, header_drops, "early group loses a line that another carries with a wrong number");
   endtask
 
   // ---------------------------------------------------------------- register walk
@@ -2760,6 +2815,7 @@ module d2d_tb #(
       "late_lost_line": test_late_lost_line();
       "late_first_line": test_late_first_line();
       "skew_frame_start": test_skew_frame_start();
+      "early_lost_line": test_early_lost_line();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
