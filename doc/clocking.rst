@@ -10,12 +10,12 @@ matched to 0.1 ns ahead of the partitions' latest registers, and the first
 stripe stage below each partition hangs on a side tap fed from the H-tree's
 branch ahead of that partition's leaf buffer, 0.3 ns ahead. The ISP output
 registers have delay buffers of their own on their leaf nets, which the
-layout sets 0.15 ns behind the partitions' latest registers at the slow corner
-on its own extraction. The specification's clock structure section gives the reasons. Each forwarded clock ``phyG_rx_clk`` is
+layout sets 0.08 ns behind the partitions' latest registers at the slow corner
+on its own estimate. The specification's clock structure section gives the reasons. Each forwarded clock ``phyG_rx_clk`` is
 buffered once in the north strip and has its own tree in its partition.
 
 Every figure below comes from ``make clock-report`` on the routed layout of
-release 1.3 (commit f741517), both levels with the parasitics that the sign-off
+release 1.4 (commit 01adbe9), both levels with the parasitics that the sign-off
 command extracts, in the functional mode.
 Times are in ns from the block's clock port.
 
@@ -30,52 +30,54 @@ Core clock
      - slow min / mean / max
      - fast min / mean / max
    * - top registers
-     - 3,130
-     - 2.029 / 2.276 / 2.518
-     - 0.877 / 0.982 / 1.072
+     - 3,238
+     - 2.198 / 2.431 / 2.651
+     - 0.900 / 1.054 / 1.138
    * - ``u_stripe0`` registers
-     - 2,009
-     - 2.267 / 2.334 / 2.386
-     - 0.965 / 0.994 / 1.036
+     - 2,023
+     - 2.405 / 2.479 / 2.562
+     - 1.025 / 1.053 / 1.085
    * - ``u_stripe1`` registers
-     - 2,009
-     - 2.275 / 2.343 / 2.395
-     - 0.972 / 1.001 / 1.043
+     - 2,023
+     - 2.396 / 2.470 / 2.552
+     - 1.017 / 1.045 / 1.077
    * - ``u_stripe2`` registers
-     - 2,009
-     - 2.324 / 2.391 / 2.444
-     - 1.008 / 1.037 / 1.079
+     - 2,023
+     - 2.454 / 2.528 / 2.610
+     - 1.054 / 1.083 / 1.114
    * - ``u_stripe3`` registers
-     - 2,009
-     - 2.291 / 2.358 / 2.410
-     - 0.981 / 1.010 / 1.052
+     - 2,023
+     - 2.436 / 2.510 / 2.592
+     - 1.042 / 1.071 / 1.102
    * - SRAMs of ``u_stripe0`` (four)
      - 4
-     - 1.998 to 2.001
-     - 0.859 to 0.864
+     - 2.134 to 2.170
+     - 0.917 to 0.933
    * - SRAMs of ``u_stripe1`` (four)
      - 4
-     - 2.007 to 2.010
-     - 0.866 to 0.871
+     - 2.124 to 2.160
+     - 0.910 to 0.925
    * - SRAMs of ``u_stripe2`` (four)
      - 4
-     - 2.056 to 2.059
-     - 0.902 to 0.907
+     - 2.182 to 2.218
+     - 0.947 to 0.963
    * - SRAMs of ``u_stripe3`` (four)
      - 4
-     - 2.022 to 2.025
-     - 0.875 to 0.880
+     - 2.164 to 2.200
+     - 0.935 to 0.951
    * - pass-map SRAM
      - 1
-     - 2.207
-     - 0.941
+     - 2.424
+     - 1.023
 
-Core skew over both levels, the 17 SRAM clock pins included, is 0.520 ns at the
-slow corner and 0.220 ns at the fast corner (limit 0.7 ns), 0.490 and 0.202 ns
-over the registers alone. Insertion is at most 2.518 ns (limit 5.1 ns), among
-the top's registers. The line-buffer SRAM clocks arrive about 0.33 ns before
+Core skew over both levels, the 17 SRAM clock pins included, is 0.526 ns at the
+slow corner and 0.237 ns at the fast corner (limit 0.7 ns), 0.453 and 0.237 ns
+over the registers alone. Insertion is at most 2.651 ns (limit 5.1 ns), among
+the top's registers. The line-buffer SRAM clocks arrive about 0.3 ns before
 their partition's registers on purpose, which gives the SRAM read path its
-margin.
+margin. The partition's own tree came out about 0.17 ns deeper than release
+1.3's, and at the ISP margin of release 1.3 (0.15 ns) the routed ISP registers
+reached 0.720 ns of skew (run record of release 1.4).
 
 Forwarded clocks
 ----------------
@@ -92,8 +94,8 @@ figures.
      - fast: insertion, skew
    * - ``phy0_rx_clk`` to ``phy3_rx_clk``, each
      - 7,064
-     - 1.311 to 1.710, 0.399
-     - 0.591 to 0.765, 0.174
+     - 1.241 to 1.644, 0.402
+     - 0.541 to 0.727, 0.186
 
 The limit is 0.5 ns per domain. The earliest sinks are the lane capture flops
 on the tree's short first branch.
@@ -110,15 +112,15 @@ Hold cells
      - of cell area (um2)
      - share
    * - ``d2d_stripe``, each instance
-     - 561
-     - 6,653
-     - 887,381
-     - 0.75%
+     - 569
+     - 6,456
+     - 896,234
+     - 0.72%
    * - ``d2d_rx``
-     - 459
-     - 5,385
-     - 380,915
-     - 1.41%
+     - 496
+     - 6,216
+     - 402,909
+     - 1.54%
 
 Both levels meet the 2% target. The cell area includes the spare cells (1.50%
 of the partition's and 1.86% of the top's). The top's ISP clock delay buffers
@@ -138,12 +140,12 @@ with the latency of the top's registers, from which the output budgets count.
    * - corner
      - top registers, mean (ns)
    * - slow
-     - 2.276
+     - 2.431
    * - fast
-     - 0.982
+     - 1.054
 
 Flat timing reads the same constraints over both levels, where the mean runs
-over all 11,166 registers. From the means above that is about 2.33 ns at the
-slow corner and 1.00 ns at the fast one. The ISP and tap-control outputs meet
+over all 11,330 registers. From the means above that is about 2.48 ns at the
+slow corner and 1.06 ns at the fast one. The ISP and tap-control outputs meet
 hold against both references, so a capture clock anywhere between them is
 safe.

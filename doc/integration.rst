@@ -378,7 +378,7 @@ and at least the first six kinds while the share stays within 2%. Where
 coverage needs more clusters than that allows, the mix shrinks, down to four
 kinds, rather than the coverage. That happens at the top, whose cells lie in
 bands of 140 um (south) and 15 um (north) and in the center column, so that
-coverage alone needs 65 to 70 clusters.
+coverage alone needs 65 to 75 clusters.
 
 .. list-table::
    :header-rows: 1
@@ -388,37 +388,37 @@ coverage alone needs 65 to 70 clusters.
      - ``d2d_stripe``
      - ``d2d_rx``
    * - standard cells, area
-     - 38,956, 874,245 um2
-     - 20,541, 373,815 um2
+     - 39,665, 882,619 um2
+     - 22,041, 395,461 um2
    * - grid points, without room, pruned, added
-     - 55, 11, 18, 41
-     - 226, 138, 26, 3
+     - 55, 15, 15, 42
+     - 226, 138, 23, 9
    * - clusters
      - 67
-     - 65
+     - 74
    * - cells in a cluster
      - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, 2 OAI21, MUX2,
        buffer, 1 tie-high and 3 tie-low
-     - register, NAND2, NOR2, inverter, AOI21, 1 tie-high and 1 tie-low
+     - register, NAND2, NOR2, inverter, 1 tie-high and 1 tie-low
    * - spare area, share
-     - 13,129 um2, 1.50%
-     - 6,958 um2, 1.86%
+     - 13,129 um2, 1.49%
+     - 7,250 um2, 1.83%
    * - farthest cell from its nearest cluster
-     - 143.3 um
-     - 144.3 um
+     - 149.5 um
+     - 142.1 um
    * - farthest spare from its cluster's center
-     - 122.0 um
-     - 33.5 um
+     - 184.7 um
+     - 28.5 um
    * - router markers and antenna violations after routing
      - 0
      - 0
 
-The figures come from the ECO stage's reports of the release 1.3 layout
-(commit f741517). Gaps as wide as a register (16.8 um) are rare in the partition's
+The figures come from the ECO stage's reports of the release 1.4 layout
+(commit 01adbe9). Gaps as wide as a register (16.8 um) are rare in the partition's
 logic, so a few registers sit far from the rest of their cluster. Every other
 cell keeps its place, orientation and signal connections, which the stage
-checks. The sign-off runs of release 1.3 judge both levels with their spares,
-DRC and LVS included (release 1.3 run record).
+checks. The sign-off runs of release 1.4 judge both levels with their spares,
+DRC and LVS included (release 1.4 run record).
 
 Every input is tied through the cluster's own tie cells, with at most 8 inputs
 on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high
