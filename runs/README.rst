@@ -410,3 +410,43 @@ clocks.
      - routed
      - clean
      - 380,915
+   * - `release 1.4 <2026-12-27-release-1.4.rst>`_
+     - 92d79f9
+     - d2d_stripe
+     - first layout of the line-number checks; sign-off ``--only``: electrical failed, ``scan_in[7]`` met a scan flop with no buffer after the post-route ECO's setup repair
+     - +0.249
+     - 0
+     - +0.015
+     - routed
+     - clean
+     - n/a
+   * - `release 1.4 <2026-12-27-release-1.4.rst>`_
+     - d5b77f3
+     - d2d_rx
+     - layout of the final rule; sign-off ``--only`` passed, but the clock report failed (core skew 0.720 ns) and flat timing missed hold (-0.038 ns func, -0.103 ns shift, slow corner)
+     - +0.149
+     - 0
+     - +0.057
+     - routed
+     - clean
+     - 413,524
+   * - `release 1.4 <2026-12-27-release-1.4.rst>`_
+     - 6d628a3
+     - d2d_rx
+     - kept numbers from the status registers and the ISP registers 0.08 ns past the partitions' latest; clock report passed (0.526 ns), flat timing +0.015 / +0.063 ns
+     - +0.256
+     - 0
+     - +0.100
+     - routed
+     - clean
+     - 402,909
+   * - `release 1.4 <2026-12-27-release-1.4.rst>`_
+     - 01adbe9
+     - d2d_stripe
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS (28 checks); final DEFs equal to the byte to those of 6d628a3's working build
+     - +0.062
+     - 0
+     - +0.102
+     - routed
+     - clean
+     - 896,234
