@@ -450,3 +450,13 @@ clocks.
      - routed
      - clean
      - 896,234
+   * - `release 1.4 <2026-12-27-release-1.4.rst>`_
+     - 01adbe9
+     - d2d_rx
+     - same run, SIGNOFF OPEN (29 checks passed, mutation bar open, 24 of 30; 25 of 30 with ``early_lost_line`` at e4388d4); flat timing +0.015 / +0.063 ns
+     - +0.256
+     - 0
+     - +0.100
+     - routed
+     - clean
+     - 402,909

@@ -1,20 +1,20 @@
 name,figure,value
 d2d_rx,bench_line_pixels_per_cycle,16
 d2d_rx,bench_release_latency_cycles,7
-d2d_rx,bench_sustained_pixels_per_cycle,14.93
-d2d_rx,cell_area_um2,380915
+d2d_rx,bench_sustained_pixels_per_cycle,15.02
+d2d_rx,cell_area_um2,402909
 d2d_rx,core_area_um2,6.94489e+06
 d2d_rx,die_area_um2,6.98608e+06
-d2d_rx,excepted_endpoints,6808
+d2d_rx,excepted_endpoints,7024
 d2d_rx,exceptions,12
-d2d_rx,hold_slack_ns,0.056413
+d2d_rx,hold_slack_ns,0.100148
 d2d_rx,max_delays_ns,6.666
 d2d_rx,period_ns,6.666
-d2d_rx,power_mw,253.852
-d2d_rx,setup_slack_ns,0.28677
-d2d_rx,synth_cells,13177
-d2d_rx,timed_endpoints,27111
-d2d_rx,wire_length_um,2.34354e+06
+d2d_rx,power_mw,253.302
+d2d_rx,setup_slack_ns,0.256421
+d2d_rx,synth_cells,14261
+d2d_rx,timed_endpoints,27975
+d2d_rx,wire_length_um,2.57674e+06
 d2d_rx_eco,bench_line_pixels_per_cycle,16
 d2d_rx_eco,bench_release_latency_cycles,7
 d2d_rx_eco,bench_sustained_pixels_per_cycle,14.93
@@ -33,20 +33,20 @@ d2d_rx_eco,timed_endpoints,27009
 d2d_rx_eco,wire_length_um,2.42976e+06
 d2d_stripe,bench_line_pixels_per_cycle,16
 d2d_stripe,bench_release_latency_cycles,7
-d2d_stripe,bench_sustained_pixels_per_cycle,14.93
-d2d_stripe,cell_area_um2,887381
+d2d_stripe,bench_sustained_pixels_per_cycle,15.02
+d2d_stripe,cell_area_um2,896234
 d2d_stripe,core_area_um2,1.47479e+06
 d2d_stripe,die_area_um2,1.48557e+06
-d2d_stripe,excepted_endpoints,25438
+d2d_stripe,excepted_endpoints,25466
 d2d_stripe,exceptions,12
-d2d_stripe,hold_slack_ns,0.038594
+d2d_stripe,hold_slack_ns,0.101969
 d2d_stripe,max_delays_ns,6.666
 d2d_stripe,period_ns,6.666
-d2d_stripe,power_mw,54.2508
-d2d_stripe,setup_slack_ns,0.13361
-d2d_stripe,synth_cells,28233
-d2d_stripe,timed_endpoints,66292
-d2d_stripe,wire_length_um,2.10592e+06
+d2d_stripe,power_mw,54.0125
+d2d_stripe,setup_slack_ns,0.062427
+d2d_stripe,synth_cells,28519
+d2d_stripe,timed_endpoints,66412
+d2d_stripe,wire_length_um,2.10387e+06
 d2d_stripe_eco,bench_line_pixels_per_cycle,16
 d2d_stripe_eco,bench_release_latency_cycles,7
 d2d_stripe_eco,bench_sustained_pixels_per_cycle,14.93

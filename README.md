@@ -12,7 +12,7 @@ the ISP in lockstep, 16 pixels per core cycle. It is built in IHP SG13G2 at
 
 ![layout](doc/layout.png)
 
-The routed die, 5,280 x 1,323 um (release 1.3, layout of commit f741517): the
+The routed die, 5,280 x 1,323 um (release 1.4, layout of commit 01adbe9): the
 four partitions in a row under their PHY groups, the south band with the
 top's logic and the buses to the center, and the center column that takes the
 four stripes north to the ISP pins. The partition's own picture is in
@@ -20,8 +20,8 @@ four stripes north to the ISP pins. The partition's own picture is in
 
 ## Targets and results
 
-Figures come from `make signoff` in a fresh clone of commit f741517 with an
-empty build folder and an empty HOME (release 1.3 run record), unless the
+Figures come from `make signoff` in a fresh clone of commit 01adbe9 with an
+empty build folder and an empty HOME (release 1.4 run record), unless the
 last column names another run. "Sign-off" means the sign-off command's own
 figure. Flat timing and the clock report are the project's scripts on both
 routed levels, read with the parasitics that the sign-off command extracts.
@@ -29,171 +29,203 @@ Figures at the top that rest on the partition's timing view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner setup | 150 MHz | sign-off: partition +0.134 ns, top +0.287 ns (with the partition's views); flat +0.111 ns | sign-off runs, flat timing |
-| hold, every corner and mode | no negative slack | sign-off: partition +0.039 ns, top +0.056 ns; flat +0.019 ns (fast) | same |
-| shift mode (25 MHz) | no negative slack | flat setup +0.826 ns, hold +0.019 ns | flat timing |
-| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.520 ns slow, 0.220 ns fast | clock report |
-| core insertion from the block clock port | at most 5.1 ns | at most 2.518 ns slow | clock report |
-| forwarded-clock skew per domain | at most 0.5 ns | 0.399 ns slow, 0.174 ns fast | clock report |
-| hold buffers | under 2% of cell area | partition 0.75%, top 1.41% | clock report |
-| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.003 ns (an input, hold side, fast, shift) | flat timing |
+| core clock, slow corner setup | 150 MHz | sign-off: partition +0.062 ns, top +0.256 ns (with the partition's views); flat +0.015 ns | sign-off runs, flat timing |
+| hold, every corner and mode | no negative slack | sign-off: partition +0.102 ns, top +0.100 ns; flat +0.063 ns (fast) | same |
+| shift mode (25 MHz) | no negative slack | flat setup +0.891 ns, hold +0.063 ns | flat timing |
+| core skew, both levels, SRAM clock pins in | at most 0.7 ns | 0.526 ns slow, 0.237 ns fast | clock report |
+| core insertion from the block clock port | at most 5.1 ns | at most 2.651 ns slow | clock report |
+| forwarded-clock skew per domain | at most 0.5 ns | 0.402 ns slow, 0.186 ns fast | clock report |
+| hold buffers | under 2% of cell area | partition 0.72%, top 1.54% | clock report |
+| one set of partition budgets in all four instances | every port within its budget | all met, least margin 0.014 ns (an input, hold side, fast, shift) | flat timing |
 | release of a line to its first output pixel | at most 9 cycles | 7 cycles | testbench workload run, both sign-off runs |
-| pixels per cycle within a line, all four stripes | 16 | 16.00; 14.93 sustained over back-to-back lines | same |
+| pixels per cycle within a line, all four stripes | 16 | 16.00; 15.02 sustained over back-to-back lines | same |
 | starting utilization | 62% | partition 62.3% | first placement (2749dd4) |
 | outline | under 7 mm2, about 4:1 | 5,280 x 1,323 um, 6.99 mm2, 3.99:1 | top sign-off (die area goal) |
 | channels between partitions | at most 40 um | 20.16 um | floorplan check |
 | routing layers | partition to Metal5, top to TopMetal1 | held by the floorplan check | floorplan check |
-| static IR drop | 1.5% per level | partition 0.10%; top 0.61% | sign-off runs |
+| static IR drop | 1.5% per level | partition 0.14%; top 0.40% | sign-off runs |
 | slew, capacitance, fanout | the kit's and 0.75 ns data slew | met at both levels | sign-off runs |
 | DRC and LVS | no violation | partition and top clean | sign-off runs |
-| partition size | 30,000 cells planned | 28,233 cells at `DESKEW_DEPTH` = 16 | partition sign-off |
-| top size | 16,000 cells planned | 13,177 cells, buffers and ties aside | top sign-off |
+| partition size | 30,000 cells planned | 28,519 cells at `DESKEW_DEPTH` = 16 | partition sign-off |
+| top size | 16,000 cells planned | 14,261 cells, buffers and ties aside | top sign-off |
 | SRAMs | 16 of 256x48, one of 256x32 | 17 placed, in the merged GDS | hand-off check |
 
 ## Status
 
-Release 1.3 is the design laid out again with two RTL mends. The realignment
-controller judges stripes 1 to 3 lines apart by the advance of their newest
-complete lines and takes only an advance of 3 or more as a wrong number, so it no
-longer drops correct lines after a header that is too low or after lines lost
-by a group that runs more than a line time ahead. The datapath reset's
-forwarded half returns the acknowledge two of its own edges after it takes
-the clear, so a forwarded clock that stops, gives two edges and pauses can no
-longer let a line be written from words that arrived before the stop. The
-layout flow now gives vias the kit's resistance in its estimates and
-extraction, and both levels repair slew, load, setup and hold once more after
-routing on OpenRCX's extraction, failing the stage on a negative slack. The
-[release 1.3 run record](runs/2026-12-26-release-1.3.rst) has each mend's
-failing test, the layout's figures and the sign-off lines.
+Release 1.4 is the design laid out again with one RTL mend. The realignment
+controller checks each line number against the lines around it on its own
+stripe before it releases or compares a line, so a header whose number is 1,
+2 or 3 too high on one stripe no longer makes the other stripes drop correct
+lines and then leaves the mislabelled line beside their line of that number.
+Each partition shows four new status outputs for it (`lb_run_start`,
+`lb_next_valid`, `lb_next_follows`, `lb_lost`), and the top keeps the number of
+the last trusted line that each stripe gave up. A review of the new rule from
+the documents alone found three cases in which the time-out ran out while the
+rule waited; lost and contradicted lines now stand in for the line that their
+stripe lacks, which the others drop at once, and the time-out waits for a next
+header. The [release 1.4 run record](runs/2026-12-27-release-1.4.rst) has the
+failing tests, the layout's trials and the sign-off lines.
 
-Release 1.3 is not signed off: one sign-off item stays open. In a fresh
-clone of commit f741517 with an empty build folder and an empty HOME, `make
-signoff` rebuilt both levels to GDS and passed as a whole in 169 minutes. The
-partition gave SIGNOFF PASS with 28 checks. The top gave SIGNOFF OPEN: 29
-checks passed, DRC and LVS clean, and its mutation check caught 24 of 30
-drawn mutants where the bar is 26, with the same six survivors as release
-1.2, which signoff/pending lists (see Open). Flat timing in both modes at
-both corners with every partition budget met, the clock report, the scan
-shift through all 40 chains, the four-state reset check, the SRAM wells check
-and the spare-cell check passed. The figures in the table above come from
-that run, and the record in [runs/signoff.csv](runs/signoff.csv) was renewed
-by it. The top's release run cannot pass while the pending row stands.
-Later commits change documents, records and three layout scripts (a comment,
-the post-route ECO's hold repair target, which no run reached, and the views'
-branch for unrouted levels); both levels rebuilt from commit 4492530 in the
-working build give final DEFs equal to the byte to the signed-off clone's.
+Release 1.4 is not signed off: one sign-off item stays open. In a fresh
+clone of commit 01adbe9 with an empty build folder and an empty HOME, `make
+signoff` rebuilt both levels to GDS and passed as a whole in 182
+minutes. The partition gave SIGNOFF PASS with 28 checks. The top gave SIGNOFF
+OPEN: 29 checks passed, DRC and LVS clean, and its mutation check caught 24 of
+30 drawn mutants where the bar is 26; one survivor is new with the rule and a
+test added since catches it (25 of 30 in a run of the mutation check alone on
+commit e4388d4), and the other five are the survivors of release 1.2, which
+signoff/pending lists (see Open). Flat timing in both modes at both corners
+with every partition budget met, the clock report, the scan shift through all
+40 chains, the four-state reset check, the SRAM wells check and the
+spare-cell check passed. The figures in the table above come from that run,
+and the record in [runs/signoff.csv](runs/signoff.csv) was renewed by it. The
+top's release run cannot pass while the pending row stands. Later commits
+add the test `early_lost_line` and change documents and records only; no
+layout input changed, and the final DEFs of the working build are equal to
+the byte to the clone's.
 
 Releases 1.0 and 1.0.1 (layout of commit 0b5121f) stay signed off as their
 sections below record. Release 1.1, a functional ECO on the routed layout
 of release 1.0, passed its sign-off runs in a working build folder but was
-never signed off from a clean checkout. Release 1.2 (its sign-off runs
-at commit 01683c1) was not signed off, for the same mutation bar as below,
-and release 1.3 replaces it.
+never signed off from a clean checkout. Releases 1.2 (commit 01683c1) and 1.3
+(commit f741517) were not signed off, for the same mutation bar as below, and
+release 1.4 replaces them.
 
 Closed:
 
 - The specification, the interface description, the review table and the
   integration notes, with the RTL changes after the freeze listed in the
-  specification's RTL freeze section. The realignment rule by the advance of the
-  newest lines, the datapath clear's acknowledge and the APB transfer's bound
-  (its 129th access cycle) are stated where a reader looks for them.
+  specification's RTL freeze section. The realignment rule by each line's
+  neighbours, its worked cases and the cases it leaves, the partition's four
+  new status outputs and the line format's consecutive numbers are stated
+  where a reader looks for them. The new rule was reviewed from the documents
+  alone, and the review table holds its six findings (rows L1 to L6).
 - The RTL at full size, both levels, with `DESKEW_DEPTH` = 16 and the mends
-  of releases 1.1 to 1.3.
+  of releases 1.1 to 1.4.
 - The reference model and the self-checking testbench: twelve runs holding
-  31 tests, with the forwarded clocks at seeded phases per group, one group
-  drifting against `clk_core`, and one run with every group on the core's
-  edge and 20 ps of jitter. New in release 1.3: `header_behind` (a header 2
-  too low), `skew_header` (a group about 400 cycles ahead, with and without
-  two lost lines) and `stop_blip` (a forwarded clock that stops, gives two
-  edges and pauses, four trials). Each fails on the RTL before its mend.
+  38 tests. New in release 1.4: `header_two_high`, `header_one_high` and
+  `skew_three_high` (the three inputs of the fault), `late_lost_line`,
+  `late_first_line` and `skew_frame_start` (the review's cases) and
+  `early_lost_line` (a test for a surviving mutant of the new rule). Each
+  fails on the RTL before its mend, or, for the last, with the mutant.
   `make rtl-test` and `make four-state-test` run every regular run; the
   deskew FIFO unit test, the collision checks, `make clock-monitor-test` and
   `make apb-reset-test` pass and are CI steps.
 - The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
-  +0.134 ns and hold +0.039 ns, coverage 99.47% of lines and 99.01% of
-  branches, mutants 29 of 30 (all) and 19 of 20 (control), IR drop 0.10%,
-  power 54.3 mW. Its release run passed too (29 checks, record 18 of 18).
+  +0.062 ns and hold +0.102 ns, coverage 99.50% of lines and 99.07% of
+  branches, mutants 29 of 30 (all) and 19 of 20 (control), IR drop 0.14%,
+  power 54.0 mW.
 - The top: a whole sign-off run with every check but the mutation bar
-  passing (29 checks): setup +0.287 ns and hold +0.056 ns with the
-  partition's views, DRC and LVS clean, coverage 99.61% of lines and
-  99.12% of branches, control mutants 20 of 20, gate-level simulation, power
-  253.9 mW, IR drop 0.61% and the die area goal (6.99 mm2).
-- Flat timing across both levels passes in both modes at both corners, and
-  every port of every instance meets the partition's one set of budgets.
-  The clock report passes: core skew, insertion, forwarded skew and hold
-  cells under 2% at both levels.
-- The layout flow reads vias at the kit's resistance (`flow/scripts/layer_rc.tcl`),
-  and the post-route ECO at both levels repairs slew, load, setup and hold on
-  OpenRCX's extraction and fails on a negative slack after it. Spare cells
-  at both levels come from the same stage (67 and 65 clusters, 1.50% and
-  1.86% of cell area, every cell within 150 um of a cluster), and `make
-  spare-check` passes on both final DEFs.
+  passing (29 checks): setup +0.256 ns and hold +0.100 ns with the
+  partition's views, DRC and LVS clean, coverage 99.64% of lines and
+  99.18% of branches, control mutants 20 of 20, gate-level simulation, power
+  253.3 mW, IR drop 0.40% and the die area goal (6.99 mm2).
+- Flat timing across both levels passes in both modes at both corners
+  (setup +0.015 ns, hold +0.063 ns), and every port of every instance meets
+  the partition's one set of budgets, least margin 0.014 ns. The clock report
+  passes: core skew 0.526 ns, insertion 2.651 ns, forwarded skew 0.402 ns and
+  hold cells 0.72% and 1.54%.
 - The scan shift through all 40 chains, the four-state reset check on the
-  RTL and the routed netlists, the SRAM wells check, the equivalence of the
-  last netlist of each level with its RTL, the early and floorplan checks,
-  and the kit's antenna rules with a diode counted only from its joining
-  metal (`make antenna-strict`, 0 markers at both levels) pass.
+  RTL and the routed netlists, the SRAM wells check, the spare-cell check
+  (67 and 74 clusters, 1.49% and 1.83% of cell area), the equivalence of the
+  last netlist of each level with its RTL, and the early and floorplan checks
+  pass.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 19 of 19 steps
-  on f741517 in 51 minutes, beside `make signoff`, and on a0e463a in 50
-  minutes.
+  on 01adbe9 in 62 minutes, beside `make signoff`.
 
 Open:
 
 - signoff/pending holds one row, `d2d_rx:mutants:all`: the top's mutation
-  check catches 24 of its 30 drawn mutants from simulation (bar 26), with
-  the survivors of release 1.2. They are argued in the release 1.2 run record
-  and the mutation record to change no pin under any input that the
-  interface allows, and the sign-off command's proofs, which would replace
-  such mutants, stop at its 20 s of CPU undecided at the top's size. The
-  reason starts with `tool:`. The top's verdict is therefore SIGNOFF OPEN,
-  not SIGNOFF PASS, and release 1.3 is not released.
-- The testbench's runs took 136 s in all at the partition's sign-off run,
-  over the sign-off command's 40 s.
-- The realignment rule cannot tell a line number 1 or 2 too high on one
-  stripe from a group that leads by as many lines at one decision. It takes
-  it as a lag, so the other stripes drop their lines up to that number and the
-  mislabelled line leaves beside theirs, where the stripe's own CRC check
-  passes (stated in the specification, not run). The rule also assumes that
-  a stripe holds consecutive lines: a stripe behind that lost a line between
-  the ones it holds raises the advance and can make a correct line ahead count
-  as wrongly numbered (reasoned, not run). The time-out drops the lines held
-  when it fires, so a line that completes on some stripes just before it
-  fires and on the others just after is lost (reasoned, not seen in a run).
-  In `stale_packed` LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE are
-  checked only for their sums, and `buffer_full` reaches DROP_FULL with a lead
-  that grows by different blanking on one group.
-- The model's check for a line that completes next to the realignment
-  time-out sees only fully decoded lines (about 8 cycles ahead rather than
-  its 24-cycle margin). In `stop_blip` the model takes the clear to last 12
-  cycles from the first edge, shorter than with a pause, and the trials keep
-  start codes away from the restart. The ISP checker's branch for a line
-  released when none is expected is unreachable, so such a line logs an error
-  every cycle (the verdict is still right).
-- The clock monitor's unit test uses the project's ideal synchronizer, and
-  the APB reset test copies how `d2d_rx` connects the bridge and the register
-  bank.
-- The specification refines the architecture's realignment rules (the advance
-  rule, the time-out's count), with the failing runs as reasons; no new
-  review of the plan was held for them.
-- Flat hold keeps +0.019 ns at the fast corner, and the partition budgets'
-  least margin is 0.003 ns (an input, hold side, fast, shift). The budgets are
-  held at the top by a bound of the layout alone (4.5 ns on the partitions'
-  core inputs), which the sign-off command does not see; flat timing checks
-  the budgets themselves.
-- Other weaknesses: the flow's final timing still reads the nominal
-  extraction, while sign-off and the post-route ECO take capacitance 12%
-  up at the slow corner and down at the fast one, so the route gate in CI
-  judges slack about 0.05 ns (partition) to 0.16 ns (top) more kindly than
-  sign-off; the post-route ECO judges only the functional mode. The
-  router's timer leaves nets that case analysis holds constant out of its
+  check caught 24 of its 30 drawn mutants in the sign-off run (bar 26). One
+  survivor (2) is new with the rule; `early_lost_line`, added after the run,
+  catches it, and a run of the mutation check alone on commit e4388d4 gave
+  25 of 30, still one short of the bar. The other five are the survivors of release 1.2, argued in the
+  mutation record and the release 1.2 run record to change no pin under any
+  input that the interface allows, and the sign-off command's proofs, which
+  would replace such mutants, stop at its 20 s of CPU undecided at the top's
+  size. The reason starts with `tool:`. The top's verdict is therefore
+  SIGNOFF OPEN, not SIGNOFF PASS, and release 1.4 is not released.
+- The testbench's runs took 174 s in all at the partition's sign-off run,
+  over the sign-off command's 40 s, and seven of the twelve run lines take
+  over 40 s each.
+- A line lost by a group that holds no complete line always stands in for
+  the line after its kept number. When a group that runs more than about a
+  line time late loses the first line of a frame whose numbers start again,
+  the others therefore keep that line until the time-out, and one or two more
+  lines are lost (seen in a scratch test, stated in the interface
+  description, not a regular run). Faults in two consecutive lines of one
+  group can still let a wrong number leave beside the others' line of that
+  number (stated, not run). The time-out still drops a line that completes on
+  some stripes just before it fires. `skew_frame_start` covers lateness up to
+  535 cycles, not the full 540.
+- The reference model places the next header's arrival and the partition's
+  lost-line pulse a few cycles off the design's and flags decisions within
+  that window; its wait margin was checked only at the default forwarded
+  clock phases. The regular runs use one seed, so each realignment test
+  sees one stripe, first number and skew; `early_lost_line` covers the run
+  start agreement of stripe 2 only. In the four-state simulator the kit's SRAM
+  models print hold timing-check warnings in every run, and the new tests'
+  line-list helper draws two warnings (an empty list literal and a `ref`
+  argument of a static function). Older points: in `stale_packed` the drop
+  counters are checked only for their sums; the ISP checker's branch for a
+  line released when none is expected is unreachable; the clock monitor's
+  unit test uses the project's ideal synchronizer, and the APB reset test
+  copies how `d2d_rx` connects the bridge and the register bank.
+- Flat setup keeps +0.015 ns (the reset synchronizer's recovery path to the
+  ISP registers) and the partition budgets' least margin is 0.014 ns. The
+  budgets are held at the top by a bound of the layout alone, which the
+  sign-off command does not see; flat timing checks the budgets themselves.
+- Other weaknesses: the flow's final timing reads the nominal extraction,
+  while sign-off and the post-route ECO take capacitance 12% up at the slow
+  corner and down at the fast one, so the route gate in CI judges slack more
+  kindly than sign-off; the post-route ECO judges only the functional mode,
+  which is why it took out a scan input's port buffer until it held them.
+  The router's timer leaves nets that case analysis holds constant out of its
   slew reports (the ECO frees `scan_mode` for them), and the ECO's script
   repeats the functional constraints' `scan_mode` value. The H-tree's trunk
   buffers leave detailed routing with their supply pins unconnected and are
-  joined only by the ECO stage's supply connection. The spare step's check
-  that no routed cell changed has been seen failing only on a supply pin. In
-  the collision
-  checks SEED changes no timing, and the REPAIR case leaves one or two
-  forwarded cycles out during the sweep in most attempts.
+  joined only by the ECO stage's supply connection. In the collision checks
+  SEED changes no timing, and the REPAIR case leaves one or two forwarded
+  cycles out during the sweep in most attempts.
+
+## Release 1.4
+
+Version 1.4 is the design laid out again with one RTL mend of the realignment
+controller, with a test for each input that it mends, each failing before it:
+
+- `header_two_high`, `header_one_high`: a header 2 or 1 too high on one
+  stripe, the groups within a few tens of cycles. Before, the other stripes
+  dropped correct lines as a lag and the mislabelled line left beside their
+  line of that number; now only that line is lost and 9 of 10 lines leave.
+- `skew_three_high`: a header 3 too high on a group that runs 330 to 450
+  cycles behind. Before, 6 lines left, one of them mixed; now 9 leave.
+- From the review of the new rule: `late_lost_line` (a group that runs late
+  loses a line, and a group in step loses two), `late_first_line` (a wrong
+  number on the first line of a frame whose numbers start again, on a late
+  group) and `skew_frame_start` (no fault, a group 526 to 535 cycles late).
+  Each lost more lines than its own to the time-out under the first form of
+  the rule.
+
+Each partition has four new status outputs, which the integration notes list
+with their budget, and the top registers them beside the others. The
+specification (Top operation), the interface description (Realignment, Line
+buffer, the partition's ports and the line format, which now says that lines
+of a frame carry consecutive numbers) and the reference model state the rule;
+the review table has the review's six findings. The layout flow's post-route
+ECO now keeps the port buffers while it repairs setup, and the top's ISP
+output registers aim 0.08 ns past the partitions' latest registers instead of
+0.15 ns.
+
+| step | result | time |
+|---|---|---|
+| `make signoff` in a fresh clone of 01adbe9, empty build folder and HOME, `SIGNOFF_FLAGS=--record` | passed as a whole; partition SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 29 checks passed and the mutation bar open (24 of 30); flat timing, clock report, scan shift, reset check, SRAM wells and spare cells passed | 182 min |
+| `.ci/run`, fresh clone of 01adbe9, empty HOME | 19 of 19 steps passed | 62 min, beside `make signoff` |
+| `signoff run signoff/d2d_rx.toml --only mutants`, working build at e4388d4 | 25 of 30 caught (survivor 2 caught by `early_lost_line`), bar 26 | 45 min |
+| `make rtl-test`, `make four-state-test`, working build at e7224d5 and e4388d4 | 13 of 13 runs each | 6 to 8 min, under 1 min |
+
+The [release 1.4 run record](runs/2026-12-27-release-1.4.rst) has the
+failing tests before and after, the layout's trials and the sign-off lines.
+
 
 ## Release 1.3
 
