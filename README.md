@@ -139,7 +139,8 @@ Open:
   check caught 24 of its 30 drawn mutants in the sign-off run (bar 26). One
   survivor (2) is new with the rule; `early_lost_line`, added after the run,
   catches it, and a run of the mutation check alone on commit e4388d4 gave
-  25 of 30, still one short of the bar. The other five are the survivors of release 1.2, argued in the
+  25 of 30, still one short of the bar. The other five are the survivors of
+  release 1.2, argued in the
   mutation record and the release 1.2 run record to change no pin under any
   input that the interface allows, and the sign-off command's proofs, which
   would replace such mutants, stop at its 20 s of CPU undecided at the top's
@@ -198,7 +199,7 @@ controller, with a test for each input that it mends, each failing before it:
   dropped correct lines as a lag and the mislabelled line left beside their
   line of that number; now only that line is lost and 9 of 10 lines leave.
 - `skew_three_high`: a header 3 too high on a group that runs 330 to 450
-  cycles behind. Before, 6 lines left, one of them mixed; now 9 leave.
+  cycles behind. Before, 7 lines left, one of them mixed; now 9 leave.
 - From the review of the new rule: `late_lost_line` (a group that runs late
   loses a line, and a group in step loses two), `late_first_line` (a wrong
   number on the first line of a frame whose numbers start again, on a late
