@@ -242,7 +242,7 @@ Review of the line-number checks
 The realignment controller's checks of each line number against its stripe's
 neighbours (specification, Top operation) change the partition's ports and the
 architecture's realignment rule, so they were reviewed in the same way, from
-the requirements and the documents alone. The reviewer worked single wrong
+the requirements and the documents alone. The review worked single wrong
 headers at every position of a frame, lost lines, frame boundaries with
 restarting and continuing numbers, groups early, in step and late by up to 540
 cycles, and the SRAMs in use, and found these faults.

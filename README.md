@@ -166,7 +166,7 @@ Open:
   sees one stripe, first number and skew; `early_lost_line` covers the run
   start agreement of stripe 2 only. In the four-state simulator the kit's SRAM
   models print hold timing-check warnings in every run, and the new tests'
-  line-list helper draws two warnings (an empty list literal and a `ref`
+  line-list function draws two warnings (an empty list literal and a `ref`
   argument of a static function). Older points: in `stale_packed` the drop
   counters are checked only for their sums; the ISP checker's branch for a
   line released when none is expected is unreachable; the clock monitor's
