@@ -1638,7 +1638,6 @@ module d2d_tb #(
   // Stripe wrong drops its line once the header of first + 3 contradicts it, and in the same
   // decision the others drop first + 2 as a lag, so LINES_MISMATCH counts 4.
   task automatic near_frame(int first, int wrong, int ahead, int late, string what);
-    entry_t entry;
     logic [31:0] data;
     int numbers [$];
     power_on();
@@ -1650,21 +1649,11 @@ module d2d_tb #(
              wrong, first, (first + 9) % 1024, (first + 2) % 1024, (first + 2 + ahead) % 1024, wrong, late);
     clear_left();
     for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g == wrong) ? late / 6 : 0)));
-    for (int k = 0; k < 10; k++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
-        if (g == wrong && k == 2) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, 10'((first + 2 + ahead) % 1024)};
-        end
-        sensor[g].push(entry);
-      end
-    end
+    faulty_frame(first, -1, 0, 0, wrong, 2, (first + 2 + ahead) % 1024);
     push_all(idle_entry(12));
     drain();
     check_status();
-
-    for (int k = 0; k < 10; k++) if (k != 2) numbers.push_back((first + k) % 1024);
+    frame_numbers(first, 10, 2, 1, numbers);
     expect_left(numbers, what);
     expect_rows(numbers, what);
     if (isp.lines_seen != 9) fail($sformatf("%s: %0d lines released, expected 9", what, isp.lines_seen));
@@ -1706,42 +1695,35 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- lost lines and frame starts on a group out of step
 
-  // Group late_group starts late cycles after the others, in idle words and in the delay of its
-  // lanes, and keeps that distance for the rest of the test
-  task automatic late_start(int late_group, int late);
+  // Group moved starts offset cycles after the others, or before them for a negative offset, in
+  // idle words and in the delay of the lanes of the groups that wait, and keeps that distance for
+  // the rest of the test
+  task automatic offset_start(int moved, int offset);
+    int wait_cycles;
+    wait_cycles = (offset < 0) ? -offset : offset;
     power_on();
-    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + ((g == late_group) ? 2 * (late % 6) : 0), 24);
+    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + (((g == moved) == (offset > 0)) ? 2 * (wait_cycles % 6) : 0), 24);
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
-    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g == late_group) ? late / 6 : 0)));
+    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + (((g == moved) == (offset > 0)) ? wait_cycles / 6 : 0)));
   endtask
 
-  // Group early_group starts early cycles before the others, which wait in idle words and in the
-  // delay of their lanes, and keeps that lead for the rest of the test
-  task automatic early_start(int early_group, int early);
-    power_on();
-    for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + ((g != early_group) ? 2 * (early % 6) : 0), 24);
-    bring_up_plain();
-    for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
-    write_reg(REG_IRQ_ENABLE, 32'hFF1F);
-    for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + ((g != early_group) ? early / 6 : 0)));
-  endtask
-
-  // Ten lines from first on every group, modulo 1024. On group faulty the headers of lines
+  // Ten lines from first on every group, modulo 1024. On group losing the headers of lines
   // first + lost to first + lost + lost_count - 1 have no majority (no two of the 24 copies agree),
-  // and the header of the line at wrong carries wrong_number on every lane.
-  task automatic faulty_frame(int first, int faulty, int lost, int lost_count, int wrong, int wrong_number);
+  // and on group wrong_group the header of the line at wrong carries wrong_number on every lane.
+  task automatic faulty_frame(int first, int losing, int lost, int lost_count, int wrong_group, int wrong,
+                              int wrong_number);
     entry_t entry;
     for (int k = 0; k < 10; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
         entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
-        if (g == faulty && k >= lost && k < lost + lost_count) begin
+        if (g == losing && k >= lost && k < lost + lost_count) begin
           entry.header_lanes = 24'hFFFFFF;
           entry.header_value = {entry.kind, entry.number};
           entry.header_spread = 1'b1;
         end
-        if (g == faulty && k == wrong) begin
+        if (g == wrong_group && k == wrong) begin
           entry.header_lanes = 24'hFFFFFF;
           entry.header_value = {entry.kind, 10'(wrong_number)};
         end
@@ -1775,14 +1757,10 @@ module d2d_tb #(
     end
   endtask
 
-  // Line numbers first to first + count - 1 modulo 1024, but those at the listed places
-  function void frame_numbers(int first, int count, int skip [$], ref int numbers [$]);
-    bit skipped;
-    for (int k = 0; k < count; k++) begin
-      skipped = 1'b0;
-      foreach (skip[n]) if (skip[n] == k) skipped = 1'b1;
-      if (!skipped) numbers.push_back((first + k) % 1024);
-    end
+  // Line numbers first to first + count - 1 modulo 1024, but skip_count of them from place skip_from
+  function automatic void frame_numbers(int first, int count, int skip_from, int skip_count, ref int numbers [$]);
+    for (int k = 0; k < count; k++)
+      if (k < skip_from || k >= skip_from + skip_count) numbers.push_back((first + k) % 1024);
   endfunction
 
   // A group 330 to 450 cycles behind the others loses line first + 2 to its header. It holds no
@@ -1802,13 +1780,13 @@ module d2d_tb #(
     late = 330 + seeded(10, 121);
     for (int g = 0; g < GROUPS; g++) header_drops[g] = (g == faulty) ? 1 : 0;
     $display("late_lost_line: stripe %0d %0d cycles late loses line %0d", faulty, late, (first + 2) % 1024);
-    late_start(faulty, late);
+    offset_start(faulty, late);
     clear_left();
-    faulty_frame(first, faulty, 2, 1, -1, 0);
+    faulty_frame(first, faulty, 2, 1, -1, 0, 0);
     push_all(idle_entry(12));
     drain();
     check_status();
-    frame_numbers(first, 10, '{2}, numbers);
+    frame_numbers(first, 10, 2, 1, numbers);
     expect_lines(numbers, 9, 3, header_drops, "late group loses a line");
 
     faulty = (faulty + 1 + seeded(11, GROUPS - 1)) % GROUPS;
@@ -1817,12 +1795,12 @@ module d2d_tb #(
     $display("late_lost_line: stripe %0d in step loses lines %0d and %0d", faulty, (first + 2) % 1024, (first + 3) % 1024);
     clear_left();
     for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry((g == faulty) ? 14 : 12));
-    faulty_frame(first, faulty, 2, 2, -1, 0);
+    faulty_frame(first, faulty, 2, 2, -1, 0, 0);
     push_all(idle_entry(12));
     drain();
     check_status();
     numbers.delete();
-    frame_numbers(first, 10, '{2, 3}, numbers);
+    frame_numbers(first, 10, 2, 2, numbers);
     expect_lines(numbers, 17, 9, header_drops, "group in step loses two lines");
   endtask
 
@@ -1842,16 +1820,16 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
     $display("late_first_line: lines %0d to %0d, then 0 to 9 with stripe %0d's line 0 carrying 7, %0d cycles late",
              first, first + 9, faulty, late);
-    late_start(faulty, late);
+    offset_start(faulty, late);
     clear_left();
-    faulty_frame(first, faulty, -1, 0, -1, 0);
+    faulty_frame(first, -1, 0, 0, -1, 0, 0);
     push_all(idle_entry(12));
-    faulty_frame(0, faulty, -1, 0, 0, 7);
+    faulty_frame(0, -1, 0, 0, faulty, 0, 7);
     push_all(idle_entry(12));
     drain();
     check_status();
-    frame_numbers(first, 10, '{}, numbers);
-    frame_numbers(0, 10, '{0}, numbers);
+    frame_numbers(first, 10, 0, 0, numbers);
+    frame_numbers(0, 10, 0, 1, numbers);
     expect_lines(numbers, 19, 4, header_drops, "late group's first line of a frame carries 7");
   endtask
 
@@ -1871,16 +1849,16 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
     $display("skew_frame_start: lines %0d to %0d, then 0 to 9, stripe %0d %0d cycles late",
              first, first + 9, late_group, late);
-    late_start(late_group, late);
+    offset_start(late_group, late);
     clear_left();
-    faulty_frame(first, late_group, -1, 0, -1, 0);
+    faulty_frame(first, -1, 0, 0, -1, 0, 0);
     push_all(idle_entry(60));
-    faulty_frame(0, late_group, -1, 0, -1, 0);
+    faulty_frame(0, -1, 0, 0, -1, 0, 0);
     push_all(idle_entry(12));
     drain();
     check_status();
-    frame_numbers(first, 10, '{}, numbers);
-    frame_numbers(0, 10, '{}, numbers);
+    frame_numbers(first, 10, 0, 0, numbers);
+    frame_numbers(0, 10, 0, 0, numbers);
     expect_lines(numbers, 20, 0, header_drops, "late group at a new frame start");
   endtask
 
@@ -1892,7 +1870,6 @@ module d2d_tb #(
   // 3's oldest line is first + 3 by then. Only first + 2 is lost, and LINES_MISMATCH counts the two
   // lags and the contradicted line.
   task automatic test_early_lost_line();
-    entry_t entry;
     int first;
     int wrong_number;
     int early;
@@ -1904,27 +1881,13 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) header_drops[g] = (g == 3) ? 1 : 0;
     $display("early_lost_line: stripe 3 %0d cycles early loses line %0d, whose header on stripe 2 carries %0d",
              early, (first + 2) % 1024, wrong_number);
-    early_start(3, early);
+    offset_start(3, -early);
     clear_left();
-    for (int k = 0; k < 10; k++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
-        if (g == 3 && k == 2) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, entry.number};
-          entry.header_spread = 1'b1;
-        end
-        if (g == 2 && k == 2) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, 10'(wrong_number)};
-        end
-        sensor[g].push(entry);
-      end
-    end
+    faulty_frame(first, 3, 2, 1, 2, 2, wrong_number);
     push_all(idle_entry(12));
     drain();
     check_status();
-    frame_numbers(first, 10, '{2}, numbers);
+    frame_numbers(first, 10, 2, 1, numbers);
     expect_lines(numbers, 9, 3, header_drops, "early group loses a line that another carries with a wrong number");
   endtask
 

@@ -1352,10 +1352,8 @@ class d2d_tb_model;
       else if (number != first) same = 1'b0;
       next_status(t, 0, now, known, known_doubt, next_number);
       run_end_status(t, 0, now, ended, ended_doubt);
-      plain = in_sequence_with(kept[t], held[t].at(0).number) || (known && int'(next_number) == (number + 1) % 1024)
-              || (held[t].size() == 1 && !known && ended);
-      plain_other = in_sequence_with(kept[t], held[t].at(0).number) || (known != known_doubt && int'(next_number) == (number + 1) % 1024)
-                    || (held[t].size() == 1 && known == known_doubt && ended != ended_doubt);
+      plain = trusted_plainly(t, known, next_number, ended);
+      plain_other = trusted_plainly(t, known != known_doubt, next_number, ended != ended_doubt);
       if (plain_other != plain || now - empty_changed[t] < header_margin
           || (kept_other[t] >= -1 && in_sequence_with(kept_other[t], held[t].at(0).number) != in_sequence_with(kept[t], held[t].at(0).number)))
         edge_near = 1'b1;
@@ -1397,8 +1395,7 @@ class d2d_tb_model;
       next_status(s, 0, now, known, known_doubt, next_number);
       run_end_status(s, 0, now, ended, ended_doubt);
       in_sequence = in_sequence_with(kept[s], held[s].at(0).number);
-      plain = in_sequence || (known && int'(next_number) == (int'(held[s].at(0).number) + 1) % 1024)
-              || (held[s].size() == 1 && !known && ended);
+      plain = trusted_plainly(s, known, next_number, ended);
       open = !plain && !known;
       if (!open) continue;
       waits = 1'b1;
@@ -1422,6 +1419,13 @@ class d2d_tb_model;
     if (doubt && !sure) note_realign_once("the time-out's wait for a next header rests on a status edge");
     if (verbose && waits) $display("MODEL %0d: the time-out waits for a next header, count %0d", now, timeout_count);
     return waits;
+  endfunction
+
+  // Stripe t's oldest line is in sequence, confirmed by its next line, or ends a run
+  function bit trusted_plainly(int t, bit known, bit [9:0] next_number, bit ended);
+    return in_sequence_with(kept[t], held[t].at(0).number)
+           || (known && int'(next_number) == (int'(held[t].at(0).number) + 1) % 1024)
+           || (held[t].size() == 1 && !known && ended);
   endfunction
 
   function bit in_sequence_with(int code, bit [9:0] number);
