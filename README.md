@@ -158,16 +158,21 @@ Open:
   group can still let a wrong number leave beside the others' line of that
   number (stated, not run). The time-out still drops a line that completes on
   some stripes just before it fires. `skew_frame_start` covers lateness up to
-  535 cycles, not the full 540.
+  535 cycles, not the full 540, and passes at its run's phase only: with the
+  test started a little later in its run line (four more register reads
+  before it), the group 534 cycles late lost the first two lines of each
+  frame to the time-out (LINES_TIMEOUT 12), because the time-out's wait for a
+  next header begins only once the top sees all four stripes hold a line, a
+  few cycles after the late line completes. Lateness near 540 cycles is
+  therefore met or missed by phase (seen once, not a regular run).
 - The reference model places the next header's arrival and the partition's
   lost-line pulse a few cycles off the design's and flags decisions within
   that window; its wait margin was checked only at the default forwarded
   clock phases. The regular runs use one seed, so each realignment test
   sees one stripe, first number and skew; `early_lost_line` covers the run
   start agreement of stripe 2 only. In the four-state simulator the kit's SRAM
-  models print hold timing-check warnings in every run, and the new tests'
-  line-list function draws two warnings (an empty list literal and a `ref`
-  argument of a static function). Older points: in `stale_packed` the drop
+  models print hold timing-check warnings in every run, and the bench's
+  `split_tests` has a `ref` argument in a static function. Older points: in `stale_packed` the drop
   counters are checked only for their sums; the ISP checker's branch for a
   line released when none is expected is unreachable; the clock monitor's
   unit test uses the project's ideal synchronizer, and the APB reset test
