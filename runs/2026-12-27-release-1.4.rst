@@ -257,6 +257,26 @@ synchronizer to the ISP registers, which now sit 0.07 ns earlier. It is
 positive in every mode and corner, but it is the thinnest margin of the
 release.
 
+A bench run after the sign-off
+------------------------------
+
+While the tests' counter checks were being shared (commit 6105c6d), a first
+form of that change added four register reads to ``header_one_high``, which
+runs just before ``skew_frame_start`` in the same line. With its start moved
+so, ``skew_frame_start`` (stripe 0, 534 cycles late) lost the first two lines
+of each frame:
+
+.. code-block:: text
+
+   FAIL at cycle 51138: late group at a new frame start: rows left 429 430 431 432 433 434 435 436 2 3 4 5 6 7 8 9,
+     expected 427 428 429 430 431 432 433 434 435 436 0 1 2 3 4 5 6 7 8 9
+   FAIL at cycle 51214: late group at a new frame start: LINES_TIMEOUT is 12, expected 0
+
+The time-out waits for a next header only once the top sees all four stripes
+hold a line, a few cycles after the late group's line completes, so at a
+lateness this close to 540 cycles the phase decides. The committed form keeps
+the run's timing as signed off, and the README lists the case.
+
 Not run
 -------
 
