@@ -131,7 +131,8 @@ Closed:
   last netlist of each level with its RTL, and the early and floorplan checks
   pass.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 19 of 19 steps
-  on 01adbe9 in 62 minutes, beside `make signoff`.
+  on 01adbe9 in 62 minutes, beside `make signoff`, and on ed6ed74 (with
+  `early_lost_line`, the top's mutants 25 of 30) in 69 minutes.
 
 Open:
 
@@ -226,6 +227,7 @@ output registers aim 0.08 ns past the partitions' latest registers instead of
 |---|---|---|
 | `make signoff` in a fresh clone of 01adbe9, empty build folder and HOME, `SIGNOFF_FLAGS=--record` | passed as a whole; partition SIGNOFF PASS with 28 checks, top SIGNOFF OPEN with 29 checks passed and the mutation bar open (24 of 30); flat timing, clock report, scan shift, reset check, SRAM wells and spare cells passed | 182 min |
 | `.ci/run`, fresh clone of 01adbe9, empty HOME | 19 of 19 steps passed | 62 min, beside `make signoff` |
+| `.ci/run`, fresh clone of ed6ed74, empty HOME | 19 of 19 steps passed, top mutants 25 of 30 | 69 min |
 | `signoff run signoff/d2d_rx.toml --only mutants`, working build at e4388d4 | 25 of 30 caught (survivor 2 caught by `early_lost_line`), bar 26 | 45 min |
 | `make rtl-test`, `make four-state-test`, working build at e7224d5 and e4388d4 | 13 of 13 runs each | 6 to 8 min, under 1 min |
 
