@@ -200,7 +200,8 @@ module d2d_line_buffer (
       event_drop_header  <= header_done && !header_ok && writing;
       event_line_written <= complete;
       event_drop_partial <= line_abort && writing;
-      lb_lost            <= (header_done && !header_ok && writing) || (line_abort && writing);
+      lb_lost            <= (header_done && !header_ok && writing) || (line_abort && writing)
+                          || (line_start && free == 4'b0000);
       if (line_abort) begin
         writing <= 1'b0;
       end else if (line_start) begin

@@ -1,11 +1,12 @@
 // Realignment controller of the four stripes' line buffers.
-// The partitions' lb_* status is registered and checked in a second stage: each stripe's oldest
-// line against the number of the last line it gave up and against its next line, and the stripes
-// pairwise (modulo 1024) with their counts of complete lines. We drop contradicted lines and the
-// lines that another stripe will never show as soon as they are seen, and once all four hold a
-// trusted line and none is busy we release or drop by the line number rules. After each decision
-// we wait until the status shows it. After 540 cycles in which some stripe held a line with no
-// release or lag drop, each stripe drops the lines it held at that moment.
+// We keep for each stripe the number of the last line it gave up and place its lost lines behind
+// the lines it held when they were lost, so that stripes with equal kept numbers hold copies of one
+// sensor line. A line that breaks its stripe's sequence, or whose number nothing on its own stripe
+// checks, is put to the other three stripes at its place. The partitions' lb_* status is registered
+// and judged in a second stage. Drops of contradicted and lacked lines go out as soon as they are
+// seen, and once all four hold a trusted line and none is busy we release or drop by the line
+// number rules. After each decision we wait until the status shows it. After 540 cycles in which
+// some stripe held a line with no release or lag drop, each stripe drops the lines it held then.
 module d2d_realign (
   input  logic            clk,
   input  logic            rst_n,
@@ -37,6 +38,7 @@ module d2d_realign (
     FLUSH
   } state_t;
 
+  // registered status
   logic [3:0][2:0] count_q;
   logic [3:0][9:0] line_q;
   logic [3:0]      busy_q;
@@ -45,40 +47,71 @@ module d2d_realign (
   logic [3:0]      run_start_q;
   logic [3:0]      lost_q;
   logic [3:0][5:0] quiet;
-  logic [3:0]      run_end_q;
+
+  // kept numbers, lacked numbers and lost lines
   logic [3:0][9:0] kept;
   logic [3:0]      kept_valid;
-  logic [3:0]      kept_lacking;
+  logic [3:0]      kept_backed;
+  logic [3:0][1:0] lack_length;
+  logic [3:0][9:0] lack_base;
+  logic [3:0]      lack_base_valid;
+  logic [3:0][1:0] lost_places;
+  logic [3:0][2:0] loss_after;
+  logic [3:0][1:0] loss_count;
 
-  logic [3:0]      hold;
-  logic [3:0][2:0] count;
-  logic [3:0]      busy;
-  logic [5:0]      equal;
-  logic [5:0]      far;
-  logic [3:0][3:0] ahead;
-  logic [3:0]      wrong_ahead;
-  logic [3:0]      trusted;
-  logic [3:0]      contradicted;
-  logic [3:0]      missing;
-  logic [3:0]      pending;
-  logic [3:0]      others_same;
+  // judgement
+  logic [3:0][3:0] same_place;
   logic [3:0]      hold_d;
+  logic [3:0]      judged_d;
   logic [3:0]      in_sequence_d;
-  logic [3:0]      sure_d;
+  logic [3:0]      checked_d;
+  logic [3:0]      confirmed_d;
   logic [3:0]      unsure_d;
+  logic [3:0]      run_end_d;
+  logic [3:0]      unchecked_d;
+  logic [3:0]      sure_d;
+  logic [3:0]      broken_d;
+  logic [3:0]      open_d;
+  logic [3:0]      voter_d;
   logic [3:0]      agree_d;
-  logic [3:0]      others_sure_d;
-  logic [3:0]      others_same_d;
-  logic [3:0]      pending_d;
-  logic [3:0]      lacking_d;
+  logic [3:0]      outvoted_d;
   logic [3:0]      trusted_d;
   logic [3:0]      contradicted_d;
-  logic [3:0]      missing_d;
+  logic [3:0]      pending_d;
+  logic [3:0]      lacking_d;
+  logic [3:0]      lacked_d;
+  logic [3:0]      filler_d;
+  logic [3:0]      behind_place_d;
+  logic [3:0][9:0] place_number_d;
+  logic [3:0]      place_backed_d;
+  logic [3:0][9:0] stand_in_d;
+  logic [3:0]      stand_in_backed_d;
+  logic [3:0]      stand_in_lost_d;
   logic [5:0]      equal_d;
   logic [5:0]      far_d;
   logic [3:0][3:0] ahead_d;
   logic [3:0]      wrong_ahead_d;
 
+  logic [3:0]      hold;
+  logic [3:0][2:0] count;
+  logic [3:0]      busy;
+  logic [3:0]      trusted;
+  logic [3:0]      contradicted;
+  logic [3:0]      missing;
+  logic [3:0]      filler;
+  logic [3:0]      behind_place;
+  logic [3:0][9:0] place_number;
+  logic [3:0]      place_backed;
+  logic [3:0]      pending;
+  logic [3:0][9:0] stand_in;
+  logic [3:0]      stand_in_backed;
+  logic [3:0]      stand_in_lost;
+  logic [5:0]      equal;
+  logic [5:0]      far;
+  logic [3:0][3:0] ahead;
+  logic [3:0]      wrong_ahead;
+
+  // controller
   state_t          state;
   logic            flushing;
   logic [3:0][2:0] flush_left;
@@ -104,12 +137,15 @@ module d2d_realign (
   logic            lag;
   logic            timer_done;
   logic            timer_restart;
+  logic            timeout_start;
   logic [3:0]      behind;
   logic [3:0]      outlier;
   logic [3:0]      rule_drop;
   logic [3:0]      flush_drop;
   logic [3:0]      dropped_seen;
   logic            status_shown;
+  logic [3:0]      take_in_flight;
+  logic            all_lost;
 
   // Status registered at the top, since the outer buses cross the band
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,13 +183,105 @@ module d2d_realign (
     end
   end
 
+  // Stripes at the same place
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      run_end_q[s] = quiet[s] == 6'(RUN_END_CYCLES);
+      for (int j = 0; j < 4; j++) begin
+        same_place[s][j] = kept_valid[s] == kept_valid[j] && (!kept_valid[s] || kept[s] == kept[j]);
+      end
     end
   end
 
-  // Pairwise comparison stage, pair order 01 02 03 12 13 23
+  // Line checks against the kept number and the next line
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      hold_d[s]        = count_q[s] != 3'd0;
+      judged_d[s]      = hold_d[s] && lost_places[s] == 2'd0;
+      in_sequence_d[s] = judged_d[s] && kept_valid[s] && line_q[s] == kept[s] + 10'd1;
+      checked_d[s]     = judged_d[s] && !in_sequence_d[s] && kept_backed[s] && !run_start_q[s];
+      unchecked_d[s]   = judged_d[s] && !in_sequence_d[s] && !checked_d[s];
+      confirmed_d[s]   = next_valid_q[s] && next_follows_q[s];
+      unsure_d[s]      = next_valid_q[s] && !next_follows_q[s];
+      run_end_d[s]     = quiet[s] == 6'(RUN_END_CYCLES) && !next_valid_q[s];
+      sure_d[s]        = in_sequence_d[s] || (unchecked_d[s] && confirmed_d[s]);
+      broken_d[s]      = judged_d[s] && !in_sequence_d[s] && unsure_d[s] && !run_start_q[s];
+      open_d[s]        = !broken_d[s] && (checked_d[s] || (unchecked_d[s] && (unsure_d[s] || run_end_d[s])));
+      pending_d[s]     = unchecked_d[s] && !next_valid_q[s] && !run_end_d[s];
+      voter_d[s]       = sure_d[s] || open_d[s];
+    end
+  end
+
+  // An open line stands with the other three at its place, and falls when they carry another
+  // number among them
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [9:0] first_other;
+      logic       three_voters;
+      logic       three_same;
+      first_other  = line_q[(s + 1) % 4];
+      three_voters = 1'b1;
+      three_same   = 1'b1;
+      agree_d[s]   = open_d[s];
+      for (int j = 0; j < 4; j++) begin
+        if (j != s) begin
+          three_voters = three_voters && voter_d[j] && same_place[s][j];
+          three_same   = three_same && line_q[j] == first_other;
+          agree_d[s]   = agree_d[s] && voter_d[j] && same_place[s][j] && line_q[j] == line_q[s];
+        end
+      end
+      outvoted_d[s] = open_d[s] && three_voters && three_same && first_other != line_q[s];
+
+      trusted_d[s]      = sure_d[s] || agree_d[s];
+      contradicted_d[s] = outvoted_d[s] || broken_d[s];
+      lacking_d[s]      = trusted_d[s] && kept_valid[s] && !in_sequence_d[s];
+
+      // the line a contradicted line stands in for
+      if (outvoted_d[s]) begin
+        stand_in_d[s]        = first_other;
+        stand_in_backed_d[s] = !confirmed_d[s];
+        stand_in_lost_d[s]   = 1'b0;
+      end else begin
+        stand_in_d[s]        = kept[s] + 10'd1;
+        stand_in_backed_d[s] = checked_d[s];
+        stand_in_lost_d[s]   = !kept_valid[s];
+      end
+    end
+  end
+
+  // Lines that a stripe will never show: the numbers it lacks, the line after its kept number
+  // once its oldest is trusted and not in sequence, the lines at the places it lacks, and the
+  // line at another stripe's lost place
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lacked_d[j]       = 1'b0;
+      filler_d[j]       = 1'b0;
+      behind_place_d[j] = 1'b0;
+      place_number_d[j] = '0;
+      place_backed_d[j] = 1'b0;
+      for (int s = 3; s >= 0; s--) begin
+        if (s != j) begin
+          if (lack_length[s] != 2'd0 && kept_valid[j] == lack_base_valid[s]
+              && (!kept_valid[j] || kept[j] == lack_base[s])) begin
+            behind_place_d[j] = 1'b1;
+            place_number_d[j] = kept[s] + 10'd1 - 10'(lack_length[s]);
+            place_backed_d[j] = kept_backed[s];
+          end
+          if ((lack_length[s] != 2'd0 && kept[s] - line_q[j] < 10'(lack_length[s]))
+              || (lacking_d[s] && line_q[j] == kept[s] + 10'd1)) begin
+            lacked_d[j] = 1'b1;
+          end
+          if (lost_places[s] != 2'd0 && same_place[s][j]) begin
+            filler_d[j] = 1'b1;
+          end
+        end
+      end
+      lacked_d[j]       = lacked_d[j] && judged_d[j];
+      behind_place_d[j] = behind_place_d[j] && judged_d[j];
+      filler_d[j] = filler_d[j] && judged_d[j] && !contradicted_d[j];
+    end
+  end
+
+  // Pairwise comparison, pair order 01 02 03 12 13 23
   // A stripe i that is d lines ahead of j has an advance of d + count i - count j over it. Groups
   // less than two line times apart give an advance of at most 2, so at 3 we take i's number as
   // wrong.
@@ -178,73 +306,47 @@ module d2d_realign (
         end
       end
     end
-
-    // Line checks against the kept number and the next line
-    for (int s = 0; s < 4; s++) begin
-      hold_d[s]        = count_q[s] != 3'd0;
-      in_sequence_d[s] = hold_d[s] && kept_valid[s] && line_q[s] == kept[s] + 10'd1;
-      sure_d[s]        = in_sequence_d[s] || (hold_d[s] && next_valid_q[s] && next_follows_q[s]) || run_end_q[s];
-      unsure_d[s]      = hold_d[s] && !in_sequence_d[s] && next_valid_q[s] && !next_follows_q[s];
-      pending_d[s]     = hold_d[s] && !sure_d[s] && !next_valid_q[s];
-    end
-
-    // A run's first line with a next line that does not follow stands only if the other three agree
-    for (int s = 0; s < 4; s++) begin
-      agree_d[s]       = 1'b1;
-      others_sure_d[s] = 1'b1;
-      others_same_d[s] = run_start_q[s];
-      for (int j = 0; j < 4; j++) begin
-        if (j != s) begin
-          agree_d[s]       = agree_d[s] && sure_d[j] && line_q[j] == line_q[s];
-          others_sure_d[s] = others_sure_d[s] && sure_d[j];
-          others_same_d[s] = others_same_d[s] && sure_d[j] && line_q[j] == line_q[(s + 1) % 4];
-        end
-      end
-      trusted_d[s]      = sure_d[s] || (unsure_d[s] && run_start_q[s] && agree_d[s]);
-      contradicted_d[s] = unsure_d[s] && (!run_start_q[s] || (others_sure_d[s] && !agree_d[s]));
-      lacking_d[s]      = kept_valid[s] && !in_sequence_d[s] && sure_d[s];
-    end
-
-    // Lines that a stripe will never show: its kept number where that stands for a lost or
-    // contradicted line, and the line after its kept number once its oldest is a later line
-    missing_d = '0;
-    for (int s = 0; s < 4; s++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (j != s && hold_d[j] && ((kept_lacking[s] && line_q[j] == kept[s])
-                                    || (lacking_d[s] && line_q[j] == kept[s] + 10'd1))) begin
-          missing_d[j] = 1'b1;
-        end
-      end
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold        <= '0;
-      count       <= '0;
-      busy        <= '0;
-      equal       <= '0;
-      far         <= '0;
-      ahead       <= '0;
-      wrong_ahead <= '0;
-      trusted      <= '0;
-      contradicted <= '0;
-      missing      <= '0;
-      pending      <= '0;
-      others_same  <= '0;
+      hold            <= '0;
+      count           <= '0;
+      busy            <= '0;
+      trusted         <= '0;
+      contradicted    <= '0;
+      missing         <= '0;
+      filler          <= '0;
+      behind_place    <= '0;
+      place_number    <= '0;
+      place_backed    <= '0;
+      pending         <= '0;
+      stand_in        <= '0;
+      stand_in_backed <= '0;
+      stand_in_lost   <= '0;
+      equal           <= '0;
+      far             <= '0;
+      ahead           <= '0;
+      wrong_ahead     <= '0;
     end else begin
-      hold        <= hold_d;
-      count       <= count_q;
-      busy        <= busy_q;
-      equal       <= equal_d;
-      far         <= far_d;
-      ahead       <= ahead_d;
-      wrong_ahead <= wrong_ahead_d;
-      trusted      <= trusted_d;
-      contradicted <= contradicted_d;
-      missing      <= missing_d;
-      pending      <= pending_d;
-      others_same  <= others_same_d;
+      hold            <= hold_d;
+      count           <= count_q;
+      busy            <= busy_q;
+      trusted         <= trusted_d;
+      contradicted    <= contradicted_d;
+      missing         <= (lacked_d | filler_d | behind_place_d) & ~contradicted_d;
+      filler          <= filler_d;
+      behind_place    <= behind_place_d;
+      place_number    <= place_number_d;
+      place_backed    <= place_backed_d;
+      pending         <= pending_d;
+      stand_in        <= stand_in_d;
+      stand_in_backed <= stand_in_backed_d;
+      stand_in_lost   <= stand_in_lost_d;
+      equal           <= equal_d;
+      far             <= far_d;
+      ahead           <= ahead_d;
+      wrong_ahead     <= wrong_ahead_d;
     end
   end
 
@@ -289,6 +391,7 @@ module d2d_realign (
   assign timer_done    = some_hold && timer == 10'(TIMEOUT_CYCLES - 1);
   assign timer_restart = !some_hold || flushing
                        || (state == IDLE && decision_due && (any_check_drop ? (|missing) : (all_equal || lag)));
+  assign timeout_start = state == IDLE && !decision_due && timer_done && !waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,7 +412,8 @@ module d2d_realign (
   // Status shows the decision
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      dropped_seen[s] = ~wait_drop[s] | (count_q[s] < count_snap[s]) | (line_q[s] != line_snap[s]);
+      dropped_seen[s]   = ~wait_drop[s] | (count_q[s] < count_snap[s]) | (line_q[s] != line_snap[s]);
+      take_in_flight[s] = state == WAIT_STATUS && (wait_drop[s] ? !dropped_seen[s] : (wait_release && !busy_q[s]));
     end
   end
 
@@ -331,30 +435,182 @@ module d2d_realign (
     end
   end
 
-  // Number of the last trusted line that each stripe gave up. A contradicted line, and a line lost
-  // while the stripe holds none, stand in for the line after the kept number, or at the start of a
-  // run for the line that the other three agree on, and the kept number moves to that line. The
-  // oldest numbers are read from the status, since a stripe's oldest line changes only when it is
-  // taken or when the stripe held none, and neither happens to a line that a decision takes.
+  // All four lost the same line
+  always_comb begin
+    all_lost = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      all_lost = all_lost && lost_places[s] != 2'd0 && same_place[0][s];
+    end
+  end
+
+  // Kept numbers, lacked numbers and lost places. The oldest numbers are read from the status,
+  // since a stripe's oldest line changes only when it is taken or when the stripe held none, and
+  // neither happens to a line that a decision takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kept         <= '0;
-      kept_valid   <= '0;
-      kept_lacking <= '0;
+      kept        <= '0;
+      kept_valid  <= '0;
+      kept_backed <= '0;
+      lack_length <= '0;
+      lack_base   <= '0;
+      lack_base_valid <= '0;
+      lost_places <= '0;
+      loss_after  <= '0;
+      loss_count  <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (taken[s] && trusted[s]) begin
-          kept[s]         <= line_q[s];
-          kept_valid[s]   <= 1'b1;
-          kept_lacking[s] <= 1'b0;
-        end else if (taken[s] && contradicted[s] && state == IDLE && others_same[s]) begin
-          kept[s]         <= line_q[(s + 1) % 4];
-          kept_valid[s]   <= 1'b1;
-          kept_lacking[s] <= 1'b1;
-        end else if ((taken[s] && contradicted[s] && state == IDLE) || (lost_q[s] && count_q[s] == 3'd0)) begin
-          kept[s]         <= kept[s] + 10'd1;
-          kept_lacking[s] <= kept_valid[s];
+        logic [9:0] kept_next;
+        logic       valid_next;
+        logic       backed_next;
+        logic [1:0] lack_next;
+        logic [2:0] places;
+        logic [2:0] after_next;
+        logic [1:0] count_next;
+        logic [3:0] held_after;
+        logic       lacks_new;
+        logic [9:0] new_number;
+        logic       filled;
+        logic [9:0] fill_number;
+        logic       fill_backed;
+        logic       fill_trusted;
+        logic [9:0] base_next;
+        logic       base_valid_next;
+
+        kept_next   = kept[s];
+        valid_next  = kept_valid[s];
+        backed_next = kept_backed[s];
+        lack_next   = lack_length[s];
+        places      = 3'(lost_places[s]);
+        after_next  = loss_after[s];
+        count_next  = loss_count[s];
+        lacks_new   = 1'b0;
+        new_number  = '0;
+
+        // line given up by this stripe
+        if (taken[s]) begin
+          new_number = line_q[s];
+          if (state == FLUSH) begin
+            valid_next  = 1'b1;
+            backed_next = 1'b0;
+            lack_next   = 2'd0;
+          end else if (any_check_drop && contradicted[s]) begin
+            if (stand_in_lost[s]) begin
+              places = places + 3'd1;
+            end else begin
+              new_number  = stand_in[s];
+              valid_next  = 1'b1;
+              backed_next = stand_in_backed[s];
+              lacks_new   = 1'b1;
+            end
+          end else if (any_check_drop && behind_place[s]) begin
+            new_number  = place_number[s];
+            valid_next  = 1'b1;
+            backed_next = place_backed[s];
+            lack_next   = 2'd0;
+          end else if (any_check_drop || all_equal || (!any_far && !any_wrong_ahead)) begin
+            valid_next  = 1'b1;
+            backed_next = any_check_drop ? trusted[s] : 1'b1;
+            lack_next   = 2'd0;
+          end else if (any_far && outlier != 4'b0000) begin
+            new_number  = line_q[(s + 1) % 4];
+            valid_next  = 1'b1;
+            backed_next = 1'b1;
+            lacks_new   = 1'b1;
+          end else begin
+            valid_next  = 1'b1;
+            backed_next = 1'b0;
+            lack_next   = 2'd0;
+          end
+          if (!(any_check_drop && contradicted[s] && stand_in_lost[s])) begin
+            kept_next = new_number;
+          end
+
+          // a placed loss is reached once the line before it is given up
+          if (loss_after[s] != 3'd0) begin
+            after_next = loss_after[s] - 3'd1;
+            if (loss_after[s] == 3'd1) begin
+              places     = places + 3'(loss_count[s]);
+              count_next = 2'd0;
+            end
+          end
         end
+
+        // lost place filled by another stripe's line, a trusted one first
+        filled       = 1'b0;
+        fill_number  = '0;
+        fill_trusted = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          if (j != s && taken[j] && state == IDLE && any_check_drop && filler[j] && same_place[s][j]
+              && (!filled || (trusted[j] && !fill_trusted))) begin
+            filled       = 1'b1;
+            fill_number  = line_q[j];
+            fill_trusted = trusted[j];
+          end
+        end
+        fill_backed = fill_trusted;
+        if (lost_places[s] != 2'd0 && filled) begin
+          kept_next   = fill_number;
+          valid_next  = 1'b1;
+          backed_next = fill_backed;
+          new_number  = fill_number;
+          lacks_new   = 1'b1;
+          places      = places - 3'd1;
+        end else if (all_lost && !(|taken)) begin
+          kept_next   = kept[s] + 10'(kept_valid[s]);
+          backed_next = 1'b0;
+          lack_next   = 2'd0;
+          places      = places - 3'd1;
+        end
+
+        base_next       = lack_base[s];
+        base_valid_next = lack_base_valid[s];
+        if (lacks_new) begin
+          if (lack_length[s] != 2'd0 && kept_valid[s] && new_number == kept[s] + 10'd1) begin
+            lack_next = (lack_length[s] == 2'd3) ? 2'd3 : lack_length[s] + 2'd1;
+          end else begin
+            lack_next       = 2'd1;
+            base_next       = kept[s];
+            base_valid_next = kept_valid[s];
+          end
+        end
+
+        // lost line placed behind the lines held, those going out now or still in flight excepted
+        held_after = 4'(count_q[s]) - 4'(take_in_flight[s]) - 4'(taken[s]);
+        if (held_after[3]) begin
+          held_after = '0;
+        end
+        if (loss_after[s] != 3'd0 && 4'(loss_after[s]) > 4'(count_q[s]) - 4'(take_in_flight[s])) begin
+          after_next = '0;
+          count_next = '0;
+        end
+        if (lost_q[s]) begin
+          if (held_after == 4'd0) begin
+            places = places + 3'd1;
+          end else if (after_next == 3'd0) begin
+            after_next = held_after[2:0];
+            count_next = 2'd1;
+          end else if (after_next == held_after[2:0] && count_next != 2'd3) begin
+            count_next = count_next + 2'd1;
+          end
+        end
+
+        // the time-out forgets places and backing
+        if (timeout_start) begin
+          backed_next = 1'b0;
+          places      = '0;
+          after_next  = '0;
+          count_next  = '0;
+        end
+
+        kept[s]        <= kept_next;
+        kept_valid[s]  <= valid_next;
+        kept_backed[s] <= backed_next;
+        lack_length[s] <= lack_next;
+        lack_base[s]   <= base_next;
+        lack_base_valid[s] <= base_valid_next;
+        lost_places[s] <= (places > 3'd3) ? 2'd3 : places[1:0];
+        loss_after[s]  <= after_next;
+        loss_count[s]  <= count_next;
       end
     end
   end
@@ -408,7 +664,7 @@ module d2d_realign (
               mismatch_event <= 1'b1;
               mismatch_lines <= 3'(rule_drop[0]) + 3'(rule_drop[1]) + 3'(rule_drop[2]) + 3'(rule_drop[3]);
             end
-          end else if (timer_done && !waiting) begin
+          end else if (timeout_start) begin
             state         <= FLUSH;
             flushing      <= 1'b1;
             flush_left    <= count;
