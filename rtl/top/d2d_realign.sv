@@ -198,13 +198,13 @@ module d2d_realign (
       hold_d[s]        = count_q[s] != 3'd0;
       judged_d[s]      = hold_d[s] && lost_places[s] == 2'd0;
       in_sequence_d[s] = judged_d[s] && kept_valid[s] && line_q[s] == kept[s] + 10'd1;
-      checked_d[s]     = judged_d[s] && !in_sequence_d[s] && kept_backed[s] && !run_start_q[s];
+      checked_d[s]     = judged_d[s] && !in_sequence_d[s] && kept_backed[s];
       unchecked_d[s]   = judged_d[s] && !in_sequence_d[s] && !checked_d[s];
       confirmed_d[s]   = next_valid_q[s] && next_follows_q[s];
       unsure_d[s]      = next_valid_q[s] && !next_follows_q[s];
       run_end_d[s]     = quiet[s] == 6'(RUN_END_CYCLES) && !next_valid_q[s];
-      sure_d[s]        = in_sequence_d[s] || (unchecked_d[s] && confirmed_d[s]);
       broken_d[s]      = judged_d[s] && !in_sequence_d[s] && unsure_d[s] && !run_start_q[s];
+      sure_d[s]        = in_sequence_d[s] || (unchecked_d[s] && confirmed_d[s]);
       open_d[s]        = !broken_d[s] && (checked_d[s] || (unchecked_d[s] && (unsure_d[s] || run_end_d[s])));
       pending_d[s]     = unchecked_d[s] && !next_valid_q[s] && !run_end_d[s];
       voter_d[s]       = sure_d[s] || open_d[s];
