@@ -100,7 +100,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=train_repair,dead_clock,skew_three_high",
+   "+test=train_repair,dead_clock,skew_three_high,realign_wrong_then_lost",
    "+test=skew,sweep_stop_first,early_lost_line",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp,stop_in_reset,sweep_stop_middle",
@@ -110,7 +110,10 @@
    "+test=retrain,false_lock,clock_stop,stop_blip",
    "+test=scan_reset,scan_restart,stale_lines,header_behind,skew_header +fwd_step_ns=0",
    "+test=drift",
-   "+test=repair_race,sweep_stop_last,stale_packed,header_one_high,skew_frame_start"
+   "+test=repair_race,sweep_stop_last,stale_packed,header_one_high,skew_frame_start",
+   "+test=realign_late_frame_end,realign_lost_then_wrong,realign_early_lost_before_restart",
+   "+test=realign_late_frame_start",
+   "+test=realign_fault_sweep"
   ]
  },
  "spec": "doc/spec.rst",

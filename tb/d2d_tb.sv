@@ -1697,8 +1697,9 @@ module d2d_tb #(
 
   // Group moved starts offset cycles after the others, or before them for a negative offset, in
   // idle words and in the delay of the lanes of the groups that wait, and keeps that distance for
-  // the rest of the test
-  task automatic offset_start(int moved, int offset);
+  // the rest of the test. A schedule pushed just after one group's word boundary and before
+  // another's starts a word apart on the two, so in_slot pushes in the middle of a word.
+  task automatic offset_start(int moved, int offset, bit in_slot = 1'b0);
     int wait_cycles;
     wait_cycles = (offset < 0) ? -offset : offset;
     power_on();
@@ -1706,18 +1707,20 @@ module d2d_tb #(
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    if (in_slot) mid_word();
     for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + (((g == moved) == (offset > 0)) ? wait_cycles / 6 : 0)));
   endtask
 
-  // Ten lines from first on every group, modulo 1024. On group losing the headers of lines
-  // first + lost to first + lost + lost_count - 1 have no majority (no two of the 24 copies agree),
-  // and on group wrong_group the header of the line at wrong carries wrong_number on every lane.
+  // A frame of count lines from first on every group, modulo 1024. On group losing the headers of
+  // lines first + lost to first + lost + lost_count - 1 have no majority (no two of the 24 copies
+  // agree), and on group wrong_group the header of the line at wrong carries wrong_number on every
+  // lane.
   task automatic faulty_frame(int first, int losing, int lost, int lost_count, int wrong_group, int wrong,
-                              int wrong_number);
+                              int wrong_number, int count = 10);
     entry_t entry;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < count; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((k == 0) ? 2'd1 : (k == 9) ? 2'd2 : 2'd0, (first + k) % 1024);
+        entry = line_entry((k == 0) ? 2'd1 : (k == count - 1) ? 2'd2 : 2'd0, (first + k) % 1024);
         if (g == losing && k >= lost && k < lost + lost_count) begin
           entry.header_lanes = 24'hFFFFFF;
           entry.header_value = {entry.kind, entry.number};
@@ -1733,12 +1736,15 @@ module d2d_tb #(
   endtask
 
   // Rows, top counters and the partitions' drops after the lines sent have drained. The top's
-  // counters and DROP_HEADER are totals since the test started.
-  task automatic expect_lines(int numbers [$], int released, int mismatch, int header_drops [GROUPS], string what);
+  // counters and DROP_HEADER are totals since the last power-on, and seen_before is the count of
+  // lines that the ISP checker had seen by then.
+  task automatic expect_lines(int numbers [$], int released, int mismatch, int header_drops [GROUPS], string what,
+                              int seen_before = 0);
     logic [31:0] data;
     expect_left(numbers, what);
     expect_rows(numbers, what);
-    if (isp.lines_seen != released) fail($sformatf("%s: %0d lines released, expected %0d", what, isp.lines_seen, released));
+    if (isp.lines_seen - seen_before != released)
+      fail($sformatf("%s: %0d lines released, expected %0d", what, isp.lines_seen - seen_before, released));
     read_reg(REG_LINES_RELEASED, data);
     if (data != released) fail($sformatf("%s: LINES_RELEASED is %0d, expected %0d", what, data, released));
     read_reg(REG_LINES_MISMATCH, data);
@@ -1889,6 +1895,306 @@ module d2d_tb #(
     check_status();
     frame_numbers(first, 10, 2, 1, numbers);
     expect_lines(numbers, 9, 3, header_drops, "early group loses a line that another carries with a wrong number");
+  endtask
+
+  // ---------------------------------------------------------------- header faults at frame ends and starts
+
+  // Three frames of six lines from first, gap idle words apart, with group 1 late by late_words.
+  // Group 1's header of the last line of frame faulty carries wrong_number, and only that line is
+  // lost.
+  task automatic late_frame_end(int first, int gap, int late_words, int faulty, int wrong_number, string what);
+    int seen;
+    int numbers [$];
+    int header_drops [GROUPS];
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
+    $display("%s: frames of 6 lines from %0d, %0d idle words apart, group 1 %0d words late, its line %0d carries %0d",
+             what, first, gap, late_words, first + 6 * faulty + 5, wrong_number);
+    offset_start(1, 6 * late_words, 1'b1);
+    seen = isp.lines_seen;
+    clear_left();
+    for (int f = 0; f < 3; f++) begin
+      if (f > 0) push_all(idle_entry(gap));
+      faulty_frame(first + 6 * f, -1, 0, 0, (f == faulty) ? 1 : -1, 5, wrong_number, 6);
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(first, 18, 6 * faulty + 5, 1, numbers);
+    expect_lines(numbers, 17, 4, header_drops, what, seen);
+  endtask
+
+  task automatic test_realign_late_frame_end();
+    late_frame_end(621, 46, 59, 0, 627, "one high at a frame end");
+    late_frame_end(738, 65, 70, 1, 751, "two high at a frame end");
+  endtask
+
+  // Group 0 in step with the others. Its header of line 910 carries 911, and that of 911 has no
+  // majority.
+  task automatic test_realign_wrong_then_lost();
+    int numbers [$];
+    int header_drops [GROUPS];
+    header_drops = '{1, 0, 0, 0};
+    offset_start(0, 0, 1'b1);
+    clear_left();
+    faulty_frame(908, 0, 3, 1, 0, 2, 911);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(908, 10, 2, 2, numbers);
+    expect_lines(numbers, 8, 7, header_drops, "line 910 carries 911 and 911 is lost");
+  endtask
+
+  // Group 2 runs 18 words ahead of the others. Its header of line 733 has no majority, and that of
+  // 734 carries 733.
+  task automatic test_realign_lost_then_wrong();
+    int numbers [$];
+    int header_drops [GROUPS];
+    header_drops = '{0, 0, 1, 0};
+    offset_start(2, -108, 1'b1);
+    clear_left();
+    faulty_frame(731, 2, 2, 1, 2, 3, 733);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(731, 10, 2, 2, numbers);
+    expect_lines(numbers, 8, 7, header_drops, "line 733 is lost and 734 carries 733");
+  endtask
+
+  // Frames of count lines from each of firsts, gap idle words apart. Group late_group runs late by
+  // late_words and loses the first line of frame faulty to its header while it holds no line.
+  task automatic late_frame_start(int firsts [$], int count, int gap, int late_group, int late_words, int faulty,
+                                  string what);
+    int seen;
+    int numbers [$];
+    int header_drops [GROUPS];
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = (g == late_group) ? 1 : 0;
+    $display("%s: group %0d %0d words late loses line %0d", what, late_group, late_words, firsts[faulty]);
+    offset_start(late_group, 6 * late_words, 1'b1);
+    seen = isp.lines_seen;
+    clear_left();
+    foreach (firsts[f]) begin
+      if (f > 0) push_all(idle_entry(gap));
+      faulty_frame(firsts[f], (f == faulty) ? late_group : -1, 0, 1, -1, 0, 0, count);
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    foreach (firsts[f]) frame_numbers(firsts[f], count, 0, (f == faulty) ? 1 : 0, numbers);
+    expect_lines(numbers, firsts.size() * count - 1, 3, header_drops, what, seen);
+  endtask
+
+  task automatic test_realign_late_frame_start();
+    int firsts [$];
+    firsts = '{618, 262};
+    late_frame_start(firsts, 8, 100, 1, 58, 1, "frame numbers start again");
+    firsts = '{411, 417, 423};
+    late_frame_start(firsts, 6, 14, 1, 67, 0, "first frame after a reset");
+    firsts = '{892, 0, 268};
+    late_frame_start(firsts, 6, 7, 2, 57, 1, "frame numbers start again at 0");
+  endtask
+
+  // Group 1 runs 57 words ahead and loses line 4 to its header while it still holds 2 and 3. The
+  // next frame's numbers start again, and it must leave whole.
+  task automatic test_realign_early_lost_before_restart();
+    int numbers [$];
+    int header_drops [GROUPS];
+    header_drops = '{0, 1, 0, 0};
+    offset_start(1, -342, 1'b1);
+    clear_left();
+    faulty_frame(351, -1, 0, 0, -1, 0, 0, 6);
+    push_all(idle_entry(35));
+    faulty_frame(0, 1, 4, 1, -1, 0, 0, 6);
+    push_all(idle_entry(35));
+    faulty_frame(285, -1, 0, 0, -1, 0, 0, 6);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(351, 6, 0, 0, numbers);
+    frame_numbers(0, 6, 4, 1, numbers);
+    frame_numbers(285, 6, 0, 0, numbers);
+    expect_lines(numbers, 17, 3, header_drops, "early group loses line 4 before a frame start");
+  endtask
+
+  // ---------------------------------------------------------------- seeded header faults on one group
+
+  localparam int SWEEP_CASES = 3;
+
+  typedef enum int {FAULT_LOST, FAULT_ONE_HIGH, FAULT_TWO_HIGH, FAULT_ONE_LOW, FAULT_FAR} fault_e;
+
+  function int case_draw(int index, int which, int range);
+    return seeded(100 + 40 * index + which, range);
+  endfunction
+
+  function automatic bit near_any(int number, int numbers [$], int distance);
+    int d;
+    foreach (numbers[k]) begin
+      d = line_difference(number, numbers[k]);
+      if (d <= distance && d >= -distance) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A group early or late by up to 88 words, three frames of 4 to 8 lines, and one header fault or
+  // two in consecutive lines of that group. The first case of a run starts with a power-on and has
+  // its faults in the first frame, and the others follow without a reset and have them in the
+  // second. A frame's numbers go on from the line before or start again far from it, and frames are
+  // 0 to 4 or 5 to 100 idle words apart. Every line but the faulty ones must leave, and the
+  // time-out must not fire. LINES_MISMATCH is left to the model.
+  task automatic sweep_case(int index, inout int last);
+    int group;
+    int offset_words;
+    int count [3];
+    int gap [3];
+    int first [3];
+    int numbers [$];
+    int used [$];
+    int expected [$];
+    int frame;
+    int position;
+    int faulty;
+    int fault_count;
+    fault_e kind [2];
+    int header [2];
+    int n;
+    bit clash;
+    int released_before;
+    int timeouts_before;
+    logic [31:0] data;
+    entry_t entry;
+    string what;
+    string side;
+    string plan;
+
+    // Frames and their numbers
+    if (index > 0) used.push_back(last);
+    for (int f = 0; f < 3; f++) begin
+      count[f] = 4 + case_draw(index, f, 5);
+      gap[f] = case_draw(index, 3 + f, 2) ? case_draw(index, 6 + f, 5) : 5 + case_draw(index, 9 + f, 96);
+      if (index == 0 && f == 0) begin
+        first[f] = case_draw(index, 12, 1024);
+      end else if (case_draw(index, 13 + f, 2)) begin
+        first[f] = (last + 1) % 1024;
+      end else begin
+        first[f] = (case_draw(index, 16 + f, 3) == 0) ? 0 : case_draw(index, 19 + f, 1024);
+        do begin
+          clash = 1'b0;
+          for (int k = 0; k < count[f]; k++) if (near_any((first[f] + k) % 1024, used, 16)) clash = 1'b1;
+          if (clash) first[f] = (first[f] + 97) % 1024;
+        end while (clash);
+      end
+      for (int k = 0; k < count[f]; k++) begin
+        numbers.push_back((first[f] + k) % 1024);
+        used.push_back((first[f] + k) % 1024);
+      end
+      last = (first[f] + count[f] - 1) % 1024;
+    end
+
+    // Faults
+    group = case_draw(index, 22, GROUPS);
+    offset_words = case_draw(index, 23, 177) - 88;
+    fault_count = 1 + case_draw(index, 24, 2);
+    kind[0] = fault_e'(case_draw(index, 25, 5));
+    kind[1] = fault_e'(case_draw(index, 26, 5));
+    position = case_draw(index, 27, 5);
+    frame = (index == 0) ? 0 : 1;
+    case (position)
+      0:       faulty = 0;
+      1:       faulty = 1;
+      2:       faulty = count[frame] / 2;
+      3:       faulty = count[frame] - 2;
+      default: faulty = count[frame] - 1;
+    endcase
+
+    // Two numbers off by the same small step follow each other, so on the first line of a run the
+    // second confirms the first, and the pair cannot be told from a group that lost lines. We
+    // leave such pairs out there.
+    if (fault_count == 2 && faulty == 0 && kind[0] == kind[1] && kind[0] != FAULT_LOST && kind[0] != FAULT_FAR)
+      kind[1] = FAULT_LOST;
+    if (frame > 0) faulty += count[0];
+
+    plan = "";
+    for (int i = 0; i < fault_count; i++) begin
+      n = numbers[faulty + i];
+      case (kind[i])
+        FAULT_LOST:     header[i] = -1;
+        FAULT_ONE_HIGH: header[i] = (n + 1) % 1024;
+        FAULT_TWO_HIGH: header[i] = (n + 2) % 1024;
+        FAULT_ONE_LOW:  header[i] = (n + 1023) % 1024;
+        default: begin
+          header[i] = (n + 512) % 1024;
+          while (near_any(header[i], used, 16) || (i == 1 && near_any(header[i], '{header[0]}, 2)))
+            header[i] = (header[i] + 37) % 1024;
+        end
+      endcase
+      if (header[i] < 0) plan = {plan, $sformatf(", line %0d lost", n)};
+      else plan = {plan, $sformatf(", line %0d carries %0d", n, header[i])};
+    end
+    what = $sformatf("fault sweep case %0d", index);
+    side = (offset_words < 0) ? "early" : "late";
+    $display("%s: group %0d %0d words %s, frames %0d to %0d, %0d idle words, %0d to %0d, %0d idle words, %0d to %0d%s",
+             what, group, (offset_words < 0) ? -offset_words : offset_words, side,
+             first[0], (first[0] + count[0] - 1) % 1024, gap[1], first[1], (first[1] + count[1] - 1) % 1024, gap[2],
+             first[2], (first[2] + count[2] - 1) % 1024, plan);
+
+    // Schedules
+    if (index == 0) begin
+      offset_start(group, 6 * offset_words, 1'b1);
+      model.realign_tolerated = 1'b1;
+    end
+    read_reg(REG_LINES_RELEASED, data);
+    released_before = int'(data);
+    read_reg(REG_LINES_TIMEOUT, data);
+    timeouts_before = int'(data);
+    clear_left();
+    if (index > 0) begin
+      mid_word();
+      for (int g = 0; g < GROUPS; g++)
+        sensor[g].push(idle_entry(12 + (((g == group) == (offset_words > 0)) ? ((offset_words < 0) ? -offset_words : offset_words) : 0)));
+    end
+    n = 0;
+    for (int f = 0; f < 3; f++) begin
+      if (f > 0 && gap[f] > 0) push_all(idle_entry(gap[f]));
+      for (int k = 0; k < count[f]; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          entry = line_entry((k == 0) ? 2'd1 : (k == count[f] - 1) ? 2'd2 : 2'd0, numbers[n]);
+          if (g == group && n >= faulty && n < faulty + fault_count) begin
+            entry.header_lanes = 24'hFFFFFF;
+            if (header[n - faulty] < 0) begin
+              entry.header_value = {entry.kind, entry.number};
+              entry.header_spread = 1'b1;
+            end else begin
+              entry.header_value = {entry.kind, 10'(header[n - faulty])};
+            end
+          end
+          sensor[g].push(entry);
+        end
+        n++;
+      end
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+
+    // Pins and counters
+    foreach (numbers[k]) if (k < faulty || k >= faulty + fault_count) expected.push_back(numbers[k]);
+    expect_left(expected, what);
+    expect_rows(expected, what);
+    read_reg(REG_LINES_RELEASED, data);
+    if (int'(data) - released_before != expected.size())
+      fail($sformatf("%s: LINES_RELEASED went up by %0d, expected %0d", what, int'(data) - released_before, expected.size()));
+    read_reg(REG_LINES_TIMEOUT, data);
+    if (int'(data) != timeouts_before)
+      fail($sformatf("%s: LINES_TIMEOUT went up by %0d, expected 0", what, int'(data) - timeouts_before));
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_FULL), data);
+      if (data != 0) fail($sformatf("%s: DROP_FULL of stripe %0d is %0d", what, g, data));
+    end
+  endtask
+
+  task automatic test_realign_fault_sweep();
+    int last;
+    last = 0;
+    for (int c = 0; c < SWEEP_CASES; c++) sweep_case(c, last);
   endtask
 
   // ---------------------------------------------------------------- register walk
@@ -2779,6 +3085,12 @@ module d2d_tb #(
       "late_first_line": test_late_first_line();
       "skew_frame_start": test_skew_frame_start();
       "early_lost_line": test_early_lost_line();
+      "realign_late_frame_end": test_realign_late_frame_end();
+      "realign_wrong_then_lost": test_realign_wrong_then_lost();
+      "realign_lost_then_wrong": test_realign_lost_then_wrong();
+      "realign_late_frame_start": test_realign_late_frame_start();
+      "realign_early_lost_before_restart": test_realign_early_lost_before_restart();
+      "realign_fault_sweep": test_realign_fault_sweep();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
