@@ -292,9 +292,8 @@ cycles, and the SRAMs in use, and found these faults.
      - moderate
      - Two faults: line 505 is lost, and the same group's 506 carries 505. It is
        in sequence and leaves beside the others' 505.
-     - No change. It needs two faults in consecutive lines of one group, and the
-       specification lists it with the other two-fault cases.
-     - Stated in the specification and the interface description, not run
+     - Lost lines are counted at their places (row P2).
+     - Bench test ``realign_lost_then_wrong``
    * - L5
      - minor
      - The specification and the interface description gave the run end in
@@ -310,3 +309,81 @@ cycles, and the SRAMs in use, and found these faults.
        lines included, and the first line after a reset, a datapath clear or a
        line time-out starts a run.
      - Documents
+
+Review of the places
+--------------------
+
+The checks above still took a line number as true where no line of its own
+stripe backed it. Verification against the requirements and the documents, with
+one or two faulty headers on one group at frame ends, at frames whose numbers go
+on or start again and on the first frame after a reset, found the cases below.
+The controller now follows each stripe's place in the stream of lines, and the
+rule is given in the interface description (Realignment).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - A group 354 cycles late whose copy of a frame's last line carries 1 or 2
+       too high. The line ends a run, so it was trusted, and the others dropped
+       their correct copy. Its pixels left beside the others' next line with
+       every CRC passing. The same followed a wrong number whose next line was
+       lost.
+     - A run end no longer trusts a line on its own. A line that is not in
+       sequence with a backed kept number, and a line that no line of its own
+       stripe checks, is open and decided by the other three stripes at its
+       place.
+     - Bench tests ``realign_late_frame_end`` and ``realign_wrong_then_lost``
+   * - P2
+     - serious
+     - A line lost while the stripe held a complete line left no mark, so the
+       next line was judged against the line before the lost one. A lost line
+       followed by a line carrying its number left beside the others' copy of
+       that number.
+     - A lost line is placed behind the lines held when it was lost, and once
+       they are given up the stripe has a lost place, which another stripe's line
+       at the same place fills as a lag.
+     - Bench tests ``realign_lost_then_wrong`` and
+       ``realign_early_lost_before_restart``
+   * - P3
+     - serious
+     - A lost line always stood in for the kept number plus one. A group over a
+       line time late that lost the first line of a frame whose numbers start
+       again, or the first line after a reset, ran out the time-out and lost
+       one or two correct lines as well.
+     - The lost place is filled at once by the others' line at that place,
+       whatever its number.
+     - Bench test ``realign_late_frame_start``
+   * - P4
+     - moderate
+     - A correct frame's last line, out of sequence for P2, was contradicted by
+       the next frame's first header, although all four held it.
+     - Follows from P2.
+     - Bench test ``realign_early_lost_before_restart``
+   * - P5
+     - minor
+     - A line's run end still showed in the cycle in which its next header
+       arrived, so it counted as trusted and contradicted at once.
+     - A run end needs no next header in the same cycle, and trusts nothing on
+       its own.
+     - Bench test ``realign_early_lost_before_restart``
+   * - P6
+     - moderate
+     - Two consecutive wrong numbers at the start of a run, each one too high,
+       confirm each other, and the first met the others' line as a lag.
+     - With a backed kept number a line out of sequence is open even when its
+       next line confirms it.
+     - Bench test ``realign_start_pair``
+   * - P7
+     - moderate
+     - A line that finds no SRAM free vanished without ``lb_lost``, which a
+       place count cannot follow.
+     - The partition pulses ``lb_lost`` for it as well.
+     - Bench test ``buffer_full``

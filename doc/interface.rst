@@ -153,7 +153,7 @@ Partition ports
    * - ``lb_lost``
      - out
      -
-     - pulse: the line being written was dropped for a header without a majority or as a partial line
+     - pulse: the line being written was dropped for a header without a majority or as a partial line, or a line found no SRAM free
    * - ``lb_next_valid``
      - out
      -
@@ -524,7 +524,7 @@ oldest line: ``lb_busy`` is high from the next cycle for 252 cycles and
 ``lb_next_valid`` and ``lb_next_follows`` change in the same cycle as the
 ``lb_count`` that they go with, and ``lb_next_valid`` rises two cycles after
 the header of a line being written is taken. ``lb_lost`` pulses once for each
-line that DROP_HEADER or DROP_PARTIAL counts. When both arrive in one cycle, only the
+line that DROP_HEADER, DROP_PARTIAL or DROP_FULL counts. When both arrive in one cycle, only the
 drop is carried out, and ``lb_busy`` stays low. A release while busy, or with
 no complete line, is ignored. A line takes its SRAM when its start codes are
 read, and it counts as being written (for DROP_PARTIAL) from then until its
@@ -588,46 +588,114 @@ register, ends a read of a forwarded-domain register with ``apb_pslverr`` after
 about 60 ``clk_core`` cycles, and fails training: in the sweep if it stops
 there, and at LOCK_TIMEOUT if it stops after the sweep and before CONFIRM.
 
-Realignment. The top keeps for each stripe a kept number: the number of the
-last line that the stripe gave up, by a release or a drop, while that line was
-trusted (none after ``rst_core_n``). A stripe's oldest complete line is trusted
-when
+Realignment. The top keeps for each stripe a kept number, the number of the
+last line that the stripe gave up by a release or a drop, and notes whether the
+number is backed, which it is when that line's number was checked by the rules
+below (no number after ``rst_core_n``). Stripes whose kept numbers are equal, or
+which all keep none, are at the same place, and their oldest complete lines
+are copies of one sensor line.
 
-- its number is the kept number plus one (in sequence);
-- the stripe's next line carries its number plus one (confirmed);
-- it has been the stripe's only complete line for 48 consecutive ``clk_core``
-  cycles and no next line has taken its header in them (it ends a run);
-- or it starts a run, its next line carries another number, and the other three
-  stripes' oldest lines carry its number and are trusted in one of the three
-  ways above.
+A line that the partition loses (``lb_lost``) takes a place as well. The top
+puts it after the complete lines that the stripe holds when the pulse arrives,
+not counting a line whose release or drop has already gone out, and two or three
+lost lines in a row go together. Once the stripe has given those lines up, it
+has a lost place after its kept number. The top places one such run of lost
+lines behind the lines that a stripe holds, and a later run that is lost before
+that one has been reached is not placed. While a stripe has a lost place, its
+oldest complete line waits and is neither trusted nor contradicted.
+
+A stripe's oldest complete line is judged as follows.
+
+- It is in sequence when its number is the kept number plus one. A line in
+  sequence is trusted.
+- A line that is not in sequence and does not start a run is contradicted when
+  the stripe's next line carries another number than its own plus one.
+- Otherwise a line that is not in sequence is open when its kept number is
+  backed, whether or not it starts a run.
+- Any other line that is not in sequence (no number kept, or one not backed) is
+  trusted when the stripe's next line carries its number plus one (confirmed).
+  It is open when its next line carries another number, and when it has been
+  the stripe's only complete line for 48 consecutive ``clk_core`` cycles with no
+  next line's header taken in them (it ends a run). Until then it waits.
+- An open line is trusted when the other three stripes are at its place and
+  their oldest lines carry its number and are trusted or open. It is
+  contradicted when the other three are at its place with oldest lines that are
+  trusted or open and carry one number among them that is not its own.
 
 A line starts a run when its start code is read 24 ``clk_core`` cycles or more
 after the last trailer that the aligner read (that of a line dropped for its
 header or for DROP_FULL included), or when it is the first line after
 ``rst_core_n``, a datapath clear or a line time-out. The next line is the second
-complete line, or the line being written once its header has been taken. A line
-that is not in sequence and whose next line carries another number is
-contradicted if it does not start a run, and if it does, when the other three
-are trusted in one of the first three ways and do not all carry its number.
+complete line, or the line being written once its header has been taken.
 
-When a stripe drops a contradicted line by these rules (not by the time-out),
-or loses the line that it is writing (``lb_lost``: a header without a
-majority, or a partial line) while it holds no complete line, the line stands
-in for one that the stripe lacks. For a contradicted line that starts a run,
-whose other three stripes' lines are trusted and agree, that is the line they
-carry, and otherwise it is the kept number plus one. The kept number becomes
-that line (where none is kept and the other three do not agree, none is kept
-afterwards), and the stripe lacks it until it next gives up a trusted line. A
-stripe whose oldest line is trusted and not in sequence lacks its kept number
-plus one as well.
+When a stripe gives a line up, its kept number changes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 14 16
+
+   * - line given up
+     - kept number afterwards
+     - backed
+     - the stripe lacks
+   * - released
+     - its number
+     - yes
+     - nothing
+   * - dropped as a lag at a lacked place
+     - the first number that the other stripe lacks
+     - as that stripe's
+     - nothing
+   * - dropped as a lag otherwise
+     - its number
+     - if trusted
+     - nothing
+   * - contradicted while open
+     - the number that the other three carry
+     - unless confirmed
+     - that number
+   * - contradicted, with no kept number
+     - none, and the stripe has a lost place
+     - no
+     - nothing
+   * - contradicted otherwise
+     - the kept number plus one
+     - if it was backed
+     - that number
+   * - dropped by step 2 as the one that differs from three
+     - the number that the three carry
+     - yes
+     - that number
+   * - dropped by step 2 otherwise
+     - its number
+     - if a lag
+     - nothing
+   * - dropped by the time-out
+     - its number
+     - no
+     - nothing
+
+A stripe lacks the numbers that the table gives, up to three in a row that end
+at its kept number, until a row that lacks nothing sets its kept number again.
+It lacks their places as well: a stripe whose kept number is the one that the
+lacking stripe kept before it began to lack holds the first lacked line. A
+stripe whose oldest line is trusted and not in sequence also lacks its kept
+number plus one. A lost place is filled from another stripe at the same place
+that has no lost place and whose oldest line is not contradicted. That stripe
+drops its line as a lag, and each stripe with a lost place at that place takes
+the line's number as its kept number, backed if the line was trusted, and lacks
+it. Where a trusted and an open line fill the place in one decision, the trusted
+line's number is taken. Where all four stripes have a lost place after the same
+kept number, each gives the place up, and the kept number moves on by one and
+is not backed.
 
 With no stripe busy, the top takes the first of these that applies:
 
-1. Each stripe whose oldest line is contradicted drops it, and each stripe whose
-   oldest line carries a number that another stripe lacks drops it (a lag).
-   These drops need neither all four stripes nor trust, and go out together as
-   soon as they are seen. The lag drop of a line that a dropped contradicted
-   line stood in for comes in the next decision.
+1. Each stripe whose oldest line is contradicted drops it. Each stripe whose
+   oldest line carries a number that another stripe lacks, stands at a place
+   that another stripe lacks, or fills another stripe's lost place, drops it (a
+   lag). These drops need neither all four stripes nor trust, and go out
+   together as soon as they are seen.
 2. When all four stripes hold a trusted line, their numbers are compared modulo
    1024, with a stripe's count being its ``lb_count``:
 
@@ -646,28 +714,31 @@ With no stripe busy, the top takes the first of these that applies:
 3. Otherwise no decision is due, and the top waits.
 
 Each line dropped by these rules counts once in LINES_MISMATCH, so a drop in
-all four stripes adds 4, and sets IRQ_STATUS[4]. After each
-decision the top waits until the partitions' status shows it before deciding
-again. The top counts the cycles in which at least one stripe holds a complete
-line, and starts the count again at each release and lag drop, when the drops
-of a time-out are done, and in each cycle in which no stripe holds a line. When
-the count reaches 540 cycles (two line times), no decision is due, and no
-stripe's oldest line waits for its next header or the end of its run while all
-four hold a line, each stripe drops, one at a time, the lines that it held at
-that moment, and keeps lines completed meanwhile. LINES_TIMEOUT counts these
-drops and IRQ_STATUS[3] is set. Output resumes with the next line that all four
-hold.
+all four stripes adds 4, and sets IRQ_STATUS[4]. After each decision the top
+waits until the partitions' status shows it before deciding again. The top
+counts the cycles in which at least one stripe holds a complete line, and starts
+the count again at each release and lag drop, when the drops of a time-out are
+done, and in each cycle in which no stripe holds a line. When the count reaches
+540 cycles (two line times), no decision is due, and no stripe's oldest line
+waits for its next header or the end of its run while all four hold a line,
+each stripe drops, one at a time, the lines that it held at that moment, and
+keeps lines completed meanwhile. At that moment every kept number stops being
+backed, and lost places and placed lost lines are cleared. LINES_TIMEOUT counts
+these drops and IRQ_STATUS[3] is set. Output resumes with the next line that all
+four hold.
 
-A line therefore leaves on the ISP outputs with all four stripes' own copies of
-one line number. A wrong header costs only its own line, and lines lost by one
-group cost only those lines, with one exception: a lost line always stands in
-for the kept number plus one, so when a group that runs more than about a line
-time late loses the first line of a frame whose numbers start again, the
-others keep that line until the time-out, and the next one or two lines are
-lost as well. With faults in two consecutive lines of one group a wrong number
-can still leave beside the others' line of that number: when the line after it
-is lost as well or the group stops right after it, and when a lost line is
-followed by a line that carries the lost line's number.
+A line therefore leaves on the ISP outputs only with all four stripes at one
+place carrying one line number. With faults on one group only, in one line or
+in two consecutive lines (a wrong number or a lost line, in any order), for a
+group up to two line times early or late, only the faulty lines are lost. One
+case is left: where no backed number is kept, in the first lines after
+``rst_core_n`` or a time-out, two consecutive wrong numbers with the same
+offset (say 0 and 1 on lines 1 and 2) look exactly like a group that holds one
+line more than the others, and the second of them leaves beside the others'
+line of its number. Faults on two groups at one place and three or more faulty
+lines in a row can cost more lines and can fall to the time-out. A line that
+vanishes without ``lb_lost`` (a start code lost on the link) costs the line
+after it as well.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

@@ -321,9 +321,9 @@ steps 6 to 10 on ``clk_core``.
    whether the line after it, complete or being written with its header
    taken, is known (``lb_next_valid``) and carries the oldest's number plus
    one (``lb_next_follows``), and pulses ``lb_lost`` when the line being
-   written is dropped for its header or as a partial line. The realignment
-   controller needs them to check a line number against its neighbours. Each
-   SRAM's
+   written is dropped for its header or as a partial line, or a line finds no
+   SRAM free. The realignment controller needs them to check a line number
+   against its neighbours and to count lost lines at their places. Each SRAM's
    ``A_DOUT`` is registered beside its pins, and the 4:1 select follows in the
    next stage.
 10. **Output register** driving ``out_*`` at the south edge.
@@ -403,161 +403,108 @@ complete line: its number (``lb_line``), the count of complete lines that the
 stripe holds (``lb_count``), whether it starts a run (``lb_run_start``) and
 whether the stripe's next line carries the oldest's number plus one
 (``lb_next_valid``, ``lb_next_follows``). A run is a series of lines that
-arrive back to back. A line starts one when its start code is read 24 cycles or
-more after the last trailer that the aligner read, the trailers of dropped lines
-included, or is the first line after a reset, a datapath clear or a line
-time-out. The next line is the second complete line, or the line being written
-once its header has been taken. The partition also pulses ``lb_lost`` when it
-drops the line that it is writing, for a header without a majority or as a
-partial line.
+arrive back to back. The partition also pulses ``lb_lost`` for each line that
+it loses: a header without a majority, a partial line, or a line that finds no
+SRAM free. The rule by which the controller releases and drops lines, with its
+kept numbers, places, open lines and lacked lines, is given in the interface
+description (Realignment). Here we explain why it has that shape and how it is
+built.
 
-The controller keeps for each stripe a kept number, which is the number of the
-last line that the stripe gave up, by a release or a drop, while that line was
-trusted. A stripe's oldest line is trusted when
+The number of one line cannot be checked on its own. A header 1 or 2 too high
+looks exactly like a group that runs ahead and has lost the lines in between,
+and a header that carries the number of a lost line looks like the line after
+it. Taken at its word, such a line would leave beside the others' line of that
+number, and the CRC check would pass on it, since a stripe's CRC covers its own
+pixels only. So we never release on numbers alone. We follow where each stripe
+is in the stream of lines, which we call its place: the kept number tells the
+place, and lost lines are counted at their places, because a lost line that
+went uncounted would shift every later judgement on that stripe by one. Within
+a run a line's number follows from the line before it. A line that breaks that
+sequence is put to the other three stripes at its place, which hold the true
+line there, and a line whose number nothing on its own stripe can check, at the
+start or the end of a run, is put to them in the same way. A line is released
+only when all four stripes are at one place and carry one number.
 
-- it is in sequence: its number is the kept number plus one;
-- it is confirmed: the next line carries its number plus one;
-- it ends a run: it has been the stripe's only complete line for 48 cycles in a
-  row with no next line's header taken, as after the last line of a frame (the
-  count starts again when a next line is cut off);
-- or it starts a run, its next line carries another number, and the other three
-  stripes' oldest lines carry its number and are trusted in one of the three
-  ways above.
+Confirmation by the next line does not override a backed kept number, because
+two consecutive wrong numbers that each carry one more than the true one look
+like a frame that starts again, with or without idle words before it. So the
+first line of a frame whose numbers start again is open on every stripe, and
+the four agree on it. Confirmation serves where no backed number is kept: after
+a reset, a time-out or a line that was outvoted while confirmed. Step 2 then
+lines the stripes up, since after a reset a group that runs late can hold a
+line that an early group caught only in part. When an open line that is
+confirmed is outvoted, its new kept number is not backed, so that after a line
+that vanished without ``lb_lost`` only the next line is lost and the stripe is
+judged by confirmation until it is in sequence again.
 
-A line that is not in sequence and whose next line carries another number is
-contradicted, unless it starts a run. Such a line that starts a run is
-contradicted when the other three are trusted in one of the first three ways
-but do not all carry its number. Two such lines on different stripes therefore
-wait for each other until the time-out.
-
-A contradicted line that the controller drops by these rules (not by the
-time-out), and a line that the partition loses while the stripe holds no
-complete line, stand in for a line that the stripe will never show. That is
-the line after the kept number, or, for a contradicted first line of a run, the
-line that the other three agree on. The kept number moves to that line,
-and the stripe is said to lack it until it next gives up a trusted line. Where
-no number is kept and the other three do not agree, none is kept afterwards
-either. Drops by the time-out move the kept number like any other drop of a
-trusted line. A stripe whose oldest line is trusted and not in sequence lacks
-the line after its kept number as well. The others drop a line that a stripe
-lacks in the decision after the one that made it lack the line, a few cycles
-later.
-
-The controller takes the first of these decisions that applies, always with no
-stripe busy:
-
-1. Drops that need neither all four stripes nor trust, as soon as they are
-   seen. Each stripe whose line is contradicted drops it, and its number is
-   taken as wrong. Each stripe whose oldest line carries a number that another
-   stripe lacks drops it, as a lag.
-2. When all four hold a trusted line, their numbers are compared as signed
-   differences modulo 1,024:
-
-   - All four equal: all four are released in the same cycle.
-   - No pair more than 3 apart: for each pair in which stripe i's line is d
-     lines ahead of stripe j's, i's advance over j is d + count i - count j. If
-     some advance is 3 or more, each stripe with such an advance drops its line,
-     whose number is taken as wrong.
-   - No pair more than 3 apart and every advance 2 or less: each stripe behind
-     the most advanced line drops its line. This is a lag.
-   - Three stripes agree and one differs by more than 3 in either direction: the
-     one that disagrees drops its line.
-   - No three agree and some pair differs by more than 3: every stripe drops its
-     oldest line.
-
-3. Otherwise the controller waits for the status to change.
-
-The number of one line cannot be checked on its own. At one decision a header 1
-or 2 too high looks exactly like a group that runs ahead and has lost the lines
-in between. Taken as a lag, the line with the wrong number would leave beside
-the others' line of that number, and the CRC check would pass on it, since a
-stripe's CRC covers its own pixels only. The numbers of a stripe's consecutive
-lines tell the two apart, because a wrong number breaks the sequence on both
-sides and a lost line on one side only. That is why a line is released or
-compared only once it follows the line before it or is followed by the line
-after it. The first line of a run has no line before it, so the other stripes
-decide between it and a next line that does not follow. Waiting for the next
-header costs about 15 cycles on a line that is not in sequence and nothing on
-the others. Dropping the line that a stripe lacks at once, rather than when the
-stripe's next line arrives, keeps the time-out from running out on a group that
-runs late.
-
-The advance is how many lines i's newest complete line is ahead of j's when both
-hold consecutive lines. A group whose lines arrive less than two line times (540
-cycles) ahead of another's is at most 2 ahead of it, so an advance of 3 cannot
-come from the groups' timing and is taken as a wrong number.
-
-Take stripe 0's copy of line 502 carrying 504, while the other three hold 502
-and all four gave up 501 last. Stripe 0's line is not in sequence, so it waits.
-When its next line takes its header, that carries 503 and not 505, so stripe 0
-drops its line as wrong. The line stands in for 502, which stripe 0 now lacks,
-so the other three drop 502 as a lag. Stripe 0's line 503 is in sequence, and
-all four are released with 503. Only line 502 is lost. A copy that carries 503,
-505 or 500 goes the same way, and so does a group that runs 400 cycles behind
+Take a group that runs 354 cycles behind the other three, in frames of 6 lines,
+621 to 626 and 627 to 632, with 276 cycles of blanking between them, whose copy
+of the first frame's last line, 626, carries 627. When it completes that line,
+the others hold 626 and all four gave up 625 last. The line is not in sequence,
+its kept number is backed and it does not start a run, so it is open. The other
+three are at its place and carry 626, so it is contradicted. Its kept number
+becomes 626, which it lacks, so the others drop 626 as a lag, and its next
+line, the second frame's 627, is in sequence. Only line 626 is lost. A copy that carries 628, 625 or 900 goes
+the same way, and so does a group that runs ahead, whose open line waits for
 the others.
 
-Take a group that runs 400 cycles behind the other three and loses line 505 to a
-header without a majority. It holds no complete line at that moment, since the
-others have been waiting for its 504, so the lost line stands in for 505. The
-others drop 505 as a lag when they hold it, and the group's 506 is in sequence
-and is released with the others' 506 when it completes.
+Take a group that loses line 733 to a header without a majority while it still
+holds 732, and whose copy of line 734 carries 733. Once 732 has been released,
+the group has a lost place after 732, which the others' 733 fills, so the group
+keeps 733 and lacks it. Its next line carries 733 and is not in sequence, so it
+is open, and the others' 734 contradicts it. It then lacks 734 as well, which
+the others drop. Lines 733 and 734 are lost, and output goes on with 735.
 
-Take a group that runs 400 cycles ahead of the other three and loses lines 505
-and 506 to headers without a majority while it still holds 504. When it
-completes 507 the others hold 505. The group's 507 is confirmed by the header of
-508 and is not in sequence, so the group lacks 505, and the others drop it as a
-lag. When they complete 506 the group's advance is 1 + count - 1, at most 2, so
-they drop 506 as a lag and all go on with 507. Only the two lost lines are
-missing from the output.
+Take a group that runs 348 cycles behind the others and loses the first line of
+a frame whose numbers start again at 262. It holds no line then, so it has a
+lost place after 625, its kept number. The others hold 262, which fills that
+place at once, so the group lacks 262, and its 263 is in sequence when it
+completes. Only line 262 is lost, and the time-out does not come near. The same
+holds on the first frame after a reset, where all four keep no number and so
+are at the same place.
 
-Take a frame whose numbers start again at 0, with stripe 0's copy of line 0
-carrying 7. Its next line carries 1, not 8, and the other three hold line 0,
-trusted, so stripe 0's line is contradicted. It stands in for line 0, which the
-others drop as a lag, and stripe 0's line 1 is then in sequence.
+Take a group that runs 342 cycles ahead and loses line 4 while it holds 2 and
+3. The lost line is placed after 3, so once 3 has been released the group has a
+lost place there, which the others' 4 fills. The group's 5 is then in sequence.
 
 A lag that comes from the groups' timing fits the four SRAMs as the skew itself
 does. A group that leads by less than two line times holds at most two complete
 lines when the others complete its oldest line, and writes a third, so one SRAM
-is free while the released line is read.
+is free while the released line is read. The advance in step 2 is how many
+lines i's newest complete line is ahead of j's when both hold consecutive lines.
+A group whose lines arrive less than two line times (540 cycles) ahead of
+another's is at most 2 ahead of it, so an advance of 3 cannot come from the
+groups' timing and is taken as a wrong number. Step 2 lines the stripes up
+after a reset, a datapath clear or a time-out.
 
-Two faults in consecutive lines of one group can still let a line leave beside
-the others' line of another number. A line is trusted without its next line when
-it ends a run, so if the line after a wrongly numbered line is lost as well, or
-the group stops right after it, the wrong number is judged by the rules of step
-2, and a number 1 or 2 too high is taken as a lag. The same holds for a wrongly
-numbered first line of a run whose next line is lost. A lost line followed by a
-line that carries the lost line's number is in sequence and leaves beside the
-others' copy of that number.
+A group whose headers carry numbers far from the others' for a while (say 500
+higher) loses those lines only. Each such line breaks its stripe's sequence and
+is contradicted, and the stripe lacks the line at its place, which the other
+three drop as a lag. Once the group's numbers are right again its next line is
+in sequence. Where such lines start runs, they are confirmed by each other and
+compared in step 2, and the one that differs from three lacks the three's line
+in the same way.
 
+The status is registered at the top, and a second stage judges each stripe's
+line and compares the stripes, so a decision acts on status two cycles old.
 After each decision the controller waits until the partitions' status shows it.
 A release takes 252 busy cycles and a few to see the status, so it can release a
-line about every 256 cycles, within the 270 cycles in which a line arrives.
+line about every 256 cycles, within the 270 cycles in which a line arrives. The
+controller places a lost line by the count of complete lines in the status,
+less a line whose release or drop has gone out and does not show yet. If the
+count falls below the place without a decision, as at a datapath clear, the
+placed line is forgotten.
 
 The time-out counts the cycles in which at least one stripe holds a complete
-line. It starts again at each release and each lag drop, when the drops of a
-time-out are done, and in every cycle in which no stripe holds a line. Drops of
-lines whose number is taken as wrong do not start it again, and neither do
-cycles in which all four hold a line. When it reaches 540 cycles (two line
-times) and no decision is due, each stripe drops, one line at a time, the lines
-that it held at that moment. It waits while all four hold a line and one of them
-waits for its next header or the end of its run, which takes at most 48 cycles,
-because a group that runs late by up to two line times takes all of the 540
-cycles. Lines completed while the drops go on are kept. The dropped lines are
-counted and the interrupt is raised. Output resumes with the next line that all
-four hold.
-
-The time-out also clears stale lines behind a stripe whose numbers are wrong
-for a while. If stripe 1 sends headers with a majority but with line numbers
-more than 3 away from the other three (say 500 higher), its first such line is
-contradicted by its next only if that one is right. Lines with wrong numbers
-that follow each other are confirmed and dropped by the outlier rule. Stripes
-0, 2 and 3 keep their lines, but these drops do not start the time-out again,
-so those lines are dropped within two line times, before the buffers fill. Once
-stripe 1's numbers are right again, its first line meets the others' lines as
-equal or as a lag, and output resumes with that line, unless a time-out fires
-after that line has completed on some stripes and before it has completed on
-the others. The time-out then drops it where it is complete, and output resumes
-with the next line.
+line. Drops of lines whose number is taken as wrong do not start it again, and
+neither do cycles in which all four hold a line. It waits while all four hold a
+line and one of them waits for its next header or the end of its run, which
+takes at most 48 cycles, because a group that runs late by up to two line times
+takes all of the 540 cycles. A stripe that lost a line and holds none does not
+hold it up, since the others' copy of the lost line fills the place at once and
+the lag drop starts the count again. The time-out forgets places and backing,
+since the lines that it drops are gone from some stripes and not from others,
+and step 2 lines the stripes up again.
 
 **Stripe pipeline.** Two top register stages per stripe, one beside the partition
 and one at the base of the center column, then the ISP output register at the
@@ -1034,3 +981,13 @@ Changes after the freeze:
        write pointers are cleared, and a line is written from stale words
      - The forwarded half sends the acknowledge back two of its own edges
        after it takes the clear (Resets).
+   * - runs ``realign_late_frame_end``, ``realign_wrong_then_lost``,
+       ``realign_lost_then_wrong``, ``realign_late_frame_start`` and
+       ``realign_early_lost_before_restart``: a line leaves beside another
+       line's stripes after a wrong header at a frame's end on a late group or
+       next to a lost line, and single lost lines at frame edges cost intact
+       lines
+     - Lost lines are counted at their places and filled from the others, a
+       line that its own stripe cannot back is decided by the other three at
+       its place, and the partition pulses ``lb_lost`` for a line that finds no
+       SRAM free (interface description, Realignment)
