@@ -61,6 +61,8 @@ module d2d_realign (
 
   // judgement
   logic [3:0][3:0] same_place;
+  logic [3:0][3:0] line_equal;
+  logic [3:0][3:0] follows_kept_d;
   logic [3:0]      hold_d;
   logic [3:0]      judged_d;
   logic [3:0]      in_sequence_d;
@@ -87,6 +89,7 @@ module d2d_realign (
   logic [3:0][9:0] stand_in_d;
   logic [3:0]      stand_in_backed_d;
   logic [3:0]      stand_in_lost_d;
+  logic [3:0]      stand_in_follows_d;
   logic [5:0]      equal_d;
   logic [5:0]      far_d;
   logic [3:0][3:0] ahead_d;
@@ -106,6 +109,8 @@ module d2d_realign (
   logic [3:0][9:0] stand_in;
   logic [3:0]      stand_in_backed;
   logic [3:0]      stand_in_lost;
+  logic [3:0][3:0] follows_kept;
+  logic [3:0]      stand_in_follows;
   logic [5:0]      equal;
   logic [5:0]      far;
   logic [3:0][3:0] ahead;
@@ -187,7 +192,9 @@ module d2d_realign (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 4; j++) begin
-        same_place[s][j] = kept_valid[s] == kept_valid[j] && (!kept_valid[s] || kept[s] == kept[j]);
+        same_place[s][j]     = kept_valid[s] == kept_valid[j] && (!kept_valid[s] || kept[s] == kept[j]);
+        line_equal[s][j]     = line_q[s] == line_q[j];
+        follows_kept_d[s][j] = kept_valid[s] && line_q[j] == kept[s] + 10'd1;
       end
     end
   end
@@ -225,11 +232,11 @@ module d2d_realign (
       for (int j = 0; j < 4; j++) begin
         if (j != s) begin
           three_voters = three_voters && voter_d[j] && same_place[s][j];
-          three_same   = three_same && line_q[j] == first_other;
-          agree_d[s]   = agree_d[s] && voter_d[j] && same_place[s][j] && line_q[j] == line_q[s];
+          three_same   = three_same && line_equal[(s + 1) % 4][j];
+          agree_d[s]   = agree_d[s] && voter_d[j] && same_place[s][j] && line_equal[s][j];
         end
       end
-      outvoted_d[s] = open_d[s] && three_voters && three_same && first_other != line_q[s];
+      outvoted_d[s] = open_d[s] && three_voters && three_same && !line_equal[s][(s + 1) % 4];
 
       trusted_d[s]      = sure_d[s] || agree_d[s];
       contradicted_d[s] = outvoted_d[s] || broken_d[s];
@@ -237,13 +244,15 @@ module d2d_realign (
 
       // the line a contradicted line stands in for
       if (outvoted_d[s]) begin
-        stand_in_d[s]        = first_other;
-        stand_in_backed_d[s] = !confirmed_d[s];
-        stand_in_lost_d[s]   = 1'b0;
+        stand_in_d[s]         = first_other;
+        stand_in_backed_d[s]  = !confirmed_d[s];
+        stand_in_lost_d[s]    = 1'b0;
+        stand_in_follows_d[s] = follows_kept_d[s][(s + 1) % 4];
       end else begin
-        stand_in_d[s]        = kept[s] + 10'd1;
-        stand_in_backed_d[s] = checked_d[s];
-        stand_in_lost_d[s]   = !kept_valid[s];
+        stand_in_d[s]         = kept[s] + 10'd1;
+        stand_in_backed_d[s]  = checked_d[s];
+        stand_in_lost_d[s]    = !kept_valid[s];
+        stand_in_follows_d[s] = kept_valid[s];
       end
     end
   end
@@ -267,7 +276,7 @@ module d2d_realign (
             place_backed_d[j] = kept_backed[s];
           end
           if ((lack_length[s] != 2'd0 && kept[s] - line_q[j] < 10'(lack_length[s]))
-              || (lacking_d[s] && line_q[j] == kept[s] + 10'd1)) begin
+              || (lacking_d[s] && follows_kept_d[s][j])) begin
             lacked_d[j] = 1'b1;
           end
           if (lost_places[s] != 2'd0 && same_place[s][j]) begin
@@ -300,7 +309,7 @@ module d2d_realign (
           wrong_ahead_d[i] = 1'b1;
         end
         if (j > i) begin
-          equal_d[pair] = difference == 10'd0;
+          equal_d[pair] = line_equal[i][j];
           far_d[pair]   = difference > 10'd3 && difference < 10'd1021;
           pair++;
         end
@@ -324,6 +333,8 @@ module d2d_realign (
       stand_in        <= '0;
       stand_in_backed <= '0;
       stand_in_lost   <= '0;
+      stand_in_follows <= '0;
+      follows_kept    <= '0;
       equal           <= '0;
       far             <= '0;
       ahead           <= '0;
@@ -343,6 +354,8 @@ module d2d_realign (
       stand_in        <= stand_in_d;
       stand_in_backed <= stand_in_backed_d;
       stand_in_lost   <= stand_in_lost_d;
+      stand_in_follows <= stand_in_follows_d;
+      follows_kept    <= follows_kept_d;
       equal           <= equal_d;
       far             <= far_d;
       ahead           <= ahead_d;
@@ -468,9 +481,11 @@ module d2d_realign (
         logic [1:0] count_next;
         logic [3:0] held_after;
         logic       lacks_new;
+        logic       new_follows;
         logic [9:0] new_number;
         logic       filled;
         logic [9:0] fill_number;
+        logic       fill_follows;
         logic       fill_backed;
         logic       fill_trusted;
         logic [9:0] base_next;
@@ -484,6 +499,7 @@ module d2d_realign (
         after_next  = loss_after[s];
         count_next  = loss_count[s];
         lacks_new   = 1'b0;
+        new_follows = 1'b0;
         new_number  = '0;
 
         // line given up by this stripe
@@ -501,6 +517,7 @@ module d2d_realign (
               valid_next  = 1'b1;
               backed_next = stand_in_backed[s];
               lacks_new   = 1'b1;
+              new_follows = stand_in_follows[s];
             end
           end else if (any_check_drop && behind_place[s]) begin
             new_number  = place_number[s];
@@ -516,6 +533,7 @@ module d2d_realign (
             valid_next  = 1'b1;
             backed_next = 1'b1;
             lacks_new   = 1'b1;
+            new_follows = follows_kept[s][(s + 1) % 4];
           end else begin
             valid_next  = 1'b1;
             backed_next = 1'b0;
@@ -538,12 +556,14 @@ module d2d_realign (
         // lost place filled by another stripe's line, a trusted one first
         filled       = 1'b0;
         fill_number  = '0;
+        fill_follows = 1'b0;
         fill_trusted = 1'b0;
         for (int j = 0; j < 4; j++) begin
           if (j != s && taken[j] && state == IDLE && any_check_drop && filler[j] && same_place[s][j]
               && (!filled || (trusted[j] && !fill_trusted))) begin
             filled       = 1'b1;
             fill_number  = line_q[j];
+            fill_follows = follows_kept[s][j];
             fill_trusted = trusted[j];
           end
         end
@@ -554,6 +574,7 @@ module d2d_realign (
           backed_next = fill_backed;
           new_number  = fill_number;
           lacks_new   = 1'b1;
+          new_follows = fill_follows;
           places      = places - 3'd1;
         end else if (all_lost && !(|taken)) begin
           kept_next   = kept[s] + 10'(kept_valid[s]);
@@ -565,7 +586,7 @@ module d2d_realign (
         base_next       = lack_base[s];
         base_valid_next = lack_base_valid[s];
         if (lacks_new) begin
-          if (lack_length[s] != 2'd0 && kept_valid[s] && new_number == kept[s] + 10'd1) begin
+          if (lack_length[s] != 2'd0 && new_follows) begin
             lack_next = (lack_length[s] == 2'd3) ? 2'd3 : lack_length[s] + 2'd1;
           end else begin
             lack_next       = 2'd1;
