@@ -37,6 +37,12 @@ class d2d_tb_model;
   localparam int RUN_GAP_CYCLES = 24;
   localparam int RUN_END_CYCLES = 48;
 
+  // Judgement of a stripe's oldest line
+  localparam int LINE_WAITS        = 0;
+  localparam int LINE_TRUSTED      = 1;
+  localparam int LINE_OPEN         = 2;
+  localparam int LINE_CONTRADICTED = 3;
+
   // Core cycles from a line time-out or a clock stop in the model to the top's lb_lost, a guess
   localparam int LOST_CYCLES = 4;
 
@@ -170,13 +176,16 @@ class d2d_tb_model;
   longint      flush_until;     // end of the controller's one-by-one drops of a time-out
   bit          waited;          // the time-out has surely waited since its count came within the margin
   bit          waited_near;     // the same since it came within wait_margin
-  int          kept [GROUPS];         // last line given up while trusted, as a kept code
+  int          kept [GROUPS];         // last line given up, as a kept code
   int          kept_other [GROUPS];   // another value it may have, left open by a status edge, -2 for none
+  int          lost_lines [GROUPS];   // lost lines placed behind the held lines, 0 for none
+  int          lost_ahead [GROUPS];   // held lines still before them; at 0 the stripe has a lost place
+  int          lost_mark [GROUPS];    // lines completed when the last of them was lost
+  longint      lost_at [GROUPS];
+  int          completed [GROUPS];
   longint      oldest_since [GROUPS];
   longint      lost_due [GROUPS];     // lb_lost of the line being written, -1 for none
   bit          lost_header [GROUPS];  // that line goes for its header, so only if it had an SRAM
-  bit          lost_run_start [GROUPS];
-  bit          lost_run_unsure [GROUPS];
   bit          was_empty [GROUPS];
   longint      empty_changed [GROUPS];  // last cycle in which the stripe came to hold lines or none
 
@@ -321,11 +330,14 @@ class d2d_tb_model;
       start_seen[g] = -1000;
       kept[g] = -1;
       kept_other[g] = -2;
+      lost_lines[g] = 0;
+      lost_ahead[g] = 0;
+      lost_mark[g] = 0;
+      lost_at[g] = -1000;
+      completed[g] = 0;
       oldest_since[g] = now;
       lost_due[g] = -1;
       lost_header[g] = 1'b0;
-      lost_run_start[g] = 1'b0;
-      lost_run_unsure[g] = 1'b0;
       was_empty[g] = 1'b1;
       empty_changed[g] = now;
       cut_at[g] = -1000;
@@ -600,8 +612,6 @@ class d2d_tb_model;
     if (!header_majority[g]) begin
       lost_due[g] = header_due[g];
       lost_header[g] = 1'b1;
-      lost_run_start[g] = line_run_start[g];
-      lost_run_unsure[g] = line_run_unsure[g];
     end
   endfunction
 
@@ -705,8 +715,6 @@ class d2d_tb_model;
   function void partial_lost(int g);
     lost_due[g] = now + LOST_CYCLES;
     lost_header[g] = 1'b0;
-    lost_run_start[g] = line_run_start[g];
-    lost_run_unsure[g] = line_run_unsure[g];
   endfunction
 
   // Words up to the forwarded half's leaving the clear are lost
@@ -1230,6 +1238,7 @@ class d2d_tb_model;
         if (held[s].size() == 0) oldest_since[s] = now;
         held[s].push(pending[s].pop());
         lines[s] = saturate(lines[s] + 1);
+        completed[s]++;
       end
       if (was_empty[s] != (held[s].size() == 0)) begin
         was_empty[s] = held[s].size() == 0;
@@ -1278,112 +1287,99 @@ class d2d_tb_model;
     end
   endfunction
 
-  // Kept codes: -1 for no kept number, the number, or the number plus 1024 where it stands for a
-  // line that the stripe lost or dropped as contradicted, which the stripe then lacks
+  // Kept codes: -1 for no kept number, else the number, plus 1024 where it is backed, plus 2048
+  // times the count of numbers that the stripe lacks, a row that ends at the kept number
   function int kept_number(int code);
     return (code < 0) ? -1 : code % 1024;
   endfunction
 
-  function bit kept_lacks(int code);
-    return code >= 1024;
+  function bit kept_backed(int code);
+    return code >= 0 && (code / 1024) % 2 == 1;
   endfunction
 
-  // The partition drops the line that it is writing. While the stripe holds no complete line the
-  // line stands in for the one after the kept number, or, where it starts a run, for the line that
-  // the other three agree on.
+  function int kept_lacking(int code);
+    return (code < 0) ? 0 : code / 2048;
+  endfunction
+
+  function int kept_code(int number, bit backed, int lacking);
+    return (number < 0) ? -1 : number + 1024 * int'(backed) + 2048 * lacking;
+  endfunction
+
+  function int unbacked(int code);
+    return kept_code(kept_number(code), 1'b0, kept_lacking(code));
+  endfunction
+
+  // The code after a line is given up for number, which the stripe then lacks. A number right
+  // after the kept one adds to the row, up to three.
+  function int kept_lacked(int code, int number, bit backed);
+    int lacking;
+    lacking = 1;
+    if (kept_lacking(code) > 0 && number == (kept_number(code) + 1) % 1024) lacking = kept_lacking(code) + 1;
+    return kept_code(number, backed, (lacking > 3) ? 3 : lacking);
+  endfunction
+
+  function bit lacks_number(int code, int number);
+    for (int k = 0; k < kept_lacking(code); k++) if (number == (kept_number(code) - k + 1024) % 1024) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Lost lines at the front of stripe s, which then has a lost place after its kept number
+  function int lost_place(int s);
+    return (lost_ahead[s] == 0) ? lost_lines[s] : 0;
+  endfunction
+
+  // The partition drops the line that it is writing. The line is placed behind the complete lines
+  // that the stripe holds, together with lines lost just before it with no line completed in
+  // between, up to three. A line lost later while others are still placed is not placed.
   function void line_lost(int s);
-    int agreed;
-    bit doubt;
+    bit in_row;
+    bit placed;
     lost_due[s] = -1;
     if (lost_header[s] && start_full[s]) return;
-    if (now - empty_changed[s] < header_margin
-        || (held[s].size() == 0 && pending[s].size() > 0 && pending[s].at(0).complete < now + header_margin)
-        || now < flush_until + header_margin)
+    if (line_near(s) || now < flush_until + header_margin)
       note_realign($sformatf("stripe %0d loses a line next to a change of its held lines", s));
-    if (verbose) $display("MODEL %0d: stripe %0d loses the line being written, holding %0d", now, s, held[s].size());
-    if (held[s].size() != 0) return;
-    agreed = -1;
-    if (lost_run_start[s] || lost_run_unsure[s]) begin
-      agreed = others_agree(s, doubt);
-      if (doubt || (lost_run_unsure[s] && agreed >= 0))
-        note_realign($sformatf("stripe %0d loses the first line of a run next to a status edge", s));
-      if (!lost_run_start[s]) agreed = -1;
+    in_row = lost_lines[s] > 0 && completed[s] == lost_mark[s];
+    if (lost_lines[s] > 0 && !in_row && lost_ahead[s] == 0)
+      note_realign($sformatf("stripe %0d loses a line while it has a lost place", s));
+    placed = 1'b1;
+    if (lost_lines[s] == 0) begin
+      lost_lines[s] = 1;
+      lost_ahead[s] = held[s].size();
+    end else if (in_row && lost_lines[s] < 3) begin
+      lost_lines[s]++;
+    end else begin
+      placed = 1'b0;
     end
-    if (agreed >= 0) begin
-      kept[s] = agreed + 1024;
-      if (kept_other[s] >= -1) kept_other[s] = agreed + 1024;
-      if (verbose) $display("MODEL %0d: stripe %0d's lost line stands in for line %0d of the others", now, s, agreed);
-      return;
-    end
-    kept[s] = lost_step(kept[s]);
-    if (kept_other[s] >= -1) kept_other[s] = lost_step(kept_other[s]);
+    lost_mark[s] = completed[s];
+    lost_at[s] = now;
+    if (verbose) $display("MODEL %0d: stripe %0d loses the line being written, holding %0d, %s", now, s, held[s].size(),
+                          placed ? $sformatf("%0d lost behind %0d held", lost_lines[s], lost_ahead[s]) : "not placed");
   endfunction
 
-  // The number that the other three stripes' oldest lines carry when all are trusted in sequence,
-  // confirmed or at the end of a run and carry the same number, else -1. doubt is set when a status
-  // edge next to now could change that.
-  function int others_agree(int s, output bit doubt);
-    bit known;
-    bit known_doubt;
-    bit [9:0] next_number;
-    bit ended;
-    bit ended_doubt;
-    bit plain;
-    bit plain_other;
-    bit all_plain;
-    bit same;
-    bit edge_near;
-    int number;
-    int first;
-    doubt = 1'b0;
-    edge_near = 1'b0;
-    all_plain = 1'b1;
-    same = 1'b1;
-    first = -1;
-    for (int t = 0; t < GROUPS; t++) begin
-      if (t == s) continue;
-      if (held[t].size() == 0) begin
-        if (pending[t].size() > 0 && pending[t].at(0).complete < now + header_margin) doubt = 1'b1;
-        same = 1'b0;
-        continue;
-      end
-      number = int'(held[t].at(0).number);
-      if (first < 0) first = number;
-      else if (number != first) same = 1'b0;
-      next_status(t, 0, now, known, known_doubt, next_number);
-      run_end_status(t, 0, now, ended, ended_doubt);
-      plain = trusted_plainly(t, known, next_number, ended);
-      plain_other = trusted_plainly(t, known != known_doubt, next_number, ended != ended_doubt);
-      if (plain_other != plain || now - empty_changed[t] < header_margin
-          || (kept_other[t] >= -1 && in_sequence_with(kept_other[t], held[t].at(0).number) != in_sequence_with(kept[t], held[t].at(0).number)))
-        edge_near = 1'b1;
-      if (!plain) all_plain = 1'b0;
-    end
-    if (edge_near && same) doubt = 1'b1;
-    if (!same) return -1;
-    return all_plain ? first : -1;
+  // A line of stripe s completes next to now
+  function bit line_near(int s);
+    for (int k = 0; k < held[s].size(); k++) if (held[s].at(k).complete > now - header_margin) return 1'b1;
+    return pending[s].size() > 0 && pending[s].at(0).complete < now + header_margin;
   endfunction
 
-  function int lost_step(int code);
-    if (code < 0) return code;
-    return (kept_number(code) + 1) % 1024 + 1024;
+  // Stripe s gives up its oldest held line, which may bring its placed lost lines to the front
+  function void gave_up(int s);
+    if (lost_lines[s] > 0 && lost_ahead[s] > 0) lost_ahead[s]--;
   endfunction
 
-  // With all four holding a line, the time-out waits while a stripe's line that is neither in
-  // sequence nor confirmed waits for its next header or the end of its run. The wait begins when the
-  // line completes, which the model places against the time-out's count to within wait_margin, and
-  // a kept number left open may put the line in sequence. Its end needs no margin, since the next
-  // header or the run end that ends it makes a decision due in the same cycle. sure is set when a
-  // stripe waits with no such doubt.
+  // With all four holding a line, the time-out waits while a stripe's line waits for its next header
+  // or the end of its run. The wait begins when the line completes, which the model places against
+  // the time-out's count to within wait_margin, and a kept number left open or a run start next to
+  // its gap may decide whether the line waits at all. Its end needs no margin, since the next header
+  // or the run end that ends it makes a decision due in the same cycle. sure is set when a stripe
+  // waits with no such doubt.
   function void wait_state(bit every, output bit waits, output bit sure, output bit doubt);
     bit known;
     bit known_doubt;
     bit [9:0] next_number;
     bit ended;
     bit ended_doubt;
-    bit in_sequence;
-    bit plain;
-    bit open;
+    bit starts;
     waits = 1'b0;
     sure = 1'b0;
     doubt = 1'b0;
@@ -1392,15 +1388,15 @@ class d2d_tb_model;
         if (pending[s].size() > 0 && pending[s].at(0).complete < now + wait_margin) doubt = 1'b1;
         continue;
       end
+      if (lost_place(s) > 0) continue;
       next_status(s, 0, now, known, known_doubt, next_number);
       run_end_status(s, 0, now, ended, ended_doubt);
-      in_sequence = in_sequence_with(kept[s], held[s].at(0).number);
-      plain = trusted_plainly(s, known, next_number, ended);
-      open = !plain && !known;
-      if (!open) continue;
+      starts = held[s].at(0).run_start;
+      if (!header_wait(s, kept[s], starts, known, ended)) continue;
       waits = 1'b1;
       if (timeout_count - (now - empty_changed[s]) > 2 * LINE_CYCLES - wait_margin
-          || (kept_other[s] >= -1 && in_sequence_with(kept_other[s], held[s].at(0).number) != in_sequence))
+          || (kept_other[s] >= -1 && !header_wait(s, kept_other[s], starts, known, ended))
+          || (held[s].at(0).run_start_unsure && !header_wait(s, kept[s], !starts, known, ended)))
         doubt = 1'b1;
       else
         sure = 1'b1;
@@ -1421,11 +1417,10 @@ class d2d_tb_model;
     return waits;
   endfunction
 
-  // Stripe t's oldest line is in sequence, confirmed by its next line, or ends a run
-  function bit trusted_plainly(int t, bit known, bit [9:0] next_number, bit ended);
-    return in_sequence_with(kept[t], held[t].at(0).number)
-           || (known && int'(next_number) == (int'(held[t].at(0).number) + 1) % 1024)
-           || (held[t].size() == 1 && !known && ended);
+  // Stripe s's oldest line, against kept code, waits for its next header or the end of its run
+  function bit header_wait(int s, int code, bit starts, bit known, bit ended);
+    return !in_sequence_with(code, held[s].at(0).number) && (!kept_backed(code) || starts) && !known
+           && !(held[s].size() == 1 && ended);
   endfunction
 
   function bit in_sequence_with(int code, bit [9:0] number);
@@ -1468,7 +1463,8 @@ class d2d_tb_model;
   endfunction
 
   // The controller drops the lines held now one at a time. Lines that complete meanwhile stay,
-  // and the count starts again once the drops are done.
+  // and the count starts again once the drops are done. Each stripe keeps the number of its last
+  // line dropped, no kept number stays backed, and placed lost lines are cleared.
   function void time_out(bit every);
     int most;
     most = 0;
@@ -1481,12 +1477,23 @@ class d2d_tb_model;
         note_realign($sformatf("stripe %0d completed a line just before the time-out", s));
       if (every && busy_until[s] > now - margin && busy_until[s] < now + margin)
         note_realign($sformatf("stripe %0d ends a read next to the time-out", s));
+      if (now - lost_at[s] < header_margin || (lost_due[s] >= 0 && lost_due[s] < now + header_margin))
+        note_realign($sformatf("stripe %0d loses a line next to the time-out", s));
       if (held[s].size() > most) most = held[s].size();
       lines_timeout = saturate(lines_timeout + held[s].size());
       drop_release[s] = saturate(drop_release[s] + held[s].size());
       if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
-      if (held[s].size() > 0) held_dropped(s);
-      flush_kept(s);
+      if (held[s].size() > 0) begin
+        held_dropped(s);
+        kept[s] = kept_code(int'(held[s].at(held[s].size() - 1).number), 1'b0, 0);
+        kept_other[s] = -2;
+      end else begin
+        kept[s] = unbacked(kept[s]);
+        if (kept_other[s] >= -1) kept_other[s] = unbacked(kept_other[s]);
+        if (kept_other[s] == kept[s]) kept_other[s] = -2;
+      end
+      lost_lines[s] = 0;
+      lost_ahead[s] = 0;
       held[s].clear();
       oldest_since[s] = now;
     end
@@ -1494,79 +1501,6 @@ class d2d_tb_model;
     timeout_count = 0;
     flush_until = now + FLUSH_ROUND_CYCLES * most;
     next_decision = flush_until;
-  endfunction
-
-  // Kept number of stripe s as the time-out drops its lines, one a round. Each reading of a status
-  // edge next to a round gives a value, and a second value is carried on as kept_other.
-  function void flush_kept(int s);
-    int values [$];
-    int after [$];
-    int value;
-    bit known;
-    bit known_doubt;
-    bit [9:0] next_number;
-    bit ended;
-    bit ended_doubt;
-    bit known_try;
-    bit last;
-    bit seen;
-    int steps [$];
-    longint at;
-    values.push_back(kept[s]);
-    if (kept_other[s] >= -1) values.push_back(kept_other[s]);
-    for (int k = 0; k < held[s].size(); k++) begin
-      at = now + FLUSH_ROUND_CYCLES * k;
-      last = k == held[s].size() - 1;
-      next_status(s, k, at, known, known_doubt, next_number);
-      run_end_status(s, k, at, ended, ended_doubt);
-      after.delete();
-      foreach (values[v]) begin
-        for (int combo = 0; combo < 4; combo++) begin
-          if ((combo & 1) != 0 && !known_doubt) continue;
-          if ((combo & 2) != 0 && !ended_doubt) continue;
-          known_try = known ^ ((combo & 1) != 0);
-          flush_step(s, held[s].at(k), values[v], known_try, next_number,
-                     last && !known_try && (ended ^ ((combo & 2) != 0)), steps);
-          foreach (steps[n]) begin
-            value = steps[n];
-            seen = 1'b0;
-            foreach (after[a]) if (after[a] == value) seen = 1'b1;
-            if (!seen) after.push_back(value);
-          end
-        end
-      end
-      values = after;
-    end
-    if (values.size() > 2)
-      note_realign($sformatf("stripe %0d's kept number after the time-out can take %0d values", s, values.size()));
-    kept[s] = values[0];
-    kept_other[s] = (values.size() > 1) ? values[1] : -2;
-  endfunction
-
-  // Kept codes after the time-out drops one line, from the code before it. A trusted line moves it.
-  // The design leaves it where it is for a contradicted line, which the documents also let stand
-  // in for the line after the kept number, so both values are carried on.
-  function void flush_step(int s, d2d_tb_line line, int code, bit known, bit [9:0] next_number, bit ends,
-                           output int steps [$]);
-    bit against;
-    steps.delete();
-    steps.push_back(code);
-    against = known && int'(next_number) != (int'(line.number) + 1) % 1024;
-    if (in_sequence_with(code, line.number) || (known && !against) || ends) begin
-      steps[0] = int'(line.number);
-      return;
-    end
-    if (!against) return;
-    if (line.run_start || line.run_start_unsure) begin
-      note_realign($sformatf("the time-out drops stripe %0d's line %0d, a first line of a run whose trust rests on the other stripes",
-                             s, line.number));
-      return;
-    end
-    if (code < 0) begin
-      note_realign($sformatf("the time-out drops stripe %0d's contradicted line %0d with no kept number", s, line.number));
-      return;
-    end
-    steps.push_back(lost_step(code));
   endfunction
 
   // The line after stripe s's line k as the top sees it at cycle at: shown or not, whether that is
@@ -1627,24 +1561,41 @@ class d2d_tb_model;
     return wrong;
   endfunction
 
-  // The decision that a status calls for: 0 none, 1 the drops of step 1, 2 a release, 3 the drops
-  // of step 2. A stripe that holds no line takes part only through what it lacks. A case that the
-  // documents leave open, or that sits next to a line's completion, is named in why.
+  // The stripe of those in from whose line gives a lost place its number: a trusted line first,
+  // else the lowest stripe, -1 for none
+  function int pick_filler(bit [GROUPS-1:0] from, int state [GROUPS]);
+    int pick;
+    pick = -1;
+    for (int t = 0; t < GROUPS; t++)
+      if (from[t] && (pick < 0 || (state[t] == LINE_TRUSTED && state[pick] != LINE_TRUSTED))) pick = t;
+    return pick;
+  endfunction
+
+  // The decision that a status calls for: 0 none, 1 the drops and fills of step 1, 2 a release, 3
+  // the drops of step 2. A stripe that holds no line, or has a lost place, takes part only through
+  // what it lacks and its lost place. fresh marks an oldest line that completed next to now, and
+  // arriving holds the number of a line about to complete on a stripe that holds none, else -1. A
+  // case that the documents leave open, or that sits next to a line's completion, is named in why.
   function int judge(bit holds [GROUPS], int number [GROUPS], int count [GROUPS], int count_low [GROUPS],
-                     int count_high [GROUPS], int kept_now [GROUPS], bit known [GROUPS], bit [9:0] next_number [GROUPS],
-                     bit ended [GROUPS], bit starts [GROUPS], output bit [GROUPS-1:0] drop, output bit restart,
+                     int count_high [GROUPS], int kept_now [GROUPS], int lost_now [GROUPS], bit known [GROUPS],
+                     bit [9:0] next_number [GROUPS], bit ended [GROUPS], bit starts [GROUPS], bit fresh [GROUPS],
+                     int arriving [GROUPS], output bit [GROUPS-1:0] drop, output bit restart,
                      output bit [GROUPS-1:0] lagged, output bit [GROUPS-1:0] wrong_now,
+                     output bit [GROUPS-1:0] filled, output bit [GROUPS-1:0] opened,
                      output int kept_after [GROUPS], output string why);
     bit in_sequence [GROUPS];
-    bit against [GROUPS];
-    bit plain [GROUPS];
-    bit trusted [GROUPS];
-    bit contradicted [GROUPS];
-    bit others_plain [GROUPS];
-    bit others_same [GROUPS];
-    bit others_agree;
-    int waiting;
-    int lacked;
+    int own [GROUPS];
+    int state [GROUPS];
+    int against [GROUPS];
+    bit decided;
+    bit same;
+    bit one;
+    int first;
+    bit [GROUPS-1:0] fillers;
+    bit [GROUPS-1:0] settled;
+    int filler;
+    int early;
+    bit race;
     bit [GROUPS-1:0] wrong;
     int widest;
     int agree;
@@ -1654,72 +1605,132 @@ class d2d_tb_model;
     restart = 1'b0;
     lagged = '0;
     wrong_now = '0;
+    filled = '0;
+    opened = '0;
     why = "";
     kept_after = kept_now;
 
-    // Trust without the other stripes: in sequence, confirmed, or the end of a run
+    // Each oldest line by its own stripe
     for (int s = 0; s < GROUPS; s++) begin
-      in_sequence[s] = holds[s] && in_sequence_with(kept_now[s], number[s]);
-      against[s] = holds[s] && known[s] && int'(next_number[s]) != (number[s] + 1) % 1024;
-      plain[s] = in_sequence[s] || (holds[s] && known[s] && !against[s]) || (holds[s] && count[s] == 1 && !known[s] && ended[s]);
+      own[s] = LINE_WAITS;
+      against[s] = -1;
+      in_sequence[s] = holds[s] && lost_now[s] == 0 && in_sequence_with(kept_now[s], number[s]);
+      if (!holds[s] || lost_now[s] > 0) continue;
+      if (in_sequence[s]) own[s] = LINE_TRUSTED;
+      else if (kept_backed(kept_now[s]) && !starts[s]) own[s] = LINE_OPEN;
+      else if (known[s] && int'(next_number[s]) == (number[s] + 1) % 1024) own[s] = LINE_TRUSTED;
+      else if (known[s]) own[s] = starts[s] ? LINE_OPEN : LINE_CONTRADICTED;
+      else if (count[s] == 1 && ended[s]) own[s] = LINE_OPEN;
     end
 
-    // The first line of a run against its next line: the other three decide
-    waiting = 0;
+    // Open lines by the other three, once all are at their place and trusted or open
+    state = own;
     for (int s = 0; s < GROUPS; s++) begin
-      others_plain[s] = 1'b1;
-      others_same[s] = 1'b1;
-      others_agree = 1'b1;
+      if (own[s] != LINE_OPEN) continue;
+      decided = 1'b1;
+      same = 1'b1;
+      one = 1'b1;
+      first = -1;
       for (int t = 0; t < GROUPS; t++) begin
         if (t == s) continue;
-        if (!plain[t]) others_plain[s] = 1'b0;
-        if (number[t] != number[s]) others_agree = 1'b0;
-        if (number[t] != number[(s + 1) % GROUPS]) others_same[s] = 1'b0;
+        if ((own[t] != LINE_TRUSTED && own[t] != LINE_OPEN) || kept_number(kept_now[t]) != kept_number(kept_now[s]))
+          decided = 1'b0;
+        if (number[t] != number[s]) same = 1'b0;
+        if (first < 0) first = number[t];
+        else if (number[t] != first) one = 1'b0;
       end
-      trusted[s] = plain[s] || (starts[s] && against[s] && others_plain[s] && others_agree);
-      contradicted[s] = !in_sequence[s] && against[s] && (!starts[s] || (others_plain[s] && !others_agree));
-      if (holds[s] && !plain[s] && starts[s] && against[s]) waiting++;
+      if (!decided) continue;
+      if (same) begin
+        state[s] = LINE_TRUSTED;
+      end else if (one) begin
+        state[s] = LINE_CONTRADICTED;
+        against[s] = first;
+      end
     end
-    if (waiting >= 2) why = "two first lines of runs wait on each other's trust";
 
-    // Step 1: contradicted lines, and on the other stripes a line that some stripe lacks, which is
-    // its kept number where that stands for a lost or contradicted line, and the line after its kept
-    // number once its oldest line is trusted and later
-    for (int s = 0; s < GROUPS; s++) if (contradicted[s]) drop[s] = 1'b1;
+    // Step 1: contradicted lines
+    for (int s = 0; s < GROUPS; s++) if (state[s] == LINE_CONTRADICTED) drop[s] = 1'b1;
     wrong_now = drop;
+
+    // Lines that another stripe lacks: its row, and the line after its kept number while its
+    // oldest line is trusted and not in sequence
     for (int s = 0; s < GROUPS; s++) begin
-      for (int which = 0; which < 2; which++) begin
-        if (kept_number(kept_now[s]) < 0) continue;
-        if (which == 0 && !kept_lacks(kept_now[s])) continue;
-        if (which == 1 && !(plain[s] && !in_sequence[s])) continue;
-        lacked = (kept_number(kept_now[s]) + which) % 1024;
-        for (int t = 0; t < GROUPS; t++) begin
-          if (t != s && holds[t] && number[t] == lacked) begin
-            drop[t] = 1'b1;
-            lagged[t] = 1'b1;
-            restart = 1'b1;
-          end
+      if (kept_number(kept_now[s]) < 0) continue;
+      for (int t = 0; t < GROUPS; t++) begin
+        if (t == s || !holds[t]) continue;
+        if (!lacks_number(kept_now[s], number[t])
+            && !(state[s] == LINE_TRUSTED && !in_sequence[s] && number[t] == (kept_number(kept_now[s]) + 1) % 1024))
+          continue;
+        if (wrong_now[t]) begin
+          why = $sformatf("stripe %0d's contradicted line carries a number that stripe %0d lacks", t, s);
+        end else begin
+          drop[t] = 1'b1;
+          lagged[t] = 1'b1;
         end
       end
     end
-    if (drop != 0) begin
-      // A contradicted line stands in for the line that the other three agree on at the start of
-      // a run, else for the one after the kept number
-      for (int s = 0; s < GROUPS; s++) begin
-        if (!drop[s]) continue;
-        if (trusted[s]) kept_after[s] = number[s];
-        else if (contradicted[s] && starts[s] && others_plain[s] && others_same[s])
-          kept_after[s] = number[(s + 1) % GROUPS] + 1024;
-        else if (contradicted[s]) kept_after[s] = lost_step(kept_now[s]);
+
+    // Lost places, each filled from every stripe at its place that has none and whose line is not
+    // contradicted. Where the fillers differ, the design may see those that complete a few cycles
+    // apart one by one and take another.
+    for (int s = 0; s < GROUPS; s++) begin
+      if (lost_now[s] == 0) continue;
+      fillers = '0;
+      for (int t = 0; t < GROUPS; t++)
+        if (t != s && holds[t] && lost_now[t] == 0 && state[t] != LINE_CONTRADICTED
+            && kept_number(kept_now[t]) == kept_number(kept_now[s])) fillers[t] = 1'b1;
+      filler = pick_filler(fillers, state);
+      if (filler < 0) continue;
+      settled = '0;
+      for (int t = 0; t < GROUPS; t++) if (fillers[t] && !fresh[t]) settled[t] = 1'b1;
+      early = pick_filler(settled, state);
+      race = 1'b0;
+      for (int t = 0; t < GROUPS; t++) begin
+        if (fillers[t] && number[t] != number[filler] && (state[t] == LINE_TRUSTED) == (state[filler] == LINE_TRUSTED))
+          why = $sformatf("the fillers of stripe %0d's lost place carry different numbers", s);
+        if (fillers[t] && early < 0 && (number[t] != number[filler] || (state[t] == LINE_TRUSTED) != (state[filler] == LINE_TRUSTED)))
+          race = 1'b1;
+        if (!holds[t] && arriving[t] >= 0 && t != s && lost_now[t] == 0 && kept_number(kept_now[t]) == kept_number(kept_now[s])
+            && (arriving[t] != number[filler] || in_sequence_with(kept_now[t], arriving[t]) != (state[filler] == LINE_TRUSTED)))
+          race = 1'b1;
       end
-      return 1;
+      if (early >= 0 && (number[early] != number[filler] || (state[early] == LINE_TRUSTED) != (state[filler] == LINE_TRUSTED)))
+        race = 1'b1;
+      if (race) why = $sformatf("stripe %0d's lost place is filled next to a line completing on another stripe", s);
+      drop |= fillers;
+      lagged |= fillers;
+      filled[s] = 1'b1;
+      kept_after[s] = kept_lacked(kept_now[s], number[filler], state[filler] == LINE_TRUSTED);
     end
 
+    // All four with a lost place after one kept number give it up
+    same = 1'b1;
+    for (int s = 0; s < GROUPS; s++)
+      if (lost_now[s] == 0 || kept_number(kept_now[s]) != kept_number(kept_now[0])) same = 1'b0;
+    if (same) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        filled[s] = 1'b1;
+        kept_after[s] = (kept_number(kept_now[s]) < 0) ? -1 : kept_code((kept_number(kept_now[s]) + 1) % 1024, 1'b0, 0);
+      end
+    end
+
+    // Kept numbers of the lines dropped. A contradicted line with no kept number leaves a lost place.
+    for (int s = 0; s < GROUPS; s++) begin
+      if (!drop[s]) continue;
+      if (lost_now[s] > 0) why = $sformatf("stripe %0d drops a line behind its lost place", s);
+      if (!wrong_now[s]) kept_after[s] = kept_code(number[s], state[s] == LINE_TRUSTED, 0);
+      else if (against[s] >= 0) kept_after[s] = kept_lacked(kept_now[s], against[s], 1'b1);
+      else if (kept_number(kept_now[s]) >= 0) kept_after[s] = kept_lacked(kept_now[s], (kept_number(kept_now[s]) + 1) % 1024, 1'b0);
+      else opened[s] = 1'b1;
+    end
+    restart = lagged != 0;
+    if (drop != 0 || filled != 0) return 1;
+
     // Step 2 on four trusted lines
-    for (int s = 0; s < GROUPS; s++) if (!holds[s] || !trusted[s]) return 0;
+    for (int s = 0; s < GROUPS; s++) if (state[s] != LINE_TRUSTED) return 0;
     if (number[0] == number[1] && number[1] == number[2] && number[2] == number[3]) begin
       restart = 1'b1;
-      kept_after = number;
+      for (int s = 0; s < GROUPS; s++) kept_after[s] = kept_code(number[s], 1'b1, 0);
       return 2;
     end
 
@@ -1740,6 +1751,7 @@ class d2d_tb_model;
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
           if (restart ? line_difference(number[b], number[a]) > 0 : wrong[a]) drop[a] = 1'b1;
+      for (int s = 0; s < GROUPS; s++) if (drop[s]) kept_after[s] = kept_code(number[s], restart, 0);
     end else begin
       majority = -1;
       for (int s = 0; s < GROUPS; s++) begin
@@ -1747,20 +1759,33 @@ class d2d_tb_model;
         for (int k = 0; k < GROUPS; k++) if (number[k] == number[s]) agree++;
         if (agree >= 3) majority = number[s];
       end
-      for (int s = 0; s < GROUPS; s++) drop[s] = (majority < 0) || (number[s] != majority);
+      for (int s = 0; s < GROUPS; s++) begin
+        drop[s] = (majority < 0) || (number[s] != majority);
+        if (drop[s]) kept_after[s] = (majority < 0) ? kept_code(number[s], 1'b0, 0) : kept_lacked(kept_now[s], majority, 1'b1);
+      end
     end
-    for (int s = 0; s < GROUPS; s++) if (drop[s]) kept_after[s] = number[s];
     return 3;
+  endfunction
+
+  // A decision packs its opened and filled lost places, its contradicted and lagging stripes,
+  // restart, drops and kind. Drops by step 1 and by step 2 of the same lines, with the same kept
+  // numbers after them, have the same effect, as when a line that ends its run is contradicted as
+  // open where its next header would have let step 2 drop it.
+  function bit [22:0] effect_of(bit [22:0] action);
+    bit [22:0] effect;
+    effect = action;
+    effect[14:11] = '0;
+    if (effect[1:0] == 2'd3) effect[1:0] = 2'd1;
+    return effect;
   endfunction
 
   // Two decisions of step 1 that differ only in contradicted lines of stripes whose next headers
   // come a few cycles apart end the same: a stripe left out drops its line at the next decision,
-  // and the lag that its new kept number calls for follows either way. A decision packs its
-  // contradicted and lagging stripes, restart, drops and kind.
-  function bit same_in_effect(bit [14:0] first, bit [14:0] second, int readings [$]);
+  // and the lag that its new kept number calls for follows either way.
+  function bit same_in_effect(bit [22:0] first, bit [22:0] second, int readings [$]);
     bit [GROUPS-1:0] apart;
-    if (first == second) return 1'b1;
-    if (first[1:0] != 2'd1 || second[1:0] != 2'd1 || first[10:7] != second[10:7]) return 1'b0;
+    if (effect_of(first) == effect_of(second)) return 1'b1;
+    if (first[1:0] != 2'd1 || second[1:0] != 2'd1 || first[10:7] != second[10:7] || first[22:15] != second[22:15]) return 1'b0;
     apart = first[5:2] ^ second[5:2];
     if ((apart & first[10:7]) != 0) return 1'b0;
     for (int t = 0; t < GROUPS; t++) begin
@@ -1793,6 +1818,9 @@ class d2d_tb_model;
     int count [GROUPS];
     int count_low [GROUPS];
     int count_high [GROUPS];
+    int lost_now [GROUPS];
+    bit fresh [GROUPS];
+    int arriving [GROUPS];
     bit known [GROUPS];
     bit known_doubt [GROUPS];
     bit [9:0] next_number [GROUPS];
@@ -1813,6 +1841,10 @@ class d2d_tb_model;
     bit [GROUPS-1:0] lagged_try;
     bit [GROUPS-1:0] wrong_now;
     bit [GROUPS-1:0] wrong_try;
+    bit [GROUPS-1:0] filled;
+    bit [GROUPS-1:0] filled_try;
+    bit [GROUPS-1:0] opened;
+    bit [GROUPS-1:0] opened_try;
     bit restart;
     bit restart_try;
     int kept_after [GROUPS];
@@ -1820,9 +1852,9 @@ class d2d_tb_model;
     int kept_second [GROUPS];
     string why;
     string why_try;
-    bit [14:0] action;
-    bit [14:0] action_try;
-    bit [14:0] early_action;
+    bit [22:0] action;
+    bit [22:0] action_try;
+    bit [22:0] early_action;
     bit early_seen;
     bit early_reading;
     bit split;
@@ -1831,6 +1863,9 @@ class d2d_tb_model;
 
     for (int t = 0; t < GROUPS; t++) begin
       holds[t] = held[t].size() > 0;
+      lost_now[t] = lost_place(t);
+      fresh[t] = 1'b0;
+      arriving[t] = -1;
       known[t] = 1'b0;
       known_doubt[t] = 1'b0;
       next_number[t] = '0;
@@ -1842,8 +1877,12 @@ class d2d_tb_model;
       count_low[t] = 0;
       count_high[t] = 0;
       if (kept_other[t] >= -1) readings.push_back(t);
-      if (!holds[t]) continue;
+      if (!holds[t]) begin
+        if (pending[t].size() > 0 && pending[t].at(0).complete < now + header_margin) arriving[t] = int'(pending[t].at(0).number);
+        continue;
+      end
       number[t] = int'(held[t].at(0).number);
+      fresh[t] = held[t].at(0).complete > now - header_margin;
       count[t] = held[t].size();
       // Lines that complete next to the decision, one whose last words are still arriving among
       // them, may or may not be counted
@@ -1861,9 +1900,9 @@ class d2d_tb_model;
       if (held[t].at(0).run_start_unsure) doubts.push_back(3 * t + 2);
     end
 
-    kind = judge(holds, number, count, count_low, count_high, kept, known, next_number, ended, starts, drop, restart, lagged,
-                 wrong_now, kept_after, why);
-    action = {wrong_now, lagged, restart, drop, 2'(kind)};
+    kind = judge(holds, number, count, count_low, count_high, kept, lost_now, known, next_number, ended, starts, fresh, arriving,
+                 drop, restart, lagged, wrong_now, filled, opened, kept_after, why);
+    action = {opened, filled, wrong_now, lagged, restart, drop, 2'(kind)};
     for (int t = 0; t < GROUPS; t++) kept_second[t] = -2;
     split = 1'b0;
     early_seen = 1'b0;
@@ -1889,9 +1928,10 @@ class d2d_tb_model;
           default: starts_try[s] = !starts[s];
         endcase
       end
-      kind_try = judge(holds, number, count, count_low, count_high, kept_try, known_try, next_number, ended_try, starts_try,
-                       drop_try, restart_try, lagged_try, wrong_try, kept_after_try, why_try);
-      action_try = {wrong_try, lagged_try, restart_try, drop_try, 2'(kind_try)};
+      kind_try = judge(holds, number, count, count_low, count_high, kept_try, lost_now, known_try, next_number, ended_try,
+                       starts_try, fresh, arriving, drop_try, restart_try, lagged_try, wrong_try, filled_try, opened_try,
+                       kept_after_try, why_try);
+      action_try = {opened_try, filled_try, wrong_try, lagged_try, restart_try, drop_try, 2'(kind_try)};
       if (kind_try == 0) continue;
       if (kind != 0 && !same_in_effect(action_try, action, readings)) split = 1'b1;
       if (kind == 0) begin
@@ -1900,7 +1940,7 @@ class d2d_tb_model;
         early_action = action_try;
         if ((combo & ((1 << readings.size()) - 1)) != 0) early_reading = 1'b1;
       end
-      if (kind != 0 && action_try == action) begin
+      if (kind != 0 && effect_of(action_try) == effect_of(action)) begin
         for (int t = 0; t < GROUPS; t++) begin
           if (kept_after_try[t] == kept_after[t]) continue;
           if (kept_second[t] == -2) kept_second[t] = kept_after_try[t];
@@ -1943,12 +1983,29 @@ class d2d_tb_model;
         void'(held[t].pop());
         oldest_since[t] = now;
         held_dropped(t);
+        gave_up(t);
         drop_release[t] = saturate(drop_release[t] + 1);
         dropped++;
       end
       lines_mismatch = saturate(lines_mismatch + dropped);
-      irq_status[IRQ_MISMATCH] = 1'b1;
+      if (dropped > 0) irq_status[IRQ_MISMATCH] = 1'b1;
       next_decision = now + 6;
+
+      // Lost places filled or given up, and those that contradicted lines leave
+      for (int t = 0; t < GROUPS; t++) begin
+        if (filled[t]) begin
+          lost_lines[t]--;
+          if (verbose) $display("MODEL %0d: stripe %0d's lost place after %0d is taken as line %0d", now, t,
+                                kept_number(kept[t]), kept_number(kept_after[t]));
+        end
+        if (!opened[t]) continue;
+        if (lost_lines[t] > 0) begin
+          note_realign($sformatf("stripe %0d's contradicted line leaves a lost place while lost lines are placed", t));
+        end else begin
+          lost_lines[t] = 1;
+          lost_ahead[t] = 0;
+        end
+      end
     end
     if (restart) timeout_count = 0;
     kept = kept_after;
@@ -1962,6 +2019,7 @@ class d2d_tb_model;
       line = held[s].pop();
       oldest_since[s] = now;
       released[s].push(line);
+      gave_up(s);
       busy_until[s] = now + 256;
       if (line.crc_good()) begin
         crc_good[s] = saturate(crc_good[s] + 1);
