@@ -2743,12 +2743,11 @@ module d2d_tb #(
 
   // Frames of two lines, 700 to 711, with one idle word between frames on group 0 and 36 on the
   // others, so group 0 leads by 210 cycles more from frame to frame. Releases come at most 480
-  // cycles apart, so the realignment time-out ends no line up to 709. In the fourth frame group 0
-  // leads by about 630 cycles: when the others complete line 706, stripe 0 holds 706, 707 and 708
-  // and writes 709. The release of 706 reads its SRAM for 252 cycles, so stripe 0's line 710 finds
-  // no SRAM free and is dropped without lb_lost. Stripe 0's 711 does not start a run and follows
-  // its kept 709, so it is open, and the others' 710 contradicts it. The others drop 710 as a lag
-  // and their 711 goes at the time-out, so the line after the vanished one is lost as well.
+  // cycles apart, so the realignment time-out never ends a line. In the fourth frame group 0 leads
+  // by about 630 cycles: when the others complete line 706, stripe 0 holds 706, 707 and 708 and
+  // writes 709. The release of 706 reads its SRAM for 252 cycles, so stripe 0's line 710 finds no
+  // SRAM free and is dropped, with lb_lost. Once 709 has been released, stripe 0 has a lost place
+  // there, which the others' 710 fills as a lag, and 711 leaves.
   task automatic test_buffer_full();
     logic [31:0] data;
     int numbers [$];
@@ -2768,7 +2767,7 @@ module d2d_tb #(
     drain();
     check_status();
 
-    numbers = '{700, 701, 702, 703, 704, 705, 706, 707, 708, 709};
+    numbers = '{700, 701, 702, 703, 704, 705, 706, 707, 708, 709, 711};
     expect_left(numbers, "group 0 leading");
     for (int g = 0; g < GROUPS; g++) begin
       read_reg(partition_address(g, P_DROP_FULL), data);
