@@ -679,8 +679,8 @@ A stripe lacks the numbers that the table gives, up to three in a row that end
 at its kept number, until a row that lacks nothing sets its kept number again.
 It lacks their places as well: a stripe whose kept number is the one that the
 lacking stripe kept before it began to lack holds the first lacked line. A
-stripe whose oldest line is trusted and not in sequence also lacks its kept
-number plus one. A lost place is filled from another stripe at the same place
+stripe whose oldest line is trusted by confirmation also lacks its kept number
+plus one. A lost place is filled from another stripe at the same place
 that has no lost place and whose oldest line is not contradicted. That stripe
 drops its line as a lag, and each stripe with a lost place at that place takes
 the line's number as its kept number, backed if the line was trusted, and lacks

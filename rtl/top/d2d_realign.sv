@@ -240,7 +240,7 @@ module d2d_realign (
 
       trusted_d[s]      = sure_d[s] || agree_d[s];
       contradicted_d[s] = outvoted_d[s] || broken_d[s];
-      lacking_d[s]      = trusted_d[s] && kept_valid[s] && !in_sequence_d[s];
+      lacking_d[s]      = sure_d[s] && kept_valid[s] && !in_sequence_d[s];
 
       // the line a contradicted line stands in for
       if (outvoted_d[s]) begin
@@ -286,7 +286,7 @@ module d2d_realign (
       end
       lacked_d[j]       = lacked_d[j] && judged_d[j];
       behind_place_d[j] = behind_place_d[j] && judged_d[j];
-      filler_d[j] = filler_d[j] && judged_d[j] && !contradicted_d[j];
+      filler_d[j] = filler_d[j] && judged_d[j];
     end
   end
 
@@ -345,7 +345,7 @@ module d2d_realign (
       busy            <= busy_q;
       trusted         <= trusted_d;
       contradicted    <= contradicted_d;
-      missing         <= (lacked_d | filler_d | behind_place_d) & ~contradicted_d;
+      missing         <= lacked_d | filler_d | behind_place_d;
       filler          <= filler_d;
       behind_place    <= behind_place_d;
       place_number    <= place_number_d;
@@ -403,7 +403,7 @@ module d2d_realign (
   assign waiting       = all_hold && (|pending);
   assign timer_done    = some_hold && timer == 10'(TIMEOUT_CYCLES - 1);
   assign timer_restart = !some_hold || flushing
-                       || (state == IDLE && decision_due && (any_check_drop ? (|missing) : (all_equal || lag)));
+                       || (state == IDLE && decision_due && (any_check_drop ? (|(missing & ~contradicted)) : (all_equal || lag)));
   assign timeout_start = state == IDLE && !decision_due && timer_done && !waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -559,7 +559,7 @@ module d2d_realign (
         fill_follows = 1'b0;
         fill_trusted = 1'b0;
         for (int j = 0; j < 4; j++) begin
-          if (j != s && taken[j] && state == IDLE && any_check_drop && filler[j] && same_place[s][j]
+          if (j != s && taken[j] && state == IDLE && any_check_drop && filler[j] && !contradicted[j] && same_place[s][j]
               && (!filled || (trusted[j] && !fill_trusted))) begin
             filled       = 1'b1;
             fill_number  = line_q[j];
