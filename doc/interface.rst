@@ -652,7 +652,7 @@ When a stripe gives a line up, its kept number changes as follows.
      - nothing
    * - contradicted while open
      - the number that the other three carry
-     - unless confirmed
+     - unless confirmed or carrying that number plus one
      - that number
    * - contradicted, with no kept number
      - none, and the stripe has a lost place

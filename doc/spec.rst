@@ -433,9 +433,11 @@ the four agree on it. Confirmation serves where no backed number is kept: after
 a reset, a time-out or a line that was outvoted while confirmed. Step 2 then
 lines the stripes up, since after a reset a group that runs late can hold a
 line that an early group caught only in part. When an open line that is
-confirmed is outvoted, its new kept number is not backed, so that after a line
-that vanished without ``lb_lost`` only the next line is lost and the stripe is
-judged by confirmation until it is in sequence again.
+confirmed, or that carries the others' number plus one, is outvoted, its new
+kept number is not backed. After a line that vanished without ``lb_lost`` the
+next line is then the only other line lost, and the stripe is judged by
+confirmation until it is in sequence again, rather than every later line of the
+run being open and outvoted in turn.
 
 Take a group that runs 354 cycles behind the other three, in frames of 6 lines,
 621 to 626 and 627 to 632, with 276 cycles of blanking between them, whose copy

@@ -245,7 +245,7 @@ module d2d_realign (
       // the line a contradicted line stands in for
       if (outvoted_d[s]) begin
         stand_in_d[s]         = first_other;
-        stand_in_backed_d[s]  = !confirmed_d[s];
+        stand_in_backed_d[s]  = !confirmed_d[s] && line_q[s] != first_other + 10'd1;
         stand_in_lost_d[s]    = 1'b0;
         stand_in_follows_d[s] = follows_kept_d[s][(s + 1) % 4];
       end else begin

@@ -86,4 +86,13 @@ module d2d_stripe_pipe (
     !side_valid |-> (side_data == '0 && !side_sol && !side_eol && !side_sof && !side_eof));
   /* verilator lint_on SYNCASYNCNET */
 
+  // The constraints give the core reset's release two cycles to reach these registers, which lie
+  // up to 1.5 mm from its synchronizer. That holds only if their inputs keep the reset values
+  // in the cycle of the release and the next, as the partition's idle outputs do.
+  logic out_idle;
+  assign out_idle = out_data == '0 && !out_valid && !out_sol && !out_eol && !out_sof && !out_eof && out_crc == '0;
+
+  assert property (@(posedge clk) $rose(rst_n) |-> out_idle);
+  assert property (@(posedge clk) $rose(rst_n) |=> out_idle);
+
 endmodule
