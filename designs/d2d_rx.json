@@ -113,7 +113,8 @@
    "+test=repair_race,sweep_stop_last,stale_packed,header_one_high,skew_frame_start",
    "+test=realign_late_frame_end,realign_lost_then_wrong,realign_early_lost_before_restart",
    "+test=realign_late_frame_start",
-   "+test=realign_fault_sweep"
+   "+test=realign_fault_sweep",
+   "+test=realign_start_pair"
   ]
  },
  "spec": "doc/spec.rst",

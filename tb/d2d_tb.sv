@@ -1713,10 +1713,10 @@ module d2d_tb #(
 
   // A frame of count lines from first on every group, modulo 1024. On group losing the headers of
   // lines first + lost to first + lost + lost_count - 1 have no majority (no two of the 24 copies
-  // agree), and on group wrong_group the header of the line at wrong carries wrong_number on every
-  // lane.
+  // agree), and on group wrong_group the headers of wrong_count lines from the one at wrong carry
+  // wrong_number and the numbers after it on every lane.
   task automatic faulty_frame(int first, int losing, int lost, int lost_count, int wrong_group, int wrong,
-                              int wrong_number, int count = 10);
+                              int wrong_number, int count = 10, int wrong_count = 1);
     entry_t entry;
     for (int k = 0; k < count; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -1726,9 +1726,9 @@ module d2d_tb #(
           entry.header_value = {entry.kind, entry.number};
           entry.header_spread = 1'b1;
         end
-        if (g == wrong_group && k == wrong) begin
+        if (g == wrong_group && k >= wrong && k < wrong + wrong_count) begin
           entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, 10'(wrong_number)};
+          entry.header_value = {entry.kind, 10'(wrong_number + k - wrong)};
         end
         sensor[g].push(entry);
       end
@@ -2015,6 +2015,58 @@ module d2d_tb #(
     expect_lines(numbers, 17, 3, header_drops, "early group loses line 4 before a frame start");
   endtask
 
+  // ---------------------------------------------------------------- two wrong numbers at a frame start
+
+  // Frames of six lines from each of firsts, gaps[f] idle words before frame f, with group faulty
+  // offset_words behind the others (ahead for a negative count). In frame f that group's headers of
+  // the first two lines carry the true numbers plus steps[f]. The first frame must be clean, so
+  // that every stripe keeps a backed number at the first faulty line.
+  task automatic start_pair(int faulty, int offset_words, int firsts [$], int gaps [$], int steps [$], string what);
+    int seen;
+    int pairs;
+    int numbers [$];
+    int header_drops [GROUPS];
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
+    $display("%s: group %0d %0d words %s", what, faulty, (offset_words < 0) ? -offset_words : offset_words,
+             (offset_words < 0) ? "early" : "late");
+    offset_start(faulty, 6 * offset_words, 1'b1);
+    seen = isp.lines_seen;
+    clear_left();
+    pairs = 0;
+    foreach (firsts[f]) begin
+      if (gaps[f] > 0) push_all(idle_entry(gaps[f]));
+      if (steps[f] != 0) begin
+        $display("%s: lines %0d and %0d carry %0d and %0d", what, firsts[f], (firsts[f] + 1) % 1024,
+                 (firsts[f] + steps[f] + 1024) % 1024, (firsts[f] + steps[f] + 1025) % 1024);
+        pairs++;
+      end
+      faulty_frame(firsts[f], -1, 0, 0, (steps[f] != 0) ? faulty : -1, 0, firsts[f] + steps[f], 6, 2);
+      frame_numbers(firsts[f], 6, 0, (steps[f] != 0) ? 2 : 0, numbers);
+    end
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    expect_lines(numbers, numbers.size(), 8 * pairs, header_drops, what, seen);
+  endtask
+
+  // Each faulty first line is open, since its kept number is backed, although the next line
+  // confirms it. The other three outvote it at its place (1 in LINES_MISMATCH), and it lacks their
+  // number, which they drop as a lag (3). The second line then breaks the sequence, by its next
+  // header or the others' vote, and costs 4 the same way. A pair adds 8 whatever the timing.
+  task automatic test_realign_start_pair();
+    int firsts [$];
+    int gaps [$];
+    int steps [$];
+    int late_group;
+    firsts = '{351, 357, 1022, 4, 620, 626, 200};
+    gaps = '{0, 0, 40, 3, 60, 12, 0};
+    steps = '{0, 1, 2, -1, 1, 2, -1};
+    late_group = seeded(32, GROUPS);
+    start_pair(late_group, 20 + seeded(30, 69), firsts, gaps, steps, "start pair, late group");
+    start_pair((late_group + 1 + seeded(33, GROUPS - 1)) % GROUPS, -20 - seeded(31, 69), firsts, gaps, steps,
+               "start pair, early group");
+  endtask
+
   // ---------------------------------------------------------------- seeded header faults on one group
 
   localparam int SWEEP_CASES = 3;
@@ -2105,10 +2157,11 @@ module d2d_tb #(
       default: faulty = count[frame] - 1;
     endcase
 
-    // Two numbers off by the same small step follow each other, so on the first line of a run the
-    // second confirms the first, and the pair cannot be told from a group that lost lines. We
-    // leave such pairs out there.
-    if (fault_count == 2 && faulty == 0 && kind[0] == kind[1] && kind[0] != FAULT_LOST && kind[0] != FAULT_FAR)
+    // In the first two lines after a power-on no backed number is kept, and two numbers off by the
+    // same small step look exactly like a group that holds one line more or fewer than the others.
+    // The second of such a pair is lost instead.
+    if (fault_count == 2 && frame == 0 && faulty == 0 && kind[0] == kind[1] && kind[0] != FAULT_LOST
+        && kind[0] != FAULT_FAR)
       kind[1] = FAULT_LOST;
     if (frame > 0) faulty += count[0];
 
@@ -3090,6 +3143,7 @@ module d2d_tb #(
       "realign_lost_then_wrong": test_realign_lost_then_wrong();
       "realign_late_frame_start": test_realign_late_frame_start();
       "realign_early_lost_before_restart": test_realign_early_lost_before_restart();
+      "realign_start_pair": test_realign_start_pair();
       "realign_fault_sweep": test_realign_fault_sweep();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
