@@ -760,6 +760,13 @@ a transfer while the logic behind it is in reset. During a core reset
 transfers end with ``apb_pslverr``. The effects and lengths are listed in the interface
 description. Here we explain them.
 
+The core reset's synchronizer sits in the south band, and its release reaches
+the stripe pipes' registers at the north edge, up to 1.5 mm away, over two
+cycles. Their inputs are the partitions' idle outputs in the cycle of the
+release and the next, which two assertions in the pipe check, so a register that
+leaves reset a cycle late holds the same value, and the constraints give that
+path two periods in both modes.
+
 **Core reset alone** (``rst_core_n``). Everything at both levels except the APB
 half of the bridge is cleared, in the core and in every forwarded domain. Training
 results, word alignment, repair maps and held lines are lost, every group's
