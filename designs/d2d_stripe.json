@@ -87,7 +87,8 @@
    "+test=realign_late_frame_end,realign_lost_then_wrong,realign_early_lost_before_restart",
    "+test=realign_late_frame_start",
    "+test=realign_fault_sweep",
-   "+test=realign_start_pair"
+   "+test=realign_start_pair",
+   "+test=realign_vanished_line"
   ],
   "instance": "dut.u_stripe0"
  },

@@ -2067,6 +2067,51 @@ module d2d_tb #(
                "start pair, early group");
   endtask
 
+  // ---------------------------------------------------------------- a line that vanishes without lb_lost
+
+  // Frames of lines 500 to 507, 508 to 515 and 516 to 521, 20 idle words apart, with group faulty
+  // offset_words behind the others (ahead for a negative count). On that group line 510 is sent as
+  // idle words of the same length, so its start code is never seen, no lb_lost is pulsed and the
+  // group's later lines keep their timing.
+  task automatic vanished_line(int faulty, int offset_words, string what);
+    int seen;
+    int numbers [$];
+    int header_drops [GROUPS];
+    entry_t entry;
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
+    $display("%s: group %0d %0d words %s, its line 510 vanishes", what, faulty,
+             (offset_words < 0) ? -offset_words : offset_words, (offset_words < 0) ? "early" : "late");
+    offset_start(faulty, 6 * offset_words, 1'b1);
+    seen = isp.lines_seen;
+    clear_left();
+    faulty_frame(500, -1, 0, 0, -1, 0, 0, 8);
+    push_all(idle_entry(20));
+    for (int k = 0; k < 8; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 7) ? 2'd2 : 2'd0, 508 + k);
+        sensor[g].push((g == faulty && k == 2) ? idle_entry(LINE_WORDS) : entry);
+      end
+    end
+    push_all(idle_entry(20));
+    faulty_frame(516, -1, 0, 0, -1, 0, 0, 6);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(500, 22, 10, 2, numbers);
+    expect_lines(numbers, 20, 7, header_drops, what, seen);
+  endtask
+
+  // The faulty stripe's 511 starts a run on a backed kept number, so it is open, and the other
+  // three outvote it with 510 (1 in LINES_MISMATCH). It carries their number plus one, so the kept
+  // 510 it takes is not backed, and the others drop 510 as a lag (3). Its 512 is then trusted by
+  // confirmation alone, and the stripe lacks 511, which the others drop as a lag (3). That makes 7
+  // in every case.
+  task automatic test_realign_vanished_line();
+    vanished_line(1, 40, "vanished line, late group");
+    vanished_line(1, 0, "vanished line, group in step");
+    vanished_line(1, -40, "vanished line, early group");
+  endtask
+
   // ---------------------------------------------------------------- seeded header faults on one group
 
   localparam int SWEEP_CASES = 3;
@@ -3144,6 +3189,7 @@ module d2d_tb #(
       "realign_late_frame_start": test_realign_late_frame_start();
       "realign_early_lost_before_restart": test_realign_early_lost_before_restart();
       "realign_start_pair": test_realign_start_pair();
+      "realign_vanished_line": test_realign_vanished_line();
       "realign_fault_sweep": test_realign_fault_sweep();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
