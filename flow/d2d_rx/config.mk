@@ -80,6 +80,10 @@ export ECO_ROUNDS = 2
 # top's own paths about 0.2 ns tighter than the top's sign-off with the
 # partition's views (release 1.0: +0.216 against +0.416 ns).
 export ECO_SETUP_MARGIN = 0.3
+# Hold is repaired there as well once it is under 0.05 ns, since the flow's
+# final timing, which the route gate reads, put the top's worst scan-data hold
+# 0.05 to 0.07 ns below this extraction's figure and under zero.
+export ECO_HOLD_MARGIN = 0.05
 
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_HOME)/scripts/final_timing.tcl

@@ -7,6 +7,7 @@ set extraction $::env(ECO_EXTRACT)
 set slew_margin $::env(SLEW_MARGIN)
 set cap_margin $::env(CAP_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0 }]
 set started [clock milliseconds]
 
 foreach file [concat $input $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(FUNC_SDC) $extraction] {
@@ -211,7 +212,7 @@ list_near $before max_capacitance
 say [format "Before: setup slack %.3f ns, hold slack %.3f ns" [worst_slack $before max] [worst_slack $before min]]
 
 if { ![llength $slew_near] && ![llength $cap_near] && [worst_slack $before max] >= $setup_margin
-     && [worst_slack $before min] >= 0.0 } {
+     && [worst_slack $before min] >= $hold_margin } {
   file copy -force $input $output
   say "No pin is within the margins of its limits and no path misses, so the database is written unchanged."
   elapsed "done"
@@ -240,7 +241,7 @@ set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1 }]
 set after $before
 for { set round 1 } { $round <= $rounds } { incr round } {
   if { $round > 1 && [dict get $after max_slew over] + [dict get $after max_capacitance over] == 0
-       && [worst_slack $after max] >= 0.0 && [worst_slack $after min] >= 0.0 } {
+       && [worst_slack $after max] >= 0.0 && [worst_slack $after min] >= $hold_margin } {
     break
   }
 
@@ -267,7 +268,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     repair_timing -setup -setup_margin $setup_margin
     set_port_buffers_touch 0
   }
-  if { [worst_slack $after min] < 0.0 } {
+  if { [worst_slack $after min] < $hold_margin } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
 
