@@ -642,7 +642,7 @@ When a stripe gives a line up, its kept number changes as follows.
      - its number
      - yes
      - nothing
-   * - dropped as a lag at a lacked place
+   * - dropped as a lag at the first place that another stripe lacks
      - the first number that the other stripe lacks
      - as that stripe's
      - nothing
@@ -678,7 +678,8 @@ When a stripe gives a line up, its kept number changes as follows.
 A stripe lacks the numbers that the table gives, up to three in a row that end
 at its kept number, until a row that lacks nothing sets its kept number again.
 It lacks their places as well: a stripe whose kept number is the one that the
-lacking stripe kept before it began to lack holds the first lacked line. A
+lacking stripe kept before it began to lack holds the first lacked line, and no
+other. A
 stripe whose oldest line is trusted by confirmation also lacks its kept number
 plus one. A lost place is filled from another stripe at the same place
 that has no lost place and whose oldest line is not contradicted. That stripe
@@ -736,9 +737,9 @@ case is left: where no backed number is kept, in the first lines after
 offset (say 0 and 1 on lines 1 and 2) look exactly like a group that holds one
 line more than the others, and the second of them leaves beside the others'
 line of its number. Faults on two groups at one place and three or more faulty
-lines in a row can cost more lines and can fall to the time-out. A line that
-vanishes without ``lb_lost`` (a start code lost on the link) costs the line
-after it as well.
+lines in a row can cost more lines and can fall to the time-out. Where a backed
+number is kept, a line that vanishes without ``lb_lost`` (a start code lost on
+the link) costs the line after it as well.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

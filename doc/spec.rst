@@ -430,7 +430,8 @@ two consecutive wrong numbers that each carry one more than the true one look
 like a frame that starts again, with or without idle words before it. So the
 first line of a frame whose numbers start again is open on every stripe, and
 the four agree on it. Confirmation serves where no backed number is kept: after
-a reset, a time-out or a line that was outvoted while confirmed. Step 2 then
+a reset, a time-out, or a line that was outvoted while confirmed or while one
+ahead of the others. Step 2 then
 lines the stripes up, since after a reset a group that runs late can hold a
 line that an early group caught only in part. When an open line that is
 confirmed, or that carries the others' number plus one, is outvoted, its new
