@@ -56,6 +56,3 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_input_delay 0.0 -clock clk_core [get_ports {rst_core_n apb_presetn}]
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_core_n apb_presetn}] ;# never moved together with a clock edge in test
-# The stripe pipes' registers have two core periods in functional mode (see the functional constraints), and
-# keep that bound here.
-set_max_delay 13.332 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells -hierarchical {g_stripe*u_pipe*}] ;# the functional bound of the pipes' release, two core periods

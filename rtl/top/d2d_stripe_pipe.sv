@@ -34,48 +34,52 @@ module d2d_stripe_pipe (
   logic        column_sof;
   logic        column_eof;
 
+  // Flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      side_data    <= '0;
       side_valid   <= 1'b0;
       side_sol     <= 1'b0;
       side_eol     <= 1'b0;
       side_sof     <= 1'b0;
       side_eof     <= 1'b0;
-      side_crc     <= '0;
-      column_data  <= '0;
       column_valid <= 1'b0;
       column_sol   <= 1'b0;
       column_eol   <= 1'b0;
       column_sof   <= 1'b0;
       column_eof   <= 1'b0;
-      isp_data     <= '0;
       isp_valid    <= 1'b0;
       isp_sol      <= 1'b0;
       isp_eol      <= 1'b0;
       isp_sof      <= 1'b0;
       isp_eof      <= 1'b0;
     end else begin
-      side_data    <= out_data;
       side_valid   <= out_valid;
       side_sol     <= out_sol;
       side_eol     <= out_eol;
       side_sof     <= out_sof;
       side_eof     <= out_eof;
-      side_crc     <= out_crc;
-      column_data  <= side_data;
       column_valid <= side_valid;
       column_sol   <= side_sol;
       column_eol   <= side_eol;
       column_sof   <= side_sof;
       column_eof   <= side_eof;
-      isp_data     <= column_data;
       isp_valid    <= column_valid;
       isp_sol      <= column_sol;
       isp_eol      <= column_eol;
       isp_sof      <= column_sof;
       isp_eof      <= column_eof;
     end
+  end
+
+  // Pixels and CRC
+  // They have no reset. The partition holds its outputs at zero in reset and between beats, so the
+  // three stages are zero three clock edges into a core reset, and the reset net that climbs the
+  // center column carries only the flags.
+  always_ff @(posedge clk) begin
+    side_data   <= out_data;
+    side_crc    <= out_crc;
+    column_data <= side_data;
+    isp_data    <= column_data;
   end
 
   // The partition zeroes its output between beats, which the ISP pins rely on.
