@@ -152,7 +152,6 @@ class d2d_tb_model;
   longint      last_line_end [GROUPS];
   longint      last_flush [GROUPS];
   longint      last_set [GROUPS];
-  longint      last_written_end [GROUPS];   // trailer of the last line that the line buffer wrote
   bit          after_break [GROUPS];        // a line time-out since the last start code
   bit          line_run_start [GROUPS];     // of the line being read
   bit          line_run_unsure [GROUPS];
@@ -409,7 +408,6 @@ class d2d_tb_model;
     start_full[g] = 1'b0;
     last_start_seen[g] = -1000;
     last_line_end[g] = -1000;
-    last_written_end[g] = -1000;
     last_flush[g] = -1000;
     after_break[g] = 1'b0;
     header_majority[g] = 1'b0;
@@ -590,15 +588,12 @@ class d2d_tb_model;
     if (reading[g]) read_words(g);
   endfunction
 
-  // A start code 24 cycles or more after the group's last trailer, or the first after a clear or a
-  // line time-out, starts a run. Whether the trailer of a line that was not written counts is left
-  // open, as is a gap next to 24 cycles.
+  // A start code 24 cycles or more after the group's last trailer, that of a line that was not
+  // written included, or the first after a clear or a line time-out, starts a run. A gap next to 24
+  // cycles is left open.
   function void run_start_check(int g);
-    bit written_start;
     line_run_start[g] = after_break[g] || now - last_line_end[g] >= RUN_GAP_CYCLES;
-    written_start = after_break[g] || now - last_written_end[g] >= RUN_GAP_CYCLES;
-    line_run_unsure[g] = written_start != line_run_start[g]
-                         || (now - last_line_end[g] > RUN_GAP_CYCLES - gap_margin && now - last_line_end[g] < RUN_GAP_CYCLES + gap_margin);
+    line_run_unsure[g] = now - last_line_end[g] > RUN_GAP_CYCLES - gap_margin && now - last_line_end[g] < RUN_GAP_CYCLES + gap_margin;
     after_break[g] = 1'b0;
     header_majority[g] = 1'b0;
   endfunction
@@ -780,7 +775,6 @@ class d2d_tb_model;
     line.complete = now + line_latency;
     line.run_start = line_run_start[g];
     line.run_start_unsure = line_run_unsure[g];
-    last_written_end[g] = now;
     pending[g].push(line);
     if (line.kind != 2'd2) begin
       for (int i = 0; i < LOGICAL_LANES; i++) check_lost[g][i] = 1'b1;
@@ -1288,7 +1282,8 @@ class d2d_tb_model;
   endfunction
 
   // Kept codes: -1 for no kept number, else the number, plus 1024 where it is backed, plus 2048
-  // times the count of numbers that the stripe lacks, a row that ends at the kept number
+  // times the count of numbers that the stripe lacks, a row that ends at the kept number, plus 8192
+  // times one more than the number kept before the row began (0 for none)
   function int kept_number(int code);
     return (code < 0) ? -1 : code % 1024;
   endfunction
@@ -1298,24 +1293,35 @@ class d2d_tb_model;
   endfunction
 
   function int kept_lacking(int code);
-    return (code < 0) ? 0 : code / 2048;
+    return (code < 0) ? 0 : (code / 2048) % 4;
   endfunction
 
-  function int kept_code(int number, bit backed, int lacking);
-    return (number < 0) ? -1 : number + 1024 * int'(backed) + 2048 * lacking;
+  function int kept_base(int code);
+    return (code < 0) ? -1 : code / 8192 - 1;
+  endfunction
+
+  function int kept_code(int number, bit backed, int lacking, int base = -1);
+    if (number < 0) return -1;
+    return number + 1024 * int'(backed) + 2048 * lacking + 8192 * ((lacking > 0) ? base + 1 : 0);
   endfunction
 
   function int unbacked(int code);
-    return kept_code(kept_number(code), 1'b0, kept_lacking(code));
+    return kept_code(kept_number(code), 1'b0, kept_lacking(code), kept_base(code));
   endfunction
 
   // The code after a line is given up for number, which the stripe then lacks. A number right
-  // after the kept one adds to the row, up to three.
+  // after the kept one adds to the row, up to three, and a row of three moves on by one.
   function int kept_lacked(int code, int number, bit backed);
-    int lacking;
-    lacking = 1;
-    if (kept_lacking(code) > 0 && number == (kept_number(code) + 1) % 1024) lacking = kept_lacking(code) + 1;
-    return kept_code(number, backed, (lacking > 3) ? 3 : lacking);
+    if (kept_lacking(code) > 0 && number == (kept_number(code) + 1) % 1024) begin
+      if (kept_lacking(code) < 3) return kept_code(number, backed, kept_lacking(code) + 1, kept_base(code));
+      return kept_code(number, backed, 3, (kept_number(code) - 2 + 1024) % 1024);
+    end
+    return kept_code(number, backed, 1, kept_number(code));
+  endfunction
+
+  // The first number of stripe code's row, which a stripe at the place before it takes
+  function int first_lacked(int code);
+    return (kept_number(code) - kept_lacking(code) + 1 + 1024) % 1024;
   endfunction
 
   function bit lacks_number(int code, int number);
@@ -1328,9 +1334,10 @@ class d2d_tb_model;
     return (lost_ahead[s] == 0) ? lost_lines[s] : 0;
   endfunction
 
-  // The partition drops the line that it is writing. The line is placed behind the complete lines
-  // that the stripe holds, together with lines lost just before it with no line completed in
-  // between, up to three. A line lost later while others are still placed is not placed.
+  // The partition drops the line that it is writing, or one that found no SRAM free. The line is
+  // placed behind the complete lines that the stripe holds, together with lines lost just before it
+  // with no line completed in between, up to three. A line lost later while others are still placed
+  // is not placed.
   function void line_lost(int s);
     bit in_row;
     bit placed;
@@ -1369,17 +1376,15 @@ class d2d_tb_model;
 
   // With all four holding a line, the time-out waits while a stripe's line waits for its next header
   // or the end of its run. The wait begins when the line completes, which the model places against
-  // the time-out's count to within wait_margin, and a kept number left open or a run start next to
-  // its gap may decide whether the line waits at all. Its end needs no margin, since the next header
-  // or the run end that ends it makes a decision due in the same cycle. sure is set when a stripe
-  // waits with no such doubt.
+  // the time-out's count to within wait_margin, and a kept number left open may decide whether the
+  // line waits at all. Its end needs no margin, since the next header or the run end that ends it
+  // makes a decision due in the same cycle. sure is set when a stripe waits with no such doubt.
   function void wait_state(bit every, output bit waits, output bit sure, output bit doubt);
     bit known;
     bit known_doubt;
     bit [9:0] next_number;
     bit ended;
     bit ended_doubt;
-    bit starts;
     waits = 1'b0;
     sure = 1'b0;
     doubt = 1'b0;
@@ -1391,12 +1396,10 @@ class d2d_tb_model;
       if (lost_place(s) > 0) continue;
       next_status(s, 0, now, known, known_doubt, next_number);
       run_end_status(s, 0, now, ended, ended_doubt);
-      starts = held[s].at(0).run_start;
-      if (!header_wait(s, kept[s], starts, known, ended)) continue;
+      if (!header_wait(s, kept[s], known, ended)) continue;
       waits = 1'b1;
       if (timeout_count - (now - empty_changed[s]) > 2 * LINE_CYCLES - wait_margin
-          || (kept_other[s] >= -1 && !header_wait(s, kept_other[s], starts, known, ended))
-          || (held[s].at(0).run_start_unsure && !header_wait(s, kept[s], !starts, known, ended)))
+          || (kept_other[s] >= -1 && !header_wait(s, kept_other[s], known, ended)))
         doubt = 1'b1;
       else
         sure = 1'b1;
@@ -1417,9 +1420,10 @@ class d2d_tb_model;
     return waits;
   endfunction
 
-  // Stripe s's oldest line, against kept code, waits for its next header or the end of its run
-  function bit header_wait(int s, int code, bit starts, bit known, bit ended);
-    return !in_sequence_with(code, held[s].at(0).number) && (!kept_backed(code) || starts) && !known
+  // Stripe s's oldest line, against kept code, waits for its next header or the end of its run.
+  // A line after a backed number is open at once, so only one after none or an unbacked one waits.
+  function bit header_wait(int s, int code, bit known, bit ended);
+    return !in_sequence_with(code, held[s].at(0).number) && !kept_backed(code) && !known
            && !(held[s].size() == 1 && ended);
   endfunction
 
@@ -1447,6 +1451,8 @@ class d2d_tb_model;
     start_full[s] = 1'b1;
     drop_full[s] = saturate(drop_full[s] + 1);
     pirq_status[s][PIRQ_FULL] = 1'b1;
+    lost_due[s] = now + 1;
+    lost_header[s] = 1'b0;
   endfunction
 
   // A held line of stripe s is dropped
@@ -1467,9 +1473,15 @@ class d2d_tb_model;
   // line dropped, no kept number stays backed, and placed lost lines are cleared.
   function void time_out(bit every);
     int most;
-    most = 0;
+    if (verbose) $display("MODEL %0d: time-out after %0d cycles", now, timeout_count);
     if (early_pending) note_realign_once("the design may have taken a decision before the time-out");
     early_pending = 1'b0;
+
+    // Longest row of drops, found apart from the loop below: the simulator (5.046) loses a local
+    // maximum taken in a loop that also clears the lists
+    most = 0;
+    for (int s = 0; s < GROUPS; s++) if (held[s].size() > most) most = held[s].size();
+
     for (int s = 0; s < GROUPS; s++) begin
       if (pending[s].size() > 0 && pending[s].at(0).complete < now + margin)
         note_realign($sformatf("stripe %0d completes a line next to the time-out", s));
@@ -1479,7 +1491,6 @@ class d2d_tb_model;
         note_realign($sformatf("stripe %0d ends a read next to the time-out", s));
       if (now - lost_at[s] < header_margin || (lost_due[s] >= 0 && lost_due[s] < now + header_margin))
         note_realign($sformatf("stripe %0d loses a line next to the time-out", s));
-      if (held[s].size() > most) most = held[s].size();
       lines_timeout = saturate(lines_timeout + held[s].size());
       drop_release[s] = saturate(drop_release[s] + held[s].size());
       if (verbose && held[s].size() > 0) $display("MODEL %0d: time-out drops %0d lines of stripe %0d", now, held[s].size(), s);
@@ -1584,6 +1595,7 @@ class d2d_tb_model;
                      output bit [GROUPS-1:0] filled, output bit [GROUPS-1:0] opened,
                      output int kept_after [GROUPS], output string why);
     bit in_sequence [GROUPS];
+    bit confirmed [GROUPS];
     int own [GROUPS];
     int state [GROUPS];
     int against [GROUPS];
@@ -1594,6 +1606,8 @@ class d2d_tb_model;
     bit [GROUPS-1:0] fillers;
     bit [GROUPS-1:0] settled;
     int filler;
+    bit placed [GROUPS];
+    int kept_place [GROUPS];
     int early;
     bit race;
     bit [GROUPS-1:0] wrong;
@@ -1612,14 +1626,18 @@ class d2d_tb_model;
 
     // Each oldest line by its own stripe
     for (int s = 0; s < GROUPS; s++) begin
+      placed[s] = 1'b0;
+      kept_place[s] = -1;
       own[s] = LINE_WAITS;
       against[s] = -1;
       in_sequence[s] = holds[s] && lost_now[s] == 0 && in_sequence_with(kept_now[s], number[s]);
+      confirmed[s] = holds[s] && known[s] && int'(next_number[s]) == (number[s] + 1) % 1024;
       if (!holds[s] || lost_now[s] > 0) continue;
       if (in_sequence[s]) own[s] = LINE_TRUSTED;
-      else if (kept_backed(kept_now[s]) && !starts[s]) own[s] = LINE_OPEN;
-      else if (known[s] && int'(next_number[s]) == (number[s] + 1) % 1024) own[s] = LINE_TRUSTED;
-      else if (known[s]) own[s] = starts[s] ? LINE_OPEN : LINE_CONTRADICTED;
+      else if (known[s] && !confirmed[s] && !starts[s]) own[s] = LINE_CONTRADICTED;
+      else if (kept_backed(kept_now[s])) own[s] = LINE_OPEN;
+      else if (confirmed[s]) own[s] = LINE_TRUSTED;
+      else if (known[s]) own[s] = LINE_OPEN;
       else if (count[s] == 1 && ended[s]) own[s] = LINE_OPEN;
     end
 
@@ -1667,6 +1685,24 @@ class d2d_tb_model;
           drop[t] = 1'b1;
           lagged[t] = 1'b1;
         end
+      end
+    end
+
+    // Stripes at the place before a row that another stripe lacks, which hold its first line
+    for (int s = 0; s < GROUPS; s++) begin
+      if (kept_lacking(kept_now[s]) == 0) continue;
+      for (int t = 0; t < GROUPS; t++) begin
+        if (t == s || !holds[t] || lost_now[t] > 0 || kept_number(kept_now[t]) != kept_base(kept_now[s])) continue;
+        if (wrong_now[t]) begin
+          why = $sformatf("stripe %0d's contradicted line stands at a place that stripe %0d lacks", t, s);
+          continue;
+        end
+        if (placed[t] && kept_place[t] != kept_code(first_lacked(kept_now[s]), kept_backed(kept_now[s]), 0))
+          why = $sformatf("stripe %0d stands at places that two stripes lack", t);
+        drop[t] = 1'b1;
+        lagged[t] = 1'b1;
+        placed[t] = 1'b1;
+        kept_place[t] = kept_code(first_lacked(kept_now[s]), kept_backed(kept_now[s]), 0);
       end
     end
 
@@ -1718,9 +1754,11 @@ class d2d_tb_model;
     for (int s = 0; s < GROUPS; s++) begin
       if (!drop[s]) continue;
       if (lost_now[s] > 0) why = $sformatf("stripe %0d drops a line behind its lost place", s);
-      if (!wrong_now[s]) kept_after[s] = kept_code(number[s], state[s] == LINE_TRUSTED, 0);
-      else if (against[s] >= 0) kept_after[s] = kept_lacked(kept_now[s], against[s], 1'b1);
-      else if (kept_number(kept_now[s]) >= 0) kept_after[s] = kept_lacked(kept_now[s], (kept_number(kept_now[s]) + 1) % 1024, 1'b0);
+      if (placed[s]) kept_after[s] = kept_place[s];
+      else if (!wrong_now[s]) kept_after[s] = kept_code(number[s], state[s] == LINE_TRUSTED, 0);
+      else if (against[s] >= 0) kept_after[s] = kept_lacked(kept_now[s], against[s], !confirmed[s]);
+      else if (kept_number(kept_now[s]) >= 0)
+        kept_after[s] = kept_lacked(kept_now[s], (kept_number(kept_now[s]) + 1) % 1024, kept_backed(kept_now[s]));
       else opened[s] = 1'b1;
     end
     restart = lagged != 0;
