@@ -1049,11 +1049,15 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- datapath reset
 
+  // A reset cuts its group's line without lb_lost, and the group's later lines are outvoted before
+  // their next headers are taken, until the realignment time-out. With lines back to back that
+  // comes as lines complete, so which lines it takes is left open in the model.
   task automatic test_reset_dp();
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 4 * g, 24);
     bring_up_plain();
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    model.realign_tolerated = 1'b1;
     push_all(idle_entry(12));
     push_frame(100, 23);
     push_all(idle_entry(12));
@@ -1063,7 +1067,7 @@ module d2d_tb #(
       pulse_dp_reset(trial % GROUPS);
     end
     drain();
-    if (isp.lines_seen != 13) fail($sformatf("%0d lines released, expected 13", isp.lines_seen));
+    if (isp.lines_seen != 5) fail($sformatf("%0d lines released, expected 5", isp.lines_seen));
     check_status();
   endtask
 
@@ -1277,7 +1281,10 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) if (g != 2) sensor[g].push(idle_entry(LINE_WORDS));
     push_frame(50, 2);
 
-    // Stripe 1 one line time behind the others, and a datapath reset of group 0 while it holds a line
+    // Stripe 1 one line time behind the others, and a datapath reset of group 0 while it holds a line.
+    // The reset cuts line 101 without lb_lost, and stripe 0 ends the frame a place behind, so the
+    // next frame's first lines go at a realignment time-out that comes as lines complete.
+    model.realign_tolerated = 1'b1;
     push_all(idle_entry(12));
     sensor[1].push(idle_entry(LINE_WORDS));
     push_frame(100, 4);
@@ -1841,8 +1848,10 @@ module d2d_tb #(
 
   // Frames whose numbers start again, with no fault, on a group 526 to 535 cycles behind the
   // others. The blanking between the frames is long enough that the others' line 0 starts the
-  // time-out's count, so the late group's line 0 completes with the count at about its lateness and
-  // waits for its next header, which the time-out waits for as well. Every line leaves.
+  // time-out's count, so the late group's line 0 completes with the count at about its lateness.
+  // Line 0 follows a backed kept number on every stripe, so it is open and the four agree on it at
+  // once, a few cycles before the count reaches 540, which is closer than the model can time. Every
+  // line leaves.
   task automatic test_skew_frame_start();
     int first;
     int late;
@@ -1856,6 +1865,7 @@ module d2d_tb #(
     $display("skew_frame_start: lines %0d to %0d, then 0 to 9, stripe %0d %0d cycles late",
              first, first + 9, late_group, late);
     offset_start(late_group, late);
+    model.realign_tolerated = 1'b1;
     clear_left();
     faulty_frame(first, -1, 0, 0, -1, 0, 0);
     push_all(idle_entry(60));
@@ -1869,12 +1879,14 @@ module d2d_tb #(
   endtask
 
   // Group 3 runs 330 to 450 cycles ahead of the others and loses line first + 2 to its header
-  // while it still holds first + 1. Its first + 3 is confirmed and not in sequence, so it lacks
-  // first + 2, and stripes 0 and 1 drop their copies as a lag. On group 2 the header of first + 2
-  // carries another number, which the header of first + 3 contradicts. That line does not start a
-  // run, so it stands in for first + 2, the line after stripe 2's kept number, even though stripe
-  // 3's oldest line is first + 3 by then. Only first + 2 is lost, and LINES_MISMATCH counts the two
-  // lags and the contradicted line.
+  // while it still holds first + 1, so once first + 1 has been released stripe 3 has a lost place
+  // there. On group 2 the header of first + 2 carries another number. Stripes 0 and 1 fill the lost
+  // place with their first + 2 as a lag, and stripe 2 then stands at the place that stripe 3 lacks
+  // and drops its wrong line as a lag too. Only first + 2 is lost, and LINES_MISMATCH counts 3.
+  // Stripe 2's wrong line follows a backed kept number, so it is open at once, and it completes
+  // within a cycle or two of the others' first + 2, so it may fill the lost place first. The same
+  // lines go either way, but the kept numbers after it differ, and the model cannot tell which
+  // order the design sees.
   task automatic test_early_lost_line();
     int first;
     int wrong_number;
@@ -1888,6 +1900,7 @@ module d2d_tb #(
     $display("early_lost_line: stripe 3 %0d cycles early loses line %0d, whose header on stripe 2 carries %0d",
              early, (first + 2) % 1024, wrong_number);
     offset_start(3, -early);
+    model.realign_tolerated = 1'b1;
     clear_left();
     faulty_frame(first, 3, 2, 1, 2, 2, wrong_number);
     push_all(idle_entry(12));
@@ -2769,9 +2782,11 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
     // Group 1 loses line 402 at the line time-out while it holds no line, so the others drop 402 as
-    // a lag. It receives no 403 while its lanes lock again, and once the header of 411 confirms its
-    // 410 the others drop 403 as a lag too. All four hold a line while that header is awaited, so
-    // the realignment time-out waits as well.
+    // a lag. It receives no 403 while its lanes lock again. Its 410 follows a backed kept number, so
+    // it is open, and the others' 403 outvotes it before the header of 411 is taken, which leaves
+    // the new kept number 403 backed. Group 1 then stays one line behind: each of its lines is
+    // outvoted by the others' line before it, which they drop as a lag, and their 413 goes at the
+    // realignment time-out. Only 400 and 401 leave.
     push_all(idle_entry(12));
     push_frame(400, 4);
     push_all(idle_entry(40));
@@ -2800,15 +2815,16 @@ module d2d_tb #(
     check_partition(1, P_IRQ_STATUS);
     drain();
     check_status();
-    if (isp.lines_seen != 6) fail($sformatf("%0d lines released around the line time-out, expected 6", isp.lines_seen));
+    if (isp.lines_seen != 2) fail($sformatf("%0d lines released around the line time-out, expected 2", isp.lines_seen));
   endtask
 
   // ---------------------------------------------------------------- buffer full
 
-  // Stripe 1's lines carry numbers 500 ahead, so each meets the other three's oldest line and is
-  // dropped as the outlier. These drops do not start the realignment time-out again, so the other
-  // three drop their lines every two line times and no buffer fills. Six idle words between lines
-  // keep the time-outs clear of line completions.
+  // Stripe 1's lines carry numbers 500 ahead. Its first line differs from the other three's in step
+  // 2, so it lacks their 600, which they drop as a lag. Each later line of stripe 1 follows a backed
+  // kept number and is open, the other three outvote it with their line, and they drop that line as
+  // a lag. Every line is lost on all four, each lag drop starts the realignment time-out again, and
+  // no buffer fills.
   task automatic test_drop_full();
     logic [31:0] data;
     entry_t entry;
@@ -2833,9 +2849,9 @@ module d2d_tb #(
       if (data != 0) fail($sformatf("DROP_FULL of stripe %0d is %0d", g, data));
     end
     read_reg(REG_LINES_MISMATCH, data);
-    if (data != 8) fail($sformatf("LINES_MISMATCH is %0d, expected 8", data));
+    if (data != 32) fail($sformatf("LINES_MISMATCH is %0d, expected 32", data));
     read_reg(REG_LINES_TIMEOUT, data);
-    if (data != 24) fail($sformatf("LINES_TIMEOUT is %0d, expected 24", data));
+    if (data != 0) fail($sformatf("LINES_TIMEOUT is %0d, expected 0", data));
     if (isp.lines_seen != 0) fail($sformatf("%0d lines released, expected none", isp.lines_seen));
   endtask
 
