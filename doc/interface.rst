@@ -608,19 +608,21 @@ A stripe's oldest complete line is judged as follows.
 
 - It is in sequence when its number is the kept number plus one. A line in
   sequence is trusted.
-- A line that is not in sequence and does not start a run is contradicted when
-  the stripe's next line carries another number than its own plus one.
-- Otherwise a line that is not in sequence is open when its kept number is
-  backed, whether or not it starts a run.
+- A line that is not in sequence and whose kept number is backed is open,
+  whether or not it starts a run.
 - Any other line that is not in sequence (no number kept, or one not backed) is
   trusted when the stripe's next line carries its number plus one (confirmed).
-  It is open when its next line carries another number, and when it has been
-  the stripe's only complete line for 48 consecutive ``clk_core`` cycles with no
-  next line's header taken in them (it ends a run). Until then it waits.
+  When the next line carries another number, it is contradicted if it does not
+  start a run, and open if it does. It is open as well when it has been the
+  stripe's only complete line for 48 consecutive ``clk_core`` cycles with no
+  next line's header taken in them (it ends a run).
+- A line waits for its next header or the end of its run while it is not in
+  sequence, is not contradicted, and has neither.
 - An open line is trusted when the other three stripes are at its place and
   their oldest lines carry its number and are trusted or open. It is
-  contradicted when the other three are at its place with oldest lines that are
-  trusted or open and carry one number among them that is not its own.
+  contradicted when it does not wait and the other three are at its place with
+  oldest lines that are trusted or open and carry one number among them that
+  is not its own.
 
 A line starts a run when its start code is read 24 ``clk_core`` cycles or more
 after the last trailer that the aligner read (that of a line dropped for its
@@ -660,7 +662,7 @@ When a stripe gives a line up, its kept number changes as follows.
      - nothing
    * - contradicted otherwise
      - the kept number plus one
-     - if it was backed
+     - no
      - that number
    * - dropped by step 2 as the one that differs from three
      - the number that the three carry

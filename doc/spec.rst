@@ -429,23 +429,30 @@ Confirmation by the next line does not override a backed kept number, because
 two consecutive wrong numbers that each carry one more than the true one look
 like a frame that starts again, with or without idle words before it. So the
 first line of a frame whose numbers start again is open on every stripe, and
-the four agree on it. Confirmation serves where no backed number is kept: after
-a reset, a time-out, or a line that was outvoted while confirmed or while one
-ahead of the others. Step 2 then
-lines the stripes up, since after a reset a group that runs late can hold a
-line that an early group caught only in part. When an open line that is
-confirmed, or that carries the others' number plus one, is outvoted, its new
-kept number is not backed. After a line that vanished without ``lb_lost`` the
-next line is then the only other line lost, and the stripe is judged by
-confirmation until it is in sequence again, rather than every later line of the
-run being open and outvoted in turn.
+the four agree on it. Frames may follow each other with fewer idle words than a
+run start needs, so a line out of sequence with a backed number and a next
+header that does not follow is put to the vote as well, rather than
+contradicted by its own stripe, and the first line of such a frame agrees with
+the other three even when its next line's header is wrong.
+
+An open line is outvoted only once its own next header has come or its run has
+ended. When it is outvoted while confirmed, or while it carries the others'
+number plus one, its new kept number is not backed. A line whose number is
+right but which follows a line that vanished without ``lb_lost``, or a datapath
+clear, is such a line, so only it and the vanished lines are lost, and the
+stripe is judged by confirmation until it is in sequence again, rather than
+every later line of the run being open and outvoted in turn. Confirmation
+serves wherever no backed number is kept: after a reset, a time-out or such an
+outvote. Step 2 then lines the stripes up, since after a reset a group that
+runs late can hold a line that an early group caught only in part.
 
 Take a group that runs 354 cycles behind the other three, in frames of 6 lines,
 621 to 626 and 627 to 632, with 276 cycles of blanking between them, whose copy
 of the first frame's last line, 626, carries 627. When it completes that line,
-the others hold 626 and all four gave up 625 last. The line is not in sequence,
-its kept number is backed and it does not start a run, so it is open. The other
-three are at its place and carry 626, so it is contradicted. Its kept number
+the others hold 626 and all four gave up 625 last. The line is not in sequence
+and its kept number is backed, so it is open, and it waits for its next header,
+which comes only with the next frame. After 48 cycles it ends its run, and the
+other three, at its place and carrying 626, contradict it. Its kept number
 becomes 626, which it lacks, so the others drop 626 as a lag, and its next
 line, the second frame's 627, is in sequence. Only line 626 is lost. A copy that carries 628, 625 or 900 goes
 the same way, and so does a group that runs ahead, whose open line waits for
@@ -455,7 +462,7 @@ Take a group that loses line 733 to a header without a majority while it still
 holds 732, and whose copy of line 734 carries 733. Once 732 has been released,
 the group has a lost place after 732, which the others' 733 fills, so the group
 keeps 733 and lacks it. Its next line carries 733 and is not in sequence, so it
-is open, and the others' 734 contradicts it. It then lacks 734 as well, which
+is open, and once its next header has come, the others' 734 contradicts it. It then lacks 734 as well, which
 the others drop. Lines 733 and 734 are lost, and output goes on with 735.
 
 Take a group that runs 348 cycles behind the others and loses the first line of

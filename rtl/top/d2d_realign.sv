@@ -210,10 +210,10 @@ module d2d_realign (
       confirmed_d[s]   = next_valid_q[s] && next_follows_q[s];
       unsure_d[s]      = next_valid_q[s] && !next_follows_q[s];
       run_end_d[s]     = quiet[s] == 6'(RUN_END_CYCLES) && !next_valid_q[s];
-      broken_d[s]      = judged_d[s] && !in_sequence_d[s] && unsure_d[s] && !run_start_q[s];
+      broken_d[s]      = unchecked_d[s] && unsure_d[s] && !run_start_q[s];
       sure_d[s]        = in_sequence_d[s] || (unchecked_d[s] && confirmed_d[s]);
       open_d[s]        = !broken_d[s] && (checked_d[s] || (unchecked_d[s] && (unsure_d[s] || run_end_d[s])));
-      pending_d[s]     = unchecked_d[s] && !next_valid_q[s] && !run_end_d[s];
+      pending_d[s]     = judged_d[s] && !in_sequence_d[s] && !next_valid_q[s] && !run_end_d[s];
       voter_d[s]       = sure_d[s] || open_d[s];
     end
   end
@@ -236,7 +236,7 @@ module d2d_realign (
           agree_d[s]   = agree_d[s] && voter_d[j] && same_place[s][j] && line_equal[s][j];
         end
       end
-      outvoted_d[s] = open_d[s] && three_voters && three_same && !line_equal[s][(s + 1) % 4];
+      outvoted_d[s] = open_d[s] && !pending_d[s] && three_voters && three_same && !line_equal[s][(s + 1) % 4];
 
       trusted_d[s]      = sure_d[s] || agree_d[s];
       contradicted_d[s] = outvoted_d[s] || broken_d[s];
