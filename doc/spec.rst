@@ -768,23 +768,21 @@ a transfer while the logic behind it is in reset. During a core reset
 transfers end with ``apb_pslverr``. The effects and lengths are listed in the interface
 description. Here we explain them.
 
-The stripe pipes' pixel and CRC registers have no reset. A partition holds its
-outputs at zero in reset and between beats, so the three stages are zero three
-clock edges into a core reset, well within its shortest length, and the reset
-net that climbs the center column to the ISP registers carries only the flags.
-The core reset's release reaches those flags, up to 1.5 mm from the
-synchronizer in the south band, over two cycles in functional mode. Their
-inputs are the partitions' idle outputs in the cycle of the release and the
-next, which two assertions in the pipe check, so a flag that leaves reset a
-cycle late holds the same value, and the functional constraints give that path
-two periods. In scan shift the reset port reaches them straight, within one
-core period.
+The pixel and CRC registers of the stripe pipes' first two stages have no
+reset. A partition holds its outputs at zero in reset and between beats, so
+they are zero two clock edges into a core reset, and the ISP registers, which
+are reset, take only zeros from them afterwards. The core reset's release
+reaches the pipe registers, up to 1.5 mm from the synchronizer in the south
+band, over two cycles in functional mode. Their inputs are the partitions' idle
+outputs in the cycle of the release and the next, which two assertions in the
+pipe check, so a register that leaves reset a cycle late holds the same value,
+and the functional constraints give that path two periods. In scan shift the
+reset port reaches them straight, within one core period.
 
 **Core reset alone** (``rst_core_n``). Everything at both levels except the APB
 half of the bridge is cleared, in the core and in every forwarded domain. Training
 results, word alignment, repair maps and held lines are lost, every group's
-``DP_RESET`` is set, the ISP outputs go low (the pixels three cycles into the
-reset), and the tap-control strobe is low, so
+``DP_RESET`` is set, the ISP outputs go low, and the tap-control strobe is low, so
 the PHY keeps its taps. A flag synchronized into ``apb_pclk`` ends every APB
 transfer at once with ``apb_pslverr``, until 3 ``apb_pclk`` cycles after the
 pin rises, and ignores an acknowledge that crosses the reset. Training must then

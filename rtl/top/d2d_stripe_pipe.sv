@@ -34,7 +34,7 @@ module d2d_stripe_pipe (
   logic        column_sof;
   logic        column_eof;
 
-  // Flags
+  // Flags and the ISP registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       side_valid   <= 1'b0;
@@ -47,6 +47,7 @@ module d2d_stripe_pipe (
       column_eol   <= 1'b0;
       column_sof   <= 1'b0;
       column_eof   <= 1'b0;
+      isp_data     <= '0;
       isp_valid    <= 1'b0;
       isp_sol      <= 1'b0;
       isp_eol      <= 1'b0;
@@ -63,6 +64,7 @@ module d2d_stripe_pipe (
       column_eol   <= side_eol;
       column_sof   <= side_sof;
       column_eof   <= side_eof;
+      isp_data     <= column_data;
       isp_valid    <= column_valid;
       isp_sol      <= column_sol;
       isp_eol      <= column_eol;
@@ -71,15 +73,13 @@ module d2d_stripe_pipe (
     end
   end
 
-  // Pixels and CRC
-  // They have no reset. The partition holds its outputs at zero in reset and between beats, so the
-  // three stages are zero three clock edges into a core reset, and the reset net that climbs the
-  // center column carries only the flags.
+  // Pixels and CRC of the first two stages
+  // They have no reset. The partition holds its outputs at zero in reset and between beats, so they
+  // are zero two clock edges into a core reset, before the ISP registers take them.
   always_ff @(posedge clk) begin
     side_data   <= out_data;
     side_crc    <= out_crc;
     column_data <= side_data;
-    isp_data    <= column_data;
   end
 
   // The partition zeroes its output between beats, which the ISP pins rely on.
