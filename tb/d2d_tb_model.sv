@@ -1421,10 +1421,9 @@ class d2d_tb_model;
   endfunction
 
   // Stripe s's oldest line, against kept code, waits for its next header or the end of its run.
-  // A line after a backed number is open at once, so only one after none or an unbacked one waits.
+  // A line after a backed number waits as well, although it is open at once.
   function bit header_wait(int s, int code, bit known, bit ended);
-    return !in_sequence_with(code, held[s].at(0).number) && !kept_backed(code) && !known
-           && !(held[s].size() == 1 && ended);
+    return !in_sequence_with(code, held[s].at(0).number) && !known && !(held[s].size() == 1 && ended);
   endfunction
 
   function bit in_sequence_with(int code, bit [9:0] number);
@@ -1596,6 +1595,7 @@ class d2d_tb_model;
                      output int kept_after [GROUPS], output string why);
     bit in_sequence [GROUPS];
     bit confirmed [GROUPS];
+    bit waits [GROUPS];
     int own [GROUPS];
     int state [GROUPS];
     int against [GROUPS];
@@ -1632,13 +1632,15 @@ class d2d_tb_model;
       against[s] = -1;
       in_sequence[s] = holds[s] && lost_now[s] == 0 && in_sequence_with(kept_now[s], number[s]);
       confirmed[s] = holds[s] && known[s] && int'(next_number[s]) == (number[s] + 1) % 1024;
+      waits[s] = 1'b0;
       if (!holds[s] || lost_now[s] > 0) continue;
       if (in_sequence[s]) own[s] = LINE_TRUSTED;
-      else if (known[s] && !confirmed[s] && !starts[s]) own[s] = LINE_CONTRADICTED;
       else if (kept_backed(kept_now[s])) own[s] = LINE_OPEN;
       else if (confirmed[s]) own[s] = LINE_TRUSTED;
+      else if (known[s] && !starts[s]) own[s] = LINE_CONTRADICTED;
       else if (known[s]) own[s] = LINE_OPEN;
       else if (count[s] == 1 && ended[s]) own[s] = LINE_OPEN;
+      waits[s] = !in_sequence[s] && own[s] != LINE_CONTRADICTED && !known[s] && !(count[s] == 1 && ended[s]);
     end
 
     // Open lines by the other three, once all are at their place and trusted or open
@@ -1660,7 +1662,7 @@ class d2d_tb_model;
       if (!decided) continue;
       if (same) begin
         state[s] = LINE_TRUSTED;
-      end else if (one) begin
+      end else if (one && !waits[s]) begin
         state[s] = LINE_CONTRADICTED;
         against[s] = first;
       end
@@ -1671,13 +1673,13 @@ class d2d_tb_model;
     wrong_now = drop;
 
     // Lines that another stripe lacks: its row, and the line after its kept number while its
-    // oldest line is trusted and not in sequence
+    // oldest line is trusted by confirmation
     for (int s = 0; s < GROUPS; s++) begin
       if (kept_number(kept_now[s]) < 0) continue;
       for (int t = 0; t < GROUPS; t++) begin
         if (t == s || !holds[t]) continue;
         if (!lacks_number(kept_now[s], number[t])
-            && !(state[s] == LINE_TRUSTED && !in_sequence[s] && number[t] == (kept_number(kept_now[s]) + 1) % 1024))
+            && !(own[s] == LINE_TRUSTED && !in_sequence[s] && number[t] == (kept_number(kept_now[s]) + 1) % 1024))
           continue;
         if (wrong_now[t]) begin
           why = $sformatf("stripe %0d's contradicted line carries a number that stripe %0d lacks", t, s);
@@ -1756,9 +1758,10 @@ class d2d_tb_model;
       if (lost_now[s] > 0) why = $sformatf("stripe %0d drops a line behind its lost place", s);
       if (placed[s]) kept_after[s] = kept_place[s];
       else if (!wrong_now[s]) kept_after[s] = kept_code(number[s], state[s] == LINE_TRUSTED, 0);
-      else if (against[s] >= 0) kept_after[s] = kept_lacked(kept_now[s], against[s], !confirmed[s]);
+      else if (against[s] >= 0)
+        kept_after[s] = kept_lacked(kept_now[s], against[s], !confirmed[s] && number[s] != (against[s] + 1) % 1024);
       else if (kept_number(kept_now[s]) >= 0)
-        kept_after[s] = kept_lacked(kept_now[s], (kept_number(kept_now[s]) + 1) % 1024, kept_backed(kept_now[s]));
+        kept_after[s] = kept_lacked(kept_now[s], (kept_number(kept_now[s]) + 1) % 1024, 1'b0);
       else opened[s] = 1'b1;
     end
     restart = lagged != 0;
