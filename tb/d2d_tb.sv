@@ -1049,9 +1049,15 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- datapath reset
 
-  // A reset cuts its group's line without lb_lost, and the group's later lines are outvoted before
-  // their next headers are taken, until the realignment time-out. With lines back to back that
-  // comes as lines complete, so which lines it takes is left open in the model.
+  // A reset cuts its group's line without lb_lost. The group's next line is open, the others
+  // outvote it once its next header is taken, and they drop the cut line as a lag. The line after
+  // that is trusted by confirmation and makes them drop their copy of the outvoted line too, but
+  // its kept number stays one place behind theirs until it is released. The next reset comes two
+  // lines later on the next group, whose open line then has no three stripes at its place to vote
+  // on it, so the four wait for the realignment time-out. Each time-out takes two or three lines
+  // per stripe, and only 100, 101, 107, 113 and 119 leave.
+  // With lines back to back the time-outs come as lines complete, so which lines each one takes
+  // is left open in the model.
   task automatic test_reset_dp();
     power_on();
     for (int g = 0; g < GROUPS; g++) set_skew(g, 24 + 4 * g, 24);
@@ -1411,7 +1417,7 @@ module d2d_tb #(
   // on every lane. The three that agree drop their stale lines at the realignment time-out, and
   // from the first right header on every line leaves. Gaps of six idle words between lines keep
   // the time-outs clear of line completions, where the model cannot tell which lines they take.
-  task automatic stale_frame(int stripe, int wrong, int gap = 6);
+  task automatic stale_frame(int stripe, int wrong, int gap = 6, int first_left = -1);
     entry_t entry;
     int numbers [$];
     clear_left();
@@ -1430,7 +1436,8 @@ module d2d_tb #(
     push_all(idle_entry(100));
     drain();
     check_status();
-    for (int n = 103 + wrong; n <= 116; n++) numbers.push_back(n);
+    if (first_left < 0) first_left = 103 + wrong;
+    for (int n = first_left; n <= 116; n++) numbers.push_back(n);
     expect_left(numbers, $sformatf("stripe %0d with %0d wrong headers", stripe, wrong));
   endtask
 
@@ -1441,6 +1448,11 @@ module d2d_tb #(
   // between LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE. That split is checked against the
   // other counters here instead: every dropped line is counted once by the top and once by its
   // partition, and every line written was released or dropped.
+  // With no gaps the three drop their lines as lags with no time-out between, and stripe 3 falls
+  // one more place behind in each round of three wrong lines. Its 605 is trusted by confirmation
+  // and so lacks 105, and step 2 then drops it against the others' 106, which it then lacks too.
+  // By the end of the wrong headers its right 109 stands after a kept 110 and is outvoted, and its
+  // 110 is trusted by confirmation and lacks 112, so 109 to 112 are lost and 113 to 116 leave.
   task automatic test_stale_packed();
     logic [31:0] data;
     int released;
@@ -1455,8 +1467,8 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
     model.realign_tolerated = 1'b1;
-    stale_frame(3, 6, 0);
-    if (isp.lines_seen != 8) fail($sformatf("%0d lines released, expected 8", isp.lines_seen));
+    stale_frame(3, 6, 0, 113);
+    if (isp.lines_seen != 4) fail($sformatf("%0d lines released, expected 4", isp.lines_seen));
 
     read_reg(REG_LINES_RELEASED, data);
     released = int'(data);
@@ -2783,10 +2795,14 @@ module d2d_tb #(
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
     // Group 1 loses line 402 at the line time-out while it holds no line, so the others drop 402 as
     // a lag. It receives no 403 while its lanes lock again. Its 410 follows a backed kept number, so
-    // it is open, and the others' 403 outvotes it before the header of 411 is taken, which leaves
-    // the new kept number 403 backed. Group 1 then stays one line behind: each of its lines is
-    // outvoted by the others' line before it, which they drop as a lag, and their 413 goes at the
-    // realignment time-out. Only 400 and 401 leave.
+    // it is open, and once the header of 411 is taken the others' 403 outvotes it. It was confirmed,
+    // so its new kept number 403 is not backed, and the others drop 403 as a lag. Their 410 then
+    // follows a backed 403 and is open, while group 1's 411 is trusted by confirmation, so no
+    // single number stands against their 410 and the four wait for the realignment time-out, which
+    // takes 410 to 412. 400, 401 and 413 leave.
+    // The outvote comes with the time-out's count at about 530 and the time-out as 412 completes,
+    // both closer than the model can time, so these realignment cases are allowed.
+    model.realign_tolerated = 1'b1;
     push_all(idle_entry(12));
     push_frame(400, 4);
     push_all(idle_entry(40));
@@ -2815,7 +2831,7 @@ module d2d_tb #(
     check_partition(1, P_IRQ_STATUS);
     drain();
     check_status();
-    if (isp.lines_seen != 2) fail($sformatf("%0d lines released around the line time-out, expected 2", isp.lines_seen));
+    if (isp.lines_seen != 3) fail($sformatf("%0d lines released around the line time-out, expected 3", isp.lines_seen));
   endtask
 
   // ---------------------------------------------------------------- buffer full
