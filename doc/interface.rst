@@ -741,7 +741,9 @@ line more than the others, and the second of them leaves beside the others'
 line of its number. Faults on two groups at one place and three or more faulty
 lines in a row can cost more lines and can fall to the time-out. Where a backed
 number is kept, a line that vanishes without ``lb_lost`` (a start code lost on
-the link) costs the line after it as well.
+the link, or a line cut by a datapath clear or a line time-out) costs the line
+after it as well. Where the vanished line is a frame's last, or datapath clears
+follow each other within a few lines, more lines go, up to a time-out.
 
 CRC. For each stripe the top computes the CRC over the 252 output beats and
 compares it with ``out_crc`` at the last beat. A match counts in CRC_GOOD_S, a

@@ -439,9 +439,13 @@ An open line is outvoted only once its own next header has come or its run has
 ended. When it is outvoted while confirmed, or while it carries the others'
 number plus one, its new kept number is not backed. A line whose number is
 right but which follows a line that vanished without ``lb_lost``, or a datapath
-clear, is such a line, so only it and the vanished lines are lost, and the
-stripe is judged by confirmation until it is in sequence again, rather than
-every later line of the run being open and outvoted in turn. Confirmation
+clear, is such a line, so within a frame only it and the vanished lines are
+lost, and the stripe is judged by confirmation until it is in sequence again,
+rather than every later line of the run being open and outvoted in turn. Where
+the vanished line was a frame's last, the other three's first line of the next
+frame is open while the stripe's own is trusted by confirmation, no vote
+decides, and the time-out takes the lines held (run ``lane_stop``); datapath
+clears two lines apart end the same way (run ``reset_dp``). Confirmation
 serves wherever no backed number is kept: after a reset, a time-out or such an
 outvote. Step 2 then lines the stripes up, since after a reset a group that
 runs late can hold a line that an early group caught only in part.
