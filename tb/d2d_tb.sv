@@ -1500,6 +1500,8 @@ module d2d_tb #(
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
+    // An open line is outvoted only at its own next header or run end, which the model cannot time
+    model.realign_tolerated = 1'b1;
     stale_frame(3, 6);
     stale_frame(1, 4);
     stale_frame(0, 5);
@@ -2132,6 +2134,8 @@ module d2d_tb #(
   // confirmation alone, and the stripe lacks 511, which the others drop as a lag (3). That makes 7
   // in every case.
   task automatic test_realign_vanished_line();
+    // One decision comes with lines held for 535 cycles, too close to the 540-cycle time-out to order
+    model.realign_tolerated = 1'b1;
     vanished_line(1, 40, "vanished line, late group");
     vanished_line(1, 0, "vanished line, group in step");
     vanished_line(1, -40, "vanished line, early group");
@@ -2849,6 +2853,9 @@ module d2d_tb #(
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hF01F);
+    // Stripe 1's open lines are outvoted only at their own next header or run end, which the model
+    // cannot place against its header timing
+    model.realign_tolerated = 1'b1;
     push_all(idle_entry(12));
     for (int k = 0; k < 8; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
