@@ -100,22 +100,17 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=train_repair,dead_clock,skew_three_high,realign_wrong_then_lost",
+   "+test=train_repair,dead_clock,skew_three_high,realign_wrong_then_lost,realign_late_frame_end,realign_lost_then_wrong,realign_early_lost_before_restart",
    "+test=skew,sweep_stop_first,early_lost_line",
    "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp,stop_in_reset,sweep_stop_middle",
    "+test=fail_slip,lane_stop,header_two_high,late_lost_line",
    "+test=header,lagging,header_ahead +fwd_step_ns=0 +fwd_jitter_ps=20",
    "+test=apb_walk,core_stop,drop_full,buffer_full,late_first_line",
-   "+test=retrain,false_lock,clock_stop,stop_blip",
+   "+test=retrain,false_lock,clock_stop,stop_blip,realign_late_frame_start,realign_vanished_line",
    "+test=scan_reset,scan_restart,stale_lines,header_behind,skew_header +fwd_step_ns=0",
-   "+test=drift",
-   "+test=repair_race,sweep_stop_last,stale_packed,header_one_high,skew_frame_start",
-   "+test=realign_late_frame_end,realign_lost_then_wrong,realign_early_lost_before_restart",
-   "+test=realign_late_frame_start",
-   "+test=realign_fault_sweep",
-   "+test=realign_start_pair",
-   "+test=realign_vanished_line"
+   "+test=drift,realign_fault_sweep,realign_start_pair",
+   "+test=repair_race,sweep_stop_last,stale_packed,header_one_high,skew_frame_start"
   ]
  },
  "spec": "doc/spec.rst",
