@@ -15,7 +15,7 @@ on its own estimate. The specification's clock structure section gives the reaso
 buffered once in the north strip and has its own tree in its partition.
 
 Every figure below comes from ``make clock-report`` on the routed layout of
-release 1.4 (commit 01adbe9), both levels with the parasitics that the sign-off
+release 1.5 (commit d62a1ab), both levels with the parasitics that the sign-off
 command extracts, in the functional mode.
 Times are in ns from the block's clock port.
 
@@ -30,49 +30,49 @@ Core clock
      - slow min / mean / max
      - fast min / mean / max
    * - top registers
-     - 3,238
-     - 2.198 / 2.431 / 2.651
-     - 0.900 / 1.054 / 1.138
+     - 3,430
+     - 2.197 / 2.482 / 2.662
+     - 0.972 / 1.088 / 1.147
    * - ``u_stripe0`` registers
      - 2,023
-     - 2.405 / 2.479 / 2.562
-     - 1.025 / 1.053 / 1.085
+     - 2.415 / 2.495 / 2.570
+     - 1.074 / 1.100 / 1.153
    * - ``u_stripe1`` registers
      - 2,023
-     - 2.396 / 2.470 / 2.552
-     - 1.017 / 1.045 / 1.077
+     - 2.408 / 2.487 / 2.562
+     - 1.069 / 1.095 / 1.149
    * - ``u_stripe2`` registers
      - 2,023
-     - 2.454 / 2.528 / 2.610
-     - 1.054 / 1.083 / 1.114
+     - 2.453 / 2.532 / 2.608
+     - 1.096 / 1.122 / 1.176
    * - ``u_stripe3`` registers
      - 2,023
-     - 2.436 / 2.510 / 2.592
-     - 1.042 / 1.071 / 1.102
+     - 2.443 / 2.522 / 2.598
+     - 1.089 / 1.115 / 1.168
    * - SRAMs of ``u_stripe0`` (four)
      - 4
-     - 2.134 to 2.170
-     - 0.917 to 0.933
+     - 2.182 to 2.184
+     - 0.952 to 0.964
    * - SRAMs of ``u_stripe1`` (four)
      - 4
-     - 2.124 to 2.160
-     - 0.910 to 0.925
+     - 2.174 to 2.176
+     - 0.947 to 0.959
    * - SRAMs of ``u_stripe2`` (four)
      - 4
-     - 2.182 to 2.218
-     - 0.947 to 0.963
+     - 2.220 to 2.222
+     - 0.974 to 0.986
    * - SRAMs of ``u_stripe3`` (four)
      - 4
-     - 2.164 to 2.200
-     - 0.935 to 0.951
+     - 2.210 to 2.212
+     - 0.967 to 0.979
    * - pass-map SRAM
      - 1
-     - 2.424
-     - 1.023
+     - 2.473
+     - 1.083
 
-Core skew over both levels, the 17 SRAM clock pins included, is 0.526 ns at the
-slow corner and 0.237 ns at the fast corner (limit 0.7 ns), 0.453 and 0.237 ns
-over the registers alone. Insertion is at most 2.651 ns (limit 5.1 ns), among
+Core skew over both levels, the 17 SRAM clock pins included, is 0.488 ns at the
+slow corner and 0.228 ns at the fast corner (limit 0.7 ns), 0.464 and 0.204 ns
+over the registers alone. Insertion is at most 2.662 ns (limit 5.1 ns), among
 the top's registers. The line-buffer SRAM clocks arrive about 0.3 ns before
 their partition's registers on purpose, which gives the SRAM read path its
 margin. The partition's own tree came out about 0.17 ns deeper than release
@@ -94,8 +94,8 @@ figures.
      - fast: insertion, skew
    * - ``phy0_rx_clk`` to ``phy3_rx_clk``, each
      - 7,064
-     - 1.241 to 1.644, 0.402
-     - 0.541 to 0.727, 0.186
+     - 1.074 to 1.490, 0.416
+     - 0.486 to 0.669, 0.183
 
 The limit is 0.5 ns per domain. The earliest sinks are the lane capture flops
 on the tree's short first branch.
@@ -112,19 +112,25 @@ Hold cells
      - of cell area (um2)
      - share
    * - ``d2d_stripe``, each instance
-     - 569
-     - 6,456
-     - 896,234
-     - 0.72%
+     - 795
+     - 9,001
+     - 904,852
+     - 0.99%
    * - ``d2d_rx``
-     - 496
-     - 6,216
-     - 402,909
-     - 1.54%
+     - 1,153
+     - 14,904
+     - 450,111
+     - 3.31%
 
-Both levels meet the 2% target. The cell area includes the spare cells (1.50%
-of the partition's and 1.86% of the top's). The top's ISP clock delay buffers
-are clock tree cells and are not counted. The top had 2.75% when the ISP
+The partition meets the 2% target and the top misses it, which signoff/pending
+lists. Most of the top's hold cells sit on the paths from the partitions'
+outputs into the first stripe stage's registers, and on scan hops into them,
+whose side-tap clock arrives later after global routing than the clock tree
+expects (run record of release 1.5). Release 1.4's top had 1.54%.
+
+The cell area includes the spare cells (1.51% of the partition's and 1.95% of
+the top's). The top's ISP clock delay buffers are clock tree cells and are not
+counted. The top had 2.75% when the ISP
 registers sat at the top's mean arrival and the first stripe stage 0.1 ns
 ahead (release 1.2 run record).
 
@@ -140,12 +146,12 @@ with the latency of the top's registers, from which the output budgets count.
    * - corner
      - top registers, mean (ns)
    * - slow
-     - 2.431
+     - 2.482
    * - fast
-     - 1.054
+     - 1.088
 
 Flat timing reads the same constraints over both levels, where the mean runs
-over all 11,330 registers. From the means above that is about 2.48 ns at the
-slow corner and 1.06 ns at the fast one. The ISP and tap-control outputs meet
+over all 11,522 registers. From the means above that is about 2.50 ns at the
+slow corner and 1.10 ns at the fast one. The ISP and tap-control outputs meet
 hold against both references, so a capture clock anywhere between them is
 safe.

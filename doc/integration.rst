@@ -388,37 +388,38 @@ coverage alone needs 65 to 75 clusters.
      - ``d2d_stripe``
      - ``d2d_rx``
    * - standard cells, area
-     - 39,665, 882,619 um2
-     - 22,041, 395,461 um2
+     - 40,389, 891,206 um2
+     - 25,590, 439,943 um2
    * - grid points, without room, pruned, added
-     - 55, 15, 15, 42
+     - 55, 19, 12, 48
      - 226, 138, 23, 9
    * - clusters
-     - 67
+     - 72
      - 74
    * - cells in a cluster
-     - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, 2 OAI21, MUX2,
+     - register, 2 NAND2, 2 NOR2, 2 inverters, 2 AOI21, OAI21, MUX2,
        buffer, 1 tie-high and 3 tie-low
-     - register, NAND2, NOR2, inverter, 1 tie-high and 1 tie-low
+     - register, NAND2, NOR2, inverter, AOI21, OAI21, 1 tie-high and
+       1 tie-low
    * - spare area, share
-     - 13,129 um2, 1.49%
-     - 7,250 um2, 1.83%
+     - 13,456 um2, 1.51%
+     - 8,593 um2, 1.95%
    * - farthest cell from its nearest cluster
-     - 149.5 um
-     - 142.1 um
+     - 141.9 um
+     - 143.3 um
    * - farthest spare from its cluster's center
-     - 184.7 um
-     - 28.5 um
+     - 224.0 um
+     - 32.1 um
    * - router markers and antenna violations after routing
      - 0
      - 0
 
-The figures come from the ECO stage's reports of the release 1.4 layout
-(commit 01adbe9). Gaps as wide as a register (16.8 um) are rare in the partition's
+The figures come from the ECO stage's reports of the release 1.5 layout
+(commit d62a1ab). Gaps as wide as a register (16.8 um) are rare in the partition's
 logic, so a few registers sit far from the rest of their cluster. Every other
 cell keeps its place, orientation and signal connections, which the stage
-checks. The sign-off runs of release 1.4 judge both levels with their spares,
-DRC and LVS included (release 1.4 run record).
+checks. The sign-off runs of release 1.5 judge both levels with their spares,
+DRC and LVS included (release 1.5 run record).
 
 Every input is tied through the cluster's own tie cells, with at most 8 inputs
 on a tie, the Liberty fanout limit. The register's ``RESET_B`` is tied high
