@@ -1014,5 +1014,14 @@ Changes after the freeze:
        lines
      - Lost lines are counted at their places and filled from the others, a
        line that its own stripe cannot back is decided by the other three at
-       its place, and the partition pulses ``lb_lost`` for a line that finds no
-       SRAM free (interface description, Realignment)
+       its place once its own next header has come or its run has ended, and
+       the partition pulses ``lb_lost`` for a line that finds no SRAM free
+       (interface description, Realignment). Runs ``realign_start_pair``,
+       ``realign_vanished_line`` and ``realign_fault_sweep`` cover the cases
+       worked from the rule
+   * - routed top with the larger controller: the core reset's release missed
+       recovery at the ISP registers, and the shift mode's one-period bound
+       from the reset port missed there as well
+     - The functional constraints give the release two cycles to the stripe
+       pipes, whose inputs are idle then (two assertions), and the first two
+       pipe stages' pixel and CRC registers have no reset (Resets)
