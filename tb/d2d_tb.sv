@@ -1054,7 +1054,7 @@ module d2d_tb #(
   // that is trusted by confirmation and makes them drop their copy of the outvoted line too, but
   // its kept number stays one place behind theirs until it is released. The next reset comes two
   // lines later on the next group, whose open line then has no three stripes at its place to vote
-  // on it, so the four wait for the realignment time-out. Each time-out takes two or three lines
+  // on it, so the four wait for the realignment time-out. Each time-out takes up to three lines
   // per stripe, and only 100, 101, 107, 113 and 119 leave.
   // With lines back to back the time-outs come as lines complete, so which lines each one takes
   // is left open in the model.
@@ -1414,9 +1414,10 @@ module d2d_tb #(
   // ---------------------------------------------------------------- stale lines after wrong numbers
 
   // Frames of lines 103 to 116 in which the first headers of one stripe carry the number plus 500
-  // on every lane. The three that agree drop their stale lines at the realignment time-out, and
-  // from the first right header on every line leaves. Gaps of six idle words between lines keep
-  // the time-outs clear of line completions, where the model cannot tell which lines they take.
+  // on every lane. With gaps of six idle words between lines, each wrong line is dropped against
+  // the three that agree once it has ended its run or its next header has been taken, and they
+  // then drop their own line as a lag. Only the wrong lines are lost, and from the first right
+  // header on every line leaves.
   task automatic stale_frame(int stripe, int wrong, int gap = 6, int first_left = -1);
     entry_t entry;
     int numbers [$];
@@ -1442,17 +1443,17 @@ module d2d_tb #(
   endtask
 
   // The same frame with lines back to back on all four groups, stripe 3's first six headers
-  // wrong. The time-out's count then reaches 540 cycles in about the cycle in which a line
-  // completes, so the model cannot say which lines each time-out takes. It still predicts the
-  // lines released, their CRCs and every other counter, and leaves open only how the drops split
-  // between LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE. That split is checked against the
-  // other counters here instead: every dropped line is counted once by the top and once by its
-  // partition, and every line written was released or dropped.
+  // wrong. Where a decision falls next to a status edge that the model cannot time, it still
+  // predicts the lines released, their CRCs and every other counter, and leaves open only how the
+  // drops split between LINES_MISMATCH, LINES_TIMEOUT and DROP_RELEASE. That split is checked
+  // against the other counters here instead: every dropped line is counted once by the top and
+  // once by its partition, and every line written was released or dropped.
   // With no gaps the three drop their lines as lags with no time-out between, and stripe 3 falls
   // one more place behind in each round of three wrong lines. Its 605 is trusted by confirmation
   // and so lacks 105, and step 2 then drops it against the others' 106, which it then lacks too.
   // By the end of the wrong headers its right 109 stands after a kept 110 and is outvoted, and its
-  // 110 is trusted by confirmation and lacks 112, so 109 to 112 are lost and 113 to 116 leave.
+  // 110 is trusted by confirmation and lacks 112. Stripe 3 then drops its 110 to 112 as lags
+  // behind the others' 113, so 109 to 112 are lost and 113 to 116 leave.
   task automatic test_stale_packed();
     logic [31:0] data;
     int released;
@@ -1509,9 +1510,10 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- a header 3 ahead
 
-  // Stripe 0's header of line 302 carries 305, which does not follow its kept 301. Once the header
-  // of 303 contradicts it, stripe 0 drops it and the others drop 302 as a lag in the same
-  // decision, and every other line leaves with no buffer full.
+  // Stripe 0's header of line 302 carries 305, which does not follow its backed kept 301, so the
+  // line is open. Once the header of 303 has been taken the other three outvote it with 302, and
+  // in the next decision they drop 302 as a lag, since stripe 0 then lacks it. Every other line
+  // leaves with no buffer full.
   task automatic test_header_ahead();
     entry_t entry;
     logic [31:0] data;
@@ -1550,8 +1552,9 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- a header behind
 
-  // Stripe 1's header of line 322 carries 320 on every lane. The header of 323 contradicts it, so
-  // stripe 1 drops it and the others drop 322 as a lag, and every other line leaves.
+  // Stripe 1's header of line 322 carries 320 on every lane, so the line is open and is outvoted
+  // by the others' 322 once the header of 323 has been taken. Stripe 1 then lacks 322, which the
+  // others drop as a lag, and every other line leaves.
   task automatic test_header_behind();
     entry_t entry;
     logic [31:0] data;
@@ -1621,10 +1624,10 @@ module d2d_tb #(
     expect_left(numbers, what);
   endtask
 
-  // Stripe 0 drops lines 444 and 445 at the header vote. Its 446 is confirmed by the header of 447,
-  // so the others drop 444, the line after stripe 0's kept 443, as a lag. When they complete 445,
-  // stripe 0 leads by at most 2, so they drop it as a lag too, and all go on with 446. No time-out
-  // comes near, since each lag drop starts its count again.
+  // Stripe 0 runs ahead and loses lines 444 and 445 at the header vote while it still holds 443,
+  // so the two go together as one lost place after 443. Once 443 has been released, the others'
+  // 444 and then their 445 fill that place as lags, and stripe 0's 446 follows in sequence. No
+  // time-out comes near, since each lag drop starts its count again.
   task automatic test_skew_header();
     logic [31:0] data;
     power_on();
@@ -1656,8 +1659,9 @@ module d2d_tb #(
   // A frame of lines first to first + 9, modulo 1024, in which the header of line first + 2 on
   // group wrong carries first + 2 + ahead on every lane. Group wrong sends the frame late cycles
   // after the others. The line itself is lost and every other line leaves on all four stripes.
-  // Stripe wrong drops its line once the header of first + 3 contradicts it, and in the same
-  // decision the others drop first + 2 as a lag, so LINES_MISMATCH counts 4.
+  // The wrong line does not follow its backed kept number, so it is open, and once the header of
+  // first + 3 has been taken the other three outvote it with first + 2. Stripe wrong then lacks
+  // first + 2, which the others drop as a lag, so LINES_MISMATCH counts 4.
   task automatic near_frame(int first, int wrong, int ahead, int late, string what);
     logic [31:0] data;
     int numbers [$];
@@ -1791,11 +1795,11 @@ module d2d_tb #(
   endfunction
 
   // A group 330 to 450 cycles behind the others loses line first + 2 to its header. It holds no
-  // line then, since the others have waited for its first + 1, so the lost line stands in for
-  // first + 2, and the others drop their copies as a lag once the release of first + 1 has ended.
-  // Then another group, two words behind the others but otherwise in step, loses two lines in a
-  // row, each while it holds none, and the others drop both as lags. Only the lost lines are
-  // missing, and the time-out never comes near.
+  // line then, since the others have waited for its first + 1, so it has a lost place after
+  // first + 1 at once, which the others' first + 2 fills as a lag once the release of first + 1
+  // has ended. Then another group, two words behind the others but otherwise in step, loses two
+  // lines in a row, each while it holds none, and the others' copy fills each lost place in turn.
+  // Only the lost lines are missing, and the time-out never comes near.
   task automatic test_late_lost_line();
     int first;
     int faulty;
@@ -1832,9 +1836,10 @@ module d2d_tb #(
   endtask
 
   // A frame of lines first to first + 9, then after idle words a frame whose numbers start again
-  // at 0, with both frames 330 to 450 cycles late on one group, whose copy of line 0 carries 7. Its
-  // next line carries 1, and the others hold line 0, trusted, so the line is contradicted and
-  // stands in for line 0, which the others drop as a lag. Only that line is lost.
+  // at 0, with both frames 330 to 450 cycles late on one group, whose copy of line 0 carries 7.
+  // Line 0 does not follow the backed kept number first + 9, so it is open on every stripe. Once
+  // the late group's next header, 1, has been taken, the other three outvote its 7 with 0, and it
+  // lacks 0, which they drop as a lag. Its 1 is then in sequence, and only line 0 is lost.
   task automatic test_late_first_line();
     int first;
     int faulty;
@@ -1894,13 +1899,13 @@ module d2d_tb #(
 
   // Group 3 runs 330 to 450 cycles ahead of the others and loses line first + 2 to its header
   // while it still holds first + 1, so once first + 1 has been released stripe 3 has a lost place
-  // there. On group 2 the header of first + 2 carries another number. Stripes 0 and 1 fill the lost
-  // place with their first + 2 as a lag, and stripe 2 then stands at the place that stripe 3 lacks
-  // and drops its wrong line as a lag too. Only first + 2 is lost, and LINES_MISMATCH counts 3.
-  // Stripe 2's wrong line follows a backed kept number, so it is open at once, and it completes
-  // within a cycle or two of the others' first + 2, so it may fill the lost place first. The same
-  // lines go either way, but the kept numbers after it differ, and the model cannot tell which
-  // order the design sees.
+  // there. On group 2 the header of first + 2 carries another number. That line follows a backed
+  // kept number, so it is open, and like the first + 2 of stripes 0 and 1 it can fill the lost
+  // place. All three drop their line as a lag, together when they fill the place in one decision
+  // (stripe 3 then keeps the trusted first + 2), or one after the other, the later ones standing
+  // at the place that stripe 3 then lacks. Only first + 2 is lost, and LINES_MISMATCH counts 3.
+  // The lines complete within a cycle or two of each other, and the kept numbers after the fill
+  // differ with the order, which the model cannot tell.
   task automatic test_early_lost_line();
     int first;
     int wrong_number;
@@ -2797,13 +2802,13 @@ module d2d_tb #(
     bring_up_plain();
     for (int g = 0; g < GROUPS; g++) write_reg(partition_address(g, P_IRQ_ENABLE), 32'h3F);
     write_reg(REG_IRQ_ENABLE, 32'hFF1F);
-    // Group 1 loses line 402 at the line time-out while it holds no line, so the others drop 402 as
-    // a lag. It receives no 403 while its lanes lock again. Its 410 follows a backed kept number, so
-    // it is open, and once the header of 411 is taken the others' 403 outvotes it. It was confirmed,
-    // so its new kept number 403 is not backed, and the others drop 403 as a lag. Their 410 then
-    // follows a backed 403 and is open, while group 1's 411 is trusted by confirmation, so no
-    // single number stands against their 410 and the four wait for the realignment time-out, which
-    // takes 410 to 412. 400, 401 and 413 leave.
+    // Group 1 loses line 402 at the line time-out while it holds no line, so the others' 402 fills
+    // its lost place after 401 as a lag. It receives no 403 while its lanes lock again. Its 410
+    // follows a backed kept number, so it is open, and once the header of 411 is taken the others'
+    // 403 outvotes it. It was confirmed, so its new kept number 403 is not backed, and the others
+    // drop 403 as a lag. Their 410 then follows a backed 403 and is open, while group 1's 411 is
+    // trusted by confirmation, so no single number stands against their 410 and the four wait for
+    // the realignment time-out, which takes 410 to 412. 400, 401 and 413 leave.
     // The outvote comes with the time-out's count at about 530 and the time-out as 412 completes,
     // both closer than the model can time, so these realignment cases are allowed.
     model.realign_tolerated = 1'b1;
@@ -2840,11 +2845,11 @@ module d2d_tb #(
 
   // ---------------------------------------------------------------- buffer full
 
-  // Stripe 1's lines carry numbers 500 ahead. Its first line differs from the other three's in step
-  // 2, so it lacks their 600, which they drop as a lag. Each later line of stripe 1 follows a backed
-  // kept number and is open, the other three outvote it with their line, and they drop that line as
-  // a lag. Every line is lost on all four, each lag drop starts the realignment time-out again, and
-  // no buffer fills.
+  // Stripe 1's lines carry numbers 500 ahead. Its first line is dropped against the other three's
+  // 600 once it has ended its run or its next header has been taken, so it lacks 600, which they
+  // drop as a lag. Each later line of stripe 1 does not follow its kept number and goes the same
+  // way against the other three's line. Every line is lost on all four, each lag drop starts the
+  // realignment time-out again, and no buffer fills.
   task automatic test_drop_full();
     logic [31:0] data;
     entry_t entry;

@@ -11,7 +11,7 @@ class d2d_tb_line;
   logic [15:0] crc;
   longint      complete;    // core cycle at which the top sees it complete
   bit          run_start;
-  bit          run_start_unsure;   // its start code came next to the 24-cycle gap, or after an unwritten line
+  bit          run_start_unsure;   // its start code came next to the 24-cycle gap
 
   function new(int stripe_index);
     stripe = stripe_index;

@@ -194,10 +194,11 @@ class d2d_tb_model;
   longint      early_until;
   longint      noted_until;
 
-  // A test may let realignment cases next to the time-out pass. Which lines the time-out or a
-  // decision then takes is unknown, so the split of drops between LINES_MISMATCH, LINES_TIMEOUT
-  // and each partition's DROP_RELEASE is left open. Every other register is still compared, so a
-  // case that changes more than that split fails the test.
+  // A test may let pass the realignment cases that the model cannot time, such as a decision next
+  // to the time-out or one that rests on a next header, a run end or a kept number left open.
+  // Which lines the time-out or a decision then takes is unknown, so the split of drops between
+  // LINES_MISMATCH, LINES_TIMEOUT and each partition's DROP_RELEASE is left open. Every other
+  // register is still compared, so a case that changes more than that split fails the test.
   bit          realign_tolerated;
   int          realign_unsure;
   string       realign_unsure_why;
@@ -1536,9 +1537,10 @@ class d2d_tb_model;
     end
   endfunction
 
-  // Stripe s's line k, its last, has gone 48 cycles after its trailer with no next header. Whether
-  // the count starts again when the line becomes the only one, or when a next line is cut, is left
-  // open, so a case where that matters is in doubt.
+  // Stripe s's line k, its last, ends its run once it has been the only complete line for 48
+  // cycles with no next header taken. The model counts from the line's completion, and a case in
+  // which counting from its becoming the only line, or from a next line cut after its header,
+  // would end the run at another time is in doubt.
   function void run_end_status(int s, int k, longint at, output bit ended, output bit doubt);
     longint from;
     longint later;
