@@ -75,7 +75,7 @@
    "+test=workload",
    "+test=train_repair,dead_clock,skew_three_high,realign_wrong_then_lost,realign_late_frame_end,realign_lost_then_wrong,realign_early_lost_before_restart",
    "+test=skew,sweep_stop_first,early_lost_line",
-   "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=reset_bridge,realign_restart_place,realign_first_line_lost +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_dp,stop_in_reset,sweep_stop_middle",
    "+test=fail_slip,lane_stop,header_two_high,late_lost_line",
    "+test=header,lagging,header_ahead +fwd_step_ns=0 +fwd_jitter_ps=20",

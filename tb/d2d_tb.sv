@@ -2146,6 +2146,82 @@ module d2d_tb #(
     vanished_line(1, -40, "vanished line, early group");
   endtask
 
+  // ---------------------------------------------------------------- the lacked place
+
+  // Lines 600 to 609 leave, so every stripe keeps a backed 609. After 12 idle words a frame starts
+  // again at 0, and group 2's copy of line 0 carries 7. All four lines 0 are open, and once its
+  // next header has been taken stripe 2 is outvoted with 0 (1 in LINES_MISMATCH). It lacks 0 at
+  // the place after 609, so the others drop their 0 there as a lag (3) and keep 0 as well. Their 1
+  // then stands after 0, not at the lacked place, and lines 1 to 9 leave on all four in sequence.
+  task automatic test_realign_restart_place();
+    int numbers [$];
+    int header_drops [GROUPS];
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
+    offset_start(2, 0, 1'b1);
+    clear_left();
+    faulty_frame(600, -1, 0, 0, -1, 0, 0);
+    push_all(idle_entry(12));
+    faulty_frame(0, -1, 0, 0, 2, 0, 7);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(600, 10, 0, 0, numbers);
+    frame_numbers(0, 10, 0, 1, numbers);
+    expect_lines(numbers, 19, 4, header_drops, "stripe 2 lacks line 0 after 609");
+  endtask
+
+  // ---------------------------------------------------------------- a contradicted line with no kept number
+
+  // Right after the power-on no stripe keeps a number. Group 3 runs 20 words behind the others.
+  // The header of 1022, the first line of a three-line frame, has no majority on any group, so all
+  // four stripes have a lost place after no kept number, and they give it up together. Stripe 3's
+  // 1023 carries 500, and its next header 0 contradicts it, since the line follows 1022's trailer
+  // and does not start a run. The stripe drops it (1 in LINES_MISMATCH) and has a lost place again,
+  // which the others fill with their trusted 1023 as a lag (3). All four then keep 1023, so line 0
+  // is in sequence and leaves before it ends its run. After 40 idle words a frame of lines 1 to 6
+  // follows in sequence.
+  task automatic test_realign_first_line_lost();
+    entry_t entry;
+    logic [31:0] data;
+    int numbers [$];
+    int header_drops [GROUPS];
+    for (int g = 0; g < GROUPS; g++) header_drops[g] = 1;
+    offset_start(3, 120, 1'b1);
+    // The model's record of a decision that may come a few cycles early has no room for the lost
+    // place that the decision opens, so it takes the contradiction of 500 for two decisions. We
+    // allow that one case and check each partition's DROP_RELEASE here instead.
+    model.realign_tolerated = 1'b1;
+    clear_left();
+    for (int k = 0; k < 3; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        entry = line_entry((k == 0) ? 2'd1 : (k == 2) ? 2'd2 : 2'd0, (1022 + k) % 1024);
+        if (k == 0) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, entry.number};
+          entry.header_spread = 1'b1;
+        end
+        if (k == 1 && g == 3) begin
+          entry.header_lanes = 24'hFFFFFF;
+          entry.header_value = {entry.kind, 10'd500};
+        end
+        sensor[g].push(entry);
+      end
+    end
+    push_all(idle_entry(40));
+    faulty_frame(1, -1, 0, 0, -1, 0, 0, 6);
+    push_all(idle_entry(12));
+    drain();
+    check_status();
+    frame_numbers(0, 7, 0, 0, numbers);
+    expect_lines(numbers, 7, 4, header_drops, "first line lost on every group, stripe 3's next carries 500");
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(partition_address(g, P_DROP_RELEASE), data);
+      if (data != 1) fail($sformatf("DROP_RELEASE of stripe %0d is %0d, expected 1", g, data));
+    end
+    if (model.realign_unsure != 1)
+      fail($sformatf("%0d allowed realignment cases, expected 1: %s", model.realign_unsure, model.realign_unsure_why));
+  endtask
+
   // ---------------------------------------------------------------- seeded header faults on one group
 
   localparam int SWEEP_CASES = 3;
@@ -3235,6 +3311,8 @@ module d2d_tb #(
       "realign_start_pair": test_realign_start_pair();
       "realign_vanished_line": test_realign_vanished_line();
       "realign_fault_sweep": test_realign_fault_sweep();
+      "realign_restart_place": test_realign_restart_place();
+      "realign_first_line_lost": test_realign_first_line_lost();
       "core_stop":    test_core_stop();
       "hosted":       wait (hosted_done);
       default:        fail($sformatf("no test named %s", name));
