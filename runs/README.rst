@@ -460,3 +460,53 @@ clocks.
      - routed
      - clean
      - 402,909
+   * - `release 1.5 <2026-12-27-release-1.5.rst>`_
+     - 0f095d9
+     - d2d_rx
+     - second form of the places rule, 6 threads; the core reset's recovery at the ISP registers missed before the post-route ECO (-0.448 ns), and the ECO's buffers through the crowded band made it -1.949 ns
+     - -1.949
+     - n/a
+     - +0.111
+     - 3,005 tracks after the power recovery
+     - n/a
+     - n/a
+   * - `release 1.5 <2026-12-27-release-1.5.rst>`_
+     - be29a28
+     - d2d_rx
+     - reset release on a multicycle of 2 to the stripe pipes; func +0.350 ns, shift -0.114 ns (reset port to the ISP pixel registers, one-period bound)
+     - +0.350
+     - 0
+     - +0.121
+     - routed
+     - clean
+     - n/a
+   * - `release 1.5 <2026-12-27-release-1.5.rst>`_
+     - 6a812dc
+     - d2d_rx
+     - first two pipe stages' pixel and CRC registers without reset, ECO hold threshold 0.05 ns; shift +1.101 ns; top sign-off ``--only slack,electrical,sdc,exceptions`` passed (on 1f0bf1d's layout, +0.305 / +0.109 ns); hold cells 3.31%
+     - +0.405
+     - 0
+     - +0.124
+     - routed
+     - clean
+     - 450,111
+   * - `release 1.5 <2026-12-27-release-1.5.rst>`_
+     - d62a1ab
+     - d2d_stripe
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS (28 checks)
+     - +0.091
+     - 0
+     - +0.098
+     - routed
+     - clean
+     - 904,852
+   * - `release 1.5 <2026-12-27-release-1.5.rst>`_
+     - d62a1ab
+     - d2d_rx
+     - same run, SIGNOFF OPEN (29 checks passed, mutation bar open, 25 of 30); flat timing +0.167 / +0.063 ns; clock report failed on the top's hold cells (3.31%)
+     - +0.388
+     - 0
+     - +0.124
+     - routed
+     - clean
+     - 450,111
