@@ -70,8 +70,9 @@ it. The [release 1.5 run record](runs/2026-12-27-release-1.5.rst) has the
 failing tests before and after, the layout's trials and the sign-off lines.
 
 Release 1.5 is not signed off: two items stay open. In a fresh clone of
-commit d62a1ab with an empty build folder and an empty HOME, `make signoff`
-rebuilt both levels to GDS in 103 minutes. The partition gave SIGNOFF PASS
+commit d62a1ab with an empty build folder and an empty HOME, make built both
+levels to GDS from the committed files and `make signoff` ran the sign-off
+command at both levels and the project's own checks in 103 minutes. The partition gave SIGNOFF PASS
 with 28 checks. The top gave SIGNOFF OPEN: 29 checks passed, DRC and LVS
 clean, and its mutation check caught 25 of 30 drawn mutants where the bar is
 26, the five survivors being those of release 1.2 (see Open). Of the project's
