@@ -111,12 +111,15 @@ Closed:
   stripe pipes, which two assertions on the pipes' idle inputs back
   (specification, Resets).
 - The reference model and the self-checking testbench: twelve runs holding
-  46 tests, the sign-off limit of runs. New in release 1.5:
+  48 tests, the sign-off limit of runs. New in release 1.5:
   `realign_late_frame_end`, `realign_wrong_then_lost`,
   `realign_lost_then_wrong`, `realign_late_frame_start` and
   `realign_early_lost_before_restart` (the five inputs), and
   `realign_start_pair`, `realign_vanished_line` and `realign_fault_sweep`
-  (cases worked from the rule). Each fails on the RTL before its mend.
+  (cases worked from the rule), and after the sign-off run
+  `realign_restart_place` and `realign_first_line_lost`, which catch the two
+  control mutants of the new logic that survived it. Each fails on the RTL
+  before its mend, or with its mutant.
   `realign_fault_sweep` passed with seeds 2 to 61 besides the regular seed.
   `make rtl-test` and `make four-state-test` pass 13 of 13 on d62a1ab.
 - The partition: a whole sign-off run, SIGNOFF PASS (28 checks), setup
