@@ -190,7 +190,7 @@ class d2d_tb_model;
 
   // A decision that the design may have taken while the model's own status still waited
   bit          early_pending;
-  bit [14:0]   early_outcome;
+  bit [22:0]   early_outcome;
   longint      early_until;
   longint      noted_until;
 
