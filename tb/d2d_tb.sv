@@ -2187,10 +2187,6 @@ module d2d_tb #(
     int header_drops [GROUPS];
     for (int g = 0; g < GROUPS; g++) header_drops[g] = 1;
     offset_start(3, 120, 1'b1);
-    // The model's record of a decision that may come a few cycles early has no room for the lost
-    // place that the decision opens, so it takes the contradiction of 500 for two decisions. We
-    // allow that one case and check each partition's DROP_RELEASE here instead.
-    model.realign_tolerated = 1'b1;
     clear_left();
     for (int k = 0; k < 3; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -2218,8 +2214,6 @@ module d2d_tb #(
       read_reg(partition_address(g, P_DROP_RELEASE), data);
       if (data != 1) fail($sformatf("DROP_RELEASE of stripe %0d is %0d, expected 1", g, data));
     end
-    if (model.realign_unsure != 1)
-      fail($sformatf("%0d allowed realignment cases, expected 1: %s", model.realign_unsure, model.realign_unsure_why));
   endtask
 
   // ---------------------------------------------------------------- seeded header faults on one group
