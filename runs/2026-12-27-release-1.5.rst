@@ -178,7 +178,11 @@ CI (``.ci/run`` in a fresh clone of d62a1ab with an empty HOME) passed 19 of 19
 steps in 55 minutes beside the sign-off run. The tests ``realign_restart_place``
 and ``realign_first_line_lost``, added after the run (commit 7c59a29), catch
 the two control survivors, each checked against its mutant applied by hand to
-a copy of the RTL.
+a copy of the RTL. The second showed that the reference model kept only 15 of
+the 23 bits of an early decision, so it took any early decision that opens a
+lost place as doubtful; the model keeps all 23 since, and the test runs
+without the model's allowance (``make rtl-test`` and ``make four-state-test``
+13 of 13). The other eight allowances are still needed.
 
 What was not run or stays open
 ------------------------------
