@@ -87,9 +87,9 @@ set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock apb_pclk [get_ports apb_presetn]
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_core_n apb_presetn}] ;# release is retimed by the reset synchronizers
-# The stripe pipes' flag registers lie up to 1.5 mm from the core reset synchronizer. Their inputs hold the
-# reset values in the cycle of the release and the next, which an assertion in the pipe checks, so the release
-# may reach them a cycle late.
+# The stripe pipes' registers with a reset (the flags and the ISP registers) lie up to 1.5 mm from the core
+# reset synchronizer. Their inputs hold the reset values in the cycle of the release and the next, which two
+# assertions in the pipe check, so the release may reach them a cycle late.
 set pipe_registers [get_cells -hierarchical {g_stripe*u_pipe*}]
 set_multicycle_path 2 -setup -from [get_cells {u_core_reset_sync.stage2*}] -to $pipe_registers ;# inputs idle for two cycles after the release, asserted in the stripe pipe
 set_multicycle_path 1 -hold -from [get_cells {u_core_reset_sync.stage2*}] -to $pipe_registers ;# removal stays on the release edge
