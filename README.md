@@ -83,10 +83,12 @@ on the top's hold-cell share (3.31%, limit 2.0%), with skew and insertion met.
 The figures in the table above come from that run, and the record in
 [runs/signoff.csv](runs/signoff.csv) was renewed by it. The top's release
 run cannot pass while the pending rows stand. Commits after d62a1ab change
-documents, testbench comments and records, and add two tests
+documents, records, testbench comments and one constraint comment, widen the
+reference model's record of an early decision, and add two tests
 (`realign_restart_place`, `realign_first_line_lost`) that catch the two
-control mutants of the new logic that survived in that run; no layout input
-changed.
+control mutants of the new logic that survived in that run. No layout result
+changed: `make route` from commit c640cc4 gave final DEFs equal to the byte to
+the sign-off clone's.
 
 Releases 1.0 and 1.0.1 (layout of commit 0b5121f) stay signed off as their
 sections below record. Release 1.1, a functional ECO on the routed layout
