@@ -414,13 +414,29 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) sensor[g].push(entry);
   endtask
 
+  // Line k of a frame of count lines, its kind by place
+  function automatic entry_t frame_line(int k, int count, int number);
+    return line_entry((k == 0) ? 2'd1 : (k == count - 1) ? 2'd2 : 2'd0, number);
+  endfunction
+
+  // Header with no majority
+  function automatic entry_t lost_header(entry_t entry);
+    entry.header_lanes = 24'hFFFFFF;
+    entry.header_value = {entry.kind, entry.number};
+    entry.header_spread = 1'b1;
+    return entry;
+  endfunction
+
+  // Header carrying number on every lane
+  function automatic entry_t wrong_header(entry_t entry, int number);
+    entry.header_lanes = 24'hFFFFFF;
+    entry.header_value = {entry.kind, 10'(number)};
+    return entry;
+  endfunction
+
   // A frame of back-to-back lines on every group
   task automatic push_frame(int first, int count);
-    entry_t entry;
-    for (int k = 0; k < count; k++) begin
-      entry = line_entry((k == 0) ? 2'd1 : (k == count - 1) ? 2'd2 : 2'd0, first + k);
-      push_all(entry);
-    end
+    for (int k = 0; k < count; k++) push_all(frame_line(k, count, first + k));
   endtask
 
   task automatic wait_sent();
@@ -1736,25 +1752,23 @@ module d2d_tb #(
     for (int g = 0; g < GROUPS; g++) sensor[g].push(idle_entry(12 + (((g == moved) == (offset > 0)) ? wait_cycles / 6 : 0)));
   endtask
 
-  // A frame of count lines from first on every group, modulo 1024. On group losing the headers of
-  // lines first + lost to first + lost + lost_count - 1 have no majority (no two of the 24 copies
-  // agree), and on group wrong_group the headers of wrong_count lines from the one at wrong carry
-  // wrong_number and the numbers after it on every lane.
+  localparam int ALL_GROUPS = GROUPS;
+
+  // A frame of count lines from first on every group, modulo 1024. On group losing (or on all of
+  // them for ALL_GROUPS) the headers of lines first + lost to first + lost + lost_count - 1 have no
+  // majority (no two of the 24 copies agree), and on group wrong_group the headers of wrong_count
+  // lines from the one at wrong carry wrong_number and the numbers after it on every lane. On group
+  // idle_group the line at idle_line is sent as idle words of the same length.
   task automatic faulty_frame(int first, int losing, int lost, int lost_count, int wrong_group, int wrong,
-                              int wrong_number, int count = 10, int wrong_count = 1);
+                              int wrong_number, int count = 10, int wrong_count = 1, int idle_group = -1,
+                              int idle_line = 0);
     entry_t entry;
     for (int k = 0; k < count; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((k == 0) ? 2'd1 : (k == count - 1) ? 2'd2 : 2'd0, (first + k) % 1024);
-        if (g == losing && k >= lost && k < lost + lost_count) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, entry.number};
-          entry.header_spread = 1'b1;
-        end
-        if (g == wrong_group && k >= wrong && k < wrong + wrong_count) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, 10'(wrong_number + k - wrong)};
-        end
+        entry = frame_line(k, count, (first + k) % 1024);
+        if ((g == losing || losing == ALL_GROUPS) && k >= lost && k < lost + lost_count) entry = lost_header(entry);
+        if (g == wrong_group && k >= wrong && k < wrong + wrong_count) entry = wrong_header(entry, wrong_number + k - wrong);
+        if (g == idle_group && k == idle_line) entry = idle_entry(LINE_WORDS);
         sensor[g].push(entry);
       end
     end
@@ -2109,7 +2123,6 @@ module d2d_tb #(
     int seen;
     int numbers [$];
     int header_drops [GROUPS];
-    entry_t entry;
     for (int g = 0; g < GROUPS; g++) header_drops[g] = 0;
     $display("%s: group %0d %0d words %s, its line 510 vanishes", what, faulty,
              (offset_words < 0) ? -offset_words : offset_words, (offset_words < 0) ? "early" : "late");
@@ -2118,12 +2131,7 @@ module d2d_tb #(
     clear_left();
     faulty_frame(500, -1, 0, 0, -1, 0, 0, 8);
     push_all(idle_entry(20));
-    for (int k = 0; k < 8; k++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((k == 0) ? 2'd1 : (k == 7) ? 2'd2 : 2'd0, 508 + k);
-        sensor[g].push((g == faulty && k == 2) ? idle_entry(LINE_WORDS) : entry);
-      end
-    end
+    faulty_frame(508, -1, 0, 0, -1, 0, 0, 8, 1, faulty, 2);
     push_all(idle_entry(20));
     faulty_frame(516, -1, 0, 0, -1, 0, 0, 6);
     push_all(idle_entry(12));
@@ -2181,28 +2189,13 @@ module d2d_tb #(
   // is in sequence and leaves before it ends its run. After 40 idle words a frame of lines 1 to 6
   // follows in sequence.
   task automatic test_realign_first_line_lost();
-    entry_t entry;
     logic [31:0] data;
     int numbers [$];
     int header_drops [GROUPS];
     for (int g = 0; g < GROUPS; g++) header_drops[g] = 1;
     offset_start(3, 120, 1'b1);
     clear_left();
-    for (int k = 0; k < 3; k++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        entry = line_entry((k == 0) ? 2'd1 : (k == 2) ? 2'd2 : 2'd0, (1022 + k) % 1024);
-        if (k == 0) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, entry.number};
-          entry.header_spread = 1'b1;
-        end
-        if (k == 1 && g == 3) begin
-          entry.header_lanes = 24'hFFFFFF;
-          entry.header_value = {entry.kind, 10'd500};
-        end
-        sensor[g].push(entry);
-      end
-    end
+    faulty_frame(1022, ALL_GROUPS, 0, 1, 3, 1, 500, 3);
     push_all(idle_entry(40));
     faulty_frame(1, -1, 0, 0, -1, 0, 0, 6);
     push_all(idle_entry(12));
@@ -2358,16 +2351,9 @@ module d2d_tb #(
       if (f > 0 && gap[f] > 0) push_all(idle_entry(gap[f]));
       for (int k = 0; k < count[f]; k++) begin
         for (int g = 0; g < GROUPS; g++) begin
-          entry = line_entry((k == 0) ? 2'd1 : (k == count[f] - 1) ? 2'd2 : 2'd0, numbers[n]);
-          if (g == group && n >= faulty && n < faulty + fault_count) begin
-            entry.header_lanes = 24'hFFFFFF;
-            if (header[n - faulty] < 0) begin
-              entry.header_value = {entry.kind, entry.number};
-              entry.header_spread = 1'b1;
-            end else begin
-              entry.header_value = {entry.kind, 10'(header[n - faulty])};
-            end
-          end
+          entry = frame_line(k, count[f], numbers[n]);
+          if (g == group && n >= faulty && n < faulty + fault_count)
+            entry = (header[n - faulty] < 0) ? lost_header(entry) : wrong_header(entry, header[n - faulty]);
           sensor[g].push(entry);
         end
         n++;
