@@ -146,8 +146,9 @@ Closed:
   last netlist of each level with its RTL, and the early and floorplan checks
   pass.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 19 of 19 steps
-  on d62a1ab in 55 minutes, beside `make signoff`; its top mutation check also
-  caught 25 of 30.
+  on d62a1ab in 55 minutes, beside `make signoff` (its top mutation check also
+  caught 25 of 30), and 19 of 19 on 811b85f, with the tests added after the
+  sign-off run, in 59 minutes.
 
 Open:
 
